@@ -1,0 +1,107 @@
+include = "signoff/pcr_core.limits.toml"
+design = "designs/pcr_core.json"
+
+[files]
+synth = "build/pcr_core/synth/pcr_core.v"
+odb = "build/pcr_core/final/pcr_core.odb"
+gds = "build/pcr_core/final/pcr_core.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pcr_core/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pcr_core/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcr_core/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pcr_core/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# CROSSINGS
+# Test modes first: the reset synchronizers are bypassed while test_mode is high.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In test mode rst_n bypasses the synchronizers and is driven by the tester as a clocked input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "Board reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_spi_regs*soft_reset*"]
+reason = "Soft-reset bits on clk_core, taken into each domain through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "Test straps, held for a whole session in each mode"
+
+[[crossing]]
+scheme = "static"
+from = ["bist_mode"]
+reason = "Strap, sampled at the release of rst_n and held until the next reset, so it never changes a clock in mid-traffic"
+
+# Event port FIFOs, from each forwarded clock into clk_core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0*wr_gray*", "u_port1*wr_gray*"]
+reason = "Gray-coded write pointer of the port FIFO, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0*rd_gray*", "u_port1*rd_gray*"]
+reason = "Gray-coded read pointer of the port FIFO, returned to the forwarded clock for the full flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port0*watermark*", "u_port1*watermark*"]
+reason = "Watermark written with each FIFO word and read only below the synchronized write pointer"
+
+# Metric FIFO, from clk_core into the slot-metric clock and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_metric_fifo*wr_gray*"]
+reason = "Gray-coded write pointer of the metric FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_metric_fifo*rd_gray*"]
+reason = "Gray-coded read pointer of the metric FIFO, returned to clk_core for the full flag"
+
+# SPI, from spi_sclk into clk_core and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_regs*toggle*"]
+reason = "Frame handshake: a toggle per complete frame, synchronized into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_regs*shift*"]
+reason = "Address and write data of a frame, held in the shift register and taken on clk_core only after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_regs*read_data*"]
+reason = "Status and register read data, captured on clk_core within the turnaround and held for its eight spi_sclk cycles (800 ns) before the shift register loads it"
+
+# POWER
+[power]
+mode = "func"
