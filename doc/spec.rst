@@ -1,0 +1,492 @@
+Bunting-PCR specification
+=========================
+
+Bunting-PCR is the slot-clock and symbol recovery chip of a ground optical
+terminal. It takes photon events from two detector TDC ports, corrects each
+event's time from a per-port calibration table, merges both ports into one
+time-ordered stream of up to one event per 10 ns core cycle, recovers the PPM
+slot clock with an early-late loop, finds the symbol boundary of the CCSDS
+high-photon-efficiency format (16-ary PPM, four guard slots) at the guard-slot
+minimum, and re-bins events into 3-bit slot counts that leave on a DDR
+slot-metric port. It is built in IHP SG13G2 at 100 MHz with memory BIST and
+scan, as the partition ``pcr_core`` inside the pad ring ``pcr_chip``.
+
+This document gives every rule that the reference model, the RTL and the
+testbench share. Ports, registers and the outcome of colliding requests are
+listed in *Bunting-PCR interface*. Units of time are tag units (TU) of
+62.5 ps unless a unit is written. A forwarded event-clock cycle is 320 TU and
+a core cycle 160 TU.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ev0 pads -> event_port 0 -> FIFO -> calibration 0 --\
+                                                        merge -> slot_loop -> symbol_lock
+   ev1 pads -> event_port 1 -> FIFO -> calibration 1 --/              \           |
+                                                                       rebinner <-/
+                                                                          |
+                                            metric_fifo (256 records) <---/
+                                                 |
+                                            metric_tx -> sm pads
+
+Every unit after the port FIFOs runs on ``clk_core``. The event ports run on
+their forwarded clocks, ``metric_tx`` and the read side of ``metric_fifo`` on
+the slot-metric clock, and the SPI shift register on ``spi_sclk``.
+
+Event ports
+-----------
+
+TDC interface
+~~~~~~~~~~~~~
+
+Each TDC sends one 16-bit word per forwarded-clock cycle at most, as 8-bit DDR
+on ``evN_data`` with ``evN_valid``, and forwards its clock on ``evN_clk``
+(50 MHz nominal). The byte launched with a rising edge is the high byte
+(``word[15:8]``), the byte launched with the following falling edge is the low
+byte (``word[7:0]``). ``evN_valid`` is sampled with the high byte and applies
+to the whole word.
+
+========== ======= ==============================================
+field      bits    meaning
+========== ======= ==============================================
+pixel      15:12   detector pixel, 0 to 15
+tag        11:0    arrival time modulo 4096 TU (256 ns)
+========== ======= ==============================================
+
+We rely on these properties of the TDC, and the testbench's TDC model keeps to
+them:
+
+- Both TDCs count one shared time reference. Their tag counters advance by
+  exactly 320 TU per cycle of their own forwarded clock, so both forwarded
+  clocks run at one frequency, at any phase to each other and to
+  ``clk_core``. Both tag counters start from zero on the release of ``rst_n``,
+  which the detector board shares, to within 320 TU.
+- A word is delivered between 0 and ``L_MAX`` = 1600 TU (100 ns) after its
+  tag time. This is the TDC's largest delivery latency.
+- A port's words come in non-decreasing order of tag time.
+
+Time stamp
+~~~~~~~~~~
+
+Each port keeps a 32-bit port time ``P``, reset only by ``rst_n`` (never by a
+soft reset) to 640, and incremented by 320 at every rising edge of its
+forwarded clock once the port's reset synchronizer has released it. The value
+640 covers the two edges that the synchronizer takes, so ``P`` follows the
+TDC's tag counter to within about one cycle.
+
+The first valid word after ``rst_n`` sets the port's epoch offset
+``K = sext12(tag - P[11:0])``, where ``sext12`` takes the 12-bit difference as
+a signed number in [-2048, 2047]. The aligned port time is ``A = P + K``, and
+the port reports itself aligned. ``K`` is kept until the next ``rst_n``. Since
+both ports' tags count one reference from one reset, both ports place a word
+in the same 256 ns window, and their stamps share one time base. Before the
+first word, ``K = 0``.
+
+Each valid word, captured while the aligned port time is ``A``, gets the
+32-bit stamp
+
+``t = A + sext12(tag - A[11:0])``
+
+so ``t`` has the tag as its low 12 bits and lies within 2048 TU of ``A``. When
+``|sext12(tag - A[11:0])| > L_MAX`` the word is still stamped and passed on,
+and the port's epoch-error counter counts it. Such a word shows that the TDC
+has left the interface above (a slipped reference, for example).
+
+Stamps are compared by the signed value of their 32-bit difference everywhere
+in the design.
+
+Watermark
+~~~~~~~~~
+
+In every forwarded-clock cycle without a valid word, the port writes a marker
+into its FIFO in place of an event, carrying the watermark
+``W = A - L_MAX``. Under the TDC interface no later word of the port has a
+stamp below ``W``. Markers travel through the FIFO and the calibration
+pipeline in order with the port's events, so a watermark takes effect at the
+merge only after every earlier word of its port has passed.
+
+FIFO and drops
+~~~~~~~~~~~~~~
+
+Each port's FIFO holds 32 entries of {kind, pixel, stamp} with Gray-coded
+pointers into ``clk_core``. A word (event or marker) that finds the FIFO full
+is dropped. A dropped event is counted in the port's drop counter. A dropped
+marker is not counted. While the FIFO is held in reset by either side (see
+*Resets*), the port drops and counts every event that it would have written.
+
+The port is alive while its FIFO has delivered an entry within the last 16
+core cycles. A live port delivers one every 2 core cycles, so a port whose
+forwarded clock stops is dead after 16 cycles, and the merge then treats it as
+disabled until an entry comes again.
+
+Calibration
+-----------
+
+Each port has a 1024x16 table (``u_cal0``, ``u_cal1``) addressed by
+``{pixel, tag[11:6]}``. A table word is a signed 16-bit correction in TU. The
+correction applied is the word saturated to [-16, +15], so the corrected time
+is ``t + sat(word)``. A port's corrected stream is therefore out of time order
+by at most 31 TU (about 2 ns), whatever the table holds. Markers pass the
+pipeline without a lookup, with their watermark lowered by 16 TU, so that the
+watermark bounds corrected times.
+
+The read register sits right behind the macro and the addition is in the next
+stage. Software reads and writes the tables over SPI in cycles without a
+lookup (*Bunting-PCR interface*). The tables keep their contents through any
+reset and through scan, but hold undefined data after power-up and after BIST,
+so software loads them after power-up and after BIST.
+
+Merge
+-----
+
+The merge looks at the head of each port's calibrated stream, one entry a
+cycle from each. A marker at a head is consumed in that cycle and sets the
+port's watermark ``WM``. A port counts as enabled when its enable bit is set
+(``CONTROL``) and it is alive.
+
+An event leaves the merge in a cycle when one of these holds, tested in order:
+
+1. Both heads are events. The one with the smaller corrected time leaves. On
+   equal times port 0 leaves.
+2. One head is an event and the other port is disabled.
+3. One head is an event with corrected time ``t`` and the other port has no
+   event at its head, and ``t - WM_other < 0`` (signed).
+
+The merge never idles while one of these holds. The merged stream is then the
+ordinary two-way merge of the two corrected streams, with ties to port 0, and
+the reference model computes it that way. The merged-event counter counts
+every event that leaves.
+
+In a cycle in which no event leaves, the merge sends a time token carrying
+the safe time ``T``, the least over enabled ports of the head event's corrected
+time or, without a head event, ``WM``. No enabled port has a later event below
+``T - 31``. With neither port enabled, no token is sent.
+
+Slot loop
+---------
+
+The slot loop keeps the slot phase as a position in slots: an integer part
+``S`` modulo 5120 (256 symbols of 20 slots) and a 32-bit fraction ``f``
+(units of 2^-32 slot). It also keeps the frequency word ``F``, the slot rate
+in units of 2^-32 slot per TU, which is ``2^32 / Ts`` for a slot period
+``Ts`` in TU. ``F`` is held to [2^25, 2^26], slot periods of 128 to 64 TU
+(8 to 4 ns). ``F0`` and the gains ``kp`` and ``ki`` are registers.
+
+The loop starts at a core reset, at a loop restart (``CONTROL``), and at the
+end of BIST. The first event ``n = 0`` after a start sets ``t_prev = t_0``,
+``S = 0``, ``f = 2^31`` and ``F_0 = F0``, so it sits at the centre of slot 0.
+For each later event ``n``, in merge order:
+
+.. code-block:: text
+
+   d   = sat(t_n - t_(n-1), -2^23, 2^23 - 1)        signed TU
+   p   = d * F_(n-3)                                exact, signed
+   pi  = floor(p / 2^32)                            whole slots
+   pf  = p mod 2^32
+   c   = -(e_(n-1) >>> kp)                          arithmetic shift
+   u   = f_(n-1) + pf + c
+   f_n = u mod 2^32
+   S_n = (S_(n-1) + pi + floor(u / 2^32)) mod 5120
+   e_n = f_n - 2^31                                 slot-phase error, signed
+   F_n = clamp(F_(n-1) - (e_n >>> ki), 2^25, 2^26)
+
+``F_k`` is ``F0`` for ``k <= 0``, so the product for event ``n`` uses the
+frequency word that event ``n-3`` left. ``e_0 = 0``. The proportional term
+``c`` of event ``n-1`` is part of the phase of event ``n``: the phase
+accumulator adds ``pf``, ``c`` and the carry in one cycle, and the event's
+slot phase is ready for the next event.
+
+In cycles, an event that leaves the merge in cycle ``k`` has its difference
+in ``k+1``, its product in ``k+2`` and ``k+3``, and its phase in ``k+4``. Its
+phase error is part of the phase of every event that leaves the merge from
+cycle ``k+1`` on, within the 7 cycles that the loop allows. Its frequency
+correction reaches the product three events later.
+
+A time token takes the same path with ``d = T - 31 - t_last`` (``t_last`` the
+last event's time), but changes no loop state. It only gives the rebinner the
+position of ``T - 31``.
+
+The slot-lock indication ``lock_slot`` compares the mean slot-phase error over
+each lock window (below) with ``SLOT_THRESH``: the window sums
+``|e_n| >> 20`` (units of 2^-12 slot), and at the window's end ``lock_slot``
+becomes 1 when ``sum >> LW < SLOT_THRESH``, else 0. A uniform random phase
+gives a mean of 1024.
+
+Symbol lock
+-----------
+
+A symbol is 20 slots: 16 data slots then 4 guard slots. The symbol lock tests
+``H = HYPOTHESES`` boundary hypotheses (a multiple of 5 from 20 to 80, planned
+40) spaced ``20/H`` slots apart. An event's position in hypothesis units is
+
+``G_n = floor((S_n * 2^16 + f_n[31:16]) * H / (20 * 2^16))``, in [0, 256 H).
+
+Under hypothesis ``h`` the event is at ``r = (G_n - h) mod H`` within its
+symbol, and falls in a guard slot when ``r >= 4H/5``. Each hypothesis counts
+its guard hits (16 bits, saturating) over a window of ``2^LW`` events
+(``LOCK_WINDOW``, ``LW`` from 8 to 15). Windows are counted in events from the
+loop start: window ``w`` holds events ``w*2^LW`` to ``(w+1)*2^LW - 1``.
+
+At the end of each window the hypothesis ``h*`` with the fewest guard hits
+(lowest ``h`` on a tie) and its count ``g*`` are found. The decision takes
+effect from event ``(w+1)*2^LW + 128`` on, which leaves the search 128 events
+(at least 128 cycles). The lock state changes by this table.
+
+============= ============================================= ===========
+state         condition at a decision                       next state
+============= ============================================= ===========
+``UNLOCKED``  ``g* <= LOCK_THRESH`` and ``h*`` equal to the ``LOCKED``,
+              previous decision's ``h*``, which also had      ``h_lock = h*``
+              ``g* <= LOCK_THRESH``
+``UNLOCKED``  otherwise                                     ``UNLOCKED``
+``LOCKED``    count of ``h_lock`` ``> LOCK_THRESH`` in this ``UNLOCKED``
+              and the previous window
+``LOCKED``    otherwise                                     ``LOCKED``
+============= ============================================= ===========
+
+``lock_sym`` is 1 in ``LOCKED``. ``h_lock`` does not move while locked.
+
+Re-binner
+---------
+
+Mapping
+~~~~~~~
+
+While locked, event ``n`` lies in symbol ``m = floor(v / H)`` (modulo 256) at
+data slot ``s = floor((v mod H) * 20 / H)``, where ``v = (G_n - h_lock) mod
+256H``. Slots 16 to 19 are guard slots, and their events are not counted. The
+count of ``(m, s)`` rises by one and saturates at 7.
+
+Records
+~~~~~~~
+
+Let lock take effect at event ``n_L`` (symbol ``m_0`` of that event) and end
+at event ``n_U`` (symbol ``m_end`` of that event, mapped with the old
+``h_lock``). Events ``n_L`` to ``n_U - 1`` are counted. One record leaves for
+each symbol ``m_0, m_0 + 1, ...`` up to ``m_end - 1``, in order, with no gap,
+including symbols with no event (all zero). A record is the 16 counts of its
+symbol, slot 0 in bits 2:0 up to slot 15 in bits 47:45.
+
+An event whose symbol lies 128 or more symbols behind the next record to leave
+(modulo 256) is late. It is dropped and counted (``LATE``). Under the interface
+above this does not happen.
+
+Drain
+~~~~~
+
+The re-binner keeps the window of 256 symbols in the three two-port 256x16
+macros used as one 256x48 store at entry ``m mod 256``. The next record leaves
+once symbol ``m`` is complete and the metric FIFO has room. Symbol ``m`` is
+complete when the position of the last event or token lies 2 slots (``H/10``
+hypothesis units) or more past the end of ``m``. That margin covers the 31 TU
+of disorder and the loop's proportional step, so no event of ``m`` arrives
+after it leaves. At the end of lock the records up to ``m_end - 1`` leave
+without waiting. Records leave only by these rules, so their content does not
+depend on cycle timing.
+
+A 256-bit drained-entry vector marks entries that hold nothing of the current
+window. All marks are set at reset and at every lock start, and a mark is set
+when its record leaves. An update of a marked entry starts from zero, without a
+read, and clears the mark. A record whose entry is still marked leaves as zero,
+without a read.
+
+A lock that starts before every record of the previous lock has left ends
+those records early. They are dropped and counted in ``REC_DROP``. This needs
+a loss and a new lock within the time that the metric FIFO takes to drain,
+and is the only case in which records depend on cycle timing.
+
+Forwarding
+~~~~~~~~~~
+
+The re-binner does one read-modify-write per cycle. It keeps the four most
+recently used entries in forwarding registers. An event for an entry there is
+counted in the register. On a miss the entry takes the place of the oldest
+register, which is written back on port B once, and the entry is read on
+port A unless it is marked. A drain takes its record from a forwarding
+register when the entry is there (and frees the register without a write), and
+reads port A otherwise. A read never meets a write to the same entry in the
+same cycle: a drain read of an entry whose write-back is in flight takes the
+data from the write-back register. Reads and writes of different entries on
+the two ports in one cycle are allowed.
+
+Slot-metric port
+----------------
+
+``metric_fifo`` holds 256 records in three two-port 256x16 macros
+(``u_fifo0`` to ``u_fifo2``), written on ``clk_core`` and read on the
+slot-metric clock, with Gray-coded pointers. ``metric_tx`` sends each record as
+three 16-bit words, bits 15:0 first, then 31:16, then 47:32, one word per cycle
+of the slot-metric clock, with no idle cycle between records. The high byte of
+a word is launched with the rising edge of ``sm_clk``, the low byte with the
+following falling edge. ``sm_valid`` is 1 during the first word of a record
+(both halves) and 0 otherwise. With no record to send, ``sm_valid`` and
+``sm_data`` are 0.
+
+``sm_clk`` is the slot-metric clock (``sm_refclk`` in functional mode),
+forwarded with the data. ``sm_data`` and ``sm_valid`` trail each edge of
+``sm_clk`` at the pins by 1.0 to 6.0 ns, so a receiver takes the high byte on
+the falling edge and the low byte on the next rising edge (4.0 ns of setup
+and 1.0 ns of hold). At 4 ns slots a symbol lasts 80 ns and a record 60 ns,
+so the port runs at 75% of its rate.
+
+SPI
+---
+
+The SPI slave works in mode 0 (``spi_sclk`` idles low, data is sampled on the
+rising edge and changes on the falling edge) at up to 10 MHz. A frame is 32
+bits, most significant first, while ``spi_cs_n`` is low.
+
+========= ============================================================
+bits      meaning
+========= ============================================================
+31        1 for a read, 0 for a write
+30:24     register address
+23:16     turnaround, ignored (``spi_miso`` is 0)
+15:0      write data from ``spi_mosi``, or read data on ``spi_miso``
+========= ============================================================
+
+``spi_miso`` is driven while ``spi_cs_n`` is low (``spi_miso_oe`` = 1) and is
+0 outside the read data. The register is read after the address is in (bit 24)
+and its value is that of one core cycle within the turnaround. A write takes
+effect in the core within 8 core cycles after the 32nd rising edge. A frame of
+fewer than 32 bits does nothing, and bits after the 32nd are ignored.
+``spi_cs_n`` must stay high for at least 100 ns between frames, and must fall
+at least 50 ns before the first rising edge.
+
+The shift logic is held in reset while ``spi_cs_n`` is high or ``rst_n`` is
+low, so every frame starts clean and the first frame after a reset is read in
+full. The register file is on ``clk_core``.
+
+Clocks and modes
+----------------
+
+============= ======================= =========== ================== ===================
+clock         source                  ``func``    ``bist``           ``shift``, ``capture``
+============= ======================= =========== ================== ===================
+``clk_core``  pad, 100 MHz            10 ns       10 ns              40 ns (test clock)
+``ev0_clk``,  each TDC, 50 MHz        20 ns       20 ns              ``clk_core``
+``ev1_clk``
+``sm_refclk`` decoder board, 50 MHz   20 ns       ``clk_core``       ``clk_core``
+``sm_clk``    forwarded slot-metric   20 ns       held low           held low
+              clock
+``spi_sclk``  SPI master, 10 MHz      100 ns      100 ns             ``clk_core``
+============= ======================= =========== ================== ===================
+
+All source clocks are mutually asynchronous. Each domain clock passes a
+static clock mux that selects ``clk_core`` while ``test_mode`` is 1.
+
+``bist_mode`` is sampled when the core domain leaves reset after ``rst_n``
+and held until the next ``rst_n``, so it never changes a clock in mid-traffic.
+The sampled value selects the slot-metric clock, ``sm_refclk`` in ``func`` and
+``clk_core`` in ``bist``. The slot-metric domain leaves reset 4 slot-metric
+cycles after the select has settled. A change of ``bist_mode`` outside reset
+has no effect until the next ``rst_n``.
+
+Clock gates (``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``) gate the
+register banks that share an enable: FIFO entries, forwarding registers,
+configuration registers and counters. Their test enable is ``scan_en``.
+
+Resets
+------
+
+``rst_n`` is synchronized into each domain (asynchronous assertion,
+synchronous release after two edges) and bypassed while ``test_mode`` is 1.
+The soft-reset bits (``SOFT_RESET``) each reset one domain alone and hold it
+while set. The register file itself is reset only by ``rst_n``. No port
+accepts a transfer while the logic behind it is in reset.
+
+================= ===================================================================
+reset             what it does
+================= ===================================================================
+``rst_n``         every domain, the port time counters and epoch offsets, the
+                  register file, the BIST results
+event port N soft capture, word assembly, the port's FIFO as a unit, drop and
+                  epoch-error counters. Words on the port are ignored meanwhile.
+                  The port time counter and ``K`` keep running.
+core soft         everything on ``clk_core`` but the register file: the read sides
+                  of both port FIFOs (each FIFO as a unit), calibration pipeline,
+                  merge, slot loop, lock, re-binner, the write side of the metric
+                  FIFO (as a unit), the core's counters. Tables keep their
+                  contents.
+slot-metric soft  ``metric_tx`` and the metric FIFO as a unit. ``sm_valid`` and
+                  ``sm_data`` are 0 meanwhile, and ``sm_clk`` keeps running.
+================= ===================================================================
+
+A domain accepts transfers from a fixed point after its reset ends, and the
+testbench sends its first transfer exactly there.
+
+================= ==================================================================
+domain            first transfer accepted
+================= ==================================================================
+event port N      the word whose high byte is sampled at the third rising edge of
+                  ``evN_clk`` after ``rst_n`` rises, or at the fourth rising edge
+                  after the write that clears its soft-reset bit takes effect
+core              an event word is merged as soon as both the port and the core are
+                  out of reset; an SPI frame right after the clearing frame is
+                  served
+slot-metric       the first record drained after the release is sent
+SPI               the first frame that starts after ``rst_n`` rises
+================= ==================================================================
+
+Each asynchronous FIFO is reset as a unit. A reset of either side reaches the
+other through its reset synchronizer, both pointers stay at zero until both
+sides have seen it, and meanwhile the writer drops (and counts, where a
+counter is named) every word and the reader shows empty. A record that the
+re-binner sends into a metric FIFO held in reset is dropped and counted
+(``REC_DROP``), so the record stream has a gap and ``sm_valid`` marks the next
+record start as usual.
+
+Every register that drives an SRAM pin has a synchronous reset only. An
+asynchronous reset therefore never moves a macro pin between clock edges, and
+an access that a reset meets either completes or does not start.
+
+Memory BIST
+-----------
+
+BIST runs once after ``rst_n`` when the sampled ``bist_mode`` is 1, on
+``clk_core``, on all eight macros in parallel through their own BIST pins
+(``*_BIST_*`` with ``*_BIST_EN``), so no test cell sits on a functional pin.
+The event, core and slot-metric logic are held in reset throughout, and the
+slot-metric port is idle with ``sm_clk``, ``sm_valid`` and ``sm_data`` at 0.
+
+Each macro runs March C- with the backgrounds 0x0000 and 0xFFFF:
+``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}``, 10
+operations a word. The single-port tables take 10,240 cycles. The two-port
+macros run it twice in the same time, first with writes on port A and reads on
+port B, then the other way round. The run ends within 12,000 ``clk_core``
+cycles of its start (``BIST_CYCLES``). Each macro's failure is latched, read
+over SPI (``BIST_STATUS``) and summarized on the pins: ``bist_pass`` is 1 when
+the run has ended with no failure, ``bist_fail`` is 1 when it ended with any.
+Both are 0 while it runs and in ``func``. Leaving BIST takes ``rst_n`` with
+``bist_mode`` low, then a reload of the tables.
+
+Scan
+----
+
+In test mode eight scan chains enter on ``ev0_data[7:0]`` and leave on
+``sm_data[7:0]``, with ``scan_en`` as the shift enable, and every domain runs
+on ``clk_core``. Chains differ in length by at most 5%, are stitched by
+location, have a lockup latch wherever a chain changes clock edge, and never
+end on a synchronizer's first stage. No scan cell sits on a macro's functional
+pin.
+
+Figures for verification
+------------------------
+
+=========================================== =============================
+figure                                      value
+=========================================== =============================
+merged events, both ports one word a cycle  100 Mevents/s, no drop
+BIST run                                    at most 12,000 cycles
+event input delay at the chip pins          1.0 ns to 4.5 ns after each
+                                            ``evN_clk`` edge
+slot-metric output delay at the chip pins   1.0 ns to 6.0 ns after each
+                                            ``sm_clk`` edge, 10 pF
+SPI input and output delay                  35 ns
+=========================================== =============================
+
+The merge holds one event a cycle while ``clk_core`` runs at least twice as
+fast as each event clock. Beyond that (event clocks 100 ppm fast, say) the
+port FIFOs fill and the excess words are dropped and counted.
