@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, by people who had no part in it, who
+worked concrete cases through it. Each row below is a case that held for the
+plan, with the fix that is now in *Bunting-PCR specification* and the test or
+run that covers it. Bench runs are named as in *Bunting-PCR verification*.
+Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Calibration reorders a port's events: corrections of +40 and -8 TU
+       put 10,012 after 10,040, and an unsigned time difference makes the
+       slot phase jump.
+     - serious
+     - The applied correction saturates to [-16, +15], so a port is out of
+       order by 31 TU at most. The slot loop takes signed differences, and a
+       symbol leaves only when positions are 2 slots past its end.
+     - bench run ``dr1`` (pixels with opposite corrections at the bound,
+       records against the model)
+   * - R2
+     - A quiet or dead port stalls the merge and the live port's FIFO
+       overflows.
+     - serious
+     - Markers carry each port's watermark through its FIFO. A port with no
+       entry for 16 core cycles is dead and treated as disabled.
+     - bench run ``silent`` (port 1 silent, then its clock stopped, no drop
+       on port 0)
+   * - R3
+     - No rate margin at both ports' peak, and a merge that idles for a
+       cycle loses it.
+     - serious
+     - The merge never idles while an event can leave. The specification
+       states the limit and that excess words are dropped and counted.
+     - bench runs ``workload`` (``FIGURE event_rate_mevents_s``) and ``ppm``
+       (event clocks 100 ppm fast, drops counted)
+   * - R4
+     - The re-binner's write port is saturated at peak, and clear writes
+       cost a cycle per symbol.
+     - serious
+     - Four forwarding registers write an entry back once. A drained-entry
+       vector replaces the clear write.
+     - bench runs ``workload`` (4 ns slots) and ``slot8`` (8 ns slots),
+       records against the model
+   * - R5
+     - A drain read meets the entry's last write-back.
+     - minor
+     - A drain takes a forwarded entry from its register and an entry whose
+       write-back is in flight from the write-back register.
+     - bench run ``workload`` (events in the last slot of symbols at 4 ns)
+       and the re-binner unit test
+   * - R6
+     - The tables' read data arrive 7.2 ns after the clock, and macro inputs
+       need up to 0.85 ns of hold.
+     - minor
+     - The read register sits right behind each macro with nothing else in
+       that cycle. The floorplan leaves room for hold buffers.
+     - placed timing of ``pcr_core`` at the slow corner (run record), routed
+       timing at both corners later
+   * - R7
+     - A reset of one side breaks an asynchronous FIFO.
+     - serious
+     - Each asynchronous FIFO resets as a unit and drops and counts words
+       meanwhile.
+     - bench run ``resets`` (each domain reset alone in mid-traffic, a word
+       in the first accepted cycle)
+   * - R8
+     - A port's soft reset restarts its time base, and the two ports'
+       unwrap windows can differ by 256 ns after ``rst_n``.
+     - serious
+     - Port time counters and epoch offsets are reset only by ``rst_n``. The
+       epoch offset is a signed 12-bit value from the first word, so both
+       ports place a tag in the same window.
+     - bench runs ``resets`` (port soft reset in mid-traffic) and ``epoch``
+       (several ``rst_n`` phases between the event clocks)
+   * - R9
+     - The SPI reset released on ``spi_sclk`` loses the first bits.
+     - serious
+     - The shift logic is reset while ``spi_cs_n`` is high. The register
+       file is on ``clk_core``.
+     - bench run ``resets`` (an SPI read as the first action after each
+       reset)
+   * - R10
+     - Raising ``bist_mode`` in mid-traffic glitches a clock and breaks the
+       macros' rules.
+     - serious
+     - ``bist_mode`` is sampled at reset. In BIST the functional logic is
+       held in reset. Leaving BIST takes a reset and a table reload.
+     - bench run ``bist`` (``FIGURE bist_cycles``, return to functional
+       mode, ``bist_mode`` toggled outside reset)
+   * - R11
+     - One output delay cannot meet the slot-metric window at both corners.
+     - serious
+     - The data lag is set per launching edge in the DDR output stage, with
+       one pad type for all slot-metric outputs.
+     - chip-level timing of ``sm_data`` and ``sm_valid`` at both corners
+       (run record), flat timing at sign-off
+   * - R12
+     - The core cannot see the event pads' rise and fall skew.
+     - serious
+     - ``pcr_core``'s event-port budgets are derived per edge and corner from
+       the input pads' delays.
+     - chip-level timing of the event ports at both corners (run record),
+       flat timing at sign-off
+   * - R13
+     - The macro channel is too narrow with stock halos.
+     - minor
+     - The channel between the macro rows is 160 um with halos of 10 um.
+     - placement run of ``pcr_core``: channel density and congestion (run
+       record)
+   * - S1
+     - The ports' time bases drift apart when the two TDCs run from
+       different references, and a dark port's watermark falls behind.
+     - serious
+     - The specification requires both TDCs to count one shared reference,
+       which a common tag time base needs in any case. A word outside the
+       delivery window is counted as an epoch error, so a slipped reference
+       shows in ``EPOCH_ERR0`` and ``EPOCH_ERR1``.
+     - bench run ``epoch`` (epoch-error counters)
+   * - S2
+     - A watermark can overtake an event still in the FIFO or calibration
+       pipeline, which breaks the merge order.
+     - serious
+     - Watermarks travel as markers in order with the port's events through
+       the FIFO and the calibration pipeline.
+     - bench run ``silent`` (a quiet port receiving an event) and the event
+       port unit test
+   * - S3
+     - Symbol time stops when no events arrive, so records are withheld and
+       then lost.
+     - serious
+     - In cycles without an event the merge sends a time token with its
+       safe time, which moves the drain bound through the slot loop.
+     - bench run ``gaps`` (zero records continue through a gap)
+   * - S4
+     - A symbol without events is sent with the counts from 256 symbols
+       earlier.
+     - serious
+     - A drain of an entry that is still marked drained sends zeros. All
+       marks are set at reset and at every lock start.
+     - bench run ``gaps`` (empty symbols after full ones send zeros)
+   * - S5
+     - An asynchronous reset during a lookup can corrupt a calibration table.
+     - serious
+     - Every register that drives an SRAM pin has a synchronous reset only,
+       so a reset never moves a macro pin between clock edges. Tables are
+       loaded after power-up and after BIST.
+     - bench run ``resets`` (``rst_n`` and core soft reset in mid-traffic,
+       table contents read back over SPI afterwards)
