@@ -1,0 +1,109 @@
+DESIGN := pcr_core
+THREADS ?= 4
+RTL_DIR ?= rtl
+CORE_HEIGHT ?= auto
+PLACE_DENSITY ?= 0.60
+MODES := func bist shift capture
+
+BUILD := build/$(DESIGN)
+SDC_DIR := constraints/$(DESIGN)
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
+COMMON := flow/common.tcl
+
+OPENROAD := openroad -no_splash -exit
+YOSYS := TMPDIR=/tmp yosys -q
+export THREADS PDK_ROOT FLOW_HOME
+
+.PHONY: all synth floorplan pdn place ci-flow check-flow check-floorplan check-modes pad-budgets \
+	check-bad-unconstrained check-bad-unmatched check-bad-macro check-bad-supply check-floorplan-bad FORCE
+
+all: place
+
+# STAMPS
+# A stage reruns when the sha256 of its inputs or settings changes, never for a date alone.
+# The stamp is rewritten only when its content differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES
+# Later stages follow the same pattern: cts, route, eco, final.
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/floorplan.odb
+pdn: $(BUILD)/pdn/pdn.odb
+place: $(BUILD)/place/placed.odb
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script,THREADS=$(THREADS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	STAGE_DIR=$(@D) RTL_DIR=$(RTL_DIR) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+	@cat $(@D)/cells.txt
+
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(BUILD)/synth/cells.txt flow/floorplan.tcl flow/pads.tcl $(COMMON),CORE_HEIGHT=$(CORE_HEIGHT))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) CORE_HEIGHT=$(CORE_HEIGHT) $(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+		|| { tail -20 $(@D)/floorplan.log; exit 1; }
+	@cat $(@D)/floorplan.txt
+
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(COMMON),)
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl $(COMMON) $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY))
+
+$(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) SDC_FILE=$(SDC_DIR)/func.sdc PLACE_DENSITY=$(PLACE_DENSITY) \
+		$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@head -3 $(@D)/timing.txt
+
+# CHECKS
+PLACED := $(BUILD)/place/placed.odb
+CHECK_FLOW = ODB=$(1) SDC=$(2) $(OPENROAD) tests/flow/check_flow.tcl
+CHECK_FLOORPLAN = ODB=$(1) $(OPENROAD) tests/flow/check_floorplan.tcl
+
+check-flow: $(PLACED)
+	@for mode in $(MODES); do \
+		$(call CHECK_FLOW,$(PLACED),$(SDC_DIR)/$$mode.sdc) > $(BUILD)/place/check_$$mode.log 2>&1; status=$$?; \
+		grep -E '^(FAIL|check_flow)' $(BUILD)/place/check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+check-floorplan: $(PLACED)
+	$(call CHECK_FLOORPLAN,$(PLACED))
+
+ci-flow: check-flow check-floorplan
+
+pad-budgets:
+	@mkdir -p $(BUILD)/notes
+	NOTES_FILE=$(BUILD)/notes/port_budgets.txt sta -no_splash -exit scripts/pad_budgets.tcl
+
+# BAD INPUTS
+# Each of these targets must fail: it runs a check on an input that breaks its rule.
+CASES := $(BUILD)/cases
+
+check-bad-unconstrained: $(PLACED)
+	$(call CHECK_FLOW,$(PLACED),tests/cases/unconstrained.sdc)
+
+check-bad-unmatched: $(PLACED)
+	$(call CHECK_FLOW,$(PLACED),tests/cases/unmatched.sdc)
+
+$(CASES)/%.odb: tests/cases/%.tcl $(PLACED)
+	@mkdir -p $(@D)
+	ODB=$(PLACED) OUT=$@ $(OPENROAD) $< > $(CASES)/$*.log 2>&1 || { tail $(CASES)/$*.log; exit 1; }
+
+check-bad-macro: $(CASES)/overlapping_macro.odb
+	$(call CHECK_FLOW,$<,$(SDC_DIR)/func.sdc)
+
+check-bad-supply: $(CASES)/floating_supply.odb
+	$(call CHECK_FLOW,$<,$(SDC_DIR)/func.sdc)
+
+check-floorplan-bad: $(CASES)/floorplan_bad.odb
+	$(call CHECK_FLOORPLAN,$<)

@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# Port budgets below are chosen per corner. signoff names the corner's role; the flow times slow.
+set role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+}
+
+# CLOCKS
+create_clock -name clk_core -period 10.0 [get_ports clk_core]
+create_clock -name ev0_clk -period 20.0 [get_ports ev0_clk]
+create_clock -name ev1_clk -period 20.0 [get_ports ev1_clk]
+create_clock -name sm_refclk -period 20.0 [get_ports sm_refclk]
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+
+# ELECTRICAL
+set_max_fanout 8 [current_design]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_input_transition 1.0 [all_inputs]
+set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
+
+# EVENT PORTS
+# The chip's budget is 1.0 to 4.5 ns after each evN_clk edge at the pins. At this block's ports
+# it shifts by the input pads' delays, which differ between rise and fall by about 1.1 ns:
+#   max = 4.5 + latest data pad delay - earliest clock pad delay of that clock edge
+#   min = 1.0 + earliest data pad delay - latest clock pad delay of that clock edge
+# sg13g2_IOPadIn with 1.0 ns at the pad and 10 to 50 fF behind it (scripts/pad_budgets.tcl):
+#   slow    rise 0.112..0.163  fall 1.227..1.298
+#   typical rise 0.072..0.103  fall 1.048..1.093
+#   fast    rise 0.045..0.066  fall 0.916..0.945
+# Values are {clock_edge data_edge max min} in ns.
+set event_budget [dict create \
+  slow    {rise rise 4.550 0.950 rise fall 5.686 2.064 fall rise 3.436 -0.185 fall fall 4.571 0.929} \
+  typical {rise rise 4.531 0.969 rise fall 5.521 1.945 fall rise 3.556 -0.021 fall fall 4.546 0.954} \
+  fast    {rise rise 4.521 0.979 rise fall 5.400 1.850 fall rise 3.650 0.100 fall fall 4.530 0.971}]
+foreach port {0 1} {
+  set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
+  foreach {clock_edge data_edge max min} [dict get $event_budget $role] {
+    set edge_option [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
+    set_input_delay -clock ev${port}_clk {*}$edge_option -$data_edge -max $max -add_delay $inputs
+    set_input_delay -clock ev${port}_clk {*}$edge_option -$data_edge -min $min -add_delay $inputs
+  }
+}
+
+# SPI
+set outside [at_mean_arrival spi_sclk]
+set_input_delay {*}$outside -max 35.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay {*}$outside -max 35.0 [get_ports {spi_miso spi_miso_oe}]
+set_output_delay {*}$outside -min 0.0 [get_ports {spi_miso spi_miso_oe}]
+
+# ASYNCHRONOUS PORTS
+# rst_n and bist_mode are sampled through synchronizers and status outputs are read by the
+# board at leisure, so each gets one core cycle as a bound and no hold check.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n bist_mode}]
+set_false_path -hold -from [get_ports {rst_n bist_mode}]
+set_max_delay 10.0 -ignore_clock_latency -to [get_ports {lock_slot lock_sym bist_pass bist_fail}]
+set_false_path -hold -to [get_ports {lock_slot lock_sym bist_pass bist_fail}]
+
+# CLOCK CROSSINGS
+# Gray pointers, toggles and the words they qualify cross between unrelated clocks. Each is
+# bounded to one core cycle, so no bit of a pointer overtakes another; hold is meaningless there.
+foreach clock {ev0_clk ev1_clk spi_sclk} {
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks $clock] -to [get_clocks clk_core]
+  set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $clock]
+}

@@ -1,0 +1,24 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# In test mode every domain clock is replaced by clk_core, the 25 MHz test clock.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+
+# ELECTRICAL
+set_max_fanout 8 [current_design]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_input_transition 1.0 [all_inputs]
+set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
+
+# PORTS
+# Scan data, scan enable and every other pin the tester drives or strobes get 25% of the period.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 10.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]

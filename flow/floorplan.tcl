@@ -1,0 +1,185 @@
+source [file dirname [info script]]/common.tcl
+
+read_verilog $::env(BUILD_DIR)/synth/pcr_core.v
+link_design pcr_core
+
+# ABC buffers are removed so that placement buffers by distance instead
+remove_buffers
+
+# OUTLINE
+# The block is the chip's core region, 2720 um wide. Its height gives a utilization of
+# UTILIZATION over cells and macros, measured after synthesis, rounded up to whole rows:
+#   height = (logic_area_um2 + macro_area_um2) / (UTILIZATION * width)
+set width 2720.0
+set row_height 3.78
+set site_width 0.48
+set utilization 0.52
+set report [open $::env(BUILD_DIR)/synth/cells.txt]
+set synth_figures [dict create {*}[read $report]]
+close $report
+set area [expr {[dict get $synth_figures logic_area_um2] + [dict get $synth_figures macro_area_um2]}]
+set formula_height [expr {$area / ($utilization * $width)}]
+if {$::env(CORE_HEIGHT) eq "auto"} {
+  set height $formula_height
+} else {
+  set height $::env(CORE_HEIGHT)
+}
+set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+
+# TRACKS
+# The cell grid is 0.48 um by 0.42 um on every signal layer; the platform's own tracks miss it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS
+# Found by master class, then placed by the role that their instance path gives them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\/ /} [$inst getName]] $inst
+  }
+}
+
+proc snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc place {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Pins of the macros are on their bottom edge, so MX turns them to face north.
+# Calibration tables stand over their event port's pads (south pads 0-9 and 12-21), lifted by
+# a routing channel for the pins under them.
+source [file dirname [info script]]/pads.tcl
+set edge_channel 11.34
+foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
+  lassign [macro_size [dict get $macros $name]] macro_width macro_height
+  set first [pad_pin_x south [lsearch -exact $south_pads $first_pad] $width]
+  set last [pad_pin_x south [lsearch -exact $south_pads $last_pad] $width]
+  set centre [expr {($first + $last) / 2}]
+  place [dict get $macros $name] [snap [expr {$centre - $macro_width / 2}] $site_width] $edge_channel MX
+}
+
+# Re-binner row under the north pins' channel, pins south. FIFO row below it, pins north, across
+# the channel that holds the read-modify-write datapath and the FIFO registers.
+set channel 160.0
+lassign [macro_size [dict get $macros u_rebinner/u_bin0/u_macro]] macro_width macro_height
+set bin_y [snap [expr {$height - $edge_channel - $macro_height}] $row_height]
+set fifo_y [snap [expr {$bin_y - $channel - $macro_height}] $row_height]
+set x [expr {$width - $site_width}]
+foreach index {2 1 0} {
+  set x [snap [expr {$x - $macro_width}] $site_width]
+  place [dict get $macros u_rebinner/u_bin$index/u_macro] $x $bin_y R0
+  place [dict get $macros u_metric_fifo/u_fifo$index/u_macro] $x $fifo_y MX
+}
+
+# ROWS
+# Halos of 10 um keep the channel between the macro rows wide enough for its registers.
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# KEEP-OUTS
+# Gaps narrower than gap_limit on a macro side without pins are kept free of cells, to the
+# neighbouring macro or to the core edge.
+set gap_limit 40.0
+set boxes {}
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  lappend boxes [list $name [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
+}
+
+proc keep_out {x1 y1 x2 y2} {
+  if {$x2 - $x1 < 0.01 || $y2 - $y1 < 0.01} {
+    return
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+foreach macro $boxes {
+  lassign $macro name x1 y1 x2 y2 orientation
+  set pins_north [expr {$orientation eq "MX"}]
+  if {$pins_north && $y1 < $gap_limit} {
+    keep_out $x1 0 $x2 $y1
+  }
+  if {!$pins_north && $height - $y2 < $gap_limit} {
+    keep_out $x1 $y2 $x2 $height
+  }
+  if {$x1 < $gap_limit} {
+    keep_out 0 $y1 $x1 $y2
+  }
+  if {$width - $x2 < $gap_limit} {
+    keep_out $x2 $y1 $width $y2
+  }
+  foreach other $boxes {
+    lassign $other other_name ox1 oy1 ox2 oy2
+    if {$other_name eq $name || $oy1 >= $y2 || $oy2 <= $y1} {
+      continue
+    }
+    if {$ox1 >= $x2 && $ox1 - $x2 < $gap_limit} {
+      keep_out $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]
+    }
+  }
+}
+
+# PINS
+set pin_layer Metal2
+set pin_size {0.3 1.0}
+set pin_margin 1.0
+
+proc pin_x {x} {
+  global width pin_margin site_width
+  set x [expr {min(max($x, $pin_margin), $width - $pin_margin)}]
+  return [expr {round($x / $site_width) * $site_width + $site_width / 2}]
+}
+
+foreach {side pads y} [list south $south_pads 0 north $north_pads $height] {
+  set index 0
+  foreach pad $pads {
+    if {[get_ports -quiet $pad] ne ""} {
+      place_pin -pin_name $pad -layer $pin_layer -location [list [pin_x [pad_pin_x $side $index $width]] $y] \
+        -pin_size $pin_size -force_to_die_boundary
+    }
+    incr index
+  }
+}
+dict for {pin anchor} $companion_pins {
+  lassign $anchor pad offset
+  set side [expr {$pad in $south_pads ? "south" : "north"}]
+  set pads [set ${side}_pads]
+  set x [expr {[pad_pin_x $side [lsearch -exact $pads $pad] $width] + $offset}]
+  place_pin -pin_name $pin -layer $pin_layer -location [list [pin_x $x] [expr {$side eq "south" ? 0 : $height}]] \
+    -pin_size $pin_size -force_to_die_boundary
+}
+
+# REPORT
+set handle [open $::env(STAGE_DIR)/floorplan.txt w]
+puts $handle [format "%-24s %10.2f" width_um $width]
+puts $handle [format "%-24s %10.2f" height_um $height]
+puts $handle [format "%-24s %10.2f" formula_height_um $formula_height]
+puts $handle [format "%-24s %10.1f" cells_macros_um2 $area]
+puts $handle [format "%-24s %10.1f" utilization_pct [expr {100.0 * $area / ($width * $height)}]]
+foreach macro $boxes {
+  puts $handle [format "%-32s %9.2f %9.2f %9.2f %9.2f %s" {*}$macro]
+}
+close $handle
+
+write_db $::env(STAGE_DIR)/floorplan.odb

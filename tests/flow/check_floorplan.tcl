@@ -1,0 +1,303 @@
+set root [file normalize [file dirname [info script]]/../..]
+source $root/flow/common.tcl
+source $root/flow/pads.tcl
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# TARGETS
+set utilization_target 52.0
+set utilization_allowance {-2.0 8.0}             ;# placement buffers on top of the target
+set width_target 2720.0
+set pad_tolerance 1.0
+set channel_target 160.0
+set channel_tolerance 5.0
+set edge_limit 15.0
+set halo_max 10.0
+set gap_limit 40.0
+set top_signal_layer Metal5
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width - $width_target) > 0.01} {
+  fail "block width $width um, not $width_target"
+}
+if {[$die yMin] != [$core yMin] || [$die yMax] != [$core yMax]} {
+  fail "rows do not fill the block's height"
+}
+if {abs(fmod($height + 1e-6, 3.78)) > 1e-3} {
+  fail "height $height um is not a whole number of rows"
+}
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
+lassign $utilization_allowance below above
+if {$utilization < $utilization_target + $below || $utilization > $utilization_target + $above} {
+  fail "utilization [format %.1f $utilization]% outside [expr {$utilization_target + $below}]..[expr {$utilization_target + $above}]%"
+}
+
+# MACROS
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set macros [string map {\\/ /} [$inst getName]] \
+      [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
+  }
+}
+foreach name {u_cal0/u_table/u_macro u_cal1/u_table/u_macro u_rebinner/u_bin0/u_macro u_rebinner/u_bin1/u_macro
+    u_rebinner/u_bin2/u_macro u_metric_fifo/u_fifo0/u_macro u_metric_fifo/u_fifo1/u_macro u_metric_fifo/u_fifo2/u_macro} {
+  if {![dict exists $macros $name]} {
+    fail "macro $name not found"
+    dict set macros $name {0 0 0 0 none}
+  }
+}
+
+# Calibration tables: over their port's pads, on the south edge, pins north
+foreach {name first last} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
+  lassign [dict get $macros $name] x1 y1 x2 y2 orientation
+  set centre [expr {([pad_pin_x south [lsearch -exact $south_pads $first] $width] + \
+    [pad_pin_x south [lsearch -exact $south_pads $last] $width]) / 2}]
+  if {abs(($x1 + $x2) / 2 - $centre) > $pad_tolerance} {
+    fail "$name centred at [expr {($x1 + $x2) / 2}], its pads at $centre"
+  }
+  if {$y1 > $edge_limit} {
+    fail "$name stands $y1 um above the south edge"
+  }
+  if {$orientation ne "MX"} {
+    fail "$name is $orientation, pins must face north (MX)"
+  }
+}
+
+# Two-port rows: re-binner on the north edge facing south, FIFO below facing north
+set bins {}
+set fifos {}
+foreach index {0 1 2} {
+  lappend bins [dict get $macros u_rebinner/u_bin$index/u_macro]
+  lappend fifos [dict get $macros u_metric_fifo/u_fifo$index/u_macro]
+}
+foreach row [list $bins $fifos] orientation {R0 MX} label {re-binner FIFO} {
+  set previous ""
+  foreach box $row {
+    lassign $box x1 y1 x2 y2 actual
+    if {$actual ne $orientation} {
+      fail "$label macro at ($x1 $y1) is $actual, not $orientation"
+    }
+    if {$previous ne ""} {
+      lassign $previous px1 py1 px2 py2
+      if {abs($py1 - $y1) > 0.01 || $x1 - $px2 > 1.0 || $x1 < $px2} {
+        fail "$label macros at ($px1 $py1) and ($x1 $y1) do not stand side by side in one row"
+      }
+    }
+    set previous $box
+  }
+}
+lassign [lindex $bins 0] x1 bin_bottom x2 bin_top
+lassign [lindex $fifos 0] x1 fifo_bottom x2 fifo_top
+if {$height - $bin_top > $edge_limit} {
+  fail "re-binner row ends [expr {$height - $bin_top}] um below the north edge"
+}
+if {$width - [lindex [lindex $bins 2] 2] > $edge_limit} {
+  fail "re-binner row is not on the east edge"
+}
+if {abs($bin_bottom - $fifo_top - $channel_target) > $channel_tolerance} {
+  fail "channel between the macro rows is [expr {$bin_bottom - $fifo_top}] um, not $channel_target"
+}
+foreach bin $bins fifo $fifos {
+  if {abs([lindex $bin 0] - [lindex $fifo 0]) > 0.01} {
+    fail "FIFO macro at [lindex $fifo 0] is not under its re-binner macro at [lindex $bin 0]"
+  }
+}
+
+# HALOS
+# No cell within the halo of a macro; on the channel sides the halo is 10 um at most, so rows
+# must start within one row of it.
+set macro_boxes [dict values $macros]
+foreach inst $cells {
+  set box [$inst getBBox]
+  set cx1 [um [$box xMin]]
+  set cy1 [um [$box yMin]]
+  set cx2 [um [$box xMax]]
+  set cy2 [um [$box yMax]]
+  foreach macro $macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    if {$cx2 > $x1 - $halo_max + 0.01 && $cx1 < $x2 + $halo_max - 0.01 && $cy2 > $y1 - $halo_max + 0.01 && $cy1 < $y2 + $halo_max - 0.01} {
+      fail "cell [$inst getName] lies within $halo_max um of the macro at ($x1 $y1)"
+      break
+    }
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+foreach {face y_face direction} [list "re-binner" $bin_bottom -1 "FIFO" $fifo_top 1] {
+  set nearest 1e9
+  foreach row $rows {
+    lassign $row x1 y1 x2 y2
+    if {$x2 <= [lindex [lindex $bins 0] 0] || $x1 >= $width} {
+      continue
+    }
+    set distance [expr {$direction > 0 ? $y1 - $y_face : $y_face - $y2}]
+    if {$distance >= 0 && $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $halo_max + 3.78} {
+    fail "first row is $nearest um from the $face face of the channel"
+  }
+}
+
+# KEEP-OUTS
+# Narrow gaps beside a macro's sides without pins hold no cell.
+set gaps {}
+foreach macro $macro_boxes {
+  lassign $macro x1 y1 x2 y2 orientation
+  set pin_side [expr {$orientation eq "MX" ? "north" : "south"}]
+  if {$pin_side ne "south" && $y1 > 0 && $y1 < $gap_limit} {
+    lappend gaps [list $x1 0 $x2 $y1]
+  }
+  if {$pin_side ne "north" && $height - $y2 > 0 && $height - $y2 < $gap_limit} {
+    lappend gaps [list $x1 $y2 $x2 $height]
+  }
+  foreach other $macro_boxes {
+    lassign $other ox1 oy1 ox2 oy2
+    if {$ox1 > $x2 && $ox1 - $x2 < $gap_limit && $oy1 < $y2 && $oy2 > $y1} {
+      lappend gaps [list $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]]
+    }
+  }
+}
+foreach inst $cells {
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  foreach gap $gaps {
+    lassign $gap x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      fail "cell [$inst getName] stands in the keep-out ($x1 $y1 $x2 $y2)"
+      break
+    }
+  }
+}
+
+# PINS
+# Each port on the edge of its pad, at the pad's x.
+set expected [dict create]
+foreach side {south north} {
+  set pads [set ${side}_pads]
+  set index 0
+  foreach pad $pads {
+    dict set expected $pad [list $side [pad_pin_x $side $index $width]]
+    incr index
+  }
+}
+dict for {pin anchor} $companion_pins {
+  lassign $anchor pad offset
+  lassign [dict get $expected $pad] side x
+  dict set expected $pin [list $side [expr {$x + $offset}]]
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $expected $name]} {
+    fail "port $name has no pad"
+    continue
+  }
+  lassign [dict get $expected $name] side x
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set on_edge [expr {$side eq "south" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
+    if {!$on_edge} {
+      fail "port $name is not on the $side edge"
+    }
+    set x [expr {min(max($x, 1.0), $width - 1.0)}]
+    if {abs($pin_x - $x) > $pad_tolerance} {
+      fail "port $name at x = $pin_x, its pad at $x"
+    }
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getRoutingLevel]
+      if {$layer > [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]} {
+        fail "port $name on [[$shape getTechLayer] getName], above $top_signal_layer"
+      }
+    }
+  }
+}
+
+# ROUTING LAYERS
+# No signal wire above Metal5, and the flow never allows one; supplies stop at TopMetal1.
+set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+          fail "supply wire of [$net getName] on TopMetal2"
+          break
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set levels {}
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia]} {
+        lappend levels [[$shape getTechLayer] getRoutingLevel]
+      }
+    }
+    foreach layer [lsort -unique $levels] {
+      if {$layer > $top_level} {
+        fail "net [$net getName] is routed above $top_signal_layer"
+      }
+    }
+  }
+}
+foreach script [glob $root/flow/*.tcl] {
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  foreach {match top} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+\S+-(\S+)} $text] {
+    if {[[[ord::get_db_tech] findLayer $top] getRoutingLevel] > $top_level} {
+      fail "[file tail $script] routes signals up to $top"
+    }
+  }
+}
+
+puts [format "utilization %.1f%%, height %.2f um, channel %.2f um" $utilization $height [expr {$bin_bottom - $fifo_top}]]
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures in $::env(ODB)"
+  exit 1
+}
+puts "check_floorplan: clean ($::env(ODB))"
