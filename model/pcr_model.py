@@ -628,8 +628,8 @@ def summary(result):
         f"events behind the drain {result.behind}  token margin faults {result.margin_faults}",
     ]
     for entry in result.locks:
-        lines.append(f"lock at h {entry.h_lock} from event {entry.first} (symbol {entry.symbol})"
-                     f" to event {entry.last} (symbol {entry.end})")
+        end = "held at the end" if entry.last is None else f"to event {entry.last} (symbol {entry.end})"
+        lines.append(f"lock at h {entry.h_lock} from event {entry.first} (symbol {entry.symbol}) {end}")
     return "\n".join(lines)
 
 
