@@ -108,19 +108,21 @@ module pcr_chip (
     sg13g2_IOPadIn       u_pad_ev1_data7 (.pad(ev1_data[7]), .p2c(ev1_data_in[7]));
 
     // SLOT-METRIC PORT
-    // The 30 mA driver keeps the edge at the 10 pF board load near 2.4 ns at the slow corner, a quarter of
-    // the DDR bit. All ten outputs use it, so the forwarded clock and its data see matched pad delays.
+    // At the 10 pF board load the 16 mA driver's edge is 3.8 ns at the slow corner, well inside the 10 ns
+    // DDR bit, where the 4 mA driver's takes 14 ns. The 30 mA driver is faster still, but its layout has
+    // Metal1 pins off the 5 nm grid, which the kit's DRC deck flags. All ten outputs use one drive, so the
+    // forwarded clock and its data see matched pad delays.
     sg13g2_IOPadIn       u_pad_sm_refclk (.pad(sm_refclk), .p2c(sm_refclk_in));
-    sg13g2_IOPadOut30mA  u_pad_sm_clk (.pad(sm_clk), .c2p(sm_clk_out));
-    sg13g2_IOPadOut30mA  u_pad_sm_valid (.pad(sm_valid), .c2p(sm_valid_out));
-    sg13g2_IOPadOut30mA  u_pad_sm_data0 (.pad(sm_data[0]), .c2p(sm_data_out[0]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data1 (.pad(sm_data[1]), .c2p(sm_data_out[1]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data2 (.pad(sm_data[2]), .c2p(sm_data_out[2]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data3 (.pad(sm_data[3]), .c2p(sm_data_out[3]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data4 (.pad(sm_data[4]), .c2p(sm_data_out[4]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data5 (.pad(sm_data[5]), .c2p(sm_data_out[5]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data6 (.pad(sm_data[6]), .c2p(sm_data_out[6]));
-    sg13g2_IOPadOut30mA  u_pad_sm_data7 (.pad(sm_data[7]), .c2p(sm_data_out[7]));
+    sg13g2_IOPadOut16mA  u_pad_sm_clk (.pad(sm_clk), .c2p(sm_clk_out));
+    sg13g2_IOPadOut16mA  u_pad_sm_valid (.pad(sm_valid), .c2p(sm_valid_out));
+    sg13g2_IOPadOut16mA  u_pad_sm_data0 (.pad(sm_data[0]), .c2p(sm_data_out[0]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data1 (.pad(sm_data[1]), .c2p(sm_data_out[1]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data2 (.pad(sm_data[2]), .c2p(sm_data_out[2]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data3 (.pad(sm_data[3]), .c2p(sm_data_out[3]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data4 (.pad(sm_data[4]), .c2p(sm_data_out[4]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data5 (.pad(sm_data[5]), .c2p(sm_data_out[5]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data6 (.pad(sm_data[6]), .c2p(sm_data_out[6]));
+    sg13g2_IOPadOut16mA  u_pad_sm_data7 (.pad(sm_data[7]), .c2p(sm_data_out[7]));
 
     // SPI
     sg13g2_IOPadIn       u_pad_spi_sclk (.pad(spi_sclk), .p2c(spi_sclk_in));
@@ -132,10 +134,10 @@ module pcr_chip (
     sg13g2_IOPadIn       u_pad_test_mode (.pad(test_mode), .p2c(test_mode_in));
     sg13g2_IOPadIn       u_pad_scan_en (.pad(scan_en), .p2c(scan_en_in));
     sg13g2_IOPadIn       u_pad_bist_mode (.pad(bist_mode), .p2c(bist_mode_in));
-    sg13g2_IOPadOut30mA  u_pad_bist_pass (.pad(bist_pass), .c2p(bist_pass_out));
-    sg13g2_IOPadOut30mA  u_pad_bist_fail (.pad(bist_fail), .c2p(bist_fail_out));
-    sg13g2_IOPadOut30mA  u_pad_lock_slot (.pad(lock_slot), .c2p(lock_slot_out));
-    sg13g2_IOPadOut30mA  u_pad_lock_sym (.pad(lock_sym), .c2p(lock_sym_out));
+    sg13g2_IOPadOut16mA  u_pad_bist_pass (.pad(bist_pass), .c2p(bist_pass_out));
+    sg13g2_IOPadOut16mA  u_pad_bist_fail (.pad(bist_fail), .c2p(bist_fail_out));
+    sg13g2_IOPadOut16mA  u_pad_lock_slot (.pad(lock_slot), .c2p(lock_slot_out));
+    sg13g2_IOPadOut16mA  u_pad_lock_sym (.pad(lock_sym), .c2p(lock_sym_out));
 
     // SUPPLIES
     // Supply pads have no signal pin, so keep stops synthesis from removing them.

@@ -61,7 +61,7 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 # PAD OUTPUTS
 [[timing.macro_pin]]
 name = ["u_pad_sm_clk/pad", "u_pad_sm_valid/pad", "u_pad_sm_data*/pad", "u_pad_spi_miso/pad", "u_pad_bist_pass/pad", "u_pad_bist_fail/pad", "u_pad_lock_slot/pad", "u_pad_lock_sym/pad"]
-reason = "Every output drives the board's 10 pF. The pads' Liberty limits (2.6 pF and 1.2 ns at most) lie below that load, while their delay tables reach 10 pF (tri-state) and 30 pF (30 mA output)."
+reason = "Every output drives the board's 10 pF. The pads' own limits (2.1 pF for sg13g2_IOPadOut16mA and 2.2 pF for sg13g2_IOPadTriOut16mA at the slow corner, 1.2 ns transition by default) lie below that load, while their delay tables reach 15 pF and 10 pF."
 
 # CROSSINGS
 # Inside pcr_core every one of these reaches its synchronizer, which that level's own sign-off checks.
@@ -82,6 +82,11 @@ from = ["test_mode", "scan_en"]
 reason = "Test straps, held by the board or tester for a whole session in each mode"
 
 # POWER
-# Each supply is fed at the bond side of its five pads, where the bond wire lands.
+# Each supply is fed at the centres of its five bond pads, as flow/chip_floorplan.tcl places them for the current
+# core outline (it writes these lines again into its build folder).
 [power]
 mode = "func"
+sources.VDD = [["TopMetal2", 1000.0, 1185.0], ["TopMetal2", 105.0, 564.0], ["TopMetal2", 105.0, 806.0], ["TopMetal2", 1801.0, 1185.0], ["TopMetal2", 3337.0, 564.0]]
+sources.VSS = [["TopMetal2", 105.0, 484.0], ["TopMetal2", 1080.0, 1185.0], ["TopMetal2", 1641.0, 1185.0], ["TopMetal2", 3337.0, 484.0], ["TopMetal2", 3337.0, 805.0]]
+sources.IOVDD = [["TopMetal2", 105.0, 645.0], ["TopMetal2", 1160.0, 105.0], ["TopMetal2", 1480.0, 1185.0], ["TopMetal2", 2121.0, 105.0], ["TopMetal2", 3337.0, 724.0]]
+sources.IOVSS = [["TopMetal2", 105.0, 726.0], ["TopMetal2", 1241.0, 105.0], ["TopMetal2", 1961.0, 1185.0], ["TopMetal2", 3082.0, 105.0], ["TopMetal2", 3337.0, 644.0]]
