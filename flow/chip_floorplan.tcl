@@ -40,7 +40,7 @@ proc place_row {row pads edge_length} {
         place_pad -row $row -location $offset $pad
         set offset [expr {$offset + $::pad_pitch}]
         if {$next ne "" && [joint_after $pad $next]} {
-            place_pad -master $::joint_filler -row $row -location $offset "${pad}_joint"
+            place_pad -master $::joint_filler -row $row -location $offset "io_joint_[string range $pad 6 end]"
             set offset [expr {$offset + $::joint_width}]
         }
     }
