@@ -9,19 +9,24 @@ set corner_libs [dict create \
     fast {sg13g2_io_fast_1p32V_3p6V_m40C sg13g2_stdcell_fast_1p32V_m40C}]
 lassign [dict get $corner_libs $role] io_lib cell_lib
 
-# DESIGN
-read_db $::env(CHIP_BUILD)/floorplan/pcr_chip.odb
-read_liberty $cell_dir/$cell_lib.lib
-read_liberty $io_dir/$io_lib.lib
+# CORE BUDGETS
+# The core's SDC gives, for each clock edge and data edge, the window of its event inputs and slot-metric outputs.
+set core_sdc [read [open constraints/pcr_core/mission.sdc]]
+regexp {set event_budget \[dict create (.*?)\]\n} $core_sdc -> event_text
+regexp {set metric_budget \[dict create (.*?)\]\n} [read [open constraints/pcr_core/func.sdc]] -> metric_text
+set event_budget [dict get [dict create {*}[string map {\\\n " "} $event_text]] $role]
+set metric_budget [dict get [dict create {*}[string map {\\\n " "} $metric_text]] $role]
 
 # CORE BOUNDARY
-# pcr_core has no timing view yet. A cell with its pins and directions alone makes them valid start and end points.
+# pcr_core has no timing view yet. A cell with its pins stands in for it, and the event inputs get setup and hold
+# checks that equal the core's budgets: a byte may arrive from min to max after the clock edge that launched it,
+# which is a setup check a full period after that edge and a hold check at it.
 set boundary $::env(CHIP_BUILD)/notes/pcr_core_boundary.lib
 file mkdir [file dirname $boundary]
 set buses [dict create]
-foreach mterm [[[ord::get_db] findMaster pcr_core] getMTerms] {
-    set name [$mterm getName]
-    set direction [string tolower [$mterm getIoType]]
+set abstract [read [open $::env(CHIP_BUILD)/core/pcr_core.lef]]
+foreach {match name direction} [regexp -all -inline {PIN (\S+)\s+DIRECTION (\w+)} $abstract] {
+    set direction [string tolower $direction]
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
         dict set buses $base direction $direction
         dict lappend buses $base bits $bit
@@ -49,29 +54,54 @@ dict for {name fields} $buses {
     if {[dict get $fields direction] eq "input"} {
         puts $handle "      capacitance : 0.005;"
     }
+    if {[regexp {^(ev[01]_clk|sm_refclk)$} $name]} {
+        puts $handle "      clock : true;"
+    }
+    if {$name eq "sm_clk"} {
+        puts $handle "      timing () {"
+        puts $handle "        related_pin : \"sm_refclk\";"
+        puts $handle "        timing_sense : positive_unate;"
+        puts $handle "        cell_rise (scalar) { values (\"0.0\"); }"
+        puts $handle "        cell_fall (scalar) { values (\"0.0\"); }"
+        puts $handle "        rise_transition (scalar) { values (\"0.1\"); }"
+        puts $handle "        fall_transition (scalar) { values (\"0.1\"); }"
+        puts $handle "      }"
+    }
+    if {[regexp {^(ev[01])_(data|valid)$} $name -> port]} {
+        foreach {clock_edge data_edge max min} $event_budget {
+            set check($clock_edge,$data_edge,setup) [expr {20.0 - $max}]
+            set check($clock_edge,$data_edge,hold) $min
+        }
+        foreach clock_edge {rise fall} {
+            foreach kind {setup hold} {
+                puts $handle "      timing () {"
+                puts $handle "        related_pin : \"${port}_clk\";"
+                puts $handle "        timing_type : ${kind}_[string map {rise rising fall falling} $clock_edge];"
+                puts $handle "        rise_constraint (scalar) { values (\"$check($clock_edge,rise,$kind)\"); }"
+                puts $handle "        fall_constraint (scalar) { values (\"$check($clock_edge,fall,$kind)\"); }"
+                puts $handle "      }"
+            }
+        }
+    }
     puts $handle "    }"
 }
 puts $handle "  }"
 puts $handle "}"
 close $handle
+
+# DESIGN
+read_liberty $cell_dir/$cell_lib.lib
+read_liberty $io_dir/$io_lib.lib
 read_liberty $boundary
+read_db $::env(CHIP_BUILD)/floorplan/pcr_chip.odb
 source $platform/setRC.tcl
 estimate_parasitics -placement
-
-# CORE BUDGETS
-# The core's SDC gives, for each clock edge and data edge, the window of its event inputs and slot-metric outputs.
-set core_sdc [read [open constraints/pcr_core/mission.sdc]]
-regexp {set event_budget \[dict create (.*?)\]\n} $core_sdc -> event_text
-regexp {set metric_budget \[dict create (.*?)\]\n} [read [open constraints/pcr_core/func.sdc]] -> metric_text
-set event_budget [dict get [dict create {*}[string map {\\\n " "} $event_text]] $role]
-set metric_budget [dict get [dict create {*}[string map {\\\n " "} $metric_text]] $role]
 
 # CLOCKS
 create_clock -name ev0_clk -period 20.0 [get_ports ev0_clk]
 create_clock -name ev1_clk -period 20.0 [get_ports ev1_clk]
-# The core's forwarded clock pin stands for the slot-metric clock, so its own insertion is left out.
-create_clock -name sm_core -period 20.0 [get_pins u_core/sm_clk]
-create_generated_clock -name sm_clk -source [get_pins u_core/sm_clk] -divide_by 1 [get_ports sm_clk]
+create_clock -name sm_refclk -period 20.0 [get_ports sm_refclk]
+create_generated_clock -name sm_clk -source [get_ports sm_refclk] -master_clock sm_refclk -divide_by 1 [get_ports sm_clk]
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -81,29 +111,22 @@ set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
 # EVENT PORTS
-# Chip pins as in the chip's SDC. At the core pins the core's window counts from the same clock edge at its
-# clock pin, so it is checked as an output delay against that pin, a full period later for setup.
+# Chip pins as in the chip's SDC, and at the core pins the boundary cell's checks.
 foreach port {ev0 ev1} {
     set inputs [get_ports "${port}_valid ${port}_data[*]"]
     set_input_delay -clock ${port}_clk -max 4.5 $inputs
     set_input_delay -clock ${port}_clk -min 1.0 $inputs
     set_input_delay -clock ${port}_clk -clock_fall -max 4.5 -add_delay $inputs
     set_input_delay -clock ${port}_clk -clock_fall -min 1.0 -add_delay $inputs
-    set core_pins [get_pins "u_core/${port}_valid u_core/${port}_data[*]"]
-    set reference [get_pins u_core/${port}_clk]
-    foreach {clock_edge data_edge max min} $event_budget {
-        set edge_option [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
-        set_output_delay -clock ${port}_clk {*}$edge_option -reference_pin $reference -$data_edge -max [expr {20.0 - $max}] -add_delay $core_pins
-        set_output_delay -clock ${port}_clk {*}$edge_option -reference_pin $reference -$data_edge -min [expr {-$min}] -add_delay $core_pins
-    }
-    # A byte is checked only against the edge that launched it.
-    set_false_path -rise_from [get_clocks ${port}_clk] -fall_to [get_clocks ${port}_clk] -to $core_pins
-    set_false_path -fall_from [get_clocks ${port}_clk] -rise_to [get_clocks ${port}_clk] -to $core_pins
+    # A byte is checked only against the edge that launched it. The core pins are the port clock's only endpoints.
+    set_false_path -rise_from [get_clocks ${port}_clk] -fall_to [get_clocks ${port}_clk]
+    set_false_path -fall_from [get_clocks ${port}_clk] -rise_to [get_clocks ${port}_clk]
 }
 
 # SLOT-METRIC PORT
-# The core launches each byte on an edge of its sm_clk pin. Its budget bounds the byte by the next edge for
-# setup and by the launching edge for hold.
+# The core launches each byte on an edge of its sm_clk pin, which the boundary cell passes from sm_refclk with no
+# delay, so the input pad's unequal rise and fall stay in both the data and the forwarded clock. The core's budget
+# bounds the byte by the next edge for setup and by the launching edge for hold.
 set core_outputs [get_pins {u_core/sm_valid u_core/sm_data[*]}]
 foreach {clock_edge data_edge max min} $metric_budget {
     set budget_max($clock_edge,$data_edge) $max
@@ -114,8 +137,8 @@ foreach launch {rise fall} capture {fall rise} {
     foreach data_edge {rise fall} {
         set latest [expr {10.0 - $budget_max($capture,$data_edge)}]
         set earliest [expr {-$budget_min($launch,$data_edge)}]
-        set_input_delay -clock sm_core {*}$edge_option -$data_edge -max $latest -add_delay $core_outputs
-        set_input_delay -clock sm_core {*}$edge_option -$data_edge -min $earliest -add_delay $core_outputs
+        set_input_delay -clock sm_refclk {*}$edge_option -reference_pin [get_pins u_core/sm_clk] -$data_edge -max $latest -add_delay $core_outputs
+        set_input_delay -clock sm_refclk {*}$edge_option -reference_pin [get_pins u_core/sm_clk] -$data_edge -min $earliest -add_delay $core_outputs
     }
 }
 set sm_outputs [get_ports {sm_valid sm_data[*]}]
@@ -141,7 +164,7 @@ puts $report "pad delays in ns (rise fall), early and late, before derating"
 foreach {instance from to} {
     u_pad_ev0_clk pad p2c  u_pad_ev0_data0 pad p2c  u_pad_ev0_data7 pad p2c
     u_pad_ev1_clk pad p2c  u_pad_ev1_data0 pad p2c  u_pad_ev1_data7 pad p2c
-    u_pad_sm_clk c2p pad  u_pad_sm_data0 c2p pad  u_pad_sm_data7 c2p pad  u_pad_sm_valid c2p pad
+    u_pad_sm_refclk pad p2c  u_pad_sm_clk c2p pad  u_pad_sm_data0 c2p pad  u_pad_sm_data7 c2p pad  u_pad_sm_valid c2p pad
 } {
     puts $report [format "  %-16s min %s  max %s" $instance [arc $instance $from $to min] [arc $instance $from $to max]]
 }
@@ -149,6 +172,47 @@ puts $report ""
 puts $report "core budgets from the core's SDC ($role): event {clock_edge data_edge max min} $event_budget"
 puts $report "  slot-metric {clock_edge data_edge max min} $metric_budget"
 puts $report ""
+proc slack_of {args} {
+    sta::redirect_string_begin
+    report_checks {*}$args -digits 3 -format end
+    set text [sta::redirect_string_end]
+    if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        return "none"
+    }
+    return $slack
+}
+
+# WINDOWS BY EDGE
+# Event rows: the window that the core's ports must accept after each clock edge at its pin, and the core budget.
+# Slot-metric rows: the lag of a byte behind the launching sm_clk edge at the core's pin that keeps the chip pins
+# within their window, and the lag that the core's budget allows.
+puts $report "case                         setup   hold    needed at core pins     core budget"
+foreach clock_edge {rise fall} {
+    foreach data_edge {rise fall} {
+        foreach row [lmap {a b c d} $event_budget {list $a $b $c $d}] {
+            if {[lindex $row 0] eq $clock_edge && [lindex $row 1] eq $data_edge} {
+                lassign [lrange $row 2 3] max min
+            }
+        }
+        set endpoints [get_pins {u_core/ev0_valid u_core/ev0_data[*]}]
+        set setup [slack_of -${clock_edge}_from [get_clocks ev0_clk] -${data_edge}_to $endpoints -path_delay max]
+        set hold [slack_of -${clock_edge}_from [get_clocks ev0_clk] -${data_edge}_to $endpoints -path_delay min]
+        puts $report [format "event  clock %-4s data %-4s %7.3f %7.3f   %6.3f .. %6.3f     %6.3f .. %6.3f" \
+            $clock_edge $data_edge $setup $hold [expr {$min + $hold}] [expr {$max - $setup}] $min $max]
+    }
+}
+foreach launch {rise fall} capture {fall rise} {
+    foreach data_edge {rise fall} {
+        set latest [expr {10.0 - $budget_max($capture,$data_edge)}]
+        set earliest [expr {-$budget_min($launch,$data_edge)}]
+        set setup [slack_of -${launch}_from [get_clocks sm_refclk] -${data_edge}_to $sm_outputs -path_delay max]
+        set hold [slack_of -${launch}_from [get_clocks sm_refclk] -${data_edge}_to $sm_outputs -path_delay min]
+        puts $report [format "metric clock %-4s data %-4s %7.3f %7.3f   %6.3f .. %6.3f     %6.3f .. %6.3f" \
+            $launch $data_edge $setup $hold [expr {$earliest - $hold}] [expr {$latest + $setup}] $earliest $latest]
+    }
+}
+puts $report ""
+
 set core_inputs [get_pins {u_core/ev*_valid u_core/ev*_data[*]}]
 set chip_outputs [get_ports {sm_valid sm_data[*]}]
 foreach label {"event setup at core pins" "event hold at core pins" "slot-metric setup at chip pins" "slot-metric hold at chip pins"} \
