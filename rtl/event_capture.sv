@@ -8,15 +8,14 @@ module event_capture (
     output logic [15:0] word_o
 );
 
-    logic       high_valid_q;
-    logic [7:0] high_byte_q;
-    logic       word_valid_q;
+    logic        high_valid_q;
+    logic [7:0]  high_byte_q;
+    logic [7:0]  low_byte_q;
+    logic        word_valid_q;
     logic [15:0] word_q;
 
     // HIGH BYTE AND VALID
-    // The TDC launches the high byte with the rising edge and holds it until after the falling edge,
-    // so the falling edge is the one that samples it.
-    always_ff @(negedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             high_valid_q <= 1'b0;
         end else begin
@@ -24,11 +23,16 @@ module event_capture (
         end
     end
 
-    always_ff @(negedge clk_i) begin
+    always_ff @(posedge clk_i) begin
         high_byte_q <= data_i;
     end
 
-    // LOW BYTE AND WORD
+    // LOW BYTE
+    always_ff @(negedge clk_i) begin
+        low_byte_q <= data_i;
+    end
+
+    // WORD
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             word_valid_q <= 1'b0;
@@ -38,7 +42,7 @@ module event_capture (
     end
 
     always_ff @(posedge clk_i) begin
-        word_q <= {high_byte_q, data_i};
+        word_q <= {high_byte_q, low_byte_q};
     end
 
     assign word_valid_o = word_valid_q;
