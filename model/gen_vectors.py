@@ -20,7 +20,6 @@ SPI_WRITE_NS = 3500
 CONFIG_MARGIN_NS = 20000
 DRAIN_MARGIN_NS = 10000
 LEAD_EDGES = 10
-CHECK = True
 
 FLAG_RECORDS = 1
 FLAG_COUNTERS = 2
@@ -186,7 +185,7 @@ def deliver(rng, port_photons, full_edges, filler_pixel):
     edge = max(3, math.ceil(queue[0].raw / model.CYCLE_TU)) if queue else full_edges[0]
     if full_edges:
         edge = min(edge, full_edges[0])
-    lost = 0
+    full_set = set(full_edges)
     for photon in queue:
         roll = rng.random()
         if roll < 0.1:
@@ -197,12 +196,11 @@ def deliver(rng, port_photons, full_edges, filler_pixel):
             photon.latency = rng.randrange(model.L_MAX - model.CYCLE_TU + 1)
     while queue or (full_edges and edge <= full_edges[-1]):
         now = model.CYCLE_TU * edge
-        full = bool(full_edges) and full_edges[0] <= edge <= full_edges[-1]
+        full = edge in full_set
         if full:
             protect(queue, now)
         while queue and now - queue[0].raw > model.L_MAX:
             queue.popleft()
-            lost += 1
         head = queue[0] if queue else None
         ready = head is not None and head.raw <= now and (
             full or now >= min(head.raw + head.latency, model.CYCLE_TU * math.floor((head.raw + model.L_MAX) / model.CYCLE_TU)))
@@ -294,7 +292,7 @@ def build(scenario):
     end_ns = math.ceil((last_edge + scenario.tail_edges) * period_ns) + DRAIN_MARGIN_NS
     sent = tuple(port[:len(words[number])] for number, port in enumerate(ports))
     built = Built(scenario, writes, words, result, records, start_edge, end_ns, boundaries, sent)
-    if CHECK: check(built)
+    check(built)
     return built
 
 
