@@ -269,9 +269,12 @@ each symbol ``m_0, m_0 + 1, ...`` up to ``m_end - 1``, in order, with no gap,
 including symbols with no event (all zero). A record is the 16 counts of its
 symbol, slot 0 in bits 2:0 up to slot 15 in bits 47:45.
 
-An event whose symbol lies 128 or more symbols behind the next record to leave
-(modulo 256) is late. It is dropped and counted (``LATE``). Under the interface
-above this does not happen.
+An event of symbol ``m`` is late when ``(m - D) mod 256 >= 128``, where ``D``
+is the symbol of the next record to leave, that is when it lies 1 to 128
+symbols behind ``D``. It is dropped and counted (``LATE``). Within a lock this
+does not happen under the interface above. Right after a lock starts, an
+event of symbol ``m_0 - 1`` can still come (disorder and the loop's phase
+step), and it is late.
 
 Drain
 ~~~~~
