@@ -17,30 +17,32 @@ create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 set_max_fanout 8 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_input_transition 1.0 [all_inputs]
+# Every input comes through a pad, which sees the board's 1.0 ns edges.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs]
 set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
 
 # EVENT PORTS
 # The chip's budget is 1.0 to 4.5 ns after each evN_clk edge at the pins. At this block's ports
-# it shifts by the input pads' delays, which differ between rise and fall by about 1.1 ns:
+# it moves by the input pads' delays, whose rise and fall differ by about 1.1 ns, so each clock
+# edge gets its own window, covering data that rises or falls:
 #   max = 4.5 + latest data pad delay - earliest clock pad delay of that clock edge
 #   min = 1.0 + earliest data pad delay - latest clock pad delay of that clock edge
 # sg13g2_IOPadIn with 1.0 ns at the pad and 10 to 50 fF behind it (scripts/pad_budgets.tcl):
 #   slow    rise 0.112..0.163  fall 1.227..1.298
 #   typical rise 0.072..0.103  fall 1.048..1.093
 #   fast    rise 0.045..0.066  fall 0.916..0.945
-# Values are {clock_edge data_edge max min} in ns.
+# Values are {max min} for the rising and then the falling clock edge, in ns.
 set event_budget [dict create \
-  slow    {rise rise 4.550 0.950 rise fall 5.686 2.064 fall rise 3.436 -0.185 fall fall 4.571 0.929} \
-  typical {rise rise 4.531 0.969 rise fall 5.521 1.945 fall rise 3.556 -0.021 fall fall 4.546 0.954} \
-  fast    {rise rise 4.521 0.979 rise fall 5.400 1.850 fall rise 3.650 0.100 fall fall 4.530 0.971}]
+  slow    {5.686 0.950 4.571 -0.185} \
+  typical {5.521 0.969 4.546 -0.021} \
+  fast    {5.400 0.979 4.530 0.100}]
+lassign [dict get $event_budget $role] rise_max rise_min fall_max fall_min
 foreach port {0 1} {
   set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
-  foreach {clock_edge data_edge max min} [dict get $event_budget $role] {
-    set edge_option [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
-    set_input_delay -clock ev${port}_clk {*}$edge_option -$data_edge -max $max -add_delay $inputs
-    set_input_delay -clock ev${port}_clk {*}$edge_option -$data_edge -min $min -add_delay $inputs
-  }
+  set_input_delay -clock ev${port}_clk -max $rise_max $inputs
+  set_input_delay -clock ev${port}_clk -min $rise_min $inputs
+  set_input_delay -clock ev${port}_clk -clock_fall -max $fall_max -add_delay $inputs
+  set_input_delay -clock ev${port}_clk -clock_fall -min $fall_min -add_delay $inputs
 }
 
 # SPI

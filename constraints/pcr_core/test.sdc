@@ -8,7 +8,8 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_max_fanout 8 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_input_transition 1.0 [all_inputs]
+# Every input comes through a pad, which sees the board's 1.0 ns edges.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs]
 set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
 
 # PORTS
