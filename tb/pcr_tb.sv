@@ -1,0 +1,970 @@
+`timescale 1ns/1ps
+
+module pcr_tb;
+
+    // REGISTERS
+    localparam logic [6:0] ID = 7'h00;
+    localparam logic [6:0] CONTROL = 7'h01;
+    localparam logic [6:0] SOFT_RESET = 7'h02;
+    localparam logic [6:0] STATUS = 7'h03;
+    localparam logic [6:0] LOCK_WINDOW = 7'h07;
+    localparam logic [6:0] LOCK_HYP = 7'h0A;
+    localparam logic [6:0] MERGED_LO = 7'h10;
+    localparam logic [6:0] MERGED_HI = 7'h11;
+    localparam logic [6:0] DROP0 = 7'h12;
+    localparam logic [6:0] DROP1 = 7'h13;
+    localparam logic [6:0] EPOCH_ERR0 = 7'h14;
+    localparam logic [6:0] EPOCH_ERR1 = 7'h15;
+    localparam logic [6:0] LATE = 7'h16;
+    localparam logic [6:0] REC_DROP = 7'h17;
+    localparam logic [6:0] RECORDS_LO = 7'h18;
+    localparam logic [6:0] RECORDS_HI = 7'h19;
+    localparam logic [6:0] TABLE_ADDR = 7'h20;
+    localparam logic [6:0] TABLE_DATA = 7'h21;
+    localparam logic [6:0] BIST_STATUS = 7'h28;
+    localparam logic [6:0] BIST_CYCLES = 7'h29;
+
+    localparam logic [15:0] ID_VALUE = 16'h5043;
+
+    // PINS
+    logic       clk_core = 1'b0;
+    logic       rst_n = 1'b0;
+    logic       sm_refclk = 1'b0;
+    logic       test_mode = 1'b0;
+    logic       scan_en = 1'b0;
+    logic       bist_mode = 1'b0;
+    wire        ev0_clk;
+    wire        ev0_valid;
+    wire  [7:0] ev0_data;
+    wire        ev1_clk;
+    wire        ev1_valid;
+    wire  [7:0] ev1_data;
+    wire        spi_sclk;
+    wire        spi_cs_n;
+    wire        spi_mosi;
+    wire        spi_miso;
+    wire        sm_clk;
+    wire        sm_valid;
+    wire  [7:0] sm_data;
+    wire        bist_pass;
+    wire        bist_fail;
+    wire        lock_slot;
+    wire        lock_sym;
+
+    pcr_chip dut (
+        .clk_core  (clk_core),
+        .rst_n     (rst_n),
+        .ev0_clk   (ev0_clk),
+        .ev0_valid (ev0_valid),
+        .ev0_data  (ev0_data),
+        .ev1_clk   (ev1_clk),
+        .ev1_valid (ev1_valid),
+        .ev1_data  (ev1_data),
+        .sm_refclk (sm_refclk),
+        .spi_sclk  (spi_sclk),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .bist_mode (bist_mode),
+        .sm_clk    (sm_clk),
+        .sm_valid  (sm_valid),
+        .sm_data   (sm_data),
+        .spi_miso  (spi_miso),
+        .bist_pass (bist_pass),
+        .bist_fail (bist_fail),
+        .lock_slot (lock_slot),
+        .lock_sym  (lock_sym)
+    );
+
+    tdc_driver u_tdc0 (
+        .rst_n    (rst_n),
+        .ev_clk   (ev0_clk),
+        .ev_valid (ev0_valid),
+        .ev_data  (ev0_data)
+    );
+
+    tdc_driver u_tdc1 (
+        .rst_n    (rst_n),
+        .ev_clk   (ev1_clk),
+        .ev_valid (ev1_valid),
+        .ev_data  (ev1_data)
+    );
+
+    spi_master u_spi (
+        .spi_sclk (spi_sclk),
+        .spi_cs_n (spi_cs_n),
+        .spi_mosi (spi_mosi),
+        .spi_miso (spi_miso)
+    );
+
+    sm_monitor u_sm (
+        .sm_clk   (sm_clk),
+        .sm_valid (sm_valid),
+        .sm_data  (sm_data)
+    );
+
+    // RUN STATE
+    string   test_name = "workload";
+    string   vector_dir = "tests/cases/vectors";
+    bit      fault_planted = 0;
+    real     core_period_ns = 10.0;
+    real     sm_period_ns = 20.0;
+    int      errors = 0;
+    int      checks = 0;
+    realtime reset_time = 0;
+    realtime watchdog_at = 200us;
+
+    // CHECKS
+    // Printing stops after 40 errors, counting does not.
+    function automatic void fail(input string message);
+        if (errors < 40) $display("ERROR: %t %s", $realtime, message);
+        if (errors == 40) $display("ERROR: further errors are counted only");
+        errors++;
+    endfunction
+
+    function automatic void check(input string what, input longint got, input longint expected);
+        checks++;
+        if (got != expected) begin
+            fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
+        end
+    endfunction
+
+    function automatic void check_true(input string what, input bit condition);
+        checks++;
+        if (!condition) begin
+            fail(what);
+        end
+    endfunction
+
+    task automatic finish_run();
+        errors += u_spi.errors + u_sm.errors;
+        errors += u_tdc0.late_words + u_tdc1.late_words;
+        if (u_tdc0.late_words + u_tdc1.late_words > 0) begin
+            $display("ERROR: %0d words came after their edge", u_tdc0.late_words + u_tdc1.late_words);
+        end
+        $display("%0d checks, %0d errors, %0d SPI frames, %0d records", checks, errors, u_spi.frames,
+                 u_sm.records.size());
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // WATCHDOG
+    initial begin
+        forever begin
+            #10us;
+            if ($realtime > watchdog_at) begin
+                $display("ERROR: watchdog at %t in run %s", $realtime, test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    end
+
+    // CLOCKS
+    initial begin
+        forever begin
+            #(core_period_ns / 2.0 * 1ns);
+            clk_core = ~clk_core;
+        end
+    end
+
+    initial begin
+        #3.3ns;
+        forever begin
+            sm_refclk = 1'b1;
+            #(sm_period_ns / 2.0 * 1ns);
+            sm_refclk = 1'b0;
+            #(sm_period_ns / 2.0 * 1ns);
+        end
+    end
+
+    task automatic start_event_clocks(input int unsigned delay0_ps, input int unsigned delay1_ps);
+        u_tdc0.clock_on = 0;
+        u_tdc1.clock_on = 0;
+        #50ns;
+        u_tdc0.start_delay_ps = delay0_ps;
+        u_tdc1.start_delay_ps = delay1_ps;
+        u_tdc0.clock_on = 1;
+        u_tdc1.clock_on = 1;
+    endtask
+
+    // STATUS PINS
+    // Outside a BIST run the BIST pins must stay low, and no run may see an unknown output after reset.
+    bit bist_pins_expected_low = 1;
+
+    always @(posedge clk_core) begin
+        if (rst_n && bist_pins_expected_low && (bist_pass !== 1'b0 || bist_fail !== 1'b0)) begin
+            fail($sformatf("bist_pass %b bist_fail %b outside BIST", bist_pass, bist_fail));
+            bist_pins_expected_low = 0;
+        end
+    end
+
+    // Window in which the slot-metric port must stay quiet.
+    realtime sm_quiet_from = 0;
+    realtime sm_quiet_until = 0;
+    bit      sm_quiet_clock = 0;              // sm_clk must be low as well
+
+    always @(sm_valid or sm_data or sm_clk) begin
+        if ($realtime >= sm_quiet_from && $realtime < sm_quiet_until) begin
+            if (sm_valid !== 1'b0 || sm_data !== 8'h00 || (sm_quiet_clock && sm_clk !== 1'b0)) begin
+                fail($sformatf("slot-metric port active while held: sm_clk %b sm_valid %b sm_data %h",
+                               sm_clk, sm_valid, sm_data));
+                sm_quiet_until = $realtime;
+            end
+        end
+    end
+
+    // RESET
+    // rst_n rises between edges: release_ps after a rising edge of ev0_clk.
+    task automatic reset_chip(input int unsigned release_ps);
+        rst_n = 1'b0;
+        #200ns;
+        @(posedge ev0_clk);
+        #(release_ps * 1ps);
+        rst_n = 1'b1;
+        reset_time = $realtime;
+        u_sm.clear();
+        #1ps;
+        check("lock_slot after reset", lock_slot, 0);
+        check("lock_sym after reset", lock_sym, 0);
+        check("bist_pass after reset", bist_pass, 0);
+        check("bist_fail after reset", bist_fail, 0);
+    endtask
+
+    // The first frame after every reset is a read, so a lost leading bit shows in the ID.
+    task automatic first_read_id(input string after);
+        logic [15:0] value;
+        u_spi.read(ID, value);
+        check($sformatf("ID read first after %s", after), value, ID_VALUE);
+    endtask
+
+    task automatic read32(input logic [6:0] low_address, output logic [31:0] value);
+        logic [15:0] low;
+        logic [15:0] high;
+        u_spi.read(low_address, low);
+        u_spi.read(low_address + 7'd1, high);
+        value = {high, low};
+    endtask
+
+    task automatic wait_edge(input int port, input int unsigned edge_index);
+        if (port == 0) begin
+            while (u_tdc0.edge_count < edge_index) @(posedge ev0_clk);
+        end else begin
+            while (u_tdc1.edge_count < edge_index) @(posedge ev1_clk);
+        end
+    endtask
+
+    // VECTOR FILES
+    localparam int CONFIG_MAX = 8192;
+    localparam int RECORD_MAX = 1 << 16;
+
+    logic [23:0] config_words [CONFIG_MAX];
+    int          config_total;
+    logic [48:0] record_words [RECORD_MAX];
+    int          record_total;
+    logic [31:0] expect_words [32];
+
+    logic [15:0] table_shadow [2048];
+    bit          table_loaded [2048];
+
+    function automatic string vector_path(input string name, input string kind);
+        return $sformatf("%s/%s.%s.hex", vector_dir, name, kind);
+    endfunction
+
+    task automatic load_vectors(input string name);
+        string path;
+
+        for (int i = 0; i < 32; i++) expect_words[i] = '1;
+        path = vector_path(name, "exp");
+        $readmemh(path, expect_words);
+        for (int i = 0; i <= 16; i++) begin
+            if (expect_words[i] === '1) begin
+                fail($sformatf("%s lacks word %0d", path, i));
+            end
+        end
+
+        for (int i = 0; i < CONFIG_MAX; i++) config_words[i] = '1;
+        path = vector_path(name, "cfg");
+        $readmemh(path, config_words);
+        config_total = 0;
+        while (config_total < CONFIG_MAX && config_words[config_total] !== '1) config_total++;
+
+        for (int i = 0; i < RECORD_MAX; i++) record_words[i] = '0;
+        path = vector_path(name, "rec");
+        $readmemh(path, record_words);
+        record_total = 0;
+        while (record_total < RECORD_MAX && record_words[record_total][48]) record_total++;
+
+        for (int i = 0; i < u_tdc0.MAX_WORDS; i++) begin
+            u_tdc0.words[i] = '1;
+            u_tdc1.words[i] = '1;
+        end
+        u_tdc0.load(vector_path(name, "ev0"));
+        u_tdc1.load(vector_path(name, "ev1"));
+        check_true("ev0 list readable", u_tdc0.word_total >= 0);
+        check_true("ev1 list readable", u_tdc1.word_total >= 0);
+        check("ev0 words in list", u_tdc0.word_total, expect_words[14]);
+        check("ev1 words in list", u_tdc1.word_total, expect_words[15]);
+
+        for (int i = 0; i < 2048; i++) begin
+            table_shadow[i] = '0;
+            table_loaded[i] = 0;
+        end
+        begin
+            logic [10:0] table_address = '0;
+            for (int i = 0; i < config_total; i++) begin
+                if (config_words[i][22:16] == TABLE_ADDR) begin
+                    table_address = config_words[i][10:0];
+                end else if (config_words[i][22:16] == TABLE_DATA) begin
+                    table_shadow[table_address] = config_words[i][15:0];
+                    table_loaded[table_address] = 1;
+                    table_address[9:0] = table_address[9:0] + 10'd1;
+                end
+            end
+        end
+        $display("NOTE: %s: %0d config writes, %0d + %0d words, %0d records, flags %0h", name, config_total,
+                 u_tdc0.word_total, u_tdc1.word_total, record_total, expect_words[8]);
+    endtask
+
+    // Table writes are left out after a repeated rst_n, because the tables keep their contents through it.
+    task automatic apply_config(input bit skip_tables);
+        for (int i = 0; i < config_total; i++) begin
+            logic [6:0] address;
+            address = config_words[i][22:16];
+            if (!(skip_tables && (address == TABLE_ADDR || address == TABLE_DATA))) begin
+                u_spi.write(address, config_words[i][15:0]);
+            end
+        end
+    endtask
+
+    // COUNTERS
+    typedef struct {
+        logic [31:0] merged;
+        logic [15:0] drop0;
+        logic [15:0] drop1;
+        logic [15:0] epoch0;
+        logic [15:0] epoch1;
+        logic [15:0] late;
+        logic [15:0] rec_drop;
+        logic [31:0] records;
+        logic [15:0] status;
+        logic [15:0] lock_hyp;
+        int          received;
+    } counters_t;
+
+    task automatic read_counters(output counters_t value);
+        read32(MERGED_LO, value.merged);
+        u_spi.read(DROP0, value.drop0);
+        u_spi.read(DROP1, value.drop1);
+        u_spi.read(EPOCH_ERR0, value.epoch0);
+        u_spi.read(EPOCH_ERR1, value.epoch1);
+        u_spi.read(LATE, value.late);
+        u_spi.read(REC_DROP, value.rec_drop);
+        u_spi.read(STATUS, value.status);
+        u_spi.read(LOCK_HYP, value.lock_hyp);
+        read32(RECORDS_LO, value.records);
+        value.received = u_sm.records.size();
+        $display("NOTE: %t merged %0d drop %0d/%0d epoch %0d/%0d late %0d rec_drop %0d records %0d received %0d status %h hyp %h",
+                 $realtime, value.merged, value.drop0, value.drop1, value.epoch0, value.epoch1, value.late,
+                 value.rec_drop, value.records, value.received, value.status, value.lock_hyp);
+    endtask
+
+    // RECORDS of the periodic pattern
+    // The pattern puts one event in each even data slot of every symbol, so a locked receiver sends
+    // records with a count of 1 in every even slot, or in every odd slot when the hypothesis sits a
+    // slot later.
+    localparam logic [47:0] PATTERN_EVEN = 48'o0101010101010101;
+    localparam logic [47:0] PATTERN_ODD = 48'o1010101010101010;
+
+    function automatic int record_kind(input logic [47:0] record);
+        if (record == '0) return 0;
+        if (record == PATTERN_EVEN || record == PATTERN_ODD) return 1;
+        if ((record & ~PATTERN_EVEN) == '0 || (record & ~PATTERN_ODD) == '0) return 2;
+        return 3;
+    endfunction
+
+    int pattern_checked = 0;
+
+    task automatic check_pattern_records();
+        for (int i = pattern_checked; i < u_sm.records.size(); i++) begin
+            if (record_kind(u_sm.records[i]) == 3) begin
+                fail($sformatf("record %0d is %h, outside the pattern", i, u_sm.records[i]));
+            end
+        end
+        pattern_checked = u_sm.records.size();
+    endtask
+
+    // Wait for a run of full records that all arrive after the given time.
+    task automatic wait_full_records(input string what, input realtime since, input int needed,
+                                     input realtime limit);
+        int run_length = 0;
+        int index = 0;
+        realtime deadline = $realtime + limit;
+        while (index < u_sm.records.size() && u_sm.record_times[index] < since) index++;
+        while (run_length < needed && $realtime < deadline) begin
+            #200ns;
+            while (index < u_sm.records.size() && run_length < needed) begin
+                run_length = (record_kind(u_sm.records[index]) == 1) ? run_length + 1 : 0;
+                index++;
+            end
+        end
+        check_true($sformatf("%0d full pattern records after %s", needed, what), run_length >= needed);
+        check_pattern_records();
+    endtask
+
+    // PATTERN TRAFFIC
+    task automatic start_pattern(input int unsigned from0, input int unsigned from1);
+        u_tdc0.pattern_offset = 368;
+        u_tdc1.pattern_offset = 240;
+        u_tdc0.pattern_from = from0;
+        u_tdc1.pattern_from = from1;
+        u_tdc0.pattern_on = 1;
+        u_tdc1.pattern_on = 1;
+    endtask
+
+    task automatic resume_pattern();
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+    endtask
+
+    task automatic stop_pattern();
+        u_tdc0.pattern_on = 0;
+        u_tdc1.pattern_on = 0;
+    endtask
+
+    // Zero corrections for pixel 0, the only pixel of the pattern.
+    task automatic load_pattern_tables();
+        for (int port = 0; port < 2; port++) begin
+            u_spi.write(TABLE_ADDR, 16'(port << 10));
+            for (int i = 0; i < 64; i++) begin
+                u_spi.write(TABLE_DATA, 16'h0000);
+            end
+        end
+    endtask
+
+    // Lock windows of 256 events keep the time to lock short.
+    task automatic setup_pattern();
+        u_spi.write(LOCK_WINDOW, 16'd8);
+    endtask
+
+    // Both ports paused and the pipeline drained, so MERGED must equal every word accepted since the
+    // last quiet point.
+    longint merged_base = 0;
+    longint sent_base = 0;
+
+    task automatic quiet_point(input string what, input longint not_merged, output counters_t value);
+        stop_pattern();
+        #2us;
+        read_counters(value);
+        check($sformatf("MERGED at %s", what), value.merged, merged_base + words_sent() - sent_base - not_merged);
+        check_pattern_records();
+        merged_base = value.merged;
+        sent_base = words_sent();
+    endtask
+
+    function automatic longint words_sent();
+        return longint'(u_tdc0.sent) + longint'(u_tdc1.sent);
+    endfunction
+
+    // Frame start to its 32nd rising edge.
+    localparam realtime EDGE32_OFFSET = 50ns + 31 * 100ns;
+
+    task automatic spi_gap();
+        #150ns;
+    endtask
+
+    // Soft reset write with both ports paused around the moment it can take effect, so no
+    // event is in flight when the reset meets the pipeline.
+    task automatic soft_reset_write(input logic [3:0] bits, input bit pause0, input bit pause1,
+                                    output realtime effect_time);
+        spi_gap();
+        fork
+            u_spi.write(SOFT_RESET, {12'h000, bits});
+            begin
+                #(EDGE32_OFFSET - 400ns);
+                if (pause0) u_tdc0.pattern_on = 0;
+                if (pause1) u_tdc1.pattern_on = 0;
+            end
+        join
+        effect_time = u_spi.edge32_time + 8 * core_period_ns * 1ns;
+        if ($realtime < effect_time + 20ns) #(effect_time + 20ns - $realtime);
+    endtask
+
+    // RESETS RUN
+    task automatic run_resets();
+        counters_t   value;
+        realtime     effect;
+        realtime     release_time;
+        longint      sent_before;
+        longint      ignored;
+        int unsigned first_edge;
+        logic [15:0] register;
+        int          edges_before;
+
+        watchdog_at = 2ms;
+        start_event_clocks(1700, 9100);
+        reset_chip(6300);
+        first_read_id("rst_n");
+        setup_pattern();
+        load_pattern_tables();
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+        wait_full_records("start", $realtime, 8, 40us);
+        quiet_point("start", 0, value);
+        check("DROP0 at start", value.drop0, 0);
+        check("DROP1 at start", value.drop1, 0);
+
+        // EVENT PORT SOFT RESETS
+        // Words during the reset are ignored. The port is paused from the clearing frame until the
+        // fourth edge after the latest moment the write can take effect, then sends at once.
+        for (int port = 0; port < 2; port++) begin
+            logic [15:0] drop_other;
+            drop_other = port == 0 ? value.drop1 : value.drop0;
+            resume_pattern();
+            #3us;
+            u_sm.cut_allowed = 1;
+            soft_reset_write(4'b0001 << port, port == 0, port == 1, effect);
+            sent_before = words_sent();
+            if (port == 0) u_tdc0.pattern_on = 1; else u_tdc1.pattern_on = 1;
+            #2us;
+            if (port == 0) u_tdc0.pattern_on = 0; else u_tdc1.pattern_on = 0;
+            ignored = words_sent() - sent_before;
+            spi_gap();
+            u_spi.write(SOFT_RESET, 16'h0000);
+            effect = u_spi.edge32_time + 8 * core_period_ns * 1ns;
+            if ($realtime < effect) #(effect - $realtime);
+            release_time = $realtime;
+            if (port == 0) begin
+                first_edge = u_tdc0.edge_count + 4;
+                u_tdc0.pattern_from = first_edge;
+                u_tdc0.pattern_on = 1;
+            end else begin
+                first_edge = u_tdc1.edge_count + 4;
+                u_tdc1.pattern_from = first_edge;
+                u_tdc1.pattern_on = 1;
+            end
+            first_read_id($sformatf("event port %0d soft reset", port));
+            u_spi.read(port == 0 ? DROP0 : DROP1, register);
+            check($sformatf("DROP%0d read right after its soft reset", port), register, 0);
+            wait_full_records($sformatf("event port %0d soft reset", port), release_time, 8, 40us);
+            u_sm.cut_allowed = 0;
+            $display("NOTE: port %0d soft reset: %0d words ignored, first word at edge %0d", port, ignored,
+                     first_edge);
+            quiet_point($sformatf("event port %0d soft reset", port), ignored, value);
+            check($sformatf("DROP%0d after its soft reset", port), port == 0 ? value.drop0 : value.drop1, 0);
+            check($sformatf("drops at the other port after the port %0d soft reset", port),
+                  port == 0 ? value.drop1 : value.drop0, drop_other);
+            check($sformatf("EPOCH_ERR%0d after its soft reset", port), port == 0 ? value.epoch0 : value.epoch1, 0);
+        end
+
+        // CORE SOFT RESET
+        // Words during the reset are dropped and counted at both ports and MERGED restarts, so MERGED
+        // and the new drops together account for every word sent after the pause.
+        begin
+            longint drops_before;
+            drops_before = longint'(value.drop0) + longint'(value.drop1);
+            resume_pattern();
+            #3us;
+            u_sm.cut_allowed = 1;
+            soft_reset_write(4'b0100, 1, 1, effect);
+            sent_before = words_sent();
+            resume_pattern();
+            #2us;
+            spi_gap();
+            u_spi.write(SOFT_RESET, 16'h0000);
+            release_time = u_spi.edge32_time;
+            first_read_id("core soft reset");
+            wait_full_records("core soft reset", release_time, 8, 60us);
+            u_sm.cut_allowed = 0;
+            stop_pattern();
+            #2us;
+            read_counters(value);
+            check("MERGED and new drops after the core soft reset",
+                  longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1) - drops_before,
+                  words_sent() - sent_before);
+            check_true("words dropped and counted while the core was held",
+                       longint'(value.drop0) + longint'(value.drop1) > drops_before);
+            check("LATE after the core soft reset", value.late, 0);
+            check_pattern_records();
+            merged_base = value.merged;
+            sent_base = words_sent();
+        end
+
+        // SLOT-METRIC SOFT RESET
+        begin
+            logic [15:0] rec_drop_before;
+            rec_drop_before = value.rec_drop;
+            resume_pattern();
+            #3us;
+            u_sm.cut_allowed = 1;
+            soft_reset_write(4'b1000, 0, 0, effect);
+            sm_quiet_from = effect + 4 * sm_period_ns * 1ns;
+            sm_quiet_until = $realtime + 2us + 150ns + EDGE32_OFFSET;
+            sm_quiet_clock = 0;
+            edges_before = u_sm.rising_edges;
+            #2us;
+            spi_gap();
+            u_spi.write(SOFT_RESET, 16'h0000);
+            release_time = u_spi.edge32_time;
+            check_true("sm_clk runs during the slot-metric soft reset",
+                       u_sm.rising_edges - edges_before >= int'(5000.0 / sm_period_ns));
+            first_read_id("slot-metric soft reset");
+            wait_full_records("slot-metric soft reset", release_time, 8, 40us);
+            u_sm.cut_allowed = 0;
+            quiet_point("slot-metric soft reset", 0, value);
+            check_true("records dropped and counted while the metric FIFO was held",
+                       value.rec_drop > rec_drop_before);
+            check_true("REC_DROP within the records made while the metric FIFO was held",
+                       value.rec_drop - rec_drop_before <= 16'd64);
+        end
+
+        // BIST_MODE OUTSIDE RESET
+        resume_pattern();
+        #3us;
+        begin
+            int first_record;
+            bist_mode = 1'b1;
+            edges_before = u_sm.rising_edges;
+            first_record = u_sm.records.size();
+            u_spi.read(STATUS, register);
+            check("STATUS BIST bits with bist_mode raised", register[9:6], 0);
+            u_spi.read(BIST_STATUS, register);
+            check("BIST_STATUS with bist_mode raised", register, 0);
+            check_true("sm_clk runs with bist_mode raised",
+                       u_sm.rising_edges - edges_before >= int'(6000.0 / sm_period_ns));
+            for (int i = first_record; i < u_sm.records.size(); i++) begin
+                check($sformatf("record %0d with bist_mode raised", i), record_kind(u_sm.records[i]), 1);
+            end
+            check_true("records flow with bist_mode raised", u_sm.records.size() - first_record >= 60);
+            bist_mode = 1'b0;
+        end
+
+        // RST_N IN MID-TRAFFIC
+        // The pattern restarts at edge 3, the first word that the ports must accept after rst_n.
+        #1.37us;
+        u_sm.cut_allowed = 1;
+        rst_n = 1'b0;
+        stop_pattern();
+        #500ns;
+        start_pattern(3, 3);
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        @(posedge ev0_clk);
+        #(11300ps);
+        rst_n = 1'b1;
+        reset_time = $realtime;
+        pattern_checked = 0;
+        u_sm.clear();
+        first_read_id("rst_n in mid-traffic");
+        setup_pattern();
+        wait_full_records("rst_n", reset_time, 8, 60us);
+        u_sm.cut_allowed = 0;
+        merged_base = 0;
+        sent_base = 0;
+        quiet_point("rst_n", 0, value);
+        check("first word after rst_n on port 0 at edge", u_tdc0.first_edge, 3);
+        check("first word after rst_n on port 1 at edge", u_tdc1.first_edge, 3);
+        check("DROP0 after rst_n", value.drop0, 0);
+        check("DROP1 after rst_n", value.drop1, 0);
+        check("EPOCH_ERR0 after rst_n", value.epoch0, 0);
+        check("EPOCH_ERR1 after rst_n", value.epoch1, 0);
+        check("LATE after rst_n", value.late, 0);
+        check("STATUS lock, alive and aligned after rst_n", value.status[5:0], 6'h3F);
+        check("STATUS BIST bits after rst_n", value.status[9:6], 0);
+        check("lock_sym pin", lock_sym, 1);
+        check("lock_slot pin", lock_slot, 1);
+    endtask
+
+    // BIST RUN
+    int core_edges = 0;
+    int done_cycles = -1;
+
+    always @(posedge clk_core) begin
+        core_edges++;
+    end
+
+    task automatic run_bist();
+        logic [15:0] register;
+        logic [15:0] expected_status;
+        counters_t   value;
+
+        watchdog_at = 1.5ms;
+        bist_pins_expected_low = 0;
+        bist_mode = 1'b1;
+        start_event_clocks(1700, 9100);
+        reset_chip(6300);
+        core_edges = 0;
+        fork
+            begin
+                @(posedge bist_pass or posedge bist_fail);
+                done_cycles = core_edges;
+            end
+        join_none
+        sm_quiet_from = reset_time + 200ns;
+        sm_quiet_until = 1s;
+        sm_quiet_clock = 1;
+
+        // The register file runs during BIST, so the first read already sees it running.
+        u_spi.read(BIST_STATUS, register);
+        check("BIST_STATUS running and not done during BIST", register[9:8], 2'b10);
+        if (!fault_planted) check("BIST_STATUS failures during BIST", register[7:0], 0);
+        u_spi.read(STATUS, register);
+        check("STATUS sampled bist_mode and done during BIST", register[7:6], 2'b01);
+        check("bist pins during BIST", {bist_pass, bist_fail}, 2'b00);
+
+        // Words during BIST must be ignored, since every port is held in reset.
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+        while (done_cycles < 0 && $realtime < reset_time + 15000 * core_period_ns * 1ns) #1us;
+        check_true("BIST ends within 15000 cycles", done_cycles >= 0);
+        if (!fault_planted) begin
+            $display("FIGURE bist_cycles %0d", done_cycles);
+        end
+        check_true($sformatf("BIST takes %0d cycles, at most 12000", done_cycles), done_cycles <= 12000);
+        #100ns;
+        check("bist_pass, bist_fail", {bist_pass, bist_fail}, fault_planted ? 2'b01 : 2'b10);
+
+        expected_status = fault_planted ? 16'h0102 : 16'h0100;
+        u_spi.read(BIST_STATUS, register);
+        check("BIST_STATUS after BIST", register, expected_status);
+        u_spi.read(BIST_CYCLES, register);
+        check_true($sformatf("BIST_CYCLES %0d within 8 of the %0d cycles seen at the pins", register, done_cycles),
+                   int'(register) <= done_cycles && int'(register) + 8 >= done_cycles);
+        stop_pattern();
+        read_counters(value);
+        check("STATUS BIST bits after BIST", value.status[9:6], fault_planted ? 4'b1011 : 4'b0111);
+        check("MERGED after BIST", value.merged, 0);
+        check("DROP0 after BIST", value.drop0, 0);
+        check("DROP1 after BIST", value.drop1, 0);
+        check("records after BIST", u_sm.records.size(), 0);
+        check("bist_pass, bist_fail still", {bist_pass, bist_fail}, fault_planted ? 2'b01 : 2'b10);
+        if (fault_planted) return;
+
+        // BACK TO FUNCTIONAL MODE
+        // rst_n with bist_mode low, a table reload, then the pattern must come back.
+        sm_quiet_until = $realtime;
+        bist_mode = 1'b0;
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        reset_chip(6300);
+        bist_pins_expected_low = 1;
+        u_spi.read(STATUS, register);
+        check("STATUS BIST bits after leaving BIST", register[9:6], 0);
+        u_spi.read(BIST_STATUS, register);
+        check("BIST_STATUS after leaving BIST", register, 0);
+        setup_pattern();
+        load_pattern_tables();
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+        wait_full_records("leaving BIST", reset_time, 8, 60us);
+        merged_base = 0;
+        sent_base = 0;
+        quiet_point("leaving BIST", 0, value);
+        check("DROP0 after leaving BIST", value.drop0, 0);
+        check("DROP1 after leaving BIST", value.drop1, 0);
+        check("STATUS lock, alive and aligned after leaving BIST", value.status[5:0], 6'h3F);
+    endtask
+
+    // TABLE ACCESS DURING TRAFFIC
+    int table_frames_in_traffic = 0;
+
+    function automatic bit traffic_running();
+        return !(u_tdc0.list_done() && u_tdc1.list_done());
+    endfunction
+
+    task automatic table_access(input int unsigned start_edge);
+        wait_edge(0, start_edge);
+        for (int port = 0; port < 2; port++) begin
+            int          first = -1;
+            int          length = 0;
+            int          unused = -1;
+            logic [15:0] register;
+
+            for (int a = 0; a < 1024 && length < 8; a++) begin
+                if (table_loaded[port * 1024 + a]) begin
+                    if (first < 0) first = a;
+                    length++;
+                end else if (first >= 0) begin
+                    break;
+                end
+            end
+            for (int a = 1023; a >= 0 && unused < 0; a--) begin
+                if (!table_loaded[port * 1024 + a]) unused = a;
+            end
+
+            if (first >= 0) begin
+                u_spi.write(TABLE_ADDR, 16'(port * 1024 + first));
+                for (int i = 0; i < length; i++) begin
+                    u_spi.read(TABLE_DATA, register);
+                    check($sformatf("table %0d word %0h read during traffic", port, first + i), register,
+                          table_shadow[port * 1024 + first + i]);
+                    if (traffic_running()) table_frames_in_traffic++;
+                end
+                u_spi.read(TABLE_ADDR, register);
+                check("TABLE_ADDR after reads", register, 16'(port * 1024 + first + length));
+
+                // Writing back the same words leaves every lookup unchanged whichever order it meets them in.
+                u_spi.write(TABLE_ADDR, 16'(port * 1024 + first));
+                for (int i = 0; i < length; i++) begin
+                    u_spi.write(TABLE_DATA, table_shadow[port * 1024 + first + i]);
+                    if (traffic_running()) table_frames_in_traffic++;
+                end
+            end
+
+            if (unused >= 0) begin
+                logic [15:0] word;
+                word = 16'(unused * 40503) ^ 16'h5A5A ^ 16'(port);
+                u_spi.write(TABLE_ADDR, 16'(port * 1024 + unused));
+                u_spi.write(TABLE_DATA, word);
+                u_spi.write(TABLE_ADDR, 16'(port * 1024 + unused));
+                u_spi.read(TABLE_DATA, register);
+                check($sformatf("table %0d word %0h written and read back during traffic", port, unused),
+                      register, word);
+                if (traffic_running()) table_frames_in_traffic++;
+            end
+        end
+        check_true($sformatf("table accesses during traffic (%0d)", table_frames_in_traffic),
+                   table_frames_in_traffic > 0);
+    endtask
+
+    // VECTOR RUNS
+    task automatic run_vectors(input string name);
+        int unsigned delay0 [3] = '{1700, 1700, 4000};
+        int unsigned delay1 [3] = '{9100, 20900, 13000};
+        int unsigned release_ps [3] = '{6300, 500, 14900};
+        int          repeats;
+        logic [31:0] flags;
+        counters_t   value;
+        bit          silent;
+
+        repeats = name == "epoch" ? 3 : 1;
+        silent = name == "silent";
+        load_vectors(name);
+        flags = expect_words[8];
+        u_tdc0.period_ps = expect_words[10];
+        u_tdc1.period_ps = expect_words[11];
+        if (!$test$plusargs("period_ns")) core_period_ns = real'(expect_words[12]) / 1000.0;
+        sm_period_ns = real'(expect_words[13]) / 1000.0;
+        watchdog_at = $realtime + repeats * (expect_words[16] * 1ns + 1ms);
+
+        for (int r = 0; r < repeats; r++) begin
+            $display("NOTE: %s pass %0d: ev1 %0d ps after ev0, rst_n %0d ps after an ev0 edge", name, r,
+                     int'(delay1[r]) - int'(delay0[r]), release_ps[r]);
+            start_event_clocks(delay0[r], delay1[r]);
+            u_tdc0.clear_counts();
+            u_tdc1.clear_counts();
+            u_tdc0.restart_list();
+            u_tdc1.restart_list();
+            reset_chip(release_ps[r]);
+            first_read_id("rst_n");
+            apply_config(r > 0);
+            check_true($sformatf("configuration ends at ev0 edge %0d, before START %0d", u_tdc0.edge_count,
+                                 expect_words[9]), u_tdc0.edge_count < expect_words[9]);
+
+            // DR2: port 1 stops its clock halfway between its last word and the end of port 0's list.
+            if (silent) begin
+                int unsigned last0;
+                int unsigned last1;
+                int unsigned stop_edge;
+                last0 = u_tdc0.word_total > 0 ? u_tdc0.words[u_tdc0.word_total - 1][47:16] : expect_words[9];
+                last1 = u_tdc1.word_total > 0 ? u_tdc1.words[u_tdc1.word_total - 1][47:16] : expect_words[9];
+                if (last1 < expect_words[9]) last1 = expect_words[9];
+                stop_edge = (last0 + last1) / 2;
+                fork
+                    begin
+                        wait_edge(0, stop_edge);
+                        u_tdc1.clock_on = 0;
+                        $display("NOTE: %t ev1_clk stopped at ev0 edge %0d", $realtime, stop_edge);
+                    end
+                join_none
+            end
+
+            if (name == "spi_table") table_access(expect_words[9] + 16);
+
+            if ($realtime < reset_time + expect_words[16] * 1ns) #(reset_time + expect_words[16] * 1ns - $realtime);
+            check_true("every ev0 word sent by the end time", u_tdc0.list_done());
+            check_true("every ev1 word sent by the end time", u_tdc1.list_done());
+            read_counters(value);
+
+            if (flags[1]) begin
+                check("MERGED", value.merged, expect_words[0]);
+                check("LATE", value.late, expect_words[1][15:0]);
+                check("STATUS lock_sym", value.status[1], expect_words[2][0]);
+                check("lock_sym pin", lock_sym, expect_words[2][0]);
+                check("LOCK_HYP h_lock", value.lock_hyp[6:0], expect_words[3][6:0]);
+                check("LOCK_HYP locked", value.lock_hyp[15], expect_words[2][0]);
+                check("DROP0", value.drop0, expect_words[4][15:0]);
+                check("DROP1", value.drop1, expect_words[5][15:0]);
+                check("EPOCH_ERR0", value.epoch0, expect_words[6][15:0]);
+                check("EPOCH_ERR1", value.epoch1, expect_words[7][15:0]);
+                check("REC_DROP", value.rec_drop, 0);
+            end
+            if (flags[2]) begin
+                check_true("events dropped", value.drop0 + value.drop1 > 0);
+                check("MERGED plus drops", longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1),
+                      longint'(expect_words[14]) + longint'(expect_words[15]));
+            end
+            if (silent || name == "workload") begin
+                check("DROP0 on the live port", value.drop0, 0);
+            end
+            check("STATUS port 0 aligned", value.status[4], u_tdc0.word_total > 0);
+            check("STATUS port 1 aligned", value.status[5], u_tdc1.word_total > 0);
+            check("STATUS port 0 alive", value.status[2], 1);
+            check("STATUS port 1 alive", value.status[3], !silent);
+            check("STATUS BIST bits", value.status[9:6], 0);
+            check_true($sformatf("RECORDS %0d within 64 of the %0d records received", value.records, value.received),
+                       longint'(value.records) + 64 >= longint'(value.received)
+                       && longint'(value.records) <= longint'(value.received) + 64);
+
+            if (flags[0]) begin
+                int mismatches = 0;
+                check_true($sformatf("%0d records received, %0d expected", u_sm.records.size(), record_total),
+                           u_sm.records.size() >= record_total);
+                for (int i = 0; i < record_total && i < u_sm.records.size(); i++) begin
+                    if (u_sm.records[i] !== record_words[i][47:0]) begin
+                        mismatches++;
+                        if (mismatches <= 5) begin
+                            $display("ERROR: record %0d is %h, expected %h", i, u_sm.records[i], record_words[i][47:0]);
+                        end
+                    end
+                end
+                check("mismatching records", mismatches, 0);
+            end
+
+            if (name == "workload") begin
+                int unsigned first;
+                int unsigned last;
+                real         window_ps;
+                real         rate;
+                first = u_tdc0.first_edge < u_tdc1.first_edge ? u_tdc0.first_edge : u_tdc1.first_edge;
+                last = u_tdc0.last_edge > u_tdc1.last_edge ? u_tdc0.last_edge : u_tdc1.last_edge;
+                window_ps = real'(last - first + 1) * real'(u_tdc0.period_ps);
+                rate = real'(value.merged) * 1.0e6 / window_ps;
+                check("MERGED in the workload", value.merged, words_sent());
+                $display("NOTE: %0d events merged over edges %0d to %0d (%0.1f ns)", value.merged, first, last,
+                         window_ps / 1000.0);
+                $display("FIGURE event_rate_mevents_s %0.1f", rate);
+            end
+
+            if (silent) u_tdc1.clock_on = 1;
+        end
+    endtask
+
+    initial begin
+        $timeformat(-9, 1, " ns", 12);
+        if ($value$plusargs("test=%s", test_name)) begin end
+        if ($value$plusargs("vectors=%s", vector_dir)) begin end
+        fault_planted = $test$plusargs("bist_fault");
+        if ($value$plusargs("period_ns=%f", core_period_ns)) begin end
+        $display("NOTE: run %s, clk_core %0.3f ns%s", test_name, core_period_ns, fault_planted ? ", planted fault" : "");
+
+        case (test_name)
+            "resets": run_resets();
+            "bist": run_bist();
+            default: run_vectors(test_name);
+        endcase
+        finish_run();
+    end
+
+endmodule
