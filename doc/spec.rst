@@ -43,10 +43,10 @@ TDC interface
 
 Each TDC sends one 16-bit word per forwarded-clock cycle at most, as 8-bit DDR
 on ``evN_data`` with ``evN_valid``, and forwards its clock on ``evN_clk``
-(50 MHz nominal). The byte launched with a rising edge is the high byte
-(``word[15:8]``), the byte launched with the following falling edge is the low
-byte (``word[7:0]``). ``evN_valid`` is sampled with the high byte and applies
-to the whole word.
+(50 MHz nominal). Each byte changes 1.0 to 4.5 ns after an edge and is
+sampled at the next edge. The high byte (``word[15:8]``) is sampled at a
+rising edge, the low byte (``word[7:0]``) at the following falling edge.
+``evN_valid`` is sampled with the high byte and applies to the whole word.
 
 ========== ======= ==============================================
 field      bits    meaning
