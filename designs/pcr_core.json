@@ -7,8 +7,16 @@
     "rtl/reset_sync.sv",
     "rtl/sram_1p_1024x16.sv",
     "rtl/sram_2p_256x16.sv",
+    "rtl/gray_counter.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/mult_pipe.sv",
+    "rtl/ddr_out.sv",
     "rtl/clock_reset.sv",
+    "rtl/spi_slave.sv",
     "rtl/spi_regs.sv",
+    "rtl/event_capture.sv",
+    "rtl/event_stamp.sv",
+    "rtl/event_fifo.sv",
     "rtl/event_port.sv",
     "rtl/calibration.sv",
     "rtl/merge.sv",
@@ -17,6 +25,7 @@
     "rtl/rebinner.sv",
     "rtl/metric_fifo.sv",
     "rtl/metric_tx.sv",
+    "rtl/march_sequencer.sv",
     "rtl/mbist.sv",
     "rtl/pcr_core.sv"
   ],
