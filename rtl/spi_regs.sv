@@ -114,17 +114,17 @@ module spi_regs (
     logic [10:0] table_addr_q;
 
     logic [31:0] merged_base_q;
-    logic [31:0] merged_value_q;
+    logic [31:0] merged_value;
     logic [15:0] merged_high_next_q;
     logic [15:0] merged_high_q;
     logic [15:0] drop0_base_q;
     logic [15:0] drop1_base_q;
     logic [15:0] epoch_err0_base_q;
     logic [15:0] epoch_err1_base_q;
-    logic [15:0] drop0_value_q;
-    logic [15:0] drop1_value_q;
-    logic [15:0] epoch_err0_value_q;
-    logic [15:0] epoch_err1_value_q;
+    logic [15:0] drop0_value;
+    logic [15:0] drop1_value;
+    logic [15:0] epoch_err0_value;
+    logic [15:0] epoch_err1_value;
     logic [15:0] late_q;
     logic [15:0] rec_drop_q;
     logic [31:0] records_q;
@@ -286,21 +286,11 @@ module spi_regs (
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
-        if (!rst_ni) begin
-            merged_value_q     <= '0;
-            drop0_value_q      <= '0;
-            drop1_value_q      <= '0;
-            epoch_err0_value_q <= '0;
-            epoch_err1_value_q <= '0;
-        end else begin
-            merged_value_q     <= merged_count_i - merged_base_q;
-            drop0_value_q      <= drop0_i - drop0_base_q;
-            drop1_value_q      <= drop1_i - drop1_base_q;
-            epoch_err0_value_q <= epoch_err0_i - epoch_err0_base_q;
-            epoch_err1_value_q <= epoch_err1_i - epoch_err1_base_q;
-        end
-    end
+    assign merged_value     = merged_count_i - merged_base_q;
+    assign drop0_value      = drop0_i - drop0_base_q;
+    assign drop1_value      = drop1_i - drop1_base_q;
+    assign epoch_err0_value = epoch_err0_i - epoch_err0_base_q;
+    assign epoch_err1_value = epoch_err1_i - epoch_err1_base_q;
 
     // LOCAL COUNTERS
     always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -341,7 +331,7 @@ module spi_regs (
             merged_high_next_q  <= '0;
             records_high_next_q <= '0;
         end else if (read_pending_q) begin
-            merged_high_next_q  <= merged_value_q[31:16];
+            merged_high_next_q  <= merged_value[31:16];
             records_high_next_q <= records_q[31:16];
         end
     end
@@ -446,12 +436,12 @@ module spi_regs (
             ADDR_LOCK_THRESH: read_value = lock_thresh_q;
             ADDR_SLOT_THRESH: read_value = slot_thresh_q;
             ADDR_LOCK_HYP:    read_value = {locked_i, 8'd0, hyp_i};
-            ADDR_MERGED_LO:   read_value = merged_value_q[15:0];
+            ADDR_MERGED_LO:   read_value = merged_value[15:0];
             ADDR_MERGED_HI:   read_value = merged_high_q;
-            ADDR_DROP0:       read_value = drop0_value_q;
-            ADDR_DROP1:       read_value = drop1_value_q;
-            ADDR_EPOCH_ERR0:  read_value = epoch_err0_value_q;
-            ADDR_EPOCH_ERR1:  read_value = epoch_err1_value_q;
+            ADDR_DROP0:       read_value = drop0_value;
+            ADDR_DROP1:       read_value = drop1_value;
+            ADDR_EPOCH_ERR0:  read_value = epoch_err0_value;
+            ADDR_EPOCH_ERR1:  read_value = epoch_err1_value;
             ADDR_LATE:        read_value = late_q;
             ADDR_REC_DROP:    read_value = rec_drop_q;
             ADDR_RECORDS_LO:  read_value = records_q[15:0];
