@@ -65,6 +65,11 @@ if build_tb mbist_faulty_tb mbist_tb -DFAULTY_MACROS tests/unit/faulty_sram.sv $
     done
 fi
 
+# PCR_CORE: SPI, BIST through every unit and the return to func
+core_rtl=$(ls rtl/*.sv | grep -v pcr_chip.sv)
+build_tb core_control_tb core_control_tb -Wno-MULTIDRIVEN $macros $cells $core_rtl tests/unit/core_control_tb.sv \
+    && run_tb core_control_tb core_control_tb
+
 if [ $failures -ne 0 ]; then
     echo "control unit tests: $failures failed"
     exit 1
