@@ -9,6 +9,9 @@ WRAPPERS := $(ROOT)/rtl/sram_2p_256x16.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/
 VFLAGS   := --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN
 SEED     ?= 1
 
+# metric_tx is tested behind the metric FIFO
+EXTRA_metric_tx := $(ROOT)/rtl/metric_fifo.sv
+
 TESTS := rebinner metric_fifo metric_tx
 
 .PHONY: all $(TESTS)
@@ -20,8 +23,8 @@ $(TESTS): %: $(BUILD)/%/V%_tb
 	$(BUILD)/$@/V$@_tb +seed=$(SEED) | tee $(BUILD)/$@/run.log
 	grep -q "^PASS $@" $(BUILD)/$@/run.log
 
-$(BUILD)/%/V%_tb: %_tb.sv $(ROOT)/rtl/%.sv $(WRAPPERS)
+$(BUILD)/%/V%_tb: %_tb.sv $(ROOT)/rtl/%.sv $(ROOT)/rtl/metric_fifo.sv $(WRAPPERS)
 	mkdir -p $(BUILD)/$*
 	verilator $(VFLAGS) --top-module $*_tb -Mdir $(BUILD)/$* -o V$*_tb \
-	    $*_tb.sv $(ROOT)/rtl/$*.sv $(WRAPPERS) $(MODELS) > $(BUILD)/$*/build.log 2>&1 \
+	    $*_tb.sv $(ROOT)/rtl/$*.sv $(EXTRA_$*) $(WRAPPERS) $(MODELS) > $(BUILD)/$*/build.log 2>&1 \
 	    || (tail -40 $(BUILD)/$*/build.log; exit 1)
