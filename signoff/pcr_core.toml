@@ -23,6 +23,45 @@ sdc = ["constraints/pcr_core/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pcr_core/capture.sdc"]
 
+# PORTS
+# Budgets at the core's pins for the chip's pin windows seen through the pads, with the 5% derate, at the slow
+# and fast corners (flow/chip_pad_timing.tcl). Each is the widest of its clock and data edges, measured from the
+# clock at the core's pin with a 50% duty cycle there.
+[[timing.port]]
+name = ["ev0_data*", "ev0_valid", "ev1_data*", "ev1_valid"]
+modes = ["func", "bist"]
+input_ns = [-0.184, 5.684]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["sm_data*", "sm_valid"]
+modes = ["func"]
+output_ns = [-1.663, 5.566]
+both_edges = true
+against = "pin"
+
+[[timing.port]]
+name = ["spi_mosi", "spi_cs_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 35.0]
+
+[[timing.port]]
+name = ["spi_miso", "spi_miso_oe"]
+modes = ["func", "bist"]
+output_ns = [0.0, 35.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 50.0
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
