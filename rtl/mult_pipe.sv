@@ -1,4 +1,4 @@
-// Two-stage signed by unsigned multiplier: Booth rows, then a carry-save tree and one adder.
+// Two-stage signed by unsigned multiplier with Booth rows.
 module mult_pipe (
     input  logic        clk_i,
     input  logic        rst_ni,

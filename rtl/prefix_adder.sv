@@ -1,4 +1,4 @@
-// Kogge-Stone adder with carry in and carry out, for the short paths of the slot loop.
+// Kogge-Stone adder with carry in and carry out.
 module prefix_adder #(
     parameter int WIDTH = 32
 ) (
@@ -9,7 +9,7 @@ module prefix_adder #(
     output logic             carry_o
 );
 
-    // Six levels cover up to 64 bits; levels past the width pass their inputs on.
+    // Six levels cover up to 64 bits, and levels past the width pass their inputs on.
     localparam int LEVELS = 6;
 
     logic [WIDTH-1:0] half_sum;

@@ -1,4 +1,4 @@
-// Slot phase loop: time difference, product with the frequency word, phase accumulator and frequency update.
+// Slot clock loop that gives every merged event and time token its slot phase.
 module slot_loop (
     input  logic        clk_i,
     input  logic        rst_ni,
@@ -31,6 +31,7 @@ module slot_loop (
     assign phase_error = {~frac_q[31], frac_q[30:0]};
 
     // DIFFERENCE
+    // A restart drops the elements in flight, and the element arriving with it belongs to the new loop.
     logic        started_q;
     logic [31:0] last_time_q;
     logic        in_event;
@@ -125,6 +126,7 @@ module slot_loop (
     logic [26:0] freq_select;
 
     // Events still in the product or phase stage have no F yet, so the element entering the product looks further back.
+    // With back-to-back events, F of event n-3 is computed in this cycle from the phase taken in the last one.
     assign events_ahead = {1'b0, op_valid_q & ~op_token_q} + {1'b0, prod_valid_q & ~prod_token_q};
 
     always_comb begin

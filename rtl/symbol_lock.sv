@@ -1,4 +1,4 @@
-// Symbol boundary search over guard-slot hits, lock state and the symbol and slot of each event.
+// Symbol boundary lock, and the symbol and data slot of every event under it.
 module symbol_lock #(
     parameter int HYPOTHESES = 40
 ) (
@@ -29,7 +29,7 @@ module symbol_lock #(
 );
 
     localparam int H = HYPOTHESES;
-    localparam int FIFTH = H / 5;                 // hypotheses per slot quarter of a symbol, also guard width
+    localparam int FIFTH = H / 5;                 // hypotheses in four slots, the guard width
     localparam int MARGIN = (H + 9) / 10;         // two slots in hypothesis units, rounded up
     localparam int EFFECT_INDEX = 128;            // event of the next window that takes the decision
     localparam logic signed [8:0] H_SIGNED = 9'(H);
@@ -216,7 +216,7 @@ module symbol_lock #(
     end
 
     // SEARCH
-    // One hypothesis a cycle on the snapshot; H cycles fit well inside the 128 events before the decision applies.
+    // One hypothesis a cycle on the snapshot, so the search ends well inside the 128 events before the decision applies.
     logic        search_busy_q;
     logic        search_done_q;
     logic [6:0]  search_index_q;
