@@ -15,7 +15,7 @@ OPENROAD := openroad -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys -q
 export THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all synth floorplan pdn place ci-flow check-flow check-floorplan check-modes pad-budgets \
+.PHONY: all synth floorplan pdn place ci-flow early check-flow check-floorplan check-modes pad-budgets \
 	check-bad-unconstrained check-bad-unmatched check-bad-macro check-bad-supply check-floorplan-bad FORCE
 
 all: place
@@ -80,6 +80,9 @@ check-floorplan: $(PLACED)
 	$(call CHECK_FLOORPLAN,$(PLACED))
 
 ci-flow: check-flow check-floorplan
+
+early: $(PLACED)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED)
 
 pad-budgets:
 	@mkdir -p $(BUILD)/notes

@@ -24,7 +24,8 @@ foreach line [split $log \n] {
 
 # UNCONSTRAINED ENDPOINTS
 # Clocks are propagated as at sign-off. A port that is a clock's own source, such as a forwarded
-# clock, belongs to the clock network and is no endpoint there.
+# clock, belongs to the clock network and is no endpoint there. check_setup also lists endpoints
+# reached only from an unclocked input under set_max_delay; those have a slack and are bounded.
 set_propagated_clock [all_clocks]
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -36,7 +37,14 @@ tee -quiet -variable log [list check_setup -unconstrained_endpoints -verbose]
 set unconstrained {}
 foreach line [lrange [split [string trim $log] \n] 1 end] {
   set name [string trim $line]
-  if {$name ne "" && $name ni $clock_ports} {
+  if {$name eq "" || $name in $clock_ports} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {$endpoint eq "" || abs([get_property $endpoint slack_max]) > 1e20} {
     lappend unconstrained $name
   }
 }
