@@ -100,9 +100,12 @@ module rebinner (
     logic            event_read;
     logic            evict;
 
+    logic [Ways-1:0] way_tag_match;
+
     always_comb begin
         for (int way = 0; way < Ways; way++) begin
-            way_hit[way] = way_valid_q[way] & (way_tag[way] == symbol_q) & ~lock_start_q;
+            way_tag_match[way] = way_tag[way] == symbol_q;
+            way_hit[way]       = way_valid_q[way] & way_tag_match[way] & ~lock_start_q;
         end
     end
 
@@ -118,6 +121,7 @@ module rebinner (
     // An event is processed ahead of a drain in the same cycle, so an event for the next record holds the drain back
     // for that cycle. A drain waits while its way still expects read data, and while a drain read is in flight.
     logic [Ways-1:0] drain_hit;
+    logic            port_a_taken;
     logic [7:0]      drain_span;
     logic            drain_due;
     logic            drain_from_way;
@@ -137,12 +141,15 @@ module rebinner (
     assign drain_from_way = |drain_hit;
     assign drain_from_wb  = ~drain_from_way & wb_valid_q & (wb_addr_q == next_q);
     assign drain_read     = ~drain_from_way & ~drain_from_wb & ~drained_q[next_q];
+    // An event may take port A when it finds neither a way nor a mark. Late events and lock starts never read, but
+    // leaving them in keeps this term off the lock-start and late logic.
+    assign port_a_taken   = count_q & ~(|(way_valid_q & way_tag_match)) & ~drained_q[symbol_q];
     assign drain_blocked  = (|(drain_hit & way_pending_q))
                           | drain1_q
                           | drain2_q
                           | drain3_q
                           | (count_q & (symbol_q == next_q))
-                          | (drain_read & event_read);
+                          | (drain_read & port_a_taken);
     assign drain          = drain_due & rec_ready_i & ~drain_blocked;
 
     // FORWARDING WAYS
@@ -472,28 +479,35 @@ module rebinner (
     end
 
     // PULSES
-    // Records dropped at a lock start are counted out one a cycle, in cycles without a record, so that the metric
-    // FIFO's own drop pulse (which comes with a record) never coincides with one of these.
-    logic [7:0] drop_span;
-    logic [8:0] drop_count_q;
+    // Records dropped at a lock start are counted a cycle later from registered values, and counted out one a cycle in
+    // cycles without a record, so that the metric FIFO's own drop pulse (which comes with a record) never meets one.
+    logic [7:0] drop_span_q;
+    logic       drop_start_q;
+    logic       drop_drain_q;
     logic [8:0] drop_new;
+    logic [8:0] drop_count_q;
     logic       drop_pulse;
     logic       late_q;
     logic       drop_pulse_q;
 
-    assign drop_span  = limit_q - next_q - 8'(drain);
-    assign drop_new   = (lock_start_q & ~drop_span[7]) ? {1'b0, drop_span} : 9'd0;
+    assign drop_new   = (drop_start_q & ~drop_span_q[7]) ? 9'(drop_span_q - 8'(drop_drain_q)) : 9'd0;
     assign drop_pulse = (drop_count_q != 9'd0) & ~rec_load;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             rec_valid_q  <= 1'b0;
             late_q       <= 1'b0;
+            drop_span_q  <= 8'd0;
+            drop_start_q <= 1'b0;
+            drop_drain_q <= 1'b0;
             drop_pulse_q <= 1'b0;
             drop_count_q <= 9'd0;
         end else begin
             rec_valid_q  <= rec_load;
             late_q       <= event_late;
+            drop_span_q  <= limit_q - next_q;
+            drop_start_q <= lock_start_q;
+            drop_drain_q <= drain;
             drop_pulse_q <= drop_pulse;
             drop_count_q <= drop_count_q - 9'(drop_pulse) + drop_new;
         end
