@@ -1,0 +1,221 @@
+source [file dirname [info script]]/scan_common.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+
+# SCAN FLOPS
+# Grouped by the clock port and edge that clock them in the functional mode.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend groups [scan_clock [$inst findITerm CLK]] [list $inst $x $y]
+  }
+}
+
+proc scan_serpentine {flops reverse} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set pitch [expr {max(10.0, sqrt(3.0 * max($width, 1.0) * max($height, 1.0) / [llength $flops]))}]
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {int(([lindex $flop 1] - $x_min) / $pitch)}] $flop
+  }
+  set order {}
+  set upward 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -real -index 2 [dict get $columns $column]]
+    lappend order {*}[expr {$upward ? $sorted : [lreverse $sorted]}]
+    set upward [expr {!$upward}]
+  }
+  return [expr {$reverse ? [lreverse $order] : $order}]
+}
+
+# ORDER
+# Clock domains follow each other from west to east by their mean x, falling edge first within a
+# domain. Each group is walked in a serpentine of columns, entered at the end nearest to where
+# the previous group left off.
+set domains [dict create]
+dict for {key flops} $groups {
+  lassign $key clock edge
+  foreach flop $flops {
+    dict lappend domains $clock [lindex $flop 1]
+  }
+}
+set domain_order [lsort -real -index 1 [lmap clock [dict keys $domains] {
+  list $clock [expr {[tcl::mathop::+ {*}[dict get $domains $clock]] / [llength [dict get $domains $clock]]}]
+}]]
+set sequence {}
+set boundaries {}
+foreach domain $domain_order {
+  foreach edge {fall rise} {
+    set key [list [lindex $domain 0] $edge]
+    if {![dict exists $groups $key]} {
+      continue
+    }
+    set order [scan_serpentine [dict get $groups $key] 0]
+    if {[llength $sequence]} {
+      lassign [lrange [lindex $sequence end] 3 4] x y
+      set forward [lindex $order 0]
+      set backward [lindex $order end]
+      if {abs([lindex $backward 1] - $x) + abs([lindex $backward 2] - $y) <
+          abs([lindex $forward 1] - $x) + abs([lindex $forward 2] - $y)} {
+        set order [lreverse $order]
+      }
+      lappend boundaries [llength $sequence]
+    }
+    lappend sequence {*}[lmap flop $order {linsert $flop 1 {*}$key}]
+  }
+}
+
+# CUTS
+# Equal lengths, with a cut moved onto a nearby clock change when that saves a lockup latch. A
+# shift of at most 1% of a chain keeps every pair of chains within 5% of each other.
+set total [llength $sequence]
+set slack [expr {int(0.01 * $total / $chain_count)}]
+set cuts {0}
+for {set index 1} {$index < $chain_count} {incr index} {
+  set cut [expr {int(round($index * double($total) / $chain_count))}]
+  set best $cut
+  foreach boundary $boundaries {
+    if {abs($boundary - $cut) <= $slack && abs($boundary - $cut) < abs($best - $cut)} {
+      set best $boundary
+    }
+  }
+  lappend cuts $best
+}
+lappend cuts $total
+
+# NETS AT THE PORTS
+# A scan input is taken after the input buffer if there is one.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_input_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1 && [string match sg13g2_buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    set net [[[lindex $sinks 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+proc scan_place {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# STITCH
+# A lockup latch goes wherever the clock port or edge changes. Between flops of one edge it is open
+# in the half cycle after the launching edge, on the launching flop's clock, so the receiving
+# flop keeps half a cycle of hold against any skew between the two trees. Between edges it is
+# open from the launching edge to the receiving one, on the receiving flop's clock, which keeps
+# half a cycle of setup and hold on both sides.
+set db [ord::get_db]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set mux_master [$db findMaster sg13g2_mux2_2]
+set test_mode [[$block findBTerm test_mode] getNet]
+set summary {}
+set details {}
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+  set previous ""
+  set source [scan_input_net $block "ev0_data\[$chain\]"]
+  set chain_lockups 0
+  set runs 0
+  set segments {}
+  set position 0
+  foreach flop $flops {
+    lassign $flop inst clock edge x y
+    set key [list $clock $edge]
+    if {$previous ne "" && $key ne [lrange $previous 1 2]} {
+      set launch [lindex $previous 0]
+      set clock_net [[[expr {$edge eq [lindex $previous 2] ? $launch : $inst}] findITerm CLK] getNet]
+      set name scan_lockup_${chain}_$chain_lockups
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_reset_n]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect $clock_net
+      [$latch findITerm D] connect $source
+      set source [odb::dbNet_create $block $name]
+      [$latch findITerm Q] connect $source
+      scan_place $latch {*}[lrange $previous 3 4]
+      scan_place $tie {*}[lrange $previous 3 4]
+      lappend details [format "%d %5d %-60s %-16s %-10s %-4s %8.1f %8.1f" $chain $position $name sg13g2_dllrq_1 \
+        [lindex [scan_clock [$latch findITerm GATE_N]] 0] [lindex [scan_clock [$latch findITerm GATE_N]] 1] \
+        {*}[lrange $previous 3 4]]
+      incr position
+      incr chain_lockups
+    }
+    if {$edge eq "fall" && ($previous eq "" || [lindex $previous 2] ne "fall")} {
+      incr runs
+    }
+    if {[llength $segments] && [lindex $segments end 0] eq "$clock/$edge"} {
+      lset segments end 1 [expr {[lindex $segments end 1] + 1}]
+    } else {
+      lappend segments [list $clock/$edge 1]
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $source
+    set source [[$inst findITerm Q] getNet]
+    lappend details [format "%d %5d %-60s %-16s %-10s %-4s %8.1f %8.1f" $chain $position [scan_name $inst] \
+      [[$inst getMaster] getName] $clock $edge $x $y]
+    incr position
+    set previous $flop
+  }
+
+  # Synthesis folds the RTL's test-mode mux into the output gate, since its scan input is tied
+  # low, so a mux on test_mode is put in front of the port. The functional gate keeps its fanout.
+  set port [$block findBTerm "sm_data\[$chain\]"]
+  set port_net [$port getNet]
+  set driver [scan_driver $port_net]
+  set functional [odb::dbNet_create $block scan_out_func_$chain]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $functional
+  }
+  set mux [odb::dbInst_create $block $mux_master scan_out_mux_$chain]
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $source
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $port_net
+  set box [[$driver getInst] getBBox]
+  scan_place $mux [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
+
+  set length [llength $flops]
+  incr lockups $chain_lockups
+  lappend summary [format "%-6d %-12s %-11s %6d %8d %7d  %s" $chain "ev0_data\[$chain\]" "sm_data\[$chain\]" \
+    $length $chain_lockups [expr {$length - $runs}] [join [lmap segment $segments {join $segment " "}] ", "]]
+}
+
+# REPORT
+set lengths [lmap line $summary {lindex $line 3}]
+set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
+set handle [open $::env(STAGE_DIR)/scan_chains.txt w]
+puts $handle "chains $chain_count, scan flops $total, lockup latches $lockups, length spread [format %.2f $spread]%"
+puts $handle ""
+puts $handle [format "%-6s %-12s %-11s %6s %8s %7s  %s" chain "scan in" "scan out" flops lockups shifts "clock/edge segments in order"]
+puts $handle [join $summary \n]
+puts $handle ""
+puts $handle [format "%s %5s %-60s %-16s %-10s %-4s %8s %8s" c pos element cell clock edge x_um y_um]
+puts $handle [join $details \n]
+close $handle
+puts "scan_stitch: $chain_count chains of [join $lengths /] flops, $lockups lockup latches"
