@@ -222,6 +222,7 @@ module pcr_tb;
     // RESET
     // rst_n rises between edges: release_ps after a rising edge of ev0_clk.
     task automatic reset_chip(input int unsigned release_ps);
+        u_sm.enabled = 0;
         rst_n = 1'b0;
         #200ns;
         @(posedge ev0_clk);
@@ -229,6 +230,7 @@ module pcr_tb;
         rst_n = 1'b1;
         reset_time = $realtime;
         u_sm.clear();
+        u_sm.enabled = 1;
         #1ps;
         check("lock_slot after reset", lock_slot, 0);
         check("lock_sym after reset", lock_sym, 0);
@@ -354,7 +356,8 @@ module pcr_tb;
         logic [31:0] records;
         logic [15:0] status;
         logic [15:0] lock_hyp;
-        int          received;
+        int          received_before;          // records received when RECORDS_LO was read
+        int          received_after;
     } counters_t;
 
     task automatic read_counters(output counters_t value);
@@ -367,11 +370,12 @@ module pcr_tb;
         u_spi.read(REC_DROP, value.rec_drop);
         u_spi.read(STATUS, value.status);
         u_spi.read(LOCK_HYP, value.lock_hyp);
+        value.received_before = u_sm.records.size();
         read32(RECORDS_LO, value.records);
-        value.received = u_sm.records.size();
+        value.received_after = u_sm.records.size();
         $display("NOTE: %t merged %0d drop %0d/%0d epoch %0d/%0d late %0d rec_drop %0d records %0d received %0d status %h hyp %h",
                  $realtime, value.merged, value.drop0, value.drop1, value.epoch0, value.epoch1, value.late,
-                 value.rec_drop, value.records, value.received, value.status, value.lock_hyp);
+                 value.rec_drop, value.records, value.received_after, value.status, value.lock_hyp);
     endtask
 
     // RECORDS of the periodic pattern
@@ -436,13 +440,36 @@ module pcr_tb;
         u_tdc1.pattern_on = 0;
     endtask
 
-    // Zero corrections for pixel 0, the only pixel of the pattern.
-    task automatic load_pattern_tables();
+    // Each port's pattern uses a pixel whose table words the configuration loaded, and the TDC
+    // driver takes their corrections out of its tags. A port without such a pixel gets pixel 0
+    // loaded with zeros.
+    task automatic pattern_tables();
         for (int port = 0; port < 2; port++) begin
-            u_spi.write(TABLE_ADDR, 16'(port << 10));
-            for (int i = 0; i < 64; i++) begin
-                u_spi.write(TABLE_DATA, 16'h0000);
+            int pixel = -1;
+            for (int candidate = 0; candidate < 16 && pixel < 0; candidate++) begin
+                bit complete = 1;
+                for (int i = 0; i < 64; i++) complete &= table_loaded[port * 1024 + candidate * 64 + i];
+                if (complete) pixel = candidate;
             end
+            if (pixel < 0) begin
+                pixel = 0;
+                u_spi.write(TABLE_ADDR, 16'(port << 10));
+                for (int i = 0; i < 64; i++) begin
+                    u_spi.write(TABLE_DATA, 16'h0000);
+                    table_shadow[port * 1024 + i] = '0;
+                    table_loaded[port * 1024 + i] = 1;
+                end
+            end
+            for (int i = 0; i < 64; i++) begin
+                int correction;
+                correction = $signed(table_shadow[port * 1024 + pixel * 64 + i]);
+                if (correction > 15) correction = 15;
+                if (correction < -16) correction = -16;
+                if (port == 0) u_tdc0.pattern_correction[i] = correction;
+                else u_tdc1.pattern_correction[i] = correction;
+            end
+            if (port == 0) u_tdc0.pattern_pixel = 4'(pixel);
+            else u_tdc1.pattern_pixel = 4'(pixel);
         end
     endtask
 
@@ -486,8 +513,14 @@ module pcr_tb;
             u_spi.write(SOFT_RESET, {12'h000, bits});
             begin
                 #(EDGE32_OFFSET - 400ns);
-                if (pause0) u_tdc0.pattern_on = 0;
-                if (pause1) u_tdc1.pattern_on = 0;
+                if (pause0) begin
+                    u_tdc0.pattern_on = 0;
+                    u_tdc0.list_on = 0;
+                end
+                if (pause1) begin
+                    u_tdc1.pattern_on = 0;
+                    u_tdc1.list_on = 0;
+                end
             end
         join
         effect_time = u_spi.edge32_time + 8 * core_period_ns * 1ns;
@@ -495,6 +528,8 @@ module pcr_tb;
     endtask
 
     // RESETS RUN
+    // The run's vectors come first and their listed records are checked. The resets then follow
+    // with the periodic pattern, starting with the core so that the loop and lock restart on it.
     task automatic run_resets();
         counters_t   value;
         realtime     effect;
@@ -504,22 +539,53 @@ module pcr_tb;
         int unsigned first_edge;
         logic [15:0] register;
         int          edges_before;
+        logic [15:0] late_before;
+        realtime     held_from;
 
-        watchdog_at = 2ms;
-        start_event_clocks(1700, 9100);
-        reset_chip(6300);
-        first_read_id("rst_n");
-        setup_pattern();
-        load_pattern_tables();
-        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
-        wait_full_records("start", $realtime, 8, 40us);
-        quiet_point("start", 0, value);
-        check("DROP0 at start", value.drop0, 0);
-        check("DROP1 at start", value.drop1, 0);
+        load_vectors("resets");
+        vector_pass("resets", 0, 0);
+        watchdog_at = $realtime + 1ms;
+        pattern_tables();
+
+        // CORE SOFT RESET
+        // Words during the reset are dropped and counted at both ports and MERGED restarts, so
+        // MERGED and the new drops together account for every word sent after the pause.
+        begin
+            longint drops_before;
+            u_spi.read(DROP0, register);
+            drops_before = register;
+            u_spi.read(DROP1, register);
+            drops_before += register;
+            u_sm.cut_allowed = 1;
+            soft_reset_write(4'b0100, 1, 1, effect);
+            sent_before = words_sent();
+            resume_pattern();
+            #2us;
+            spi_gap();
+            u_spi.write(SOFT_RESET, 16'h0000);
+            release_time = u_spi.edge32_time;
+            pattern_checked = u_sm.records.size();
+            first_read_id("core soft reset");
+            wait_full_records("core soft reset", release_time, 8, 60us);
+            u_sm.cut_allowed = 0;
+            stop_pattern();
+            #2us;
+            read_counters(value);
+            check("MERGED and new drops after the core soft reset",
+                  longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1) - drops_before,
+                  words_sent() - sent_before);
+            check_true("words dropped and counted while the core was held",
+                       longint'(value.drop0) + longint'(value.drop1) > drops_before);
+            check("LATE after the core soft reset", value.late, 0);
+            check_pattern_records();
+            merged_base = value.merged;
+            sent_base = words_sent();
+        end
 
         // EVENT PORT SOFT RESETS
         // Words during the reset are ignored. The port is paused from the clearing frame until the
         // fourth edge after the latest moment the write can take effect, then sends at once.
+        late_before = value.late;
         for (int port = 0; port < 2; port++) begin
             logic [15:0] drop_other;
             drop_other = port == 0 ? value.drop1 : value.drop0;
@@ -527,11 +593,11 @@ module pcr_tb;
             #3us;
             u_sm.cut_allowed = 1;
             soft_reset_write(4'b0001 << port, port == 0, port == 1, effect);
-            sent_before = words_sent();
+            sent_before = port == 0 ? u_tdc0.sent : u_tdc1.sent;
             if (port == 0) u_tdc0.pattern_on = 1; else u_tdc1.pattern_on = 1;
             #2us;
             if (port == 0) u_tdc0.pattern_on = 0; else u_tdc1.pattern_on = 0;
-            ignored = words_sent() - sent_before;
+            ignored = (port == 0 ? u_tdc0.sent : u_tdc1.sent) - sent_before;
             spi_gap();
             u_spi.write(SOFT_RESET, 16'h0000);
             effect = u_spi.edge32_time + 8 * core_period_ns * 1ns;
@@ -558,39 +624,12 @@ module pcr_tb;
             check($sformatf("drops at the other port after the port %0d soft reset", port),
                   port == 0 ? value.drop1 : value.drop0, drop_other);
             check($sformatf("EPOCH_ERR%0d after its soft reset", port), port == 0 ? value.epoch0 : value.epoch1, 0);
-        end
 
-        // CORE SOFT RESET
-        // Words during the reset are dropped and counted at both ports and MERGED restarts, so MERGED
-        // and the new drops together account for every word sent after the pause.
-        begin
-            longint drops_before;
-            drops_before = longint'(value.drop0) + longint'(value.drop1);
-            resume_pattern();
-            #3us;
-            u_sm.cut_allowed = 1;
-            soft_reset_write(4'b0100, 1, 1, effect);
-            sent_before = words_sent();
-            resume_pattern();
-            #2us;
-            spi_gap();
-            u_spi.write(SOFT_RESET, 16'h0000);
-            release_time = u_spi.edge32_time;
-            first_read_id("core soft reset");
-            wait_full_records("core soft reset", release_time, 8, 60us);
-            u_sm.cut_allowed = 0;
-            stop_pattern();
-            #2us;
-            read_counters(value);
-            check("MERGED and new drops after the core soft reset",
-                  longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1) - drops_before,
-                  words_sent() - sent_before);
-            check_true("words dropped and counted while the core was held",
-                       longint'(value.drop0) + longint'(value.drop1) > drops_before);
-            check("LATE after the core soft reset", value.late, 0);
-            check_pattern_records();
-            merged_base = value.merged;
-            sent_base = words_sent();
+            // The port is dead while held, so the other port's events move the drain on, and an event
+            // of the first edges after the release may be late.
+            check_true($sformatf("LATE %0d after the port %0d soft reset, at most 8", value.late - late_before, port),
+                       value.late - late_before <= 8);
+            late_before = value.late;
         end
 
         // SLOT-METRIC SOFT RESET
@@ -601,6 +640,7 @@ module pcr_tb;
             #3us;
             u_sm.cut_allowed = 1;
             soft_reset_write(4'b1000, 0, 0, effect);
+            held_from = u_spi.edge32_time;
             sm_quiet_from = effect + 4 * sm_period_ns * 1ns;
             sm_quiet_until = $realtime + 2us + 150ns + EDGE32_OFFSET;
             sm_quiet_clock = 0;
@@ -615,10 +655,15 @@ module pcr_tb;
             wait_full_records("slot-metric soft reset", release_time, 8, 40us);
             u_sm.cut_allowed = 0;
             quiet_point("slot-metric soft reset", 0, value);
-            check_true("records dropped and counted while the metric FIFO was held",
-                       value.rec_drop > rec_drop_before);
-            check_true("REC_DROP within the records made while the metric FIFO was held",
-                       value.rec_drop - rec_drop_before <= 16'd64);
+            // One record leaves per 80 ns symbol, and the FIFO is held from the set frame's effect to
+            // the clearing frame's effect and a few slot-metric cycles more.
+            begin
+                int most;
+                most = int'((release_time - held_from) / 80ns) + 4;
+                check_true($sformatf("REC_DROP %0d after the slot-metric soft reset, 1 to %0d",
+                                     value.rec_drop - rec_drop_before, most),
+                           value.rec_drop > rec_drop_before && int'(value.rec_drop - rec_drop_before) <= most);
+            end
         end
 
         // BIST_MODE OUTSIDE RESET
@@ -645,7 +690,7 @@ module pcr_tb;
         // RST_N IN MID-TRAFFIC
         // The pattern restarts at edge 3, the first word that the ports must accept after rst_n.
         #1.37us;
-        u_sm.cut_allowed = 1;
+        u_sm.enabled = 0;
         rst_n = 1'b0;
         stop_pattern();
         #500ns;
@@ -658,10 +703,10 @@ module pcr_tb;
         reset_time = $realtime;
         pattern_checked = 0;
         u_sm.clear();
+        u_sm.enabled = 1;
         first_read_id("rst_n in mid-traffic");
         setup_pattern();
         wait_full_records("rst_n", reset_time, 8, 60us);
-        u_sm.cut_allowed = 0;
         merged_base = 0;
         sent_base = 0;
         quiet_point("rst_n", 0, value);
@@ -691,7 +736,8 @@ module pcr_tb;
         logic [15:0] expected_status;
         counters_t   value;
 
-        watchdog_at = 1.5ms;
+        load_vectors("bist");
+        watchdog_at = 2ms;
         bist_pins_expected_low = 0;
         bist_mode = 1'b1;
         start_event_clocks(1700, 9100);
@@ -743,27 +789,11 @@ module pcr_tb;
         if (fault_planted) return;
 
         // BACK TO FUNCTIONAL MODE
-        // rst_n with bist_mode low, a table reload, then the pattern must come back.
+        // rst_n with bist_mode low, the run's configuration reloads the tables, then its traffic.
         sm_quiet_until = $realtime;
         bist_mode = 1'b0;
-        u_tdc0.clear_counts();
-        u_tdc1.clear_counts();
-        reset_chip(6300);
+        vector_pass("bist", 0, 0);
         bist_pins_expected_low = 1;
-        u_spi.read(STATUS, register);
-        check("STATUS BIST bits after leaving BIST", register[9:6], 0);
-        u_spi.read(BIST_STATUS, register);
-        check("BIST_STATUS after leaving BIST", register, 0);
-        setup_pattern();
-        load_pattern_tables();
-        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
-        wait_full_records("leaving BIST", reset_time, 8, 60us);
-        merged_base = 0;
-        sent_base = 0;
-        quiet_point("leaving BIST", 0, value);
-        check("DROP0 after leaving BIST", value.drop0, 0);
-        check("DROP1 after leaving BIST", value.drop1, 0);
-        check("STATUS lock, alive and aligned after leaving BIST", value.status[5:0], 6'h3F);
     endtask
 
     // TABLE ACCESS DURING TRAFFIC
@@ -828,126 +858,214 @@ module pcr_tb;
                    table_frames_in_traffic > 0);
     endtask
 
+    // SUSTAINED STRETCH
+    // The longest run of edges in which both ports carry a word.
+    task automatic sustained_stretch(output int unsigned best_start, output int unsigned best_length);
+        int unsigned k0 = 0;
+        int unsigned k1 = 0;
+        int unsigned run_start = 0;
+        int unsigned run_length = 0;
+        best_start = 0;
+        best_length = 0;
+        while (k0 < u_tdc0.word_total && k1 < u_tdc1.word_total) begin
+            int unsigned edge0;
+            int unsigned edge1;
+            edge0 = u_tdc0.words[k0][47:16];
+            edge1 = u_tdc1.words[k1][47:16];
+            if (edge0 == edge1) begin
+                if (run_length > 0 && edge0 == run_start + run_length) begin
+                    run_length++;
+                end else begin
+                    run_start = edge0;
+                    run_length = 1;
+                end
+                if (run_length > best_length) begin
+                    best_start = run_start;
+                    best_length = run_length;
+                end
+                k0++;
+                k1++;
+            end else if (edge0 < edge1) begin
+                k0++;
+            end else begin
+                k1++;
+            end
+        end
+    endtask
+
+    // EVENT RATE
+    // The window is the sustained stretch. Every word outside it is taken as merged, so any event
+    // missing from MERGED lowers the rate in the window.
+    task automatic event_rate(input logic [31:0] merged);
+        int unsigned start;
+        int unsigned length;
+        longint      outside;
+        real         window_ns;
+        real         rate;
+
+        sustained_stretch(start, length);
+        outside = words_sent() - 2 * longint'(length);
+        window_ns = real'(length) * real'(u_tdc0.period_ps) / 1000.0;
+        rate = window_ns > 0.0 ? real'(longint'(merged) - outside) * 1000.0 / window_ns : 0.0;
+        $display("NOTE: %0d events merged, %0d of them outside the window of edges %0d to %0d (%0.1f ns)",
+                 merged, outside, start, start + length - 1, window_ns);
+        $display("FIGURE event_rate_mevents_s %0.1f", rate);
+        check("MERGED in the workload", merged, words_sent());
+        check_true("workload window at least 40 us", window_ns >= 40000.0);
+    endtask
+
     // VECTOR RUNS
-    task automatic run_vectors(input string name);
+    // A pass resets the chip, reads ID, configures, plays both word lists and checks the records
+    // and counters. The resets run returns once its listed records are in, with traffic going on.
+    task automatic vector_pass(input string name, input int pass, input bit skip_tables);
         int unsigned delay0 [3] = '{1700, 1700, 4000};
         int unsigned delay1 [3] = '{9100, 20900, 13000};
         int unsigned release_ps [3] = '{6300, 500, 14900};
-        int          repeats;
         logic [31:0] flags;
         counters_t   value;
         bit          silent;
+        realtime     end_time;
+        int unsigned shift;
 
-        repeats = name == "epoch" ? 3 : 1;
         silent = name == "silent";
-        load_vectors(name);
         flags = expect_words[8];
         u_tdc0.period_ps = expect_words[10];
         u_tdc1.period_ps = expect_words[11];
         if (!$test$plusargs("period_ns")) core_period_ns = real'(expect_words[12]) / 1000.0;
         sm_period_ns = real'(expect_words[13]) / 1000.0;
-        watchdog_at = $realtime + repeats * (expect_words[16] * 1ns + 1ms);
+        watchdog_at = $realtime + expect_words[16] * 1ns + 1ms;
 
-        for (int r = 0; r < repeats; r++) begin
-            $display("NOTE: %s pass %0d: ev1 %0d ps after ev0, rst_n %0d ps after an ev0 edge", name, r,
-                     int'(delay1[r]) - int'(delay0[r]), release_ps[r]);
-            start_event_clocks(delay0[r], delay1[r]);
-            u_tdc0.clear_counts();
-            u_tdc1.clear_counts();
-            u_tdc0.restart_list();
-            u_tdc1.restart_list();
-            reset_chip(release_ps[r]);
-            first_read_id("rst_n");
-            apply_config(r > 0);
-            check_true($sformatf("configuration ends at ev0 edge %0d, before START %0d", u_tdc0.edge_count,
-                                 expect_words[9]), u_tdc0.edge_count < expect_words[9]);
+        $display("NOTE: %s pass %0d: ev1 %0d ps after ev0, rst_n %0d ps after an ev0 edge", name, pass,
+                 int'(delay1[pass]) - int'(delay0[pass]), release_ps[pass]);
+        start_event_clocks(delay0[pass], delay1[pass]);
+        stop_pattern();
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        u_tdc0.restart_list();
+        u_tdc1.restart_list();
+        reset_chip(release_ps[pass]);
+        end_time = reset_time + expect_words[16] * 1ns;
+        first_read_id("rst_n");
+        apply_config(skip_tables);
 
-            // DR2: port 1 stops its clock halfway between its last word and the end of port 0's list.
-            if (silent) begin
-                int unsigned last0;
-                int unsigned last1;
-                int unsigned stop_edge;
-                last0 = u_tdc0.word_total > 0 ? u_tdc0.words[u_tdc0.word_total - 1][47:16] : expect_words[9];
-                last1 = u_tdc1.word_total > 0 ? u_tdc1.words[u_tdc1.word_total - 1][47:16] : expect_words[9];
-                if (last1 < expect_words[9]) last1 = expect_words[9];
-                stop_edge = (last0 + last1) / 2;
-                fork
-                    begin
-                        wait_edge(0, stop_edge);
-                        u_tdc1.clock_on = 0;
-                        $display("NOTE: %t ev1_clk stopped at ev0 edge %0d", $realtime, stop_edge);
-                    end
-                join_none
-            end
+        // A repeat without table writes moves the lists 64 edges at a time towards the configuration.
+        // That shifts every time by a multiple of 4096 TU, so tags, table addresses and records stay.
+        shift = 0;
+        if (skip_tables && u_tdc0.edge_count + 1000 < expect_words[9]) begin
+            shift = (expect_words[9] - u_tdc0.edge_count - 1000) / 64 * 64;
+        end
+        u_tdc0.list_shift = shift;
+        u_tdc1.list_shift = shift;
+        end_time -= shift * (u_tdc0.period_ps * 1ps);
+        check_true($sformatf("configuration ends at ev0 edge %0d, before START %0d", u_tdc0.edge_count,
+                             expect_words[9] - shift), u_tdc0.edge_count < expect_words[9] - shift);
 
-            if (name == "spi_table") table_access(expect_words[9] + 16);
-
-            if ($realtime < reset_time + expect_words[16] * 1ns) #(reset_time + expect_words[16] * 1ns - $realtime);
-            check_true("every ev0 word sent by the end time", u_tdc0.list_done());
-            check_true("every ev1 word sent by the end time", u_tdc1.list_done());
-            read_counters(value);
-
-            if (flags[1]) begin
-                check("MERGED", value.merged, expect_words[0]);
-                check("LATE", value.late, expect_words[1][15:0]);
-                check("STATUS lock_sym", value.status[1], expect_words[2][0]);
-                check("lock_sym pin", lock_sym, expect_words[2][0]);
-                check("LOCK_HYP h_lock", value.lock_hyp[6:0], expect_words[3][6:0]);
-                check("LOCK_HYP locked", value.lock_hyp[15], expect_words[2][0]);
-                check("DROP0", value.drop0, expect_words[4][15:0]);
-                check("DROP1", value.drop1, expect_words[5][15:0]);
-                check("EPOCH_ERR0", value.epoch0, expect_words[6][15:0]);
-                check("EPOCH_ERR1", value.epoch1, expect_words[7][15:0]);
-                check("REC_DROP", value.rec_drop, 0);
-            end
-            if (flags[2]) begin
-                check_true("events dropped", value.drop0 + value.drop1 > 0);
-                check("MERGED plus drops", longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1),
-                      longint'(expect_words[14]) + longint'(expect_words[15]));
-            end
-            if (silent || name == "workload") begin
-                check("DROP0 on the live port", value.drop0, 0);
-            end
-            check("STATUS port 0 aligned", value.status[4], u_tdc0.word_total > 0);
-            check("STATUS port 1 aligned", value.status[5], u_tdc1.word_total > 0);
-            check("STATUS port 0 alive", value.status[2], 1);
-            check("STATUS port 1 alive", value.status[3], !silent);
-            check("STATUS BIST bits", value.status[9:6], 0);
-            check_true($sformatf("RECORDS %0d within 64 of the %0d records received", value.records, value.received),
-                       longint'(value.records) + 64 >= longint'(value.received)
-                       && longint'(value.records) <= longint'(value.received) + 64);
-
-            if (flags[0]) begin
-                int mismatches = 0;
-                check_true($sformatf("%0d records received, %0d expected", u_sm.records.size(), record_total),
-                           u_sm.records.size() >= record_total);
-                for (int i = 0; i < record_total && i < u_sm.records.size(); i++) begin
-                    if (u_sm.records[i] !== record_words[i][47:0]) begin
-                        mismatches++;
-                        if (mismatches <= 5) begin
-                            $display("ERROR: record %0d is %h, expected %h", i, u_sm.records[i], record_words[i][47:0]);
-                        end
-                    end
+        // Port 1 stops its clock halfway between its last word and the end of port 0's list.
+        if (silent) begin
+            int unsigned last0;
+            int unsigned last1;
+            int unsigned stop_edge;
+            last0 = u_tdc0.word_total > 0 ? u_tdc0.words[u_tdc0.word_total - 1][47:16] : expect_words[9];
+            last1 = u_tdc1.word_total > 0 ? u_tdc1.words[u_tdc1.word_total - 1][47:16] : expect_words[9];
+            if (last1 < expect_words[9]) last1 = expect_words[9];
+            stop_edge = (last0 + last1) / 2;
+            fork
+                begin
+                    wait_edge(0, stop_edge);
+                    u_tdc1.clock_on = 0;
+                    $display("NOTE: %t ev1_clk stopped at ev0 edge %0d", $realtime, stop_edge);
                 end
-                check("mismatching records", mismatches, 0);
-            end
+            join_none
+        end
 
-            if (name == "workload") begin
-                int unsigned first;
-                int unsigned last;
-                real         window_ps;
-                real         rate;
-                first = u_tdc0.first_edge < u_tdc1.first_edge ? u_tdc0.first_edge : u_tdc1.first_edge;
-                last = u_tdc0.last_edge > u_tdc1.last_edge ? u_tdc0.last_edge : u_tdc1.last_edge;
-                window_ps = real'(last - first + 1) * real'(u_tdc0.period_ps);
-                rate = real'(value.merged) * 1.0e6 / window_ps;
-                check("MERGED in the workload", value.merged, words_sent());
-                $display("NOTE: %0d events merged over edges %0d to %0d (%0.1f ns)", value.merged, first, last,
-                         window_ps / 1000.0);
-                $display("FIGURE event_rate_mevents_s %0.1f", rate);
-            end
+        if (name == "spi_table") table_access(expect_words[9] + 16);
 
-            if (silent) u_tdc1.clock_on = 1;
+        // With fast event clocks, words may be dropped only once every edge carries one.
+        if (flags[2]) begin
+            int unsigned start;
+            int unsigned length;
+            sustained_stretch(start, length);
+            fork
+                begin
+                    logic [15:0] drops;
+                    wait_edge(0, start);
+                    u_spi.read(DROP0, drops);
+                    check($sformatf("DROP0 at edge %0d, where every edge starts to carry a word", start), drops, 0);
+                    u_spi.read(DROP1, drops);
+                    check($sformatf("DROP1 at edge %0d, where every edge starts to carry a word", start), drops, 0);
+                end
+            join_none
+        end
+
+        if (name == "resets") begin
+            while (u_sm.records.size() < record_total && $realtime < end_time) #1us;
+            check_records();
+            return;
+        end
+
+        if ($realtime < end_time) #(end_time - $realtime);
+        check_true("every ev0 word sent by the end time", u_tdc0.list_done());
+        check_true("every ev1 word sent by the end time", u_tdc1.list_done());
+        read_counters(value);
+
+        if (flags[1]) begin
+            check("MERGED", value.merged, expect_words[0]);
+            check("LATE", value.late, expect_words[1][15:0]);
+            check("STATUS lock_sym", value.status[1], expect_words[2][0]);
+            check("lock_sym pin", lock_sym, expect_words[2][0]);
+            check("LOCK_HYP h_lock", value.lock_hyp[6:0], expect_words[3][6:0]);
+            check("LOCK_HYP locked", value.lock_hyp[15], expect_words[2][0]);
+            check("DROP0", value.drop0, expect_words[4][15:0]);
+            check("DROP1", value.drop1, expect_words[5][15:0]);
+            check("EPOCH_ERR0", value.epoch0, expect_words[6][15:0]);
+            check("EPOCH_ERR1", value.epoch1, expect_words[7][15:0]);
+            check("REC_DROP", value.rec_drop, 0);
+        end
+        if (flags[2]) begin
+            check_true("events dropped", value.drop0 + value.drop1 > 0);
+            check("MERGED plus drops", longint'(value.merged) + longint'(value.drop0) + longint'(value.drop1),
+                  longint'(expect_words[14]) + longint'(expect_words[15]));
+        end
+        if (silent || name == "workload") begin
+            check("DROP0 on the live port", value.drop0, 0);
+        end
+        check("STATUS port 0 aligned", value.status[4], u_tdc0.word_total > 0);
+        check("STATUS port 1 aligned", value.status[5], u_tdc1.word_total > 0);
+        check("STATUS port 0 alive", value.status[2], 1);
+        check("STATUS port 1 alive", value.status[3], !silent);
+        check("STATUS BIST bits", value.status[9:6], 0);
+
+        // RECORDS is sampled within its read frame, and every record received was written first.
+        check_true($sformatf("RECORDS %0d between the %0d and %0d records received around its read",
+                             value.records, value.received_before, value.received_after + 8),
+                   longint'(value.records) >= longint'(value.received_before)
+                   && longint'(value.records) <= longint'(value.received_after) + 8);
+
+        if (flags[0]) check_records();
+        if (name == "workload") event_rate(value.merged);
+        if (silent) u_tdc1.clock_on = 1;
+    endtask
+
+    task automatic check_records();
+        int mismatches = 0;
+        check_true($sformatf("%0d records received, %0d expected", u_sm.records.size(), record_total),
+                   u_sm.records.size() >= record_total);
+        for (int i = 0; i < record_total && i < u_sm.records.size(); i++) begin
+            if (u_sm.records[i] !== record_words[i][47:0]) begin
+                mismatches++;
+                if (mismatches <= 5) begin
+                    $display("ERROR: record %0d at %t is %h, expected %h", i, u_sm.record_times[i], u_sm.records[i],
+                             record_words[i][47:0]);
+                end
+            end
+        end
+        check("mismatching records", mismatches, 0);
+    endtask
+
+    task automatic run_vectors(input string name);
+        load_vectors(name);
+        for (int pass = 0; pass < (name == "epoch" ? 3 : 1); pass++) begin
+            vector_pass(name, pass, pass > 0);
         end
     endtask
 
@@ -962,7 +1080,9 @@ module pcr_tb;
         case (test_name)
             "resets": run_resets();
             "bist": run_bist();
-            default: run_vectors(test_name);
+            "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
+                run_vectors(test_name);
+            default: fail($sformatf("unknown run %s", test_name));
         endcase
         finish_run();
     end

@@ -37,7 +37,8 @@ models=(
 bench=(tb/tdc_driver.sv tb/spi_master.sv tb/sm_monitor.sv tb/pcr_tb.sv)
 
 # The 1P macro's kit model is replaced by tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v, which can plant a fault.
-if ! verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# The pad models declare their pad pin inout, which Verilator reports as ASSIGNIN on pcr_chip's inputs.
+if ! verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
         --top-module pcr_tb --Mdir "$out/obj" -o pcr_tb -j 0 \
         "${models[@]}" $rtl "${bench[@]}" > "$out/logs/build.log" 2>&1; then
     tail -30 "$out/logs/build.log"

@@ -48,10 +48,13 @@ module tdc_driver #(
     int          word_total;
     int          word_index;
     bit          list_on = 0;
+    int unsigned list_shift = 0;               // edges taken off every edge index of the list
 
     bit          pattern_on = 0;
     int unsigned pattern_from = 0;             // first edge that carries a pattern word
     int          pattern_offset = 368;         // TU between the edge's tag time and the event
+    logic [3:0]  pattern_pixel = 4'd0;
+    int          pattern_correction [64];      // applied correction of the pixel's table words
 
     // LAUNCH
     int unsigned sent = 0;
@@ -61,10 +64,13 @@ module tdc_driver #(
     bit          word_valid = 0;
     logic [15:0] word = '0;
 
+    // Pattern events sit 16 TU into a 64 TU tag bucket, so the tag less its correction stays in
+    // the bucket that selects the correction, and the corrected time is the pattern time.
     function automatic logic [15:0] pattern_word(int unsigned k);
         longint t;
         t = 64'(320) * k - 64 * (k % 4) - pattern_offset;
-        return {4'd0, t[11:0]};
+        t = t - pattern_correction[t[11:6]];
+        return {pattern_pixel, t[11:0]};
     endfunction
 
     task automatic load(input string path);
@@ -100,11 +106,11 @@ module tdc_driver #(
         next = edge_count + 1;
         word_valid = 0;
         if (rst_n && list_on) begin
-            while (word_index < word_total && int'(words[word_index][47:16]) < int'(next)) begin
+            while (word_index < word_total && int'(words[word_index][47:16] - list_shift) < int'(next)) begin
                 late_words++;
                 word_index++;
             end
-            if (word_index < word_total && words[word_index][47:16] == next) begin
+            if (word_index < word_total && words[word_index][47:16] - list_shift == next) begin
                 word_valid = 1;
                 word = words[word_index][15:0];
                 word_index++;
@@ -143,6 +149,7 @@ module tdc_driver #(
         ev_data = 8'h00;
         word_total = 0;
         word_index = 0;
+        for (int i = 0; i < 64; i++) pattern_correction[i] = 0;
     end
 
     function automatic bit list_done();
