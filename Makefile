@@ -5,7 +5,7 @@ CORE_HEIGHT ?= auto
 PLACE_DENSITY ?= 0.60
 MODES := func bist shift capture
 
-BUILD := build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 SDC_DIR := constraints/$(DESIGN)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)

@@ -88,6 +88,7 @@ foreach index {2 1 0} {
   place [dict get $macros u_rebinner/u_bin$index/u_macro] $x $bin_y R0
   place [dict get $macros u_metric_fifo/u_fifo$index/u_macro] $x $fifo_y MX
 }
+set row_x $x
 
 # ROWS
 # Halos of 10 um keep the channel between the macro rows wide enough for its registers.
@@ -137,6 +138,23 @@ foreach macro $boxes {
     if {$ox1 >= $x2 && $ox1 - $x2 < $gap_limit} {
       keep_out $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]
     }
+  }
+}
+
+# REGIONS
+# The slot-metric transmitter's registers are fenced below the FIFO row, by their pads, so that
+# its output registers and forwarded clock share one short branch of the clock. The placer gives
+# a fence's area to its members alone, so it is kept to 32 rows from sm_refclk's pad eastwards.
+set region_x [pad_pin_x south [lsearch -exact $south_pads sm_refclk] $width]
+set region_height [expr {32 * $row_height}]
+set region_box [list $region_x 0 $width $region_height]
+set region [odb::dbRegion_create $block metric_tx]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region metric_tx]
+foreach inst [$block getInsts] {
+  if {[string match {u_metric_tx\\/*} [$inst getName]]} {
+    $group addInst $inst
   }
 }
 
