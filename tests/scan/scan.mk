@@ -1,0 +1,95 @@
+SCAN_DESIGN ?= pcr_core
+SCAN_THREADS ?= 4
+SCAN_SOURCE ?= build/$(SCAN_DESIGN)
+SCAN_BUILD ?= build/scan
+SCAN_ODB ?= $(SCAN_BUILD)/place/placed.odb
+SCAN_REPORT ?= $(dir $(SCAN_ODB))scan_chains.txt
+SCAN_OPENROAD := THREADS=$(SCAN_THREADS) openroad -no_splash -exit
+SCAN_HOOKED = BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) FLOW_SCRIPT=$(1) HOOK=$(2) HOOK_AT='$(3)' \
+	$(SCAN_OPENROAD) tests/scan/run_hooked.tcl > $(@D)/$(4).log 2>&1 || { tail -20 $(@D)/$(4).log; exit 1; }
+SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
+	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: scan-place check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup \
+	scan-sim-bad-broken
+
+# STAGES
+# The flow's own stages with the two scan scripts sourced where their hook lines go: scan_replace.tcl
+# ahead of the floorplan's write_db, scan_stitch.tcl right after global placement.
+scan-place: $(SCAN_BUILD)/place/placed.odb
+
+$(SCAN_BUILD)/synth/$(SCAN_DESIGN).v: $(SCAN_SOURCE)/synth/$(SCAN_DESIGN).v $(SCAN_SOURCE)/synth/cells.txt
+	@mkdir -p $(@D)
+	cp $^ $(@D)/
+
+$(SCAN_BUILD)/floorplan/floorplan.odb: $(SCAN_BUILD)/synth/$(SCAN_DESIGN).v flow/floorplan.tcl flow/scan_replace.tcl \
+		flow/scan_common.tcl
+	@mkdir -p $(@D)
+	CORE_HEIGHT=auto $(call SCAN_HOOKED,flow/floorplan.tcl,flow/scan_replace.tcl,write_db,floorplan)
+	@head -1 $(@D)/scan_flops.txt
+
+$(SCAN_BUILD)/pdn/pdn.odb: $(SCAN_BUILD)/floorplan/floorplan.odb flow/pdn.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) $(SCAN_OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 \
+		|| { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(SCAN_BUILD)/place/placed.odb: $(SCAN_BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl
+	@mkdir -p $(@D)
+	SDC_FILE=constraints/$(SCAN_DESIGN)/func.sdc PLACE_DENSITY=0.60 \
+		$(call SCAN_HOOKED,flow/place.tcl,flow/scan_stitch.tcl,estimate_parasitics -placement,place)
+	@head -1 $(@D)/scan_chains.txt
+
+# CHECKS
+# check_scan writes each chain's shift cycles, which the shift simulation then expects.
+SCAN_CHECK = mkdir -p $(SCAN_BUILD)/check; $(3) ODB=$(1) $(SCAN_OPENROAD) scripts/check_scan.tcl > $(SCAN_BUILD)/check/$(2).log 2>&1; \
+	status=$$?; grep -v '^\[INFO' $(SCAN_BUILD)/check/$(2).log; exit $$status
+
+check-scan: $(SCAN_ODB)
+	$(call SCAN_CHECK,$(SCAN_ODB),good,SHIFTS=$(SCAN_BUILD)/check/shifts.txt)
+
+# SHIFT SIMULATION
+# The netlist is written from the checked database and shifted on the kit's cell and SRAM models.
+$(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v: $(SCAN_BUILD)/sim/%.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' | $(SCAN_OPENROAD) > $(@D)/write.log 2>&1 || { tail $(@D)/write.log; exit 1; }
+
+$(SCAN_BUILD)/sim/good.odb: $(SCAN_ODB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SCAN_BUILD)/sim/%/Vscan_shift_tb: $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v tests/scan/scan_shift_tb.sv
+	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+		--top-module scan_shift_tb -Mdir $(@D)/obj -o ../Vscan_shift_tb -j $(SCAN_THREADS) \
+		tests/scan/scan_shift_tb.sv $< $(SCAN_MODELS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+SCAN_SIM = $(1) $$(awk '{for (i = 1; i <= NF; i++) printf " +shift%d=%d", i - 1, $$i}' $(SCAN_BUILD)/check/shifts.txt) \
+	| tee $(dir $(1))run.log; grep -q '^PASS scan_shift' $(dir $(1))run.log
+
+scan-sim: check-scan $(SCAN_BUILD)/sim/good/Vscan_shift_tb
+	$(call SCAN_SIM,$<)
+
+# BAD INPUTS
+# Each of these targets must fail: it checks or shifts a copy of the database with a broken rule.
+$(SCAN_BUILD)/cases/%.odb: tests/cases/%.tcl $(SCAN_ODB)
+	@mkdir -p $(@D)
+	ODB=$(SCAN_ODB) REPORT=$(SCAN_REPORT) OUT=$@ $(SCAN_OPENROAD) $< > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
+
+check-scan-bad-broken: $(SCAN_BUILD)/cases/scan_broken_chain.odb
+	$(call SCAN_CHECK,$<,broken)
+
+check-scan-bad-unbalanced: $(SCAN_BUILD)/cases/scan_unbalanced.odb
+	$(call SCAN_CHECK,$<,unbalanced)
+
+check-scan-bad-lockup: $(SCAN_BUILD)/cases/scan_missing_lockup.odb
+	$(call SCAN_CHECK,$<,lockup)
+
+$(SCAN_BUILD)/sim/broken.odb: $(SCAN_BUILD)/cases/scan_broken_chain.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+scan-sim-bad-broken: check-scan $(SCAN_BUILD)/sim/broken/Vscan_shift_tb
+	$(call SCAN_SIM,$<)
