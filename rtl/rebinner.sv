@@ -99,7 +99,6 @@ module rebinner (
     logic            event_miss;
     logic            event_read;
     logic            evict;
-
     logic [Ways-1:0] way_tag_match;
 
     always_comb begin
@@ -141,6 +140,7 @@ module rebinner (
     assign drain_from_way = |drain_hit;
     assign drain_from_wb  = ~drain_from_way & wb_valid_q & (wb_addr_q == next_q);
     assign drain_read     = ~drain_from_way & ~drain_from_wb & ~drained_q[next_q];
+
     // An event may take port A when it finds neither a way nor a mark. Late events and lock starts never read, but
     // leaving them in keeps this term off the lock-start and late logic.
     assign port_a_taken   = count_q & ~(|(way_valid_q & way_tag_match)) & ~drained_q[symbol_q];
