@@ -169,3 +169,151 @@ Each run spends about 0.5 ms in configuration (137 writes, 170 in ``dr1``),
 so the eleven runs come to 6.3 ms of simulated time together. Lock takes effect
 at event 640 in most runs, and at event 1152 in ``workload`` and 1664 in
 ``resets``, where ``h*`` first moves between neighbouring hypotheses.
+
+Testbench
+---------
+
+``tb/pcr_tb.sv`` holds ``pcr_chip`` as ``dut`` with the kit's cell, pad and
+two-port SRAM models, and our own model of the table macro (below). Around it
+sit one ``tdc_driver`` per event port, an ``spi_master`` and an
+``sm_monitor``. The bench is built with ``verilator --binary --timing
+-DFUNCTIONAL`` and runs from the repository root. ``tb/run.sh`` builds it under
+``build/tb`` and runs all twelve runs, or those named on its command line, and
+prints a summary with the figures and run times.
+
+- A TDC driver forwards its clock at the run's period and phase and changes
+  each byte 2.0 ns after an edge. Word ``k`` is placed so that its high byte
+  and ``evN_valid`` are sampled at rising edge ``k`` after ``rst_n`` rises.
+  Edges without a word carry random data with ``evN_valid`` low.
+- The SPI master sends mode-0 frames at 10 MHz with 50 ns from ``spi_cs_n``
+  low to the first rising edge and 100 ns high between frames, so a frame
+  takes 3.35 us. It checks that ``spi_miso`` is 0 outside read data.
+- The receiver takes the high byte at the falling edge of ``sm_clk`` and the
+  low byte at the next rising edge, through clocking blocks that sample just
+  ahead of each edge. A record starts on ``sm_valid``, which must be equal in
+  both halves of a word, and ``sm_data`` must be 0 between records.
+
+Every run starts with ``rst_n``, and the first frame after it, and after every
+other reset, is a read of ``ID``, so that a lost leading bit shows. A vector run
+then writes ``NAME.cfg.hex``, plays both word lists, waits until the end time
+and reads the counters. It compares the first N records and, as the flags say,
+the counters, ``lock_sym`` on the pin and in ``STATUS``, ``LOCK_HYP`` and
+``REC_DROP``. It also checks the alive and aligned bits of ``STATUS``, and that
+``RECORDS`` lies between the records received before and after its read. A
+watchdog ends a run with ``BENCH FAIL`` 1 ms of simulated time after its last
+expected step.
+
+What the bench adds to each run:
+
+============== ================================================================
+run            added stimulus and checks
+============== ================================================================
+``workload``   ``FIGURE event_rate_mevents_s``, MERGED equal to the words sent
+               and no drop
+``silent``     ``ev1_clk`` stops halfway between port 1's last word and port
+               0's last word; ``STATUS`` shows port 1 dead and ``DROP0`` is 0
+``ppm``        ``DROP0`` and ``DROP1`` read at the first edge of the sustained
+               part are 0, and at the end MERGED plus drops equals the words
+               sent with drops above 0
+``spi_table``  during traffic, up to eight loaded table words of each port are
+               read and written back with the same values, the increment of
+               ``TABLE_ADDR`` is read, and one unused word is written and read
+               back; every configuration register is read back afterwards
+``epoch``      three passes with ``ev1_clk`` 7.4, 19.2 and 9.0 ns after
+               ``ev0_clk`` and ``rst_n`` released 6.3, 0.5 and 14.9 ns after an
+               ``ev0_clk`` edge; repeats skip the table writes
+``resets``     the reset sequence below, after the listed records
+``bist``       BIST from reset, then the ``bist`` vectors after leaving BIST
+``bist``,      the planted fault, and the register file's reset values read
+``bist_fault`` while BIST runs
+============== ================================================================
+
+A repeat of ``epoch`` moves both word lists earlier by a multiple of 64 edges.
+That is a multiple of 4096 TU, so tags, table addresses, stamp differences and
+records stay as the model has them, and the pass skips 450 us of waiting.
+
+Event rate
+~~~~~~~~~~
+
+The window is the sustained stretch of ``workload``, the longest run of edges
+in which both ports carry a word (2640 edges, 52.8 us). MERGED is read over SPI
+after the traffic has drained, so the count is exact and no sampling point
+enters it. Every word outside the window is taken as merged, and the figure is
+
+``(MERGED - words outside the window) / (edges in the window x 20 ns)``
+
+which is 100.0 exactly when no event is lost, and lower by 0.04 for each lost
+event. A merge that only fell behind would show once it was more than the two
+ports' 64 FIFO entries behind, 1.2% of the window, when words are dropped.
+
+Resets
+~~~~~~
+
+After the listed records have arrived, the bench drives a periodic pattern of
+its own, because records after a reset depend on cycle timing. Both ports send
+a word every edge at 4 ns slots, with one event in each even data slot of every
+symbol. The events sit 16 TU into a 64 TU tag bucket, so the driver can take
+the loaded correction of the port's pixel off the tag and the corrected time is
+the pattern's. A locked receiver then sends records with a count of 1 in every
+even slot (or every odd slot, when the hypothesis sits a slot later). Every
+record must be such a record, a part of it, or zero, and eight full records
+must follow each reset. Counters are read at quiet points, where both ports
+pause for 2 us.
+
+1. Core soft reset. Both ports pause around the moment the write can take
+   effect, so no event is in flight. MERGED restarts, and MERGED plus the new
+   drops must equal every word sent after the pause, with drops above 0.
+2. Event port 0, then port 1. Words during the reset are ignored. The port
+   pauses from the clearing frame to the fourth rising edge after the latest
+   moment the write can take effect (8 core cycles after the 32nd rising edge
+   of ``spi_sclk``) and sends from that edge on. ``DROPn`` must read 0, MERGED
+   must equal the words sent less those ignored, and ``LATE`` may rise by 8 at
+   most, since the other port moves the drain on while this one is dead.
+3. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
+   ``sm_clk`` runs, and ``REC_DROP`` must rise by 1 to the number of 80 ns
+   symbols in the hold plus 4.
+4. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
+   clear them, both halves for the 32-bit counters.
+5. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
+   must lock again.
+6. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
+   ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
+7. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
+   ports. MERGED must equal every word sent since, with no drop, and
+   ``STATUS[5:0]`` and both lock pins must be set.
+
+BIST
+~~~~
+
+With ``bist_mode`` high at ``rst_n``, the bench counts ``clk_core`` rising
+edges from the release of ``rst_n`` to the edge at which ``bist_pass`` or
+``bist_fail`` rises, prints ``FIGURE bist_cycles`` and requires 12,000 at
+most, with ``BIST_CYCLES`` no more than 8 below it. ``BIST_STATUS`` must read
+running in the first frame and ``0x0100`` at the end. The slot-metric pins
+must stay low from 200 ns after the release, and words sent during BIST must
+leave MERGED, ``DROP0`` and ``DROP1`` at 0. ``rst_n`` with ``bist_mode`` low
+then clears the results, and the ``bist`` vectors run with their table reload.
+
+The table macro's model, ``tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v``, behaves as
+the kit's functional model. With ``+bist_fault`` it holds bit 5 of word
+``0x2A5`` at 1 in the instance under ``u_cal1``, and the run must end with
+``bist_fail``, ``BIST_STATUS`` at ``0x0102`` and ``STATUS[9:6]`` at
+``1011``. With the kit's model in its place that run fails, as does
+``workload`` with one record changed in a copy of its records file.
+
+Run times
+~~~~~~~~~
+
+Measured with ``tb/run.sh`` (Verilator 5.046, one thread):
+
+=================================================== =========
+run                                                 seconds
+=================================================== =========
+``workload``, ``slot8``, ``lockloss``, ``gaps``,    1.6 to 1.7
+``silent``
+``dr1``, ``ppm``, ``spi_table``, ``bist``           1.8 to 2.0
+``epoch``                                           2.2
+``resets``                                          2.7
+``bist``, ``bist_fault``                            0.4
+all twelve                                          21.5
+=================================================== =========

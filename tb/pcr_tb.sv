@@ -344,6 +344,61 @@ module pcr_tb;
         end
     endtask
 
+    // REGISTER MAP
+    function automatic logic [15:0] register_mask(input logic [6:0] address);
+        case (address)
+            CONTROL: return 16'h0003;
+            SOFT_RESET: return 16'h000F;
+            7'h05: return 16'h07FF;
+            7'h06: return 16'h01FF;
+            LOCK_WINDOW: return 16'h000F;
+            default: return 16'hFFFF;
+        endcase
+    endfunction
+
+    // Reset values of the register file, read while BIST runs, so that nothing but rst_n has acted.
+    task automatic check_reset_values();
+        logic [6:0]  addresses [22] = '{ID, CONTROL, SOFT_RESET, 7'h04, 7'h05, 7'h06, LOCK_WINDOW, 7'h08, 7'h09,
+                                        LOCK_HYP, MERGED_LO, MERGED_HI, DROP0, DROP1, EPOCH_ERR0, EPOCH_ERR1,
+                                        LATE, REC_DROP, RECORDS_LO, RECORDS_HI, TABLE_ADDR, 7'h7F};
+        logic [15:0] values [22] = '{ID_VALUE, 16'h0003, 16'h0000, 16'h0000, 16'h0400, 16'h0103, 16'h000A,
+                                     16'h0040, 16'h0200, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                                     16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+                                     16'h0000};
+        logic [15:0] register;
+        for (int i = 0; i < 22; i++) begin
+            u_spi.read(addresses[i], register);
+            check($sformatf("register %02h after rst_n", addresses[i]), register, values[i]);
+        end
+
+        // Read-only and unlisted addresses ignore writes.
+        u_spi.write(ID, 16'h0000);
+        u_spi.write(7'h7F, 16'hFFFF);
+        u_spi.read(ID, register);
+        check("ID after a write", register, ID_VALUE);
+        u_spi.read(7'h7F, register);
+        check("unlisted address 7F after a write", register, 0);
+    endtask
+
+    // Every register that the configuration wrote reads back, unused bits as 0.
+    task automatic check_config_readback();
+        logic [15:0] written [128];
+        bit          was_written [128];
+        logic [15:0] register;
+        for (int i = 0; i < 128; i++) was_written[i] = 0;
+        for (int i = 0; i < config_total; i++) begin
+            written[config_words[i][22:16]] = config_words[i][15:0];
+            was_written[config_words[i][22:16]] = 1;
+        end
+        for (int address = 1; address < 10; address++) begin
+            if (was_written[address] && address != SOFT_RESET) begin
+                u_spi.read(7'(address), register);
+                check($sformatf("register %02h read back", address), register,
+                      written[address] & register_mask(7'(address)));
+            end
+        end
+    endtask
+
     // COUNTERS
     typedef struct {
         logic [31:0] merged;
@@ -666,6 +721,47 @@ module pcr_tb;
             end
         end
 
+        // COUNTER CLEARS
+        // A write clears a counter, and a write to the low half clears both halves. RECORDS goes on
+        // counting the records that leave during the read.
+        begin
+            logic [15:0] high;
+            u_spi.write(MERGED_LO, 16'hA5A5);
+            u_spi.read(MERGED_LO, register);
+            u_spi.read(MERGED_HI, high);
+            check("MERGED after a write to MERGED_LO", {high, register}, 0);
+            u_spi.write(RECORDS_LO, 16'h5A5A);
+            u_spi.read(RECORDS_LO, register);
+            u_spi.read(RECORDS_HI, high);
+            check("RECORDS_HI after a write to RECORDS_LO", high, 0);
+            check_true($sformatf("RECORDS_LO %0d after a write to it, below 64", register), register < 16'd64);
+            u_spi.write(REC_DROP, 16'hFFFF);
+            u_spi.read(REC_DROP, register);
+            check("REC_DROP after a write", register, 0);
+            u_spi.write(LATE, 16'h0001);
+            u_spi.read(LATE, register);
+            check("LATE after a write", register, 0);
+            merged_base = 0;
+            sent_base = words_sent();
+        end
+
+        // LOOP RESTART
+        // A restart ends the lock, so lock_sym falls, and the pattern must lock again.
+        begin
+            realtime restart_time;
+            resume_pattern();
+            #3us;
+            check("lock_sym before the loop restart", lock_sym, 1);
+            u_spi.write(CONTROL, 16'h0007);
+            restart_time = u_spi.edge32_time;
+            check("lock_sym after the loop restart", lock_sym, 0);
+            u_spi.read(CONTROL, register);
+            check("CONTROL after a loop restart", register, 16'h0003);
+            wait_full_records("loop restart", restart_time, 8, 40us);
+            quiet_point("loop restart", 0, value);
+            check_true($sformatf("LATE %0d after the loop restart, at most 8", value.late), value.late <= 8);
+        end
+
         // BIST_MODE OUTSIDE RESET
         resume_pattern();
         #3us;
@@ -760,6 +856,7 @@ module pcr_tb;
         u_spi.read(STATUS, register);
         check("STATUS sampled bist_mode and done during BIST", register[7:6], 2'b01);
         check("bist pins during BIST", {bist_pass, bist_fail}, 2'b00);
+        if (fault_planted) check_reset_values();
 
         // Words during BIST must be ignored, since every port is held in reset.
         start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
@@ -978,7 +1075,10 @@ module pcr_tb;
             join_none
         end
 
-        if (name == "spi_table") table_access(expect_words[9] + 16);
+        if (name == "spi_table") begin
+            table_access(expect_words[9] + 16);
+            check_config_readback();
+        end
 
         // With fast event clocks, words may be dropped only once every edge carries one.
         if (flags[2]) begin
