@@ -72,30 +72,43 @@ $output_pad rise [format %.3f $low(out_rise)]..[format %.3f $high(out_rise)]\
 fall [format %.3f $low(out_fall)]..[format %.3f $high(out_fall)]"
 
   # EVENT INPUTS
-  # Per clock edge, over both data edges:
+  # For each clock edge and data edge:
   # max = 4.5 + latest data pad delay - earliest clock pad delay of that clock edge
   # min = 1.0 + earliest data pad delay - latest clock pad delay of that clock edge
-  set data_late [expr {max($high(in_rise), $high(in_fall))}]
-  set data_early [expr {min($low(in_rise), $low(in_fall))}]
   foreach clock_edge {rise fall} {
-    set max [expr {$event_max + $data_late - $low(in_$clock_edge)}]
-    set min [expr {$event_min + $data_early - $high(in_$clock_edge)}]
-    lappend lines [format "%-8s event   clock %-4s  input  -max %6.3f  -min %6.3f" $role $clock_edge $max $min]
+    foreach data_edge {rise fall} {
+      set max [expr {$event_max + $high(in_$data_edge) - $low(in_$clock_edge)}]
+      set min [expr {$event_min + $low(in_$data_edge) - $high(in_$clock_edge)}]
+      lappend lines [format "%-8s event   clock %-4s data %-4s  input  -max %6.3f  -min %6.3f" $role $clock_edge $data_edge $max $min]
+    }
   }
 
   # SLOT-METRIC OUTPUTS
-  # Per capturing clock edge, over both data edges:
+  # For each capturing clock edge and data edge:
   # max = 4.0 - earliest clock pad delay of that edge + latest data pad delay
   # min = -1.0 - latest clock pad delay of that edge + earliest data pad delay
-  set data_late [expr {max($high(out_rise), $high(out_fall))}]
-  set data_early [expr {min($low(out_rise), $low(out_fall))}]
   foreach clock_edge {rise fall} {
-    set max [expr {$metric_setup - $low(out_$clock_edge) + $data_late}]
-    set min [expr {-$metric_hold - $high(out_$clock_edge) + $data_early}]
-    lappend lines [format "%-8s metric  clock %-4s  output -max %6.3f  -min %6.3f" $role $clock_edge $max $min]
+    foreach data_edge {rise fall} {
+      set max [expr {$metric_setup - $low(out_$clock_edge) + $high(out_$data_edge)}]
+      set min [expr {-$metric_hold - $high(out_$clock_edge) + $low(out_$data_edge)}]
+      lappend lines [format "%-8s metric  clock %-4s data %-4s  output -max %6.3f  -min %6.3f" $role $clock_edge $data_edge $max $min]
+    }
   }
 }
 file delete $netlist
+
+# WIDEST WINDOWS
+foreach kind {event metric} {
+  set widest_min 1e9
+  set widest_max -1e9
+  foreach line $lines {
+    if {[regexp "$kind .* -max +(\\S+) +-min +(\\S+)" $line -> max min]} {
+      set widest_min [expr {min($widest_min, $min)}]
+      set widest_max [expr {max($widest_max, $max)}]
+    }
+  }
+  lappend lines [format "widest   %-7s over edges and corners  -max %6.3f  -min %6.3f" $kind $widest_max $widest_min]
+}
 
 foreach line $lines {
   puts $line

@@ -19,25 +19,29 @@ set_false_path -hold -from [get_clocks sm_refclk] -to [get_clocks clk_core]
 
 # SLOT-METRIC PORT
 # The chip's window is 4.0 ns setup and 1.0 ns hold against each sm_clk edge at the pins. Data and
-# sm_clk leave through one output pad type, whose rise and fall differ by about 0.3 ns, so each
-# capturing edge of sm_clk gets its own window, covering data that rises or falls:
-#   max =  4.0 - earliest clock pad delay of that edge + latest data pad delay
-#   min = -1.0 - latest clock pad delay of that edge + earliest data pad delay
+# sm_clk leave through one output pad type, whose rise and fall differ by about 0.3 ns:
+#   max =  4.0 - earliest clock pad delay of the capturing edge + latest data pad delay
+#   min = -1.0 - latest clock pad delay of the capturing edge + earliest data pad delay
 # sg13g2_IOPadOut16mA at 10 pF with 0.1 to 0.4 ns at c2p (scripts/pad_budgets.tcl):
 #   slow    rise 4.281..4.465  fall 4.048..4.080
 #   typical rise 2.618..2.806  fall 2.265..2.305
 #   fast    rise 1.855..2.018  fall 1.501..1.527
-# Values are {max min} for the rising and then the falling clock edge, in ns.
+# Values are {clock_edge data_edge max min} in ns.
 set metric_budget [dict create \
-  slow    {4.184 -1.417 4.417 -1.032} \
-  typical {4.188 -1.541 4.541 -1.040} \
-  fast    {4.163 -1.516 4.516 -1.026}]
-lassign [dict get $metric_budget $role] rise_max rise_min fall_max fall_min
+  slow    {rise rise 4.184 -1.184 rise fall 3.799 -1.417 fall rise 4.417 -0.799 fall fall 4.032 -1.032} \
+  typical {rise rise 4.188 -1.188 rise fall 3.686 -1.541 fall rise 4.541 -0.686 fall fall 4.040 -1.040} \
+  fast    {rise rise 4.163 -1.163 rise fall 3.673 -1.516 fall rise 4.516 -0.673 fall fall 4.026 -1.026}]
+
+# The output pads alone give -1.541 to 4.541 ns over edges and corners. The block's sign-off
+# budget is wider, -1.663 to 5.566 ns, as measured through the placed pad ring with the 5%
+# derate (flow/chip_pad_timing.tcl), and both edges are timed to it.
+set metric_min -1.663
+set metric_max 5.566
 set outputs [get_ports {sm_valid sm_data*}]
-set_output_delay -clock sm_clk -max $rise_max $outputs
-set_output_delay -clock sm_clk -min $rise_min $outputs
-set_output_delay -clock sm_clk -clock_fall -max $fall_max -add_delay $outputs
-set_output_delay -clock sm_clk -clock_fall -min $fall_min -add_delay $outputs
+set_output_delay -clock sm_clk -max $metric_max $outputs
+set_output_delay -clock sm_clk -min $metric_min $outputs
+set_output_delay -clock sm_clk -clock_fall -max $metric_max -add_delay $outputs
+set_output_delay -clock sm_clk -clock_fall -min $metric_min -add_delay $outputs
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 0.3 [all_clocks]

@@ -1,11 +1,5 @@
 source /opt/signoff/sdc.tcl
 
-# Port budgets below are chosen per corner. signoff names the corner's role; the flow times slow.
-set role slow
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set role $::env(SIGNOFF_ROLE)
-}
-
 # CLOCKS
 create_clock -name clk_core -period 10.0 [get_ports clk_core]
 create_clock -name ev0_clk -period 20.0 [get_ports ev0_clk]
@@ -23,26 +17,35 @@ set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip'
 
 # EVENT PORTS
 # The chip's budget is 1.0 to 4.5 ns after each evN_clk edge at the pins. At this block's ports
-# it moves by the input pads' delays, whose rise and fall differ by about 1.1 ns, so each clock
-# edge gets its own window, covering data that rises or falls:
+# it moves by the input pads' delays, whose rise and fall differ by about 1.1 ns:
 #   max = 4.5 + latest data pad delay - earliest clock pad delay of that clock edge
 #   min = 1.0 + earliest data pad delay - latest clock pad delay of that clock edge
 # sg13g2_IOPadIn with 1.0 ns at the pad and 10 to 50 fF behind it (scripts/pad_budgets.tcl):
 #   slow    rise 0.112..0.163  fall 1.227..1.298
 #   typical rise 0.072..0.103  fall 1.048..1.093
 #   fast    rise 0.045..0.066  fall 0.916..0.945
-# Values are {max min} for the rising and then the falling clock edge, in ns.
+# Values are {clock_edge data_edge max min} in ns.
 set event_budget [dict create \
-  slow    {5.686 0.950 4.571 -0.185} \
-  typical {5.521 0.969 4.546 -0.021} \
-  fast    {5.400 0.979 4.530 0.100}]
-lassign [dict get $event_budget $role] rise_max rise_min fall_max fall_min
+  slow    {rise rise 4.550 0.950 rise fall 5.686 2.064 fall rise 3.436 -0.185 fall fall 4.571 0.929} \
+  typical {rise rise 4.531 0.969 rise fall 5.521 1.945 fall rise 3.556 -0.021 fall fall 4.546 0.954} \
+  fast    {rise rise 4.521 0.979 rise fall 5.400 1.850 fall rise 3.650 0.100 fall fall 4.530 0.971}]
+
+# Both clock edges get the widest of these windows over edges and corners (-0.185 to 5.686 ns),
+# because the block's sign-off budget for these ports is one window for every edge.
+set event_min 1e9
+set event_max -1e9
+dict for {corner windows} $event_budget {
+  foreach {clock_edge data_edge max min} $windows {
+    set event_min [expr {min($event_min, $min)}]
+    set event_max [expr {max($event_max, $max)}]
+  }
+}
 foreach port {0 1} {
   set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
-  set_input_delay -clock ev${port}_clk -max $rise_max $inputs
-  set_input_delay -clock ev${port}_clk -min $rise_min $inputs
-  set_input_delay -clock ev${port}_clk -clock_fall -max $fall_max -add_delay $inputs
-  set_input_delay -clock ev${port}_clk -clock_fall -min $fall_min -add_delay $inputs
+  set_input_delay -clock ev${port}_clk -max $event_max $inputs
+  set_input_delay -clock ev${port}_clk -min $event_min $inputs
+  set_input_delay -clock ev${port}_clk -clock_fall -max $event_max -add_delay $inputs
+  set_input_delay -clock ev${port}_clk -clock_fall -min $event_min -add_delay $inputs
 }
 
 # SPI
