@@ -182,7 +182,7 @@ For each later event ``n``, in merge order:
 .. code-block:: text
 
    d   = sat(t_n - t_(n-1), -2^23, 2^23 - 1)        signed TU
-   p   = d * F_(n-3)                                exact, signed
+   p   = d * F_(n-5)                                exact, signed
    pi  = floor(p / 2^32)                            whole slots
    pf  = p mod 2^32
    c   = -(e_(n-1) >>> kp)                          arithmetic shift
@@ -193,16 +193,18 @@ For each later event ``n``, in merge order:
    F_n = clamp(F_(n-1) - (e_n >>> ki), 2^25, 2^26)
 
 ``F_k`` is ``F0`` for ``k <= 0``, so the product for event ``n`` uses the
-frequency word that event ``n-3`` left. ``e_0 = 0``. The proportional term
+frequency word that event ``n-5`` left. ``e_0 = 0``. The proportional term
 ``c`` of event ``n-1`` is part of the phase of event ``n``: the phase
 accumulator adds ``pf``, ``c`` and the carry in one cycle, and the event's
 slot phase is ready for the next event.
 
 In cycles, an event that leaves the merge in cycle ``k`` has its difference
-in ``k+1``, its product in ``k+2`` and ``k+3``, and its phase in ``k+4``. Its
+in ``k+1``, its product in ``k+2`` to ``k+4`` and its phase in ``k+5``. Its
 phase error is part of the phase of every event that leaves the merge from
 cycle ``k+1`` on, within the 7 cycles that the loop allows. Its frequency
-correction reaches the product three events later.
+correction takes the cycle after its phase, and reaches the product of the
+fifth event after it. Five events is the least delay that leaves the
+frequency update a cycle of its own when events come back to back.
 
 A time token takes the same path with ``d = T - 31 - t_last`` (``t_last`` the
 last event's time), but changes no loop state. It only gives the rebinner the

@@ -20,7 +20,7 @@ words with their forwarded-clock edge index) and computes, event by event:
 - the ordinary two-way merge of both ports' corrected streams by signed
   difference, ties to port 0,
 - the slot loop's ``d``, ``p``, ``c``, ``u``, ``f``, ``S``, ``e`` and the
-  clamped ``F``, with the product of event ``n`` taken with ``F_(n-3)``,
+  clamped ``F``, with the product of event ``n`` taken with ``F_(n-5)``,
 - the position ``G`` in hypothesis units, the guard hits of every hypothesis
   over windows of ``2^LW`` events, ``h*`` and ``g*``, and the lock state table
   with each decision taking effect at event ``(w+1)*2^LW + 128``,
@@ -40,7 +40,7 @@ after traffic send. A time token can drain a symbol earlier than the events
 would. So that no record depends on when tokens were sent, the model also
 finds, before every counted event, the furthest position that a token could
 have reached (``T - 31`` no later than any later event, with any of the last
-three frequency words) and counts every event of a symbol that such a token
+five frequency words) and counts every event of a symbol that such a token
 would already have sent. The generator refuses a run in which this count, the
 number of late events or the number of events behind the drain is not zero.
 

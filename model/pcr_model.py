@@ -14,6 +14,7 @@ ENTRIES = 256
 F_LOW = 1 << 25
 F_HIGH = 1 << 26
 D_LIMIT = 1 << 23
+FREQ_DELAY = 5
 CORRECTION_LOW = -16
 CORRECTION_HIGH = 15
 SEARCH_EVENTS = 128
@@ -206,7 +207,7 @@ class SlotLoop:
             self.error = 0
             self.freqs = [self.freq_init]
             return
-        slot_total, frac = self.advance(time, self.freq_of(self.n - 3))
+        slot_total, frac = self.advance(time, self.freq_of(self.n - FREQ_DELAY))
         self.time = time
         self.slot_total = slot_total
         self.slot = slot_total % SLOT_RING
@@ -491,7 +492,7 @@ def margin_faults(trace, loop, settings, hypotheses, locks):
     """Counted events of a symbol that the latest possible time token before them would have sent.
 
     A token carries T - 31, never above a later event's time, and may meet any of
-    the last three frequency words, so the check takes the furthest of them.
+    the last FREQ_DELAY frequency words, so the check takes the furthest of them.
     """
     h = hypotheses
     faults = 0
@@ -517,7 +518,7 @@ def margin_faults(trace, loop, settings, hypotheses, locks):
             probe.frac = before.frac
             probe.slot_total = before.slot_total
             furthest = None
-            for k in (n - 3, n - 2, n - 1):
+            for k in range(n - FREQ_DELAY, n):
                 slot_total, frac = probe.advance(least_times[n], loop.freq_of(k))
                 offset = hypothesis_position(slot_total, frac, h) - entry.h_lock
                 if furthest is None or offset > furthest:
