@@ -495,3 +495,74 @@ SPI input and output delay                  35 ns
 The merge holds one event a cycle while ``clk_core`` runs at least twice as
 fast as each event clock. Beyond that (event clocks 100 ppm fast, say) the
 port FIFOs fill and the excess words are dropped and counted.
+
+Floorplan
+---------
+
+The south edge carries 35 pads: both event ports and the slot-metric port in
+the board's pin order, with four I/O supply pads. At the pads' 80 um pitch,
+with 180 um corners and 140 um from the die edge to the pad row (seal ring and
+70 um bond pads), that edge sets the die's width at
+35 x 80 + 2 x 180 + 2 x 140 = 3440 um. The kit's rules need a 1 um I/O filler
+in the two joints where an ``IOVDD`` pad meets its neighbour on the south
+edge, so the die is 3442 um wide. The core ring takes 40 um inside the pads,
+and the partition ``pcr_core`` is 2720 um wide, 360 um from each die edge.
+
+The core height follows from the starting utilization of 52% of cells and
+macros. The first synthesis of ``pcr_core`` (``HYPOTHESES`` = 40) gave
+616,166 um2 of logic cells without buffers and 504,471 um2 of macros, so
+``(616,166 + 504,471) / (0.52 x 2720) = 792.3`` um, 793.8 um in whole rows.
+The die is then 3442 x 1513.8 um. The outline is fixed again from the
+measured cell area at RTL freeze.
+
+- ``u_cal0`` and ``u_cal1`` stand on the south edge, each centred over its
+  event port's pads and flipped so that their pins face north into the event
+  logic. Each port's DDR capture flops sit by its pads.
+- The merge, slot loop and symbol lock fill the middle of the core.
+- The six two-port macros stand in the east part in two rows of three
+  (1260 um long): ``u_bin0`` to ``u_bin2`` along the north edge with pins
+  facing south, and ``u_fifo0`` to ``u_fifo2`` below them, flipped with pins
+  facing north, across a channel of 160 um with halos of 10 um. The channel
+  holds the re-binner's read-modify-write datapath, the metric FIFO's
+  registers and the macros' hold buffers.
+- ``metric_tx`` sits below the FIFO row by the slot-metric pads. The BIST
+  controller sits in the middle, with its compare registers by each macro
+  group.
+- ``clk_core`` enters at the middle of the north edge, and every pin of
+  ``pcr_core`` faces its pad. Signals route on Metal1 to Metal5. Metal5 straps
+  cross the SRAMs' supply pins, and TopMetal1 straps carry the partition's
+  grid and supply pins, which the chip joins from TopMetal2.
+
+Port budgets of ``pcr_core``
+----------------------------
+
+The chip's pins are timed as the specification's limits give them. The
+partition sees them through the pads, whose rise and fall delays differ.
+
+============== ======== ======== =========== ===========
+corner         input    input    output pad  output pad
+               pad rise pad fall rise, 10 pF fall, 10 pF
+============== ======== ======== =========== ===========
+slow           0.116    1.232    4.237       4.048
+fast           0.047    0.918    1.809       1.484
+============== ======== ======== =========== ===========
+
+All figures are in ns, from OpenSTA on the chip floorplan with the pads'
+Liberty, before the 5% derate.
+
+An event byte that changes 1.0 to 4.5 ns after clock edge ``E`` at the pins
+reaches the core's pins in ``[1.0 + D_early(d) - C_late(E), 4.5 + D_late(d) -
+C_early(E)]`` after ``E`` reaches the core's clock pin, for data edge ``d``.
+At the slow corner this gives, per clock and data edge, rise-rise 0.99 to
+4.51, rise-fall 2.05 to 5.68, fall-rise -0.18 to 3.45 and fall-fall 0.88 to
+4.62 ns. The partition is timed to the union of these windows at both
+corners, -0.185 to 5.686 ns, since its port budget is one window per port.
+
+A slot-metric byte launched on edge ``L`` of the core's ``sm_clk`` pin must
+leave the core with a lag in ``[1.0 + Pc_late(L) - Pd_early(d), 6.0 +/- DCD +
+Pc_early(next) - Pd_late(d)]``, where ``DCD`` is the ``sm_refclk`` input pad's
+rise-to-fall difference (1.12 ns at slow, 0.87 ns at fast), which shortens
+the core's low phase. One lag for both edges must lie in 1.66 to 4.43 ns at
+slow and 1.54 to 4.94 ns at fast. The DDR output stage therefore sets the lag
+per launching edge, from one select buffer beside the pads, with one pad type
+(``sg13g2_IOPadOut16mA``) for all ten slot-metric outputs.
