@@ -218,14 +218,17 @@ run            added stimulus and checks
 ``spi_table``  during traffic, up to eight loaded table words of each port are
                read and written back with the same values, the increment of
                ``TABLE_ADDR`` is read, and one unused word is written and read
-               back; every configuration register is read back afterwards
+               back; every configuration register is read back afterwards,
+               and frames of 31 and 40 edges to ``TABLE_ADDR`` must act as
+               nothing and as a 32-bit frame
 ``epoch``      three passes with ``ev1_clk`` 7.4, 19.2 and 9.0 ns after
                ``ev0_clk`` and ``rst_n`` released 6.3, 0.5 and 14.9 ns after an
                ``ev0_clk`` edge; repeats skip the table writes
 ``resets``     the reset sequence below, after the listed records
 ``bist``       BIST from reset, then the ``bist`` vectors after leaving BIST
-``bist``,      the planted fault, and the register file's reset values read
-``bist_fault`` while BIST runs
+``bist``,      the planted fault, a write while ``rst_n`` is low that must be
+``bist_fault`` ignored, and the register file's reset values read while BIST
+               runs
 ============== ================================================================
 
 A repeat of ``epoch`` moves both word lists earlier by a multiple of 64 edges.
@@ -266,7 +269,8 @@ pause for 2 us.
 2. Event port 0, then port 1. Words during the reset are ignored. The port
    pauses from the clearing frame to the fourth rising edge after the latest
    moment the write can take effect (8 core cycles after the 32nd rising edge
-   of ``spi_sclk``) and sends from that edge on. ``DROPn`` must read 0, MERGED
+   of ``spi_sclk``) and sends from that edge on. ``SOFT_RESET`` must read back
+   during the reset. ``DROPn`` must read 0, MERGED
    must equal the words sent less those ignored, and ``LATE`` may rise by 8 at
    most, since the other port moves the drain on while this one is dead.
 3. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while

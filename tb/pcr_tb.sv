@@ -221,10 +221,11 @@ module pcr_tb;
 
     // RESET
     // rst_n rises between edges: release_ps after a rising edge of ev0_clk.
-    task automatic reset_chip(input int unsigned release_ps);
+    task automatic reset_chip(input int unsigned release_ps, input bit frame_in_reset = 0);
         u_sm.enabled = 0;
         rst_n = 1'b0;
         #200ns;
+        if (frame_in_reset) u_spi.write(TABLE_ADDR, 16'h0123);
         @(posedge ev0_clk);
         #(release_ps * 1ps);
         rst_n = 1'b1;
@@ -397,6 +398,20 @@ module pcr_tb;
                       written[address] & register_mask(7'(address)));
             end
         end
+    endtask
+
+    // A frame cut after 31 edges does nothing, and edges after the 32nd are ignored. TABLE_ADDR is
+    // used because no lookup depends on it.
+    task automatic check_frame_lengths();
+        logic [15:0] register;
+        logic [15:0] previous;
+        u_spi.read(TABLE_ADDR, previous);
+        u_spi.frame_bits(1'b0, TABLE_ADDR, 16'h0155, 31, register);
+        u_spi.read(TABLE_ADDR, register);
+        check("TABLE_ADDR after a frame of 31 edges", register, previous);
+        u_spi.frame_bits(1'b0, TABLE_ADDR, 16'h02AA, 40, register);
+        u_spi.read(TABLE_ADDR, register);
+        check("TABLE_ADDR after a frame of 40 edges", register, 16'h02AA);
     endtask
 
     // COUNTERS
@@ -650,7 +665,8 @@ module pcr_tb;
             soft_reset_write(4'b0001 << port, port == 0, port == 1, effect);
             sent_before = port == 0 ? u_tdc0.sent : u_tdc1.sent;
             if (port == 0) u_tdc0.pattern_on = 1; else u_tdc1.pattern_on = 1;
-            #2us;
+            u_spi.read(SOFT_RESET, register);
+            check($sformatf("SOFT_RESET during the port %0d soft reset", port), register, 16'(1 << port));
             if (port == 0) u_tdc0.pattern_on = 0; else u_tdc1.pattern_on = 0;
             ignored = (port == 0 ? u_tdc0.sent : u_tdc1.sent) - sent_before;
             spi_gap();
@@ -837,7 +853,9 @@ module pcr_tb;
         bist_pins_expected_low = 0;
         bist_mode = 1'b1;
         start_event_clocks(1700, 9100);
-        reset_chip(6300);
+
+        // With the planted fault the run also writes TABLE_ADDR while rst_n is low, which must be ignored.
+        reset_chip(6300, fault_planted);
         core_edges = 0;
         fork
             begin
@@ -1078,6 +1096,7 @@ module pcr_tb;
         if (name == "spi_table") begin
             table_access(expect_words[9] + 16);
             check_config_readback();
+            check_frame_lengths();
         end
 
         // With fast event clocks, words may be dropped only once every edge carries one.

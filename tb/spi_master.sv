@@ -27,6 +27,12 @@ module spi_master (
 
     task automatic frame(input bit read, input logic [6:0] address, input logic [15:0] data_out,
                          output logic [15:0] data_in);
+        frame_bits(read, address, data_out, 32, data_in);
+    endtask
+
+    // A frame of other than 32 rising edges; after the 32nd the master keeps sending ones.
+    task automatic frame_bits(input bit read, input logic [6:0] address, input logic [15:0] data_out,
+                              input int edges, output logic [15:0] data_in);
         logic [31:0] command;
         logic [31:0] captured;
         if (busy) begin
@@ -35,23 +41,22 @@ module spi_master (
         end
         busy = 1;
         command = {read, address, 8'h00, data_out};
+        captured = '0;
         if ($realtime < last_deselect + DESELECT) begin
             #(last_deselect + DESELECT - $realtime);
         end
         spi_cs_n = 1'b0;
         spi_mosi = command[31];
         #(SELECT_SETUP);
-        for (int bit_index = 31; bit_index >= 0; bit_index--) begin
-            captured[bit_index] = spi_miso;
+        for (int edge_index = 0; edge_index < edges; edge_index++) begin
+            if (edge_index < 32) captured[31 - edge_index] = spi_miso;
             spi_sclk = 1'b1;
-            if (bit_index == 0) begin
+            if (edge_index == 31) begin
                 edge32_time = $realtime;
             end
             #(HALF);
             spi_sclk = 1'b0;
-            if (bit_index > 0) begin
-                spi_mosi = command[bit_index - 1];
-            end
+            spi_mosi = edge_index < 31 ? command[30 - edge_index] : 1'b1;
             #(HALF);
         end
         spi_cs_n = 1'b1;
