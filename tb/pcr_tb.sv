@@ -833,6 +833,24 @@ module pcr_tb;
         check("STATUS BIST bits after rst_n", value.status[9:6], 0);
         check("lock_sym pin", lock_sym, 1);
         check("lock_slot pin", lock_slot, 1);
+
+        // EPOCH ERRORS
+        // The epoch offset took in the latency of each port's first word (560 and 432 TU), so two
+        // words 1920 TU later still than the pattern lie 1728 to 1920 TU from the aligned port time.
+        // They are counted, stamped and merged. Being 30 slots behind, each is late unless it falls in
+        // a guard slot, which one of two consecutive pattern words of a port can.
+        resume_pattern();
+        u_tdc0.skew_tu = 1920;
+        u_tdc1.skew_tu = 1920;
+        #1us;
+        u_tdc0.skew_words = 2;
+        u_tdc1.skew_words = 2;
+        #1us;
+        quiet_point("epoch errors", 0, value);
+        check("EPOCH_ERR0 after two words outside the window", value.epoch0, 2);
+        check("EPOCH_ERR1 after two words outside the window", value.epoch1, 2);
+        check_true($sformatf("LATE %0d after four words 30 slots behind, 2 to 4", value.late),
+                   value.late >= 2 && value.late <= 4);
     endtask
 
     // BIST RUN

@@ -55,6 +55,8 @@ module tdc_driver #(
     int          pattern_offset = 368;         // TU between the edge's tag time and the event
     logic [3:0]  pattern_pixel = 4'd0;
     int          pattern_correction [64];      // applied correction of the pixel's table words
+    int          skew_words = 0;               // pattern words still to be sent late
+    int          skew_tu = 0;                  // their extra latency
 
     // LAUNCH
     int unsigned sent = 0;
@@ -66,9 +68,9 @@ module tdc_driver #(
 
     // Pattern events sit 16 TU into a 64 TU tag bucket, so the tag less its correction stays in
     // the bucket that selects the correction, and the corrected time is the pattern time.
-    function automatic logic [15:0] pattern_word(int unsigned k);
+    function automatic logic [15:0] pattern_word(int unsigned k, int extra);
         longint t;
-        t = 64'(320) * k - 64 * (k % 4) - pattern_offset;
+        t = 64'(320) * k - 64 * (k % 4) - pattern_offset - extra;
         t = t - pattern_correction[t[11:6]];
         return {pattern_pixel, t[11:0]};
     endfunction
@@ -118,7 +120,8 @@ module tdc_driver #(
         end
         if (rst_n && pattern_on && next >= pattern_from) begin
             word_valid = 1;
-            word = pattern_word(next);
+            word = pattern_word(next, skew_words > 0 ? skew_tu : 0);
+            if (skew_words > 0) skew_words--;
         end
         if (word_valid) begin
             if (sent == 0) begin
