@@ -8,11 +8,13 @@ SCAN_OPENROAD := THREADS=$(SCAN_THREADS) openroad -no_splash -exit
 SCAN_HOOKED = BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) FLOW_SCRIPT=$(1) HOOK=$(2) HOOK_AT='$(3)' \
 	$(SCAN_OPENROAD) tests/scan/run_hooked.tcl > $(@D)/$(4).log 2>&1 || { tail -20 $(@D)/$(4).log; exit 1; }
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim/sg13g2_stdcell.v \
 	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
 	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PRECIOUS: $(SCAN_BUILD)/sim/%.odb $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v $(SCAN_BUILD)/cases/%.odb
 
 .PHONY: scan-place check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup \
 	scan-sim-bad-broken
@@ -61,7 +63,14 @@ $(SCAN_BUILD)/sim/good.odb: $(SCAN_ODB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(SCAN_BUILD)/sim/%/Vscan_shift_tb: $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v tests/scan/scan_shift_tb.sv
+# With the kit's models as they are, Verilator never changes a flop's Q (seen on sg13g2_dfrbpq_1 alone,
+# while sg13g2_slgcp_1 works). A run-time copy in which the delayed_* nets of the specify blocks' timing
+# checks are the inputs themselves simulates correctly.
+$(SCAN_BUILD)/sim/sg13g2_stdcell.v: $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	sed 's/delayed_//g' $< > $@
+
+$(SCAN_BUILD)/sim/%/Vscan_shift_tb: $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v tests/scan/scan_shift_tb.sv $(SCAN_MODELS)
 	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
 		--top-module scan_shift_tb -Mdir $(@D)/obj -o ../Vscan_shift_tb -j $(SCAN_THREADS) \
 		tests/scan/scan_shift_tb.sv $< $(SCAN_MODELS) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
@@ -70,7 +79,7 @@ SCAN_SIM = $(1) $$(awk '{for (i = 1; i <= NF; i++) printf " +shift%d=%d", i - 1,
 	| tee $(dir $(1))run.log; grep -q '^PASS scan_shift' $(dir $(1))run.log
 
 scan-sim: check-scan $(SCAN_BUILD)/sim/good/Vscan_shift_tb
-	$(call SCAN_SIM,$<)
+	$(call SCAN_SIM,$(SCAN_BUILD)/sim/good/Vscan_shift_tb)
 
 # BAD INPUTS
 # Each of these targets must fail: it checks or shifts a copy of the database with a broken rule.
@@ -92,4 +101,4 @@ $(SCAN_BUILD)/sim/broken.odb: $(SCAN_BUILD)/cases/scan_broken_chain.odb
 	cp $< $@
 
 scan-sim-bad-broken: check-scan $(SCAN_BUILD)/sim/broken/Vscan_shift_tb
-	$(call SCAN_SIM,$<)
+	$(call SCAN_SIM,$(SCAN_BUILD)/sim/broken/Vscan_shift_tb)
