@@ -266,6 +266,7 @@ pause for 2 us.
 1. Core soft reset. Both ports pause around the moment the write can take
    effect, so no event is in flight. MERGED restarts, and MERGED plus the new
    drops must equal every word sent after the pause, with drops above 0.
+   Writes to ``DROP0`` and ``DROP1`` must then clear them.
 2. Event port 0, then port 1. Words during the reset are ignored. The port
    pauses from the clearing frame to the fourth rising edge after the latest
    moment the write can take effect (8 core cycles after the 32nd rising edge
@@ -276,15 +277,25 @@ pause for 2 us.
 3. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
    ``sm_clk`` runs, and ``REC_DROP`` must rise by 1 to the number of 80 ns
    symbols in the hold plus 4.
-4. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
+4. Metric FIFO full. ``sm_refclk`` runs at 60 ns for 40 us, so a record
+   leaves every 180 ns against one made every 80 ns. At least 240 records
+   must be waiting at the end, and after 70 us at 20 ns none, with no late
+   event and every record still a pattern record.
+5. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
    clear them, both halves for the 32-bit counters.
-5. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
+6. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
    must lock again.
-6. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
+7. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
    ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
-7. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
+8. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
    ports. MERGED must equal every word sent since, with no drop, and
    ``STATUS[5:0]`` and both lock pins must be set.
+9. Two words on each port with 1920 TU more latency than the pattern. The
+   epoch offset holds the latency of each port's first word after ``rst_n``
+   (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
+   time. Each ``EPOCH_ERRn`` must count 2, MERGED must include them, and
+   ``LATE`` must rise by 2 to 4, since a word 30 slots back is late unless it
+   falls in a guard slot. Writes must then clear both epoch-error counters.
 
 BIST
 ~~~~

@@ -650,6 +650,14 @@ module pcr_tb;
             check_pattern_records();
             merged_base = value.merged;
             sent_base = words_sent();
+
+            // The drops of the core reset are cleared by writes to the drop counters.
+            u_spi.write(DROP0, 16'h0001);
+            u_spi.write(DROP1, 16'h8000);
+            u_spi.read(DROP0, value.drop0);
+            check("DROP0 after a write", value.drop0, 0);
+            u_spi.read(DROP1, value.drop1);
+            check("DROP1 after a write", value.drop1, 0);
         end
 
         // EVENT PORT SOFT RESETS
@@ -735,6 +743,37 @@ module pcr_tb;
                                      value.rec_drop - rec_drop_before, most),
                            value.rec_drop > rec_drop_before && int'(value.rec_drop - rec_drop_before) <= most);
             end
+        end
+
+        // METRIC FIFO FULL
+        // sm_refclk at 60 ns sends a record every 180 ns against one made every 80 ns, so the
+        // metric FIFO fills after about 37 us and records wait for a few symbols while events go on
+        // being counted. Nothing may be lost, late or reordered. The backlog is RECORDS less the
+        // records received, both counted from the last quiet point.
+        begin
+            logic [31:0] written;
+            int          received;
+            longint      records_base;
+            longint      received_base;
+            logic [15:0] late_before_full;
+            late_before_full = value.late;
+            records_base = value.records;
+            received_base = value.received_before;
+            resume_pattern();
+            sm_period_ns = 60.0;
+            #40us;
+            received = u_sm.records.size();
+            read32(RECORDS_LO, written);
+            sm_period_ns = 20.0;
+            check_true($sformatf("%0d records waiting with sm_refclk at 60 ns, at least 240",
+                                 (longint'(written) - records_base) - (received - received_base)),
+                       (longint'(written) - records_base) - (received - received_base) >= 240);
+            #70us;
+            quiet_point("metric FIFO full", 0, value);
+            check("LATE after the metric FIFO was full", value.late, late_before_full);
+            check_true($sformatf("%0d records waiting after the FIFO drained",
+                                 (longint'(value.records) - records_base) - (value.received_after - received_base)),
+                       (longint'(value.records) - records_base) - (value.received_after - received_base) <= 8);
         end
 
         // COUNTER CLEARS
@@ -851,6 +890,12 @@ module pcr_tb;
         check("EPOCH_ERR1 after two words outside the window", value.epoch1, 2);
         check_true($sformatf("LATE %0d after four words 30 slots behind, 2 to 4", value.late),
                    value.late >= 2 && value.late <= 4);
+        u_spi.write(EPOCH_ERR0, 16'h0002);
+        u_spi.write(EPOCH_ERR1, 16'h0002);
+        u_spi.read(EPOCH_ERR0, register);
+        check("EPOCH_ERR0 after a write", register, 0);
+        u_spi.read(EPOCH_ERR1, register);
+        check("EPOCH_ERR1 after a write", register, 0);
     endtask
 
     // BIST RUN
