@@ -2,6 +2,7 @@
 module mbist (
     input  logic        clk_i,
     input  logic        rst_ni,
+    input  logic        scan_en_i,
     input  logic        start_i,
     output logic        bist_en_o,
     output logic        cal_men_o,
@@ -113,9 +114,8 @@ module mbist (
     // the macros allow no access in the cycle before or after it changes.
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
-            state_q  <= IDLE;
-            wait_q   <= '0;
-            cycles_q <= '0;
+            state_q <= IDLE;
+            wait_q  <= '0;
         end else begin
             case (state_q)
                 IDLE: begin
@@ -143,9 +143,27 @@ module mbist (
                 end
                 default: ;
             endcase
-            if (state_q != IDLE && state_q != DONE) begin
-                cycles_q <= cycles_q + 16'd1;
-            end
+        end
+    end
+
+    // CYCLE COUNTER
+    logic running;
+    logic cycles_clk;
+
+    assign running = state_q != IDLE && state_q != DONE;
+
+    clock_gate u_cycles_gate (
+        .clk_i         (clk_i),
+        .enable_i      (running),
+        .test_enable_i (scan_en_i),
+        .clk_o         (cycles_clk)
+    );
+
+    always_ff @(posedge cycles_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            cycles_q <= '0;
+        end else begin
+            cycles_q <= cycles_q + 16'd1;
         end
     end
 
@@ -160,16 +178,29 @@ module mbist (
     end
 
     assign bist_en_o = bist_en_q;
-    assign running_o = state_q != IDLE && state_q != DONE;
+    assign running_o = running;
     assign done_o    = state_q == DONE;
     assign cycles_o  = cycles_q;
 
     // SEQUENCERS
+    // Both sequencers count addresses only between the start and their last operation.
+    logic sequencer_enable;
+    logic sequencer_clk;
+
+    assign sequencer_enable = sequence_start | table_busy | dual_busy;
+
+    clock_gate u_sequencer_gate (
+        .clk_i         (clk_i),
+        .enable_i      (sequencer_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (sequencer_clk)
+    );
+
     march_sequencer #(
         .ADDR_WIDTH (10),
         .PASSES     (1)
     ) u_table_sequencer (
-        .clk_i      (clk_i),
+        .clk_i      (sequencer_clk),
         .rst_ni     (rst_ni),
         .start_i    (sequence_start),
         .op_valid_o (table_valid),
@@ -185,7 +216,7 @@ module mbist (
         .ADDR_WIDTH (8),
         .PASSES     (2)
     ) u_dual_sequencer (
-        .clk_i      (clk_i),
+        .clk_i      (sequencer_clk),
         .rst_ni     (rst_ni),
         .start_i    (sequence_start),
         .op_valid_o (dual_valid),
@@ -308,10 +339,31 @@ module mbist (
 
     // READ DATA REGISTERS
     // The macros' clock-to-output leaves little of the cycle, so these registers must be placed
-    // by their macro groups; the compare then has a whole cycle to cross the core.
-    always_ff @(posedge clk_i) begin
+    // by their macro groups; the compare then has a whole cycle to cross the core. They load
+    // only when a check's read data arrives, so functional reads in func mode leave them still.
+    logic table_dout_clk;
+    logic dual_dout_clk;
+
+    clock_gate u_table_dout_gate (
+        .clk_i         (clk_i),
+        .enable_i      (table_check_q[1]),
+        .test_enable_i (scan_en_i),
+        .clk_o         (table_dout_clk)
+    );
+
+    always_ff @(posedge table_dout_clk) begin
         cal0_dout_q <= cal0_dout_i;
         cal1_dout_q <= cal1_dout_i;
+    end
+
+    clock_gate u_dual_dout_gate (
+        .clk_i         (clk_i),
+        .enable_i      (dual_check_q[1]),
+        .test_enable_i (scan_en_i),
+        .clk_o         (dual_dout_clk)
+    );
+
+    always_ff @(posedge dual_dout_clk) begin
         bin_dout_q  <= dual_port_b_q[1] ? bin_b_dout_i : bin_a_dout_i;
         fifo_dout_q <= dual_port_b_q[1] ? fifo_b_dout_i : fifo_a_dout_i;
     end

@@ -226,6 +226,7 @@ module pcr_core (
         .spi_cs_ni        (spi_cs_n),
         .clk_i            (clk_core),
         .rst_ni           (rst_regs_n),
+        .scan_en_i        (scan_en),
         .soft_reset_o     (soft_reset),
         .port0_enable_o   (port0_enable),
         .port1_enable_o   (port1_enable),
@@ -525,6 +526,7 @@ module pcr_core (
     mbist u_mbist (
         .clk_i         (clk_core),
         .rst_ni        (rst_regs_n),
+        .scan_en_i     (scan_en),
         .start_i       (bist_sampled),
         .bist_en_o     (bist_en),
         .cal_men_o     (cal_bist_men),

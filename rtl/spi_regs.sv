@@ -8,6 +8,7 @@ module spi_regs (
     input  logic        spi_cs_ni,
     input  logic        clk_i,
     input  logic        rst_ni,
+    input  logic        scan_en_i,
     output logic [3:0]  soft_reset_o,
     output logic        port0_enable_o,
     output logic        port1_enable_o,
@@ -80,6 +81,14 @@ module spi_regs (
 
     localparam logic [15:0] DESIGN_ID = 16'h5043;
 
+    localparam logic [1:0]  PORT_ENABLE_RESET = 2'b11;
+    localparam logic [10:0] FREQ_HI_RESET     = 11'h400;
+    localparam logic [3:0]  KP_RESET          = 4'd3;
+    localparam logic [4:0]  KI_RESET          = 5'd16;
+    localparam logic [3:0]  LOCK_WINDOW_RESET = 4'd10;
+    localparam logic [15:0] LOCK_THRESH_RESET = 16'h0040;
+    localparam logic [15:0] SLOT_THRESH_RESET = 16'h0200;
+
     logic [7:0]  command;
     logic [15:0] write_data;
     logic        read_toggle;
@@ -90,8 +99,9 @@ module spi_regs (
     logic        frame_seen_q;
     logic        read_start;
     logic        frame_end;
+    logic        commit_q;
+    logic [7:0]  commit_command_q;
     logic        commit_write;
-    logic        commit_read;
     logic [6:0]  commit_addr;
 
     logic        read_pending_q;
@@ -101,16 +111,23 @@ module spi_regs (
     logic [15:0] read_value;
     logic        read_from_table;
 
-    logic [1:0]  port_enable_q;
+    logic [1:0]  port_enable_xor_q;
     logic        loop_restart_q;
     logic [3:0]  soft_reset_q;
     logic [15:0] freq_lo_q;
-    logic [10:0] freq_hi_q;
-    logic [3:0]  kp_q;
-    logic [4:0]  ki_q;
-    logic [3:0]  lock_window_q;
-    logic [15:0] lock_thresh_q;
-    logic [15:0] slot_thresh_q;
+    logic [10:0] freq_hi_xor_q;
+    logic [3:0]  kp_xor_q;
+    logic [4:0]  ki_xor_q;
+    logic [3:0]  lock_window_xor_q;
+    logic [15:0] lock_thresh_xor_q;
+    logic [15:0] slot_thresh_xor_q;
+    logic [1:0]  port_enable;
+    logic [10:0] freq_hi;
+    logic [3:0]  kp;
+    logic [4:0]  ki;
+    logic [3:0]  lock_window;
+    logic [15:0] lock_thresh;
+    logic [15:0] slot_thresh;
     logic [10:0] table_addr_q;
 
     logic [31:0] merged_base_q;
@@ -145,6 +162,7 @@ module spi_regs (
         .spi_clk_i         (spi_clk_i),
         .spi_rst_ni        (spi_rst_ni),
         .rst_ni            (rst_ni),
+        .scan_en_i         (scan_en_i),
         .spi_mosi_i        (spi_mosi_i),
         .spi_miso_o        (spi_miso_o),
         .command_o         (command),
@@ -185,104 +203,273 @@ module spi_regs (
     assign read_start = read_toggle_sync ^ read_seen_q;
     assign frame_end  = frame_toggle_sync ^ frame_seen_q;
 
-    // The command and write data changed with the toggle, at least two core cycles earlier.
-    assign commit_addr  = command[6:0];
-    assign commit_write = frame_end & ~command[7];
-    assign commit_read  = frame_end & command[7];
-
-    // CONFIGURATION REGISTERS
+    // COMMIT
+    // The command is taken into clk_core a cycle after the frame ends, so that every clock-gate
+    // enable below comes from core flops. The write data holds until the next frame's last bit.
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
-            port_enable_q <= 2'b11;
-            soft_reset_q  <= '0;
-            freq_lo_q     <= 16'h0000;
-            freq_hi_q     <= 11'h400;
-            kp_q          <= 4'd3;
-            ki_q          <= 5'd16;
-            lock_window_q <= 4'd10;
-            lock_thresh_q <= 16'h0040;
-            slot_thresh_q <= 16'h0200;
-        end else if (commit_write) begin
-            case (commit_addr)
-                ADDR_CONTROL:     port_enable_q <= write_data[1:0];
-                ADDR_SOFT_RESET:  soft_reset_q <= write_data[3:0];
-                ADDR_FREQ_LO:     freq_lo_q <= write_data;
-                ADDR_FREQ_HI:     freq_hi_q <= write_data[10:0];
-                ADDR_LOOP_GAIN: begin
-                    kp_q <= write_data[3:0];
-                    ki_q <= write_data[8:4];
-                end
-                ADDR_LOCK_WINDOW: lock_window_q <= write_data[3:0];
-                ADDR_LOCK_THRESH: lock_thresh_q <= write_data;
-                ADDR_SLOT_THRESH: slot_thresh_q <= write_data;
-                default: ;
-            endcase
+            commit_q         <= 1'b0;
+            commit_command_q <= '0;
+        end else begin
+            commit_q <= frame_end;
+            if (frame_end) begin
+                commit_command_q <= command;
+            end
         end
     end
+
+    assign commit_addr  = commit_command_q[6:0];
+    assign commit_write = commit_q & ~commit_command_q[7];
+
+    logic write_control;
+    logic write_soft_reset;
+    logic write_freq_lo;
+    logic write_freq_hi;
+    logic write_loop_gain;
+    logic write_lock_window;
+    logic write_lock_thresh;
+    logic write_slot_thresh;
+    logic write_table_addr;
+    logic write_table_data;
+    logic clear_merged;
+    logic clear_drop0;
+    logic clear_drop1;
+    logic clear_epoch_err0;
+    logic clear_epoch_err1;
+    logic clear_late;
+    logic clear_rec_drop;
+    logic clear_records;
+
+    assign write_control     = commit_write & (commit_addr == ADDR_CONTROL);
+    assign write_soft_reset  = commit_write & (commit_addr == ADDR_SOFT_RESET);
+    assign write_freq_lo     = commit_write & (commit_addr == ADDR_FREQ_LO);
+    assign write_freq_hi     = commit_write & (commit_addr == ADDR_FREQ_HI);
+    assign write_loop_gain   = commit_write & (commit_addr == ADDR_LOOP_GAIN);
+    assign write_lock_window = commit_write & (commit_addr == ADDR_LOCK_WINDOW);
+    assign write_lock_thresh = commit_write & (commit_addr == ADDR_LOCK_THRESH);
+    assign write_slot_thresh = commit_write & (commit_addr == ADDR_SLOT_THRESH);
+    assign write_table_addr  = commit_write & (commit_addr == ADDR_TABLE_ADDR);
+    assign write_table_data  = commit_write & (commit_addr == ADDR_TABLE_DATA);
+    assign clear_merged      = commit_write & (commit_addr == ADDR_MERGED_LO);
+    assign clear_drop0       = commit_write & (commit_addr == ADDR_DROP0);
+    assign clear_drop1       = commit_write & (commit_addr == ADDR_DROP1);
+    assign clear_epoch_err0  = commit_write & (commit_addr == ADDR_EPOCH_ERR0);
+    assign clear_epoch_err1  = commit_write & (commit_addr == ADDR_EPOCH_ERR1);
+    assign clear_late        = commit_write & (commit_addr == ADDR_LATE);
+    assign clear_rec_drop    = commit_write & (commit_addr == ADDR_REC_DROP);
+    assign clear_records     = commit_write & (commit_addr == ADDR_RECORDS_LO);
+
+    // CONFIGURATION REGISTERS
+    // Flops behind a gate reset to 0 and hold the register XOR its reset value. A simulation
+    // that starts with rst_n already low gives the reset no edge and a gated flop no clock,
+    // so only a zero state is certain there.
+    logic narrow_enable;
+    logic narrow_clk;
+    logic freq_lo_clk;
+    logic lock_thresh_clk;
+    logic slot_thresh_clk;
+
+    assign narrow_enable = write_control | write_soft_reset | write_freq_hi | write_loop_gain | write_lock_window;
+
+    clock_gate u_narrow_gate (
+        .clk_i         (clk_i),
+        .enable_i      (narrow_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (narrow_clk)
+    );
+
+    always_ff @(posedge narrow_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            port_enable_xor_q <= '0;
+            soft_reset_q      <= '0;
+            freq_hi_xor_q     <= '0;
+            kp_xor_q          <= '0;
+            ki_xor_q          <= '0;
+            lock_window_xor_q <= '0;
+        end else begin
+            if (write_control) begin
+                port_enable_xor_q <= write_data[1:0] ^ PORT_ENABLE_RESET;
+            end
+            if (write_soft_reset) begin
+                soft_reset_q <= write_data[3:0];
+            end
+            if (write_freq_hi) begin
+                freq_hi_xor_q <= write_data[10:0] ^ FREQ_HI_RESET;
+            end
+            if (write_loop_gain) begin
+                kp_xor_q <= write_data[3:0] ^ KP_RESET;
+                ki_xor_q <= write_data[8:4] ^ KI_RESET;
+            end
+            if (write_lock_window) begin
+                lock_window_xor_q <= write_data[3:0] ^ LOCK_WINDOW_RESET;
+            end
+        end
+    end
+
+    clock_gate u_freq_lo_gate (
+        .clk_i         (clk_i),
+        .enable_i      (write_freq_lo),
+        .test_enable_i (scan_en_i),
+        .clk_o         (freq_lo_clk)
+    );
+
+    always_ff @(posedge freq_lo_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            freq_lo_q <= '0;
+        end else begin
+            freq_lo_q <= write_data;
+        end
+    end
+
+    clock_gate u_lock_thresh_gate (
+        .clk_i         (clk_i),
+        .enable_i      (write_lock_thresh),
+        .test_enable_i (scan_en_i),
+        .clk_o         (lock_thresh_clk)
+    );
+
+    always_ff @(posedge lock_thresh_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            lock_thresh_xor_q <= '0;
+        end else begin
+            lock_thresh_xor_q <= write_data ^ LOCK_THRESH_RESET;
+        end
+    end
+
+    clock_gate u_slot_thresh_gate (
+        .clk_i         (clk_i),
+        .enable_i      (write_slot_thresh),
+        .test_enable_i (scan_en_i),
+        .clk_o         (slot_thresh_clk)
+    );
+
+    always_ff @(posedge slot_thresh_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            slot_thresh_xor_q <= '0;
+        end else begin
+            slot_thresh_xor_q <= write_data ^ SLOT_THRESH_RESET;
+        end
+    end
+
+    assign port_enable = port_enable_xor_q ^ PORT_ENABLE_RESET;
+    assign freq_hi     = freq_hi_xor_q ^ FREQ_HI_RESET;
+    assign kp          = kp_xor_q ^ KP_RESET;
+    assign ki          = ki_xor_q ^ KI_RESET;
+    assign lock_window = lock_window_xor_q ^ LOCK_WINDOW_RESET;
+    assign lock_thresh = lock_thresh_xor_q ^ LOCK_THRESH_RESET;
+    assign slot_thresh = slot_thresh_xor_q ^ SLOT_THRESH_RESET;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             loop_restart_q <= 1'b0;
         end else begin
-            loop_restart_q <= commit_write && commit_addr == ADDR_CONTROL && write_data[2];
+            loop_restart_q <= write_control & write_data[2];
         end
     end
 
-    assign port0_enable_o = port_enable_q[0];
-    assign port1_enable_o = port_enable_q[1];
+    assign port0_enable_o = port_enable[0];
+    assign port1_enable_o = port_enable[1];
     assign loop_restart_o = loop_restart_q;
     assign soft_reset_o   = soft_reset_q;
-    assign freq_init_o    = {freq_hi_q, freq_lo_q};
-    assign kp_o           = kp_q;
-    assign ki_o           = ki_q;
-    assign lock_window_o  = lock_window_q;
-    assign lock_thresh_o  = lock_thresh_q;
-    assign slot_thresh_o  = slot_thresh_q;
+    assign freq_init_o    = {freq_hi, freq_lo_q};
+    assign kp_o           = kp;
+    assign ki_o           = ki;
+    assign lock_window_o  = lock_window;
+    assign lock_thresh_o  = lock_thresh;
+    assign slot_thresh_o  = slot_thresh;
 
     // FREE-RUNNING COUNTERS
     // The units count on; a clear stores the current count as the new zero. A unit's counter
     // is zero while its domain's soft reset is held, so the base is zeroed alongside it.
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic merged_base_enable;
+    logic drop0_base_enable;
+    logic drop1_base_enable;
+    logic epoch_err0_base_enable;
+    logic epoch_err1_base_enable;
+    logic merged_base_clk;
+    logic drop0_base_clk;
+    logic drop1_base_clk;
+    logic epoch_err0_base_clk;
+    logic epoch_err1_base_clk;
+
+    assign merged_base_enable     = soft_reset_q[2] | clear_merged;
+    assign drop0_base_enable      = soft_reset_q[0] | clear_drop0;
+    assign drop1_base_enable      = soft_reset_q[1] | clear_drop1;
+    assign epoch_err0_base_enable = soft_reset_q[0] | clear_epoch_err0;
+    assign epoch_err1_base_enable = soft_reset_q[1] | clear_epoch_err1;
+
+    clock_gate u_merged_base_gate (
+        .clk_i         (clk_i),
+        .enable_i      (merged_base_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (merged_base_clk)
+    );
+
+    always_ff @(posedge merged_base_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             merged_base_q <= '0;
-        end else if (soft_reset_q[2]) begin
-            merged_base_q <= '0;
-        end else if (commit_write && commit_addr == ADDR_MERGED_LO) begin
-            merged_base_q <= merged_count_i;
+        end else begin
+            merged_base_q <= soft_reset_q[2] ? 32'd0 : merged_count_i;
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    clock_gate u_drop0_base_gate (
+        .clk_i         (clk_i),
+        .enable_i      (drop0_base_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (drop0_base_clk)
+    );
+
+    always_ff @(posedge drop0_base_clk or negedge rst_ni) begin
         if (!rst_ni) begin
-            drop0_base_q      <= '0;
-            epoch_err0_base_q <= '0;
-        end else if (soft_reset_q[0]) begin
-            drop0_base_q      <= '0;
-            epoch_err0_base_q <= '0;
+            drop0_base_q <= '0;
         end else begin
-            if (commit_write && commit_addr == ADDR_DROP0) begin
-                drop0_base_q <= drop0_i;
-            end
-            if (commit_write && commit_addr == ADDR_EPOCH_ERR0) begin
-                epoch_err0_base_q <= epoch_err0_i;
-            end
+            drop0_base_q <= soft_reset_q[0] ? 16'd0 : drop0_i;
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    clock_gate u_epoch_err0_base_gate (
+        .clk_i         (clk_i),
+        .enable_i      (epoch_err0_base_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (epoch_err0_base_clk)
+    );
+
+    always_ff @(posedge epoch_err0_base_clk or negedge rst_ni) begin
         if (!rst_ni) begin
-            drop1_base_q      <= '0;
-            epoch_err1_base_q <= '0;
-        end else if (soft_reset_q[1]) begin
-            drop1_base_q      <= '0;
+            epoch_err0_base_q <= '0;
+        end else begin
+            epoch_err0_base_q <= soft_reset_q[0] ? 16'd0 : epoch_err0_i;
+        end
+    end
+
+    clock_gate u_drop1_base_gate (
+        .clk_i         (clk_i),
+        .enable_i      (drop1_base_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (drop1_base_clk)
+    );
+
+    always_ff @(posedge drop1_base_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            drop1_base_q <= '0;
+        end else begin
+            drop1_base_q <= soft_reset_q[1] ? 16'd0 : drop1_i;
+        end
+    end
+
+    clock_gate u_epoch_err1_base_gate (
+        .clk_i         (clk_i),
+        .enable_i      (epoch_err1_base_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (epoch_err1_base_clk)
+    );
+
+    always_ff @(posedge epoch_err1_base_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
             epoch_err1_base_q <= '0;
         end else begin
-            if (commit_write && commit_addr == ADDR_DROP1) begin
-                drop1_base_q <= drop1_i;
-            end
-            if (commit_write && commit_addr == ADDR_EPOCH_ERR1) begin
-                epoch_err1_base_q <= epoch_err1_i;
-            end
+            epoch_err1_base_q <= soft_reset_q[1] ? 16'd0 : epoch_err1_i;
         end
     end
 
@@ -293,32 +480,81 @@ module spi_regs (
     assign epoch_err1_value = epoch_err1_i - epoch_err1_base_q;
 
     // LOCAL COUNTERS
+    // The pulses are registered first: the metric FIFO's drop pulse is gated by its reset, and
+    // a counter's gate enable should see only flops of this clock.
+    logic late_pulse_q;
+    logic rec_drop_pulse_q;
+    logic record_pulse_q;
+    logic late_enable;
+    logic rec_drop_enable;
+    logic records_enable;
+    logic late_clk;
+    logic rec_drop_clk;
+    logic records_clk;
+
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
+            late_pulse_q     <= 1'b0;
+            rec_drop_pulse_q <= 1'b0;
+            record_pulse_q   <= 1'b0;
+        end else begin
+            late_pulse_q     <= late_pulse_i;
+            rec_drop_pulse_q <= rec_drop_pulse_i;
+            record_pulse_q   <= record_pulse_i;
+        end
+    end
+
+    assign late_enable     = soft_reset_q[2] | clear_late | late_pulse_q;
+    assign rec_drop_enable = soft_reset_q[2] | clear_rec_drop | rec_drop_pulse_q;
+    assign records_enable  = soft_reset_q[2] | clear_records | record_pulse_q;
+
+    clock_gate u_late_gate (
+        .clk_i         (clk_i),
+        .enable_i      (late_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
             late_q <= '0;
-        end else if (soft_reset_q[2] || (commit_write && commit_addr == ADDR_LATE)) begin
+        end else if (soft_reset_q[2] || clear_late) begin
             late_q <= '0;
-        end else if (late_pulse_i) begin
+        end else begin
             late_q <= late_q + 16'd1;
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    clock_gate u_rec_drop_gate (
+        .clk_i         (clk_i),
+        .enable_i      (rec_drop_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (rec_drop_clk)
+    );
+
+    always_ff @(posedge rec_drop_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             rec_drop_q <= '0;
-        end else if (soft_reset_q[2] || (commit_write && commit_addr == ADDR_REC_DROP)) begin
+        end else if (soft_reset_q[2] || clear_rec_drop) begin
             rec_drop_q <= '0;
-        end else if (rec_drop_pulse_i) begin
+        end else begin
             rec_drop_q <= rec_drop_q + 16'd1;
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    clock_gate u_records_gate (
+        .clk_i         (clk_i),
+        .enable_i      (records_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (records_clk)
+    );
+
+    always_ff @(posedge records_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             records_q <= '0;
-        end else if (soft_reset_q[2] || (commit_write && commit_addr == ADDR_RECORDS_LO)) begin
+        end else if (soft_reset_q[2] || clear_records) begin
             records_q <= '0;
-        end else if (record_pulse_i) begin
+        end else begin
             records_q <= records_q + 32'd1;
         end
     end
@@ -326,27 +562,59 @@ module spi_regs (
     // HIGH HALVES
     // A read of the low half takes the high half in the same cycle, and hands it to the HI
     // register only when the frame completes, since a short frame must change nothing.
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic merged_high_enable;
+    logic records_high_enable;
+    logic high_next_clk;
+    logic merged_high_clk;
+    logic records_high_clk;
+
+    assign merged_high_enable  = commit_q & (commit_addr == ADDR_MERGED_LO);
+    assign records_high_enable = commit_q & (commit_addr == ADDR_RECORDS_LO);
+
+    clock_gate u_high_next_gate (
+        .clk_i         (clk_i),
+        .enable_i      (read_pending_q),
+        .test_enable_i (scan_en_i),
+        .clk_o         (high_next_clk)
+    );
+
+    always_ff @(posedge high_next_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             merged_high_next_q  <= '0;
             records_high_next_q <= '0;
-        end else if (read_pending_q) begin
+        end else begin
             merged_high_next_q  <= merged_value[31:16];
             records_high_next_q <= records_q[31:16];
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    clock_gate u_merged_high_gate (
+        .clk_i         (clk_i),
+        .enable_i      (merged_high_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (merged_high_clk)
+    );
+
+    always_ff @(posedge merged_high_clk or negedge rst_ni) begin
         if (!rst_ni) begin
-            merged_high_q  <= '0;
+            merged_high_q <= '0;
+        end else begin
+            merged_high_q <= commit_write ? 16'h0000 : merged_high_next_q;
+        end
+    end
+
+    clock_gate u_records_high_gate (
+        .clk_i         (clk_i),
+        .enable_i      (records_high_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (records_high_clk)
+    );
+
+    always_ff @(posedge records_high_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
             records_high_q <= '0;
         end else begin
-            if ((commit_read && commit_addr == ADDR_MERGED_LO) || (commit_write && commit_addr == ADDR_MERGED_LO)) begin
-                merged_high_q <= commit_write ? 16'h0000 : merged_high_next_q;
-            end
-            if ((commit_read && commit_addr == ADDR_RECORDS_LO) || (commit_write && commit_addr == ADDR_RECORDS_LO)) begin
-                records_high_q <= commit_write ? 16'h0000 : records_high_next_q;
-            end
+            records_high_q <= commit_write ? 16'h0000 : records_high_next_q;
         end
     end
 
@@ -354,9 +622,9 @@ module spi_regs (
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             table_addr_q <= '0;
-        end else if (commit_write && commit_addr == ADDR_TABLE_ADDR) begin
+        end else if (write_table_addr) begin
             table_addr_q <= write_data[10:0];
-        end else if (frame_end && commit_addr == ADDR_TABLE_DATA) begin
+        end else if (commit_q && commit_addr == ADDR_TABLE_DATA) begin
             table_addr_q[9:0] <= table_addr_q[9:0] + 10'd1;
         end
     end
@@ -364,8 +632,12 @@ module spi_regs (
     // TABLE ACCESS
     // A request stays up until its acknowledge. A table held in reset never answers, so the
     // next SPI request abandons the access and a pending read then returns 0.
+    logic table_start;
+    logic table_clk;
+
     assign table_ack   = table_port_q ? tbl1_ack_i : tbl0_ack_i;
     assign table_rdata = table_port_q ? tbl1_rdata_i : tbl0_rdata_i;
+    assign table_start = (read_pending_q & read_from_table) | write_table_data;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
@@ -374,29 +646,29 @@ module spi_regs (
         end else if (read_pending_q && read_from_table) begin
             table_busy_q     <= 1'b1;
             table_for_read_q <= 1'b1;
-        end else if (commit_write && commit_addr == ADDR_TABLE_DATA) begin
+        end else if (write_table_data) begin
             table_busy_q     <= 1'b1;
             table_for_read_q <= 1'b0;
-        end else if (table_ack || read_start || frame_end) begin
+        end else if (table_ack || read_start || commit_q) begin
             table_busy_q     <= 1'b0;
             table_for_read_q <= 1'b0;
         end
     end
 
-    // These registers reach the macro pins through the calibration units, so their reset is
-    // synchronous.
-    always_ff @(posedge clk_i) begin
-        if (!rst_ni) begin
-            table_port_q    <= 1'b0;
-            table_write_q   <= 1'b0;
-            table_op_addr_q <= '0;
-            table_wdata_q   <= '0;
-        end else if ((read_pending_q && read_from_table) || (commit_write && commit_addr == ADDR_TABLE_DATA)) begin
-            table_port_q    <= table_addr_q[10];
-            table_write_q   <= ~read_pending_q;
-            table_op_addr_q <= table_addr_q[9:0];
-            table_wdata_q   <= write_data;
-        end
+    // These registers reach the macro pins through the calibration units, so they take no
+    // asynchronous reset. They need none, because a request is raised only after they load.
+    clock_gate u_table_gate (
+        .clk_i         (clk_i),
+        .enable_i      (table_start),
+        .test_enable_i (scan_en_i),
+        .clk_o         (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+        table_port_q    <= table_addr_q[10];
+        table_write_q   <= ~read_pending_q;
+        table_op_addr_q <= table_addr_q[9:0];
+        table_wdata_q   <= write_data;
     end
 
     assign tbl0_req_o  = table_busy_q & ~table_port_q;
@@ -424,17 +696,17 @@ module spi_regs (
         read_value = 16'h0000;
         case (read_addr_q)
             ADDR_ID:          read_value = DESIGN_ID;
-            ADDR_CONTROL:     read_value = {14'd0, port_enable_q};
+            ADDR_CONTROL:     read_value = {14'd0, port_enable};
             ADDR_SOFT_RESET:  read_value = {12'd0, soft_reset_q};
             ADDR_STATUS:      read_value = {6'd0, bist_fail_i, bist_pass_i, bist_done_i, bist_sampled_i,
                                             port1_aligned_i, port0_aligned_i, port1_alive_i, port0_alive_i,
                                             lock_sym_i, lock_slot_i};
             ADDR_FREQ_LO:     read_value = freq_lo_q;
-            ADDR_FREQ_HI:     read_value = {5'd0, freq_hi_q};
-            ADDR_LOOP_GAIN:   read_value = {7'd0, ki_q, kp_q};
-            ADDR_LOCK_WINDOW: read_value = {12'd0, lock_window_q};
-            ADDR_LOCK_THRESH: read_value = lock_thresh_q;
-            ADDR_SLOT_THRESH: read_value = slot_thresh_q;
+            ADDR_FREQ_HI:     read_value = {5'd0, freq_hi};
+            ADDR_LOOP_GAIN:   read_value = {7'd0, ki, kp};
+            ADDR_LOCK_WINDOW: read_value = {12'd0, lock_window};
+            ADDR_LOCK_THRESH: read_value = lock_thresh;
+            ADDR_SLOT_THRESH: read_value = slot_thresh;
             ADDR_LOCK_HYP:    read_value = {locked_i, 8'd0, hyp_i};
             ADDR_MERGED_LO:   read_value = merged_value[15:0];
             ADDR_MERGED_HI:   read_value = merged_high_q;
@@ -456,15 +728,24 @@ module spi_regs (
     // The answer register is reset by rst_n only and changes with its acknowledge. The
     // acknowledge copies the request level rather than toggling, so an abandoned table read
     // cannot leave the two sides out of step.
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    logic answer;
+    logic answer_clk;
+
+    assign answer = (read_pending_q & ~read_from_table) | (table_busy_q & table_for_read_q & table_ack);
+
+    clock_gate u_answer_gate (
+        .clk_i         (clk_i),
+        .enable_i      (answer),
+        .test_enable_i (scan_en_i),
+        .clk_o         (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             read_data_q       <= '0;
             read_ack_toggle_q <= 1'b0;
-        end else if (read_pending_q && !read_from_table) begin
-            read_data_q       <= read_value;
-            read_ack_toggle_q <= read_seen_q;
-        end else if (table_busy_q && table_for_read_q && table_ack) begin
-            read_data_q       <= table_rdata;
+        end else begin
+            read_data_q       <= read_pending_q ? read_value : table_rdata;
             read_ack_toggle_q <= read_seen_q;
         end
     end

@@ -3,6 +3,7 @@ module spi_slave (
     input  logic        spi_clk_i,
     input  logic        spi_rst_ni,
     input  logic        rst_ni,
+    input  logic        scan_en_i,
     input  logic        spi_mosi_i,
     output logic        spi_miso_o,
     output logic [7:0]  command_o,
@@ -51,11 +52,23 @@ module spi_slave (
         end
     end
 
-    always_ff @(posedge spi_clk_i or negedge rst_ni) begin
+    logic last_bit;
+    logic write_clk;
+
+    assign last_bit = bit_count_q == 6'd31;
+
+    clock_gate u_write_gate (
+        .clk_i         (spi_clk_i),
+        .enable_i      (last_bit),
+        .test_enable_i (scan_en_i),
+        .clk_o         (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             write_data_q   <= '0;
             frame_toggle_q <= 1'b0;
-        end else if (bit_count_q == 6'd31) begin
+        end else begin
             write_data_q   <= {shift_q[14:0], spi_mosi_i};
             frame_toggle_q <= ~frame_toggle_q;
         end

@@ -32,6 +32,7 @@ module mbist_tb;
     mbist u_mbist (
         .clk_i         (clk),
         .rst_ni        (rst_n),
+        .scan_en_i     (1'b0),
         .start_i       (start),
         .bist_en_o     (bist_en),
         .cal_men_o     (cal_men),

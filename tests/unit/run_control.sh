@@ -41,10 +41,10 @@ run_tb() {
 }
 
 cd "$repo"
-wrappers="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_mux.sv"
+wrappers="rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_mux.sv rtl/clock_gate.sv"
 
 # SPI AND REGISTER FILE
-build_tb spi_regs_tb spi_regs_tb $wrappers rtl/spi_slave.sv rtl/spi_regs.sv tests/unit/spi_regs_tb.sv \
+build_tb spi_regs_tb spi_regs_tb $wrappers $cells rtl/spi_slave.sv rtl/spi_regs.sv tests/unit/spi_regs_tb.sv \
     && run_tb spi_regs_tb spi_regs_tb
 
 # CLOCKS AND RESETS
@@ -52,7 +52,7 @@ build_tb clock_reset_tb clock_reset_tb $wrappers $cells rtl/clock_reset.sv tests
     && run_tb clock_reset_tb clock_reset_tb
 
 # BIST ON THE KIT MODELS
-bist_rtl="rtl/march_sequencer.sv rtl/mbist.sv rtl/sram_1p_1024x16.sv rtl/sram_2p_256x16.sv tests/unit/mbist_tb.sv"
+bist_rtl="$cells rtl/clock_gate.sv rtl/march_sequencer.sv rtl/mbist.sv rtl/sram_1p_1024x16.sv rtl/sram_2p_256x16.sv tests/unit/mbist_tb.sv"
 build_tb mbist_tb mbist_tb $macros $bist_rtl \
     && run_tb mbist_tb mbist_tb
 

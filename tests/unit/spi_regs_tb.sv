@@ -47,6 +47,7 @@ module spi_regs_tb;
         .spi_cs_ni        (cs_n),
         .clk_i            (clk),
         .rst_ni           (rst_n),
+        .scan_en_i        (1'b0),
         .soft_reset_o     (soft_reset),
         .port0_enable_o   (port0_enable),
         .port1_enable_o   (port1_enable),
