@@ -1,10 +1,11 @@
-// Two-stage signed by unsigned multiplier with Booth rows.
+// Two-stage signed by unsigned multiply-add: Booth rows and carry-save tree, then the addend and the final adder.
 module mult_pipe (
     input  logic        clk_i,
     input  logic        rst_ni,
     input  logic [23:0] multiplier_i,      // signed
     input  logic [26:0] multiplicand_i,    // unsigned
-    output logic [50:0] product_o          // signed, exact
+    input  logic [31:0] addend_i,          // unsigned, taken in the second stage
+    output logic [50:0] product_o          // multiplier * multiplicand + addend, signed, exact
 );
 
     localparam int DIGITS = 12;
@@ -45,23 +46,6 @@ module mult_pipe (
         end
     end
 
-    logic [ROW_WIDTH-1:0] row_q [DIGITS];
-    logic [DIGITS-1:0]    negative_q;
-
-    always_ff @(posedge clk_i or negedge rst_ni) begin
-        if (!rst_ni) begin
-            for (int i = 0; i < DIGITS; i++) begin
-                row_q[i] <= '0;
-            end
-            negative_q <= '0;
-        end else begin
-            for (int i = 0; i < DIGITS; i++) begin
-                row_q[i] <= row[i];
-            end
-            negative_q <= negative;
-        end
-    end
-
     // ALIGNED ROWS
     logic [WIDTH-1:0] term [DIGITS+1];
 
@@ -69,12 +53,12 @@ module mult_pipe (
         logic [WIDTH-1:0] correction;
 
         for (int i = 0; i < DIGITS; i++) begin
-            term[i] = WIDTH'(row_q[i]) << (2 * i);
+            term[i] = WIDTH'(row[i]) << (2 * i);
         end
 
         correction = BIAS_CORRECTION;
         for (int i = 0; i < DIGITS; i++) begin
-            correction[2*i] = negative_q[i];
+            correction[2*i] = negative[i];
         end
         term[DIGITS] = correction;
     end
@@ -119,16 +103,60 @@ module mult_pipe (
         level5[1] = csa_carry(level4[0], level4[1], level4[2]);
     end
 
+    logic [WIDTH-1:0] partial_sum_q;
+    logic [WIDTH-1:0] partial_carry_q;
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            partial_sum_q <= '0;
+            partial_carry_q <= '0;
+        end else begin
+            partial_sum_q <= level5[0];
+            partial_carry_q <= level5[1];
+        end
+    end
+
+    // ADDEND
+    logic [WIDTH-1:0] final_sum;
+    logic [WIDTH-1:0] final_carry;
+
+    assign final_sum = csa_sum(partial_sum_q, partial_carry_q, WIDTH'(addend_i));
+    assign final_carry = csa_carry(partial_sum_q, partial_carry_q, WIDTH'(addend_i));
+
     // FINAL ADDER
-    logic [WIDTH-1:0] total;
+    // The upper 19 bits are added for both carries out of the lower 32, so that carry only selects.
+    logic [31:0] lower;
+    logic        lower_carry;
+    logic [18:0] upper_without_carry;
+    logic [18:0] upper_with_carry;
 
     prefix_adder #(
-        .WIDTH (WIDTH)
-    ) u_adder (
-        .a_i     (level5[0]),
-        .b_i     (level5[1]),
+        .WIDTH (32)
+    ) u_lower_adder (
+        .a_i     (final_sum[31:0]),
+        .b_i     (final_carry[31:0]),
         .carry_i (1'b0),
-        .sum_o   (total),
+        .sum_o   (lower),
+        .carry_o (lower_carry)
+    );
+
+    prefix_adder #(
+        .WIDTH (19)
+    ) u_upper_adder (
+        .a_i     (final_sum[50:32]),
+        .b_i     (final_carry[50:32]),
+        .carry_i (1'b0),
+        .sum_o   (upper_without_carry),
+        .carry_o ()
+    );
+
+    prefix_adder #(
+        .WIDTH (19)
+    ) u_upper_carry_adder (
+        .a_i     (final_sum[50:32]),
+        .b_i     (final_carry[50:32]),
+        .carry_i (1'b1),
+        .sum_o   (upper_with_carry),
         .carry_o ()
     );
 
@@ -136,7 +164,7 @@ module mult_pipe (
         if (!rst_ni) begin
             product_o <= '0;
         end else begin
-            product_o <= total;
+            product_o <= {lower_carry ? upper_with_carry : upper_without_carry, lower};
         end
     end
 

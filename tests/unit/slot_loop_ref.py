@@ -2,7 +2,8 @@ import random
 import sys
 from pathlib import Path
 
-LATENCY = 4
+LATENCY = 5
+FREQ_DELAY = 5               # the product of event n uses F of event n-5
 MASK32 = (1 << 32) - 1
 FREQ_MIN = 1 << 25
 FREQ_MAX = 1 << 26
@@ -42,7 +43,7 @@ class SlotLoop:
         offset = 31 if token else 0
         difference = saturate(signed32(time - offset - self.last_time), -(1 << 23), (1 << 23) - 1)
         index = len(self.freq)                      # index n of the next event
-        product = difference * self.freq_of(index - 3)
+        product = difference * self.freq_of(index - FREQ_DELAY)
         whole = product >> 32
         fraction = product & MASK32
         correction = -(self.error >> self.kp)
@@ -166,7 +167,7 @@ def build(rng):
 
 def expected_outputs(stimulus):
     restart_cycles = [c for c, line in enumerate(stimulus.cycles) if line[0]]
-    lost = {c - k for c in restart_cycles for k in (1, 2, 3)}
+    lost = {c - k for c in restart_cycles for k in range(1, LATENCY)}
     loop = SlotLoop(FREQ_MAX, 3, 16)
     outputs = []
     settled_errors = []
