@@ -1253,10 +1253,10 @@ module pcr_tb;
 
     initial begin
         $timeformat(-9, 1, " ns", 12);
-        if ($value$plusargs("test=%s", test_name)) begin end
-        if ($value$plusargs("vectors=%s", vector_dir)) begin end
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("vectors=%s", vector_dir));
+        void'($value$plusargs("period_ns=%f", core_period_ns));
         fault_planted = $test$plusargs("bist_fault");
-        if ($value$plusargs("period_ns=%f", core_period_ns)) begin end
         $display("NOTE: run %s, clk_core %0.3f ns%s", test_name, core_period_ns, fault_planted ? ", planted fault" : "");
 
         case (test_name)
