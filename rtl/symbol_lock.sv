@@ -4,6 +4,7 @@ module symbol_lock #(
 ) (
     input  logic        clk_i,
     input  logic        rst_ni,
+    input  logic        scan_en_i,
     input  logic        restart_i,
     input  logic [3:0]  lock_window_i,
     input  logic [15:0] lock_thresh_i,
@@ -154,10 +155,13 @@ module symbol_lock #(
     logic [15:0] guard_count_q [H];
     logic [15:0] guard_count_next [H];
     logic [15:0] snapshot_q [H];
+    logic        count_enable;
+    logic        count_clk;
+    logic        snapshot_clk;
 
     always_comb begin
         for (int h = 0; h < H; h++) begin
-            if (place_event && guard_hit[h] && guard_count_q[h] != 16'hffff) begin
+            if (guard_hit[h] && guard_count_q[h] != 16'hffff) begin
                 guard_count_next[h] = guard_count_q[h] + 16'd1;
             end else begin
                 guard_count_next[h] = guard_count_q[h];
@@ -165,24 +169,47 @@ module symbol_lock #(
         end
     end
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    // The counters, the window count and the error sum change only on an event or a restart.
+    assign count_enable = place_event | restart_i;
+
+    clock_gate u_count_gate (
+        .clk_i         (clk_i),
+        .enable_i      (count_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (count_clk)
+    );
+
+    clock_gate u_snapshot_gate (
+        .clk_i         (clk_i),
+        .enable_i      (window_end),
+        .test_enable_i (scan_en_i),
+        .clk_o         (snapshot_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             for (int h = 0; h < H; h++) begin
                 guard_count_q[h] <= '0;
-                snapshot_q[h] <= '0;
             end
-        end else if (restart_i) begin
+        end else if (restart_i || window_end) begin
             for (int h = 0; h < H; h++) begin
                 guard_count_q[h] <= '0;
-            end
-        end else if (window_end) begin
-            for (int h = 0; h < H; h++) begin
-                guard_count_q[h] <= '0;
-                snapshot_q[h] <= guard_count_next[h];
             end
         end else begin
             for (int h = 0; h < H; h++) begin
                 guard_count_q[h] <= guard_count_next[h];
+            end
+        end
+    end
+
+    always_ff @(posedge snapshot_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
+            for (int h = 0; h < H; h++) begin
+                snapshot_q[h] <= '0;
+            end
+        end else begin
+            for (int h = 0; h < H; h++) begin
+                snapshot_q[h] <= guard_count_next[h];
             end
         end
     end
@@ -196,22 +223,26 @@ module symbol_lock #(
     assign error_sum_next = error_sum_q + {15'b0, place_error_q};
     assign error_mean = error_sum_next >> window_log;
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge count_clk or negedge rst_ni) begin
         if (!rst_ni) begin
             window_count_q <= '0;
             error_sum_q <= '0;
-            lock_slot_q <= 1'b0;
-        end else if (restart_i) begin
+        end else if (restart_i || window_end) begin
             window_count_q <= '0;
             error_sum_q <= '0;
-            lock_slot_q <= 1'b0;
-        end else if (window_end) begin
-            window_count_q <= '0;
-            error_sum_q <= '0;
-            lock_slot_q <= error_mean < {11'b0, slot_thresh_i};
-        end else if (place_event) begin
+        end else begin
             window_count_q <= window_count_q + 15'd1;
             error_sum_q <= error_sum_next;
+        end
+    end
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            lock_slot_q <= 1'b0;
+        end else if (restart_i) begin
+            lock_slot_q <= 1'b0;
+        end else if (window_end) begin
+            lock_slot_q <= error_mean < {11'b0, slot_thresh_i};
         end
     end
 
@@ -226,39 +257,54 @@ module symbol_lock #(
     logic [15:0] lock_hyp_count_q;
     logic [6:0]  lock_hyp_q;
 
+    logic        search_enable;
+    logic        search_clk;
+
     assign search_value = snapshot_q[search_index_q];
+    assign search_enable = window_end | search_busy_q | restart_i;
+
+    clock_gate u_search_gate (
+        .clk_i         (clk_i),
+        .enable_i      (search_enable),
+        .test_enable_i (scan_en_i),
+        .clk_o         (search_clk)
+    );
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             search_busy_q <= 1'b0;
             search_done_q <= 1'b0;
+        end else if (restart_i) begin
+            search_busy_q <= 1'b0;
+            search_done_q <= 1'b0;
+        end else begin
+            search_done_q <= !window_end && search_busy_q && search_index_q == 7'(H - 1);
+            if (window_end) begin
+                search_busy_q <= 1'b1;
+            end else if (search_busy_q && search_index_q == 7'(H - 1)) begin
+                search_busy_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge search_clk or negedge rst_ni) begin
+        if (!rst_ni) begin
             search_index_q <= '0;
             best_count_q <= '0;
             best_hyp_q <= '0;
             lock_hyp_count_q <= '0;
-        end else if (restart_i) begin
-            search_busy_q <= 1'b0;
-            search_done_q <= 1'b0;
+        end else if (restart_i || window_end) begin
             search_index_q <= '0;
         end else begin
-            search_done_q <= 1'b0;
-            if (window_end) begin
-                search_busy_q <= 1'b1;
-                search_index_q <= '0;
-            end else if (search_busy_q) begin
-                if (search_index_q == 7'd0 || search_value < best_count_q) begin
-                    best_count_q <= search_value;
-                    best_hyp_q <= search_index_q;
-                end
-                if (search_index_q == lock_hyp_q) begin
-                    lock_hyp_count_q <= search_value;
-                end
-                if (search_index_q == 7'(H - 1)) begin
-                    search_busy_q <= 1'b0;
-                    search_done_q <= 1'b1;
-                end else begin
-                    search_index_q <= search_index_q + 7'd1;
-                end
+            if (search_index_q == 7'd0 || search_value < best_count_q) begin
+                best_count_q <= search_value;
+                best_hyp_q <= search_index_q;
+            end
+            if (search_index_q == lock_hyp_q) begin
+                lock_hyp_count_q <= search_value;
+            end
+            if (search_index_q != 7'(H - 1)) begin
+                search_index_q <= search_index_q + 7'd1;
             end
         end
     end

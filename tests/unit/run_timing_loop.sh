@@ -6,9 +6,14 @@ build=${UNIT_BUILD:-$root/build/timing_loop/unit}
 python=${PYTHON_EXE:-python3}
 tests=${*:-slot_loop symbol_lock:20 symbol_lock:25 symbol_lock:40 symbol_lock:80}
 
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 declare -A sources=(
   [slot_loop]="rtl/slot_loop.sv rtl/mult_pipe.sv rtl/prefix_adder.sv"
-  [symbol_lock]="rtl/symbol_lock.sv"
+  [symbol_lock]="rtl/symbol_lock.sv rtl/clock_gate.sv"
+)
+declare -A models=(
+  [slot_loop]=""
+  [symbol_lock]="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
 )
 
 # RUN EACH TEST
@@ -35,7 +40,11 @@ for test in $tests; do
   for file in ${sources[$name]}; do
     files+=("$root/$file")
   done
-  if ! verilator --binary --timing -Wno-fatal -Wno-PINCONNECTEMPTY "${parameters[@]}" --top-module "${name}_tb" \
+  for file in ${models[$name]}; do
+    files+=("$file")
+  done
+  if ! verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-PINCONNECTEMPTY -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+      "${parameters[@]}" --top-module "${name}_tb" \
       -Mdir "$work/obj" -o "${name}_tb" "${files[@]}" "$root/tests/unit/${name}_tb.sv" > "$work/build.log" 2>&1; then
     echo "FAIL $test: Verilator build failed, see $work/build.log"
     status=1

@@ -35,6 +35,7 @@ module symbol_lock_tb;
     ) dut (
         .clk_i             (clk),
         .rst_ni            (rst_n),
+        .scan_en_i         (1'b0),
         .restart_i         (restart),
         .lock_window_i     (lock_window),
         .lock_thresh_i     (lock_thresh),
