@@ -28,6 +28,9 @@ set hold_index 0
 foreach pair $twins {
   lassign $pair inst master
   set name [$inst getName]
+  set group [$inst getGroup]
+  set region [$inst getRegion]
+  set keep [$inst isDoNotTouch]
   set status [$inst getPlacementStatus]
   set location [$inst getLocation]
   set orientation [$inst getOrient]
@@ -50,6 +53,14 @@ foreach pair $twins {
   }
   [$twin findITerm SCE] connect $scan_enable
   [$twin findITerm SCD] connect [dict get $nets Q]
+  # Fences and dont_touch marks of the floorplan carry over to the twin.
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
+  if {$region ne "NULL" && [$twin getRegion] eq "NULL"} {
+    $region addInst $twin
+  }
+  $twin setDoNotTouch $keep
   if {$status ni {NONE UNPLACED}} {
     $twin setOrient $orientation
     $twin setLocation {*}$location
