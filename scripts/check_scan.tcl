@@ -138,7 +138,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Clock changes and lockups
   set flops 0
   set lockups 0
-  set runs 0
+  set shifts 0
   set previous ""
   set latch ""
   foreach inst $elements {
@@ -159,14 +159,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict incr scan_flops $name
     incr flops
     set clock [scan_clock [$inst findITerm CLK]]
-    if {[lindex $clock 1] eq "fall" && ($previous eq "" || [lindex $previous 1] ne "fall")} {
-      incr runs
+    if {[lindex $clock 1] eq "rise" || ($previous ne "" && [lindex $previous 1] eq "fall")} {
+      incr shifts
     }
     if {$previous ne "" && $clock ne $previous && $latch eq ""} {
       fail "chain $chain: no lockup latch between [join $previous /] and [join $clock /] at $name"
     }
-    if {$latch ne "" && [scan_clock [$latch findITerm GATE_N]] ni [list $previous $clock]} {
-      fail "chain $chain: lockup [scan_name $latch] is clocked by neither neighbour"
+
+    # A lockup is clocked from the launching flop's port, on the receiving edge within one port.
+    if {$latch ne ""} {
+      set same_port [expr {[lindex $previous 0] eq [lindex $clock 0]}]
+      set expected [expr {$same_port ? $clock : $previous}]
+      if {[scan_clock [$latch findITerm GATE_N]] ne $expected} {
+        fail "chain $chain: lockup [scan_name $latch] is clocked by [join [scan_clock [$latch findITerm GATE_N]] /],\
+          not [join $expected /]"
+      }
+      if {!$same_port && [lindex $previous 1] ne [lindex $clock 1]} {
+        incr shifts
+      }
     }
     set previous $clock
     set latch ""
@@ -177,8 +187,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $flops
   incr lockup_total $lockups
   puts [format "chain %d  %-12s -> %-12s %5d flops %3d lockups %5d shift cycles" $chain $port $end $flops $lockups \
-    [expr {$flops - $runs}]]
-  lappend shifts [expr {$flops - $runs}]
+    $shifts]
+  lappend chain_shifts $shifts
+}
+
+# MACRO PINS
+# Scan flops keep their mux on D, so only the cells that scan adds could sit in front of a macro.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dllrq_* $master] || [string match scan_out_mux_* [scan_name $inst]]} {
+    set output [$inst findITerm [expr {[string match sg13g2_dllrq_* $master] ? "Q" : "X"}]]
+    foreach sink [sinks [$output getNet]] {
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        fail "[scan_name $inst] drives the macro pin [scan_name [$sink getInst]]/[[$sink getMTerm] getName]"
+      }
+    }
+  }
 }
 
 # COVERAGE AND BALANCE
@@ -197,7 +221,7 @@ if {$shortest == 0 || $longest > (1.0 + $spread_limit) * $shortest} {
 }
 if {[info exists ::env(SHIFTS)]} {
   set handle [open $::env(SHIFTS) w]
-  puts $handle $shifts
+  puts $handle $chain_shifts
   close $handle
 }
 
