@@ -5,7 +5,8 @@ SCAN_BUILD ?= build/scan
 SCAN_ODB ?= $(SCAN_BUILD)/place/placed.odb
 SCAN_REPORT ?= $(dir $(SCAN_ODB))scan_chains.txt
 SCAN_OPENROAD := THREADS=$(SCAN_THREADS) openroad -no_splash -exit
-SCAN_HOOKED = BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) FLOW_SCRIPT=$(1) HOOK=$(2) HOOK_AT='$(3)' \
+SCAN_FLOW_REV ?= HEAD
+SCAN_HOOKED = BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) FLOW_REV=$(SCAN_FLOW_REV) FLOW_SCRIPT=$(1) HOOK=$(2) HOOK_AT='$(3)' \
 	$(SCAN_OPENROAD) tests/scan/run_hooked.tcl > $(@D)/$(4).log 2>&1 || { tail -20 $(@D)/$(4).log; exit 1; }
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim/sg13g2_stdcell.v \
@@ -20,7 +21,8 @@ SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim
 	scan-sim-bad-broken
 
 # STAGES
-# The flow's own stages with the two scan scripts sourced where their hook lines go: scan_replace.tcl
+# The flow's stages as committed (SCAN_FLOW_REV, or the working copy when empty), with the two scan
+# scripts sourced where their hook lines go unless the flow has them already: scan_replace.tcl
 # ahead of the floorplan's write_db, scan_stitch.tcl right after global placement.
 scan-place: $(SCAN_BUILD)/place/placed.odb
 
@@ -36,8 +38,7 @@ $(SCAN_BUILD)/floorplan/floorplan.odb: $(SCAN_BUILD)/synth/$(SCAN_DESIGN).v flow
 
 $(SCAN_BUILD)/pdn/pdn.odb: $(SCAN_BUILD)/floorplan/floorplan.odb flow/pdn.tcl
 	@mkdir -p $(@D)
-	BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) $(SCAN_OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 \
-		|| { tail -20 $(@D)/pdn.log; exit 1; }
+	$(call SCAN_HOOKED,flow/pdn.tcl,,,pdn)
 
 $(SCAN_BUILD)/place/placed.odb: $(SCAN_BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	@mkdir -p $(@D)
