@@ -271,6 +271,9 @@ each symbol ``m_0, m_0 + 1, ...`` up to ``m_end - 1``, in order, with no gap,
 including symbols with no event (all zero). A record is the 16 counts of its
 symbol, slot 0 in bits 2:0 up to slot 15 in bits 47:45.
 
+A loop restart ends a lock at once, and records that have not left are
+dropped and counted in ``REC_DROP``.
+
 An event of symbol ``m`` is late when ``(m - D) mod 256 >= 128``, where ``D``
 is the symbol of the next record to leave, that is when it lies 1 to 128
 symbols behind ``D``. It is dropped and counted (``LATE``). Within a lock this

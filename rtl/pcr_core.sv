@@ -449,6 +449,7 @@ module pcr_core (
     rebinner u_rebinner (
         .clk_i            (clk_core),
         .rst_ni           (rst_core_n),
+        .restart_i        (loop_restart),
         .scan_en_i        (scan_en),
         .in_valid_i       (lock_valid),
         .in_event_i       (lock_event),

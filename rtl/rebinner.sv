@@ -2,6 +2,7 @@
 module rebinner (
     input  logic        clk_i,
     input  logic        rst_ni,
+    input  logic        restart_i,
     input  logic        scan_en_i,
     input  logic        in_valid_i,
     input  logic        in_event_i,
@@ -42,6 +43,7 @@ module rebinner (
     logic [7:0] bound_q;
     logic       lock_start_q;
     logic       lock_end_q;
+    logic       restart_q;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
@@ -52,6 +54,7 @@ module rebinner (
             bound_q       <= 8'd0;
             lock_start_q  <= 1'b0;
             lock_end_q    <= 1'b0;
+            restart_q     <= 1'b0;
         end else begin
             count_q       <= in_valid_i & in_event_i & in_count_i;
             symbol_q      <= in_symbol_i;
@@ -60,6 +63,7 @@ module rebinner (
             bound_q       <= in_bound_i;
             lock_start_q  <= in_valid_i & in_lock_start_i;
             lock_end_q    <= in_valid_i & in_lock_end_i;
+            restart_q     <= restart_i;
         end
     end
 
@@ -91,6 +95,8 @@ module rebinner (
 
     // EVENT LOOKUP
     // A lock start sees an empty window: no way hits, every entry is marked and the drain restarts at its symbol.
+    // A loop restart empties the window the same way but starts no lock, and the event beside it is not counted.
+    logic            flush;
     logic [Ways-1:0] way_hit;
     logic [7:0]      event_offset;
     logic            event_late;
@@ -101,20 +107,22 @@ module rebinner (
     logic            evict;
     logic [Ways-1:0] way_tag_match;
 
+    assign flush = lock_start_q | restart_q;
+
     always_comb begin
         for (int way = 0; way < Ways; way++) begin
             way_tag_match[way] = way_tag[way] == symbol_q;
-            way_hit[way]       = way_valid_q[way] & way_tag_match[way] & ~lock_start_q;
+            way_hit[way]       = way_valid_q[way] & way_tag_match[way] & ~flush;
         end
     end
 
     assign event_offset  = symbol_q - next_q;
     assign event_late    = count_q & event_offset[7] & ~lock_start_q;
-    assign event_counted = count_q & ~event_late;
-    assign event_marked  = drained_q[symbol_q] | lock_start_q;
+    assign event_counted = count_q & ~event_late & ~restart_q;
+    assign event_marked  = drained_q[symbol_q] | flush;
     assign event_miss    = event_counted & ~(|way_hit);
     assign event_read    = event_miss & ~event_marked;
-    assign evict         = event_miss & way_valid_q[victim_q] & ~lock_start_q;
+    assign evict         = event_miss & way_valid_q[victim_q] & ~flush;
 
     // DRAIN DECISION
     // An event is processed ahead of a drain in the same cycle, so an event for the next record holds the drain back
@@ -161,7 +169,7 @@ module rebinner (
         for (int way = 0; way < Ways; way++) begin
             way_alloc[way] = event_miss & (victim_q == 2'(way));
             way_inc[way]   = event_counted & way_hit[way];
-            way_fill[way]  = fill3_q & (fill_way3_q == 2'(way)) & ~lock_start_q;
+            way_fill[way]  = fill3_q & (fill_way3_q == 2'(way)) & ~flush;
         end
     end
 
@@ -216,8 +224,8 @@ module rebinner (
             victim_q      <= 2'd0;
         end else begin
             for (int way = 0; way < Ways; way++) begin
-                way_valid_q[way]   <= way_alloc[way] | (way_valid_q[way] & ~(drain & drain_hit[way]) & ~lock_start_q);
-                way_pending_q[way] <= way_alloc[way] ? event_read : (way_pending_q[way] & ~way_fill[way] & ~lock_start_q);
+                way_valid_q[way]   <= way_alloc[way] | (way_valid_q[way] & ~(drain & drain_hit[way]) & ~flush);
+                way_pending_q[way] <= way_alloc[way] ? event_read : (way_pending_q[way] & ~way_fill[way] & ~flush);
             end
             victim_q <= victim_q + 2'(event_miss);
         end
@@ -228,7 +236,7 @@ module rebinner (
 
     always_comb begin
         drained_next = drained_q;
-        if (lock_start_q) begin
+        if (flush) begin
             drained_next = '1;
         end
         if (drain) begin
@@ -248,10 +256,14 @@ module rebinner (
     end
 
     // LOCK AND DRAIN LIMIT
+    // A restart leaves nothing due: the records between next and limit are counted as dropped instead.
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             next_q   <= 8'd0;
             limit_q  <= 8'd0;
+            locked_q <= 1'b0;
+        end else if (restart_q) begin
+            next_q   <= limit_q;
             locked_q <= 1'b0;
         end else begin
             if (lock_start_q) begin
@@ -322,8 +334,8 @@ module rebinner (
             drain3_q    <= 1'b0;
         end else begin
             fill1_q     <= event_read;
-            fill2_q     <= fill1_q & ~lock_start_q;
-            fill3_q     <= fill2_q & ~lock_start_q;
+            fill2_q     <= fill1_q & ~flush;
+            fill3_q     <= fill2_q & ~flush;
             fill_way1_q <= victim_q;
             fill_way2_q <= fill_way1_q;
             fill_way3_q <= fill_way2_q;
@@ -479,7 +491,7 @@ module rebinner (
     end
 
     // PULSES
-    // Records dropped at a lock start are counted a cycle later from registered values, and counted out one a cycle in
+    // Records dropped at a lock start or restart are counted a cycle later from registered values, and counted out one a cycle in
     // cycles without a record, so that the metric FIFO's own drop pulse (which comes with a record) never meets one.
     logic [7:0] drop_span_q;
     logic       drop_start_q;
@@ -506,7 +518,7 @@ module rebinner (
             rec_valid_q  <= rec_load;
             late_q       <= event_late;
             drop_span_q  <= limit_q - next_q;
-            drop_start_q <= lock_start_q;
+            drop_start_q <= flush;
             drop_drain_q <= drain;
             drop_pulse_q <= drop_pulse;
             drop_count_q <= drop_count_q - 9'(drop_pulse) + drop_new;

@@ -16,6 +16,7 @@ module rebinner_tb;
     logic [7:0]  in_bound = 8'd0;
     logic        in_lock_start = 1'b0;
     logic        in_lock_end = 1'b0;
+    logic        in_restart = 1'b0;
     logic        rec_valid;
     logic [47:0] rec_data;
     logic        rec_ready = 1'b1;
@@ -37,6 +38,7 @@ module rebinner_tb;
     rebinner dut (
         .clk_i            (clk),
         .rst_ni           (rst_n),
+        .restart_i        (in_restart),
         .scan_en_i        (1'b0),
         .in_valid_i       (in_valid),
         .in_event_i       (in_event),
@@ -79,6 +81,7 @@ module rebinner_tb;
         int bound;
         bit lock_start;
         bit lock_end;
+        bit restart;
         int sink_mode;
     } stim_t;
 
@@ -86,6 +89,7 @@ module rebinner_tb;
     int          pos;
     bit          locked = 1'b0;
     int          lock_first;
+    int          limit_model;
     int          lock_count = 0;
     int          sink_mode_gen = 0;
     logic [47:0] counts[int];
@@ -105,8 +109,9 @@ module rebinner_tb;
         return rec;
     endfunction
 
-    task automatic push(bit ev, int p, bit start, bit stop, bit late, int bound = -1);
+    task automatic push(bit ev, int p, bit start, bit stop, bit late, int bound = -1, bit restart = 1'b0);
         stim_t item;
+        item.restart     = restart;
         item.valid       = 1'b1;
         item.ev          = ev;
         item.symbol      = p / 20;
@@ -118,9 +123,18 @@ module rebinner_tb;
         item.bound       = (bound < 0) ? (p - 2) / 20 : bound;
         item.sink_mode   = sink_mode_gen;
         if (start) begin
-            locked     = 1'b1;
-            lock_first = item.symbol;
+            locked      = 1'b1;
+            lock_first  = item.symbol;
+            limit_model = item.bound;
             counts.delete();
+        end
+        if (restart) begin
+            restart_lock(start);
+            stim.push_back(item);
+            return;
+        end
+        if (locked && item.bound_valid) begin
+            limit_model = stop ? item.symbol : item.bound;
         end
         if (stop) begin
             for (int symbol = lock_first; symbol < item.symbol; symbol++) begin
@@ -138,6 +152,35 @@ module rebinner_tb;
                 counts[item.symbol] = bump(counts.exists(item.symbol) ? counts[item.symbol] : 48'd0, item.slot);
             end
         end
+        stim.push_back(item);
+    endtask
+
+    // A restart ends the lock at once. The records up to the drain limit are the lock's, left or dropped; a lock
+    // that starts beside the restart has none, and the event beside it is not counted.
+    task automatic restart_lock(bit start);
+        int records;
+        if (locked) begin
+            records = start ? 0 : limit_model - lock_first;
+            if (records < 0) begin
+                records = 0;
+            end
+            for (int symbol = lock_first; symbol < lock_first + records; symbol++) begin
+                expected.push_back(counts.exists(symbol) ? counts[symbol] : 48'd0);
+                expected_lock.push_back(lock_count);
+            end
+            lock_records.push_back(records);
+            lock_count++;
+            locked = 1'b0;
+        end
+    endtask
+
+    task automatic restart_at(int cycles_before);
+        stim_t item;
+        idle(cycles_before);
+        item = '{default: 0};
+        item.restart   = 1'b1;
+        item.sink_mode = sink_mode_gen;
+        restart_lock(1'b0);
         stim.push_back(item);
     endtask
 
@@ -286,6 +329,55 @@ module rebinner_tb;
         push(1'b1, pos, 1'b0, 1'b1, 1'b0);
         sink_mode_gen = 0;
         idle(1500);
+
+        // restart during a stall while locked: the records that have not left are dropped
+        pos = 20 * (pos / 20 + 1) + 5;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        sink_mode_gen = 2;
+        random_run(400, 3, 0);
+        pos = pos + 3;
+        token_at(pos);
+        restart_at(2);
+        sink_mode_gen = 0;
+        random_run(50, 3, 0);
+        idle(400);
+
+        // restart after a lock end, while its records wait for room
+        pos = 20 * (pos / 20 + 1) + 7;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        sink_mode_gen = 2;
+        random_run(400, 3, 0);
+        pos = pos + 3;
+        push(1'b1, pos, 1'b0, 1'b1, 1'b0);
+        random_run(20, 3, 0);
+        restart_at(0);
+        sink_mode_gen = 0;
+        idle(400);
+
+        // restart beside a counted event, with the drain running again after a stall
+        pos = 20 * (pos / 20 + 1) + 2;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        sink_mode_gen = 2;
+        random_run(400, 3, 0);
+        sink_mode_gen = 1;
+        random_run(20, 3, 0);
+        pos = pos + 3;
+        token_at(pos);
+        push(1'b1, pos, 1'b0, 1'b0, 1'b0, -1, 1'b1);
+        sink_mode_gen = 0;
+        idle(400);
+
+        // a lock start beside a restart, then a lock that finds nothing to drop
+        pos = 20 * (pos / 20 + 1) + 9;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0, -1, 1'b1);
+        random_run(100, 3, 0);
+        idle(300);
+        pos = 20 * (pos / 20 + 1) + 3;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        random_run(1000, 3, 5);
+        pos = pos + 3;
+        push(1'b1, pos, 1'b0, 1'b1, 1'b0);
+        idle(1500);
     endtask
 
     // SINK
@@ -295,6 +387,8 @@ module rebinner_tb;
     logic [47:0] received[$];
     int          drops[int];
     int          starts_driven = 0;
+    int          drop_owner = -1;
+    bit          restart_seen = 1'b0;
     int          late_seen = 0;
     int          cover_way = 0;
     int          cover_wb = 0;
@@ -332,7 +426,7 @@ module rebinner_tb;
                 late_seen++;
             end
             if (drop_pulse) begin
-                drops[starts_driven - 2] = drops.exists(starts_driven - 2) ? drops[starts_driven - 2] + 1 : 1;
+                drops[drop_owner] = drops.exists(drop_owner) ? drops[drop_owner] + 1 : 1;
             end
             if (dut.u_bin0.a_men_i && dut.u_bin0.b_men_i && dut.u_bin0.b_wen_i
                 && dut.u_bin0.a_addr_i == dut.u_bin0.b_addr_i) begin
@@ -351,6 +445,11 @@ module rebinner_tb;
             if (dut.drain_due && dut.rec_ready_i && dut.count_q && dut.symbol_q == dut.next_q) begin
                 cover_held++;
             end
+            if (restart_seen && (dut.way_valid_q != '0 || dut.drained_q != '1)) begin
+                $display("ERROR: forwarding registers or drained marks left after a restart at %0t", $time);
+                errors++;
+            end
+            restart_seen = dut.restart_q;
             cover_evict    += int'(dut.evict);
             cover_fill_hit += int'(|(dut.way_fill & dut.way_inc));
         end
@@ -370,12 +469,17 @@ module rebinner_tb;
             in_bound       <= 8'(item.bound);
             in_lock_start  <= item.lock_start;
             in_lock_end    <= item.lock_end;
+            in_restart     <= item.restart;
             sink_mode      <= item.sink_mode;
+            if ((item.valid && item.lock_start) || item.restart) begin
+                drop_owner = starts_driven - 1;
+            end
             if (item.valid && item.lock_start) begin
                 starts_driven++;
             end
         end else begin
-            in_valid <= 1'b0;
+            in_valid   <= 1'b0;
+            in_restart <= 1'b0;
         end
     end
 
@@ -455,13 +559,19 @@ module rebinner_tb;
             $display("ERROR: the restarts dropped the wrong records");
             errors++;
         end
+        if (!drops.exists(3) || drops[3] == 0 || !drops.exists(4) || drops[4] == 0 || !drops.exists(5) || drops[5] == 0
+            || drops.exists(6)) begin
+            $display("ERROR: the loop restarts dropped the wrong records");
+            errors++;
+        end
         if (cover_way == 0 || cover_wb == 0 || cover_read == 0 || cover_marked == 0 || cover_evict == 0
             || cover_fill_hit == 0 || cover_held == 0 || cover_zero == 0 || cover_stall == 0) begin
             $display("ERROR: a case was not reached");
             errors++;
         end
-        $display("records %0d (zero %0d), locks %0d, dropped at lock 1: %0d, late %0d",
-                 received.size(), cover_zero, lock_count, drops.exists(1) ? drops[1] : 0, late_seen);
+        $display("records %0d (zero %0d), locks %0d, dropped at lock 1: %0d, at loop restarts: %0d %0d %0d, late %0d",
+                 received.size(), cover_zero, lock_count, drops.exists(1) ? drops[1] : 0, drops.exists(3) ? drops[3] : 0,
+                 drops.exists(4) ? drops[4] : 0, drops.exists(5) ? drops[5] : 0, late_seen);
         $display("drains from way %0d, write-back %0d, read %0d, marked %0d; evictions %0d, fill with hit %0d",
                  cover_way, cover_wb, cover_read, cover_marked, cover_evict, cover_fill_hit);
         $display("drains held by an event for the next record %0d, cycles waiting for room %0d", cover_held, cover_stall);
