@@ -110,7 +110,6 @@ module pcr_core (
     logic [12:0] loop_slot;
     logic [31:0] loop_frac;
     logic [31:0] loop_error;
-    logic [26:0] loop_freq;
 
     // SYMBOL LOCK AND RE-BINNER
     logic        lock_valid;
@@ -177,10 +176,8 @@ module pcr_core (
     // SCAN PORTS
     // The chains enter on ev0_data and leave through the test-mode mux in metric_tx. The scan
     // outputs are tied low here until the scan stitching connects the chain ends to them.
-    logic [7:0] scan_in;
     logic [7:0] scan_out;
 
-    assign scan_in  = ev0_data;
     assign scan_out = 8'h00;
 
     clock_reset u_clock_reset (
@@ -412,7 +409,7 @@ module pcr_core (
         .out_slot_o  (loop_slot),
         .out_frac_o  (loop_frac),
         .out_error_o (loop_error),
-        .freq_o      (loop_freq)
+        .freq_o      ()
     );
 
     // SYMBOL LOCK
@@ -422,6 +419,7 @@ module pcr_core (
         .clk_i             (clk_core),
         .rst_ni            (rst_core_n),
         .restart_i         (loop_restart),
+        .scan_en_i         (scan_en),
         .lock_window_i     (lock_window),
         .lock_thresh_i     (lock_thresh),
         .slot_thresh_i     (slot_thresh),
