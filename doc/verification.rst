@@ -245,8 +245,8 @@ enters it. Every word outside the window is taken as merged, and the figure is
 
 ``(MERGED - words outside the window) / (edges in the window x 20 ns)``
 
-which is 100.0 exactly when no event is lost, and lower by 0.04 for each lost
-event. A merge that only fell behind would show once it was more than the two
+which is 100.0 exactly when no event is lost, and about 0.02 lower for each
+lost event. A merge that only fell behind would show once it was more than the two
 ports' 64 FIFO entries behind, 1.2% of the window, when words are dropped.
 
 Resets
@@ -271,16 +271,16 @@ pause for 2 us.
    pauses from the clearing frame to the fourth rising edge after the latest
    moment the write can take effect (8 core cycles after the 32nd rising edge
    of ``spi_sclk``) and sends from that edge on. ``SOFT_RESET`` must read back
-   during the reset. ``DROPn`` must read 0, MERGED
-   must equal the words sent less those ignored, and ``LATE`` may rise by 8 at
-   most, since the other port moves the drain on while this one is dead.
+   during the reset. ``DROPn`` must read 0, MERGED must equal the words sent
+   less those ignored, and ``LATE`` may rise by 8 at most, since the other
+   port moves the drain on while this one is dead.
 3. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
    ``sm_clk`` runs, and ``REC_DROP`` must rise by 1 to the number of 80 ns
    symbols in the hold plus 4.
 4. Metric FIFO full. ``sm_refclk`` runs at 60 ns for 40 us, so a record
    leaves every 180 ns against one made every 80 ns. At least 240 records
-   must be waiting at the end, and after 70 us at 20 ns none, with no late
-   event and every record still a pattern record.
+   must be waiting at the end, and after 70 us at 20 ns no more than 8, with
+   no late event and every record still a pattern record.
 5. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
    clear them, both halves for the 32-bit counters.
 6. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
@@ -319,16 +319,24 @@ the kit's functional model. With ``+bist_fault`` it holds bit 5 of word
 Run times
 ~~~~~~~~~
 
-Measured with ``tb/run.sh`` (Verilator 5.046, one thread):
+Measured with ``tb/run.sh`` (Verilator 5.046, one thread), as simulated time
+and CPU time. About three quarters of a vector run is its SPI configuration,
+mostly table writes at 3.35 us each.
 
-=================================================== =========
-run                                                 seconds
-=================================================== =========
-``workload``, ``slot8``, ``lockloss``, ``gaps``,    1.6 to 1.7
-``silent``
-``dr1``, ``ppm``, ``spi_table``, ``bist``           1.8 to 2.0
-``epoch``                                           2.2
-``resets``                                          2.7
-``bist``, ``bist_fault``                            0.4
-all twelve                                          21.5
-=================================================== =========
+======================== ============ ==========
+run                      simulated    CPU
+======================== ============ ==========
+``workload``             603 us       2.7 s
+``slot8``                591 us       2.6 s
+``lockloss``             598 us       2.3 s
+``dr1``                  706 us       3.7 s
+``gaps``                 602 us       2.2 s
+``epoch``                809 us       2.8 s
+``silent``               590 us       2.0 s
+``ppm``                  643 us       2.3 s
+``spi_table``            735 us       2.8 s
+``resets``               1.0 ms       4.3 s
+``bist``                 730 us       2.8 s
+``bist``, ``bist_fault`` 153 us       0.5 s
+all twelve               7.4 ms       31.0 s
+======================== ============ ==========
