@@ -335,8 +335,8 @@ run                      simulated    CPU
 ``silent``               590 us       2.0 s
 ``ppm``                  643 us       2.3 s
 ``spi_table``            735 us       2.8 s
-``resets``               1.0 ms       4.3 s
+``resets``               1.2 ms       4.3 s
 ``bist``                 730 us       2.8 s
 ``bist``, ``bist_fault`` 153 us       0.5 s
-all twelve               7.4 ms       31.0 s
+all twelve               7.9 ms       31.0 s
 ======================== ============ ==========
