@@ -197,7 +197,7 @@ module pcr_tb;
     // Outside a BIST run the BIST pins must stay low, and no run may see an unknown output after reset.
     bit bist_pins_expected_low = 1;
 
-    always @(posedge clk_core) begin
+    always @(bist_pass or bist_fail or rst_n or bist_pins_expected_low) begin
         if (rst_n && bist_pins_expected_low && (bist_pass !== 1'b0 || bist_fail !== 1'b0)) begin
             fail($sformatf("bist_pass %b bist_fail %b outside BIST", bist_pass, bist_fail));
             bist_pins_expected_low = 0;
@@ -902,8 +902,10 @@ module pcr_tb;
     int core_edges = 0;
     int done_cycles = -1;
 
+    bit counting = 0;
+
     always @(posedge clk_core) begin
-        core_edges++;
+        if (counting) core_edges++;
     end
 
     task automatic run_bist();
@@ -920,10 +922,12 @@ module pcr_tb;
         // With the planted fault the run also writes TABLE_ADDR while rst_n is low, which must be ignored.
         reset_chip(6300, fault_planted);
         core_edges = 0;
+        counting = 1;
         fork
             begin
                 @(posedge bist_pass or posedge bist_fail);
                 done_cycles = core_edges;
+                counting = 0;
             end
         join_none
         sm_quiet_from = reset_time + 200ns;
