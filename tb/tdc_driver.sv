@@ -32,14 +32,12 @@ module tdc_driver #(
     // EDGE COUNT
     // Edge k is the k-th rising edge after rst_n rises, the index used in the vector files.
     int unsigned edge_count;
-    realtime     edge_time;
 
     always @(posedge ev_clk or negedge rst_n) begin
         if (!rst_n) begin
             edge_count <= 0;
         end else begin
             edge_count <= edge_count + 1;
-            edge_time <= $realtime;
         end
     end
 
