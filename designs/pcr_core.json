@@ -31,27 +31,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "ev0_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "ev1_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "sm_refclk", "period_ns": 20, "target_ns": 20},
-    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ev0_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "ev1_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "sm_refclk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pcr_tb",
-    "files": ["rtl/pcr_chip.sv", "tb/pcr_tb.sv"],
+    "files": [
+      "rtl/pcr_chip.sv",
+      "tb/tdc_driver.sv",
+      "tb/spi_master.sv",
+      "tb/sm_monitor.sv",
+      "tb/pcr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/vectors"],
+    "data": [
+      "tests/cases/vectors"
+    ],
     "seconds": 40,
     "instance": "dut.u_core",
-    "plusargs": ["+test=workload", "+test=bist"]
+    "plusargs": [
+      "+test=workload",
+      "+test=slot8",
+      "+test=lockloss",
+      "+test=dr1",
+      "+test=gaps",
+      "+test=epoch",
+      "+test=silent",
+      "+test=ppm",
+      "+test=spi_table",
+      "+test=resets",
+      "+test=bist",
+      "+test=bist +bist_fault"
+    ]
   },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_1024x16_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "model": "model/pcr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pcr_core/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pcr_core/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

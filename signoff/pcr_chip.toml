@@ -49,6 +49,8 @@ lib = { slow = "build/pcr_core/final/pcr_core_slow.lib", typical = "build/pcr_co
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+# The bench plants a stuck bit in u_cal1 through this model when +bist_fault is given.
+model = ["tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
