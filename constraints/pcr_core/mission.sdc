@@ -49,11 +49,21 @@ foreach port {0 1} {
 }
 
 # SPI
+# Mode 0: the master changes spi_mosi and spi_cs_n after the falling edge of spi_sclk and
+# samples spi_miso on the rising edge, as the chip's constraints time them at the pins.
 set outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$outside -max 35.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$outside -clock_fall -max 35.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$outside -max 35.0 [get_ports {spi_miso spi_miso_oe}]
 set_output_delay {*}$outside -min 0.0 [get_ports {spi_miso spi_miso_oe}]
+
+# spi_miso_oe is spi_cs_n inverted, and with 35 ns on both sides of the half cycle from the
+# falling edge to the first rising edge it would need -20 ns. spi_miso is 0 in bits 31 to 16,
+# because its shift register is held in reset while spi_cs_n is high and shifts in zeros until it
+# loads the read data after the 16th rising edge, so the master samples no data before the 17th
+# rising edge and the enable gets one more cycle.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
 
 # ASYNCHRONOUS PORTS
 # rst_n and bist_mode are sampled through synchronizers and status outputs are read by the
