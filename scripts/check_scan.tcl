@@ -103,6 +103,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate whose test enable is not scan_en stops its flops from shifting.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] &&
+      [source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+    fail "[scan_name $inst]: clock gate test enable SCE is not driven by scan_en"
+  }
+}
+
 # CHAINS
 # Each chain is walked from its scan input to the test-mode mux of its scan output.
 set lengths {}

@@ -65,11 +65,13 @@ $(SCAN_BUILD)/sim/good.odb: $(SCAN_ODB)
 	cp $< $@
 
 # With the kit's models as they are, Verilator never changes a flop's Q (seen on sg13g2_dfrbpq_1 alone,
-# while sg13g2_slgcp_1 works). A run-time copy in which the delayed_* nets of the specify blocks' timing
-# checks are the inputs themselves simulates correctly.
-$(SCAN_BUILD)/sim/sg13g2_stdcell.v: $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# while sg13g2_slgcp_1 works), so a run-time copy takes the inputs in place of the delayed_* nets of
+# the timing checks. It also gives every flop and latch 0.1 ns from clock to Q: with zero delay, flops
+# behind clock gates took the bit that their neighbour launched on the same edge, and three chains
+# lost bits.
+$(SCAN_BUILD)/sim/sg13g2_stdcell.v: $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/scan/scan.mk
 	@mkdir -p $(@D)
-	sed 's/delayed_//g' $< > $@
+	sed -e 's/delayed_//g' -e 's/buf (Q, int_fwire_IQ);/buf #(0.1) (Q, int_fwire_IQ);/' $< > $@
 
 $(SCAN_BUILD)/sim/%/Vscan_shift_tb: $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v tests/scan/scan_shift_tb.sv $(SCAN_MODELS)
 	verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
