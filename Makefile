@@ -7,7 +7,8 @@ MODES := func bist shift capture
 
 BUILD ?= build/$(DESIGN)
 SDC_DIR := constraints/$(DESIGN)
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The pad ring is the chip's own top and instantiates pad cells that the core's libraries lack.
+RTL_FILES = $(filter-out $(RTL_DIR)/pcr_chip.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
 COMMON := flow/common.tcl
 
@@ -40,7 +41,7 @@ $(BUILD)/synth/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script,THREADS=$(THREADS))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
-	STAGE_DIR=$(@D) RTL_DIR=$(RTL_DIR) $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+	STAGE_DIR=$(@D) RTL_FILES="$(RTL_FILES)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 	@cat $(@D)/cells.txt
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE

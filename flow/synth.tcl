@@ -22,7 +22,7 @@ foreach cell $dont_use {
 }
 
 # READ
-read_slang --keep-hierarchy -j $::env(THREADS) --top $design {*}[lsort [glob $::env(RTL_DIR)/*.sv]]
+read_slang --keep-hierarchy -j $::env(THREADS) --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # COARSE
