@@ -1,7 +1,9 @@
 DESIGN := pcr_core
 THREADS ?= 4
 RTL_DIR ?= rtl
-CORE_HEIGHT ?= auto
+# The specification's outline, fixed from the first synthesis until RTL freeze; auto sizes it
+# from the current synthesis instead.
+CORE_HEIGHT ?= 793.8
 PLACE_DENSITY ?= 0.60
 MODES := func bist shift capture
 
@@ -11,6 +13,7 @@ SDC_DIR := constraints/$(DESIGN)
 RTL_FILES = $(filter-out $(RTL_DIR)/pcr_chip.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
 COMMON := flow/common.tcl
+SCAN_SCRIPTS := flow/scan_common.tcl flow/scan_replace.tcl flow/scan_stitch.tcl
 
 OPENROAD := openroad -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys -q
@@ -45,7 +48,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	@cat $(@D)/cells.txt
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< $(BUILD)/synth/cells.txt flow/floorplan.tcl flow/pads.tcl $(COMMON),CORE_HEIGHT=$(CORE_HEIGHT))
+	$(call stamp,$< $(BUILD)/synth/cells.txt flow/floorplan.tcl flow/pads.tcl flow/chip_padmap.tcl $(SCAN_SCRIPTS) $(COMMON),CORE_HEIGHT=$(CORE_HEIGHT))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
 	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) CORE_HEIGHT=$(CORE_HEIGHT) $(OPENROAD) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \

@@ -2,7 +2,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set macro_names {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
-set corner slow_1p08V_125C
+set library_corner slow_1p08V_125C
 
 set_thread_count $::env(THREADS)
 
@@ -14,9 +14,9 @@ foreach macro $macro_names {
 }
 
 # LIBERTY
-read_liberty $stdcell_dir/lib/sg13g2_stdcell_$corner.lib
+read_liberty $stdcell_dir/lib/sg13g2_stdcell_$library_corner.lib
 foreach macro $macro_names {
-  read_liberty $sram_dir/lib/${macro}_$corner.lib
+  read_liberty $sram_dir/lib/${macro}_$library_corner.lib
 }
 
 proc read_stage {name} {

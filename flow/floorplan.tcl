@@ -3,8 +3,24 @@ source [file dirname [info script]]/common.tcl
 read_verilog $::env(BUILD_DIR)/synth/pcr_core.v
 link_design pcr_core
 
-# ABC buffers are removed so that placement buffers by distance instead
-remove_buffers
+# ABC buffers are removed so that placement buffers by distance instead. Buffers that the RTL
+# instantiates by name (u_*, such as the DDR select buffer) keep their place in the design.
+set abc_buffers {}
+foreach cell [get_cells -filter {ref_name =~ sg13g2_buf_*} *] {
+  if {![string match u_* [lindex [split [get_full_name $cell] /] end]]} {
+    lappend abc_buffers $cell
+  }
+}
+if {[llength $abc_buffers]} {
+  remove_buffers $abc_buffers
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole design, so each load gets its own.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
 
 # OUTLINE
 # The block is the chip's core region, 2720 um wide. Its height gives a utilization of
@@ -199,5 +215,9 @@ foreach macro $boxes {
   puts $handle [format "%-32s %9.2f %9.2f %9.2f %9.2f %s" {*}$macro]
 }
 close $handle
+
+# SCAN FLOPS
+# Swapped before the power grid is built, since scan replacement crashes on a database with one.
+source [file dirname [info script]]/scan_replace.tcl
 
 write_db $::env(STAGE_DIR)/floorplan.odb
