@@ -4,7 +4,7 @@ RTL_DIR ?= rtl
 # The specification's outline, fixed from the first synthesis until RTL freeze; auto sizes it
 # from the current synthesis instead.
 CORE_HEIGHT ?= 793.8
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY_ADDON ?= 0.2
 MODES := func bist shift capture
 
 BUILD ?= build/$(DESIGN)
@@ -62,10 +62,10 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha256
 	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(OPENROAD) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(COMMON) $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call stamp,$< flow/place.tcl $(SCAN_SCRIPTS) $(COMMON) $(SDC_FILES),PLACE_DENSITY_ADDON=$(PLACE_DENSITY_ADDON) THREADS=$(THREADS))
 
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
-	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) SDC_FILE=$(SDC_DIR)/func.sdc PLACE_DENSITY=$(PLACE_DENSITY) \
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) SDC_FILE=$(SDC_DIR)/func.sdc PLACE_DENSITY_ADDON=$(PLACE_DENSITY_ADDON) \
 		$(OPENROAD) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	@head -3 $(@D)/timing.txt
 

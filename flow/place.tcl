@@ -2,31 +2,100 @@ source [file dirname [info script]]/common.tcl
 
 read_db $::env(BUILD_DIR)/pdn/pdn.odb
 read_sdc $::env(SDC_FILE)
+
+# Scan enable is left free, unlike in the func mode, so that repair_design buffers its tree and
+# repair_timing sees the shift paths too.
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # GLOBAL PLACEMENT
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-estimate_parasitics -placement
+# The target density lies PLACE_DENSITY_ADDON of the way from the placer's lower bound to full, as
+# in the stock flow, because a fixed target under that bound spreads the logic evenly over the
+# whole block. The timing-driven passes' buffers are dropped, so the stitch sees the ports as
+# synthesized (it can't yet take a scan input behind a buffer) and repair_design buffers afterwards.
+set lower_bound [gpl::get_global_placement_uniform_density -pad_left 1 -pad_right 1]
+set density [expr {$lower_bound + (1.0 - $lower_bound) * $::env(PLACE_DENSITY_ADDON) + 0.01}]
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
 
-# REPAIR
-# Fanout is held to the Liberty limit of 8 and long wires are buffered before legalizing.
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+
+# REPAIR DESIGN
+# Slew, capacitance and the fanout limit of 8 come from the Liberty and the SDC.
+estimate_parasitics -placement
 repair_design
 global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+
+# REPAIR TIMING
+# Setup only, with ideal clocks: hold waits for the clock tree.
+estimate_parasitics -placement
+set out $::env(STAGE_DIR)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/paths_before_repair.txt
+repair_timing -setup
+global_connect
+
+# DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement
 
-# TIMING
+# TIMING REPORT
 estimate_parasitics -placement
-set handle [open $::env(STAGE_DIR)/timing.txt w]
-puts $handle "corner slow_1p08V_125C, parasitics estimated from placement, SDC $::env(SDC_FILE)"
+set handle [open $out/timing.txt w]
+puts $handle "corner $library_corner, ideal clocks, parasitics estimated from placement, SDC $::env(SDC_FILE)"
 puts $handle "wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $handle "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+foreach group {clk_core ev0_clk ev1_clk sm_refclk sm_clk spi_sclk asynchronous} {
+  set paths [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
+  if {[llength $paths]} {
+    puts $handle [format "wns_%s_ns %.3f" $group [get_property [lindex $paths 0] slack]]
+  }
+}
 close $handle
-report_checks -path_delay max -group_path_count 20 -format end >> $::env(STAGE_DIR)/timing.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $::env(STAGE_DIR)/paths.txt
+report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/paths.txt
 
-write_db $::env(STAGE_DIR)/placed.odb
+# AREA REPORT
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set kinds {macros scan_flops other_registers clock_gates buffers inverters logic}
+set counts [dict create {*}[concat {*}[lmap kind $kinds {list $kind 0}]]]
+set areas $counts
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[string match sg13g2_sdfrbp* $name]} {
+    set kind scan_flops
+  } elseif {[regexp {^sg13g2_(dfrbp|dllrq)} $name]} {
+    set kind other_registers
+  } elseif {[string match sg13g2_slgcp* $name]} {
+    set kind clock_gates
+  } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+    set kind buffers
+  } elseif {[string match sg13g2_inv* $name]} {
+    set kind inverters
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set handle [open $out/area.txt w]
+set total 0.0
+foreach kind $kinds {
+  puts $handle [format "%-20s %8d %12.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
+  set total [expr {$total + [dict get $areas $kind]}]
+}
+puts $handle [format "%-20s %8s %12.1f um2 of %.1f, %.1f%%" utilization "" $total $core_area [expr {100.0 * $total / $core_area}]]
+close $handle
+report_cell_usage -verbose -file $out/cell_usage.txt
+
+write_db $out/placed.odb
