@@ -1,0 +1,215 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBERTY
+# Slow for setup, fast for hold. The SRAMs' fast views are characterized at -55 C.
+define_corners slow fast
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $stdcell_dir/lib/sg13g2_stdcell_$cells.lib
+  foreach macro {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_liberty -corner $corner $sram_dir/lib/${macro}_$macros.lib
+  }
+}
+
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+# Scan enable stays free, as in placement, so that hold repair sees the shift paths.
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, balanced apart from the registers. Their clock
+# pins are taken off before the tree is built and hung on the register tree afterwards, beside
+# the registers that take their read data.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]]} continue
+    dict lappend macro_pins [list $inst [$net getName]] $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so clusters have at most 8 sinks. Trunks
+# buffered every 100 um took four or five sg13g2_buf_16 a branch, which only added latency, so
+# they are buffered every 200 um. Non-default rules on the roots can stop repair_timing (ODB-0445).
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+
+# MACROS ON THE REGISTER TREE
+proc is_register {inst} {
+  regexp {^sg13g2_(s?dfrbp|dllrq)} [[$inst getMaster] getName]
+}
+
+proc is_tree_buffer {inst} {
+  regexp {^sg13g2_(buf|clkbuf)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Nets below the root that reach registers through tree buffers alone, so no clock gate or mux.
+proc free_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        if {$net ni $leaves} { lappend leaves $net }
+      } elseif {[is_tree_buffer $inst]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Registers within three cells of the macro's outputs.
+proc read_registers {macro} {
+  set found {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [lsort -unique $found]
+}
+
+set micron [$block getDbUnitsPerMicron]
+set report [open $out/macro_clocks.txt w]
+set sibling 0
+dict for {key iterms} $macro_pins {
+  lassign $key macro root_name
+  set leaves [free_leaves [$block findNet $root_name]]
+  set pin [[lindex $iterms 0] getAvgXY]
+  set registers [read_registers $macro]
+
+  # The leaf within 150 um that clocks most of the read registers, else the nearest leaf. A leaf
+  # further away would leave a long unbuffered clock wire to the macro.
+  set best ""
+  foreach leaf $leaves {
+    set count 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] in $registers} { incr count }
+    }
+    set place [[driver_of $leaf] getAvgXY]
+    set distance [expr {abs([lindex $place 1] - [lindex $pin 1]) + abs([lindex $place 2] - [lindex $pin 2])}]
+    if {$distance > 150 * $micron} { set count 0 }
+    if {$best eq "" || $count > $best_count || ($count == $best_count && $distance < $best_distance)} {
+      set best $leaf
+      set best_count $count
+      set best_distance $distance
+    }
+  }
+
+  # A sibling of the leaf buffer drives the macro's pins, so they see the registers' latency.
+  set leaf_buffer [[driver_of $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name clkbuf_macro_$sibling
+  incr sibling
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [lindex $pin 1] [lindex $pin 2]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%-32s %-10s leaf %-40s read registers %d of %d, %.1f um, parent fanout %d" \
+    [$macro getName] $root_name [$best getName] $best_count [llength $registers] \
+    [expr {double($best_distance) / $micron}] [expr {[llength [$parent getITerms]] - 1}]]
+}
+close $report
+
+# LEGALIZATION
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow > $out/skew_before_repair.txt
+report_clock_latency -scenes slow > $out/latency_before_repair.txt
+
+# CONSTRAINTS WITH THE TREE
+# Port delays count from the mean clock arrival once the tree exists, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR TIMING
+# Hold is repaired at the fast corner with a small margin over the SDC's uncertainty.
+# With both corners loaded, the forwarded sm_clk takes the slow latency at the fast corner and
+# through its enable register, so its outputs read a hold miss of about 5 ns that is not there.
+# They are judged one corner at a time and balanced by hand, so repair leaves them alone.
+set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/paths_before_repair.txt
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement
+
+# TIMING REPORT
+estimate_parasitics -placement
+set handle [open $out/timing.txt w]
+puts $handle "propagated clocks, parasitics estimated from placement, SDC $::env(SDC_FILE)"
+foreach corner {slow fast} {
+  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
+  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+close $handle
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner >> $out/timing.txt
+  report_clock_latency -scenes $corner > $out/latency_$corner.txt
+}
+report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
+report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/paths.txt
+report_cell_usage -verbose -file $out/cell_usage.txt
+
+write_db $out/cts.odb
