@@ -161,8 +161,12 @@ every event that leaves.
 
 In a cycle in which no event leaves, the merge sends a time token carrying
 the safe time ``T``, the least over enabled ports of the head event's corrected
-time or, without a head event, ``WM``. No enabled port has a later event below
-``T - 31``. With neither port enabled, no token is sent.
+time or, without a head event, the time of the port's last entry taken (the
+corrected time of its last event that left, or ``WM``). No enabled port has a
+later event below ``T - 31``. With neither port enabled, no token is sent.
+``WM`` alone is not used, because a port with a word every edge sends no
+marker, and a token that far back would wrap to a position ahead of the
+drain.
 
 Slot loop
 ---------

@@ -45,6 +45,12 @@ module merge (
     logic        leave1;
     logic        leave;
 
+    logic [31:0] recent0_q;
+    logic [31:0] recent1_q;
+    logic        recent0_valid_q;
+    logic        recent1_valid_q;
+    logic        recent0_clk;
+    logic        recent1_clk;
     logic [31:0] bound0;
     logic [31:0] bound1;
     logic        known0;
@@ -119,7 +125,7 @@ module merge (
     end
 
     // A watermark is meaningless until the port's first marker after reset, so until then the port
-    // releases nothing on it and gives no safe time.
+    // releases nothing on it.
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             watermark0_valid_q <= 1'b0;
@@ -131,10 +137,46 @@ module merge (
     end
 
     // SAFE TIME
-    assign bound0           = in0_valid_i ? in0_time_i : watermark0_q;
-    assign bound1           = in1_valid_i ? in1_time_i : watermark1_q;
-    assign known0           = in0_valid_i || watermark0_valid_q;
-    assign known1           = in1_valid_i || watermark1_valid_q;
+    // Without a head entry a port is bounded by its last entry taken, marker or event, since no
+    // later event of the port lies more than 31 TU below either. The watermark alone would go
+    // stale on a port that sends a word every edge, and a token that far back wraps the slot
+    // position into a symbol ahead of the drain.
+    clock_gate u_recent0_gate (
+        .clk_i         (clk_i),
+        .enable_i      (in0_pop_o),
+        .test_enable_i (scan_en_i),
+        .clk_o         (recent0_clk)
+    );
+
+    clock_gate u_recent1_gate (
+        .clk_i         (clk_i),
+        .enable_i      (in1_pop_o),
+        .test_enable_i (scan_en_i),
+        .clk_o         (recent1_clk)
+    );
+
+    always_ff @(posedge recent0_clk) begin
+        recent0_q <= in0_time_i;
+    end
+
+    always_ff @(posedge recent1_clk) begin
+        recent1_q <= in1_time_i;
+    end
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            recent0_valid_q <= 1'b0;
+            recent1_valid_q <= 1'b0;
+        end else begin
+            recent0_valid_q <= recent0_valid_q || in0_pop_o;
+            recent1_valid_q <= recent1_valid_q || in1_pop_o;
+        end
+    end
+
+    assign bound0           = in0_valid_i ? in0_time_i : recent0_q;
+    assign bound1           = in1_valid_i ? in1_time_i : recent1_q;
+    assign known0           = in0_valid_i || recent0_valid_q;
+    assign known1           = in1_valid_i || recent1_valid_q;
     assign bound_difference = bound0 - bound1;
 
     always_comb begin
