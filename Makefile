@@ -19,10 +19,13 @@ OPENROAD := openroad -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys -q
 export THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all synth floorplan pdn place ci-flow early check-flow check-floorplan check-modes pad-budgets \
-	check-bad-unconstrained check-bad-unmatched check-bad-macro check-bad-supply check-floorplan-bad FORCE
+.PHONY: all synth floorplan pdn place ci-flow early check-flow check-floorplan check-scan check-modes pad-budgets \
+	picture ci ci-lock ci-model ci-bench ci-unit early-chip check-bad-unconstrained check-bad-unmatched check-bad-macro \
+	check-bad-supply check-floorplan-bad FORCE
 
 all: place
+
+include flow/chip.mk
 
 # STAMPS
 # A stage reruns when the sha256 of its inputs or settings changes, never for a date alone.
@@ -83,10 +86,56 @@ check-flow: $(PLACED)
 check-floorplan: $(PLACED)
 	$(call CHECK_FLOORPLAN,$(PLACED))
 
-ci-flow: check-flow check-floorplan
+check-scan: $(PLACED)
+	ODB=$(PLACED) $(OPENROAD) scripts/check_scan.tcl > $(BUILD)/place/check_scan.log 2>&1; status=$$?; \
+		grep -v '^\[INFO' $(BUILD)/place/check_scan.log; exit $$status
 
+ci-flow: check-flow check-floorplan check-scan
+
+# SIGN-OFF
+# signoff exits non-zero on SIGNOFF FAIL and ERROR, and zero on PASS, OPEN and PARTIAL.
+SIGNOFF := signoff run -j $(THREADS)
 early: $(PLACED)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED)
+	$(SIGNOFF) signoff/$(DESIGN).toml --early $(PLACED)
+
+early-chip: $(CHIP_BUILD)/synth/pcr_chip.v
+	$(SIGNOFF) signoff/pcr_chip.toml --early $<
+
+# PICTURE
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x16_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+picture: $(BUILD)/place/pcr_core_placed.png
+
+$(BUILD)/place/pcr_core_placed.png: $(PLACED) flow/picture.tcl flow/picture.py
+	BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) $(OPENROAD) flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@sed -n '/Final congestion report/,/^$$/p; /global_route failed/p' $(@D)/picture.log
+	klayout -zz -r flow/picture.py -rd def_file=$(@D)/pcr_core_placed.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd congestion=$(@D)/congestion.rpt -rd out=$(basename $@)
+	@cat $(basename $@)_channel.txt
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one landing shows all of them; make still fails.
+# The bench's mutants join CI_CHECKS once it passes.
+CI_CHECKS ?= lock,design,bench
+ci:
+	$(MAKE) --keep-going ci-lock ci-model ci-bench ci-flow early early-chip ci-unit
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_vectors.py --check
+
+ci-bench:
+	$(SIGNOFF) signoff/pcr_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_chip
+
+ci-unit:
+	$(MAKE) -C tests/unit all
+	tests/unit/run_input_side.sh
+	tests/unit/run_timing_loop.sh
+	tests/unit/run_control.sh
 
 pad-budgets:
 	@mkdir -p $(BUILD)/notes
