@@ -130,7 +130,14 @@ correction applied is the word saturated to [-16, +15], so the corrected time
 is ``t + sat(word)``. A port's corrected stream is therefore out of time order
 by at most 31 TU (about 2 ns), whatever the table holds. Markers pass the
 pipeline without a lookup, with their watermark lowered by 16 TU, so that the
-watermark bounds corrected times.
+watermark bounds corrected times. A marker that would wait right behind
+another marker in the output buffer takes its place, because nothing lies
+between them and the newer watermark bounds every later entry. A port held at
+the merge behind an event then keeps taking entries from its FIFO, and the
+merge does not spend a cycle on each of its markers. Without it, the merge
+takes about one entry a cycle from both ports together while events are
+frequent, which is less than the 1.03 entries a cycle of two event clocks
+running 3% fast.
 
 The read register sits right behind the macro and the addition is in the next
 stage. Software reads and writes the tables over SPI in cycles without a

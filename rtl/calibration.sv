@@ -73,6 +73,10 @@ module calibration (
     logic [2:0]          fill_q;
     logic                buffer_pop;
     logic [2:0]          fill_next;
+    logic [2:0]          fill_left;
+    logic                tail_marker_q;
+    logic                replace;
+    logic [2:0]          new_index;
 
     // ISSUE
     // An entry is taken only when the stages and the buffer have room for it. An event reads the
@@ -83,7 +87,7 @@ module calibration (
     assign table_access = tbl_req_i && !lookup && !table_busy;
 
     assign buffer_pop = out_pop_i && buffer_valid_q[0];
-    assign count_next = count_q + 3'(pop_o) - 3'(buffer_pop);
+    assign count_next = count_q + 3'(pop_o) - 3'(buffer_pop) - 3'(replace);
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
@@ -187,14 +191,24 @@ module calibration (
 
     // OUTPUT BUFFER
     // Entry 0 is the head. A pop shifts the entries down, and a new entry goes behind the last one.
-    assign fill_next = fill_q + 3'(stage2_valid_q) - 3'(buffer_pop);
+    // A marker that would queue right behind another marker takes its place instead, because its
+    // watermark bounds everything after both. A port waiting behind an event then keeps taking
+    // entries, and the merge spends no cycle on each marker when the port moves again.
+    assign fill_left = fill_q - 3'(buffer_pop);
+    assign replace   = stage2_valid_q && stage2_kind_q && tail_marker_q && (fill_left != '0);
+    assign new_index = replace ? fill_left - 3'd1 : fill_left;
+    assign fill_next = fill_left + 3'(stage2_valid_q && !replace);
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             fill_q         <= '0;
             buffer_valid_q <= '0;
+            tail_marker_q  <= 1'b0;
         end else begin
             fill_q <= fill_next;
+            if (stage2_valid_q) begin
+                tail_marker_q <= stage2_kind_q;
+            end
             for (int i = 0; i < CAPACITY; i++) begin
                 buffer_valid_q[i] <= 3'(i) < fill_next;
             end
@@ -207,7 +221,7 @@ module calibration (
         logic        kind_q;
         logic [31:0] time_q;
 
-        assign take_new = stage2_valid_q && (fill_q - 3'(buffer_pop) == 3'(i));
+        assign take_new = stage2_valid_q && (new_index == 3'(i));
         assign load     = take_new || (buffer_pop && buffer_valid_q[i]);
 
         clock_gate u_gate (

@@ -110,6 +110,7 @@ module calibration_tb;
     bit  sink_q = 1;
     int  outputs = 0;
     int  saturated = 0;
+    int  replaced = 0;
 
     assign out_pop = sink_q && out_valid;
 
@@ -120,6 +121,12 @@ module calibration_tb;
             if (expected.size() == 0) begin
                 fail("output without an input");
             end else begin
+                // A marker may leave in place of the markers right ahead of it in the stream.
+                while (out_kind && expected.size() > 1 && expected[0].kind && expected[1].kind
+                       && out_time != expected[0].stamp - 32'd16) begin
+                    void'(expected.pop_front());
+                    replaced++;
+                end
                 entry = expected.pop_front();
                 if (entry.kind) begin
                     want = entry.stamp - 32'd16;
@@ -193,8 +200,10 @@ module calibration_tb;
         stamp = source.size() > 0 ? source[$].stamp : 32'hfffff000;
         repeat (count) begin
             entry_t entry;
-            stamp = stamp + 32'($urandom_range(300));
+            // A marker lies above the entry before it, as a port's next watermark does, so the
+            // checker can tell which marker of a run left.
             entry.kind = ($urandom_range(99) < marker_percent);
+            stamp = stamp + 32'($urandom_range(300)) + 32'(entry.kind);
             entry.pixel = 4'($urandom_range(pixel_limit));
             entry.stamp = stamp;
             source.push_back(entry);
@@ -237,8 +246,9 @@ module calibration_tb;
         join
         repeat (40) @(posedge clk);
         if (expected.size() != 0) fail($sformatf("%0d entries left in the pipeline", expected.size()));
-        $display("random traffic: %0d outputs, %0d saturated, %0d SPI reads, %0d SPI writes",
-                 outputs, saturated, table_reads, table_writes);
+        $display("random traffic: %0d outputs, %0d saturated, %0d markers replaced, %0d SPI reads, %0d SPI writes",
+                 outputs, saturated, replaced, table_reads, table_writes);
+        if (replaced == 0) fail("no marker was replaced behind a waiting entry");
 
         // WRITTEN WORDS TAKE EFFECT
         add_entries(600, 10, 15);
