@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per run of the ``pcr_core`` flow that decided something. Timing is
+setup at the slow corner (1.08 V, 125 C) with 5% OCV and 300 ps of
+uncertainty. Until clock tree synthesis the clocks are ideal and parasitics
+are estimated from placement. Hold is not judged before the tree, overflow
+not before global routing, and DRC not before detailed routing.
+
+=========================== ============== ========= ========== ======= ========= ===== ================ ======================
+run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow  DRC   area (um2)       record
+=========================== ============== ========= ========== ======= ========= ===== ================ ======================
+``place-1``                 placement      -6.136    -2,819     --      --        --    1,120,637 (1)    ``place-1.rst``
+``place-2``                 placement      -0.010    -0.012     --      --        --    1,293,748 (2)    ``place-2.rst``
+=========================== ============== ========= ========== ======= ========= ===== ================ ======================
+
+(1) cells without buffers and macros, from synthesis. (2) every placed
+instance with macros, after scan, repair and ties (59.9% of the core).
