@@ -1,8 +1,11 @@
-# Bypasses the first lockup latch of chain 0, at its change from the falling to the rising edge.
+# Bypasses the first lockup latch that the stitch made, where a chain changes clock or edge.
 source flow/common.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set latch [$block findInst scan_lockup_0_0]
+set latch [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match scan_lockup_*_* [$inst getName]] && ![string match *_tie [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set latch [$block findInst $latch]
 set data [[$latch findITerm D] getNet]
 foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
   if {[$iterm getIoType] eq "INPUT"} {

@@ -1,13 +1,9 @@
 SCAN_DESIGN ?= pcr_core
 SCAN_THREADS ?= 4
-SCAN_SOURCE ?= build/$(SCAN_DESIGN)
 SCAN_BUILD ?= build/scan
-SCAN_ODB ?= $(SCAN_BUILD)/place/placed.odb
+SCAN_ODB ?= build/$(SCAN_DESIGN)/place/placed.odb
 SCAN_REPORT ?= $(dir $(SCAN_ODB))scan_chains.txt
 SCAN_OPENROAD := THREADS=$(SCAN_THREADS) openroad -no_splash -exit
-SCAN_FLOW_REV ?= HEAD
-SCAN_HOOKED = BUILD_DIR=$(SCAN_BUILD) STAGE_DIR=$(@D) FLOW_REV=$(SCAN_FLOW_REV) FLOW_SCRIPT=$(1) HOOK=$(2) HOOK_AT='$(3)' \
-	$(SCAN_OPENROAD) tests/scan/run_hooked.tcl > $(@D)/$(4).log 2>&1 || { tail -20 $(@D)/$(4).log; exit 1; }
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim/sg13g2_stdcell.v \
 	$(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v \
@@ -17,37 +13,11 @@ SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim
 
 .PRECIOUS: $(SCAN_BUILD)/sim/%.odb $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v $(SCAN_BUILD)/cases/%.odb
 
-.PHONY: scan-place check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup \
-	scan-sim-bad-broken
-
-# STAGES
-# The flow's stages as committed (SCAN_FLOW_REV, or the working copy when empty), with the two scan
-# scripts sourced where their hook lines go unless the flow has them already: scan_replace.tcl
-# ahead of the floorplan's write_db, scan_stitch.tcl right after global placement.
-scan-place: $(SCAN_BUILD)/place/placed.odb
-
-$(SCAN_BUILD)/synth/$(SCAN_DESIGN).v: $(SCAN_SOURCE)/synth/$(SCAN_DESIGN).v $(SCAN_SOURCE)/synth/cells.txt
-	@mkdir -p $(@D)
-	cp $^ $(@D)/
-
-$(SCAN_BUILD)/floorplan/floorplan.odb: $(SCAN_BUILD)/synth/$(SCAN_DESIGN).v flow/floorplan.tcl flow/scan_replace.tcl \
-		flow/scan_common.tcl
-	@mkdir -p $(@D)
-	CORE_HEIGHT=auto $(call SCAN_HOOKED,flow/floorplan.tcl,flow/scan_replace.tcl,write_db,floorplan)
-	@head -1 $(@D)/scan_flops.txt
-
-$(SCAN_BUILD)/pdn/pdn.odb: $(SCAN_BUILD)/floorplan/floorplan.odb flow/pdn.tcl
-	@mkdir -p $(@D)
-	$(call SCAN_HOOKED,flow/pdn.tcl,,,pdn)
-
-$(SCAN_BUILD)/place/placed.odb: $(SCAN_BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl
-	@mkdir -p $(@D)
-	SDC_FILE=constraints/$(SCAN_DESIGN)/func.sdc PLACE_DENSITY=0.60 \
-		$(call SCAN_HOOKED,flow/place.tcl,flow/scan_stitch.tcl,estimate_parasitics -placement,place)
-	@head -1 $(@D)/scan_chains.txt
+.PHONY: check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup scan-sim-bad-broken
 
 # CHECKS
-# check_scan writes each chain's shift cycles, which the shift simulation then expects.
+# The chains are checked on the placed database that the flow stitched (SCAN_ODB). check_scan
+# writes each chain's shift cycles, which the shift simulation then expects.
 SCAN_CHECK = mkdir -p $(SCAN_BUILD)/check; $(3) ODB=$(1) $(SCAN_OPENROAD) scripts/check_scan.tcl > $(SCAN_BUILD)/check/$(2).log 2>&1; \
 	status=$$?; grep -v '^\[INFO' $(SCAN_BUILD)/check/$(2).log; exit $$status
 
@@ -67,8 +37,7 @@ $(SCAN_BUILD)/sim/good.odb: $(SCAN_ODB)
 # With the kit's models as they are, Verilator never changes a flop's Q (seen on sg13g2_dfrbpq_1 alone,
 # while sg13g2_slgcp_1 works), so a run-time copy takes the inputs in place of the delayed_* nets of
 # the timing checks. It also gives every flop and latch 0.1 ns from clock to Q: with zero delay, flops
-# behind clock gates took the bit that their neighbour launched on the same edge, and three chains
-# lost bits.
+# behind clock gates took the bit that their neighbour launched on the same edge, and chains lost bits.
 $(SCAN_BUILD)/sim/sg13g2_stdcell.v: $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v tests/scan/scan.mk
 	@mkdir -p $(@D)
 	sed -e 's/delayed_//g' -e 's/buf (Q, int_fwire_IQ);/buf #(0.1) (Q, int_fwire_IQ);/' $< > $@
