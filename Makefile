@@ -116,10 +116,10 @@ $(BUILD)/place/pcr_core_placed.png: $(PLACED) flow/picture.tcl flow/picture.py
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all of them; make still fails.
-# The bench's mutants join CI_CHECKS once it passes.
-CI_CHECKS ?= lock,design,bench
+# The bench and its mutants run beside the flow; the two take about the same time.
+CI_CHECKS ?= lock,design,bench,mutants
 ci:
-	$(MAKE) --keep-going ci-lock ci-model ci-bench ci-flow early early-chip ci-unit
+	$(MAKE) -j 3 --keep-going --output-sync=target ci-lock ci-model ci-bench ci-flow early early-chip ci-unit
 
 ci-lock:
 	signoff lock
