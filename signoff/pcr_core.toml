@@ -146,3 +146,15 @@ reason = "Status and register read data, captured on clk_core within the turnaro
 # POWER
 [power]
 mode = "func"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["ev0_data*"]
+stage = "layout"
+reason = "Scan flops, chains, lockup latches and the scan-out muxes are added by the flow after synthesis; ev0_data also feeds the chain heads"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain changes clock or edge"
