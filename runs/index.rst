@@ -12,6 +12,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 ``place-1``                 placement      -6.136    -2,819     --      --        --    1,120,637 (1)    ``place-1.rst``
 ``place-2``                 placement      -0.010    -0.012     --      --        --    1,293,748 (2)    ``place-2.rst``
+``pad-timing-1``            pad ring       --        --         --      --        --    --               ``pad-timing-1.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
