@@ -21,7 +21,7 @@ export THREADS PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan pdn place ci-flow early check-flow check-floorplan check-scan check-modes pad-budgets \
 	picture ci ci-lock ci-model ci-bench ci-unit early-chip check-bad-unconstrained check-bad-unmatched check-bad-macro \
-	check-bad-supply check-floorplan-bad FORCE
+	check-bad-supply check-floorplan-bad check-floorplan-bad-utilization FORCE
 
 all: place
 
@@ -75,7 +75,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha256
 # CHECKS
 PLACED := $(BUILD)/place/placed.odb
 CHECK_FLOW = ODB=$(1) SDC=$(2) $(OPENROAD) tests/flow/check_flow.tcl
-CHECK_FLOORPLAN = ODB=$(1) $(OPENROAD) tests/flow/check_floorplan.tcl
+CHECK_FLOORPLAN = ODB=$(1) SYNTH_CELLS=$(BUILD)/synth/cells.txt $(OPENROAD) tests/flow/check_floorplan.tcl
 
 check-flow: $(PLACED)
 	@for mode in $(MODES); do \
@@ -163,3 +163,7 @@ check-bad-supply: $(CASES)/floating_supply.odb
 
 check-floorplan-bad: $(CASES)/floorplan_bad.odb
 	$(call CHECK_FLOORPLAN,$<)
+
+# A synthesis report whose cells would need a taller core than the outline's 52%.
+check-floorplan-bad-utilization: $(PLACED)
+	ODB=$(PLACED) SYNTH_CELLS=tests/cases/synth_cells_oversized.txt $(OPENROAD) tests/flow/check_floorplan.tcl

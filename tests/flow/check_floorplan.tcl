@@ -19,7 +19,7 @@ proc um {value} {
 
 # TARGETS
 set utilization_target 52.0
-set utilization_allowance {-2.0 8.0}             ;# placement buffers on top of the target
+set utilization_tolerance 1.0                    ;# the outline is fixed in whole rows from the first synthesis
 set width_target 2720.0
 set pad_tolerance 1.0
 set channel_target 160.0
@@ -57,10 +57,28 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-lassign $utilization_allowance below above
-if {$utilization < $utilization_target + $below || $utilization > $utilization_target + $above} {
-  fail "utilization [format %.1f $utilization]% outside [expr {$utilization_target + $below}]..[expr {$utilization_target + $above}]%"
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# The target is the starting utilization: synthesized cells without buffers, and macros, over the core.
+# Scan twins, ties, buffers and repair come on top of it in the placed figure, which is reported.
+set synth_report $::env(SYNTH_CELLS)
+set report [open $synth_report]
+set logic_area ""
+foreach line [split [read $report] "\n"] {
+  if {[lindex $line 0] eq "logic_area_um2"} {
+    set logic_area [lindex $line 1]
+  }
+}
+close $report
+if {$logic_area eq ""} {
+  fail "no logic_area_um2 in $synth_report"
+  set starting 0.0
+} else {
+  set starting [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
+}
+if {abs($starting - $utilization_target) > $utilization_tolerance} {
+  fail "starting utilization [format %.1f $starting]% not within $utilization_tolerance of $utilization_target%"
 }
 
 # MACROS
@@ -295,7 +313,7 @@ foreach script [glob $root/flow/*.tcl] {
   }
 }
 
-puts [format "utilization %.1f%%, height %.2f um, channel %.2f um" $utilization $height [expr {$bin_bottom - $fifo_top}]]
+puts [format "starting utilization %.1f%%, placed %.1f%%, height %.2f um, channel %.2f um" $starting $utilization $height [expr {$bin_bottom - $fifo_top}]]
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures in $::env(ODB)"
   exit 1
