@@ -274,28 +274,37 @@ pause for 2 us.
    during the reset. ``DROPn`` must read 0, MERGED must equal the words sent
    less those ignored, and ``LATE`` may rise by 8 at most, since the other
    port moves the drain on while this one is dead.
-3. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
+3. Core soft reset with port 1 held in its own. Port 0 alone restarts the
+   loop and locks while ``STATUS`` shows port 1 dead. Port 1 is then released,
+   and ``LATE`` must stay 0, since its markers reach the merge ahead of its
+   first word. The release is timed so that port 1's last entry before the
+   hold lies 15.4 us back (modulo 20.48 us, 256 symbols at 4 ns). A token
+   sent before port 1's first entry has reached the merge, bounded by that
+   stale entry, would put the slot position about 64 symbols ahead and make
+   events late. A loop restart then lets both ports lock at the pattern's
+   hypothesis, and eight full records must follow.
+4. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
    ``sm_clk`` runs, and ``REC_DROP`` must rise by 1 to the number of 80 ns
    symbols in the hold plus 4.
-4. Metric FIFO full. ``sm_refclk`` runs at 60 ns for 40 us, so a record
+5. Metric FIFO full. ``sm_refclk`` runs at 60 ns for 40 us, so a record
    leaves every 180 ns against one made every 80 ns. At least 240 records
    must be waiting at the end, and after 70 us at 20 ns no more than 8, with
    no late event and every record still a pattern record.
-5. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
+6. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
    clear them, both halves for the 32-bit counters.
-6. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
+7. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
    must lock again.
-7. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
+8. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
    ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
-8. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
+9. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
    ports. MERGED must equal every word sent since, with no drop, and
    ``STATUS[5:0]`` and both lock pins must be set.
-9. Two words on each port with 1920 TU more latency than the pattern. The
-   epoch offset holds the latency of each port's first word after ``rst_n``
-   (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
-   time. Each ``EPOCH_ERRn`` must count 2, MERGED must include them, and
-   ``LATE`` must rise by 2 to 4, since a word 30 slots back is late unless it
-   falls in a guard slot. Writes must then clear both epoch-error counters.
+10. Two words on each port with 1920 TU more latency than the pattern. The
+    epoch offset holds the latency of each port's first word after ``rst_n``
+    (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
+    time. Each ``EPOCH_ERRn`` must count 2, MERGED must include them, and
+    ``LATE`` must rise by 2 to 4, since a word 30 slots back is late unless it
+    falls in a guard slot. Writes must then clear both epoch-error counters.
 
 BIST
 ~~~~

@@ -711,6 +711,64 @@ module pcr_tb;
             late_before = value.late;
         end
 
+        // CORE SOFT RESET WITH PORT 1 HELD
+        // Port 1 stays in its soft reset across a core soft reset, so when it comes back the merge has
+        // taken no entry of it since its own reset, while port 0 alone has restarted the loop and the
+        // lock. The merge must send no token until port 1's first entry is at its head. The release is
+        // timed so that port 1's last entry before the hold lies 15.4 us back, modulo the 20.48 us of
+        // 256 symbols at 4 ns: a token bounded by that stale entry would put the slot position about
+        // 64 symbols ahead of the drain for a few cycles, which drains some symbols early and makes
+        // their events late.
+        begin
+            realtime held_port1;
+            realtime release_at;
+            u_sm.cut_allowed = 1;
+            resume_pattern();
+            #3us;
+            soft_reset_write(4'b0110, 1, 1, effect);
+            held_port1 = effect;
+            merged_base = 0;
+            sent_base = words_sent();
+            spi_gap();
+            u_spi.write(SOFT_RESET, 16'h0002);
+            effect = u_spi.edge32_time + 8 * core_period_ns * 1ns;
+            if ($realtime < effect) #(effect - $realtime);
+            first_read_id("core soft reset with port 1 held");
+            u_tdc0.pattern_from = u_tdc0.edge_count + 2;
+            u_tdc0.pattern_on = 1;
+            while (!lock_sym && $realtime < effect + 40us) #200ns;
+            check("lock_sym on port 0 alone", lock_sym, 1);
+            u_spi.read(STATUS, register);
+            check("STATUS port 1 alive while held", register[3], 0);
+            #2us;
+
+            release_at = held_port1 + 15.36us;
+            while (release_at < $realtime + EDGE32_OFFSET + 200ns) release_at += 20.48us;
+            #(release_at - EDGE32_OFFSET - $realtime);
+            u_spi.write(SOFT_RESET, 16'h0000);
+            effect = u_spi.edge32_time + 8 * core_period_ns * 1ns;
+            if ($realtime < effect) #(effect - $realtime);
+            release_time = $realtime;
+            u_tdc1.pattern_from = u_tdc1.edge_count + 4;
+            u_tdc1.pattern_on = 1;
+            first_read_id("port 1 release after the core soft reset");
+
+            // Port 1's markers reach the merge ahead of its first word, so no event may be late.
+            u_spi.read(LATE, register);
+            check("LATE right after the port 1 release", register, 0);
+
+            // Port 0's four slots a symbol leave room for guards at other hypotheses than the pattern's,
+            // so a loop restart lets both ports lock again at the pattern's own.
+            u_spi.write(CONTROL, 16'h0007);
+            release_time = u_spi.edge32_time;
+            wait_full_records("port 1 release after the core soft reset", release_time, 8, 40us);
+            u_sm.cut_allowed = 0;
+            quiet_point("port 1 release after the core soft reset", 0, value);
+            check("STATUS ports alive after the port 1 release", value.status[3:2], 2'b11);
+            check("DROP0 after the core soft reset with port 1 held", value.drop0, 0);
+            check_true($sformatf("LATE %0d after the port 1 release, at most 8", value.late), value.late <= 8);
+        end
+
         // SLOT-METRIC SOFT RESET
         begin
             logic [15:0] rec_drop_before;
