@@ -290,21 +290,28 @@ pause for 2 us.
    leaves every 180 ns against one made every 80 ns. At least 240 records
    must be waiting at the end, and after 70 us at 20 ns no more than 8, with
    no late event and every record still a pattern record.
-6. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
-   clear them, both halves for the 32-bit counters.
-7. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
+6. MERGED past 65,535, which takes about 495 us more of the pattern.
+   ``MERGED_LO`` is read about 150 events before bit 16 turns over and
+   ``STATUS`` after it, and ``MERGED_HI`` must still read 0. The next
+   ``MERGED_LO`` read must latch 1. ``RECORDS`` is not taken that far,
+   because 65,536 records take 5.2 ms.
+7. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
+   clear them, both halves for the 32-bit counters. ``MERGED_HI`` is read
+   before ``MERGED_LO``, so it must show the clear without a new latch.
+8. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
    must lock again.
-8. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
+9. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
    ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
-9. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
-   ports. MERGED must equal every word sent since, with no drop, and
-   ``STATUS[5:0]`` and both lock pins must be set.
-10. Two words on each port with 1920 TU more latency than the pattern. The
+10. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
+    ports. MERGED must equal every word sent since, with no drop, and
+    ``STATUS[5:0]`` and both lock pins must be set.
+11. Two words on each port with 1920 TU more latency than the pattern. The
     epoch offset holds the latency of each port's first word after ``rst_n``
     (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
     time. Each ``EPOCH_ERRn`` must count 2, MERGED must include them, and
     ``LATE`` must rise by 2 to 4, since a word 30 slots back is late unless it
-    falls in a guard slot. Writes must then clear both epoch-error counters.
+    falls in a guard slot. Writes must then clear both epoch-error counters
+    and ``LATE``.
 
 BIST
 ~~~~
@@ -330,7 +337,9 @@ Run times
 
 Measured with ``tb/run.sh`` (Verilator 5.046, one thread), as simulated time
 and CPU time. About three quarters of a vector run is its SPI configuration,
-mostly table writes at 3.35 us each.
+mostly table writes at 3.35 us each. The ``resets`` row was measured again
+after its core reset with port 1 held and its 65,536 events were added, on a
+busier machine, and the total adds it to the other rows.
 
 ======================== ============ ==========
 run                      simulated    CPU
@@ -344,8 +353,8 @@ run                      simulated    CPU
 ``silent``               590 us       2.0 s
 ``ppm``                  643 us       2.3 s
 ``spi_table``            735 us       2.8 s
-``resets``               1.2 ms       4.3 s
+``resets``               2.0 ms       9.2 s
 ``bist``                 730 us       2.8 s
 ``bist``, ``bist_fault`` 153 us       0.5 s
-all twelve               7.9 ms       31.0 s
+all twelve               8.7 ms       35.9 s
 ======================== ============ ==========

@@ -834,15 +834,45 @@ module pcr_tb;
                        (longint'(value.records) - records_base) - (value.received_after - received_base) <= 8);
         end
 
+        // MERGED HIGH HALF
+        // MERGED has counted since the core soft reset with port 1 held, and bit 16 turns over after
+        // about 495 us more of the pattern. MERGED_LO is read about 150 events before that and the next
+        // frame comes after it, so MERGED_HI must still give the half latched by MERGED_LO, and the next
+        // MERGED_LO read must latch the new one. The clears below then read MERGED_HI first.
+        begin
+            realtime     crossing;
+            logic [15:0] low;
+            logic [15:0] high;
+            longint      remaining;
+            watchdog_at = $realtime + 1ms;
+            resume_pattern();
+            remaining = 65536 - longint'(value.merged);
+            crossing = $realtime + remaining * (u_tdc0.period_ps / 2) * 1ps + 300ns;
+            #(crossing - 2.3us - $realtime);
+            u_spi.read(MERGED_LO, low);
+            check_true($sformatf("MERGED_LO %0d read within 400 events before bit 16 turns over", low),
+                       low > 16'd65136);
+            u_spi.read(STATUS, register);
+            check("STATUS lock while MERGED turns over", register[1:0], 2'b11);
+            u_spi.read(MERGED_HI, high);
+            check("MERGED_HI latched before bit 16 turned over", high, 0);
+            u_spi.read(MERGED_LO, low);
+            check_true($sformatf("MERGED_LO %0d after bit 16 turned over, below 2000", low), low < 16'd2000);
+            u_spi.read(MERGED_HI, high);
+            check("MERGED_HI latched after bit 16 turned over", high, 1);
+            quiet_point("MERGED high half", 0, value);
+            check_true($sformatf("MERGED %0d above 65535", value.merged), value.merged > 65535);
+        end
+
         // COUNTER CLEARS
         // A write clears a counter, and a write to the low half clears both halves. RECORDS goes on
         // counting the records that leave during the read.
         begin
             logic [15:0] high;
             u_spi.write(MERGED_LO, 16'hA5A5);
-            u_spi.read(MERGED_LO, register);
             u_spi.read(MERGED_HI, high);
-            check("MERGED after a write to MERGED_LO", {high, register}, 0);
+            u_spi.read(MERGED_LO, register);
+            check("MERGED after a write to MERGED_LO, high half read first", {high, register}, 0);
             u_spi.write(RECORDS_LO, 16'h5A5A);
             u_spi.read(RECORDS_LO, register);
             u_spi.read(RECORDS_HI, high);
@@ -954,6 +984,9 @@ module pcr_tb;
         check("EPOCH_ERR0 after a write", register, 0);
         u_spi.read(EPOCH_ERR1, register);
         check("EPOCH_ERR1 after a write", register, 0);
+        u_spi.write(LATE, 16'h0000);
+        u_spi.read(LATE, register);
+        check($sformatf("LATE after a write that clears %0d", value.late), register, 0);
     endtask
 
     // BIST RUN
