@@ -119,7 +119,9 @@ marker is not counted. While the FIFO is held in reset by either side (see
 The port is alive while its FIFO has delivered an entry within the last 16
 core cycles. A live port delivers one every 2 core cycles, so a port whose
 forwarded clock stops is dead after 16 cycles, and the merge then treats it as
-disabled until an entry comes again.
+disabled until an entry comes again. For the first 16 cycles after a core
+reset a port counts as alive before it has delivered anything, so that the
+merge does not pass one port's events ahead of the other's first entry.
 
 Calibration
 -----------
@@ -170,7 +172,9 @@ In a cycle in which no event leaves, the merge sends a time token carrying
 the safe time ``T``, the least over enabled ports of the head event's corrected
 time or, without a head event, the time of the port's last entry taken (the
 corrected time of its last event that left, or ``WM``). No enabled port has a
-later event below ``T - 31``. With neither port enabled, no token is sent.
+later event below ``T - 31``. No token is sent while neither port is
+enabled, nor while an enabled port has delivered no entry since the core
+reset, since nothing bounds that port yet.
 ``WM`` alone is not used, because a port with a word every edge sends no
 marker, and a token that far back would wrap to a position ahead of the
 drain.
