@@ -358,3 +358,22 @@ run                      simulated    CPU
 ``bist``, ``bist_fault`` 153 us       0.5 s
 all twelve               8.7 ms       35.9 s
 ======================== ============ ==========
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check on the bench (``signoff run signoff/pcr_chip.toml
+--only bench,mutants``) catches 30 of 30 drawn mutants and 18 of 20 in control
+logic. Two survive, and we found no port at which either can be seen:
+
+- ``u_spi_regs.u_read_sync.stage2_q`` never reset. The register file's own
+  reset holds for two edges after ``rst_n`` rises, and the first of them copies
+  the reset first stage, so the flop is 0 before anything reads it. Only test
+  mode, which bypasses the synchronizer, with an ``rst_n`` pulse between two
+  edges, could show it, and no run uses test mode.
+- ``u_cal0.table_busy`` stuck at 0. The flag keeps an SPI table request from
+  being issued again while its first access is still in the calibration
+  pipeline. The request is held until its acknowledge, so the mutant repeats
+  the same read or write with the same address and data. Both ports' tables
+  were driven this way during dense lookups, and ``spi_table``, ``resets``
+  and ``workload`` still pass.
