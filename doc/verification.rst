@@ -377,3 +377,17 @@ logic. Two survive, and we found no port at which either can be seen:
   the same read or write with the same address and data. Both ports' tables
   were driven this way during dense lookups, and ``spi_table``, ``resets``
   and ``workload`` still pass.
+
+Four-state reset check
+----------------------
+
+``make -C tests/xreset check`` simulates ``pcr_chip`` in Icarus Verilog with
+the kit's models, every register starting at X, every clock at its ``func``
+period, ``spi_cs_n`` high and the other inputs at 0, once with ``bist_mode`` at
+0 and once at 1. For 5 us after ``rst_n`` rises, ``sm_clk``, ``sm_valid``,
+``sm_data`` and the four status pins must never be X or Z, and the
+``spi_miso`` pad must float, so an unknown ``spi_miso_oe`` would show there as
+X. Icarus refuses variables on the pad models' inout pins, so the script
+compiles a copy of ``pcr_chip.sv`` with its outputs declared as nets, and
+``make -C tests/xreset check-bad``, which drops the reset of ``lock_slot`` in a
+copy of ``symbol_lock.sv``, must fail.
