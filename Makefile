@@ -132,6 +132,7 @@ ci-bench:
 	$(SIGNOFF) signoff/pcr_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_chip
 
 ci-unit:
+	$(MAKE) -C tests/xreset check
 	$(MAKE) -C tests/unit all
 	tests/unit/run_input_side.sh
 	tests/unit/run_timing_loop.sh

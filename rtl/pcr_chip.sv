@@ -15,14 +15,14 @@ module pcr_chip (
     input  logic       test_mode,
     input  logic       scan_en,
     input  logic       bist_mode,
-    output logic       sm_clk,
-    output logic       sm_valid,
-    output logic [7:0] sm_data,
-    output logic       spi_miso,
-    output logic       bist_pass,
-    output logic       bist_fail,
-    output logic       lock_slot,
-    output logic       lock_sym
+    output wire logic       sm_clk,
+    output wire logic       sm_valid,
+    output wire logic [7:0] sm_data,
+    output wire logic       spi_miso,
+    output wire logic       bist_pass,
+    output wire logic       bist_fail,
+    output wire logic       lock_slot,
+    output wire logic       lock_sym
 );
 
     // CORE SIDE OF THE PADS

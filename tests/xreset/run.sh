@@ -34,11 +34,6 @@ for file in "${models[@]}" $rtl tests/xreset/xreset_tb.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
 
-# ICARUS COPY OF THE PAD RING
-# pcr_chip declares its outputs as variables, and Icarus refuses a variable on the pad models' inout
-# pad pins. The copy declares them as nets, and nothing else changes.
-sed 's/^\( *output \+\)logic\b/\1wire logic/' rtl/pcr_chip.sv > "$out/pcr_chip.sv"
-
 # BROKEN COPY
 # The bad variant drops the reset of lock_slot_q, so lock_slot stays X until a lock window ends.
 symbol_lock=rtl/symbol_lock.sv
@@ -51,7 +46,6 @@ fi
 sources=()
 for file in $rtl; do
     case $file in
-        rtl/pcr_chip.sv) sources+=("$out/pcr_chip.sv") ;;
         rtl/symbol_lock.sv) sources+=("$symbol_lock") ;;
         *) sources+=("$file") ;;
     esac
