@@ -92,22 +92,31 @@ foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7
   place [dict get $macros $name] [snap [expr {$centre - $macro_width / 2}] $site_width] $edge_channel MX
 }
 
-# Re-binner row under the north pins' channel, pins south. FIFO row below it, pins north, across
-# the channel that holds the read-modify-write datapath and the FIFO registers.
-set channel 160.0
+# Re-binner row on the north edge, pins south. Its routing gaps let the north pins under the row
+# (scan_en and those east of it) reach the logic below.
+set bin_gap 30.0
 lassign [macro_size [dict get $macros u_rebinner/u_bin0/u_macro]] macro_width macro_height
 set bin_y [snap [expr {$height - $edge_channel - $macro_height}] $row_height]
-set fifo_y [snap [expr {$bin_y - $channel - $macro_height}] $row_height]
-set x [expr {$width - $site_width}]
+set x [expr {$width - $site_width + $bin_gap}]
 foreach index {2 1 0} {
-  set x [snap [expr {$x - $macro_width}] $site_width]
+  set x [snap [expr {$x - $bin_gap - $macro_width}] $site_width]
   place [dict get $macros u_rebinner/u_bin$index/u_macro] $x $bin_y R0
-  place [dict get $macros u_metric_fifo/u_fifo$index/u_macro] $x $fifo_y MX
 }
-set row_x $x
+
+# FIFO row on the south edge east of u_cal1, pins north, lifted by the edge channel like the tables.
+# Its read side feeds metric_tx over the slot-metric pads, and the region between the two rows
+# stays open to the west. The row leaves only 21 um east of u_cal1, so it is shared out as three
+# equal passages (beside u_cal1 and between the macros) that carry the pads' nets up past the row.
+set cal_east [expr {[[[dict get $macros u_cal1/u_table/u_macro] getBBox] xMax] / double($dbu)}]
+set fifo_gap [snap [expr {($width - $site_width - $cal_east - 3 * $macro_width) / 3}] $site_width]
+set x [expr {$width - $site_width + $fifo_gap}]
+foreach index {2 1 0} {
+  set x [snap [expr {$x - $fifo_gap - $macro_width}] $site_width]
+  place [dict get $macros u_metric_fifo/u_fifo$index/u_macro] $x $edge_channel MX
+}
 
 # ROWS
-# Halos of 10 um keep the channel between the macro rows wide enough for its registers.
+# Halos of 10 um keep cells clear of the macros' edges.
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
@@ -158,12 +167,14 @@ foreach macro $boxes {
 }
 
 # REGIONS
-# The slot-metric transmitter's registers are fenced below the FIFO row, by their pads, so that
-# its output registers and forwarded clock share one short branch of the clock. The placer gives
-# a fence's area to its members alone, so it is kept to 32 rows from sm_refclk's pad eastwards.
-set region_x [pad_pin_x south [lsearch -exact $south_pads sm_refclk] $width]
-set region_height [expr {32 * $row_height}]
-set region_box [list $region_x 0 $width $region_height]
+# The slot-metric transmitter's registers are fenced just above the FIFO row, over their pads, so
+# that its output registers and forwarded clock share one short branch of the clock. The placer
+# charges about 51,000 um2 of fixed area to any fence in this floorplan (GPL-0019) and diverges
+# when that leaves no room (GPL-0305 at four rows), so the fence is 20 rows tall.
+set fifo_top [expr {$edge_channel + $macro_height}]
+set region_y [expr {ceil(($fifo_top + $halo) / $row_height - 1e-6) * $row_height}]
+set region_box [list [pad_pin_x south [lsearch -exact $south_pads sm_refclk] $width] $region_y \
+  [pad_pin_x south [lsearch -exact $south_pads sm_data\[7\]] $width] [expr {$region_y + 20 * $row_height}]]
 set region [odb::dbRegion_create $block metric_tx]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
