@@ -22,8 +22,9 @@ set utilization_target 52.0
 set utilization_tolerance 1.0                    ;# the outline is fixed in whole rows from the first synthesis
 set width_target 2720.0
 set pad_tolerance 1.0
-set channel_target 160.0
-set channel_tolerance 5.0
+set bin_gap 30.0                                  ;# routing gaps in the re-binner row
+set passage_min 6.0                               ;# FIFO row: beside u_cal1 and between its macros
+set opening_min 40.0                              ;# narrowest outlet that counts as open for routing
 set edge_limit 15.0
 set halo_max 10.0
 set gap_limit 40.0
@@ -114,13 +115,15 @@ foreach {name first last} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1
   }
 }
 
-# Two-port rows: re-binner on the north edge facing south, FIFO below facing north
+# Two-port rows: re-binner on the north edge facing south, FIFO on the south edge east of u_cal1
+# facing north
 set bins {}
 set fifos {}
 foreach index {0 1 2} {
   lappend bins [dict get $macros u_rebinner/u_bin$index/u_macro]
   lappend fifos [dict get $macros u_metric_fifo/u_fifo$index/u_macro]
 }
+set cal_east [lindex [dict get $macros u_cal1/u_table/u_macro] 2]
 foreach row [list $bins $fifos] orientation {R0 MX} label {re-binner FIFO} {
   set previous ""
   foreach box $row {
@@ -130,33 +133,38 @@ foreach row [list $bins $fifos] orientation {R0 MX} label {re-binner FIFO} {
     }
     if {$previous ne ""} {
       lassign $previous px1 py1 px2 py2
-      if {abs($py1 - $y1) > 0.01 || $x1 - $px2 > 1.0 || $x1 < $px2} {
-        fail "$label macros at ($px1 $py1) and ($x1 $y1) do not stand side by side in one row"
+      set gap [expr {$x1 - $px2}]
+      if {abs($py1 - $y1) > 0.01} {
+        fail "$label macros at ($px1 $py1) and ($x1 $y1) do not stand in one row"
+      } elseif {$label eq "re-binner" && abs($gap - $bin_gap) > 1.0} {
+        fail "re-binner macros at $px1 and $x1 stand $gap um apart, not $bin_gap"
+      } elseif {$label eq "FIFO" && $gap < $passage_min} {
+        fail "FIFO macros at $px1 and $x1 leave a passage of $gap um, under $passage_min"
       }
     }
     set previous $box
   }
 }
 lassign [lindex $bins 0] x1 bin_bottom x2 bin_top
-lassign [lindex $fifos 0] x1 fifo_bottom x2 fifo_top
+lassign [lindex $fifos 0] fifo_west fifo_bottom x2 fifo_top
 if {$height - $bin_top > $edge_limit} {
   fail "re-binner row ends [expr {$height - $bin_top}] um below the north edge"
 }
-if {$width - [lindex [lindex $bins 2] 2] > $edge_limit} {
-  fail "re-binner row is not on the east edge"
+if {$fifo_bottom > $edge_limit} {
+  fail "FIFO row stands $fifo_bottom um above the south edge"
 }
-if {abs($bin_bottom - $fifo_top - $channel_target) > $channel_tolerance} {
-  fail "channel between the macro rows is [expr {$bin_bottom - $fifo_top}] um, not $channel_target"
-}
-foreach bin $bins fifo $fifos {
-  if {abs([lindex $bin 0] - [lindex $fifo 0]) > 0.01} {
-    fail "FIFO macro at [lindex $fifo 0] is not under its re-binner macro at [lindex $bin 0]"
+foreach row [list $bins $fifos] label {re-binner FIFO} {
+  if {$width - [lindex [lindex $row 2] 2] > $edge_limit} {
+    fail "$label row is not on the east edge"
   }
+}
+if {$fifo_west - $cal_east < $passage_min} {
+  fail "FIFO row leaves a passage of [expr {$fifo_west - $cal_east}] um beside u_cal1, under $passage_min"
 }
 
 # HALOS
-# No cell within the halo of a macro; on the channel sides the halo is 10 um at most, so rows
-# must start within one row of it.
+# No cell within the halo of a macro; on the pin sides of the two-port rows the halo is 10 um at
+# most, so rows must start within one row of it.
 set macro_boxes [dict values $macros]
 foreach inst $cells {
   set box [$inst getBBox]
@@ -190,7 +198,7 @@ foreach {face y_face direction} [list "re-binner" $bin_bottom -1 "FIFO" $fifo_to
     }
   }
   if {$nearest > $halo_max + 3.78} {
-    fail "first row is $nearest um from the $face face of the channel"
+    fail "first row is $nearest um from the pin side of the $face row"
   }
 }
 
@@ -223,6 +231,68 @@ foreach inst $cells {
       fail "cell [$inst getName] stands in the keep-out ($x1 $y1 $x2 $y2)"
       break
     }
+  }
+}
+
+# ENCLOSED REGIONS
+# The macros block Metal1 to Metal4, and their Metal5 straps leave no room over them either, so
+# every cell must reach every other through free area. Macros are grown by half of opening_min,
+# which closes outlets too narrow to carry a region's nets, and the free grid is flooded from
+# each cell: all cells must share one region.
+set grid 4.0
+set grow [expr {$opening_min / 2}]
+set columns [expr {int(ceil($width / $grid))}]
+set grid_rows [expr {int(ceil($height / $grid))}]
+set blocked [dict create]
+foreach macro $macro_boxes {
+  lassign $macro x1 y1 x2 y2
+  for {set column [expr {max(0, int(($x1 - $grow) / $grid))}]} {$column < min($columns, ceil(($x2 + $grow) / $grid))} {incr column} {
+    for {set row [expr {max(0, int(($y1 - $grow) / $grid))}]} {$row < min($grid_rows, ceil(($y2 + $grow) / $grid))} {incr row} {
+      set x [expr {($column + 0.5) * $grid}]
+      set y [expr {($row + 0.5) * $grid}]
+      if {$x > $x1 - $grow && $x < $x2 + $grow && $y > $y1 - $grow && $y < $y2 + $grow} {
+        dict set blocked $column,$row 1
+      }
+    }
+  }
+}
+set region_of [dict create]
+set region_cells [dict create]
+set region_seeds [dict create]
+set regions 0
+foreach inst $cells {
+  set box [$inst getBBox]
+  set column [expr {int(([um [$box xMin]] + [um [$box xMax]]) / 2 / $grid)}]
+  set row [expr {int(([um [$box yMin]] + [um [$box yMax]]) / 2 / $grid)}]
+  if {[dict exists $blocked $column,$row]} {
+    continue
+  }
+  if {![dict exists $region_of $column,$row]} {
+    incr regions
+    dict set region_seeds $regions [list [expr {$column * $grid}] [expr {$row * $grid}]]
+    set queue [list $column $row]
+    dict set region_of $column,$row $regions
+    while {[llength $queue]} {
+      set queue [lassign $queue c r]
+      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+        set nc [expr {$c + $dc}]
+        set nr [expr {$r + $dr}]
+        if {$nc < 0 || $nr < 0 || $nc >= $columns || $nr >= $grid_rows} {
+          continue
+        }
+        if {[dict exists $blocked $nc,$nr] || [dict exists $region_of $nc,$nr]} {
+          continue
+        }
+        dict set region_of $nc,$nr $regions
+        lappend queue $nc $nr
+      }
+    }
+  }
+  dict incr region_cells [dict get $region_of $column,$row]
+}
+if {[dict size $region_cells] > 1} {
+  dict for {region count} $region_cells {
+    fail "region $region near ([dict get $region_seeds $region]) holds $count cells and reaches the others only over macros"
   }
 }
 
@@ -313,7 +383,7 @@ foreach script [glob $root/flow/*.tcl] {
   }
 }
 
-puts [format "starting utilization %.1f%%, placed %.1f%%, height %.2f um, channel %.2f um" $starting $utilization $height [expr {$bin_bottom - $fifo_top}]]
+puts [format "starting utilization %.1f%%, placed %.1f%%, height %.2f um, %d open regions" $starting $utilization $height [dict size $region_cells]]
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failures in $::env(ODB)"
   exit 1
