@@ -537,19 +537,33 @@ measured cell area at RTL freeze.
   event port's pads and flipped so that their pins face north into the event
   logic. Each port's DDR capture flops sit by its pads.
 - The merge, slot loop and symbol lock fill the middle of the core.
-- The six two-port macros stand in the east part in two rows of three
-  (1260 um long): ``u_bin0`` to ``u_bin2`` along the north edge with pins
-  facing south, and ``u_fifo0`` to ``u_fifo2`` below them, flipped with pins
-  facing north, across a channel of 160 um with halos of 10 um. The channel
-  holds the re-binner's read-modify-write datapath, the metric FIFO's
-  registers and the macros' hold buffers.
-- ``metric_tx`` sits below the FIFO row by the slot-metric pads. The BIST
-  controller sits in the middle, with its compare registers by each macro
-  group.
+- The six two-port macros stand in the east part in two rows of three, with
+  halos of 10 um. ``u_bin0`` to ``u_bin2`` stand along the north edge with
+  pins facing south and 30 um routing gaps between them, through which the
+  north pins above the row reach the logic. ``u_fifo0`` to ``u_fifo2`` stand
+  on the south edge east of ``u_cal1``, lifted like the tables and flipped
+  with pins facing north. The row leaves 21 um of that edge free, which is
+  split into three passages of at least 6 um (beside ``u_cal1`` and between
+  the macros) for the pads' nets that run under the row. Gaps and passages
+  hold no cells.
+- The region between the two rows is open to the west. It holds the
+  re-binner's read-modify-write datapath under the re-binner row, the metric
+  FIFO's write and read registers above the FIFO row, and the macros' hold
+  buffers. Every group of cells reaches the rest of the block through an
+  opening of at least 40 um, never only over macros.
+- ``metric_tx`` sits in a fence above the FIFO row, over the slot-metric
+  pads. The BIST controller sits in the middle, with its compare registers by
+  each macro group.
 - ``clk_core`` enters at the middle of the north edge, and every pin of
   ``pcr_core`` faces its pad. Signals route on Metal1 to Metal5. Metal5 straps
   cross the SRAMs' supply pins, and TopMetal1 straps carry the partition's
   grid and supply pins, which the chip joins from TopMetal2.
+
+Global routing overflowed on 8,429 edges (5,129 with routing gaps in both
+rows) while the FIFO row stood below the re-binner row, because with
+``u_cal1`` it closed off about 1260 x 344 um of logic that reached the rest of
+the block only over macros. With the FIFO row on the south edge the placed
+block routes globally without overflow.
 
 Port budgets of ``pcr_core``
 ----------------------------
