@@ -136,7 +136,8 @@ dict for {key iterms} $macro_pins {
     }
   }
 
-  # A sibling of the leaf buffer drives the macro's pins, so they see the registers' latency.
+  # A sibling of the leaf buffer drives the macro's pins, so they see the registers' latency. It
+  # stands by the pins, or beside the leaf buffer when that is far, so that it drives the long wire.
   set leaf_buffer [[driver_of $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   set name clkbuf_macro_$sibling
@@ -149,7 +150,11 @@ dict for {key iterms} $macro_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  $buffer setLocation [lindex $pin 1] [lindex $pin 2]
+  if {$best_distance > 150 * $micron} {
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+  } else {
+    $buffer setLocation [lindex $pin 1] [lindex $pin 2]
+  }
   $buffer setPlacementStatus PLACED
   puts $report [format "%-32s %-10s leaf %-40s read registers %d of %d, %.1f um, parent fanout %d" \
     [$macro getName] $root_name [$best getName] $best_count [llength $registers] \
@@ -183,6 +188,8 @@ estimate_parasitics -placement
 # They are judged one corner at a time and balanced by hand, so repair leaves them alone.
 set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/paths_before_repair.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before_repair.txt
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_connect
@@ -210,6 +217,7 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_cell_usage -verbose -file $out/cell_usage.txt
 
 write_db $out/cts.odb
