@@ -1,0 +1,57 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBERTY
+define_corners slow fast
+foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $stdcell_dir/lib/sg13g2_stdcell_$cells.lib
+  foreach macro {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_liberty -corner $corner $sram_dir/lib/${macro}_$macros.lib
+  }
+}
+
+read_db $::env(INPUT_DB)
+
+# FILL
+# Plain fill only, placed ahead of routing so that the router sees it. The kit's decap cells
+# break M1.b in the sign-off deck.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
+check_antennas -report_file $out/antennas.txt
+
+# The parasitic extraction below drops the router's patches, so both views are written first.
+write_db $out/droute.odb
+write_def $out/droute.def
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/droute.spef
+
+# TIMING REPORT
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_spef $out/droute.spef
+# The forwarded sm_clk outputs are left out of hold here, as in the tree stage.
+set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+set handle [open $out/timing.txt w]
+puts $handle "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"
+foreach corner {slow fast} {
+  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
+  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
+  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+}
+close $handle
+report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
+report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/paths.txt
