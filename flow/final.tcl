@@ -1,0 +1,76 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_names {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+set out $::env(STAGE_DIR)
+set view $::env(VIEW)
+set_thread_count $::env(THREADS)
+
+# TIMING VIEWS
+# One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+if {$view ne "layout"} {
+  lassign [dict get $corners $view] cells macros
+  read_liberty $stdcell_dir/lib/sg13g2_stdcell_$cells.lib
+  foreach macro $macro_names {
+    read_liberty $sram_dir/lib/${macro}_$macros.lib
+  }
+  read_db $::env(INPUT_DB)
+
+  # write_timing_model counts an input's driving cell into every arc from that input, so the
+  # views are written from the SDC without its set_driving_cell.
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {}
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  rename set_driving_cell {}
+  rename set_driving_cell_kept set_driving_cell
+
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF_FILE)
+  write_timing_model -library_name pcr_core_$cells -cell_name pcr_core $out/pcr_core_$view.lib
+  exit
+}
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+# SUPPLY PINS
+# The chip joins the block's grid from TopMetal2, so VDD and VSS must be pins on TopMetal1.
+foreach name {VDD VSS} {
+  set shapes 0
+  foreach bterm [[$block findNet $name] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} { incr shapes }
+      }
+    }
+  }
+  if {$shapes == 0} { error "$name has no pin on TopMetal1" }
+  puts "$name pins on TopMetal1: $shapes"
+}
+
+# NETLIST AND ABSTRACT
+write_db $out/pcr_core.odb
+write_def $out/pcr_core.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/pcr_core.v
+write_abstract_lef -bloat_occupied_layers $out/pcr_core.lef
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, so it is written there.
+# Without them the streamed GDS loses its vias, with warnings only.
+set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+set gds [list $stdcell_dir/gds/sg13g2_stdcell.gds]
+foreach macro $macro_names {
+  lappend lefs $sram_dir/lef/$macro.lef
+  lappend gds $sram_dir/gds/$macro.gds
+}
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform_dir/sg13g2.lyt \
+  --output $out/pcr_core.lyt --lef-files {*}$lefs --reference-dir $out --map-files $platform_dir/sg13g2.map \
+  >@ stdout 2>@ stderr
+
+# The SRAM views hold empty bit-cell placeholders, which may stay empty.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+exec klayout -zz -rd design_name=pcr_core -rd in_def=$out/pcr_core.def -rd in_files=[join $gds] -rd seal_file= \
+  -rd out_file=$out/pcr_core.gds -rd tech_file=$out/pcr_core.lyt -rd layer_map=$platform_dir/sg13g2.map \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
