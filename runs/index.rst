@@ -13,7 +13,9 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``place-1``                 placement      -6.136    -2,819     --      --        --    1,120,637 (1)    ``place-1.rst``
 ``place-2``                 placement      -0.010    -0.012     --      --        --    1,293,748 (2)    ``place-2.rst``
 ``pad-timing-1``            pad ring       --        --         --      --        --    --               ``pad-timing-1.rst``
+``route-probe-1``           global route   -0.787    -1.582     --      0         --    1,299,026 (3)    ``route-probe-1.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
 instance with macros, after scan, repair and ties (59.9% of the core).
+(3) counted as (2), 60.2% of the core. Timing is the placed figure.
