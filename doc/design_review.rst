@@ -6,6 +6,7 @@ worked concrete cases through it. Each row below is a case that held for the
 plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
+Row S6 came from our own global routing run, not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,15 @@ Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
        loaded after power-up and after BIST.
      - bench run ``resets`` (``rst_n`` and core soft reset in mid-traffic,
        table contents read back over SPI afterwards)
+   * - S6
+     - This case came from our own global routing run, not from a review.
+       The FIFO row below the re-binner row and ``u_cal1`` closed off the
+       logic south of the FIFO row, which reached the rest of the block only
+       over macros, and global routing overflowed on 8,429 edges.
+     - serious
+     - The FIFO row stands on the south edge east of ``u_cal1`` with pins
+       facing north, the re-binner row on the north edge, and the region
+       between them is open to the west. Every group of cells reaches the
+       rest through an opening of at least 40 um.
+     - run record ``route-probe-1`` (no overflow at global routing) and the
+       floorplan check
