@@ -535,7 +535,9 @@ measured cell area at RTL freeze.
 
 - ``u_cal0`` and ``u_cal1`` stand on the south edge, each centred over its
   event port's pads and flipped so that their pins face north into the event
-  logic. Each port's DDR capture flops sit by its pads.
+  logic. Each port's DDR capture flops sit by its pads (those of
+  ``ev1_data[4..7]`` stand under the FIFO row, so their capture flops sit at
+  the row's west end).
 - The merge, slot loop and symbol lock fill the middle of the core.
 - The six two-port macros stand in the east part in two rows of three, with
   halos of 10 um. ``u_bin0`` to ``u_bin2`` stand along the north edge with
@@ -555,7 +557,8 @@ measured cell area at RTL freeze.
   pads. The BIST controller sits in the middle, with its compare registers by
   each macro group.
 - ``clk_core`` enters at the middle of the north edge, and every pin of
-  ``pcr_core`` faces its pad. Signals route on Metal1 to Metal5. Metal5 straps
+  ``pcr_core`` faces its pad. Signals route on Metal2 to Metal5 over the
+  cells' own Metal1, and nothing but the grid goes above Metal5. Metal5 straps
   cross the SRAMs' supply pins, and TopMetal1 straps carry the partition's
   grid and supply pins, which the chip joins from TopMetal2.
 
