@@ -535,9 +535,8 @@ measured cell area at RTL freeze.
 
 - ``u_cal0`` and ``u_cal1`` stand on the south edge, each centred over its
   event port's pads and flipped so that their pins face north into the event
-  logic. Each port's DDR capture flops sit by its pads (those of
-  ``ev1_data[4..7]`` stand under the FIFO row, so their capture flops sit at
-  the row's west end).
+  logic. Each port's DDR capture flops sit by its pads, as near as the FIFO
+  row allows for ``ev1_data[4..7]``, whose pads lie under it.
 - The merge, slot loop and symbol lock fill the middle of the core.
 - The six two-port macros stand in the east part in two rows of three, with
   halos of 10 um. ``u_bin0`` to ``u_bin2`` stand along the north edge with
