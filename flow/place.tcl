@@ -40,6 +40,56 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 repair_timing -setup
 global_connect
 
+# BUFFER CHAINS
+# repair_timing can string long chains of single buffers on one net (38 on the symbol lock's
+# search select) and then stop there. Such chains are taken out, and the paths are repaired once
+# more by sizing alone, because a second buffering pass strings the same chain again.
+proc buffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] \
+        && [llength [$input getITerms]] == 2} {
+      continue
+    }
+    set chain {}
+    set current $inst
+    while {1} {
+      lappend chain [$current getName]
+      set output [[$current findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] != 2 || [llength [$output getBTerms]] != 0} {
+        break
+      }
+      set next {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq {} || ![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+        break
+      }
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+set chains [buffer_chains 8]
+puts "buffer chains: [llength $chains] buffers in chains of 8 or more"
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering
+  global_connect
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
