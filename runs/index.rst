@@ -14,6 +14,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``place-2``                 placement      -0.010    -0.012     --      --        --    1,293,748 (2)    ``place-2.rst``
 ``pad-timing-1``            pad ring       --        --         --      --        --    --               ``pad-timing-1.rst``
 ``route-probe-1``           global route   -0.787    -1.582     --      0         --    1,299,026 (3)    ``route-probe-1.rst``
+``place-3``                 global route   0.000     0.000      --      0         --    1,298,788 (3)    ``place-3.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
