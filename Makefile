@@ -26,6 +26,7 @@ export THREADS PDK_ROOT FLOW_HOME
 all: place
 
 include flow/chip.mk
+include flow/backend.mk
 
 # STAMPS
 # A stage reruns when the sha256 of its inputs or settings changes, never for a date alone.
