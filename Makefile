@@ -19,7 +19,7 @@ OPENROAD := openroad -no_splash -exit
 YOSYS := TMPDIR=/tmp yosys -q
 export THREADS PDK_ROOT FLOW_HOME
 
-.PHONY: all synth floorplan pdn place ci-flow early check-flow check-floorplan check-scan check-modes pad-budgets \
+.PHONY: all synth floorplan pdn place route-picture ci-flow early check-flow check-floorplan check-scan check-modes pad-budgets \
 	picture ci ci-lock ci-model ci-bench ci-unit early-chip check-bad-unconstrained check-bad-unmatched check-bad-macro \
 	check-bad-supply check-floorplan-bad check-floorplan-bad-utilization FORCE
 
@@ -114,6 +114,11 @@ $(BUILD)/place/pcr_core_placed.png: $(PLACED) flow/picture.tcl flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(@D)/pcr_core_placed.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd congestion=$(@D)/congestion.rpt -rd out=$(basename $@)
 	@cat $(basename $@)_channel.txt
+
+route-picture: $(BUILD)/final/pcr_core_routed.png
+
+$(BUILD)/final/pcr_core_routed.png: $(BUILD)/final/pcr_core.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$@ -rd width=1200
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all of them; make still fails.
