@@ -15,8 +15,11 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``pad-timing-1``            pad ring       --        --         --      --        --    --               ``pad-timing-1.rst``
 ``route-probe-1``           global route   -0.787    -1.582     --      0         --    1,299,026 (3)    ``route-probe-1.rst``
 ``place-3``                 global route   0.000     0.000      --      0         --    1,298,788 (3)    ``place-3.rst``
+``route-1``                 GDS            -1.070    -10.92     -0.878  0         0 (4) --               ``route-1.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
 instance with macros, after scan, repair and ties (59.9% of the core).
 (3) counted as (2), 60.2% of the core. Timing is the placed figure.
+(4) the router's own count; the kit's DRC deck was not run. Timing is
+extracted, hold at the slow corner (-0.478 ns at fast).
