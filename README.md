@@ -21,12 +21,13 @@ ring `pcr_chip`.
 |---|---|---|---|
 | merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | bench `workload` |
 | BIST run, all eight macros | at most 12,000 cycles | 10,251 | bench `bist` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | 0.000 ns after placement (ideal clocks, estimated wires) | `place-3` |
-| hold at slow and fast | no negative slack | not measured yet | |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | 0.000 ns placed (ideal clocks); -1.070 ns routed and extracted | `place-3`, `route-1` |
+| hold at slow and fast | no negative slack | -0.878 ns (slow), -0.478 ns (fast), routed and extracted | `route-1` |
 | logic cells (without buffers) | about 31,000 | 29,976 (30,791 at the first synthesis) | synthesis |
 | starting core utilization | 52% | 51.6% (60.2% placed, with scan flops, ties and repair) | `place-3` |
 | scan chains | 8, lengths within 5% | 8, 940 to 941 flops (0.11%), 8 lockup latches | `place-2` |
 | global routing, Metal2 to Metal5 | no overflow | 0 overflowed edges | `place-3` |
+| detailed routing | no violation | 0 router violations, 11 nets over the antenna rule; kit DRC not run | `route-1` |
 | static IR drop | 3% per rail (2.0% core, 1.0% chip) | not measured yet | |
 | sign-off | SIGNOFF PASS at both levels | not run in full | |
 
@@ -60,10 +61,11 @@ Closed:
 
 Open:
 
-- Clock trees, detailed routing, GDS, hand-off views and the full sign-off of
-  both levels. Nothing is signed off. Scripts for the clock tree and global
-  routing exist (`flow/cts.tcl`, `flow/groute.tcl`) and have run only on an
-  earlier floorplan.
+- Timing closure after the clock tree, the chip level's layout, and the full
+  sign-off of both levels. Nothing is signed off. The back end of `pcr_core`
+  (`flow/cts.tcl`, `groute.tcl`, `droute.tcl`, `final.tcl`) has produced one
+  routed database with its GDS, LEF and Liberty (`route-1`), which misses
+  setup and hold.
 - Flat timing of both levels, IR drop, DC electromigration, coverage and RTL
   freeze.
 - The die is 3442 um wide, not 3440, because the kit's rules need two 1 um
@@ -82,7 +84,8 @@ verdict SIGNOFF PASS signs a level off.
 |---|---|
 | `make ci` | the test command: lock, design and bench sign-off checks, model checks, unit tests, the `pcr_core` flow through placement with its floorplan, flow and scan checks, and early sign-off of both levels |
 | `make place` | synthesis, floorplan, grid and placement of `pcr_core` into `build/pcr_core/` |
-| `make picture` | the placed layout as a PNG |
+| `make final` | clock trees, global and detailed routing, and the views for the chip (GDS, LEF, Liberty, netlist) |
+| `make picture`, `make route-picture` | the placed layout, and the routed layout from its GDS, as PNGs |
 | `make -f flow/chip.mk chip-floorplan` | the pad ring of `pcr_chip` around the block |
 | `tb/run.sh [RUN...]` | the testbench runs, with a summary |
 | `python3 model/gen_vectors.py` | regenerates the bench runs from the model |
