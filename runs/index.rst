@@ -16,6 +16,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-probe-1``           global route   -0.787    -1.582     --      0         --    1,299,026 (3)    ``route-probe-1.rst``
 ``place-3``                 global route   0.000     0.000      --      0         --    1,298,788 (3)    ``place-3.rst``
 ``route-1``                 GDS            -1.070    -10.92     -0.878  0         0 (4) --               ``route-1.rst``
+``route-2``                 GDS            -0.615    -7.47      -0.757  0         0 (4) --               ``route-2.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed

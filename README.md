@@ -21,17 +21,18 @@ ring `pcr_chip`.
 |---|---|---|---|
 | merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | bench `workload` |
 | BIST run, all eight macros | at most 12,000 cycles | 10,251 | bench `bist` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | 0.000 ns placed (ideal clocks); -1.070 ns routed and extracted | `place-3`, `route-1` |
-| hold at slow and fast | no negative slack | -0.878 ns (slow), -0.478 ns (fast), routed and extracted | `route-1` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | 0.000 ns placed (ideal clocks); -0.615 ns routed and extracted | `place-3`, `route-2` |
+| hold at slow and fast | no negative slack | -0.757 ns (slow), -0.421 ns (fast), routed and extracted | `route-2` |
 | logic cells (without buffers) | about 31,000 | 29,976 (30,791 at the first synthesis) | synthesis |
 | starting core utilization | 52% | 51.6% (60.2% placed, with scan flops, ties and repair) | `place-3` |
 | scan chains | 8, lengths within 5% | 8, 940 to 941 flops (0.11%), 8 lockup latches | `place-2` |
 | global routing, Metal2 to Metal5 | no overflow | 0 overflowed edges | `place-3` |
-| detailed routing | no violation | 0 router violations, 11 nets over the antenna rule; kit DRC not run | `route-1` |
+| detailed routing | no violation | 0 router violations, 13 nets over the antenna rule; kit DRC not run | `route-2` |
+| bench coverage | 90% of lines and branches (from RTL freeze) | 99.5% of lines, 98.1% of branches | sign-off `coverage` |
 | static IR drop | 3% per rail (2.0% core, 1.0% chip) | not measured yet | |
 | sign-off | SIGNOFF PASS at both levels | not run in full | |
 
-Figures come from commit bced0ad (`make ci` on a clean clone, 5 min 46 s) and the runs named, whose records are in `runs/`.
+Figures come from commit 73dd5f6 (`make ci` on a clean clone, 6 min 0 s; synthesis and placement figures are the same as at bced0ad) and the runs named, whose records are in `runs/`. The routed figures come from `make final` on that placement.
 
 ## Status
 
@@ -64,7 +65,7 @@ Open:
 - Timing closure after the clock tree, the chip level's layout, and the full
   sign-off of both levels. Nothing is signed off. The back end of `pcr_core`
   (`flow/cts.tcl`, `groute.tcl`, `droute.tcl`, `final.tcl`) has produced one
-  routed database with its GDS, LEF and Liberty (`route-1`), which misses
+  routed database with its GDS, LEF and Liberty (`route-2`), which misses
   setup and hold.
 - Flat timing of both levels, IR drop, DC electromigration, coverage and RTL
   freeze.
