@@ -64,11 +64,12 @@ Open:
 
 - Timing closure after the clock tree, the chip level's layout, and the full
   sign-off of both levels. Nothing is signed off. The back end of `pcr_core`
-  (`flow/cts.tcl`, `groute.tcl`, `droute.tcl`, `final.tcl`) has produced one
-  routed database with its GDS, LEF and Liberty (`route-2`), which misses
-  setup and hold.
-- Flat timing of both levels, IR drop, DC electromigration, coverage and RTL
-  freeze.
+  (`flow/cts.tcl`, `groute.tcl`, `droute.tcl`, `final.tcl`) has produced
+  routed databases with their GDS, LEF and Liberty (`route-1`, `route-2`),
+  which miss setup and hold.
+- Flat timing of both levels, IR drop, DC electromigration, and RTL freeze.
+  Coverage is measured but joins CI only at RTL freeze.
+- Two mutants survive the bench (see `doc/verification.rst`).
 - The die is 3442 um wide, not 3440, because the kit's rules need two 1 um
   fillers in the south pad row. The FIFO row stands on the south edge rather
   than under the re-binner row, because the planned arrangement closed off a
