@@ -154,8 +154,10 @@ Row S6 came from our own global routing run, not from a review.
      - Every register that drives an SRAM pin has a synchronous reset only,
        so a reset never moves a macro pin between clock edges. Tables are
        loaded after power-up and after BIST.
-     - bench run ``resets`` (``rst_n`` and core soft reset in mid-traffic,
-       table contents read back over SPI afterwards)
+     - bench run ``resets`` (after a core soft reset in mid-traffic the
+       records depend on the loaded corrections); a zero-delay simulation
+       cannot show the hold violation itself, so the synchronous resets on
+       macro pins rest on the RTL as written
    * - S6
      - This case came from our own global routing run, not from a review.
        The FIFO row below the re-binner row and ``u_cal1`` closed off the
