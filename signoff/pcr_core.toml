@@ -1,6 +1,23 @@
 include = "signoff/pcr_core.limits.toml"
 design = "designs/pcr_core.json"
 
+# The kit's corners. The bench holds pcr_core inside the pad ring, so each corner also reads the
+# pad library of the same core supply and temperature.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"
+
 [files]
 synth = "build/pcr_core/synth/pcr_core.v"
 odb = "build/pcr_core/final/pcr_core.odb"
