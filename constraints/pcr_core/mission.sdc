@@ -60,8 +60,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {spi_miso spi_miso_oe}]
 # spi_miso_oe is spi_cs_n inverted, and with 35 ns on both sides of the half cycle from the
 # falling edge to the first rising edge it would need -20 ns. spi_miso is 0 in bits 31 to 16,
 # because its shift register is held in reset while spi_cs_n is high and shifts in zeros until it
-# loads the read data after the 16th rising edge, so the master samples no data before the 17th
-# rising edge and the enable gets one more cycle.
+# loads the read data after the 16th rising edge (the testbench's SPI master checks it in every
+# frame), so the master samples no data before the 17th rising edge and the enable gets one more cycle.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso_oe]
 
