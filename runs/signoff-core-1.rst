@@ -42,3 +42,20 @@ power, ir        did not run: the workload's bench holds the pad ring, and the  
 
 Each class stands in ``signoff/pending`` with its figure. Not run here: the
 function and logic groups, DRC, LVS, and the chip level.
+
+Power and IR drop, run afterwards with the pad library named
+(``--only power,ir``):
+
+.. code-block:: text
+
+   PASS  power        7 of 7 items passed, 125 s
+   PASS  ir           2 of 2 items passed, 214 s
+   figures: power_mw=30.505
+   drop/VSS pass 0.051833 % (at most 2), 0.622 mV at delaybuf_39_clk_core (1999.44, 354.93)
+   drop/VDD pass 0.052 % (at most 2), 0.624 mV at clkbuf_leaf_243_clk_core_regs (2118, 351.032)
+
+The power is the mean over the whole ``workload`` run (603 us at the typical
+corner, 100% of pins annotated), most of which is SPI configuration before the
+traffic, so it understates the power at full rate. The drop is fed from the
+partition's TopMetal1 pins as ideal sources; the chip's share from the pads
+is not measured yet.

@@ -29,8 +29,8 @@ ring `pcr_chip`.
 | global routing, Metal2 to Metal5 | no overflow | 0 overflowed edges | `place-3` |
 | detailed routing | no violation | 0 router violations, 13 nets over the antenna rule; kit DRC not run | `route-2` |
 | bench coverage | 90% of lines and branches (from RTL freeze) | 99.5% of lines, 98.1% of branches | sign-off `coverage` |
-| static IR drop | 3% per rail (2.0% core, 1.0% chip) | not measured yet | |
-| sign-off | SIGNOFF PASS at both levels | not run in full | |
+| static IR drop | 3% per rail (2.0% core, 1.0% chip) | core 0.052% from its pins (30.5 mW mean over the workload run); chip not measured | `signoff-core-1` |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` timing and layout: SIGNOFF FAIL (slack, clocks, electrical, antenna; listed in `signoff/pending`); chip not run | `signoff-core-1` |
 
 Figures come from commit 73dd5f6 (`make ci` on a clean clone, 6 min 0 s; synthesis and placement figures are the same as at bced0ad) and the runs named, whose records are in `runs/`. The routed figures come from `make final` on that placement.
 
