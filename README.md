@@ -67,7 +67,8 @@ Open:
   (`flow/cts.tcl`, `groute.tcl`, `droute.tcl`, `final.tcl`) has produced
   routed databases with their GDS, LEF and Liberty (`route-1`, `route-2`),
   which miss setup and hold.
-- Flat timing of both levels, IR drop, DC electromigration, and RTL freeze.
+- Flat timing of both levels, the chip's IR drop, DC electromigration, and RTL
+  freeze.
   Coverage is measured but joins CI only at RTL freeze.
 - Two mutants survive the bench (see `doc/verification.rst`).
 - The die is 3442 um wide, not 3440, because the kit's rules need two 1 um
