@@ -22,7 +22,7 @@ final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(PLACED_DB)) $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
@@ -30,7 +30,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 
 # GLOBAL ROUTE
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/groute.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/groute.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(CTS_DIR)/cts.odb) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 \
@@ -40,7 +40,7 @@ $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 
 # DETAILED ROUTE
 $(DROUTE_DIR)/inputs.sha256: $(GROUTE_DIR)/groute.odb FORCE
-	$(call stamp,$< flow/droute.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/droute.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(GROUTE_DIR)/groute.odb) $(OPENROAD) flow/droute.tcl > $(@D)/droute.log 2>&1 \
