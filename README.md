@@ -32,7 +32,7 @@ ring `pcr_chip`.
 | static IR drop | 3% per rail (2.0% core, 1.0% chip) | core 0.052% from its pins (30.5 mW mean over the workload run); chip not measured | `signoff-core-1` |
 | sign-off | SIGNOFF PASS at both levels | `pcr_core` timing and layout: SIGNOFF FAIL (slack, clocks, electrical, antenna; listed in `signoff/pending`); chip not run | `signoff-core-1` |
 
-Figures come from commit 73dd5f6 (`make ci` on a clean clone, 6 min 0 s; synthesis and placement figures are the same as at bced0ad) and the runs named, whose records are in `runs/`. The routed figures come from `make final` on that placement.
+Figures come from commit 73dd5f6 (`make ci` on a clean clone, 6 min 0 s; synthesis and placement figures are the same as at bced0ad) and the runs named, whose records are in `runs/`. The routed figures come from `make final` on that placement, and the sign-off, power and IR figures from `signoff-core-1` on that routed database. Later commits change documents, the sign-off configuration and the layout of the back-end scripts, not these figures.
 
 ## Status
 
