@@ -54,6 +54,9 @@ overflow         GRT-0228     0            0
 utilization      59.9%        60.2%        60.2%
 ================ ============ ============ ============
 
+Eight chains hold 7,594 scan flops, 949 or 950 each (0.11% spread), with 8
+lockup latches.
+
 Pictures: ``place-3-layout.png`` and ``place-3-region.png`` (cell density of
 the region between the rows). Not checked here: clock trees, hold, detailed
 routing and extracted parasitics.

@@ -25,7 +25,7 @@ ring `pcr_chip`.
 | hold at slow and fast | no negative slack | -0.757 ns (slow), -0.421 ns (fast), routed and extracted | `route-2` |
 | logic cells (without buffers) | about 31,000 | 29,976 (30,791 at the first synthesis) | synthesis |
 | starting core utilization | 52% | 51.6% (60.2% placed, with scan flops, ties and repair) | `place-3` |
-| scan chains | 8, lengths within 5% | 8, 940 to 941 flops (0.11%), 8 lockup latches | `place-2` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops (0.11%), 8 lockup latches | `place-3` |
 | global routing, Metal2 to Metal5 | no overflow | 0 overflowed edges | `place-3` |
 | detailed routing | no violation | 0 router violations, 13 nets over the antenna rule; kit DRC not run | `route-2` |
 | bench coverage | 90% of lines and branches (from RTL freeze) | 99.5% of lines, 98.1% of branches | sign-off `coverage` |
