@@ -96,6 +96,14 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "In test mode rst_n bypasses the synchronizers and is driven by the tester as a clocked input"
 
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_regs.u_slave.bit_count_q", "u_spi_regs.u_slave.shift_q", "u_spi_regs.u_slave.miso_shift_q"]
+modes = ["func", "bist"]
+reason = "The SPI shift logic is held in reset by rst_n or a high spi_cs_n without a synchronizer, because spi_sclk runs only inside a frame, starts at least 50 ns after spi_cs_n falls, and serves only frames that start after rst_n rises"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -104,61 +112,99 @@ reason = "Board reset, asserted asynchronously and released through a reset sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_spi_regs*soft_reset*"]
-reason = "Soft-reset bits on clk_core, taken into each domain through that domain's reset synchronizer"
+from = ["u_clock_reset.hold_core_q", "u_clock_reset.hold_ev0_q", "u_clock_reset.hold_ev1_q", "u_clock_reset.hold_sm_q"]
+reason = "Soft-reset and BIST hold requests, registered on clk_core and taken into each other domain through that domain's reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_regs_reset.stage2_q"]
+to = ["u_spi_regs.command", "u_spi_regs.read_toggle", "u_spi_regs.frame_toggle", "u_spi_regs.u_slave.write_data_o", "u_spi_regs.u_slave.u_read_ack_sync.stage1_q", "u_spi_regs.u_slave.read_ack_sync"]
+reason = "The register-file reset also clears the SPI handoff registers and is released two clk_core edges after rst_n, when the bit counter that restarts with rst_n enables none of them before the eighth spi_sclk edge and the acknowledge synchronizer's input is still at its reset value"
+
+# Straps
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "Test straps, held for a whole session in each mode"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["bist_mode"]
-reason = "Strap, sampled at the release of rst_n and held until the next reset, so it never changes a clock in mid-traffic"
+reason = "Strap, taken through a two-flop synchronizer and frozen at the first clk_core edge after the register-file reset ends"
+
+[[crossing]]
+scheme = "static"
+from = ["bist_sampled"]
+reason = "Sampled strap, frozen before the slot-metric domain leaves reset and held until the next rst_n"
 
 # Event port FIFOs, from each forwarded clock into clk_core and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port0*wr_gray*", "u_port1*wr_gray*"]
-reason = "Gray-coded write pointer of the port FIFO, one bit changing per word"
+from = ["u_port0.u_fifo.u_wr_pointer.gray_o", "u_port0.u_fifo.u_wr_pointer.binary_o[5]", "u_port1.u_fifo.u_wr_pointer.gray_o", "u_port1.u_fifo.u_wr_pointer.binary_o[5]"]
+reason = "Gray-coded write pointer of the port FIFO, whose top bit synthesis shares with the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_port0*rd_gray*", "u_port1*rd_gray*"]
+from = ["u_port0.u_fifo.rd_gray", "u_port0.u_fifo.rd_binary[5]", "u_port1.u_fifo.rd_gray", "u_port1.u_fifo.rd_binary[5]"]
 reason = "Gray-coded read pointer of the port FIFO, returned to the forwarded clock for the full flag"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_port0*watermark*", "u_port1*watermark*"]
-reason = "Watermark written with each FIFO word and read only below the synchronized write pointer"
+from = ["u_port0.u_fifo.g_entry[*].data_q", "u_port1.u_fifo.g_entry[*].data_q"]
+reason = "FIFO entries, read by the calibration unit only below the synchronized write pointer"
+
+# Event port status, from each forwarded clock into clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0.drop_gray", "u_port0.epoch_error_gray", "u_port1.drop_gray", "u_port1.epoch_error_gray"]
+reason = "Gray-coded drop and epoch-error counters, one bit changing per count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port0.aligned", "u_port1.aligned"]
+reason = "Alignment flag, set at the port's first word and cleared only by a reset"
 
 # Metric FIFO, from clk_core into the slot-metric clock and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_metric_fifo*wr_gray*"]
+from = ["u_metric_fifo.u_wr_gray_sync.data_i"]
 reason = "Gray-coded write pointer of the metric FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_metric_fifo*rd_gray*"]
+from = ["u_metric_fifo.rd_gray_q"]
 reason = "Gray-coded read pointer of the metric FIFO, returned to clk_core for the full flag"
+
+# The metric FIFO's BIST port B runs on the slot-metric clock, which is clk_core only in bist.
+[[crossing]]
+scheme = "other"
+from = ["bin_a_addr", "bin_b_men", "bin_b_wen", "bin_b_ren", "u_mbist.bin_a_data_q"]
+to = ["u_metric_fifo.u_fifo0.u_macro.B_BIST_*", "u_metric_fifo.u_fifo1.u_macro.B_BIST_*", "u_metric_fifo.u_fifo2.u_macro.B_BIST_*"]
+modes = ["func"]
+reason = "BIST bus of the metric FIFO's port B, which stays at its reset value with BIST_EN low throughout func because BIST starts only with the sampled strap high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_metric_fifo.u_fifo0.u_macro.B_DOUT", "u_metric_fifo.u_fifo1.u_macro.B_DOUT", "u_metric_fifo.u_fifo2.u_macro.B_DOUT"]
+to = ["u_mbist.fifo_dout_q"]
+modes = ["func"]
+reason = "BIST read-data register whose clock gate opens only while a BIST check runs, so it never loads in func"
 
 # SPI, from spi_sclk into clk_core and back
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spi_regs*toggle*"]
-reason = "Frame handshake: a toggle per complete frame, synchronized into clk_core"
+from = ["u_spi_regs.frame_toggle", "u_spi_regs.read_toggle", "u_spi_regs.read_ack_toggle_q"]
+reason = "Frame, read-request and read-acknowledge toggles, one change per frame"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spi_regs*shift*"]
-reason = "Address and write data of a frame, held in the shift register and taken on clk_core only after the synchronized toggle"
+from = ["u_spi_regs.command", "u_spi_regs.u_slave.write_data_o"]
+reason = "Command and write data of a frame, held from their last bit to the next frame and taken on clk_core only after the synchronized toggle"
 
 [[crossing]]
-scheme = "other"
-from = ["u_spi_regs*read_data*"]
-reason = "Status and register read data, captured on clk_core within the turnaround and held for its eight spi_sclk cycles (800 ns) before the shift register loads it"
+scheme = "qualified"
+from = ["u_spi_regs.read_data_q"]
+reason = "Read data, loaded with the acknowledge toggle and held until the next request, and shifted out only once the synchronized acknowledge matches the frame's request"
 
 # POWER
 [power]
