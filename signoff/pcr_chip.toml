@@ -66,12 +66,12 @@ name = ["u_pad_sm_clk/pad", "u_pad_sm_valid/pad", "u_pad_sm_data*/pad", "u_pad_s
 reason = "Every output drives the board's 10 pF. The pads' own limits (2.1 pF for sg13g2_IOPadOut16mA and 2.2 pF for sg13g2_IOPadTriOut16mA at the slow corner, 1.2 ns transition by default) lie below that load, while their delay tables reach 15 pF and 10 pF."
 
 # CROSSINGS
-# Inside pcr_core every one of these reaches its synchronizer, which that level's own sign-off checks.
+# Where each of these goes inside pcr_core is checked by that level's own sign-off.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func", "bist", "capture"]
-reason = "Asynchronous board reset, passed by its pad to the reset synchronizers inside pcr_core"
+reason = "Asynchronous board reset, passed by its pad to pcr_core, where it reaches the reset synchronizers and the SPI shift logic's chip-select reset"
 
 [[crossing]]
 scheme = "static"
