@@ -1,1 +1,42 @@
 # OWN SIGN-OFF SCRIPTS
+CHECKS_BUILD := build/checks
+STA := sta -no_splash -exit
+CHECK_JOBS := 4
+
+.PHONY: flat-timing flat-timing-bad em em-core em-chip em-bad
+
+# FLAT TIMING
+# Until the chip is routed, its synthesis netlist stands in without SPEF and the figures are an estimate.
+# Once it is: make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/final/pcr_chip.v FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
+FLAT_DIR ?= $(CHECKS_BUILD)/flat
+FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
+FLAT_CORE_SPEF ?= build/fixchain/droute/droute.spef
+FLAT_CORE_VIEWS ?= build/pcr_core/final
+FLAT_CHIP_NETLIST ?= build/pcr_chip/synth/pcr_chip.v
+FLAT_CHIP_SPEF ?=
+FLAT_CORE_SDC ?= constraints/pcr_core
+FLAT_MODES ?= $(MODES)
+FLAT_CORNERS ?= slow fast
+FLAT_ENV = OUT=$(FLAT_DIR) CORE_NETLIST=$(FLAT_CORE_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) \
+	CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$(FLAT_CHIP_SPEF) CORE_SDC_DIR=$(FLAT_CORE_SDC) \
+	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)"
+
+# One session for each level, mode and corner, four at a time; a session that fails leaves no result,
+# which the comparison then reports.
+flat-timing:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do for level in flat core chip; do \
+		echo $$level $$mode $$corner; done; done; done | xargs -P $(CHECK_JOBS) -n 3 sh -c \
+		'STEP=$$0 MODE=$$1 CORNER=$$2 $(FLAT_ENV) $(STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$$0_$$1_$$2.log 2>&1 \
+		|| grep -h "FLAT FAIL" $(FLAT_DIR)/$$0_$$1_$$2.log' || true
+	STEP=compare $(FLAT_ENV) $(STA) scripts/flat_timing.tcl
+
+# The core timed to the chip's pin window of the event ports, without the pads' skew, must fail against
+# the flat run at those ports by more than 1 ns of hold.
+flat-timing-bad:
+	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(CHECKS_BUILD)/flat_bad FLAT_CORE_SDC=tests/cases/flat_pin_window \
+		FLAT_MODES=func FLAT_CORNERS=slow > $(CHECKS_BUILD)/flat_bad.log 2>&1; then \
+		echo "flat-timing-bad: the core timed without its pads passed"; exit 1; \
+	fi
+	@grep -E 'FLAT FAIL func slow core ev[01]_(valid|data\[[0-7]\]) hold: .*\(\+[1-9][0-9]*\.[0-9]+\)$$' $(CHECKS_BUILD)/flat_bad.log \
+		|| { tail -20 $(CHECKS_BUILD)/flat_bad.log; echo "flat-timing-bad: failed, but not by the missing pad skew"; exit 1; }

@@ -1,0 +1,426 @@
+set step $::env(STEP)
+set out $::env(OUT)
+set modes {func bist shift capture}
+set corners {slow fast}
+set port_patterns {ev0_valid ev0_data[*] ev1_valid ev1_data[*] sm_valid sm_data[*]}
+
+# TOLERANCES
+# Flat against the chip with the core's Liberty view: both take the same cells, netlist and SPEF, so they
+# may differ only where the view simplifies the core. Its arcs are tables in the slew at the core's pin
+# and its clock latency is one number per edge, while the flat run sees each register's own latency and
+# takes out the tree's common part. Half of the 0.3 ns setup uncertainty is allowed for both.
+set view_tolerance 0.150
+
+# Flat against the core alone: the core's port budget is one window over both clock edges, both data
+# edges and both corners, so alone it is pessimistic by design, by up to 2.3 ns at one edge. Only the
+# other direction is an error, a core that passes alone with more slack than the flat run gives it.
+# The 50 ps margin is a tenth of the 0.55 ns that an event edge loses when the core is timed to the
+# chip's pin window without its pads, so a budget error of that kind shows ten times over.
+set core_tolerance 0.050
+
+# The views are written from the core's functional SDC alone, so the chip with them is compared in func.
+set view_modes {func}
+
+# LIBERTY
+# One corner a session. The kit has SRAM views at -55 C only for the fast corner.
+set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set io_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C sg13g2_io_fast_1p32V_3p6V_m40C}
+}
+
+proc fail {message} {
+  puts "FLAT FAIL $message"
+  exit 1
+}
+
+proc read_corner {corner} {
+  lassign [dict get $::corner_libs $corner] cells macros pads
+  read_liberty $::stdcell_dir/$cells.lib
+  foreach macro {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_liberty $::sram_dir/${macro}_$macros.lib
+  }
+  read_liberty $::io_dir/$pads.lib
+}
+
+# A SPEF that names nets or pins of another netlist leaves drivers unannotated.
+proc read_parasitics {file path} {
+  if {![file readable $file]} { fail "cannot read $file" }
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+
+# BOUNDARY NETS
+# A net that crosses the core's pins belongs to both SPEF files, and read_spef -path annotates only the
+# part inside. Each such net is written again as one top-level net: the core's part with its nodes under
+# u_core, joined at the core's pin to the chip's part, or to the chip's pins straight away while there is
+# no chip SPEF. Coupling to other nets becomes capacitance to ground, as read_spef does by default.
+proc spef_nets {file keep} {
+  set names {}
+  set nets {}
+  set stream [open $file r]
+  set section ""
+  while {[gets $stream line] >= 0} {
+    if {$section eq "map"} {
+      if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} { dict set names $key $name; continue }
+      set section ""
+    }
+    if {[string match {\*NAME_MAP*} $line]} { set section map; continue }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> net]} { set section net; set lines {}; set wanted 0 }
+    if {$section ne "net"} continue
+    lappend lines $line
+    if {[string match "\\*$keep *" $line]} { set wanted 1 }
+    if {[string match {\*END*} $line]} {
+      if {$wanted} { dict set nets $net $lines }
+      set section ""
+    }
+  }
+  close $stream
+  return [list $names $nets]
+}
+
+proc spef_name {names node} {
+  if {[regexp {^(\*\d+)(.*)$} $node -> key rest] && [dict exists $names $key]} { return "[dict get $names $key]$rest" }
+  return $node
+}
+
+# Returns {conn caps res} with node names resolved and renamed by the command prefix rename.
+proc spef_parts {names net lines rename} {
+  set conn {}
+  set caps {}
+  set res {}
+  set pins {}
+  set section ""
+  set own [spef_name $names $net]
+  foreach line $lines {
+    if {[regexp {^\*(CONN|CAP|RES|END)} $line -> section]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 0} continue
+    switch $section {
+      CONN {
+        if {[lindex $fields 0] in {*P *I}} {
+          set pin [spef_name $names [lindex $fields 1]]
+          lappend pins $pin
+          lappend conn [list [lindex $fields 0] [{*}$rename $pin] [lindex $fields 2]]
+        }
+      }
+      CAP {
+        set node [spef_name $names [lindex $fields 1]]
+        if {[llength $fields] == 4 && [string first "$own:" $node] != 0 && $node ni $pins} {
+          set node [spef_name $names [lindex $fields 2]]
+        }
+        lappend caps [list [{*}$rename $node] [lindex $fields end]]
+      }
+      RES {
+        lappend res [list [{*}$rename [spef_name $names [lindex $fields 1]]] \
+          [{*}$rename [spef_name $names [lindex $fields 2]]] [lindex $fields 3]]
+      }
+    }
+  }
+  return [list $conn $caps $res]
+}
+
+# Node names of the core's part: internal nodes move to the top net, pins move under u_core, and the
+# port becomes the joint.
+proc core_node {own port top node} {
+  if {$node eq $port} { return "$top:900000" }
+  if {[string first "$own:" $node] == 0} { return "$top:[expr {100000 + [string range $node [string length "$own:"] end]}]" }
+  return "u_core/$node"
+}
+
+proc chip_node {core_pins top node} {
+  if {$node in $core_pins} { return "$top:900000" }
+  return $node
+}
+
+proc write_boundary_spef {core_spef chip_spef file} {
+  lassign [spef_nets $core_spef P] core_names core_nets
+  set chip_names {}
+  set chip_nets {}
+  if {$chip_spef ne ""} { lassign [spef_nets $chip_spef I] chip_names chip_nets }
+
+  # chip nets by name
+  set chip_by_name {}
+  dict for {net lines} $chip_nets { dict set chip_by_name [spef_name $chip_names $net] $net }
+
+  set stream [open $file w]
+  puts $stream "*SPEF \"ieee 1481-1999\"\n*DESIGN \"pcr_chip\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"flat_timing.tcl\""
+  puts $stream "*VERSION \"\"\n*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+  puts $stream "*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
+  set count 0
+  dict for {net lines} $core_nets {
+    set own [spef_name $core_names $net]
+    set port ""
+    foreach line $lines { if {[regexp {^\*P\s+(\S+)} $line -> port]} break }
+    set port [spef_name $core_names $port]
+    set pin [sta::find_pin u_core/$port]
+    if {$pin eq ""} { fail "the core SPEF names port $port, which u_core lacks" }
+    set top [get_full_name [$pin net]]
+    lassign [spef_parts $core_names $net $lines [list core_node $own $port $top]] conn caps res
+    set conn [lsearch -all -inline -not -index 0 $conn *P]
+
+    if {[dict exists $chip_by_name $top]} {
+      set chip_net [dict get $chip_by_name $top]
+      set core_pins [list "u_core:$port" "u_core/$port"]
+      lassign [spef_parts $chip_names $chip_net [dict get $chip_nets $chip_net] [list chip_node $core_pins $top]] \
+        chip_conn chip_caps chip_res
+      foreach entry $chip_conn {
+        if {[lindex $entry 1] ne "$top:900000"} { lappend conn $entry }
+      }
+      lappend caps {*}$chip_caps
+      lappend res {*}$chip_res
+    } elseif {$chip_spef ne ""} {
+      fail "the chip SPEF has no net $top at the core's pin $port"
+    } else {
+      # no chip wire yet: every chip pin on the net sits at the joint
+      set joint 0
+      foreach other [get_pins -of_objects [get_nets $top]] {
+        if {[$other is_hierarchical]} continue
+        set name [get_full_name $other]
+        regsub {/([^/]+)$} $name {:\1} node
+        lappend conn [list *I $node [expr {[get_property $other direction] eq "output" ? "O" : "I"}]]
+        lappend res [list "$top:900000" $node 0.001]
+      }
+      foreach port_object [get_ports -quiet -of_objects [get_nets $top]] {
+        lappend conn [list *P [get_full_name $port_object] [expr {[get_property $port_object direction] eq "output" ? "O" : "I"}]]
+        lappend res [list "$top:900000" [get_full_name $port_object] 0.001]
+      }
+    }
+
+    set total 0.0
+    foreach cap $caps { set total [expr {$total + [lindex $cap 1]}] }
+    puts $stream "*D_NET $top $total\n*CONN"
+    foreach entry $conn { puts $stream [join $entry] }
+    puts $stream "*CAP"
+    set index 0
+    foreach cap $caps { puts $stream "[incr index] [join $cap]" }
+    puts $stream "*RES"
+    set index 0
+    foreach resistor $res { puts $stream "[incr index] [join $resistor]" }
+    puts $stream "*END\n"
+    incr count
+  }
+  close $stream
+  return $count
+}
+
+# Drivers without parasitics, inside the core and elsewhere.
+proc unannotated {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $report -> count]} { fail "no parasitic annotation report" }
+  set inside 0
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} { set section [expr {$partial eq "" ? "none" : "partial"}]; continue }
+    if {$section eq "none" && [string match { u_core/*} $line]} { incr inside }
+  }
+  return [list $inside [expr {$count - $inside}]]
+}
+
+# CORE STATEMENTS IN THE FLAT RUN
+# The chip's SDC sees the core as one cell, so it names none of the core's clock crossings nor the strap
+# register that selects the slot-metric clock, and flat timing would take both as synchronous paths. The
+# core's own SDC of the mode is therefore read again for its case values on inner pins and its exceptions
+# between clocks. Statements at the core's ports are left to the chip's SDC, which times the pins.
+proc replay_core_sdc {file} {
+  set ::replayed {}
+  set ::skipped 0
+  set kept {set_case_analysis set_max_delay set_min_delay set_false_path set_multicycle_path set_clock_groups set_disable_timing}
+  set renamed [concat $kept {get_pins get_ports get_cells source create_clock create_generated_clock set_input_delay
+    set_output_delay set_load set_driving_cell set_timing_derate set_clock_uncertainty set_max_fanout set_propagated_clock}]
+  foreach command $renamed { rename ::$command ::flat_$command }
+  foreach command $renamed {
+    proc ::$command {args} [list replay_statement $command $kept]
+  }
+  set status [catch {uplevel #0 [list source $file]} error]
+  foreach command $renamed {
+    rename ::$command {}
+    rename ::flat_$command ::$command
+  }
+  if {$status} { fail "replay of $file: $error" }
+}
+
+proc replay_statement {command kept} {
+  upvar args args
+  switch $command {
+    get_pins { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_pins]] }
+    get_cells { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_cells]] }
+    get_ports { return [list PORT $args] }
+    source {
+      # The signoff helpers only place port budgets, which the chip's SDC replaces.
+      if {[string match /opt/signoff/* [lindex $args 0]]} {
+        proc ::at_mean_arrival {clock} { return [list -clock $clock] }
+        return
+      }
+      return [uplevel 1 [linsert $args 0 flat_source]]
+    }
+  }
+  if {$command ni $kept || [lsearch -exact [join $args] PORT] >= 0} {
+    incr ::skipped
+    return
+  }
+  lappend ::replayed [concat $command $args]
+  return [uplevel 1 [linsert $args 0 flat_$command]]
+}
+
+proc port_slack {port side} {
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} { return none }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+# COMPARISON
+proc read_result {file} {
+  if {![file readable $file]} { fail "no result $file: its session did not finish" }
+  set stream [open $file r]
+  set result {}
+  foreach line [split [read $stream] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      "" {}
+      unannotated { dict set result unannotated [lrange $fields 1 end] }
+      wns - tns { dict set result [lindex $fields 0] [lindex $fields 1] [lindex $fields 2] }
+      port { dict set result port [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
+      default { fail "$file: unparsed line '$line'" }
+    }
+  }
+  close $stream
+  foreach key {unannotated wns tns port} {
+    if {![dict exists $result $key]} { fail "$file: no $key" }
+  }
+  return $result
+}
+
+# Returns the difference as an error string, or "" when it is within the rule.
+proc port_difference {flat other rule tolerance} {
+  if {$flat eq "none" && $other eq "none"} { return "" }
+  if {$flat eq "none" || $other eq "none"} { return "timed at one level only" }
+  set difference [expr {$other - $flat}]
+  if {$rule eq "two-sided" && abs($difference) > $tolerance} { return [format %+.3f $difference] }
+  if {$rule eq "optimistic" && $difference > $tolerance} { return [format %+.3f $difference] }
+  return ""
+}
+
+if {$step eq "compare"} {
+  set run_modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : $modes}]
+  set run_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corners}]
+  set failures {}
+  set lines {}
+  if {$::env(CHIP_SPEF) eq ""} {
+    lappend lines "ESTIMATE: the chip netlist $::env(CHIP_NETLIST) has no SPEF, so the chip's own wires carry no parasitics"
+  }
+  lappend lines [format "%-8s %-5s %9s %9s %9s %9s" mode corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $run_corners {
+    foreach mode $run_modes {
+      foreach level {flat core chip} { set $level [read_result [file join $out ${level}_${mode}_$corner.txt]] }
+      lappend lines [format "%-8s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner [dict get $flat wns max] \
+        [dict get $flat tns max] [dict get $flat wns min] [dict get $flat tns min]]
+
+      # Both runs read the same core netlist and SPEF, so the flat run must annotate the core as the core's own run does.
+      lassign [dict get $flat unannotated] inside outside
+      set alone [tcl::mathop::+ {*}[dict get $core unannotated]]
+      if {$inside != $alone} {
+        lappend failures "$mode $corner: $inside drivers in u_core without parasitics, against $alone in the core's own run"
+      }
+      if {$::env(CHIP_SPEF) ne "" && $outside > 0} {
+        lappend failures "$mode $corner: $outside chip drivers without parasitics"
+      }
+
+      set comparisons [list core optimistic $core_tolerance]
+      if {$mode in $view_modes} { lappend comparisons chip two-sided $view_tolerance }
+      foreach {level rule tolerance} $comparisons {
+        set ports [dict get [set $level] port]
+        dict for {port sides} [dict get $flat port] {
+          dict for {side slack} $sides {
+            if {![dict exists $ports $port $side]} { lappend failures "$mode $corner $level: no $port"; continue }
+            set other [dict get $ports $port $side]
+            set error [port_difference $slack $other $rule $tolerance]
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            if {$error ne ""} {
+              lappend failures "$mode $corner $level $port $check: flat $slack, $level alone $other ($error)"
+            }
+          }
+        }
+      }
+    }
+  }
+  set file [open [file join $out summary.txt] w]
+  foreach line [concat $lines [lmap failure $failures {string cat "FLAT FAIL " $failure}]] {
+    puts $line
+    puts $file $line
+  }
+  set verdict [expr {[llength $failures] ? "FLAT FAIL [llength $failures] port comparisons or reads" : "FLAT PASS"}]
+  puts $verdict
+  puts $file $verdict
+  close $file
+  exit [expr {[llength $failures] > 0}]
+}
+
+# ONE SESSION
+set mode $::env(MODE)
+set core_sdc_dir [expr {[info exists ::env(CORE_SDC_DIR)] ? $::env(CORE_SDC_DIR) : "constraints/pcr_core"}]
+set corner $::env(CORNER)
+if {$corner ni $corners || $mode ni $modes} { fail "unknown corner $corner or mode $mode" }
+set result [file join $out ${step}_${mode}_$corner.txt]
+file mkdir $out
+file delete -force $result
+
+if {[catch {
+  read_corner $corner
+
+  if {$step eq "core"} {
+    read_verilog $::env(CORE_NETLIST)
+    link_design pcr_core
+    read_parasitics $::env(CORE_SPEF) ""
+    read_sdc $core_sdc_dir/$mode.sdc
+    set_propagated_clock [all_clocks]
+  } elseif {$step eq "chip"} {
+    read_liberty $::env(CORE_VIEW_DIR)/pcr_core_$corner.lib
+    read_verilog $::env(CHIP_NETLIST)
+    link_design pcr_chip
+    read_sdc constraints/pcr_chip/$mode.sdc
+  } elseif {$step eq "flat"} {
+    read_verilog $::env(CORE_NETLIST)
+    read_verilog $::env(CHIP_NETLIST)
+    link_design pcr_chip
+    read_parasitics $::env(CORE_SPEF) u_core
+    if {$::env(CHIP_SPEF) ne ""} { read_parasitics $::env(CHIP_SPEF) "" }
+    set boundary [file join $out boundary_${mode}_$corner.spef]
+    puts "boundary nets: [write_boundary_spef $::env(CORE_SPEF) $::env(CHIP_SPEF) $boundary]"
+    read_parasitics $boundary ""
+    read_sdc constraints/pcr_chip/$mode.sdc
+    replay_core_sdc constraints/pcr_core/$mode.sdc
+    puts "core statements replayed: [llength $::replayed], left to the chip: $::skipped"
+    foreach statement $::replayed {
+      puts "  [lmap word $statement {expr {[regexp {^_[0-9a-f]+_p_(Pin|Clock)$} $word] ? [get_name $word] : $word}}]"
+    }
+  } else {
+    fail "unknown step $step"
+  }
+} error]} {
+  fail "$step $mode $corner: $error"
+}
+
+set lines {}
+lappend lines "unannotated [unannotated]"
+foreach side {max min} {
+  lappend lines "wns $side [format %.3f [worst_slack -$side]]"
+  lappend lines "tns $side [format %.3f [total_negative_slack -$side]]"
+}
+foreach port [get_ports $port_patterns] {
+  foreach side {max min} {
+    lappend lines "port [get_full_name $port] $side [port_slack $port $side]"
+  }
+}
+set file [open $result w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
