@@ -40,3 +40,36 @@ flat-timing-bad:
 	fi
 	@grep -E 'FLAT FAIL func slow core ev[01]_(valid|data\[[0-7]\]) hold: .*\(\+[1-9][0-9]*\.[0-9]+\)$$' $(CHECKS_BUILD)/flat_bad.log \
 		|| { tail -20 $(CHECKS_BUILD)/flat_bad.log; echo "flat-timing-bad: failed, but not by the missing pad skew"; exit 1; }
+
+# ELECTROMIGRATION
+# The currents are the drop analysis' of the sign-off's ir check, run into a folder of its own.
+EM_DIR ?= $(CHECKS_BUILD)/em
+EM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+EM_CORE_DB ?= build/pcr_core/final/pcr_core.odb
+EM_CHIP_DB ?= build/pcr_chip/final/pcr_chip.odb
+EM_CORE_CURRENTS ?= build/signoff/checks_em_core/ir
+EM_CHIP_CURRENTS ?= build/signoff/checks_em_chip/ir
+CHECK_EM = python3 scripts/check_em.py --lef $(EM_LEF) --out $(EM_DIR)
+
+em: em-core em-chip
+
+em-core: $(EM_CORE_CURRENTS)/VDD.current.csv
+	$(CHECK_EM) --db $(EM_CORE_DB) --currents $(EM_CORE_CURRENTS) --name pcr_core
+
+em-chip: $(EM_CHIP_CURRENTS)/VDD.current.csv
+	$(CHECK_EM) --db $(EM_CHIP_DB) --currents $(EM_CHIP_CURRENTS) --name pcr_chip
+
+build/signoff/checks_em_core/ir/VDD.current.csv: $(EM_CORE_DB)
+	signoff run -j $(CHECK_JOBS) signoff/pcr_core.toml --only ir --out build/signoff/checks_em_core
+
+build/signoff/checks_em_chip/ir/VDD.current.csv: $(EM_CHIP_DB)
+	signoff run -j $(CHECK_JOBS) signoff/pcr_chip.toml --only ir --out build/signoff/checks_em_chip
+
+# The core's currents five times over must fail on a layer's limit.
+em-bad: $(EM_CORE_CURRENTS)/VDD.current.csv
+	python3 tests/cases/em_scaled_currents.py $(EM_CORE_CURRENTS) $(EM_DIR)/scaled 5
+	@if $(CHECK_EM) --db $(EM_CORE_DB) --currents $(EM_DIR)/scaled --name pcr_core_scaled > $(EM_DIR)/scaled.log 2>&1; then \
+		cat $(EM_DIR)/scaled.log; echo "em-bad: five times the current passed"; exit 1; \
+	fi
+	@grep -E '^EM FAIL pcr_core_scaled: [A-Za-z0-9]+ at [0-9.]+ of its limit' $(EM_DIR)/scaled.log \
+		|| { cat $(EM_DIR)/scaled.log; echo "em-bad: failed, but not on a limit"; exit 1; }
