@@ -373,6 +373,9 @@ set result [file join $out ${step}_${mode}_$corner.txt]
 file mkdir $out
 file delete -force $result
 
+# The layouts are routed, so the SDCs take their clock-tree branch.
+set ::clock_tree_built 1
+
 if {[catch {
   read_corner $corner
 
