@@ -3,6 +3,7 @@ SCAN_THREADS ?= 4
 SCAN_BUILD ?= build/scan
 SCAN_ODB ?= build/$(SCAN_DESIGN)/place/placed.odb
 SCAN_REPORT ?= $(dir $(SCAN_ODB))scan_chains.txt
+SCAN_BROKEN ?= scan_broken_chain
 SCAN_OPENROAD := THREADS=$(SCAN_THREADS) openroad -no_splash -exit
 SCAN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim/sg13g2_stdcell.v \
@@ -13,7 +14,8 @@ SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim
 
 .PRECIOUS: $(SCAN_BUILD)/sim/%.odb $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v $(SCAN_BUILD)/cases/%.odb
 
-.PHONY: check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup scan-sim-bad-broken
+.PHONY: check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup scan-sim-bad-broken \
+	scan-final check-scan-final-bad-broken scan-final-bad-broken
 
 # CHECKS
 # The chains are checked on the placed database that the flow stitched (SCAN_ODB). check_scan
@@ -59,7 +61,7 @@ $(SCAN_BUILD)/cases/%.odb: tests/cases/%.tcl $(SCAN_ODB)
 	@mkdir -p $(@D)
 	ODB=$(SCAN_ODB) REPORT=$(SCAN_REPORT) OUT=$@ $(SCAN_OPENROAD) $< > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
 
-check-scan-bad-broken: $(SCAN_BUILD)/cases/scan_broken_chain.odb
+check-scan-bad-broken: $(SCAN_BUILD)/cases/$(SCAN_BROKEN).odb
 	$(call SCAN_CHECK,$<,broken)
 
 check-scan-bad-unbalanced: $(SCAN_BUILD)/cases/scan_unbalanced.odb
@@ -68,9 +70,26 @@ check-scan-bad-unbalanced: $(SCAN_BUILD)/cases/scan_unbalanced.odb
 check-scan-bad-lockup: $(SCAN_BUILD)/cases/scan_missing_lockup.odb
 	$(call SCAN_CHECK,$<,lockup)
 
-$(SCAN_BUILD)/sim/broken.odb: $(SCAN_BUILD)/cases/scan_broken_chain.odb
+$(SCAN_BUILD)/sim/broken.odb: $(SCAN_BUILD)/cases/$(SCAN_BROKEN).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
 scan-sim-bad-broken: check-scan $(SCAN_BUILD)/sim/broken/Vscan_shift_tb
 	$(call SCAN_SIM,$(SCAN_BUILD)/sim/broken/Vscan_shift_tb)
+
+# FINAL DATABASE
+# The routed database adds the clock tree, repair and hold buffers, antenna diodes and fill, so its
+# chains are checked and shifted again under build/scan_final. The final stage writes no chain
+# report, so its broken case finds chain 3 by walking the database.
+SCAN_FINAL_ODB ?= build/$(SCAN_DESIGN)/final/$(SCAN_DESIGN).odb
+SCAN_FINAL = $(MAKE) -f tests/scan/scan.mk SCAN_ODB=$(SCAN_FINAL_ODB) SCAN_BUILD=build/scan_final \
+	SCAN_BROKEN=scan_final_broken_chain
+
+scan-final:
+	$(SCAN_FINAL) scan-sim
+
+check-scan-final-bad-broken:
+	$(SCAN_FINAL) check-scan-bad-broken
+
+scan-final-bad-broken:
+	$(SCAN_FINAL) scan-sim-bad-broken
