@@ -391,3 +391,55 @@ X. Icarus refuses variables on the pad models' inout pins, so the script
 compiles a copy of ``pcr_chip.sv`` with its outputs declared as nets, and
 ``make -C tests/xreset check-bad``, which drops the reset of ``lock_slot`` in a
 copy of ``symbol_lock.sv``, must fail.
+
+Final-netlist simulations
+-------------------------
+
+Two simulations run on the routed ``pcr_core`` in ``build/pcr_core/final``
+with the kit's cell models in Verilator, and each has a bad case that must
+fail. Both compile a copy of the kit's cell models in which every flop takes
+its inputs in place of the ``delayed_*`` nets of the timing checks and has
+0.1 ns from clock to Q. Verilator never changes a flop's output through those
+nets, and with zero delay a flop behind a clock gate takes the bit that its
+neighbour launched on the same edge.
+
+The scan run checks the chains of ``pcr_core.odb`` with
+``scripts/check_scan.tcl``, which also writes each chain's shift cycles. A
+netlist written from the same database, with its clock tree, repair and hold
+buffers, antenna diodes and fill, then shifts a random pattern through all
+eight chains at the 40 ns test clock, and every bit must arrive after exactly
+its chain's shift cycles. The bad case skips the middle flop of chain 3 in a
+copy of the database, found by walking the chain through its buffers.
+
+The BIST run drives ``pcr_core.v`` on the kit's SRAM models with ``bist_mode``
+high through ``rst_n`` and every source clock at its ``func`` period. It
+counts ``clk_core`` rising edges from the release of ``rst_n`` to the edge
+that raises a result pin and requires:
+
+- ``bist_pass`` at 12,000 cycles at most, with ``bist_fail`` low,
+- the slot-metric pins at 0 from 200 ns after the release,
+- ``BIST_STATUS`` running in a read during the run and ``0x0100`` at the end,
+- ``BIST_CYCLES`` no more than 8 below the count at the pins.
+
+The bad case replaces the kit's table model with the testbench's own and runs
+with ``+bist_fault``. Commands are given from the repository root, and the
+build products go to ``build/scan_final`` and ``build/bist_gate``.
+
+============================================================ ========================================= ========
+command                                                      result on the current final database      run time
+============================================================ ========================================= ========
+``make -f tests/scan/scan.mk scan-final``                    8 chains of 949 to 950 flops, 948 to 950  4.5 min
+                                                             shift cycles, 8 lockups, all bits arrive
+``make -f tests/scan/scan.mk scan-final-bad-broken``         fails, chain 3 arrives after 948 cycles   5.1 min
+                                                             instead of 949
+``make -f tests/scan/scan.mk check-scan-final-bad-broken``   fails, 475 scan flops on no chain         4 s
+``make -C tests/bist bist-gate``                             passes in 10,251 cycles, ``BIST_CYCLES``  5.0 min
+                                                             reads 10,247
+``make -C tests/bist bist-gate-bad-fault``                   fails, ``bist_fail`` and ``BIST_STATUS``  5.0 min
+                                                             at ``0x0102``
+============================================================ ========================================= ========
+
+Run times were measured on 4 threads and are mostly the Verilator build of
+the netlist (about 4 minutes). The simulations themselves take 5 s for the
+scan shift and 46 s for BIST. Both runs use functional models without delays,
+so they show the routed netlist's connections and logic but not its timing.
