@@ -1,34 +1,97 @@
 # CHIP LEVEL
 CHIP_BUILD ?= build/pcr_chip
 CHIP_CORE_RTL ?= $(filter-out rtl/pcr_chip.sv,$(sort $(wildcard rtl/*.sv)))
-CHIP_CORE_HEIGHT ?= 780
-CHIP_THREADS ?= 4
+CHIP_THREADS := 4
 CHIP_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHIP_THREADS)
-CHIP_ENV := CHIP_BUILD=$(CHIP_BUILD)
-CORE_FLOORPLAN := $(wildcard build/pcr_core/floorplan/*.odb)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: chip-netlist chip-abstract chip-floorplan chip-pad-timing check-padmap
+# The core's hand-off views are read where its flow leaves them. They enter the chip's stamps by content and
+# are never prerequisites, so no chip target can start the core's own stages.
+CORE_VIEWS ?= build/pcr_core/final
+CORE_VIEWS_LEF := $(CORE_VIEWS)/pcr_core.lef
+CORE_LEF := $(CHIP_BUILD)/core/pcr_core.lef
+CORE_GDS := $(CORE_VIEWS)/pcr_core.gds
+CORE_LIBS := $(CORE_VIEWS)/pcr_core_slow.lib $(CORE_VIEWS)/pcr_core_typ.lib $(CORE_VIEWS)/pcr_core_fast.lib
+CHIP_ENV := CHIP_BUILD=$(CHIP_BUILD) CORE_LEF=$(CORE_LEF) CORE_GDS=$(CORE_GDS) CORE_VIEWS=$(CORE_VIEWS)
+CHIP_SDC := constraints/pcr_chip/func.sdc
+
+.PHONY: chip-netlist chip-abstract chip-floorplan chip-pdn chip-route chip-final chip-picture chip-pad-timing check-padmap chip-force
 
 chip-netlist: $(CHIP_BUILD)/synth/pcr_chip.v
-chip-abstract: $(CHIP_BUILD)/core/pcr_core.lef
+chip-abstract: $(CORE_LEF)
 chip-floorplan: $(CHIP_BUILD)/floorplan/pcr_chip.odb
+chip-pdn: $(CHIP_BUILD)/pdn/pcr_chip.odb
+chip-route: $(CHIP_BUILD)/route/pcr_chip.odb
+chip-final: $(CHIP_BUILD)/final/pcr_chip.gds
+chip-picture: $(CHIP_BUILD)/final/pcr_chip.png
 chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
 
+# STAMPS
+# As in the core's flow: a stage reruns when the sha256 of its inputs or settings changes.
+define chip_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# NETLIST
 $(CHIP_BUILD)/synth/pcr_chip.v: rtl/pcr_chip.sv $(CHIP_CORE_RTL) flow/chip_netlist.tcl
 	@mkdir -p $(@D)
 	$(CHIP_ENV) CORE_RTL="$(CHIP_CORE_RTL)" TMPDIR=/tmp yosys -q -l $(@D)/netlist.log -c flow/chip_netlist.tcl
 
-# The core's own floor plan gives the abstract once it exists, else a stand-in from the port list.
-$(CHIP_BUILD)/core/pcr_core.lef: $(CHIP_BUILD)/synth/pcr_chip.v $(CORE_FLOORPLAN) flow/chip_core_abstract.tcl flow/chip_padmap.tcl
-	@mkdir -p $(@D)
-	$(CHIP_ENV) CORE_HEIGHT=$(CHIP_CORE_HEIGHT) $(CHIP_OPENROAD) flow/chip_core_abstract.tcl > $(@D)/abstract.log 2>&1 \
-		|| { tail -20 $(@D)/abstract.log; exit 1; }
+# CORE ABSTRACT
+# The core's own abstract, with its obstruction clipped to the outline on the pins' layers.
+$(CHIP_BUILD)/core/inputs.sha256: chip-force
+	$(call chip_stamp,$(CORE_VIEWS_LEF) flow/chip_core_lef.py,)
 
-$(CHIP_BUILD)/floorplan/pcr_chip.odb: $(CHIP_BUILD)/core/pcr_core.lef flow/chip_floorplan.tcl flow/chip_padmap.tcl
-	@mkdir -p $(@D)
+$(CORE_LEF): $(CHIP_BUILD)/core/inputs.sha256
+	python3 flow/chip_core_lef.py $(CORE_VIEWS_LEF) $@
+
+# FLOOR PLAN
+$(CHIP_BUILD)/floorplan/inputs.sha256: $(CHIP_BUILD)/synth/pcr_chip.v $(CORE_LEF) chip-force
+	$(call chip_stamp,$< $(CORE_LEF) flow/chip_floorplan.tcl flow/chip_padmap.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/floorplan/pcr_chip.odb: $(CHIP_BUILD)/floorplan/inputs.sha256
 	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep '^die ' $(@D)/floorplan.log
 
+# POWER GRID
+$(CHIP_BUILD)/pdn/inputs.sha256: $(CHIP_BUILD)/floorplan/pcr_chip.odb chip-force
+	$(call chip_stamp,$< flow/chip_pdn.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/pdn/pcr_chip.odb: $(CHIP_BUILD)/pdn/inputs.sha256
+	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+# ROUTING
+# Antenna diodes at the block's edge, then global and detailed routing of the pad nets.
+$(CHIP_BUILD)/route/inputs.sha256: $(CHIP_BUILD)/pdn/pcr_chip.odb chip-force
+	$(call chip_stamp,$< flow/chip_route.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/route/pcr_chip.odb: $(CHIP_BUILD)/route/inputs.sha256
+	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep 'DRT-0199' $(@D)/route.log | tail -1
+
+# FINAL VIEWS
+# Database, netlist, SPEF and the merged GDS from OpenROAD, then seal ring and fill from KLayout.
+$(CHIP_BUILD)/final/inputs.sha256: $(CHIP_BUILD)/route/pcr_chip.odb chip-force
+	$(call chip_stamp,$< $(CORE_LEF) $(CORE_GDS) flow/chip_final.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/final/pcr_chip.odb: $(CHIP_BUILD)/final/inputs.sha256
+	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+
+$(CHIP_BUILD)/final/gds_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb chip-force
+	$(call chip_stamp,$< flow/chip_gds.py,)
+
+$(CHIP_BUILD)/final/pcr_chip.gds: $(CHIP_BUILD)/final/gds_inputs.sha256
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/chip_gds.py \
+		-rd merged=$(@D)/pcr_chip_merged.gds -rd out=$@ -rd report_file=$(@D)/density.txt > $(@D)/gds.log 2>&1 \
+		|| { tail -20 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/density.txt
+
+$(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_picture.py
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
+
+# PAD TIMING
 $(CHIP_BUILD)/notes/pad_timing_%.txt: $(CHIP_BUILD)/floorplan/pcr_chip.odb flow/chip_pad_timing.tcl constraints/pcr_core/mission.sdc constraints/pcr_core/func.sdc
 	@mkdir -p $(@D)
 	$(CHIP_ENV) CORNER=$* $(CHIP_OPENROAD) flow/chip_pad_timing.tcl > $(@D)/pad_timing_$*.log 2>&1 \

@@ -9,7 +9,7 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
-read_lef $::env(CHIP_BUILD)/core/pcr_core.lef
+read_lef $::env(CORE_LEF)
 
 read_verilog $::env(CHIP_BUILD)/synth/pcr_chip.v
 link_design pcr_chip
@@ -21,9 +21,60 @@ set block_width [ord::dbu_to_microns [$core_master getWidth]]
 set block_height [ord::dbu_to_microns [$core_master getHeight]]
 set die_height [expr {$block_height + 2 * $core_margin}]
 set block_x [expr {($die_width - $block_width) / 2.0}]
-set core_area "$block_x $core_margin [expr {$block_x + $block_width}] [expr {$core_margin + $block_height}]"
+set block_top [expr {$core_margin + $block_height}]
+
+# The rows reach past the block by a strip of two rows north and south, which holds the antenna diodes and
+# buffers of the pins, and by 13 um east and west, where the rails meet the core ring. Rows keep 2 um
+# from the block's obstruction, which stands 0.63 um proud of its outline.
+set site_width 0.48
+set row_height 3.78
+set strip_rows 2
+set south_top [expr {floor(($core_margin - 2.0) / $row_height) * $row_height}]
+set north_bottom [expr {ceil(($block_top + 2.0) / $row_height) * $row_height}]
+set core_area [list \
+    [expr {floor(($block_x - 13.0) / $site_width) * $site_width}] \
+    [expr {$south_top - $strip_rows * $row_height}] \
+    [expr {ceil(($block_x + $block_width + 13.0) / $site_width) * $site_width}] \
+    [expr {$north_bottom + $strip_rows * $row_height}]]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area $core_area -site CoreSite
 puts "die $die_width x $die_height um, core block $block_width x $block_height um"
+
+# Rows under the block go. The strip rows move east onto the block's own site grid, so that one set of tracks
+# meets the block's pins and the strip cells alike.
+set grid_shift [ord::microns_to_dbu [expr {fmod($block_x, $site_width)}]]
+foreach row [[ord::get_db_block] getRows] {
+    set y [ord::dbu_to_microns [[$row getBBox] yMin]]
+    set origin [$row getOrigin]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set sites [expr {[$row getSiteCount] - 1}]
+    odb::dbRow_destroy $row
+    if {$y < $south_top - 0.001 || $y >= $north_bottom - 0.001} {
+        odb::dbRow_create [ord::get_db_block] $name $site [expr {[lindex $origin 0] + $grid_shift}] [lindex $origin 1] \
+            $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+# The core area follows the moved rows, since the rails extend to the core ring only from its edge.
+set x_min 1e12
+set x_max 0
+foreach row [[ord::get_db_block] getRows] {
+    set x_min [expr {min($x_min, [[$row getBBox] xMin])}]
+    set x_max [expr {max($x_max, [[$row getBBox] xMax])}]
+}
+set core_box [[ord::get_db_block] getCoreArea]
+[ord::get_db_block] setCoreArea [odb::Rect x $x_min [$core_box yMin] $x_max [$core_box yMax]]
+set core_box [[ord::get_db_block] getCoreArea]
+puts "rows [llength [[ord::get_db_block] getRows]], core area [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]"
+
+# TRACKS
+set track_offset [ord::dbu_to_microns $grid_shift]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset $track_offset -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PAD ROWS
 make_fake_io_site -name IOLibSite -width 1 -height $pad_height

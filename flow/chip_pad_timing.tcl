@@ -24,7 +24,7 @@ set metric_budget [dict get [dict create {*}[string map {\\\n " "} $metric_text]
 set boundary $::env(CHIP_BUILD)/notes/pcr_core_boundary.lib
 file mkdir [file dirname $boundary]
 set buses [dict create]
-set abstract [read [open $::env(CHIP_BUILD)/core/pcr_core.lef]]
+set abstract [read [open $::env(CORE_LEF)]]
 foreach {match name direction} [regexp -all -inline {PIN (\S+)\s+DIRECTION (\w+)} $abstract] {
     set direction [string tolower $direction]
     if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {

@@ -88,7 +88,7 @@ reason = "Test straps, held by the board or tester for a whole session in each m
 # core outline (it writes these lines again into its build folder).
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 1000.0, 1185.0], ["TopMetal2", 105.0, 564.0], ["TopMetal2", 105.0, 806.0], ["TopMetal2", 1801.0, 1185.0], ["TopMetal2", 3337.0, 564.0]]
-sources.VSS = [["TopMetal2", 105.0, 484.0], ["TopMetal2", 1080.0, 1185.0], ["TopMetal2", 1641.0, 1185.0], ["TopMetal2", 3337.0, 484.0], ["TopMetal2", 3337.0, 805.0]]
-sources.IOVDD = [["TopMetal2", 105.0, 645.0], ["TopMetal2", 1160.0, 105.0], ["TopMetal2", 1480.0, 1185.0], ["TopMetal2", 2121.0, 105.0], ["TopMetal2", 3337.0, 724.0]]
-sources.IOVSS = [["TopMetal2", 105.0, 726.0], ["TopMetal2", 1241.0, 105.0], ["TopMetal2", 1961.0, 1185.0], ["TopMetal2", 3082.0, 105.0], ["TopMetal2", 3337.0, 644.0]]
+sources.VDD = [["TopMetal2", 1000.0, 1408.0], ["TopMetal2", 105.0, 675.0], ["TopMetal2", 105.0, 917.0], ["TopMetal2", 1801.0, 1408.0], ["TopMetal2", 3337.0, 676.0]]
+sources.VSS = [["TopMetal2", 105.0, 595.0], ["TopMetal2", 1080.0, 1408.0], ["TopMetal2", 1641.0, 1408.0], ["TopMetal2", 3337.0, 596.0], ["TopMetal2", 3337.0, 917.0]]
+sources.IOVDD = [["TopMetal2", 105.0, 756.0], ["TopMetal2", 1160.0, 105.0], ["TopMetal2", 1480.0, 1408.0], ["TopMetal2", 2121.0, 105.0], ["TopMetal2", 3337.0, 836.0]]
+sources.IOVSS = [["TopMetal2", 105.0, 837.0], ["TopMetal2", 1241.0, 105.0], ["TopMetal2", 1961.0, 1408.0], ["TopMetal2", 3082.0, 105.0], ["TopMetal2", 3337.0, 756.0]]
