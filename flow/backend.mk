@@ -11,22 +11,31 @@ TIMING_VIEWS := slow typ fast
 CTS_DIR := $(BACKEND_BUILD)/cts
 GROUTE_DIR := $(BACKEND_BUILD)/groute
 DROUTE_DIR := $(BACKEND_BUILD)/droute
+ECO_DIR := $(BACKEND_BUILD)/eco
 FINAL_DIR := $(BACKEND_BUILD)/final
 
-.PHONY: cts groute droute final
+.PHONY: cts groute droute eco final
 
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
+eco: $(ECO_DIR)/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+
+# The tree and the functional repair, then hold in the bist and capture modes one session each.
+MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) $(4) \
+	$(OPENROAD) flow/mode_hold.tcl > $(@D)/hold_$(1).log 2>&1 || { tail -20 $(@D)/hold_$(1).log; exit 1; }
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(PLACED_DB)) $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@head -9 $(@D)/timing.txt
+	$(call MODE_HOLD,bist,$(@D)/cts_func.odb,$(@D)/cts_bist.odb)
+	$(call MODE_HOLD,capture,$(@D)/cts_bist.odb,$@)
+	@cat $(@D)/bist_after.txt $(@D)/capture_after.txt | grep -E '^(mode|hold_wns)'
 
 # GLOBAL ROUTE
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
@@ -48,15 +57,31 @@ $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 	@grep 'DRT-0199' $(@D)/droute.log | tail -1
 	@head -9 $(@D)/timing.txt
 
+# ECO ON EXTRACTED PARASITICS
+# Functional repair, then hold in bist and capture one session each, then routing again.
+$(ECO_DIR)/inputs.sha256: $(DROUTE_DIR)/droute.odb FORCE
+	$(call stamp,$< $(DROUTE_DIR)/droute.spef flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(SDC_DIR)/bist.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc,THREADS=$(BACKEND_THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_func.odb SPEF_FILE=$(DROUTE_DIR)/droute.spef $(call BACKEND_RUN,$(DROUTE_DIR)/droute.odb) \
+		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/func_after.txt
+	$(call MODE_HOLD,bist,$(@D)/eco_func.odb,$(@D)/eco_bist.odb,SPEF_FILE=$(DROUTE_DIR)/droute.spef)
+	$(call MODE_HOLD,capture,$(@D)/eco_bist.odb,$(@D)/eco_modes.odb,SPEF_FILE=$(DROUTE_DIR)/droute.spef)
+	$(call BACKEND_RUN,$(@D)/eco_modes.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep 'DRT-0199' $(@D)/route.log | tail -1
+	@head -9 $(@D)/timing.txt
+
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.
-$(FINAL_DIR)/inputs.sha256: $(DROUTE_DIR)/droute.odb FORCE
-	$(call stamp,$< $(DROUTE_DIR)/droute.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$< $(ECO_DIR)/eco.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(FINAL_DIR)/pcr_core.gds: $(FINAL_DIR)/inputs.sha256
-	VIEW=layout $(call BACKEND_RUN,$(DROUTE_DIR)/droute.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \
+	VIEW=layout $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \
 		|| { tail -20 $(@D)/layout.log; exit 1; }
 
 $(FINAL_DIR)/pcr_core_%.lib: $(FINAL_DIR)/inputs.sha256
-	VIEW=$* SPEF_FILE=$(DROUTE_DIR)/droute.spef $(call BACKEND_RUN,$(DROUTE_DIR)/droute.odb) \
+	VIEW=$* SPEF_FILE=$(ECO_DIR)/eco.spef $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) \
 		$(OPENROAD) flow/final.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }

@@ -24,6 +24,64 @@ foreach inst [$block getInsts] {
   }
 }
 
+# TEST CLOCK MUX INPUTS
+# In test mode clk_core reaches every domain through its clock mux and that domain's own tree. Taken
+# from a leaf of the clk_core tree, those domains ran 2 ns behind clk_core's registers, so the
+# mux inputs are taken off before the tree is built and fed from the port by a buffered wire after.
+set core_port_net [[$block findBTerm clk_core] getNet]
+set test_mux_pins {}
+foreach iterm [$core_port_net getITerms] {
+  if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_2"} {
+    lappend test_mux_pins $iterm
+  }
+}
+foreach iterm $test_mux_pins {
+  $iterm disconnect
+}
+
+# CLOCK INVERTERS
+# Falling-edge registers hang on one small inverter per domain, which the tree builder takes as a
+# sink and never buffers (18 loads at 0.9 ns of slew on the SPI clock). Each gets a larger copy for
+# every six of its loads, placed among them.
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set micron [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] ni {CLK GATE_N}} { set loads {}; break }
+    lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  $inst swapMaster $inverter_master
+  set loads [lsort -real -index 0 $loads]
+  set input [[$inst findITerm A] getNet]
+  for {set first 6} {$first < [llength $loads]} {incr first 6} {
+    set group [lrange $loads $first [expr {$first + 5}]]
+    set copy [odb::dbInst_create $block $inverter_master [$inst getName]_copy_$first]
+    set net [odb::dbNet_create $block [$inst getName]_copy_$first]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      set iterm [lindex $load 1]
+      lassign [$iterm getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so clusters have at most 8 sinks. Trunks
 # buffered every 100 um took four or five sg13g2_buf_16 a branch, which only added latency, so
@@ -148,6 +206,12 @@ dict for {key iterms} $macro_pins {
 }
 close $report
 
+foreach iterm $test_mux_pins {
+  $iterm connect $core_port_net
+}
+
+source [file dirname [info script]]/sm_lag.tcl
+
 # LEGALIZATION
 global_connect
 detailed_placement
@@ -187,15 +251,7 @@ check_placement
 
 # TIMING REPORT
 estimate_parasitics -placement
-set handle [open $out/timing.txt w]
-puts $handle "propagated clocks, parasitics estimated from placement, SDC $::env(SDC_FILE)"
-foreach corner {slow fast} {
-  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
-  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
-  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
-  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
-}
-close $handle
+report_corners $out/timing.txt "propagated clocks, parasitics estimated from placement, SDC $::env(SDC_FILE)"
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner >> $out/timing.txt
   report_clock_latency -scenes $corner > $out/latency_$corner.txt
@@ -206,4 +262,4 @@ report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 report_cell_usage -verbose -file $out/cell_usage.txt
 
-write_db $out/cts.odb
+write_db $out/cts_func.odb

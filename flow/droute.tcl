@@ -30,15 +30,7 @@ set_propagated_clock [all_clocks]
 read_spef $out/droute.spef
 # The forwarded sm_clk outputs are left out of hold here, as in the tree stage.
 set_false_path -hold -to [get_ports {sm_data* sm_valid}]
-set handle [open $out/timing.txt w]
-puts $handle "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"
-foreach corner {slow fast} {
-  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
-  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
-  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
-  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
-}
-close $handle
+report_corners $out/timing.txt "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/paths.txt

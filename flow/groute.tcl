@@ -27,6 +27,21 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
   error $message
 }
 
+# REPAIR
+# Setup and hold are repaired again on global-route parasitics, since the tree's wires only now
+# have their lengths. The sm_clk outputs are left out of hold, as in the tree stage.
+set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+estimate_parasitics -global_routing
+report_corners $out/timing_before_repair.txt "propagated clocks, parasitics estimated from global routing, before repair"
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.03
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5
 global_connect
@@ -34,18 +49,8 @@ check_placement
 check_antennas -report_file $out/antennas.txt
 
 # TIMING REPORT
-# The forwarded sm_clk outputs are left out of hold here, as in the tree stage.
-set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 estimate_parasitics -global_routing
-set handle [open $out/timing.txt w]
-puts $handle "propagated clocks, parasitics estimated from global routing, SDC $::env(SDC_FILE)"
-foreach corner {slow fast} {
-  puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
-  puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
-  puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
-  puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
-}
-close $handle
+report_corners $out/timing.txt "propagated clocks, parasitics estimated from global routing, SDC $::env(SDC_FILE)"
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min_max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $out/paths.txt

@@ -13,3 +13,16 @@ foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
     read_liberty -corner $corner $sram_dir/lib/${macro}_$macros.lib
   }
 }
+
+# REPORT
+proc report_corners {file title} {
+  set handle [open $file w]
+  puts $handle $title
+  foreach corner {slow fast} {
+    puts $handle [format "setup_wns_%s_ns %.3f" $corner [sta::worst_slack -max -scene $corner]]
+    puts $handle [format "setup_tns_%s_ns %.3f" $corner [sta::total_negative_slack -max -scene $corner]]
+    puts $handle [format "hold_wns_%s_ns %.3f" $corner [sta::worst_slack -min -scene $corner]]
+    puts $handle [format "hold_tns_%s_ns %.3f" $corner [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $handle
+}

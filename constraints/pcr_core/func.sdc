@@ -8,7 +8,19 @@ set_case_analysis 0 [get_pins u_clock_reset/u_sm_clk_mux/u_cell/S]
 source [file dirname [info script]]/mission.sdc
 
 # SLOT-METRIC CLOCK
-create_generated_clock -name sm_clk -source [get_ports sm_refclk] -divide_by 1 [get_ports sm_clk]
+# sm_clk leaves through a mux whose select is the slot-metric clock and whose data input is the
+# enable register. Traced from sm_refclk alone, the clock's latency ran through that register's
+# clock-to-output, 2 ns late, so once the tree exists the mux output carries a combinational clock
+# of the select only. Two generated clocks on one path stop the tree builder, hence the order.
+set forward_mux u_metric_tx/u_ddr_out/u_clock_mux
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name sm_clk_forward -combinational -source [get_pins $forward_mux/S] \
+    -master_clock sm_refclk [get_pins $forward_mux/X]
+  create_generated_clock -name sm_clk -source [get_pins $forward_mux/X] -master_clock sm_clk_forward \
+    -divide_by 1 [get_ports sm_clk]
+} else {
+  create_generated_clock -name sm_clk -source [get_ports sm_refclk] -divide_by 1 [get_ports sm_clk]
+}
 
 # SLOT-METRIC CROSSINGS
 # Record FIFO pointers and the BIST hold request; bounded like the other crossings.

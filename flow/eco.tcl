@@ -1,0 +1,33 @@
+source [file dirname [info script]]/two_corners.tcl
+
+# FUNCTIONAL REPAIR ON EXTRACTED PARASITICS
+# Repair before routing works from estimates, which missed hold by 0.4 to 0.8 ns once extracted.
+# This session repairs the functional mode on the routed block's parasitics, the test modes follow
+# one session each, and the last session routes the changed block again.
+read_db $::env(INPUT_DB)
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF_FILE)
+}
+# The forwarded sm_clk outputs are balanced by the lag line and judged one corner at a time.
+set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+
+report_corners $out/func_before.txt "func on extracted parasitics, before repair"
+report_checks -path_delay min_max -group_path_count 10 -format end >> $out/func_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
+
+remove_fillers
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 0.03
+global_connect
+detailed_placement
+check_placement
+
+report_corners $out/func_after.txt "func after repair, new nets without parasitics"
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,33 @@
+source [file dirname [info script]]/two_corners.tcl
+
+# HOLD IN A TEST MODE
+# The flow repairs in func with both corners loaded. In bist and capture mode clk_core reaches every
+# domain through the clock muxes, which adds hold paths between the domains' trees, so each of those
+# modes is then repaired in a session of its own, as sign-off times it.
+set mode $::env(MODE)
+read_db $::env(INPUT_DB)
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_sdc constraints/pcr_core/$mode.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF_FILE)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF_FILE)
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+report_corners $out/${mode}_before.txt "mode $mode before hold repair"
+report_checks -path_delay min -group_path_count 10 -format end >> $out/${mode}_before.txt
+repair_timing -hold -hold_margin 0.03
+global_connect
+detailed_placement
+check_placement
+if {![info exists ::env(SPEF_FILE)]} {
+  estimate_parasitics -placement
+}
+report_corners $out/${mode}_after.txt "mode $mode after hold repair"
+report_checks -path_delay min -group_path_count 10 -format end >> $out/${mode}_after.txt
+write_db $::env(OUTPUT_DB)
