@@ -216,12 +216,21 @@ proc unannotated {} {
   set report [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $report -> count]} { fail "no parasitic annotation report" }
   set inside 0
+  set outside 0
   set section ""
   foreach line [split $report \n] {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} { set section [expr {$partial eq "" ? "none" : "partial"}]; continue }
-    if {$section eq "none" && [string match { u_core/*} $line]} { incr inside }
+    if {$section ne "none" || [string trim $line] eq ""} continue
+    set name [string trim $line]
+    if {[string match u_core/* $name]} { incr inside; continue }
+
+    # A chip pin and its pad's own terminal are one point, with no wire to extract.
+    if {[llength [get_ports -quiet $name]] > 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} continue
+    incr outside
   }
-  return [list $inside [expr {$count - $inside}]]
+  return [list $inside $outside]
 }
 
 # CORE STATEMENTS IN THE FLAT RUN
@@ -272,9 +281,10 @@ proc replay_statement {command kept} {
 
 proc port_slack {port side} {
   set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  # one path for each group, so the worst is taken over the groups
   set paths [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} { return none }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
+  return [format %.3f [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]]
 }
 
 # COMPARISON
@@ -314,6 +324,7 @@ if {$step eq "compare"} {
   set run_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corners}]
   set failures {}
   set lines {}
+  set port_lines {}
   if {$::env(CHIP_SPEF) eq ""} {
     lappend lines "ESTIMATE: the chip netlist $::env(CHIP_NETLIST) has no SPEF, so the chip's own wires carry no parasitics"
   }
@@ -334,6 +345,23 @@ if {$step eq "compare"} {
         lappend failures "$mode $corner: $outside chip drivers without parasitics"
       }
 
+      # worst slack of each port group at each level
+      foreach group {ev0 ev1 sm} {
+        set row [format "%-8s %-5s %-4s" $mode $corner $group]
+        foreach side {max min} {
+          foreach level {flat core chip} {
+            set worst none
+            dict for {port sides} [dict get [set $level] port] {
+              if {![string match ${group}_* $port]} continue
+              set slack [dict get $sides $side]
+              if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} { set worst $slack }
+            }
+            append row [format " %8s" $worst]
+          }
+        }
+        lappend port_lines $row
+      }
+
       set comparisons [list core optimistic $core_tolerance]
       if {$mode in $view_modes} { lappend comparisons chip two-sided $view_tolerance }
       foreach {level rule tolerance} $comparisons {
@@ -352,6 +380,9 @@ if {$step eq "compare"} {
       }
     }
   }
+  lappend lines "" "worst port slack (ns), setup then hold, flat, core alone and chip with the core's view"
+  lappend lines [format "%-8s %-5s %-4s %8s %8s %8s %8s %8s %8s" mode corner port flat core chip flat core chip]
+  lappend lines {*}$port_lines
   set file [open [file join $out summary.txt] w]
   foreach line [concat $lines [lmap failure $failures {string cat "FLAT FAIL " $failure}]] {
     puts $line
