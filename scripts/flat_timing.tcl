@@ -242,7 +242,7 @@ proc replay_core_sdc {file} {
   set ::replayed {}
   set ::skipped 0
   set kept {set_case_analysis set_max_delay set_min_delay set_false_path set_multicycle_path set_clock_groups set_disable_timing}
-  set renamed [concat $kept {get_pins get_ports get_cells source create_clock create_generated_clock set_input_delay
+  set renamed [concat $kept {get_pins get_ports all_inputs all_outputs get_cells source create_clock create_generated_clock set_input_delay
     set_output_delay set_load set_driving_cell set_timing_derate set_clock_uncertainty set_max_fanout set_propagated_clock}]
   foreach command $renamed { rename ::$command ::flat_$command }
   foreach command $renamed {
@@ -261,7 +261,7 @@ proc replay_statement {command kept} {
   switch $command {
     get_pins { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_pins]] }
     get_cells { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_cells]] }
-    get_ports { return [list PORT $args] }
+    get_ports - all_inputs - all_outputs { return [list PORT $args] }
     source {
       # The signoff helpers only place port budgets, which the chip's SDC replaces.
       if {[string match /opt/signoff/* [lindex $args 0]]} {
