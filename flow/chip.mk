@@ -22,7 +22,7 @@ chip-abstract: $(CORE_LEF)
 chip-floorplan: $(CHIP_BUILD)/floorplan/pcr_chip.odb
 chip-pdn: $(CHIP_BUILD)/pdn/pcr_chip.odb
 chip-route: $(CHIP_BUILD)/route/pcr_chip.odb
-chip-final: $(CHIP_BUILD)/final/pcr_chip.gds
+chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/views/bondpad_70x70.lib
 chip-picture: $(CHIP_BUILD)/final/pcr_chip.png
 chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
 
@@ -87,6 +87,11 @@ $(CHIP_BUILD)/final/pcr_chip.gds: $(CHIP_BUILD)/final/gds_inputs.sha256
 		-rd merged=$(@D)/pcr_chip_merged.gds -rd out=$@ -rd report_file=$(@D)/density.txt > $(@D)/gds.log 2>&1 \
 		|| { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/density.txt
+
+# Liberty and model of the bond pad, which sign-off reads for every macro.
+$(CHIP_BUILD)/views/bondpad_70x70.lib: $(PLATFORM_DIR)/lef/bondpad_70x70.lef flow/chip_bondpad.py
+	@mkdir -p $(@D)
+	python3 flow/chip_bondpad.py $< $(@D)
 
 $(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200

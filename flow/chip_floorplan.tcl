@@ -124,6 +124,23 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset "5.0 -70.0"
 remove_io_rows
 
+# The bond pad's pin runs from Metal2 to TopMetal2. Signal ports take its Metal5 shape, since no signal may
+# stand above Metal5, and the supplies keep TopMetal2, where they are fed.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $metal5 {*}$corners
+        $bpin setPlacementStatus FIRM
+    }
+}
+
 # CORE BLOCK
 # The rows snap to the site grid, so the block is placed by its own outline rather than by the rows.
 set core_inst [[ord::get_db_block] findInst u_core]

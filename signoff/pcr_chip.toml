@@ -43,7 +43,8 @@ sdc = ["constraints/pcr_chip/capture.sdc"]
 # MACROS
 [[macro]]
 name = "pcr_core"
-lef = "build/pcr_core/final/pcr_core.lef"
+# The chip is laid out with the core's abstract whose obstruction is clipped to the outline on the pins' layers.
+lef = "build/pcr_chip/core/pcr_core.lef"
 gds = "build/pcr_core/final/pcr_core.gds"
 lib = { slow = "build/pcr_core/final/pcr_core_slow.lib", typical = "build/pcr_core/final/pcr_core_typ.lib", fast = "build/pcr_core/final/pcr_core_fast.lib" }
 
@@ -59,6 +60,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+# Pin-only views written from the LEF by the chip flow.
+lib = "build/pcr_chip/views/bondpad_70x70.lib"
+model = ["build/pcr_chip/views/bondpad_70x70.v"]
 
 # PAD OUTPUTS
 [[timing.macro_pin]]

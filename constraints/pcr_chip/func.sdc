@@ -46,6 +46,15 @@ set_output_delay -clock sm_clk -min -1.0 $sm_outputs
 set_output_delay -clock sm_clk -clock_fall -max 4.0 -add_delay $sm_outputs
 set_output_delay -clock sm_clk -clock_fall -min -1.0 -add_delay $sm_outputs
 
+# SCAN ENTRIES
+# The timing view of pcr_core gives ev0_data[4] to ev0_data[7] setup and hold arcs to clk_core, which are the
+# entries of the scan chains. With scan_en held low they carry no data in this mode, so they are bounded like
+# a crossing and not held.
+set scan_entries [get_ports {ev0_data[4] ev0_data[5] ev0_data[6] ev0_data[7]}]
+set_max_delay -ignore_clock_latency 10.0 -from $scan_entries -to [get_clocks clk_core]
+# Scan entries, idle with scan_en low: no capture edge to hold against in this mode.
+set_false_path -hold -from $scan_entries -to [get_clocks clk_core]
+
 # SPI
 # Mode 0: the master drives on the falling edge of spi_sclk and samples on the rising edge.
 set_input_delay -clock spi_sclk -clock_fall -max 35.0 [get_ports {spi_mosi spi_cs_n}]
