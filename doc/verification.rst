@@ -396,25 +396,29 @@ Final-netlist simulations
 -------------------------
 
 Two simulations run on the routed ``pcr_core`` in ``build/pcr_core/final``
-with the kit's cell models in Verilator, and each has a bad case that must
-fail. Both compile a copy of the kit's cell models in which every flop takes
-its inputs in place of the ``delayed_*`` nets of the timing checks and has
-0.1 ns from clock to Q. Verilator never changes a flop's output through those
-nets, and with zero delay a flop behind a clock gate takes the bit that its
-neighbour launched on the same edge.
+with the kit's cell and SRAM models, and each has a bad case that must fail.
+Both compile a copy of the kit's cell models in which flops and latches have
+0.1 ns from clock to Q. With zero delay, flops behind clock gates took the bit
+that their neighbour launched on the same edge in the scan run, and BIST
+failed on the three FIFO macros, whose port B is clocked through the
+slot-metric clock mux.
 
 The scan run checks the chains of ``pcr_core.odb`` with
 ``scripts/check_scan.tcl``, which also writes each chain's shift cycles. A
 netlist written from the same database, with its clock tree, repair and hold
 buffers, antenna diodes and fill, then shifts a random pattern through all
-eight chains at the 40 ns test clock, and every bit must arrive after exactly
-its chain's shift cycles. The bad case skips the middle flop of chain 3 in a
-copy of the database, found by walking the chain through its buffers.
+eight chains at the 40 ns test clock in Verilator, and every bit must arrive
+after exactly its chain's shift cycles. Its model copy also drives each flop
+from its inputs in place of the ``delayed_*`` nets of the timing checks,
+because Verilator never changes a flop's output through those nets. The bad
+case skips the middle flop of chain 3 in a copy of the database, found by
+walking the chain through its buffers.
 
-The BIST run drives ``pcr_core.v`` on the kit's SRAM models with ``bist_mode``
-high through ``rst_n`` and every source clock at its ``func`` period. It
-counts ``clk_core`` rising edges from the release of ``rst_n`` to the edge
-that raises a result pin and requires:
+The BIST run drives ``pcr_core.v`` in Icarus Verilog, so an unknown value on
+a pin fails it too. ``bist_mode`` is high through ``rst_n``, and every source
+clock runs at its ``func`` period. The testbench counts ``clk_core`` rising
+edges from the release of ``rst_n`` to the edge that raises a result pin and
+requires:
 
 - ``bist_pass`` at 12,000 cycles at most, with ``bist_fail`` low,
 - the slot-metric pins at 0 from 200 ns after the release,
@@ -425,21 +429,21 @@ The bad case replaces the kit's table model with the testbench's own and runs
 with ``+bist_fault``. Commands are given from the repository root, and the
 build products go to ``build/scan_final`` and ``build/bist_gate``.
 
-============================================================ ========================================= ========
+============================================================ ========================================= ==============
 command                                                      result on the current final database      run time
-============================================================ ========================================= ========
-``make -f tests/scan/scan.mk scan-final``                    8 chains of 949 to 950 flops, 948 to 950  4.5 min
+============================================================ ========================================= ==============
+``make -f tests/scan/scan.mk scan-final``                    8 chains of 949 to 950 flops, 948 to 950  4.5 to 5.1 min
                                                              shift cycles, 8 lockups, all bits arrive
 ``make -f tests/scan/scan.mk scan-final-bad-broken``         fails, chain 3 arrives after 948 cycles   5.1 min
                                                              instead of 949
 ``make -f tests/scan/scan.mk check-scan-final-bad-broken``   fails, 475 scan flops on no chain         4 s
-``make -C tests/bist bist-gate``                             passes in 10,251 cycles, ``BIST_CYCLES``  5.0 min
+``make -C tests/bist bist-gate``                             passes in 10,251 cycles, ``BIST_CYCLES``  21 s
                                                              reads 10,247
-``make -C tests/bist bist-gate-bad-fault``                   fails, ``bist_fail`` and ``BIST_STATUS``  5.0 min
+``make -C tests/bist bist-gate-bad-fault``                   fails, ``bist_fail`` and ``BIST_STATUS``  27 s
                                                              at ``0x0102``
-============================================================ ========================================= ========
+============================================================ ========================================= ==============
 
-Run times were measured on 4 threads and are mostly the Verilator build of
-the netlist (about 4 minutes). The simulations themselves take 5 s for the
-scan shift and 46 s for BIST. Both runs use functional models without delays,
-so they show the routed netlist's connections and logic but not its timing.
+Run times were measured with at most 4 threads while other jobs ran on the
+machine. The scan run spends about 4 minutes in the Verilator build of the
+netlist and 5 s shifting. Both runs use functional models without timing, so
+they show the routed netlist's connections and logic but not its timing.
