@@ -400,7 +400,7 @@ clock         source                  ``func``    ``bist``           ``shift``, 
 All source clocks are mutually asynchronous. Each domain clock passes a
 static clock mux that selects ``clk_core`` while ``test_mode`` is 1.
 
-``bist_mode`` is sampled when the core domain leaves reset after ``rst_n``
+``bist_mode`` is sampled when the register file leaves reset after ``rst_n``
 and held until the next ``rst_n``, so it never changes a clock in mid-traffic.
 The sampled value selects the slot-metric clock, ``sm_refclk`` in ``func`` and
 ``clk_core`` in ``bist``. The slot-metric domain leaves reset 4 slot-metric
@@ -416,6 +416,10 @@ Resets
 
 ``rst_n`` is synchronized into each domain (asynchronous assertion,
 synchronous release after two edges) and bypassed while ``test_mode`` is 1.
+The SPI shift logic is the exception. It is held in reset directly by
+``rst_n`` and by ``spi_cs_n`` high, because ``spi_sclk`` runs only inside a
+frame. A frame that is in progress when ``rst_n`` rises is lost, since its
+bit counter starts from zero in mid-frame and never reaches bit 31.
 The soft-reset bits (``SOFT_RESET``) each reset one domain alone and hold it
 while set. The register file itself is reset only by ``rst_n``. No port
 accepts a transfer while the logic behind it is in reset.
