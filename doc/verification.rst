@@ -447,3 +447,125 @@ Run times were measured with at most 4 threads while other jobs ran on the
 machine. The scan run spends about 4 minutes in the Verilator build of the
 netlist and 5 s shifting. Both runs use functional models without timing, so
 they show the routed netlist's connections and logic but not its timing.
+
+Flat timing and electromigration
+--------------------------------
+
+Two checks of our own look across the partition's boundary. Flat timing
+(``scripts/flat_timing.tcl``) reads ``pcr_chip`` with ``u_core`` as an
+instance of the routed core's netlist, the core's SPEF under ``u_core`` and the
+chip's SPEF at the top, and times every mode with the chip's SDC at the slow
+and the fast corner, one OpenSTA session each. The pads' Liberty is taken at
+the core's supply and temperature. A net that crosses a core pin lies in both
+SPEF files, and ``read_spef -path`` annotates only its inside part, so each of
+the 45 such nets is written again as one top-level net from both parts. The
+chip's SDC names none of the core's clock crossings, nor the mux select that
+the sampled ``bist_mode`` holds, so the core's SDC of the mode is read again
+for its case values on inner pins and its exceptions between clocks (17
+statements in ``func``). Statements at the core's ports are left to the
+chip's SDC.
+
+At the event ports (``ev0_*``, ``ev1_*``) and the slot-metric ports (``sm_*``)
+each port's worst setup and hold slack is compared with two runs of one level:
+
+- the core alone with its own SDC, netlist and SPEF, which must not have more
+  than 50 ps more slack than the flat run. Its port budget is one window over
+  all edges and both corners, so it may be pessimistic by up to 2.3 ns, and
+  only optimism is an error,
+- the chip with the core's Liberty view, which must agree with the flat run
+  within 150 ps. The views are written from the ``func`` SDC, so this is done
+  in ``func`` only.
+
+The check also fails when a session leaves no result, when the flat run has
+drivers inside ``u_core`` without parasitics that the core's own run has, or,
+given a chip SPEF, when a chip net other than a pin's own lacks parasitics.
+
+Electromigration (``scripts/check_em.py``) takes the currents that the
+sign-off's ir check writes for every supply net (``ir/NET.current.csv``, in
+amperes) and the supply wires and vias of the database. Each stripe segment is
+divided by the width of the shape it runs in, and each via array by its number
+of cuts, and both are held to ``DCCURRENTDENSITY AVERAGE`` of the technology
+LEF (mA per um or per cut). Segments that join a cell's pin to its rail and
+segments inside an instance's own pin are counted but not judged, and a
+segment on no supply shape fails the check.
+
+========================= ==================================================== ========
+command                   result                                               run time
+========================= ==================================================== ========
+``make flat-timing``      fails, see below                                     1.3 min
+``make flat-timing-bad``  fails as it must: the core timed to the pins' window 15 s
+                          of 1.0 to 4.5 ns has 1.04 to 1.27 ns more hold slack
+                          at 16 event bits than the flat run
+``make em-core``          passes, worst Metal1 at 0.235 of its limit           25 s
+``make em-bad``           fails as it must: the core's currents times five     25 s
+                          reach 1.18 on Metal1
+``make em-chip``          not run yet, the chip's ir check could not run
+========================= ==================================================== ========
+
+The flat figures below come from the routed chip netlist and SPEF in
+``build/pcr_chip/final`` as they stood at 18:11, given as
+``FLAT_CHIP_NETLIST`` and ``FLAT_CHIP_SPEF``. The default, the chip's
+synthesis netlist without SPEF, is an estimate. It gives every WNS and port
+slack within 40 ps of these.
+
+======= ====== ========= ========= ======== =========
+mode    corner setup WNS setup TNS hold WNS hold TNS
+======= ====== ========= ========= ======== =========
+func    slow   -0.597    -7.039    -5.185   -72.642
+bist    slow   -0.597    -7.039    -2.518   -211.373
+shift   slow   -4.323    -16.732   -4.293   -285.961
+capture slow   -4.323    -16.732   -4.293   -285.964
+func    fast   0.000     0.000     -3.483   -58.059
+bist    fast   0.000     0.000     -1.197   -126.378
+shift   fast   0.000     0.000     -1.996   -164.355
+capture fast   0.000     0.000     -1.996   -164.357
+======= ====== ========= ========= ======== =========
+
+Worst slack of each port group in ns, flat, core alone and chip with the
+core's view:
+
+======= ====== ===== ====== ====== ====== ====== ====== ======
+mode    corner ports setup  setup  setup  hold   hold   hold
+                     flat   core   chip   flat   core   chip
+======= ====== ===== ====== ====== ====== ====== ====== ======
+func    slow   ev0   0.599  0.764  0.947  0.593  0.653  0.931
+func    slow   ev1   0.052  -0.000 0.381  1.000  1.060  1.307
+func    slow   sm    1.100  1.455  -4.145 -5.185 -1.949 4.851
+func    fast   ev0   2.936  2.752  3.052  0.364  0.097  0.500
+func    fast   sm    3.302  2.960  1.066  -3.483 -1.816 1.281
+shift   slow   ev0   10.220 6.079  29.465 -2.292 1.557  -1.687
+shift   slow   sm    -4.323 5.971  none   6.964  -0.816 none
+======= ====== ===== ====== ====== ====== ====== ====== ======
+
+What the comparison shows:
+
+- At the event ports in ``func`` the core alone has 0.05 to 0.17 ns more setup
+  slack and 0.06 to 0.08 ns more hold slack than the flat run on most bits at
+  the slow corner. The largest setup differences are on ``ev0_data[4]`` to
+  ``ev0_data[7]``, whose nets inside the core carry 0.12 to 0.29 pF, while
+  the budgets were derived with 10 to 50 fF behind the input pads.
+- At the slot-metric ports the flat hold slack is 3.2 ns (slow) and 1.7 ns
+  (fast) below the core's own. The chip's SDC defines ``sm_clk`` from
+  ``sm_refclk`` alone, and the flat run takes its latency through the
+  enable register of ``u_metric_tx``.
+- The core's views have no arc from ``sm_refclk`` to ``sm_clk`` (OpenSTA
+  warns that the generated clock has no path from its master), so the chip
+  with the views is 2.2 to 10.1 ns off the flat run at the slot-metric ports,
+  and 0.15 to 0.36 ns optimistic at the event ports.
+- In ``shift`` and ``capture`` the core's port budgets count from the mean
+  clock arrival inside the core, and the chip's tester budgets from its pins.
+  The flat run has -2.29 ns of hold at the event inputs and -4.32 ns of setup
+  at the slot-metric outputs at the slow corner, where the core alone passes.
+
+For the core, the ir check feeds each supply over its TopMetal1 pins as ideal
+sources, so TopMetal1 and Metal5 carry almost no current along their length
+in this run. Their limits are met by the chip's run alone.
+
+==================== ====== ============== ==========================
+layer                limit  worst of limit worst current
+==================== ====== ============== ==========================
+Metal1               1      0.235          0.104 mA in a 0.44 um rail
+Via1 to Via4         0.4    0.017          0.068 mA in 10 cuts
+TopVia1              1.4    0.012          0.068 mA in 4 cuts
+Metal5, TopMetal1    2, 15  below 0.0001
+==================== ====== ============== ==========================
