@@ -175,3 +175,46 @@ check-floorplan-bad: $(CASES)/floorplan_bad.odb
 # A synthesis report whose cells would need a taller core than the outline's 52%.
 check-floorplan-bad-utilization: $(PLACED)
 	ODB=$(PLACED) SYNTH_CELLS=tests/cases/synth_cells_oversized.txt $(OPENROAD) tests/flow/check_floorplan.tcl
+
+# SIGN-OFF OF BOTH LEVELS
+# Both levels from the committed files to GDS, the sign-off command on each, and our own scripts.
+# Every step runs even after a failure of another, and make still fails if any did.
+SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing em
+.PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
+
+signoff:
+	$(MAKE) final
+	$(MAKE) chip-final
+	$(MAKE) --keep-going signoff-core signoff-chip signoff-own handoff
+
+signoff-core:
+	$(SIGNOFF) signoff/pcr_core.toml --out build/signoff/pcr_core
+
+signoff-chip:
+	$(SIGNOFF) signoff/pcr_chip.toml --out build/signoff/pcr_chip
+
+signoff-own: $(SIGNOFF_OWN:%=own-%)
+
+own-ci-flow: ci-flow
+own-check-padmap: check-padmap
+own-flat-timing: flat-timing
+own-em: em
+own-scan-final:
+	$(MAKE) -f tests/scan/scan.mk scan-final
+own-bist-gate:
+	$(MAKE) -C tests/bist bist-gate
+own-xreset:
+	$(MAKE) -C tests/xreset check
+
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, timing views, netlist, parasitics and constraints, in one folder a level.
+HANDOFF := build/handoff
+CORE_FINAL := $(BUILD)/final
+handoff:
+	@mkdir -p $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
+	cp $(CORE_FINAL)/pcr_core.gds $(CORE_FINAL)/pcr_core.lef $(CORE_FINAL)/pcr_core.v $(CORE_FINAL)/pcr_core_*.lib $(HANDOFF)/pcr_core/
+	cp $(ECO_DIR)/eco.spef $(HANDOFF)/pcr_core/pcr_core.spef
+	cp $(SDC_DIR)/*.sdc $(HANDOFF)/pcr_core/
+	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(HANDOFF)/pcr_chip/
+	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/
+	@ls -l $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
