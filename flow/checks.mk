@@ -10,7 +10,7 @@ CHECK_JOBS := 4
 # Once it is: make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/final/pcr_chip.v FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
-FLAT_CORE_SPEF ?= build/fixchain/droute/droute.spef
+FLAT_CORE_SPEF ?= build/pcr_core/eco/eco.spef
 FLAT_CORE_VIEWS ?= build/pcr_core/final
 FLAT_CHIP_NETLIST ?= build/pcr_chip/synth/pcr_chip.v
 FLAT_CHIP_SPEF ?=
@@ -42,34 +42,37 @@ flat-timing-bad:
 		|| { tail -20 $(CHECKS_BUILD)/flat_bad.log; echo "flat-timing-bad: failed, but not by the missing pad skew"; exit 1; }
 
 # ELECTROMIGRATION
-# The currents are the drop analysis' of the sign-off's ir check, run into a folder of its own.
+# The currents are the drop analysis' of the sign-off's ir check, run into a folder of each level's own.
+# They are run again only when missing or older than the database. The databases are no prerequisites,
+# so that these targets never rebuild a layout.
 EM_DIR ?= $(CHECKS_BUILD)/em
 EM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-EM_CORE_DB ?= build/pcr_core/final/pcr_core.odb
-EM_CHIP_DB ?= build/pcr_chip/final/pcr_chip.odb
-EM_CORE_CURRENTS ?= build/signoff/checks_em_core/ir
-EM_CHIP_CURRENTS ?= build/signoff/checks_em_chip/ir
-CHECK_EM = python3 scripts/check_em.py --lef $(EM_LEF) --out $(EM_DIR)
+EM_DB_core ?= build/pcr_core/final/pcr_core.odb
+EM_DB_chip ?= build/pcr_chip/final/pcr_chip.odb
+EM_RUN_core ?= build/signoff/checks_em_core
+EM_RUN_chip ?= build/signoff/checks_em_chip
+# The ir check leaves out the pads' own supplies, which feed no logic cell or macro.
+EM_WITHOUT_chip := --without IOVDD IOVSS
+EM_CURRENTS = test $(EM_RUN_$(1))/ir/VDD.current.csv -nt $(EM_DB_$(1)) \
+	|| signoff run -j $(CHECK_JOBS) signoff/pcr_$(1).toml --only ir --out $(EM_RUN_$(1))
+CHECK_EM = python3 scripts/check_em.py --lef $(EM_LEF) --out $(EM_DIR) --db $(EM_DB_$(1)) $(EM_WITHOUT_$(1))
 
 em: em-core em-chip
 
-em-core: $(EM_CORE_CURRENTS)/VDD.current.csv
-	$(CHECK_EM) --db $(EM_CORE_DB) --currents $(EM_CORE_CURRENTS) --name pcr_core
+em-core em-chip: em-%:
+	$(call EM_CURRENTS,$*)
+	$(call CHECK_EM,$*) --currents $(EM_RUN_$*)/ir --name pcr_$*
 
-em-chip: $(EM_CHIP_CURRENTS)/VDD.current.csv
-	$(CHECK_EM) --db $(EM_CHIP_DB) --currents $(EM_CHIP_CURRENTS) --name pcr_chip
-
-build/signoff/checks_em_core/ir/VDD.current.csv: $(EM_CORE_DB)
-	signoff run -j $(CHECK_JOBS) signoff/pcr_core.toml --only ir --out build/signoff/checks_em_core
-
-build/signoff/checks_em_chip/ir/VDD.current.csv: $(EM_CHIP_DB)
-	signoff run -j $(CHECK_JOBS) signoff/pcr_chip.toml --only ir --out build/signoff/checks_em_chip
-
-# The core's currents five times over must fail on a layer's limit.
-em-bad: $(EM_CORE_CURRENTS)/VDD.current.csv
-	python3 tests/cases/em_scaled_currents.py $(EM_CORE_CURRENTS) $(EM_DIR)/scaled 5
-	@if $(CHECK_EM) --db $(EM_CORE_DB) --currents $(EM_DIR)/scaled --name pcr_core_scaled > $(EM_DIR)/scaled.log 2>&1; then \
-		cat $(EM_DIR)/scaled.log; echo "em-bad: five times the current passed"; exit 1; \
+# The same currents scaled up must fail on a layer's limit: five times the core's, whose worst layer
+# is at a quarter of its limit, or fifteen times the chip's with EM_BAD=chip.
+EM_BAD ?= core
+EM_FACTOR_core := 5
+EM_FACTOR_chip := 15
+em-bad:
+	$(call EM_CURRENTS,$(EM_BAD))
+	python3 tests/cases/em_scaled_currents.py $(EM_RUN_$(EM_BAD))/ir $(EM_DIR)/scaled_$(EM_BAD) $(EM_FACTOR_$(EM_BAD))
+	@if $(call CHECK_EM,$(EM_BAD)) --currents $(EM_DIR)/scaled_$(EM_BAD) --name scaled_$(EM_BAD) > $(EM_DIR)/scaled_$(EM_BAD).log 2>&1; then \
+		cat $(EM_DIR)/scaled_$(EM_BAD).log; echo "em-bad: the scaled currents passed"; exit 1; \
 	fi
-	@grep -E '^EM FAIL pcr_core_scaled: [A-Za-z0-9]+ at [0-9.]+ of its limit' $(EM_DIR)/scaled.log \
-		|| { cat $(EM_DIR)/scaled.log; echo "em-bad: failed, but not on a limit"; exit 1; }
+	@grep -E '^EM FAIL scaled_$(EM_BAD): [A-Za-z0-9]+ at [0-9.]+ of its limit' $(EM_DIR)/scaled_$(EM_BAD).log \
+		|| { cat $(EM_DIR)/scaled_$(EM_BAD).log; echo "em-bad: failed, but not on a limit"; exit 1; }

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True, help="folder for the geometry and the report")
     parser.add_argument("--name", required=True)
+    parser.add_argument("--without", nargs="*", default=[], help="supply nets that the drop analysis leaves out")
     options = parser.parse_args()
 
     for path in (options.db, options.currents, options.lef):
@@ -115,7 +116,7 @@ def main():
     layers, kinds, limits = read_limits(options.lef)
     wires, vias, pins = read_geometry(options.db, os.path.join(options.out, f"{options.name}_grid.txt"))
 
-    nets = sorted({net for net, _ in wires} | {net for net, _ in vias})
+    nets = sorted(({net for net, _ in wires} | {net for net, _ in vias}) - set(options.without))
     files = {net: os.path.join(options.currents, f"{net}.current.csv") for net in nets}
     missing = [net for net, file in files.items() if not os.path.exists(file)]
     if not nets or missing:
@@ -208,6 +209,8 @@ def main():
                      f"{size:>5g} {unit:<4} {where}")
     for reason, count in sorted(skipped.items()):
         lines.append(f"not judged: {count} segments of {reason}")
+    for net in options.without:
+        lines.append(f"not judged: {net}, which has no currents")
     for layer, milliamperes in sorted(pin_current.items()):
         lines.append(f"not judged: instance pins on {layer}, at most {milliamperes:.4f} mA")
     failures = [f"{layer} at {worst[layer][0]:.3f} of its limit ({worst[layer][3]})"

@@ -11,7 +11,7 @@ proc microns {box} {
 
 # SUPPLY SHAPES
 # A wire is one line a shape, and a via one line with its cut layer, the bounding box of its cuts and
-# their number.
+# their number, besides a wire for each of its metal layers.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   set name [$net getName]
@@ -24,9 +24,13 @@ foreach net [$block getNets] {
       set via [$box getTechVia]
       if {$via eq "NULL" || $via eq ""} { set via [$box getBlockVia] }
       lassign [$box getViaXY] x y
+      # the via's own metal carries the current between the cuts of a stack
       set cuts {}
       foreach part [$via getBoxes] {
-        if {[[$part getTechLayer] getType] eq "CUT"} { lappend cuts $part }
+        set layer [$part getTechLayer]
+        if {[$layer getType] eq "CUT"} { lappend cuts $part; continue }
+        puts $out [format "wire %s %s %.4f %.4f %.4f %.4f" $name [$layer getName] [expr {($x + [$part xMin]) / $units}] \
+          [expr {($y + [$part yMin]) / $units}] [expr {($x + [$part xMax]) / $units}] [expr {($y + [$part yMax]) / $units}]]
       }
       if {[llength $cuts] == 0} { error "via without cuts on $name at [microns $box]" }
       set cut_layer [[[lindex $cuts 0] getTechLayer] getName]
