@@ -489,37 +489,45 @@ LEF (mA per um or per cut). Segments that join a cell's pin to its rail and
 segments inside an instance's own pin are counted but not judged, and a
 segment on no supply shape fails the check.
 
-========================= ==================================================== ========
-command                   result                                               run time
-========================= ==================================================== ========
-``make flat-timing``      fails, see below                                     1.3 min
-``make flat-timing-bad``  fails as it must: the core timed to the pins' window 15 s
-                          of 1.0 to 4.5 ns has 1.04 to 1.27 ns more hold slack
-                          at 16 event bits than the flat run
-``make em-core``          passes, worst Metal1 at 0.235 of its limit           25 s
-``make em-bad``           fails as it must: the core's currents times five     25 s
-                          reach 1.18 on Metal1
-``make em-chip``          not run yet, the chip's ir check could not run
-========================= ==================================================== ========
+=============================== ============================================== ========
+command                         result                                         run time
+=============================== ============================================== ========
+``make flat-timing``            fails, see below                               1.2 min
+``make flat-timing-bad``        fails as it must: the core timed to the pins'  15 s
+                                window of 1.0 to 4.5 ns has 1.09 to 1.26 ns
+                                more hold slack at 16 event bits than the flat
+                                run
+``make em-core``                passed on the core of 16:53, worst Metal1 at   25 s
+                                0.235 of its limit; cannot run on the core of
+                                19:42, whose ir check stops in its netlist
+``make em-chip``                passes, worst TopMetal2 at 0.082 of its limit  1.1 min
+``make em-bad``                 fails as it must: the core's currents times    25 s
+                                five reach 1.18 on Metal1
+``make em-bad EM_BAD=chip``     fails as it must: the chip's currents times    1 s
+                                fifteen reach 1.23 on TopMetal2
+=============================== ============================================== ========
 
-The flat figures below come from the routed chip netlist and SPEF in
-``build/pcr_chip/final`` as they stood at 18:11, given as
-``FLAT_CHIP_NETLIST`` and ``FLAT_CHIP_SPEF``. The default, the chip's
-synthesis netlist without SPEF, is an estimate. It gives every WNS and port
-slack within 40 ps of these.
+The flat figures below come from the core's final netlist with the SPEF of its
+ECO stage (``build/pcr_core/eco/eco.spef``) and the routed chip netlist and
+SPEF in ``build/pcr_chip/final``, given as ``FLAT_CHIP_NETLIST`` and
+``FLAT_CHIP_SPEF``. The default, the chip's synthesis netlist without SPEF, is
+an estimate. Its port slacks are within 40 ps of these, and its hold WNS in
+``bist`` is 0.31 ns lower, because the routed chip has a buffer on
+``test_mode`` and a delay cell on ``spi_cs_n`` that the synthesis netlist
+lacks.
 
-======= ====== ========= ========= ======== =========
+======= ====== ========= ========= ======== ========
 mode    corner setup WNS setup TNS hold WNS hold TNS
-======= ====== ========= ========= ======== =========
-func    slow   -0.597    -7.039    -5.185   -72.642
-bist    slow   -0.597    -7.039    -2.518   -211.373
-shift   slow   -4.323    -16.732   -4.293   -285.961
-capture slow   -4.323    -16.732   -4.293   -285.964
-func    fast   0.000     0.000     -3.483   -58.059
-bist    fast   0.000     0.000     -1.197   -126.378
-shift   fast   0.000     0.000     -1.996   -164.355
-capture fast   0.000     0.000     -1.996   -164.357
-======= ====== ========= ========= ======== =========
+======= ====== ========= ========= ======== ========
+func    slow   -0.435    -2.985    -1.609   -10.052
+bist    slow   -0.088    -0.235    0.068    0.000
+shift   slow   -1.952    -4.610    -1.937   -9.791
+capture slow   -1.952    -4.610    -1.937   -9.791
+func    fast   0.000     0.000     -1.937   -15.916
+bist    fast   0.000     0.000     -0.053   -0.364
+shift   fast   0.000     0.000     -0.912   -5.576
+capture fast   0.000     0.000     -0.912   -5.576
+======= ====== ========= ========= ======== ========
 
 Worst slack of each port group in ns, flat, core alone and chip with the
 core's view:
@@ -528,44 +536,54 @@ core's view:
 mode    corner ports setup  setup  setup  hold   hold   hold
                      flat   core   chip   flat   core   chip
 ======= ====== ===== ====== ====== ====== ====== ====== ======
-func    slow   ev0   0.599  0.764  0.947  0.593  0.653  0.931
-func    slow   ev1   0.052  -0.000 0.381  1.000  1.060  1.307
-func    slow   sm    1.100  1.455  -4.145 -5.185 -1.949 4.851
-func    fast   ev0   2.936  2.752  3.052  0.364  0.097  0.500
-func    fast   sm    3.302  2.960  1.066  -3.483 -1.816 1.281
-shift   slow   ev0   10.220 6.079  29.465 -2.292 1.557  -1.687
-shift   slow   sm    -4.323 5.971  none   6.964  -0.816 none
+func    slow   ev0   1.522  1.576  1.780  0.365  0.438  0.659
+func    slow   ev1   0.946  0.962  1.276  0.638  0.619  0.960
+func    slow   sm    -0.435 -0.073 -5.697 -1.609 0.788  7.114
+func    fast   ev0   3.321  3.072  3.431  0.195  -0.047 0.322
+func    fast   sm    2.690  2.336  0.449  -1.937 -0.665 2.228
+shift   slow   ev0   7.923  5.580  28.603 -1.937 0.270  -1.766
+shift   slow   sm    -1.952 6.728  none   7.355  1.161  none
 ======= ====== ===== ====== ====== ====== ====== ====== ======
 
 What the comparison shows:
 
-- At the event ports in ``func`` the core alone has 0.05 to 0.17 ns more setup
-  slack and 0.06 to 0.08 ns more hold slack than the flat run on most bits at
-  the slow corner. The largest setup differences are on ``ev0_data[4]`` to
-  ``ev0_data[7]``, whose nets inside the core carry 0.12 to 0.29 pF, while
-  the budgets were derived with 10 to 50 fF behind the input pads.
-- At the slot-metric ports the flat hold slack is 3.2 ns (slow) and 1.7 ns
-  (fast) below the core's own. The chip's SDC defines ``sm_clk`` from
-  ``sm_refclk`` alone, and the flat run takes its latency through the
-  enable register of ``u_metric_tx``.
+- At the event ports in ``func`` and ``bist`` the core alone has 0.05 to
+  0.16 ns more setup slack and 0.05 to 0.07 ns more hold slack than the flat
+  run on most bits at the slow corner. The largest setup differences are on
+  ``ev0_data[4]`` to ``ev0_data[7]``, whose nets inside the core carry 0.05 to
+  0.34 pF, while the budgets were derived with 10 to 50 fF behind the input
+  pads.
+- At the slot-metric ports the flat run has 0.19 to 0.42 ns less setup slack
+  and 2.4 ns (slow) and 1.3 ns (fast) less hold slack than the core alone.
+  The core's SDC gives ``sm_clk`` a combinational clock at its output mux
+  once the tree exists, but the chip's SDC defines ``sm_clk`` from
+  ``sm_refclk`` alone, and the flat run takes its latency through the enable
+  register of ``u_metric_tx``.
 - The core's views have no arc from ``sm_refclk`` to ``sm_clk`` (OpenSTA
   warns that the generated clock has no path from its master), so the chip
-  with the views is 2.2 to 10.1 ns off the flat run at the slot-metric ports,
-  and 0.15 to 0.36 ns optimistic at the event ports.
+  with the views is 2.2 to 8.8 ns off the flat run at the slot-metric ports,
+  and 0.22 to 0.44 ns optimistic at the event ports.
 - In ``shift`` and ``capture`` the core's port budgets count from the mean
   clock arrival inside the core, and the chip's tester budgets from its pins.
-  The flat run has -2.29 ns of hold at the event inputs and -4.32 ns of setup
+  The flat run has -1.94 ns of hold at the event inputs and -1.95 ns of setup
   at the slot-metric outputs at the slow corner, where the core alone passes.
 
 For the core, the ir check feeds each supply over its TopMetal1 pins as ideal
 sources, so TopMetal1 and Metal5 carry almost no current along their length
-in this run. Their limits are met by the chip's run alone.
+in its run. The chip's run feeds VDD and VSS at five bond pads each and
+carries the core at its own run's power.
 
-==================== ====== ============== ==========================
-layer                limit  worst of limit worst current
-==================== ====== ============== ==========================
-Metal1               1      0.235          0.104 mA in a 0.44 um rail
-Via1 to Via4         0.4    0.017          0.068 mA in 10 cuts
-TopVia1              1.4    0.012          0.068 mA in 4 cuts
-Metal5, TopMetal1    2, 15  below 0.0001
-==================== ====== ============== ==========================
+=============== ====== ============== ============== ==========================
+layer           limit  core, of limit chip, of limit worst current in the chip
+=============== ====== ============== ============== ==========================
+Metal1          1      0.235          0.001          0.0006 mA
+Via1 to Via4    0.4    0.017          0.0001         0.0006 mA in 19 cuts
+TopVia1         1.4    0.012          below 0.0001
+TopMetal1       15     below 0.0001   0.070          8.42 mA in 8 um
+TopVia2         10                    0.066          13.09 mA in 20 cuts
+TopMetal2       16                    0.082          13.09 mA in 10 um
+=============== ====== ============== ============== ==========================
+
+The chip's check leaves out the instances' own pins, among them the core's
+TopMetal1 straps, which carry up to 6.44 mA in the chip's run, and the pads'
+supplies ``IOVDD`` and ``IOVSS``, for which the ir check writes no currents.
