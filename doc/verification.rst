@@ -509,9 +509,9 @@ command                         result                                         r
 
 The flat figures below come from the core's final netlist with the SPEF of its
 ECO stage (``build/pcr_core/eco/eco.spef``) and the routed chip netlist and
-SPEF in ``build/pcr_chip/final``, given as ``FLAT_CHIP_NETLIST`` and
-``FLAT_CHIP_SPEF``. The default, the chip's synthesis netlist without SPEF, is
-an estimate. Its port slacks are within 40 ps of these, and its hold WNS in
+SPEF in ``build/pcr_chip/final``, which ``FLAT_CHIP_NETLIST`` and
+``FLAT_CHIP_SPEF`` can replace. With the chip's synthesis netlist and no SPEF
+the run is an estimate. Its port slacks are within 40 ps of these, and its hold WNS in
 ``bist`` is 0.31 ns lower, because the routed chip has a buffer on
 ``test_mode`` and a delay cell on ``spi_cs_n`` that the synthesis netlist
 lacks.

@@ -6,14 +6,14 @@ CHECK_JOBS := 4
 .PHONY: flat-timing flat-timing-bad em em-core em-chip em-bad
 
 # FLAT TIMING
-# Until the chip is routed, its synthesis netlist stands in without SPEF and the figures are an estimate.
-# Once it is: make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/final/pcr_chip.v FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
+# Without a routed chip, its synthesis netlist can stand in without SPEF, and the figures are an estimate:
+# make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/synth/pcr_chip.v FLAT_CHIP_SPEF=
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
 FLAT_CORE_SPEF ?= build/pcr_core/eco/eco.spef
 FLAT_CORE_VIEWS ?= build/pcr_core/final
-FLAT_CHIP_NETLIST ?= build/pcr_chip/synth/pcr_chip.v
-FLAT_CHIP_SPEF ?=
+FLAT_CHIP_NETLIST ?= build/pcr_chip/final/pcr_chip.v
+FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip.spef
 FLAT_CORE_SDC ?= constraints/pcr_core
 FLAT_MODES ?= $(MODES)
 FLAT_CORNERS ?= slow fast
