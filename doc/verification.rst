@@ -476,9 +476,10 @@ each port's worst setup and hold slack is compared with two runs of one level:
   within 150 ps. The views are written from the ``func`` SDC, so this is done
   in ``func`` only.
 
-The check also fails when a session leaves no result, when the flat run has
-drivers inside ``u_core`` without parasitics that the core's own run has, or,
-given a chip SPEF, when a chip net other than a pin's own lacks parasitics.
+The check also fails when a session leaves no result, when the SPEF reader
+warns about a net, pin or node it cannot place, when the flat run has drivers
+inside ``u_core`` without parasitics that the core's own run has, or, given a
+chip SPEF, when a chip net other than a pin's own lacks parasitics.
 
 Electromigration (``scripts/check_em.py``) takes the currents that the
 sign-off's ir check writes for every supply net (``ir/NET.current.csv``, in
@@ -544,6 +545,13 @@ func    fast   sm    2.690  2.336  0.449  -1.937 -0.665 2.228
 shift   slow   ev0   7.923  5.580  28.603 -1.937 0.270  -1.766
 shift   slow   sm    -1.952 6.728  none   7.355  1.161  none
 ======= ====== ===== ====== ====== ====== ====== ====== ======
+
+The core's SPEF cannot be read in full. The back end names some split clock
+inverters like their output nets (``_61998__copy_6`` is both), so 457 lines
+of ``eco.spef`` name nodes that the reader takes for pins of the inverter, and
+22 drivers that have loads get no parasitics. The figures are therefore from
+a partly annotated core, at the same nets in the flat run and the core's own
+run.
 
 What the comparison shows:
 

@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 import argparse
-import bisect
 import csv
 import os
-import re
 import subprocess
 import sys
 from collections import defaultdict

@@ -45,13 +45,20 @@ proc read_corner {corner} {
   read_liberty $::io_dir/$pads.lib
 }
 
-# A SPEF that names nets or pins of another netlist leaves drivers unannotated.
+# Every warning of the SPEF reader is a net, pin or node left out, and is kept for the comparison.
+set unread {}
 proc read_parasitics {file path} {
   if {![file readable $file]} { fail "cannot read $file" }
+  sta::redirect_string_begin
   if {$path eq ""} {
     read_spef $file
   } else {
     read_spef -path $path $file
+  }
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  foreach line [split $report \n] {
+    if {[string match Warning* $line]} { lappend ::unread $line }
   }
 }
 
@@ -297,13 +304,14 @@ proc read_result {file} {
     switch -- [lindex $fields 0] {
       "" {}
       unannotated { dict set result unannotated [lrange $fields 1 end] }
+      unread { dict set result unread [list [lindex $fields 1] [join [lrange $fields 2 end]]] }
       wns - tns { dict set result [lindex $fields 0] [lindex $fields 1] [lindex $fields 2] }
       port { dict set result port [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
       default { fail "$file: unparsed line '$line'" }
     }
   }
   close $stream
-  foreach key {unannotated wns tns port} {
+  foreach key {unannotated unread wns tns port} {
     if {![dict exists $result $key]} { fail "$file: no $key" }
   }
   return $result
@@ -334,6 +342,11 @@ if {$step eq "compare"} {
       foreach level {flat core chip} { set $level [read_result [file join $out ${level}_${mode}_$corner.txt]] }
       lappend lines [format "%-8s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner [dict get $flat wns max] \
         [dict get $flat tns max] [dict get $flat wns min] [dict get $flat tns min]]
+
+      foreach level {flat core chip} {
+        lassign [dict get [set $level] unread] count first
+        if {$count > 0} { lappend failures "$mode $corner $level: $count warnings reading SPEF, first: $first" }
+      }
 
       # Both runs read the same core netlist and SPEF, so the flat run must annotate the core as the core's own run does.
       lassign [dict get $flat unannotated] inside outside
@@ -445,6 +458,7 @@ if {[catch {
 
 set lines {}
 lappend lines "unannotated [unannotated]"
+lappend lines "unread [llength $unread] [lindex $unread 0]"
 foreach side {max min} {
   lappend lines "wns $side [format %.3f [worst_slack -$side]]"
   lappend lines "tns $side [format %.3f [total_negative_slack -$side]]"
