@@ -549,7 +549,7 @@ shift   slow   sm    -1.952 6.728  none   7.355  1.161  none
 The core's SPEF cannot be read in full. The back end names some split clock
 inverters like their output nets (``_61998__copy_6`` is both), so 457 lines
 of ``eco.spef`` name nodes that the reader takes for pins of the inverter, and
-22 drivers that have loads get no parasitics. The figures are therefore from
+22 drivers get only part of their parasitics. The figures are therefore from
 a partly annotated core, at the same nets in the flat run and the core's own
 run.
 
