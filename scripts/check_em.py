@@ -142,6 +142,9 @@ def main():
                 except (ValueError, TypeError):
                     fail(f"{files[net]}: unparsed line {row}")
                 milliamperes = abs(amperes) * 1e3
+                for layer in (lower, upper):
+                    if layer not in kinds:
+                        fail(f"{files[net]}: layer {layer} is not in {options.lef}")
                 if lower == upper:
                     horizontal = abs(y0 - y1) < 1e-6
                     vertical = abs(x0 - x1) < 1e-6
@@ -163,6 +166,8 @@ def main():
                             continue
                         unmatched.append(f"{net} {lower} ({x0}, {y0}) to ({x1}, {y1})")
                         continue
+                    if lower not in limits:
+                        fail(f"{lower} carries supply current but has no DCCURRENTDENSITY")
                     # The longest shape along the segment is the stripe it runs in.
                     boxes = [index.boxes[number] for number in found]
                     along = (lambda box: box[2] - box[0]) if horizontal else (lambda box: box[3] - box[1])
@@ -176,6 +181,8 @@ def main():
                     if lower not in layers or upper not in layers or abs(layers.index(lower) - layers.index(upper)) != 2:
                         fail(f"{files[net]}: a via from {lower} to {upper} crosses no single cut layer")
                     cut = layers[(layers.index(lower) + layers.index(upper)) // 2]
+                    if cut not in limits:
+                        fail(f"{cut} carries supply current but has no DCCURRENTDENSITY")
                     index = via_index.get(cut)
                     found = []
                     if index:
@@ -199,8 +206,6 @@ def main():
     for layer in layers:
         if layer not in worst:
             continue
-        if layer not in limits:
-            fail(f"{layer} carries supply current but has no DCCURRENTDENSITY")
         ratio, milliamperes, size, where = worst[layer]
         unit = "cuts" if kinds.get(layer) == "CUT" else "um"
         lines.append(f"{layer:<10} {counts[layer]:>7} {limits[layer]:>6g} {ratio:>8.4f} {milliamperes:>11.4f} "
