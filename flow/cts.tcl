@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   for {set first 6} {$first < [llength $loads]} {incr first 6} {
     set group [lrange $loads $first [expr {$first + 5}]]
     set copy [odb::dbInst_create $block $inverter_master [$inst getName]_copy_$first]
-    set net [odb::dbNet_create $block [$inst getName]_copy_$first]
+    set net [odb::dbNet_create $block [$inst getName]_copy_${first}_clock]
     $net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $net

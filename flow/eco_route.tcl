@@ -26,6 +26,17 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
+
+# ANTENNAS AFTER ROUTING
+# Diodes placed from global routing left 19 nets over the rule on the detailed wires, among them
+# the input ports, so one more round works from the routed wires.
+check_antennas -report_file $out/antennas_first.txt
+remove_fillers
+repair_antennas sg13g2_antennanp -iterations 5
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
 check_antennas -report_file $out/antennas.txt
 write_db $out/eco.odb
 write_def $out/eco.def
