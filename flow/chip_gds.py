@@ -61,20 +61,37 @@ patterns = {
     "GatPoly": ((5, 22), pya.Box(0, 0, microns(5.0), microns(3.0)), microns(5.8), microns(3.8)),
 }
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-# Squares of 3.5 um at a 5 um pitch (49%), 0.42 um from drawn metal as MFil.c needs.
+# Squares of 3.5 um at a 5 um pitch (49%), 0.42 um from drawn metal as MFil.c needs. Over the block the free
+# metal is cut into narrow pieces, so squares of 1 um at a 1.5 um pitch fill what the large ones leave.
 for name, layer in metals.items():
     patterns[name] = ((layer, 22), pya.Box(0, 0, microns(3.5), microns(3.5)), microns(5.0), microns(5.0))
+    patterns[f"{name} small"] = ((layer, 22), pya.Box(0, 0, microns(1.0), microns(1.0)), microns(1.5), microns(1.5))
+
+# Over the block Metal2 and Metal3 stay under the 25% that MFil.h asks of every 800 um window, so there they take
+# squares of 4 um at a 4.6 um pitch (76%), and the space left over is filled as it stands. Elsewhere the sparser grid keeps the
+# pad ring's windows under 75%.
+dense_metals = {"Metal2", "Metal3"}
+for name in dense_metals:
+    patterns[f"{name} dense"] = ((metals[name], 22), pya.Box(0, 0, microns(4.0), microns(4.0)), microns(4.6),
+                                 microns(4.6))
+block_zone = pya.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name == "pcr_core":
+        block_zone.insert(instance.bbox())
 fill_cells = {}
 for name, (pair, box, step_x, step_y) in patterns.items():
-    cell = layout.create_cell(f"fill_{name}")
+    cell = layout.create_cell(f"fill_{name.replace(' ', '_')}")
     cell.shapes(layout.layer(*pair)).insert(box)
     fill_cells[name] = cell.cell_index()
 
 
 def fill(name, region, origin):
+    # Returns what the pattern left, kept 0.5 um from the placed boxes.
     pair, box, step_x, step_y = patterns[name]
+    remaining = pya.Region()
     top.fill_region(region, fill_cells[name], box, pya.Vector(step_x, 0), pya.Vector(0, step_y),
-                    origin, None, pya.Vector(0, 0), None, pya.Box())
+                    origin, remaining, pya.Vector(microns(0.5), microns(0.5)), None, pya.Box())
+    return remaining
 
 
 # TILES
@@ -92,7 +109,26 @@ for x in range(die.left, die.right, tile):
         for name, layer in metals.items():
             drawn = shapes([(layer, 0), (layer, 2)], outer)
             blocked = drawn.sized(microns(0.42)) + trans + shapes([(160, 0), (layer, 23), (layer, 24)], outer)
-            fill(name, area - blocked, pya.Point(die.left, die.bottom))
+            origin = pya.Point(die.left, die.bottom)
+            if name in dense_metals:
+                remaining = fill(name, area - blocked - block_zone.sized(microns(1.0)), origin)
+                remaining += fill(f"{name} dense", (area - blocked) & block_zone, origin)
+            else:
+                remaining = fill(name, area - blocked, origin)
+            # The small squares keep 0.25 um from the tile's edge, away from the next tile's large ones.
+            remaining &= pya.Region(window.enlarged(-microns(0.25), -microns(0.25)))
+            remaining = fill(f"{name} small", remaining, origin)
+            if name in dense_metals:
+                # What is left over the block becomes fill as it stands, cut into 4 um pieces 0.6 um apart,
+                # with slivers under 0.3 um and pieces under 0.3 um2 dropped.
+                rest = (remaining & block_zone).sized(-microns(0.15)).sized(microns(0.15))
+                pieces = pya.Region()
+                for cell_x in range(x, x + tile, microns(4.6)):
+                    for cell_y in range(y, y + tile, microns(4.6)):
+                        pieces.insert(pya.Box(cell_x, cell_y, cell_x + microns(4.0), cell_y + microns(4.0)))
+                pieces = (rest & pieces).with_area(microns(0.55) ** 2, None, False)
+                pieces = pieces.sized(-microns(0.15)).sized(microns(0.15))
+                top.shapes(layout.layer(layer, 22)).insert(pieces)
         device_area = free & pya.Region(window)
         if device_area.is_empty():
             continue
@@ -126,6 +162,11 @@ for name, layer in {"Activ": 1, "GatPoly": 5, **metals, "TopMetal1": 126, "TopMe
                               for x in range(die.left, die.right, tile)))
     report.append(f"density {name} {100.0 * area / die_area:.1f}%")
     log(report[-1])
+
+# A pattern that found no room must not stay behind as a second top cell.
+for index in fill_cells.values():
+    if layout.cell(index).parent_cells() == 0:
+        layout.delete_cell(index)
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
