@@ -100,7 +100,7 @@ SIGNOFF := signoff run -j $(THREADS)
 early: $(PLACED)
 	$(SIGNOFF) signoff/$(DESIGN).toml --early $(PLACED)
 
-early-chip: $(CHIP_BUILD)/synth/pcr_chip.v
+early-chip: $(CHIP_BUILD)/synth/pcr_chip.v $(BONDPAD_VIEWS)
 	$(SIGNOFF) signoff/pcr_chip.toml --early $<
 
 # PICTURE
@@ -135,7 +135,7 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/gen_vectors.py --check
 
-ci-bench:
+ci-bench: $(BONDPAD_VIEWS)
 	$(SIGNOFF) signoff/pcr_chip.toml --only $(CI_CHECKS) --out build/signoff/ci_chip
 
 ci-unit:
@@ -190,7 +190,7 @@ signoff:
 signoff-core:
 	$(SIGNOFF) signoff/pcr_core.toml --out build/signoff/pcr_core
 
-signoff-chip:
+signoff-chip: $(BONDPAD_VIEWS)
 	$(SIGNOFF) signoff/pcr_chip.toml --out build/signoff/pcr_chip
 
 signoff-own: $(SIGNOFF_OWN:%=own-%)

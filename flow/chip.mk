@@ -22,7 +22,9 @@ chip-abstract: $(CORE_LEF)
 chip-floorplan: $(CHIP_BUILD)/floorplan/pcr_chip.odb
 chip-pdn: $(CHIP_BUILD)/pdn/pcr_chip.odb
 chip-route: $(CHIP_BUILD)/route/pcr_chip.odb
-chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/views/bondpad_70x70.lib
+# The bond pad's Liberty and model, which the chip's sign-off reads for every macro, also in CI.
+BONDPAD_VIEWS := $(CHIP_BUILD)/views/bondpad_70x70.lib
+chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(BONDPAD_VIEWS)
 chip-picture: $(CHIP_BUILD)/final/pcr_chip.png
 chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
 
