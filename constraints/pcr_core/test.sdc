@@ -12,13 +12,23 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input_transition_fall 1.0 [all_inputs]
 set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
 
+# SLOT-METRIC CLOCK
+# In test mode sm_clk carries clk_core through the forwarded-clock mux, and no tester strobes it, so
+# it is a clock at its port as in func, not a strobed output.
+set forward_mux u_metric_tx/u_ddr_out/u_clock_mux
+create_generated_clock -name sm_clk_forward -combinational -source [get_pins $forward_mux/S] \
+  -master_clock clk_core [get_pins $forward_mux/X]
+create_generated_clock -name sm_clk -source [get_pins $forward_mux/X] -master_clock sm_clk_forward \
+  -divide_by 1 [get_ports sm_clk]
+
 # PORTS
 # Scan data, scan enable and every other pin the tester drives or strobes get 25% of the period.
 set outside [at_mean_arrival clk_core]
+set strobed [get_ports -filter "name != sm_clk" [all_outputs]]
 set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 10.0 [all_outputs]
-set_output_delay {*}$outside -min 0.0 [all_outputs]
+set_output_delay {*}$outside -max 10.0 $strobed
+set_output_delay {*}$outside -min 0.0 $strobed
 
 # UNCERTAINTY
 set_clock_uncertainty -setup 0.3 [all_clocks]
