@@ -5,6 +5,7 @@ BACKEND_BUILD ?= $(BUILD)
 PLACED_DB ?= $(BUILD)/place/placed.odb
 BACKEND_SDC := $(SDC_DIR)/func.sdc
 BACKEND_SDC_FILES := $(SDC_DIR)/func.sdc $(SDC_DIR)/mission.sdc
+MODE_SDC_FILES := $(SDC_DIR)/bist.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc
 BACKEND_RUN = INPUT_DB=$(1) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS)
 TIMING_VIEWS := slow typ fast
 
@@ -24,7 +25,7 @@ final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 # The tree and the functional repair, then hold in the bist and capture modes one session each.
 MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) $(4) \

@@ -210,6 +210,7 @@ foreach iterm $test_mux_pins {
   $iterm connect $core_port_net
 }
 
+source [file dirname [info script]]/clock_wires.tcl
 source [file dirname [info script]]/sm_lag.tcl
 
 # LEGALIZATION
