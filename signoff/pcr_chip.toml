@@ -50,11 +50,13 @@ lib = { slow = "build/pcr_core/final/pcr_core_slow.lib", typical = "build/pcr_co
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
-# The bench plants a stuck bit in u_cal1 through this model when +bist_fault is given.
+# The bench plants a stuck bit in u_cal1 and a transition fault in u_cal0 through this model when +bist_fault is given.
 model = ["tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+# The bench plants a stuck bit in u_metric_fifo.u_fifo1 through this wrapper of the kit's core when +bist_fault is given.
+model = ["tb/RM_IHPSG13_2P_256x16_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "bondpad_70x70"

@@ -1045,7 +1045,7 @@ module pcr_tb;
         #100ns;
         check("bist_pass, bist_fail", {bist_pass, bist_fail}, fault_planted ? 2'b01 : 2'b10);
 
-        expected_status = fault_planted ? 16'h0102 : 16'h0100;
+        expected_status = fault_planted ? 16'h0143 : 16'h0100;
         u_spi.read(BIST_STATUS, register);
         check("BIST_STATUS after BIST", register, expected_status);
         u_spi.read(BIST_CYCLES, register);

@@ -30,13 +30,14 @@ models=(
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     "$kit/sg13g2_io/verilog/sg13g2_io.v"
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    tb/RM_IHPSG13_2P_256x16_c2_bm_bist.v
     tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
 )
 bench=(tb/tdc_driver.sv tb/spi_master.sv tb/sm_monitor.sv tb/pcr_tb.sv)
 
-# The 1P macro's kit model is replaced by tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v, which can plant a fault.
+# The macros' kit models are replaced by tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v and the wrapper
+# tb/RM_IHPSG13_2P_256x16_c2_bm_bist.v around the kit's 2P core, which plant faults with +bist_fault.
 # The pad models declare their pad pin inout, which Verilator reports as ASSIGNIN on pcr_chip's inputs.
 if ! verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps \
         --top-module pcr_tb --Mdir "$out/obj" -o pcr_tb -j 0 \
