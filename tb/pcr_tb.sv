@@ -510,6 +510,11 @@ module pcr_tb;
         u_tdc1.pattern_on = 0;
     endtask
 
+    // Corrected time of a port's pattern word at edge k, in the time base that both ports share.
+    function automatic longint pattern_time(input int port, input longint k);
+        return 320 * k - 64 * (k % 4) - (port == 0 ? u_tdc0.pattern_offset : u_tdc1.pattern_offset);
+    endfunction
+
     // Each port's pattern uses a pixel whose table words the configuration loaded, and the TDC
     // driver takes their corrections out of its tags. A port without such a pixel gets pixel 0
     // loaded with zeros.
@@ -903,6 +908,87 @@ module pcr_tb;
             wait_full_records("loop restart", restart_time, 8, 40us);
             quiet_point("loop restart", 0, value);
             check_true($sformatf("LATE %0d after the loop restart, at most 8", value.late), value.late <= 8);
+        end
+
+        // LONG PAUSE
+        // Both ports pause so that the next event comes 260,193 TU after the last one, and that event is sent
+        // 31 TU early, 1 TU into its slot. Its place is the product of that difference and F, so a product short by
+        // 1/32 slot puts it in the slot before, which the pattern leaves empty. The pause is one of four lengths,
+        // whichever a pattern edge of either port meets exactly.
+        begin
+            longint      last_time;
+            longint      pauses [4] = '{260224, 261248, 522368, 523392};
+            int          first_port = -1;
+            longint      first_edge = 0;
+            logic [15:0] late_before;
+            watchdog_at = $realtime + 1ms;
+            late_before = value.late;
+            resume_pattern();
+            #3us;
+            check("lock_sym before the long pause", lock_sym, 1);
+            stop_pattern();
+            #100ns;
+            last_time = pattern_time(0, u_tdc0.last_edge);
+            if (pattern_time(1, u_tdc1.last_edge) > last_time) last_time = pattern_time(1, u_tdc1.last_edge);
+            for (int i = 0; i < 4 && first_port < 0; i++) begin
+                for (int port = 0; port < 2 && first_port < 0; port++) begin
+                    for (longint k = u_tdc0.edge_count + 4; k < u_tdc0.edge_count + 40000 && first_port < 0; k++) begin
+                        if (pattern_time(port, k) == last_time + pauses[i]) begin
+                            first_port = port;
+                            first_edge = k;
+                        end
+                    end
+                end
+            end
+            check_true("a pattern edge ends the long pause", first_port >= 0);
+            if (first_port == 0) begin
+                u_tdc0.skew_tu = 31;
+                u_tdc0.skew_words = 1;
+                start_pattern(32'(first_edge), 32'(first_edge));
+            end else begin
+                u_tdc1.skew_tu = 31;
+                u_tdc1.skew_words = 1;
+                start_pattern(32'(first_edge + 1), 32'(first_edge));
+            end
+            $display("NOTE: long pause of %0d TU, ended by port %0d at edge %0d", pattern_time(first_port, first_edge) - last_time,
+                     first_port, first_edge);
+            wait_edge(first_port, 32'(first_edge + 100));
+            quiet_point("long pause", 0, value);
+            check("LATE after the long pause", value.late, late_before);
+            check("lock_sym after the long pause", lock_sym, 1);
+        end
+
+        // SLOW CORE CLOCK
+        // With clk_core at 45 ns the merge takes fewer words than both ports send, so both port FIFOs fill and stay
+        // full. Every word must be merged or dropped and counted, no event may be late, and every record must stay
+        // a pattern record or a part of one.
+        begin
+            logic [15:0] drop0_before;
+            logic [15:0] drop1_before;
+            logic [15:0] late_before;
+            real         period;
+            drop0_before = value.drop0;
+            drop1_before = value.drop1;
+            late_before = value.late;
+            resume_pattern();
+            #2us;
+            period = core_period_ns;
+            core_period_ns = 45.0;
+            #20us;
+            core_period_ns = period;
+            #2us;
+            stop_pattern();
+            #2us;
+            read_counters(value);
+            check_true($sformatf("words dropped with clk_core at 45 ns (%0d)", value.drop0 + value.drop1 - drop0_before - drop1_before),
+                       value.drop0 > drop0_before && value.drop1 > drop1_before);
+            check("MERGED and new drops after clk_core at 45 ns",
+                  longint'(value.merged) + longint'(value.drop0 - drop0_before) + longint'(value.drop1 - drop1_before),
+                  merged_base + words_sent() - sent_base);
+            check("LATE after clk_core at 45 ns", value.late, late_before);
+            check_pattern_records();
+            merged_base = value.merged;
+            sent_base = words_sent();
         end
 
         // BIST_MODE OUTSIDE RESET
