@@ -1073,6 +1073,40 @@ module pcr_tb;
         u_spi.write(LATE, 16'h0000);
         u_spi.read(LATE, register);
         check($sformatf("LATE after a write that clears %0d", value.late), register, 0);
+
+        // TEST MODE
+        // With test_mode high and scan_en low every domain runs on clk_core, here at the 40 ns test clock, and rst_n
+        // acts without the synchronizers. Port 0 alone sends the pattern, whose table words the tables kept, with
+        // its bytes timed from a copy of clk_core on ev0_clk. The registers are at their reset values, so the lock
+        // takes effect at port 0's event 2176, 87 us after its first word, and lock_slot and lock_sym must both be
+        // set 120 us after it.
+        begin
+            realtime first_word;
+            watchdog_at = $realtime + 1ms;
+            stop_pattern();
+            #2us;
+            u_tdc0.clock_on = 0;
+            u_tdc1.clock_on = 0;
+            #100ns;
+            test_mode = 1'b1;
+            core_period_ns = 40.0;
+            u_tdc0.period_ps = 40000;
+            @(posedge clk_core);
+            u_tdc0.start_delay_ps = 0;
+            u_tdc0.clock_on = 1;
+            reset_chip(10000);
+            u_tdc0.clear_counts();
+            u_tdc0.pattern_from = 8;
+            u_tdc0.pattern_on = 1;
+            wait_edge(0, 8);
+            first_word = $realtime;
+            while (!(lock_sym && lock_slot) && $realtime < first_word + 120us) #1us;
+            $display("NOTE: %t lock_slot %b lock_sym %b in test mode, %0d words sent", $realtime, lock_slot, lock_sym,
+                     u_tdc0.sent);
+            check("lock_slot in test mode", lock_slot, 1);
+            check("lock_sym in test mode", lock_sym, 1);
+            stop_pattern();
+        end
     endtask
 
     // BIST RUN
