@@ -1074,6 +1074,32 @@ module pcr_tb;
         u_spi.read(LATE, register);
         check($sformatf("LATE after a write that clears %0d", value.late), register, 0);
 
+        // RESTART WITH EVENTS IN FLIGHT
+        // With kp at 15 and ki at 31 the loop hardly corrects, so every event keeps the phase that the loop's start
+        // gave the pattern. The loop first runs from F0 = 3 x 2^24, at which each step between pattern events is an odd
+        // number of half slots. F0 = 2^26 is then written, and a loop restart meets the events in flight, which it must
+        // drop. The first event after it then sits at a slot centre, so does every later one, and lock_slot must be set
+        // at the end of the first window. It is done twice, because a restart may meet a time token instead. Records
+        // from the loop at 3 x 2^24 follow no pattern and are not checked.
+        begin
+            watchdog_at = $realtime + 1ms;
+            check_pattern_records();
+            resume_pattern();
+            u_spi.write(7'h06, 16'h01FF);
+            for (int pass = 0; pass < 2; pass++) begin
+                u_spi.write(7'h05, 16'h0300);
+                u_spi.write(CONTROL, 16'h0007);
+                #3us;
+                check($sformatf("lock_slot at F0 = 3 x 2^24, pass %0d", pass), lock_slot, 0);
+                u_spi.write(7'h05, 16'h0400);
+                u_spi.write(CONTROL, 16'h0007);
+                #6us;
+                check($sformatf("lock_slot after a restart in dense traffic, pass %0d", pass), lock_slot, 1);
+            end
+            u_spi.write(7'h06, 16'h0103);
+            pattern_checked = u_sm.records.size();
+        end
+
         // TEST MODE
         // With test_mode high and scan_en low every domain runs on clk_core, here at the 40 ns test clock, and rst_n
         // acts without the synchronizers. Port 0 alone sends the pattern, whose table words the tables kept, with
