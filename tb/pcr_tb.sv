@@ -1393,6 +1393,16 @@ module pcr_tb;
                     wait_edge(0, stop_edge);
                     u_tdc1.clock_on = 0;
                     $display("NOTE: %t ev1_clk stopped at ev0 edge %0d", $realtime, stop_edge);
+
+                    // With port 1 dead, clearing PORT0_EN leaves no port enabled, so no time token may be sent.
+                    // Port 0's events still leave, since the other port is disabled, and complete the records. A
+                    // token bounded by port 1's last entry would lie 128 to 256 symbols back from 10 us after the
+                    // stop, which is ahead of the drain, and would make port 0's events late. PORT0_EN is set again
+                    // after port 0's last word, so that tokens send the records of the last symbols.
+                    #1us;
+                    u_spi.write(CONTROL, 16'h0002);
+                    while (!u_tdc0.list_done()) #200ns;
+                    u_spi.write(CONTROL, 16'h0003);
                 end
             join_none
         end
