@@ -211,7 +211,10 @@ run            added stimulus and checks
 ``workload``   ``FIGURE event_rate_mevents_s``, MERGED equal to the words sent
                and no drop
 ``silent``     ``ev1_clk`` stops halfway between port 1's last word and port
-               0's last word; ``STATUS`` shows port 1 dead and ``DROP0`` is 0
+               0's last word; ``STATUS`` shows port 1 dead and ``DROP0`` is 0;
+               from 1 us after the stop to port 0's last word ``PORT0_EN`` is
+               clear, so no port is enabled and no time token may be sent,
+               while port 0's events still leave and complete the records
 ``ppm``        ``DROP0`` and ``DROP1`` read at the first edge of the sustained
                part are 0, and at the end MERGED plus drops equals the words
                sent with drops above 0
@@ -226,7 +229,7 @@ run            added stimulus and checks
                ``ev0_clk`` edge; repeats skip the table writes
 ``resets``     the reset sequence below, after the listed records
 ``bist``       BIST from reset, then the ``bist`` vectors after leaving BIST
-``bist``,      the planted fault, a write while ``rst_n`` is low that must be
+``bist``,      the planted faults, a write while ``rst_n`` is low that must be
 ``bist_fault`` ignored, and the register file's reset values read while BIST
                runs
 ============== ================================================================
@@ -300,18 +303,47 @@ pause for 2 us.
    before ``MERGED_LO``, so it must show the clear without a new latch.
 8. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
    must lock again.
-9. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS`` and
-   ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
-10. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
+9. A long pause. Both ports stop, and the first event after the pause comes
+   260,193 TU after the last one before it (or 261,217, 522,337 or 523,361 TU,
+   whichever a pattern edge meets). That event is sent 31 TU early, 1 TU after
+   the start of its slot. The loop places it by the product of the difference
+   and ``F``, so a product short by 1/32 slot puts it in the empty slot before,
+   and its record leaves the pattern. ``LATE`` must not rise and the lock must
+   hold.
+10. ``clk_core`` at 45 ns for 20 us of the pattern, so that the merge takes
+    fewer words than both ports send and both port FIFOs stay full. Both drop
+    counters must rise, MERGED plus the new drops must equal the words sent,
+    ``LATE`` must not rise, and every record must stay a pattern record or a
+    part of one.
+11. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS``
+    and ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
+12. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
     ports. MERGED must equal every word sent since, with no drop, and
     ``STATUS[5:0]`` and both lock pins must be set.
-11. Two words on each port with 1920 TU more latency than the pattern. The
+13. Two words on each port with 1920 TU more latency than the pattern. The
     epoch offset holds the latency of each port's first word after ``rst_n``
     (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
     time. Each ``EPOCH_ERRn`` must count 2, MERGED must include them, and
     ``LATE`` must rise by 2 to 4, since a word 30 slots back is late unless it
     falls in a guard slot. Writes must then clear both epoch-error counters
     and ``LATE``.
+14. A loop restart with events in flight. With ``kp`` at 15 and ``ki`` at 31
+    the loop hardly corrects, so each event keeps the phase that the loop's
+    start gave the pattern. The loop first runs from ``F0`` = 3 x 2^24, where
+    each step between two pattern events is an odd number of half slots and
+    ``lock_slot`` must be 0. ``F0`` = 2^26 is then written and the loop restarted
+    in dense traffic. The restart must drop the events in flight, so that every
+    later event sits at a slot centre and ``lock_slot`` is set 6 us after the
+    restart. This is done twice, since a restart can meet a time token instead
+    of an event. Records made at 3 x 2^24 follow no pattern and are not checked.
+15. Test mode. With ``test_mode`` high and ``scan_en`` low every domain runs on
+    ``clk_core``, here at the 40 ns test clock, and ``rst_n`` acts without the
+    synchronizers. The TDC driver times port 0's bytes from a copy of
+    ``clk_core`` on ``ev0_clk``, and port 0 alone sends the pattern with the
+    table words kept from before. The registers are at their reset values, so
+    the lock takes effect at port 0's event 2176, and ``lock_slot`` and
+    ``lock_sym`` must both be set 120 us after its first word. ``sm_clk`` is
+    held low in test mode, so no record is checked.
 
 BIST
 ~~~~
@@ -326,11 +358,25 @@ leave MERGED, ``DROP0`` and ``DROP1`` at 0. ``rst_n`` with ``bist_mode`` low
 then clears the results, and the ``bist`` vectors run with their table reload.
 
 The table macro's model, ``tb/RM_IHPSG13_1P_1024x16_c2_bm_bist.v``, behaves as
-the kit's functional model. With ``+bist_fault`` it holds bit 5 of word
-``0x2A5`` at 1 in the instance under ``u_cal1``, and the run must end with
-``bist_fail``, ``BIST_STATUS`` at ``0x0102`` and ``STATUS[9:6]`` at
-``1011``. With the kit's model in its place that run fails, as does
-``workload`` with one record changed in a copy of its records file.
+the kit's functional model, and so does
+``tb/RM_IHPSG13_2P_256x16_c2_bm_bist.v``, a wrapper of the kit's two-port core
+that sign-off takes as the two-port macro's model. With ``+bist_fault`` they
+plant three faults:
+
+- bit 5 of word ``0x2A5`` in ``u_cal1`` stuck at 1,
+- bit 9 of word ``0x15A`` in ``u_cal0``, which cannot fall once a 1 has been
+  written to it, so only a read of 0 after a write of 0 that follows a write
+  of 1 shows it,
+- bit 11 of word ``0x5C`` in ``u_fifo1`` stuck at 1, set by a write on either
+  port.
+
+The run must end with ``bist_fail``, ``BIST_STATUS`` at ``0x0143`` and
+``STATUS[9:6]`` at ``1011``. The fault in ``u_cal0`` shows at the read of 0 in
+``down(r0,w1)`` after ``up(r1,w0)``, or else in the final ``up(r0)``, so a
+March whose ascending elements after the first start at the last address
+misses it. The last compare of ``u_fifo1`` passes, so its failure shows only if the
+failure bit holds. With the kit's models in their place that run fails, as
+does ``workload`` with one record changed in a copy of its records file.
 
 Run times
 ~~~~~~~~~
@@ -340,6 +386,11 @@ and CPU time. About three quarters of a vector run is its SPI configuration,
 mostly table writes at 3.35 us each. The ``resets`` row was measured again
 after its core reset with port 1 held and its 65,536 events were added, on a
 busier machine, and the total adds it to the other rows.
+
+These rows were not measured again after steps 9, 10, 14 and 15 of the
+``resets`` run were added. In sign-off's bench check of run
+mutants-bench/run4, whose build is optimized, the twelve runs took 18.1 s
+of CPU time together and ``resets`` took 4.0 s of it, ending at 2.11 ms.
 
 ======================== ============ ==========
 run                      simulated    CPU
@@ -362,21 +413,102 @@ all twelve               8.7 ms       35.9 s
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check on the bench (``signoff run signoff/pcr_chip.toml
---only bench,mutants``) catches 30 of 30 drawn mutants and 18 of 20 in control
-logic. Two survive, and we found no port at which either can be seen:
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic for each level, and every bench run must pass without them.
+The ``pcr_core`` runs are ``signoff run signoff/pcr_core.toml --only
+bench,mutants,coverage`` and the ``pcr_chip`` runs ``signoff run
+signoff/pcr_chip.toml --only bench,mutants``. For the chip we ran a copy of
+its configuration that reads the bond pad's views from the run's own folder,
+because no chip build was present, and that differs in those two paths only.
+
+==================== ========== ============================= ========== ===========
+run                  level      bench                         all        control
+==================== ========== ============================= ========== ===========
+mutants-bench/run1   pcr_core   before the tests below        22 of 30   15 of 20
+mutants-bench/chip1  pcr_chip   before the tests below        30 of 30   18 of 20
+mutants-bench/run4   pcr_core   with them                     28 of 30   16 of 20
+mutants-bench/chip3  pcr_chip   with them                     30 of 30   18 of 20
+==================== ========== ============================= ========== ===========
+
+The bars are 26 of 30 and 14 of 20, and one ``pcr_core`` mutant of the draw
+over all modules was proved to change no output. Each survivor of run1 below
+was answered by a test that fails with the mutant and passes without it, in
+the scratch bench built from run1's mutated netlist:
+
+- ``mult_pipe.sv:72``, a carry-save term of the loop's multiplier lost
+  (``level1[230]``): step 9 of ``resets``, the long pause,
+- ``sync_2ff.sv:15``, bit 0 of port 1's read pointer stuck at 0 on the write
+  side: step 10 of ``resets``, ``clk_core`` at 45 ns,
+- ``slot_loop.sv:127``, a restart that lets the difference stage through:
+  step 14 of ``resets``, the restart with events in flight,
+- ``clock_mux.sv:9``, ``clk_core`` inverted at the test input of the
+  ``ev0_clk`` mux: step 15 of ``resets``, test mode,
+- ``march_sequencer.sv:60``, a table March that starts elements 1, 2 and 5 at
+  the last address: the transition fault in ``u_cal0`` of ``bist_fault``,
+- ``mbist.sv:384``, a ``u_fifo1`` failure bit that is not held: the stuck bit
+  in ``u_fifo1`` of ``bist_fault``,
+- ``merge.sv:189``, tokens with no port enabled (control): ``PORT0_EN``
+  cleared in ``silent`` while port 1 is dead.
+
+The survivors of run4 are weaknesses of the bench, and we found no short test
+for any of them:
+
+- ``rebinner.sv:154``, ``port_a_taken`` never set, so a drain read may meet an
+  event read on port A. An event reads port A only when its entry has left the
+  forwarding registers without draining, which takes events four symbols out
+  of order (5,120 TU at 4 ns slots). A stamp lies within 2048 TU of its
+  port's time, so no input under the interface does it. Coverage agrees: the
+  event fill (``rebinner.sv:200``) and the event read address
+  (``rebinner.sv:321``) are never reached.
+- ``reset_sync.sv:23`` in ``u_mfifo_rd_reset_first`` bypassed, so the metric
+  FIFO's read side leaves reset two slot-metric edges early. Its write side is
+  reset from the same source, and a record reaches the read register at least
+  four slot-metric edges after the first write, by which time ``metric_tx``
+  has left reset, so no output changes.
+- ``rebinner.sv:149``, ``drain_from_wb`` stuck at 0 (control). A drain meets
+  its entry's write-back only when the drain lags by exactly the four symbols
+  that the forwarding registers hold, in the cycle after the eviction. The
+  metric FIFO fill of step 5 passes that lag only for a few symbols, and no
+  run met it.
+- ``symbol_lock.sv:164``, both mutants of the guard count's saturation
+  (control). A window holds 2^15 events at most, so a count never reaches
+  ``0xFFFF``.
+- ``symbol_lock.sv:487``, a restart that lets the output element through
+  (control). The element reaches the re-binner in the cycle after its own
+  restart, while it is unlocked, and at most adds to a forwarding register
+  that the next lock start clears.
+
+The ``pcr_chip`` draw is a different one. Its two control survivors stay:
 
 - ``u_spi_regs.u_read_sync.stage2_q`` never reset. The register file's own
   reset holds for two edges after ``rst_n`` rises, and the first of them copies
   the reset first stage, so the flop is 0 before anything reads it. Only test
   mode, which bypasses the synchronizer, with an ``rst_n`` pulse between two
-  edges, could show it, and no run uses test mode.
+  edges could show it. Step 15 of ``resets`` holds ``rst_n`` low for several
+  test-clock edges.
 - ``u_cal0.table_busy`` stuck at 0. The flag keeps an SPI table request from
   being issued again while its first access is still in the calibration
   pipeline. The request is held until its acknowledge, so the mutant repeats
   the same read or write with the same address and data. Both ports' tables
   were driven this way during dense lookups, and ``spi_table``, ``resets``
   and ``workload`` still pass.
+
+Coverage
+~~~~~~~~
+
+Sign-off's coverage check of run mutants-bench/run4 reaches 1299 of 1305
+lines (99.54%) and 471 of 478 branches (98.54%) of ``pcr_core``, against a
+bar of 90%, with no exclusion. Run1 reached 1299 of 1305 lines and 469 of 478 branches,
+and test mode added the test-mode arms of ``reset_sync.sv:23`` and
+``metric_tx.sv:97``. Not reached:
+
+- the saturation of the loop's difference (``slot_loop.sv:57`` to ``60``),
+  which needs 2^23 TU (524 us) between two events,
+- the event fill and read address of the re-binner (``rebinner.sv:200`` and
+  ``321``), which no input reaches (see above),
+- a lock start without a bound (``rebinner.sv:275``), a ``LOCK_WINDOW`` below
+  8 (``symbol_lock.sv:150``) and a bound two symbols back
+  (``symbol_lock.sv:446``).
 
 Four-state reset check
 ----------------------
@@ -447,6 +579,11 @@ Run times were measured with at most 4 threads while other jobs ran on the
 machine. The scan run spends about 4 minutes in the Verilator build of the
 netlist and 5 s shifting. Both runs use functional models without timing, so
 they show the routed netlist's connections and logic but not its timing.
+
+The bad BIST case was run before the table model gained its transition fault
+in ``u_cal0``. With the current model it should end at ``0x0103`` (its
+two-port macros are the kit's), but it was not run again, because no final
+database was present.
 
 Flat timing and electromigration
 --------------------------------
