@@ -2,8 +2,11 @@
 # The H-tree of a thin, sparse domain leaves its level buffers up to 1.1 mm from some of their sinks
 # (sm_clk_g_regs, the lockup latches' inverted clocks), which gave 0.39 to 0.53 ns of clock-pin slew
 # at typical against 150 ps. Each group of far sinks gets a chain of buffers from the driver, one
-# every 300 um, with the last at the group's centre.
+# every 300 um, with the last at the group's centre. A clock gate's output is weak (1.5 ns into
+# 290 um of wire to its subtree's root, which routing moved by 0.6 ns of hold), so behind a gate
+# the chain starts beside it and covers sinks from 80 um.
 set far_limit [expr {250 * $micron}]
+set gate_limit [expr {80 * $micron}]
 set repeater_step [expr {300 * $micron}]
 set group_diameter [expr {60 * $micron}]
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -17,13 +20,15 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
-# Clock nets, and the nets of inverted clocks that reach a clock pin only through a small inverter.
+# Clock nets, the nets of inverted clocks that reach a clock pin only through a small inverter,
+# and the gates' outputs, which the tree builder leaves as signal nets.
 set clock_nets {}
 foreach net [$block getNets] {
   if {[llength [$net getBTerms]]} continue
   set clock [expr {[$net getSigType] eq "CLOCK"}]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} { set clock 1 }
   }
   if {$clock} { lappend clock_nets $net }
 }
@@ -42,10 +47,12 @@ foreach net $clock_nets {
   if {[string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set source [list $driver_x $driver_y]
+  set gate [expr {[[$driver getMTerm] getName] eq "GCLK"}]
+  set limit [expr {$gate ? $gate_limit : $far_limit}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
     lassign [$iterm getAvgXY] found x y
-    if {[manhattan $source [list $x $y]] > $far_limit} { lappend far [list $iterm [list $x $y]] }
+    if {[manhattan $source [list $x $y]] > $limit} { lappend far [list $iterm [list $x $y]] }
   }
 
   # Groups of up to eight sinks around the farthest one left.
@@ -74,7 +81,7 @@ foreach net $clock_nets {
     set stages [expr {max(1, int(ceil([manhattan $source $centre] / double($repeater_step))))}]
 
     set input $net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
+    for {set stage [expr {$gate ? 0 : 1}]} {$stage <= $stages} {incr stage} {
       set name clkwire_${repeater_count}
       incr repeater_count
       set repeater [odb::dbInst_create $block $repeater_master $name]
@@ -93,7 +100,7 @@ foreach net $clock_nets {
       $iterm connect $input
     }
     puts $report [format "%-48s %2d sinks %7.1f um, %d buffers" [$net getName] [llength $group] \
-      [expr {[manhattan $source $centre] / double($micron)}] $stages]
+      [expr {[manhattan $source $centre] / double($micron)}] [expr {$stages + $gate}]]
   }
 }
 puts $report "repeaters $repeater_count"
