@@ -26,6 +26,12 @@ if {$view ne "layout"} {
   rename set_driving_cell {}
   rename set_driving_cell_kept set_driving_cell
 
+  # With the forwarded clock's generated clocks in place, the model gave the sm_clk pin an arc from
+  # itself, which the chip reads as a register clock pin without a clock. Without them the pin's arcs
+  # start at sm_refclk, and the chip's SDC creates sm_clk on its own pin.
+  delete_generated_clock [get_clocks sm_clk]
+  delete_generated_clock [get_clocks sm_clk_forward]
+
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF_FILE)
   write_timing_model -library_name pcr_core_$cells -cell_name pcr_core $out/pcr_core_$view.lib

@@ -85,6 +85,13 @@ from = ["bist_mode"]
 reason = "Strap, sampled inside pcr_core at the release of rst_n and held until the next reset"
 
 [[crossing]]
+scheme = "other"
+from = ["ev0_data"]
+to = ["u_core.ev0_data"]
+modes = ["func", "bist"]
+reason = "ev0_data[4] to ev0_data[7] also reach the scan inputs of four chain heads on clk_core. With scan_en held low in these modes the heads take their functional data, so the event data is captured only by the ev0_clk port registers; the SDC bounds the scan path and keeps no hold on it"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "Test straps, held by the board or tester for a whole session in each mode"
