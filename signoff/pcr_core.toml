@@ -73,6 +73,7 @@ name = ["*"]
 modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]

@@ -22,8 +22,10 @@ create_generated_clock -name sm_clk -source [get_pins $forward_mux/X] -master_cl
   -divide_by 1 [get_ports sm_clk]
 
 # PORTS
-# Scan data, scan enable and every other pin the tester drives or strobes get 25% of the period.
-set outside [at_mean_arrival clk_core]
+# Scan data, scan enable and every other pin the tester drives or strobes get 25% of the period. The
+# tester's edges stand at the chip's clk_core pin, so they count from the port, not from the mean
+# arrival at the registers, and the chain heads' 2.6 ns of latency must be met as hold here.
+set outside {-clock clk_core}
 set strobed [get_ports -filter "name != sm_clk" [all_outputs]]
 set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
