@@ -41,6 +41,21 @@ if {$view ne "layout"} {
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
+# CORNER FILLERS
+# A one-site filler in a corner of the core shares its pSD with no neighbour, which broke pSD.k
+# (0.25 um2) at the top right corner, so fillers there are taken out.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_fill_1"} continue
+  set box [$inst getBBox]
+  set side [expr {[$box xMin] <= [$core xMin] || [$box xMax] >= [$core xMax]}]
+  set end [expr {[$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax]}]
+  if {$side && $end} {
+    puts "removed corner filler [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+
 # SUPPLY PINS
 # The chip joins the block's grid from TopMetal2, so VDD and VSS must be pins on TopMetal1.
 foreach name {VDD VSS} {
