@@ -182,10 +182,12 @@ check-floorplan-bad-utilization: $(PLACED)
 SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing em
 .PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
 
+# The chip's LVS takes pcr_core as clean from the core's own run, so the chip's sign-off comes after it.
 signoff:
 	$(MAKE) final
 	$(MAKE) chip-final
-	$(MAKE) --keep-going signoff-core signoff-chip signoff-own handoff
+	status=0; $(MAKE) --keep-going signoff-core signoff-own handoff || status=1; \
+	$(MAKE) signoff-chip || status=1; exit $$status
 
 signoff-core:
 	$(SIGNOFF) signoff/pcr_core.toml --out build/signoff/pcr_core
