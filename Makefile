@@ -123,8 +123,8 @@ $(BUILD)/final/pcr_core_routed.png: $(BUILD)/final/pcr_core.gds flow/gds_picture
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one landing shows all of them; make still fails.
-# The bench and its mutants run beside the flow; the two take about the same time.
-CI_CHECKS ?= lock,design,bench,mutants
+# The bench, its mutants and coverage run beside the flow; coverage joined at RTL freeze.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	$(MAKE) -j 3 --keep-going --output-sync=target ci-lock ci-model ci-bench ci-flow early early-chip ci-unit
 
