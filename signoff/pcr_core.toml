@@ -213,6 +213,11 @@ reason = "Read data, loaded with the acknowledge toggle and held until the next 
 [power]
 mode = "func"
 
+# OFFSET CLOCKS
+[[timing.offset]]
+name = ["u_metric_tx/low_q*", "u_metric_tx/high_q*", "u_metric_tx/low_valid_q*", "u_metric_tx/high_valid_q*"]
+reason = "The slot-metric launch registers hang on the lag line of flow/sm_lag.tcl, 1.3 to 1.5 ns behind the tree at slow, so that each byte trails sm_clk at the pins"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
