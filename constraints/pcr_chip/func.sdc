@@ -49,9 +49,9 @@ set_output_delay -clock sm_clk -clock_fall -min -1.0 -add_delay $sm_outputs
 # SCAN ENTRIES
 # The timing view of pcr_core gives ev0_data[4] to ev0_data[7] setup and hold arcs to clk_core, which are the
 # entries of the scan chains. With scan_en held low they carry no data in this mode, so they are bounded like
-# a crossing and not held.
+# a crossing and not held, at two core cycles as inside pcr_core, whose test-mode hold delay they carry.
 set scan_entries [get_ports {ev0_data[4] ev0_data[5] ev0_data[6] ev0_data[7]}]
-set_max_delay -ignore_clock_latency 10.0 -from $scan_entries -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 20.0 -from $scan_entries -to [get_clocks clk_core]
 # Scan entries, idle with scan_en low: no capture edge to hold against in this mode.
 set_false_path -hold -from $scan_entries -to [get_clocks clk_core]
 

@@ -82,3 +82,9 @@ foreach clock {ev0_clk ev1_clk spi_sclk} {
   set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $clock]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $clock]
 }
+
+# SCAN ENTRIES
+# ev0_data reaches clk_core directly only at the chain heads' scan inputs, which scan_en keeps idle
+# here. Their test-mode hold delay (2.6 ns of delay cells at slow) does not fit one core cycle after
+# the port budget, so they are bounded at two.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {ev0_data*}] -to [get_clocks clk_core]
