@@ -120,14 +120,13 @@ for x in range(die.left, die.right, tile):
             remaining = fill(f"{name} small", remaining, origin)
             if name in dense_metals:
                 # What is left over the block becomes fill as it stands, cut into 4 um pieces 0.6 um apart,
-                # with slivers under 0.3 um and pieces under 0.3 um2 dropped.
-                rest = (remaining & block_zone).sized(-microns(0.15)).sized(microns(0.15))
+                # with every part narrower than the 1 um that MFil.a1 asks dropped.
+                rest = (remaining & block_zone).sized(-microns(0.5)).sized(microns(0.5))
                 pieces = pya.Region()
                 for cell_x in range(x, x + tile, microns(4.6)):
                     for cell_y in range(y, y + tile, microns(4.6)):
                         pieces.insert(pya.Box(cell_x, cell_y, cell_x + microns(4.0), cell_y + microns(4.0)))
-                pieces = (rest & pieces).with_area(microns(0.55) ** 2, None, False)
-                pieces = pieces.sized(-microns(0.15)).sized(microns(0.15))
+                pieces = (rest & pieces).sized(-microns(0.5)).sized(microns(0.5)).with_area(microns(1.0) ** 2, None, False)
                 top.shapes(layout.layer(layer, 22)).insert(pieces)
         device_area = free & pya.Region(window)
         if device_area.is_empty():
@@ -152,6 +151,19 @@ for x in range(die.left, die.right, tile):
         fill("Activ", activ_area, None)
         fill("GatPoly", poly_area, None)
     log(f"tiles to x = {min(x + tile, die.right) * um:.0f} um filled")
+
+# FILL RULES OVER THE BLOCK
+# The cut pieces are the only fill drawn in the top cell. A piece that still stands closer than
+# MFil.b's 0.42 um to other fill, or is narrower than MFil.a1's 1 um, is taken out again.
+for name in dense_metals:
+    index = layout.layer(metals[name], 22)
+    pieces = pya.Region(top.shapes(index))
+    every_fill = pya.Region(top.begin_shapes_rec(index))
+    bad = every_fill.space_check(microns(0.42)).polygons() + pieces.width_check(microns(1.0)).polygons()
+    dropped = pieces.interacting(bad)
+    top.shapes(index).clear()
+    top.shapes(index).insert(pieces - dropped)
+    log(f"{name} pieces {pieces.count()}, dropped {dropped.count()}")
 
 # DENSITY
 report = []
