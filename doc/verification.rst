@@ -580,10 +580,34 @@ machine. The scan run spends about 4 minutes in the Verilator build of the
 netlist and 5 s shifting. Both runs use functional models without timing, so
 they show the routed netlist's connections and logic but not its timing.
 
-The bad BIST case was run before the table model gained its transition fault
-in ``u_cal0``. With the current model it should end at ``0x0103`` (its
-two-port macros are the kit's), but it was not run again, because no final
-database was present.
+The bad BIST case was first run before the table model gained its transition
+fault in ``u_cal0``. On the final netlist of ``route-4`` it now ends at
+``0x0103`` (its two-port macros are the kit's) and fails as it must:
+
+.. code-block:: text
+
+   FAIL BIST_STATUS 0103 after BIST, not 0100
+   FAIL bist_gate 3 errors
+
+Chip gatesim from random starts
+-------------------------------
+
+Sign-off's gatesim of ``pcr_chip`` simulates ``pcr_core`` from its RTL, in
+two-state Verilator, from three random starts and from all ones. From two of
+the random starts every run fails (``chip-1``, ``signoff-chip-2``), for
+example ``register 02 after rst_n is 0x6, expected 0x0``. The bench holds
+``rst_n`` low from time zero, so a reset synchronizer whose second stage
+starts at 0 gives no falling edge, and registers behind a clock gate get no
+clock while in reset and keep their random start values (``soft_reset_q``
+and the configuration registers of ``spi_regs``, ``merged_count_q`` of
+``merge``). The core's own gatesim runs its netlists, whose cell models clear
+at time zero, and passes. This was found by reproducing the runs from their
+command files: with the core's netlist in place of its RTL all 24 runs passed,
+and with the synchronizer's output held high for the first picosecond 48 of
+48 passed on each chip netlist. That second change needs a switch on the
+tool, which the RTL must not have. Opening every clock gate while its
+domain's reset is asserted mends the design itself; it changes the netlist
+and waits for the next hardening.
 
 Flat timing and electromigration
 --------------------------------
@@ -732,3 +756,34 @@ TopMetal2       16                    0.082          13.09 mA in 10 um
 The chip's check leaves out the instances' own pins, among them the core's
 TopMetal1 straps, which carry up to 6.44 mA in the chip's run, and the pads'
 supplies ``IOVDD`` and ``IOVSS``, for which the ir check writes no currents.
+
+On route 4
+~~~~~~~~~~
+
+``make signoff`` ran both scripts on the final views of ``route-4``, after
+the fixes that the list above called for: the split inverters' nets have
+their own names (the SPEF reads in full), the core's views have their
+``sm_clk`` arcs from ``sm_refclk``, and the core's test-mode budgets count
+from the clk_core pin. Both grids pass electromigration. Flat timing fails,
+as it must while the slot-metric window misses:
+
+======= ====== ===== ====== ====== ====== ====== ====== ======
+mode    corner ports setup  setup  setup  hold   hold   hold
+                     flat   core   chip   flat   core   chip
+======= ====== ===== ====== ====== ====== ====== ====== ======
+func    slow   ev0   1.380  1.479  1.723  0.686  0.759  0.997
+func    slow   ev1   0.494  0.423  0.881  0.651  0.701  0.969
+func    slow   sm    -0.368 -0.010 -0.296 -2.073 0.696  -1.565
+func    fast   ev0   3.268  3.035  3.412  0.358  0.107  0.484
+func    fast   sm    2.714  2.356  2.753  -2.122 -0.697 -1.904
+shift   slow   ev0   7.807  7.942  24.525 0.668  0.678  1.490
+shift   slow   sm    -1.935 4.152  none   7.525  3.574  none
+======= ====== ===== ====== ====== ====== ====== ====== ======
+
+The chip's view now follows the flat run at the slot-metric ports within
+0.3 to 0.5 ns, and the scan inputs hold in ``shift`` and ``capture``. The
+flat run still has 0.05 to 0.17 ns less slack than the core alone at most
+event bits, 2.8 ns (slow) and 1.4 ns (fast) less slot-metric hold, and
+-1.94 ns of setup at the slot-metric outputs in ``shift`` and ``capture``,
+where the core's budget counts from its own pin and the chip adds the output
+pads. The script lists 238 port comparisons in all.

@@ -18,6 +18,10 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-1``                 GDS            -1.070    -10.92     -0.878  0         0 (4) --               ``route-1.rst``
 ``route-2``                 GDS            -0.615    -7.47      -0.757  0         0 (4) --               ``route-2.rst``
 ``signoff-core-1``          sign-off       -0.880    -16.78     -3.952  --        --    913,520 (5)      ``signoff-core-1.rst``
+``route-3``                 GDS            -0.936    -8.04      -0.616  0         0 (4) --               ``route-3.rst``
+``signoff-core-2``          sign-off       -0.902    -5.41      -0.749  --        1 (6) 956,400 (5)      ``signoff-core-2.rst``
+``route-4``                 GDS            -2.886    -20.08     -0.093  0         0 (4) --               ``route-4.rst``
+``signoff-core-3``          sign-off       -1.385    -24.32     -0.678  --        0 (6) 957,502 (5)      ``signoff-core-3.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -27,3 +31,17 @@ instance with macros, after scan, repair and ties (59.9% of the core).
 extracted, hold at the slow corner (-0.478 ns at fast).
 (5) cell area without macros, from sign-off. Hold includes the slot-metric
 output hold; register hold is -0.835 ns.
+(6) the kit's DRC deck, run by sign-off. In ``route-4`` the setup figure is
+the idle scan inputs' func bound, which sign-off reads with the two-cycle
+bound of a034a0b; its own worst path is -1.385 ns.
+
+The chip level and the other records:
+
+=========================== ============================================== ======================
+run                         what it decided                                record
+=========================== ============================================== ======================
+``chip-1``                  pad ring around the routed block, first chip   ``chip-1.rst``
+                            sign-off (``chip_main1``)
+``signoff-chip-2``          chip sign-off on ``route-4``                   ``signoff-chip-2.rst``
+``rtl-freeze``              RTL freeze, areas and outline                  ``rtl-freeze.rst``
+=========================== ============================================== ======================
