@@ -56,6 +56,12 @@ sign-off reads -1.385 ns of setup where the ECO's estimate read -0.05 ns on
 Repair after the last route, or an ECO route that keeps the untouched wires,
 is the next step.
 
+The chip's sign-off in this run started beside the core's, so its LVS could
+not yet take the block as clean; it was stopped, the chip's GDS was written
+again with the fill fix of f7d18be (``make chip-final``), and ``make
+signoff-chip`` ran after the core's sign-off (``signoff-chip-2``). The
+Makefile now orders the two so.
+
 Picture: ``route-4-layout.png``. During the run, a stray ``make route-picture``
 in the clone restarted the tree stage for 16 s before it was stopped; it
 rewrote ``cts/cts.log`` and ``cts/clock_wires.txt`` and none of the databases.

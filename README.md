@@ -40,12 +40,15 @@ in `signoff/pending` with its figure.
 | power over the workload run | none set | 31.5 mW (`pcr_core`) | `signoff-core-3` |
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.089%, chip 0.62% | `signoff-core-3`, `signoff-chip-2` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-4` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (slack, electrical, antenna open); `pcr_chip` FAIL (slack, electrical, drc, gatesim, levels, record) | `signoff-core-3`, `signoff-chip-2` |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (slack, electrical, antenna open; clocks and record failed only on a stale pending row and a missing record, both mended since); `pcr_chip` FAIL (slack, electrical, drc, gatesim, levels, record) | `signoff-core-3`, `signoff-chip-2` |
 
 Figures come from `make signoff` in a clean clone (run `route-4`; the stages
 and the commits each read are listed in its record), whose sign-off
 reports are `signoff-core-3` and `signoff-chip-2`, and from RTL freeze at
-commit f6800f3. `make ci` (the test command) passed on a clean clone of commit 6b3227c in 6 min 21 s.
+commit f6800f3. The chip's sign-off inside that run was stopped and run again
+with `make signoff-chip` once the chip's GDS had been written anew for the
+fill fix. `make ci` (the test command) passed on a clean clone of commit
+8b1c53c in 6 min 44 s; later commits change documents only.
 
 ## Status
 
