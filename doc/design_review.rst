@@ -103,14 +103,20 @@ Row S6 came from our own global routing run, not from a review.
      - The data lag is set per launching edge in the DDR output stage, with
        one pad type for all slot-metric outputs.
      - chip-level timing of ``sm_data`` and ``sm_valid`` at both corners
-       (run record), flat timing at sign-off
+       (run record), flat timing at sign-off. Still missed: the four-cell
+       lag line meets setup at slow (-0.048 ns in ``signoff-core-3``) but
+       misses hold at fast by 0.678 ns in the core and 1.904 ns at the chip's
+       pins (``signoff-chip-2``), so the lag needs a clocked source; listed
+       in ``signoff/pending``
    * - R12
      - The core cannot see the event pads' rise and fall skew.
      - serious
      - ``pcr_core``'s event-port budgets are derived per edge and corner from
        the input pads' delays.
      - chip-level timing of the event ports at both corners (run record),
-       flat timing at sign-off
+       flat timing at sign-off: on ``route-4`` every event port meets setup
+       and hold flat (worst 0.494 ns setup, 0.358 ns hold), 0.05 to 0.17 ns
+       below the core alone
    * - R13
      - The macro channel is too narrow with stock halos.
      - minor
