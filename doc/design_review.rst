@@ -6,7 +6,8 @@ worked concrete cases through it. Each row below is a case that held for the
 plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
-Row S6 came from our own global routing run, not from a review.
+Row S6 came from our own global routing run and row S7 from the chip's
+sign-off, not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +177,17 @@ Row S6 came from our own global routing run, not from a review.
        rest through an opening of at least 40 um.
      - run record ``route-probe-1`` (no overflow at global routing) and the
        floorplan check
+   * - S7
+     - This case came from the chip's gatesim, not from a review. With
+       ``rst_n`` low from time zero a reset synchronizer that starts at 0
+       gives no falling edge, and a register behind a clock gate, which was
+       closed in reset, kept its random start value (``SOFT_RESET`` read
+       ``0x6`` after ``rst_n``, ``MERGED`` ``0x2c3b8b13``).
+     - serious
+     - Every clock gate is open while its domain's reset is asserted, so each
+       gated register is clocked through reset. The SPI write gate is left
+       out, since ``spi_sclk`` does not run in reset. The test enable is
+       unchanged.
+     - ``make -C tests/random_reset check`` (register file over SPI and the
+       pins after ``rst_n`` from random starts, with and without
+       ``bist_mode``) and the chip's gatesim (run record ``rtl-reset``)

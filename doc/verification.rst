@@ -524,6 +524,46 @@ compiles a copy of ``pcr_chip.sv`` with its outputs declared as nets, and
 ``make -C tests/xreset check-bad``, which drops the reset of ``lock_slot`` in a
 copy of ``symbol_lock.sv``, must fail.
 
+An unknown gate enable makes the gated clock X, and Icarus takes the change
+to X for an edge, so the gated registers took their reset and this check
+passed on the frozen RTL. The random-start check below finds the fault.
+
+Random-start reset check
+------------------------
+
+``make -C tests/random_reset check`` builds ``pcr_chip`` in Verilator with
+``--x-initial unique``, so every variable without an initial value starts
+from the run's seed, and runs it from seeds 1 to 4 and from all ones, each
+with ``bist_mode`` at 0 and at 1. ``rst_n`` is low from time zero, as in
+sign-off's gatesim, so a reset that starts asserted gives no falling edge.
+It rises after 302.5 ns. Every source clock runs at its ``func`` period and
+the event ports carry no word. The testbench then reads the register file
+over SPI and compares each register with its reset value in *Bunting-PCR
+interface*, section *Registers*:
+
+- each high half (``MERGED_HI``, ``RECORDS_HI``) is read before and after its
+  low half, so it shows its own reset value and then the latched one,
+- ``STATUS`` is compared outside bits 5:2, which follow the ports' clocks,
+- with ``bist_mode`` high the reads fall inside the BIST run, and
+  ``BIST_STATUS``, ``BIST_CYCLES`` and ``STATUS`` are read at its end instead,
+  where ``bist_pass`` must be 1, ``BIST_STATUS`` ``0x0100``, ``BIST_CYCLES``
+  between 1 and 12,000 and ``STATUS[9:6]`` ``0111``.
+
+At every ``clk_core`` edge after the release, ``sm_valid``, ``sm_data``,
+``lock_slot`` and ``lock_sym`` must be 0, and so must the BIST pins until
+BIST ends. The ten runs take about 2 s after a build of about 10 s.
+``make -C tests/random_reset check-bad`` gives every clock gate its enable
+alone, as in the frozen RTL, and must fail.
+
+The SPI shift logic has no clock in reset and is cleared only by the level
+of ``rst_n`` or ``spi_cs_n``, which a two-state simulation that starts in
+reset never changes. Its bit counter and read shift register then keep their
+start values until the end of the first frame, and from seeds 5 to 104 the
+first frame after ``rst_n`` failed in 100 of 200 runs. The silicon is held by
+the level, so the testbench sends a frame without ``spi_sclk`` edges first,
+whose end clears the shift logic. The chip's bench has the same exposure
+(see *Chip gatesim from random starts*).
+
 Final-netlist simulations
 -------------------------
 
@@ -605,9 +645,18 @@ at time zero, and passes. This was found by reproducing the runs from their
 command files: with the core's netlist in place of its RTL all 24 runs passed,
 and with the synchronizer's output held high for the first picosecond 48 of
 48 passed on each chip netlist. That second change needs a switch on the
-tool, which the RTL must not have. Opening every clock gate while its
-domain's reset is asserted mends the design itself; it changes the netlist
-and waits for the next hardening.
+tool, which the RTL must not have.
+
+Since ``rtl-reset`` every clock gate but the SPI write gate is open while
+its domain's reset is asserted, and the chip's gatesim passes all 24 runs on
+both netlists, with ``pcr_core`` as RTL. The core's own netlists still come
+from the frozen RTL until the block is hardened again. The SPI shift logic
+keeps a smaller exposure of the same kind, because ``spi_sclk`` does not run
+in reset. With seeds other than sign-off's, the first frame of ``workload``
+failed from 8 of 20 random starts (seeds 4 to 23, for example ``ID read
+first after rst_n is 0x0``), and the write in reset of ``bist``,
+``bist_fault`` showed ``spi_miso`` high from 3 of 20. Sign-off's seeds 1 to 3
+do not meet it.
 
 Flat timing and electromigration
 --------------------------------

@@ -116,6 +116,7 @@ module calibration (
 
     clock_gate u_request_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (lookup || table_access),
         .test_enable_i (scan_en_i),
         .clk_o         (request_clk)
@@ -226,6 +227,7 @@ module calibration (
 
         clock_gate u_gate (
             .clk_i         (clk_i),
+            .rst_ni        (rst_ni),
             .enable_i      (load),
             .test_enable_i (scan_en_i),
             .clk_o         (buffer_clk[i])

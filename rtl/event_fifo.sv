@@ -67,6 +67,7 @@ module event_fifo #(
 
         clock_gate u_gate (
             .clk_i         (wr_clk_i),
+            .rst_ni        (wr_rst_ni),
             .enable_i      (write && (wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(i))),
             .test_enable_i (test_enable_i),
             .clk_o         (entry_clk[i])

@@ -105,6 +105,7 @@ module event_port (
 
     clock_gate u_drop_gate (
         .clk_i         (ev_clk_i),
+        .rst_ni        (ev_rst_ni),
         .enable_i      (drop_q),
         .test_enable_i (scan_en_i),
         .clk_o         (drop_clk)
@@ -122,6 +123,7 @@ module event_port (
 
     clock_gate u_epoch_error_gate (
         .clk_i         (ev_clk_i),
+        .rst_ni        (ev_rst_ni),
         .enable_i      (epoch_error),
         .test_enable_i (scan_en_i),
         .clk_o         (epoch_error_clk)

@@ -154,6 +154,7 @@ module mbist (
 
     clock_gate u_cycles_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (running),
         .test_enable_i (scan_en_i),
         .clk_o         (cycles_clk)
@@ -191,6 +192,7 @@ module mbist (
 
     clock_gate u_sequencer_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (sequencer_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (sequencer_clk)
@@ -346,6 +348,7 @@ module mbist (
 
     clock_gate u_table_dout_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (table_check_q[1]),
         .test_enable_i (scan_en_i),
         .clk_o         (table_dout_clk)
@@ -358,6 +361,7 @@ module mbist (
 
     clock_gate u_dual_dout_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (dual_check_q[1]),
         .test_enable_i (scan_en_i),
         .clk_o         (dual_dout_clk)

@@ -104,6 +104,7 @@ module merge (
     // WATERMARKS
     clock_gate u_watermark0_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (marker0),
         .test_enable_i (scan_en_i),
         .clk_o         (watermark0_clk)
@@ -111,6 +112,7 @@ module merge (
 
     clock_gate u_watermark1_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (marker1),
         .test_enable_i (scan_en_i),
         .clk_o         (watermark1_clk)
@@ -143,6 +145,7 @@ module merge (
     // position into a symbol ahead of the drain.
     clock_gate u_recent0_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (in0_pop_o),
         .test_enable_i (scan_en_i),
         .clk_o         (recent0_clk)
@@ -150,6 +153,7 @@ module merge (
 
     clock_gate u_recent1_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (in1_pop_o),
         .test_enable_i (scan_en_i),
         .clk_o         (recent1_clk)
@@ -212,6 +216,7 @@ module merge (
     // MERGED EVENTS
     clock_gate u_count_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (leave),
         .test_enable_i (scan_en_i),
         .clk_o         (count_clk)

@@ -184,6 +184,7 @@ module rebinner (
 
         clock_gate u_gate (
             .clk_i         (clk_i),
+            .rst_ni        (rst_ni),
             .enable_i      (enable),
             .test_enable_i (scan_en_i),
             .clk_o         (gated_clk)
@@ -292,6 +293,7 @@ module rebinner (
 
     clock_gate u_wb_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (evict),
         .test_enable_i (scan_en_i),
         .clk_o         (wb_clk)
@@ -477,6 +479,7 @@ module rebinner (
 
     clock_gate u_rec_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (rec_load),
         .test_enable_i (scan_en_i),
         .clk_o         (rec_clk)

@@ -273,6 +273,7 @@ module spi_regs (
 
     clock_gate u_narrow_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (narrow_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (narrow_clk)
@@ -308,6 +309,7 @@ module spi_regs (
 
     clock_gate u_freq_lo_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (write_freq_lo),
         .test_enable_i (scan_en_i),
         .clk_o         (freq_lo_clk)
@@ -323,6 +325,7 @@ module spi_regs (
 
     clock_gate u_lock_thresh_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (write_lock_thresh),
         .test_enable_i (scan_en_i),
         .clk_o         (lock_thresh_clk)
@@ -338,6 +341,7 @@ module spi_regs (
 
     clock_gate u_slot_thresh_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (write_slot_thresh),
         .test_enable_i (scan_en_i),
         .clk_o         (slot_thresh_clk)
@@ -400,6 +404,7 @@ module spi_regs (
 
     clock_gate u_merged_base_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (merged_base_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (merged_base_clk)
@@ -415,6 +420,7 @@ module spi_regs (
 
     clock_gate u_drop0_base_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (drop0_base_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (drop0_base_clk)
@@ -430,6 +436,7 @@ module spi_regs (
 
     clock_gate u_epoch_err0_base_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (epoch_err0_base_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (epoch_err0_base_clk)
@@ -445,6 +452,7 @@ module spi_regs (
 
     clock_gate u_drop1_base_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (drop1_base_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (drop1_base_clk)
@@ -460,6 +468,7 @@ module spi_regs (
 
     clock_gate u_epoch_err1_base_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (epoch_err1_base_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (epoch_err1_base_clk)
@@ -510,6 +519,7 @@ module spi_regs (
 
     clock_gate u_late_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (late_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (late_clk)
@@ -527,6 +537,7 @@ module spi_regs (
 
     clock_gate u_rec_drop_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (rec_drop_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (rec_drop_clk)
@@ -544,6 +555,7 @@ module spi_regs (
 
     clock_gate u_records_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (records_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (records_clk)
@@ -573,6 +585,7 @@ module spi_regs (
 
     clock_gate u_high_next_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (read_pending_q),
         .test_enable_i (scan_en_i),
         .clk_o         (high_next_clk)
@@ -590,6 +603,7 @@ module spi_regs (
 
     clock_gate u_merged_high_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (merged_high_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (merged_high_clk)
@@ -605,6 +619,7 @@ module spi_regs (
 
     clock_gate u_records_high_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (records_high_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (records_high_clk)
@@ -659,6 +674,7 @@ module spi_regs (
     // asynchronous reset. They need none, because a request is raised only after they load.
     clock_gate u_table_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (table_start),
         .test_enable_i (scan_en_i),
         .clk_o         (table_clk)
@@ -735,6 +751,7 @@ module spi_regs (
 
     clock_gate u_answer_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (answer),
         .test_enable_i (scan_en_i),
         .clk_o         (answer_clk)

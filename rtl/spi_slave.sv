@@ -57,8 +57,11 @@ module spi_slave (
 
     assign last_bit = bit_count_q == 6'd31;
 
+    // spi_sclk does not run in reset, and rst_ni is not synchronous to it, so this gate takes no
+    // reset. Opening it would also clock frame_toggle_q at the release in a frame cut by rst_n.
     clock_gate u_write_gate (
         .clk_i         (spi_clk_i),
+        .rst_ni        (1'b1),
         .enable_i      (last_bit),
         .test_enable_i (scan_en_i),
         .clk_o         (write_clk)

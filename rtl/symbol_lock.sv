@@ -174,6 +174,7 @@ module symbol_lock #(
 
     clock_gate u_count_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (count_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (count_clk)
@@ -181,6 +182,7 @@ module symbol_lock #(
 
     clock_gate u_snapshot_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (window_end),
         .test_enable_i (scan_en_i),
         .clk_o         (snapshot_clk)
@@ -265,6 +267,7 @@ module symbol_lock #(
 
     clock_gate u_search_gate (
         .clk_i         (clk_i),
+        .rst_ni        (rst_ni),
         .enable_i      (search_enable),
         .test_enable_i (scan_en_i),
         .clk_o         (search_clk)

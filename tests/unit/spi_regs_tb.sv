@@ -195,8 +195,10 @@ module spi_regs_tb;
     logic [31:0] answer;
     time         change_time;
 
+    // rst_n rises 1 ns after a clock edge, as it does behind the reset synchronizer. At the edge
+    // itself the release would race the gated registers, which are clocked throughout reset.
     initial begin
-        #95;
+        #96;
         rst_n = 1'b1;
 
         // First frame after reset
