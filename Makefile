@@ -1,9 +1,9 @@
 DESIGN := pcr_core
 THREADS ?= 4
 RTL_DIR ?= rtl
-# The specification's outline, fixed from the first synthesis until RTL freeze; auto sizes it
-# from the current synthesis instead.
-CORE_HEIGHT ?= 793.8
+# The specification's outline comes from the frozen RTL's synthesis; auto sizes it from the
+# current synthesis instead.
+CORE_HEIGHT ?= freeze
 PLACE_DENSITY_ADDON ?= 0.2
 MODES := func bist shift capture
 
@@ -140,6 +140,7 @@ ci-bench: $(BONDPAD_VIEWS)
 
 ci-unit:
 	$(MAKE) -C tests/xreset check
+	$(MAKE) -C tests/random_reset check
 	$(MAKE) -C tests/unit all
 	tests/unit/run_input_side.sh
 	tests/unit/run_timing_loop.sh
@@ -190,10 +191,10 @@ signoff:
 	$(MAKE) signoff-chip || status=1; exit $$status
 
 signoff-core:
-	$(SIGNOFF) signoff/pcr_core.toml --out build/signoff/pcr_core
+	$(SIGNOFF) signoff/pcr_core.toml --record --out build/signoff/pcr_core
 
 signoff-chip: $(BONDPAD_VIEWS)
-	$(SIGNOFF) signoff/pcr_chip.toml --out build/signoff/pcr_chip
+	$(SIGNOFF) signoff/pcr_chip.toml --record --out build/signoff/pcr_chip
 
 signoff-own: $(SIGNOFF_OWN:%=own-%)
 
@@ -210,13 +211,20 @@ own-xreset:
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views, netlist, parasitics and constraints, in one folder a level.
+# The manifest names the commit, the run (HANDOFF_RUN) and the checksum of every file. Views written
+# again after a hand-off, as the chip's GDS was in route-4, show there as a differing checksum.
 HANDOFF := build/handoff
+HANDOFF_RUN ?= not named
 CORE_FINAL := $(BUILD)/final
 handoff:
+	rm -rf $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip $(HANDOFF)/manifest.txt
 	@mkdir -p $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
 	cp $(CORE_FINAL)/pcr_core.gds $(CORE_FINAL)/pcr_core.lef $(CORE_FINAL)/pcr_core.v $(CORE_FINAL)/pcr_core_*.lib $(HANDOFF)/pcr_core/
 	cp $(ECO_DIR)/eco.spef $(HANDOFF)/pcr_core/pcr_core.spef
 	cp $(SDC_DIR)/*.sdc $(HANDOFF)/pcr_core/
 	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(HANDOFF)/pcr_chip/
 	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
+		echo "run $(HANDOFF_RUN)"; cd $(HANDOFF) && sha256sum pcr_core/* pcr_chip/*; } > $(HANDOFF)/manifest.txt
 	@ls -l $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
+	@head -2 $(HANDOFF)/manifest.txt

@@ -144,8 +144,9 @@ running 3% fast.
 The read register sits right behind the macro and the addition is in the next
 stage. Software reads and writes the tables over SPI in cycles without a
 lookup (*Bunting-PCR interface*). The tables keep their contents through any
-reset and through scan, but hold undefined data after power-up and after BIST,
-so software loads them after power-up and after BIST.
+reset, but hold undefined data after power-up, after BIST and after scan test,
+so software loads them after each of these. In test mode scan flops drive the
+macros' enable and write pins, so a shift writes arbitrary data.
 
 Merge
 -----
@@ -531,11 +532,13 @@ edge, so the die is 3442 um wide. The core ring takes 40 um inside the pads,
 and the partition ``pcr_core`` is 2720 um wide, 360 um from each die edge.
 
 The core height follows from the starting utilization of 52% of cells and
-macros. The first synthesis of ``pcr_core`` (``HYPOTHESES`` = 40) gave
-616,166 um2 of logic cells without buffers and 504,471 um2 of macros, so
-``(616,166 + 504,471) / (0.52 x 2720) = 792.3`` um, 793.8 um in whole rows.
-The die is then 3442 x 1513.8 um. The outline is fixed again from the
-measured cell area at RTL freeze.
+macros at RTL freeze. Synthesis of the frozen RTL gave 609,652 um2 of logic
+cells without buffers and 504,471 um2 of macros, so
+``(609,652 + 504,471) / (0.52 x 2720) = 787.7`` um, 790.0 um in 209 whole
+rows of 3.78 um. The floorplan script computes this height from those two
+areas. The die adds 360 um above and below the block for the core ring, the
+pad row, the bond pads and the seal ring, so it is 3442 x 1510.0 um
+(5,197,500 um2).
 
 - ``u_cal0`` and ``u_cal1`` stand on the south edge, each centred over its
   event port's pads and flipped so that their pins face north into the event

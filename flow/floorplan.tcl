@@ -23,22 +23,24 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 }
 
 # OUTLINE
-# The block is the chip's core region, 2720 um wide. Its height gives a utilization of
-# UTILIZATION over cells and macros, measured after synthesis, rounded up to whole rows:
-#   height = (logic_area_um2 + macro_area_um2) / (UTILIZATION * width)
+# The block is the chip's core region, 2720 um wide. Its height gives a utilization of 52% over the
+# cells and macros measured at synthesis of the frozen RTL, rounded up to whole rows:
+#   height = (logic_area_um2 + macro_area_um2) / (0.52 * 2720)
+# With CORE_HEIGHT set to auto, the current synthesis is used instead.
 set width 2720.0
 set row_height 3.78
 set site_width 0.48
 set utilization 0.52
+set freeze_area [expr {609652.1 + 504470.8}]
 set report [open $::env(BUILD_DIR)/synth/cells.txt]
 set synth_figures [dict create {*}[read $report]]
 close $report
 set area [expr {[dict get $synth_figures logic_area_um2] + [dict get $synth_figures macro_area_um2]}]
-set formula_height [expr {$area / ($utilization * $width)}]
-if {$::env(CORE_HEIGHT) eq "auto"} {
-  set height $formula_height
-} else {
-  set height $::env(CORE_HEIGHT)
+puts [format "outline: %.1f um2 at freeze, %.1f um2 now" $freeze_area $area]
+switch -- $::env(CORE_HEIGHT) {
+  auto { set height [expr {$area / ($utilization * $width)}] }
+  freeze { set height [expr {$freeze_area / ($utilization * $width)}] }
+  default { set height $::env(CORE_HEIGHT) }
 }
 set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
@@ -219,7 +221,7 @@ dict for {pin anchor} $companion_pins {
 set handle [open $::env(STAGE_DIR)/floorplan.txt w]
 puts $handle [format "%-24s %10.2f" width_um $width]
 puts $handle [format "%-24s %10.2f" height_um $height]
-puts $handle [format "%-24s %10.2f" formula_height_um $formula_height]
+puts $handle [format "%-24s %10.2f" freeze_height_um [expr {$freeze_area / ($utilization * $width)}]]
 puts $handle [format "%-24s %10.1f" cells_macros_um2 $area]
 puts $handle [format "%-24s %10.1f" utilization_pct [expr {100.0 * $area / ($width * $height)}]]
 foreach macro $boxes {

@@ -72,8 +72,9 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
+# The board's 10 pF is the slot-metric port's; other outputs' loads are the specification's.
 [[timing.port]]
-name = ["*"]
+name = ["sm_clk", "sm_valid", "sm_data*"]
 load_ff = 10000.0
 
 # THROUGHPUT
@@ -85,3 +86,10 @@ min = 100.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# OUTLINE
+# 52% starting utilization of the frozen RTL's cells and macros: a 2720 um block of 209 rows
+# (790.0 um) inside the 3442 um die, with 720 um of pad ring, bond pads and seal ring in height.
+[[goal]]
+figure = "die_area_um2"
+max = 5198000

@@ -37,3 +37,9 @@ period_ns = 100.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.3]
+
+# OUTLINE
+# 52% starting utilization of the frozen RTL's cells and macros: 2720 um wide, 209 rows (790.0 um).
+[[goal]]
+figure = "die_area_um2"
+max = 2149500
