@@ -134,3 +134,39 @@ Status pins
 ``lock_slot``, ``lock_sym``, ``bist_pass`` and ``bist_fail`` come from
 registers on ``clk_core``. They are 0 during and right after reset, so no
 control output is unknown after reset.
+
+Slot-metric timing
+------------------
+
+``sm_data`` and ``sm_valid`` change once after each ``sm_clk`` edge, and the
+receiver takes them on the next edge with the setup and hold given in
+*Bunting-PCR specification*, figures for verification. ``sm_clk`` is no 50%
+clock at the pins. The ``sm_refclk`` input pad passes a rising edge 0.9 to
+1.1 ns sooner than a falling one with the board's 1 ns edges, and the output
+pads take back part of that, so the low phase is shorter than the high phase:
+
+=========== ============ ===========
+corner      high phase   low phase
+=========== ============ ===========
+slow        10.85 ns     9.15 ns
+typical     10.62 ns     9.38 ns
+fast        10.53 ns     9.47 ns
+=========== ============ ===========
+
+A byte sent on the falling edge therefore has less time before it is taken
+than one sent on the rising edge.
+
+Output loads
+------------
+
+Every output is timed and checked into the load of its board connection,
+bond pads aside. The reasons are in *Bunting-PCR specification*, board loads.
+
+=============================================== ======= =========================================
+outputs                                         load    board connection
+=============================================== ======= =========================================
+``sm_clk``, ``sm_valid``, ``sm_data``           10 pF   the decoder board's receiver
+``spi_miso``                                    6 pF    one SPI master close to the chip
+``lock_slot``, ``lock_sym``, ``bist_pass``,     10 pF   the board's controller, read as levels
+``bist_fail``
+=============================================== ======= =========================================

@@ -511,13 +511,37 @@ BIST run                                    at most 12,000 cycles
 event input delay at the chip pins          1.0 ns to 4.5 ns after each
                                             ``evN_clk`` edge
 slot-metric output delay at the chip pins   1.0 ns to 6.0 ns after each
-                                            ``sm_clk`` edge, 10 pF
+                                            ``sm_clk`` edge
 SPI input and output delay                  35 ns
 =========================================== =============================
 
 The merge holds one event a cycle while ``clk_core`` runs at least twice as
 fast as each event clock. Beyond that (event clocks 100 ppm fast, say) the
 port FIFOs fill and the excess words are dropped and counted.
+
+Board loads
+-----------
+
+Each output is specified into the load of its board connection, bond pad
+aside, in every mode. The tester's load board presents the same loads.
+
+=============================================== =======
+outputs                                         load
+=============================================== =======
+``sm_clk``, ``sm_valid``, ``sm_data``           10 pF
+``spi_miso``                                    6 pF
+``lock_slot``, ``lock_sym``, ``bist_pass``,     10 pF
+``bist_fail``
+=============================================== =======
+
+- The slot-metric port drives the decoder board, whose receiver with its
+  connection is taken as 10 pF on each pin.
+- ``spi_miso`` serves one SPI master close to the chip, with at most 2.5 cm
+  of trace (about 2.5 pF) and one input of at most 3.5 pF. The three-state
+  pad's delay tables end at 10 pF including the bond pad, so its load must
+  stay below that.
+- The status pins are read as levels by the board's controller and may run
+  across the board, so they keep 10 pF, within the output pads' tables.
 
 Floorplan
 ---------
@@ -603,7 +627,13 @@ A slot-metric byte launched on edge ``L`` of the core's ``sm_clk`` pin must
 leave the core with a lag in ``[1.0 + Pc_late(L) - Pd_early(d), 6.0 +/- DCD +
 Pc_early(next) - Pd_late(d)]``, where ``DCD`` is the ``sm_refclk`` input pad's
 rise-to-fall difference (1.12 ns at slow, 0.87 ns at fast), which shortens
-the core's low phase. One lag for both edges must lie in 1.66 to 4.43 ns at
-slow and 1.54 to 4.94 ns at fast. The DDR output stage therefore sets the lag
-per launching edge, from one select buffer beside the pads, with one pad type
-(``sg13g2_IOPadOut16mA``) for all ten slot-metric outputs.
+the core's low phase. Through the routed pad ring with the 5% derate
+(``window-1``), a byte launched on the rising edge and rising at the pin may
+lag 1.44 to 6.37 ns at slow and 1.19 to 6.31 ns at fast, while one launched
+on the falling edge may lag only 1.17 to 4.39 ns at slow and 0.83 to 4.90 ns
+at fast. A falling data edge needs 0.24 to 0.33 ns more. A delay line varies
+about 2.6 times between the corners, as much as the falling edge's window
+allows, so the lag line drives each select from an AND gate of two taps: the
+select rises with a late tap and falls with an early one, and each edge gets
+its own lag. All ten slot-metric outputs use one pad type
+(``sg13g2_IOPadOut16mA``) and one output buffer cell in the core.

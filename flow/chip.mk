@@ -26,7 +26,7 @@ chip-route: $(CHIP_BUILD)/route/pcr_chip.odb
 BONDPAD_VIEWS := $(CHIP_BUILD)/views/bondpad_70x70.lib
 chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(BONDPAD_VIEWS)
 chip-picture: $(CHIP_BUILD)/final/pcr_chip.png
-chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
+chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_typical.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
 
 # STAMPS
 # As in the core's flow: a stage reruns when the sha256 of its inputs or settings changes.
@@ -99,7 +99,7 @@ $(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_pict
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
 
 # PAD TIMING
-$(CHIP_BUILD)/notes/pad_timing_%.txt: $(CHIP_BUILD)/floorplan/pcr_chip.odb flow/chip_pad_timing.tcl constraints/pcr_core/mission.sdc constraints/pcr_core/func.sdc
+$(CHIP_BUILD)/notes/pad_timing_%.txt: $(CHIP_BUILD)/floorplan/pcr_chip.odb flow/chip_pad_timing.tcl constraints/pcr_core/mission.sdc
 	@mkdir -p $(@D)
 	$(CHIP_ENV) CORNER=$* $(CHIP_OPENROAD) flow/chip_pad_timing.tcl > $(@D)/pad_timing_$*.log 2>&1 \
 		|| { tail -20 $(@D)/pad_timing_$*.log; exit 1; }

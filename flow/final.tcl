@@ -32,9 +32,62 @@ if {$view ne "layout"} {
   delete_generated_clock [get_clocks sm_clk]
   delete_generated_clock [get_clocks sm_clk_forward]
 
+  # SLOT-METRIC PORT
+  # The bytes leave on the DDR muxes' selects. A launch register changes only while its mux input is
+  # deselected, which the block's own sign-off checks, so the view leaves the registers out: with them each
+  # byte's arc was a register's clock-to-output, its longest path, which the chip also took for hold.
+  foreach mux [get_cells {u_metric_tx/u_ddr_out/u_data_mux* u_metric_tx/u_ddr_out/u_valid_mux}] {
+    set_disable_timing -from A0 -to X $mux
+    set_disable_timing -from A1 -to X $mux
+  }
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF_FILE)
+
+  # Each select's AND gate rises with its rising tap (B) and falls with its falling tap (A), which the SDC
+  # states as false paths. write_timing_model ignores them and gives both edges the later tap, so the view is
+  # written through each tap alone, and each byte's falling-edge arcs come from the falling tap's model.
+  set selects [get_cells sm_lag_select_*]
+  set_disable_timing -from A -to X $selects
   write_timing_model -library_name pcr_core_$cells -cell_name pcr_core $out/pcr_core_$view.lib
+  unset_disable_timing -from A -to X $selects
+  set_disable_timing -from B -to X $selects
+  write_timing_model -library_name pcr_core_$cells -cell_name pcr_core $out/pcr_core_${view}_falling.lib
+
+  proc read_text {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    return $text
+  }
+  # Start and end of the timing group of one edge in a pin's group.
+  proc edge_group {text pin edge} {
+    set at [string first "timing_type : ${edge}_edge;" $text [string first "pin(\"$pin\")" $text]]
+    return [list [string last "timing() \{" $text $at] [expr {[string first "\n      \}" $text $at] + 7}]]
+  }
+  set text [read_text $out/pcr_core_$view.lib]
+  set falling [read_text $out/pcr_core_${view}_falling.lib]
+  foreach pin {sm_valid sm_data[0] sm_data[1] sm_data[2] sm_data[3] sm_data[4] sm_data[5] sm_data[6] sm_data[7]} {
+    lassign [edge_group $falling $pin falling] start end
+    set group [string range $falling $start $end]
+    lassign [edge_group $text $pin falling] start end
+    set text [string replace $text $start $end $group]
+  }
+
+  # The forwarded clock is the select itself, so its pin keeps the rising edge's rise and the falling
+  # edge's fall. write_timing_model fills the other two tables of such a pin from the wrong edge (-10.1
+  # and 1.4 ns at fast), and the chip would trace them as sm_clk's latency.
+  foreach {edge dropped} {rising {cell_fall fall_transition} falling {cell_rise rise_transition}} {
+    lassign [edge_group $text sm_clk $edge] start end
+    set group [string range $text $start $end]
+    foreach table $dropped {
+      regsub "\n *$table\\(\[^)\]*\\) \\{\[^\}\]*\\}" $group "" group
+    }
+    set text [string replace $text $start $end $group]
+  }
+  set handle [open $out/pcr_core_$view.lib w]
+  puts -nonewline $handle $text
+  close $handle
+  file delete $out/pcr_core_${view}_falling.lib
   exit
 }
 

@@ -1,7 +1,7 @@
 set step $::env(STEP)
 set out $::env(OUT)
 set modes {func bist shift capture}
-set corners {slow fast}
+set corners {slow typical fast}
 set port_patterns {ev0_valid ev0_data[*] ev1_valid ev1_data[*] sm_valid sm_data[*]}
 
 # TOLERANCES
@@ -11,8 +11,9 @@ set port_patterns {ev0_valid ev0_data[*] ev1_valid ev1_data[*] sm_valid sm_data[
 # takes out the tree's common part. Half of the 0.3 ns setup uncertainty is allowed for both.
 set view_tolerance 0.150
 
-# Flat against the core alone: the core's port budget is one window over both clock edges, both data
-# edges and both corners, so alone it is pessimistic by design, by up to 2.3 ns at one edge. Only the
+# Flat against the core alone: the event ports' budget is one window over both clock edges, both data
+# edges and all corners, so alone it is pessimistic by design, by up to 2.3 ns at one edge, while the
+# slot-metric port's is given for each edge and corner and should come within the tolerance. Only the
 # other direction is an error, a core that passes alone with more slack than the flat run gives it.
 # The 50 ps margin is a tenth of the 0.55 ns that an event edge loses when the core is timed to the
 # chip's pin window without its pads, so a budget error of that kind shows ten times over.
@@ -22,14 +23,17 @@ set core_tolerance 0.050
 set view_modes {func}
 
 # LIBERTY
-# One corner a session. The kit has SRAM views at -55 C only for the fast corner.
+# One corner a session. The kit has SRAM views at -55 C only for the fast corner. The core's timing views
+# are named by flow/final.tcl's short corner names.
 set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set io_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C}
+  typical {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C sg13g2_io_fast_1p32V_3p6V_m40C}
 }
+set view_names {slow slow typical typ fast fast}
 
 proc fail {message} {
   puts "FLAT FAIL $message"
@@ -266,8 +270,11 @@ proc replay_core_sdc {file} {
 proc replay_statement {command kept} {
   upvar args args
   switch $command {
-    get_pins { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_pins]] }
-    get_cells { return [uplevel 1 [linsert [lmap name $args {string cat u_core/ $name}] 0 flat_get_cells]] }
+    get_pins - get_cells {
+      # every name of a list argument moves under u_core
+      set names [lmap word $args {lmap name $word {string cat u_core/ $name}}]
+      return [uplevel 1 [linsert $names 0 flat_$command]]
+    }
     get_ports - all_inputs - all_outputs { return [list PORT $args] }
     source {
       # The signoff helpers only place port budgets, which the chip's SDC replaces.
@@ -414,6 +421,8 @@ set core_sdc_dir [expr {[info exists ::env(CORE_SDC_DIR)] ? $::env(CORE_SDC_DIR)
 set corner $::env(CORNER)
 if {$corner ni $corners || $mode ni $modes} { fail "unknown corner $corner or mode $mode" }
 set result [file join $out ${step}_${mode}_$corner.txt]
+# The core's SPEF of one corner, where its extraction gives one for each.
+if {[info exists ::env(CORE_SPEF_$corner)]} { set ::env(CORE_SPEF) $::env(CORE_SPEF_$corner) }
 file mkdir $out
 file delete -force $result
 
@@ -427,12 +436,15 @@ if {[catch {
     read_verilog $::env(CORE_NETLIST)
     link_design pcr_core
     read_parasitics $::env(CORE_SPEF) ""
+    # The slot-metric port's budget is the corner's, as in sign-off.
+    set ::SIGNOFF_ROLE $corner
     read_sdc $core_sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
   } elseif {$step eq "chip"} {
-    read_liberty $::env(CORE_VIEW_DIR)/pcr_core_$corner.lib
+    read_liberty $::env(CORE_VIEW_DIR)/pcr_core_[dict get $view_names $corner].lib
     read_verilog $::env(CHIP_NETLIST)
     link_design pcr_chip
+    if {$::env(CHIP_SPEF) ne ""} { read_parasitics $::env(CHIP_SPEF) "" }
     read_sdc constraints/pcr_chip/$mode.sdc
   } elseif {$step eq "flat"} {
     read_verilog $::env(CORE_NETLIST)

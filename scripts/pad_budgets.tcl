@@ -84,12 +84,15 @@ fall [format %.3f $low(out_fall)]..[format %.3f $high(out_fall)]"
   }
 
   # SLOT-METRIC OUTPUTS
-  # For each capturing clock edge and data edge:
+  # For each capturing clock edge and data edge, where the byte was launched half a period before on the
+  # other edge, which the sm_refclk input pad moves by its own rise and fall:
   # max = 4.0 - earliest clock pad delay of that edge + latest data pad delay
+  #       + latest input pad delay of the launching edge - earliest input pad delay of the capturing edge
   # min = -1.0 - latest clock pad delay of that edge + earliest data pad delay
-  foreach clock_edge {rise fall} {
+  foreach clock_edge {rise fall} launch_edge {fall rise} {
     foreach data_edge {rise fall} {
-      set max [expr {$metric_setup - $low(out_$clock_edge) + $high(out_$data_edge)}]
+      set max [expr {$metric_setup - $low(out_$clock_edge) + $high(out_$data_edge) \
+        + $high(in_$launch_edge) - $low(in_$clock_edge)}]
       set min [expr {-$metric_hold - $high(out_$clock_edge) + $low(out_$data_edge)}]
       lappend lines [format "%-8s metric  clock %-4s data %-4s  output -max %6.3f  -min %6.3f" $role $clock_edge $data_edge $max $min]
     }

@@ -69,7 +69,7 @@ model = ["build/pcr_chip/views/bondpad_70x70.v"]
 # PAD OUTPUTS
 [[timing.macro_pin]]
 name = ["u_pad_sm_clk/pad", "u_pad_sm_valid/pad", "u_pad_sm_data*/pad", "u_pad_spi_miso/pad", "u_pad_bist_pass/pad", "u_pad_bist_fail/pad", "u_pad_lock_slot/pad", "u_pad_lock_sym/pad"]
-reason = "Every output drives the board's 10 pF. The pads' own limits (2.1 pF for sg13g2_IOPadOut16mA and 2.2 pF for sg13g2_IOPadTriOut16mA at the slow corner, 1.2 ns transition by default) lie below that load, while their delay tables reach 15 pF and 10 pF."
+reason = "The slot-metric and status outputs drive 10 pF on the board and spi_miso 6 pF, as the specification states. The pads' own limits (2.1 pF for sg13g2_IOPadOut16mA and 2.2 pF for sg13g2_IOPadTriOut16mA at the slow corner, 1.2 ns transition by default) lie below that load, while their delay tables reach 15 pF and 10 pF."
 
 # CROSSINGS
 # Where each of these goes inside pcr_core is checked by that level's own sign-off.

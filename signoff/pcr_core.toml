@@ -54,7 +54,7 @@ against = "pin"
 [[timing.port]]
 name = ["sm_data*", "sm_valid"]
 modes = ["func"]
-output_ns = [-1.663, 5.566]
+output_ns = [-0.829, 3.303]
 both_edges = true
 against = "pin"
 
@@ -216,7 +216,7 @@ mode = "func"
 # OFFSET CLOCKS
 [[timing.offset]]
 name = ["u_metric_tx/low_q*", "u_metric_tx/high_q*", "u_metric_tx/low_valid_q*", "u_metric_tx/high_valid_q*"]
-reason = "The slot-metric launch registers hang on the lag line of flow/sm_lag.tcl, 1.3 to 1.5 ns behind the tree at slow, so that each byte trails sm_clk at the pins"
+reason = "The slot-metric launch registers hang on the lag line of flow/sm_lag.tcl, about 2.6 to 4.0 ns behind the tree at slow, so that each byte trails its sm_clk edge at the pins"
 
 # SCAN
 [[inserted]]

@@ -23,7 +23,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # BOARD
 set_input_transition 1.0 [all_inputs]
-set_load 10.0 [all_outputs]
+# Loads at the pins, bond pads aside (Bunting-PCR specification, board loads): the slot-metric receiver's
+# 10 pF, one SPI master close by, 6 pF, which keeps the three-state pad within its tables, and the status
+# pins' trace to the board's controller, 10 pF.
+set_load 10.0 [get_ports {sm_clk sm_valid sm_data[*]}]
+set_load 6.0 [get_ports spi_miso]
+set_load 10.0 [get_ports {lock_slot lock_sym bist_pass bist_fail}]
 
 # EVENT PORTS
 # Each TDC launches a byte 1.0 to 4.5 ns after every edge of its forwarded clock.

@@ -6,6 +6,9 @@ create_clock -name sm_refclk -period 20.0 [get_ports sm_refclk]
 create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
 # The slot-metric clock leaves on its own pad beside the data, so the board times sm_data against the sm_clk pin.
+# Its latency is traced through pcr_core from sm_refclk. The core's timing view gives its sm_clk pin the select's
+# arcs alone, one edge each, and flat timing holds the forwarded clock's enable at 1 as the core's SDC does, so
+# all three analyses take the path of the mux select that switches the pin.
 create_generated_clock -name sm_clk -source [get_ports sm_refclk] -master_clock sm_refclk -divide_by 1 [get_ports sm_clk]
 
 set_propagated_clock [all_clocks]
@@ -26,7 +29,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 # BOARD
 set_input_transition 1.0 [all_inputs]
-set_load 10.0 [all_outputs]
+# Loads at the pins, bond pads aside (Bunting-PCR specification, board loads): the slot-metric receiver's
+# 10 pF, one SPI master close by, 6 pF, which keeps the three-state pad within its tables, and the status
+# pins' trace to the board's controller, 10 pF.
+set_load 10.0 [get_ports {sm_clk sm_valid sm_data[*]}]
+set_load 6.0 [get_ports spi_miso]
+set_load 10.0 [get_ports {lock_slot lock_sym bist_pass bist_fail}]
 
 # EVENT PORTS
 # Each TDC launches a byte 1.0 to 4.5 ns after every edge of its forwarded clock.

@@ -24,7 +24,12 @@ set_case_analysis 0 [get_ports {ev0_clk ev1_clk sm_refclk spi_sclk}]
 
 # BOARD
 set_input_transition 1.0 [all_inputs]
-set_load 10.0 [all_outputs]
+# Loads at the pins, bond pads aside (Bunting-PCR specification, board loads): the slot-metric receiver's
+# 10 pF, one SPI master close by, 6 pF, which keeps the three-state pad within its tables, and the status
+# pins' trace to the board's controller, 10 pF. The tester's load board carries the same loads.
+set_load 10.0 [get_ports {sm_clk sm_valid sm_data[*]}]
+set_load 6.0 [get_ports spi_miso]
+set_load 10.0 [get_ports {lock_slot lock_sym bist_pass bist_fail}]
 
 # TESTER INPUTS
 # The tester drives and strobes every pin within a quarter of the test cycle.
