@@ -1,6 +1,6 @@
 # BACK END
 # Detailed routing differs with the thread count, so it is pinned here and kept in every stamp.
-BACKEND_THREADS := 4
+BACKEND_THREADS := 8
 BACKEND_BUILD ?= $(BUILD)
 PLACED_DB ?= $(BUILD)/place/placed.odb
 BACKEND_SDC := $(SDC_DIR)/func.sdc
@@ -25,7 +25,7 @@ final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 # The tree and the functional repair, then hold in the bist and capture modes one session each.
 MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) $(4) \
@@ -40,7 +40,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 
 # GLOBAL ROUTE
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/groute.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/groute.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(CTS_DIR)/cts.odb) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 \
@@ -59,29 +59,56 @@ $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 	@head -9 $(@D)/timing.txt
 
 # ECO ON EXTRACTED PARASITICS
-# Functional repair, then hold in bist and capture one session each, then routing again.
-$(ECO_DIR)/inputs.sha256: $(DROUTE_DIR)/droute.odb FORCE
-	$(call stamp,$< $(DROUTE_DIR)/droute.spef flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(SDC_DIR)/bist.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc,THREADS=$(BACKEND_THREADS))
+# Functional repair, then hold in bist, shift and capture one session each, then routing of the
+# changed nets. A second round repairs every mode again on the first round's wires, so that the last
+# hold repair sees the last route.
+ECO_SCRIPTS := flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl \
+	$(BACKEND_SDC_FILES) $(SDC_DIR)/bist.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
-	OUTPUT_DB=$(@D)/eco_func.odb SPEF_FILE=$(DROUTE_DIR)/droute.spef $(call BACKEND_RUN,$(DROUTE_DIR)/droute.odb) \
+define ECO_ROUND
+	OUTPUT_DB=$(@D)/eco_func.odb SPEF_FILE=$(2) $(call BACKEND_RUN,$(1)) \
 		$(OPENROAD) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/func_after.txt
-	$(call MODE_HOLD,bist,$(@D)/eco_func.odb,$(@D)/eco_bist.odb,SPEF_FILE=$(DROUTE_DIR)/droute.spef)
-	$(call MODE_HOLD,capture,$(@D)/eco_bist.odb,$(@D)/eco_modes.odb,SPEF_FILE=$(DROUTE_DIR)/droute.spef)
+	$(call MODE_HOLD,bist,$(@D)/eco_func.odb,$(@D)/eco_bist.odb,SPEF_FILE=$(2))
+	$(call MODE_HOLD,shift,$(@D)/eco_bist.odb,$(@D)/eco_shift.odb,SPEF_FILE=$(2))
+	$(call MODE_HOLD,capture,$(@D)/eco_shift.odb,$(@D)/eco_modes.odb,SPEF_FILE=$(2))
 	$(call BACKEND_RUN,$(@D)/eco_modes.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
-	@grep 'DRT-0199' $(@D)/route.log | tail -1
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
+endef
+
+$(ECO_DIR)/round1/inputs.sha256: $(DROUTE_DIR)/droute.odb FORCE
+	$(call stamp,$< $(DROUTE_DIR)/droute.spef $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_DIR)/round1/eco.odb: $(ECO_DIR)/round1/inputs.sha256
+	$(call ECO_ROUND,$(DROUTE_DIR)/droute.odb,$(DROUTE_DIR)/droute.spef)
+
+$(ECO_DIR)/inputs.sha256: $(ECO_DIR)/round1/eco.odb FORCE
+	$(call stamp,$< $(ECO_DIR)/round1/eco.spef $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	$(call ECO_ROUND,$(ECO_DIR)/round1/eco.odb,$(ECO_DIR)/round1/eco.spef)
 
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
 	$(call stamp,$< $(ECO_DIR)/eco.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
-$(FINAL_DIR)/pcr_core.gds: $(FINAL_DIR)/inputs.sha256
+$(FINAL_DIR)/pcr_core_routed.gds: $(FINAL_DIR)/inputs.sha256
 	VIEW=layout $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \
 		|| { tail -20 $(@D)/layout.log; exit 1; }
+	mv $(@D)/pcr_core.gds $@
+
+# METAL FILL
+# The chip and sign-off read pcr_core.gds, the routed GDS with metal fill on Metal1 to Metal5.
+$(FINAL_DIR)/fill_inputs.sha256: $(FINAL_DIR)/pcr_core_routed.gds FORCE
+	$(call stamp,$< flow/core_fill.py,)
+
+$(FINAL_DIR)/pcr_core.gds: $(FINAL_DIR)/fill_inputs.sha256
+	klayout -b -r flow/core_fill.py -rd routed=$(@D)/pcr_core_routed.gds -rd out=$@ -rd report_file=$(@D)/fill_density.txt \
+		> $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	@cat $(@D)/fill_density.txt
 
 $(FINAL_DIR)/pcr_core_%.lib: $(FINAL_DIR)/inputs.sha256
 	VIEW=$* SPEF_FILE=$(ECO_DIR)/eco.spef $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) \

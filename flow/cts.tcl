@@ -6,7 +6,7 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS

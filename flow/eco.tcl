@@ -1,12 +1,14 @@
 source [file dirname [info script]]/two_corners.tcl
+source [file dirname [info script]]/eco_placement.tcl
 
 # FUNCTIONAL REPAIR ON EXTRACTED PARASITICS
 # Repair before routing works from estimates, which missed hold by 0.4 to 0.8 ns once extracted.
 # This session repairs the functional mode on the routed block's parasitics, the test modes follow
-# one session each, and the last session routes the changed block again.
+# one session each, and the last session routes the block again. Each session routes the nets that
+# it changes incrementally, so that every other net keeps its global route.
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
@@ -22,12 +24,16 @@ report_checks -path_delay min_max -group_path_count 10 -format end >> $out/func_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before.txt
 
 remove_fillers
+source [file dirname [info script]]/route_settings.tcl
+global_route -start_incremental
+set masters [cell_masters]
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.03
 global_connect
-detailed_placement
+place_changed_cells $masters
 check_placement
+global_route -end_incremental -congestion_report_file $out/congestion_func.rpt
 
 report_corners $out/func_after.txt "func after repair, new nets without parasitics"
 write_db $::env(OUTPUT_DB)

@@ -5,38 +5,44 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # ROUTING AGAIN
-# The repairs moved and added cells across the block, so every signal wire is removed and the block
-# is routed again from global routing, with the settings of the routing stages.
+# The repair sessions routed the nets they changed incrementally, and every other net keeps the
+# global route it had. Routing the whole block again from a new global route gave a few long nets
+# much longer routes (setup -0.05 ns became -1.39 ns), and detailed routing kept around the changed
+# nets broke the connectivity of unchanged ones and crashed. So all signal wires are removed and
+# routed again inside the kept guides, as the first detailed route did.
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco_route: [llength $unguided] nets have no global route, such as [lrange $unguided 0 4]"
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-pin_access
-global_route -congestion_report_file $out/congestion.rpt
-repair_antennas sg13g2_antennanp -iterations 5
-global_connect
-
+remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
 
 # ANTENNAS AFTER ROUTING
-# Diodes placed from global routing left 19 nets over the rule on the detailed wires, among them
-# the input ports, so one more round works from the routed wires.
-check_antennas -report_file $out/antennas_first.txt
-remove_fillers
-repair_antennas sg13g2_antennanp -iterations 5
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
+# Diodes are placed from the routed wires, and their nets routed again, twice.
+foreach round {1 2} {
+  check_antennas -report_file $out/antennas_$round.txt
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
+}
 check_antennas -report_file $out/antennas.txt
 write_db $out/eco.odb
 write_def $out/eco.def

@@ -6,18 +6,9 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
-# ROUTING LAYERS
-# Signals stay on Metal5 and below. TopMetal1 and TopMetal2 carry only the grid.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-
-# Metal2 takes the pin escapes and crowding it slows detailed routing, so most of its capacity
-# is held back here and the router spreads upwards.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file dirname [info script]]/route_settings.tcl
 
 # GLOBAL ROUTE
 # On overflow the database is kept beside the congestion report, so both can be viewed.

@@ -9,7 +9,8 @@ unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The smallest buffer is kept out: as a fanout buffer it ended up driving long nets of up to 265 fF.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # GLOBAL PLACEMENT
 # The target density lies PLACE_DENSITY_ADDON of the way from the placer's lower bound to full, as
@@ -20,8 +21,66 @@ set lower_bound [gpl::get_global_placement_uniform_density -pad_left 1 -pad_righ
 set density [expr {$lower_bound + (1.0 - $lower_bound) * $::env(PLACE_DENSITY_ADDON) + 0.01}]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
 
+# READ-DATA REGISTERS
+# Each macro's read data must be registered beside its pin, since the long nets of a placement by
+# connectivity alone loaded the table macros' outputs past their 64 fF limit. Every register on an
+# output pin's net is moved to the pin, just outside the macro, and legalized there with the rest.
+# One that lands in or just below the slot-metric fence joins its group, or legalizing would push
+# it out of the fence.
+set block [ord::get_db_block]
+set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+set halo_reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]    ;# macro halo and one row
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set above [expr {$pin_y > $macro_middle}]
+    set offset 0
+    foreach load [[$pin getNet] getITerms] {
+      set register [$load getInst]
+      if {$load eq $pin || ![regexp {^sg13g2_s?dfrbp} [[$register getMaster] getName]]} continue
+      set width [[$register getMaster] getWidth]
+      if {$above} {
+        set y [expr {[$macro_box yMax] + $offset}]
+      } else {
+        set y [expr {[$macro_box yMin] - $row_height - $offset}]
+      }
+      $register setLocation [expr {$pin_x - $width / 2}] $y
+      incr offset $row_height
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $y >= [$box yMin] - $halo_reach && $y < [$box yMax]} {
+            [lindex [$region getGroups] 0] addInst $register
+          }
+        }
+      }
+    }
+  }
+}
+
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
+
+# OUTPUT BUFFERS
+# Every output leaves through a buffer of its own. The slot-metric outputs all get the same cell,
+# kept from repair, so that sm_clk and its data keep equal delays.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  set name [$port getName]
+  set buffer_name [string map {[ _ ] {}} port_buffer_$name]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name $buffer_name \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+  if {[string match sm_* $name]} {
+    set_dont_touch [get_cells $buffer_name]
+  }
+}
 
 # REPAIR DESIGN
 # Slew, capacitance and the fanout limit of 8 come from the Liberty and the SDC.

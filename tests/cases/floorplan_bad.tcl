@@ -1,4 +1,5 @@
-# Turns one FIFO macro's pins away from the channel and moves ev0_clk to the north edge.
+# Turns one FIFO macro's pins away from the channel, moves ev0_clk to the north edge and moves a
+# table's read-data register to the middle of the block.
 source flow/common.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -20,4 +21,6 @@ foreach pin [[$block findBTerm ev0_clk] getBPins] {
   odb::dbBox_create $pin $layer $x1 [expr {$height - $depth}] $x2 $height
   $pin setPlacementStatus FIRM
 }
+set register [$block findInst {tbl0_rdata\[0\]$_DFF_P_}]
+$register setLocation 1360000 400000
 write_db $::env(OUT)

@@ -19,7 +19,7 @@ proc um {value} {
 
 # TARGETS
 set utilization_target 52.0
-set utilization_tolerance 1.0                    ;# the outline is fixed in whole rows from the first synthesis
+set utilization_tolerance 1.0                    ;# the outline is fixed in whole rows at RTL freeze
 set width_target 2720.0
 set pad_tolerance 1.0
 set bin_gap 30.0                                  ;# routing gaps in the re-binner row
@@ -29,6 +29,7 @@ set edge_limit 15.0
 set halo_max 10.0
 set gap_limit 40.0
 set top_signal_layer Metal5
+set read_data_max 40.0                            ;# from a macro's output pin to its register
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -381,6 +382,30 @@ foreach script [glob $root/flow/*.tcl] {
       fail "[file tail $script] routes signals up to $top"
     }
   }
+}
+
+# READ-DATA REGISTERS
+# Every register on a macro's output net stands beside that pin.
+set read_data_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+    lassign [$pin getAvgXY] found pin_x pin_y
+    foreach load [[$pin getNet] getITerms] {
+      set register [$load getInst]
+      if {$load eq $pin || ![regexp {^sg13g2_s?dfrbp} [[$register getMaster] getName]]} continue
+      incr read_data_registers
+      set box [$register getBBox]
+      set distance [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+      if {$distance > $read_data_max} {
+        fail "register [$register getName] stands [format %.1f $distance] um from [$macro getName]/[[$pin getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$read_data_registers == 0} {
+  fail "no register found on any macro output"
 }
 
 puts [format "starting utilization %.1f%%, placed %.1f%%, height %.2f um, %d open regions" $starting $utilization $height [dict size $region_cells]]
