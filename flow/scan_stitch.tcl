@@ -73,11 +73,22 @@ proc scan_mixed_changes {keys} {
   return $count
 }
 
+# The last domain ends on its rising edge, so that the last chain does too.
+proc scan_end_on_rise {keys} {
+  set last [lindex $keys end]
+  set before [lindex $keys end-1]
+  if {[lindex $last 1] eq "fall" && [lindex $before 0] eq [lindex $last 0]} {
+    set keys [lreplace $keys end-1 end $last $before]
+  }
+  return $keys
+}
+
 set keys [scan_group_order $groups $domain_order fall]
 set other [scan_group_order $groups $domain_order rise]
 if {[scan_mixed_changes $other] < [scan_mixed_changes $keys]} {
   set keys $other
 }
+set keys [scan_end_on_rise $keys]
 set sequence {}
 set boundaries {}
 foreach key $keys {
@@ -112,6 +123,21 @@ for {set index 1} {$index < $chain_count} {incr index} {
   lappend cuts $best
 }
 lappend cuts $total
+
+# No chain ends on a falling-edge flop: its last bit would leave half a test cycle before the
+# tester's strobe, through the output pad. A cut inside a falling-edge group moves to the nearer
+# rising-edge flop.
+proc scan_rise_cut {sequence cut} {
+  for {set step 0} {$step < [llength $sequence]} {incr step} {
+    foreach candidate [list [expr {$cut - $step}] [expr {$cut + $step}]] {
+      if {$candidate > 0 && $candidate <= [llength $sequence] && [lindex $sequence $candidate-1 2] eq "rise"} {
+        return $candidate
+      }
+    }
+  }
+  error "scan_stitch: no rising-edge flop to end a chain on"
+}
+set cuts [lmap cut $cuts {expr {$cut == 0 ? 0 : [scan_rise_cut $sequence $cut]}}]
 
 # NETS AT THE PORTS
 # A scan input is taken after the input buffer if there is one.
@@ -189,13 +215,15 @@ proc scan_distance {from to} {
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $sequence [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
 
-  # A chain is walked in whichever direction needs less wire to its two ports.
+  # A chain is walked in whichever direction needs less wire to its two ports, as long as it still
+  # ends on a rising-edge flop.
   set scan_in [scan_pin $block "ev0_data\[$chain\]"]
   set scan_out [scan_pin $block "sm_data\[$chain\]"]
   set first [lrange [lindex $flops 0] 3 4]
   set last [lrange [lindex $flops end] 3 4]
-  if {[scan_distance $scan_in $last] + [scan_distance $first $scan_out] <
-      [scan_distance $scan_in $first] + [scan_distance $last $scan_out]} {
+  if {[lindex $flops 0 2] eq "rise" && ([lindex $flops end 2] ne "rise" ||
+      [scan_distance $scan_in $last] + [scan_distance $first $scan_out] <
+      [scan_distance $scan_in $first] + [scan_distance $last $scan_out])} {
     set flops [lreverse $flops]
   }
   set wire [scan_distance $scan_in [lrange [lindex $flops 0] 3 4]]

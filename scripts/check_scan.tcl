@@ -189,6 +189,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $clock
     set latch ""
   }
+  if {$previous ne "" && [lindex $previous 1] eq "fall"} {
+    fail "chain $chain: ends on a falling-edge flop, half a test cycle ahead of the strobe"
+  }
   if {[llength $elements] && [scan_first_stage [lindex $elements end]]} {
     fail "chain $chain: ends on the synchronizer first stage [scan_name [lindex $elements end]]"
   }

@@ -14,7 +14,7 @@ SCAN_MODELS := $(SCAN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_BUILD)/sim
 
 .PRECIOUS: $(SCAN_BUILD)/sim/%.odb $(SCAN_BUILD)/sim/%/$(SCAN_DESIGN).v $(SCAN_BUILD)/cases/%.odb
 
-.PHONY: check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup scan-sim-bad-broken \
+.PHONY: check-scan scan-sim check-scan-bad-broken check-scan-bad-unbalanced check-scan-bad-lockup check-scan-bad-fall-end scan-sim-bad-broken \
 	scan-final check-scan-final-bad-broken scan-final-bad-broken
 
 # CHECKS
@@ -69,6 +69,9 @@ check-scan-bad-unbalanced: $(SCAN_BUILD)/cases/scan_unbalanced.odb
 
 check-scan-bad-lockup: $(SCAN_BUILD)/cases/scan_missing_lockup.odb
 	$(call SCAN_CHECK,$<,lockup)
+
+check-scan-bad-fall-end: $(SCAN_BUILD)/cases/scan_fall_end.odb
+	$(call SCAN_CHECK,$<,fall_end)
 
 $(SCAN_BUILD)/sim/broken.odb: $(SCAN_BUILD)/cases/$(SCAN_BROKEN).odb
 	@mkdir -p $(@D)
