@@ -61,23 +61,19 @@ patterns = {
     "GatPoly": ((5, 22), pya.Box(0, 0, microns(5.0), microns(3.0)), microns(5.8), microns(3.8)),
 }
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
-# Squares of 3.5 um at a 5 um pitch (49%), 0.42 um from drawn metal as MFil.c needs. Over the block the free
-# metal is cut into narrow pieces, so squares of 1 um at a 1.5 um pitch fill what the large ones leave.
+# Squares of 3.5 um at a 5 um pitch (49%), 0.42 um from drawn metal as MFil.c needs, then squares of 1 um at
+# a 1.5 um pitch in what the large ones leave.
 for name, layer in metals.items():
     patterns[name] = ((layer, 22), pya.Box(0, 0, microns(3.5), microns(3.5)), microns(5.0), microns(5.0))
     patterns[f"{name} small"] = ((layer, 22), pya.Box(0, 0, microns(1.0), microns(1.0)), microns(1.5), microns(1.5))
 
-# Over the block Metal2 and Metal3 stay under the 25% that MFil.h asks of every 800 um window, so there they take
-# squares of 4 um at a 4.6 um pitch (76%), and the space left over is filled as it stands. Elsewhere the sparser grid keeps the
-# pad ring's windows under 75%.
-dense_metals = {"Metal2", "Metal3"}
-for name in dense_metals:
-    patterns[f"{name} dense"] = ((metals[name], 22), pya.Box(0, 0, microns(4.0), microns(4.0)), microns(4.6),
-                                 microns(4.6))
+# The block brings its own fill on Metal1 to Metal5 (flow/core_fill.py), 1 um inside its outline, so the
+# chip's metal fill keeps 1 um outside it.
 block_zone = pya.Region()
 for instance in top.each_inst():
     if layout.cell(instance.cell_index).name == "pcr_core":
         block_zone.insert(instance.bbox())
+block_zone = block_zone.merged().sized(microns(1.0))
 fill_cells = {}
 for name, (pair, box, step_x, step_y) in patterns.items():
     cell = layout.create_cell(f"fill_{name.replace(' ', '_')}")
@@ -106,28 +102,19 @@ for x in range(die.left, die.right, tile):
             continue
         outer = window.enlarged(halo, halo)
         trans = shapes([(26, 0)], outer).sized(microns(1.1))
+        # Over the block only its outline is read, which spares flattening its metal.
+        metal_area = area - block_zone
+        metal_outer = metal_area.bbox().enlarged(halo, halo)
         for name, layer in metals.items():
-            drawn = shapes([(layer, 0), (layer, 2)], outer)
-            blocked = drawn.sized(microns(0.42)) + trans + shapes([(160, 0), (layer, 23), (layer, 24)], outer)
+            if metal_area.is_empty():
+                break
+            drawn = shapes([(layer, 0), (layer, 2)], metal_outer)
+            blocked = drawn.sized(microns(0.42)) + trans + shapes([(160, 0), (layer, 23), (layer, 24)], metal_outer)
             origin = pya.Point(die.left, die.bottom)
-            if name in dense_metals:
-                remaining = fill(name, area - blocked - block_zone.sized(microns(1.0)), origin)
-                remaining += fill(f"{name} dense", (area - blocked) & block_zone, origin)
-            else:
-                remaining = fill(name, area - blocked, origin)
+            remaining = fill(name, metal_area - blocked, origin)
             # The small squares keep 0.25 um from the tile's edge, away from the next tile's large ones.
             remaining &= pya.Region(window.enlarged(-microns(0.25), -microns(0.25)))
-            remaining = fill(f"{name} small", remaining, origin)
-            if name in dense_metals:
-                # What is left over the block becomes fill as it stands, cut into 4 um pieces 0.6 um apart,
-                # with every part narrower than the 1 um that MFil.a1 asks dropped.
-                rest = (remaining & block_zone).sized(-microns(0.5)).sized(microns(0.5))
-                pieces = pya.Region()
-                for cell_x in range(x, x + tile, microns(4.6)):
-                    for cell_y in range(y, y + tile, microns(4.6)):
-                        pieces.insert(pya.Box(cell_x, cell_y, cell_x + microns(4.0), cell_y + microns(4.0)))
-                pieces = (rest & pieces).sized(-microns(0.5)).sized(microns(0.5)).with_area(microns(1.0) ** 2, None, False)
-                top.shapes(layout.layer(layer, 22)).insert(pieces)
+            fill(f"{name} small", remaining, origin)
         device_area = free & pya.Region(window)
         if device_area.is_empty():
             continue
@@ -151,19 +138,6 @@ for x in range(die.left, die.right, tile):
         fill("Activ", activ_area, None)
         fill("GatPoly", poly_area, None)
     log(f"tiles to x = {min(x + tile, die.right) * um:.0f} um filled")
-
-# FILL RULES OVER THE BLOCK
-# The cut pieces are the only fill drawn in the top cell. A piece that still stands closer than
-# MFil.b's 0.42 um to other fill, or is narrower than MFil.a1's 1 um, is taken out again.
-for name in dense_metals:
-    index = layout.layer(metals[name], 22)
-    pieces = pya.Region(top.shapes(index))
-    every_fill = pya.Region(top.begin_shapes_rec(index))
-    bad = every_fill.space_check(microns(0.42)).polygons() + pieces.width_check(microns(1.0)).polygons()
-    dropped = pieces.interacting(bad)
-    top.shapes(index).clear()
-    top.shapes(index).insert(pieces - dropped)
-    log(f"{name} pieces {pieces.count()}, dropped {dropped.count()}")
 
 # DENSITY
 report = []

@@ -101,9 +101,9 @@ reason = "Test straps, held by the board or tester for a whole session in each m
 # core outline (it writes these lines again into its build folder).
 [power]
 mode = "func"
-# The core's mean power over the workload run from its own sign-off (signoff-core-1).
-macro_mw.pcr_core = 30.5
-sources.VDD = [["TopMetal2", 1000.0, 1408.0], ["TopMetal2", 105.0, 675.0], ["TopMetal2", 105.0, 917.0], ["TopMetal2", 1801.0, 1408.0], ["TopMetal2", 3337.0, 676.0]]
-sources.VSS = [["TopMetal2", 105.0, 595.0], ["TopMetal2", 1080.0, 1408.0], ["TopMetal2", 1641.0, 1408.0], ["TopMetal2", 3337.0, 596.0], ["TopMetal2", 3337.0, 917.0]]
-sources.IOVDD = [["TopMetal2", 105.0, 756.0], ["TopMetal2", 1160.0, 105.0], ["TopMetal2", 1480.0, 1408.0], ["TopMetal2", 2121.0, 105.0], ["TopMetal2", 3337.0, 836.0]]
-sources.IOVSS = [["TopMetal2", 105.0, 837.0], ["TopMetal2", 1241.0, 105.0], ["TopMetal2", 1961.0, 1408.0], ["TopMetal2", 3082.0, 105.0], ["TopMetal2", 3337.0, 756.0]]
+# The core's mean power over the workload run from its own sign-off (signoff-core-3).
+macro_mw.pcr_core = 31.5
+sources.VDD = [["TopMetal2", 1000.0, 1405.0], ["TopMetal2", 105.0, 674.0], ["TopMetal2", 105.0, 916.0], ["TopMetal2", 1801.0, 1405.0], ["TopMetal2", 3337.0, 674.0]]
+sources.VSS = [["TopMetal2", 105.0, 594.0], ["TopMetal2", 1080.0, 1405.0], ["TopMetal2", 1641.0, 1405.0], ["TopMetal2", 3337.0, 594.0], ["TopMetal2", 3337.0, 915.0]]
+sources.IOVDD = [["TopMetal2", 105.0, 755.0], ["TopMetal2", 1160.0, 105.0], ["TopMetal2", 1480.0, 1405.0], ["TopMetal2", 2121.0, 105.0], ["TopMetal2", 3337.0, 834.0]]
+sources.IOVSS = [["TopMetal2", 105.0, 836.0], ["TopMetal2", 1241.0, 105.0], ["TopMetal2", 1961.0, 1405.0], ["TopMetal2", 3082.0, 105.0], ["TopMetal2", 3337.0, 754.0]]
