@@ -6,8 +6,8 @@ worked concrete cases through it. Each row below is a case that held for the
 plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
-Row S6 came from our own global routing run and row S7 from the chip's
-sign-off, not from a review.
+Row S6 came from our own global routing run, and rows S7 to S12 from the
+sign-off runs and flat timing of the first full pass, not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,59 @@ sign-off, not from a review.
      - ``make -C tests/random_reset check`` (register file over SPI and the
        pins after ``rst_n`` from random starts, with and without
        ``bist_mode``) and the chip's gatesim (run record ``rtl-reset``)
+   * - S8
+     - This case came from sign-off and flat timing. The three analyses of
+       the slot-metric window disagreed on one path by 1.2 to 2.8 ns (hold
+       -0.678 ns in the core's run at fast, -1.904 ns at the chip's pins,
+       -2.073 ns flat at slow). The chip's view and flat timing traced
+       ``sm_clk`` through the enable register's clock-to-output, and one
+       delay-line lag could not meet both launching edges, since the
+       ``sm_refclk`` input pad shortens the low phase by 0.9 to 1.1 ns.
+     - serious
+     - All three analyses trace ``sm_clk`` through the forwarded clock's
+       select. The core's budget is set per clock edge, data edge and
+       corner from the routed pad ring, and each data select is driven from
+       an AND of an early and a late tap of the lag line.
+     - run record ``window-1`` (the same path in all three analyses) and
+       flat timing in ``make signoff``
+   * - S9
+     - This case came from sign-off. The ECO route removed every wire and
+       routed the block again from a new global route, and a few long nets
+       came out much longer: setup went from -0.05 ns in the ECO to
+       -1.385 ns at sign-off, through ``sg13g2_buf_1`` fanout buffers
+       driving up to 265 fF.
+     - serious
+     - Each repair session routes its own changes incrementally and every
+       other net keeps its global route. Only new and resized cells are
+       legalized, ``sg13g2_buf_1`` is not used for repair, and a second ECO
+       round repairs every mode on the first round's wires.
+     - run record ``route-5`` and the core's sign-off slack and electrical
+       checks
+   * - S10
+     - This case came from sign-off. The table macros' read data carried
+       78.6 fF against their 64 fF limit, because placement by connectivity
+       left their read-data registers up to 200 um from the pins.
+     - moderate
+     - Each macro's read-data registers are placed at its output pins before
+       legalization.
+     - the floorplan check (every such register within 40 um of its pin,
+       seen to fail on ``tests/cases/floorplan_bad.tcl``) and the core's
+       sign-off electrical check
+   * - S11
+     - This case came from the chip's DRC. Metal2 over the block covered
+       22.9% of an 800 um window against 25%, because the chip's fill could
+       only use the room that the block's routing left.
+     - moderate
+     - The block's GDS is filled from its own routing on Metal1 to Metal5,
+       and the chip fills only outside the block.
+     - the kit's DRC in both levels' sign-off (run record ``route-5``)
+   * - S12
+     - This case came from flat timing. Two scan chains ended on a
+       falling-edge flop, whose last bit left half a test cycle before the
+       tester's strobe (setup -1.935 ns through the output pads in shift and
+       capture).
+     - moderate
+     - Chain cuts and chain direction are chosen so that every chain ends on
+       a rising-edge flop.
+     - the scan check (seen to fail on ``tests/cases/scan_fall_end.tcl``)
+       and flat timing

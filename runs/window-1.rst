@@ -45,8 +45,8 @@ The enable register holds 1 in ``func`` (``bist_sampled`` and ``test_mode``
 are 0), so the core's SDC now sets the case on the mux's ``A1`` pin, as it
 does on the clock mux's select for the same reason. Flat timing replays the
 core's case values, so it traces the select, and so does the view written
-from that SDC. The view needs two more steps in ``flow/final.tcl``, given as
-a patch in ``build/window/final_tcl_view.patch`` and not applied here: keep
+from that SDC. The view needs two more steps in ``flow/final.tcl``, which were
+applied with this change: keep
 only the same-edge tables of ``sm_clk``, and leave the launch registers' mux
 inputs out so that each byte's arc is its select's (with them the arc was a
 register's clock-to-output, which the chip also took for hold). The patch

@@ -40,6 +40,17 @@ sdc = ["constraints/pcr_chip/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pcr_chip/capture.sdc"]
 
+# BOARD LOADS
+# The specification's loads for the outputs outside the slot-metric port: one SPI master within 2.5 cm on
+# spi_miso, and the status pins at the slot-metric port's 10 pF.
+[[timing.port]]
+name = ["spi_miso"]
+load_ff = 6000.0
+
+[[timing.port]]
+name = ["bist_pass", "bist_fail", "lock_slot", "lock_sym"]
+load_ff = 10000.0
+
 # MACROS
 [[macro]]
 name = "pcr_core"
