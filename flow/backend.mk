@@ -25,7 +25,7 @@ final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/cts_repair.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 # The tree and the functional repair, then hold in the bist and capture modes one session each.
 MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) $(4) \
@@ -33,6 +33,7 @@ MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(PLACED_DB)) $(OPENROAD) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	$(call BACKEND_RUN,$(@D)/cts_tree.odb) $(OPENROAD) flow/cts_repair.tcl > $(@D)/repair.log 2>&1 || { tail -20 $(@D)/repair.log; exit 1; }
 	@head -9 $(@D)/timing.txt
 	$(call MODE_HOLD,bist,$(@D)/cts_func.odb,$(@D)/cts_bist.odb)
 	$(call MODE_HOLD,capture,$(@D)/cts_bist.odb,$@)
