@@ -77,8 +77,9 @@ foreach {clock_edge data_edge max min} $metric_windows {
 
 # Both inputs of each select's AND gate carry sm_refclk, the falling tap two delay cells ahead of the rising
 # one (flow/sm_lag.tcl), so the gate's output rises only with B and falls only with A. The other two
-# transitions are blocked by the gate's other input.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+# transitions are blocked by the gate's other input. The lag line is built with the clock tree, so before
+# it these gates do not exist.
+if {[llength [get_cells -quiet sm_lag_select_*]]} {
   set_false_path -rise_through [get_pins sm_lag_select_*/A]
   set_false_path -fall_through [get_pins sm_lag_select_*/B]
 }
