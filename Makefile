@@ -222,7 +222,7 @@ handoff:
 	cp $(CORE_FINAL)/pcr_core.gds $(CORE_FINAL)/pcr_core.lef $(CORE_FINAL)/pcr_core.v $(CORE_FINAL)/pcr_core_*.lib $(HANDOFF)/pcr_core/
 	cp $(ECO_DIR)/eco.spef $(HANDOFF)/pcr_core/pcr_core.spef
 	cp $(SDC_DIR)/*.sdc $(HANDOFF)/pcr_core/
-	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(HANDOFF)/pcr_chip/
+	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(CHIP_VIEWS) $(HANDOFF)/pcr_chip/
 	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
 		echo "run $(HANDOFF_RUN)"; cd $(HANDOFF) && sha256sum pcr_core/* pcr_chip/*; } > $(HANDOFF)/manifest.txt

@@ -360,6 +360,11 @@ file                             what it is                                     
                                  ``pcr_core``
 ``pcr_chip/pcr_chip.spef``       parasitics of the chip's own nets                  single extraction corner,
                                                                                     none inside ``u_core``
+``pcr_chip/pcr_chip.lef``        abstract, bond pads as pins, obstruction over the  abstract
+                                 whole chip
+``pcr_chip/pcr_chip_slow.lib``,  timing models written from the chip's ``func``     abstract of ``func`` only
+``_typ.lib``, ``_fast.lib``      SDC, its SPEF and the block's view of the same
+                                 corner
 ``pcr_chip/*.sdc``               the chip's pins in four modes                      timing at the pins
 ``manifest.txt``                 commit, run and checksums
 ================================ ================================================== ==============================
@@ -381,7 +386,9 @@ What a user of these views should know:
   generated clocks only when ``clock_tree_built`` is set. They need the
   sign-off command's installation and are the block's budgets, not timing at
   the chip's pins.
-- ``make handoff`` writes no LEF and no Liberty view of ``pcr_chip``.
+- The chip's Liberty views are built on the block's, so they carry the same
+  simplifications. Their ``sm_clk`` pin rises only on the rising edge of
+  ``sm_refclk`` and falls only on its falling edge, as in the block's view.
 
 Power figures are estimates from the ``workload`` run's activity: 31.5 mW for
 the block (``signoff-core-3``) and 37.5 mW for the chip with its pads

@@ -15,7 +15,7 @@ CORE_LIBS := $(CORE_VIEWS)/pcr_core_slow.lib $(CORE_VIEWS)/pcr_core_typ.lib $(CO
 CHIP_ENV := CHIP_BUILD=$(CHIP_BUILD) CORE_LEF=$(CORE_LEF) CORE_GDS=$(CORE_GDS) CORE_VIEWS=$(CORE_VIEWS)
 CHIP_SDC := constraints/pcr_chip/func.sdc
 
-.PHONY: chip-netlist chip-abstract chip-floorplan chip-pdn chip-route chip-final chip-picture chip-pad-timing check-padmap chip-force
+.PHONY: chip-netlist chip-abstract chip-floorplan chip-pdn chip-route chip-final chip-picture chip-pad-timing chip-views check-padmap chip-force
 
 chip-netlist: $(CHIP_BUILD)/synth/pcr_chip.v
 chip-abstract: $(CORE_LEF)
@@ -24,7 +24,10 @@ chip-pdn: $(CHIP_BUILD)/pdn/pcr_chip.odb
 chip-route: $(CHIP_BUILD)/route/pcr_chip.odb
 # The bond pad's Liberty and model, which the chip's sign-off reads for every macro, also in CI.
 BONDPAD_VIEWS := $(CHIP_BUILD)/views/bondpad_70x70.lib
-chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(BONDPAD_VIEWS)
+CHIP_VIEWS := $(CHIP_BUILD)/final/pcr_chip.lef $(CHIP_BUILD)/final/pcr_chip_slow.lib $(CHIP_BUILD)/final/pcr_chip_typ.lib \
+	$(CHIP_BUILD)/final/pcr_chip_fast.lib
+chip-final: $(CHIP_BUILD)/final/pcr_chip.gds $(BONDPAD_VIEWS) $(CHIP_VIEWS)
+chip-views: $(CHIP_VIEWS)
 chip-picture: $(CHIP_BUILD)/final/pcr_chip.png
 chip-pad-timing: $(CHIP_BUILD)/notes/pad_timing_slow.txt $(CHIP_BUILD)/notes/pad_timing_typical.txt $(CHIP_BUILD)/notes/pad_timing_fast.txt
 
@@ -97,6 +100,17 @@ $(CHIP_BUILD)/views/bondpad_70x70.lib: $(PLATFORM_DIR)/lef/bondpad_70x70.lef flo
 
 $(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_picture.py
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$@ -rd width=1200
+
+# CHIP VIEWS
+# Abstract in one session, and each timing view in a session of its own.
+$(CHIP_BUILD)/final/views_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb $(BONDPAD_VIEWS) chip-force
+	$(call chip_stamp,$< $(@D)/pcr_chip.spef $(BONDPAD_VIEWS) $(CORE_LIBS) $(CHIP_SDC) flow/chip_views.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/final/pcr_chip.lef: $(CHIP_BUILD)/final/views_inputs.sha256
+	VIEW=layout $(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }
+
+$(CHIP_BUILD)/final/pcr_chip_%.lib: $(CHIP_BUILD)/final/views_inputs.sha256
+	VIEW=$* $(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 # PAD TIMING
 $(CHIP_BUILD)/notes/pad_timing_%.txt: $(CHIP_BUILD)/floorplan/pcr_chip.odb flow/chip_pad_timing.tcl constraints/pcr_core/mission.sdc
