@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/eco.odb
+eco: $(ECO_DIR)/drivers/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -91,13 +91,27 @@ $(ECO_DIR)/inputs.sha256: $(ECO_DIR)/round1/eco.odb FORCE
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	$(call ECO_ROUND,$(ECO_DIR)/round1/eco.odb,$(ECO_DIR)/round1/eco.spef)
 
+# LAST ECO
+# Nets still over the slew or capacitance limit get a buffer at their driver, and a third round
+# repairs and routes again.
+ECO_LAST := $(ECO_DIR)/drivers
+
+$(ECO_LAST)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+	$(call stamp,$< $(ECO_DIR)/eco.spef flow/eco_drivers.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_drivers.odb SPEF_FILE=$(ECO_DIR)/eco.spef $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) \
+		$(OPENROAD) flow/eco_drivers.tcl > $(@D)/drivers.log 2>&1 || { tail -20 $(@D)/drivers.log; exit 1; }
+	@grep 'eco_drivers:' $(@D)/drivers.log
+	$(call ECO_ROUND,$(@D)/eco_drivers.odb,$(ECO_DIR)/eco.spef)
+
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.
-$(FINAL_DIR)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
-	$(call stamp,$< $(ECO_DIR)/eco.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+$(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
+	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(FINAL_DIR)/pcr_core_routed.gds: $(FINAL_DIR)/inputs.sha256
-	VIEW=layout $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \
+	VIEW=layout $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \
 		|| { tail -20 $(@D)/layout.log; exit 1; }
 	mv $(@D)/pcr_core.gds $@
 
@@ -112,5 +126,5 @@ $(FINAL_DIR)/pcr_core.gds: $(FINAL_DIR)/fill_inputs.sha256
 	@cat $(@D)/fill_density.txt
 
 $(FINAL_DIR)/pcr_core_%.lib: $(FINAL_DIR)/inputs.sha256
-	VIEW=$* SPEF_FILE=$(ECO_DIR)/eco.spef $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) \
+	VIEW=$* SPEF_FILE=$(ECO_LAST)/eco.spef $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) \
 		$(OPENROAD) flow/final.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
