@@ -94,6 +94,14 @@ if {$view ne "layout"} {
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
+# FILLERS
+# The ECO route's last antenna round placed no filler after removing them (route-5: 0 of 57,822),
+# which left 3,203 one-site NWell gaps (NW.b). Fillers carry no signal, so every free site is filled
+# again here on the routed block.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
 # CORNER FILLERS
 # A one-site filler in a corner of the core shares its pSD with no neighbour, which broke pSD.k
 # (0.25 um2) at the top right corner, so fillers there are taken out.

@@ -22,6 +22,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-2``          sign-off       -0.902    -5.41      -0.749  --        1 (6) 956,400 (5)      ``signoff-core-2.rst``
 ``route-4``                 GDS            -2.886    -20.08     -0.093  0         0 (4) --               ``route-4.rst``
 ``signoff-core-3``          sign-off       -1.385    -24.32     -0.678  --        0 (6) 957,502 (5)      ``signoff-core-3.rst``
+``route-5``                 GDS            -0.458    -3.569     0.022   0         0 (4) --               ``route-5.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -44,4 +45,7 @@ run                         what it decided                                recor
                             sign-off (``chip_main1``)
 ``signoff-chip-2``          chip sign-off on ``route-4``                   ``signoff-chip-2.rst``
 ``rtl-freeze``              RTL freeze, areas and outline                  ``rtl-freeze.rst``
+``rtl-reset``               clock gates open in reset, the first RTL       ``rtl-reset.rst``
+                            change after the freeze
+``window-1``                the slot-metric window in all three analyses   ``window-1.rst``
 =========================== ============================================== ======================
