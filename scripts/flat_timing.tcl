@@ -271,8 +271,8 @@ proc replay_statement {command kept} {
   upvar args args
   switch $command {
     get_pins - get_cells {
-      # every name of a list argument moves under u_core
-      set names [lmap word $args {lmap name $word {string cat u_core/ $name}}]
+      # every name of a list argument moves under u_core, and options stay as they are
+      set names [lmap word $args {lmap name $word {expr {[string match -* $name] ? $name : "u_core/$name"}}}]
       return [uplevel 1 [linsert $names 0 flat_$command]]
     }
     get_ports - all_inputs - all_outputs { return [list PORT $args] }
