@@ -85,7 +85,7 @@ $(CHIP_BUILD)/final/pcr_chip.odb: $(CHIP_BUILD)/final/inputs.sha256
 	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 
 $(CHIP_BUILD)/final/gds_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb chip-force
-	$(call chip_stamp,$< flow/chip_gds.py,)
+	$(call chip_stamp,$< $(@D)/pcr_chip_merged.gds flow/chip_gds.py,)
 
 $(CHIP_BUILD)/final/pcr_chip.gds: $(CHIP_BUILD)/final/gds_inputs.sha256
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/chip_gds.py \
