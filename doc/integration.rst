@@ -403,38 +403,24 @@ with its figure, except where the table says otherwise.
 =============================================== ====================================================== ==================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ==================
-core logic setup at 100 MHz, slow corner,       -1.385 ns, 52 endpoints, -24.3 ns in all               ``signoff-core-3``
-after the ECO route
-hold on chain links in the port FIFOs           -0.119 ns (slow), -0.059 ns (fast)                     ``signoff-core-3``
-slot-metric window at the block's pins          setup -0.048 ns (slow), hold -0.678 ns (fast)          ``signoff-core-3``
-slot-metric window at the chip's pins           setup -0.290 ns (slow), hold -1.566 ns (slow),         ``signoff-chip-2``
-                                                -1.841 ns (typical), -1.904 ns (fast)
-slot-metric window, flat                        setup -0.368 ns (slow), hold -2.073 ns (slow),         ``route-4``
-                                                -2.122 ns (fast)
-scan outputs of chains 0 and 7 at the           -1.935 ns setup (slow)                                 ``route-4``
-quarter-cycle strobe
-``rst_n`` beyond its one-cycle bound            -1.29 ns recovery at 4 reset pins (slow), not in       ``signoff-core-3``
-                                                ``signoff/pending``
-block slew and capacitance                      74 pins over slew (worst 4.21 ns against 2.507 ns),    ``signoff-core-3``
-                                                18 over capacitance (worst 356.6 fF against 300 fF)
-table macro read data                           78.6 fF against 64 fF (typical)                        ``signoff-core-3``
-fanout in ``shift`` and ``capture``             one net with 14 loads against 8                        ``signoff-core-3``
-block ports without a buffer of their own       13, among them ``bist_pass``, ``sm_clk`` and           ``signoff-core-3``
-                                                ``sm_data``
-antenna                                         2 nets, ratio 207.0 (Metal3) and 203.2 (Metal4)        ``signoff-core-3``
-                                                against 200
-``spi_miso`` pad load                           10.25 pF (board and bond pad) against the pad's        ``signoff-chip-2``
-                                                10 pF tables
-Metal2 density over the block                   22.9% in the window (800, 400) to (1600, 1200) um,     ``signoff-chip-2``
-                                                against 25%
-chip gatesim from random starts                 all 12 runs fail from two of three starts              ``signoff-chip-2``
+setup at the event ports, slow corner           -0.379 ns at ``ev0_data[4]``, 13 endpoints             ``signoff-core-5``
+event-port setup at the chip's pins             -0.107 ns at ``ev0_data[4]``                           ``signoff-chip-3``
+recovery in ``bist``                            -0.537 ns at the slot-metric launch registers          ``signoff-core-5``
+slot-metric output hold at the block's pins     -0.036 ns (fast), met at the chip's pins (+0.020 ns)   ``signoff-core-5``
+event clock port skew                           ``ev1_clk`` 0.957 ns (slow) against 0.6 ns             ``signoff-core-5``
+clock-pin slew at typical                       288 ps at three port-0 capture registers, against      ``signoff-core-5``
+                                                150 ps
+``clk_core`` port skew in ``shift``             1.929 ns (slow) against 1.2 ns                         ``signoff-core-5``
+block slew and capacitance                      25 pins over slew (worst 2.903 ns against 2.507 ns),   ``signoff-core-5``
+                                                10 over capacitance (worst 394.1 fF against 300 fF)
+``clk_core`` input pad load                     515.5 fF against 511.9 fF, 1.301 ns of slew against    ``signoff-chip-3``
+                                                1.2 ns
+flat timing                                     event ports up to 0.34 ns worse flat, slot-metric      ``route-5``
+                                                setup -3.458 ns in ``shift`` and ``capture``
+fill coupling                                   not in the block's SPEF, so timing after fill is       not in
+                                                not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
 =============================================== ====================================================== ==================
 
-The gatesim failure concerns simulation of the block's RTL in two states.
-Registers behind clock gates keep their random start values while their
-domain is held in reset from time zero, and the netlists, whose cell models
-clear at time zero, pass. The fix, clock gates opened while their domain is
-in reset, is the first change to the frozen RTL (*Bunting-PCR verification*,
-section Chip gatesim from random starts).
+The tables must be loaded again after BIST and after scan test.

@@ -70,7 +70,7 @@ walked in a serpentine of columns.
 chain  scan in         scan out        flops  lockups  shift  clock and edge segments, from the scan input
                                                        cycles
 ====== =============== =============== ====== ======== ====== ============================================
-0      ``ev0_data[0]`` ``sm_data[0]``  949    1        948    ``ev0_clk`` rise 941, fall 8
+0      ``ev0_data[0]`` ``sm_data[0]``  949    1        948    ``ev0_clk`` fall 8, rise 941
 1      ``ev0_data[1]`` ``sm_data[1]``  950    4        949    ``ev0_clk`` rise 456, ``spi_sclk`` rise 48,
                                                               fall 16, ``ev1_clk`` fall 8, rise 422
 2      ``ev0_data[2]`` ``sm_data[2]``  949    0        949    ``ev1_clk`` rise 949
@@ -78,19 +78,20 @@ chain  scan in         scan out        flops  lockups  shift  clock and edge seg
 4      ``ev0_data[4]`` ``sm_data[4]``  949    0        949    ``clk_core`` rise 949
 5      ``ev0_data[5]`` ``sm_data[5]``  950    0        950    ``clk_core`` rise 950
 6      ``ev0_data[6]`` ``sm_data[6]``  949    0        949    ``clk_core`` rise 949
-7      ``ev0_data[7]`` ``sm_data[7]``  949    2        948    ``clk_core`` rise 789, ``sm_refclk`` rise
-                                                              150, fall 10
+7      ``ev0_data[7]`` ``sm_data[7]``  949    2        949    ``clk_core`` rise 789, ``sm_refclk`` fall
+                                                              10, rise 150
 ====== =============== =============== ====== ======== ====== ============================================
 
 Flops, lockups and shift cycles are those of the scan check on the final
-database of ``route-4``, and the segments those of the stitch report of the
+database of ``route-5``, and the segments those of the stitch report of the
 same run. The lengths spread by 0.11%.
 
 A rising-edge flop adds a shift cycle. A falling-edge flop adds one only
-after another falling-edge flop, because after a rising-edge flop it takes
-the bit in the second half of the same cycle. Chains 0 and 7 end on
-falling-edge flops, so they need one cycle less than their length, and their
-last bit reaches the scan output in the second half of the cycle.
+after another falling-edge flop, because after a rising-edge flop or the
+scan input it takes the bit in the second half of the same cycle, so chain 0,
+which starts on eight falling-edge flops, needs one cycle less than its
+length. Every chain ends on a rising-edge flop, so its last bit reaches the
+scan output on the rising edge, as the tester's strobe expects.
 
 The scan flops divide among the functional clocks as follows.
 

@@ -23,6 +23,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-4``                 GDS            -2.886    -20.08     -0.093  0         0 (4) --               ``route-4.rst``
 ``signoff-core-3``          sign-off       -1.385    -24.32     -0.678  --        0 (6) 957,502 (5)      ``signoff-core-3.rst``
 ``route-5``                 GDS            -0.458    -3.569     0.022   0         0 (4) --               ``route-5.rst``
+``signoff-core-4``          sign-off       -0.537    --         -0.036  --        3875  1,000,823 (5)    ``signoff-core-5.rst``
+``signoff-core-5``          sign-off       -0.537    --         -0.036  --        0 (6) 1,000,823 (5)    ``signoff-core-5.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -34,7 +36,11 @@ extracted, hold at the slow corner (-0.478 ns at fast).
 output hold; register hold is -0.835 ns.
 (6) the kit's DRC deck, run by sign-off. In ``route-4`` the setup figure is
 the idle scan inputs' func bound, which sign-off reads with the two-cycle
-bound of a034a0b; its own worst path is -1.385 ns.
+bound of a034a0b; its own worst path is -1.385 ns. In ``signoff-core-4`` the
+kit's DRC found 3,875 markers (NW.b and pSD.b, one-site gaps without
+filler), which the filler fix of cd38d86 removed for ``signoff-core-5``. The
+sign-off WNS of both is the bist recovery miss, and their setup on paths is
+-0.379 ns.
 
 The chip level and the other records:
 
@@ -48,4 +54,6 @@ run                         what it decided                                recor
 ``rtl-reset``               clock gates open in reset, the first RTL       ``rtl-reset.rst``
                             change after the freeze
 ``window-1``                the slot-metric window in all three analyses   ``window-1.rst``
+``signoff-chip-3``          chip sign-off on ``route-5``                   ``signoff-chip-3.rst``
+``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
 =========================== ============================================== ======================

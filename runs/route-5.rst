@@ -69,3 +69,32 @@ took the worst slew from 2.1 ns over the limit to 0.1 ns over.
 
 The cause itself, logic of one port split across its table macro by the
 placer, is not mended in this run.
+
+Sign-off and the three analyses
+-------------------------------
+
+``signoff-core-5`` reads setup -0.379 ns at the event ports, hold +0.004 ns
+on registers and -0.036 ns at the slot-metric outputs (fast), against
+-1.385 ns, -0.119 ns and -0.678 ns in ``signoff-core-3``. The slot-metric
+window is now the same path in all three analyses, the hold of a byte
+launched on the falling edge at fast:
+
+======================== ================= ==================
+analysis                 hold, fast (ns)   setup, slow (ns)
+======================== ================= ==================
+core alone (sign-off)    -0.036            met
+chip with the core view  +0.020            +0.369
+flat (both netlists)     -0.159            +0.347
+======================== ================= ==================
+
+Flat timing (``make flat-timing``) fails on 299 port comparisons that read
+worse flat than a level alone, by up to 0.34 ns at the event ports, and on
+the slot-metric outputs in shift and capture (-3.458 ns through the output
+pads). Our other scripts pass on this database: floorplan, flow and scan
+checks, scan shift through eight chains and BIST (10,251 cycles, the bad
+case failing) on the final netlist, the four-state reset check, the pad map
+and DC electromigration of both grids.
+
+Not done in this run: a placement that keeps each event port's logic on one
+side of its table macro, which the remaining setup and port-skew misses call
+for.

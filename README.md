@@ -11,104 +11,104 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/chip-2-layout.png)
+![pcr_chip after routing, fill and seal ring](runs/route-5-layout.png)
 
-`pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1513.8 um, block
-2720 x 793.8 um; runs `route-4`, `signoff-chip-2`).
+`pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
+2720 x 790.0 um; run `route-5`).
 
 ## Targets and results
 
-Nothing is signed off: both levels end in SIGNOFF FAIL, and every miss stands
-in `signoff/pending` with its figure.
+The design is not signed off. Release 1.0 was made from the best routed
+database (`route-5`), and both levels end in SIGNOFF FAIL at the release bars
+(`runs/release-1.0.rst`). Every miss stands in `signoff/pending` with its
+figure and the attempts made on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-3` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251 | `signoff-core-3` (bench) |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | core logic -1.385 ns (52 endpoints); slot-metric outputs -0.048 ns | `signoff-core-3` |
-| hold at every corner | no negative slack | core logic -0.119 ns (slow); slot-metric outputs -0.678 ns (fast) | `signoff-core-3` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | misses by 0.290 ns of setup (slow) and 1.904 ns of hold (fast) | `signoff-chip-2` |
-| clock-pin slew at typical, port skew | at most 150 ps, 2% or 300 ps of the mean | 138 ps; port registers within the limit | `signoff-core-3` |
-| logic cells (without buffers) | about 31,000 | 29,976 at RTL freeze | `rtl-freeze` |
-| starting core utilization | 52% | 51.6% (2720 x 793.8 um; 52% gives 787.7 um) | `rtl-freeze` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-4` |
-| global and detailed routing, Metal2 to Metal5 | no overflow, no violation | 0 overflow, 0 router violations, 2 nets over the antenna rule | `route-4` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 DRC markers, LVS 11 of 11 | `signoff-core-3` |
-| kit DRC and LVS of `pcr_chip` | no marker | LVS 24 of 24 with the block clean; DRC 1 marker, Metal2 density 22.9% in one window over the block (M2Fil.h, 25%) | `signoff-chip-2` |
-| bench coverage | 90% of lines and branches | 99.54% of lines, 98.54% of branches | `signoff-core-3` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | `pcr_core` 28 and 16; `pcr_chip` 30 and 18 | `signoff-core-3`, `signoff-chip-2` |
-| power over the workload run | none set | 31.5 mW (`pcr_core`) | `signoff-core-3` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.089%, chip 0.62% | `signoff-core-3`, `signoff-chip-2` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-4` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (slack, electrical, antenna open; clocks and record failed only on a stale pending row and a missing record, both mended since); `pcr_chip` FAIL (slack, electrical, drc, gatesim, levels, record) | `signoff-core-3`, `signoff-chip-2` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-5` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-5`, `route-5` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | clk_core logic met; event-port capture -0.379 ns (13 endpoints); recovery in bist -0.537 ns | `signoff-core-5` |
+| hold at every corner | no negative slack | registers +0.004 ns (slow); slot-metric outputs -0.036 ns (fast) | `signoff-core-5` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | met: setup +0.369 ns (slow), hold +0.020 ns (fast) | `signoff-chip-3` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 288 ps at three pins; `ev1_clk` port skew 0.957 ns | `signoff-core-5` |
+| slew, capacitance, fanout | the Liberty limits | 25 pins over slew (2.90 ns), 10 over capacitance (394 fF) | `signoff-core-5` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-5` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-5`, `route-5` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, each ending on a rising edge; shift simulation passes on the final netlist | `route-5` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-5`, `signoff-core-5` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers (862 rules), LVS 11 of 11 | `signoff-core-5` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (863 rules with density; M2Fil.h met), LVS 25 of 25 with the block clean | `signoff-chip-3` |
+| bench coverage | 90% of lines and branches | 99.54% of lines, 98.54% of branches | `signoff-core-5` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | `pcr_core` 29 and 17 | `signoff-core-5` |
+| power over the workload run | none set | 32.46 mW (`pcr_core`) | `signoff-core-5` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.043%, chip 0.640% | `signoff-core-5`, `signoff-chip-3` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-5` (`make em`) |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (clocks; slack and electrical open); `pcr_chip` FAIL (slack, electrical and levels open; drc and record failed only on pending rows that cover nothing, since removed) | `signoff-core-5`, `signoff-chip-3` |
 
-Figures come from `make signoff` in a clean clone (run `route-4`; the stages
-and the commits each read are listed in its record), whose sign-off
-reports are `signoff-core-3` and `signoff-chip-2`, and from RTL freeze at
-commit f6800f3. The chip's sign-off inside that run was stopped and run again
-with `make signoff-chip` once the chip's GDS had been written anew for the
-fill fix. `make ci` (the test command) passed on a clean clone of commit
-8b1c53c in 6 min 44 s; later commits change documents only.
+Figures come from `make signoff` in a clean clone at commit 131d76a (run
+`route-5`). The block's final stage ran again at cd38d86 for its fillers and
+the chip's GDS at d210e1f, and the sign-off runs `signoff-core-5` and
+`signoff-chip-3` and the release runs were started by hand on that database
+(`runs/release-1.0.rst` lists each step and the commit it ran at). `make ci`
+(the test command) passed on a clean clone of commit d210e1f in
+6 min 3 s; the commits after it change documents and run records only.
 
 ## Status
 
-The RTL is frozen at commit f6800f3 (`runs/rtl-freeze.rst`): 29,976 logic
-cells (609,652 um2) and eight macros (504,471 um2) in a 2720 x 793.8 um block
-and a 3442 x 1513.8 um die. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). One change came
+after it, with its reason and a test that failed first: clock gates are open
+while their domain's reset is asserted (`runs/rtl-reset.rst`). Synthesis now
+gives 29,970 logic cells. The outline is the specification's 2720 x 790.0 um
+block (209 rows, 52% of the frozen RTL's cells and macros) in a
+3442 x 1510.0 um die.
 
 Closed:
 
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`), with a test or run for every
-  finding.
-- The bit-true reference model (`model/`) and the bench runs it generates
-  (`tests/cases/vectors/`).
-- The full RTL of both levels (`rtl/`), frozen.
-- The self-checking testbench of `pcr_chip` (`tb/`), twelve runs, all
-  passing, with the mutants and coverage above; the surviving mutants are
-  described in `doc/verification.rst`. Coverage runs in CI since the freeze.
-- Constraints for `func`, `bist`, `shift` and `capture` at both levels
-  (`constraints/`), the sign-off configurations (`signoff/`).
-- Our own flow of both levels to GDS (`flow/`), driven by `make`: synthesis,
-  floorplan, scan, grid, placement, clock trees with buffered long clock
-  wires, the slot-metric lag line, routing, an ECO stage on extracted
-  parasitics, the block's views written one corner a session, and the pad
-  ring, bond pads, core ring, straps, antenna diodes, routing, seal ring and
-  fill of the chip.
-- `make signoff` from a clean checkout: both levels to GDS, the sign-off
-  command on each, our own scripts and the hand-off views (`route-4`).
-- Own checks, each seen to fail on a bad input: floorplan and flow settings,
-  unconstrained endpoints, unmatched constraints, illegal macros and floating
-  supplies, scan chains and a shift simulation through every chain on the
-  final netlist, BIST on the final netlist, the pad map, a four-state reset
-  simulation in Icarus, flat timing of both levels, and DC electromigration.
-  All pass on `route-4` but flat timing, which fails on the misses below.
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
+  review table (`doc/design_review.rst`, with a test or run for every row),
+  the verification notes (`doc/verification.rst`), the BIST and scan
+  procedures (`doc/bist.rst`, `doc/scan.rst`) and the integration notes
+  (`doc/integration.rst`).
+- The bit-true reference model (`model/`), the RTL of both levels (`rtl/`) and
+  the self-checking testbench (`tb/`), twelve runs, all passing, with a
+  random-start reset test (`tests/random_reset/`).
+- Constraints for `func`, `bist`, `shift` and `capture` at both levels, and the
+  sign-off configurations. The three timing analyses of the slot-metric port
+  trace the same path (`runs/window-1.rst`).
+- Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
+  every untouched net's global route, three ECO rounds that repair every mode
+  after routing, and a block GDS filled from its own routing.
+- `make signoff` and `make handoff` from a clean checkout, with the hand-off
+  views of both levels and a manifest.
+- Own checks, each seen to fail on a bad input. On `route-5` these pass: the
+  floorplan, flow and scan checks, the scan shift simulation through all eight
+  chains and BIST (10,251 cycles) on the final netlist, the four-state reset
+  check, the pad map and DC electromigration of both grids.
 
 Open (each in `signoff/pending`):
 
-- Setup on the core's logic after the ECO route (-1.385 ns), which rebuilds
-  every wire and loses what the ECO repaired (`route-4`).
-- The slot-metric DDR window. Four delay cells meet it at slow but not at
-  fast, since a delay line varies 2.3 times between corners against a window
-  that allows about 2.4 (`signoff-core-3`, flat timing). It needs a clocked
-  lag or a change of the window.
-- Electrical: long nets over the slew limit, the table macro's read data
-  pins over 64 fF, one net with 14 loads in the test modes, and 13 ports
-  without a buffer of their own. Two nets over the antenna rule.
-- The chip's gatesim, which simulates `pcr_core` from its RTL in two states:
-  registers behind clock gates keep random start values when a reset
-  synchronizer starts released. The fix (clock gates open in reset) changes
-  the RTL and is the first change after the freeze (`chip-1`).
-- The chip: the same slot-metric window at its pins, the `spi_miso` pad's
-  load past its tables (10.25 pF against 10 pF, the board's load and the bond
-  pad), Metal2 density under the block's routing in one 800 um window (22.9%
-  against 25%), and `levels`, which needs the core's own PASS.
-- The die is 3442 um wide, not 3440, because the kit's rules need two 1 um
-  fillers in the south pad row.
+- Setup at the event ports and the core's clocks (`pcr_core:slack`,
+  `pcr_core:clocks`). The port logic stands on both sides of its table macro,
+  and the event clocks run long wires from their pins to their clock muxes,
+  so the capture registers' clocks arrive late (`ev1_clk` port skew
+  0.957 ns). Hold repair then delays the inputs and their setup misses by up
+  to 0.379 ns. Three ECO attempts brought the core's setup from -1.385 ns to
+  -0.379 ns (`route-4`, `route-5`); the cause lies in placement.
+- Recovery in bist at the slot-metric launch registers (-0.537 ns), and the
+  slot-metric output hold in the core's own run (-0.036 ns at fast), which
+  the chip's pins meet.
+- Electrical: 25 slew and 10 capacitance misses on nets routed around the
+  table macros, the worst a port-1 FIFO entry's gated clock.
+- At the chip: the same event-port setup (-0.107 ns at `ev0_data[4]`), the
+  `clk_core` input pad driving 515.5 fF against 511.9 fF, and `levels`, which
+  needs the core's PASS.
+- Flat timing: the event ports differ by up to 0.34 ns between the flat run
+  and a level alone, and the slot-metric outputs miss setup by 3.458 ns in
+  shift and capture through the output pads.
+- The fill's coupling is not in the block's SPEF, so timing after fill was
+  not checked.
 
 Tool items: none of the command's checks was found wrong for this design.
-The sign-off record `runs/signoff.csv` holds the core's figures from a `signoff run --record` on the `route-4` database (written by the command, not by hand); the chip has no row yet.
 
 ## Use
 
