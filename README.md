@@ -43,7 +43,7 @@ figure and the attempts made on it.
 | power over the workload run | none set | 32.46 mW (`pcr_core`) | `signoff-core-5` |
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.043%, chip 0.640% | `signoff-core-5`, `signoff-chip-3` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-5` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (clocks; slack and electrical open); `pcr_chip` FAIL (slack, electrical and levels open; drc and record failed only on pending rows that cover nothing, since removed) | `signoff-core-5`, `signoff-chip-3` |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (clocks; slack and electrical open; antenna failed only on a pending row that covers nothing, since removed); `pcr_chip` FAIL (slack, electrical and levels open; drc and record failed only on pending rows that cover nothing, since removed) | `signoff-core-5`, `signoff-chip-3` |
 
 Figures come from `make signoff` in a clean clone at commit 131d76a (run
 `route-5`). The block's final stage ran again at cd38d86 for its fillers and
