@@ -50,8 +50,8 @@ Figures come from `make signoff` in a clean clone at commit 131d76a (run
 the chip's GDS at d210e1f, and the sign-off runs `signoff-core-5` and
 `signoff-chip-3` and the release runs were started by hand on that database
 (`runs/release-1.0.rst` lists each step and the commit it ran at). `make ci`
-(the test command) passed on a clean clone of commit d210e1f in
-6 min 3 s; the commits after it change documents and run records only.
+(the test command) passed on a clean clone of commit a14036a in
+5 min 54 s; the commits after it change documents only.
 
 ## Status
 
