@@ -39,6 +39,18 @@ foreach iterm $test_mux_pins {
   $iterm disconnect
 }
 
+# EVENT CLOCK MUXES
+# Each event port's clock mux stands at its clock pin, so that the pin drives only a short wire and
+# the mux drives the tree. Placed by the placer, ev0's mux stood 500 um from its pin at the table's
+# far corner, and ev1's pin drove 0.39 pF at 0.6 ns of slew into its mux (signoff-core-5).
+set micron [$block getDbUnitsPerMicron]
+foreach port {0 1} {
+  set mux [$block findInst "u_clock_reset\\/u_ev${port}_clk_mux\\/u_cell"]
+  lassign [[$block findBTerm ev${port}_clk] getFirstPinLocation] found pin_x pin_y
+  $mux setLocation [expr {$pin_x - [[$mux getMaster] getWidth] / 2}] [expr {round(3.78 * $micron)}]
+  $mux setPlacementStatus PLACED
+}
+
 # CLOCK INVERTERS
 # Falling-edge registers hang on one small inverter per domain, which the tree builder takes as a
 # sink and never buffers (18 loads at 0.9 ns of slew on the SPI clock). Each gets a larger copy for
@@ -206,8 +218,160 @@ dict for {key iterms} $macro_pins {
 }
 close $report
 
+# CAPTURE BRANCHES
+# An event port's budget counts from its clock pin, and in test mode from the clk_core pin, so the
+# capture registers need little latency in both. Balanced with the port FIFO's gated entries, they
+# were clocked 4.1 ns after the pin at slow (5.3 ns in shift), and hold repair then put up to 7.7 ns
+# of delay cells on every event input, which setup could not afford (signoff-core-5). They leave
+# the tree: a branch from the mux of one buffer and a leaf buffer (or, for the falling-edge low
+# byte, an inverter) for each group of up to eight registers within 250 um, by position. The word registers stay
+# with them, so the capture's own paths see no skew, and the word's paths into the FIFO get hold
+# repair instead. In shift and capture the capture's reset registers must stand within 1.2 ns of
+# the mean arrival of clk_core's port registers; built on placement, the branch read 1.6 ns at slow
+# in shift against a mean of 2.9 ns, so one delay cell (0.7 ns at slow, 0.35 ns at fast) stands
+# at its start.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set root_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_inverter [[ord::get_db] findMaster sg13g2_inv_4]
+set branch_delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set leaf_span 250.0                              ;# um, widest group of one leaf driver
+
+proc new_clock_cell {master name input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Tree cells left without a load are taken out, up to the first one that still drives something.
+proc prune_tree {nets} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getBTerms]]} continue
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} { lappend next $input }
+    }
+    set nets $next
+  }
+  return $removed
+}
+
+set report [open $out/capture_branches.txt w]
+foreach port {0 1} {
+  set mux [$block findInst "u_clock_reset\\/u_ev${port}_clk_mux\\/u_cell"]
+  set root [[$mux findITerm X] getNet]
+  set rising {}
+  set falling {}
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match "u_port${port}\\\\/u_capture\\\\/*" [$inst getName]] || ![is_register $inst]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    lappend old_nets $net
+    set driver [driver_of $net]
+    lassign [$clock getAvgXY] found x y
+    if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+      lappend falling [list $x $y $clock]
+    } else {
+      lappend rising [list $x $y $clock]
+    }
+  }
+  set groups {}
+  foreach {kind sinks} [list rising $rising falling $falling] {
+    set sinks [lsort -real -index 0 $sinks]
+    if {[llength $sinks] == 0} continue
+    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($micron)}]
+    set count [expr {max(int(ceil([llength $sinks] / 8.0)), int(ceil($span / $leaf_span)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set first [expr {$index * [llength $sinks] / $count}]
+      set last [expr {($index + 1) * [llength $sinks] / $count - 1}]
+      lappend groups [list $kind [lrange $sinks $first $last]]
+    }
+  }
+  if {[llength $groups] > 8} {
+    error "capture branch of port $port: [llength $groups] groups, more than the fanout limit of 8"
+  }
+  # The branch buffer stands at the middle of its groups.
+  set centres {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach group $groups {
+    lassign $group kind sinks
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set x [expr {$x + [lindex $sink 0] / double([llength $sinks])}]
+      set y [expr {$y + [lindex $sink 1] / double([llength $sinks])}]
+    }
+    lappend centres [list $x $y]
+    set sum_x [expr {$sum_x + $x / [llength $groups]}]
+    set sum_y [expr {$sum_y + $y / [llength $groups]}]
+  }
+  lassign [[$mux findITerm X] getAvgXY] found mux_x mux_y
+  set delayed [new_clock_cell $branch_delay clkdly_capture_$port $root $mux_x $mux_y]
+  set branch [new_clock_cell $root_buffer clkbuf_capture_$port $delayed $sum_x $sum_y]
+  set index 0
+  foreach group $groups centre $centres {
+    lassign $group kind sinks
+    set master [expr {$kind eq "rising" ? $leaf_buffer : $leaf_inverter}]
+    set leaf [new_clock_cell $master clkbuf_capture_${port}_$index $branch {*}$centre]
+    foreach sink $sinks {
+      set clock [lindex $sink 2]
+      $clock disconnect
+      $clock connect $leaf
+    }
+    puts $report [format "port %d leaf %d: %-7s %2d registers at (%.1f, %.1f)" $port $index $kind \
+      [llength $sinks] [expr {[lindex $centre 0] / $micron}] [expr {[lindex $centre 1] / $micron}]]
+    incr index
+  }
+  puts $report [format "port %d branch buffer at (%.1f, %.1f), %d tree cells left without loads removed" $port \
+    [expr {$sum_x / $micron}] [expr {$sum_y / $micron}] [prune_tree $old_nets]]
+}
+close $report
+
+# CLK_CORE AT ITS PIN
+# The clk_core pin drove the tree's first buffer 400 um away and, unbuffered, the test inputs of
+# the four clock muxes up to 1.3 mm away: 0.56 pF, which the chip's input pad could not drive
+# within its limit (signoff-chip-3). Two buffers stand at the pin: one drives the tree as built,
+# kept from the long-wire chains below so that the tree's balance holds, and one drives the test
+# inputs, whose wires get those chains.
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set tree_loads {}
+foreach iterm [$core_port_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend tree_loads $iterm }
+}
+set pin_y [expr {$pin_y - round(8 * $micron)}]
+set tree_net [new_clock_cell $root_buffer clkbuf_core_pin $core_port_net $pin_x $pin_y]
+[$block findInst clkbuf_core_pin] setDoNotTouch 1
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+set test_net [new_clock_cell $root_buffer clkbuf_core_test $core_port_net $pin_x $pin_y]
 foreach iterm $test_mux_pins {
-  $iterm connect $core_port_net
+  $iterm connect $test_net
 }
 
 source [file dirname [info script]]/clock_wires.tcl

@@ -82,17 +82,8 @@ proc macro_size {inst} {
 }
 
 # Pins of the macros are on their bottom edge, so MX turns them to face north.
-# Calibration tables stand over their event port's pads (south pads 0-9 and 12-21), lifted by
-# a routing channel for the pins under them.
 source [file dirname [info script]]/pads.tcl
 set edge_channel 11.34
-foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
-  lassign [macro_size [dict get $macros $name]] macro_width macro_height
-  set first [pad_pin_x south [lsearch -exact $south_pads $first_pad] $width]
-  set last [pad_pin_x south [lsearch -exact $south_pads $last_pad] $width]
-  set centre [expr {($first + $last) / 2}]
-  place [dict get $macros $name] [snap [expr {$centre - $macro_width / 2}] $site_width] $edge_channel MX
-}
 
 # Re-binner row on the north edge, pins south. Its routing gaps let the north pins under the row
 # (scan_en and those east of it) reach the logic below.
@@ -104,13 +95,39 @@ foreach index {2 1 0} {
   set x [snap [expr {$x - $bin_gap - $macro_width}] $site_width]
   place [dict get $macros u_rebinner/u_bin$index/u_macro] $x $bin_y R0
 }
+set bin_west $x
+
+# Calibration tables stand over their event port's pads (south pads 0-9 and 12-21). A port's
+# pins lie on both sides of its table and under it (its clock and valid), so the table stands on
+# a channel of 16 rows: in route-5, over an 11.3 um channel, the placer split each port's logic
+# across the table and about 100 nets a port went round its top (guides up to 460 um), with up to
+# 0.29 pF and 4.2 ns of slew. Under a 60.5 um channel, 13 rows (the macro's 10 um halo above them)
+# hold the capture registers and the clock mux by the pins, and the nets between the two sides
+# pass under the table.
+# A table whose east edge would reach past the re-binner row's west edge less table_clearance moves
+# west: centred over its pads, u_cal1 on that channel left the east half of the block a corridor of
+# 241 um between its top and the row, and global routing overflowed there (89 edges after 50 extra
+# iterations, x 1350 to 1500 um); route-5's 290 um had routed.
+set table_channel [expr {16 * $row_height}]
+set table_clearance 20.0
+foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
+  lassign [macro_size [dict get $macros $name]] table_width table_height
+  set first [pad_pin_x south [lsearch -exact $south_pads $first_pad] $width]
+  set last [pad_pin_x south [lsearch -exact $south_pads $last_pad] $width]
+  set centre [expr {($first + $last) / 2}]
+  set x [snap [expr {$centre - $table_width / 2}] $site_width]
+  if {$x + $table_width > $bin_west - $table_clearance} {
+    set x [snap [expr {$bin_west - $table_clearance - $table_width}] $site_width]
+  }
+  place [dict get $macros $name] $x $table_channel MX
+}
 
 # FIFO row on the south edge east of u_cal1, pins north, lifted by the edge channel like the tables.
 # Its read side feeds metric_tx over the slot-metric pads, and the region between the two rows
-# stays open to the west. The row leaves only 21 um east of u_cal1, so it is shared out as three
-# equal passages (beside u_cal1 and between the macros) that carry the pads' nets up past the row.
-set cal_east [expr {[[[dict get $macros u_cal1/u_table/u_macro] getBBox] xMax] / double($dbu)}]
-set fifo_gap [snap [expr {($width - $site_width - $cal_east - 3 * $macro_width) / 3}] $site_width]
+# stays open to the west. The row stands flush with the east edge, with passages of 14 sites
+# between its macros, inside their halos, that carry the pads' nets up past the row; the first
+# stands 67 um east of u_cal1.
+set fifo_gap [expr {14 * $site_width}]
 set x [expr {$width - $site_width + $fifo_gap}]
 foreach index {2 1 0} {
   set x [snap [expr {$x - $fifo_gap - $macro_width}] $site_width]
@@ -181,8 +198,11 @@ set region [odb::dbRegion_create $block metric_tx]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region metric_tx]
+# The slot-metric reset's synchronizers join it: placed by the reset controller, 1 mm away, their
+# output net carried 318 fF at 2.0 ns of slew, and recovery at metric_tx missed by 0.54 ns in
+# bist (signoff-core-5).
 foreach inst [$block getInsts] {
-  if {[string match {u_metric_tx\\/*} [$inst getName]]} {
+  if {[regexp {^(u_metric_tx|u_clock_reset\\/u_sm_reset(_first)?)\\/} [$inst getName]]} {
     $group addInst $inst
   }
 }

@@ -21,6 +21,78 @@ set lower_bound [gpl::get_global_placement_uniform_density -pad_left 1 -pad_righ
 set density [expr {$lower_bound + (1.0 - $lower_bound) * $::env(PLACE_DENSITY_ADDON) + 0.01}]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $density -pad_left 1 -pad_right 1
 
+# CLOCK GATES
+# Each clock gate stands at the centre of the registers it clocks. Placed by its enable logic, a
+# port FIFO entry's gate stood 290 um from its registers across the table macro, and its output
+# carried 394 fF against 300 (signoff-core-5). Its enable is a signal net, which repair buffers.
+set block [ord::get_db_block]
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  set master [$gate getMaster]
+  $gate setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2)}] \
+    [expr {round($sum_y / $sinks - [$master getHeight] / 2)}]
+  incr gate_count
+}
+puts "clock gates placed at their registers: $gate_count"
+
+# CAPTURE REGISTERS
+# An event input's registers stand at its pin, two rows up, so that the input pad drives a few um of
+# wire, as the port budgets assume (10 to 50 fF behind each input pad, scripts/pad_budgets.tcl).
+# Placed by connectivity, port 0's registers stood up to 520 um from their pins. A pin under a macro
+# whose edge is kept free of cells (ev1_data[5..7] under the first FIFO macro) gets its registers
+# beside that macro, on the side of its port's other pins.
+set micron [$block getDbUnitsPerMicron]
+set row [expr {round(3.78 * $micron)}]
+proc register_inst {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[$iterm isInputSignal] && [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]}]
+}
+set capture_count 0
+foreach port {0 1} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^ev${port}_(valid|data\\\[\\d\\\])\$" [$bterm getName]]} {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend pins [list $bterm $x]
+    }
+  }
+  if {[llength $pins] != 9} { error "capture registers: port $port has [llength $pins] event inputs, not 9" }
+  set centre 0.0
+  foreach pin $pins { set centre [expr {$centre + [lindex $pin 1] / 9.0}] }
+  foreach pin $pins {
+    lassign $pin bterm x
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$x > [$box xMin] && $x < [$box xMax] && [$box yMin] <= 2 * $row} {
+        set x [expr {$centre < $x ? [$box xMin] - 4 * $micron : [$box xMax] + 4 * $micron}]
+      }
+    }
+    set level 2
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![register_inst $iterm]} continue
+      set inst [$iterm getInst]
+      $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {$level * $row}]
+      incr level
+      incr capture_count
+    }
+  }
+}
+puts "capture registers placed at their pins: $capture_count"
+
 # READ-DATA REGISTERS
 # Each macro's read data must be registered beside its pin, since the long nets of a placement by
 # connectivity alone loaded the table macros' outputs past their 64 fF limit. Every register on an
@@ -77,8 +149,13 @@ foreach port [$block getBTerms] {
   lassign [$port getFirstPinLocation] found port_x port_y
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name $buffer_name \
     -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+  # insert_buffer may add a number to the name, so the buffer is found as the port's driver. A
+  # kept cell is left out by global_connect, so its supplies are joined here.
   if {[string match sm_* $name]} {
-    set_dont_touch [get_cells $buffer_name]
+    set buffer [[[$port getNet] getFirstOutput] getInst]
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setDoNotTouch 1
   }
 }
 

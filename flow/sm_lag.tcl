@@ -108,3 +108,12 @@ foreach kind {data valid} {
   }
 }
 puts "sm_lag: $stages $line_master, data taps $data_taps, sm_valid taps $valid_taps"
+
+# KEPT NETS
+# The line's nets, the loads' nets and the forwarded clock's source net are kept from repair too. In
+# route-5 setup repair put two buffers between the tree and the forwarded-clock mux and one behind a
+# select, which moved sm_clk against its data by 0.13 ns at fast (hold -0.036 ns, signoff-core-5).
+$source_net setDoNotTouch 1
+foreach net [$block getNets] {
+  if {[regexp {^sm_lag_(net|load)_} [$net getName]]} { $net setDoNotTouch 1 }
+}

@@ -484,3 +484,11 @@ set file [open $result w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+
+# Paths at chosen ports, for reading a miss (REPORT_PORTS="sm_valid sm_data[0]"); they go to the log only.
+if {[info exists ::env(REPORT_PORTS)]} {
+  foreach port [get_ports $::env(REPORT_PORTS)] {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    report_checks $direction $port -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 3
+  }
+}
