@@ -364,7 +364,11 @@ foreach iterm [$core_port_net getITerms] {
 }
 set pin_y [expr {$pin_y - round(8 * $micron)}]
 set tree_net [new_clock_cell $root_buffer clkbuf_core_pin $core_port_net $pin_x $pin_y]
-[$block findInst clkbuf_core_pin] setDoNotTouch 1
+# A kept cell is left out by global_connect, so its supplies are joined first.
+set pin_buffer [$block findInst clkbuf_core_pin]
+[$pin_buffer findITerm VDD] connect [$block findNet VDD]
+[$pin_buffer findITerm VSS] connect [$block findNet VSS]
+$pin_buffer setDoNotTouch 1
 foreach iterm $tree_loads {
   $iterm disconnect
   $iterm connect $tree_net

@@ -50,8 +50,8 @@ foreach gate [$block getInsts] {
 puts "clock gates placed at their registers: $gate_count"
 
 # CAPTURE REGISTERS
-# An event input's registers stand at its pin, two rows up, so that the input pad drives a few um of
-# wire, as the port budgets assume (10 to 50 fF behind each input pad, scripts/pad_budgets.tcl).
+# An event input's registers stand at its pin, two rows up, behind a buffer of its own, so that the
+# input pad drives a few um of wire, as the port budgets assume (10 to 50 fF behind each input pad, scripts/pad_budgets.tcl).
 # Placed by connectivity, port 0's registers stood up to 520 um from their pins. A pin under a macro
 # whose edge is kept free of cells (ev1_data[5..7] under the first FIFO macro) gets its registers
 # beside that macro, on the side of its port's other pins.
@@ -81,9 +81,22 @@ foreach port {0 1} {
         set x [expr {$centre < $x ? [$box xMin] - 4 * $micron : [$box xMax] + 4 * $micron}]
       }
     }
-    set level 2
+    # The input gets a buffer of its own by its registers, kept from repair, so that hold repair puts its
+    # delay cells behind it and no delay cell drives the pin's wire.
+    set buffer_name [string map {[ _ ] {}} event_input_[$bterm getName]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 -buffer_name $buffer_name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $row]]
+    set buffer ""
     foreach iterm [[$bterm getNet] getITerms] {
-      if {![register_inst $iterm]} continue
+      if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { error "capture registers: no input buffer on [$bterm getName]" }
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setDoNotTouch 1
+    set level 2
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {![register_inst $iterm] || [[$iterm getMTerm] getName] ne "D"} continue
       set inst [$iterm getInst]
       $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {$level * $row}]
       incr level

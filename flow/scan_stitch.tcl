@@ -165,7 +165,7 @@ proc scan_input_net {block port} {
   set net [[$block findBTerm $port] getNet]
   set sinks [$net getITerms]
   if {[llength $sinks] == 1 && [string match sg13g2_buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
-    set net [[[lindex $sinks 0] getInst] findITerm X] getNet]
+    set net [[[[lindex $sinks 0] getInst] findITerm X] getNet]
   }
   return $net
 }
