@@ -97,36 +97,31 @@ foreach index {2 1 0} {
 }
 set bin_west $x
 
-# Calibration tables stand over their event port's pads (south pads 0-9 and 12-21). A port's
-# pins lie on both sides of its table and under it (its clock and valid), so the table stands on
-# a channel of 16 rows: in route-5, over an 11.3 um channel, the placer split each port's logic
-# across the table and about 100 nets a port went round its top (guides up to 460 um), with up to
-# 0.29 pF and 4.2 ns of slew. Under a 60.5 um channel, 13 rows (the macro's 10 um halo above them)
-# hold the capture registers and the clock mux by the pins, and the nets between the two sides
-# pass under the table.
-# A table whose east edge would reach past the re-binner row's west edge less table_clearance moves
-# west: centred over its pads, u_cal1 on that channel left the east half of the block a corridor of
-# 241 um between its top and the row, and global routing overflowed there (89 edges after 50 extra
-# iterations, x 1350 to 1500 um); route-5's 290 um had routed.
+# Calibration tables stand centred over their event port's pads (south pads 0-9 and 12-21). A port's
+# pins lie on both sides of its table and under it (its clock and valid). u_cal0 stands on a channel
+# of 16 rows: in route-5, over an 11.3 um channel, the placer split port 0's logic across the table
+# and about 100 nets went round its top (guides up to 460 um), with up to 0.29 pF and 4.2 ns of slew.
+# Under a 60.5 um channel, 13 rows (the macro's 10 um halo above them) hold the capture registers and
+# the clock mux by the pins, and the nets between the port's two sides pass under the table.
+# u_cal1 stays on the edge channel, as in route-5. On the tall channel it left the east half of the
+# block a corridor of 241 um between its top and the re-binner row, where global routing overflowed
+# (89 edges); moved 60 um west to keep the corridor, it crowded port 1's east half between itself and
+# the FIFO row (157 edges after the repair, route-6).
 set table_channel [expr {16 * $row_height}]
-set table_clearance 20.0
-foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
+foreach {name first_pad last_pad channel} [list u_cal0/u_table/u_macro ev0_data\[0\] ev0_data\[7\] $table_channel \
+    u_cal1/u_table/u_macro ev1_data\[0\] ev1_data\[7\] $edge_channel] {
   lassign [macro_size [dict get $macros $name]] table_width table_height
   set first [pad_pin_x south [lsearch -exact $south_pads $first_pad] $width]
   set last [pad_pin_x south [lsearch -exact $south_pads $last_pad] $width]
   set centre [expr {($first + $last) / 2}]
-  set x [snap [expr {$centre - $table_width / 2}] $site_width]
-  if {$x + $table_width > $bin_west - $table_clearance} {
-    set x [snap [expr {$bin_west - $table_clearance - $table_width}] $site_width]
-  }
-  place [dict get $macros $name] $x $table_channel MX
+  place [dict get $macros $name] [snap [expr {$centre - $table_width / 2}] $site_width] $channel MX
 }
 
 # FIFO row on the south edge east of u_cal1, pins north, lifted by the edge channel like the tables.
 # Its read side feeds metric_tx over the slot-metric pads, and the region between the two rows
 # stays open to the west. The row stands flush with the east edge, with passages of 14 sites
 # between its macros, inside their halos, that carry the pads' nets up past the row; the first
-# stands 67 um east of u_cal1.
+# stands 7.5 um east of u_cal1, inside both halos.
 set fifo_gap [expr {14 * $site_width}]
 set x [expr {$width - $site_width + $fifo_gap}]
 foreach index {2 1 0} {

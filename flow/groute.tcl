@@ -24,14 +24,21 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
 set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 estimate_parasitics -global_routing
 report_corners $out/timing_before_repair.txt "propagated clocks, parasitics estimated from global routing, before repair"
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.03
 global_connect
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# GLOBAL ROUTE OF THE REPAIRED PLACEMENT
+# Legalizing the repair moves most cells a little, so nearly every net changes. An incremental route of
+# them ran on one thread for over 20 minutes in route-6 and was stopped; the whole block routes in about
+# 3 minutes at 8 threads.
+if {[catch {global_route -congestion_report_file $out/congestion_repair.rpt -verbose} message]} {
+  write_db $out/groute_failed.odb
+  error $message
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5

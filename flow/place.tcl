@@ -94,6 +94,8 @@ foreach port {0 1} {
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setDoNotTouch 1
+    # The pin's own net is kept too: with the buffer its only load, hold repair stopped on it (RSZ-3009).
+    [$bterm getNet] setDoNotTouch 1
     set level 2
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
       if {![register_inst $iterm] || [[$iterm getMTerm] getName] ne "D"} continue

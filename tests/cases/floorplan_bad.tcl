@@ -1,5 +1,5 @@
 # Turns one FIFO macro's pins away from the channel, moves ev0_clk to the north edge, moves a
-# table's read-data register to the middle of the block and lowers u_cal1 to the edge channel.
+# table's read-data register to the middle of the block and lowers u_cal0 to the edge channel.
 source flow/common.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -21,7 +21,7 @@ foreach pin [[$block findBTerm ev0_clk] getBPins] {
   odb::dbBox_create $pin $layer $x1 [expr {$height - $depth}] $x2 $height
   $pin setPlacementStatus FIRM
 }
-set table [$block findInst {u_cal1\/u_table\/u_macro}]
+set table [$block findInst {u_cal0\/u_table\/u_macro}]
 lassign [$table getLocation] x y
 $table setPlacementStatus PLACED
 $table setLocation $x 11340

@@ -26,9 +26,8 @@ set bin_gap 30.0                                  ;# routing gaps in the re-binn
 set passage_min 6.0                               ;# FIFO row: beside u_cal1 and between its macros
 set opening_min 40.0                              ;# narrowest outlet that counts as open for routing
 set edge_limit 15.0
-set table_channel_min 45.0                        ;# tables: capture registers and a port's nets pass under them
+set table_channel_min 45.0                        ;# u_cal0: capture registers and the port's nets pass under it
 set table_channel_max 70.0
-set table_clearance 20.0                          ;# from a table's east edge to the re-binner row's west edge
 set halo_max 10.0
 set gap_limit 40.0
 set top_signal_layer Metal5
@@ -103,19 +102,20 @@ foreach name {u_cal0/u_table/u_macro u_cal1/u_table/u_macro u_rebinner/u_bin0/u_
   }
 }
 
-# Calibration tables: over their port's pads, on a channel above the south edge, pins north
+# Calibration tables: centred over their port's pads, u_cal0 on a channel above the south edge and
+# u_cal1 on the edge channel, pins north
 foreach {name first last} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
   lassign [dict get $macros $name] x1 y1 x2 y2 orientation
   set centre [expr {([pad_pin_x south [lsearch -exact $south_pads $first] $width] + \
     [pad_pin_x south [lsearch -exact $south_pads $last] $width]) / 2}]
-  # Centred over the pads, or moved west only as far as the re-binner row's clearance asks.
-  set bin_west [lindex [dict get $macros u_rebinner/u_bin0/u_macro] 0]
-  set expected [expr {min($centre, $bin_west - $table_clearance - ($x2 - $x1) / 2)}]
-  if {abs(($x1 + $x2) / 2 - $expected) > $pad_tolerance} {
-    fail "$name centred at [expr {($x1 + $x2) / 2}], not at $expected (its pads at $centre)"
+  if {abs(($x1 + $x2) / 2 - $centre) > $pad_tolerance} {
+    fail "$name centred at [expr {($x1 + $x2) / 2}], its pads at $centre"
   }
-  if {$y1 < $table_channel_min || $y1 > $table_channel_max} {
+  if {$name eq "u_cal0/u_table/u_macro" && ($y1 < $table_channel_min || $y1 > $table_channel_max)} {
     fail "$name stands $y1 um above the south edge, not on a channel of $table_channel_min to $table_channel_max um"
+  }
+  if {$name eq "u_cal1/u_table/u_macro" && $y1 > $edge_limit} {
+    fail "$name stands $y1 um above the south edge"
   }
   if {$orientation ne "MX"} {
     fail "$name is $orientation, pins must face north (MX)"
