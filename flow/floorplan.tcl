@@ -97,24 +97,20 @@ foreach index {2 1 0} {
 }
 set bin_west $x
 
-# Calibration tables stand centred over their event port's pads (south pads 0-9 and 12-21). A port's
-# pins lie on both sides of its table and under it (its clock and valid). u_cal0 stands on a channel
-# of 16 rows: in route-5, over an 11.3 um channel, the placer split port 0's logic across the table
-# and about 100 nets went round its top (guides up to 460 um), with up to 0.29 pF and 4.2 ns of slew.
-# Under a 60.5 um channel, 13 rows (the macro's 10 um halo above them) hold the capture registers and
-# the clock mux by the pins, and the nets between the port's two sides pass under the table.
-# u_cal1 stays on the edge channel, as in route-5. On the tall channel it left the east half of the
-# block a corridor of 241 um between its top and the re-binner row, where global routing overflowed
-# (89 edges); moved 60 um west to keep the corridor, it crowded port 1's east half between itself and
-# the FIFO row (157 edges after the repair, route-6).
-set table_channel [expr {16 * $row_height}]
-foreach {name first_pad last_pad channel} [list u_cal0/u_table/u_macro ev0_data\[0\] ev0_data\[7\] $table_channel \
-    u_cal1/u_table/u_macro ev1_data\[0\] ev1_data\[7\] $edge_channel] {
+# Calibration tables stand centred over their event port's pads (south pads 0-9 and 12-21), lifted by
+# the edge channel for the pins under them. A port's pins lie on both sides of its table and under it
+# (its clock and valid), and the capture registers of the pins under a table stand beside it.
+# Standing on a channel of 16 rows, the tables left the routing around the east half too narrow:
+# u_cal1 narrowed the corridor between its top and the re-binner row to 241 um (89 overflowed edges),
+# moved 60 um west it crowded port 1's east half against the FIFO row (157 edges after the repair),
+# and with u_cal0 alone on the channel 135 edges overflowed, at that channel's east end and in the
+# same corridor (route-6, trials).
+foreach {name first_pad last_pad} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
   lassign [macro_size [dict get $macros $name]] table_width table_height
   set first [pad_pin_x south [lsearch -exact $south_pads $first_pad] $width]
   set last [pad_pin_x south [lsearch -exact $south_pads $last_pad] $width]
   set centre [expr {($first + $last) / 2}]
-  place [dict get $macros $name] [snap [expr {$centre - $table_width / 2}] $site_width] $channel MX
+  place [dict get $macros $name] [snap [expr {$centre - $table_width / 2}] $site_width] $edge_channel MX
 }
 
 # FIFO row on the south edge east of u_cal1, pins north, lifted by the edge channel like the tables.

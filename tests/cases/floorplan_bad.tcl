@@ -1,5 +1,5 @@
-# Turns one FIFO macro's pins away from the channel, moves ev0_clk to the north edge, moves a
-# table's read-data register to the middle of the block and lowers u_cal0 to the edge channel.
+# Turns one FIFO macro's pins away from the channel, moves ev0_clk to the north edge and moves a
+# table's read-data register to the middle of the block.
 source flow/common.tcl
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -21,11 +21,6 @@ foreach pin [[$block findBTerm ev0_clk] getBPins] {
   odb::dbBox_create $pin $layer $x1 [expr {$height - $depth}] $x2 $height
   $pin setPlacementStatus FIRM
 }
-set table [$block findInst {u_cal0\/u_table\/u_macro}]
-lassign [$table getLocation] x y
-$table setPlacementStatus PLACED
-$table setLocation $x 11340
-$table setPlacementStatus FIRM
 set register [$block findInst {tbl0_rdata\[0\]$_DFF_P_}]
 $register setLocation 1360000 400000
 write_db $::env(OUT)

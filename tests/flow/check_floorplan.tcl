@@ -26,8 +26,6 @@ set bin_gap 30.0                                  ;# routing gaps in the re-binn
 set passage_min 6.0                               ;# FIFO row: beside u_cal1 and between its macros
 set opening_min 40.0                              ;# narrowest outlet that counts as open for routing
 set edge_limit 15.0
-set table_channel_min 45.0                        ;# u_cal0: capture registers and the port's nets pass under it
-set table_channel_max 70.0
 set halo_max 10.0
 set gap_limit 40.0
 set top_signal_layer Metal5
@@ -102,8 +100,7 @@ foreach name {u_cal0/u_table/u_macro u_cal1/u_table/u_macro u_rebinner/u_bin0/u_
   }
 }
 
-# Calibration tables: centred over their port's pads, u_cal0 on a channel above the south edge and
-# u_cal1 on the edge channel, pins north
+# Calibration tables: over their port's pads, on the south edge, pins north
 foreach {name first last} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1/u_table/u_macro ev1_data[0] ev1_data[7]} {
   lassign [dict get $macros $name] x1 y1 x2 y2 orientation
   set centre [expr {([pad_pin_x south [lsearch -exact $south_pads $first] $width] + \
@@ -111,10 +108,7 @@ foreach {name first last} {u_cal0/u_table/u_macro ev0_data[0] ev0_data[7] u_cal1
   if {abs(($x1 + $x2) / 2 - $centre) > $pad_tolerance} {
     fail "$name centred at [expr {($x1 + $x2) / 2}], its pads at $centre"
   }
-  if {$name eq "u_cal0/u_table/u_macro" && ($y1 < $table_channel_min || $y1 > $table_channel_max)} {
-    fail "$name stands $y1 um above the south edge, not on a channel of $table_channel_min to $table_channel_max um"
-  }
-  if {$name eq "u_cal1/u_table/u_macro" && $y1 > $edge_limit} {
+  if {$y1 > $edge_limit} {
     fail "$name stands $y1 um above the south edge"
   }
   if {$orientation ne "MX"} {
