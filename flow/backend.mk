@@ -41,7 +41,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 
 # GLOBAL ROUTE
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/groute.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/groute.tcl flow/antennas.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(CTS_DIR)/cts.odb) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 \
@@ -63,7 +63,7 @@ $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 # Functional repair, then hold in bist, shift and capture one session each, then routing of the
 # changed nets. A second round repairs every mode again on the first round's wires, so that the last
 # hold repair sees the last route.
-ECO_SCRIPTS := flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/antennas.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl \
 	$(BACKEND_SDC_FILES) $(SDC_DIR)/bist.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc
 
 define ECO_ROUND

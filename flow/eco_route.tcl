@@ -1,4 +1,5 @@
 source [file dirname [info script]]/two_corners.tcl
+source [file dirname [info script]]/antennas.tcl
 
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
@@ -37,7 +38,7 @@ detailed_route -save_guide_updates -output_drc $out/drc.rpt -verbose 1
 foreach round {1 2} {
   check_antennas -report_file $out/antennas_$round.txt
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5
+  repair_antennas_kept
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/two_corners.tcl
+source [file dirname [info script]]/antennas.tcl
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -41,7 +42,7 @@ if {[catch {global_route -congestion_report_file $out/congestion_repair.rpt -ver
 }
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas_kept
 global_connect
 check_placement
 check_antennas -report_file $out/antennas.txt
