@@ -110,33 +110,78 @@ puts "capture registers placed at their pins: $capture_count"
 
 # READ-DATA REGISTERS
 # Each macro's read data must be registered beside its pin, since the long nets of a placement by
-# connectivity alone loaded the table macros' outputs past their 64 fF limit. Every register on an
-# output pin's net is moved to the pin, just outside the macro, and legalized there with the rest.
-# One that lands in or just below the slot-metric fence joins its group, or legalizing would push
-# it out of the fence.
+# connectivity alone loaded the table macros' outputs past their 64 fF limit. The registers on a
+# macro's output pins are packed into the first rows outside its halo on the pins' side, in the
+# order of their pins, each on the free site nearest its pin, and held FIRM through the first
+# legalization so that the logic already placed there moves instead of them. Moved to the pins and
+# legalized with the rest, two of u_cal0's stood 41.7 um from their pin, past the floorplan
+# check's 40 um. One that lands in or just below the slot-metric fence joins its group, or
+# legalizing would push it out of the fence.
 set block [ord::get_db_block]
-set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
-set halo_reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]    ;# macro halo and one row
+set micron [$block getDbUnitsPerMicron]
+set row_height [expr {round(3.78 * $micron)}]
+set halo_reach [expr {round(20.0 * $micron)}]    ;# macro halo and one row
+set macro_halo [expr {round(10.0 * $micron)}]
+set packing_rows 8
+set read_data_registers {}
+set cursors [dict create]    ;# first free x in each row segment, shared by macros side by side
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set macro_box [$macro getBBox]
   set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  set loads {above {} below {}}
   foreach pin [$macro getITerms] {
     if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
     lassign [$pin getAvgXY] found pin_x pin_y
-    set above [expr {$pin_y > $macro_middle}]
-    set offset 0
+    set side [expr {$pin_y > $macro_middle ? "above" : "below"}]
     foreach load [[$pin getNet] getITerms] {
       set register [$load getInst]
       if {$load eq $pin || ![regexp {^sg13g2_s?dfrbp} [[$register getMaster] getName]]} continue
-      set width [[$register getMaster] getWidth]
-      if {$above} {
-        set y [expr {[$macro_box yMax] + $offset}]
+      dict lappend loads $side [list $pin_x $pin_y $register]
+    }
+  }
+  dict for {side registers} $loads {
+    if {$registers eq {}} continue
+    # Row segments on this side, nearest first, within the macro's reach.
+    set segments {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$side eq "above"} {
+        set gap [expr {[$box yMin] - [$macro_box yMax] - $macro_halo}]
       } else {
-        set y [expr {[$macro_box yMin] - $row_height - $offset}]
+        set gap [expr {[$macro_box yMin] - $macro_halo - [$box yMax]}]
       }
-      $register setLocation [expr {$pin_x - $width / 2}] $y
-      incr offset $row_height
+      if {$gap < 0 || $gap >= $packing_rows * $row_height} continue
+      lassign [$row getOrigin] origin_x origin_y
+      lappend segments [list [$box xMin] [$box xMax] $origin_y [$row getSite] [$row getOrient]]
+    }
+    foreach entry [lsort -real -index 0 $registers] {
+      lassign $entry pin_x pin_y register
+      set width [[$register getMaster] getWidth]
+      set best {}
+      set index 0
+      foreach segment $segments {
+        lassign $segment x_min x_max y site
+        set site_width [$site getWidth]
+        set cursor [expr {[dict exists $cursors $y,$x_min] ? [dict get $cursors $y,$x_min] : $x_min}]
+        set x [expr {$pin_x - $width / 2}]
+        set x [expr {$x_min + int(ceil(double($x - $x_min) / $site_width)) * $site_width}]
+        set last [expr {$x_min + (($x_max - $x_min - $width) / $site_width) * $site_width}]
+        if {$x > $last} { set x $last }
+        if {$x < $cursor} { set x $cursor }
+        if {$x + $width <= $x_max} {
+          set cost [expr {abs($x + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+          if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $index $x $y] }
+        }
+        incr index
+      }
+      if {$best eq {}} { error "place: no row beside [$macro getName] for [$register getName]" }
+      lassign $best cost index x y
+      $register setOrient [lindex $segments $index 4]
+      dict set cursors $y,[lindex $segments $index 0] [expr {$x + $width}]
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      lappend read_data_registers $register
       foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
           if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $y >= [$box yMin] - $halo_reach && $y < [$box yMax]} {
@@ -147,6 +192,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
+puts "read-data registers packed beside their pins: [llength $read_data_registers]"
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
@@ -181,7 +227,9 @@ repair_design
 global_connect
 
 # DETAILED PLACEMENT
+# The read-data registers are released once the rest stands legal around them.
 detailed_placement
+foreach register $read_data_registers { $register setPlacementStatus PLACED }
 
 # REPAIR TIMING
 # Setup only, with ideal clocks: hold waits for the clock tree.
