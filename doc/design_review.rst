@@ -6,8 +6,9 @@ worked concrete cases through it. Each row below is a case that held for the
 plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
-Row S6 came from our own global routing run, and rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, not from a review.
+Row S6 came from our own global routing run, rows S7 to S12 from the
+sign-off runs and flat timing of the first full pass, and rows S13 to S16 from
+the closure runs (``route-5`` and ``route-6``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,51 @@ sign-off runs and flat timing of the first full pass, not from a review.
        a rising-edge flop.
      - the scan check (seen to fail on ``tests/cases/scan_fall_end.tcl``)
        and flat timing
+   * - S13
+     - This case came from sign-off. Each event port's pins lie on both sides
+       of its table macro and under it, and the placer split the port's logic
+       across the table: about 100 nets a port went round its top, the port's
+       clock reached its capture registers 4.1 ns after the pin at slow
+       (5.3 ns in shift), and hold repair put up to 7.7 ns of delay cells on
+       every event input, which setup could not afford (-0.379 ns, port skew
+       0.957 ns against 0.6, ``signoff-core-5``).
+     - serious
+     - The capture registers stand at their pins behind a buffer of their
+       own, each port's clock mux at its clock pin, and the capture
+       registers hang on a short branch of their own with one delay cell,
+       apart from the FIFO's gated tree. Tables on a channel of 16 rows, so
+       that the port's nets could pass under them, overflowed global routing
+       in three trials and were left on the edge channel.
+     - the core's sign-off slack and clocks checks and flat timing (run
+       record ``route-6``)
+   * - S14
+     - This case came from the chip's sign-off. The core's ``clk_core`` pin
+       drove the tree's first buffer 400 um away and, unbuffered, the test
+       inputs of the four clock muxes up to 1.3 mm away: 0.56 pF, past the
+       input pad's limit (515.5 fF against 511.9, ``signoff-chip-3``).
+     - moderate
+     - Two buffers stand at the pin, one for the tree and one for the test
+       inputs, whose long wires get repeaters.
+     - the chip's sign-off electrical check (run record ``route-6``)
+   * - S15
+     - This case came from sign-off. Setup repair put two buffers between the
+       slot-metric tree and the forwarded clock's select, and one behind a
+       data select, and resized the data's port buffers, since the flow's
+       mark on them named cells that ``insert_buffer`` had renamed; sm_clk
+       then left 0.13 ns late against its data (hold -0.036 ns at fast,
+       ``signoff-core-5``).
+     - moderate
+     - The lag line's nets, the forwarded clock's source net and the
+       slot-metric port buffers, found as the ports' drivers, are kept from
+       repair.
+     - the core's sign-off slack check at the slot-metric outputs (run
+       record ``route-6``)
+   * - S16
+     - This case came from flat timing. In test mode ``sm_valid`` leaves
+       through its DDR mux, whose select followed the test clock through the
+       lag line, so its value reached the pin 13.5 ns after the test clock's
+       falling edge at slow, 3.458 ns past the tester's strobe (``route-5``).
+     - moderate
+     - Each of ``sm_valid``'s three drivers takes its tap through a mux on
+       ``test_mode`` that passes the tree's clock in test mode.
+     - flat timing in shift and capture (run record ``route-6``)

@@ -564,21 +564,24 @@ areas. The die adds 360 um above and below the block for the core ring, the
 pad row, the bond pads and the seal ring, so it is 3442 x 1510.0 um
 (5,197,500 um2).
 
-- ``u_cal0`` and ``u_cal1`` stand over their event port's pads on a channel
-  of 16 rows (60.5 um) above the south edge, flipped so that their pins face
-  north into the event logic. A port's pads lie on both sides of its table
-  and under it, so the 13 rows under each table (its halo above them) hold
-  the capture registers and the clock mux by the pins, and the nets between
-  the port's two sides pass under the table rather than round its top.
-  ``u_cal0`` is centred over its pads. ``u_cal1`` stands 59.5 um west of its
-  pads' centre, so that its east edge keeps 20 um from the re-binner row's
-  west edge: centred, it left the east half of the block a corridor of only
-  241 um between its top and that row, where global routing overflowed on 89
-  edges (``route-6``, trials).
+- ``u_cal0`` and ``u_cal1`` stand centred over their event port's pads on
+  the 11.3 um edge channel, flipped so that their pins face north into the
+  event logic. A port's pads lie on both sides of its table and under it.
+  Standing on a channel of 16 rows (60.5 um), so that the capture registers
+  and the nets between a port's two sides could pass under it, a table left
+  the routing around the east half too narrow: ``u_cal1`` there narrowed the
+  corridor between its top and the re-binner row to 241 um (89 overflowed
+  edges), moved 60 um west it crowded port 1's east half against the FIFO
+  row (157 edges after the repair), and with ``u_cal0`` alone on the channel
+  135 edges overflowed (``route-6``, trials).
+- Each macro's read-data registers stand in the first rows outside its halo
+  on the side of its output pins, packed in the order of the pins.
 - Each event input's capture registers stand at its pin, so that its input
-  pad drives a few um of wire, as the port budgets assume. The pins of
-  ``ev1_data[5..7]`` lie under the FIFO row, whose edge holds no cells, so
-  their registers stand just west of it.
+  pad drives a few um of wire, as the port budgets assume, behind a buffer
+  of its own that keeps hold repair's delay cells off the pin's wire. Where a
+  pin lies under a macro whose edge holds no cells (``ev1_clk`` and
+  ``ev1_valid`` under ``u_cal1``, ``ev1_data[5..7]`` under the FIFO row), its
+  registers stand just beside that macro, on the side of the port's centre.
 - The merge, slot loop and symbol lock fill the middle of the core.
 - The six two-port macros stand in the east part in two rows of three, with
   halos of 10 um. ``u_bin0`` to ``u_bin2`` stand along the north edge with
@@ -586,8 +589,8 @@ pad row, the bond pads and the seal ring, so it is 3442 x 1510.0 um
   north pins above the row reach the logic. ``u_fifo0`` to ``u_fifo2`` stand
   on the south edge east of ``u_cal1``, lifted by 11.3 um and flipped with
   pins facing north, flush with the east edge. Passages of 6.7 um between its
-  macros carry the pads' nets that run under the row, and 67 um separate it
-  from ``u_cal1``. Gaps and passages hold no cells.
+  macros and of 7.5 um beside ``u_cal1`` carry the pads' nets that run under
+  the row. Gaps and passages hold no cells.
 - The region between the two rows is open to the west. It holds the
   re-binner's read-modify-write datapath under the re-binner row, the metric
   FIFO's write and read registers above the FIFO row, and the macros' hold
