@@ -39,7 +39,11 @@ each gate follows its functional enable.
 strobe them. The forwarded clock's enable register is itself a scan flop near
 the end of chain 7, so ``sm_clk`` follows ``clk_core`` in shift whenever that
 flop holds a 1. In capture the register loads 0 at the first falling edge,
-and ``sm_clk`` stays low from there on.
+and ``sm_clk`` stays low from there on. In test mode the selects of
+``sm_valid``'s DDR mux take the slot-metric tree's clock through a mux on
+``test_mode`` instead of through the lag line, so that ``sm_valid`` changes
+within the cycle like the scan outputs, and the chip's shift and capture
+constraints time it against the same strobe.
 
 ================================ ======================== ==========================
 pin                              shift                    capture
