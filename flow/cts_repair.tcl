@@ -17,8 +17,10 @@ estimate_parasitics -placement
 # Hold is repaired at the fast corner with a small margin over the SDC's uncertainty.
 # With both corners loaded, the forwarded sm_clk takes the slow latency at the fast corner and
 # through its enable register, so its outputs read a hold miss of about 5 ns that is not there.
-# They are judged one corner at a time and balanced by hand, so repair leaves them alone.
-set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+# They are judged one corner at a time and balanced by hand, and their cells are kept, so repair
+# leaves them alone, in setup too: in test mode sm_valid's selects take the tree's clock as data,
+# and repair_timing -setup stopped on that path in an assertion of the timer (route-6).
+set_false_path -to [get_ports {sm_data* sm_valid}]
 report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/paths_before_repair.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before_repair.txt
 repair_design

@@ -16,8 +16,9 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
-# The forwarded sm_clk outputs are balanced by the lag line and judged one corner at a time.
-set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+# The forwarded sm_clk outputs are balanced by the lag line, judged one corner at a time and left
+# out of repair, as in the tree stage.
+set_false_path -to [get_ports {sm_data* sm_valid}]
 
 report_corners $out/func_before.txt "func on extracted parasitics, before repair"
 report_checks -path_delay min_max -group_path_count 10 -format end >> $out/func_before.txt

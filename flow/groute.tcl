@@ -21,8 +21,8 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
 
 # REPAIR
 # Setup and hold are repaired again on global-route parasitics, since the tree's wires only now
-# have their lengths. The sm_clk outputs are left out of hold, as in the tree stage.
-set_false_path -hold -to [get_ports {sm_data* sm_valid}]
+# have their lengths. The sm_clk outputs are left out of repair, as in the tree stage.
+set_false_path -to [get_ports {sm_data* sm_valid}]
 estimate_parasitics -global_routing
 report_corners $out/timing_before_repair.txt "propagated clocks, parasitics estimated from global routing, before repair"
 repair_design

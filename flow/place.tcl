@@ -94,6 +94,23 @@ foreach port {0 1} {
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
     $buffer setDoNotTouch 1
+    # A scan input gets a second kept buffer at its pin, for its chain's first flop alone, so that hold
+    # repair in shift puts that flop's delay cells on a branch of its own. On the net it shared with
+    # the capture registers, shift's hold repair, which sees no func setup, put two of the nine delay
+    # cells ahead of ev0_data[5]'s capture registers, and their func setup missed by 0.30 ns at slow
+    # while every mode's hold at those registers kept 0.9 ns or more at fast (route-6).
+    if {[string match {ev0_data*} [$bterm getName]]} {
+      set scan_name [string map {[ _ ] {}} scan_input_[$bterm getName]]
+      set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $scan_name]
+      set scan_net [odb::dbNet_create $block ${scan_name}_net]
+      [$scan_buffer findITerm A] connect [$bterm getNet]
+      [$scan_buffer findITerm X] connect $scan_net
+      [$scan_buffer findITerm VDD] connect [$block findNet VDD]
+      [$scan_buffer findITerm VSS] connect [$block findNet VSS]
+      $scan_buffer setLocation [expr {round($x)}] 0
+      $scan_buffer setPlacementStatus PLACED
+      $scan_buffer setDoNotTouch 1
+    }
     # The pin's own net is kept too: with the buffer its only load, hold repair stopped on it (RSZ-3009).
     [$bterm getNet] setDoNotTouch 1
     set level 2
@@ -112,19 +129,24 @@ puts "capture registers placed at their pins: $capture_count"
 # Each macro's read data must be registered beside its pin, since the long nets of a placement by
 # connectivity alone loaded the table macros' outputs past their 64 fF limit. The registers on a
 # macro's output pins are packed into the first rows outside its halo on the pins' side, in the
-# order of their pins, each on the free site nearest its pin, and held FIRM through the first
-# legalization so that the logic already placed there moves instead of them. Moved to the pins and
-# legalized with the rest, two of u_cal0's stood 41.7 um from their pin, past the floorplan
-# check's 40 um. One that lands in or just below the slot-metric fence joins its group, or
-# legalizing would push it out of the fence.
+# order of their pins, each on the free site nearest its pin, and stay FIRM in every later stage,
+# so that the logic placed there moves instead of them. Moved to the pins and legalized with the
+# rest, two of u_cal0's stood 41.7 um from their pin, past the floorplan check's 40 um; released
+# after the first legalization, the metric FIFO's were moved up to 370 um along the slot-metric
+# fence by the next one. One that stands inside the fence joins its group.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set row_height [expr {round(3.78 * $micron)}]
-set halo_reach [expr {round(20.0 * $micron)}]    ;# macro halo and one row
 set macro_halo [expr {round(10.0 * $micron)}]
 set packing_rows 8
 set read_data_registers {}
 set cursors [dict create]    ;# first free x in each row segment, shared by macros side by side
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set macro_box [$macro getBBox]
@@ -169,6 +191,16 @@ foreach macro [$block getInsts] {
         set last [expr {$x_min + (($x_max - $x_min - $width) / $site_width) * $site_width}]
         if {$x > $last} { set x $last }
         if {$x < $cursor} { set x $cursor }
+        # A register stands wholly inside a fence or wholly outside it.
+        foreach box $fence_boxes {
+          lassign $box fence_x1 fence_y1 fence_x2 fence_y2
+          if {$y >= $fence_y1 && $y < $fence_y2 && $x < $fence_x2 && $x + $width > $fence_x2} {
+            set x [expr {$x_min + int(ceil(double($fence_x2 - $x_min) / $site_width)) * $site_width}]
+          }
+          if {$y >= $fence_y1 && $y < $fence_y2 && $x < $fence_x1 && $x + $width > $fence_x1} {
+            set x [expr {$x_min + int(ceil(double($fence_x1 - $x_min) / $site_width)) * $site_width}]
+          }
+        }
         if {$x + $width <= $x_max} {
           set cost [expr {abs($x + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
           if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $index $x $y] }
@@ -184,7 +216,7 @@ foreach macro [$block getInsts] {
       lappend read_data_registers $register
       foreach region [$block getRegions] {
         foreach box [$region getBoundaries] {
-          if {$pin_x >= [$box xMin] && $pin_x <= [$box xMax] && $y >= [$box yMin] - $halo_reach && $y < [$box yMax]} {
+          if {$x >= [$box xMin] && $x + $width <= [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
             [lindex [$region getGroups] 0] addInst $register
           }
         }
@@ -227,9 +259,7 @@ repair_design
 global_connect
 
 # DETAILED PLACEMENT
-# The read-data registers are released once the rest stands legal around them.
 detailed_placement
-foreach register $read_data_registers { $register setPlacementStatus PLACED }
 
 # REPAIR TIMING
 # Setup only, with ideal clocks: hold waits for the clock tree.

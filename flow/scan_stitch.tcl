@@ -164,6 +164,12 @@ proc scan_source_port {net} {
 proc scan_input_net {block port} {
   set net [[$block findBTerm $port] getNet]
   set sinks [$net getITerms]
+  # A scan input's own buffer, placed with the capture registers, feeds the chain alone.
+  foreach sink $sinks {
+    if {[string match scan_input_* [[$sink getInst] getName]]} {
+      return [[[$sink getInst] findITerm X] getNet]
+    }
+  }
   if {[llength $sinks] == 1 && [string match sg13g2_buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $sinks 0] getInst] findITerm X] getNet]
   }
