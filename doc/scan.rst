@@ -179,24 +179,20 @@ outputs                                  strobed with 10 ns of output delay, tha
 deselected clocks                        held at 0
 ======================================== =============================================
 
-Flat timing of both levels on ``route-4`` gives the margins at the pins in
-both modes. The scan inputs meet their budget with 7.807 ns of setup (slow)
-and 0.117 ns of hold (fast). The scan outputs of chains 1 to 6 change from
-about 3.0 ns (fast) to 10.6 ns (slow) after the rising edge of ``clk_core``
-at the pin. Chains 0 and 7 end on falling-edge flops, and their outputs
-change from 24.3 ns (fast) to 31.6 ns (slow) after the rising edge, so they
-miss the strobe at 30 ns by up to 1.935 ns (``sm_data[7]``) at the slow
-corner. A strobe between 32 ns and the next rising edge sees every chain with
-its bit of the cycle, which the shift simulation's check at 38 ns also
-assumes. We have timed no SDC with that strobe.
+Flat timing of both levels on ``route-6`` gives the margins at the pins in
+both modes. The scan inputs meet their budget with 7.694 ns of setup (slow)
+and 0.129 ns of hold (fast). Every chain now ends on a rising-edge flop, and
+the scan outputs and ``sm_valid`` meet the strobe at 30 ns with 0.605 ns to
+spare at the slow corner (on ``route-4``, chains 0 and 7 ended on
+falling-edge flops and missed it by up to 1.935 ns). The shift simulation
+checks each bit at 38 ns.
 
-Inside the block the test clock's port registers lie within 1.012 ns of
-their mean arrival at the slow corner, against 1.2 ns (``signoff-core-3``).
-Chain links in the port FIFOs miss hold in shift, five by up to 0.119 ns at
-the slow corner and seven by up to 0.059 ns at the fast corner
-(``u_port0/u_fifo/g_entry[1].data_q[27]`` to ``g_entry[6].data_q[20]`` is
-the worst, ``signoff-core-3``). The worst hold of the flat run in shift is
--0.088 ns (slow) and -0.101 ns (fast) (``route-4``). Such a link can lose its bit on
+Inside the block the test clock's port registers lie within 1.204 ns of
+their mean arrival at the slow corner, against 1.2 ns: the earliest,
+``u_spi_regs/u_slave/bit_count_q[3]``, and eight more are over
+(``signoff-core-6``). One chain link in the port-1 FIFO misses hold by
+0.004 ns at the slow corner in shift (``g_entry[8].data_q[11]`` to
+``g_entry[9].data_q[6]``, ``signoff-core-6``). Such a link can lose its bit on
 silicon, and the shift simulation, which has no timing, cannot show it.
 
 Shift simulation on the final netlist
@@ -262,15 +258,15 @@ Figures
 ======================================== ========================= ===================
 figure                                   value                     run
 ======================================== ========================= ===================
-scan flops, chains                       7,594 in 8 chains         ``route-4``
-chain lengths                            949 to 950 flops          ``route-4``
-shift cycles                             948 to 950                ``route-4``
-lockup latches                           8                         ``route-4``
-shift simulation                         passes, 8 of 8 chains     ``route-4``
-scan-input setup and hold, flat          7.807 ns (slow),          ``route-4``
-                                         0.117 ns (fast)
-scan-output setup at the 30 ns strobe    -1.935 ns (slow)          ``route-4``
-shift hold inside the block              -0.119 ns (slow),         ``signoff-core-3``
-                                         -0.059 ns (fast)
-port skew on the test clock              1.012 ns (limit 1.2)      ``signoff-core-3``
+scan flops, chains                       7,594 in 8 chains         ``route-6``
+chain lengths                            949 to 950 flops          ``route-6``
+shift cycles                             948 to 950                ``route-6``
+lockup latches                           8                         ``route-6``
+shift simulation                         passes, 8 of 8 chains     ``route-6``
+scan-input setup and hold, flat          7.694 ns (slow),          ``route-6``
+                                         0.129 ns (fast)
+scan-output setup at the 30 ns strobe    +0.605 ns (slow)          ``route-6``
+shift hold inside the block              -0.004 ns (slow),         ``signoff-core-6``
+                                         met (fast)
+port skew on the test clock              1.204 ns (limit 1.2)      ``signoff-core-6``
 ======================================== ========================= ===================

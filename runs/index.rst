@@ -25,6 +25,9 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-5``                 GDS            -0.458    -3.569     0.022   0         0 (4) --               ``route-5.rst``
 ``signoff-core-4``          sign-off       -0.537    --         -0.036  --        3875  1,000,823 (5)    ``signoff-core-5.rst``
 ``signoff-core-5``          sign-off       -0.537    --         -0.036  --        0 (6) 1,000,823 (5)    ``signoff-core-5.rst``
+``route-6a``                GDS            -0.800    -6.42      0.017   0         0 (4) --               ``route-6.rst``
+``route-6``                 GDS            -0.851    -5.99      0.019   0         0 (4) --               ``route-6.rst``
+``signoff-core-6``          sign-off       -0.190    --         -0.004  --        0 (6) 995,928 (5)      ``signoff-core-6.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -40,7 +43,11 @@ bound of a034a0b; its own worst path is -1.385 ns. In ``signoff-core-4`` the
 kit's DRC found 3,875 markers (NW.b and pSD.b, one-site gaps without
 filler), which the filler fix of cd38d86 removed for ``signoff-core-5``. The
 sign-off WNS of both is the bist recovery miss, and their setup on paths is
--0.379 ns.
+-0.379 ns. In ``route-6a`` and ``route-6`` the flow's setup figure after
+routing is the slot-metric outputs' two-corner figure, and their register
+paths met in the flow; hold is at the fast corner. The sign-off WNS of
+``signoff-core-6`` is the slot-metric output setup, and its setup on
+register paths is -0.089 ns.
 
 The chip level and the other records:
 
@@ -56,4 +63,5 @@ run                         what it decided                                recor
 ``window-1``                the slot-metric window in all three analyses   ``window-1.rst``
 ``signoff-chip-3``          chip sign-off on ``route-5``                   ``signoff-chip-3.rst``
 ``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
+``signoff-chip-4``          chip sign-off on ``route-6``                   ``signoff-chip-4.rst``
 =========================== ============================================== ======================
