@@ -403,20 +403,21 @@ with its figure, except where the table says otherwise.
 =============================================== ====================================================== ==================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ==================
-setup at the event ports, slow corner           -0.379 ns at ``ev0_data[4]``, 13 endpoints             ``signoff-core-5``
-event-port setup at the chip's pins             -0.107 ns at ``ev0_data[4]``                           ``signoff-chip-3``
-recovery in ``bist``                            -0.537 ns at the slot-metric launch registers          ``signoff-core-5``
-slot-metric output hold at the block's pins     -0.036 ns (fast), met at the chip's pins (+0.020 ns)   ``signoff-core-5``
-event clock port skew                           ``ev1_clk`` 0.957 ns (slow) against 0.6 ns             ``signoff-core-5``
-clock-pin slew at typical                       288 ps at three port-0 capture registers, against      ``signoff-core-5``
+setup inside the block, slow corner             -0.089 ns in ``u_symbol_lock``, 5 endpoints; the event ``signoff-core-6``
+                                                ports and recovery meet it
+slot-metric output setup, slow corner           -0.190 ns at the block's pins, -0.218 ns at the        ``signoff-core-6``,
+                                                chip's pins, -0.325 ns flat (``sm_data[6]``)           ``signoff-chip-4``
+slot-metric output slew at typical              0.207 ns at ``sm_data[6]`` against 0.2 ns              ``signoff-core-6``
+hold on one scan link                           -0.004 ns (slow) in the port-1 FIFO                    ``signoff-core-6``
+event clock port skew                           ``ev1_clk`` 0.613 ns (slow) against 0.6 ns             ``signoff-core-6``
+clock-pin slew at typical                       356 ps at eight port-1 capture registers, against      ``signoff-core-6``
                                                 150 ps
-``clk_core`` port skew in ``shift``             1.929 ns (slow) against 1.2 ns                         ``signoff-core-5``
-block slew and capacitance                      25 pins over slew (worst 2.903 ns against 2.507 ns),   ``signoff-core-5``
-                                                10 over capacitance (worst 394.1 fF against 300 fF)
-``clk_core`` input pad load                     515.5 fF against 511.9 fF, 1.301 ns of slew against    ``signoff-chip-3``
-                                                1.2 ns
-flat timing                                     event ports up to 0.34 ns worse flat, slot-metric      ``route-5``
-                                                setup -3.458 ns in ``shift`` and ``capture``
+``clk_core`` port skew in ``shift``             1.204 ns (slow) against 1.2 ns                         ``signoff-core-6``
+block slew and capacitance                      25 pins over slew (worst 2.967 ns against 2.507 ns),   ``signoff-core-6``
+                                                6 over capacitance (worst 371.6 fF against 300 fF)
+flat timing                                     360 port comparisons worse flat than a level           ``route-6``
+                                                alone, slot-metric hold -0.020 ns (fast), one bist
+                                                endpoint -1.026 ns (slow)
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in

@@ -582,6 +582,9 @@ pad row, the bond pads and the seal ring, so it is 3442 x 1510.0 um
   pin lies under a macro whose edge holds no cells (``ev1_clk`` and
   ``ev1_valid`` under ``u_cal1``, ``ev1_data[5..7]`` under the FIFO row), its
   registers stand just beside that macro, on the side of the port's centre.
+  Each scan input (``ev0_data``) has a second buffer at its pin for its
+  chain's first flop alone, so that hold repair in shift delays only that
+  branch.
 - The merge, slot loop and symbol lock fill the middle of the core.
 - The six two-port macros stand in the east part in two rows of three, with
   halos of 10 um. ``u_bin0`` to ``u_bin2`` stand along the north edge with
