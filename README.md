@@ -11,47 +11,45 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/route-5-layout.png)
+![pcr_chip after routing, fill and seal ring](runs/route-6-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `route-5`).
+2720 x 790.0 um; run `route-6`).
 
 ## Targets and results
 
-The design is not signed off. Release 1.0 was made from the best routed
-database (`route-5`), and both levels end in SIGNOFF FAIL at the release bars
-(`runs/release-1.0.rst`). Every miss stands in `signoff/pending` with its
-figure and the attempts made on it.
+The design is not signed off. On the latest routed database (`route-6`) the
+core's sign-off ends SIGNOFF OPEN with slack, clocks and electrical open, and
+the chip's with slack and levels open (`runs/signoff-core-6.rst`,
+`runs/signoff-chip-4.rst`). Every miss stands in `signoff/pending` with its
+figure and the attempts made on it. Release 1.0 was made earlier from
+`route-5` (`runs/release-1.0.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-5` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-5`, `route-5` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | clk_core logic met; event-port capture -0.379 ns (13 endpoints); recovery in bist -0.537 ns | `signoff-core-5` |
-| hold at every corner | no negative slack | registers +0.004 ns (slow); slot-metric outputs -0.036 ns (fast) | `signoff-core-5` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | met: setup +0.369 ns (slow), hold +0.020 ns (fast) | `signoff-chip-3` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 288 ps at three pins; `ev1_clk` port skew 0.957 ns | `signoff-core-5` |
-| slew, capacitance, fanout | the Liberty limits | 25 pins over slew (2.90 ns), 10 over capacitance (394 fF) | `signoff-core-5` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-5` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-5`, `route-5` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, each ending on a rising edge; shift simulation passes on the final netlist | `route-5` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-5`, `signoff-core-5` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers (862 rules), LVS 11 of 11 | `signoff-core-5` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (863 rules with density; M2Fil.h met), LVS 25 of 25 with the block clean | `signoff-chip-3` |
-| bench coverage | 90% of lines and branches | 99.54% of lines, 98.54% of branches | `signoff-core-5` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | `pcr_core` 29 and 17 | `signoff-core-5` |
-| power over the workload run | none set | 32.46 mW (`pcr_core`) | `signoff-core-5` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.043%, chip 0.640% | `signoff-core-5`, `signoff-chip-3` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-5` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` FAIL (clocks; slack and electrical open; antenna failed only on a pending row that covers nothing, since removed); `pcr_chip` FAIL (slack, electrical and levels open; drc and record failed only on pending rows that cover nothing, since removed) | `signoff-core-5`, `signoff-chip-3` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-6` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-6`, `route-6` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | event ports and recovery met; -0.089 ns in `u_symbol_lock` (5 endpoints); slot-metric outputs -0.190 ns | `signoff-core-6` |
+| hold at every corner | no negative slack | -0.004 ns at one FIFO scan link (slow); slot-metric outputs met | `signoff-core-6` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.218 ns at `sm_data[6]` (slow); hold met | `signoff-chip-4` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 356 ps at 8 pins; `ev1_clk` port skew 0.613 ns; `clk_core` in shift 1.204 ns (1.2) | `signoff-core-6` |
+| slew, capacitance, fanout | the Liberty limits | 25 pins over slew (2.97 ns), 6 over capacitance (372 fF) | `signoff-core-6` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-6` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-6`, `route-6` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-6` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-6`, `signoff-core-6` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-6` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers, LVS 25 of 25 with the block clean | `signoff-chip-4` |
+| power over the workload run | none set | 32.23 mW (`pcr_core`) | `signoff-core-6` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.096%, chip 0.640% | `signoff-core-6`, `signoff-chip-4` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-6` (`make em`) |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` CHIP_VERDICT | `signoff-core-6`, `signoff-chip-4` |
 
-Figures come from `make signoff` in a clean clone at commit 131d76a (run
-`route-5`). The block's final stage ran again at cd38d86 for its fillers and
-the chip's GDS at d210e1f, and the sign-off runs `signoff-core-5` and
-`signoff-chip-3` and the release runs were started by hand on that database
-(`runs/release-1.0.rst` lists each step and the commit it ran at). `make ci`
-(the test command) passed on a clean clone of commit a14036a in
-5 min 54 s; the commits after it change documents only.
+Figures come from `make final` in an empty `build/` at commit e6aa1d9 (run
+`route-6`), then `make chip-final`, `signoff run` on each level and
+`make signoff-own` by hand on that database (`runs/route-6.rst`). `make ci`
+(the test command) passed on a clean clone of commit 7086e4f in 7 min 31 s;
+the commits after it change documents and pending rows only.
 
 ## Status
 
@@ -80,31 +78,34 @@ Closed:
   after routing, and a block GDS filled from its own routing.
 - `make signoff` and `make handoff` from a clean checkout, with the hand-off
   views of both levels and a manifest.
-- Own checks, each seen to fail on a bad input. On `route-5` these pass: the
+- Own checks, each seen to fail on a bad input. On `route-6` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
-  check, the pad map and DC electromigration of both grids.
+  check, the pad map and DC electromigration of both grids. Flat timing
+  fails (below).
 
 Open (each in `signoff/pending`):
 
-- Setup at the event ports and the core's clocks (`pcr_core:slack`,
-  `pcr_core:clocks`). The port logic stands on both sides of its table macro,
-  and the event clocks run long wires from their pins to their clock muxes,
-  so the capture registers' clocks arrive late (`ev1_clk` port skew
-  0.957 ns). Hold repair then delays the inputs and their setup misses by up
-  to 0.379 ns. Three ECO attempts brought the core's setup from -1.385 ns to
-  -0.379 ns (`route-4`, `route-5`); the cause lies in placement.
-- Recovery in bist at the slot-metric launch registers (-0.537 ns), and the
-  slot-metric output hold in the core's own run (-0.036 ns at fast), which
-  the chip's pins meet.
-- Electrical: 25 slew and 10 capacitance misses on nets routed around the
-  table macros, the worst a port-1 FIFO entry's gated clock.
-- At the chip: the same event-port setup (-0.107 ns at `ev0_data[4]`), the
-  `clk_core` input pad driving 515.5 fF against 511.9 fF, and `levels`, which
-  needs the core's PASS.
-- Flat timing: the event ports differ by up to 0.34 ns between the flat run
-  and a level alone, and the slot-metric outputs miss setup by 3.458 ns in
-  shift and capture through the output pads.
+- Core setup: -0.089 ns on five paths inside `u_symbol_lock`, which the
+  flow's two-corner report read as met (`pcr_core:slack`). The event ports,
+  which missed by 0.379 ns in `route-5`, now meet setup and hold: their
+  capture registers stand at their pins behind buffers of their own, on a
+  short clock branch, and each scan input has its own buffer.
+- Slot-metric output setup at slow: -0.190 ns in the core, -0.218 ns at the
+  chip's pins, -0.325 ns flat (`sm_data[6]`), and 0.207 ns of slew there at
+  typical against 0.2.
+- Hold: one port-1 FIFO scan link, -0.004 ns at slow.
+- Electrical: 25 slew misses on port-1 FIFO clock-gate enables (2.97 ns
+  against 2.507) and 6 capacitance misses on port-1 FIFO gated clocks
+  (372 fF against 300).
+- Clocks: `ev1_clk` port skew 0.613 ns (0.6), `clk_core` port skew in shift
+  and capture 1.204 ns (1.2), and 356 ps of clock slew at 8 port-1 capture
+  registers (150).
+- At the chip: the slot-metric setup above, and `levels`, which needs the
+  core's PASS.
+- Flat timing: 360 port comparisons read worse flat than a level alone, the
+  slot-metric setup above, -0.020 ns of slot-metric hold at fast, and one
+  bist endpoint at -1.026 ns at slow whose path was not read.
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
