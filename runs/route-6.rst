@@ -4,8 +4,11 @@ Route 6: event ports at their pins
 ``make final`` with an empty ``build/``, on the 209-row outline and the RTL of
 ``rtl-reset``, back-end stages at 8 threads. Two runs went side by side in
 separate checkouts: ``route-6a`` at commit 8992c9e and ``route-6`` at commit
-e6aa1d9, whose placement differs from ``route-6a``'s as described below.
-The trials of the floorplan came first, each judged at global routing.
+7086e4f, whose placement differs from ``route-6a``'s as described below.
+``route-6`` ran in a second checkout of the repository whose commit held the
+same RTL, constraints, flow and sign-off files as 7086e4f on main, which adds
+documents only. The trials of the floorplan came first, each judged at
+global routing.
 
 What changed against ``route-5``
 --------------------------------

@@ -3,7 +3,7 @@ Sign-off chip 4: route 6
 
 ``make signoff-chip THREADS=8`` (``signoff run -j 8 signoff/pcr_chip.toml
 --record``) on ``make chip-final`` around the ``route-6`` block, at commit
-e6aa1d9, twice. The first run read the pending rows of ``signoff-chip-3``
+7086e4f, twice. The first run read the pending rows of ``signoff-chip-3``
 and failed ``electrical`` only on its row for the ``clk_core`` input pad,
 under which nothing failed any more: the pad now drives the core pin's two
 kept buffers, and every electrical item passed. The row was removed, the

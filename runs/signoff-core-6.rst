@@ -2,7 +2,7 @@ Sign-off core 6: route 6
 ========================
 
 ``signoff run -j 8 signoff/pcr_core.toml --record --out build/signoff/pcr_core``
-on the ``route-6`` database, at commit e6aa1d9, with the pending rows of
+on the ``route-6`` database, at commit 7086e4f, with the pending rows of
 ``signoff-core-5``. It took 27 minutes, the kit's DRC the longest part.
 
 .. code-block:: text

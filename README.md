@@ -45,7 +45,7 @@ figure and the attempts made on it. Release 1.0 was made earlier from
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-6` (`make em`) |
 | sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` CHIP_VERDICT | `signoff-core-6`, `signoff-chip-4` |
 
-Figures come from `make final` in an empty `build/` at commit e6aa1d9 (run
+Figures come from `make final` in an empty `build/` at commit 7086e4f (run
 `route-6`), then `make chip-final`, `signoff run` on each level and
 `make signoff-own` by hand on that database (`runs/route-6.rst`). `make ci`
 (the test command) passed on a clean clone of commit 7086e4f in 7 min 31 s;
