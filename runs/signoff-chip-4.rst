@@ -18,6 +18,15 @@ second run read them.
    figures: die_area_um2=5.1975e+06 core_area_um2=2.2313e+06 power_mw=38.429
      setup_slack_ns=-0.21751 hold_slack_ns=0.13347 timed_endpoints=108 exceptions=39
 
+The second run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pcr_chip (not signed off): 28 passed; open: slack, levels;
+     not applicable: frozen, rebuilt, faults, record
+
+with the same figures. ``record`` wrote them to ``runs/signoff.csv``.
+
 Passed in the first run: lock, size, structure, equiv, placement, antenna,
 crossings (12 of 12), rtl, grid, parasitics, corners, clocks, constrained,
 sdc, exceptions, routing, design, macros, power (38.43 mW), lvs (25 of 25,

@@ -43,7 +43,7 @@ figure and the attempts made on it. Release 1.0 was made earlier from
 | power over the workload run | none set | 32.23 mW (`pcr_core`) | `signoff-core-6` |
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.096%, chip 0.640% | `signoff-core-6`, `signoff-chip-4` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-6` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` CHIP_VERDICT | `signoff-core-6`, `signoff-chip-4` |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` OPEN (slack, levels) | `signoff-core-6`, `signoff-chip-4` |
 
 Figures come from `make final` in an empty `build/` at commit 7086e4f (run
 `route-6`), then `make chip-final`, `signoff run` on each level and
