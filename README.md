@@ -48,8 +48,8 @@ figure and the attempts made on it. Release 1.0 was made earlier from
 Figures come from `make final` in an empty `build/` at commit 7086e4f (run
 `route-6`), then `make chip-final`, `signoff run` on each level and
 `make signoff-own` by hand on that database (`runs/route-6.rst`). `make ci`
-(the test command) passed on a clean clone of commit 7086e4f in 7 min 31 s;
-the commits after it change documents and pending rows only.
+(the test command) passed on a clean clone of commit d7ec533 in 8 min 5 s;
+the commits after it change documents only.
 
 ## Status
 
@@ -77,7 +77,9 @@ Closed:
   every untouched net's global route, three ECO rounds that repair every mode
   after routing, and a block GDS filled from its own routing.
 - `make signoff` and `make handoff` from a clean checkout, with the hand-off
-  views of both levels and a manifest.
+  views of both levels and a manifest (`route-5` ran `make signoff` in a
+  clean clone; `route-6` ran the same stages one by one, and `make handoff`
+  on it).
 - Own checks, each seen to fail on a bad input. On `route-6` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
