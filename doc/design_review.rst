@@ -7,8 +7,9 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S16 from
-the closure runs (``route-5`` and ``route-6``), not from a review.
+sign-off runs and flat timing of the first full pass, and rows S13 to S18 from
+the closure runs (``route-5``, ``route-6a`` and ``route-6``), not from a
+review.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +297,24 @@ the closure runs (``route-5`` and ``route-6``), not from a review.
      - Each of ``sm_valid``'s three drivers takes its tap through a mux on
        ``test_mode`` that passes the tree's clock in test mode.
      - flat timing in shift and capture (run record ``route-6``)
+   * - S17
+     - This case came from a sign-off run of ``route-6a``. Each scan input
+       shared one net with its port's capture registers, and hold repair in
+       shift, which sees no func setup, put delay cells on that shared net:
+       ``ev0_data[5]``'s capture registers missed func setup by 0.432 ns
+       while every mode's hold there kept 0.9 ns or more at fast.
+     - serious
+     - Each scan input has a kept buffer of its own at its pin for its
+       chain's first flop, so shift's delay cells stay on that branch.
+     - the core's sign-off slack check at the event ports, met in
+       ``signoff-core-6`` (run record ``route-6``)
+   * - S18
+     - This case came from the floorplan check. Read-data registers moved to
+       their macro pins and legalized with the rest stood up to 41.7 um from
+       their pin; released after the first legalization, the metric FIFO's
+       were moved up to 370 um along the slot-metric fence by the next.
+     - moderate
+     - The registers are packed into the rows beside their macro's pins,
+       wholly inside or outside the fence, and stay FIRM in every stage.
+     - the floorplan check (read-data distance, seen to fail on
+       ``tests/cases/floorplan_bad.tcl``; clean on ``route-6``)
