@@ -231,7 +231,25 @@ source [file dirname [info script]]/scan_stitch.tcl
 
 # OUTPUT BUFFERS
 # Every output leaves through a buffer of its own. The slot-metric outputs all get the same cell,
-# kept from repair, so that sm_clk and its data keep equal delays.
+# kept from repair, so that sm_clk and its data keep equal delays. Their pins lie below the slot-metric
+# FIFO macros, where no cell stands, so each buffer stands on the bottom row of the transmitter's fence,
+# straight above its pin, and joins the fence. Inserted at the pin, a buffer had been legalized to
+# above the fence, 240 um from its pin (185 fF behind a buf_4 and 0.31 ns of slew at slow against 0.2),
+# and sm_data[6] missed setup by 0.190 ns at slow (signoff-core-6). Each is a sg13g2_buf_8, and a byte
+# whose last gate stands more than 100 um from its buffer gets a second one beside that gate to drive
+# the long wire, which a sg13g2_mux2_2 drove at 0.51 ns for sm_data[6] against 0.2 ns for sm_data[0].
+set metric_region [$block findRegion metric_tx]
+set metric_group [$block findGroup metric_tx]
+if {$metric_region eq "NULL" || $metric_group eq "NULL"} { error "place: no metric_tx fence" }
+set metric_row_y [[lindex [$metric_region getBoundaries] 0] yMin]
+
+proc keep_cell {inst} {
+  set block [$inst getBlock]
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  $inst setDoNotTouch 1
+}
+
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT"} continue
   set net [$port getNet]
@@ -240,16 +258,48 @@ foreach port [$block getBTerms] {
   set name [$port getName]
   set buffer_name [string map {[ _ ] {}} port_buffer_$name]
   lassign [$port getFirstPinLocation] found port_x port_y
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name $buffer_name \
-    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+  if {![string match sm_* $name]} {
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name $buffer_name \
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name $buffer_name \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $metric_row_y]]
   # insert_buffer may add a number to the name, so the buffer is found as the port's driver. A
   # kept cell is left out by global_connect, so its supplies are joined here.
-  if {[string match sm_* $name]} {
-    set buffer [[[$port getNet] getFirstOutput] getInst]
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setDoNotTouch 1
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  keep_cell $buffer
+  $metric_group addInst $buffer
+  if {abs($port_x - $driver_x) + abs($metric_row_y - $driver_y) > 100 * [$block getDbUnitsPerMicron]} {
+    set wire_net [[$buffer findITerm A] getNet]
+    insert_buffer -net [$wire_net getName] -buffer_cell sg13g2_buf_8 \
+      -buffer_name [string map {[ _ ] {}} port_drive_$name] \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+    set drive [[[$buffer findITerm A] getNet] getFirstOutput]
+    keep_cell [$drive getInst]
   }
+}
+
+# INPUT BUFFERS
+# An input that reaches logic gets a buffer at its pin, as every output has one; sign-off found
+# spi_cs_n meeting its gates straight from the pin (signoff-core-6). Clock inputs meet their clock
+# muxes at the pin, and the event and scan inputs have buffers of their own (above).
+set clock_ports {clk_core ev0_clk ev1_clk spi_sclk sm_refclk}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} continue
+  set net [$port getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && ![$master isSequential]} { set logic 1 }
+  }
+  if {!$logic} continue
+  lassign [$port getFirstPinLocation] found port_x port_y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name [string map {[ _ ] {}} input_buffer_[$port getName]] \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+  puts "input buffer at [$port getName]"
 }
 
 # REPAIR DESIGN
