@@ -224,17 +224,20 @@ close $report
 # were clocked 4.1 ns after the pin at slow (5.3 ns in shift), and hold repair then put up to 7.7 ns
 # of delay cells on every event input, which setup could not afford (signoff-core-5). They leave
 # the tree: a branch from the mux of one buffer and a leaf buffer (or, for the falling-edge low
-# byte, an inverter) for each group of up to eight registers within 250 um, by position. The word registers stay
+# byte, an inverter) for each group of up to eight registers within 150 um, by position. The word registers stay
 # with them, so the capture's own paths see no skew, and the word's paths into the FIFO get hold
 # repair instead. In shift and capture the capture's reset registers must stand within 1.2 ns of
 # the mean arrival of clk_core's port registers; built on placement, the branch read 1.6 ns at slow
 # in shift against a mean of 2.9 ns, so one delay cell (0.7 ns at slow, 0.35 ns at fast) stands
-# at its start.
+# at its start. Groups were once cut into equal counts along x, which gave one inverter two registers
+# beside it and one 340 um away (356 ps of clock slew at typical, and ev1_clk's port skew of 0.613 ns,
+# signoff-core-6), so a group now closes where the next register would widen its box beyond the span;
+# the span widens by 50 um at a time while the groups number more than the fanout limit.
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set root_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set leaf_inverter [[ord::get_db] findMaster sg13g2_inv_4]
 set branch_delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-set leaf_span 250.0                              ;# um, widest group of one leaf driver
+set leaf_span 150.0                              ;# um, half perimeter of one leaf driver's box
 
 proc new_clock_cell {master name input x y} {
   set block [ord::get_db_block]
@@ -248,6 +251,30 @@ proc new_clock_cell {master name input x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   return $net
+}
+
+# Groups of at most eight sinks of one kind, in order along x, each within LIMIT (dbu) of half
+# perimeter.
+proc span_groups {rising falling limit} {
+  set groups {}
+  foreach {kind sinks} [list rising $rising falling $falling] {
+    set group {}
+    foreach sink [lsort -real -index 0 $sinks] {
+      if {[llength $group]} {
+        set xs [lmap item [concat $group [list $sink]] {lindex $item 0}]
+        set ys [lmap item [concat $group [list $sink]] {lindex $item 1}]
+        set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] == 8 || $box > $limit} {
+          lappend groups [list $kind $group]
+          set group {}
+        }
+      }
+      lappend group $sink
+    }
+    if {[llength $group]} { lappend groups [list $kind $group] }
+  }
+  return $groups
 }
 
 # Tree cells left without a load are taken out, up to the first one that still drives something.
@@ -298,21 +325,14 @@ foreach port {0 1} {
       lappend rising [list $x $y $clock]
     }
   }
-  set groups {}
-  foreach {kind sinks} [list rising $rising falling $falling] {
-    set sinks [lsort -real -index 0 $sinks]
-    if {[llength $sinks] == 0} continue
-    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($micron)}]
-    set count [expr {max(int(ceil([llength $sinks] / 8.0)), int(ceil($span / $leaf_span)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set first [expr {$index * [llength $sinks] / $count}]
-      set last [expr {($index + 1) * [llength $sinks] / $count - 1}]
-      lappend groups [list $kind [lrange $sinks $first $last]]
-    }
+  for {set span $leaf_span} {$span <= 1000.0} {set span [expr {$span + 50.0}]} {
+    set groups [span_groups $rising $falling [expr {$span * $micron}]]
+    if {[llength $groups] <= 8} break
   }
   if {[llength $groups] > 8} {
     error "capture branch of port $port: [llength $groups] groups, more than the fanout limit of 8"
   }
+  puts $report [format "port %d: groups within %.0f um of half perimeter" $port $span]
   # The branch buffer stands at the middle of its groups.
   set centres {}
   set sum_x 0.0
@@ -374,8 +394,20 @@ foreach iterm $tree_loads {
   $iterm connect $tree_net
 }
 set test_net [new_clock_cell $root_buffer clkbuf_core_test $core_port_net $pin_x $pin_y]
+# The SPI domain's tree is small, so in shift and capture its registers were clocked 1.666 ns after
+# the pin at slow against a mean of 2.87 ns over clk_core's port registers, 1.204 ns early against
+# 1.2 (signoff-core-6). Its mux input takes one delay cell (0.7 ns at slow) beside the mux, as the
+# capture branches do; in func the mux selects spi_sclk and the cell is off the path.
 foreach iterm $test_mux_pins {
-  $iterm connect $test_net
+  if {[string match {u_clock_reset\\/u_spi_clk_mux*} [[$iterm getInst] getName]]} {
+    lassign [$iterm getAvgXY] found mux_x mux_y
+    $iterm connect [new_clock_cell $branch_delay clkdly_spi_test $test_net $mux_x $mux_y]
+  } else {
+    $iterm connect $test_net
+  }
+}
+if {[$block findInst clkdly_spi_test] eq "NULL"} {
+  error "cts: no test input of the SPI clock mux found among [llength $test_mux_pins] mux pins"
 }
 
 source [file dirname [info script]]/clock_wires.tcl
@@ -384,6 +416,23 @@ source [file dirname [info script]]/sm_lag.tcl
 # LEGALIZATION
 global_connect
 detailed_placement
+
+# A clock gate's chain starts with a repeater beside the gate, but legalization had left port-1 FIFO
+# gates 330 um from their first repeater, the gate's single-strength output driving that wire at
+# 371.6 fF against 300 (signoff-core-6). Each such repeater goes back beside its gate, and is
+# legalized below with the tree's repair.
+set rejoined 0
+foreach inst [$block getInsts] {
+  if {![string match clkwire_* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "GCLK"} continue
+  set gate [$driver getInst]
+  if {[manhattan [$gate getLocation] [$inst getLocation]] > 20 * $micron} {
+    $inst setLocation {*}[$gate getLocation]
+    incr rejoined
+  }
+}
+puts "cts: $rejoined gate repeaters moved back beside their gates"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
