@@ -221,6 +221,7 @@ handoff:
 	@mkdir -p $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
 	cp $(CORE_FINAL)/pcr_core.gds $(CORE_FINAL)/pcr_core.lef $(CORE_FINAL)/pcr_core.v $(CORE_FINAL)/pcr_core_*.lib $(HANDOFF)/pcr_core/
 	cp $(ECO_LAST)/eco.spef $(HANDOFF)/pcr_core/pcr_core.spef
+	for corner in slow typ fast; do cp $(CORE_FINAL)/eco_$$corner.spef $(HANDOFF)/pcr_core/pcr_core_$$corner.spef; done
 	cp $(SDC_DIR)/*.sdc $(HANDOFF)/pcr_core/
 	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(CHIP_VIEWS) $(HANDOFF)/pcr_chip/
 	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/

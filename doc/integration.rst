@@ -347,11 +347,15 @@ file                             what it is                                     
                                  SRAMs
 ``pcr_core/pcr_core.lef``        abstract, obstruction over the whole block         abstract
 ``pcr_core/pcr_core_slow.lib``,  timing models written from the ``func`` SDC and    abstract of ``func`` only
-``_typ.lib``, ``_fast.lib``      the block's SPEF, one corner a session
+``_typ.lib``, ``_fast.lib``      the block's SPEF of the same corner, one corner a
+                                 session
 ``pcr_core/pcr_core.v``          final netlist with scan, clock tree, repair        full
                                  buffers and diodes, without fillers
 ``pcr_core/pcr_core.spef``       parasitics of the ECO route                        the kit's single extraction
-                                                                                    corner
+                                                                                    corner, nominal
+``pcr_core/pcr_core_slow.spef``, the same with the capacitance unit scaled to       estimate of the corners:
+``_typ.spef``, ``_fast.spef``    1.12, 1.0 and 0.88 pF (``flow/spef_corners.tcl``)  capacitance scaled, resistance
+                                                                                    nominal
 ``pcr_core/*.sdc``               the block's budgets in four modes, with            for the block alone
                                  ``mission.sdc`` and ``test.sdc`` they read
 ``pcr_chip/pcr_chip.gds``        the chip with pads, bond pads, the block, seal     full layout

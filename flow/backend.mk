@@ -25,7 +25,7 @@ final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
 $(CTS_DIR)/inputs.sha256: $(PLACED_DB) FORCE
-	$(call stamp,$< flow/cts.tcl flow/cts_repair.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/cts.tcl flow/cts_repair.tcl flow/clock_wires.tcl flow/sm_lag.tcl flow/mode_hold.tcl flow/spef_corners.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES) $(MODE_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 # The tree and the functional repair, then hold in the bist and capture modes one session each.
 MODE_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) $(4) \
@@ -51,7 +51,7 @@ $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 
 # DETAILED ROUTE
 $(DROUTE_DIR)/inputs.sha256: $(GROUTE_DIR)/groute.odb FORCE
-	$(call stamp,$< flow/droute.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/droute.tcl flow/two_corners.tcl flow/spef_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(GROUTE_DIR)/groute.odb) $(OPENROAD) flow/droute.tcl > $(@D)/droute.log 2>&1 \
@@ -63,7 +63,7 @@ $(DROUTE_DIR)/droute.odb: $(DROUTE_DIR)/inputs.sha256
 # Functional repair, then hold in bist, shift and capture one session each, then routing of the
 # changed nets. A second round repairs every mode again on the first round's wires, so that the last
 # hold repair sees the last route.
-ECO_SCRIPTS := flow/eco.tcl flow/mode_hold.tcl flow/eco_route.tcl flow/antennas.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/mode_hold.tcl flow/spef_corners.tcl flow/eco_route.tcl flow/antennas.tcl flow/eco_placement.tcl flow/route_settings.tcl flow/two_corners.tcl \
 	$(BACKEND_SDC_FILES) $(SDC_DIR)/bist.sdc $(SDC_DIR)/shift.sdc $(SDC_DIR)/capture.sdc $(SDC_DIR)/test.sdc
 
 define ECO_ROUND
@@ -108,7 +108,7 @@ $(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
-	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl flow/spef_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(FINAL_DIR)/pcr_core_routed.gds: $(FINAL_DIR)/inputs.sha256
 	VIEW=layout $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \

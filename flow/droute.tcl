@@ -1,4 +1,5 @@
 source [file dirname [info script]]/two_corners.tcl
+source [file dirname [info script]]/spef_corners.tcl
 
 read_db $::env(INPUT_DB)
 
@@ -27,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $out/droute.spef
+read_corner_spefs $out/droute.spef
 # The forwarded sm_clk outputs are left out of hold here, as in the tree stage.
 set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 report_corners $out/timing.txt "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"

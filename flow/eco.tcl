@@ -1,5 +1,6 @@
 source [file dirname [info script]]/two_corners.tcl
 source [file dirname [info script]]/eco_placement.tcl
+source [file dirname [info script]]/spef_corners.tcl
 
 # FUNCTIONAL REPAIR ON EXTRACTED PARASITICS
 # Repair before routing works from estimates, which missed hold by 0.4 to 0.8 ns once extracted.
@@ -13,9 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+read_corner_spefs $::env(SPEF_FILE)
 # The forwarded sm_clk outputs are balanced by the lag line, judged one corner at a time and left
 # out of repair, as in the tree stage.
 set_false_path -to [get_ports {sm_data* sm_valid}]
@@ -29,7 +28,7 @@ source [file dirname [info script]]/route_settings.tcl
 global_route -start_incremental
 set masters [cell_masters]
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 50
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.03
 global_connect
 place_changed_cells $masters

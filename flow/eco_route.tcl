@@ -1,5 +1,6 @@
 source [file dirname [info script]]/two_corners.tcl
 source [file dirname [info script]]/antennas.tcl
+source [file dirname [info script]]/spef_corners.tcl
 
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
@@ -57,7 +58,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $out/eco.spef
+read_corner_spefs $out/eco.spef
 set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 report_corners $out/timing.txt "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt

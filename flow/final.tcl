@@ -5,6 +5,7 @@ set macro_names {RM_IHPSG13_1P_1024x16_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bis
 set out $::env(STAGE_DIR)
 set view $::env(VIEW)
 set_thread_count $::env(THREADS)
+source [file dirname [info script]]/spef_corners.tcl
 
 # TIMING VIEWS
 # One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
@@ -41,7 +42,8 @@ if {$view ne "layout"} {
     set_disable_timing -from A1 -to X $mux
   }
   set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF_FILE)
+  # The view reads the extraction of its own corner (flow/spef_corners.tcl).
+  read_spef [corner_spef $view $::env(SPEF_FILE)]
 
   # Each select's AND gate rises with its rising tap (B) and falls with its falling tap (A), which the SDC
   # states as false paths. write_timing_model ignores them and gives both edges the later tap, so the view is

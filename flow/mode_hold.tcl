@@ -1,5 +1,6 @@
 source [file dirname [info script]]/two_corners.tcl
 source [file dirname [info script]]/eco_placement.tcl
+source [file dirname [info script]]/spef_corners.tcl
 
 # HOLD IN A TEST MODE
 # The flow repairs in func with both corners loaded. In bist, shift and capture mode clk_core reaches
@@ -14,9 +15,7 @@ set ::clock_tree_built 1
 read_sdc constraints/pcr_core/$mode.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF_FILE)]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_FILE)
-  }
+  read_corner_spefs $::env(SPEF_FILE)
 } else {
   estimate_parasitics -placement
 }
