@@ -17,7 +17,10 @@ FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip.spef
 FLAT_CORE_SDC ?= constraints/pcr_core
 FLAT_MODES ?= $(MODES)
 FLAT_CORNERS ?= slow typical fast
-FLAT_ENV = OUT=$(FLAT_DIR) CORE_NETLIST=$(FLAT_CORE_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) \
+# The core's parasitics at each corner are the flow's corner copies, which its views were written from.
+FLAT_CORE_CORNER_SPEF = CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/eco_slow.spef CORE_SPEF_typical=$(FLAT_CORE_VIEWS)/eco_typ.spef \
+	CORE_SPEF_fast=$(FLAT_CORE_VIEWS)/eco_fast.spef
+FLAT_ENV = OUT=$(FLAT_DIR) CORE_NETLIST=$(FLAT_CORE_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) $(FLAT_CORE_CORNER_SPEF) CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) \
 	CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$(FLAT_CHIP_SPEF) CORE_SDC_DIR=$(FLAT_CORE_SDC) \
 	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)"
 

@@ -74,9 +74,15 @@ proc read_parasitics {file path} {
 proc spef_nets {file keep} {
   set names {}
   set nets {}
+  set scale ""
   set stream [open $file r]
   set section ""
   while {[gets $stream line] >= 0} {
+    if {$scale eq "" && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      set factor [dict get {PF 1.0 FF 1e-3} [string toupper $unit]]
+      set scale [expr {$value * $factor}]
+      continue
+    }
     if {$section eq "map"} {
       if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} { dict set names $key $name; continue }
       set section ""
@@ -92,7 +98,14 @@ proc spef_nets {file keep} {
     }
   }
   close $stream
-  return [list $names $nets]
+  if {$scale eq ""} { fail "$file has no *C_UNIT line" }
+  return [list $names $nets $scale]
+}
+
+# Capacitances of spef_parts in pF, from a file whose capacitance unit is SCALE pF (the flow's corner
+# copies scale it, flow/spef_corners.tcl).
+proc scaled_caps {caps scale} {
+  lmap entry $caps { list [lindex $entry 0] [expr {[lindex $entry 1] * $scale}] }
 }
 
 proc spef_name {names node} {
@@ -150,10 +163,10 @@ proc chip_node {core_pins top node} {
 }
 
 proc write_boundary_spef {core_spef chip_spef file} {
-  lassign [spef_nets $core_spef P] core_names core_nets
+  lassign [spef_nets $core_spef P] core_names core_nets core_scale
   set chip_names {}
   set chip_nets {}
-  if {$chip_spef ne ""} { lassign [spef_nets $chip_spef I] chip_names chip_nets }
+  if {$chip_spef ne ""} { lassign [spef_nets $chip_spef I] chip_names chip_nets chip_scale }
 
   # chip nets by name
   set chip_by_name {}
@@ -173,6 +186,7 @@ proc write_boundary_spef {core_spef chip_spef file} {
     if {$pin eq ""} { fail "the core SPEF names port $port, which u_core lacks" }
     set top [get_full_name [$pin net]]
     lassign [spef_parts $core_names $net $lines [list core_node $own $port $top]] conn caps res
+    set caps [scaled_caps $caps $core_scale]
     set conn [lsearch -all -inline -not -index 0 $conn *P]
 
     if {[dict exists $chip_by_name $top]} {
@@ -183,7 +197,7 @@ proc write_boundary_spef {core_spef chip_spef file} {
       foreach entry $chip_conn {
         if {[lindex $entry 1] ne "$top:900000"} { lappend conn $entry }
       }
-      lappend caps {*}$chip_caps
+      lappend caps {*}[scaled_caps $chip_caps $chip_scale]
       lappend res {*}$chip_res
     } elseif {$chip_spef ne ""} {
       fail "the chip SPEF has no net $top at the core's pin $port"
