@@ -33,6 +33,33 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
+# SLOW STAGES ON SETUP PATHS
+# The repair sizes cells on extracted nets but does not buffer them, so a single-strength gate left
+# driving a long wire stays: two of u_symbol_lock's search gates took 1.19 and 1.25 ns at slow into
+# 107 and 288 fF, and its best-count paths missed by 0.053 ns after the second round. A gate that takes
+# more than 0.45 ns at slow on a path within 0.05 ns of setup gets the same buffer at its output. The
+# slot-metric outputs are judged one corner at a time and left out, as in the repair.
+set_false_path -to [get_ports {sm_data* sm_valid}]
+set stages 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 -slack_max 0.05 -scene slow] {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"
+        && $arrival - $previous > 0.45
+        && ![string match sg13g2_buf_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+        incr stages
+      }
+    }
+    set previous $arrival
+  }
+}
+puts "eco_drivers: $stages slow stages on setup paths"
+
 remove_fillers
 source [file dirname [info script]]/route_settings.tcl
 global_route -start_incremental
