@@ -506,3 +506,7 @@ if {[info exists ::env(REPORT_PORTS)]} {
     report_checks $direction $port -path_delay min_max -format full_clock_expanded -fields {slew cap} -digits 3
   }
 }
+# The worst setup path of the session, for reading a miss inside (REPORT_WORST=1); to the log only.
+if {[info exists ::env(REPORT_WORST)]} {
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 3
+}
