@@ -7,9 +7,9 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S18 from
-the closure runs (``route-5``, ``route-6a`` and ``route-6``), not from a
-review.
+sign-off runs and flat timing of the first full pass, and rows S13 to S24 from
+the closure runs (``route-5``, ``route-6a``, ``route-6`` and ``route-7``), not
+from a review.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +318,65 @@ review.
        wholly inside or outside the fence, and stay FIRM in every stage.
      - the floorplan check (read-data distance, seen to fail on
        ``tests/cases/floorplan_bad.tcl``; clean on ``route-6``)
+   * - S19
+     - This case came from ``signoff-core-6``. The flow timed every repair on
+       its nominal extraction, while sign-off times the slow corner with 12%
+       more wire capacitance and the fast corner with 12% less: five
+       ``u_symbol_lock`` paths that the flow read as met missed setup by
+       0.089 ns at slow, and one FIFO scan link missed hold by 0.004 ns.
+     - serious
+     - The ECO rounds, the route reports and the block's timing views read a
+       copy of the extraction for each corner with its capacitance unit
+       scaled by 1.12 and 0.88 (``flow/spef_corners.tcl``).
+     - the core's sign-off slack check (run record ``route-7``)
+   * - S20
+     - This case came from ``signoff-core-6``. Legalization after the tree
+       left 24 clock gates up to 330 um from the first repeater of their
+       chain, so a gate's single-strength output drove that wire: 371.6 fF
+       against 300 on two port-1 FIFO entries.
+     - moderate
+     - Each gate's first repeater goes back beside its gate before the tree's
+       second legalization; the ECO driver round also buffers a gate's
+       output that is still over its limit.
+     - the core's sign-off electrical check (run record ``route-7``)
+   * - S21
+     - This case came from ``signoff-core-6``. The capture branch split each
+       port's registers into equal counts along x, which gave one port-1
+       leaf inverter two registers beside it and one 340 um away: 356 ps of
+       clock-pin slew at typical and ``ev1_clk``'s port skew of 0.613 ns
+       against 0.6.
+     - moderate
+     - A group closes where the next register would widen its box beyond
+       150 um of half perimeter, widening by 50 um only while the groups
+       number more than eight.
+     - the core's sign-off clocks check (run record ``route-7``)
+   * - S22
+     - This case came from ``signoff-core-6``. In shift and capture the SPI
+       domain's small tree clocked its registers 1.666 ns after the pin at
+       slow, 1.204 ns before the mean of ``clk_core``'s port registers against
+       a limit of 1.2 ns.
+     - minor
+     - The SPI clock mux's test input takes one delay cell beside the mux;
+       in func the mux selects ``spi_sclk`` and the cell is off the path.
+     - the core's sign-off clocks check in shift and capture (run record
+       ``route-7``)
+   * - S23
+     - This case came from ``signoff-core-6``. The slot-metric pins lie below
+       the FIFO macros, where no cell stands, and their buffers, inserted at
+       the pins, were legalized to above the transmitter's fence, 240 um from
+       their pins: 0.31 ns of slew at slow against the SDC's 0.2, and
+       ``sm_data[6]`` crossed two long wires and missed setup by 0.190 ns.
+     - serious
+     - Each slot-metric buffer is a ``sg13g2_buf_8`` on the fence's bottom row
+       straight above its pin, and a byte whose last gate stands more than
+       100 um from it gets a second one at that gate.
+     - the core's sign-off electrical and slack checks at the slot-metric
+       port (run record ``route-7``)
+   * - S24
+     - This case came from ``signoff-core-6``. ``spi_cs_n`` met its gates
+       straight from the pin, without a buffer.
+     - minor
+     - Every input that reaches logic, other than the clocks, gets a buffer
+       at its pin.
+     - the core's sign-off electrical check, port buffers (run record
+       ``route-7``)
