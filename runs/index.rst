@@ -28,6 +28,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-6a``                GDS            -0.800    -6.42      0.017   0         0 (4) --               ``route-6.rst``
 ``route-6``                 GDS            -0.851    -5.99      0.019   0         0 (4) --               ``route-6.rst``
 ``signoff-core-6``          sign-off       -0.190    --         -0.004  --        0 (6) 995,928 (5)      ``signoff-core-6.rst``
+``route-7``                 GDS            -0.782    -6.22      0.027   0         0 (4) --               ``route-7.rst``
+``signoff-core-7``          sign-off       -0.069    --         0.046   --        0 (6) 983,483 (5)      ``signoff-core-7.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -47,7 +49,10 @@ sign-off WNS of both is the bist recovery miss, and their setup on paths is
 routing is the slot-metric outputs' two-corner figure, and their register
 paths met in the flow; hold is at the fast corner. The sign-off WNS of
 ``signoff-core-6`` is the slot-metric output setup, and its setup on
-register paths is -0.089 ns.
+register paths is -0.089 ns. In ``route-7`` the flow's figures after routing read the corner copies of
+its extraction, and every setup miss there is at the slot-metric outputs;
+``signoff-core-7``'s WNS is the slot-metric output setup, and its register
+paths meet setup and hold.
 
 The chip level and the other records:
 
@@ -64,4 +69,5 @@ run                         what it decided                                recor
 ``signoff-chip-3``          chip sign-off on ``route-5``                   ``signoff-chip-3.rst``
 ``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
 ``signoff-chip-4``          chip sign-off on ``route-6``                   ``signoff-chip-4.rst``
+``signoff-chip-5``          chip sign-off on ``route-7``                   ``signoff-chip-5.rst``
 =========================== ============================================== ======================

@@ -1,0 +1,44 @@
+Sign-off chip 5: route 7
+========================
+
+``make signoff-chip`` (``signoff run -j 4 signoff/pcr_chip.toml --record``) on
+``make chip-final`` around the ``route-7`` block, with the pending rows of
+``signoff-chip-4``.
+
+Before the chip's run, ``make final`` had written the block's views once more
+from the same last ECO database, after the withdrawn stage of ``route-7``: the
+database, netlist and timing views came out identical, and the filled GDS
+differed from the one that ``signoff-core-7`` had judged in its timestamps
+alone (362 records, all of one write time). The chip's ``lvs`` check then
+stopped on the block (``nothing shows that this macro is clean``), since the
+block's GDS no longer matched the core's sign-off. Writing the timestamps of
+that run (19:42:10) back into the file gave the judged bytes again (sha256
+95c0223d...), and ``signoff run signoff/pcr_chip.toml --only lvs,levels --out
+build/signoff/pcr_chip_lvs`` on it passed ``lvs`` (25 of 25, the block taken
+as clean from ``signoff-core-7``) and left ``levels`` open.
+
+Items of the full run, which read the block's GDS before it was restored:
+
+.. code-block:: text
+
+   PASS lock, size, structure, placement, equiv, antenna, crossings (12 of 12),
+        grid, rtl, parasitics, corners, electrical (37 of 37), clocks (4 of 4),
+        constrained, sdc, exceptions, routing, design, power, ir, bench
+   OPEN slack   47 of 48 items passed
+        output_setup/func/slow_1p08V_125C: -0.18362 ns, u_core/sm_data[6] to sm_data[6];
+        8 of 14 endpoints miss, by 0.7915 ns in all
+   ERROR lvs    the block's GDS did not match the core's sign-off (above)
+
+The kit's DRC of the chip was still running when this record was written
+(its four decks at 20 to 45 minutes of CPU each, beside the other runs);
+its result, gatesim, mutants and the verdict are not in this record.
+
+Against ``signoff-chip-4``: slot-metric setup at the chip's pins -0.218 ns
+(4 of 14) -> -0.184 ns (8 of 14); the electrical and clocks groups pass.
+
+What stays open:
+
+- Slack: the slot-metric bytes launched on the falling edge miss setup at the
+  chip's pins by 0.184 ns at slow, the core's own miss (-0.069 ns) seen
+  through its view and the output pads.
+- Levels: ``pcr_core``'s own run says OPEN.

@@ -11,45 +11,48 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/route-6-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/route-7-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `route-6`).
+2720 x 790.0 um; run `route-7`).
 
 ## Targets and results
 
-The design is not signed off. On the latest routed database (`route-6`) the
+The design is not signed off. On the latest routed database (`route-7`) the
 core's sign-off ends SIGNOFF OPEN with slack, clocks and electrical open, and
-the chip's with slack and levels open (`runs/signoff-core-6.rst`,
-`runs/signoff-chip-4.rst`). Every miss stands in `signoff/pending` with its
-figure and the attempts made on it. Release 1.0 was made earlier from
-`route-5` (`runs/release-1.0.rst`).
+the chip's run has slack and levels open, with its DRC still running when this
+was written (`runs/signoff-core-7.rst`, `runs/signoff-chip-5.rst`). Every register path of the core meets setup and
+hold at every corner and mode; the misses left are the slot-metric bytes'
+setup at slow, three clock pins and ten electrical pins. Every miss stands in
+`signoff/pending` with its figure and the attempts made on it. Release 1.0
+was made earlier from `route-5` (`runs/release-1.0.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-6` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-6`, `route-6` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | event ports and recovery met; -0.089 ns in `u_symbol_lock` (5 endpoints); slot-metric outputs -0.190 ns | `signoff-core-6` |
-| hold at every corner | no negative slack | -0.004 ns at one FIFO scan link (slow); slot-metric outputs met | `signoff-core-6` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.218 ns at `sm_data[6]` (slow); hold met | `signoff-chip-4` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 356 ps at 8 pins; `ev1_clk` port skew 0.613 ns; `clk_core` in shift 1.204 ns (1.2) | `signoff-core-6` |
-| slew, capacitance, fanout | the Liberty limits | 25 pins over slew (2.97 ns), 6 over capacitance (372 fF) | `signoff-core-6` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-6` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-6`, `route-6` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-6` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-6`, `signoff-core-6` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-6` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers, LVS 25 of 25 with the block clean | `signoff-chip-4` |
-| power over the workload run | none set | 32.23 mW (`pcr_core`) | `signoff-core-6` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.096%, chip 0.640% | `signoff-core-6`, `signoff-chip-4` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-6` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` OPEN (slack, levels) | `signoff-core-6`, `signoff-chip-4` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-7` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-7`, `route-7` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | register paths and recovery met; slot-metric outputs -0.069 ns (`sm_data[6]`, 5 of 15) | `signoff-core-7` |
+| hold at every corner | no negative slack | met: +0.046 ns (fast), slot-metric outputs +0.101 ns | `signoff-core-7` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.184 ns at `sm_data[6]` (slow, 8 of 14); hold met | `signoff-chip-5` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 156.6 ps at 3 pins; port skews met (`ev0_clk` 0.555 ns, `ev1_clk` 0.321 ns, `clk_core` in shift 0.910 ns of 1.2) | `signoff-core-7` |
+| slew, capacitance, fanout | the Liberty limits | 9 pins over slew (2.76 ns against 2.51), 1 over capacitance (303 fF against 300) | `signoff-core-7` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-7` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-7`, `route-7` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-7` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-7`, `signoff-core-7` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-7` |
+| kit DRC and LVS of `pcr_chip` | no marker | LVS 25 of 25 with the block clean; the kit's DRC had not finished when these figures were written | `signoff-chip-5` |
+| power over the workload run | none set | 32.12 mW (`pcr_core`) | `signoff-core-7` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip within its share (the check passed; figure not read yet) | `signoff-core-7`, `signoff-chip-5` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-7` (`make em`) |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip`: slack open (-0.184 ns), electrical and clocks pass, the verdict not yet in | `signoff-core-7`, `signoff-chip-5` |
 
-Figures come from `make final` in an empty `build/` at commit 7086e4f (run
-`route-6`), then `make chip-final`, `signoff run` on each level and
-`make signoff-own` by hand on that database (`runs/route-6.rst`). `make ci`
-(the test command) passed on a clean clone of commit d7ec533 in 8 min 5 s;
-the commits after it change documents only.
+Figures come from `make final` at commit 1337530 (run `route-7`, on the
+synthesis, floorplan and grid of `route-6`, whose inputs had not changed),
+then `make chip-final`, `make signoff-core`, `make signoff-chip` and
+`make signoff-own` on that database (`runs/route-7.rst`). The commits after
+1337530 change our flat-timing script's log output and documents. `make ci`
+(the test command) passed on a clean clone of commit 453bc5c in 9 min 40 s.
 
 ## Status
 
@@ -78,36 +81,38 @@ Closed:
   after routing, and a block GDS filled from its own routing.
 - `make signoff` and `make handoff` from a clean checkout, with the hand-off
   views of both levels and a manifest (`route-5` ran `make signoff` in a
-  clean clone; `route-6` ran the same stages one by one, and `make handoff`
-  on it).
-- Own checks, each seen to fail on a bad input. On `route-6` these pass: the
+  clean clone; `route-6` and `route-7` ran the same stages one by one, and
+  `make handoff` on them).
+- Own checks, each seen to fail on a bad input. On `route-7` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
   check, the pad map and DC electromigration of both grids. Flat timing
   fails (below).
+- Register timing of the core: every register path meets setup and hold in
+  every mode and corner (`signoff-core-7`). The flow reads each corner's
+  extraction as sign-off does (capacitance 1.12 and 0.88 of nominal), and its
+  last driver round buffers slow gates on near-critical paths.
 
 Open (each in `signoff/pending`):
 
-- Core setup: -0.089 ns on five paths inside `u_symbol_lock`, which the
-  flow's two-corner report read as met (`pcr_core:slack`). The event ports,
-  which missed by 0.379 ns in `route-5`, now meet setup and hold: their
-  capture registers stand at their pins behind buffers of their own, on a
-  short clock branch, and each scan input has its own buffer.
-- Slot-metric output setup at slow: -0.190 ns in the core, -0.218 ns at the
-  chip's pins, -0.325 ns flat (`sm_data[6]`), and 0.207 ns of slew there at
-  typical against 0.2.
-- Hold: one port-1 FIFO scan link, -0.004 ns at slow.
-- Electrical: 25 slew misses on port-1 FIFO clock-gate enables (2.97 ns
-  against 2.507) and 6 capacitance misses on port-1 FIFO gated clocks
-  (372 fF against 300).
-- Clocks: `ev1_clk` port skew 0.613 ns (0.6), `clk_core` port skew in shift
-  and capture 1.204 ns (1.2), and 356 ps of clock slew at 8 port-1 capture
-  registers (150).
+- Slot-metric output setup at slow: -0.069 ns in the core, -0.184 ns at the
+  chip's pins, -0.275 ns flat (`sm_data[6]`), the bytes launched on the
+  falling edge, whose window the lag line and the bytes' gates fill to
+  within about 0.1 ns before routing.
+- Clocks: 156.6 ps of clock-pin slew at typical (150) at three registers of
+  one port-0 FIFO entry, behind a tree leaf whose loads span 400 um.
+- Electrical: 9 slew misses on two nets (2.76 ns against 2.507) and one
+  register at 303.2 fF against 300, nets that the last ECO round changed
+  after its driver round. One more driver round without repair was tried
+  and withdrawn: it broke hold by 0.037 ns.
 - At the chip: the slot-metric setup above, and `levels`, which needs the
   core's PASS.
-- Flat timing: 360 port comparisons read worse flat than a level alone, the
-  slot-metric setup above, -0.020 ns of slot-metric hold at fast, and one
-  bist endpoint at -1.026 ns at slow whose path was not read.
+- Flat timing: 333 port comparisons read worse flat than a level alone (the
+  event ports by 0.05 to 0.10 ns at slow), the slot-metric setup above,
+  -0.019 ns of slot-metric hold at fast, and in bist -0.970 ns from a lockup
+  latch to the next chain flop's scan input, which opens on `clk_core`'s
+  falling edge that the input pad passes 1.07 ns late; that path carries
+  data only in shift, where it meets.
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
