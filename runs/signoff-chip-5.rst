@@ -29,9 +29,25 @@ Items of the full run, which read the block's GDS before it was restored:
         8 of 14 endpoints miss, by 0.7915 ns in all
    ERROR lvs    the block's GDS did not match the core's sign-off (above)
 
-The kit's DRC of the chip was still running when this record was written
-(its four decks at 20 to 45 minutes of CPU each, beside the other runs);
-its result, gatesim, mutants and the verdict are not in this record.
+The full run ended 80 minutes after it started:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pcr_chip (not signed off): 26 passed; failed: drc, lvs; open: slack, levels;
+     not applicable: frozen, rebuilt, faults, record
+   figures: die_area_um2=5.1975e+06 power_mw=38.431 setup_slack_ns=-0.18362
+     hold_slack_ns=0.12624 timed_endpoints=108 exceptions=39
+
+Besides the items above, macros, coverage, gatesim (24 items), mutants, power
+(38.43 mW), ir (0.640%) and goals passed, and ``record`` wrote the figures to
+``runs/signoff.csv``. ``lvs`` failed on the block's GDS as described;
+``drc`` failed on one rule of the kit's deck: 512 ``metal1_pin_Offgrid``
+markers (3.1, features on a 5 nm grid), all in one band at chip y 673.6 to
+674.2 um, x 603 to 1798 um, inside the block. The block's own DRC with the
+kit's decks passed (``signoff-core-7``) and ``signoff-chip-4`` found no
+marker; which shapes these are, and why the chip sees them off the grid, was
+not read. The 807 markers where a bond pad meets its I/O cell lie inside the
+kit's black boxes and are not counted.
 
 Against ``signoff-chip-4``: slot-metric setup at the chip's pins -0.218 ns
 (4 of 14) -> -0.184 ns (8 of 14); the electrical and clocks groups pass.

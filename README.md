@@ -20,8 +20,10 @@ ring `pcr_chip`.
 
 The design is not signed off. On the latest routed database (`route-7`) the
 core's sign-off ends SIGNOFF OPEN with slack, clocks and electrical open, and
-the chip's run has slack and levels open, with its DRC still running when this
-was written (`runs/signoff-core-7.rst`, `runs/signoff-chip-5.rst`). Every register path of the core meets setup and
+the chip's ends SIGNOFF FAIL on the kit's DRC (512 off-grid pin markers inside
+the block, not yet read) and on LVS of a block GDS that had been written again
+(25 of 25 once restored), with slack and levels open (`runs/signoff-core-7.rst`,
+`runs/signoff-chip-5.rst`). Every register path of the core meets setup and
 hold at every corner and mode; the misses left are the slot-metric bytes'
 setup at slow, three clock pins and ten electrical pins. Every miss stands in
 `signoff/pending` with its figure and the attempts made on it. Release 1.0
@@ -41,11 +43,11 @@ was made earlier from `route-5` (`runs/release-1.0.rst`).
 | scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-7` |
 | routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-7`, `signoff-core-7` |
 | kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-7` |
-| kit DRC and LVS of `pcr_chip` | no marker | LVS 25 of 25 with the block clean; the kit's DRC had not finished when these figures were written | `signoff-chip-5` |
+| kit DRC and LVS of `pcr_chip` | no marker | 512 markers of one rule (`metal1_pin_Offgrid`) in one band inside the block, cause not read; LVS 25 of 25 with the block clean | `signoff-chip-5` |
 | power over the workload run | none set | 32.12 mW (`pcr_core`) | `signoff-core-7` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip within its share (the check passed; figure not read yet) | `signoff-core-7`, `signoff-chip-5` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-7`, `signoff-chip-5` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-7` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip`: slack open (-0.184 ns), electrical and clocks pass, the verdict not yet in | `signoff-core-7`, `signoff-chip-5` |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` FAIL (drc; lvs on a rewritten block GDS, 25 of 25 once restored); slack and levels open | `signoff-core-7`, `signoff-chip-5` |
 
 Figures come from `make final` at commit 1337530 (run `route-7`, on the
 synthesis, floorplan and grid of `route-6`, whose inputs had not changed),
@@ -106,8 +108,9 @@ Open (each in `signoff/pending`):
   register at 303.2 fF against 300, nets that the last ECO round changed
   after its driver round. One more driver round without repair was tried
   and withdrawn: it broke hold by 0.037 ns.
-- At the chip: the slot-metric setup above, and `levels`, which needs the
-  core's PASS.
+- At the chip: the slot-metric setup above, `levels`, which needs the
+  core's PASS, and 512 `metal1_pin_Offgrid` markers of the kit's DRC in one
+  band inside the block (`signoff-chip-4` had none; cause not read).
 - Flat timing: 333 port comparisons read worse flat than a level alone (the
   event ports by 0.05 to 0.10 ns at slow), the slot-metric setup above,
   -0.019 ns of slot-metric hold at fast, and in bist -0.970 ns from a lockup
