@@ -45,8 +45,12 @@ Besides the items above, macros, coverage, gatesim (24 items), mutants, power
 markers (3.1, features on a 5 nm grid), all in one band at chip y 673.6 to
 674.2 um, x 603 to 1798 um, inside the block. The block's own DRC with the
 kit's decks passed (``signoff-core-7``) and ``signoff-chip-4`` found no
-marker; which shapes these are, and why the chip sees them off the grid, was
-not read. The 807 markers where a bond pad meets its I/O cell lie inside the
+marker. Read afterwards from the marker file: in block coordinates they lie at
+y 313.6 to 314.2 um in four groups of about 52, x 242 to 332, 386 to 476,
+1203 to 1293 and 1347 to 1437 um, that is inside the two calibration-table
+macros, where the kit's SRAM layout stands, and the deck reports them in the
+chip's top cell. Why the chip's GDS shows the macros' pin shapes to the deck
+this time, where ``signoff-chip-4`` did not, was not read. The 807 markers where a bond pad meets its I/O cell lie inside the
 kit's black boxes and are not counted.
 
 Against ``signoff-chip-4``: slot-metric setup at the chip's pins -0.218 ns

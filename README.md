@@ -43,7 +43,7 @@ was made earlier from `route-5` (`runs/release-1.0.rst`).
 | scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-7` |
 | routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-7`, `signoff-core-7` |
 | kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-7` |
-| kit DRC and LVS of `pcr_chip` | no marker | 512 markers of one rule (`metal1_pin_Offgrid`) in one band inside the block, cause not read; LVS 25 of 25 with the block clean | `signoff-chip-5` |
+| kit DRC and LVS of `pcr_chip` | no marker | 512 markers of one rule (`metal1_pin_Offgrid`) inside the two table macros, cause not read; LVS 25 of 25 with the block clean | `signoff-chip-5` |
 | power over the workload run | none set | 32.12 mW (`pcr_core`) | `signoff-core-7` |
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-7`, `signoff-chip-5` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-7` (`make em`) |
@@ -109,8 +109,9 @@ Open (each in `signoff/pending`):
   after its driver round. One more driver round without repair was tried
   and withdrawn: it broke hold by 0.037 ns.
 - At the chip: the slot-metric setup above, `levels`, which needs the
-  core's PASS, and 512 `metal1_pin_Offgrid` markers of the kit's DRC in one
-  band inside the block (`signoff-chip-4` had none; cause not read).
+  core's PASS, and 512 `metal1_pin_Offgrid` markers of the kit's DRC inside
+  the two calibration-table macros, reported in the chip's top cell
+  (`signoff-chip-4` had none; cause not read).
 - Flat timing: 333 port comparisons read worse flat than a level alone (the
   event ports by 0.05 to 0.10 ns at slow), the slot-metric setup above,
   -0.019 ns of slot-metric hold at fast, and in bist -0.970 ns from a lockup
