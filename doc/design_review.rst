@@ -7,7 +7,7 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S24 from
+sign-off runs and flat timing of the first full pass, and rows S13 to S26 from
 the closure runs (``route-5``, ``route-6a``, ``route-6`` and ``route-7``), not
 from a review.
 
@@ -380,3 +380,25 @@ from a review.
        at its pin.
      - the core's sign-off electrical check, port buffers (run record
        ``route-7``)
+   * - S25
+     - This case came from ``signoff-chip-5``. The kit's DRC of the chip
+       found 512 ``metal1_pin_Offgrid`` markers inside the two
+       calibration-table macros (block y 314 um), reported in the chip's top
+       cell, where ``signoff-chip-4`` found none and the block's own DRC
+       passes.
+     - serious
+     - Not fixed: why the chip's GDS shows the macros' pin shapes to the
+       deck was not read. The miss stands in ``signoff/pending``
+       (``pcr_chip:drc``).
+     - the chip's sign-off DRC check (run record ``signoff-chip-5``), open
+   * - S26
+     - This case came from ``signoff-chip-5``. ``make final`` wrote the
+       block's GDS again after the block's sign-off, identical but for its
+       timestamps, and the chip's LVS no longer took the block as clean.
+     - minor
+     - Not fixed in the flow. For this run the signed-off timestamps were
+       written back, which gave the judged bytes, and LVS was run again on
+       its own. A block's views must not be written again between its
+       sign-off and the chip's.
+     - the chip's sign-off LVS check (``--only lvs``, 25 of 25, run record
+       ``signoff-chip-5``)
