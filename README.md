@@ -54,8 +54,8 @@ synthesis, floorplan and grid of `route-6`, whose inputs had not changed),
 then `make chip-final`, `make signoff-core`, `make signoff-chip` and
 `make signoff-own` on that database (`runs/route-7.rst`). The commits after
 1337530 change our flat-timing script's log output and documents. `make ci`
-(the test command) passed on clean clones of commits 453bc5c (9 min 40 s) and
-c20ee45 (9 min 29 s).
+(the test command) passed on clean clones of commits 453bc5c (9 min 40 s),
+c20ee45 (9 min 29 s) and 60ed566 (7 min 16 s).
 
 ## Status
 
