@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/drivers/eco.odb
+eco: $(ECO_DIR)/electrical/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -91,19 +91,55 @@ $(ECO_DIR)/inputs.sha256: $(ECO_DIR)/round1/eco.odb FORCE
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
 	$(call ECO_ROUND,$(ECO_DIR)/round1/eco.odb,$(ECO_DIR)/round1/eco.spef)
 
-# LAST ECO
+# DRIVERS
 # Nets still over the slew or capacitance limit get a buffer at their driver, and a third round
 # repairs and routes again.
-ECO_LAST := $(ECO_DIR)/drivers
+ECO_DRIVERS := $(ECO_DIR)/drivers
 
-$(ECO_LAST)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
+$(ECO_DRIVERS)/inputs.sha256: $(ECO_DIR)/eco.odb FORCE
 	$(call stamp,$< $(ECO_DIR)/eco.spef flow/eco_drivers.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
 
-$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+$(ECO_DRIVERS)/eco.odb: $(ECO_DRIVERS)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_drivers.odb SPEF_FILE=$(ECO_DIR)/eco.spef $(call BACKEND_RUN,$(ECO_DIR)/eco.odb) \
 		$(OPENROAD) flow/eco_drivers.tcl > $(@D)/drivers.log 2>&1 || { tail -20 $(@D)/drivers.log; exit 1; }
 	@grep 'eco_drivers:' $(@D)/drivers.log
 	$(call ECO_ROUND,$(@D)/eco_drivers.odb,$(ECO_DIR)/eco.spef)
+
+# LAST ECO: ELECTRICAL AND SLOT-METRIC
+# The third round's setup repair and route leave a few nets over the slew or capacitance limit
+# (10 pins in route-7) and tree nets whose far registers are over the typical corner's clock-pin
+# slew (3 pins in route-7), and the slot-metric bytes of the falling edge missed setup at slow
+# (-0.069 ns). On that round's extraction: tree nets with slow far registers get a copy of their
+# driver at those registers (flow/eco_clocks.tcl); the lag line's early tap gets a buffer and each
+# byte's smallest gates the next size (flow/eco_metric.tcl); signal nets over their limits get a
+# buffer at their driver; then electrical and hold repair in func without setup repair
+# (flow/eco_hold.tcl) and hold in the test modes, and the block is routed again.
+ECO_LAST := $(ECO_DIR)/electrical
+ECO_LAST_SCRIPTS := flow/eco_clocks.tcl flow/eco_metric.tcl flow/eco_drivers.tcl flow/eco_hold.tcl $(ECO_SCRIPTS)
+
+$(ECO_LAST)/inputs.sha256: $(ECO_DRIVERS)/eco.odb FORCE
+	$(call stamp,$< $(ECO_DRIVERS)/eco.spef $(ECO_LAST_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_clocks.odb SPEF_FILE=$(ECO_DRIVERS)/eco.spef $(call BACKEND_RUN,$(ECO_DRIVERS)/eco.odb) \
+		$(OPENROAD) flow/eco_clocks.tcl > $(@D)/clocks.log 2>&1 || { tail -20 $(@D)/clocks.log; exit 1; }
+	@grep 'eco_clocks:' $(@D)/clocks.log
+	OUTPUT_DB=$(@D)/eco_metric.odb $(call BACKEND_RUN,$(@D)/eco_clocks.odb) \
+		$(OPENROAD) flow/eco_metric.tcl > $(@D)/metric.log 2>&1 || { tail -20 $(@D)/metric.log; exit 1; }
+	@grep 'eco_metric:' $(@D)/metric.log
+	OUTPUT_DB=$(@D)/eco_drivers.odb SPEF_FILE=$(ECO_DRIVERS)/eco.spef $(call BACKEND_RUN,$(@D)/eco_metric.odb) \
+		$(OPENROAD) flow/eco_drivers.tcl > $(@D)/drivers.log 2>&1 || { tail -20 $(@D)/drivers.log; exit 1; }
+	@grep 'eco_drivers:' $(@D)/drivers.log
+	OUTPUT_DB=$(@D)/eco_func.odb SPEF_FILE=$(ECO_DRIVERS)/eco.spef $(call BACKEND_RUN,$(@D)/eco_drivers.odb) \
+		$(OPENROAD) flow/eco_hold.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/func_after.txt
+	$(call MODE_HOLD,bist,$(@D)/eco_func.odb,$(@D)/eco_bist.odb,SPEF_FILE=$(ECO_DRIVERS)/eco.spef)
+	$(call MODE_HOLD,shift,$(@D)/eco_bist.odb,$(@D)/eco_shift.odb,SPEF_FILE=$(ECO_DRIVERS)/eco.spef)
+	$(call MODE_HOLD,capture,$(@D)/eco_shift.odb,$(@D)/eco_modes.odb,SPEF_FILE=$(ECO_DRIVERS)/eco.spef)
+	$(call BACKEND_RUN,$(@D)/eco_modes.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
 
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.

@@ -122,6 +122,10 @@ for name, layer in metals.items():
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+# No write time in the file: the same layout written again gives the same bytes. The chip's sign-off
+# holds the block's GDS to the one that the block's own sign-off judged, and a GDS written again with
+# a new time alone had failed it (signoff-chip-5).
+options.gds2_write_timestamps = False
 layout.write(out, options)
 open(report_file, "w").write("\n".join(report) + "\n")
 log(f"wrote {out}")
