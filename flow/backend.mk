@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/electrical/eco.odb
+eco: $(ECO_DIR)/touchup/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -114,13 +114,13 @@ $(ECO_DRIVERS)/eco.odb: $(ECO_DRIVERS)/inputs.sha256
 # byte's smallest gates the next size (flow/eco_metric.tcl); signal nets over their limits get a
 # buffer at their driver; then electrical and hold repair in func without setup repair
 # (flow/eco_hold.tcl) and hold in the test modes, and the block is routed again.
-ECO_LAST := $(ECO_DIR)/electrical
-ECO_LAST_SCRIPTS := flow/eco_clocks.tcl flow/eco_metric.tcl flow/eco_drivers.tcl flow/eco_hold.tcl $(ECO_SCRIPTS)
+ECO_ELECTRICAL := $(ECO_DIR)/electrical
+ECO_ELECTRICAL_SCRIPTS := flow/eco_clocks.tcl flow/eco_metric.tcl flow/eco_drivers.tcl flow/eco_hold.tcl $(ECO_SCRIPTS)
 
-$(ECO_LAST)/inputs.sha256: $(ECO_DRIVERS)/eco.odb FORCE
-	$(call stamp,$< $(ECO_DRIVERS)/eco.spef $(ECO_LAST_SCRIPTS),THREADS=$(BACKEND_THREADS))
+$(ECO_ELECTRICAL)/inputs.sha256: $(ECO_DRIVERS)/eco.odb FORCE
+	$(call stamp,$< $(ECO_DRIVERS)/eco.spef $(ECO_ELECTRICAL_SCRIPTS),THREADS=$(BACKEND_THREADS))
 
-$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+$(ECO_ELECTRICAL)/eco.odb: $(ECO_ELECTRICAL)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_clocks.odb SPEF_FILE=$(ECO_DRIVERS)/eco.spef $(call BACKEND_RUN,$(ECO_DRIVERS)/eco.odb) \
 		$(OPENROAD) flow/eco_clocks.tcl > $(@D)/clocks.log 2>&1 || { tail -20 $(@D)/clocks.log; exit 1; }
 	@grep 'eco_clocks:' $(@D)/clocks.log
@@ -137,6 +137,23 @@ $(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
 	$(call MODE_HOLD,shift,$(@D)/eco_bist.odb,$(@D)/eco_shift.odb,SPEF_FILE=$(ECO_DRIVERS)/eco.spef)
 	$(call MODE_HOLD,capture,$(@D)/eco_shift.odb,$(@D)/eco_modes.odb,SPEF_FILE=$(ECO_DRIVERS)/eco.spef)
 	$(call BACKEND_RUN,$(@D)/eco_modes.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
+
+# LAST ECO: TOUCH-UP
+# The drivers of pins still over the slew or capacitance limit after the electrical round take the
+# next size (flow/eco_touchup.tcl), and the block is routed again.
+ECO_LAST := $(ECO_DIR)/touchup
+
+$(ECO_LAST)/inputs.sha256: $(ECO_ELECTRICAL)/eco.odb FORCE
+	$(call stamp,$< $(ECO_ELECTRICAL)/eco.spef flow/eco_touchup.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_touchup.odb SPEF_FILE=$(ECO_ELECTRICAL)/eco.spef $(call BACKEND_RUN,$(ECO_ELECTRICAL)/eco.odb) \
+		$(OPENROAD) flow/eco_touchup.tcl > $(@D)/touchup.log 2>&1 || { tail -20 $(@D)/touchup.log; exit 1; }
+	@grep 'eco_touchup:' $(@D)/touchup.log
+	$(call BACKEND_RUN,$(@D)/eco_touchup.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
