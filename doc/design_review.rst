@@ -7,9 +7,9 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S26 from
-the closure runs (``route-5``, ``route-6a``, ``route-6`` and ``route-7``), not
-from a review.
+sign-off runs and flat timing of the first full pass, and rows S13 to S30 from
+the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7`` and
+``route-8``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -387,18 +387,70 @@ from a review.
        cell, where ``signoff-chip-4`` found none and the block's own DRC
        passes.
      - serious
-     - Not fixed: why the chip's GDS shows the macros' pin shapes to the
-       deck was not read. The miss stands in ``signoff/pending``
-       (``pcr_chip:drc``).
-     - the chip's sign-off DRC check (run record ``signoff-chip-5``), open
+     - Read in ``signoff-chip-6``: sign-off takes the block as a black box
+       only when its GDS is the one that the block's own sign-off judged.
+       In ``signoff-chip-5`` the block's GDS had been written again (S26), so
+       sign-off read the inside of the block, where the kit's SRAM layout has
+       pin shapes off the 5 nm grid. The fix is S26's.
+     - the chip's sign-off DRC check, 0 markers with the block a black box
+       (run record ``signoff-chip-6``)
    * - S26
      - This case came from ``signoff-chip-5``. ``make final`` wrote the
        block's GDS again after the block's sign-off, identical but for its
        timestamps, and the chip's LVS no longer took the block as clean.
      - minor
-     - Not fixed in the flow. For this run the signed-off timestamps were
-       written back, which gave the judged bytes, and LVS was run again on
-       its own. A block's views must not be written again between its
-       sign-off and the chip's.
-     - the chip's sign-off LVS check (``--only lvs``, 25 of 25, run record
-       ``signoff-chip-5``)
+     - The block's filled GDS and the chip's GDS are written without
+       timestamps (``flow/core_fill.py``, ``flow/chip_gds.py``), so the same
+       layout always gives the same bytes.
+     - the chip's sign-off LVS check, 25 of 25 with the block taken as
+       clean, and its DRC (run record ``signoff-chip-6``)
+   * - S27
+     - This case came from ``signoff-core-7``. Three registers of a port-0
+       FIFO entry read 156.6 ps of clock-pin slew at typical: some tree nets
+       of the gated FIFO entries run 300 um or more from one
+       ``sg13g2_buf_16`` to a far register, and routing made those wires
+       slower than the placement estimate had shown (under 90 ps).
+     - serious
+     - After the last ECO round, each tree net with a clock pin over 130 ps
+       at typical gets a copy of its driver at each group of far loads, on
+       the driver's input net (``flow/eco_clocks.tcl``), and hold is
+       repaired again in every mode.
+     - the core's sign-off clocks check, slew 124.6 ps at most (run records
+       ``route-8``, ``signoff-core-8``)
+   * - S28
+     - This case came from ``signoff-core-7``. The slot-metric bytes launched
+       on the falling edge missed setup at slow by 0.069 ns. Read one corner
+       a session: the lag line's early tap, a ``sg13g2_dlygate4sd3_1``, drove
+       50 fF (0.873 ns at slow against 0.637 unloaded), and each byte's
+       ``sg13g2_nor2b_1`` test-mode gate gave a 0.35 ns edge. Such delays
+       grow four times from fast to slow, against 2.3 to 2.7 for the line's
+       stages, and narrowed the window.
+     - serious
+     - The early tap drives its loads through a ``sg13g2_buf_4`` and the
+       test-mode gates take the next size (``flow/eco_metric.tcl``).
+     - the core's sign-off slack check at the slot-metric outputs, setup
+       +0.023 ns at slow and hold +0.057 ns at fast (run record
+       ``signoff-core-8``); at the chip's pins setup is still -0.073 ns
+       (``signoff-chip-6``, open)
+   * - S29
+     - This case came from ``signoff-core-7``. The last ECO round's setup
+       repair and route left 9 pins over the slew limit and one over the
+       capacitance limit after the driver round.
+     - serious
+     - An electrical round after it buffers the nets over their limits and
+       repairs slew, capacitance and hold without setup repair
+       (``flow/eco_hold.tcl``); a touch-up gives the drivers of the pins
+       still over their limits the next size (``flow/eco_touchup.tcl``).
+     - the core's sign-off electrical check (run records ``signoff-core-8``,
+       ``signoff-core-9``)
+   * - S30
+     - This case came from an experiment on the ``route-8``
+       detailed route. Hold repair in func with both corners loaded read the
+       slot-metric outputs' hold at -0.95 ns and put 179 hold buffers on
+       their paths.
+     - serious
+     - The electrical round's func session leaves the slot-metric outputs out
+       of repair, as the earlier rounds do; ``flow/mode_hold.tcl`` is not
+       run in func.
+     - the core's sign-off slack check at the slot-metric outputs (run
+       record ``signoff-core-8``)

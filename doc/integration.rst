@@ -407,25 +407,23 @@ with its figure, except where the table says otherwise.
 =============================================== ====================================================== ==================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ==================
-setup inside the block, slow corner             -0.089 ns in ``u_symbol_lock``, 5 endpoints; the event ``signoff-core-6``
-                                                ports and recovery meet it
-slot-metric output setup, slow corner           -0.190 ns at the block's pins, -0.218 ns at the        ``signoff-core-6``,
-                                                chip's pins, -0.325 ns flat (``sm_data[6]``)           ``signoff-chip-4``
-slot-metric output slew at typical              0.207 ns at ``sm_data[6]`` against 0.2 ns              ``signoff-core-6``
-hold on one scan link                           -0.004 ns (slow) in the port-1 FIFO                    ``signoff-core-6``
-event clock port skew                           ``ev1_clk`` 0.613 ns (slow) against 0.6 ns             ``signoff-core-6``
-clock-pin slew at typical                       356 ps at eight port-1 capture registers, against      ``signoff-core-6``
-                                                150 ps
-``clk_core`` port skew in ``shift``             1.204 ns (slow) against 1.2 ns                         ``signoff-core-6``
-block slew and capacitance                      25 pins over slew (worst 2.967 ns against 2.507 ns),   ``signoff-core-6``
-                                                6 over capacitance (worst 371.6 fF against 300 fF)
-flat timing                                     360 port comparisons worse flat than a level           ``route-6``
-                                                alone, slot-metric hold -0.020 ns (fast), one bist
-                                                endpoint -1.026 ns (slow)
+slot-metric output setup at the chip's pins,    -0.073 ns at ``sm_data[7]``, 2 of 14 endpoints; the    ``signoff-chip-6``
+slow corner                                     block meets its own budget by +0.023 ns
+block capacitance                               one capture register's output at 301.5 fF against      ``signoff-core-9``
+                                                300 fF (slow)
+flat timing                                     slot-metric setup -0.106 ns and hold -0.057 ns flat,   ``route-8``
+                                                337 port comparisons worse flat than a level alone,
+                                                one bist endpoint -0.823 ns (slow)
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
 =============================================== ====================================================== ==================
+
+Every setup, hold and clock check of the block passes in ``signoff-core-9``:
+the slot-metric bytes meet the block's budget (+0.062 ns of setup at slow,
++0.061 ns of hold at fast), clock-pin slew is at most 127.1 ps at typical, and
+the port skews are ``ev0_clk`` 0.583 ns and ``ev1_clk`` 0.333 ns of 0.6,
+``clk_core`` in shift 0.918 ns of 1.2.
 
 The tables must be loaded again after BIST and after scan test.

@@ -9,13 +9,18 @@ source [file dirname [info script]]/spef_corners.tcl
 # (a 1.25 mm net to u_spi_regs). Each pin over the slew or capacitance limit at slow on this round's
 # extraction has the cell that drives it take the next size of the same function: its output edge
 # is faster and its capacitance limit twice as high (0.3 pF for a21o_1, 0.6 pF for a21o_2). No cell
-# is added, so no net is split and timing moves only through these drivers.
+# is added where a larger size exists, so timing moves only through these drivers.
+# The route after the touch-up moves every wire a little: after the first touch-up, whose pins were
+# read on the plain slow extraction, a register's output came out at 301.5 fF against 300
+# (signoff-core-9). The pins are therefore read on the slow corner's extraction with 5% more
+# capacitance, which takes in the pins within about 5% of their limits as well.
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+dict set ::spef_capacitance_scale slow [expr {[dict get $::spef_capacitance_scale slow] * 1.05}]
 read_corner_spefs $::env(SPEF_FILE)
 report_check_types -max_slew -max_capacitance -violators > $out/touchup_before.txt
 
@@ -46,6 +51,7 @@ global_route -start_incremental
 set masters [cell_masters]
 set report [open $out/touchup.txt w]
 set count 0
+set buffered 0
 foreach name $drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -53,7 +59,22 @@ foreach name $drivers {
     error "eco_touchup: $name is a $master, which has no size in its name"
   }
   set bigger [$db findMaster ${base}_[expr {$size * 2}]]
-  if {$bigger eq "NULL"} { error "eco_touchup: no larger cell than $master for $name" }
+  if {$bigger eq "NULL"} {
+    # No larger cell of this function (sg13g2_o21ai_1 has none): its output net gets a buffer at
+    # the driver, as in flow/eco_drivers.tcl.
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    }
+    if {$output eq ""} { error "eco_touchup: $name ($master) drives no net" }
+    lassign [$output getAvgXY] found x y
+    set net_name [[$output getNet] getName]
+    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -buffer_name eco_touchup_$buffered \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts $report "$name: $master has no larger size; $net_name buffered at it by eco_touchup_$buffered"
+    incr buffered
+    continue
+  }
   # Kept cells (the slot-metric port buffers) are released for the swap and kept again.
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -62,9 +83,9 @@ foreach name $drivers {
   puts $report "$name: $master -> [$bigger getName]"
   incr count
 }
-puts $report "drivers resized $count"
+puts $report "drivers resized $count, nets buffered $buffered"
 close $report
-puts "eco_touchup: $count drivers resized"
+puts "eco_touchup: $count drivers resized, $buffered nets buffered"
 global_connect
 place_changed_cells $masters
 check_placement

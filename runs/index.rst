@@ -30,6 +30,9 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-6``          sign-off       -0.190    --         -0.004  --        0 (6) 995,928 (5)      ``signoff-core-6.rst``
 ``route-7``                 GDS            -0.782    -6.22      0.027   0         0 (4) --               ``route-7.rst``
 ``signoff-core-7``          sign-off       -0.069    --         0.046   --        0 (6) 983,483 (5)      ``signoff-core-7.rst``
+``route-8``                 GDS            -0.675    -5.00      0.008   0         0 (4) --               ``route-8.rst``
+``signoff-core-8``          sign-off       0.000     --         0.038   --        0 (6) 984,151 (5)      ``signoff-core-8.rst``
+``signoff-core-9``          sign-off       0.000     --         0.037   --        0 (6) 984,174 (5)      ``signoff-core-9.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -52,7 +55,9 @@ paths met in the flow; hold is at the fast corner. The sign-off WNS of
 register paths is -0.089 ns. In ``route-7`` the flow's figures after routing read the corner copies of
 its extraction, and every setup miss there is at the slot-metric outputs;
 ``signoff-core-7``'s WNS is the slot-metric output setup, and its register
-paths meet setup and hold.
+paths meet setup and hold. ``route-8``'s flow figures are those after its
+electrical round; from ``signoff-core-8`` on, every setup and hold check of the core
+meets (the slot-metric outputs by +0.023 ns of setup at slow).
 
 The chip level and the other records:
 
@@ -70,4 +75,6 @@ run                         what it decided                                recor
 ``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
 ``signoff-chip-4``          chip sign-off on ``route-6``                   ``signoff-chip-4.rst``
 ``signoff-chip-5``          chip sign-off on ``route-7``                   ``signoff-chip-5.rst``
+``signoff-chip-6``          chip sign-off on ``route-8``'s electrical      ``signoff-chip-6.rst``
+                            round
 =========================== ============================================== ======================

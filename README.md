@@ -11,51 +11,51 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/route-7-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/route-8-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `route-7`).
+2720 x 790.0 um; run `route-8`).
 
 ## Targets and results
 
-The design is not signed off. On the latest routed database (`route-7`) the
-core's sign-off ends SIGNOFF OPEN with slack, clocks and electrical open, and
-the chip's ends SIGNOFF FAIL on the kit's DRC (512 off-grid pin markers inside
-the block, not yet read) and on LVS of a block GDS that had been written again
-(25 of 25 once restored), with slack and levels open (`runs/signoff-core-7.rst`,
-`runs/signoff-chip-5.rst`). Every register path of the core meets setup and
-hold at every corner and mode; the misses left are the slot-metric bytes'
-setup at slow, three clock pins and ten electrical pins. Every miss stands in
-`signoff/pending` with its figure and the attempts made on it. Release 1.0
-was made earlier from `route-5` (`runs/release-1.0.rst`).
+The design is not signed off. On the latest routed database (`route-8`) every
+setup, hold and clock check of the core passes in every mode and corner, and
+one electrical pin is open: a capture register's output at 301.5 fF against
+300 (`runs/signoff-core-9.rst`). The chip's DRC and LVS pass; at the chip's
+pins two slot-metric bytes miss setup at slow by 0.073 ns, and `levels`
+waits for the core's PASS (`runs/signoff-chip-6.rst`, on the block before
+its touch-up). Every miss stands in `signoff/pending` with its figure and the
+attempts made on it. Release 1.0 was made earlier from `route-5`
+(`runs/release-1.0.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-7` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-7`, `route-7` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | register paths and recovery met; slot-metric outputs -0.069 ns (`sm_data[6]`, 5 of 15) | `signoff-core-7` |
-| hold at every corner | no negative slack | met: +0.046 ns (fast), slot-metric outputs +0.101 ns | `signoff-core-7` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.184 ns at `sm_data[6]` (slow, 8 of 14); hold met | `signoff-chip-5` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 156.6 ps at 3 pins; port skews met (`ev0_clk` 0.555 ns, `ev1_clk` 0.321 ns, `clk_core` in shift 0.910 ns of 1.2) | `signoff-core-7` |
-| slew, capacitance, fanout | the Liberty limits | 9 pins over slew (2.76 ns against 2.51), 1 over capacitance (303 fF against 300) | `signoff-core-7` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-7` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-7`, `route-7` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-7` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-7`, `signoff-core-7` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-7` |
-| kit DRC and LVS of `pcr_chip` | no marker | 512 markers of one rule (`metal1_pin_Offgrid`) inside the two table macros, cause not read; LVS 25 of 25 with the block clean | `signoff-chip-5` |
-| power over the workload run | none set | 32.12 mW (`pcr_core`) | `signoff-core-7` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-7`, `signoff-chip-5` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-7` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core` OPEN (slack, clocks, electrical); `pcr_chip` FAIL (drc; lvs on a rewritten block GDS, 25 of 25 once restored); slack and levels open | `signoff-core-7`, `signoff-chip-5` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-9` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-9`, `route-8` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.062 ns of setup (`sm_data[6]`) | `signoff-core-9` |
+| hold at every corner | no negative slack | met: +0.037 ns (fast), slot-metric outputs +0.061 ns | `signoff-core-9` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.073 ns at `sm_data[7]` (slow, 2 of 14); hold +0.073 ns | `signoff-chip-6` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 127.1 ps at most; port skews met (`ev0_clk` 0.583 ns, `ev1_clk` 0.333 ns, `clk_core` in shift 0.918 ns of 1.2) | `signoff-core-9` |
+| slew, capacitance, fanout | the Liberty limits | 1 pin over capacitance (301.5 fF against 300); slew and fanout met | `signoff-core-9` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-9` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-9`, `route-8` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-8` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-8`, `signoff-core-9` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-9` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-6` |
+| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-9`, `signoff-chip-6` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.094%, chip 0.640% | `signoff-core-9`, `signoff-chip-6` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-8` (`make em`) |
+| sign-off | SIGNOFF PASS at both levels | `pcr_core`: every check passes but `electrical` (1 pin); `pcr_chip`: slack and levels open | `signoff-core-9`, `signoff-chip-6` |
 
-Figures come from `make final` at commit 1337530 (run `route-7`, on the
-synthesis, floorplan and grid of `route-6`, whose inputs had not changed),
-then `make chip-final`, `make signoff-core`, `make signoff-chip` and
-`make signoff-own` on that database (`runs/route-7.rst`). The commits after
-1337530 change our flat-timing script's log output and documents. `make ci`
-(the test command) passed on clean clones of commits 453bc5c (9 min 40 s),
-c20ee45 (9 min 29 s) and 60ed566 (7 min 16 s).
+Figures come from `make final` in an empty build folder at commit a5b8b98
+up to the driver round (the same figures as `route-7`), then the electrical
+round of commit f86a8d2 and the touch-up of cd45f57 (run `route-8`,
+`runs/route-8.rst`), `make chip-final`, `make signoff-core`,
+`make signoff-chip` and `make signoff-own` on those databases. The chip's
+sign-off (`signoff-chip-6`) and its figures are on the block before the
+touch-up, which changed two cells of the block. `make ci` (the test command)
+passed on a clean clone of commit cd45f57 in 7 min 47 s.
 
 ## Status
 
@@ -86,38 +86,36 @@ Closed:
   views of both levels and a manifest (`route-5` ran `make signoff` in a
   clean clone; `route-6` and `route-7` ran the same stages one by one, and
   `make handoff` on them).
-- Own checks, each seen to fail on a bad input. On `route-7` these pass: the
+- Own checks, each seen to fail on a bad input. On `route-8` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
   check, the pad map and DC electromigration of both grids. Flat timing
   fails (below).
-- Register timing of the core: every register path meets setup and hold in
-  every mode and corner (`signoff-core-7`). The flow reads each corner's
-  extraction as sign-off does (capacitance 1.12 and 0.88 of nominal), and its
-  last driver round buffers slow gates on near-critical paths.
+- Timing of the core: every setup and hold check passes in every mode and
+  corner, the slot-metric window included (`signoff-core-8`,
+  `signoff-core-9`); clock-pin slew and every port skew pass. The last ECO
+  stages split tree nets with slow far registers, buffer the lag line's early
+  tap and size up the bytes' test-mode gates, repair slew, capacitance and
+  hold without setup repair, and size up the drivers of the last pins over
+  their limits (`runs/route-8.rst`).
+- The chip's DRC and LVS: 0 markers and 25 of 25, the block a black box
+  checked in its own run (`signoff-chip-6`). The 512 markers of
+  `signoff-chip-5` came from a block GDS written again after its sign-off;
+  GDS is now written without timestamps.
 
 Open (each in `signoff/pending`):
 
-- Slot-metric output setup at slow: -0.069 ns in the core, -0.184 ns at the
-  chip's pins, -0.275 ns flat (`sm_data[6]`), the bytes launched on the
-  falling edge, whose window the lag line and the bytes' gates fill to
-  within about 0.1 ns before routing.
-- Clocks: 156.6 ps of clock-pin slew at typical (150) at three registers of
-  one port-0 FIFO entry, behind a tree leaf whose loads span 400 um.
-- Electrical: 9 slew misses on two nets (2.76 ns against 2.507) and one
-  register at 303.2 fF against 300, nets that the last ECO round changed
-  after its driver round. One more driver round without repair was tried
-  and withdrawn: it broke hold by 0.037 ns.
-- At the chip: the slot-metric setup above, `levels`, which needs the
-  core's PASS, and 512 `metal1_pin_Offgrid` markers of the kit's DRC inside
-  the two calibration-table macros, reported in the chip's top cell
-  (`signoff-chip-4` had none; cause not read).
-- Flat timing: 333 port comparisons read worse flat than a level alone (the
-  event ports by 0.05 to 0.10 ns at slow), the slot-metric setup above,
-  -0.019 ns of slot-metric hold at fast, and in bist -0.970 ns from a lockup
-  latch to the next chain flop's scan input, which opens on `clk_core`'s
-  falling edge that the input pad passes 1.07 ns late; that path carries
-  data only in shift, where it meets.
+- Electrical in the core: one capture register's output at 301.5 fF against
+  300 at slow, pushed over by the touch-up's route (`signoff-core-9`).
+- Slot-metric setup at the chip's pins: -0.073 ns at slow (`sm_data[7]`, 2 of
+  14), where the core meets its own budget by 0.023 ns (`signoff-chip-6`);
+  `levels` waits for the core's PASS.
+- Flat timing: slot-metric setup -0.106 ns and hold -0.057 ns flat, 337 port
+  comparisons worse flat than a level alone (the event ports by 0.05 to
+  0.10 ns at slow), and in bist -0.823 ns from a lockup latch to the next
+  chain flop's scan input, which opens on `clk_core`'s falling edge that the
+  input pad passes 1.07 ns late; that path carries data only in shift, where
+  it meets.
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
