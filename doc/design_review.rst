@@ -429,9 +429,9 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7`` and
      - The early tap drives its loads through a ``sg13g2_buf_4`` and the
        test-mode gates take the next size (``flow/eco_metric.tcl``).
      - the core's sign-off slack check at the slot-metric outputs, setup
-       +0.023 ns at slow and hold +0.057 ns at fast (run record
-       ``signoff-core-8``); at the chip's pins setup is still -0.073 ns
-       (``signoff-chip-6``, open)
+       +0.077 ns at slow and hold +0.060 ns at fast (run record
+       ``signoff-core-11``), and the chip's at its pins, +0.015 ns and
+       +0.075 ns (``signoff-chip-7``); flat timing still misses (open)
    * - S29
      - This case came from ``signoff-core-7``. The last ECO round's setup
        repair and route left 9 pins over the slew limit and one over the
@@ -441,8 +441,8 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7`` and
        repairs slew, capacitance and hold without setup repair
        (``flow/eco_hold.tcl``); a touch-up gives the drivers of the pins
        still over their limits the next size (``flow/eco_touchup.tcl``).
-     - the core's sign-off electrical check (run records ``signoff-core-8``,
-       ``signoff-core-9``)
+     - the core's sign-off electrical check, 37 of 37 (run records
+       ``signoff-core-8``, ``signoff-core-9``, ``signoff-core-11``)
    * - S30
      - This case came from an experiment on the ``route-8``
        detailed route. Hold repair in func with both corners loaded read the

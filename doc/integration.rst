@@ -401,29 +401,27 @@ the block (``signoff-core-3``) and 37.5 mW for the chip with its pads
 Known limitations
 -----------------
 
-Neither level is signed off. Every miss below stands in ``signoff/pending``
-with its figure, except where the table says otherwise.
+Both levels pass sign-off (``signoff-core-11``, ``signoff-chip-7``). The
+limitations below stand; the flat-timing one is in ``signoff/pending``.
 
 =============================================== ====================================================== ==================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ==================
-slot-metric output setup at the chip's pins,    -0.073 ns at ``sm_data[7]``, 2 of 14 endpoints; the    ``signoff-chip-6``
-slow corner                                     block meets its own budget by +0.023 ns
-block capacitance                               one capture register's output at 301.5 fF against      ``signoff-core-9``
-                                                300 fF (slow)
-flat timing                                     slot-metric setup -0.106 ns and hold -0.057 ns flat,   ``route-8``
-                                                337 port comparisons worse flat than a level alone,
-                                                one bist endpoint -0.823 ns (slow)
+slot-metric window, tightest margins            setup +0.015 ns at the chip's pins (``sm_data[2]``,    ``signoff-chip-7``,
+                                                slow), hold +0.075 ns (``sm_valid``, fast); the        ``signoff-core-11``
+                                                block's own: +0.077 ns and +0.060 ns
+flat timing                                     slot-metric setup -0.073 ns (slow) and hold -0.058 ns  ``route-8``
+                                                (fast) flat, 330 comparisons worse flat than a level
+                                                alone, one bist endpoint -0.853 ns (slow)
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
 =============================================== ====================================================== ==================
 
-Every setup, hold and clock check of the block passes in ``signoff-core-9``:
-the slot-metric bytes meet the block's budget (+0.062 ns of setup at slow,
-+0.061 ns of hold at fast), clock-pin slew is at most 127.1 ps at typical, and
-the port skews are ``ev0_clk`` 0.583 ns and ``ev1_clk`` 0.333 ns of 0.6,
-``clk_core`` in shift 0.918 ns of 1.2.
+Every setup, hold and clock check of the block passes in ``signoff-core-11``:
+clock-pin slew is at most 124.8 ps at typical, and the port skews are
+``ev0_clk`` 0.582 ns and ``ev1_clk`` 0.339 ns of 0.6, ``clk_core`` in shift
+0.925 ns of 1.2.
 
 The tables must be loaded again after BIST and after scan test.

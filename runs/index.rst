@@ -30,9 +30,10 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-6``          sign-off       -0.190    --         -0.004  --        0 (6) 995,928 (5)      ``signoff-core-6.rst``
 ``route-7``                 GDS            -0.782    -6.22      0.027   0         0 (4) --               ``route-7.rst``
 ``signoff-core-7``          sign-off       -0.069    --         0.046   --        0 (6) 983,483 (5)      ``signoff-core-7.rst``
-``route-8``                 GDS            -0.675    -5.00      0.008   0         0 (4) --               ``route-8.rst``
+``route-8``                 GDS            -0.621    -4.90      0.010   0         0 (4) --               ``route-8.rst``
 ``signoff-core-8``          sign-off       0.000     --         0.038   --        0 (6) 984,151 (5)      ``signoff-core-8.rst``
 ``signoff-core-9``          sign-off       0.000     --         0.037   --        0 (6) 984,174 (5)      ``signoff-core-9.rst``
+``signoff-core-11``         sign-off PASS  0.000     --         0.037   --        0 (6) 984,288 (5)      ``signoff-core-11.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -56,7 +57,7 @@ register paths is -0.089 ns. In ``route-7`` the flow's figures after routing rea
 its extraction, and every setup miss there is at the slot-metric outputs;
 ``signoff-core-7``'s WNS is the slot-metric output setup, and its register
 paths meet setup and hold. ``route-8``'s flow figures are those after its
-electrical round; from ``signoff-core-8`` on, every setup and hold check of the core
+second touch-up; from ``signoff-core-8`` on, every setup and hold check of the core
 meets (the slot-metric outputs by +0.023 ns of setup at slow).
 
 The chip level and the other records:
@@ -77,4 +78,5 @@ run                         what it decided                                recor
 ``signoff-chip-5``          chip sign-off on ``route-7``                   ``signoff-chip-5.rst``
 ``signoff-chip-6``          chip sign-off on ``route-8``'s electrical      ``signoff-chip-6.rst``
                             round
+``signoff-chip-7``          chip sign-off on ``route-8``, SIGNOFF PASS     ``signoff-chip-7.rst``
 =========================== ============================================== ======================

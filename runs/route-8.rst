@@ -13,8 +13,9 @@ Stages
 
 Placement ended at 23:03, the tree at 23:05, global routing at 23:16 and
 detailed routing at 23:27; the three ECO rounds of ``route-7`` ran to
-00:48, the electrical round to 01:18 and the views to 01:25. The touch-up
-ran from 02:12.
+00:48, the electrical round to 01:18 and the views to 01:25. The first
+touch-up and its views were done by 02:43, the second touch-up ran from
+03:09 to 03:30 and its views were written at 03:40.
 
 ============================== ========= ========= ========= ========= ========= ========= =========
 figure (flow's own timing)     tree      global    detailed  round 1   round 2   drivers   electrical
@@ -106,4 +107,36 @@ limits, and buffers a net whose driver has no larger size (an
 slot-metric port buffers, two ``sg13g2_sdfrbpq_1`` registers among them) and
 2 nets buffered.
 
-The second touch-up was running when this part of the record was written.
+After the second touch-up the flow read -0.621 ns of setup at slow (the
+slot-metric outputs in the two-corner session), hold +0.057 ns at slow and
++0.010 ns at fast, 0 router violations and 0 antenna nets, and its own
+electrical report held no pin over a slew or capacitance limit (two drivers
+read a fanout of 9 and 10 against 8 with their antenna diodes, which
+sign-off counts as capacitance).
+``signoff-core-11`` judged these views: SIGNOFF PASS for ``pcr_core``
+(``runs/signoff-core-11.rst``).
+
+Our own scripts
+---------------
+
+``make signoff-own`` on the views of the second touch-up: the flow,
+floorplan and scan checks, the pad map (64 pads match the board pinout; the
+swapped pinout fails with 2 differences, as it should), scan shift on the
+final netlist (8 chains, 949 to 950 flops), BIST on the final netlist
+(10,251 cycles), the four-state reset check and DC electromigration of both
+grids pass. Flat timing fails:
+
+.. code-block:: text
+
+   mode     corner setup_wns setup_tns  hold_wns  hold_tns
+   func     slow     -0.073    -0.283     0.057     0.000
+   bist     slow     -0.853    -0.853     0.057     0.000
+   func     fast      0.000     0.000    -0.058    -0.151
+   (other modes and corners met; 330 comparisons worse flat than a level
+   alone)
+
+The slot-metric bytes read -0.073 ns of setup at slow flat, against +0.023 ns
+for the core alone and +0.013 ns for the chip with the core's view on the
+same parasitics, and sm_valid's hold at fast -0.058 ns flat against +0.038 ns
+for the core alone. The bist miss is the lockup-latch path of ``route-7``
+(-0.853 ns). ``make handoff HANDOFF_RUN=route-8`` wrote both levels' views.

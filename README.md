@@ -18,44 +18,42 @@ ring `pcr_chip`.
 
 ## Targets and results
 
-The design is not signed off. On the latest routed database (`route-8`) every
-setup, hold and clock check of the core passes in every mode and corner, and
-one electrical pin is open: a capture register's output at 301.5 fF against
-300 (`runs/signoff-core-9.rst`). The chip's DRC and LVS pass; at the chip's
-pins two slot-metric bytes miss setup at slow by 0.073 ns, and `levels`
-waits for the core's PASS (`runs/signoff-chip-6.rst`, on the block before
-its touch-up). Every miss stands in `signoff/pending` with its figure and the
-attempts made on it. Release 1.0 was made earlier from `route-5`
-(`runs/release-1.0.rst`).
+Both levels pass sign-off: `signoff run` gives SIGNOFF PASS for `pcr_core`
+(29 checks, `runs/signoff-core-11.rst`) and for `pcr_chip` (30 checks, its
+`levels` check reading the core's PASS, `runs/signoff-chip-7.rst`), on the
+`route-8` database. Our own flat-timing check of both levels together still
+fails (below), and that miss stands in `signoff/pending`. Release 1.0 was made
+earlier from `route-5` (`runs/release-1.0.rst`); no release run has been made
+from `route-8` yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-9` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-9`, `route-8` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.062 ns of setup (`sm_data[6]`) | `signoff-core-9` |
-| hold at every corner | no negative slack | met: +0.037 ns (fast), slot-metric outputs +0.061 ns | `signoff-core-9` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup -0.073 ns at `sm_data[7]` (slow, 2 of 14); hold +0.073 ns | `signoff-chip-6` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 127.1 ps at most; port skews met (`ev0_clk` 0.583 ns, `ev1_clk` 0.333 ns, `clk_core` in shift 0.918 ns of 1.2) | `signoff-core-9` |
-| slew, capacitance, fanout | the Liberty limits | 1 pin over capacitance (301.5 fF against 300); slew and fanout met | `signoff-core-9` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-9` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-9`, `route-8` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-11` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-11`, `route-8` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.077 ns (`sm_data[7]`) | `signoff-core-11` |
+| hold at every corner | no negative slack | met: +0.037 ns (fast), slot-metric outputs +0.060 ns | `signoff-core-11` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.015 ns at `sm_data[2]` (slow), hold +0.075 ns at `sm_valid` (fast) | `signoff-chip-7` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 124.8 ps at most; port skews met (`ev0_clk` 0.582 ns, `ev1_clk` 0.339 ns, `clk_core` in shift 0.925 ns of 1.2) | `signoff-core-11` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-11`, `signoff-chip-7` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-11` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-11`, `route-8` |
 | scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-8` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-8`, `signoff-core-9` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-9` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-6` |
-| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-9`, `signoff-chip-6` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.094%, chip 0.640% | `signoff-core-9`, `signoff-chip-6` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-8`, `signoff-core-11` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-11` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-7` |
+| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-11`, `signoff-chip-7` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-11`, `signoff-chip-7` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-8` (`make em`) |
-| sign-off | SIGNOFF PASS at both levels | `pcr_core`: every check passes but `electrical` (1 pin); `pcr_chip`: slack and levels open | `signoff-core-9`, `signoff-chip-6` |
+| flat timing of both levels (our own check) | no miss, the event ports within 0.16 ns of a level alone | fails: slot-metric -0.073 ns setup (slow) and -0.058 ns hold (fast) flat, bist -0.853 ns at a lockup latch's path | `route-8` (`make flat-timing`) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `pcr_core` and for `pcr_chip` | `signoff-core-11`, `signoff-chip-7` |
 
 Figures come from `make final` in an empty build folder at commit a5b8b98
 up to the driver round (the same figures as `route-7`), then the electrical
-round of commit f86a8d2 and the touch-up of cd45f57 (run `route-8`,
+round of commit f86a8d2 and the touch-up of f7ac115 (run `route-8`,
 `runs/route-8.rst`), `make chip-final`, `make signoff-core`,
-`make signoff-chip` and `make signoff-own` on those databases. The chip's
-sign-off (`signoff-chip-6`) and its figures are on the block before the
-touch-up, which changed two cells of the block. `make ci` (the test command)
-passed on a clean clone of commit cd45f57 in 7 min 47 s.
+`make signoff-chip`, `make signoff-own` and `make handoff` on that database.
+`make ci` (the test command) passed on clean clones of commits f7ac115
+(8 min 50 s) and cd45f57 (7 min 47 s).
 
 ## Status
 
@@ -81,41 +79,39 @@ Closed:
   trace the same path (`runs/window-1.rst`).
 - Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
   every untouched net's global route, three ECO rounds that repair every mode
-  after routing, and a block GDS filled from its own routing.
+  after routing, an electrical round and a touch-up, and a block GDS filled
+  from its own routing.
 - `make signoff` and `make handoff` from a clean checkout, with the hand-off
   views of both levels and a manifest (`route-5` ran `make signoff` in a
-  clean clone; `route-6` and `route-7` ran the same stages one by one, and
-  `make handoff` on them).
+  clean clone; `route-6`, `route-7` and `route-8` ran the same stages one by
+  one, `route-8` from an empty build folder, and `make handoff` on them).
 - Own checks, each seen to fail on a bad input. On `route-8` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
   check, the pad map and DC electromigration of both grids. Flat timing
   fails (below).
-- Timing of the core: every setup and hold check passes in every mode and
-  corner, the slot-metric window included (`signoff-core-8`,
-  `signoff-core-9`); clock-pin slew and every port skew pass. The last ECO
-  stages split tree nets with slow far registers, buffer the lag line's early
-  tap and size up the bytes' test-mode gates, repair slew, capacitance and
-  hold without setup repair, and size up the drivers of the last pins over
-  their limits (`runs/route-8.rst`).
+- `pcr_core` signed off: SIGNOFF PASS, 29 checks passed (`signoff-core-11`).
+  The last ECO stages split tree nets with slow far registers, buffer the
+  lag line's early tap and size up the bytes' test-mode gates, repair slew,
+  capacitance and hold without setup repair, and size up the drivers of the
+  pins within 5% of their limits (`runs/route-8.rst`).
 - The chip's DRC and LVS: 0 markers and 25 of 25, the block a black box
-  checked in its own run (`signoff-chip-6`). The 512 markers of
-  `signoff-chip-5` came from a block GDS written again after its sign-off;
-  GDS is now written without timestamps.
+  checked in its own run (`signoff-chip-6`, `signoff-chip-7`). The 512
+  markers of `signoff-chip-5` came from a block GDS written again after its
+  sign-off; GDS is now written without timestamps.
+- `pcr_chip` signed off: SIGNOFF PASS, 30 checks passed (`signoff-chip-7`);
+  the slot-metric window at the chip's pins meets with +0.015 ns of setup at
+  slow and +0.075 ns of hold at fast.
 
 Open (each in `signoff/pending`):
 
-- Electrical in the core: one capture register's output at 301.5 fF against
-  300 at slow, pushed over by the touch-up's route (`signoff-core-9`).
-- Slot-metric setup at the chip's pins: -0.073 ns at slow (`sm_data[7]`, 2 of
-  14), where the core meets its own budget by 0.023 ns (`signoff-chip-6`);
-  `levels` waits for the core's PASS.
-- Flat timing: slot-metric setup -0.106 ns and hold -0.057 ns flat, 337 port
-  comparisons worse flat than a level alone (the event ports by 0.05 to
-  0.10 ns at slow), and in bist -0.823 ns from a lockup latch to the next
-  chain flop's scan input, which opens on `clk_core`'s falling edge that the
-  input pad passes 1.07 ns late; that path carries data only in shift, where
-  it meets.
+- Flat timing (our own check): slot-metric setup -0.073 ns at slow and
+  `sm_valid`'s hold -0.058 ns at fast flat, where each level alone meets
+  them; 330 comparisons worse flat than a level alone (the event ports by
+  0.05 to 0.10 ns at slow against the core alone); and in bist -0.853 ns
+  from a lockup latch to the next chain flop's scan input, which opens on
+  `clk_core`'s falling edge that the input pad passes 1.07 ns late; that path
+  carries data only in shift, where it meets.
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
