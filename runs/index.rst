@@ -79,4 +79,6 @@ run                         what it decided                                recor
 ``signoff-chip-6``          chip sign-off on ``route-8``'s electrical      ``signoff-chip-6.rst``
                             round
 ``signoff-chip-7``          chip sign-off on ``route-8``, SIGNOFF PASS     ``signoff-chip-7.rst``
+``release-1.1``             release 1.1 from ``route-8``, both levels      ``release-1.1.rst``
+                            SIGNOFF PASS with ``--release``
 =========================== ============================================== ======================

@@ -22,9 +22,9 @@ Both levels pass sign-off: `signoff run` gives SIGNOFF PASS for `pcr_core`
 (29 checks, `runs/signoff-core-11.rst`) and for `pcr_chip` (30 checks, its
 `levels` check reading the core's PASS, `runs/signoff-chip-7.rst`), on the
 `route-8` database. Our own flat-timing check of both levels together still
-fails (below), and that miss stands in `signoff/pending`. Release 1.0 was made
-earlier from `route-5` (`runs/release-1.0.rst`); no release run has been made
-from `route-8` yet.
+fails (below), and that miss stands in `signoff/pending`. Release 1.1 is made
+from `route-8`: `signoff run --release` passes at both levels
+(`runs/release-1.1.rst`). Release 1.0, from `route-5`, was not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ from `route-8` yet.
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-11`, `signoff-chip-7` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-8` (`make em`) |
 | flat timing of both levels (our own check) | no miss, the event ports within 0.16 ns of a level alone | fails: slot-metric -0.073 ns setup (slow) and -0.058 ns hold (fast) flat, bist -0.853 ns at a lockup latch's path | `route-8` (`make flat-timing`) |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `pcr_core` and for `pcr_chip` | `signoff-core-11`, `signoff-chip-7` |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `pcr_core` and for `pcr_chip`, with `--release` too | `signoff-core-11`, `signoff-chip-7`, `release-1.1` |
 
 Figures come from `make final` in an empty build folder at commit a5b8b98
 up to the driver round (the same figures as `route-7`), then the electrical
