@@ -179,21 +179,20 @@ outputs                                  strobed with 10 ns of output delay, tha
 deselected clocks                        held at 0
 ======================================== =============================================
 
-Flat timing of both levels on ``route-6`` gives the margins at the pins in
-both modes. The scan inputs meet their budget with 7.694 ns of setup (slow)
-and 0.129 ns of hold (fast). Every chain now ends on a rising-edge flop, and
-the scan outputs and ``sm_valid`` meet the strobe at 30 ns with 0.605 ns to
+Flat timing of both levels on ``route-8`` gives the margins at the pins in
+both modes. The scan inputs meet their budget with 7.633 ns of setup (slow)
+and 0.094 ns of hold (fast). Every chain now ends on a rising-edge flop, and
+the scan outputs and ``sm_valid`` meet the strobe at 30 ns with 0.730 ns to
 spare at the slow corner (on ``route-4``, chains 0 and 7 ended on
 falling-edge flops and missed it by up to 1.935 ns). The shift simulation
 checks each bit at 38 ns.
 
-Inside the block the test clock's port registers lie within 1.204 ns of
-their mean arrival at the slow corner, against 1.2 ns: the earliest,
-``u_spi_regs/u_slave/bit_count_q[3]``, and eight more are over
-(``signoff-core-6``). One chain link in the port-1 FIFO misses hold by
-0.004 ns at the slow corner in shift (``g_entry[8].data_q[11]`` to
-``g_entry[9].data_q[6]``, ``signoff-core-6``). Such a link can lose its bit on
-silicon, and the shift simulation, which has no timing, cannot show it.
+Inside the block the test clock's port registers lie within 0.925 ns of
+their mean arrival at the slow corner in shift, against 1.2 ns, and every
+chain link meets setup and hold in shift and capture at every corner
+(``signoff-core-11``; in ``signoff-core-6`` the registers had been 1.204 ns
+apart and one port-1 FIFO link had missed hold by 0.004 ns). The shift
+simulation has no timing, so hold on a link is shown by sign-off alone.
 
 Shift simulation on the final netlist
 -------------------------------------
