@@ -52,8 +52,9 @@ up to the driver round (the same figures as `route-7`), then the electrical
 round of commit f86a8d2 and the touch-up of f7ac115 (run `route-8`,
 `runs/route-8.rst`), `make chip-final`, `make signoff-core`,
 `make signoff-chip`, `make signoff-own` and `make handoff` on that database.
-`make ci` (the test command) passed on clean clones of commits 3918a8b
-(8 min 27 s), f7ac115 (8 min 50 s) and cd45f57 (7 min 47 s).
+`make ci` (the test command) passed on clean clones of commits b226d3a
+(9 min 21 s), 3918a8b (8 min 27 s), f7ac115 (8 min 50 s) and cd45f57
+(7 min 47 s); the commits after b226d3a change documents only.
 
 ## Status
 
