@@ -482,6 +482,18 @@ if {[catch {
   fail "$step $mode $corner: $error"
 }
 
+# SCAN DATA WITH THE ENABLE HELD LOW
+# A scan flop's next state is SCE ? SCD : D, but the library checks setup and hold on SCD without a condition.
+# Where the mode's case analysis holds SCE at 0, SCD carries nothing into the flop, so its checks are left out.
+# In bist that is each lockup latch's path to the next chain flop, which the clk_core pad's slow fall shortens.
+set idle_scan {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
+  set name [get_full_name $cell]
+  if {[sta::pin_sim_logic_value [get_pins $name/SCE]] eq "0"} { lappend idle_scan [get_pins $name/SCD] }
+}
+puts "scan data pins with SCE held at 0: [llength $idle_scan]"
+if {[llength $idle_scan]} { set_false_path -to $idle_scan }
+
 set lines {}
 lappend lines "unannotated [unannotated]"
 lappend lines "unread [llength $unread] [lindex $unread 0]"
