@@ -2,13 +2,15 @@ Bunting-PCR integration
 =======================
 
 ``pcr_chip`` is the pad ring around the hardened partition ``pcr_core``. Its
-die is 3442 x 1513.8 um with 64 pads, 44 for signals and 20 for supplies, at
-80 um pitch. The block is 2720 x 793.8 um and stands unrotated with its lower
-left corner at (361, 360) um, 40 um inside the pads, which leaves room for the
-core ring. A 70 um bond pad sits on each pad, and the GDS adds the seal ring
-and fill. These notes are for the board designer and for anyone who places
-``pcr_core`` in a pad ring again. Layout figures are those of the chip of
-``route-4``, whose sign-off run is ``signoff-chip-2``.
+die is 3442 x 1510.0 um with 64 pads, 44 for signals and 20 for supplies, at
+80 um pitch. The block is 2720 x 790.0 um (209 rows) and stands unrotated
+with its lower left corner at (361, 360) um, 40 um inside the pads, which
+leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
+adds the seal ring and fill. These notes are for the board designer and for
+anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
+of ``route-8`` and of the chip built around its block. The sign-off runs of
+that layout are ``signoff-core-11`` for the block and ``signoff-chip-7`` for
+the chip.
 
 Pad map
 -------
@@ -57,35 +59,35 @@ south 1   ``ev0_data[0]`` ``sg13g2_IOPadIn``         360, 105
       33  ``sm_data[6]``  ``sg13g2_IOPadOut16mA``    2922, 105
       34  ``sm_data[7]``  ``sg13g2_IOPadOut16mA``    3002, 105
       35  ``IOVSS``       ``sg13g2_IOPadIOVss``      3082, 105
-north 1   ``VDD``         ``sg13g2_IOPadVdd``        1000, 1408
-      2   ``VSS``         ``sg13g2_IOPadVss``        1080, 1408
-      3   ``spi_cs_n``    ``sg13g2_IOPadIn``         1160, 1408
-      4   ``spi_sclk``    ``sg13g2_IOPadIn``         1240, 1408
-      5   ``spi_mosi``    ``sg13g2_IOPadIn``         1320, 1408
-      6   ``spi_miso``    ``sg13g2_IOPadTriOut16mA`` 1400, 1408
-      7   ``IOVDD``       ``sg13g2_IOPadIOVdd``      1480, 1408
-      8   ``test_mode``   ``sg13g2_IOPadIn``         1561, 1408
-      9   ``VSS``         ``sg13g2_IOPadVss``        1641, 1408
-      10  ``clk_core``    ``sg13g2_IOPadIn``         1721, 1408
-      11  ``VDD``         ``sg13g2_IOPadVdd``        1801, 1408
-      12  ``scan_en``     ``sg13g2_IOPadIn``         1881, 1408
-      13  ``IOVSS``       ``sg13g2_IOPadIOVss``      1961, 1408
-      14  ``bist_mode``   ``sg13g2_IOPadIn``         2041, 1408
-      15  ``bist_pass``   ``sg13g2_IOPadOut16mA``    2121, 1408
-      16  ``bist_fail``   ``sg13g2_IOPadOut16mA``    2201, 1408
-      17  ``lock_slot``   ``sg13g2_IOPadOut16mA``    2281, 1408
-      18  ``lock_sym``    ``sg13g2_IOPadOut16mA``    2361, 1408
-      19  ``rst_n``       ``sg13g2_IOPadIn``         2441, 1408
-west  1   ``VSS``         ``sg13g2_IOPadVss``        105, 595
-      2   ``VDD``         ``sg13g2_IOPadVdd``        105, 675
-      3   ``IOVDD``       ``sg13g2_IOPadIOVdd``      105, 756
-      4   ``IOVSS``       ``sg13g2_IOPadIOVss``      105, 837
-      5   ``VDD``         ``sg13g2_IOPadVdd``        105, 917
-east  1   ``VSS``         ``sg13g2_IOPadVss``        3337, 596
-      2   ``VDD``         ``sg13g2_IOPadVdd``        3337, 676
-      3   ``IOVSS``       ``sg13g2_IOPadIOVss``      3337, 756
-      4   ``IOVDD``       ``sg13g2_IOPadIOVdd``      3337, 836
-      5   ``VSS``         ``sg13g2_IOPadVss``        3337, 917
+north 1   ``VDD``         ``sg13g2_IOPadVdd``        1000, 1405
+      2   ``VSS``         ``sg13g2_IOPadVss``        1080, 1405
+      3   ``spi_cs_n``    ``sg13g2_IOPadIn``         1160, 1405
+      4   ``spi_sclk``    ``sg13g2_IOPadIn``         1240, 1405
+      5   ``spi_mosi``    ``sg13g2_IOPadIn``         1320, 1405
+      6   ``spi_miso``    ``sg13g2_IOPadTriOut16mA`` 1400, 1405
+      7   ``IOVDD``       ``sg13g2_IOPadIOVdd``      1480, 1405
+      8   ``test_mode``   ``sg13g2_IOPadIn``         1561, 1405
+      9   ``VSS``         ``sg13g2_IOPadVss``        1641, 1405
+      10  ``clk_core``    ``sg13g2_IOPadIn``         1721, 1405
+      11  ``VDD``         ``sg13g2_IOPadVdd``        1801, 1405
+      12  ``scan_en``     ``sg13g2_IOPadIn``         1881, 1405
+      13  ``IOVSS``       ``sg13g2_IOPadIOVss``      1961, 1405
+      14  ``bist_mode``   ``sg13g2_IOPadIn``         2041, 1405
+      15  ``bist_pass``   ``sg13g2_IOPadOut16mA``    2121, 1405
+      16  ``bist_fail``   ``sg13g2_IOPadOut16mA``    2201, 1405
+      17  ``lock_slot``   ``sg13g2_IOPadOut16mA``    2281, 1405
+      18  ``lock_sym``    ``sg13g2_IOPadOut16mA``    2361, 1405
+      19  ``rst_n``       ``sg13g2_IOPadIn``         2441, 1405
+west  1   ``VSS``         ``sg13g2_IOPadVss``        105, 594
+      2   ``VDD``         ``sg13g2_IOPadVdd``        105, 674
+      3   ``IOVDD``       ``sg13g2_IOPadIOVdd``      105, 755
+      4   ``IOVSS``       ``sg13g2_IOPadIOVss``      105, 836
+      5   ``VDD``         ``sg13g2_IOPadVdd``        105, 916
+east  1   ``VSS``         ``sg13g2_IOPadVss``        3337, 594
+      2   ``VDD``         ``sg13g2_IOPadVdd``        3337, 674
+      3   ``IOVSS``       ``sg13g2_IOPadIOVss``      3337, 754
+      4   ``IOVDD``       ``sg13g2_IOPadIOVdd``      3337, 834
+      5   ``VSS``         ``sg13g2_IOPadVss``        3337, 915
 ===== === =============== ========================== ====================
 
 The kit's rules need a 1 um I/O filler after every ``IOVDD`` pad in a row and
@@ -101,7 +103,7 @@ the board's pinout (``tests/cases/board_pinout.txt``, one line an edge). Any
 difference in count or name fails the check. Without a placed chip the script
 takes the pads from the RTL in the order of ``flow/chip_padmap.tcl``. The same
 target then runs the pinout with ``sm_clk`` and ``sm_valid`` swapped, which
-must fail with ``PADMAP FAIL``, as it did on ``route-4``.
+must fail with ``PADMAP FAIL``, as it did on ``route-8``.
 
 .. code-block:: text
 
@@ -183,18 +185,17 @@ section Resets). The board keeps this order:
 5. Load both calibration tables and the registers over SPI. The tables hold
    no valid data after power-up, after BIST or after scan test.
 
-The block's SDC bounds ``rst_n`` to every synchronizer at one core cycle. At
-the slow corner it reaches both stages of the two reset synchronizers of
-port 1's FIFO up to 1.29 ns beyond that bound (``signoff-core-3``), through
-the gates that combine the port's and the core's reset sources. The record of
-that run does not discuss it.
+The block's SDC bounds ``rst_n`` to every synchronizer at one core cycle.
+Every synchronizer meets that bound in ``signoff-core-11``, with at least
+3.54 ns to spare at the slow corner (``u_clock_reset/u_sm_reset_first``).
 
 Interface timing at the pins
 ----------------------------
 
 Each interface is timed at the chip's pins by the chip's SDC of the mode,
-with 1.0 ns board edges, 10 pF on every output, the 5% derate and 0.3 ns
-(setup) and 0.05 ns (hold) of clock uncertainty.
+with 1.0 ns board edges, 10 pF on the slot-metric and status outputs, 6 pF on
+``spi_miso``, the 5% derate and 0.3 ns (setup) and 0.05 ns (hold) of clock
+uncertainty.
 
 ================== ====================================== ====================================================== ================================
 interface          pins                                   timing at the pins                                     source
@@ -205,8 +206,8 @@ slot-metric port   ``sm_valid``, ``sm_data[7:0]``         change 1.0 to 6.0 ns a
 SPI inputs         ``spi_mosi``, ``spi_cs_n``             change 0 to 35 ns after the falling edge of            ``func``, ``bist``: SPI
                                                           ``spi_sclk``
 SPI output         ``spi_miso``                           valid 35 ns before the rising edge of ``spi_sclk``,    ``func``, ``bist``: SPI
-                                                          held to it; the enable from ``spi_cs_n`` has two
-                                                          cycles
+                                                          held to it, and the enable from ``spi_cs_n`` has
+                                                          two cycles
 straps, reset      ``rst_n``, ``bist_mode``               within 10 ns of the pin, no hold                       ``func``, ``bist``: ASYNCHRONOUS
                                                                                                                  INPUTS
 status outputs     ``lock_slot``, ``lock_sym``,           levels, within 20 ns                                   ``func``, ``bist``: STATUS
@@ -221,23 +222,29 @@ tester outputs     every output                           strobed 10 ns before t
 
 The source names the modes and the section of ``constraints/pcr_chip/MODE.sdc``.
 The measured margins at the pins come from flat timing of both levels on
-``route-4`` and from the chip's sign-off.
+``route-8`` (``make flat-timing``) and from the chip's sign-off.
 
-================== ============ ============ ============ ============ ==========================
-interface          setup, slow  hold, slow   setup, fast  hold, fast   run
-================== ============ ============ ============ ============ ==========================
-``ev0`` port       1.380        0.686        3.268        0.358        ``route-4``, flat
-``ev1`` port       0.494        0.651        2.901        0.359        ``route-4``, flat
-slot-metric port   -0.368       -2.073       2.714        -2.122       ``route-4``, flat
-slot-metric port   -0.290       -1.566       passes       -1.904       ``signoff-chip-2``
-scan inputs        7.807        0.668        9.002        0.117        ``route-4``, flat
-scan outputs       -1.935       7.525        4.318        3.007        ``route-4``, flat
-================== ============ ============ ============ ============ ==========================
+====================== ============ ============ ============ ============ ==========================
+interface              setup, slow  hold, slow   setup, fast  hold, fast   run
+====================== ============ ============ ============ ============ ==========================
+``ev0`` port           1.775        0.427        3.271        0.423        ``route-8``, flat
+``ev1`` port           1.585        0.619        3.368        0.461        ``route-8``, flat
+slot-metric port       -0.073       1.459        2.865        -0.058       ``route-8``, flat
+slot-metric port       0.015        1.663        2.930        0.075        ``signoff-chip-7``
+scan inputs            7.786        0.123        8.799        0.094        ``route-8``, flat
+other event inputs     7.633        0.244        8.906        0.161        ``route-8``, flat
+scan outputs           19.520       7.161        25.348       2.768        ``route-8``, flat
+``sm_valid`` in test   0.730        6.221        5.508        2.352        ``route-8``, flat
+====================== ============ ============ ============ ============ ==========================
 
-All figures are worst slacks in ns. The SPI, strap and status paths pass in
-every mode of ``signoff-chip-2``. The scan-output row and the strobe that the
-tester needs are explained in *Bunting-PCR scan test*, section Shift and
-capture.
+All figures are worst slacks in ns. The first four rows are ``func``, and the
+others are the worse of ``shift`` and ``capture``, which agree within 1 ps.
+The scan inputs are ``ev0_data[7:0]``, the other event inputs ``ev0_valid``,
+``ev1_valid`` and ``ev1_data[7:0]``, and the scan outputs ``sm_data[7:0]``.
+``sm_valid`` is not a scan output, but the chip's test SDCs time it against
+the same strobe. The SPI, strap and status paths pass in every mode of
+``signoff-chip-7``. The strobe that the tester needs is explained in
+*Bunting-PCR scan test*, section Shift and capture.
 
 Forwarded-clock window
 ----------------------
@@ -245,48 +252,99 @@ Forwarded-clock window
 The specification fixes the slot-metric window at the pins. Each byte
 changes 1.0 to 6.0 ns after the ``sm_clk`` edge that launches it, so a
 receiver takes it at the next edge with 4.0 ns of setup and 1.0 ns of hold.
-``sm_clk`` leaves the block through a mux of the same cell as the data selects
-(``u_metric_tx/u_ddr_out/u_clock_mux``) and the same output pad type as the
-data, so both see matched delays. What sets the lag of the data behind the
-clock is the lag line of ``flow/sm_lag.tcl``. Four ``sg13g2_dlygate4sd3_1``
-cells delay the clock of the launch registers and of the data selects behind
-the clock that drives the forwarded clock's mux.
+``sm_clk`` leaves the block through a mux of the same cell as the data
+selects (``sg13g2_mux2_2``, ``u_metric_tx/u_ddr_out/u_clock_mux``) and through
+the same output pad type as the data (``sg13g2_IOPadOut16mA``).
 
-Because the ``sm_refclk`` pad shortens the low phase, one lag for both edges
-must lie in 1.66 to 4.43 ns at the slow corner and 1.54 to 4.94 ns at the fast
-corner (*Bunting-PCR specification*, section Port budgets of pcr_core). At the
-block's pins this is the budget of -1.663 to 5.566 ns in the block's ``func``
-SDC, measured through the placed pad ring (``pad-timing-1``). Four delay
-cells give 2.3 to 4.4 ns at slow but only about 1.0 ns at fast, because a
-delay line varies 2.3 times between corners against a window that allows
-about 2.4. The window is therefore missed at both ends.
+The ``sm_refclk`` input pad falls about 1.1 ns later than it rises, so the
+block's low phase is that much shorter, and the output pads rise and fall
+0.25 to 0.45 ns apart. The lag of a byte behind its ``sm_clk`` edge at the
+block's pins must therefore lie in a window of its own for each launching
+edge, data edge and corner. The block's ``func`` SDC carries these windows as
+output delays. The columns below name the edge that launches the byte and the
+data edge (lag in ns, with the 5% derate and before uncertainty,
+``window-1``).
+
+=========== ============== ============== ============== ==============
+corner      rising edge,   rising edge,   falling edge,  falling edge,
+            data rise      data fall      data rise      data fall
+=========== ============== ============== ============== ==============
+slow        1.444 to 6.374 1.684 to 6.651 1.167 to 4.386 1.407 to 4.663
+typical     1.271 to 6.322 1.604 to 6.697 0.895 to 4.705 1.229 to 5.080
+fast        1.189 to 6.314 1.513 to 6.675 0.829 to 4.897 1.152 to 5.257
+=========== ============== ============== ============== ==============
+
+No single delay meets both edges at every corner, because a delay line
+varies 2.3 to 2.7 times between the corners (``route-8``). The lag line of
+``flow/sm_lag.tcl`` is therefore a chain of six ``sg13g2_dlygate4sd3_1``
+cells behind the clock that drives the forwarded clock's mux, with two taps.
+Each data select is driven by an AND gate (``sg13g2_and2_2``) of an early tap
+after four stages and a late tap after six, so it rises with the late tap and
+falls with the early one. A byte launched on the rising edge of ``sm_refclk``
+leaves when its select rises, on the late tap, and a byte launched on the
+falling edge leaves when its select falls, on the early tap. The
+falling-edge launch registers are clocked from the early tap and change only
+once their half has left the pins. The rising-edge ones are clocked after
+five stages and change just before their select moves. ``sm_valid`` takes
+the same taps, but each of its three drivers (its select and both launch
+registers' clocks) takes its tap through a mux on ``test_mode`` and an
+``sg13g2_dlygate4sd1_1``, so that it follows the tree's clock in test mode.
+The block's SDC declares false the AND gates' blocked transitions and each
+launch register's setup to the next ``sm_clk`` edge.
+
+The last ECO stage of ``route-8`` (``flow/eco_metric.tcl``) gives the early
+tap an ``sg13g2_buf_4``, which drives its seven loads, and takes the eight
+test-mode gates between the data muxes and the scan-out muxes from
+``sg13g2_nor2b_1`` to ``sg13g2_nor2b_2``. Both cut more delay at slow than at
+fast, which widens the window at both ends. On the flow's own extraction the
+falling-edge bytes moved from -0.139 to -0.031 ns of setup at slow and from
++0.077 to +0.035 ns of hold at fast (``route-8``).
 
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================
-``pcr_core`` at its pins  -0.048        0.751         -0.678        ``signoff-core-3``
-``pcr_chip`` at its pins  -0.290        -1.566        -1.904        ``signoff-chip-2``
-both levels flat          -0.368        -2.073        -2.122        ``route-4``
+``pcr_core`` at its pins  0.077         1.627         0.060         ``signoff-core-11``
+``pcr_chip`` at its pins  0.015         1.663         0.075         ``signoff-chip-7``
+both levels flat          -0.073        1.459         -0.058        ``route-8``, flat
 ========================= ============= ============= ============= ====================
 
-With the 0.05 ns of hold uncertainty, the flat run's next byte starts to
-change 1.0 to 1.1 ns before the edge at which the receiver takes the present
-one, at both corners. By these figures a receiver built to the
-specification's window misses hold at every corner. How the flat run and the
-block's own run trace ``sm_clk`` differs, and *Bunting-PCR verification*,
-section Flat timing and electromigration, compares them. A lag from a clocked
-source, or a change of the window, is the fix that remains.
+All figures are worst slacks in ns. Setup binds at ``sm_data[7]`` in the
+block and at ``sm_data[2]`` at the chip's pins and flat. Hold at fast binds at
+``sm_valid`` at every level.
+
+Both flat misses are on bytes launched on the falling edge of ``sm_refclk``,
+by a reading of each edge in ``func`` sessions of ``scripts/flat_timing.tcl``
+(``route-8``, flat). Setup at slow misses by 0.073 ns with the data rising
+(``sm_data[2]``), and hold at fast by 0.058 ns with the data falling
+(``sm_valid``). The bytes launched on the rising edge keep at least 0.648 ns
+of setup at slow and 0.138 ns of hold at fast.
+
+The flat run takes the slot-metric path from the ``sm_refclk`` source
+through the input pad, the clock mux and two tree buffers, which both the
+byte and ``sm_clk`` pass. Because that path is timed as data from the clock
+source, the 5% derate on those shared cells gets no clock-reconvergence
+credit. At fast hold, where byte and clock share the falling edge, that is
+0.141 ns (input pad 0.096 ns, clock mux 0.025 ns, tree buffers 0.020 ns).
+With the derate taken off the four shared cells, the flat run reads
++0.068 ns of hold at fast and +0.074 ns of setup at slow (``route-8``, flat).
+Setup pairs a falling launch with a rising capture, which a strict reading
+gives no such credit, though the chip with the block's view takes 0.021 ns of
+it at the pad. The flat figures as run are the ones that stand, and the miss is
+listed in ``signoff/pending``. *Bunting-PCR verification*,
+section Flat timing and electromigration, describes the comparison of the
+flat run with each level alone.
 
 Placing pcr_core again
 ----------------------
 
 The block's abstract is ``pcr_core.lef`` from its final views:
 
-- outline 2720 x 793.8 um in ``route-4``, class BLOCK, no rotation in
-  ``pcr_chip``,
-- 45 signal pins on Metal2, 0.3 x 1.0 um, on the south and north edges, each
-  within 3.6 um in x of its pad's bond pad centre (``spi_miso`` and
-  ``spi_miso_oe`` stand side by side under the ``spi_miso`` pad),
+- outline 2720 x 790.0 um (209 rows) in ``route-8``, class BLOCK, no rotation
+  in ``pcr_chip``,
+- 45 signal pins (29 inputs, 16 outputs) on Metal2, 0.3 x 1.0 um, on the
+  south and north edges, each within 3.6 um in x of its pad's bond pad centre
+  (``spi_miso`` and ``spi_miso_oe`` stand side by side under the
+  ``spi_miso`` pad),
 - ``VDD`` and ``VSS`` pins on the TopMetal1 straps of the block's grid, 36
   of each net, 4.0 um wide at 75.6 um pitch and running south to north, two
   shorter and narrower ``VDD`` pieces near the north edge, and the ends of the
@@ -309,26 +367,37 @@ Whoever places the block again keeps these rules of the present chip:
   and two north of the block hold its pin cells.
 - The abstract carries no antenna areas, so a diode (``sg13g2_antennanp``)
   sits in the strip row by each of the 29 block inputs, and one by each of the
-  16 pad inputs that the block drives.
-- ``test_mode`` loads the block with 0.68 pF, so it passes an
-  ``sg13g2_buf_8`` in the strip row. ``spi_cs_n`` passes an
-  ``sg13g2_dlygate4sd3_1``, without which its falling-edge capture misses hold
-  by 0.47 ns at the slow corner.
-- The block's outputs have no buffer of their own (13 ports, below) and its
-  SDC assumes 50 fF on each, so the wires to the pads stay short.
-- The chip's fill cannot bring Metal2 to 25% over the block in every 800 um
-  window, because the block's routing leaves too little legal room. The block
-  carries no fill of its own.
+  16 pad inputs that the block drives (45 in all).
+- ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
+  passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
+  capture, which ``signoff-chip-7`` meets by 0.758 ns at slow and 0.144 ns at
+  fast (``flow/chip_route.tcl`` places both).
+- Every output of the block has a port buffer of its own (16 ports), an
+  ``sg13g2_buf_4`` on the status outputs, ``spi_miso`` and ``spi_miso_oe``,
+  an ``sg13g2_buf_8`` on ``sm_clk``, ``sm_valid`` and ``sm_data[5:0]``, and an
+  ``sg13g2_buf_16`` on ``sm_data[7:6]``. The block's SDC assumes 50 fF on
+  each output, so the wires to the pads stay short.
+- The block's GDS carries its own fill, which ``flow/core_fill.py`` draws on
+  Metal1 to Metal5 from the block's routing. The chip's DRC in
+  ``signoff-chip-7`` runs the kit's density rules and finds no marker, and
+  Metal2 covers 46.9% of the chip.
 
 The IR budget is 3% of each rail. The block's share is 2.0%, and its own
-sign-off reads 0.089% with ideal sources on its TopMetal1 pins
-(``signoff-core-3``). The chip's share is 1.0%, and the chip's sign-off reads
-0.62% of ``VDD``, feeding each supply at its five bond pads and drawing the
-block as a 30.5 mW macro (``signoff-chip-2``). That figure is the block's
-power of ``signoff-core-1``, and ``signoff-core-3`` reads 31.5 mW. Both grids
-pass DC electromigration (``route-4``), the chip's worst at 0.082 of the
-limit on TopMetal2. The block's TopMetal1 straps carry up to 6.44 mA in the
-chip's run, and the chip's check leaves them out as the block's own pins.
+sign-off feeds it from ideal sources on its TopMetal1 pins. The chip's share
+is 1.0%, and the chip's sign-off feeds each supply at its five bond pads and
+draws the block as a 31.5 mW macro, the block's power in ``signoff-core-3``.
+Power figures are estimates from the ``workload`` run's activity.
+
+============ ============== ========== ====================
+level        IR drop        power      run
+============ ============== ========== ====================
+``pcr_core`` 0.095%         32.11 mW   ``signoff-core-11``
+``pcr_chip`` 0.640% (VDD)   38.43 mW   ``signoff-chip-7``
+============ ============== ========== ====================
+
+The chip's power includes its pads and the block at 31.5 mW. Both grids pass
+DC electromigration (``route-8``). The chip's check leaves out the block's
+TopMetal1 straps as the block's own pins.
 
 Hand-off views
 --------------
@@ -336,15 +405,18 @@ Hand-off views
 ``make handoff`` copies the views of both levels into ``build/handoff/``, one
 folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
-both levels' views are written, and the run is named on its command line
-(``make signoff HANDOFF_RUN=route-5``). A view written again after the
-hand-off shows in the manifest as a differing checksum.
+both levels' views are written, and the run is named on the command line of
+either target. The views of ``route-8`` were handed off with ``make handoff
+HANDOFF_RUN=route-8`` before the run's records were committed, so their
+manifest names commit f7ac115 "with uncommitted changes" (``release-1.1``).
+A view written again after the hand-off shows in the manifest as a differing
+checksum.
 
 ================================ ================================================== ==============================
 file                             what it is                                         kind
 ================================ ================================================== ==============================
-``pcr_core/pcr_core.gds``        the block's layout with the kit's cells and        full layout, no fill
-                                 SRAMs
+``pcr_core/pcr_core.gds``        the block's layout with the kit's cells and        full layout with fill
+                                 SRAMs, filled by ``flow/core_fill.py``
 ``pcr_core/pcr_core.lef``        abstract, obstruction over the whole block         abstract
 ``pcr_core/pcr_core_slow.lib``,  timing models written from the ``func`` SDC and    abstract of ``func`` only
 ``_typ.lib``, ``_fast.lib``      the block's SPEF of the same corner, one corner a
@@ -377,51 +449,50 @@ What a user of these views should know:
 
 - The block's Liberty views are extracted models of ``func`` alone, with no
   arcs of ``bist``, ``shift`` or ``capture``. In ``func`` the chip reads
-  through them up to 0.51 ns more slack at its pins than the flat run
-  (``route-4``), most at the slot-metric hold. Flat timing (``make
-  flat-timing``) is the measure at the pins.
+  more slack at its pins through them than the flat run (``route-8``). At
+  the slot-metric port the worst slack differs by 0.086 ns of setup at slow
+  and 0.133 ns of hold at fast, where the flat run misses and the chip
+  passes. At the event ports it differs by 0.31 to 0.38 ns at slow and 0.12 to
+  0.14 ns at fast. Flat timing (``make flat-timing``) is the measure at the
+  pins.
 - The fast view uses the kit's SRAM library at 1.32 V and -55 C beside the
   cells at -40 C.
-- The kit's extraction rules hold one corner, so each level has one SPEF for
-  every timing corner. Flat timing joins the block's SPEF under ``u_core``
-  with the chip's at the top.
-- The block's SDC files source the sign-off command's Tcl procedures
-  (``/opt/signoff/sdc.tcl``), and ``func.sdc`` builds the forwarded clock's
-  generated clocks only when ``clock_tree_built`` is set. They need the
-  sign-off command's installation and are the block's budgets, not timing at
-  the chip's pins.
+- The kit's extraction rules hold one corner. The block's corner SPEFs are
+  its nominal extraction with the capacitance scaled, and the chip has one
+  SPEF for every timing corner. Flat timing joins the block's SPEF of the
+  corner under ``u_core`` with the chip's at the top.
+- The block's SDC files source the sign-off command's Tcl procedures, and
+  ``func.sdc`` builds the forwarded clock's generated clocks at its mux only
+  when ``clock_tree_built`` is set. They need the sign-off command's
+  installation and are the block's budgets, not timing at the chip's pins.
 - The chip's Liberty views are built on the block's, so they carry the same
   simplifications. Their ``sm_clk`` pin rises only on the rising edge of
   ``sm_refclk`` and falls only on its falling edge, as in the block's view.
-
-Power figures are estimates from the ``workload`` run's activity: 31.5 mW for
-the block (``signoff-core-3``) and 37.5 mW for the chip with its pads
-(``signoff-chip-2``).
 
 Known limitations
 -----------------
 
 Both levels pass sign-off (``signoff-core-11``, ``signoff-chip-7``). The
-limitations below stand; the flat-timing one is in ``signoff/pending``.
+limitations below stand, and the flat-timing one is listed in
+``signoff/pending``.
 
-=============================================== ====================================================== ==================
+=============================================== ====================================================== ====================
 limitation                                      figure                                                 run
-=============================================== ====================================================== ==================
-slot-metric window, tightest margins            setup +0.015 ns at the chip's pins (``sm_data[2]``,    ``signoff-chip-7``,
-                                                slow), hold +0.075 ns (``sm_valid``, fast); the        ``signoff-core-11``
-                                                block's own: +0.077 ns and +0.060 ns
+=============================================== ====================================================== ====================
+slot-metric window, tightest margins            setup +0.015 ns (``sm_data[2]``, slow) and hold        ``signoff-chip-7``,
+                                                +0.075 ns (``sm_valid``, fast) at the chip's pins,     ``signoff-core-11``
+                                                +0.077 ns and +0.060 ns at the block's
 flat timing                                     slot-metric setup -0.073 ns (slow) and hold -0.058 ns  ``route-8``
-                                                (fast) flat, 330 comparisons worse flat than a level
-                                                alone, one bist endpoint -0.853 ns (slow)
+                                                (fast) flat, on bytes launched on the falling edge,
+                                                329 port comparisons worse flat than a level alone,
+                                                one bist endpoint -0.853 ns (slow)
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
-=============================================== ====================================================== ==================
+=============================================== ====================================================== ====================
 
-Every setup, hold and clock check of the block passes in ``signoff-core-11``:
-clock-pin slew is at most 124.8 ps at typical, and the port skews are
-``ev0_clk`` 0.582 ns and ``ev1_clk`` 0.339 ns of 0.6, ``clk_core`` in shift
-0.925 ns of 1.2.
-
-The tables must be loaded again after BIST and after scan test.
+Every setup, hold and clock check of the block passes in
+``signoff-core-11``. Clock-pin slew is at most 124.8 ps at typical, and the
+port skews are ``ev0_clk`` 0.582 ns and ``ev1_clk`` 0.339 ns of 0.6 and
+``clk_core`` in shift 0.925 ns of 1.2.
