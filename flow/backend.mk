@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/touchup/eco.odb
+eco: $(ECO_DIR)/window/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -144,16 +144,33 @@ $(ECO_ELECTRICAL)/eco.odb: $(ECO_ELECTRICAL)/inputs.sha256
 # LAST ECO: TOUCH-UP
 # The drivers of pins still over the slew or capacitance limit after the electrical round take the
 # next size (flow/eco_touchup.tcl), and the block is routed again.
-ECO_LAST := $(ECO_DIR)/touchup
+ECO_TOUCHUP := $(ECO_DIR)/touchup
 
-$(ECO_LAST)/inputs.sha256: $(ECO_ELECTRICAL)/eco.odb FORCE
+$(ECO_TOUCHUP)/inputs.sha256: $(ECO_ELECTRICAL)/eco.odb FORCE
 	$(call stamp,$< $(ECO_ELECTRICAL)/eco.spef flow/eco_touchup.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
 
-$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+$(ECO_TOUCHUP)/eco.odb: $(ECO_TOUCHUP)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_touchup.odb SPEF_FILE=$(ECO_ELECTRICAL)/eco.spef $(call BACKEND_RUN,$(ECO_ELECTRICAL)/eco.odb) \
 		$(OPENROAD) flow/eco_touchup.tcl > $(@D)/touchup.log 2>&1 || { tail -20 $(@D)/touchup.log; exit 1; }
 	@grep 'eco_touchup:' $(@D)/touchup.log
 	$(call BACKEND_RUN,$(@D)/eco_touchup.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
+
+# LAST ECO: SLOT-METRIC WINDOW
+# Each byte's test-mode gate becomes a cell that rises as fast as it falls, and sm_valid's select
+# gets one more stage (flow/eco_window.tcl), and the block is routed again.
+ECO_LAST := $(ECO_DIR)/window
+
+$(ECO_LAST)/inputs.sha256: $(ECO_TOUCHUP)/eco.odb FORCE
+	$(call stamp,$< $(ECO_TOUCHUP)/eco.spef flow/eco_window.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_window.odb $(call BACKEND_RUN,$(ECO_TOUCHUP)/eco.odb) \
+		$(OPENROAD) flow/eco_window.tcl > $(@D)/window.log 2>&1 || { tail -20 $(@D)/window.log; exit 1; }
+	@grep 'eco_window:' $(@D)/window.log
+	$(call BACKEND_RUN,$(@D)/eco_window.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
