@@ -663,176 +663,192 @@ Flat timing and electromigration
 
 Two checks of our own look across the partition's boundary. Flat timing
 (``scripts/flat_timing.tcl``) reads ``pcr_chip`` with ``u_core`` as an
-instance of the routed core's netlist, the core's SPEF under ``u_core`` and the
-chip's SPEF at the top, and times every mode with the chip's SDC at the slow
-and the fast corner, one OpenSTA session each. The pads' Liberty is taken at
-the core's supply and temperature. A net that crosses a core pin lies in both
-SPEF files, and ``read_spef -path`` annotates only its inside part, so each of
-the 45 such nets is written again as one top-level net from both parts. The
-chip's SDC names none of the core's clock crossings, nor the mux select that
-the sampled ``bist_mode`` holds, so the core's SDC of the mode is read again
-for its case values on inner pins and its exceptions between clocks (17
-statements in ``func``). Statements at the core's ports are left to the
-chip's SDC.
+instance of the core's final netlist and times each mode at the slow, the
+typical and the fast corner, one OpenSTA session each. The core's parasitics
+are the flow's corner copy of its SPEF (``eco_slow.spef``, ``eco_typ.spef``
+and ``eco_fast.spef`` in ``build/pcr_core/final``), read under ``u_core``,
+and the chip's are the routed SPEF in ``build/pcr_chip/final``, read at the
+top. The pads' Liberty is taken at the core's supply and temperature. A net
+that crosses a core pin lies in both SPEF files, and ``read_spef -path``
+annotates only its inside part. Each such net is therefore written again as
+one top-level net, with the core's part joined at the pin to the chip's part
+(45 nets on ``route-9``).
 
-At the event ports (``ev0_*``, ``ev1_*``) and the slot-metric ports (``sm_*``)
-each port's worst setup and hold slack is compared with two runs of one level:
+The chip's SDC of the mode sees the core as one cell and names none of the
+core's clock crossings, nor the register that selects the slot-metric clock.
+The core's SDC of the mode is read again under ``u_core`` for its case values
+on inner pins and its exceptions between clocks, and statements at the core's
+ports are left to the chip's SDC. As the layouts are routed, the SDCs are
+read with ``clock_tree_built`` set. On ``route-9`` 22 statements were
+replayed in ``func``, 13 in ``bist`` and none in ``shift`` and ``capture``.
 
-- the core alone with its own SDC, netlist and SPEF, which must not have more
-  than 50 ps more slack than the flat run. Its port budget is one window over
-  all edges and both corners, so it may be pessimistic by up to 2.3 ns, and
-  only optimism is an error,
-- the chip with the core's Liberty view, which must agree with the flat run
-  within 150 ps. The views are written from the ``func`` SDC, so this is done
+The library checks setup and hold at a scan flop's ``SCD`` without a
+condition, although ``SCD`` carries nothing into the flop while ``SCE`` is 0.
+The script leaves these checks out wherever the mode's case analysis holds
+``SCE`` at 0, which in ``bist`` removes a lockup latch's path to the next
+chain flop (-0.853 ns at slow on ``route-8``). On ``route-9`` this applies to
+7,594 pins in ``func``, ``bist`` and ``capture`` and to none in ``shift``.
+
+Comparisons
+~~~~~~~~~~~
+
+At the event ports (``ev0_*``, ``ev1_*``) and the slot-metric ports
+(``sm_*``) each port's worst setup and hold slack in the flat run is compared
+with the same port at two other levels, each timed in separate sessions:
+
+- The core alone, with its netlist, SPEF and SDC of the mode and the
+  slot-metric budget of the corner, is compared in all modes and corners. It
+  must not have more than 50 ps more slack than the flat run, and only this
+  optimism is an error. The event ports' budget is one window over both clock
+  edges, both data edges and all corners, and may be pessimistic by up to
+  2.3 ns. The 50 ps are a tenth of the 0.55 ns that an event edge loses when
+  the core is timed to the chip's pin window without its pads.
+- The chip with the core's Liberty view of the corner must agree with the
+  flat run within 150 ps either way, half the 0.3 ns setup uncertainty. The
+  views are written from the core's ``func`` SDC, and this comparison is made
   in ``func`` only.
 
-The check also fails when a session leaves no result, when the SPEF reader
-warns about a net, pin or node it cannot place, when the flat run has drivers
-inside ``u_core`` without parasitics that the core's own run has, or, given a
-chip SPEF, when a chip net other than a pin's own lacks parasitics.
+A port that is timed at one level and not at the other also fails. The check
+fails as well when a session leaves no result, when the SPEF reader warns
+about a net, pin or node it cannot place, when the flat run and the core
+alone leave a different number of the core's drivers without parasitics, or,
+given a chip SPEF, when a chip driver off the nets of the chip's pins has
+none.
+``make flat-timing`` runs the 36 sessions four at a time and fails on any of
+these. ``FLAT_CHIP_NETLIST`` and ``FLAT_CHIP_SPEF`` can replace the routed
+chip, and with the chip's synthesis netlist and no SPEF the summary is marked
+as an estimate.
+
+Results
+~~~~~~~
+
+Both checks ran in ``make --keep-going signoff-own`` on ``route-9``, and the
+bad-input targets ran after it.
+
+============================= ===================================================
+command                       result on ``route-9``
+============================= ===================================================
+``make flat-timing``          fails, see below
+``make flat-timing-bad``      fails as it must: the core timed to the chip's pin
+                              window of the event ports reads 1.07 to 1.29 ns
+                              more hold slack alone than flat at 16 event bits
+``make em``                   passes on both grids (``EM PASS pcr_core`` and
+                              ``EM PASS pcr_chip``)
+``make em-bad``               fails as it must: the core's currents times
+                              eight reach 1.452 of the limit on Metal1. Five
+                              times, the factor of earlier layouts, passed
+``make em-bad EM_BAD=chip``   fails as it must: the chip's currents times
+                              fifteen reach 1.265 of the limit on TopMetal2
+============================= ===================================================
+
+``make flat-timing`` fails on ``route-9`` on the 312 comparisons alone. The
+flat run has no negative slack in any mode or corner (ns):
+
+======= ======= ========= ========= ======== ========
+mode    corner  setup WNS setup TNS hold WNS hold TNS
+======= ======= ========= ========= ======== ========
+func    slow    0.000     0.000     0.041    0.000
+bist    slow    0.000     0.000     0.041    0.000
+shift   slow    0.000     0.000     0.042    0.000
+capture slow    0.000     0.000     0.041    0.000
+func    typical 0.000     0.000     0.045    0.000
+bist    typical 0.000     0.000     0.045    0.000
+shift   typical 0.000     0.000     0.045    0.000
+capture typical 0.000     0.000     0.045    0.000
+func    fast    0.000     0.000     0.029    0.000
+bist    fast    0.000     0.000     0.029    0.000
+shift   fast    0.000     0.000     0.012    0.000
+capture fast    0.000     0.000     0.029    0.000
+======= ======= ========= ========= ======== ========
+
+On ``route-8`` the flat run read -0.073 ns of slot-metric setup at slow and
+-0.058 ns of hold at fast, besides the ``bist`` path above, and 329 port
+comparisons failed.
+
+Worst slack of each port group in ``func`` on ``route-9`` (ns), flat, core
+alone and chip with the core's view. The comparisons are made port by port,
+and the worst of a group may lie at a different port at each level.
+
+====== ===== ====== ====== ====== ====== ====== ======
+corner ports setup  setup  setup  hold   hold   hold
+             flat   core   chip   flat   core   chip
+====== ===== ====== ====== ====== ====== ====== ======
+slow   ev0   1.791  1.673  2.101  0.398  0.498  0.780
+slow   ev1   1.567  1.616  1.931  0.613  0.601  0.925
+slow   sm    0.007  0.103  0.098  1.634  1.781  1.921
+fast   ev0   3.279  2.973  3.427  0.409  0.167  0.540
+fast   ev1   3.355  3.106  3.491  0.468  0.198  0.588
+fast   sm    2.902  2.947  2.964  0.037  0.129  0.182
+====== ===== ====== ====== ====== ====== ====== ======
+
+In all 312 failing comparisons a level alone reads more slack than the flat
+run. They fall in three groups on ``route-9``:
+
+- The core's port budgets (66 comparisons). In ``func`` and ``bist`` at slow
+  the core alone reads 0.05 to 0.10 ns more at the event ports and 0.07 to
+  0.17 ns more at the slot-metric port, and in ``func`` 0.05 to 0.11 ns more
+  at the slot-metric port at typical and 0.05 to 0.10 ns more at fast.
+  ``flow/chip_pad_timing.tcl`` derived the budgets with a boundary cell whose
+  inputs load each pad with 5 fF, where the block's slow view gives 4 to
+  220 fF on the event and slot-metric inputs. A heavier load slows the input
+  pads, most on the falling edge at slow. The boundary cell also launches the
+  slot-metric bytes from its own clock pin, where the timer credits the
+  shared input pad's derate (0.096 ns at fast), which the flat run does not.
+- The core's test-mode budgets (162 comparisons). In ``shift`` and
+  ``capture`` the core alone reads 0.09 to 0.15 ns more setup slack at the
+  event data inputs, 0.93 to 1.25 ns more at ``ev0_valid`` and ``ev1_valid``
+  and 2.0 to 5.6 ns more at the slot-metric outputs. These budgets count from
+  the block's pins and were never derived through the pads.
+- The chip with the core's views (84 comparisons). In ``func`` the chip reads
+  0.25 to 0.41 ns more slack than the flat run at the event ports and 0.24 to
+  0.29 ns more slot-metric hold at slow, and 0.16 to 0.23 ns more at
+  typical. On
+  ``ev0_data[2]`` (``route-8``) the view's hold check at ``u_core/ev0_clk``
+  takes the pin's 0.41 ns edge into a table, where the flat run clocks the
+  capture register through the port's clock mux and a delay cell that drives
+  140 fF with a 0.73 ns edge.
+
+The fix of the first two groups is a new derivation of the block's budgets
+from the pad ring with the block's real pin loads, for every mode, after
+which the block is closed again against them. The third needs views that
+follow the flat run within the tolerance. Neither was started on
+``route-9``.
+
+Electromigration
+~~~~~~~~~~~~~~~~
 
 Electromigration (``scripts/check_em.py``) takes the currents that the
 sign-off's ir check writes for every supply net (``ir/NET.current.csv``, in
-amperes) and the supply wires and vias of the database. Each stripe segment is
-divided by the width of the shape it runs in, and each via array by its number
-of cuts, and both are held to ``DCCURRENTDENSITY AVERAGE`` of the technology
-LEF (mA per um or per cut). Segments that join a cell's pin to its rail and
-segments inside an instance's own pin are counted but not judged, and a
-segment on no supply shape fails the check.
+amperes) and the supply wires and vias of the database, which
+``scripts/check_em.tcl`` reads out. Each stripe segment's current is divided
+by the width of the shape it runs in and each via array's by its number of
+cuts, and both are held to ``DCCURRENTDENSITY AVERAGE`` of the technology LEF
+(mA per um or per cut). Segments that join a cell's pin to its rail and
+segments inside an instance's own pin are counted but not judged. A segment
+on no supply shape fails the check. The currents are computed again only
+when they are missing or older than the database.
 
-=============================== ============================================== ========
-command                         result                                         run time
-=============================== ============================================== ========
-``make flat-timing``            fails, see below                               1.2 min
-``make flat-timing-bad``        fails as it must: the core timed to the pins'  15 s
-                                window of 1.0 to 4.5 ns has 1.09 to 1.26 ns
-                                more hold slack at 16 event bits than the flat
-                                run
-``make em-core``                passed on the core of 16:53, worst Metal1 at   25 s
-                                0.235 of its limit; cannot run on the core of
-                                19:42, whose ir check stops in its netlist
-``make em-chip``                passes, worst TopMetal2 at 0.082 of its limit  1.1 min
-``make em-bad``                 fails as it must: the core's currents times    25 s
-                                five reach 1.18 on Metal1
-``make em-bad EM_BAD=chip``     fails as it must: the chip's currents times    1 s
-                                fifteen reach 1.23 on TopMetal2
-=============================== ============================================== ========
+For the core, the ir check feeds each supply at its TopMetal1 pins as ideal
+sources, and TopMetal1 and Metal5 carry almost no current along their length
+in its run. The chip's run feeds VDD and VSS at five bond pads each. The
+chip's check leaves out the pads' supplies ``IOVDD`` and ``IOVSS``, for which
+the ir check writes no currents.
 
-The flat figures below come from the core's final netlist with the SPEF of its
-ECO stage (``build/pcr_core/eco/eco.spef``) and the routed chip netlist and
-SPEF in ``build/pcr_chip/final``, which ``FLAT_CHIP_NETLIST`` and
-``FLAT_CHIP_SPEF`` can replace. With the chip's synthesis netlist and no SPEF
-the run is an estimate. Its port slacks are within 40 ps of these, and its hold WNS in
-``bist`` is 0.31 ns lower, because the routed chip has a buffer on
-``test_mode`` and a delay cell on ``spi_cs_n`` that the synthesis netlist
-lacks.
+Worst segment or via array of each layer on ``route-9``, as a fraction of the
+layer's limit (mA per um or per cut):
 
-======= ====== ========= ========= ======== ========
-mode    corner setup WNS setup TNS hold WNS hold TNS
-======= ====== ========= ========= ======== ========
-func    slow   -0.435    -2.985    -1.609   -10.052
-bist    slow   -0.088    -0.235    0.068    0.000
-shift   slow   -1.952    -4.610    -1.937   -9.791
-capture slow   -1.952    -4.610    -1.937   -9.791
-func    fast   0.000     0.000     -1.937   -15.916
-bist    fast   0.000     0.000     -0.053   -0.364
-shift   fast   0.000     0.000     -0.912   -5.576
-capture fast   0.000     0.000     -0.912   -5.576
-======= ====== ========= ========= ======== ========
+================ ===== ======== ======== ==========================
+layer            limit pcr_core pcr_chip worst current in pcr_chip
+================ ===== ======== ======== ==========================
+Metal1           1     0.1815   0.0010   0.0005 mA in 0.44 um
+Via1 to Via4     0.4   0.0160   0.0001   0.0005 mA in 19 cuts
+Metal2 to Metal4 2              0.0001   0.0000 mA
+Metal5           2     0.0000   0.0000   0.0000 mA
+TopVia1          1.4   0.0115   0.0000   0.0005 mA in 9 cuts
+TopMetal1        15    0.0000   0.0743   8.912 mA in 8 um
+TopVia2          10             0.0675   13.495 mA in 20 cuts
+TopMetal2        16             0.0843   13.490 mA in 10 um
+================ ===== ======== ======== ==========================
 
-Worst slack of each port group in ns, flat, core alone and chip with the
-core's view:
-
-======= ====== ===== ====== ====== ====== ====== ====== ======
-mode    corner ports setup  setup  setup  hold   hold   hold
-                     flat   core   chip   flat   core   chip
-======= ====== ===== ====== ====== ====== ====== ====== ======
-func    slow   ev0   1.522  1.576  1.780  0.365  0.438  0.659
-func    slow   ev1   0.946  0.962  1.276  0.638  0.619  0.960
-func    slow   sm    -0.435 -0.073 -5.697 -1.609 0.788  7.114
-func    fast   ev0   3.321  3.072  3.431  0.195  -0.047 0.322
-func    fast   sm    2.690  2.336  0.449  -1.937 -0.665 2.228
-shift   slow   ev0   7.923  5.580  28.603 -1.937 0.270  -1.766
-shift   slow   sm    -1.952 6.728  none   7.355  1.161  none
-======= ====== ===== ====== ====== ====== ====== ====== ======
-
-The core's SPEF cannot be read in full. The back end names some split clock
-inverters like their output nets (``_61998__copy_6`` is both), so 457 lines
-of ``eco.spef`` name nodes that the reader takes for pins of the inverter, and
-22 drivers get only part of their parasitics. The figures are therefore from
-a partly annotated core, at the same nets in the flat run and the core's own
-run.
-
-What the comparison shows:
-
-- At the event ports in ``func`` and ``bist`` the core alone has 0.05 to
-  0.16 ns more setup slack and 0.05 to 0.07 ns more hold slack than the flat
-  run on most bits at the slow corner. The largest setup differences are on
-  ``ev0_data[4]`` to ``ev0_data[7]``, whose nets inside the core carry 0.05 to
-  0.34 pF, while the budgets were derived with 10 to 50 fF behind the input
-  pads.
-- At the slot-metric ports the flat run has 0.19 to 0.42 ns less setup slack
-  and 2.4 ns (slow) and 1.3 ns (fast) less hold slack than the core alone.
-  The core's SDC gives ``sm_clk`` a combinational clock at its output mux
-  once the tree exists, but the chip's SDC defines ``sm_clk`` from
-  ``sm_refclk`` alone, and the flat run takes its latency through the enable
-  register of ``u_metric_tx``.
-- The core's views have no arc from ``sm_refclk`` to ``sm_clk`` (OpenSTA
-  warns that the generated clock has no path from its master), so the chip
-  with the views is 2.2 to 8.8 ns off the flat run at the slot-metric ports,
-  and 0.22 to 0.44 ns optimistic at the event ports.
-- In ``shift`` and ``capture`` the core's port budgets count from the mean
-  clock arrival inside the core, and the chip's tester budgets from its pins.
-  The flat run has -1.94 ns of hold at the event inputs and -1.95 ns of setup
-  at the slot-metric outputs at the slow corner, where the core alone passes.
-
-For the core, the ir check feeds each supply over its TopMetal1 pins as ideal
-sources, so TopMetal1 and Metal5 carry almost no current along their length
-in its run. The chip's run feeds VDD and VSS at five bond pads each and
-carries the core at its own run's power.
-
-=============== ====== ============== ============== ==========================
-layer           limit  core, of limit chip, of limit worst current in the chip
-=============== ====== ============== ============== ==========================
-Metal1          1      0.235          0.001          0.0006 mA
-Via1 to Via4    0.4    0.017          0.0001         0.0006 mA in 19 cuts
-TopVia1         1.4    0.012          below 0.0001
-TopMetal1       15     below 0.0001   0.070          8.42 mA in 8 um
-TopVia2         10                    0.066          13.09 mA in 20 cuts
-TopMetal2       16                    0.082          13.09 mA in 10 um
-=============== ====== ============== ============== ==========================
-
-The chip's check leaves out the instances' own pins, among them the core's
-TopMetal1 straps, which carry up to 6.44 mA in the chip's run, and the pads'
-supplies ``IOVDD`` and ``IOVSS``, for which the ir check writes no currents.
-
-On route 4
-~~~~~~~~~~
-
-``make signoff`` ran both scripts on the final views of ``route-4``, after
-the fixes that the list above called for: the split inverters' nets have
-their own names (the SPEF reads in full), the core's views have their
-``sm_clk`` arcs from ``sm_refclk``, and the core's test-mode budgets count
-from the clk_core pin. Both grids pass electromigration. Flat timing fails,
-as it must while the slot-metric window misses:
-
-======= ====== ===== ====== ====== ====== ====== ====== ======
-mode    corner ports setup  setup  setup  hold   hold   hold
-                     flat   core   chip   flat   core   chip
-======= ====== ===== ====== ====== ====== ====== ====== ======
-func    slow   ev0   1.380  1.479  1.723  0.686  0.759  0.997
-func    slow   ev1   0.494  0.423  0.881  0.651  0.701  0.969
-func    slow   sm    -0.368 -0.010 -0.296 -2.073 0.696  -1.565
-func    fast   ev0   3.268  3.035  3.412  0.358  0.107  0.484
-func    fast   sm    2.714  2.356  2.753  -2.122 -0.697 -1.904
-shift   slow   ev0   7.807  7.942  24.525 0.668  0.678  1.490
-shift   slow   sm    -1.935 4.152  none   7.525  3.574  none
-======= ====== ===== ====== ====== ====== ====== ====== ======
-
-The chip's view now follows the flat run at the slot-metric ports within
-0.3 to 0.5 ns, and the scan inputs hold in ``shift`` and ``capture``. The
-flat run still has 0.05 to 0.17 ns less slack than the core alone at most
-event bits, 2.8 ns (slow) and 1.4 ns (fast) less slot-metric hold, and
--1.94 ns of setup at the slot-metric outputs in ``shift`` and ``capture``,
-where the core's budget counts from its own pin and the chip adds the output
-pads. The script lists 238 port comparisons in all.
+Instance pins are not judged. In the chip's run on ``route-9`` they carry
+up to 6.707 mA on TopMetal1 and 9.052 mA on TopMetal2.

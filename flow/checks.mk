@@ -66,10 +66,11 @@ em-core em-chip: em-%:
 	$(call EM_CURRENTS,$*)
 	$(call CHECK_EM,$*) --currents $(EM_RUN_$*)/ir --name pcr_$*
 
-# The same currents scaled up must fail on a layer's limit: five times the core's, whose worst layer
-# is at a quarter of its limit, or fifteen times the chip's with EM_BAD=chip.
+# The same currents scaled up must fail on a layer's limit: eight times the core's, whose worst layer
+# is at about a fifth of its limit (Metal1 0.18 in route-9, where five times passed), or fifteen
+# times the chip's with EM_BAD=chip.
 EM_BAD ?= core
-EM_FACTOR_core := 5
+EM_FACTOR_core := 8
 EM_FACTOR_chip := 15
 em-bad:
 	$(call EM_CURRENTS,$(EM_BAD))

@@ -34,6 +34,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-8``          sign-off       0.000     --         0.038   --        0 (6) 984,151 (5)      ``signoff-core-8.rst``
 ``signoff-core-9``          sign-off       0.000     --         0.037   --        0 (6) 984,174 (5)      ``signoff-core-9.rst``
 ``signoff-core-11``         sign-off PASS  0.000     --         0.037   --        0 (6) 984,288 (5)      ``signoff-core-11.rst``
+``route-9``                 GDS            -0.538    -4.378     0.012   0         0 (4) --               ``route-9.rst``
+``signoff-core-12``         sign-off PASS  0.000     --         0.039   --        0 (6) 984,340 (5)      ``signoff-core-12.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -58,7 +60,8 @@ its extraction, and every setup miss there is at the slot-metric outputs;
 ``signoff-core-7``'s WNS is the slot-metric output setup, and its register
 paths meet setup and hold. ``route-8``'s flow figures are those after its
 second touch-up; from ``signoff-core-8`` on, every setup and hold check of the core
-meets (the slot-metric outputs by +0.023 ns of setup at slow).
+meets (the slot-metric outputs by +0.023 ns of setup at slow). ``route-9``'s are those after its
+window stage, hold at fast.
 
 The chip level and the other records:
 

@@ -342,7 +342,9 @@ proc read_result {file} {
 proc port_difference {flat other rule tolerance} {
   if {$flat eq "none" && $other eq "none"} { return "" }
   if {$flat eq "none" || $other eq "none"} { return "timed at one level only" }
-  set difference [expr {$other - $flat}]
+  # Slacks are read to the picosecond, so the difference is compared in whole picoseconds: as a
+  # float, 0.657 - 0.507 came out above a tolerance of 0.150.
+  set difference [expr {round(($other - $flat) * 1000) / 1000.0}]
   if {$rule eq "two-sided" && abs($difference) > $tolerance} { return [format %+.3f $difference] }
   if {$rule eq "optimistic" && $difference > $tolerance} { return [format %+.3f $difference] }
   return ""
