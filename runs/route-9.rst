@@ -169,7 +169,11 @@ slot-metric setup +0.147 ns at slow (``sm_valid``) and hold +0.153 ns at fast
 (``sm_data[1]``), register hold +0.039 ns at fast, clock-pin slew 124.5 ps,
 ``ev0_clk`` skew 0.578 ns of 0.6, ``clk_core`` in shift 0.920 ns of 1.2, no
 electrical miss, DRC 0, LVS 11 of 11, 32.11 mW, IR 0.095%.
-SIGNOFF_CHIP_LINE
+``signoff-chip-8`` gives SIGNOFF PASS for ``pcr_chip`` (30 passed), its
+``levels`` check reading ``signoff-core-12``'s PASS: slot-metric setup
++0.099 ns at slow (``sm_data[5]``) and hold +0.182 ns at fast
+(``sm_data[1]``) at the chip's pins, DRC 0 markers with the block a black box,
+LVS 25 of 25, 38.43 mW, IR 0.640%.
 
 ``make --keep-going signoff-own``: the flow, floorplan and scan checks pass,
 the pad map passes (its swapped pinout fails with 2 differences), scan shift
