@@ -8,8 +8,8 @@ with its lower left corner at (361, 360) um, 40 um inside the pads, which
 leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
 adds the seal ring and fill. These notes are for the board designer and for
 anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
-of ``route-8`` and of the chip built around its block. The sign-off runs of
-that layout are ``signoff-core-11`` for the block and ``signoff-chip-7`` for
+of ``route-9`` and of the chip built around its block. The sign-off runs of
+that layout are ``signoff-core-12`` for the block and ``signoff-chip-8`` for
 the chip.
 
 Pad map
@@ -103,7 +103,7 @@ the board's pinout (``tests/cases/board_pinout.txt``, one line an edge). Any
 difference in count or name fails the check. Without a placed chip the script
 takes the pads from the RTL in the order of ``flow/chip_padmap.tcl``. The same
 target then runs the pinout with ``sm_clk`` and ``sm_valid`` swapped, which
-must fail with ``PADMAP FAIL``, as it did on ``route-8``.
+must fail with ``PADMAP FAIL``, as it did on ``route-9``.
 
 .. code-block:: text
 
@@ -222,19 +222,19 @@ tester outputs     every output                           strobed 10 ns before t
 
 The source names the modes and the section of ``constraints/pcr_chip/MODE.sdc``.
 The measured margins at the pins come from flat timing of both levels on
-``route-8`` (``make flat-timing``) and from the chip's sign-off.
+``route-9`` (``make flat-timing``) and from the chip's sign-off.
 
 ====================== ============ ============ ============ ============ ==========================
 interface              setup, slow  hold, slow   setup, fast  hold, fast   run
 ====================== ============ ============ ============ ============ ==========================
-``ev0`` port           1.775        0.427        3.271        0.423        ``route-8``, flat
-``ev1`` port           1.585        0.619        3.368        0.461        ``route-8``, flat
-slot-metric port       -0.073       1.459        2.865        -0.058       ``route-8``, flat
-slot-metric port       0.015        1.663        2.930        0.075        ``signoff-chip-7``
-scan inputs            7.786        0.123        8.799        0.094        ``route-8``, flat
-other event inputs     7.633        0.244        8.906        0.161        ``route-8``, flat
-scan outputs           19.520       7.161        25.348       2.768        ``route-8``, flat
-``sm_valid`` in test   0.730        6.221        5.508        2.352        ``route-8``, flat
+``ev0`` port           1.791        0.398        3.279        0.409        ``route-9``, flat
+``ev1`` port           1.567        0.613        3.355        0.468        ``route-9``, flat
+slot-metric port       0.007        1.634        2.902        0.037        ``route-9``, flat
+slot-metric port       0.099        1.922        2.965        0.182        ``signoff-chip-8``
+scan inputs            7.780        0.134        8.797        0.096        ``route-9``, flat
+other event inputs     7.613        0.252        8.892        0.163        ``route-9``, flat
+scan outputs           19.541       7.163        25.350       2.768        ``route-9``, flat
+``sm_valid`` in test   0.536        6.533        5.436        2.490        ``route-9``, flat
 ====================== ============ ============ ============ ============ ==========================
 
 All figures are worst slacks in ns. The first four rows are ``func``, and the
@@ -243,7 +243,7 @@ The scan inputs are ``ev0_data[7:0]``, the other event inputs ``ev0_valid``,
 ``ev1_valid`` and ``ev1_data[7:0]``, and the scan outputs ``sm_data[7:0]``.
 ``sm_valid`` is not a scan output, but the chip's test SDCs time it against
 the same strobe. The SPI, strap and status paths pass in every mode of
-``signoff-chip-7``. The strobe that the tester needs is explained in
+``signoff-chip-8``. The strobe that the tester needs is explained in
 *Bunting-PCR scan test*, section Shift and capture.
 
 Forwarded-clock window
@@ -292,54 +292,50 @@ registers' clocks) takes its tap through a mux on ``test_mode`` and an
 The block's SDC declares false the AND gates' blocked transitions and each
 launch register's setup to the next ``sm_clk`` edge.
 
-The last ECO stage of ``route-8`` (``flow/eco_metric.tcl``) gives the early
-tap an ``sg13g2_buf_4``, which drives its seven loads, and takes the eight
-test-mode gates between the data muxes and the scan-out muxes from
-``sg13g2_nor2b_1`` to ``sg13g2_nor2b_2``. Both cut more delay at slow than at
-fast, which widens the window at both ends. On the flow's own extraction the
-falling-edge bytes moved from -0.139 to -0.031 ns of setup at slow and from
-+0.077 to +0.035 ns of hold at fast (``route-8``).
+The electrical ECO stage of ``route-8`` (``flow/eco_metric.tcl``) gives the
+early tap an ``sg13g2_buf_4``, which drives its seven loads. Even so, flat
+timing of ``route-8`` missed the bytes launched on the falling edge, a rising
+byte by 0.073 ns of setup at slow and a falling one by 0.058 ns of hold at
+fast. Both leave on the same select edge, so no tap can move one without the
+other. The last ECO stage (``flow/eco_window.tcl``, ``route-9``) replaces each
+byte's test-mode gate, an ``sg13g2_nor2b_2`` that rises through series PMOS,
+with an ``sg13g2_or4_1`` on ``test_mode``, which rises faster than it falls.
+The scan-out mux behind the gate passes the chain whenever ``test_mode`` is
+high, so each pin keeps its function. ``sm_valid`` gets an ``sg13g2_or4_1``
+with its other inputs tied low behind its DDR mux.
 
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================
-``pcr_core`` at its pins  0.077         1.627         0.060         ``signoff-core-11``
-``pcr_chip`` at its pins  0.015         1.663         0.075         ``signoff-chip-7``
+``pcr_core`` at its pins  0.147         1.819         0.153         ``signoff-core-12``
+``pcr_chip`` at its pins  0.099         1.922         0.182         ``signoff-chip-8``
+both levels flat          0.007         1.634         0.037         ``route-9``, flat
 both levels flat          -0.073        1.459         -0.058        ``route-8``, flat
 ========================= ============= ============= ============= ====================
 
-All figures are worst slacks in ns. Setup binds at ``sm_data[7]`` in the
-block and at ``sm_data[2]`` at the chip's pins and flat. Hold at fast binds at
-``sm_valid`` at every level.
-
-Both flat misses are on bytes launched on the falling edge of ``sm_refclk``,
-by a reading of each edge in ``func`` sessions of ``scripts/flat_timing.tcl``
-(``route-8``, flat). Setup at slow misses by 0.073 ns with the data rising
-(``sm_data[2]``), and hold at fast by 0.058 ns with the data falling
-(``sm_valid``). The bytes launched on the rising edge keep at least 0.648 ns
-of setup at slow and 0.138 ns of hold at fast.
+All figures are worst slacks in ns. On ``route-9`` setup binds at
+``sm_valid`` in the block, at ``sm_data[5]`` at the chip's pins and flat, and
+hold at fast binds at ``sm_data[1]`` at every level. The bytes launched on
+the rising edge keep at least 0.70 ns of setup at slow and 0.24 ns of hold at
+fast flat (``route-9``).
 
 The flat run takes the slot-metric path from the ``sm_refclk`` source
 through the input pad, the clock mux and two tree buffers, which both the
 byte and ``sm_clk`` pass. Because that path is timed as data from the clock
 source, the 5% derate on those shared cells gets no clock-reconvergence
 credit. At fast hold, where byte and clock share the falling edge, that is
-0.141 ns (input pad 0.096 ns, clock mux 0.025 ns, tree buffers 0.020 ns).
-With the derate taken off the four shared cells, the flat run reads
-+0.068 ns of hold at fast and +0.074 ns of setup at slow (``route-8``, flat).
-Setup pairs a falling launch with a rising capture, which a strict reading
-gives no such credit, though the chip with the block's view takes 0.021 ns of
-it at the pad. The flat figures as run are the ones that stand, and the miss is
-listed in ``signoff/pending``. *Bunting-PCR verification*,
-section Flat timing and electromigration, describes the comparison of the
-flat run with each level alone.
+0.141 ns (input pad 0.096 ns, clock mux 0.025 ns, tree buffers 0.020 ns,
+``route-8``). The flat figures take none of it, and the chip's and block's
+own runs take part of it, which is one reason why they read more slack than
+the flat run. *Bunting-PCR verification*, section Flat timing and
+electromigration, compares the flat run with each level alone.
 
 Placing pcr_core again
 ----------------------
 
 The block's abstract is ``pcr_core.lef`` from its final views:
 
-- outline 2720 x 790.0 um (209 rows) in ``route-8``, class BLOCK, no rotation
+- outline 2720 x 790.0 um (209 rows) in ``route-9``, class BLOCK, no rotation
   in ``pcr_chip``,
 - 45 signal pins (29 inputs, 16 outputs) on Metal2, 0.3 x 1.0 um, on the
   south and north edges, each within 3.6 um in x of its pad's bond pad centre
@@ -370,8 +366,8 @@ Whoever places the block again keeps these rules of the present chip:
   16 pad inputs that the block drives (45 in all).
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
-  capture, which ``signoff-chip-7`` meets by 0.758 ns at slow and 0.144 ns at
-  fast (``flow/chip_route.tcl`` places both).
+  capture, which ``signoff-chip-8`` meets by 0.160 ns at fast, its worst hold
+  at the chip's inputs (``flow/chip_route.tcl`` places both).
 - Every output of the block has a port buffer of its own (16 ports), an
   ``sg13g2_buf_4`` on the status outputs, ``spi_miso`` and ``spi_miso_oe``,
   an ``sg13g2_buf_8`` on ``sm_clk``, ``sm_valid`` and ``sm_data[5:0]``, and an
@@ -379,8 +375,7 @@ Whoever places the block again keeps these rules of the present chip:
   each output, so the wires to the pads stay short.
 - The block's GDS carries its own fill, which ``flow/core_fill.py`` draws on
   Metal1 to Metal5 from the block's routing. The chip's DRC in
-  ``signoff-chip-7`` runs the kit's density rules and finds no marker, and
-  Metal2 covers 46.9% of the chip.
+  ``signoff-chip-8`` runs the kit's density rules and finds no marker.
 
 The IR budget is 3% of each rail. The block's share is 2.0%, and its own
 sign-off feeds it from ideal sources on its TopMetal1 pins. The chip's share
@@ -391,12 +386,12 @@ Power figures are estimates from the ``workload`` run's activity.
 ============ ============== ========== ====================
 level        IR drop        power      run
 ============ ============== ========== ====================
-``pcr_core`` 0.095%         32.11 mW   ``signoff-core-11``
-``pcr_chip`` 0.640% (VDD)   38.43 mW   ``signoff-chip-7``
+``pcr_core`` 0.095%         32.11 mW   ``signoff-core-12``
+``pcr_chip`` 0.640% (VDD)   38.43 mW   ``signoff-chip-8``
 ============ ============== ========== ====================
 
 The chip's power includes its pads and the block at 31.5 mW. Both grids pass
-DC electromigration (``route-8``). The chip's check leaves out the block's
+DC electromigration (``route-9``). The chip's check leaves out the block's
 TopMetal1 straps as the block's own pins.
 
 Hand-off views
@@ -406,9 +401,9 @@ Hand-off views
 folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
 both levels' views are written, and the run is named on the command line of
-either target. The views of ``route-8`` were handed off with ``make handoff
-HANDOFF_RUN=route-8`` before the run's records were committed, so their
-manifest names commit f7ac115 "with uncommitted changes" (``release-1.1``).
+either target. The views of ``route-9`` were handed off with ``make handoff
+HANDOFF_RUN=route-9`` at commit 09b68d6, after the run's records were
+committed.
 A view written again after the hand-off shows in the manifest as a differing
 checksum.
 
@@ -449,12 +444,11 @@ What a user of these views should know:
 
 - The block's Liberty views are extracted models of ``func`` alone, with no
   arcs of ``bist``, ``shift`` or ``capture``. In ``func`` the chip reads
-  more slack at its pins through them than the flat run (``route-8``). At
-  the slot-metric port the worst slack differs by 0.086 ns of setup at slow
-  and 0.133 ns of hold at fast, where the flat run misses and the chip
-  passes. At the event ports it differs by 0.31 to 0.38 ns at slow and 0.12 to
-  0.14 ns at fast. Flat timing (``make flat-timing``) is the measure at the
-  pins.
+  more slack at its pins through them than the flat run (``route-9``). At
+  the slot-metric port the worst slack differs by 0.091 ns of setup at slow
+  and 0.145 ns of hold at fast. At the event ports it differs by 0.31 to
+  0.38 ns at slow and 0.12 to 0.13 ns at fast. Flat timing (``make
+  flat-timing``) is the measure at the pins.
 - The fast view uses the kit's SRAM library at 1.32 V and -55 C beside the
   cells at -40 C.
 - The kit's extraction rules hold one corner. The block's corner SPEFs are
@@ -472,20 +466,19 @@ What a user of these views should know:
 Known limitations
 -----------------
 
-Both levels pass sign-off (``signoff-core-11``, ``signoff-chip-7``). The
+Both levels pass sign-off (``signoff-core-12``, ``signoff-chip-8``). The
 limitations below stand, and the flat-timing one is listed in
 ``signoff/pending``.
 
 =============================================== ====================================================== ====================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ====================
-slot-metric window, tightest margins            setup +0.015 ns (``sm_data[2]``, slow) and hold        ``signoff-chip-7``,
-                                                +0.075 ns (``sm_valid``, fast) at the chip's pins,     ``signoff-core-11``
-                                                +0.077 ns and +0.060 ns at the block's
-flat timing                                     slot-metric setup -0.073 ns (slow) and hold -0.058 ns  ``route-8``
-                                                (fast) flat, on bytes launched on the falling edge,
-                                                329 port comparisons worse flat than a level alone,
-                                                one bist endpoint -0.853 ns (slow)
+slot-metric window, tightest margins            setup +0.007 ns (``sm_data[5]``, slow) and hold        ``route-9``, flat
+                                                +0.037 ns (``sm_data[1]``, fast) flat, +0.099 ns and
+                                                +0.182 ns at the chip's pins in its own run
+flat timing                                     no negative slack, but 312 port comparisons in which   ``route-9``
+                                                a level alone reads more slack than the flat run
+                                                beyond the check's tolerance
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
@@ -493,6 +486,6 @@ macros written during scan shift                every macro's enable and write p
 =============================================== ====================================================== ====================
 
 Every setup, hold and clock check of the block passes in
-``signoff-core-11``. Clock-pin slew is at most 124.8 ps at typical, and the
-port skews are ``ev0_clk`` 0.582 ns and ``ev1_clk`` 0.339 ns of 0.6 and
-``clk_core`` in shift 0.925 ns of 1.2.
+``signoff-core-12``. Clock-pin slew is at most 124.5 ps at typical, and the
+port skews are ``ev0_clk`` 0.578 ns and ``ev1_clk`` 0.335 ns of 0.6 and
+``clk_core`` in shift 0.920 ns of 1.2.
