@@ -7,9 +7,9 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S30 from
-the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7`` and
-``route-8``), not from a review.
+sign-off runs and flat timing of the first full pass, and rows S13 to S35 from
+the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
+``route-8``, ``route-9``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +454,56 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7`` and
        run in func.
      - the core's sign-off slack check at the slot-metric outputs (run
        record ``signoff-core-8``)
+   * - S31
+     - This case came from our flat timing of ``route-8``. Both slot-metric
+       misses flat (setup -0.073 ns at slow, hold -0.058 ns at fast) were on
+       bytes launched on the falling edge, a rising byte late at slow and a
+       falling byte early at fast, on the same select edge. The test-mode
+       gate ``sg13g2_nor2b_2`` rose through series PMOS and slowed the rise
+       alone.
+     - serious
+     - Each byte's gate becomes an ``sg13g2_or4_1`` on ``test_mode``, and
+       ``sm_valid`` gets one behind its DDR mux, in the mux's placement
+       group (``flow/eco_window.tcl``).
+     - flat timing, slot-metric setup +0.007 ns at slow and hold +0.037 ns
+       at fast; the core's and the chip's sign-off slack checks (run records
+       ``route-9``, ``signoff-core-12``, ``signoff-chip-8``)
+   * - S32
+     - This case came from our flat timing of ``route-8``. In ``bist`` a
+       lockup latch's path to the next chain flop's ``SCD`` read -0.853 ns,
+       although ``scan_en`` is held low and the pin carries nothing. The
+       library checks ``SCD`` without a condition on ``SCE``.
+     - minor
+     - The flat script leaves out the ``SCD`` checks of scan flops whose
+       ``SCE`` the mode's case analysis holds at 0 (7,594 pins in ``func``,
+       ``bist`` and ``capture``, none in ``shift``).
+     - flat timing, ``bist`` with no negative slack (run record ``route-9``)
+   * - S33
+     - This case came from our flat timing of ``route-9``. Three comparisons
+       of exactly the tolerance (0.657 - 0.507 against 0.150 ns) failed as
+       floating-point numbers.
+     - minor
+     - The script compares differences in whole picoseconds.
+     - flat timing's comparison step, 312 comparisons where it read 315 (run
+       record ``route-9``)
+   * - S34
+     - This case came from ``make em-bad`` on ``route-9``. The core's
+       currents times five passed, since its worst layer is now at 0.18 of
+       its limit, so the check was not seen to fail on the core.
+     - minor
+     - The bad input scales the core's currents by eight.
+     - ``make em-bad``, Metal1 at 1.452 of its limit (run record
+       ``route-9``, *Bunting-PCR verification*, section Flat timing and
+       electromigration)
+   * - S35
+     - This case came from our flat timing of ``route-9``. In 312 port
+       comparisons a level alone reads more slack than the flat run: the
+       core's port budgets were derived with 5 fF input loads (66), its
+       test-mode budgets were never derived through the pads (162), and the
+       chip with the core's views reads the event ports' clock edge from a
+       table (84).
+     - serious
+     - Open. A new budget derivation with the block's pin loads for every
+       mode, with the block closed again against it, and views that follow
+       the flat run.
+     - flat timing, listed in ``signoff/pending`` (run record ``route-9``)
