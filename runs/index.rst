@@ -84,4 +84,11 @@ run                         what it decided                                recor
 ``signoff-chip-7``          chip sign-off on ``route-8``, SIGNOFF PASS     ``signoff-chip-7.rst``
 ``release-1.1``             release 1.1 from ``route-8``, both levels      ``release-1.1.rst``
                             SIGNOFF PASS with ``--release``
+``signoff-chip-8``          chip sign-off on ``route-9``, SIGNOFF PASS     ``signoff-chip-8.rst``
+``release-1.2``             release 1.2 from ``route-9``, both levels      ``release-1.2.rst``
+                            SIGNOFF PASS with ``--release``, not signed
+                            off (flat timing)
+``signoff-clean-1``         one ``make signoff`` of b7eb234 in a clean     ``signoff-clean-1.rst``
+                            clone, parted from ``route-8`` at the tree,
+                            ``pcr_core`` SIGNOFF FAIL
 =========================== ============================================== ======================
