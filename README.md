@@ -11,50 +11,54 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/route-8-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/route-9-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `route-8`).
+2720 x 790.0 um; run `route-9`).
 
 ## Targets and results
 
-Both levels pass sign-off: `signoff run` gives SIGNOFF PASS for `pcr_core`
-(29 checks, `runs/signoff-core-11.rst`) and for `pcr_chip` (30 checks, its
-`levels` check reading the core's PASS, `runs/signoff-chip-7.rst`), on the
-`route-8` database. Our own flat-timing check of both levels together still
-fails (below), and that miss stands in `signoff/pending`. Release 1.1 is made
-from `route-8`: `signoff run --release` passes at both levels
-(`runs/release-1.1.rst`). Release 1.0, from `route-5`, was not signed off.
+The design is not signed off. On the `route-9` database both levels pass
+sign-off: `signoff run` gives SIGNOFF PASS for `pcr_core` (29 checks,
+`runs/signoff-core-12.rst`) and for `pcr_chip` (30 checks, its `levels`
+check reading the core's PASS, `runs/signoff-chip-8.rst`), and with
+`--release` too. Our own flat timing of both levels together finds no
+negative slack in any mode or corner, but still fails on 312 comparisons in
+which a level alone reads more slack than the flat run, and that miss stands
+in `signoff/pending`. `route-9` was built stage by stage, and one
+`make signoff` from a clean checkout (of b7eb234, the flow of `route-8`) did
+not repeat `route-8`: its clock-tree stage numbered some clock-wire buffers
+in another order, every later stage differed, and `pcr_core` failed sign-off
+on two checks (`runs/signoff-clean-1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-11` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-11`, `route-8` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.077 ns (`sm_data[7]`) | `signoff-core-11` |
-| hold at every corner | no negative slack | met: +0.037 ns (fast), slot-metric outputs +0.060 ns | `signoff-core-11` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.015 ns at `sm_data[2]` (slow), hold +0.075 ns at `sm_valid` (fast) | `signoff-chip-7` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 124.8 ps at most; port skews met (`ev0_clk` 0.582 ns, `ev1_clk` 0.339 ns, `clk_core` in shift 0.925 ns of 1.2) | `signoff-core-11` |
-| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-11`, `signoff-chip-7` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-11` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-11`, `route-8` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-8` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-8`, `signoff-core-11` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-11` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-7` |
-| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-11`, `signoff-chip-7` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-11`, `signoff-chip-7` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-8` (`make em`) |
-| flat timing of both levels (our own check) | no miss, the event ports within 0.16 ns of a level alone | fails: slot-metric -0.073 ns setup (slow) and -0.058 ns hold (fast) flat, bist -0.853 ns at a lockup latch's path | `route-8` (`make flat-timing`) |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS for `pcr_core` and for `pcr_chip`, with `--release` too | `signoff-core-11`, `signoff-chip-7`, `release-1.1` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-12` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-12`, `route-9` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.147 ns (`sm_valid`) | `signoff-core-12` |
+| hold at every corner | no negative slack | met: +0.039 ns (fast), slot-metric outputs +0.153 ns | `signoff-core-12` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.099 ns at `sm_data[5]` (slow), hold +0.182 ns at `sm_data[1]` (fast); flat +0.007 ns and +0.037 ns | `signoff-chip-8`, `route-9` (flat) |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 124.5 ps at most; port skews met (`ev0_clk` 0.578 ns, `ev1_clk` 0.335 ns, `clk_core` in shift 0.920 ns of 1.2) | `signoff-core-12` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-12`, `signoff-chip-8` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-12` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-12`, `route-9` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-9` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-9`, `signoff-core-12` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-12` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-8` |
+| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-12`, `signoff-chip-8` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-12`, `signoff-chip-8` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-9` (`make em`) |
+| flat timing of both levels (our own check) | no miss, each level within its tolerance of the flat run | no negative slack in any mode or corner; fails on 312 comparisons (levels read more slack than flat) | `route-9` (`make flat-timing`) |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS for both levels on `route-9`, with `--release` too; the clean run of b7eb234 failed `pcr_core` | `signoff-core-12`, `signoff-chip-8`, `release-1.2`, `signoff-clean-1` |
 
-Figures come from `make final` in an empty build folder at commit a5b8b98
-up to the driver round (the same figures as `route-7`), then the electrical
-round of commit f86a8d2 and the touch-up of f7ac115 (run `route-8`,
-`runs/route-8.rst`), `make chip-final`, `make signoff-core`,
-`make signoff-chip`, `make signoff-own` and `make handoff` on that database.
-`make ci` (the test command) passed on clean clones of commits b226d3a
-(9 min 21 s), 3918a8b (8 min 27 s), f7ac115 (8 min 50 s) and cd45f57
-(7 min 47 s); the commits after b226d3a change documents only.
+Figures come from `route-9` (`runs/route-9.rst`): the stages of `route-8`
+(`make final` in an empty build folder at commit a5b8b98 up to the driver
+round, then the electrical round of f86a8d2 and the touch-up of f7ac115),
+then the window stage of commit bd34d2b, `make chip-final`,
+`make signoff-core`, `make --keep-going signoff-own`, `make signoff-chip`
+and `make handoff HANDOFF_RUN=route-9` at commit 09b68d6. `make ci` (the
+test command) passed on a clean clone of b7eb234 in 9 min 50 s.
 
 ## Status
 
@@ -80,39 +84,30 @@ Closed:
   trace the same path (`runs/window-1.rst`).
 - Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
   every untouched net's global route, three ECO rounds that repair every mode
-  after routing, an electrical round and a touch-up, and a block GDS filled
-  from its own routing.
-- `make signoff` and `make handoff` from a clean checkout, with the hand-off
-  views of both levels and a manifest (`route-5` ran `make signoff` in a
-  clean clone; `route-6`, `route-7` and `route-8` ran the same stages one by
-  one, `route-8` from an empty build folder, and `make handoff` on them).
-- Own checks, each seen to fail on a bad input. On `route-8` these pass: the
+  after routing, an electrical round, a touch-up and a window stage, and a
+  block GDS filled from its own routing.
+- The slot-metric window at the chip's pins in all three analyses: the block's
+  and the chip's sign-off and flat timing of both levels (`route-9`). Each
+  byte's test-mode gate rises as fast as it falls, and `sm_valid` has a gate
+  of the same kind (`runs/route-9.rst`).
+- Own checks, each seen to fail on a bad input. On `route-9` these pass: the
   floorplan, flow and scan checks, the scan shift simulation through all eight
   chains and BIST (10,251 cycles) on the final netlist, the four-state reset
   check, the pad map and DC electromigration of both grids. Flat timing
-  fails (below).
-- `pcr_core` signed off: SIGNOFF PASS, 29 checks passed (`signoff-core-11`).
-  The last ECO stages split tree nets with slow far registers, buffer the
-  lag line's early tap and size up the bytes' test-mode gates, repair slew,
-  capacitance and hold without setup repair, and size up the drivers of the
-  pins within 5% of their limits (`runs/route-8.rst`).
-- The chip's DRC and LVS: 0 markers and 25 of 25, the block a black box
-  checked in its own run (`signoff-chip-6`, `signoff-chip-7`). The 512
-  markers of `signoff-chip-5` came from a block GDS written again after its
-  sign-off; GDS is now written without timestamps.
-- `pcr_chip` signed off: SIGNOFF PASS, 30 checks passed (`signoff-chip-7`);
-  the slot-metric window at the chip's pins meets with +0.015 ns of setup at
-  slow and +0.075 ns of hold at fast.
+  fails on its comparisons alone (below).
+- `pcr_core` and `pcr_chip` pass sign-off on `route-9`, with `--release`
+  too (`runs/release-1.2.rst`).
 
-Open (each in `signoff/pending`):
+Open:
 
-- Flat timing (our own check): slot-metric setup -0.073 ns at slow and
-  `sm_valid`'s hold -0.058 ns at fast flat, where each level alone meets
-  them; 330 comparisons worse flat than a level alone (the event ports by
-  0.05 to 0.10 ns at slow against the core alone); and in bist -0.853 ns
-  from a lockup latch to the next chain flop's scan input, which opens on
-  `clk_core`'s falling edge that the input pad passes 1.07 ns late; that path
-  carries data only in shift, where it meets.
+- Flat timing (our own check, in `signoff/pending`): 312 port comparisons in
+  which a level alone reads more slack than the flat run beyond the check's
+  tolerance. The core's port budgets were derived with 5 fF input loads where
+  the block's view gives 4 to 220 fF (66), its test-mode budgets were never
+  derived through the pads (162), and the chip reads the event ports' clock
+  edge from the block's view (84).
+- One `make signoff` from a clean checkout does not repeat the stage-by-stage
+  result: the clock-tree stage is not deterministic (`runs/signoff-clean-1.rst`).
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
