@@ -35,7 +35,12 @@ The touch-up sized up no driver and buffered five nets, where ``route-8``'s
 sized up eight and buffered two. Two more runs of the tree stage from the
 same placed database in this session gave the clean run's order, so the
 order is stable within a session but was not between the session of
-``route-8`` and this one. What decides it was not found.
+``route-8`` and this one. The net has id 41255 in the clean run and 40173 in
+``route-8``, so it was created into a different free slot. Reading
+``flow/cts.tcl`` gives a likely cause, not yet tested: its tree pruning and
+the search before it sort ODB object handles with ``lsort -unique``, and a
+handle's string carries the object's memory address, so nets are destroyed
+in address order and the nets created after them take other ids.
 
 Sign-off
 --------
@@ -75,8 +80,9 @@ What follows
 ------------
 
 The flow must give the same database from the same inputs in any session.
-The clock-wire stage should take its nets in name order, a stage's database
-should be compared by DEF between two runs as a check, and then one
+The tree stage should sort nets by name, never by handle, a stage's database
+should be compared by DEF between two runs in different sessions as a
+check, and then one
 ``make signoff`` from a clean checkout must be run again. The delay cell
 ahead of each capture tree needs a driver that cannot be left with a slow
 edge by routing.
