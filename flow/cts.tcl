@@ -5,6 +5,15 @@ read_sdc $::env(SDC_FILE)
 # Scan enable stays free, as in placement, so that hold repair sees the shift paths.
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
+
+# An ODB handle's string holds the object's address, which moves with the size of the environment.
+# Sorted as strings, nets were pruned in another order and later nets took other ids, so the stage
+# gave another database in a clean clone. Objects are taken in name order instead.
+proc by_name {objects} {
+  set named {}
+  foreach object $objects { dict set named [$object getName] $object }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
 set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set block [ord::get_db_block]
@@ -160,9 +169,9 @@ proc read_registers {macro} {
         }
       }
     }
-    set nets [lsort -unique $next]
+    set nets [by_name $next]
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 set micron [$block getDbUnitsPerMicron]
@@ -283,7 +292,7 @@ proc prune_tree {nets} {
   set removed 0
   while {[llength $nets]} {
     set next {}
-    foreach net [lsort -unique $nets] {
+    foreach net [by_name $nets] {
       if {[llength [$net getBTerms]]} continue
       set loads 0
       foreach iterm [$net getITerms] {

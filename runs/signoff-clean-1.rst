@@ -37,7 +37,7 @@ same placed database in this session gave the clean run's order, so the
 order is stable within a session but was not between the session of
 ``route-8`` and this one. The net has id 41255 in the clean run and 40173 in
 ``route-8``, so it was created into a different free slot. Reading
-``flow/cts.tcl`` gives a likely cause, not yet tested: its tree pruning and
+``flow/cts.tcl`` gave the cause, tested below: its tree pruning and
 the search before it sort ODB object handles with ``lsort -unique``, and a
 handle's string carries the object's memory address, so nets are destroyed
 in address order and the nets created after them take other ids.
@@ -76,13 +76,17 @@ of ``route-9``) read setup -0.132 ns in ``func`` at slow and hold -0.067 ns
 in ``shift`` at slow, and 360 comparisons failed. The whole run took 4 h
 00 min of wall clock and at most 5.5 GB.
 
-What follows
-------------
+Fix
+---
 
-The flow must give the same database from the same inputs in any session.
-The tree stage should sort nets by name, never by handle, a stage's database
-should be compared by DEF between two runs in different sessions as a
-check, and then one
-``make signoff`` from a clean checkout must be run again. The delay cell
-ahead of each capture tree needs a driver that cannot be left with a slow
-edge by routing.
+Running the tree stage twice from the same placed database, with 3,000 and
+9,000 bytes of padding in the environment, gave clock-wire repeaters in two
+more orders and DEFs of ``cts_tree.odb`` that differ in 632 lines. With
+``flow/cts.tcl`` taking the nets and registers in name order, the same two
+runs gave identical DEFs (0 lines differ), and that change is committed
+with this record. The stages after the tree were not run with it, so the
+committed flow now builds a database that differs from ``route-9`` from the
+tree on and has not been signed off. One ``make signoff`` from a clean
+checkout must follow. The delay cell ahead of each capture tree, which the
+clean run left with a 1.11 ns edge, needs a driver that routing cannot
+leave that slow.

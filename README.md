@@ -106,8 +106,13 @@ Open:
   the block's view gives 4 to 220 fF (66), its test-mode budgets were never
   derived through the pads (162), and the chip reads the event ports' clock
   edge from the block's view (84).
-- One `make signoff` from a clean checkout does not repeat the stage-by-stage
-  result: the clock-tree stage is not deterministic (`runs/signoff-clean-1.rst`).
+- One `make signoff` from a clean checkout did not repeat the stage-by-stage
+  result: the clock-tree stage sorted ODB handles, whose strings hold memory
+  addresses, so its database changed with the environment
+  (`runs/signoff-clean-1.rst`). The tree stage now takes nets by name and
+  gives the same database in two differently sized environments, but the
+  stages after it have not been run with that change, so `make` now builds a
+  database that differs from `route-9` and has not been signed off.
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
