@@ -7,9 +7,9 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S35 from
+sign-off runs and flat timing of the first full pass, and rows S13 to S36 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
-``route-8``, ``route-9``), not from a review.
+``route-8``, ``route-9``, ``signoff-clean-1``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +507,13 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
        mode, with the block closed again against it, and views that follow
        the flat run.
      - flat timing, listed in ``signoff/pending`` (run record ``route-9``)
+   * - S36
+     - This case came from one ``make signoff`` of b7eb234 in a clean clone.
+       The tree stage sorted ODB handles as strings, which hold memory
+       addresses, before destroying nets, so the stage's database changed
+       with the size of the environment and every later stage followed.
+     - serious
+     - ``flow/cts.tcl`` takes nets and registers in name order.
+     - two runs of the tree stage with differently sized environments give
+       the same DEF (run record ``signoff-clean-1``); the stages after it are
+       not yet run with the change (open)
