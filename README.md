@@ -100,13 +100,14 @@ Closed:
 
 Open:
 
-- Flat timing (our own check, in `signoff/pending`): 312 port comparisons in
+- Flat timing (our own check, in `signoff/pending` as `flat-timing`): 312 port comparisons in
   which a level alone reads more slack than the flat run beyond the check's
   tolerance. The core's port budgets were derived with 5 fF input loads where
   the block's view gives 4 to 220 fF (66), its test-mode budgets were never
   derived through the pads (162), and the chip reads the event ports' clock
   edge from the block's view (84).
-- One `make signoff` from a clean checkout did not repeat the stage-by-stage
+- One `make signoff` from a clean checkout (in `signoff/pending` as
+  `clean-signoff`) did not repeat the stage-by-stage
   result: the clock-tree stage sorted ODB handles, whose strings hold memory
   addresses, so its database changed with the environment
   (`runs/signoff-clean-1.rst`). The tree stage now takes nets by name and
