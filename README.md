@@ -58,7 +58,7 @@ round, then the electrical round of f86a8d2 and the touch-up of f7ac115),
 then the window stage of commit bd34d2b, `make chip-final`,
 `make signoff-core`, `make --keep-going signoff-own`, `make signoff-chip`
 and `make handoff HANDOFF_RUN=route-9` at commit 09b68d6. `make ci` (the
-test command) passed on a clean clone of c39c7df in 8 min 13 s.
+test command) passed on a clean clone of df8063c in 7 min 50 s.
 
 ## Status
 
