@@ -4,7 +4,7 @@
 # at typical against 150 ps. Each group of far sinks gets a chain of buffers from the driver, one
 # every 300 um, with the last at the group's centre. A clock gate's output is weak (1.5 ns into
 # 290 um of wire to its subtree's root, which routing moved by 0.6 ns of hold), so behind a gate
-# the chain starts beside it and covers sinks from 80 um.
+# or a delay cell the chain starts beside it and covers sinks from 80 um.
 set far_limit [expr {250 * $micron}]
 set gate_limit [expr {80 * $micron}]
 set repeater_step [expr {300 * $micron}]
@@ -47,7 +47,11 @@ foreach net $clock_nets {
   if {[string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set source [list $driver_x $driver_y]
-  set gate [expr {[[$driver getMTerm] getName] eq "GCLK"}]
+  # A delay cell is as weak: the one ahead of port 0's capture branch drove 280 um of wire to its first
+  # repeater, 175 fF with a 1.11 ns edge, which cost hold from ev0_data and ev0_clk's port skew
+  # (signoff-clean-1), so its chain starts beside it too.
+  set gate [expr {[[$driver getMTerm] getName] eq "GCLK"
+    || [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]}]
   set limit [expr {$gate ? $gate_limit : $far_limit}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} continue
