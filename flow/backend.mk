@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/window/eco.odb
+eco: $(ECO_DIR)/setup/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -161,16 +161,33 @@ $(ECO_TOUCHUP)/eco.odb: $(ECO_TOUCHUP)/inputs.sha256
 # LAST ECO: SLOT-METRIC WINDOW
 # Each byte's test-mode gate becomes a cell that rises as fast as it falls, and sm_valid's select
 # gets one more stage (flow/eco_window.tcl), and the block is routed again.
-ECO_LAST := $(ECO_DIR)/window
+ECO_WINDOW := $(ECO_DIR)/window
 
-$(ECO_LAST)/inputs.sha256: $(ECO_TOUCHUP)/eco.odb FORCE
+$(ECO_WINDOW)/inputs.sha256: $(ECO_TOUCHUP)/eco.odb FORCE
 	$(call stamp,$< $(ECO_TOUCHUP)/eco.spef flow/eco_window.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
 
-$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+$(ECO_WINDOW)/eco.odb: $(ECO_WINDOW)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_window.odb $(call BACKEND_RUN,$(ECO_TOUCHUP)/eco.odb) \
 		$(OPENROAD) flow/eco_window.tcl > $(@D)/window.log 2>&1 || { tail -20 $(@D)/window.log; exit 1; }
 	@grep 'eco_window:' $(@D)/window.log
 	$(call BACKEND_RUN,$(@D)/eco_window.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
+
+# LAST ECO: SETUP AND SLEW
+# Cells with slow edges on the paths that still fail setup at slow, and the drivers of pins over their
+# limits, take the next size or a buffer (flow/eco_setup.tcl), and the block is routed again.
+ECO_LAST := $(ECO_DIR)/setup
+
+$(ECO_LAST)/inputs.sha256: $(ECO_WINDOW)/eco.odb FORCE
+	$(call stamp,$< $(ECO_WINDOW)/eco.spef flow/eco_setup.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_setup.odb SPEF_FILE=$(ECO_WINDOW)/eco.spef $(call BACKEND_RUN,$(ECO_WINDOW)/eco.odb) \
+		$(OPENROAD) flow/eco_setup.tcl > $(@D)/setup.log 2>&1 || { tail -20 $(@D)/setup.log; exit 1; }
+	@grep 'eco_setup:' $(@D)/setup.log
+	$(call BACKEND_RUN,$(@D)/eco_setup.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt

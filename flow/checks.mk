@@ -10,7 +10,7 @@ CHECK_JOBS := 4
 # make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/synth/pcr_chip.v FLAT_CHIP_SPEF=
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
-FLAT_CORE_SPEF ?= build/pcr_core/eco/window/eco.spef
+FLAT_CORE_SPEF ?= build/pcr_core/eco/setup/eco.spef
 FLAT_CORE_VIEWS ?= build/pcr_core/final
 FLAT_CHIP_NETLIST ?= build/pcr_chip/final/pcr_chip.v
 FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip.spef
