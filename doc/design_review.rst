@@ -7,9 +7,10 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S36 from
+sign-off runs and flat timing of the first full pass, and rows S13 to S39 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
-``route-8``, ``route-9``, ``signoff-clean-1``), not from a review.
+``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
+``flat-probe-1``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +518,38 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
      - two runs of the tree stage with differently sized environments give
        the same DEF (run record ``signoff-clean-1``); the stages after it are
        not yet run with the change (open)
+   * - S37
+     - This case came from ``signoff-clean-1``. The delay cell ahead of port
+       0's capture branch drove 280 um of wire to its first repeater, 175 fF
+       with a 1.11 ns edge, which cost hold from ``ev0_data`` in shift and
+       capture and ``ev0_clk``'s port skew (0.771 ns of 0.6).
+     - serious
+     - ``flow/clock_wires.tcl`` starts a delay cell's repeater chain beside
+       it, as a clock gate's.
+     - ``ev0_clk`` port skew 0.268 ns and event-input hold +0.306 ns flat in
+       shift at slow (run record ``signoff-clean-2``)
+   * - S38
+     - This case came from ``flat-probe-1``. The block's Liberty views leave
+       the derates out of their setup and hold values, are written with
+       every port at 0 ns slew, and keep one late-path table for each
+       slot-metric output edge, so the chip reads its event ports 0.25 to
+       0.41 ns better at slow than flat timing does.
+     - serious
+     - Open. Derated check values, pad slews at the pins and early output
+       arcs in ``flow/final.tcl``; a prototype brought every ``func`` port
+       within 0.035 ns of flat. The integration notes warn users of the
+       views meanwhile.
+     - flat timing, listed in ``signoff/pending`` (run record
+       ``flat-probe-1``)
+   * - S39
+     - This case came from ``signoff-clean-2``. The ECO rounds repair setup
+       to zero on estimated wires, and each later stage routes the whole
+       block again inside its guides, so a path in ``u_symbol_lock`` came
+       out at -0.537 ns through buffers with 0.76 to 0.84 ns edges.
+     - serious
+     - A last stage, ``flow/eco_setup.tcl``, sizes up or buffers the cells
+       with slow edges on the paths still failing at slow on extracted
+       parasitics, and the drivers of pins over their limits.
+     - the flow's slow setup on ``signoff-clean-2``'s database with the
+       stage (run record ``signoff-clean-2``); a clean run with it is not
+       yet made (open)

@@ -449,6 +449,13 @@ What a user of these views should know:
   and 0.145 ns of hold at fast. At the event ports it differs by 0.31 to
   0.38 ns at slow and 0.12 to 0.13 ns at fast. Flat timing (``make
   flat-timing``) is the measure at the pins.
+- The views are optimistic for known causes (run record ``flat-probe-1``).
+  Their setup and hold values leave out the block's derates (about 0.3 ns
+  at slow on the event ports), they are written with every port at 0 ns
+  slew where the pads give up to 0.44 ns, and each slot-metric output keeps
+  one delay table per edge, from its late path, which the chip also uses
+  for hold (0.133 ns on ``sm_data[0]`` at slow). Until the views are written
+  again, budget the chip's event and slot-metric interfaces from flat timing.
 - The fast view uses the kit's SRAM library at 1.32 V and -55 C beside the
   cells at -40 C.
 - The kit's extraction rules hold one corner. The block's corner SPEFs are
