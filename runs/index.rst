@@ -36,6 +36,9 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-11``         sign-off PASS  0.000     --         0.037   --        0 (6) 984,288 (5)      ``signoff-core-11.rst``
 ``route-9``                 GDS            -0.538    -4.378     0.012   0         0 (4) --               ``route-9.rst``
 ``signoff-core-12``         sign-off PASS  0.000     --         0.039   --        0 (6) 984,340 (5)      ``signoff-core-12.rst``
+``signoff-clean-2``         sign-off       -0.537    --         0.032   --        0 (6) 983,073 (5)      ``signoff-clean-2.rst``
+``route-10``                GDS            -0.563    -4.367     0.009   0         0 (4) --               ``signoff-clean-2.rst``
+``signoff-core-13``         sign-off PASS  0.000     --         0.036   --        0 (6) 983,463 (5)      ``signoff-clean-2.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -61,7 +64,9 @@ its extraction, and every setup miss there is at the slot-metric outputs;
 paths meet setup and hold. ``route-8``'s flow figures are those after its
 second touch-up; from ``signoff-core-8`` on, every setup and hold check of the core
 meets (the slot-metric outputs by +0.023 ns of setup at slow). ``route-9``'s are those after its
-window stage, hold at fast.
+window stage, hold at fast. ``route-10``'s are those after its setup stage,
+whose only setup misses are the slot-metric outputs read with both corners
+loaded, hold at fast.
 
 The chip level and the other records:
 
@@ -91,4 +96,10 @@ run                         what it decided                                recor
 ``signoff-clean-1``         one ``make signoff`` of b7eb234 in a clean     ``signoff-clean-1.rst``
                             clone, parted from ``route-8`` at the tree,
                             ``pcr_core`` SIGNOFF FAIL
+``flat-probe-1``            why each level alone reads more slack than     ``flat-probe-1.rst``
+                            flat timing
+``signoff-clean-2``         one ``make signoff`` of 22972ba in a clean     ``signoff-clean-2.rst``
+                            clone, ``pcr_core`` SIGNOFF FAIL (setup),
+                            ``pcr_chip`` FAIL (levels)
+``signoff-chip-9``          chip sign-off on ``route-10``, SIGNOFF PASS    ``signoff-clean-2.rst``
 =========================== ============================================== ======================

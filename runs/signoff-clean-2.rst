@@ -78,8 +78,8 @@ the slot-metric setup at slow is -0.052 ns flat at ``sm_data[6]`` (the core
 alone reads +0.065 ns, the chip with the core's view +0.037 ns), hold at
 fast is +0.045 ns, and 333 port comparisons fail.
 
-Setup stage
------------
+Setup stage and route-10
+------------------------
 
 A new last stage, ``eco/setup`` (``flow/eco_setup.tcl``, commit 3c3cd21),
 works on the window stage's slow extraction. Every cell on a path still
@@ -87,17 +87,63 @@ failing setup whose output edge is over 0.35 ns takes the next size of its
 function, or a ``sg13g2_buf_8`` at its output where none exists and the edge
 is over 0.6 ns, and every driver of a pin over its slew or capacitance limit
 does the same. On this run's window database it resized 19 cells and
-buffered 12 nets, and after routing the flow's slow setup has no failing
-register path: only the slot-metric outputs, read with both corners loaded,
-stay at -0.563 ns (-0.565 before). The block with this stage is signed off in
-``SETUP_RECORD``.
+buffered 12 nets (``eco/setup/setup.txt``), and after routing the flow's
+slow setup has no failing register path: only the slot-metric outputs, read
+with both corners loaded, stay at -0.563 ns (-0.565 before).
+
+``route-10`` is this run's build folder, copied, with the setup stage run at
+commit 3c3cd21 (its resizing session once at 4 and once at 8 threads, with
+the same decisions, and its route at 8), then ``make final``,
+``make chip-final``, ``make signoff-core`` (``signoff-core-13``),
+``make signoff-chip`` (``signoff-chip-9``), ``make flat-timing`` and our
+other scripts.
+
+.. code-block:: text
+
+   SIGNOFF PASS pcr_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pcr_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check is not applicable in a copy outside this checkout's usual
+folder, as in every clean clone; it passes in the checkout itself.
+========================================= ====================== ======================
+figure                                    ``signoff-clean-2``    ``route-10``
+========================================= ====================== ======================
+``pcr_core`` setup at slow                -0.537 ns, 21 ends      met in every mode
+slot-metric output setup, slow            +0.117 ns              +0.118 ns
+register hold at fast                     +0.032 ns              +0.036 ns
+pins over their slew limit                2                      0
+clock-pin slew at typical                 144.7 ps               147.5 ps
+``ev0_clk`` port skew at slow             0.268 ns               0.286 ns
+cell area                                 983,073 um2            983,463 um2
+``pcr_chip``                              FAIL (levels)          PASS
+flat slot-metric setup at slow            -0.052 ns              -0.052 ns
+flat comparisons failing                  333                    332
+========================================= ====================== ======================
+
+At the chip's pins ``route-10`` gives slot-metric setup +0.039 ns at slow
+(``sm_data[6]``) and hold +0.194 ns at fast, kit DRC 0 markers, LVS 25 of
+25, 38.44 mW and IR 0.640%. Our own scripts on it: the flow, floorplan and
+scan checks, the pad map, scan shift through all eight chains and BIST
+(10,251 cycles) on the final netlist, the four-state reset check and
+electromigration of both grids pass. Flat timing fails: slot-metric setup
+-0.052 ns at slow at ``sm_data[6]``, hold +0.047 ns at fast, no other
+negative slack, and 332 comparisons (78 of the core's functional budgets,
+162 of its test-mode budgets, 92 of the chip with the core's views).
+``route-10`` is not a release: no ``--release`` run or hand-off was made
+from it.
 
 What is open
 ------------
 
 - A clean ``make signoff`` of a commit with the setup stage has not been
   run. The tree stage is now repeatable, so such a run should reproduce this
-  one up to the window stage, but that is expected, not shown.
+  one up to the window stage and then ``route-10``, but that is expected,
+  not shown.
 - The slot-metric setup at slow fails flat timing on this layout by
-  0.052 ns, while both levels alone pass it. The window stage's margins did
-  not hold on a second layout.
+  0.052 ns, while both levels alone pass it (the core by +0.118 ns). The
+  window stage's margins did not hold on a second layout, and the levels'
+  budgets and views read the port as ``runs/flat-probe-1.rst`` describes.
+
+.. image:: route-10-chip.png
+
+.. image:: route-10-layout.png

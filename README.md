@@ -11,54 +11,55 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/route-9-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/route-10-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `route-9`).
+2720 x 790.0 um; run `route-10`).
 
 ## Targets and results
 
-The design is not signed off. On the `route-9` database both levels pass
-sign-off: `signoff run` gives SIGNOFF PASS for `pcr_core` (29 checks,
-`runs/signoff-core-12.rst`) and for `pcr_chip` (30 checks, its `levels`
-check reading the core's PASS, `runs/signoff-chip-8.rst`), and with
-`--release` too. Our own flat timing of both levels together finds no
-negative slack in any mode or corner, but still fails on 312 comparisons in
-which a level alone reads more slack than the flat run, and that miss stands
-in `signoff/pending`. `route-9` was built stage by stage, and one
-`make signoff` from a clean checkout (of b7eb234, the flow of `route-8`) did
-not repeat `route-8`: its clock-tree stage numbered some clock-wire buffers
-in another order, every later stage differed, and `pcr_core` failed sign-off
-on two checks (`runs/signoff-clean-1.rst`).
+The design is not signed off. One `make signoff` from a clean clone of
+22972ba (`runs/signoff-clean-2.rst`) built both levels in 3 h 55 min and
+failed `pcr_core` on one setup path (-0.537 ns in `u_symbol_lock`) and one
+slew pin, and `pcr_chip` on `levels` alone. A last ECO stage written from
+that result (`flow/eco_setup.tcl`, commit 3c3cd21) was run on that run's
+database, and with it both levels give SIGNOFF PASS (`route-10`:
+`signoff-core-13`, `signoff-chip-9`).
+Our own flat timing of both levels on it still finds the slot-metric setup
+at slow 0.052 ns short at `sm_data[6]` and fails on 332 comparisons in which
+a level alone reads more slack than the flat run (`runs/flat-probe-1.rst`
+gives the causes). Both misses stand in `signoff/pending`. A clean
+`make signoff` of a commit with the setup stage has not been run. Release
+1.2 was made from the stage-by-stage database `route-9`, on which both
+levels pass sign-off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-12` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-12`, `route-9` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.147 ns (`sm_valid`) | `signoff-core-12` |
-| hold at every corner | no negative slack | met: +0.039 ns (fast), slot-metric outputs +0.153 ns | `signoff-core-12` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.099 ns at `sm_data[5]` (slow), hold +0.182 ns at `sm_data[1]` (fast); flat +0.007 ns and +0.037 ns | `signoff-chip-8`, `route-9` (flat) |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 124.5 ps at most; port skews met (`ev0_clk` 0.578 ns, `ev1_clk` 0.335 ns, `clk_core` in shift 0.920 ns of 1.2) | `signoff-core-12` |
-| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-12`, `signoff-chip-8` |
-| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-12` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-12`, `route-9` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-9` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-9`, `signoff-core-12` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-12` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-8` |
-| power over the workload run | none set | 32.11 mW (`pcr_core`), 38.43 mW (`pcr_chip`) | `signoff-core-12`, `signoff-chip-8` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.095%, chip 0.640% | `signoff-core-12`, `signoff-chip-8` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-9` (`make em`) |
-| flat timing of both levels (our own check) | no miss, each level within its tolerance of the flat run | no negative slack in any mode or corner; fails on 312 comparisons (levels read more slack than flat) | `route-9` (`make flat-timing`) |
-| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS for both levels on `route-9`, with `--release` too; the clean run of b7eb234 failed `pcr_core` | `signoff-core-12`, `signoff-chip-8`, `release-1.2`, `signoff-clean-1` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-13` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-13`, `route-10` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.118 ns (`sm_data[6]`) | `signoff-core-13` |
+| hold at every corner | no negative slack | met: +0.036 ns (fast), slot-metric outputs +0.162 ns | `signoff-core-13` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.039 ns at `sm_data[6]` (slow), hold +0.194 ns at `sm_data[1]` (fast); flat -0.052 ns of setup at `sm_data[6]` (slow) and +0.047 ns of hold (fast) | `signoff-chip-9`, `route-10` (flat) |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 147.5 ps at most; port skews met (`ev0_clk` 0.286 ns, `ev1_clk` 0.401 ns, `clk_core` in shift 0.931 ns of 1.2) | `signoff-core-13` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-13`, `signoff-chip-9` |
+| logic cells (without buffers) | about 31,000 | 29,968 | `signoff-core-13` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-13`, `route-10` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `route-10` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `route-10`, `signoff-core-13` |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-13` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-9` |
+| power over the workload run | none set | 32.16 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-core-13`, `signoff-chip-9` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.097%, chip 0.640% | `signoff-core-13`, `signoff-chip-9` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `route-10` (`make em`) |
+| flat timing of both levels (our own check) | no miss, each level within its tolerance of the flat run | slot-metric setup -0.052 ns at slow (`sm_data[6]`), no other negative slack; fails on 332 comparisons (levels read more slack than flat) | `route-10` (`make flat-timing`) |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | the clean run of 22972ba failed `pcr_core` (setup, slew); with the setup stage on its database (`route-10`) both levels pass; release 1.2 passed both levels on `route-9` | `signoff-clean-2`, `signoff-core-13`, `signoff-chip-9`, `release-1.2` |
 
-Figures come from `route-9` (`runs/route-9.rst`): the stages of `route-8`
-(`make final` in an empty build folder at commit a5b8b98 up to the driver
-round, then the electrical round of f86a8d2 and the touch-up of f7ac115),
-then the window stage of commit bd34d2b, `make chip-final`,
-`make signoff-core`, `make --keep-going signoff-own`, `make signoff-chip`
-and `make handoff HANDOFF_RUN=route-9` at commit 09b68d6. `make ci` (the
-test command) passed on a clean clone of df8063c in 7 min 50 s.
+Figures come from `route-10` (`runs/signoff-clean-2.rst`): the stages of
+`make signoff HANDOFF_RUN=clean-2` in a clean clone of 22972ba up to the
+window stage, then in a copy of that build folder at commit 3c3cd21 the
+setup stage, `make final`, `make chip-final`, `make signoff-core`,
+`make signoff-chip`, `make flat-timing` and our other scripts. `make ci` (the
+test command) passed on a clean clone of 1325200 in 8 min 20 s.
 
 ## Status
 
@@ -84,36 +85,36 @@ Closed:
   trace the same path (`runs/window-1.rst`).
 - Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
   every untouched net's global route, three ECO rounds that repair every mode
-  after routing, an electrical round, a touch-up and a window stage, and a
-  block GDS filled from its own routing.
-- The slot-metric window at the chip's pins in all three analyses: the block's
-  and the chip's sign-off and flat timing of both levels (`route-9`). Each
+  after routing, an electrical round, a touch-up, a window stage and a setup
+  stage, and a block GDS filled from its own routing. The clock-tree stage
+  gives the same database in differently sized environments.
+- The slot-metric window at the chip's pins in both levels' sign-off. Each
   byte's test-mode gate rises as fast as it falls, and `sm_valid` has a gate
   of the same kind (`runs/route-9.rst`).
-- Own checks, each seen to fail on a bad input. On `route-9` these pass: the
-  floorplan, flow and scan checks, the scan shift simulation through all eight
-  chains and BIST (10,251 cycles) on the final netlist, the four-state reset
-  check, the pad map and DC electromigration of both grids. Flat timing
-  fails on its comparisons alone (below).
-- `pcr_core` and `pcr_chip` pass sign-off on `route-9`, with `--release`
-  too (`runs/release-1.2.rst`).
+- Own checks, each seen to fail on a bad input. On `route-10` these pass:
+  the floorplan, flow and scan checks, the scan shift simulation through all eight chains and BIST (10,251 cycles) on the final netlist, the four-state reset check, the pad map and DC electromigration of both grids. Flat timing fails (below).
+- `pcr_core` and `pcr_chip` pass sign-off on `route-10` (`signoff-core-13`,
+  `signoff-chip-9`), and both passed on `route-9`, with `--release` too
+  (`runs/release-1.2.rst`).
 
 Open:
 
-- Flat timing (our own check, in `signoff/pending` as `flat-timing`): 312 port comparisons in
-  which a level alone reads more slack than the flat run beyond the check's
-  tolerance. The core's port budgets were derived with 5 fF input loads where
-  the block's view gives 4 to 220 fF (66), its test-mode budgets were never
-  derived through the pads (162), and the chip reads the event ports' clock
-  edge from the block's view (84).
-- One `make signoff` from a clean checkout (in `signoff/pending` as
-  `clean-signoff`) did not repeat the stage-by-stage
-  result: the clock-tree stage sorted ODB handles, whose strings hold memory
-  addresses, so its database changed with the environment
-  (`runs/signoff-clean-1.rst`). The tree stage now takes nets by name and
-  gives the same database in two differently sized environments, but the
-  stages after it have not been run with that change, so `make` now builds a
-  database that differs from `route-9` and has not been signed off.
+- Flat timing (our own check, in `signoff/pending` as `flat-timing`). On
+  `route-10` the slot-metric setup at slow is -0.052 ns flat at
+  `sm_data[6]`, where the core alone reads +0.066 ns and the chip with the
+  core's view +0.037 ns, so the window stage's margin did not hold on a
+  second layout. 332 port comparisons fail because a level alone reads more
+  slack than the flat run. `runs/flat-probe-1.rst` found the causes: the
+  core's budgets were derived with 5 fF pad loads and the launching clock
+  edge, its test-mode budgets put the tester at the core's pins, and the
+  block's Liberty views leave the derates out of their setup and hold
+  values (about 0.3 ns at slow). Until the views are written again, the
+  chip's interfaces are budgeted from flat timing.
+- One `make signoff` from a clean checkout with both levels passing (in
+  `signoff/pending` as `clean-signoff`). The clean run of 22972ba failed
+  `pcr_core` on a setup path that the setup stage, added after it, closes on
+  that run's database; a clean run of a commit with the setup stage has not
+  been made (`runs/signoff-clean-2.rst`).
 - The fill's coupling is not in the block's SPEF, so timing after fill was
   not checked.
 
