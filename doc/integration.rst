@@ -297,12 +297,15 @@ early tap an ``sg13g2_buf_4``, which drives its seven loads. Even so, flat
 timing of ``route-8`` missed the bytes launched on the falling edge, a rising
 byte by 0.073 ns of setup at slow and a falling one by 0.058 ns of hold at
 fast. Both leave on the same select edge, so no tap can move one without the
-other. The last ECO stage (``flow/eco_window.tcl``, ``route-9``) replaces each
+other. The window stage (``flow/eco_window.tcl``, ``route-9``) replaces each
 byte's test-mode gate, an ``sg13g2_nor2b_2`` that rises through series PMOS,
 with an ``sg13g2_or4_1`` on ``test_mode``, which rises faster than it falls.
 The scan-out mux behind the gate passes the chain whenever ``test_mode`` is
 high, so each pin keeps its function. ``sm_valid`` gets an ``sg13g2_or4_1``
-with its other inputs tied low behind its DDR mux.
+with its other inputs tied low behind its DDR mux. On a second layout
+(``route-10``, a clean clone's stages and the setup stage) the flat setup at
+slow is -0.052 ns at ``sm_data[6]`` with hold +0.047 ns at fast, so this
+margin is not yet held by construction.
 
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
