@@ -21,7 +21,7 @@ ring `pcr_chip`.
 The design is not signed off. One `make signoff` from a clean clone of
 22972ba (`runs/signoff-clean-2.rst`) built both levels in 3 h 55 min and
 failed `pcr_core` on one setup path (-0.537 ns in `u_symbol_lock`) and one
-slew pin, and `pcr_chip` on `levels` alone. A last ECO stage written from
+net over its slew limit, and `pcr_chip` on `levels` alone. A last ECO stage written from
 that result (`flow/eco_setup.tcl`, commit 3c3cd21) was run on that run's
 database, and with it both levels give SIGNOFF PASS (`route-10`:
 `signoff-core-13`, `signoff-chip-9`).
@@ -59,7 +59,7 @@ Figures come from `route-10` (`runs/signoff-clean-2.rst`): the stages of
 window stage, then in a copy of that build folder at commit 3c3cd21 the
 setup stage, `make final`, `make chip-final`, `make signoff-core`,
 `make signoff-chip`, `make flat-timing` and our other scripts. `make ci` (the
-test command) passed on a clean clone of 1325200 in 8 min 20 s.
+test command) passed on a clean clone of 148f034 in 8 min 14 s; later commits change documents only.
 
 ## Status
 
