@@ -195,7 +195,8 @@ $(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
 # VIEWS FOR THE CHIP
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
-	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl flow/spef_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl flow/view_derated_checks.tcl flow/view_early_arcs.tcl \
+		flow/spef_corners.tcl $(BACKEND_SDC_FILES) $(TIMING_VIEWS:%=$(SDC_DIR)/pad_slews_%.txt),THREADS=$(BACKEND_THREADS))
 
 $(FINAL_DIR)/pcr_core_routed.gds: $(FINAL_DIR)/inputs.sha256
 	VIEW=layout $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) $(OPENROAD) flow/final.tcl > $(@D)/layout.log 2>&1 \

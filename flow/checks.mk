@@ -80,3 +80,31 @@ em-bad:
 	fi
 	@grep -E '^EM FAIL scaled_$(EM_BAD): [A-Za-z0-9]+ at [0-9.]+ of its limit' $(EM_DIR)/scaled_$(EM_BAD).log \
 		|| { cat $(EM_DIR)/scaled_$(EM_BAD).log; echo "em-bad: failed, but not on a limit"; exit 1; }
+
+# PAD SLEWS FOR THE BLOCK'S VIEWS
+# flow/final.tcl writes each timing view with the edges that the chip's pads give the block's inputs.
+# make pad-slews SLEW_RUN=name writes them from the routed chip in build/ (scripts/pad_slews.tcl); the
+# files are committed, so a view does not wait for the chip that reads it.
+SLEW_RUN ?= not named
+.PHONY: pad-slews
+pad-slews:
+	@for pair in slow:slow typical:typ fast:fast; do corner=$${pair%%:*}; view=$${pair##*:}; \
+		CORNER=$$corner SLEW_RUN='$(SLEW_RUN)' SLEW_FILE=constraints/pcr_core/pad_slews_$$view.txt \
+		CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$(FLAT_CHIP_SPEF) \
+		$(STA) scripts/pad_slews.tcl || exit 1; done
+
+# PORT BUDGETS
+# make port-budgets measures each event and slot-metric port's slack by edge, flat and in the block alone,
+# in every mode and corner (scripts/port_budgets/measure.tcl), and writes the budget tables that the
+# block's SDC holds (scripts/port_budgets/derive.py) to $(BUDGET_DIR)/tables.txt. The block alone is timed
+# with the SDC in FLAT_CORE_SDC, whose tables are the base of the difference.
+BUDGET_DIR ?= $(CHECKS_BUILD)/port_budgets
+.PHONY: port-budgets
+port-budgets:
+	@rm -rf $(BUDGET_DIR) && mkdir -p $(BUDGET_DIR)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do for level in flat core; do \
+		echo $$level $$mode $$corner; done; done; done | xargs -P $(CHECK_JOBS) -n 3 sh -c \
+		'STEP=$$0 MODE=$$1 CORNER=$$2 $(FLAT_ENV) OUT=$(BUDGET_DIR) $(STA) scripts/port_budgets/measure.tcl \
+		> $(BUDGET_DIR)/$$0_$$1_$$2.log 2>&1 || { tail -5 $(BUDGET_DIR)/$$0_$$1_$$2.log; exit 255; }'
+	python3 scripts/port_budgets/derive.py $(BUDGET_DIR) $(FLAT_CORE_SDC) > $(BUDGET_DIR)/tables.txt
+	@head -1 $(BUDGET_DIR)/tables.txt

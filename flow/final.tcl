@@ -45,6 +45,40 @@ if {$view ne "layout"} {
   # The view reads the extraction of its own corner (flow/spef_corners.tcl).
   read_spef [corner_spef $view $::env(SPEF_FILE)]
 
+  # PAD SLEWS
+  # Without the driving cell every port starts at 0 ns, so each check and latency was looked up off the
+  # pads' edges: the ev0_clk pad reaches the pin at 0.41 to 0.44 ns at slow and the clock mux was 0.14 ns
+  # early (run flat-probe-1, route-9). Each input takes its pad's edge at the pin, {max_rise max_fall
+  # min_rise min_fall} in ns, from a routed chip (constraints/pcr_core/pad_slews_<view>.txt, written by
+  # scripts/pad_slews.tcl). A port named there but missing here stops the view.
+  set handle [open [file dirname $::env(SDC_FILE)]/pad_slews_$view.txt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line name max_rise max_fall min_rise min_fall
+    if {$name in {VDD VSS}} continue
+    set port [get_ports -quiet $name]
+    if {$port eq "" || $min_fall eq ""} { error "final: pad slew line '$line' names no input of the block" }
+    set_input_transition -max -rise $max_rise $port
+    set_input_transition -max -fall $max_fall $port
+    set_input_transition -min -rise $min_rise $port
+    set_input_transition -min -fall $min_fall $port
+  }
+  close $handle
+
+  # IDLE SCAN DATA
+  # As in scripts/flat_timing.tcl, with SCE held at 0 an SCD check carries nothing: ev0_data[1] took a FIFO
+  # flop's SCD as its setup, 0.34 ns above its capture register's. The chain heads on clk_core stay, since
+  # the chip times its scan entries in shift and capture through them.
+  set idle_scan {}
+  set core_clock [get_clocks clk_core]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] {
+    set name [get_full_name $cell]
+    if {[sta::pin_sim_logic_value [get_pins $name/SCE]] ne "0"} continue
+    if {$core_clock in [get_property [get_pins $name/CLK] clocks]} continue
+    lappend idle_scan [get_pins $name/SCD]
+  }
+  if {[llength $idle_scan]} { set_false_path -to $idle_scan }
+
   # Each select's AND gate rises with its rising tap (B) and falls with its falling tap (A), which the SDC
   # states as false paths. write_timing_model ignores them and gives both edges the later tap, so the view is
   # written through each tap alone, and each byte's falling-edge arcs come from the falling tap's model.
@@ -90,6 +124,9 @@ if {$view ne "layout"} {
   puts -nonewline $handle $text
   close $handle
   file delete $out/pcr_core_${view}_falling.lib
+
+  source [file dirname [info script]]/view_derated_checks.tcl
+  source [file dirname [info script]]/view_early_arcs.tcl
   exit
 }
 

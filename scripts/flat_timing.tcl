@@ -365,6 +365,12 @@ if {$step eq "compare"} {
       foreach level {flat core chip} { set $level [read_result [file join $out ${level}_${mode}_$corner.txt]] }
       lappend lines [format "%-8s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner [dict get $flat wns max] \
         [dict get $flat tns max] [dict get $flat wns min] [dict get $flat tns min]]
+      # A flat path that misses is a miss, whatever the levels read alone.
+      foreach {side check} {max setup min hold} {
+        if {[dict get $flat wns $side] < 0} {
+          lappend failures "$mode $corner flat $check: worst slack [format %.3f [dict get $flat wns $side]] ns"
+        }
+      }
 
       foreach level {flat core chip} {
         lassign [dict get [set $level] unread] count first
@@ -424,7 +430,7 @@ if {$step eq "compare"} {
     puts $line
     puts $file $line
   }
-  set verdict [expr {[llength $failures] ? "FLAT FAIL [llength $failures] port comparisons or reads" : "FLAT PASS"}]
+  set verdict [expr {[llength $failures] ? "FLAT FAIL [llength $failures] flat misses, port comparisons or reads" : "FLAT PASS"}]
   puts $verdict
   puts $file $verdict
   close $file
@@ -462,6 +468,10 @@ if {[catch {
     link_design pcr_chip
     if {$::env(CHIP_SPEF) ne ""} { read_parasitics $::env(CHIP_SPEF) "" }
     read_sdc constraints/pcr_chip/$mode.sdc
+    # The flat run launches the slot-metric bytes from the clock network itself, for which the tool takes
+    # no reconvergence credit; the view launches them from a clock pin behind the sm_refclk pad and took
+    # the pad's 0.136 ns at slow (run flat-probe-1). The chip with the view is therefore timed without it.
+    set ::sta_crpr_enabled 0
   } elseif {$step eq "flat"} {
     read_verilog $::env(CORE_NETLIST)
     read_verilog $::env(CHIP_NETLIST)

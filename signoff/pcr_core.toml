@@ -41,20 +41,21 @@ name = "capture"
 sdc = ["constraints/pcr_core/capture.sdc"]
 
 # PORTS
-# Budgets at the core's pins for the chip's pin windows seen through the pads, with the 5% derate, at the slow
-# and fast corners (flow/chip_pad_timing.tcl). Each is the widest of its clock and data edges, measured from the
-# clock at the core's pin with a 50% duty cycle there.
+# Budgets at the core's pins for the chip's pin windows seen through the pads, with the 5% derate, for each
+# corner, clock edge and data edge (scripts/port_budgets/derive.py from flat timing of route-10; the SDC
+# holds the tables). Each window here is met by every one of them: the first is the latest -min and the
+# second the earliest -max over corners and edges, measured from the clock at the core's pin.
 [[timing.port]]
 name = ["ev0_data*", "ev0_valid", "ev1_data*", "ev1_valid"]
 modes = ["func", "bist"]
-input_ns = [-0.184, 5.684]
+input_ns = [2.091, 3.412]
 both_edges = true
 against = "pin"
 
 [[timing.port]]
 name = ["sm_data*", "sm_valid"]
 modes = ["func"]
-output_ns = [-0.829, 3.303]
+output_ns = [-0.911, 3.270]
 both_edges = true
 against = "pin"
 

@@ -36,26 +36,69 @@ set_false_path -hold -from [get_clocks sm_refclk] -to [get_clocks clk_core]
 # The chip's window is 4.0 ns of setup and 1.0 ns of hold against each sm_clk edge at the pins. Behind the
 # pads it becomes a lag of each byte behind its sm_clk edge at this block's pins that depends on the edge
 # that launches the byte: the sm_refclk input pad falls about 1.1 ns later than it rises, so the low phase
-# is that much shorter here, and the output pads rise and fall apart by 0.25 to 0.45 ns. Lag in ns, from
-# flow/chip_pad_timing.tcl on the routed chip with the 5% derate and before uncertainty:
-#                 launched on the rising edge   launched on the falling edge
-#                 data rise     data fall       data rise     data fall
-#   slow          1.444..6.374  1.684..6.651    1.167..4.386  1.407..4.663
-#   typical       1.271..6.322  1.604..6.697    0.895..4.705  1.229..5.080
-#   fast          1.189..6.314  1.513..6.675    0.829..4.897  1.152..5.257
-# As output delays {clock_edge data_edge max min}: -min of an edge holds the byte that edge launches and
-# -max sets up the byte launched half a period before on the other edge. Sign-off names the corner in
-# SIGNOFF_ROLE; a session without it takes the strictest of the three.
-set metric_budget [dict create \
-  slow    {rise rise 5.614 -1.444 rise fall 5.337 -1.684 fall rise 3.626 -1.167 fall fall 3.349 -1.407} \
-  typical {rise rise 5.295 -1.271 rise fall 4.920 -1.604 fall rise 3.678 -0.895 fall fall 3.303 -1.229} \
-  fast    {rise rise 5.103 -1.189 rise fall 4.743 -1.513 fall rise 3.686 -0.829 fall fall 3.325 -1.152}]
-if {[info exists ::SIGNOFF_ROLE] && [dict exists $metric_budget $::SIGNOFF_ROLE]} {
-  set metric_windows [dict get $metric_budget $::SIGNOFF_ROLE]
+# is that much shorter here, and the output pads rise and fall apart by 0.25 to 0.45 ns. As output delays
+# {clock_edge data_edge max min} in ns: -min of an edge holds the byte that edge launches and -max sets up
+# the byte launched half a period before on the other edge.
+#
+# Sign-off names the corner in SIGNOFF_ROLE and takes that corner's windows pin by pin, since each pin has
+# its own pad and chip wire and the window at the chip's pins is a few tens of picoseconds wide at slow.
+# They were written by scripts/port_budgets/derive.py from flat timing of the routed chip and block of
+# route-10, with the 5% derate and before uncertainty: for each pin and edge, the budget that makes the
+# block alone read the flat slack. It holds the sm_refclk pad into the block's 80 fF clock pin and the
+# output pads' edges from the port buffers and 85 to 145 fF of chip wire, which the first budgets took
+# from a 5 fF load and a mux's 0.1 ns edge (run flat-probe-1).
+set metric_pin_budget {
+  {sm_valid} slow    {rise rise 5.692 -1.436 rise fall 5.453 -1.649 fall rise 3.530 -1.328 fall fall 3.291 -1.540}
+  {sm_valid} typical {rise rise 5.338 -1.267 rise fall 4.982 -1.588 fall rise 3.626 -1.019 fall fall 3.270 -1.339}
+  {sm_valid} fast    {rise rise 5.128 -1.189 rise fall 4.777 -1.505 fall rise 3.659 -0.932 fall fall 3.308 -1.248}
+  {sm_data[0]} slow    {rise rise 5.703 -1.427 rise fall 5.453 -1.648 fall rise 3.544 -1.318 fall fall 3.294 -1.540}
+  {sm_data[0]} typical {rise rise 5.347 -1.260 rise fall 4.985 -1.585 fall rise 3.635 -1.012 fall fall 3.274 -1.337}
+  {sm_data[0]} fast    {rise rise 5.134 -1.184 rise fall 4.781 -1.503 fall rise 3.666 -0.926 fall fall 3.312 -1.246}
+  {sm_data[1]} slow    {rise rise 5.724 -1.410 rise fall 5.454 -1.649 fall rise 3.564 -1.301 fall fall 3.295 -1.540}
+  {sm_data[1]} typical {rise rise 5.361 -1.248 rise fall 4.990 -1.581 fall rise 3.650 -0.999 fall fall 3.278 -1.334}
+  {sm_data[1]} fast    {rise rise 5.144 -1.176 rise fall 4.784 -1.500 fall rise 3.676 -0.918 fall fall 3.316 -1.243}
+  {sm_data[2]} slow    {rise rise 5.723 -1.410 rise fall 5.454 -1.649 fall rise 3.564 -1.302 fall fall 3.295 -1.541}
+  {sm_data[2]} typical {rise rise 5.363 -1.247 rise fall 4.990 -1.581 fall rise 3.651 -0.999 fall fall 3.279 -1.333}
+  {sm_data[2]} fast    {rise rise 5.146 -1.174 rise fall 4.785 -1.499 fall rise 3.678 -0.917 fall fall 3.317 -1.242}
+  {sm_data[3]} slow    {rise rise 5.707 -1.423 rise fall 5.453 -1.649 fall rise 3.548 -1.314 fall fall 3.293 -1.540}
+  {sm_data[3]} typical {rise rise 5.351 -1.258 rise fall 4.986 -1.584 fall rise 3.640 -1.010 fall fall 3.276 -1.336}
+  {sm_data[3]} fast    {rise rise 5.138 -1.181 rise fall 4.783 -1.502 fall rise 3.670 -0.923 fall fall 3.314 -1.244}
+  {sm_data[4]} slow    {rise rise 5.707 -1.423 rise fall 5.454 -1.648 fall rise 3.548 -1.314 fall fall 3.294 -1.540}
+  {sm_data[4]} typical {rise rise 5.348 -1.258 rise fall 4.985 -1.584 fall rise 3.637 -1.010 fall fall 3.274 -1.336}
+  {sm_data[4]} fast    {rise rise 5.135 -1.182 rise fall 4.781 -1.502 fall rise 3.667 -0.925 fall fall 3.313 -1.245}
+  {sm_data[5]} slow    {rise rise 5.724 -1.409 rise fall 5.455 -1.649 fall rise 3.564 -1.301 fall fall 3.295 -1.540}
+  {sm_data[5]} typical {rise rise 5.363 -1.246 rise fall 4.990 -1.581 fall rise 3.651 -0.998 fall fall 3.279 -1.333}
+  {sm_data[5]} fast    {rise rise 5.146 -1.174 rise fall 4.786 -1.499 fall rise 3.678 -0.916 fall fall 3.316 -1.242}
+  {sm_data[6]} slow    {rise rise 5.732 -1.402 rise fall 5.456 -1.648 fall rise 3.572 -1.293 fall fall 3.297 -1.539}
+  {sm_data[6]} typical {rise rise 5.370 -1.241 rise fall 4.992 -1.579 fall rise 3.658 -0.993 fall fall 3.281 -1.331}
+  {sm_data[6]} fast    {rise rise 5.153 -1.169 rise fall 4.788 -1.498 fall rise 3.684 -0.911 fall fall 3.319 -1.241}
+  {sm_data[7]} slow    {rise rise 5.706 -1.424 rise fall 5.454 -1.648 fall rise 3.546 -1.315 fall fall 3.294 -1.539}
+  {sm_data[7]} typical {rise rise 5.356 -1.252 rise fall 4.989 -1.583 fall rise 3.645 -1.005 fall fall 3.278 -1.334}
+  {sm_data[7]} fast    {rise rise 5.147 -1.175 rise fall 4.786 -1.499 fall rise 3.678 -0.918 fall fall 3.317 -1.242}
+}
+set outputs [get_ports {sm_valid sm_data*}]
+set_max_transition 0.2 [get_ports {sm_clk sm_valid sm_data*}]
+if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE in {slow typical fast}} {
+  foreach {pin role windows} $metric_pin_budget {
+    if {$role ne $::SIGNOFF_ROLE} continue
+    foreach {clock_edge data_edge max min} $windows {
+      set edge [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
+      set_output_delay -clock sm_clk {*}$edge -$data_edge -max $max -add_delay [get_ports $pin]
+      set_output_delay -clock sm_clk {*}$edge -$data_edge -min $min -add_delay [get_ports $pin]
+    }
+  }
 } else {
+  # The flow closes the block against the strictest of the three corners of the first budgets, from
+  # flow/chip_pad_timing.tcl on the routed chip of route-4 with 5 fF on the block's pins. The window
+  # itself is set by the lag line and the window stage (flow/sm_lag.tcl, flow/eco_window.tcl), which
+  # are judged flat, not by repair.
+  set metric_flow_budget [dict create \
+    slow    {rise rise 5.614 -1.444 rise fall 5.337 -1.684 fall rise 3.626 -1.167 fall fall 3.349 -1.407} \
+    typical {rise rise 5.295 -1.271 rise fall 4.920 -1.604 fall rise 3.678 -0.895 fall fall 3.303 -1.229} \
+    fast    {rise rise 5.103 -1.189 rise fall 4.743 -1.513 fall rise 3.686 -0.829 fall fall 3.325 -1.152}]
   set metric_windows {}
-  foreach {clock_edge data_edge max min} [dict get $metric_budget slow] {
-    dict for {corner windows} $metric_budget {
+  foreach {clock_edge data_edge max min} [dict get $metric_flow_budget slow] {
+    dict for {corner windows} $metric_flow_budget {
       foreach {other_clock other_data other_max other_min} $windows {
         if {$other_clock ne $clock_edge || $other_data ne $data_edge} continue
         set max [expr {max($max, $other_max)}]
@@ -64,15 +107,11 @@ if {[info exists ::SIGNOFF_ROLE] && [dict exists $metric_budget $::SIGNOFF_ROLE]
     }
     lappend metric_windows $clock_edge $data_edge $max $min
   }
-}
-set outputs [get_ports {sm_valid sm_data*}]
-# The budget holds for pins driven like a sg13g2_mux2_2 into the chip's 40 fF, 0.16 ns at slow. An output
-# pad's delay grows by about half of any slower edge, which the budget would not see.
-set_max_transition 0.2 [get_ports {sm_clk sm_valid sm_data*}]
-foreach {clock_edge data_edge max min} $metric_windows {
-  set edge [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
-  set_output_delay -clock sm_clk {*}$edge -$data_edge -max $max -add_delay $outputs
-  set_output_delay -clock sm_clk {*}$edge -$data_edge -min $min -add_delay $outputs
+  foreach {clock_edge data_edge max min} $metric_windows {
+    set edge [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
+    set_output_delay -clock sm_clk {*}$edge -$data_edge -max $max -add_delay $outputs
+    set_output_delay -clock sm_clk {*}$edge -$data_edge -min $min -add_delay $outputs
+  }
 }
 
 # Both inputs of each select's AND gate carry sm_refclk, the falling tap two delay cells ahead of the rising

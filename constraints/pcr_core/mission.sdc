@@ -16,36 +16,42 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 1.0 -input
 set_load 0.05 [all_outputs]                      ;# output pad c2p and the chip's wire
 
 # EVENT PORTS
-# The chip's budget is 1.0 to 4.5 ns after each evN_clk edge at the pins. At this block's ports
-# it moves by the input pads' delays, whose rise and fall differ by about 1.1 ns:
-#   max = 4.5 + latest data pad delay - earliest clock pad delay of that clock edge
-#   min = 1.0 + earliest data pad delay - latest clock pad delay of that clock edge
-# sg13g2_IOPadIn with 1.0 ns at the pad and 10 to 50 fF behind it (scripts/pad_budgets.tcl):
-#   slow    rise 0.112..0.163  fall 1.227..1.298
-#   typical rise 0.072..0.103  fall 1.048..1.093
-#   fast    rise 0.045..0.066  fall 0.916..0.945
-# Values are {clock_edge data_edge max min} in ns.
+# The chip's budget is 1.0 to 4.5 ns after each evN_clk edge at the pins. Behind the pads it becomes a
+# window after each clock edge at this block's pins, as this SDC times the pins (sg13g2_buf_4 driver,
+# 1.0 ns edge). The clock pads drive the block's clock pins (ev0_clk 0.22 pF, ev1_clk 0.09 pF) and fall
+# about 1.2 ns later than they rise, so a byte's setup counts from the other clock edge's pad delay and
+# its hold from the launching edge's. Values {clock_edge data_edge max min} in ns, the worst over both
+# buses, with the 5% derate and before uncertainty, written by scripts/port_budgets/derive.py from flat
+# timing of the routed chip and block of route-10: for each port and edge, the budget that makes the
+# block alone read the flat slack.
 set event_budget [dict create \
-  slow    {rise rise 4.550 0.950 rise fall 5.686 2.064 fall rise 3.436 -0.185 fall fall 4.571 0.929} \
-  typical {rise rise 4.531 0.969 rise fall 5.521 1.945 fall rise 3.556 -0.021 fall fall 4.546 0.954} \
-  fast    {rise rise 4.521 0.979 rise fall 5.400 1.850 fall rise 3.650 0.100 fall fall 4.530 0.971}]
+  slow    {rise rise 3.412 0.988 rise fall 4.665 2.091 fall rise 4.549 -0.271 fall fall 5.803 0.830} \
+  typical {rise rise 3.553 0.994 rise fall 4.628 1.952 fall rise 4.524 -0.082 fall fall 5.600 0.875} \
+  fast    {rise rise 3.663 0.994 rise fall 4.599 1.838 fall rise 4.514 0.054 fall fall 5.450 0.896}]
 
-# Both clock edges get the widest of these windows over edges and corners (-0.185 to 5.686 ns),
-# because the block's sign-off budget for these ports is one window for every edge.
-set event_min 1e9
-set event_max -1e9
-dict for {corner windows} $event_budget {
-  foreach {clock_edge data_edge max min} $windows {
-    set event_min [expr {min($event_min, $min)}]
-    set event_max [expr {max($event_max, $max)}]
+# Sign-off names the corner in SIGNOFF_ROLE and takes that corner's windows. The flow closes the block
+# against one window for both edges, corners and buses, -0.185 to 5.686 ns, derived from the pad ring
+# with 5 fF loads on the block's pins (flow/chip_pad_timing.tcl, route-4): the event inputs keep over
+# 1.3 ns of setup and 0.3 ns of hold flat (route-10), so the flow's window moves no cell.
+if {[info exists ::SIGNOFF_ROLE] && [dict exists $event_budget $::SIGNOFF_ROLE]} {
+  foreach port {0 1} {
+    set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
+    foreach {clock_edge data_edge max min} [dict get $event_budget $::SIGNOFF_ROLE] {
+      set edge [expr {$clock_edge eq "fall" ? "-clock_fall" : ""}]
+      set_input_delay -clock ev${port}_clk {*}$edge -$data_edge -max $max -add_delay $inputs
+      set_input_delay -clock ev${port}_clk {*}$edge -$data_edge -min $min -add_delay $inputs
+    }
   }
-}
-foreach port {0 1} {
-  set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
-  set_input_delay -clock ev${port}_clk -max $event_max $inputs
-  set_input_delay -clock ev${port}_clk -min $event_min $inputs
-  set_input_delay -clock ev${port}_clk -clock_fall -max $event_max -add_delay $inputs
-  set_input_delay -clock ev${port}_clk -clock_fall -min $event_min -add_delay $inputs
+} else {
+  set event_max 5.686
+  set event_min -0.185
+  foreach port {0 1} {
+    set inputs [get_ports [list ev${port}_valid ev${port}_data*]]
+    set_input_delay -clock ev${port}_clk -max $event_max $inputs
+    set_input_delay -clock ev${port}_clk -min $event_min $inputs
+    set_input_delay -clock ev${port}_clk -clock_fall -max $event_max -add_delay $inputs
+    set_input_delay -clock ev${port}_clk -clock_fall -min $event_min -add_delay $inputs
+  }
 }
 
 # SPI
