@@ -263,7 +263,11 @@ block's pins must therefore lie in a window of its own for each launching
 edge, data edge and corner. The block's ``func`` SDC carries these windows as
 output delays. The columns below name the edge that launches the byte and the
 data edge (lag in ns, with the 5% derate and before uncertainty,
-``window-1``).
+``window-1``). The flow still closes the block against the strictest of
+them. Sign-off, since 791b291, takes each corner's windows pin by pin from
+flat timing of the routed chip (``scripts/port_budgets``, run record
+``route-11``), which hold the pads' real loads and edges; they lie within
+0.25 ns of these.
 
 =========== ============== ============== ============== ==============
 corner      rising edge,   rising edge,   falling edge,  falling edge,
@@ -304,8 +308,18 @@ The scan-out mux behind the gate passes the chain whenever ``test_mode`` is
 high, so each pin keeps its function. ``sm_valid`` gets an ``sg13g2_or4_1``
 with its other inputs tied low behind its DDR mux. On a second layout
 (``route-10``, a clean clone's stages and the setup stage) the flat setup at
-slow is -0.052 ns at ``sm_data[6]`` with hold +0.047 ns at fast, so this
-margin is not yet held by construction.
+slow was -0.052 ns at ``sm_data[6]`` with hold +0.047 ns at fast.
+
+Since 9221beb the window stage also trims the line for the falling bytes.
+Their setup at slow and hold at fast both leave on the early tap, and the
+line's cells are 2.6 times slower at slow than at fast, so delay taken out
+ahead of that tap gains setup at slow about 2.7 times faster than it loses
+hold at fast. The third stage becomes an ``sg13g2_dlygate4sd2_1``, the early
+tap's buffer an ``sg13g2_buf_1`` (a 0.35 ns edge at slow) and the byte gates
+``sg13g2_or4_2``. On ``route-10``'s wires these swaps moved the falling
+bytes to +0.047 ns of setup at slow and +0.024 ns of hold at fast, and
+routed (``route-11``) they gave +0.043 and +0.017 ns flat. The window is
+met, but by tens of picoseconds: a delay line cannot widen it further.
 
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
@@ -452,13 +466,20 @@ What a user of these views should know:
   and 0.145 ns of hold at fast. At the event ports it differs by 0.31 to
   0.38 ns at slow and 0.12 to 0.13 ns at fast. Flat timing (``make
   flat-timing``) is the measure at the pins.
-- The views are optimistic for known causes (run record ``flat-probe-1``).
-  Their setup and hold values leave out the block's derates (about 0.3 ns
-  at slow on the event ports), they are written with every port at 0 ns
-  slew where the pads give up to 0.44 ns, and each slot-metric output keeps
-  one delay table per edge, from its late path, which the chip also uses
-  for hold (0.133 ns on ``sm_data[0]`` at slow). Until the views are written
-  again, budget the chip's event and slot-metric interfaces from flat timing.
+- Since 791b291 the views follow flat timing (run records ``flat-probe-1``,
+  ``route-11``): each input is written at the edge its pad gives it in the
+  routed chip (``constraints/pcr_core/pad_slews_*.txt``, ``make
+  pad-slews``), the setup and hold values are written again with the
+  block's derates in place, the scan-data checks that ``func`` holds idle
+  are left out, and each slot-metric output carries a second, early table
+  of each edge under ``when : "!sm_refclk"``, which the chip takes for hold.
+  24 check values stay as ``write_timing_model`` gives them, without
+  derates: those of ``rst_n``, ``bist_mode`` and the scan heads on
+  ``clk_core``, none of them timed through the views in ``func``. Flat
+  timing compares the chip with the views without CRPR, since flat timing
+  gives the bytes launched from the clock network none; the sign-off
+  command's own chip run takes CRPR and reads more hold at the slot-metric
+  port.
 - The fast view uses the kit's SRAM library at 1.32 V and -55 C beside the
   cells at -40 C.
 - The kit's extraction rules hold one corner. The block's corner SPEFs are

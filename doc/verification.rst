@@ -697,19 +697,28 @@ At the event ports (``ev0_*``, ``ev1_*``) and the slot-metric ports
 with the same port at two other levels, each timed in separate sessions:
 
 - The core alone, with its netlist, SPEF and SDC of the mode and the
-  slot-metric budget of the corner, is compared in all modes and corners. It
-  must not have more than 50 ps more slack than the flat run, and only this
-  optimism is an error. The event ports' budget is one window over both clock
-  edges, both data edges and all corners, and may be pessimistic by up to
-  2.3 ns. The 50 ps are a tenth of the 0.55 ns that an event edge loses when
-  the core is timed to the chip's pin window without its pads.
+  budgets of the corner (``SIGNOFF_ROLE``), is compared in all modes and
+  corners. It must not have more than 50 ps more slack than the flat run,
+  and only this optimism is an error. The 50 ps are a tenth of the 0.55 ns
+  that an event edge loses when the core is timed to the chip's pin window
+  without its pads. Since 791b291 the budgets are derived from this
+  comparison itself (``make port-budgets``, ``scripts/port_budgets``): for
+  each port class the budget that makes the core alone read the flat slack,
+  on a routed chip and block (``route-10``). Derived on ``route-9`` they
+  differed by at most 0.03 ns, and derived again with themselves as the
+  base they come out the same to the picosecond.
 - The chip with the core's Liberty view of the corner must agree with the
   flat run within 150 ps either way, half the 0.3 ns setup uncertainty. The
   views are written from the core's ``func`` SDC, and this comparison is made
   in ``func`` only.
 
-A port that is timed at one level and not at the other also fails. The check
-fails as well when a session leaves no result, when the SPEF reader warns
+A negative worst slack of the flat run in any mode and corner fails the
+check. Until 791b291 the verdict counted comparisons and reads only, so the
+-0.052 ns of ``route-10`` showed in the summary without failing the check on
+its own; on ``route-10`` with the new budgets and views it now fails on that
+alone (``FLAT FAIL func slow flat setup: worst slack -0.052 ns``, run record
+``route-11``). A port that is timed at one level and not at the other also
+fails. The check fails as well when a session leaves no result, when the SPEF reader warns
 about a net, pin or node it cannot place, when the flat run and the core
 alone leave a different number of the core's drivers without parasitics, or,
 given a chip SPEF, when a chip driver off the nets of the chip's pins has

@@ -39,6 +39,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-clean-2``         sign-off       -0.537    --         0.032   --        0 (6) 983,073 (5)      ``signoff-clean-2.rst``
 ``route-10``                GDS            -0.563    -4.367     0.009   0         0 (4) --               ``signoff-clean-2.rst``
 ``signoff-core-13``         sign-off PASS  0.000     --         0.036   --        0 (6) 983,463 (5)      ``signoff-clean-2.rst``
+``route-11``                GDS            -0.467    -3.646     0.006   0         0 (4) --               ``route-11.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -66,7 +67,9 @@ second touch-up; from ``signoff-core-8`` on, every setup and hold check of the c
 meets (the slot-metric outputs by +0.023 ns of setup at slow). ``route-9``'s are those after its
 window stage, hold at fast. ``route-10``'s are those after its setup stage,
 whose only setup misses are the slot-metric outputs read with both corners
-loaded, hold at fast.
+loaded, hold at fast. ``route-11`` (``signoff-clean-2``'s stages, the window stage with the lag
+trim and the setup stage) reads the same way; its sign-off checks were run
+one by one (``route-11.rst``).
 
 The chip level and the other records:
 
