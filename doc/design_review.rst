@@ -7,10 +7,10 @@ plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S39 from
+sign-off runs and flat timing of the first full pass, and rows S13 to S41 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
-``flat-probe-1``), not from a review.
+``flat-probe-1``, ``route-11``), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +107,11 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
      - The data lag is set per launching edge in the DDR output stage, with
        one pad type for all slot-metric outputs.
      - chip-level timing of ``sm_data`` and ``sm_valid`` at both corners
-       (run record), flat timing at sign-off. Still missed: the four-cell
-       lag line meets setup at slow (-0.048 ns in ``signoff-core-3``) but
-       misses hold at fast by 0.678 ns in the core and 1.904 ns at the chip's
-       pins (``signoff-chip-2``), so the lag needs a clocked source; listed
-       in ``signoff/pending``
+       (run record), flat timing at sign-off. The four-cell lag line of
+       ``signoff-core-3`` missed hold at fast (1.904 ns at the chip's pins,
+       ``signoff-chip-2``); the two-tap line with the window stage and its
+       trim meets the window in both levels' sign-off and flat, +0.043 ns of
+       setup at slow and +0.017 ns of hold at fast (``signoff-clean-5``)
    * - R12
      - The core cannot see the event pads' rise and fall skew.
      - serious
@@ -504,10 +504,12 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
        chip with the core's views reads the event ports' clock edge from a
        table (84).
      - serious
-     - Open. A new budget derivation with the block's pin loads for every
-       mode, with the block closed again against it, and views that follow
-       the flat run.
-     - flat timing, listed in ``signoff/pending`` (run record ``route-9``)
+     - Sign-off's budgets for every mode, corner, clock edge and data edge,
+       the slot-metric pins one by one, derived from flat timing of the
+       routed chip and block (``scripts/port_budgets``, 791b291); views that
+       follow the flat run (S38).
+     - flat timing, 0 comparisons failing on ``route-11`` and in
+       ``signoff-clean-5`` (run records ``route-11``, ``signoff-clean-5``)
    * - S36
      - This case came from one ``make signoff`` of b7eb234 in a clean clone.
        The tree stage sorted ODB handles as strings, which hold memory
@@ -516,8 +518,9 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
      - serious
      - ``flow/cts.tcl`` takes nets and registers in name order.
      - two runs of the tree stage with differently sized environments give
-       the same DEF (run record ``signoff-clean-1``); the stages after it are
-       not yet run with the change (open)
+       the same DEF (run record ``signoff-clean-1``); the clean run
+       ``signoff-clean-5`` gave the same tree, detailed-route and ECO
+       databases, byte for byte, as ``signoff-clean-2``
    * - S37
      - This case came from ``signoff-clean-1``. The delay cell ahead of port
        0's capture branch drove 280 um of wire to its first repeater, 175 fF
@@ -535,12 +538,12 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
        slot-metric output edge, so the chip reads its event ports 0.25 to
        0.41 ns better at slow than flat timing does.
      - serious
-     - Open. Derated check values, pad slews at the pins and early output
-       arcs in ``flow/final.tcl``; a prototype brought every ``func`` port
-       within 0.035 ns of flat. The integration notes warn users of the
-       views meanwhile.
-     - flat timing, listed in ``signoff/pending`` (run record
-       ``flat-probe-1``)
+     - ``flow/final.tcl`` writes each view with the pads' edges at the
+       inputs, the idle scan-data checks left out, derated check values and
+       an early copy of each slot-metric arc (791b291); the flat script
+       times the chip with the views without CRPR.
+     - flat timing's chip comparisons, 0 failing on ``route-11`` and in
+       ``signoff-clean-5`` (run records ``route-11``, ``signoff-clean-5``)
    * - S39
      - This case came from ``signoff-clean-2``. The ECO rounds repair setup
        to zero on estimated wires, and each later stage routes the whole
@@ -551,5 +554,27 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
        with slow edges on the paths still failing at slow on extracted
        parasitics, and the drivers of pins over their limits.
      - the flow's slow setup on ``signoff-clean-2``'s database with the
-       stage (run record ``signoff-clean-2``); a clean run with it is not
-       yet made (open)
+       stage (run record ``signoff-clean-2``), and the clean run
+       ``signoff-clean-5``
+   * - S40
+     - This case came from ``route-11``. The flat-timing script's verdict
+       counted only comparisons and reads, so a negative flat slack (-0.052
+       ns on ``route-10``) was reported in its summary without failing the
+       check by itself.
+     - serious
+     - ``scripts/flat_timing.tcl`` fails on a negative worst slack of the
+       flat run in any mode and corner.
+     - ``make flat-timing`` on ``route-10`` with the new budgets and views:
+       ``FLAT FAIL func slow flat setup: worst slack -0.052 ns`` (run record
+       ``route-11``)
+   * - S41
+     - This case came from flat timing of ``route-10``. The bytes launched
+       on ``sm_refclk``'s falling edge missed setup at slow by 0.052 ns
+       with +0.047 ns of hold at fast; both leave on the early tap of a
+       delay line that is 2.6 times slower at slow than at fast.
+     - serious
+     - The window stage trims the line ahead of the early tap (stage 3 a
+       ``dlygate4sd2_1``, the tap's buffer a ``buf_1``) and makes the byte
+       gates ``or4_2`` (9221beb), chosen by cell swaps in the flat session.
+     - flat timing: +0.043 ns of setup at slow and +0.017 ns of hold at
+       fast (run records ``route-11``, ``signoff-clean-5``)

@@ -8,9 +8,9 @@ with its lower left corner at (361, 360) um, 40 um inside the pads, which
 leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
 adds the seal ring and fill. These notes are for the board designer and for
 anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
-of ``route-9`` and of the chip built around its block. The sign-off runs of
-that layout are ``signoff-core-12`` for the block and ``signoff-chip-8`` for
-the chip.
+of release 1.3, one ``make signoff`` of 791b291 in a clean clone
+(``signoff-clean-5``). Its sign-off runs are ``signoff-core-14`` for the
+block and ``signoff-chip-10`` for the chip.
 
 Pad map
 -------
@@ -221,30 +221,30 @@ tester outputs     every output                           strobed 10 ns before t
 ================== ====================================== ====================================================== ================================
 
 The source names the modes and the section of ``constraints/pcr_chip/MODE.sdc``.
-The measured margins at the pins come from flat timing of both levels on
-``route-9`` (``make flat-timing``) and from the chip's sign-off.
+The measured margins at the pins come from flat timing of both levels in
+``signoff-clean-5`` (release 1.3, ``make flat-timing``) and from the chip's
+sign-off.
 
-====================== ============ ============ ============ ============ ==========================
-interface              setup, slow  hold, slow   setup, fast  hold, fast   run
-====================== ============ ============ ============ ============ ==========================
-``ev0`` port           1.791        0.398        3.279        0.409        ``route-9``, flat
-``ev1`` port           1.567        0.613        3.355        0.468        ``route-9``, flat
-slot-metric port       0.007        1.634        2.902        0.037        ``route-9``, flat
-slot-metric port       0.099        1.922        2.965        0.182        ``signoff-chip-8``
-scan inputs            7.780        0.134        8.797        0.096        ``route-9``, flat
-other event inputs     7.613        0.252        8.892        0.163        ``route-9``, flat
-scan outputs           19.541       7.163        25.350       2.768        ``route-9``, flat
-``sm_valid`` in test   0.536        6.533        5.436        2.490        ``route-9``, flat
-====================== ============ ============ ============ ============ ==========================
+======================== ============ ============ ============ ============ ==========================
+interface                setup, slow  hold, slow   setup, fast  hold, fast   run
+======================== ============ ============ ============ ============ ==========================
+``ev0`` port             1.647        0.835        3.302        0.531        ``signoff-clean-5``, flat
+``ev1`` port             1.540        0.354        3.374        0.332        ``signoff-clean-5``, flat
+slot-metric port         0.043        1.562        2.927        0.017        ``signoff-clean-5``, flat
+slot-metric port         0.097        1.693        2.973        0.113        ``signoff-chip-10``
+``ev0`` pins in test     8.149        0.304        9.016        0.052        ``signoff-clean-5``, flat
+``ev1`` pins in test     7.580        0.134        8.903        0.068        ``signoff-clean-5``, flat
+slot-metric pins in test 0.549        6.541        5.435        2.493        ``signoff-clean-5``, flat
+======================== ============ ============ ============ ============ ==========================
 
 All figures are worst slacks in ns. The first four rows are ``func``, and the
-others are the worse of ``shift`` and ``capture``, which agree within 1 ps.
-The scan inputs are ``ev0_data[7:0]``, the other event inputs ``ev0_valid``,
-``ev1_valid`` and ``ev1_data[7:0]``, and the scan outputs ``sm_data[7:0]``.
-``sm_valid`` is not a scan output, but the chip's test SDCs time it against
-the same strobe. The SPI, strap and status paths pass in every mode of
-``signoff-chip-8``. The strobe that the tester needs is explained in
-*Bunting-PCR scan test*, section Shift and capture.
+others are the worse of ``shift`` and ``capture``. In test modes the
+``ev0`` pins carry the scan inputs (``ev0_data[7:0]``) and the slot-metric
+pins the scan outputs (``sm_data[7:0]``) and ``sm_valid``, which is not a
+scan output but is timed against the same strobe and binds the setup. The
+SPI, strap and status paths pass in every mode of ``signoff-chip-10``. The
+strobe that the tester needs is explained in *Bunting-PCR scan test*, section
+Shift and capture.
 
 Forwarded-clock window
 ----------------------
@@ -324,17 +324,19 @@ met, but by tens of picoseconds: a delay line cannot widen it further.
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================
-``pcr_core`` at its pins  0.147         1.819         0.153         ``signoff-core-12``
-``pcr_chip`` at its pins  0.099         1.922         0.182         ``signoff-chip-8``
-both levels flat          0.007         1.634         0.037         ``route-9``, flat
-both levels flat          -0.073        1.459         -0.058        ``route-8``, flat
+``pcr_core`` at its pins  0.110         1.614         0.044         ``signoff-core-14``
+``pcr_chip`` at its pins  0.097         1.693         0.113         ``signoff-chip-10``
+both levels flat          0.043         1.562         0.017         ``signoff-clean-5``
+both levels flat          -0.052        1.680         0.047         ``route-10``
 ========================= ============= ============= ============= ====================
 
-All figures are worst slacks in ns. On ``route-9`` setup binds at
-``sm_valid`` in the block, at ``sm_data[5]`` at the chip's pins and flat, and
-hold at fast binds at ``sm_data[1]`` at every level. The bytes launched on
-the rising edge keep at least 0.70 ns of setup at slow and 0.24 ns of hold at
-fast flat (``route-9``).
+All figures are worst slacks in ns. In ``signoff-clean-5`` setup at slow
+binds at ``sm_data[6]`` and hold at fast at ``sm_data[0]`` and
+``sm_data[1]``, all on the bytes launched on the falling edge; the bytes
+launched on the rising edge keep more than 0.6 ns of setup at slow and
+0.2 ns of hold at fast flat. The block alone reads its budgets from flat
+timing, so it reads the flat slack in our flat script; the sign-off
+command's own runs read more (+0.110 and +0.044 ns in the block).
 
 The flat run takes the slot-metric path from the ``sm_refclk`` source
 through the input pad, the clock mux and two tree buffers, which both the
@@ -383,8 +385,9 @@ Whoever places the block again keeps these rules of the present chip:
   16 pad inputs that the block drives (45 in all).
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
-  capture, which ``signoff-chip-8`` meets by 0.160 ns at fast, its worst hold
-  at the chip's inputs (``flow/chip_route.tcl`` places both).
+  capture, which ``signoff-chip-10`` meets by 0.077 ns at fast, its worst hold
+  at the chip's inputs (0.160 ns in ``signoff-chip-8``, through views
+  without derated checks) (``flow/chip_route.tcl`` places both).
 - Every output of the block has a port buffer of its own (16 ports), an
   ``sg13g2_buf_4`` on the status outputs, ``spi_miso`` and ``spi_miso_oe``,
   an ``sg13g2_buf_8`` on ``sm_clk``, ``sm_valid`` and ``sm_data[5:0]``, and an
@@ -392,7 +395,7 @@ Whoever places the block again keeps these rules of the present chip:
   each output, so the wires to the pads stay short.
 - The block's GDS carries its own fill, which ``flow/core_fill.py`` draws on
   Metal1 to Metal5 from the block's routing. The chip's DRC in
-  ``signoff-chip-8`` runs the kit's density rules and finds no marker.
+  ``signoff-chip-10`` runs the kit's density rules and finds no marker.
 
 The IR budget is 3% of each rail. The block's share is 2.0%, and its own
 sign-off feeds it from ideal sources on its TopMetal1 pins. The chip's share
@@ -403,12 +406,12 @@ Power figures are estimates from the ``workload`` run's activity.
 ============ ============== ========== ====================
 level        IR drop        power      run
 ============ ============== ========== ====================
-``pcr_core`` 0.095%         32.11 mW   ``signoff-core-12``
-``pcr_chip`` 0.640% (VDD)   38.43 mW   ``signoff-chip-8``
+``pcr_core`` 0.097%         32.16 mW   ``signoff-core-14``
+``pcr_chip`` 0.640% (VDD)   38.44 mW   ``signoff-chip-10``
 ============ ============== ========== ====================
 
 The chip's power includes its pads and the block at 31.5 mW. Both grids pass
-DC electromigration (``route-9``). The chip's check leaves out the block's
+DC electromigration (``signoff-clean-5``). The chip's check leaves out the block's
 TopMetal1 straps as the block's own pins.
 
 Hand-off views
@@ -418,9 +421,11 @@ Hand-off views
 folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
 both levels' views are written, and the run is named on the command line of
-either target. The views of ``route-9`` were handed off with ``make handoff
-HANDOFF_RUN=route-9`` at commit 09b68d6, after the run's records were
-committed.
+either target. The views of release 1.3 were written by ``make signoff
+HANDOFF_RUN=clean-5`` itself in the clean clone of 791b291; the manifest
+marks the commit "with uncommitted changes" because the block's ``--record``
+sign-off had written ``runs/signoff.csv`` there before the hand-off, and no
+other file differed.
 A view written again after the hand-off shows in the manifest as a differing
 checksum.
 
@@ -460,12 +465,11 @@ file                             what it is                                     
 What a user of these views should know:
 
 - The block's Liberty views are extracted models of ``func`` alone, with no
-  arcs of ``bist``, ``shift`` or ``capture``. In ``func`` the chip reads
-  more slack at its pins through them than the flat run (``route-9``). At
-  the slot-metric port the worst slack differs by 0.091 ns of setup at slow
-  and 0.145 ns of hold at fast. At the event ports it differs by 0.31 to
-  0.38 ns at slow and 0.12 to 0.13 ns at fast. Flat timing (``make
-  flat-timing``) is the measure at the pins.
+  arcs of ``bist``, ``shift`` or ``capture``. In ``func`` our flat script
+  times the chip through them within 0.05 ns of the flat run at every
+  event and slot-metric port (``signoff-clean-5``; 0.25 to 0.41 ns more
+  slack before 791b291). Flat timing (``make flat-timing``) stays the
+  measure at the pins.
 - Since 791b291 the views follow flat timing (run records ``flat-probe-1``,
   ``route-11``): each input is written at the edge its pad gives it in the
   routed chip (``constraints/pcr_core/pad_slews_*.txt``, ``make
@@ -497,19 +501,19 @@ What a user of these views should know:
 Known limitations
 -----------------
 
-Both levels pass sign-off (``signoff-core-12``, ``signoff-chip-8``). The
-limitations below stand, and the flat-timing one is listed in
-``signoff/pending``.
+Both levels pass sign-off from one clean ``make signoff`` (``signoff-core-14``,
+``signoff-chip-10``), flat timing passes, and ``signoff/pending`` is empty.
+The limitations below stand.
 
 =============================================== ====================================================== ====================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ====================
-slot-metric window, tightest margins            setup +0.007 ns (``sm_data[5]``, slow) and hold        ``route-9``, flat
-                                                +0.037 ns (``sm_data[1]``, fast) flat, +0.099 ns and
-                                                +0.182 ns at the chip's pins in its own run
-flat timing                                     no negative slack, but 312 port comparisons in which   ``route-9``
-                                                a level alone reads more slack than the flat run
-                                                beyond the check's tolerance
+slot-metric window, tightest margins            setup +0.043 ns (``sm_data[6]``, slow) and hold        ``signoff-clean-5``,
+                                                +0.017 ns (``sm_data[0]``, fast) flat, +0.097 ns and   flat
+                                                +0.113 ns at the chip's pins in its own run; the trim
+                                                was chosen on this layout
+register hold in test modes                     +0.006 ns flat in ``shift`` at fast                    ``signoff-clean-5``,
+                                                                                                       flat
 fill coupling                                   not in the block's SPEF, so timing after fill is       not in
                                                 not checked                                            ``signoff/pending``
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
@@ -517,6 +521,6 @@ macros written during scan shift                every macro's enable and write p
 =============================================== ====================================================== ====================
 
 Every setup, hold and clock check of the block passes in
-``signoff-core-12``. Clock-pin slew is at most 124.5 ps at typical, and the
-port skews are ``ev0_clk`` 0.578 ns and ``ev1_clk`` 0.335 ns of 0.6 and
-``clk_core`` in shift 0.920 ns of 1.2.
+``signoff-core-14``. Clock-pin slew is at most 144.8 ps at typical, and the
+port skews are ``ev0_clk`` 0.278 ns and ``ev1_clk`` 0.399 ns of 0.6 and
+``clk_core`` in shift 0.937 ns of 1.2.

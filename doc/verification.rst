@@ -731,97 +731,81 @@ as an estimate.
 Results
 ~~~~~~~
 
-Both checks ran in ``make --keep-going signoff-own`` on ``route-9``, and the
-bad-input targets ran after it.
+Both checks ran in ``make --keep-going signoff-own`` inside the clean run
+``signoff-clean-5`` (release 1.3). The bad-input targets ran on the layouts
+named.
 
 ============================= ===================================================
-command                       result on ``route-9``
+command                       result
 ============================= ===================================================
-``make flat-timing``          fails, see below
-``make flat-timing-bad``      fails as it must: the core timed to the chip's pin
-                              window of the event ports reads 1.07 to 1.29 ns
-                              more hold slack alone than flat at 16 event bits
+``make flat-timing``          passes on ``signoff-clean-5``: no negative slack in
+                              any mode or corner, no comparison failing
+``make flat-timing``, a flat  fails as it must on ``route-10`` with 791b291's
+miss                          budgets and views: ``FLAT FAIL func slow flat
+                              setup: worst slack -0.052 ns`` (``route-11``)
+``make flat-timing-bad``      fails as it must on ``route-10`` with 791b291's
+                              budgets: the core timed to the chip's pin window
+                              of the event ports reads up to 1.23 ns more hold
+                              slack alone than flat (``route-11``); 1.07 to
+                              1.29 ns on ``route-9``
 ``make em``                   passes on both grids (``EM PASS pcr_core`` and
-                              ``EM PASS pcr_chip``)
-``make em-bad``               fails as it must: the core's currents times
-                              eight reach 1.452 of the limit on Metal1. Five
-                              times, the factor of earlier layouts, passed
-``make em-bad EM_BAD=chip``   fails as it must: the chip's currents times
-                              fifteen reach 1.265 of the limit on TopMetal2
+                              ``EM PASS pcr_chip``, ``signoff-clean-5``)
+``make em-bad``               fails as it must on ``route-9``: the core's
+                              currents times eight reach 1.452 of the limit on
+                              Metal1. Five times, the factor of earlier
+                              layouts, passed
+``make em-bad EM_BAD=chip``   fails as it must on ``route-9``: the chip's
+                              currents times fifteen reach 1.265 of the limit
+                              on TopMetal2
 ============================= ===================================================
 
-``make flat-timing`` fails on ``route-9`` on the 312 comparisons alone. The
-flat run has no negative slack in any mode or corner (ns):
+Flat run of ``signoff-clean-5``, worst slack by mode and corner (ns):
 
 ======= ======= ========= ========= ======== ========
 mode    corner  setup WNS setup TNS hold WNS hold TNS
 ======= ======= ========= ========= ======== ========
-func    slow    0.000     0.000     0.041    0.000
-bist    slow    0.000     0.000     0.041    0.000
-shift   slow    0.000     0.000     0.042    0.000
-capture slow    0.000     0.000     0.041    0.000
-func    typical 0.000     0.000     0.045    0.000
-bist    typical 0.000     0.000     0.045    0.000
-shift   typical 0.000     0.000     0.045    0.000
-capture typical 0.000     0.000     0.045    0.000
-func    fast    0.000     0.000     0.029    0.000
-bist    fast    0.000     0.000     0.029    0.000
-shift   fast    0.000     0.000     0.012    0.000
-capture fast    0.000     0.000     0.029    0.000
+func    slow    0.000     0.000     0.047    0.000
+bist    slow    0.000     0.000     0.047    0.000
+shift   slow    0.000     0.000     0.045    0.000
+capture slow    0.000     0.000     0.047    0.000
+func    typical 0.000     0.000     0.031    0.000
+bist    typical 0.000     0.000     0.031    0.000
+shift   typical 0.000     0.000     0.031    0.000
+capture typical 0.000     0.000     0.031    0.000
+func    fast    0.000     0.000     0.017    0.000
+bist    fast    0.000     0.000     0.017    0.000
+shift   fast    0.000     0.000     0.006    0.000
+capture fast    0.000     0.000     0.017    0.000
 ======= ======= ========= ========= ======== ========
 
-On ``route-8`` the flat run read -0.073 ns of slot-metric setup at slow and
--0.058 ns of hold at fast, besides the ``bist`` path above, and 329 port
-comparisons failed.
-
-Worst slack of each port group in ``func`` on ``route-9`` (ns), flat, core
-alone and chip with the core's view. The comparisons are made port by port,
-and the worst of a group may lie at a different port at each level.
+Setup WNS is read as 0.000 where the worst endpoint is a lockup latch that
+borrows time. Worst slack of each port group in ``func`` (ns), flat, the
+core alone and the chip with the core's view. The comparisons are made port
+by port, and the worst of a group may lie at a different port at each level.
 
 ====== ===== ====== ====== ====== ====== ====== ======
 corner ports setup  setup  setup  hold   hold   hold
              flat   core   chip   flat   core   chip
 ====== ===== ====== ====== ====== ====== ====== ======
-slow   ev0   1.791  1.673  2.101  0.398  0.498  0.780
-slow   ev1   1.567  1.616  1.931  0.613  0.601  0.925
-slow   sm    0.007  0.103  0.098  1.634  1.781  1.921
-fast   ev0   3.279  2.973  3.427  0.409  0.167  0.540
-fast   ev1   3.355  3.106  3.491  0.468  0.198  0.588
-fast   sm    2.902  2.947  2.964  0.037  0.129  0.182
+slow   ev0   1.647  1.597  1.661  0.835  0.834  0.825
+slow   ev1   1.540  1.520  1.537  0.354  0.342  0.346
+slow   sm    0.043  0.043  0.075  1.562  1.566  1.557
+fast   ev0   3.302  3.298  3.310  0.531  0.524  0.525
+fast   ev1   3.374  3.371  3.369  0.332  0.322  0.328
+fast   sm    2.927  2.928  2.965  0.017  0.017  0.017
 ====== ===== ====== ====== ====== ====== ====== ======
 
-In all 312 failing comparisons a level alone reads more slack than the flat
-run. They fall in three groups on ``route-9``:
-
-- The core's port budgets (66 comparisons). In ``func`` and ``bist`` at slow
-  the core alone reads 0.05 to 0.10 ns more at the event ports and 0.07 to
-  0.17 ns more at the slot-metric port, and in ``func`` 0.05 to 0.11 ns more
-  at the slot-metric port at typical and 0.05 to 0.10 ns more at fast.
-  ``flow/chip_pad_timing.tcl`` derived the budgets with a boundary cell whose
-  inputs load each pad with 5 fF, where the block's slow view gives 4 to
-  220 fF on the event and slot-metric inputs. A heavier load slows the input
-  pads, most on the falling edge at slow. The boundary cell also launches the
-  slot-metric bytes from its own clock pin, where the timer credits the
-  shared input pad's derate (0.096 ns at fast), which the flat run does not.
-- The core's test-mode budgets (162 comparisons). In ``shift`` and
-  ``capture`` the core alone reads 0.09 to 0.15 ns more setup slack at the
-  event data inputs, 0.93 to 1.25 ns more at ``ev0_valid`` and ``ev1_valid``
-  and 2.0 to 5.6 ns more at the slot-metric outputs. These budgets count from
-  the block's pins and were never derived through the pads.
-- The chip with the core's views (84 comparisons). In ``func`` the chip reads
-  0.25 to 0.41 ns more slack than the flat run at the event ports and 0.24 to
-  0.29 ns more slot-metric hold at slow, and 0.16 to 0.23 ns more at
-  typical. On
-  ``ev0_data[2]`` (``route-8``) the view's hold check at ``u_core/ev0_clk``
-  takes the pin's 0.41 ns edge into a table, where the flat run clocks the
-  capture register through the port's clock mux and a delay cell that drives
-  140 fF with a 0.73 ns edge.
-
-The fix of the first two groups is a new derivation of the block's budgets
-from the pad ring with the block's real pin loads, for every mode, after
-which the block is closed again against them. The third needs views that
-follow the flat run within the tolerance. Neither was started on
-``route-9``.
+History. ``route-8`` read -0.073 ns of slot-metric setup at slow and
+-0.058 ns of hold at fast flat, and 329 comparisons failed. ``route-9`` had
+no negative flat slack and 312 failing comparisons, ``route-10`` -0.052 ns
+of slot-metric setup at slow and 332. The comparisons fell in three groups,
+each found in ``flat-probe-1``: the core's functional budgets, derived with
+5 fF pad loads and the launching clock edge; its test-mode budgets, which
+put the tester at the core's pins; and the chip with views that left the
+derates out of their checks, took 0 ns port slews and one late table per
+slot-metric edge. 791b291 derives the budgets from flat timing and writes
+the views again (``route-11``), and the lag trim of 9221beb closes the
+slot-metric miss.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

@@ -40,6 +40,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``route-10``                GDS            -0.563    -4.367     0.009   0         0 (4) --               ``signoff-clean-2.rst``
 ``signoff-core-13``         sign-off PASS  0.000     --         0.036   --        0 (6) 983,463 (5)      ``signoff-clean-2.rst``
 ``route-11``                GDS            -0.467    -3.646     0.006   0         0 (4) --               ``route-11.rst``
+``signoff-clean-5``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-5.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -69,7 +70,9 @@ window stage, hold at fast. ``route-10``'s are those after its setup stage,
 whose only setup misses are the slot-metric outputs read with both corners
 loaded, hold at fast. ``route-11`` (``signoff-clean-2``'s stages, the window stage with the lag
 trim and the setup stage) reads the same way; its sign-off checks were run
-one by one (``route-11.rst``).
+one by one (``route-11.rst``). ``signoff-clean-5`` is one ``make signoff``
+of 791b291 in a clean clone, whose block sign-off is ``signoff-core-14``;
+its stages gave ``route-11``'s databases byte for byte.
 
 The chip level and the other records:
 
