@@ -49,6 +49,33 @@ setup +0.097 ns at slow (``sm_data[6]``) and hold +0.113 ns at fast
 markers with the density rules, LVS 25 of 25; 38.44 mW; IR drop 0.640%
 (VDD) and 0.195% (VSS).
 
+Before and after, by class of miss
+----------------------------------
+
+The classes of the closure work, from the first full pass (``route-4``,
+``signoff-core-3``, ``signoff-chip-2``) to this run.
+
+=================================== ======================================== ========================================
+class                               first full pass                          ``signoff-clean-5``
+=================================== ======================================== ========================================
+1 reset of gated registers          chip gatesim failed from random starts   gatesim passes (24 of 24 in the block);
+                                                                             four-state reset check passes
+2 slot-metric DDR window            hold -0.678 ns (block, fast), -1.904 ns  setup +0.110 / +0.097 / +0.043 ns at
+                                    (chip's pins), -2.073 ns flat (slow)     slow, hold +0.044 / +0.113 / +0.017 ns
+                                                                             at fast (block / chip / flat)
+3 setup after the ECO route         -1.385 ns, 52 endpoints                  met in every mode and corner
+4 electrical                        table read data 78.6 fF of 64; 74 slew   0 pins over; read data 48.1 fF
+                                    and 18 capacitance misses
+5 hold                              FIFO scan inputs -0.119 ns (slow),       +0.032 ns at fast (register hold)
+                                    -0.059 ns (fast)
+6 antenna                           2 nets at 207 and 203 of 200             0 nets
+7 chip Metal2 density               22.9% of 25% in one window               chip DRC with density: 0 markers
+8 chip levels and record            levels open; no chip row                 levels passes; both levels' rows in
+                                                                             ``runs/signoff.csv``
+9 flat timing                       -2.073 ns flat; -1.935 ns in shift and   FLAT PASS, no negative slack, 0
+                                    capture through the output pads          comparisons failing
+=================================== ======================================== ========================================
+
 Our own scripts
 ---------------
 
