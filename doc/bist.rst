@@ -160,7 +160,8 @@ Expected values
 case                                pins         ``BIST_STATUS`` ``STATUS[9:6]``  run
 =================================== ============ =============== ================ ===================
 good part, RTL                      pass         ``0x0100``      ``0111``         ``signoff-core-3``
-good part, final netlist            pass         ``0x0100``      not read         ``route-6``, ``route-8``
+good part, final netlist            pass         ``0x0100``      not read         ``route-6``, ``route-8``,
+                                                                                     ``signoff-clean-5``
 three planted faults, RTL           fail         ``0x0143``      ``1011``         ``signoff-core-3``
 two planted faults, final netlist   fail         ``0x0103``      not read         ``route-6``
 =================================== ============ =============== ================ ===================
@@ -228,7 +229,8 @@ Figures
 figure                                      value             run
 =========================================== ================= ================================
 BIST cycles at the pins, RTL bench          10,251            ``signoff-core-3``
-BIST cycles at the pins, final netlist      10,251            ``route-6``, ``route-8``
+BIST cycles at the pins, final netlist      10,251            ``route-6``, ``route-8``,
+                                                              ``signoff-clean-5``
 ``BIST_CYCLES``, final netlist              10,247            ``route-6``, ``route-8``
 limit of the specification                  12,000
 ``BIST_STATUS``, good part                  ``0x0100``        ``signoff-core-3``, ``route-6``

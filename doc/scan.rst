@@ -257,15 +257,15 @@ Figures
 ======================================== ========================= ===================
 figure                                   value                     run
 ======================================== ========================= ===================
-scan flops, chains                       7,594 in 8 chains         ``route-6``
-chain lengths                            949 to 950 flops          ``route-6``
-shift cycles                             948 to 950                ``route-6``
-lockup latches                           8                         ``route-6``
-shift simulation                         passes, 8 of 8 chains     ``route-6``
-scan-input setup and hold, flat          7.694 ns (slow),          ``route-6``
-                                         0.129 ns (fast)
-scan-output setup at the 30 ns strobe    +0.605 ns (slow)          ``route-6``
-shift hold inside the block              -0.004 ns (slow),         ``signoff-core-6``
-                                         met (fast)
-port skew on the test clock              1.204 ns (limit 1.2)      ``signoff-core-6``
+scan flops, chains                       7,594 in 8 chains         ``signoff-clean-5``
+chain lengths                            949 to 950 flops          ``signoff-clean-5``
+shift cycles                             948 to 950                ``signoff-clean-5``
+lockup latches                           8                         ``signoff-clean-5``
+shift simulation                         passes, 8 of 8 chains     ``signoff-clean-5``
+scan-input setup and hold, flat          8.149 ns (slow),          ``signoff-clean-5``
+                                         0.052 ns (fast)
+scan-output setup at the 30 ns strobe    +0.549 ns (slow)          ``signoff-clean-5``
+shift hold inside the block              +0.087 ns (slow),         ``signoff-core-14``
+                                         +0.032 ns (fast)
+port skew on the test clock              0.937 ns (limit 1.2)      ``signoff-core-14``
 ======================================== ========================= ===================

@@ -1,5 +1,5 @@
 Route 11: the falling bytes' lag trim, and budgets and views that follow flat timing
-===================================================================================
+====================================================================================
 
 Flat timing of ``route-10`` left two items in ``signoff/pending``: the
 slot-metric setup at slow, 0.052 ns short at ``sm_data[6]``, and 332 port
@@ -35,21 +35,21 @@ gains setup at slow about 2.7 times faster than it loses hold at fast.
 Cells were swapped in the same flat session (``replace_cell`` on the
 routed wires, each corner alone) and the falling bytes read:
 
-============================================================ ====== ======
-swap                                                         slow   fast
-                                                             setup  hold
-============================================================ ====== ======
-none                                                         -0.052 +0.047
-early tap buffer ``sg13g2_buf_4`` to ``buf_8``                -0.046 +0.049
-early tap buffer to ``buf_16``                               -0.094 +0.068
-byte gates ``sg13g2_or4_1`` to ``or4_2``                     -0.047 +0.075
-line stage 3 a ``dlygate4sd2_1``                             +0.257 -0.068
-and byte gates ``or4_2``                                     +0.261 -0.040
-and early tap buffer ``buf_2``                               +0.183 -0.017
-and the selects ``and2_1``                                   +0.125 -0.033
-and early tap buffer ``buf_1``                               +0.047 +0.024
-and early tap buffer ``buf_1`` and the selects ``and2_1``    -0.075 +0.025
-============================================================ ====== ======
+=========================================================== ======= =======
+swap                                                        setup,  hold,
+                                                            slow    fast
+=========================================================== ======= =======
+none                                                        -0.052  +0.047
+early tap buffer ``sg13g2_buf_4`` to ``buf_8``              -0.046  +0.049
+early tap buffer to ``buf_16``                              -0.094  +0.068
+byte gates ``sg13g2_or4_1`` to ``or4_2``                    -0.047  +0.075
+line stage 3 a ``dlygate4sd2_1``                            +0.257  -0.068
+and byte gates ``or4_2``                                    +0.261  -0.040
+and early tap buffer ``buf_2``                              +0.183  -0.017
+and the selects ``and2_1``                                  +0.125  -0.033
+and early tap buffer ``buf_1``                              +0.047  +0.024
+and early tap buffer ``buf_1`` and the selects ``and2_1``   -0.075  +0.025
+=========================================================== ======= =======
 
 The kept swap (stage 3 a ``dlygate4sd2_1``, the early tap's buffer a
 ``buf_1`` with a 0.35 ns edge at slow, the byte gates ``or4_2``) left the
