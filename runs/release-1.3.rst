@@ -20,6 +20,31 @@ chip release run (``--release``)                  791b291 22:34 to 22:50
 chip sign-off, ``--record`` (``signoff-chip-10``) 791b291 22:49 to 23:00
 ================================================= ======= ==============
 
+Stage by stage, from the output files' times in the clean clone's build
+folder (minutes are rounded, so a stage under a minute reads 0):
+
+============================================ ============ ========
+stage                                        finished     minutes
+============================================ ============ ========
+synthesis                                    18:09        0
+floorplan and grid                           18:10        1
+placement with scan                          18:12        2
+clock trees and the lag line                 18:16        4
+global route                                 18:21        5
+detailed route                               18:34        13
+first ECO round                              18:58        24
+second ECO round                             19:23        25
+driver round                                 19:49        26
+electrical round                             20:14        25
+touch-up                                     20:37        23
+window stage with the lag trim               21:00        23
+setup stage                                  21:24        24
+block GDS with fill, three timing views      21:31        7
+chip floorplan to GDS with seal ring, fill   21:41        10
+block sign-off, own scripts, hand-off        22:49        68
+chip sign-off                                23:00        11
+============================================ ============ ========
+
 Times are UTC, read from the logs and file times to about a minute. Both
 release runs ran in the clean clone with output folders of their own
 (``build/signoff/release_core``, ``build/signoff/release_chip``), the core's
