@@ -50,8 +50,9 @@ slot-metric window holds by tens of picoseconds flat (below).
 
 Figures come from `signoff-clean-5`: `make signoff HANDOFF_RUN=clean-5` in a
 clean clone of 791b291, and `signoff run --release` of each level in that
-clone. The commits after 791b291 change records and documents only. `make
-ci` (the test command) passed on a clean clone of 791b291 in 7 min 19 s.
+clone. The commits after 791b291 change records, documents and the emptied
+`signoff/pending` only. `make ci` (the test command) passed on clean clones
+of 791b291 (7 min 19 s) and e780c74 (8 min 6 s).
 
 ## Status
 
