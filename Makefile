@@ -180,14 +180,17 @@ check-floorplan-bad-utilization: $(PLACED)
 # SIGN-OFF OF BOTH LEVELS
 # Both levels from the committed files to GDS, the sign-off command on each, and our own scripts.
 # Every step runs even after a failure of another, and make still fails if any did.
-SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing em
+SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em
 .PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
 
 # The chip's LVS takes pcr_core as clean from the core's own run, so the chip's sign-off comes after it.
+# The hand-off views and manifest are written before any sign-off run records its figures in
+# runs/signoff.csv, so that the manifest names the commit as it was checked out.
 signoff:
 	$(MAKE) final
 	$(MAKE) chip-final
-	status=0; $(MAKE) --keep-going signoff-core signoff-own handoff || status=1; \
+	$(MAKE) handoff
+	status=0; $(MAKE) --keep-going signoff-core signoff-own || status=1; \
 	$(MAKE) signoff-chip || status=1; exit $$status
 
 signoff-core:
@@ -201,6 +204,8 @@ signoff-own: $(SIGNOFF_OWN:%=own-%)
 own-ci-flow: ci-flow
 own-check-padmap: check-padmap
 own-flat-timing: flat-timing
+own-flat-timing-nofill: flat-timing-nofill
+own-fill-match: fill-match
 own-em: em
 own-scan-final:
 	$(MAKE) -f tests/scan/scan.mk scan-final
@@ -211,6 +216,8 @@ own-xreset:
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views, netlist, parasitics and constraints, in one folder a level.
+# The SPEF files count the metal fill as tied to ground (the upper bound of each net's capacitance with
+# fill); the _nofill files are the routed extraction without it, the lower bound.
 # The manifest names the commit, the run (HANDOFF_RUN) and the checksum of every file. Views written
 # again after a hand-off, as the chip's GDS was in route-4, show there as a differing checksum.
 HANDOFF := build/handoff
@@ -220,10 +227,14 @@ handoff:
 	rm -rf $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip $(HANDOFF)/manifest.txt
 	@mkdir -p $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip
 	cp $(CORE_FINAL)/pcr_core.gds $(CORE_FINAL)/pcr_core.lef $(CORE_FINAL)/pcr_core.v $(CORE_FINAL)/pcr_core_*.lib $(HANDOFF)/pcr_core/
-	cp $(ECO_LAST)/eco.spef $(HANDOFF)/pcr_core/pcr_core.spef
-	for corner in slow typ fast; do cp $(CORE_FINAL)/eco_$$corner.spef $(HANDOFF)/pcr_core/pcr_core_$$corner.spef; done
+	cp $(CORE_FINAL)/pcr_core_fill.spef $(HANDOFF)/pcr_core/pcr_core.spef
+	cp $(ECO_LAST)/eco.spef $(HANDOFF)/pcr_core/pcr_core_nofill.spef
+	for corner in slow typ fast; do cp $(CORE_FINAL)/pcr_core_fill_$$corner.spef $(HANDOFF)/pcr_core/pcr_core_$$corner.spef; \
+		cp $(CORE_FINAL)/eco_$$corner.spef $(HANDOFF)/pcr_core/pcr_core_nofill_$$corner.spef; done
 	cp $(SDC_DIR)/*.sdc $(HANDOFF)/pcr_core/
-	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_BUILD)/final/pcr_chip.spef $(CHIP_VIEWS) $(HANDOFF)/pcr_chip/
+	cp $(CHIP_BUILD)/final/pcr_chip.gds $(CHIP_BUILD)/final/pcr_chip.v $(CHIP_VIEWS) $(HANDOFF)/pcr_chip/
+	cp $(CHIP_BUILD)/final/pcr_chip_fill.spef $(HANDOFF)/pcr_chip/pcr_chip.spef
+	cp $(CHIP_BUILD)/final/pcr_chip.spef $(HANDOFF)/pcr_chip/pcr_chip_nofill.spef
 	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
 		echo "run $(HANDOFF_RUN)"; cd $(HANDOFF) && sha256sum pcr_core/* pcr_chip/*; } > $(HANDOFF)/manifest.txt

@@ -1,16 +1,17 @@
 Design review
 =============
 
-The plan was reviewed twice by reading, by people who had no part in it, who
+The plan was reviewed twice by reading, by reviewers who had no part in it, who
 worked concrete cases through it. Each row below is a case that held for the
 plan, with the fix that is now in *Bunting-PCR specification* and the test or
 run that covers it. Bench runs are named as in *Bunting-PCR verification*.
 Rows R1 to R13 come from the first review and rows S1 to S5 from the second.
 Row S6 came from our own global routing run, rows S7 to S12 from the
-sign-off runs and flat timing of the first full pass, and rows S13 to S41 from
+sign-off runs and flat timing of the first full pass, rows S13 to S41 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
-``flat-probe-1``, ``route-11``), not from a review.
+``flat-probe-1``, ``route-11``), and row S42 from release 1.3's fill, not
+from a review.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +579,22 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
        gates ``or4_2`` (9221beb), chosen by cell swaps in the flat session.
      - flat timing: +0.043 ns of setup at slow and +0.017 ns of hold at
        fast (run records ``route-11``, ``signoff-clean-5``)
+   * - S42
+     - This case came from release 1.3. Its GDS carried metal fill on
+       Metal1 to Metal5, but the database that sign-off and flat timing read
+       had none, so no timing figure counted the fill. The thinnest margins
+       (+0.017 ns of slot-metric hold at fast, +0.043 ns of setup at slow,
+       +0.006 ns of register hold in ``shift`` at fast, all flat) are of the
+       size that fill moves.
+     - serious
+     - Each level's fill goes into its database too (``flow/fill_db.tcl``),
+       held to the GDS by ``make fill-match``. The sign-off command's
+       extraction leaves fill out (``tests/cases/fill_extraction``), so that
+       stands in ``signoff/pending`` as a ``tool:`` row, and flat timing runs
+       on an extraction with the fill tied to ground (the upper bound of each
+       net's capacitance) and without it (the lower bound). The full fill
+       failed setup by 0.269 ns, so fill keeps clear of the nets on
+       near-critical paths and of the slot-metric port
+       (``flow/fill_keepout.tcl``).
+     - ``make fill-match``, ``make flat-timing`` and ``make
+       flat-timing-nofill`` (run records ``fill-1`` and ``release-1.4``)

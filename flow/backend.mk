@@ -204,15 +204,42 @@ $(FINAL_DIR)/pcr_core_routed.gds: $(FINAL_DIR)/inputs.sha256
 	mv $(@D)/pcr_core.gds $@
 
 # METAL FILL
-# The chip and sign-off read pcr_core.gds, the routed GDS with metal fill on Metal1 to Metal5.
+# flow/core_fill.py fills Metal1 to Metal5 in the routed GDS and lists its rectangles; flow/fill_db.tcl
+# puts the same rectangles into the database as its fill (pcr_core.odb, which sign-off reads) and extracts
+# the block with them tied to ground, the upper bound of each net's capacitance with fill
+# (pcr_core_fill.spef), beside each corner's copy of the routed extraction without fill (eco_CORNER.spef).
+# The fill is made twice: the full fill first (fill_full/), whose extraction names the nets that fill then
+# keeps clear of (flow/fill_keepout.tcl: paths under KEEP_SLACK at slow and the slot-metric port), and
+# the fill with that keep-out, which is the block's. The chip, sign-off and the hand-off read pcr_core.gds,
+# the routed GDS with that fill.
+KEEP_SLACK := 0.1
+CORE_FILL = klayout -b -r flow/core_fill.py -rd routed=$(FINAL_DIR)/pcr_core_routed.gds -rd out=$(1)/pcr_core.gds \
+	-rd report_file=$(1)/fill_density.txt -rd shapes_file=$(1)/fill_shapes.txt -rd keepout=$(2) > $(1)/fill.log 2>&1 \
+	|| { tail -20 $(1)/fill.log; exit 1; }
+FILL_DB = DESIGN=pcr_core FILL_SHAPES=$(1)/fill_shapes.txt SPEF_FILE=$(ECO_LAST)/eco.spef INPUT_DB=$(FINAL_DIR)/pcr_core_routed.odb \
+	STAGE_DIR=$(1) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/fill_db.tcl > $(1)/fill_db.log 2>&1 || { tail -20 $(1)/fill_db.log; exit 1; }
+
 $(FINAL_DIR)/fill_inputs.sha256: $(FINAL_DIR)/pcr_core_routed.gds FORCE
-	$(call stamp,$< flow/core_fill.py,)
+	$(call stamp,$< $(@D)/pcr_core_routed.odb $(ECO_LAST)/eco.spef $(BACKEND_SDC) flow/core_fill.py flow/fill_db.tcl \
+		flow/fill_keepout.tcl flow/fill_keepout_shapes.py flow/spef_corners.tcl,THREADS=$(BACKEND_THREADS) KEEP_SLACK=$(KEEP_SLACK))
 
 $(FINAL_DIR)/pcr_core.gds: $(FINAL_DIR)/fill_inputs.sha256
-	klayout -b -r flow/core_fill.py -rd routed=$(@D)/pcr_core_routed.gds -rd out=$@ -rd report_file=$(@D)/fill_density.txt \
-		> $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	@mkdir -p $(@D)/fill_full
+	$(call CORE_FILL,$(@D)/fill_full,none)
+	$(call FILL_DB,$(@D)/fill_full)
+	@grep -E 'fill_db: (nets|largest)' $(@D)/fill_full/fill_db.log
+	INPUT_DB=$(@D)/pcr_core_routed.odb SPEF_FILE=$(@D)/fill_full/pcr_core_fill.spef SDC_FILE=$(BACKEND_SDC) KEEP_SLACK=$(KEEP_SLACK) \
+		STAGE_DIR=$(@D) $(OPENROAD) flow/fill_keepout.tcl > $(@D)/keepout.log 2>&1 || { tail -20 $(@D)/keepout.log; exit 1; }
+	INPUT_DB=$(@D)/pcr_core_routed.odb NETS=$(@D)/keepout_nets.txt OUT=$(@D)/keepout_shapes.txt \
+		openroad -python -no_splash -exit flow/fill_keepout_shapes.py > $(@D)/keepout_shapes.log 2>&1 \
+		|| { tail -20 $(@D)/keepout_shapes.log; exit 1; }
+	@grep -h 'fill_keepout' $(@D)/keepout.log $(@D)/keepout_shapes.log
+	$(call CORE_FILL,$(@D),$(@D)/keepout_shapes.txt)
 	@cat $(@D)/fill_density.txt
+	$(call FILL_DB,$(@D))
+	@grep 'fill_db:' $(@D)/fill_db.log
 
-$(FINAL_DIR)/pcr_core_%.lib: $(FINAL_DIR)/inputs.sha256
-	VIEW=$* SPEF_FILE=$(ECO_LAST)/eco.spef $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) \
+# Each view is written from the extraction with fill.
+$(FINAL_DIR)/pcr_core_%.lib: $(FINAL_DIR)/inputs.sha256 $(FINAL_DIR)/pcr_core.gds
+	VIEW=$* SPEF_FILE=$(@D)/pcr_core_fill.spef $(call BACKEND_RUN,$(ECO_LAST)/eco.odb) \
 		$(OPENROAD) flow/final.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }

@@ -3,23 +3,27 @@ CHECKS_BUILD := build/checks
 STA := sta -no_splash -exit
 CHECK_JOBS := 4
 
-.PHONY: flat-timing flat-timing-bad em em-core em-chip em-bad
+.PHONY: flat-timing flat-timing-nofill flat-timing-bad em em-core em-chip em-bad fill-match fill-match-core fill-match-chip fill-match-bad fill-case
 
 # FLAT TIMING
 # Without a routed chip, its synthesis netlist can stand in without SPEF, and the figures are an estimate:
 # make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/synth/pcr_chip.v FLAT_CHIP_SPEF=
+# Both levels are timed with their metal fill: each extraction counts the fill as tied to ground, the upper
+# bound of each net's capacitance with floating fill (flow/fill_db.tcl). make flat-timing-nofill times
+# them on the routed extraction without fill, the lower bound.
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
-FLAT_CORE_SPEF ?= build/pcr_core/eco/setup/eco.spef
+FLAT_CORE_SPEF_NAME ?= pcr_core_fill
+FLAT_CORE_SPEF ?= build/pcr_core/final/$(FLAT_CORE_SPEF_NAME).spef
 FLAT_CORE_VIEWS ?= build/pcr_core/final
 FLAT_CHIP_NETLIST ?= build/pcr_chip/final/pcr_chip.v
-FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip.spef
+FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip_fill.spef
 FLAT_CORE_SDC ?= constraints/pcr_core
 FLAT_MODES ?= $(MODES)
 FLAT_CORNERS ?= slow typical fast
 # The core's parasitics at each corner are the flow's corner copies, which its views were written from.
-FLAT_CORE_CORNER_SPEF = CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/eco_slow.spef CORE_SPEF_typical=$(FLAT_CORE_VIEWS)/eco_typ.spef \
-	CORE_SPEF_fast=$(FLAT_CORE_VIEWS)/eco_fast.spef
+FLAT_CORE_CORNER_SPEF = CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_slow.spef \
+	CORE_SPEF_typical=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_typ.spef CORE_SPEF_fast=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_fast.spef
 FLAT_ENV = OUT=$(FLAT_DIR) CORE_NETLIST=$(FLAT_CORE_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) $(FLAT_CORE_CORNER_SPEF) CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) \
 	CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$(FLAT_CHIP_SPEF) CORE_SDC_DIR=$(FLAT_CORE_SDC) \
 	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)"
@@ -33,6 +37,12 @@ flat-timing:
 		'STEP=$$0 MODE=$$1 CORNER=$$2 $(FLAT_ENV) $(STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$$0_$$1_$$2.log 2>&1 \
 		|| grep -h "FLAT FAIL" $(FLAT_DIR)/$$0_$$1_$$2.log' || true
 	STEP=compare $(FLAT_ENV) $(STA) scripts/flat_timing.tcl
+
+# Without fill: the routed extractions of both levels. The comparison with the chip through the core's
+# views still reads the views, which are written from the extraction with fill.
+flat-timing-nofill:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(CHECKS_BUILD)/flat_nofill FLAT_CORE_SPEF_NAME=eco \
+		FLAT_CORE_SPEF=build/pcr_core/eco/setup/eco.spef FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
 
 # The core timed to the chip's pin window of the event ports, without the pads' skew, must fail against
 # the flat run at those ports by more than 1 ns of hold.
@@ -80,6 +90,48 @@ em-bad:
 	fi
 	@grep -E '^EM FAIL scaled_$(EM_BAD): [A-Za-z0-9]+ at [0-9.]+ of its limit' $(EM_DIR)/scaled_$(EM_BAD).log \
 		|| { cat $(EM_DIR)/scaled_$(EM_BAD).log; echo "em-bad: failed, but not on a limit"; exit 1; }
+
+# ONE FILL
+# Each level's GDS and the database that sign-off and timing read hold the same metal fill
+# (scripts/fill_dump.tcl lists the database's, scripts/fill_match.py compares). The chip's GDS also holds
+# the block's fill inside the block's cell, which is the block's own comparison, so the chip's leaves that
+# cell out. The databases are no prerequisites, so that these targets never rebuild a layout.
+FILL_DIR ?= $(CHECKS_BUILD)/fill
+FILL_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+FILL_DB_core ?= build/pcr_core/final/pcr_core.odb
+FILL_DB_chip ?= build/pcr_chip/final/pcr_chip.odb
+FILL_GDS_core ?= build/pcr_core/final/pcr_core.gds
+FILL_GDS_chip ?= build/pcr_chip/final/pcr_chip.gds
+FILL_OWN_core := none
+FILL_OWN_chip := pcr_core
+FILL_MATCH = mkdir -p $(FILL_DIR) && ODB=$(2) OUT=$(FILL_DIR)/$(1).txt $(OPENROAD) scripts/fill_dump.tcl > $(FILL_DIR)/$(1)_dump.log 2>&1 \
+	|| { tail -5 $(FILL_DIR)/$(1)_dump.log; echo "FILL MATCH FAIL $(1): the database's fill could not be read"; exit 1; }; \
+	klayout -b -r scripts/fill_match.py -rd gds=$(3) -rd fills=$(FILL_DIR)/$(1).txt -rd layer_map=$(FILL_MAP) \
+		-rd name=$(1) -rd exclude=$(4)
+
+fill-match: fill-match-core fill-match-chip
+
+fill-match-core fill-match-chip: fill-match-%:
+	$(call FILL_MATCH,$*,$(FILL_DB_$*),$(FILL_GDS_$*),$(FILL_OWN_$*))
+
+# The block's database with one fill rectangle taken out (tests/cases/fill_missing_piece.tcl) must fail.
+fill-match-bad:
+	@mkdir -p $(FILL_DIR)
+	ODB=$(FILL_DB_core) OUT=$(FILL_DIR)/missing_piece.odb $(OPENROAD) tests/cases/fill_missing_piece.tcl > $(FILL_DIR)/missing_piece.log 2>&1 \
+		|| { tail -5 $(FILL_DIR)/missing_piece.log; exit 1; }
+	@if ( $(call FILL_MATCH,missing_piece,$(FILL_DIR)/missing_piece.odb,$(FILL_GDS_core),none) ) > $(FILL_DIR)/bad.log 2>&1; then \
+		cat $(FILL_DIR)/bad.log; echo "fill-match-bad: a database without one fill piece passed"; exit 1; \
+	fi
+	@grep -E '^FILL MATCH FAIL missing_piece: Metal[1-5] differs: [0-9.]+ um2 only in the GDS and 0\.000 um2 only in the database' $(FILL_DIR)/bad.log \
+		|| { cat $(FILL_DIR)/bad.log; echo "fill-match-bad: failed, but not on the missing piece"; exit 1; }
+
+# FILL AND EXTRACTION
+# One Metal2 wire beside fill on its layer and under it, extracted as the sign-off command extracts a block,
+# with the fill held in each way that the database can hold it (tests/cases/fill_extraction/case.tcl).
+# The table gives the wire's capacitance in each.
+fill-case:
+	@rm -rf $(CHECKS_BUILD)/fill_case
+	FILL_CASE_OUT=$(CHECKS_BUILD)/fill_case $(OPENROAD) -no_init tests/cases/fill_extraction/case.tcl
 
 # PAD SLEWS FOR THE BLOCK'S VIEWS
 # flow/final.tcl writes each timing view with the edges that the chip's pads give the block's inputs.

@@ -81,17 +81,26 @@ $(CHIP_BUILD)/route/pcr_chip.odb: $(CHIP_BUILD)/route/inputs.sha256
 $(CHIP_BUILD)/final/inputs.sha256: $(CHIP_BUILD)/route/pcr_chip.odb chip-force
 	$(call chip_stamp,$< $(CORE_LEF) $(CORE_GDS) flow/chip_final.tcl,THREADS=$(CHIP_THREADS))
 
-$(CHIP_BUILD)/final/pcr_chip.odb: $(CHIP_BUILD)/final/inputs.sha256
+$(CHIP_BUILD)/final/pcr_chip_routed.odb: $(CHIP_BUILD)/final/inputs.sha256
 	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
 
-$(CHIP_BUILD)/final/gds_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb chip-force
-	$(call chip_stamp,$< $(@D)/pcr_chip_merged.gds flow/chip_gds.py,)
+# Seal ring and fill, then the chip's metal fill into its database (pcr_chip.odb, which sign-off reads) and
+# the extraction with that fill tied to ground, the upper bound of each net's capacitance with fill
+# (pcr_chip_fill.spef), as for the block.
+$(CHIP_BUILD)/final/gds_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip_routed.odb chip-force
+	$(call chip_stamp,$< $(@D)/pcr_chip_merged.gds $(@D)/pcr_chip.spef flow/chip_gds.py flow/fill_db.tcl flow/spef_corners.tcl,THREADS=$(CHIP_THREADS))
+
+$(CHIP_BUILD)/final/pcr_chip.odb: $(CHIP_BUILD)/final/pcr_chip.gds
 
 $(CHIP_BUILD)/final/pcr_chip.gds: $(CHIP_BUILD)/final/gds_inputs.sha256
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/chip_gds.py \
-		-rd merged=$(@D)/pcr_chip_merged.gds -rd out=$@ -rd report_file=$(@D)/density.txt > $(@D)/gds.log 2>&1 \
-		|| { tail -20 $(@D)/gds.log; exit 1; }
+		-rd merged=$(@D)/pcr_chip_merged.gds -rd out=$@ -rd report_file=$(@D)/density.txt \
+		-rd shapes_file=$(@D)/fill_shapes.txt > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/density.txt
+	DESIGN=pcr_chip INPUT_DB=$(@D)/pcr_chip_routed.odb FILL_SHAPES=$(@D)/fill_shapes.txt SPEF_FILE=$(@D)/pcr_chip.spef \
+		STAGE_DIR=$(@D) THREADS=$(CHIP_THREADS) $(CHIP_OPENROAD) flow/fill_db.tcl > $(@D)/fill_db.log 2>&1 \
+		|| { tail -20 $(@D)/fill_db.log; exit 1; }
+	@grep 'fill_db:' $(@D)/fill_db.log
 
 # Liberty and model of the bond pad, which sign-off reads for every macro.
 $(CHIP_BUILD)/views/bondpad_70x70.lib: $(PLATFORM_DIR)/lef/bondpad_70x70.lef flow/chip_bondpad.py
@@ -104,7 +113,7 @@ $(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_pict
 # CHIP VIEWS
 # Abstract in one session, and each timing view in a session of its own.
 $(CHIP_BUILD)/final/views_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb $(BONDPAD_VIEWS) chip-force
-	$(call chip_stamp,$< $(@D)/pcr_chip.spef $(BONDPAD_VIEWS) $(CORE_LIBS) $(CHIP_SDC) flow/chip_views.tcl,THREADS=$(CHIP_THREADS))
+	$(call chip_stamp,$< $(@D)/pcr_chip_fill.spef $(BONDPAD_VIEWS) $(CORE_LIBS) $(CHIP_SDC) flow/chip_views.tcl,THREADS=$(CHIP_THREADS))
 
 $(CHIP_BUILD)/final/pcr_chip.lef: $(CHIP_BUILD)/final/views_inputs.sha256
 	VIEW=layout $(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }

@@ -6,7 +6,8 @@ read_db $::env(CHIP_BUILD)/route/pcr_chip.odb
 
 # DATABASE AND NETLIST
 # The parasitic extraction below drops the router's patches, so the database and DEF are written first.
-write_db $out/pcr_chip.odb
+# This database has no fill; flow/fill_db.tcl adds the chip's metal fill and writes pcr_chip.odb.
+write_db $out/pcr_chip_routed.odb
 write_def $out/pcr_chip.def
 write_verilog $out/pcr_chip.v
 

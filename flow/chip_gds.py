@@ -1,9 +1,14 @@
+import sys
 import time
 
 import pya
 
 # Run as: klayout -n sg13g2 -zz -r flow/chip_gds.py -rd merged=IN.gds -rd out=OUT.gds -rd report_file=DENSITY.txt
+#   -rd shapes_file=SHAPES.txt
 # with PDK=ihp-sg13g2 and KLAYOUT_PATH at the kit's libs.tech/klayout, which give the seal ring's PCell library.
+# SHAPES.txt lists every metal fill rectangle of the chip's own fill, one a line: layer name and x1 y1 x2 y2
+# in database units. flow/fill_db.tcl puts the same rectangles into the chip's database. The block's fill is
+# the block's (flow/core_fill.py), and device fill (Activ, GatPoly) has no layer in the database.
 
 started = time.time()
 layout = pya.Layout()
@@ -154,6 +159,23 @@ for index in fill_cells.values():
     if layout.cell(index).parent_cells() == 0:
         layout.delete_cell(index)
 
+# METAL FILL SHAPES
+if abs(um - 0.001) > 1e-9:
+    print(f"chip_gds: the merged GDS has a unit of {um} um, not 0.001", flush=True)
+    sys.exit(1)
+shape_lines = []
+for instance in top.each_inst():
+    name = instance.cell.name
+    if not name.startswith("fill_Metal"):
+        continue
+    layer = name.split("_")[1]
+    box = instance.cell.bbox()
+    for trans in instance.cell_inst.each_trans():
+        placed = box.transformed(trans)
+        shape_lines.append(f"{layer} {placed.left} {placed.bottom} {placed.right} {placed.top}")
+shape_lines.sort()
+log(f"metal fill rectangles {len(shape_lines)}")
+
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 # No write time in the file: the same layout written again gives the same bytes. The chip's sign-off
@@ -162,4 +184,5 @@ options.write_context_info = False
 options.gds2_write_timestamps = False
 layout.write(out, options)
 open(report_file, "w").write("\n".join(report) + "\n")
+open(shapes_file, "w").write("\n".join(shape_lines) + "\n")
 log(f"wrote {out}")

@@ -24,7 +24,8 @@ read_liberty $::env(CHIP_BUILD)/views/bondpad_70x70.lib
 read_liberty $::env(CORE_VIEWS)/pcr_core_$view.lib
 read_db $out/pcr_chip.odb
 read_sdc constraints/pcr_chip/func.sdc
-read_spef $out/pcr_chip.spef
+# The extraction with the chip's fill (flow/fill_db.tcl).
+read_spef $out/pcr_chip_fill.spef
 
 # With sm_clk as a generated clock on its own pin, the model gave that pin arcs from itself. Without it
 # the pin's arcs start at sm_refclk, as in pcr_core's view.

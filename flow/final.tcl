@@ -172,7 +172,8 @@ foreach name {VDD VSS} {
 }
 
 # NETLIST AND ABSTRACT
-write_db $out/pcr_core.odb
+# The database without fill; flow/fill_db.tcl adds the metal fill and writes pcr_core.odb.
+write_db $out/pcr_core_routed.odb
 write_def $out/pcr_core.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $out/pcr_core.v
 write_abstract_lef -bloat_occupied_layers $out/pcr_core.lef

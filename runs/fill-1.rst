@@ -1,0 +1,151 @@
+Fill 1: metal fill in the database, what extraction does with it, and timing with fill
+======================================================================================
+
+Release 1.3 carried metal fill on Metal1 to Metal5 in its GDS only: the
+routed database that sign-off and our own timing read had none, so no timing
+figure of that release counted the fill. This record holds the runs of Dec 25
+that put one fill into both, measured what the extraction does with it, and
+timed both levels with it. They were made on the build folder of
+``signoff-clean-5`` (commit 791b291, whose stages up to the setup stage are
+unchanged here), with the fill stage, the chip's last stages, the views and
+flat timing run again.
+
+One fill in the GDS and the database
+------------------------------------
+
+``flow/core_fill.py`` (block) and ``flow/chip_gds.py`` (chip) still make the
+fill in KLayout, on the routed GDS. Each now also writes the fill as a list of
+rectangles, and ``flow/fill_db.tcl`` puts the same rectangles into the routed
+database as its fill shapes (DEF ``FILLS``). That database is
+``pcr_core.odb`` and ``pcr_chip.odb``, the ones that sign-off reads.
+
+- A mended piece of the block's fill used to be cut with the polygon of its
+  rule fault, which left slanted edges. The cut is now the fault's bounding
+  box, so every piece is upright and level and splits into rectangles. The
+  densities did not move by 0.1 point.
+- ``make fill-match`` (``scripts/fill_dump.tcl`` and ``scripts/fill_match.py``)
+  compares each level's database fill with its GDS fill, layer by layer, as
+  merged areas. For the chip it leaves out the block's cell, whose fill is the
+  block's own comparison. It fails on any area in one and not the other, or on
+  no fill at all.
+
+  - Block: 351,806 rectangles on 5 layers equal the GDS's fill (full fill,
+    below).
+  - Chip: 490,231 rectangles on 5 layers equal the GDS's fill.
+  - ``make fill-match-bad`` takes one rectangle out of the block's database
+    (``tests/cases/fill_missing_piece.tcl``) and fails as it must:
+    ``FILL MATCH FAIL missing_piece: Metal1 differs: 0.214 um2 only in the GDS
+    and 0.000 um2 only in the database``.
+- Device fill (Activ, GatPoly) of the chip has no layer in the database and
+  stays in the GDS only.
+
+What the extraction does with fill
+----------------------------------
+
+The sign-off command extracts each level from its database with OpenRCX and
+the kit's rules file, one process corner (its parasitics log). The case
+``tests/cases/fill_extraction`` (``make fill-case``) builds one 100 um Metal2
+wire, 0.2 um wide, with 1 x 4 um fill pieces 0.42 um from it on both sides
+on Metal2 and under it on Metal1, and extracts it the same way with the fill
+held in each form that the database can hold:
+
+=================================================== ============= ============
+fill held as                                         wire, fF      fill's net
+                                                                   extracted
+=================================================== ============= ============
+no fill                                              8.17          --
+the database's fill shapes (DEF ``FILLS``)           8.17          --
+special wires of a floating net                      8.17          no
+special wires of the ground net                      15.32         --
+=================================================== ============= ============
+
+On the whole block, ``signoff run signoff/pcr_core.toml --only parasitics``
+of the database with its 351,806 fill rectangles gave a slow SPEF equal, line
+for line apart from its date, to the one of ``signoff-core-14`` (the same
+database without fill).
+
+So the sign-off command's extraction leaves fill out: it times both levels
+without it. That stands in ``signoff/pending`` (``fill-timing``, a ``tool:``
+row), and our own check stands in.
+
+The stand-in check
+------------------
+
+Fill is floating. A floating conductor can only raise each net's
+capacitance, and by no more than the same conductor tied to ground would:
+tying it to a fixed potential is one more constraint on the field, and the
+capacitance is the least field energy under the constraints. So
+``flow/fill_db.tcl`` extracts each level a second time with every fill
+rectangle as a shape of the ground net (in that session only; nothing of it is
+written back), which gives each net's capacitance with fill as an upper bound.
+The routed extraction without fill is the lower bound.
+
+- ``make flat-timing`` now times both levels flat in every mode and corner on
+  the upper bound (``pcr_core_fill.spef``, ``pcr_chip_fill.spef``), and the
+  block's views are written from it.
+- ``make flat-timing-nofill`` times them on the lower bound.
+- Both fail on any negative slack.
+
+Setup only grows worse with capacitance, so the upper bound covers it. Hold is
+not monotonic in capacitance: a capture clock slowed by fill and data not
+slowed is worse than either bound, and neither run shows that combination.
+
+The full fill
+-------------
+
+The block's full fill, as release 1.3 drew it, raised the total capacitance
+from 561.97 pF to 604.91 pF (+7.6%) at the upper bound. The largest rise was
+58.88 fF on ``lock_sym`` (292.36 fF without fill). The chip's own fill took
+its 47 top-level nets from 0.16 pF to 0.24 pF, at most +2.05 fF
+(``sm_data_out[5]``).
+
+Flat timing on the upper bound failed (``make flat-timing``, FLAT FAIL):
+
+- Setup at slow in func and bist: -0.269 ns, 21 endpoints in
+  ``u_symbol_lock`` (``guard_count_q``, ``best_count_q``, ``best_hyp_q``,
+  ``snapshot_q``). The worst path runs from ``place_offset_q[2]`` through an
+  ``sg13g2_xnor2_1`` driving 113 fF (1.465 ns edge) and an
+  ``sg13g2_nand2_1`` driving 198 fF (1.947 ns edge, 2.227 ns of delay).
+  These are weak gates on long wires. Without fill the same paths meet
+  setup.
+- The slot-metric window: setup at slow -0.007 ns at ``sm_data[6]``, against
+  +0.043 ns without fill.
+- Register hold in shift at fast fell from +0.006 to +0.000 ns.
+
+The cause is fill beside a few hundred wires whose paths have no margin for
+it. Fill is therefore kept clear of those wires.
+
+Fill kept clear of the critical nets
+------------------------------------
+
+The fill stage now makes the fill twice. The full fill's upper-bound
+extraction names the nets that fill keeps clear of (``flow/fill_keepout.tcl``):
+
+- every net on a path with less than 0.1 ns of setup slack at slow in func,
+  on that extraction: 234 path ends, 162 nets;
+- every net in the fan-in of the slot-metric port (``sm_data``, ``sm_valid``,
+  ``sm_clk``), the lag line and ``sm_refclk``'s tree included: 117 more
+  nets, since the window is a few tens of picoseconds wide.
+
+``flow/fill_keepout_shapes.py`` writes the 2,411 wire rectangles of those 279
+nets. ``flow/core_fill.py`` keeps fill 2 um from them on their own layer and
+1 um beyond their edges on the layers above and below. Taking fill out only
+lowers capacitance, so no setup slack can fall by it.
+
+Density with the keep-out (``make final``, ``fill_density.txt``):
+
+======= =============== =============== ==================================
+layer   full fill       with keep-out   800 um windows with keep-out
+======= =============== =============== ==================================
+Metal1  39.8%           39.6%           39.2% to 40.1%
+Metal2  42.2%           41.5%           38.6% to 44.1%
+Metal3  37.4%           36.7%           33.3% to 40.5%
+Metal4  38.7%           37.2%           34.7% to 38.9%
+Metal5  35.9%           35.3%           30.3% to 37.7%
+======= =============== =============== ==================================
+
+The kit's global rule for each metal is 35% to 60%. Metal5, at 35.3%, is the
+closest to it.
+
+The upper bound with the keep-out raised the total capacitance to 601.95 pF
+(+7.1%). The largest rise was 53.74 fF on ``clkwire_316_net``.
