@@ -394,8 +394,15 @@ Whoever places the block again keeps these rules of the present chip:
   ``sg13g2_buf_16`` on ``sm_data[7:6]``. The block's SDC assumes 50 fF on
   each output, so the wires to the pads stay short.
 - The block's GDS carries its own fill, which ``flow/core_fill.py`` draws on
-  Metal1 to Metal5 from the block's routing. The chip's DRC in
-  ``signoff-chip-10`` runs the kit's density rules and finds no marker.
+  Metal1 to Metal5 from the block's routing, and the block's database
+  carries the same rectangles as its fill shapes (``flow/fill_db.tcl``;
+  ``make fill-match`` holds the two equal). Fill keeps 2 um from the wires of
+  279 nets on its own layer and 1 um beyond their edges on the layers above
+  and below: the nets on paths with less than 0.1 ns of setup slack at slow
+  with the full fill, and the whole fan-in of the slot-metric port
+  (``flow/fill_keepout.tcl``, run record ``fill-1``). The block's layers are
+  filled to 35.3% (Metal5) to 41.5% (Metal2). The chip's own fill lies
+  outside the block and is in the chip's database as well.
 
 The IR budget is 3% of each rail. The block's share is 2.0%, and its own
 sign-off feeds it from ideal sources on its TopMetal1 pins. The chip's share
@@ -436,23 +443,29 @@ file                             what it is                                     
                                  SRAMs, filled by ``flow/core_fill.py``
 ``pcr_core/pcr_core.lef``        abstract, obstruction over the whole block         abstract
 ``pcr_core/pcr_core_slow.lib``,  timing models written from the ``func`` SDC and    abstract of ``func`` only
-``_typ.lib``, ``_fast.lib``      the block's SPEF of the same corner, one corner a
-                                 session
+``_typ.lib``, ``_fast.lib``      the block's SPEF with fill of the same corner, one
+                                 corner a session
 ``pcr_core/pcr_core.v``          final netlist with scan, clock tree, repair        full
                                  buffers and diodes, without fillers
-``pcr_core/pcr_core.spef``       parasitics of the ECO route                        the kit's single extraction
-                                                                                    corner, nominal
+``pcr_core/pcr_core.spef``       parasitics of the routed block with its metal      the kit's single extraction
+                                 fill tied to ground, the upper bound of each       corner, nominal; upper bound
+                                 net's capacitance with the floating fill           of the fill's share
 ``pcr_core/pcr_core_slow.spef``, the same with the capacitance unit scaled to       estimate of the corners:
 ``_typ.spef``, ``_fast.spef``    1.12, 1.0 and 0.88 pF (``flow/spef_corners.tcl``)  capacitance scaled, resistance
                                                                                     nominal
+``pcr_core/pcr_core_nofill*``    parasitics of the routed block without fill, the   lower bound of the fill's
+                                 lower bound, nominal and the three corner copies;  share
+                                 the sign-off command's own extraction gives the
+                                 same
 ``pcr_core/*.sdc``               the block's budgets in four modes, with            for the block alone
                                  ``mission.sdc`` and ``test.sdc`` they read
 ``pcr_chip/pcr_chip.gds``        the chip with pads, bond pads, the block, seal     full layout
                                  ring and fill
 ``pcr_chip/pcr_chip.v``          pad ring netlist, ``u_core`` as an instance of     full above the block
                                  ``pcr_core``
-``pcr_chip/pcr_chip.spef``       parasitics of the chip's own nets                  single extraction corner,
-                                                                                    none inside ``u_core``
+``pcr_chip/pcr_chip.spef``       parasitics of the chip's own nets with the chip's  single extraction corner,
+                                 fill tied to ground (``pcr_chip_nofill.spef``      none inside ``u_core``
+                                 without it)
 ``pcr_chip/pcr_chip.lef``        abstract, bond pads as pins, obstruction over the  abstract
                                  whole chip
 ``pcr_chip/pcr_chip_slow.lib``,  timing models written from the chip's ``func``     abstract of ``func`` only

@@ -728,6 +728,28 @@ these. ``FLAT_CHIP_NETLIST`` and ``FLAT_CHIP_SPEF`` can replace the routed
 chip, and with the chip's synthesis netlist and no SPEF the summary is marked
 as an estimate.
 
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Since 9ad0eff each level's metal fill is in its database as well as its GDS
+(``flow/fill_db.tcl``), and ``make fill-match`` holds the two equal, layer by
+layer as merged areas (``scripts/fill_dump.tcl``, ``scripts/fill_match.py``).
+The sign-off command's extraction leaves fill out: in
+``tests/cases/fill_extraction`` (``make fill-case``) a Metal2 wire with fill
+beside and under it reads the same with and without fill, unless the fill is
+tied to ground (run record ``fill-1``). The fill is floating, which raises
+each net's capacitance by no more than the same fill tied to ground. So:
+
+- The flow extracts each level a second time with the fill tied to ground
+  (``pcr_core_fill.spef``, ``pcr_chip_fill.spef``), the upper bound.
+  ``make flat-timing`` reads it, and the block's views are written from it.
+- ``make flat-timing-nofill`` reads the routed extractions without fill, the
+  lower bound. Its chip comparison still reads the views written with fill.
+
+Both fail on any negative slack. Setup grows worse with capacitance, so the
+upper bound covers it. Hold does not: fill on a capture clock with none on
+the data is worse than either run, and no run here takes that combination.
+
 Results
 ~~~~~~~
 

@@ -149,3 +149,56 @@ closest to it.
 
 The upper bound with the keep-out raised the total capacitance to 601.95 pF
 (+7.1%). The largest rise was 53.74 fF on ``clkwire_316_net``.
+
+Flat timing with the keep-out
+-----------------------------
+
+``make flat-timing`` (upper bound) and ``make flat-timing-nofill`` (lower
+bound) both pass on the build with the keep-out: no negative slack in any
+mode or corner, and no comparison failing. ``make fill-match`` passes at both
+levels: 340,827 rectangles in the block and 490,231 in the chip. Figures
+that moved by more than 5 ps between the bounds, flat (ns):
+
+=============================================== ========== =========== ==========
+check, flat                                     no fill    full fill   keep-out
+                                                (lower     (upper      (upper
+                                                bound)     bound)      bound)
+=============================================== ========== =========== ==========
+register setup at slow, ``func``                +0.145     -0.269      +0.076
+slot-metric setup at slow (``sm_data[6]``)      +0.043     -0.007      +0.039
+slot-metric hold at fast                        +0.017     +0.033      +0.021
+register hold at fast, ``func``                 +0.017     +0.011      +0.012
+register hold at fast, ``shift``                +0.006     +0.000      +0.001
+register hold at typical, every mode            +0.031     +0.021      +0.023
+``ev1`` hold at slow, ``func``                  +0.354     +0.307      +0.310
+``ev0`` hold at slow, ``func``                  +0.835     +0.789      +0.792
+=============================================== ========== =========== ==========
+
+The register setup figures are the worst ``clk_core`` path to a flop's data
+pin (``u_symbol_lock/guard_count_q[237]`` in each case), read from
+``report_checks`` in the flat session; the summary's setup WNS reads 0.000
+because the worst endpoint is a lockup latch that borrows time. The other
+figures are the flat summary's.
+
+The hold figures move the other way from setup: fill slows the capture clock
+of a path more than its short data path. The worst hold in ``shift`` at fast
+is a scan shift from one event FIFO entry's flop to the next
+(``u_port1/u_fifo/g_entry[27].data_q[19]`` to ``g_entry[8].data_q[19]``),
+with no cell between them and 0.258 ns of clock skew between their gated
+branches. Neither bound takes fill on the capture clock with none on the data
+and launch clock, which is the worst case for hold.
+
+Pictures
+--------
+
+Metal3 (red) and Metal4 (green) with their fill (hatched) over the lag line
+and the select gates of the slot-metric port, 2150 to 2290 um by 190 to
+300 um of the block. The first picture is the full fill and the second is
+the fill with the keep-out. Both were made with
+``klayout -zz -r flow/gds_picture.py -rd box=2150,190,2290,300
+-rd layers=30/0,30/22,50/0,50/22``. The first reads ``fill_full/pcr_core.gds``
+and the second ``pcr_core.gds`` of ``build/pcr_core/final``.
+
+.. image:: fill-1-full.png
+
+.. image:: fill-1-keepout.png
