@@ -185,8 +185,20 @@ of a path more than its short data path. The worst hold in ``shift`` at fast
 is a scan shift from one event FIFO entry's flop to the next
 (``u_port1/u_fifo/g_entry[27].data_q[19]`` to ``g_entry[8].data_q[19]``),
 with no cell between them and 0.258 ns of clock skew between their gated
-branches. Neither bound takes fill on the capture clock with none on the data
-and launch clock, which is the worst case for hold.
+branches.
+
+On that path the upper bound moves the launch clock by +0.011 ns, the
+capture clock by +0.017 ns and the data by +0.001 ns against the lower bound
+(``report_checks`` in the flat sessions).
+
+Neither bound takes fill on the clocks with none on the data, which can be
+worse for hold than either. A SPEF that took the block's 1,790 clock nets from
+the extraction with fill and its other nets from the one without was tried on
+this build. It is not kept, because it is not that case: coupling
+capacitances listed under a data net came from the extraction without fill.
+Its clock nets therefore stayed below their capacitance with fill (114.8 fF
+against 116.4 fF on ``clkbuf_core_test``'s output), and its hold at fast came within
+1 ps of the lower bound's figures. That combination remains unchecked.
 
 Pictures
 --------
