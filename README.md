@@ -24,8 +24,24 @@ SIGNOFF PASS for `pcr_core` (`signoff-core-14`, 28 checks) and for
 `pcr_chip` (`signoff-chip-10`, 29 checks). Our own scripts all pass
 on it, flat timing of both levels included. `signoff run --release` in the
 same clone passed both levels, and the run wrote the hand-off views: this is
-release 1.3 (`runs/release-1.3.rst`). `signoff/pending` is empty. The
-slot-metric window holds by tens of picoseconds flat (below).
+release 1.3 (`runs/release-1.3.rst`). The slot-metric window holds by tens
+of picoseconds flat (below).
+
+Since commit 9ad0eff each level's metal fill is in its database as well as
+its GDS, held equal by `make fill-match`, and flat timing runs with the fill
+(`runs/fill-1.rst`). The sign-off command's extraction leaves fill out, so
+timing with fill stands in `signoff/pending` as a `tool:` row and our own
+flat timing stands in. That timing runs with the fill tied to ground, the
+upper bound, and without it, the lower bound. On the build of
+`signoff-clean-5`, the full fill failed setup by 0.269 ns. With fill kept
+clear of 279 critical nets, both bounds pass. Sign-off of that build passed
+both levels. No clean `make signoff` of 9ad0eff is recorded yet.
+
+| timing with fill, flat (run `fill-1`) | without fill | with fill (upper bound) |
+|---|---|---|
+| register setup at slow, `func` | +0.145 ns | +0.076 ns |
+| slot-metric setup at slow / hold at fast | +0.043 / +0.017 ns | +0.039 / +0.021 ns |
+| register hold at fast, `shift` | +0.006 ns | +0.001 ns |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -98,17 +114,24 @@ Closed:
 
 Open:
 
-- Nothing stands in `signoff/pending`.
+- `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
+  command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
+  so its timing is without fill. Our flat timing with the fill's upper and
+  lower bounds stands in. Neither bound takes fill on the clocks with none on
+  the data, which can be worse for hold.
 - The slot-metric window is thin in our flat timing: +0.043 ns of setup at
   slow and +0.017 ns of hold at fast. A delay line varies 2.6 times between
   the corners, so the trim that centres it was chosen on this layout, and a
   layout change near the line can move it by that much (`route-9` and
   `route-10` differed by 0.06 ns). Register hold in shift at fast is
   +0.006 ns flat.
-- The fill's coupling is not in the block's SPEF, so timing after fill was
-  not checked.
+- Register hold in shift at fast is +0.001 ns flat at the fill's upper
+  bound (`fill-1`).
 
-Tool items: none of the command's checks was found wrong for this design.
+Tool items: the sign-off command's extraction leaves metal fill out, in
+every form that the database can hold floating fill (`fill-timing` in
+`signoff/pending`). Our own flat timing with the fill's bounds stands in
+(`make flat-timing`, `make flat-timing-nofill`).
 
 ## Use
 
@@ -125,7 +148,8 @@ verdict SIGNOFF PASS signs a level off.
 | `make chip-final` | the pad ring of `pcr_chip` around the block's views, routed, with seal ring and fill in the GDS, and the chip's own LEF and Liberty views (`make chip-views`) |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on each (`build/signoff/pcr_core`, `build/signoff/pcr_chip`), our own scripts and the hand-off views; several hours |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
-| `make flat-timing`, `make em` | flat timing of both levels together, and DC electromigration of both grids |
+| `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and without it (lower bound), and DC electromigration of both grids |
+| `make fill-match`, `make fill-case` | each level's database fill against its GDS fill, and the extraction case with fill held in each form |
 | `make port-budgets`, `make pad-slews` | the block's sign-off budget tables and its views' input edges, measured on the routed chip in `build/` (their results are committed in `constraints/pcr_core/`) |
 | `make picture`, `make route-picture`, `make chip-picture` | the placed and routed block and the chip, as PNGs |
 | `tb/run.sh [RUN...]` | the testbench runs, with a summary |
