@@ -200,6 +200,39 @@ Its clock nets therefore stayed below their capacitance with fill (114.8 fF
 against 116.4 fF on ``clkbuf_core_test``'s output), and its hold at fast came within
 1 ps of the lower bound's figures. That combination remains unchecked.
 
+Sign-off of the build
+---------------------
+
+``signoff run`` of both levels on this build, without ``--record``, into
+``build/signoff/pcr_core`` and ``build/signoff/pcr_chip``:
+
+.. code-block:: text
+
+   pcr_core  SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pcr_chip  SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults
+
+The block's figures equal ``signoff-core-14``'s, since its extraction reads
+the same wires and leaves the fill out. Its DRC passes on the GDS with the
+keep-out fill, and its routing check passes on the database that holds the
+fill. The chip's figures move because it reads the block's views, which are
+now written from the extraction with fill. The chip's checks that moved by
+more than 5 ps in ``func`` (ns, ``signoff-chip-10`` against this run):
+
+========================================== ========== ========== =====================
+item                                       before     after      path
+========================================== ========== ========== =====================
+slot-metric setup, slow                    +0.097     +0.093     ``sm_data[6]``
+input hold, slow                           +0.348     +0.311     ``ev1_data[0]``
+slot-metric hold, slow                     +1.693     +1.709     ``sm_data[0]``
+input hold, typical                        +0.252     +0.276     ``ev1_data[0]``
+input setup, fast                          +3.311     +3.327     ``ev0_valid``
+input hold, fast                           +0.077     +0.103     ``spi_cs_n``
+slot-metric hold, fast                     +0.113     +0.118     ``sm_data[0]``
+========================================== ========== ========== =====================
+
+The slot-metric setup at slow moved by 3.6 ps, under the 5 ps of the table.
+It is listed because it is the window.
+
 Pictures
 --------
 
