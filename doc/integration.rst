@@ -8,9 +8,9 @@ with its lower left corner at (361, 360) um, 40 um inside the pads, which
 leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
 adds the seal ring and fill. These notes are for the board designer and for
 anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
-of release 1.3, one ``make signoff`` of 791b291 in a clean clone
-(``signoff-clean-5``). Its sign-off runs are ``signoff-core-14`` for the
-block and ``signoff-chip-10`` for the chip.
+of release 1.4, one ``make signoff`` of 9ad0eff in a clean clone
+(``signoff-clean-6``). Its sign-off runs are ``signoff-core-15`` for the
+block and ``signoff-chip-11`` for the chip.
 
 Pad map
 -------
@@ -222,19 +222,20 @@ tester outputs     every output                           strobed 10 ns before t
 
 The source names the modes and the section of ``constraints/pcr_chip/MODE.sdc``.
 The measured margins at the pins come from flat timing of both levels in
-``signoff-clean-5`` (release 1.3, ``make flat-timing``) and from the chip's
-sign-off.
+``signoff-clean-6`` (release 1.4) and from the chip's sign-off. Each flat
+figure is the worse of the two runs, with the metal fill's upper bound
+(``make flat-timing``) and without fill (``make flat-timing-nofill``).
 
 ======================== ============ ============ ============ ============ ==========================
 interface                setup, slow  hold, slow   setup, fast  hold, fast   run
 ======================== ============ ============ ============ ============ ==========================
-``ev0`` port             1.647        0.835        3.302        0.531        ``signoff-clean-5``, flat
-``ev1`` port             1.540        0.354        3.374        0.332        ``signoff-clean-5``, flat
-slot-metric port         0.043        1.562        2.927        0.017        ``signoff-clean-5``, flat
-slot-metric port         0.097        1.693        2.973        0.113        ``signoff-chip-10``
-``ev0`` pins in test     8.149        0.304        9.016        0.052        ``signoff-clean-5``, flat
-``ev1`` pins in test     7.580        0.134        8.903        0.068        ``signoff-clean-5``, flat
-slot-metric pins in test 0.549        6.541        5.435        2.493        ``signoff-clean-5``, flat
+``ev0`` port             1.647        0.792        3.302        0.508        ``signoff-clean-6``, flat
+``ev1`` port             1.536        0.310        3.374        0.315        ``signoff-clean-6``, flat
+slot-metric port         0.039        1.562        2.924        0.017        ``signoff-clean-6``, flat
+slot-metric port         0.093        1.709        2.971        0.118        ``signoff-chip-11``
+``ev0`` pins in test     8.149        0.248        9.016        0.052        ``signoff-clean-6``, flat
+``ev1`` pins in test     7.562        0.105        8.900        0.058        ``signoff-clean-6``, flat
+slot-metric pins in test 0.523        6.541        5.426        2.493        ``signoff-clean-6``, flat
 ======================== ============ ============ ============ ============ ==========================
 
 All figures are worst slacks in ns. The first four rows are ``func``, and the
@@ -242,7 +243,7 @@ others are the worse of ``shift`` and ``capture``. In test modes the
 ``ev0`` pins carry the scan inputs (``ev0_data[7:0]``) and the slot-metric
 pins the scan outputs (``sm_data[7:0]``) and ``sm_valid``, which is not a
 scan output but is timed against the same strobe and binds the setup. The
-SPI, strap and status paths pass in every mode of ``signoff-chip-10``. The
+SPI, strap and status paths pass in every mode of ``signoff-chip-11``. The
 strobe that the tester needs is explained in *Bunting-PCR scan test*, section
 Shift and capture.
 
@@ -324,13 +325,14 @@ met, but by tens of picoseconds: a delay line cannot widen it further.
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================
-``pcr_core`` at its pins  0.110         1.614         0.044         ``signoff-core-14``
-``pcr_chip`` at its pins  0.097         1.693         0.113         ``signoff-chip-10``
-both levels flat          0.043         1.562         0.017         ``signoff-clean-5``
+``pcr_core`` at its pins  0.110         1.614         0.044         ``signoff-core-15``
+``pcr_chip`` at its pins  0.093         1.709         0.118         ``signoff-chip-11``
+flat, fill upper bound    0.039         1.577         0.021         ``signoff-clean-6``
+flat, no fill             0.043         1.562         0.017         ``signoff-clean-6``
 both levels flat          -0.052        1.680         0.047         ``route-10``
 ========================= ============= ============= ============= ====================
 
-All figures are worst slacks in ns. In ``signoff-clean-5`` setup at slow
+All figures are worst slacks in ns. In ``signoff-clean-6`` setup at slow
 binds at ``sm_data[6]`` and hold at fast at ``sm_data[0]`` and
 ``sm_data[1]``, all on the bytes launched on the falling edge; the bytes
 launched on the rising edge keep more than 0.6 ns of setup at slow and
@@ -385,8 +387,9 @@ Whoever places the block again keeps these rules of the present chip:
   16 pad inputs that the block drives (45 in all).
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
-  capture, which ``signoff-chip-10`` meets by 0.077 ns at fast, its worst hold
-  at the chip's inputs (0.160 ns in ``signoff-chip-8``, through views
+  capture, which ``signoff-chip-11`` meets by 0.103 ns at fast, its worst hold
+  at the chip's inputs (0.077 ns in ``signoff-chip-10``, through views
+  written without fill; 0.160 ns in ``signoff-chip-8``, through views
   without derated checks) (``flow/chip_route.tcl`` places both).
 - Every output of the block has a port buffer of its own (16 ports), an
   ``sg13g2_buf_4`` on the status outputs, ``spi_miso`` and ``spi_miso_oe``,
@@ -413,12 +416,12 @@ Power figures are estimates from the ``workload`` run's activity.
 ============ ============== ========== ====================
 level        IR drop        power      run
 ============ ============== ========== ====================
-``pcr_core`` 0.097%         32.16 mW   ``signoff-core-14``
-``pcr_chip`` 0.640% (VDD)   38.44 mW   ``signoff-chip-10``
+``pcr_core`` 0.097%         32.16 mW   ``signoff-core-15``
+``pcr_chip`` 0.640% (VDD)   38.44 mW   ``signoff-chip-11``
 ============ ============== ========== ====================
 
 The chip's power includes its pads and the block at 31.5 mW. Both grids pass
-DC electromigration (``signoff-clean-5``). The chip's check leaves out the block's
+DC electromigration (``signoff-clean-6``). The chip's check leaves out the block's
 TopMetal1 straps as the block's own pins.
 
 Hand-off views
@@ -427,12 +430,13 @@ Hand-off views
 ``make handoff`` copies the views of both levels into ``build/handoff/``, one
 folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
-both levels' views are written, and the run is named on the command line of
-either target. The views of release 1.3 were written by ``make signoff
-HANDOFF_RUN=clean-5`` itself in the clean clone of 791b291; the manifest
-marks the commit "with uncommitted changes" because the block's ``--record``
-sign-off had written ``runs/signoff.csv`` there before the hand-off, and no
-other file differed.
+both levels' views are written and before either level's sign-off, whose
+``--record`` writes ``runs/signoff.csv``; the run is named on the command line
+of either target. The views of release 1.4 were written by ``make signoff
+HANDOFF_RUN=clean-6`` itself in the clean clone of 9ad0eff, and the manifest
+names that commit with no uncommitted change. (Release 1.3's manifest marked
+its commit "with uncommitted changes", because the hand-off then came after
+the block's ``--record``.)
 A view written again after the hand-off shows in the manifest as a differing
 checksum.
 
@@ -480,7 +484,7 @@ What a user of these views should know:
 - The block's Liberty views are extracted models of ``func`` alone, with no
   arcs of ``bist``, ``shift`` or ``capture``. In ``func`` our flat script
   times the chip through them within 0.05 ns of the flat run at every
-  event and slot-metric port (``signoff-clean-5``; 0.25 to 0.41 ns more
+  event and slot-metric port (``signoff-clean-6``; 0.25 to 0.41 ns more
   slack before 791b291). Flat timing (``make flat-timing``) stays the
   measure at the pins.
 - Since 791b291 the views follow flat timing (run records ``flat-probe-1``,
@@ -514,26 +518,34 @@ What a user of these views should know:
 Known limitations
 -----------------
 
-Both levels pass sign-off from one clean ``make signoff`` (``signoff-core-14``,
-``signoff-chip-10``), flat timing passes, and ``signoff/pending`` is empty.
+Both levels pass sign-off from one clean ``make signoff`` (``signoff-core-15``,
+``signoff-chip-11``), and flat timing passes with the fill's upper bound and
+without fill. ``signoff/pending`` holds one row, ``fill-timing``, since the
+sign-off command's extraction leaves metal fill out (run record ``fill-1``).
 The limitations below stand.
 
 =============================================== ====================================================== ====================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ====================
-slot-metric window, tightest margins            setup +0.043 ns (``sm_data[6]``, slow) and hold        ``signoff-clean-5``,
-                                                +0.017 ns (``sm_data[0]``, fast) flat, +0.097 ns and   flat
-                                                +0.113 ns at the chip's pins in its own run; the trim
-                                                was chosen on this layout
-register hold in test modes                     +0.006 ns flat in ``shift`` at fast                    ``signoff-clean-5``,
-                                                                                                       flat
-fill coupling                                   not in the block's SPEF, so timing after fill is       not in
-                                                not checked                                            ``signoff/pending``
+slot-metric window, tightest margins            setup +0.039 ns (``sm_data[6]``, slow) with fill and   ``signoff-clean-6``,
+                                                hold +0.017 ns (``sm_data[0]``, fast) without, flat;   flat
+                                                +0.093 ns and +0.118 ns at the chip's pins in its own
+                                                run; the trim was chosen on this layout
+register hold in test modes                     +0.001 ns flat in ``shift`` at fast with fill,         ``signoff-clean-6``,
+                                                +0.006 ns without                                      flat
+timing with fill                                the sign-off command times without fill; our flat      ``fill-timing`` in
+                                                timing bounds it from both sides, but not fill on the  ``signoff/pending``
+                                                clocks with none on the data, which can be worse for
+                                                hold
+fill near critical nets                         fill keeps 2 um (1 um on the layers above and below)   ``fill-1``
+                                                from 279 nets; a change to the layout names them again
+                                                in the fill stage, and Metal5 is at 35.3% against the
+                                                kit's 35% minimum
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
 =============================================== ====================================================== ====================
 
 Every setup, hold and clock check of the block passes in
-``signoff-core-14``. Clock-pin slew is at most 144.8 ps at typical, and the
+``signoff-core-15``. Clock-pin slew is at most 144.8 ps at typical, and the
 port skews are ``ev0_clk`` 0.278 ns and ``ev1_clk`` 0.399 ns of 0.6 and
 ``clk_core`` in shift 0.937 ns of 1.2.

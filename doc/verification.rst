@@ -753,15 +753,27 @@ the data is worse than either run, and no run here takes that combination.
 Results
 ~~~~~~~
 
-Both checks ran in ``make --keep-going signoff-own`` inside the clean run
-``signoff-clean-5`` (release 1.3). The bad-input targets ran on the layouts
+These checks ran in ``make --keep-going signoff-own`` inside the clean run
+``signoff-clean-6`` (release 1.4). The bad-input targets ran on the layouts
 named.
 
 ============================= ===================================================
 command                       result
 ============================= ===================================================
-``make flat-timing``          passes on ``signoff-clean-5``: no negative slack in
-                              any mode or corner, no comparison failing
+``make flat-timing``          passes on ``signoff-clean-6`` with the fill's upper
+                              bound: no negative slack in any mode or corner, no
+                              comparison failing
+``make flat-timing-nofill``   passes on ``signoff-clean-6`` without fill
+``make flat-timing``, the     fails as it must on the build of ``signoff-clean-5``
+full fill                     with the full fill: ``FLAT FAIL func slow flat setup:
+                              worst slack -0.269 ns`` (``fill-1``)
+``make fill-match``           passes on ``signoff-clean-6``: 340,827 rectangles in
+                              the block's database and 490,231 in the chip's equal
+                              their GDS fill
+``make fill-match-bad``       fails as it must on ``fill-1``'s build: one rectangle
+                              taken out of the block's database reads ``FILL MATCH
+                              FAIL missing_piece: Metal1 differs: 0.214 um2 only in
+                              the GDS``
 ``make flat-timing``, a flat  fails as it must on ``route-10`` with 791b291's
 miss                          budgets and views: ``FLAT FAIL func slow flat
                               setup: worst slack -0.052 ns`` (``route-11``)
@@ -771,7 +783,7 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
                               slack alone than flat (``route-11``); 1.07 to
                               1.29 ns on ``route-9``
 ``make em``                   passes on both grids (``EM PASS pcr_core`` and
-                              ``EM PASS pcr_chip``, ``signoff-clean-5``)
+                              ``EM PASS pcr_chip``, ``signoff-clean-6``)
 ``make em-bad``               fails as it must on ``route-9``: the core's
                               currents times eight reach 1.452 of the limit on
                               Metal1. Five times, the factor of earlier
@@ -781,7 +793,11 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
                               on TopMetal2
 ============================= ===================================================
 
-Flat run of ``signoff-clean-5``, worst slack by mode and corner (ns):
+Flat run of ``signoff-clean-5`` (release 1.3, no fill), worst slack by mode
+and corner (ns). ``signoff-clean-6`` gives the same figures without fill, and
+with the fill's upper bound hold at typical 0.023, at fast 0.012 (``shift``
+0.001) and at slow 0.048 (``shift`` 0.046); its full summaries are in
+``runs/release-1.4-flat.txt``:
 
 ======= ======= ========= ========= ======== ========
 mode    corner  setup WNS setup TNS hold WNS hold TNS

@@ -41,6 +41,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-core-13``         sign-off PASS  0.000     --         0.036   --        0 (6) 983,463 (5)      ``signoff-clean-2.rst``
 ``route-11``                GDS            -0.467    -3.646     0.006   0         0 (4) --               ``route-11.rst``
 ``signoff-clean-5``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-5.rst``
+``fill-1``                  GDS with fill  0.000     --         0.032   --        0 (6) 983,369 (5)      ``fill-1.rst``
+``signoff-clean-6``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-6.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -72,7 +74,14 @@ loaded, hold at fast. ``route-11`` (``signoff-clean-2``'s stages, the window sta
 trim and the setup stage) reads the same way; its sign-off checks were run
 one by one (``route-11.rst``). ``signoff-clean-5`` is one ``make signoff``
 of 791b291 in a clean clone, whose block sign-off is ``signoff-core-14``;
-its stages gave ``route-11``'s databases byte for byte.
+its stages gave ``route-11``'s databases byte for byte. ``fill-1`` is
+``signoff-clean-5``'s build with the fill in its database and the fill's
+keep-out, signed off at both levels without ``--record``. ``signoff-clean-6``
+is one ``make signoff`` of 9ad0eff in a clean clone (release 1.4), whose
+block sign-off is ``signoff-core-15``. Its stages gave ``signoff-clean-5``'s
+databases up to the setup stage and ``fill-1``'s fill byte for byte. The
+sign-off command times these three without fill; their flat figures with
+fill are in ``fill-1.rst``.
 
 The chip level and the other records:
 
@@ -108,4 +117,10 @@ run                         what it decided                                recor
                             clone, ``pcr_core`` SIGNOFF FAIL (setup),
                             ``pcr_chip`` FAIL (levels)
 ``signoff-chip-9``          chip sign-off on ``route-10``, SIGNOFF PASS    ``signoff-clean-2.rst``
+``fill-1``                  fill in the database, what extraction does     ``fill-1.rst``
+                            with it, the keep-out, timing with fill
+``signoff-chip-11``         chip sign-off with the block's views written   ``signoff-clean-6.rst``
+                            with fill, SIGNOFF PASS
+``release-1.4``             release from ``signoff-clean-6``, both levels  ``release-1.4.rst``
+                            SIGNOFF PASS with ``--release``
 =========================== ============================================== ======================

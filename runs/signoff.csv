@@ -6,12 +6,12 @@ pcr_chip,core_area_um2,2.23135e+06
 pcr_chip,die_area_um2,5.19749e+06
 pcr_chip,excepted_endpoints,98
 pcr_chip,exceptions,39
-pcr_chip,hold_slack_ns,0.076671
+pcr_chip,hold_slack_ns,0.102897
 pcr_chip,max_delays_ns,30
 pcr_chip,multicycles,3
 pcr_chip,period_ns,10
-pcr_chip,power_mw,38.4377
-pcr_chip,setup_slack_ns,0.09697
+pcr_chip,power_mw,38.4416
+pcr_chip,setup_slack_ns,0.093349
 pcr_chip,synth_cells,44
 pcr_chip,timed_endpoints,108
 pcr_chip,wire_length_um,1851.62

@@ -11,33 +11,31 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/clean-5-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/clean-6-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `signoff-clean-5`, release 1.3).
+2720 x 790.0 um; run `signoff-clean-6`, release 1.4).
 
 ## Targets and results
 
-One `make signoff` from a clean clone of commit 791b291
-(`runs/signoff-clean-5.rst`) built both levels in 4 h 51 min and gave
-SIGNOFF PASS for `pcr_core` (`signoff-core-14`, 28 checks) and for
-`pcr_chip` (`signoff-chip-10`, 29 checks). Our own scripts all pass
-on it, flat timing of both levels included. `signoff run --release` in the
-same clone passed both levels, and the run wrote the hand-off views: this is
-release 1.3 (`runs/release-1.3.rst`). The slot-metric window holds by tens
-of picoseconds flat (below).
+One `make signoff` from a clean clone of commit 9ad0eff
+(`runs/signoff-clean-6.rst`) built both levels in 4 h 15 min. It gave
+SIGNOFF PASS for `pcr_core` (`signoff-core-15`, 28 checks) and for
+`pcr_chip` (`signoff-chip-11`, 29 checks). Our own scripts all pass on it,
+flat timing of both levels with their metal fill included. `signoff run
+--release` in the same clone passed both levels. The run wrote the hand-off
+views before any sign-off record, and the manifest names 9ad0eff clean. This
+is release 1.4 (`runs/release-1.4.rst`).
 
-Since commit 9ad0eff each level's metal fill is in its database as well as
-its GDS, held equal by `make fill-match`, and flat timing runs with the fill
-(`runs/fill-1.rst`). The sign-off command's extraction leaves fill out, so
-timing with fill stands in `signoff/pending` as a `tool:` row and our own
-flat timing stands in. That timing runs with the fill tied to ground, the
-upper bound, and without it, the lower bound. On the build of
-`signoff-clean-5`, the full fill failed setup by 0.269 ns. With fill kept
-clear of 279 critical nets, both bounds pass. Sign-off of that build passed
-both levels. No clean `make signoff` of 9ad0eff is recorded yet.
+Each level's metal fill is in its database as well as its GDS, held equal by
+`make fill-match` (`runs/fill-1.rst`). The sign-off command's extraction
+leaves fill out, so timing with fill stands in `signoff/pending` as a `tool:`
+row, and our own flat timing stands in. That timing runs with the fill tied to
+ground, the upper bound of every net's capacitance, and without it, the
+lower bound. The full fill failed setup by 0.269 ns. Fill now keeps clear
+of 279 critical nets, and both bounds pass:
 
-| timing with fill, flat (run `fill-1`) | without fill | with fill (upper bound) |
+| timing with fill, flat (`signoff-clean-6`) | without fill | with fill (upper bound) |
 |---|---|---|
 | register setup at slow, `func` | +0.145 ns | +0.076 ns |
 | slot-metric setup at slow / hold at fast | +0.043 / +0.017 ns | +0.039 / +0.021 ns |
@@ -45,30 +43,31 @@ both levels. No clean `make signoff` of 9ad0eff is recorded yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-14` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-14`, `signoff-clean-5` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.110 ns (`sm_data[6]`) | `signoff-core-14` |
-| hold at every corner | no negative slack | met: +0.032 ns (fast), slot-metric outputs +0.044 ns | `signoff-core-14` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.097 ns at `sm_data[6]` (slow), hold +0.113 ns at `sm_data[0]` (fast); flat +0.043 ns of setup (slow) and +0.017 ns of hold (fast) | `signoff-chip-10`, `signoff-clean-5` (flat) |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 144.8 ps at most; port skews met (`ev0_clk` 0.278 ns, `ev1_clk` 0.399 ns, `clk_core` in shift 0.937 ns of 1.2) | `signoff-core-14` |
-| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-14`, `signoff-chip-10` |
-| logic cells (without buffers) | about 31,000 | 29,969 | `signoff-chip-10` |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-14`, `signoff-chip-10` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `signoff-clean-5` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `signoff-clean-5`, `signoff-core-14` |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-14` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-10` |
-| power over the workload run | none set | 32.16 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-core-14`, `signoff-chip-10` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.097%, chip 0.640% | `signoff-core-14`, `signoff-chip-10` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `signoff-clean-5` (`make em`) |
-| flat timing of both levels (our own check) | no miss, each level within its tolerance of the flat run | no negative slack in any mode or corner, 0 comparisons failing | `signoff-clean-5` (`make flat-timing`) |
-| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | both levels pass, and both pass `--release` | `signoff-clean-5`, `release-1.3` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-core-15` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-core-15`, `signoff-clean-6` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.110 ns (`sm_data[6]`); flat with fill, register paths +0.076 ns | `signoff-core-15`, `signoff-clean-6` (flat) |
+| hold at every corner | no negative slack | met: +0.032 ns (fast), slot-metric outputs +0.044 ns; flat in `shift` at fast +0.001 ns with fill, +0.006 ns without | `signoff-core-15`, `signoff-clean-6` (flat) |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.093 ns at `sm_data[6]` (slow), hold +0.118 ns at `sm_data[0]` (fast); flat +0.039 ns of setup with fill (slow) and +0.017 ns of hold without (fast) | `signoff-chip-11`, `signoff-clean-6` (flat) |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 144.8 ps at most; port skews met (`ev0_clk` 0.278 ns, `ev1_clk` 0.399 ns, `clk_core` in shift 0.937 ns of 1.2) | `signoff-core-15` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-core-15`, `signoff-chip-11` |
+| logic cells (without buffers) | about 31,000 | 29,969 | `signoff-chip-11` |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2), die 3442 x 1510.0 um | `signoff-core-15`, `signoff-chip-11` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops; shift simulation passes on the final netlist | `signoff-clean-6` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `signoff-clean-6`, `signoff-core-15` |
+| metal fill | the kit's density rules; one fill in GDS and database | Metal1 to Metal5 of the block at 35.3% to 41.5%; 340,827 rectangles in the block's database and 490,231 in the chip's equal their GDS | `signoff-core-15`, `signoff-clean-6` (`make fill-match`) |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-core-15` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-chip-11` |
+| power over the workload run | none set | 32.16 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-core-15`, `signoff-chip-11` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.097%, chip 0.640% | `signoff-core-15`, `signoff-chip-11` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `signoff-clean-6` (`make em`) |
+| flat timing of both levels (our own check) | no miss, each level within its tolerance of the flat run | no negative slack in any mode or corner and 0 comparisons failing, with the fill's upper bound and without fill | `signoff-clean-6` (`make flat-timing`, `make flat-timing-nofill`) |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | both levels pass, and both pass `--release`; timing with fill open as a `tool:` row | `signoff-clean-6`, `release-1.4` |
 
-Figures come from `signoff-clean-5`: `make signoff HANDOFF_RUN=clean-5` in a
-clean clone of 791b291, and `signoff run --release` of each level in that
-clone. The commits after 791b291 change records, documents and the emptied
-`signoff/pending` only. `make ci` (the test command) passed on clean clones
-of 791b291 (7 min 19 s) and e780c74 (8 min 6 s).
+Figures come from `signoff-clean-6`: `make signoff HANDOFF_RUN=clean-6` in a
+clean clone of 9ad0eff, and `signoff run --release` of each level in that
+clone. The commits after 9ad0eff change records, documents and one optional
+argument of the picture script only. `make ci` (the test command) passed on a
+clean clone of 83ddfb8 in 7 min 53 s.
 
 ## Status
 
@@ -96,7 +95,14 @@ Closed:
   every untouched net's global route, three ECO rounds that repair every mode
   after routing, an electrical round, a touch-up, a window stage that trims
   the slot-metric lag line, and a setup stage, and a block GDS filled from
-  its own routing. A clean run repeats earlier stages byte for byte.
+  its own routing. A clean run repeats earlier stages byte for byte
+  (`signoff-clean-6` against `signoff-clean-5` and `fill-1`).
+- Metal fill of both levels in the database as well as the GDS, held equal
+  by `make fill-match`; fill kept clear of 279 nets on near-critical paths
+  and of the slot-metric port, after the full fill failed setup by 0.269 ns;
+  flat timing with the fill's upper and lower bounds (`runs/fill-1.rst`).
+- The hand-off views and manifest are written before any sign-off record,
+  so the manifest names its commit clean (release 1.4).
 - The slot-metric window at the chip's pins in both levels' sign-off and
   flat (`runs/route-11.rst`): the bytes launched on the falling edge were
   0.052 ns short at slow flat on `route-10`, and the window stage now takes
@@ -104,13 +110,14 @@ Closed:
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
-- Own checks, each seen to fail on a bad input. In `signoff-clean-5` they all
+- Own checks, each seen to fail on a bad input. In `signoff-clean-6` they all
   pass: the floorplan, flow and scan checks, the scan shift simulation
   through all eight chains and BIST (10,251 cycles) on the final netlist,
-  the four-state reset check, the pad map, flat timing of both levels and DC
-  electromigration of both grids.
+  the four-state reset check, the pad map, flat timing of both levels with
+  and without fill, the fill match of both levels and DC electromigration of
+  both grids.
 - `pcr_core` and `pcr_chip` pass sign-off from one clean `make signoff`, and
-  pass `--release` (release 1.3, `runs/release-1.3.rst`).
+  pass `--release` (release 1.4, `runs/release-1.4.rst`).
 
 Open:
 
@@ -119,14 +126,13 @@ Open:
   so its timing is without fill. Our flat timing with the fill's upper and
   lower bounds stands in. Neither bound takes fill on the clocks with none on
   the data, which can be worse for hold.
-- The slot-metric window is thin in our flat timing: +0.043 ns of setup at
-  slow and +0.017 ns of hold at fast. A delay line varies 2.6 times between
-  the corners, so the trim that centres it was chosen on this layout, and a
-  layout change near the line can move it by that much (`route-9` and
-  `route-10` differed by 0.06 ns). Register hold in shift at fast is
-  +0.006 ns flat.
-- Register hold in shift at fast is +0.001 ns flat at the fill's upper
-  bound (`fill-1`).
+- The slot-metric window is thin in our flat timing: +0.039 ns of setup at
+  slow with fill and +0.017 ns of hold at fast without. A delay line varies
+  2.6 times between the corners, so the trim that centres it was chosen on
+  this layout, and a layout change near the line can move it by that much
+  (`route-9` and `route-10` differed by 0.06 ns).
+- Register hold in shift at fast is +0.001 ns flat at the fill's upper bound
+  and +0.006 ns without fill (`signoff-clean-6`).
 
 Tool items: the sign-off command's extraction leaves metal fill out, in
 every form that the database can hold floating fill (`fill-timing` in
