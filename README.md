@@ -35,7 +35,7 @@ ground, the upper bound of every net's capacitance, and without it, the
 lower bound. The full fill failed setup by 0.269 ns. Fill now keeps clear
 of 279 critical nets, and both bounds pass:
 
-| timing with fill, flat (`signoff-clean-6`) | without fill | with fill (upper bound) |
+| timing with fill, flat (`signoff-clean-6`; register setup read in `fill-1`, on the same databases) | without fill | with fill (upper bound) |
 |---|---|---|
 | register setup at slow, `func` | +0.145 ns | +0.076 ns |
 | slot-metric setup at slow / hold at fast | +0.043 / +0.017 ns | +0.039 / +0.021 ns |
