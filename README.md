@@ -66,8 +66,8 @@ of 279 critical nets, and both bounds pass:
 Figures come from `signoff-clean-6`: `make signoff HANDOFF_RUN=clean-6` in a
 clean clone of 9ad0eff, and `signoff run --release` of each level in that
 clone. The commits after 9ad0eff change records, documents and one optional
-argument of the picture script only. `make ci` (the test command) passed on a
-clean clone of 83ddfb8 in 7 min 53 s.
+argument of the picture script only. `make ci` (the test command) passed on
+clean clones of 83ddfb8 (7 min 53 s) and 1d274b9 (8 min 43 s).
 
 ## Status
 
