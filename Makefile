@@ -180,7 +180,7 @@ check-floorplan-bad-utilization: $(PLACED)
 # SIGN-OFF OF BOTH LEVELS
 # Both levels from the committed files to GDS, the sign-off command on each, and our own scripts.
 # Every step runs even after a failure of another, and make still fails if any did.
-SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em
+SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em spares
 .PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
 
 # The chip's LVS takes pcr_core as clean from the core's own run, so the chip's sign-off comes after it.
@@ -207,6 +207,7 @@ own-flat-timing: flat-timing
 own-flat-timing-nofill: flat-timing-nofill
 own-fill-match: fill-match
 own-em: em
+own-spares: spares
 own-scan-final:
 	$(MAKE) -f tests/scan/scan.mk scan-final
 own-bist-gate:

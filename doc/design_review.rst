@@ -10,8 +10,8 @@ Row S6 came from our own global routing run, rows S7 to S12 from the
 sign-off runs and flat timing of the first full pass, rows S13 to S41 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
-``flat-probe-1``, ``route-11``), and row S42 from release 1.3's fill, not
-from a review.
+``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, and rows
+S43 and S44 from release 1.4's hand-off, not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -598,3 +598,29 @@ from a review.
        (``flow/fill_keepout.tcl``).
      - ``make fill-match``, ``make flat-timing`` and ``make
        flat-timing-nofill`` (run records ``fill-1`` and ``release-1.4``)
+   * - S43
+     - Release 1.4 carried no spare cells, so any late logic fix, however
+       small, needed new masks for every layer.
+     - serious
+     - 62 clusters of 13 spare cells and 5 tie cells in the block and six in
+       the chip's strip rows, placed in the last ECO stage and routed with
+       every other net, inputs tied inactive, outputs open, kept from later
+       repairs (``flow/spares.tcl``, ``flow/eco_spares.tcl``). The plan and
+       the procedure for a metal-only change are in *Bunting-PCR
+       integration*, section Spare cells.
+     - ``make spares``, which fails as it must with one cluster taken out
+       and with one input left floating
+   * - S44
+     - Neither bound of timing with fill took fill on a hold check's
+       capture clock with none on its launch clock and data. Flat timing
+       with the extraction without fill as the early side and the one with
+       fill as the late side missed hold at fast in ``shift`` by 0.004 ns on
+       ``signoff-clean-6`` (a scan link between two FIFO entries whose
+       clock branches differ by 0.268 ns).
+     - serious
+     - ``make flat-timing`` runs the one-sided analysis too. The last ECO
+       stage repairs hold again in every mode, to 0.04 ns
+       (``flow/last_hold.tcl``), after the routes that had taken the
+       electrical round's 0.03 ns down to 0.001 ns.
+     - ``make flat-timing-onesided``, with its evidence, and ``make
+       flat-onesided-bad``

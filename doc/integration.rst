@@ -424,6 +424,95 @@ The chip's power includes its pads and the block at 31.5 mW. Both grids pass
 DC electromigration (``signoff-clean-6``). The chip's check leaves out the block's
 TopMetal1 straps as the block's own pins.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a late logic fix can be
+made by rewiring metal alone, without new base layers. Every cluster holds
+the same 13 cells and 5 tie cells:
+
+====================== ===== ===============================================
+cell                   count fix it is meant to carry
+====================== ===== ===============================================
+``sg13g2_inv_2``       2     a polarity, or a changed reset value (one
+                             inverter ahead of a flop's D and one behind Q)
+``sg13g2_nand2_1``     2     a gating term on an enable or a status bit
+``sg13g2_nor2_1``      2     a gating term of the other polarity
+``sg13g2_mux2_1``      1     a bypass, or a choice between old and new
+                             function under a register bit
+``sg13g2_a21o_1``      1     a gating term and an override in one cell
+``sg13g2_xor2_1``      1     a conditional polarity or a parity term
+``sg13g2_buf_2``       1     a wire rebuffered after a change
+``sg13g2_buf_8``       1     a net whose load a change has raised
+``sg13g2_dfrbp_1``     1     one added register stage, or a status bit,
+                             with asynchronous reset as every other register
+``sg13g2_sdfrbp_1``    1     the same, for a register that must later join
+                             a scan chain
+``sg13g2_tielo``       4     ties every input low, at most 8 loads each
+``sg13g2_tiehi``       1     ties both flops' ``RESET_B`` high
+====================== ===== ===============================================
+
+Every input is tied inactive from the cluster's own tie cells, the flops'
+clock, data, scan data and scan enable low and their resets high, and every
+output is left open. The spares join no scan chain and no clock tree, and
+the flow keeps them as placed (``dont_touch``), so no later repair removes,
+resizes or rewires them.
+
+Each cell is named ``spare_<cluster>_<kind>_<index>``, for instance
+``spare_c05r1_nand2_0``, and each tie net ``spare_<cluster>_lo_<index>`` or
+``spare_<cluster>_hi_0``. In ``pcr_core`` the clusters lie on a grid of 14
+columns by 4 rows over the outline (194.3 um by 197.5 um). ``spare_cCCrR``
+stands at column CC and row R counted from the south-west corner, and a
+point that falls on an SRAM moves to the SRAM's nearest side within its own
+grid cell. Six more clusters carry a letter after their grid cell: three
+where the logic is densest (the symbol lock ``spare_c04r3b``, the re-binner
+``spare_c11r2b`` and the SPI registers ``spare_c03r2b``), and three where
+the grid alone leaves logic farther than 150 um from a cluster (north of the
+first calibration SRAM ``spare_c01r1b``, west of the second
+``spare_c06r1b`` and west of the re-binner SRAMs ``spare_c07r3b``). That
+makes 62 clusters, 806 spare cells and 310 tie cells, 2.7% of the block's
+29,969 logic cells. ``pcr_chip`` has six clusters, three in each strip of
+rows south and north of the block (``spare_c0r0`` to ``spare_c2r1``, west
+to east), for a fix between the pads and the block.
+
+The block's clusters are placed in the last ECO stage, after its sizing and
+before its last route (``flow/eco_spares.tcl``). Earlier, every later ECO
+would have moved or resized around them, and the tree and repair stages
+would have had to skip them. Later, in the final stage, their tie nets would
+need a route of their own. Each cluster's cells, widest first, go into the
+free gap nearest to the cluster's point, without moving any other cell, so
+the placement that the earlier stages closed stands. Where the logic is
+packed, a cluster spreads over the nearby gaps. The chip's clusters are
+placed with the antenna diodes, before the chip's only route
+(``flow/chip_route.tcl``).
+
+``make spares`` checks both final databases: the clusters and their mix
+against this plan, every input tied from its own cluster's tie cell of the
+right level (at most 8 loads), every output open, no spare on a clock net or
+sharing a scan net, the ``dont_touch`` mark, and the distance from every
+logic cell of the block to the nearest cluster's centre (150 um, and 180 um
+for the port buffers at the outline). ``make spares`` fails as it must with
+one cluster taken out and with one input left floating.
+
+To make a metal-only change:
+
+1. Find the nearest cluster of the kind needed. A cell at (x, y) um in the
+   block lies in grid column floor(x / 194.3) and row floor(y / 197.5), and
+   the clusters of that grid cell and its neighbours are the candidates
+   (``build/pcr_core/eco/setup/spares.txt`` lists each cluster's point).
+2. On the final database, release the spare and its tie net
+   (``setDoNotTouch 0``), disconnect the inputs used from their tie nets,
+   and connect them and the outputs to the changed nets.
+3. Route as the ECO stages do: ``global_route -start_incremental`` before
+   the edit, ``odb::dbWire_destroy`` on each net whose pins changed,
+   ``global_route -end_incremental``, then ``detailed_route``.
+4. Only Metal1 to Metal5 and Via1 to Via4 may change. The cells, contacts
+   and the TopMetal1 and TopMetal2 grid stay as they are. Run the fill
+   stage again, since fill moves with the wires.
+5. Rename each cell used to ``eco_`` in place of ``spare_`` and lower its
+   cluster's count in ``scripts/check_spares.py``, then run ``make
+   signoff``.
+
 Hand-off views
 --------------
 

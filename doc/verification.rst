@@ -746,9 +746,34 @@ each net's capacitance by no more than the same fill tied to ground. So:
 - ``make flat-timing-nofill`` reads the routed extractions without fill, the
   lower bound. Its chip comparison still reads the views written with fill.
 
-Both fail on any negative slack. Setup grows worse with capacitance, so the
-upper bound covers it. Hold does not: fill on a capture clock with none on
-the data is worse than either run, and no run here takes that combination.
+Neither bound covers fill beside one side of a check alone: fill on a
+hold check's capture clock with none on its launch clock and data, or the
+other way round for setup. So ``make flat-timing`` runs a third analysis,
+``make flat-timing-onesided``. It reads the extraction without fill as the
+early parasitics and the one with fill as the late, in on-chip-variation
+analysis, so that each side of every check takes the worse of the two. Each
+side is read into named parasitics (``read_spef -name early -min`` and
+``-name late -max``), since an unnamed ``-min`` or ``-max`` read keeps only
+the last file of its side and the chip's file would drop the core's. The
+chip with the core's views is left out of this run, because the views hold
+one extraction. All three runs fail on any negative slack.
+
+The one-sided run also writes its evidence (``scripts/flat_onesided_evidence.tcl``):
+
+- On the worst hold path at fast in ``shift`` and the worst setup path at
+  slow in ``func``, the capacitance of one capture-clock net and one data
+  net as the session reads it on each side, next to the total of the same
+  net in the SPEF file of that side.
+- The total comes from ``scripts/spef_net_cap.py``, which adds a net's own
+  ground capacitance and every coupling capacitance that names one of its
+  nodes, under whichever net's section it is listed. The session's late
+  total of the clock net must equal it within 0.1%. A merged SPEF tried in
+  run ``fill-1`` listed coupling under the data nets only and left its clock
+  nets below their fill capacitance.
+- ``make flat-onesided-bad`` writes a SPEF in which one clock net's
+  coupling capacitances stand only under the other nets
+  (``tests/cases/flat_onesided/coupling_elsewhere.py``). It must fail the
+  evidence's check, and does.
 
 Results
 ~~~~~~~

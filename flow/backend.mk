@@ -175,19 +175,35 @@ $(ECO_WINDOW)/eco.odb: $(ECO_WINDOW)/inputs.sha256
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
 
-# LAST ECO: SETUP AND SLEW
+# LAST ECO: SETUP, SLEW, HOLD AND SPARE CELLS
 # Cells with slow edges on the paths that still fail setup at slow, and the drivers of pins over their
-# limits, take the next size or a buffer (flow/eco_setup.tcl), and the block is routed again.
+# limits, take the next size or a buffer (flow/eco_setup.tcl). Hold is then repaired in every mode with a
+# margin of LAST_HOLD_MARGIN, since the routes after the electrical round and fill on a capture clock
+# alone took the thinnest hold at fast in shift from the repair's 0.03 ns to -0.004 ns (flat, fill on one
+# side, signoff-clean-6). The spare clusters then go into free sites (flow/eco_spares.tcl), and the block
+# is routed again.
 ECO_LAST := $(ECO_DIR)/setup
+LAST_HOLD_MARGIN := 0.04
+LAST_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) \
+	SPEF_FILE=$(ECO_WINDOW)/eco.spef HOLD_MARGIN=$(LAST_HOLD_MARGIN) \
+	$(OPENROAD) flow/last_hold.tcl > $(@D)/hold_$(1).log 2>&1 || { tail -20 $(@D)/hold_$(1).log; exit 1; }
 
 $(ECO_LAST)/inputs.sha256: $(ECO_WINDOW)/eco.odb FORCE
-	$(call stamp,$< $(ECO_WINDOW)/eco.spef flow/eco_setup.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< $(ECO_WINDOW)/eco.spef flow/eco_setup.tcl flow/last_hold.tcl flow/eco_spares.tcl flow/spares.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS) LAST_HOLD_MARGIN=$(LAST_HOLD_MARGIN))
 
 $(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_setup.odb SPEF_FILE=$(ECO_WINDOW)/eco.spef $(call BACKEND_RUN,$(ECO_WINDOW)/eco.odb) \
 		$(OPENROAD) flow/eco_setup.tcl > $(@D)/setup.log 2>&1 || { tail -20 $(@D)/setup.log; exit 1; }
 	@grep 'eco_setup:' $(@D)/setup.log
-	$(call BACKEND_RUN,$(@D)/eco_setup.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+	$(call LAST_HOLD,func,$(@D)/eco_setup.odb,$(@D)/hold_func.odb)
+	$(call LAST_HOLD,bist,$(@D)/hold_func.odb,$(@D)/hold_bist.odb)
+	$(call LAST_HOLD,shift,$(@D)/hold_bist.odb,$(@D)/hold_shift.odb)
+	$(call LAST_HOLD,capture,$(@D)/hold_shift.odb,$(@D)/hold_modes.odb)
+	@cat $(@D)/func_after.txt $(@D)/bist_after.txt $(@D)/shift_after.txt $(@D)/capture_after.txt | grep -E '^(mode|hold_wns)'
+	OUTPUT_DB=$(@D)/eco_spares.odb $(call BACKEND_RUN,$(@D)/hold_modes.odb) \
+		$(OPENROAD) flow/eco_spares.tcl > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
+	@grep 'eco_spares:' $(@D)/spares.log
+	$(call BACKEND_RUN,$(@D)/eco_spares.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt

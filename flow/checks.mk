@@ -3,14 +3,15 @@ CHECKS_BUILD := build/checks
 STA := sta -no_splash -exit
 CHECK_JOBS := 4
 
-.PHONY: flat-timing flat-timing-nofill flat-timing-bad em em-core em-chip em-bad fill-match fill-match-core fill-match-chip fill-match-bad fill-case
+.PHONY: flat-timing flat-levels flat-timing-nofill flat-timing-onesided flat-timing-bad flat-onesided-bad em em-core em-chip em-bad fill-match fill-match-core fill-match-chip fill-match-bad fill-case
 
 # FLAT TIMING
 # Without a routed chip, its synthesis netlist can stand in without SPEF, and the figures are an estimate:
 # make flat-timing FLAT_CHIP_NETLIST=build/pcr_chip/synth/pcr_chip.v FLAT_CHIP_SPEF=
 # Both levels are timed with their metal fill: each extraction counts the fill as tied to ground, the upper
 # bound of each net's capacitance with floating fill (flow/fill_db.tcl). make flat-timing-nofill times
-# them on the routed extraction without fill, the lower bound.
+# them on the routed extraction without fill, the lower bound, and make flat-timing-onesided on both,
+# which make flat-timing runs as well.
 FLAT_DIR ?= $(CHECKS_BUILD)/flat
 FLAT_CORE_NETLIST ?= build/pcr_core/final/pcr_core.v
 FLAT_CORE_SPEF_NAME ?= pcr_core_fill
@@ -21,18 +22,24 @@ FLAT_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip_fill.spef
 FLAT_CORE_SDC ?= constraints/pcr_core
 FLAT_MODES ?= $(MODES)
 FLAT_CORNERS ?= slow typical fast
+FLAT_LEVELS ?= flat core chip
+FLAT_EARLY_ENV ?=
 # The core's parasitics at each corner are the flow's corner copies, which its views were written from.
 FLAT_CORE_CORNER_SPEF = CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_slow.spef \
 	CORE_SPEF_typical=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_typ.spef CORE_SPEF_fast=$(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_fast.spef
 FLAT_ENV = OUT=$(FLAT_DIR) CORE_NETLIST=$(FLAT_CORE_NETLIST) CORE_SPEF=$(FLAT_CORE_SPEF) $(FLAT_CORE_CORNER_SPEF) CORE_VIEW_DIR=$(FLAT_CORE_VIEWS) \
 	CHIP_NETLIST=$(FLAT_CHIP_NETLIST) CHIP_SPEF=$(FLAT_CHIP_SPEF) CORE_SDC_DIR=$(FLAT_CORE_SDC) \
-	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)"
+	MODES="$(FLAT_MODES)" CORNERS="$(FLAT_CORNERS)" LEVELS="$(FLAT_LEVELS)" $(FLAT_EARLY_ENV)
+
+flat-timing:
+	@status=0; $(MAKE) --no-print-directory flat-levels || status=1; \
+	$(MAKE) --no-print-directory flat-timing-onesided || status=1; exit $$status
 
 # One session for each level, mode and corner, four at a time; a session that fails leaves no result,
 # which the comparison then reports.
-flat-timing:
+flat-levels:
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
-	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do for level in flat core chip; do \
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do for level in $(FLAT_LEVELS); do \
 		echo $$level $$mode $$corner; done; done; done | xargs -P $(CHECK_JOBS) -n 3 sh -c \
 		'STEP=$$0 MODE=$$1 CORNER=$$2 $(FLAT_ENV) $(STA) scripts/flat_timing.tcl > $(FLAT_DIR)/$$0_$$1_$$2.log 2>&1 \
 		|| grep -h "FLAT FAIL" $(FLAT_DIR)/$$0_$$1_$$2.log' || true
@@ -41,18 +48,65 @@ flat-timing:
 # Without fill: the routed extractions of both levels. The comparison with the chip through the core's
 # views still reads the views, which are written from the extraction with fill.
 flat-timing-nofill:
-	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(CHECKS_BUILD)/flat_nofill FLAT_CORE_SPEF_NAME=eco \
+	$(MAKE) --no-print-directory flat-levels FLAT_DIR=$(CHECKS_BUILD)/flat_nofill FLAT_CORE_SPEF_NAME=eco \
 		FLAT_CORE_SPEF=build/pcr_core/eco/setup/eco.spef FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
 
 # The core timed to the chip's pin window of the event ports, without the pads' skew, must fail against
 # the flat run at those ports by more than 1 ns of hold.
 flat-timing-bad:
-	@if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(CHECKS_BUILD)/flat_bad FLAT_CORE_SDC=tests/cases/flat_pin_window \
+	@if $(MAKE) --no-print-directory flat-levels FLAT_DIR=$(CHECKS_BUILD)/flat_bad FLAT_CORE_SDC=tests/cases/flat_pin_window \
 		FLAT_MODES=func FLAT_CORNERS=slow > $(CHECKS_BUILD)/flat_bad.log 2>&1; then \
 		echo "flat-timing-bad: the core timed without its pads passed"; exit 1; \
 	fi
 	@grep -E 'FLAT FAIL func slow core ev[01]_(valid|data\[[0-7]\]) hold: .*\(\+[1-9][0-9]*\.[0-9]+\)$$' $(CHECKS_BUILD)/flat_bad.log \
 		|| { tail -20 $(CHECKS_BUILD)/flat_bad.log; echo "flat-timing-bad: failed, but not by the missing pad skew"; exit 1; }
+
+# ONE-SIDED FILL
+# Fill may lie beside one side of a check only. The extraction without fill is read as the early
+# parasitics and the one with fill as the late, in on-chip variation, so hold takes fill on the capture
+# clock alone and setup on the launch clock and data alone. The chip with the core's views is left out,
+# since the views hold the extraction with fill on both sides and so cannot follow the flat run here.
+FLAT_ONESIDED_DIR ?= $(CHECKS_BUILD)/flat_onesided
+FLAT_EARLY_CORE_SPEF_NAME ?= eco
+FLAT_EARLY_CORE_SPEF ?= build/pcr_core/eco/setup/eco.spef
+FLAT_EARLY_CHIP_SPEF ?= $(if $(FLAT_CHIP_SPEF),build/pcr_chip/final/pcr_chip.spef)
+FLAT_ONESIDED_ENV = EARLY_CORE_SPEF=$(FLAT_EARLY_CORE_SPEF) EARLY_CHIP_SPEF=$(FLAT_EARLY_CHIP_SPEF) \
+	EARLY_CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/$(FLAT_EARLY_CORE_SPEF_NAME)_slow.spef \
+	EARLY_CORE_SPEF_typical=$(FLAT_CORE_VIEWS)/$(FLAT_EARLY_CORE_SPEF_NAME)_typ.spef \
+	EARLY_CORE_SPEF_fast=$(FLAT_CORE_VIEWS)/$(FLAT_EARLY_CORE_SPEF_NAME)_fast.spef
+FLAT_ONESIDED_RUN = $(MAKE) --no-print-directory flat-levels FLAT_DIR=$(FLAT_ONESIDED_DIR) FLAT_LEVELS="flat core" \
+	FLAT_EARLY_ENV="$(FLAT_ONESIDED_ENV)"
+
+# The evidence takes the worst hold path at fast in shift and the worst setup path at slow in func, and
+# checks the nets of its capture clock and data against the SPEF file that each side read.
+flat-timing-onesided:
+	@status=0; $(FLAT_ONESIDED_RUN) || status=1; \
+	echo shift fast min func slow max | xargs -P 2 -n 3 sh -c 'STEP=flat MODE=$$0 CORNER=$$1 EVIDENCE_SIDE=$$2 \
+		$(FLAT_ENV) $(FLAT_ONESIDED_ENV) OUT=$(FLAT_ONESIDED_DIR)/evidence_$$0_$$1 \
+		EVIDENCE_FILE=$(FLAT_ONESIDED_DIR)/evidence_$$0_$$1.txt $(STA) scripts/flat_onesided_evidence.tcl \
+		> $(FLAT_ONESIDED_DIR)/evidence_$$0_$$1.log 2>&1 || { tail -n 3 $(FLAT_ONESIDED_DIR)/evidence_$$0_$$1.log; exit 255; }' \
+		|| status=1; \
+	cat $(FLAT_ONESIDED_DIR)/evidence_shift_fast.txt $(FLAT_ONESIDED_DIR)/evidence_func_slow.txt > $(FLAT_ONESIDED_DIR)/evidence.txt \
+		|| status=1; \
+	grep -h "FLAT EVIDENCE" $(FLAT_ONESIDED_DIR)/evidence.txt; exit $$status
+
+# A clock net whose coupling caps are listed only under the other nets of each cap, as a merged SPEF
+# once left them, must fail the evidence's check against the file's total: the reader takes a coupling cap
+# only into the net whose section lists it, so the session's late capacitance falls below the file's.
+FLAT_ONESIDED_BAD_DIR := $(CHECKS_BUILD)/flat_onesided_bad
+flat-onesided-bad:
+	@rm -rf $(FLAT_ONESIDED_BAD_DIR) && mkdir -p $(FLAT_ONESIDED_BAD_DIR)
+	python3 tests/cases/flat_onesided/coupling_elsewhere.py $(FLAT_CORE_VIEWS)/$(FLAT_CORE_SPEF_NAME)_fast.spef \
+		$(FLAT_ONESIDED_BAD_DIR)/late_fast.spef > $(FLAT_ONESIDED_BAD_DIR)/net.txt
+	@if STEP=core MODE=shift CORNER=fast $(FLAT_ENV) $(FLAT_ONESIDED_ENV) OUT=$(FLAT_ONESIDED_BAD_DIR) \
+		CORE_SPEF_fast=$(FLAT_ONESIDED_BAD_DIR)/late_fast.spef CHECK_NET=$$(cat $(FLAT_ONESIDED_BAD_DIR)/net.txt) \
+		EVIDENCE_FILE=$(FLAT_ONESIDED_BAD_DIR)/evidence.txt $(STA) scripts/flat_onesided_evidence.tcl \
+		> $(FLAT_ONESIDED_BAD_DIR)/evidence.log 2>&1; then \
+		cat $(FLAT_ONESIDED_BAD_DIR)/evidence.log; echo "flat-onesided-bad: the clock net without its own coupling caps passed"; exit 1; \
+	fi
+	@grep -E "^FLAT EVIDENCE FAIL clock net $$(cat $(FLAT_ONESIDED_BAD_DIR)/net.txt) late: session [0-9.]+ fF below the [0-9.]+ fF of late_fast.spef$$" \
+		$(FLAT_ONESIDED_BAD_DIR)/evidence.log \
+		|| { tail -20 $(FLAT_ONESIDED_BAD_DIR)/evidence.log; echo "flat-onesided-bad: failed, but not on the late capacitance"; exit 1; }
 
 # ELECTROMIGRATION
 # The currents are the drop analysis' of the sign-off's ir check, run into a folder of each level's own.
@@ -160,3 +214,28 @@ port-budgets:
 		> $(BUDGET_DIR)/$$0_$$1_$$2.log 2>&1 || { tail -5 $(BUDGET_DIR)/$$0_$$1_$$2.log; exit 255; }'
 	python3 scripts/port_budgets/derive.py $(BUDGET_DIR) $(FLAT_CORE_SDC) > $(BUDGET_DIR)/tables.txt
 	@head -1 $(BUDGET_DIR)/tables.txt
+
+# SPARE CELLS
+# The planned clusters at both levels, their ties, open outputs and distance to the logic, on the final
+# databases. Each bad case (one cluster taken out, one input left floating) must fail for its reason.
+SPARE_CHECK = DESIGN=$(1) ODB=$(2) openroad -python -no_splash -exit scripts/check_spares.py
+SPARE_CASES := $(CHECKS_BUILD)/spares
+
+.PHONY: spares spares-bad
+
+spares:
+	$(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb)
+	$(call SPARE_CHECK,pcr_chip,build/pcr_chip/final/pcr_chip.odb)
+	$(MAKE) --no-print-directory spares-bad
+
+spares-bad:
+	@mkdir -p $(SPARE_CASES)
+	@for case in spare_cluster_removed:'spare_c05r1: cluster missing' spare_input_floating:'spare_c02r2_nand2_0/B: input floating'; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		ODB=build/pcr_core/final/pcr_core.odb OUT=$(SPARE_CASES)/$$name.odb $(OPENROAD) tests/cases/$$name.tcl \
+			> $(SPARE_CASES)/$$name.log 2>&1 || { tail -5 $(SPARE_CASES)/$$name.log; exit 1; }; \
+		if $(call SPARE_CHECK,pcr_core,$(SPARE_CASES)/$$name.odb) > $(SPARE_CASES)/$$name.check 2>&1; then \
+			echo "spares-bad: $$name passed"; exit 1; fi; \
+		grep -F "SPARES FAIL $$reason" $(SPARE_CASES)/$$name.check \
+			|| { cat $(SPARE_CASES)/$$name.check; echo "spares-bad: $$name failed, but not for its reason"; exit 1; }; \
+	done

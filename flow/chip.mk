@@ -70,7 +70,7 @@ $(CHIP_BUILD)/pdn/pcr_chip.odb: $(CHIP_BUILD)/pdn/inputs.sha256
 # ROUTING
 # Antenna diodes at the block's edge, then global and detailed routing of the pad nets.
 $(CHIP_BUILD)/route/inputs.sha256: $(CHIP_BUILD)/pdn/pcr_chip.odb chip-force
-	$(call chip_stamp,$< flow/chip_route.tcl,THREADS=$(CHIP_THREADS))
+	$(call chip_stamp,$< flow/chip_route.tcl flow/spares.tcl,THREADS=$(CHIP_THREADS))
 
 $(CHIP_BUILD)/route/pcr_chip.odb: $(CHIP_BUILD)/route/inputs.sha256
 	$(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }

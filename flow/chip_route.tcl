@@ -96,6 +96,26 @@ foreach iterm [$core getITerms] {
 }
 puts "antenna diodes: $block_inputs at block inputs, $pad_inputs at pad inputs"
 
+# SPARE CLUSTERS
+# Three in each strip, for a fix between the pads and the block, placed with the diodes and routed with
+# every other net.
+source [file dirname [info script]]/spares.tcl
+set dbu [$block getDbUnitsPerMicron]
+set core_area [$block getCoreArea]
+set strip_left [expr {double([$core_area xMin]) / $dbu}]
+set strip_length [expr {double([$core_area xMax] - [$core_area xMin]) / $dbu}]
+set spare_free [spare_gaps $block]
+set report [open $out/spares.txt w]
+foreach {strip rows} [list 0 $south_rows 1 $north_rows] {
+    set y [expr {double([[[lindex $rows 0 1] getBBox] yMin]) / $dbu}]
+    for {set column 0} {$column < 3} {incr column} {
+        set name "spare_c${column}r$strip"
+        set x [expr {$strip_left + ($column + 0.5) * $strip_length / 3}]
+        puts $report [format "%-14s %8.2f %8.2f %3d cells" $name $x $y [spare_cluster $block spare_free $name $x $y]]
+    }
+}
+close $report
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -93,8 +93,10 @@ proc successors {net} {
 }
 
 # SCAN FLOPS
+# Spare flops stay off every chain, so a chain that reaches one fails as reaching no scan flop.
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     dict set scan_flops [scan_name $inst] 0
     if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {

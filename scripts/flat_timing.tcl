@@ -50,15 +50,18 @@ proc read_corner {corner} {
 }
 
 # Every warning of the SPEF reader is a net, pin or node left out, and is kept for the comparison.
+# SIDE early or late puts the file in the parasitics of that side alone.
 set unread {}
-proc read_parasitics {file path} {
+proc read_parasitics {file path {side ""}} {
   if {![file readable $file]} { fail "cannot read $file" }
-  sta::redirect_string_begin
-  if {$path eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
+  set options {}
+  if {$path ne ""} { lappend options -path $path }
+  switch $side {
+    early { lappend options -name early -min }
+    late { lappend options -name late -max }
   }
+  sta::redirect_string_begin
+  read_spef {*}$options $file
   set report [sta::redirect_string_end]
   puts -nonewline $report
   foreach line [split $report \n] {
@@ -183,7 +186,7 @@ proc write_boundary_spef {core_spef chip_spef file} {
     foreach line $lines { if {[regexp {^\*P\s+(\S+)} $line -> port]} break }
     set port [spef_name $core_names $port]
     set pin [sta::find_pin u_core/$port]
-    if {$pin eq ""} { fail "the core SPEF names port $port, which u_core lacks" }
+    if {$pin in {"" NULL}} { fail "the core SPEF names port $port, which u_core lacks" }
     set top [get_full_name [$pin net]]
     lassign [spef_parts $core_names $net $lines [list core_node $own $port $top]] conn caps res
     set caps [scaled_caps $caps $core_scale]
@@ -235,9 +238,13 @@ proc write_boundary_spef {core_spef chip_spef file} {
 }
 
 # Drivers without parasitics, inside the core and elsewhere.
-proc unannotated {} {
+proc unannotated {{name ""}} {
   sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
+  if {$name eq ""} {
+    report_parasitic_annotation -report_unannotated
+  } else {
+    report_parasitic_annotation -name $name -report_unannotated
+  }
   set report [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $report -> count]} { fail "no parasitic annotation report" }
   set inside 0
@@ -353,16 +360,21 @@ proc port_difference {flat other rule tolerance} {
 if {$step eq "compare"} {
   set run_modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : $modes}]
   set run_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corners}]
+  set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : {flat core chip}}]
+  if {"flat" ni $levels || "core" ni $levels} { fail "the comparison needs the flat and core levels, not '$levels'" }
   set failures {}
   set lines {}
   set port_lines {}
   if {$::env(CHIP_SPEF) eq ""} {
     lappend lines "ESTIMATE: the chip netlist $::env(CHIP_NETLIST) has no SPEF, so the chip's own wires carry no parasitics"
   }
+  if {[info exists ::env(EARLY_CORE_SPEF)]} {
+    lappend lines "ONE-SIDED: early side from $::env(EARLY_CORE_SPEF) and $::env(EARLY_CHIP_SPEF), late side from $::env(CORE_SPEF) and $::env(CHIP_SPEF), the core's read from its copy for each corner"
+  }
   lappend lines [format "%-8s %-5s %9s %9s %9s %9s" mode corner setup_wns setup_tns hold_wns hold_tns]
   foreach corner $run_corners {
     foreach mode $run_modes {
-      foreach level {flat core chip} { set $level [read_result [file join $out ${level}_${mode}_$corner.txt]] }
+      foreach level $levels { set $level [read_result [file join $out ${level}_${mode}_$corner.txt]] }
       lappend lines [format "%-8s %-5s %9.3f %9.3f %9.3f %9.3f" $mode $corner [dict get $flat wns max] \
         [dict get $flat tns max] [dict get $flat wns min] [dict get $flat tns min]]
       # A flat path that misses is a miss, whatever the levels read alone.
@@ -372,7 +384,7 @@ if {$step eq "compare"} {
         }
       }
 
-      foreach level {flat core chip} {
+      foreach level $levels {
         lassign [dict get [set $level] unread] count first
         if {$count > 0} { lappend failures "$mode $corner $level: $count warnings reading SPEF, first: $first" }
       }
@@ -391,7 +403,7 @@ if {$step eq "compare"} {
       foreach group {ev0 ev1 sm} {
         set row [format "%-8s %-5s %-4s" $mode $corner $group]
         foreach side {max min} {
-          foreach level {flat core chip} {
+          foreach level $levels {
             set worst none
             dict for {port sides} [dict get [set $level] port] {
               if {![string match ${group}_* $port]} continue
@@ -405,7 +417,7 @@ if {$step eq "compare"} {
       }
 
       set comparisons [list core optimistic $core_tolerance]
-      if {$mode in $view_modes} { lappend comparisons chip two-sided $view_tolerance }
+      if {"chip" in $levels && $mode in $view_modes} { lappend comparisons chip two-sided $view_tolerance }
       foreach {level rule tolerance} $comparisons {
         set ports [dict get [set $level] port]
         dict for {port sides} [dict get $flat port] {
@@ -422,8 +434,12 @@ if {$step eq "compare"} {
       }
     }
   }
-  lappend lines "" "worst port slack (ns), setup then hold, flat, core alone and chip with the core's view"
-  lappend lines [format "%-8s %-5s %-4s %8s %8s %8s %8s %8s %8s" mode corner port flat core chip flat core chip]
+  if {"chip" in $levels} {
+    lappend lines "" "worst port slack (ns), setup then hold, flat, core alone and chip with the core's view"
+  } else {
+    lappend lines "" "worst port slack (ns), setup then hold, flat and core alone"
+  }
+  lappend lines [format "%-8s %-5s %-4s" mode corner port][join [lmap level [concat $levels $levels] {format " %8s" $level}] ""]
   lappend lines {*}$port_lines
   set file [open [file join $out summary.txt] w]
   foreach line [concat $lines [lmap failure $failures {string cat "FLAT FAIL " $failure}]] {
@@ -437,6 +453,16 @@ if {$step eq "compare"} {
   exit [expr {[llength $failures] > 0}]
 }
 
+# ONE-SIDED PARASITICS
+# read_spef -min and -max without a name keep only the last file of their side, so the core read with
+# -path would be dropped by the chip's file. Each side is therefore read into named parasitics, which
+# gather all files of the side, and a scene takes the early ones for the early side of every check and
+# the late ones for the late side.
+proc one_sided_scene {} {
+  define_scene one_sided -liberty [lmap library [get_libs *] {get_name $library}] -spef_min early -spef_max late
+  set_operating_conditions -analysis_type on_chip_variation
+}
+
 # ONE SESSION
 set mode $::env(MODE)
 set core_sdc_dir [expr {[info exists ::env(CORE_SDC_DIR)] ? $::env(CORE_SDC_DIR) : "constraints/pcr_core"}]
@@ -445,6 +471,10 @@ if {$corner ni $corners || $mode ni $modes} { fail "unknown corner $corner or mo
 set result [file join $out ${step}_${mode}_$corner.txt]
 # The core's SPEF of one corner, where its extraction gives one for each.
 if {[info exists ::env(CORE_SPEF_$corner)]} { set ::env(CORE_SPEF) $::env(CORE_SPEF_$corner) }
+if {[info exists ::env(EARLY_CORE_SPEF_$corner)]} { set ::env(EARLY_CORE_SPEF) $::env(EARLY_CORE_SPEF_$corner) }
+# With EARLY_CORE_SPEF and EARLY_CHIP_SPEF, the files of CORE_SPEF and CHIP_SPEF are the late side.
+set one_sided [info exists ::env(EARLY_CORE_SPEF)]
+set late [expr {$one_sided ? "late" : ""}]
 file mkdir $out
 file delete -force $result
 
@@ -457,12 +487,17 @@ if {[catch {
   if {$step eq "core"} {
     read_verilog $::env(CORE_NETLIST)
     link_design pcr_core
-    read_parasitics $::env(CORE_SPEF) ""
+    read_parasitics $::env(CORE_SPEF) "" $late
+    if {$one_sided} {
+      read_parasitics $::env(EARLY_CORE_SPEF) "" early
+      one_sided_scene
+    }
     # The slot-metric port's budget is the corner's, as in sign-off.
     set ::SIGNOFF_ROLE $corner
     read_sdc $core_sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
   } elseif {$step eq "chip"} {
+    if {$one_sided} { fail "the core's views hold one extraction, so the chip with them has no early side" }
     read_liberty $::env(CORE_VIEW_DIR)/pcr_core_[dict get $view_names $corner].lib
     read_verilog $::env(CHIP_NETLIST)
     link_design pcr_chip
@@ -476,11 +511,19 @@ if {[catch {
     read_verilog $::env(CORE_NETLIST)
     read_verilog $::env(CHIP_NETLIST)
     link_design pcr_chip
-    read_parasitics $::env(CORE_SPEF) u_core
-    if {$::env(CHIP_SPEF) ne ""} { read_parasitics $::env(CHIP_SPEF) "" }
+    read_parasitics $::env(CORE_SPEF) u_core $late
+    if {$::env(CHIP_SPEF) ne ""} { read_parasitics $::env(CHIP_SPEF) "" $late }
     set boundary [file join $out boundary_${mode}_$corner.spef]
     puts "boundary nets: [write_boundary_spef $::env(CORE_SPEF) $::env(CHIP_SPEF) $boundary]"
-    read_parasitics $boundary ""
+    read_parasitics $boundary "" $late
+    if {$one_sided} {
+      read_parasitics $::env(EARLY_CORE_SPEF) u_core early
+      if {$::env(EARLY_CHIP_SPEF) ne ""} { read_parasitics $::env(EARLY_CHIP_SPEF) "" early }
+      set boundary [file join $out boundary_early_${mode}_$corner.spef]
+      puts "early boundary nets: [write_boundary_spef $::env(EARLY_CORE_SPEF) $::env(EARLY_CHIP_SPEF) $boundary]"
+      read_parasitics $boundary "" early
+      one_sided_scene
+    }
     read_sdc constraints/pcr_chip/$mode.sdc
     replay_core_sdc constraints/pcr_core/$mode.sdc
     puts "core statements replayed: [llength $::replayed], left to the chip: $::skipped"
@@ -507,7 +550,13 @@ puts "scan data pins with SCE held at 0: [llength $idle_scan]"
 if {[llength $idle_scan]} { set_false_path -to $idle_scan }
 
 set lines {}
-lappend lines "unannotated [unannotated]"
+if {$one_sided} {
+  set counts [unannotated early]
+  if {$counts ne [unannotated late]} { fail "$step $mode $corner: drivers without parasitics, early $counts, late [unannotated late]" }
+  lappend lines "unannotated $counts"
+} else {
+  lappend lines "unannotated [unannotated]"
+}
 lappend lines "unread [llength $unread] [lindex $unread 0]"
 foreach side {max min} {
   lappend lines "wns $side [format %.3f [worst_slack -$side]]"
