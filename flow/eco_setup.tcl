@@ -14,6 +14,13 @@ source [file dirname [info script]]/spef_corners.tcl
 # changes, so the stage cannot make another path worse except through the added input loads.
 set slow_edge 0.35                              ;# ns, output edge on a failing path, for a larger size
 set buffered_edge 0.6                           ;# ns, for a buffer where there is none
+
+# Weak gates on long wires move most when the last route and the fill change their loads. A u_symbol_lock
+# path with three edges of 0.78 to 1.77 ns had 0.51 ns of setup at slow here and missed by 0.030 ns flat
+# with the fill's upper bound after the last route (spares-1). So any edge over long_edge on a path under
+# setup_margin is treated as on a failing path.
+set long_edge 0.75                              ;# ns
+set setup_margin 0.6                            ;# ns
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -39,7 +46,8 @@ proc larger_size {inst} {
 set drivers {}
 set report [open $out/setup.txt w]
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max -0.001] {
+    -slack_max $setup_margin] {
+  set limit [expr {[get_property $path_end slack] < 0 ? $slow_edge : $long_edge}]
   foreach pin [[$path_end path] pins] {
     if {![$pin is_driver] || [$pin is_top_level_port]} continue
     set db_pin [sta::sta_to_db_pin $pin]
@@ -47,7 +55,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     set inst [$db_pin getInst]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     set edge [get_property $pin slew_max]
-    if {$edge <= $slow_edge} continue
+    if {$edge <= $limit} continue
     if {$edge <= $buffered_edge && ![larger_size $inst]} continue
     if {[$inst getName] ni $drivers} {
       lappend drivers [$inst getName]

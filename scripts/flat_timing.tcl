@@ -254,6 +254,9 @@ proc unannotated {{name ""}} {
     if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} { set section [expr {$partial eq "" ? "none" : "partial"}]; continue }
     if {$section ne "none" || [string trim $line] eq ""} continue
     set name [string trim $line]
+    # An output left open, as a spare cell's is, has no wire to extract.
+    set pin [sta::find_pin $name]
+    if {$pin ni {"" NULL} && [$pin net] in {"" NULL}} continue
     if {[string match u_core/* $name]} { incr inside; continue }
 
     # A chip pin and its pad's own terminal are one point, with no wire to extract.
