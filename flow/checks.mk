@@ -221,7 +221,7 @@ port-budgets:
 SPARE_CHECK = DESIGN=$(1) ODB=$(2) openroad -python -no_splash -exit scripts/check_spares.py
 SPARE_CASES := $(CHECKS_BUILD)/spares
 
-.PHONY: spares spares-bad
+.PHONY: spares spares-bad spare-picture
 
 spares:
 	$(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb)
@@ -239,3 +239,10 @@ spares-bad:
 		grep -F "SPARES FAIL $$reason" $(SPARE_CASES)/$$name.check \
 			|| { cat $(SPARE_CASES)/$$name.check; echo "spares-bad: $$name failed, but not for its reason"; exit 1; }; \
 	done
+
+# The block with its spare cells (red) and their tie cells (orange) over the logic (grey) and SRAMs (blue).
+spare-picture:
+	@mkdir -p $(SPARE_CASES)
+	BOXES=$(SPARE_CASES)/boxes.txt $(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb) > $(SPARE_CASES)/boxes.log 2>&1 \
+		|| { tail -5 $(SPARE_CASES)/boxes.log; exit 1; }
+	klayout -zz -r flow/spare_picture.py -rd boxes=$(SPARE_CASES)/boxes.txt -rd out=$(SPARE_CASES)/pcr_core_spares.png -rd width=1400

@@ -14,13 +14,6 @@ source [file dirname [info script]]/spef_corners.tcl
 # changes, so the stage cannot make another path worse except through the added input loads.
 set slow_edge 0.35                              ;# ns, output edge on a failing path, for a larger size
 set buffered_edge 0.6                           ;# ns, for a buffer where there is none
-
-# Weak gates on long wires move most when the last route and the fill change their loads. A u_symbol_lock
-# path with three edges of 0.78 to 1.77 ns had 0.51 ns of setup at slow here and missed by 0.030 ns flat
-# with the fill's upper bound after the last route (spares-1). So any edge over long_edge on a path under
-# setup_margin is treated as on a failing path.
-set long_edge 0.75                              ;# ns
-set setup_margin 0.6                            ;# ns
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -46,8 +39,7 @@ proc larger_size {inst} {
 set drivers {}
 set report [open $out/setup.txt w]
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_margin] {
-  set limit [expr {[get_property $path_end slack] < 0 ? $slow_edge : $long_edge}]
+    -slack_max -0.001] {
   foreach pin [[$path_end path] pins] {
     if {![$pin is_driver] || [$pin is_top_level_port]} continue
     set db_pin [sta::sta_to_db_pin $pin]
@@ -55,13 +47,35 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
     set inst [$db_pin getInst]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
     set edge [get_property $pin slew_max]
-    if {$edge <= $limit} continue
+    if {$edge <= $slow_edge} continue
     if {$edge <= $buffered_edge && ![larger_size $inst]} continue
     if {[$inst getName] ni $drivers} {
       lappend drivers [$inst getName]
       puts $report [format "%-50s %-18s edge %.3f ns, endpoint %s" [$inst getName] [[$inst getMaster] getName] \
         $edge [get_full_name [$path_end pin]]]
     }
+  }
+}
+
+# LONG EDGES ON NEAR PATHS
+# Weak gates on long wires move most when the last route and the fill change their loads. In spares-1 and
+# spares-2 two u_symbol_lock paths through such gates, with edges of 0.78 to 1.77 ns, lost 0.1 to 0.5 ns to
+# the last route and missed by 0.03 ns flat with the fill's upper bound, and one of them was never the
+# worst path to its endpoint here. So every output edge over long_edge on a pin with less than
+# setup_margin of setup slack takes the next size, or a buffer.
+set long_edge 0.6                               ;# ns
+set setup_margin 0.8                            ;# ns
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  set edge [get_property $pin slew_max]
+  if {$edge <= $long_edge || [get_property $pin slack_max] >= $setup_margin} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} continue
+  set inst [$db_pin getInst]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+  if {[$inst getName] ni $drivers} {
+    lappend drivers [$inst getName]
+    puts $report [format "%-50s %-18s edge %.3f ns, slack %.3f ns" [$inst getName] [[$inst getMaster] getName] \
+      $edge [get_property $pin slack_max]]
   }
 }
 

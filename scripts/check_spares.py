@@ -174,6 +174,24 @@ if design == "pcr_core":
         print(f"coverage: {len(logic)} logic cells, farthest {farthest[0]:.1f} um ({farthest[1]}), "
               f"{over} over {REACH:.0f} um (port buffers may reach {PORT_REACH:.0f}), widest cluster {spread:.1f} um")
 
+# PICTURE BOXES
+if os.environ.get("BOXES"):
+    with open(os.environ["BOXES"], "w") as stream:
+        die = block.getDieArea()
+        stream.write(f"outline {die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}\n")
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            if master.getName().startswith(PHYSICAL):
+                continue
+            box = inst.getBBox()
+            if master.isBlock():
+                kind = "macro"
+            elif inst.getName().startswith("spare_"):
+                kind = "tie" if inst.getName().split("_")[2] in TIES else "spare"
+            else:
+                kind = "logic"
+            stream.write(f"{kind} {box.xMin() / dbu} {box.yMin() / dbu} {box.xMax() / dbu} {box.yMax() / dbu}\n")
+
 print(f"clusters {len(clusters)}, spare cells {spare_count}, tie cells {tie_count}, logic cells {len(logic)}")
 if failures:
     print(f"check_spares: FAIL, {len(failures)} findings")
