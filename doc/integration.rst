@@ -623,9 +623,11 @@ slot-metric window, tightest margins            setup +0.039 ns (``sm_data[6]``,
 register hold in test modes                     +0.001 ns flat in ``shift`` at fast with fill,         ``signoff-clean-6``,
                                                 +0.006 ns without                                      flat
 timing with fill                                the sign-off command times without fill; our flat      ``fill-timing`` in
-                                                timing bounds it from both sides, but not fill on the  ``signoff/pending``
-                                                clocks with none on the data, which can be worse for
-                                                hold
+                                                timing bounds it from both sides and takes fill on     ``signoff/pending``,
+                                                one side of each check (``make flat-timing``)          ``spares-1``
+spare clusters where logic is packed            12 of 62 clusters span more than 50 um from their      ``spares-1``
+                                                centre, the widest 157 um; three port buffers above
+                                                the re-binner SRAMs are 176 um from a cluster
 fill near critical nets                         fill keeps 2 um (1 um on the layers above and below)   ``fill-1``
                                                 from 279 nets; a change to the layout names them again
                                                 in the fill stage, and Metal5 is at 35.3% against the

@@ -792,6 +792,18 @@ command                       result
 ``make flat-timing``, the     fails as it must on the build of ``signoff-clean-5``
 full fill                     with the full fill: ``FLAT FAIL func slow flat setup:
                               worst slack -0.269 ns`` (``fill-1``)
+``make flat-timing-onesided`` fails as it must on ``signoff-clean-6``: hold at
+                              fast in ``shift`` -0.004 ns (``FLAT FAIL shift fast
+                              flat hold``), where both bounds pass; it passes hold
+                              on ``spares-1`` (+0.007 ns at fast) and fails setup
+                              there by 0.065 ns (``spares-1``)
+``make flat-onesided-bad``    fails as it must: a clock net's coupling listed only
+                              under the other nets reads 162.3 fF in the session
+                              against 299.2 fF in its file
+``make spares``               passes on ``spares-1`` and ``spares-2``; its bad
+                              cases fail as they must: ``SPARES FAIL spare_c05r1:
+                              cluster missing`` and ``SPARES FAIL
+                              spare_c02r2_nand2_0/B: input floating``
 ``make fill-match``           passes on ``signoff-clean-6``: 340,827 rectangles in
                               the block's database and 490,231 in the chip's equal
                               their GDS fill

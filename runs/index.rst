@@ -43,6 +43,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-clean-5``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-5.rst``
 ``fill-1``                  GDS with fill  0.000     --         0.032   --        0 (6) 983,369 (5)      ``fill-1.rst``
 ``signoff-clean-6``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-6.rst``
+``spares-1``                sign-off PASS  0.000     --         0.053   --        0 (6) 1,001,569 (5)    ``spares-1.rst``
+``spares-2``                GDS            -0.452    -3.572     0.035   0         0 (4) --               ``spares-1.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -81,7 +83,12 @@ is one ``make signoff`` of 9ad0eff in a clean clone (release 1.4), whose
 block sign-off is ``signoff-core-15``. Its stages gave ``signoff-clean-5``'s
 databases up to the setup stage and ``fill-1``'s fill byte for byte. The
 sign-off command times these three without fill; their flat figures with
-fill are in ``fill-1.rst``.
+fill are in ``fill-1.rst``. ``spares-1`` and ``spares-2`` are
+``signoff-clean-6``'s build from the window stage on, with the spare cells,
+the last hold repair and, in ``spares-2``, the setup stage's sizing of long
+edges; ``spares-1``'s block was signed off without ``--record`` and both
+missed flat setup with fill by 0.03 ns. ``spares-2``'s figures are the
+setup stage's, both corners loaded, hold at fast.
 
 The chip level and the other records:
 

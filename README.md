@@ -69,6 +69,32 @@ clone. The commits after 9ad0eff change records, documents and one optional
 argument of the picture script only. `make ci` (the test command) passed on
 clean clones of 83ddfb8 (7 min 53 s) and 1d274b9 (8 min 43 s).
 
+## Since release 1.4
+
+The figures above are release 1.4's. The commits after it add spare cells
+and a third flat analysis, and change the last ECO stage, so the layout at
+HEAD differs from release 1.4's (`runs/spares-1.rst`):
+
+- Spare cells in both levels for metal-only changes: 62 clusters of 13 spare
+  cells and 5 tie cells in `pcr_core` (806 spares, 2.7% of the logic cells)
+  and 6 in the chip's strip rows, inputs tied inactive, outputs open, off the
+  scan chains and clock trees (`doc/integration.rst`, section Spare cells).
+  `make spares` checks them on both final databases and fails as it must on
+  a layout with a cluster taken out and one with an input left floating.
+- `make flat-timing` now also times both levels flat with the fill on one side
+  of each check: the extraction without fill as the early parasitics and the
+  one with fill as the late. On release 1.4's layout it failed hold at fast in
+  `shift` by 0.004 ns, so the last ECO stage repairs hold again in every mode
+  to 0.04 ns.
+- The two builds with spares (`spares-1`, `spares-2`) passed hold in all three
+  flat analyses (+0.007 ns at fast with fill on one side, `spares-1`) and
+  missed setup at slow with fill by 0.03 ns on `u_symbol_lock` paths through
+  weak gates on long wires, which the last route had moved. `spares-1`'s
+  block passed sign-off (SIGNOFF PASS, 29 checks). The setup stage now sizes
+  every edge over 0.6 ns on a pin with less than 0.8 ns of slack (be87938).
+  That layout is being built by one clean `make signoff`, and has no
+  figures yet.
+
 ## Status
 
 The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). One change came
@@ -123,21 +149,30 @@ Open:
 
 - `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
   command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
-  so its timing is without fill. Our flat timing with the fill's upper and
-  lower bounds stands in. Neither bound takes fill on the clocks with none on
-  the data, which can be worse for hold.
+  so its timing is without fill. Tried again with sign-off 1.6d, its SPEF of
+  release 1.4's block was the same with and without the fill. Our flat
+  timing with the fill's upper and lower bounds and with fill on one side
+  stands in.
+- Release 1.5: the layout at HEAD, with spares and the setup stage's sizing
+  of long edges, has no full build with figures yet (above).
 - The slot-metric window is thin in our flat timing: +0.039 ns of setup at
   slow with fill and +0.017 ns of hold at fast without. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
 - Register hold in shift at fast is +0.001 ns flat at the fill's upper bound
-  and +0.006 ns without fill (`signoff-clean-6`).
+  and +0.006 ns without fill (`signoff-clean-6`), and -0.004 ns with fill on
+  the capture clock alone; the last ECO stage's hold repair took it to
+  +0.013 ns in `spares-1`.
+- Spare clusters spread where the logic is packed: 12 of 62 span more than
+  50 um from their centre, the widest 157 um (`spare_c01r1`). Three port
+  buffers in the top row above the re-binner SRAMs are 176 um from the
+  nearest cluster's centre, where no cluster can stand.
 
 Tool items: the sign-off command's extraction leaves metal fill out, in
 every form that the database can hold floating fill (`fill-timing` in
-`signoff/pending`). Our own flat timing with the fill's bounds stands in
-(`make flat-timing`, `make flat-timing-nofill`).
+`signoff/pending`). Our own flat timing with the fill's bounds and with fill
+on one side stands in (`make flat-timing`, `make flat-timing-nofill`).
 
 ## Use
 
@@ -154,7 +189,8 @@ verdict SIGNOFF PASS signs a level off.
 | `make chip-final` | the pad ring of `pcr_chip` around the block's views, routed, with seal ring and fill in the GDS, and the chip's own LEF and Liberty views (`make chip-views`) |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on each (`build/signoff/pcr_core`, `build/signoff/pcr_chip`), our own scripts and the hand-off views; several hours |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
-| `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and without it (lower bound), and DC electromigration of both grids |
+| `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and with fill on the late side of each check alone (`make flat-timing-onesided`), and without fill (lower bound), and DC electromigration of both grids |
+| `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan, with two bad layouts that must fail, and a picture of the block's spares |
 | `make fill-match`, `make fill-case` | each level's database fill against its GDS fill, and the extraction case with fill held in each form |
 | `make port-budgets`, `make pad-slews` | the block's sign-off budget tables and its views' input edges, measured on the routed chip in `build/` (their results are committed in `constraints/pcr_core/`) |
 | `make picture`, `make route-picture`, `make chip-picture` | the placed and routed block and the chip, as PNGs |
