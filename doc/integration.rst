@@ -616,12 +616,12 @@ The limitations below stand.
 =============================================== ====================================================== ====================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ====================
-slot-metric window, tightest margins            setup +0.039 ns (``sm_data[6]``, slow) with fill and   ``signoff-clean-6``,
-                                                hold +0.017 ns (``sm_data[0]``, fast) without, flat;   flat
-                                                +0.093 ns and +0.118 ns at the chip's pins in its own
-                                                run; the trim was chosen on this layout
-register hold in test modes                     +0.001 ns flat in ``shift`` at fast with fill,         ``signoff-clean-6``,
-                                                +0.006 ns without                                      flat
+slot-metric window, tightest margins            setup +0.021 ns (``sm_data[6]``, slow) and hold        ``spares-3``,
+                                                +0.012 ns (``sm_data[0]``, fast) with fill on one      flat
+                                                side; +0.094 ns and +0.121 ns at the chip's pins in
+                                                its own run; the trim was chosen on ``route-10``
+register hold in test modes                     +0.008 ns flat in ``shift`` at fast with fill on the   ``spares-3``,
+                                                capture side alone, +0.013 ns with fill on both        flat
 timing with fill                                the sign-off command times without fill; our flat      ``fill-timing`` in
                                                 timing bounds it from both sides and takes fill on     ``signoff/pending``,
                                                 one side of each check (``make flat-timing``)          ``spares-1``

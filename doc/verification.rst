@@ -796,11 +796,12 @@ full fill                     with the full fill: ``FLAT FAIL func slow flat set
                               fast in ``shift`` -0.004 ns (``FLAT FAIL shift fast
                               flat hold``), where both bounds pass; it passes hold
                               on ``spares-1`` (+0.007 ns at fast) and fails setup
-                              there by 0.065 ns (``spares-1``)
+                              there by 0.065 ns; it passes on ``spares-3`` with
+                              the evidence (``FLAT EVIDENCE PASS``)
 ``make flat-onesided-bad``    fails as it must: a clock net's coupling listed only
                               under the other nets reads 162.3 fF in the session
                               against 299.2 fF in its file
-``make spares``               passes on ``spares-1`` and ``spares-2``; its bad
+``make spares``               passes on ``spares-1`` to ``spares-3``; its bad
                               cases fail as they must: ``SPARES FAIL spare_c05r1:
                               cluster missing`` and ``SPARES FAIL
                               spare_c02r2_nand2_0/B: input floating``

@@ -45,6 +45,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-clean-6``         sign-off PASS  0.000     --         0.032   --        0 (6) 983,369 (5)      ``signoff-clean-6.rst``
 ``spares-1``                sign-off PASS  0.000     --         0.053   --        0 (6) 1,001,569 (5)    ``spares-1.rst``
 ``spares-2``                GDS            -0.452    -3.572     0.035   0         0 (4) --               ``spares-1.rst``
+``spares-3``                sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``spares-1.rst``
+``signoff-clean-7``         sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``signoff-clean-7.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -88,7 +90,12 @@ fill are in ``fill-1.rst``. ``spares-1`` and ``spares-2`` are
 the last hold repair and, in ``spares-2``, the setup stage's sizing of long
 edges; ``spares-1``'s block was signed off without ``--record`` and both
 missed flat setup with fill by 0.03 ns. ``spares-2``'s figures are the
-setup stage's, both corners loaded, hold at fast.
+setup stage's, both corners loaded, hold at fast. ``spares-3`` is the same
+with the flow of be87938; both levels were signed off without ``--record``
+and pass every design check, failing only ``record`` on the cell area that
+the spares added. ``signoff-clean-7`` is one ``make signoff`` of be87938 in a
+clean clone, whose databases equal ``spares-3``'s; it had not ended when this
+index was written (``signoff-clean-7.rst``).
 
 The chip level and the other records:
 

@@ -1,5 +1,5 @@
-Spares 1 and 2: spare cells, hold with fill on one side, and the setup stage
-=============================================================================
+Spares 1 to 3: spare cells, hold with fill on one side, and the setup stage
+============================================================================
 
 Release 1.4 carried no spare cells, and its flat timing took the metal fill on
 both sides of every check or on neither. These runs put spare clusters into
@@ -13,8 +13,8 @@ final stages, our own checks and sign-off without ``--record`` ran again.
 - ``spares-2``: commit 8f3efd0, which changes the setup stage's sizing and
   the flat script's count of drivers without parasitics.
 
-The setup stage was changed once more after ``spares-2`` (be87938), and that
-change has been built only by the clean run of release 1.5.
+- ``spares-3``: commit fbcb5a1, whose flow equals be87938's. The setup stage
+  sizes every long edge on a near pin.
 
 Where the spares go in
 ----------------------
@@ -154,6 +154,52 @@ in the block, 490,341 in the chip), ``make em`` and ``make spares`` pass.
 The flat script also counted the 90 open outputs of the chip's spares as
 drivers without parasitics, in every mode and corner. An output on no net is
 now passed over.
+
+Spares-3: the layout at be87938
+-------------------------------
+
+The setup stage resized 56 cells and buffered 74 nets, repaired hold with the
+same 45, 1, 8 and 0 buffers as before, and placed the same 62 clusters. Its
+route has no violation and no antenna net. The fill's keep-out took 197 nets
+(80 on paths under 0.1 ns at slow with the full fill, against 162 in release
+1.4, and the slot-metric fan-in's 117), and Metal5 is filled to 35.5%.
+
+All three flat analyses pass in every mode and corner (``make flat-timing``,
+``make flat-timing-nofill``). Worst slack (ns):
+
+=============================================== ============ ============ ============
+check                                           without fill with fill    one-sided
+=============================================== ============ ============ ============
+register setup at slow, ``func``                +0.126       +0.101       +0.081
+slot-metric setup at slow (``func``)            +0.045       +0.040       +0.021
+slot-metric hold at fast (``func``)             +0.020       +0.024       +0.012
+register hold at fast, ``shift``                +0.032       +0.013       +0.008
+hold at slow, worst mode                        +0.061       +0.053       +0.045
+=============================================== ============ ============ ============
+
+Register setup is the worst flop data pin of the flat session (``tbl1_rdata[12]``
+to ``u_cal1/g_buffer[2].time_q[31]``); the summary's setup WNS is 0.000 at a
+scan lockup latch that borrows time. The evidence of the one-sided run
+passes: ``FLAT EVIDENCE PASS`` on the hold path at fast in ``shift`` and the
+setup path at slow in ``func``.
+
+``make spares``: ``check_spares: PASS`` at both levels, 62 and 6 clusters,
+farthest logic cell 176.2 um (the three port buffers above the re-binner
+SRAMs), widest cluster 157.4 um, and both bad cases fail as they must.
+``make fill-match``: 340,519 rectangles in the block and 490,341 in the chip
+equal their GDS fill.
+
+Block figures with and without spares:
+
+===================================== =================== ==================
+figure                                ``signoff-clean-6`` ``spares-3``
+===================================== =================== ==================
+instances, fill and diodes aside      46,385              46,505, and 1,116
+                                                          spares and ties
+standard-cell area without fill       983,369 um2         1,003,316 um2
+spares and their ties                 --                  17,324 um2
+utilization with the SRAMs            69.24%              70.17%
+===================================== =================== ==================
 
 Sign-off of spares-1
 --------------------
