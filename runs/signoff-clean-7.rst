@@ -50,7 +50,21 @@ be879385a9c9e23333205eaf14afa2c33aafe1f0`` with no uncommitted change, and
 Sign-off
 --------
 
-The block's sign-off with ``--record`` began at 16:56. When this record was
-written it had not ended, and neither the run's own scripts nor the chip's
-sign-off had begun. The same databases, signed off as ``spares-3`` without
-``--record``, pass every design check at both levels (``spares-1.rst``).
+.. code-block:: text
+
+   SIGNOFF PASS pcr_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The block's sign-off with ``--record`` ran from 16:56 to 17:33
+(``signoff-core-16``). Every item equals that of ``spares-3``'s sign-off,
+and the recorded figures replace release 1.4's in ``runs/signoff.csv``: cell
+area 1,003,316 um2, hold +0.047 ns (the slot-metric outputs at fast),
+32.18 mW. The run's own scripts began after it.
+
+When the block's verdict was out, three runs were started by hand in the same
+clone, outside the make: the chip's sign-off with ``--record`` into
+``build/signoff/pcr_chip_byhand``, since the make would reach it only after
+its own scripts, and the release runs of both levels. The make's own chip
+sign-off had not begun when this record was written.
+
+The run's own flat timing with the fill's upper bound passed (``FLAT PASS``)
+before this record was written; its other own scripts were still running.

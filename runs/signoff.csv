@@ -17,17 +17,17 @@ pcr_chip,timed_endpoints,108
 pcr_chip,wire_length_um,1851.62
 pcr_core,bench_bist_cycles,10251
 pcr_core,bench_event_rate_mevents_s,100
-pcr_core,cell_area_um2,983369
+pcr_core,cell_area_um2,1.00332e+06
 pcr_core,core_area_um2,2.1486e+06
 pcr_core,die_area_um2,2.14885e+06
 pcr_core,excepted_endpoints,2260
 pcr_core,exceptions,32
-pcr_core,hold_slack_ns,0.03227
+pcr_core,hold_slack_ns,0.046759
 pcr_core,max_delays_ns,30
 pcr_core,multicycles,3
 pcr_core,period_ns,10
-pcr_core,power_mw,32.1574
+pcr_core,power_mw,32.1779
 pcr_core,setup_slack_ns,0
 pcr_core,synth_cells,39474
 pcr_core,timed_endpoints,80439
-pcr_core,wire_length_um,3.27607e+06
+pcr_core,wire_length_um,3.30104e+06
