@@ -66,5 +66,15 @@ clone, outside the make: the chip's sign-off with ``--record`` into
 its own scripts, and the release runs of both levels. The make's own chip
 sign-off had not begun when this record was written.
 
-The run's own flat timing with the fill's upper bound passed (``FLAT PASS``)
-before this record was written; its other own scripts were still running.
+The chip's sign-off by hand ran from 17:33 to 17:46 (``signoff-chip-12``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pcr_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Its items equal those of ``spares-3``'s chip run apart from ``levels``,
+which now reads the block's PASS, and ``record``. Its figures replace
+release 1.4's chip row in ``runs/signoff.csv``. The release runs were still
+running when this record was written, and so were the make's own scripts
+after its flat timing with the fill's upper bound, which passed (``FLAT
+PASS``). So release 1.5 is not recorded: the make itself had not ended.

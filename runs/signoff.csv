@@ -1,20 +1,20 @@
 name,figure,value
 pcr_chip,bench_bist_cycles,10251
 pcr_chip,bench_event_rate_mevents_s,100
-pcr_chip,cell_area_um2,284.861
+pcr_chip,cell_area_um2,1961.37
 pcr_chip,core_area_um2,2.23135e+06
 pcr_chip,die_area_um2,5.19749e+06
 pcr_chip,excepted_endpoints,98
 pcr_chip,exceptions,39
-pcr_chip,hold_slack_ns,0.102897
+pcr_chip,hold_slack_ns,0.100673
 pcr_chip,max_delays_ns,30
 pcr_chip,multicycles,3
 pcr_chip,period_ns,10
-pcr_chip,power_mw,38.4416
-pcr_chip,setup_slack_ns,0.093349
+pcr_chip,power_mw,38.4413
+pcr_chip,setup_slack_ns,0.093911
 pcr_chip,synth_cells,44
 pcr_chip,timed_endpoints,108
-pcr_chip,wire_length_um,1851.62
+pcr_chip,wire_length_um,2887.78
 pcr_core,bench_bist_cycles,10251
 pcr_core,bench_event_rate_mevents_s,100
 pcr_core,cell_area_um2,1.00332e+06

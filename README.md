@@ -66,7 +66,7 @@ flat timing stands in with three analyses:
 | static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.093%, chip 0.640% | `spares-3` |
 | DC electromigration of the grids | the technology LEF's limits | both levels pass | `spares-3` (`make em`) |
 | flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `spares-3` (`make flat-timing`, `make flat-timing-nofill`) |
-| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | release 1.4 (9ad0eff); for the layout at HEAD, every design check passes (`spares-3`), and the clean run of be87938 gave SIGNOFF PASS for `pcr_core` with `--record` but had not ended (`signoff-clean-7`) | `release-1.4`, `spares-3`, `signoff-clean-7` |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | release 1.4 (9ad0eff); for the layout at HEAD, every design check passes (`spares-3`), and in the clean run of be87938 `pcr_core` gave SIGNOFF PASS with `--record` and `pcr_chip`, run by hand in the same clone, SIGNOFF PASS with `--record`, but the make had not ended (`signoff-clean-7`) | `release-1.4`, `spares-3`, `signoff-clean-7` |
 
 `make ci` (the test command) passed on a clean clone of be87938 in 7 min
 58 s. The commits after it change records and documents only.
@@ -137,10 +137,7 @@ Open:
 - Release 1.5: the one clean `make signoff` of the layout at HEAD had not
   ended when this session did (`runs/signoff-clean-7.rst`). Its stages match
   `spares-3` byte for byte as far as they ran.
-- `runs/signoff.csv` holds the block's figures of `signoff-clean-7` and the
-  chip's of release 1.4, so a chip sign-off of the layout at HEAD without
-  `--record` fails `record` on the chip's cell area, which its spares raised
-  from 285 to 1,961 um2.
+- `runs/signoff.csv` holds the figures of `signoff-clean-7` at both levels.
 - The slot-metric window is thin in our flat timing: +0.021 ns of setup at
   slow and +0.012 ns of hold at fast with fill on one side. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
