@@ -68,8 +68,9 @@ flat timing stands in with three analyses:
 | flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `spares-3` (`make flat-timing`, `make flat-timing-nofill`) |
 | sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | release 1.4 (9ad0eff); for the layout at HEAD, every design check passes (`spares-3`), and in the clean run of be87938 `pcr_core` gave SIGNOFF PASS with `--record` and `pcr_chip`, run by hand in the same clone, SIGNOFF PASS with `--record`, but the make had not ended (`signoff-clean-7`) | `release-1.4`, `spares-3`, `signoff-clean-7` |
 
-`make ci` (the test command) passed on a clean clone of be87938 in 7 min
-58 s. The commits after it change records and documents only.
+`make ci` (the test command) passed on clean clones of be87938 (7 min 58 s)
+and e10c7b6 (6 min 45 s). The commits after e10c7b6 change records and
+documents only.
 
 ## Status
 
