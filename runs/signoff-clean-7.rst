@@ -74,7 +74,9 @@ The chip's sign-off by hand ran from 17:33 to 17:46 (``signoff-chip-12``):
 
 Its items equal those of ``spares-3``'s chip run apart from ``levels``,
 which now reads the block's PASS, and ``record``. Its figures replace
-release 1.4's chip row in ``runs/signoff.csv``. The release runs were still
-running when this record was written, and so were the make's own scripts
+release 1.4's chip row in ``runs/signoff.csv``. The chip's release run
+(``--release``, 17:46 to 17:59) gave ``SIGNOFF PASS pcr_chip: 30 passed; not
+applicable: lock, frozen, rebuilt, faults``. The block's release run was
+still running when this record was written, and so were the make's own scripts
 after its flat timing with the fill's upper bound, which passed (``FLAT
 PASS``). So release 1.5 is not recorded: the make itself had not ended.
