@@ -593,9 +593,14 @@ What a user of these views should know:
 - The fast view uses the kit's SRAM library at 1.32 V and -55 C beside the
   cells at -40 C.
 - The kit's extraction rules hold one corner. The block's corner SPEFs are
-  its nominal extraction with the capacitance scaled, and the chip has one
-  SPEF for every timing corner. Flat timing joins the block's SPEF of the
-  corner under ``u_core`` with the chip's at the top.
+  its nominal extraction with the capacitance scaled, and the chip hands off
+  one SPEF for every timing corner. The chip's timing views read that SPEF
+  with the capacitance scaled to their own corner, as the block's views do;
+  before release 1.5 they read it at nominal. On ``signoff-clean-7``'s chip
+  the change moved values of the fast view by up to 1.0 ps and of the slow
+  view by up to 2.5 ps. Flat timing joins the block's SPEF of the corner under ``u_core``
+  with the chip's nominal SPEF at the top, so at fast the chip's own nets
+  carry 12% more wire capacitance there than in sign-off's extraction.
 - The block's SDC files source the sign-off command's Tcl procedures, and
   ``func.sdc`` builds the forwarded clock's generated clocks at its mux only
   when ``clock_tree_built`` is set. They need the sign-off command's

@@ -113,7 +113,7 @@ $(CHIP_BUILD)/final/pcr_chip.png: $(CHIP_BUILD)/final/pcr_chip.gds flow/gds_pict
 # CHIP VIEWS
 # Abstract in one session, and each timing view in a session of its own.
 $(CHIP_BUILD)/final/views_inputs.sha256: $(CHIP_BUILD)/final/pcr_chip.odb $(BONDPAD_VIEWS) chip-force
-	$(call chip_stamp,$< $(@D)/pcr_chip_fill.spef $(BONDPAD_VIEWS) $(CORE_LIBS) $(CHIP_SDC) flow/chip_views.tcl,THREADS=$(CHIP_THREADS))
+	$(call chip_stamp,$< $(@D)/pcr_chip_fill.spef $(BONDPAD_VIEWS) $(CORE_LIBS) $(CHIP_SDC) flow/chip_views.tcl flow/spef_corners.tcl,THREADS=$(CHIP_THREADS))
 
 $(CHIP_BUILD)/final/pcr_chip.lef: $(CHIP_BUILD)/final/views_inputs.sha256
 	VIEW=layout $(CHIP_ENV) $(CHIP_OPENROAD) flow/chip_views.tcl > $(@D)/layout.log 2>&1 || { tail -20 $(@D)/layout.log; exit 1; }

@@ -24,8 +24,11 @@ read_liberty $::env(CHIP_BUILD)/views/bondpad_70x70.lib
 read_liberty $::env(CORE_VIEWS)/pcr_core_$view.lib
 read_db $out/pcr_chip.odb
 read_sdc constraints/pcr_chip/func.sdc
-# The extraction with the chip's fill (flow/fill_db.tcl).
-read_spef $out/pcr_chip_fill.spef
+# The extraction with the chip's fill (flow/fill_db.tcl), its capacitance scaled to the view's corner as the
+# block's views and sign-off read it (flow/spef_corners.tcl). Read at nominal, the fast view took 12% more
+# wire capacitance than sign-off's fast corner, which lengthens its output arcs and hides hold at the board.
+source [file dirname [info script]]/spef_corners.tcl
+read_spef [corner_spef $view $out/pcr_chip_fill.spef]
 
 # With sm_clk as a generated clock on its own pin, the model gave that pin arcs from itself. Without it
 # the pin's arcs start at sm_refclk, as in pcr_core's view.
