@@ -609,7 +609,8 @@ S43 and S44 from release 1.4's hand-off, not from a review.
        the procedure for a metal-only change are in *Bunting-PCR
        integration*, section Spare cells.
      - ``make spares``, which fails as it must with one cluster taken out
-       and with one input left floating
+       and with one input left floating (run records ``spares-1`` and
+       ``release-1.5``)
    * - S44
      - Neither bound of timing with fill took fill on a hold check's
        capture clock with none on its launch clock and data. Flat timing
@@ -623,4 +624,4 @@ S43 and S44 from release 1.4's hand-off, not from a review.
        (``flow/last_hold.tcl``), after the routes that had taken the
        electrical round's 0.03 ns down to 0.001 ns.
      - ``make flat-timing-onesided``, with its evidence, and ``make
-       flat-onesided-bad``
+       flat-onesided-bad`` (run records ``spares-1`` and ``release-1.5``)

@@ -8,9 +8,9 @@ with its lower left corner at (361, 360) um, 40 um inside the pads, which
 leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
 adds the seal ring and fill. These notes are for the board designer and for
 anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
-of release 1.4, one ``make signoff`` of 9ad0eff in a clean clone
-(``signoff-clean-6``). Its sign-off runs are ``signoff-core-15`` for the
-block and ``signoff-chip-11`` for the chip.
+of release 1.5, one ``make signoff`` of 788007b in a clean clone
+(``signoff-clean-8``). Its sign-off runs are ``signoff-core-17`` for the
+block and ``signoff-chip-13`` for the chip.
 
 Pad map
 -------
@@ -222,20 +222,22 @@ tester outputs     every output                           strobed 10 ns before t
 
 The source names the modes and the section of ``constraints/pcr_chip/MODE.sdc``.
 The measured margins at the pins come from flat timing of both levels in
-``signoff-clean-6`` (release 1.4) and from the chip's sign-off. Each flat
-figure is the worse of the two runs, with the metal fill's upper bound
-(``make flat-timing``) and without fill (``make flat-timing-nofill``).
+``signoff-clean-8`` (release 1.5) and from the chip's sign-off. Each flat
+figure is the worst of the three analyses: with the metal fill's upper bound
+(``make flat-timing``), with fill on the late side of each check alone
+(``make flat-timing-onesided``) and without fill (``make
+flat-timing-nofill``).
 
 ======================== ============ ============ ============ ============ ==========================
 interface                setup, slow  hold, slow   setup, fast  hold, fast   run
 ======================== ============ ============ ============ ============ ==========================
-``ev0`` port             1.647        0.792        3.302        0.508        ``signoff-clean-6``, flat
-``ev1`` port             1.536        0.310        3.374        0.315        ``signoff-clean-6``, flat
-slot-metric port         0.039        1.562        2.924        0.017        ``signoff-clean-6``, flat
-slot-metric port         0.093        1.709        2.971        0.118        ``signoff-chip-11``
-``ev0`` pins in test     8.149        0.248        9.016        0.052        ``signoff-clean-6``, flat
-``ev1`` pins in test     7.562        0.105        8.900        0.058        ``signoff-clean-6``, flat
-slot-metric pins in test 0.523        6.541        5.426        2.493        ``signoff-clean-6``, flat
+``ev0`` port             1.627        0.778        3.297        0.503        ``signoff-clean-8``, flat
+``ev1`` port             1.461        0.305        3.349        0.313        ``signoff-clean-8``, flat
+slot-metric port         0.021        1.549        2.918        0.012        ``signoff-clean-8``, flat
+slot-metric port         0.094        1.718        2.972        0.121        ``signoff-chip-13``
+``ev0`` pins in test     8.117        0.231        9.011        0.040        ``signoff-clean-8``, flat
+``ev1`` pins in test     7.499        0.102        8.876        0.057        ``signoff-clean-8``, flat
+slot-metric pins in test 0.532        6.534        5.429        2.491        ``signoff-clean-8``, flat
 ======================== ============ ============ ============ ============ ==========================
 
 All figures are worst slacks in ns. The first four rows are ``func``, and the
@@ -243,7 +245,7 @@ others are the worse of ``shift`` and ``capture``. In test modes the
 ``ev0`` pins carry the scan inputs (``ev0_data[7:0]``) and the slot-metric
 pins the scan outputs (``sm_data[7:0]``) and ``sm_valid``, which is not a
 scan output but is timed against the same strobe and binds the setup. The
-SPI, strap and status paths pass in every mode of ``signoff-chip-11``. The
+SPI, strap and status paths pass in every mode of ``signoff-chip-13``. The
 strobe that the tester needs is explained in *Bunting-PCR scan test*, section
 Shift and capture.
 
@@ -325,20 +327,21 @@ met, but by tens of picoseconds: a delay line cannot widen it further.
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================
-``pcr_core`` at its pins  0.110         1.614         0.044         ``signoff-core-15``
-``pcr_chip`` at its pins  0.093         1.709         0.118         ``signoff-chip-11``
-flat, fill upper bound    0.039         1.577         0.021         ``signoff-clean-6``
-flat, no fill             0.043         1.562         0.017         ``signoff-clean-6``
+``pcr_core`` at its pins  0.105         1.617         0.047         ``signoff-core-17``
+``pcr_chip`` at its pins  0.094         1.718         0.121         ``signoff-chip-13``
+flat, fill upper bound    0.040         1.586         0.024         ``signoff-clean-8``
+flat, fill on one side    0.021         1.549         0.012         ``signoff-clean-8``
+flat, no fill             0.045         1.570         0.020         ``signoff-clean-8``
 both levels flat          -0.052        1.680         0.047         ``route-10``
 ========================= ============= ============= ============= ====================
 
-All figures are worst slacks in ns. In ``signoff-clean-6`` setup at slow
+All figures are worst slacks in ns. In ``signoff-clean-8`` setup at slow
 binds at ``sm_data[6]`` and hold at fast at ``sm_data[0]`` and
 ``sm_data[1]``, all on the bytes launched on the falling edge; the bytes
 launched on the rising edge keep more than 0.6 ns of setup at slow and
 0.2 ns of hold at fast flat. The block alone reads its budgets from flat
 timing, so it reads the flat slack in our flat script; the sign-off
-command's own runs read more (+0.110 and +0.044 ns in the block).
+command's own runs read more (+0.105 and +0.047 ns in the block).
 
 The flat run takes the slot-metric path from the ``sm_refclk`` source
 through the input pad, the clock mux and two tree buffers, which both the
@@ -387,8 +390,8 @@ Whoever places the block again keeps these rules of the present chip:
   16 pad inputs that the block drives (45 in all).
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
-  capture, which ``signoff-chip-11`` meets by 0.103 ns at fast, its worst hold
-  at the chip's inputs (0.077 ns in ``signoff-chip-10``, through views
+  capture, which ``signoff-chip-13`` meets by 0.101 ns at fast, its worst hold
+  at the chip's inputs (0.103 ns in ``signoff-chip-11``, 0.077 ns in ``signoff-chip-10``, through views
   written without fill; 0.160 ns in ``signoff-chip-8``, through views
   without derated checks) (``flow/chip_route.tcl`` places both).
 - Every output of the block has a port buffer of its own (16 ports), an
@@ -416,12 +419,12 @@ Power figures are estimates from the ``workload`` run's activity.
 ============ ============== ========== ====================
 level        IR drop        power      run
 ============ ============== ========== ====================
-``pcr_core`` 0.097%         32.16 mW   ``signoff-core-15``
-``pcr_chip`` 0.640% (VDD)   38.44 mW   ``signoff-chip-11``
+``pcr_core`` 0.093%         32.18 mW   ``signoff-core-17``
+``pcr_chip`` 0.640% (VDD)   38.44 mW   ``signoff-chip-13``
 ============ ============== ========== ====================
 
 The chip's power includes its pads and the block at 31.5 mW. Both grids pass
-DC electromigration (``signoff-clean-6``). The chip's check leaves out the block's
+DC electromigration (``signoff-clean-8``). The chip's check leaves out the block's
 TopMetal1 straps as the block's own pins.
 
 Spare cells
@@ -521,8 +524,8 @@ folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
 both levels' views are written and before either level's sign-off, whose
 ``--record`` writes ``runs/signoff.csv``; the run is named on the command line
-of either target. The views of release 1.4 were written by ``make signoff
-HANDOFF_RUN=clean-6`` itself in the clean clone of 9ad0eff, and the manifest
+of either target. The views of release 1.5 were written by ``make signoff
+HANDOFF_RUN=clean-8`` itself in the clean clone of 788007b, and the manifest
 names that commit with no uncommitted change. (Release 1.3's manifest marked
 its commit "with uncommitted changes", because the hand-off then came after
 the block's ``--record``.)
@@ -573,7 +576,7 @@ What a user of these views should know:
 - The block's Liberty views are extracted models of ``func`` alone, with no
   arcs of ``bist``, ``shift`` or ``capture``. In ``func`` our flat script
   times the chip through them within 0.05 ns of the flat run at every
-  event and slot-metric port (``signoff-clean-6``; 0.25 to 0.41 ns more
+  event and slot-metric port (``signoff-clean-8``: 0.043 ns at most; 0.25 to 0.41 ns more
   slack before 791b291). Flat timing (``make flat-timing``) stays the
   measure at the pins.
 - Since 791b291 the views follow flat timing (run records ``flat-probe-1``,
@@ -600,7 +603,11 @@ What a user of these views should know:
   the change moved values of the fast view by up to 1.0 ps and of the slow
   view by up to 2.5 ps. Flat timing joins the block's SPEF of the corner under ``u_core``
   with the chip's nominal SPEF at the top, so at fast the chip's own nets
-  carry 12% more wire capacitance there than in sign-off's extraction.
+  carry 12% more wire capacitance there than in sign-off's extraction. Run
+  once with the chip's SPEF scaled to fast and to slow on
+  ``signoff-clean-7``'s layout (``make flat-levels`` with
+  ``FLAT_CHIP_SPEF`` set, run record ``release-1.5``), no figure of the
+  flat summary moved by more than 2 ps.
 - The block's SDC files source the sign-off command's Tcl procedures, and
   ``func.sdc`` builds the forwarded clock's generated clocks at its mux only
   when ``clock_tree_built`` is set. They need the sign-off command's
@@ -612,20 +619,20 @@ What a user of these views should know:
 Known limitations
 -----------------
 
-Both levels pass sign-off from one clean ``make signoff`` (``signoff-core-15``,
-``signoff-chip-11``), and flat timing passes with the fill's upper bound and
-without fill. ``signoff/pending`` holds one row, ``fill-timing``, since the
+Both levels pass sign-off from one clean ``make signoff`` (``signoff-core-17``,
+``signoff-chip-13``), and flat timing passes with the fill's upper bound,
+with fill on one side of each check and without fill. ``signoff/pending`` holds one row, ``fill-timing``, since the
 sign-off command's extraction leaves metal fill out (run record ``fill-1``).
 The limitations below stand.
 
 =============================================== ====================================================== ====================
 limitation                                      figure                                                 run
 =============================================== ====================================================== ====================
-slot-metric window, tightest margins            setup +0.021 ns (``sm_data[6]``, slow) and hold        ``spares-3``,
+slot-metric window, tightest margins            setup +0.021 ns (``sm_data[6]``, slow) and hold        ``signoff-clean-8``,
                                                 +0.012 ns (``sm_data[0]``, fast) with fill on one      flat
                                                 side; +0.094 ns and +0.121 ns at the chip's pins in
                                                 its own run; the trim was chosen on ``route-10``
-register hold in test modes                     +0.008 ns flat in ``shift`` at fast with fill on the   ``spares-3``,
+register hold in test modes                     +0.008 ns flat in ``shift`` at fast with fill on the   ``signoff-clean-8``,
                                                 capture side alone, +0.013 ns with fill on both        flat
 timing with fill                                the sign-off command times without fill; our flat      ``fill-timing`` in
                                                 timing bounds it from both sides and takes fill on     ``signoff/pending``,
@@ -633,15 +640,15 @@ timing with fill                                the sign-off command times witho
 spare clusters where logic is packed            12 of 62 clusters span more than 50 um from their      ``spares-1``
                                                 centre, the widest 157 um; three port buffers above
                                                 the re-binner SRAMs are 176 um from a cluster
-fill near critical nets                         fill keeps 2 um (1 um on the layers above and below)   ``fill-1``
-                                                from 279 nets; a change to the layout names them again
-                                                in the fill stage, and Metal5 is at 35.3% against the
+fill near critical nets                         fill keeps 2 um (1 um on the layers above and below)   ``fill-1``,
+                                                from 197 nets; a change to the layout names them again ``signoff-clean-8``
+                                                in the fill stage, and Metal5 is at 35.5% against the
                                                 kit's 35% minimum
 macros written during scan shift                every macro's enable and write pins come from scan     design, not in
                                                 flops                                                  ``signoff/pending``
 =============================================== ====================================================== ====================
 
 Every setup, hold and clock check of the block passes in
-``signoff-core-15``. Clock-pin slew is at most 144.8 ps at typical, and the
-port skews are ``ev0_clk`` 0.278 ns and ``ev1_clk`` 0.399 ns of 0.6 and
-``clk_core`` in shift 0.937 ns of 1.2.
+``signoff-core-17``. Clock-pin slew is at most 130.3 ps at typical, and the
+port skews are ``ev0_clk`` 0.287 ns and ``ev1_clk`` 0.401 ns of 0.6 and
+``clk_core`` in shift 0.943 ns of 1.2.

@@ -779,16 +779,17 @@ Results
 ~~~~~~~
 
 These checks ran in ``make --keep-going signoff-own`` inside the clean run
-``signoff-clean-6`` (release 1.4). The bad-input targets ran on the layouts
+``signoff-clean-8`` (release 1.5). The bad-input targets ran on the layouts
 named.
 
 ============================= ===================================================
 command                       result
 ============================= ===================================================
-``make flat-timing``          passes on ``signoff-clean-6`` with the fill's upper
-                              bound: no negative slack in any mode or corner, no
-                              comparison failing
-``make flat-timing-nofill``   passes on ``signoff-clean-6`` without fill
+``make flat-timing``          passes on ``signoff-clean-8`` with the fill's upper
+                              bound and with fill on one side of each check: no
+                              negative slack in any mode or corner, no comparison
+                              failing, and ``FLAT EVIDENCE PASS`` on both paths
+``make flat-timing-nofill``   passes on ``signoff-clean-8`` without fill
 ``make flat-timing``, the     fails as it must on the build of ``signoff-clean-5``
 full fill                     with the full fill: ``FLAT FAIL func slow flat setup:
                               worst slack -0.269 ns`` (``fill-1``)
@@ -796,17 +797,19 @@ full fill                     with the full fill: ``FLAT FAIL func slow flat set
                               fast in ``shift`` -0.004 ns (``FLAT FAIL shift fast
                               flat hold``), where both bounds pass; it passes hold
                               on ``spares-1`` (+0.007 ns at fast) and fails setup
-                              there by 0.065 ns; it passes on ``spares-3`` with
-                              the evidence (``FLAT EVIDENCE PASS``)
+                              there by 0.065 ns; it passes on ``spares-3`` and
+                              ``signoff-clean-8`` with the evidence (``FLAT
+                              EVIDENCE PASS``)
 ``make flat-onesided-bad``    fails as it must: a clock net's coupling listed only
                               under the other nets reads 162.3 fF in the session
                               against 299.2 fF in its file
-``make spares``               passes on ``spares-1`` to ``spares-3``; its bad
-                              cases fail as they must: ``SPARES FAIL spare_c05r1:
+``make spares``               passes on ``spares-1`` to ``spares-3`` and
+                              ``signoff-clean-8``; its bad cases fail there as
+                              they must: ``SPARES FAIL spare_c05r1:
                               cluster missing`` and ``SPARES FAIL
                               spare_c02r2_nand2_0/B: input floating``
-``make fill-match``           passes on ``signoff-clean-6``: 340,827 rectangles in
-                              the block's database and 490,231 in the chip's equal
+``make fill-match``           passes on ``signoff-clean-8``: 340,519 rectangles in
+                              the block's database and 490,341 in the chip's equal
                               their GDS fill
 ``make fill-match-bad``       fails as it must on ``fill-1``'s build: one rectangle
                               taken out of the block's database reads ``FILL MATCH
@@ -821,7 +824,7 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
                               slack alone than flat (``route-11``); 1.07 to
                               1.29 ns on ``route-9``
 ``make em``                   passes on both grids (``EM PASS pcr_core`` and
-                              ``EM PASS pcr_chip``, ``signoff-clean-6``)
+                              ``EM PASS pcr_chip``, ``signoff-clean-8``)
 ``make em-bad``               fails as it must on ``route-9``: the core's
                               currents times eight reach 1.452 of the limit on
                               Metal1. Five times, the factor of earlier
@@ -831,27 +834,27 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
                               on TopMetal2
 ============================= ===================================================
 
-Flat run of ``signoff-clean-5`` (release 1.3, no fill), worst slack by mode
-and corner (ns). ``signoff-clean-6`` gives the same figures without fill, and
-with the fill's upper bound hold at typical 0.023, at fast 0.012 (``shift``
-0.001) and at slow 0.048 (``shift`` 0.046); its full summaries are in
-``runs/release-1.4-flat.txt``:
+Flat run of ``signoff-clean-8`` (release 1.5) with the fill's upper bound,
+worst slack by mode and corner (ns). Its three summaries are in
+``runs/release-1.5-flat.txt``; release 1.4's, in
+``runs/release-1.4-flat.txt``, read hold at fast 0.012 (``shift`` 0.001)
+with the same fill bound:
 
 ======= ======= ========= ========= ======== ========
 mode    corner  setup WNS setup TNS hold WNS hold TNS
 ======= ======= ========= ========= ======== ========
-func    slow    0.000     0.000     0.047    0.000
-bist    slow    0.000     0.000     0.047    0.000
-shift   slow    0.000     0.000     0.045    0.000
-capture slow    0.000     0.000     0.047    0.000
-func    typical 0.000     0.000     0.031    0.000
-bist    typical 0.000     0.000     0.031    0.000
-shift   typical 0.000     0.000     0.031    0.000
-capture typical 0.000     0.000     0.031    0.000
-func    fast    0.000     0.000     0.017    0.000
-bist    fast    0.000     0.000     0.017    0.000
-shift   fast    0.000     0.000     0.006    0.000
-capture fast    0.000     0.000     0.017    0.000
+func    slow    0.000     0.000     0.079    0.000
+bist    slow    0.000     0.000     0.079    0.000
+shift   slow    0.000     0.000     0.053    0.000
+capture slow    0.000     0.000     0.079    0.000
+func    typical 0.000     0.000     0.050    0.000
+bist    typical 0.000     0.000     0.050    0.000
+shift   typical 0.000     0.000     0.050    0.000
+capture typical 0.000     0.000     0.050    0.000
+func    fast    0.000     0.000     0.024    0.000
+bist    fast    0.000     0.000     0.031    0.000
+shift   fast    0.000     0.000     0.013    0.000
+capture fast    0.000     0.000     0.031    0.000
 ======= ======= ========= ========= ======== ========
 
 Setup WNS is read as 0.000 where the worst endpoint is a lockup latch that
@@ -863,12 +866,12 @@ by port, and the worst of a group may lie at a different port at each level.
 corner ports setup  setup  setup  hold   hold   hold
              flat   core   chip   flat   core   chip
 ====== ===== ====== ====== ====== ====== ====== ======
-slow   ev0   1.647  1.597  1.661  0.835  0.834  0.825
-slow   ev1   1.540  1.520  1.537  0.354  0.342  0.346
-slow   sm    0.043  0.043  0.075  1.562  1.566  1.557
-fast   ev0   3.302  3.298  3.310  0.531  0.524  0.525
-fast   ev1   3.374  3.371  3.369  0.332  0.322  0.328
-fast   sm    2.927  2.928  2.965  0.017  0.017  0.017
+slow   ev0   1.687  1.635  1.694  0.798  0.797  0.789
+slow   ev1   1.525  1.499  1.519  0.322  0.313  0.322
+slow   sm    0.040  0.043  0.071  1.586  1.586  1.581
+fast   ev0   3.321  3.318  3.327  0.509  0.503  0.505
+fast   ev1   3.374  3.372  3.369  0.318  0.309  0.315
+fast   sm    2.926  2.928  2.963  0.024  0.024  0.024
 ====== ===== ====== ====== ====== ====== ====== ======
 
 History. ``route-8`` read -0.073 ns of slot-metric setup at slow and

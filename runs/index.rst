@@ -46,7 +46,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``spares-1``                sign-off PASS  0.000     --         0.053   --        0 (6) 1,001,569 (5)    ``spares-1.rst``
 ``spares-2``                GDS            -0.452    -3.572     0.035   0         0 (4) --               ``spares-1.rst``
 ``spares-3``                sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``spares-1.rst``
-``signoff-clean-7``         sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``signoff-clean-7.rst``
+``signoff-clean-7``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``signoff-clean-7.rst``
+``signoff-clean-8``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.5.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -94,8 +95,11 @@ setup stage's, both corners loaded, hold at fast. ``spares-3`` is the same
 with the flow of be87938; both levels were signed off without ``--record``
 and pass every design check, failing only ``record`` on the cell area that
 the spares added. ``signoff-clean-7`` is one ``make signoff`` of be87938 in a
-clean clone, whose databases equal ``spares-3``'s; it had not ended when this
-index was written (``signoff-clean-7.rst``).
+clean clone, whose databases equal ``spares-3``'s; its make was stopped with
+the session before its own scripts had ended (``signoff-clean-7.rst``).
+``signoff-clean-8`` is one ``make signoff`` of 788007b in a clean clone
+(release 1.5), whose block sign-off is ``signoff-core-17``; its databases
+and GDS equal ``signoff-clean-7``'s byte for byte.
 
 The chip level and the other records:
 
@@ -136,5 +140,11 @@ run                         what it decided                                recor
 ``signoff-chip-11``         chip sign-off with the block's views written   ``signoff-clean-6.rst``
                             with fill, SIGNOFF PASS
 ``release-1.4``             release from ``signoff-clean-6``, both levels  ``release-1.4.rst``
+                            SIGNOFF PASS with ``--release``
+``signoff-chip-12``         chip sign-off of ``signoff-clean-7``, run by   ``signoff-clean-7.rst``
+                            hand in its clone, SIGNOFF PASS
+``signoff-chip-13``         chip sign-off of ``signoff-clean-8``, SIGNOFF  ``release-1.5.rst``
+                            PASS
+``release-1.5``             release from ``signoff-clean-8``, both levels  ``release-1.5.rst``
                             SIGNOFF PASS with ``--release``
 =========================== ============================================== ======================

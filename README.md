@@ -11,35 +11,28 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/spares-3-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/release-1.5-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; run `spares-3`, the flow of commit be87938).
+2720 x 790.0 um; release 1.5, run `signoff-clean-8` of commit 788007b).
 
 ## Targets and results
 
-The layout at HEAD carries spare cells for metal-only changes in both levels
-and was built by the flow of be87938 (`runs/spares-1.rst`). Its figures come
-from `spares-3`: that flow run stage by stage on the build folder of release
-1.4 from the last ECO stage on, since every earlier stage is unchanged. One
-clean `make signoff` of be87938 (`signoff-clean-7`) gave the same databases
-byte for byte up to the last ECO stage's route, and its state at the end of
-this session is given in `runs/signoff-clean-7.rst`.
-
-Sign-off of `spares-3` without `--record`: every design check passes at both
-levels (28 in each). Each level fails only `record`, since the block's cell
-area grew by 2.03% with the spares against the 2% that `runs/signoff.csv`
-allows for release 1.4's figures, and the chip's `levels` reads that
-verdict. Our own scripts all pass on it. Release 1.4 (9ad0eff,
-`runs/release-1.4.rst`) stays the last release that one clean `make signoff`
-signed off at both levels.
+The figures below are those of release 1.5 (`runs/release-1.5.rst`): one
+clean `make signoff` of commit 788007b (`signoff-clean-8`), whose flow is
+that of HEAD. Both levels give SIGNOFF PASS in that run with `--record`,
+and pass `--release` in the same clone. The layout carries spare cells for
+metal-only changes in both levels (`runs/spares-1.rst`). Every database and
+GDS of the run equals, byte for byte, those of `signoff-clean-7` (be87938)
+and `spares-3`; only the chip's slow and fast timing views differ, since
+788007b has them read the chip's SPEF at their own corner.
 
 Each level's metal fill is in its database as well as its GDS, held equal by
 `make fill-match`. The sign-off command's extraction leaves fill out, so
 timing with fill stands in `signoff/pending` as a `tool:` row, and our own
 flat timing stands in with three analyses:
 
-| timing with fill, flat (`spares-3`) | without fill | with fill (upper bound) | fill on the late side only |
+| timing with fill, flat (`signoff-clean-8`; register setup from `spares-3`) | without fill | with fill (upper bound) | fill on the late side only |
 |---|---|---|---|
 | register setup at slow, `func` | +0.126 ns | +0.101 ns | +0.081 ns |
 | slot-metric setup at slow / hold at fast | +0.045 / +0.020 ns | +0.040 / +0.024 ns | +0.021 / +0.012 ns |
@@ -47,37 +40,37 @@ flat timing stands in with three analyses:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `spares-3` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `spares-3` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.105 ns (`sm_data[6]`); flat register paths +0.081 ns with fill on one side | `spares-3` |
-| hold at every corner | no negative slack | met: +0.047 ns (fast), the slot-metric outputs; registers +0.053 ns; flat in `shift` at fast +0.008 ns with fill on the capture side | `spares-3` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.094 ns at `sm_data[6]` (slow), hold +0.121 ns at `sm_data[0]` (fast); flat +0.021 ns of setup and +0.012 ns of hold with fill on one side | `spares-3` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 130.3 ps at most; `ev0_clk` 0.287 ns, `ev1_clk` 0.401 ns | `spares-3` |
-| slew, capacitance, fanout | the Liberty limits | met at both levels | `spares-3` |
-| logic cells (without buffers) | about 31,000 | 29,969 | `spares-3` |
-| spare cells | about 1 to 3% of the logic cells, a cluster within about 150 um of every logic cell | 62 clusters, 806 spares (2.7%) and 310 tie cells in the block, 6 clusters in the chip; every logic cell within 150 um of a cluster but 3 port buffers at 176 um | `spares-3` (`make spares`) |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2, 70.2% used with spares), die 3442 x 1510.0 um | `spares-3` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, no spare on a chain; shift simulation passes on the final netlist | `spares-3` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `spares-3` |
-| metal fill | the kit's density rules; one fill in GDS and database | Metal1 to Metal5 of the block at 35.5% to 41.3%; 340,519 rectangles in the block's database and 490,341 in the chip's equal their GDS | `spares-3` (`make fill-match`) |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `spares-3` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `spares-3` |
-| power over the workload run | none set | 32.18 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `spares-3` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.093%, chip 0.640% | `spares-3` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `spares-3` (`make em`) |
-| flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `spares-3` (`make flat-timing`, `make flat-timing-nofill`) |
-| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | release 1.4 (9ad0eff); for the layout at HEAD, every design check passes (`spares-3`), and in the clean run of be87938 `pcr_core` gave SIGNOFF PASS with `--record` and `pcr_chip`, run by hand in the same clone, SIGNOFF PASS with `--record`, but the make had not ended (`signoff-clean-7`) | `release-1.4`, `spares-3`, `signoff-clean-7` |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-clean-8` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-clean-8` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.105 ns (`sm_data[6]`); flat register paths +0.081 ns with fill on one side | `signoff-clean-8`; flat register setup from `spares-3`, whose flat inputs are the same files |
+| hold at every corner | no negative slack | met: +0.047 ns (fast), the slot-metric outputs; registers +0.053 ns; flat in `shift` at fast +0.008 ns with fill on the capture side | `signoff-clean-8` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.094 ns at `sm_data[6]` (slow), hold +0.121 ns at `sm_data[0]` (fast); flat +0.021 ns of setup and +0.012 ns of hold with fill on one side | `signoff-clean-8` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 130.3 ps at most; `ev0_clk` 0.287 ns, `ev1_clk` 0.401 ns | `signoff-clean-8` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-clean-8` |
+| logic cells (without buffers) | about 31,000 | 29,968 (sign-off's count) | `signoff-clean-8` |
+| spare cells | about 1 to 3% of the logic cells, a cluster within about 150 um of every logic cell | 62 clusters, 806 spares (2.7%) and 310 tie cells in the block, 6 clusters in the chip; every logic cell within 150 um of a cluster but 3 port buffers at 176 um | `signoff-clean-8` (`make spares`) |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2, 70.2% used with spares), die 3442 x 1510.0 um | `signoff-clean-8` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, no spare on a chain; shift simulation passes on the final netlist | `signoff-clean-8` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `signoff-clean-8` |
+| metal fill | the kit's density rules; one fill in GDS and database | Metal1 to Metal5 of the block at 35.5% to 41.3%; 340,519 rectangles in the block's database and 490,341 in the chip's equal their GDS | `signoff-clean-8` (`make fill-match`) |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-clean-8` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-clean-8` |
+| power over the workload run | none set | 32.18 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-clean-8` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.093%, chip 0.640% | `signoff-clean-8` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `signoff-clean-8` (`make em`) |
+| flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-8` (`make flat-timing`, `make flat-timing-nofill`) |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (28 checks) and `pcr_chip` (29) with `--record`, and both pass `--release`, in one clean `make signoff` of 788007b | `signoff-clean-8` (release 1.5) |
 
-`make ci` (the test command) passed on clean clones of be87938 (7 min 58 s)
-and e10c7b6 (6 min 45 s). The commits after e10c7b6 change records and
-documents only.
+`make ci` (the test command) passed on a clean clone of 788007b in 6 min
+43 s, run as CI runs it (empty `HOME`). The commits after 788007b add a
+reporting script and change records and documents only.
 
 ## Status
 
 The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). One change came
 after it, with its reason and a test that failed first: clock gates are open
-while their domain's reset is asserted (`runs/rtl-reset.rst`). Synthesis now
-gives 29,970 logic cells. The outline is the specification's 2720 x 790.0 um
+while their domain's reset is asserted (`runs/rtl-reset.rst`). Sign-off counts
+29,968 logic cells in its synthesis (`signoff-clean-8`). The outline is the specification's 2720 x 790.0 um
 block (209 rows, 52% of the frozen RTL's cells and macros) in a
 3442 x 1510.0 um die.
 
@@ -99,18 +92,19 @@ Closed:
   after routing, an electrical round, a touch-up, a window stage that trims
   the slot-metric lag line, and a setup stage, and a block GDS filled from
   its own routing. A clean run repeats earlier stages byte for byte
-  (`signoff-clean-6` against `signoff-clean-5` and `fill-1`).
+  (`signoff-clean-8` against `signoff-clean-7` and `spares-3`).
 - Metal fill of both levels in the database as well as the GDS, held equal
   by `make fill-match`; fill kept clear of the nets on near-critical paths
   and of the slot-metric port, after the full fill failed setup by 0.269 ns
   (`runs/fill-1.rst`); flat timing with the fill's upper and lower bounds and
   with fill on one side of each check, which failed hold on release 1.4's
-  layout by 0.004 ns and passes on `spares-3` (`runs/spares-1.rst`).
+  layout by 0.004 ns and passes on release 1.5 (`runs/spares-1.rst`,
+  `runs/release-1.5.rst`).
 - Spare cells in both levels, placed in the last ECO stage and held by
   `make spares` (`doc/integration.rst`, section Spare cells, with the
   procedure for a metal-only change).
 - The hand-off views and manifest are written before any sign-off record,
-  so the manifest names its commit clean (release 1.4).
+  so the manifest names its commit clean (788007b, release 1.5).
 - The slot-metric window at the chip's pins in both levels' sign-off and
   flat (`runs/route-11.rst`): the bytes launched on the falling edge were
   0.052 ns short at slow flat on `route-10`, and the window stage now takes
@@ -118,34 +112,33 @@ Closed:
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
-- Own checks, each seen to fail on a bad input. On `spares-3` they all pass:
+- Own checks, each seen to fail on a bad input. In `signoff-clean-8` they all pass:
   the floorplan, flow and scan checks, the scan shift simulation through all
   eight chains and BIST (10,251 cycles) on the final netlist, the four-state
   reset check, the pad map, flat timing of both levels in three analyses,
   the fill match of both levels, DC electromigration of both grids and the
   spare cells.
 - `pcr_core` and `pcr_chip` pass sign-off from one clean `make signoff`, and
-  pass `--release` (release 1.4, `runs/release-1.4.rst`).
+  pass `--release` (release 1.5, `runs/release-1.5.rst`).
 
 Open:
 
 - `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
   command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
-  so its timing is without fill. Tried again with sign-off 1.6d, its SPEF of
-  release 1.4's block was the same with and without the fill. Our flat
-  timing with the fill's upper and lower bounds and with fill on one side
-  stands in.
-- Release 1.5: the one clean `make signoff` of the layout at HEAD had not
-  ended when this session did (`runs/signoff-clean-7.rst`). Its stages match
-  `spares-3` byte for byte as far as they ran.
-- `runs/signoff.csv` holds the figures of `signoff-clean-7` at both levels.
+  so its timing is without fill. Tried again with sign-off 1.6d on release
+  1.4's block and on release 1.5's, its SPEF was the same with and without
+  the fill. Our flat timing with the fill's upper and lower bounds and with
+  fill on one side stands in.
+- Flat timing reads the chip's own SPEF at nominal in every corner, where
+  sign-off scales it; scaled by hand, no flat figure moved by more than 2 ps
+  (`runs/release-1.5.rst`).
 - The slot-metric window is thin in our flat timing: +0.021 ns of setup at
   slow and +0.012 ns of hold at fast with fill on one side. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
 - Register hold in shift at fast is +0.008 ns flat with fill on the capture
-  side alone (`spares-3`); it was -0.004 ns on release 1.4's layout before
+  side alone (`signoff-clean-8`); it was -0.004 ns on release 1.4's layout before
   the last ECO stage's hold repair.
 - Spare clusters spread where the logic is packed: 12 of 62 span more than
   50 um from their centre, the widest 157 um (`spare_c01r1`). Three port
