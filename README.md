@@ -61,9 +61,10 @@ flat timing stands in with three analyses:
 | flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-8` (`make flat-timing`, `make flat-timing-nofill`) |
 | sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (28 checks) and `pcr_chip` (29) with `--record`, and both pass `--release`, in one clean `make signoff` of 788007b | `signoff-clean-8` (release 1.5) |
 
-`make ci` (the test command) passed on a clean clone of 788007b in 6 min
-43 s, run as CI runs it (empty `HOME`). The commits after 788007b add a
-reporting script and change records and documents only.
+`make ci` (the test command) passed on clean clones of 788007b (6 min 43 s)
+and 8aa2b0e (6 min 35 s), run as CI runs it (empty `HOME`). The commits
+after 788007b add a reporting script and change records and documents
+only.
 
 ## Status
 
