@@ -22,9 +22,10 @@ The figures below are those of release 1.5 (`runs/release-1.5.rst`): one
 clean `make signoff` of commit 788007b (`signoff-clean-8`), whose flow is
 that of HEAD. Both levels give SIGNOFF PASS in that run with `--record`,
 and pass `--release` in the same clone. The layout carries spare cells for
-metal-only changes in both levels (`runs/spares-1.rst`). Every database and
-GDS of the run equals, byte for byte, those of `signoff-clean-7` (be87938)
-and `spares-3`; only the chip's slow and fast timing views differ, since
+metal-only changes in both levels (`runs/spares-1.rst`). Every stage database
+from the detailed route on and the final files of both levels equal, byte
+for byte, those of `signoff-clean-7` (be87938), whose final files equal
+`spares-3`'s; only the chip's slow and fast timing views differ, since
 788007b has them read the chip's SPEF at their own corner.
 
 Each level's metal fill is in its database as well as its GDS, held equal by
