@@ -10,8 +10,9 @@ Row S6 came from our own global routing run, rows S7 to S12 from the
 sign-off runs and flat timing of the first full pass, rows S13 to S41 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
-``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, and rows
-S43 and S44 from release 1.4's hand-off, not from a review.
+``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, rows
+S43 and S44 from release 1.4's hand-off, and row S45 from reading the
+chip's view script for release 1.5, not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -625,3 +626,16 @@ S43 and S44 from release 1.4's hand-off, not from a review.
        electrical round's 0.03 ns down to 0.001 ns.
      - ``make flat-timing-onesided``, with its evidence, and ``make
        flat-onesided-bad`` (run records ``spares-1`` and ``release-1.5``)
+   * - S45
+     - The chip's timing views read the chip's SPEF at nominal for every
+       corner, where the block's views and sign-off scale it to the corner,
+       so the fast view was written with more wire capacitance than the fast
+       corner has. Flat timing still reads the chip's SPEF at nominal.
+     - minor
+     - ``flow/chip_views.tcl`` reads the copy scaled to the view's corner
+       (788007b): values moved by up to 1.0 ps (fast) and 2.5 ps (slow).
+       Flat timing is unchanged; with the chip's SPEF scaled by hand, no
+       flat figure moved by more than 2 ps. Listed in *Bunting-PCR
+       integration*, section on the hand-off views.
+     - the chip views compared before and after, and the flat probe at fast
+       and slow (run record ``release-1.5``)
