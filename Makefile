@@ -28,6 +28,7 @@ all: place
 include flow/chip.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/base.mk
 
 # STAMPS
 # A stage reruns when the sha256 of its inputs or settings changes, never for a date alone.
