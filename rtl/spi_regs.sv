@@ -371,6 +371,28 @@ module spi_regs (
         end
     end
 
+    // LOCK LOSS
+    // A fall of lock_sym sets the sticky bit; any write to STATUS clears it, unless a fall meets it.
+    logic write_status;
+    logic lock_sym_q;
+    logic lock_lost_q;
+
+    assign write_status = commit_write & (commit_addr == ADDR_STATUS);
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            lock_sym_q  <= 1'b0;
+            lock_lost_q <= 1'b0;
+        end else begin
+            lock_sym_q <= lock_sym_i;
+            if (lock_sym_q & ~lock_sym_i) begin
+                lock_lost_q <= 1'b1;
+            end else if (write_status) begin
+                lock_lost_q <= 1'b0;
+            end
+        end
+    end
+
     assign port0_enable_o = port_enable[0];
     assign port1_enable_o = port_enable[1];
     assign loop_restart_o = loop_restart_q;
@@ -714,7 +736,7 @@ module spi_regs (
             ADDR_ID:          read_value = DESIGN_ID;
             ADDR_CONTROL:     read_value = {14'd0, port_enable};
             ADDR_SOFT_RESET:  read_value = {12'd0, soft_reset_q};
-            ADDR_STATUS:      read_value = {6'd0, bist_fail_i, bist_pass_i, bist_done_i, bist_sampled_i,
+            ADDR_STATUS:      read_value = {5'd0, lock_lost_q, bist_fail_i, bist_pass_i, bist_done_i, bist_sampled_i,
                                             port1_aligned_i, port0_aligned_i, port1_alive_i, port0_alive_i,
                                             lock_sym_i, lock_slot_i};
             ADDR_FREQ_LO:     read_value = freq_lo_q;
