@@ -182,16 +182,16 @@ $(ECO_WINDOW)/eco.odb: $(ECO_WINDOW)/inputs.sha256
 # alone took the thinnest hold at fast in shift from the repair's 0.03 ns to -0.004 ns (flat, fill on one
 # side, signoff-clean-6). The spare clusters then go into free sites (flow/eco_spares.tcl), and the block
 # is routed again.
-ECO_LAST := $(ECO_DIR)/setup
+ECO_SETUP := $(ECO_DIR)/setup
 LAST_HOLD_MARGIN := 0.04
 LAST_HOLD = MODE=$(1) INPUT_DB=$(2) OUTPUT_DB=$(3) SDC_FILE=$(BACKEND_SDC) STAGE_DIR=$(@D) THREADS=$(BACKEND_THREADS) \
 	SPEF_FILE=$(ECO_WINDOW)/eco.spef HOLD_MARGIN=$(LAST_HOLD_MARGIN) \
 	$(OPENROAD) flow/last_hold.tcl > $(@D)/hold_$(1).log 2>&1 || { tail -20 $(@D)/hold_$(1).log; exit 1; }
 
-$(ECO_LAST)/inputs.sha256: $(ECO_WINDOW)/eco.odb FORCE
+$(ECO_SETUP)/inputs.sha256: $(ECO_WINDOW)/eco.odb FORCE
 	$(call stamp,$< $(ECO_WINDOW)/eco.spef flow/eco_setup.tcl flow/last_hold.tcl flow/eco_spares.tcl flow/spares.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS) LAST_HOLD_MARGIN=$(LAST_HOLD_MARGIN))
 
-$(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
+$(ECO_SETUP)/eco.odb: $(ECO_SETUP)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_setup.odb SPEF_FILE=$(ECO_WINDOW)/eco.spef $(call BACKEND_RUN,$(ECO_WINDOW)/eco.odb) \
 		$(OPENROAD) flow/eco_setup.tcl > $(@D)/setup.log 2>&1 || { tail -20 $(@D)/setup.log; exit 1; }
 	@grep 'eco_setup:' $(@D)/setup.log
@@ -209,6 +209,12 @@ $(ECO_LAST)/eco.odb: $(ECO_LAST)/inputs.sha256
 	@head -9 $(@D)/timing.txt
 
 # VIEWS FOR THE CHIP
+# Release 1.6 is release 1.5's layout with a metal-only patch (flow/patch.mk), so by default the views are
+# written from the patched block. LAYOUT=full writes them from this flow's own last ECO instead, the
+# layout of the current RTL routed from its synthesis.
+LAYOUT ?= patch
+ECO_LAST = $(if $(filter full,$(LAYOUT)),$(ECO_SETUP),$(PATCH_DIR))
+
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
 	$(call stamp,$< $(ECO_LAST)/eco.spef flow/final.tcl flow/view_derated_checks.tcl flow/view_early_arcs.tcl \
