@@ -338,12 +338,16 @@ proc read_result {file} {
       unread { dict set result unread [list [lindex $fields 1] [join [lrange $fields 2 end]]] }
       wns - tns { dict set result [lindex $fields 0] [lindex $fields 1] [lindex $fields 2] }
       port { dict set result port [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
+      flop - latch {
+        if {[llength $fields] != 4 || ![regexp {^(-?[0-9]+\.[0-9]+|none)$} [lindex $fields 2]]} { fail "$file: unparsed line '$line'" }
+        dict set result [lindex $fields 0] [lindex $fields 1] [lrange $fields 2 3]
+      }
       default { fail "$file: unparsed line '$line'" }
     }
   }
   close $stream
-  foreach key {unannotated unread wns tns port} {
-    if {![dict exists $result $key]} { fail "$file: no $key" }
+  foreach key {unannotated unread wns tns port {flop setup} {latch borrow} {latch leaving}} {
+    if {![dict exists $result {*}$key]} { fail "$file: no $key" }
   }
   return $result
 }
@@ -368,6 +372,7 @@ if {$step eq "compare"} {
   set failures {}
   set lines {}
   set port_lines {}
+  set register_lines {}
   if {$::env(CHIP_SPEF) eq ""} {
     lappend lines "ESTIMATE: the chip netlist $::env(CHIP_NETLIST) has no SPEF, so the chip's own wires carry no parasitics"
   }
@@ -385,6 +390,15 @@ if {$step eq "compare"} {
         if {[dict get $flat wns $side] < 0} {
           lappend failures "$mode $corner flat $check: worst slack [format %.3f [dict get $flat wns $side]] ns"
         }
+      }
+
+      # registers at each level
+      foreach level $levels {
+        set flop [lindex [dict get [set $level] flop setup] 0]
+        lassign [dict get [set $level] latch borrow] borrow latch
+        set leaving [lindex [dict get [set $level] latch leaving] 0]
+        lappend register_lines [format "%-8s %-5s %-5s %8s %8s %8s  %s" $mode $corner $level $flop $borrow $leaving $latch]
+        if {$level ne "chip" && $flop eq "none"} { lappend failures "$mode $corner $level: no flop timed for setup" }
       }
 
       foreach level $levels {
@@ -437,6 +451,9 @@ if {$step eq "compare"} {
       }
     }
   }
+  lappend lines "" "setup at registers (ns): worst flop slack, largest time borrowed at a lockup latch, worst slack of the paths leaving the latches"
+  lappend lines [format "%-8s %-5s %-5s %8s %8s %8s  %s" mode corner level flop borrow leaving latch]
+  lappend lines {*}$register_lines
   if {"chip" in $levels} {
     lappend lines "" "worst port slack (ns), setup then hold, flat, core alone and chip with the core's view"
   } else {
@@ -565,6 +582,65 @@ foreach side {max min} {
   lappend lines "wns $side [format %.3f [worst_slack -$side]]"
   lappend lines "tns $side [format %.3f [total_negative_slack -$side]]"
 }
+
+# FLOPS AND LOCKUP LATCHES
+# A lockup latch that borrows time ends its path at zero slack, which then stands as the setup WNS. The
+# worst setup slack at edge-triggered registers (flops and SRAM macros) is therefore given apart, with the
+# latches' largest borrow and the worst slack of the paths through their outputs.
+set flop_setup none
+set flop_pin none
+foreach path [find_timing_paths -to [all_registers -edge_triggered -data_pins] -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$flop_setup eq "none" || $slack < $flop_setup} {
+    set flop_setup $slack
+    set flop_pin [get_full_name [get_property $path endpoint]]
+  }
+}
+if {$flop_setup ne "none"} { set flop_setup [format %.3f $flop_setup] }
+lappend lines "flop setup $flop_setup $flop_pin"
+
+set borrow none
+set borrow_latch none
+set latch_pins [all_registers -level_sensitive -data_pins]
+if {[llength $latch_pins]} {
+  # The tool gives the borrow only in its path report, so it is read from there.
+  sta::redirect_string_begin
+  report_checks -to $latch_pins -path_delay max -group_path_count [llength $latch_pins] -endpoint_path_count 1 \
+    -format full -digits 3
+  set report [sta::redirect_string_end]
+  set borrow 0.000
+  set ends 0
+  set borrows 0
+  foreach line [split $report \n] {
+    if {[regexp {^Endpoint: (\S+)} $line -> latch]} { incr ends }
+    if {[regexp {^actual time borrow\s+(-?[0-9.]+)\s*$} $line -> time]} {
+      incr borrows
+      if {$time > $borrow} {
+        set borrow $time
+        set borrow_latch $latch
+      }
+    }
+  }
+  if {$ends == 0 || $ends != $borrows} { fail "$step $mode $corner: $ends latch paths, $borrows time borrows in their report" }
+}
+lappend lines "latch borrow $borrow $borrow_latch"
+
+set leaving none
+set leaving_pin none
+set latch_outputs [get_pins -quiet -of_objects [all_registers -level_sensitive] -filter "direction == output"]
+if {[llength $latch_outputs]} {
+  foreach path [find_timing_paths -through $latch_outputs -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$leaving eq "none" || $slack < $leaving} {
+      set leaving $slack
+      set leaving_pin [get_full_name [get_property $path endpoint]]
+    }
+  }
+}
+if {$leaving ne "none"} { set leaving [format %.3f $leaving] }
+lappend lines "latch leaving $leaving $leaving_pin"
+
 foreach port [get_ports $port_patterns] {
   foreach side {max min} {
     lappend lines "port [get_full_name $port] $side [port_slack $port $side]"

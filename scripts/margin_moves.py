@@ -7,7 +7,8 @@
 'signoff' compares the items of two sign-off reports whose text starts with a figure in ns or ps (slack,
 skew, slew): each item that moved by more than 5 ps, and each item found in one report only. 'flat'
 compares two files of flat timing summaries as scripts/flat_timing.tcl writes them, one section a
-'## ' heading, as runs/release-1.4-flat.txt holds them: every figure that moved by more than 5 ps.
+'## ' heading, as runs/release-1.4-flat.txt holds them: every figure that moved by more than 5 ps, and
+each lockup latch named for the largest time borrowed that changed.
 A file that yields no figure, or a figure that is not a number where the other file has one, stops the
 script with an error, so that a changed report format is never read as 'nothing moved'.
 """
@@ -18,6 +19,7 @@ import sys
 TOLERANCE_NS = 0.005
 FIGURE = re.compile(r'^(-?[0-9.]+(?:e[-+]?\d+)?) (ns|ps)\b')
 MODES = ('func', 'bist', 'shift', 'capture')
+VALUE = re.compile(r'^(-?[0-9]+\.[0-9]+|none)$')
 
 
 def signoff_items(path):
@@ -38,26 +40,37 @@ def signoff_items(path):
 def flat_figures(path):
     sections = {}
     current = None
+    table = None
     with open(path) as handle:
         for line in handle:
             if line.startswith('## '):
                 current = line[3:].split(':')[0].strip()
                 sections[current] = {}
+                table = None
                 continue
             fields = line.split()
-            if current is None or not fields or fields[0] not in MODES:
+            if current is None or not fields:
                 continue
-            if len(fields) == 6:
+            if fields[0] == 'mode' and len(fields) > 2:
+                table = fields[2]
+                continue
+            if fields[0] not in MODES:
+                continue
+            if table == 'setup_wns' and len(fields) == 6:
                 names, values, key = ('setup_wns', 'setup_tns', 'hold_wns', 'hold_tns'), fields[2:], fields[:2]
-            elif len(fields) == 9:
+            elif table == 'port' and len(fields) == 9:
                 names = ('setup flat', 'setup core', 'setup chip', 'hold flat', 'hold core', 'hold chip')
                 values, key = fields[3:], fields[:3]
-            elif len(fields) == 7:
+            elif table == 'port' and len(fields) == 7:
                 # The one-sided analysis times the flat chip and the core alone, without the chip on views.
                 names, values, key = ('setup flat', 'setup core', 'hold flat', 'hold core'), fields[3:], fields[:3]
+            elif table == 'level' and len(fields) == 7:
+                names, values, key = ('flop', 'borrow', 'leaving', 'latch'), fields[3:], fields[:3]
             else:
                 sys.exit(f'margin_moves: unparsed line in {path}: {line.rstrip()}')
             for name, value in zip(names, values):
+                if name != 'latch' and not VALUE.match(value):
+                    sys.exit(f'margin_moves: unparsed line in {path}: {line.rstrip()}')
                 sections[current][tuple(key) + (name,)] = value
     if not any(sections.values()):
         sys.exit(f'margin_moves: no flat summary line in {path}')
@@ -93,6 +106,10 @@ def main():
             for key, text in before[section].items():
                 if key not in after[section]:
                     print(f'only before: {section}: {" ".join(key)}')
+                    continue
+                if key[-1] == 'latch':
+                    if text != after[section][key]:
+                        print(f'latch {section:26} {" ".join(key[:-1]):32} {text} -> {after[section][key]}')
                     continue
                 x, y = number(text), number(after[section][key])
                 if (x is None) != (y is None):
