@@ -47,9 +47,12 @@ flat-levels:
 
 # Without fill: the routed extractions of both levels. The comparison with the chip through the core's
 # views still reads the views, which are written from the extraction with fill.
+FLAT_NOFILL_DIR ?= $(CHECKS_BUILD)/flat_nofill
+FLAT_NOFILL_CORE_SPEF ?= $(ECO_LAST)/eco.spef
+FLAT_NOFILL_CHIP_SPEF ?= build/pcr_chip/final/pcr_chip.spef
 flat-timing-nofill:
-	$(MAKE) --no-print-directory flat-levels FLAT_DIR=$(CHECKS_BUILD)/flat_nofill FLAT_CORE_SPEF_NAME=eco \
-		FLAT_CORE_SPEF=build/pcr_core/eco/setup/eco.spef FLAT_CHIP_SPEF=build/pcr_chip/final/pcr_chip.spef
+	$(MAKE) --no-print-directory flat-levels FLAT_DIR=$(FLAT_NOFILL_DIR) FLAT_CORE_SPEF_NAME=eco \
+		FLAT_CORE_SPEF=$(FLAT_NOFILL_CORE_SPEF) FLAT_CHIP_SPEF=$(FLAT_NOFILL_CHIP_SPEF)
 
 # The core timed to the chip's pin window of the event ports, without the pads' skew, must fail against
 # the flat run at those ports by more than 1 ns of hold.
@@ -61,6 +64,18 @@ flat-timing-bad:
 	@grep -E 'FLAT FAIL func slow core ev[01]_(valid|data\[[0-7]\]) hold: .*\(\+[1-9][0-9]*\.[0-9]+\)$$' $(CHECKS_BUILD)/flat_bad.log \
 		|| { tail -20 $(CHECKS_BUILD)/flat_bad.log; echo "flat-timing-bad: failed, but not by the missing pad skew"; exit 1; }
 
+# The func slow results of make flat-timing must fail the comparison once the flat one loses its flop
+# setup line, since the setup WNS alone stops at a lockup latch's borrow.
+FLAT_FLOP_BAD_DIR := $(CHECKS_BUILD)/flat_flop_bad
+.PHONY: flat-flop-bad
+flat-flop-bad:
+	@rm -rf $(FLAT_FLOP_BAD_DIR) && mkdir -p $(FLAT_FLOP_BAD_DIR)
+	cp $(FLAT_DIR)/*_func_slow.txt $(FLAT_FLOP_BAD_DIR)/ && sed -i '/^flop setup /d' $(FLAT_FLOP_BAD_DIR)/flat_func_slow.txt
+	@if STEP=compare $(FLAT_ENV) OUT=$(FLAT_FLOP_BAD_DIR) MODES=func CORNERS=slow $(STA) scripts/flat_timing.tcl \
+		> $(FLAT_FLOP_BAD_DIR)/compare.log 2>&1; then echo "flat-flop-bad: the result without flop setup passed"; exit 1; fi
+	@grep -E '^FLAT FAIL .*/flat_func_slow\.txt: no flop setup$$' $(FLAT_FLOP_BAD_DIR)/compare.log \
+		|| { tail -20 $(FLAT_FLOP_BAD_DIR)/compare.log; echo "flat-flop-bad: failed, but not on the missing flop setup"; exit 1; }
+
 # ONE-SIDED FILL
 # Fill may lie beside one side of a check only. The extraction without fill is read as the early
 # parasitics and the one with fill as the late, in on-chip variation, so hold takes fill on the capture
@@ -68,7 +83,7 @@ flat-timing-bad:
 # since the views hold the extraction with fill on both sides and so cannot follow the flat run here.
 FLAT_ONESIDED_DIR ?= $(CHECKS_BUILD)/flat_onesided
 FLAT_EARLY_CORE_SPEF_NAME ?= eco
-FLAT_EARLY_CORE_SPEF ?= build/pcr_core/eco/setup/eco.spef
+FLAT_EARLY_CORE_SPEF ?= $(ECO_LAST)/eco.spef
 FLAT_EARLY_CHIP_SPEF ?= $(if $(FLAT_CHIP_SPEF),build/pcr_chip/final/pcr_chip.spef)
 FLAT_ONESIDED_ENV = EARLY_CORE_SPEF=$(FLAT_EARLY_CORE_SPEF) EARLY_CHIP_SPEF=$(FLAT_EARLY_CHIP_SPEF) \
 	EARLY_CORE_SPEF_slow=$(FLAT_CORE_VIEWS)/$(FLAT_EARLY_CORE_SPEF_NAME)_slow.spef \
@@ -217,14 +232,17 @@ port-budgets:
 
 # SPARE CELLS
 # The planned clusters at both levels, their ties, open outputs and distance to the logic, on the final
-# databases. Each bad case (one cluster taken out, one input left floating) must fail for its reason.
-SPARE_CHECK = DESIGN=$(1) ODB=$(2) openroad -python -no_splash -exit scripts/check_spares.py
+# databases. Each bad case (one cluster taken out, one input left floating, a used spare left off the list)
+# must fail for its reason.
+SPARE_CHECK = DESIGN=$(1) ODB=$(2) SPARES_USED=$(3) openroad -python -no_splash -exit scripts/check_spares.py
+# The block of release 1.6 is checked with the list of spares that its patch used; the chip uses none.
+SPARE_LIST = $(if $(filter full,$(LAYOUT)),,$(PATCH_DIR)/spares_used.txt)
 SPARE_CASES := $(CHECKS_BUILD)/spares
 
 .PHONY: spares spares-bad spare-picture
 
 spares:
-	$(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb)
+	$(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb,$(SPARE_LIST))
 	$(call SPARE_CHECK,pcr_chip,build/pcr_chip/final/pcr_chip.odb)
 	$(MAKE) --no-print-directory spares-bad
 
@@ -234,15 +252,21 @@ spares-bad:
 		name=$${case%%:*}; reason=$${case#*:}; \
 		ODB=build/pcr_core/final/pcr_core.odb OUT=$(SPARE_CASES)/$$name.odb $(OPENROAD) tests/cases/$$name.tcl \
 			> $(SPARE_CASES)/$$name.log 2>&1 || { tail -5 $(SPARE_CASES)/$$name.log; exit 1; }; \
-		if $(call SPARE_CHECK,pcr_core,$(SPARE_CASES)/$$name.odb) > $(SPARE_CASES)/$$name.check 2>&1; then \
+		if $(call SPARE_CHECK,pcr_core,$(SPARE_CASES)/$$name.odb,$(SPARE_LIST)) > $(SPARE_CASES)/$$name.check 2>&1; then \
 			echo "spares-bad: $$name passed"; exit 1; fi; \
 		grep -F "SPARES FAIL $$reason" $(SPARE_CASES)/$$name.check \
 			|| { cat $(SPARE_CASES)/$$name.check; echo "spares-bad: $$name failed, but not for its reason"; exit 1; }; \
 	done
+	@ODB=build/pcr_core/final/pcr_core.odb OUT=$(SPARE_CASES)/spare_used_unlisted.odb $(OPENROAD) tests/cases/spare_used_unlisted.tcl \
+		> $(SPARE_CASES)/spare_used_unlisted.log 2>&1 || { tail -5 $(SPARE_CASES)/spare_used_unlisted.log; exit 1; }
+	@if $(call SPARE_CHECK,pcr_core,$(SPARE_CASES)/spare_used_unlisted.odb,tests/cases/spare_used_unlisted.txt) \
+		> $(SPARE_CASES)/spare_used_unlisted.check 2>&1; then echo "spares-bad: spare_used_unlisted passed"; exit 1; fi
+	@grep -F "SPARES FAIL spare_c11r2b_nor2_1: used but not listed" $(SPARE_CASES)/spare_used_unlisted.check \
+		|| { cat $(SPARE_CASES)/spare_used_unlisted.check; echo "spares-bad: spare_used_unlisted failed, but not for its reason"; exit 1; }
 
 # The block with its spare cells (red) and their tie cells (orange) over the logic (grey) and SRAMs (blue).
 spare-picture:
 	@mkdir -p $(SPARE_CASES)
-	BOXES=$(SPARE_CASES)/boxes.txt $(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb) > $(SPARE_CASES)/boxes.log 2>&1 \
+	BOXES=$(SPARE_CASES)/boxes.txt $(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb,$(SPARE_LIST)) > $(SPARE_CASES)/boxes.log 2>&1 \
 		|| { tail -5 $(SPARE_CASES)/boxes.log; exit 1; }
 	klayout -zz -r flow/spare_picture.py -rd boxes=$(SPARE_CASES)/boxes.txt -rd out=$(SPARE_CASES)/pcr_core_spares.png -rd width=1400
