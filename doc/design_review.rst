@@ -11,8 +11,9 @@ sign-off runs and flat timing of the first full pass, rows S13 to S41 from
 the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
 ``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, rows
-S43 and S44 from release 1.4's hand-off, and row S45 from reading the
-chip's view script for release 1.5, not from a review.
+S43 and S44 from release 1.4's hand-off, row S45 from reading the chip's
+view script for release 1.5 and row S46 from a change after RTL freeze for
+release 1.6, neither from a review.
 
 .. list-table::
    :header-rows: 1
@@ -639,3 +640,20 @@ chip's view script for release 1.5, not from a review.
        integration*, section on the hand-off views.
      - the chip views compared before and after, and the flat probe at fast
        and slow (run record ``release-1.5``)
+   * - S46
+     - A controller that polls ``STATUS`` over SPI sees only the live lock
+       bits, so a loss of symbol lock that recovered between two polls left
+       no trace in ``STATUS``.
+     - moderate
+     - ``STATUS`` bit 10, ``LOCK_LOST``, is set on the core clock after
+       ``lock_sym`` falls, whatever the cause, and held until a write to
+       ``STATUS`` or ``rst_n``. A fall that meets the clearing write keeps it
+       set (4a5ca57, for release 1.6, the metal-only revision of release
+       1.5).
+     - bench runs ``lockloss`` (``STATUS`` polled: clear before the first
+       lock, set after the loss of guard hits) and ``resets`` (set by the
+       core soft reset and by ``LOOP_RESTART``, held across the relock,
+       cleared by a write to ``STATUS`` and by ``rst_n``), every read of
+       ``STATUS`` in the bench against the falls of the ``lock_sym`` pin, and
+       the register file's unit test (a fall and a clearing write in the
+       same cycle); run record ``rtl-reset``

@@ -60,7 +60,9 @@ addr    name             access reset      contents
                                            port 0 alive, bit 3 port 1 alive, bit 4 port 0
                                            aligned, bit 5 port 1 aligned, bit 6 sampled
                                            ``bist_mode``, bit 7 BIST done, bit 8
-                                           ``bist_pass``, bit 9 ``bist_fail``
+                                           ``bist_pass``, bit 9 ``bist_fail``, bit 10
+                                           ``LOCK_LOST`` (``lock_sym`` has fallen; reset 0,
+                                           cleared by a write of any value)
 0x04    ``FREQ_LO``      RW     0x0000     ``F0[15:0]``
 0x05    ``FREQ_HI``      RW     0x0400     ``F0[26:16]`` in bits 10:0; reset ``F0`` = 2^26
                                            (4 ns slots)
@@ -95,6 +97,9 @@ RC marks a counter: read-only, cleared by a write. The drop and epoch-error
 counters of a port are kept on its forwarded clock and read through
 synchronizers, so a read shows a value at most 4 core cycles old.
 
+When ``LOCK_LOST`` is set and cleared is given in *Bunting-PCR
+specification*, section Symbol lock.
+
 Requests that meet
 ------------------
 
@@ -107,6 +112,8 @@ lookup and SPI write of the same table word     the order is free: the lookup ge
                                                 the new word
 SPI read and a counter's increment              the read gets the value before or after it
 SPI write clearing a counter and an increment   the counter ends at 0 or 1; order is free
+fall of ``lock_sym`` and a write to ``STATUS``  ``LOCK_LOST`` stays set, so no loss is missed
+that takes effect in the same cycle
 event for a forwarding register and its drain   the event is counted first when it comes
                                                 before the drain in merge order, else it is
                                                 a late event

@@ -266,6 +266,20 @@ state         condition at a decision                       next state
 
 ``lock_sym`` is 1 in ``LOCKED``. ``h_lock`` does not move while locked.
 
+``STATUS`` shows ``lock_sym`` as it is at the read, so a controller that polls
+over SPI would see no trace of a loss of symbol lock that recovered between
+two polls. ``STATUS`` bit 10, ``LOCK_LOST``, keeps the loss:
+
+- It is set on the core clock after ``lock_sym`` falls from 1 to 0, whatever
+  the cause (loss of guard hits, ``LOOP_RESTART``, the core soft reset).
+- It is held until a write of any value to ``STATUS``, or ``rst_n``, and reads
+  0 after reset. A write to ``STATUS`` changes nothing else.
+- When a fall and a clearing write meet in the same cycle, the bit stays set,
+  so no loss is missed.
+
+The bit is kept in the register file, which only ``rst_n`` resets, so the
+core soft reset sets it and does not clear it.
+
 Re-binner
 ---------
 

@@ -29,7 +29,10 @@ words with their forwarded-clock edge index) and computes, event by event:
   saturating counts, the drained-entry marks, and the records from ``m_0`` to
   ``m_end - 1``, empty symbols included,
 - the merged-event, ``LATE`` and epoch-error counters, ``lock_sym`` and
-  ``LOCK_HYP[6:0]`` at the end of the run.
+  ``LOCK_HYP[6:0]`` at the end of the run,
+- ``LOCK_LOST`` at the end of the run, set when a lock ended in it. No
+  configuration writes ``STATUS``, and the model has no cycles, so a fall
+  that meets a clearing write is left to the register file's unit test.
 
 ``HYPOTHESES`` is a parameter of the model (default 40, as in ``pcr_core``).
 
@@ -64,8 +67,8 @@ interface                                  use
 ``run(settings, words0, words1, H)``       ``Result`` of a run, words ``[(k, word), ...]``
 ``Result.records``                         48-bit records in order, slot 0 in bits 2:0
 ``Result.merged``, ``late``, ``lock_sym``, final counters and lock state
-``lock_hyp``, ``lock_slot``,
-``epoch_errors``
+``lock_lost``, ``lock_hyp``,
+``lock_slot``, ``epoch_errors``
 ``Result.trace``                           per event: port, time, ``S``, ``f``, ``e``,
                                            ``F``, ``G``, symbol and data slot
 ``Result.locks``, ``decisions``            lock intervals and every window's ``h*``, ``g*``
@@ -77,7 +80,8 @@ interface                                  use
 
 ``python3 model/test_model.py`` (or ``python3 -m pytest model``) runs the
 model's own checks: hand-worked stamps, saturation, merge ties, loop steps,
-the clamp, lock timing and loss, record packing and drained entries, every
+the clamp, lock timing and loss, ``LOCK_LOST`` after a loss, across a relock
+and without a lock, record packing and drained entries, every
 committed run against the model, and two bad inputs that must be caught (a
 changed record, and a drain that starts 5 slots before a symbol's end, which
 shows up as events behind the drain).
@@ -120,6 +124,7 @@ line  value
       ``sm_refclk``
 14-15 words sent on port 0 and port 1
 16    end time in ns after ``rst_n`` rises, 10 us after the last word
+17    ``LOCK_LOST`` at the end
 ===== ================================================================
 
 Counter values in a run without bit 1 are those of the same traffic without
@@ -197,11 +202,17 @@ Every run starts with ``rst_n``, and the first frame after it, and after every
 other reset, is a read of ``ID``, so that a lost leading bit shows. A vector run
 then writes ``NAME.cfg.hex``, plays both word lists, waits until the end time
 and reads the counters. It compares the first N records and, as the flags say,
-the counters, ``lock_sym`` on the pin and in ``STATUS``, ``LOCK_HYP`` and
-``REC_DROP``. It also checks the alive and aligned bits of ``STATUS``, and that
-``RECORDS`` lies between the records received before and after its read. A
-watchdog ends a run with ``BENCH FAIL`` 1 ms of simulated time after its last
-expected step.
+the counters, ``lock_sym`` on the pin and in ``STATUS``, ``LOCK_LOST``,
+``LOCK_HYP`` and ``REC_DROP``. It also checks the alive and aligned bits of
+``STATUS``, and that ``RECORDS`` lies between the records received before and
+after its read. A watchdog ends a run with ``BENCH FAIL`` 1 ms of simulated
+time after its last expected step.
+
+Every read of ``STATUS`` in every run is also held to the ``lock_sym`` pin.
+``LOCK_LOST`` must read 1 when the pin has fallen since ``rst_n`` or the last
+write to ``STATUS``, and 0 otherwise. A read during whose frame the pin fell
+is not judged, nor is one after a clearing write during whose frame it fell,
+until the next fall. A fall while ``rst_n`` is low is the reset's own.
 
 What the bench adds to each run:
 
@@ -215,6 +226,11 @@ run            added stimulus and checks
                from 1 us after the stop to port 0's last word ``PORT0_EN`` is
                clear, so no port is enabled and no time token may be sent,
                while port 0's events still leave and complete the records
+``lockloss``   ``STATUS`` polled from about 1 us after the first words until
+               the first read after the loss of lock: reads that end before
+               ``lock_sym`` first rises must show ``lock_sym`` and
+               ``LOCK_LOST`` at 0, and the read after the loss ``LOCK_LOST``
+               at 1 with ``lock_sym`` at 0
 ``ppm``        ``DROP0`` and ``DROP1`` read at the first edge of the sustained
                part are 0, and at the end MERGED plus drops equals the words
                sent with drops above 0
@@ -269,7 +285,8 @@ pause for 2 us.
 1. Core soft reset. Both ports pause around the moment the write can take
    effect, so no event is in flight. MERGED restarts, and MERGED plus the new
    drops must equal every word sent after the pause, with drops above 0.
-   Writes to ``DROP0`` and ``DROP1`` must then clear them.
+   Writes to ``DROP0`` and ``DROP1`` must then clear them. ``LOCK_LOST``
+   must read 1 with the lock taken again, since the reset ended the lock.
 2. Event port 0, then port 1. Words during the reset are ignored. The port
    pauses from the clearing frame to the fourth rising edge after the latest
    moment the write can take effect (8 core cycles after the 32nd rising edge
@@ -298,11 +315,21 @@ pause for 2 us.
    ``STATUS`` after it, and ``MERGED_HI`` must still read 0. The next
    ``MERGED_LO`` read must latch 1. ``RECORDS`` is not taken that far,
    because 65,536 records take 5.2 ms.
-7. Writes to ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must
-   clear them, both halves for the 32-bit counters. ``MERGED_HI`` is read
-   before ``MERGED_LO``, so it must show the clear without a new latch.
+7. ``LOCK_LOST`` must still read 1 from the core soft resets, and a write of
+   ``0xFFFF`` to ``STATUS`` must clear it and leave the counters,
+   ``STATUS[9:0]``, ``LOCK_HYP``, ``CONTROL``, ``LOCK_WINDOW`` and
+   ``SOFT_RESET`` as they were, with no fall of ``lock_sym``. Writes to
+   ``MERGED_LO``, ``RECORDS_LO``, ``REC_DROP`` and ``LATE`` must then clear
+   them, both halves for the 32-bit counters. ``MERGED_HI`` is read before
+   ``MERGED_LO``, so it must show the clear without a new latch. The
+   ``STATUS`` write stands here and not in step 1, because its frames there
+   moved the timing of step 5, where a re-binner write-back to the wrong
+   entry then no longer showed (see Mutants).
 8. ``LOOP_RESTART`` must drop ``lock_sym``, read back as 0, and the pattern
-   must lock again.
+   must lock again. A write to ``STATUS`` first clears ``LOCK_LOST`` while
+   locked, and it must read 0 there, 1 right after the restart and still 1
+   once the pattern has locked again, as a poll after the relock would see
+   it.
 9. A long pause. Both ports stop, and the first event after the pause comes
    260,193 TU after the last one before it (or 261,217, 522,337 or 523,361 TU,
    whichever a pattern edge meets). That event is sent 31 TU early, 1 TU after
@@ -317,9 +344,11 @@ pause for 2 us.
     part of one.
 11. ``bist_mode`` high for 6.7 us in traffic must change nothing. ``STATUS``
     and ``BIST_STATUS`` show no BIST, ``sm_clk`` runs and every record stays full.
+    ``LOCK_LOST`` still reads 1 from step 8.
 12. ``rst_n`` in mid-traffic, with the pattern restarting at edge 3 on both
     ports. MERGED must equal every word sent since, with no drop, and
-    ``STATUS[5:0]`` and both lock pins must be set.
+    ``STATUS[5:0]`` and both lock pins must be set, with ``LOCK_LOST``
+    cleared by ``rst_n``.
 13. Two words on each port with 1920 TU more latency than the pattern. The
     epoch offset holds the latency of each port's first word after ``rst_n``
     (560 and 432 TU), so these words lie 1728 to 1920 TU from the aligned port
@@ -344,6 +373,30 @@ pause for 2 us.
     the lock takes effect at port 0's event 2176, and ``lock_slot`` and
     ``lock_sym`` must both be set 120 us after its first word. ``sm_clk`` is
     held low in test mode, so no record is checked.
+
+Lock loss
+~~~~~~~~~
+
+The chip's bench cannot make ``lock_sym`` fall in the cycle in which a write
+to ``STATUS`` takes effect, since every fall it can command (``LOOP_RESTART``,
+the core soft reset) is itself an SPI frame. The register file's unit test
+(``tests/unit/spi_regs_tb.sv``, run by ``tests/unit/run_control.sh``) drives
+``lock_sym`` directly, 1 ns after a core clock edge, so that a fall is taken
+at the next edge:
+
+- ``LOCK_LOST`` must read 0 before any lock and while locked, 1 after a fall
+  and across a relock, and 0 after a write of ``0x0000`` and of ``0xFFFF``.
+- Every other register and output must be unchanged by the write of
+  ``0xFFFF``, with no ``LOOP_RESTART`` pulse and no table access.
+- Frames start 1 ns after a clock edge, and the ``SOFT_RESET`` output shows
+  that a write then takes effect at the fourth core edge after the 32nd
+  rising edge of ``spi_sclk``. Falls taken two and one edges before that
+  edge must be cleared by a write to ``STATUS``, and falls taken at it and
+  one edge after it must leave ``LOCK_LOST`` set.
+- ``rst_n`` in mid-frame must clear it.
+
+A copy of the register file whose clearing write wins over the fall fails
+the test at the fall taken at the write's own edge.
 
 BIST
 ~~~~
@@ -391,6 +444,11 @@ These rows were not measured again after steps 9, 10, 14 and 15 of the
 ``resets`` run were added. In sign-off's bench check of run
 mutants-bench/run4, whose build is optimized, the twelve runs took 18.1 s
 of CPU time together and ``resets`` took 4.0 s of it, ending at 2.11 ms.
+With the lock-loss cases, in sign-off's CI checks of ``pcr_chip`` on
+4a5ca57, the bench check took 274 s with its build and the twelve runs
+24.8 s of CPU time, ``lockloss`` 1.7 s and ``resets`` 5.6 s of it, against
+24.5 s without the cases on a busy machine. ``tb/run.sh`` passed all twelve
+in 38.5 s of run time.
 
 ======================== ============ ==========
 run                      simulated    CPU
@@ -493,6 +551,19 @@ The ``pcr_chip`` draw is a different one. Its two control survivors stay:
   were driven this way during dense lookups, and ``spi_table``, ``resets``
   and ``workload`` still pass.
 
+On the RTL of 4a5ca57 (``LOCK_LOST``), sign-off's CI checks of ``pcr_chip``
+draw no mutant in the new logic, and catch 30 of 30 over all modules and 18
+of 20 in control logic both before the lock-loss cases and with them, with
+the two survivors above. With the ``STATUS`` write of the lock-loss cases
+first placed in step 1 of ``resets``, the draw over all modules fell to 29
+of 30: ``wb_addr_q[0]`` inverted at ``u_bin0``'s ``B_ADDR`` pin, a
+re-binner write-back to the neighbouring entry, survived. It shows only in
+step 5, the metric FIFO fill, where a record read from the entry that the
+write-back missed (``04104104ffff``) leaves the pattern. A pattern record
+written to the neighbouring entry is the same record, so the catch depends
+on the fill's timing. The write now stands in step 7 and the mutant is
+caught again.
+
 Coverage
 ~~~~~~~~
 
@@ -509,6 +580,14 @@ and test mode added the test-mode arms of ``reset_sync.sv:23`` and
 - a lock start without a bound (``rebinner.sv:275``), a ``LOCK_WINDOW`` below
   8 (``symbol_lock.sv:150``) and a bound two symbols back
   (``symbol_lock.sv:446``).
+
+Sign-off's coverage check of ``pcr_chip`` in the CI checks on 4a5ca57
+reaches 1309 of 1315 lines and 476 of 483 branches with the lock-loss cases.
+Without them it reached 1307 of 1315 and 475 of 483, and the clear of
+``LOCK_LOST`` by a write (``spi_regs.sv:390``) was not reached. The misses
+are the kinds above: the loop's difference saturation, the re-binner's event
+fill and read address and its lock start without a bound, a ``LOCK_WINDOW``
+below 8 and a bound two symbols back.
 
 Four-state reset check
 ----------------------

@@ -253,6 +253,7 @@ class SymbolLock:
         self.error_sum = 0
         self.n = -1
         self.locked = False
+        self.lost = False
         self.h_lock = 0
         self.last_best = 0
         self.previous = None
@@ -271,6 +272,7 @@ class SymbolLock:
                 change = "start"
             elif self.pending.unlock:
                 self.locked = False
+                self.lost = True
                 change = "end"
             self.pending = None
 
@@ -407,6 +409,7 @@ class Result:
     late: int
     rec_drop: int
     lock_sym: int
+    lock_lost: int
     lock_hyp: int
     lock_slot: int
     drop: tuple
@@ -474,6 +477,7 @@ def run(settings, words0, words1, hypotheses=40, tail_symbols=4):
         late=rebinner.late,
         rec_drop=0,
         lock_sym=int(lock.locked),
+        lock_lost=int(lock.lost),
         lock_hyp=lock.lock_hyp,
         lock_slot=lock.lock_slot,
         drop=(0, 0),
@@ -576,7 +580,7 @@ def read_expected(path):
 
 EXPECTED_NAMES = ("merged", "late", "lock_sym", "lock_hyp", "drop0", "drop1", "epoch_err0", "epoch_err1",
                   "flags", "start", "ev0_period_ps", "ev1_period_ps", "core_period_ps", "sm_period_ps",
-                  "words0", "words1", "end_ns")
+                  "words0", "words1", "end_ns", "lock_lost")
 
 
 def expected_values(result):
@@ -592,6 +596,7 @@ def expected_values(result):
         "epoch_err1": result.epoch_errors[1],
         "words0": result.words[0],
         "words1": result.words[1],
+        "lock_lost": result.lock_lost,
     }
 
 
@@ -624,7 +629,8 @@ def check_files(prefix, hypotheses=40):
 def summary(result):
     lines = [
         f"merged {result.merged}  words {result.words[0]} {result.words[1]}  late {result.late}",
-        f"lock_sym {result.lock_sym}  lock_hyp {result.lock_hyp}  lock_slot {result.lock_slot}  F {result.freq}",
+        f"lock_sym {result.lock_sym}  lock_lost {result.lock_lost}  lock_hyp {result.lock_hyp}"
+        f"  lock_slot {result.lock_slot}  F {result.freq}",
         f"epoch errors {result.epoch_errors[0]} {result.epoch_errors[1]}  records {len(result.records)}",
         f"events behind the drain {result.behind}  token margin faults {result.margin_faults}",
     ]

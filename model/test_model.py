@@ -169,6 +169,29 @@ def test_lock_lost_after_two_windows_over_threshold():
     assert lock.h_lock == 14
 
 
+def test_lock_lost_set_by_a_loss_and_held_across_a_relock():
+    lock = model.SymbolLock(40, 8, 10, 512)
+    for position in symbol_positions(6, 1024):
+        lock.event(position, 0)
+    assert lock.locked and not lock.lost
+    guard = symbol_positions(6, 1024, slots=range(16, 20), start_symbol=100)
+    changes = []
+    lost = []
+    for position in guard:
+        changes.append(lock.event(position, 0))
+        lost.append(lock.lost)
+    end = changes.index("end")
+    assert not any(lost[:end]) and all(lost[end:])
+    assert changes.index("start") > end and lock.locked and lock.lost
+
+
+def test_lock_lost_stays_clear_without_a_lock():
+    lock = model.SymbolLock(40, 8, 10, 512)
+    for n in range(4096):
+        lock.event((n * 13) % (256 * 40), 0)
+    assert not any(decision.lock for decision in lock.decisions) and not lock.locked and not lock.lost
+
+
 def test_lock_slot_from_mean_error():
     lock = model.SymbolLock(40, 8, 10, 512)
     for _ in range(256):

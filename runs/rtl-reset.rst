@@ -85,26 +85,26 @@ does behind the synchronizer.
 Results after
 -------------
 
-======================================== ====================== ======================
-check                                    frozen RTL (f6800f3)   after the change
-======================================== ====================== ======================
-random-start check, CI seeds             7 of 10 runs fail      10 of 10 pass
-random-start check, seeds 5 to 104       167 of 200 fail        200 of 200 pass
-``check-bad`` (gate enable alone)        --                     fails, as the frozen RTL
-chip gatesim, synth and final            fails from seed1 and   24 of 24 runs pass
+======================================== ========================== ======================
+check                                    frozen RTL (f6800f3)       after the change
+======================================== ========================== ======================
+random-start check, CI seeds             7 of 10 runs fail          10 of 10 pass
+random-start check, seeds 5 to 104       167 of 200 fail            200 of 200 pass
+``check-bad`` (gate enable alone)        --                         fails, as the frozen RTL
+chip gatesim, synth and final            fails from seed1 and       24 of 24 runs pass
                                          seed3, all 12 runs
-bench of ``pcr_core`` (12 runs)          pass                   pass, 100.0 Mevents/s,
-                                                                10,251 BIST cycles
-mutants of ``pcr_core``                  28 of 30, 16 of 20     29 of 30, 17 of 20
+bench of ``pcr_core`` (12 runs)          pass                       pass, 100.0 Mevents/s,
+                                                                    10,251 BIST cycles
+mutants of ``pcr_core``                  28 of 30, 16 of 20         29 of 30, 17 of 20
                                          (``mutants-bench/run4``)
-mutants of ``pcr_chip``                  30 of 30, 18 of 20     30 of 30, 18 of 20
-coverage of ``pcr_core``                 1299 of 1305 lines,    the same
+mutants of ``pcr_chip``                  30 of 30, 18 of 20         30 of 30, 18 of 20
+coverage of ``pcr_core``                 1299 of 1305 lines,        the same
                                          471 of 478 branches
-four-state check and its bad case        pass, bad fails        pass, bad fails
-unit tests (``ci-unit``)                 pass                   pass
-synthesis, logic cells                   29,976                 29,970
-synthesis, logic area                    609,652 um2            611,258 um2
-======================================== ====================== ======================
+four-state check and its bad case        pass, bad fails            pass, bad fails
+unit tests (``ci-unit``)                 pass                       pass
+synthesis, logic cells                   29,976                     29,970
+synthesis, logic area                    609,652 um2                611,258 um2
+======================================== ========================== ======================
 
 The chip's gatesim was run with ``signoff run signoff/pcr_chip.toml --only
 gatesim`` on the chip netlists of ``route-4``, where ``pcr_core`` is
@@ -146,3 +146,143 @@ Not done and still open
   from 3 of 20 (``spi_miso`` high during the write in reset). Sign-off's
   seeds 1 to 3 do not meet it. The silicon is held by the reset level, and
   the random-start check sends a frame without clock edges first.
+
+RTL change for release 1.6: lock loss kept in STATUS
+====================================================
+
+The second RTL change after the freeze, for release 1.6, the metal-only
+revision of release 1.5 (788007b). Commit 4a5ca57 changes ``spi_regs``
+alone.
+
+Reason
+------
+
+A controller that polls over SPI sees only the live lock bits in
+``STATUS``, so a loss of symbol lock that recovered between two polls left
+no trace there. ``STATUS`` bit 10, ``LOCK_LOST``, now keeps the loss, by the
+rules in *Bunting-PCR specification*, section Symbol lock, and *Bunting-PCR
+interface*, section Requests that meet.
+
+Failing test on release 1.5's RTL
+---------------------------------
+
+The new bench and unit-test cases were written from the specification and
+run first on a copy of the tree with the ``rtl/`` of 788007b: the chip's
+bench with ``tb/run.sh`` (all twelve runs) and the control unit tests with
+``tests/unit/run_control.sh``. The cases are listed in *Bunting-PCR
+verification* (bench runs ``lockloss`` and ``resets``, section Lock loss).
+On the RTL of 788007b:
+
+.. code-block:: text
+
+   test=lockloss  FAIL  4 errors, first: 544501.7 ns STATUS LOCK_LOST polled in lockloss, 1 falls of lock_sym so far is 0x0, expected 0x1
+                  also: 544501.7 ns LOCK_LOST polled after the loss of guard hits is 0x0, expected 0x1
+                  also: 598218.0 ns STATUS LOCK_LOST is 0x0, expected 0x1
+   test=resets    FAIL  20 errors, first: 604458.0 ns STATUS LOCK_LOST at a counter read, 1 falls of lock_sym so far is 0x0, expected 0x1
+                  also: 614508.0 ns LOCK_LOST after the core soft reset and the relock is 0x0, expected 0x1
+                  also: 1658608.0 ns LOCK_LOST held from the core soft resets is 0x0, expected 0x1
+                  also: 1772058.0 ns LOCK_LOST after the loop restart is 0x0, expected 0x1
+                  also: 1814958.0 ns LOCK_LOST held across the relock after the loop restart is 0x0, expected 0x1
+   spi_regs_tb    FAIL  6 errors, first: STATUS after a loss of lock: read 02a5 from 03, expected 06a5
+                  also: fall taken at edge 4, write at edge 4: read 02a5 from 03, expected 06a5
+                  also: LOCK_LOST before rst_n: read 02a5 from 03, expected 06a5
+
+The other ten bench runs and the other control unit tests passed.
+
+The cases that expect the bit at 0 (before the first lock, after a write to
+``STATUS``, after ``rst_n``) cannot fail on an RTL without the bit. They
+were seen to fail in the register file's unit test on copies of
+``spi_regs.sv`` with one fault each:
+
+.. code-block:: text
+
+   no clear by a write   FAIL  8 errors, first: LOCK_LOST after a write of 0 to STATUS: read 06a7 from 03, expected 02a7
+   no reset of the bit   FAIL  1 errors, first: STATUS after reset: read 06a5 from 03, expected 02a5
+   set on lock_sym low   FAIL  6 errors, first: STATUS: read 06a5 from 03, expected 02a5
+   clear wins a meeting  FAIL  1 errors, first: fall taken at edge 4, write at edge 4: read 02a5 from 03, expected 06a5
+
+Change
+------
+
+``spi_regs`` keeps ``lock_sym`` delayed by one ``clk_core`` cycle and sets
+``lock_lost_q`` when the delayed value is 1 and ``lock_sym`` is 0. Otherwise a
+committed write to address ``0x03`` clears it, so a fall wins over a write in
+the same cycle. Both flops are reset by the register file's reset, which
+comes from ``rst_n`` alone, and ``STATUS`` reads ``lock_lost_q`` in bit 10.
+No other register or output changed.
+
+The bench, the unit tests and the model changed with it:
+
+- The reference model sets ``LOCK_LOST`` when a lock ends in a run, and the
+  expected-values file of every run has an 18th line with it (1 in
+  ``lockloss``, 0 elsewhere). The vectors were made again with their
+  generator; only that line changed.
+- The chip's bench checks every ``STATUS`` read against the falls of the
+  ``lock_sym`` pin, polls ``STATUS`` through ``lockloss``, and checks the
+  core soft reset, ``LOOP_RESTART``, the relock, a write to ``STATUS`` and
+  ``rst_n`` in ``resets``.
+- The register file's unit test drives ``lock_sym`` and places a fall in the
+  cycle of a clearing write. ``core_control_tb`` now compares ``STATUS`` bit
+  10 as well, which reads 0 there since no lock is reached.
+
+No expected value of an earlier ``STATUS`` read changed. The chip's bench
+compared only bits 9:0 in slices, the register file's unit test held
+``lock_sym`` at 0 (``0x02A5`` still), ``core_control_tb`` masked bits 9:6 and
+the random-start check compares bit 10 with its reset value 0.
+
+Results after
+-------------
+
+=============================================== ====================== ======================
+check                                           release 1.5's RTL      after the change
+                                                (788007b)              (4a5ca57)
+=============================================== ====================== ======================
+bench of ``pcr_chip``, ``tb/run.sh``, new cases ``lockloss``,          12 of 12 pass
+                                                ``resets`` fail
+control unit tests (``run_control.sh``)         ``spi_regs_tb`` fails  pass
+``make -C tests/unit all``                      --                     pass
+other unit tests of ``ci-unit`` (four-state and --                     pass
+random-start checks, input side, timing loop)
+model checks and ``gen_vectors.py --check``     --                     pass, 24 of 24
+=============================================== ====================== ======================
+
+Sign-off's CI checks of ``pcr_chip`` (``--only
+lock,design,bench,mutants,coverage``) on the RTL of 4a5ca57, with the bench
+before the new cases and with it:
+
+=============================================== ====================== ======================
+figure                                          bench before the cases bench with the cases
+=============================================== ====================== ======================
+mutants, all modules                            30 of 30               30 of 30
+mutants, control                                18 of 20               18 of 20
+coverage of lines                               1307 of 1315           1309 of 1315
+coverage of branches                            475 of 483             476 of 483
+bench check, twelve runs                        pass, 245 s            pass, 274 s
+simulation time of the runs (CPU)               24.5 s                 24.8 s
+whole command                                   8 min 24 s (no lock)   8 min 35 s
+=============================================== ====================== ======================
+
+The draw of mutants has no mutant in the new logic. Before the new cases,
+the clear of ``LOCK_LOST`` (``spi_regs.sv:390``) was the one line and branch
+of it not reached. The two control survivors are those of release 1.5
+(*Bunting-PCR verification*, section Mutants).
+
+With the ``STATUS`` write first placed in step 1 of ``resets``, the draw
+over all modules fell to 29 of 30. Mutant 25, ``wb_addr_q[0]`` inverted at
+the ``B_ADDR`` pin of ``u_bin0``, a re-binner write-back to the neighbouring
+entry, survived. Without the new frames it was caught in step 5, the metric
+FIFO fill, where a record read from the entry that the write-back missed
+(``04104104ffff``) left the pattern. The write now stands in step 7, after
+the fill, and the mutant is caught again at the same record. That catch
+depends on the fill's timing, since a pattern record written to the
+neighbouring entry is the same record.
+
+Not done and still open
+-----------------------
+
+- Neither level was hardened again, and no metal-only change with spare
+  cells was made. The change adds two flops and their gates to
+  ``spi_regs``. Sign-off's gatesim, equivalence and the chip's views were
+  not run on it.
+- The chip's bench cannot make ``lock_sym`` fall in the cycle of a
+  clearing write, so that case rests on the register file's unit test.

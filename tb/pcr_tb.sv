@@ -246,6 +246,53 @@ module pcr_tb;
         check($sformatf("ID read first after %s", after), value, ID_VALUE);
     endtask
 
+    // LOCK LOSS
+    // STATUS[10] must show whether the lock_sym pin has fallen since rst_n or the last write to STATUS. A fall of
+    // lock_sym while rst_n is low is the reset's own and is not counted.
+    int lock_falls = 0;
+    int lock_lost_expected = 0;               // 1 set, 0 clear, -1 either, after a fall during a clearing write
+    bit lock_reached = 0;                     // lock_sym has risen since rst_n
+
+    always @(negedge lock_sym) begin
+        if (rst_n) begin
+            lock_falls++;
+            lock_lost_expected = 1;
+        end
+    end
+
+    always @(posedge lock_sym) begin
+        if (rst_n) lock_reached = 1;
+    end
+
+    always @(posedge rst_n) begin
+        lock_lost_expected = 0;
+        lock_reached = 0;
+    end
+
+    // The bit is judged unless lock_sym fell during the frame, which may put the fall after the sampled cycle.
+    task automatic read_status(input string when, output logic [15:0] value);
+        int falls_before;
+        int expected;
+        falls_before = lock_falls;
+        expected = lock_lost_expected;
+        u_spi.read(STATUS, value);
+        if (lock_falls == falls_before && expected >= 0) begin
+            check($sformatf("STATUS LOCK_LOST %s, %0d falls of lock_sym so far", when, lock_falls), value[10],
+                  expected);
+        end
+    endtask
+
+    // The write takes effect within 8 core cycles after its 32nd rising edge, and the task waits for that.
+    task automatic write_status(input logic [15:0] data);
+        int      falls_before;
+        realtime effect;
+        falls_before = lock_falls;
+        u_spi.write(STATUS, data);
+        effect = u_spi.edge32_time + 8 * core_period_ns * 1ns;
+        if ($realtime < effect) #(effect - $realtime);
+        lock_lost_expected = lock_falls == falls_before ? 0 : -1;
+    endtask
+
     task automatic read32(input logic [6:0] low_address, output logic [31:0] value);
         logic [15:0] low;
         logic [15:0] high;
@@ -285,7 +332,7 @@ module pcr_tb;
         for (int i = 0; i < 32; i++) expect_words[i] = '1;
         path = vector_path(name, "exp");
         $readmemh(path, expect_words);
-        for (int i = 0; i <= 16; i++) begin
+        for (int i = 0; i <= 17; i++) begin
             if (expect_words[i] === '1) begin
                 fail($sformatf("%s lacks word %0d", path, i));
             end
@@ -438,7 +485,7 @@ module pcr_tb;
         u_spi.read(EPOCH_ERR1, value.epoch1);
         u_spi.read(LATE, value.late);
         u_spi.read(REC_DROP, value.rec_drop);
-        u_spi.read(STATUS, value.status);
+        read_status("at a counter read", value.status);
         u_spi.read(LOCK_HYP, value.lock_hyp);
         value.received_before = u_sm.records.size();
         read32(RECORDS_LO, value.records);
@@ -652,6 +699,8 @@ module pcr_tb;
             check_true("words dropped and counted while the core was held",
                        longint'(value.drop0) + longint'(value.drop1) > drops_before);
             check("LATE after the core soft reset", value.late, 0);
+            check("LOCK_LOST after the core soft reset and the relock", value.status[10], 1);
+            check("STATUS lock_sym after the relock", value.status[1], 1);
             check_pattern_records();
             merged_base = value.merged;
             sent_base = words_sent();
@@ -743,7 +792,7 @@ module pcr_tb;
             u_tdc0.pattern_on = 1;
             while (!lock_sym && $realtime < effect + 40us) #200ns;
             check("lock_sym on port 0 alone", lock_sym, 1);
-            u_spi.read(STATUS, register);
+            read_status("with port 1 held", register);
             check("STATUS port 1 alive while held", register[3], 0);
             #2us;
 
@@ -857,7 +906,7 @@ module pcr_tb;
             u_spi.read(MERGED_LO, low);
             check_true($sformatf("MERGED_LO %0d read within 400 events before bit 16 turns over", low),
                        low > 16'd65136);
-            u_spi.read(STATUS, register);
+            read_status("while MERGED turns over", register);
             check("STATUS lock while MERGED turns over", register[1:0], 2'b11);
             u_spi.read(MERGED_HI, high);
             check("MERGED_HI latched before bit 16 turned over", high, 0);
@@ -867,6 +916,41 @@ module pcr_tb;
             check("MERGED_HI latched after bit 16 turned over", high, 1);
             quiet_point("MERGED high half", 0, value);
             check_true($sformatf("MERGED %0d above 65535", value.merged), value.merged > 65535);
+        end
+
+        // STATUS WRITE
+        // LOCK_LOST is still set from the core soft resets. A write of any value to STATUS clears it and changes
+        // nothing else, which is compared at this quiet point. These frames stand after the metric FIFO fill: placed
+        // after the core soft reset, they moved the fill's timing, and a re-binner write-back to the wrong entry
+        // no longer showed in its records.
+        begin
+            counters_t   earlier;
+            counters_t   later;
+            logic [15:0] control;
+            logic [15:0] window;
+            int          falls;
+            read_counters(earlier);
+            check("LOCK_LOST held from the core soft resets", earlier.status[10], 1);
+            u_spi.read(CONTROL, control);
+            u_spi.read(LOCK_WINDOW, window);
+            falls = lock_falls;
+            write_status(16'hFFFF);
+            read_counters(later);
+            check("LOCK_LOST after a write to STATUS", later.status[10], 0);
+            check("STATUS[9:0] after a write to STATUS", later.status[9:0], earlier.status[9:0]);
+            check("lock_sym falls during the write to STATUS", lock_falls - falls, 0);
+            check("MERGED after a write to STATUS", later.merged, earlier.merged);
+            check("drops after a write to STATUS", {later.drop0, later.drop1}, {earlier.drop0, earlier.drop1});
+            check("epoch errors after a write to STATUS", {later.epoch0, later.epoch1}, {earlier.epoch0, earlier.epoch1});
+            check("LATE and REC_DROP after a write to STATUS", {later.late, later.rec_drop},
+                  {earlier.late, earlier.rec_drop});
+            check("LOCK_HYP after a write to STATUS", later.lock_hyp, earlier.lock_hyp);
+            u_spi.read(CONTROL, register);
+            check("CONTROL after a write to STATUS", register, control);
+            u_spi.read(LOCK_WINDOW, register);
+            check("LOCK_WINDOW after a write to STATUS", register, window);
+            u_spi.read(SOFT_RESET, register);
+            check("SOFT_RESET after a write to STATUS", register, 0);
         end
 
         // COUNTER CLEARS
@@ -894,20 +978,29 @@ module pcr_tb;
         end
 
         // LOOP RESTART
-        // A restart ends the lock, so lock_sym falls, and the pattern must lock again.
+        // A restart ends the lock, so lock_sym falls, and the pattern must lock again. LOCK_LOST is cleared while
+        // locked, set by the restart and held across the relock, so a poll after the relock still shows the loss.
         begin
             realtime restart_time;
             resume_pattern();
             #3us;
             check("lock_sym before the loop restart", lock_sym, 1);
+            write_status(16'h0000);
+            read_status("cleared while locked", register);
+            check("LOCK_LOST cleared while locked", register[10], 0);
+            check("STATUS lock_sym before the loop restart", register[1], 1);
             u_spi.write(CONTROL, 16'h0007);
             restart_time = u_spi.edge32_time;
             check("lock_sym after the loop restart", lock_sym, 0);
             u_spi.read(CONTROL, register);
             check("CONTROL after a loop restart", register, 16'h0003);
+            read_status("after the loop restart", register);
+            check("LOCK_LOST after the loop restart", register[10], 1);
             wait_full_records("loop restart", restart_time, 8, 40us);
             quiet_point("loop restart", 0, value);
             check_true($sformatf("LATE %0d after the loop restart, at most 8", value.late), value.late <= 8);
+            check("LOCK_LOST held across the relock after the loop restart", value.status[10], 1);
+            check("STATUS lock_sym after the relock", value.status[1], 1);
         end
 
         // LONG PAUSE
@@ -999,8 +1092,9 @@ module pcr_tb;
             bist_mode = 1'b1;
             edges_before = u_sm.rising_edges;
             first_record = u_sm.records.size();
-            u_spi.read(STATUS, register);
+            read_status("with bist_mode raised", register);
             check("STATUS BIST bits with bist_mode raised", register[9:6], 0);
+            check("LOCK_LOST held from the loop restart to rst_n", register[10], 1);
             u_spi.read(BIST_STATUS, register);
             check("BIST_STATUS with bist_mode raised", register, 0);
             check_true("sm_clk runs with bist_mode raised",
@@ -1044,6 +1138,7 @@ module pcr_tb;
         check("LATE after rst_n", value.late, 0);
         check("STATUS lock, alive and aligned after rst_n", value.status[5:0], 6'h3F);
         check("STATUS BIST bits after rst_n", value.status[9:6], 0);
+        check("LOCK_LOST cleared by rst_n, with the lock taken again", value.status[10], 0);
         check("lock_sym pin", lock_sym, 1);
         check("lock_slot pin", lock_slot, 1);
 
@@ -1175,7 +1270,7 @@ module pcr_tb;
         u_spi.read(BIST_STATUS, register);
         check("BIST_STATUS running and not done during BIST", register[9:8], 2'b10);
         if (!fault_planted) check("BIST_STATUS failures during BIST", register[7:0], 0);
-        u_spi.read(STATUS, register);
+        read_status("during BIST", register);
         check("STATUS sampled bist_mode and done during BIST", register[7:6], 2'b01);
         check("bist pins during BIST", {bist_pass, bist_fail}, 2'b00);
         if (fault_planted) check_reset_values();
@@ -1436,6 +1531,8 @@ module pcr_tb;
             return;
         end
 
+        if (name == "lockloss") poll_lock_lost(end_time);
+
         if ($realtime < end_time) #(end_time - $realtime);
         check_true("every ev0 word sent by the end time", u_tdc0.list_done());
         check_true("every ev1 word sent by the end time", u_tdc1.list_done());
@@ -1445,6 +1542,7 @@ module pcr_tb;
             check("MERGED", value.merged, expect_words[0]);
             check("LATE", value.late, expect_words[1][15:0]);
             check("STATUS lock_sym", value.status[1], expect_words[2][0]);
+            check("STATUS LOCK_LOST", value.status[10], expect_words[17][0]);
             check("lock_sym pin", lock_sym, expect_words[2][0]);
             check("LOCK_HYP h_lock", value.lock_hyp[6:0], expect_words[3][6:0]);
             check("LOCK_HYP locked", value.lock_hyp[15], expect_words[2][0]);
@@ -1477,6 +1575,33 @@ module pcr_tb;
         if (flags[0]) check_records();
         if (name == "workload") event_rate(value.merged);
         if (silent) u_tdc1.clock_on = 1;
+    endtask
+
+    // LOCK LOSS POLLED
+    // STATUS is read over and over from the first words on, as a controller polls it. Reads that end before lock_sym
+    // first rises must show neither the lock nor LOCK_LOST, and the first read after the loss of guard hits must
+    // show LOCK_LOST with lock_sym low.
+    task automatic poll_lock_lost(input realtime stop_time);
+        logic [15:0] register;
+        int          before_lock = 0;
+        bit          loss_seen = 0;
+        wait_edge(0, expect_words[9] + 64);
+        while (!loss_seen && $realtime < stop_time - 5us) begin
+            int falls;
+            falls = lock_falls;
+            read_status("polled in lockloss", register);
+            if (!lock_reached) begin
+                before_lock++;
+                check("STATUS lock_sym polled before the first lock", register[1], 0);
+                check("LOCK_LOST polled before the first lock", register[10], 0);
+            end else if (falls > 0 && falls == lock_falls) begin
+                loss_seen = 1;
+                check("LOCK_LOST polled after the loss of guard hits", register[10], 1);
+                check("STATUS lock_sym polled after the loss of guard hits", register[1], 0);
+            end
+        end
+        check_true($sformatf("%0d STATUS reads in lockloss before the first lock", before_lock), before_lock > 0);
+        check_true("a STATUS read in lockloss after the loss of lock", loss_seen);
     endtask
 
     task automatic check_records();

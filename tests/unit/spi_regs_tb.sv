@@ -31,6 +31,7 @@ module spi_regs_tb;
     logic [15:0] tbl_wdata;
     logic        tbl0_ack = 1'b0;
     logic        tbl1_ack = 1'b0;
+    logic        lock_sym = 1'b0;
     logic [15:0] tbl0_rdata = '0;
     logic [15:0] tbl1_rdata = '0;
 
@@ -59,7 +60,7 @@ module spi_regs_tb;
         .lock_thresh_o    (lock_thresh),
         .slot_thresh_o    (slot_thresh),
         .lock_slot_i      (1'b1),
-        .lock_sym_i       (1'b0),
+        .lock_sym_i       (lock_sym),
         .port0_alive_i    (1'b1),
         .port1_alive_i    (1'b0),
         .port0_aligned_i  (1'b0),
@@ -190,8 +191,35 @@ module spi_regs_tb;
         end
     endtask
 
+    task automatic aligned_write(input logic [6:0] addr, input logic [15:0] data);
+        @(posedge clk);
+        #1;
+        write_reg(addr, data);
+    endtask
+
+    task automatic set_lock(input logic value);
+        @(posedge clk);
+        #1 lock_sym = value;
+        repeat (4) @(posedge clk);
+    endtask
+
+    localparam int REGISTERS = 23;
+    logic [6:0] register_list [REGISTERS] = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h05, 7'h06, 7'h07, 7'h08, 7'h09,
+                                              7'h0A, 7'h10, 7'h11, 7'h12, 7'h13, 7'h14, 7'h15, 7'h16, 7'h17, 7'h18,
+                                              7'h19, 7'h20, 7'h28};
+
+    task automatic read_all(output logic [15:0] values [REGISTERS]);
+        for (int i = 0; i < REGISTERS; i++) read_reg(register_list[i], values[i]);
+    endtask
+
     // TESTS
     logic [15:0] data;
+    logic [15:0] earlier [REGISTERS];
+    logic [15:0] later [REGISTERS];
+    int          effect_edge;
+    int          accesses_before;
+    int          restarts_before;
+    logic [77:0] outputs_before;
     logic [31:0] answer;
     time         change_time;
 
@@ -357,7 +385,85 @@ module spi_regs_tb;
         write_reg(7'h20, 16'h0410);
         expect_reg(7'h21, 16'hB010, "table after a lost access");
 
+        // LOCK_LOST
+        // lock_sym changes 1 ns after a clock edge, so a fall is taken at the next edge.
+        repeat (20) @(posedge clk);
+        expect_reg(7'h03, 16'h02A5, "STATUS before any lock");
+        set_lock(1'b1);
+        expect_reg(7'h03, 16'h02A7, "STATUS while locked");
+        set_lock(1'b0);
+        expect_reg(7'h03, 16'h06A5, "STATUS after a loss of lock");
+        set_lock(1'b1);
+        expect_reg(7'h03, 16'h06A7, "LOCK_LOST held across a relock");
+        write_reg(7'h03, 16'h0000);
+        expect_reg(7'h03, 16'h02A7, "LOCK_LOST after a write of 0 to STATUS");
+        set_lock(1'b0);
+        set_lock(1'b1);
+        expect_reg(7'h03, 16'h06A7, "LOCK_LOST after a second loss");
+
+        // A write of any value to STATUS clears LOCK_LOST and changes nothing else.
+        read_all(earlier);
+        outputs_before = {soft_reset, port0_enable, port1_enable, freq_init, kp, ki, lock_window, lock_thresh,
+                          slot_thresh};
+        restarts_before = restart_pulses;
+        accesses_before = table_accesses;
+        write_reg(7'h03, 16'hFFFF);
+        read_all(later);
+        for (int i = 0; i < REGISTERS; i++) begin
+            logic [15:0] expected;
+            expected = register_list[i] == 7'h03 ? earlier[i] & ~16'h0400 : earlier[i];
+            if (later[i] !== expected) begin
+                $display("ERROR: register %02h after a write of FFFF to STATUS: %04h, expected %04h", register_list[i],
+                         later[i], expected);
+                errors++;
+            end
+        end
+        if ({soft_reset, port0_enable, port1_enable, freq_init, kp, ki, lock_window, lock_thresh, slot_thresh}
+            !== outputs_before || restart_pulses != restarts_before || table_accesses != accesses_before) begin
+            $display("ERROR: outputs after a write to STATUS");
+            errors++;
+        end
+
+        // A fall and a clearing write in the same cycle leave LOCK_LOST set. Every write takes effect at the same
+        // edge after its frame's 32nd rising edge, which the SOFT_RESET output shows, and the frames start just
+        // after a clock edge so that this edge does not move.
+        fork
+            aligned_write(7'h02, 16'h0008);
+            begin
+                repeat (32) @(posedge sclk);
+                effect_edge = 0;
+                while (soft_reset !== 4'h8 && effect_edge < 20) begin
+                    @(posedge clk);
+                    effect_edge++;
+                    #1;
+                end
+            end
+        join
+        write_reg(7'h02, 16'h0000);
+        $display("writes take effect at core edge %0d after the 32nd rising edge", effect_edge);
+        if (effect_edge < 3 || effect_edge > 8) begin
+            $display("ERROR: SOFT_RESET write took effect at edge %0d, not 3 to 8", effect_edge);
+            errors++;
+        end
+        for (int fall_edge = effect_edge - 2; fall_edge <= effect_edge + 1; fall_edge++) begin
+            write_reg(7'h03, 16'h0000);
+            expect_reg(7'h03, 16'h02A7, "LOCK_LOST cleared before a fall meets a write");
+            fork
+                aligned_write(7'h03, 16'h0000);
+                begin
+                    repeat (32) @(posedge sclk);
+                    repeat (fall_edge - 1) @(posedge clk);
+                    #1 lock_sym = 1'b0;
+                end
+            join
+            expect_reg(7'h03, fall_edge >= effect_edge ? 16'h06A5 : 16'h02A5,
+                       $sformatf("fall taken at edge %0d, write at edge %0d", fall_edge, effect_edge));
+            set_lock(1'b1);
+        end
+
         // rst_n in mid-frame, then a read as the first frame
+        set_lock(1'b0);
+        expect_reg(7'h03, 16'h06A5, "LOCK_LOST before rst_n");
         fork
             frame({1'b1, 7'h00, 8'h00, 16'h0000}, 32, answer);
             begin
@@ -369,6 +475,7 @@ module spi_regs_tb;
         join
         expect_reg(7'h00, 16'h5043, "first frame after a reset in mid-frame");
         expect_reg(7'h04, 16'h0000, "FREQ_LO after reset");
+        expect_reg(7'h03, 16'h02A5, "STATUS after reset");
 
         if (errors == 0) begin
             $display("PASS spi_regs_tb");
