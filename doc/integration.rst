@@ -490,31 +490,80 @@ placed with the antenna diodes, before the chip's only route
 (``flow/chip_route.tcl``).
 
 ``make spares`` checks both final databases: the clusters and their mix
-against this plan, every input tied from its own cluster's tie cell of the
-right level (at most 8 loads), every output open, no spare on a clock net or
-sharing a scan net, the ``dont_touch`` mark, and the distance from every
-logic cell of the block to the nearest cluster's centre (150 um, and 180 um
-for the port buffers at the outline). ``make spares`` fails as it must with
-one cluster taken out and with one input left floating.
+against this plan less the spares that a patch has used, every unused input
+tied from its own cluster's tie cell of the right level (at most 8 loads),
+every unused output open, no spare on a clock net or sharing a scan net, the
+``dont_touch`` mark, and the distance from every logic cell of the block to
+the nearest cluster's centre (150 um, and 180 um for the port buffers at the
+outline). It reads the list of used spares that the patch stage writes
+(``build/pcr_core/patch/spares_used.txt``), reports each used spare's inputs
+and loads, and fails on a spare that is wired but not listed. For each kind
+of spare it also reports the logic cell farthest from an unused spare of that
+kind, since a cluster spread over the gaps can lie well away from its centre.
+``make spares`` fails as it must with one cluster taken out, with one input
+left floating and with a used spare left off the list.
 
-To make a metal-only change:
+Metal-only changes
+------------------
 
-1. Find the nearest cluster of the kind needed. A cell at (x, y) um in the
-   block lies in grid column floor(x / 194.3) and row floor(y / 197.5), and
-   the clusters of that grid cell and its neighbours are the candidates
-   (``build/pcr_core/eco/setup/spares.txt`` lists each cluster's point).
-2. On the final database, release the spare and its tie net
-   (``setDoNotTouch 0``), disconnect the inputs used from their tie nets,
-   and connect them and the outputs to the changed nets.
-3. Route as the ECO stages do: ``global_route -start_incremental`` before
-   the edit, ``odb::dbWire_destroy`` on each net whose pins changed,
-   ``global_route -end_incremental``, then ``detailed_route``.
-4. Only Metal1 to Metal5 and Via1 to Via4 may change. The cells, contacts
-   and the TopMetal1 and TopMetal2 grid stay as they are. Run the fill
-   stage again, since fill moves with the wires.
-5. Rename each cell used to ``eco_`` in place of ``spare_`` and lower its
-   cluster's count in ``scripts/check_spares.py``, then run ``make
-   signoff``.
+Release 1.6 is release 1.5 with STATUS bit 10 (LOCK_LOST) wired from twelve
+spares of ``pcr_core``, and the chip around it unchanged. We made it as
+follows, and a later change would take the same steps (``flow/patch.mk``):
+
+1. ``make base`` rebuilds release 1.5 from commit 788007b's own files in
+   ``build/base/`` and compares the routed block, the final databases, GDS,
+   LEF and netlists of both levels with the released checksums
+   (``runs/release-1.5-base.sha256``). It takes as long as the flow up to the
+   chip's views, about 3 hours.
+2. The new RTL is synthesized (``make synth``). Its two new registers keep
+   the names that synthesis gives them, and the patch renames its spare
+   flip-flops to those names, so that equivalence matches them.
+3. ``scripts/patch_nets.py`` simulates the base's final netlist over every
+   value of the register outputs that the change reads, and lists the nets
+   that carry each term it needs (the write strobe's ``commit_write`` and
+   command bits 0 and 1, the read select of STATUS and the pending read).
+   A term that no net carries, command bits 2 to 6 being zero here, is built
+   from spares.
+4. ``flow/patch.tcl`` takes each cell from the cluster nearest to the
+   register file's command and read registers (``spare_c03r2b`` and then
+   ``spare_c03r2``), releases it and its tie nets, moves the inputs from the
+   ties to the patch's nets, hangs the two flops on the register file's own
+   clock leaf and reset net, and marks the cells ``dont_touch`` again. The
+   flops stay out of scan (see below).
+5. Routing. ``global_route -start_incremental`` and ``-end_incremental`` in a
+   session that had not routed the block left the new nets without guides.
+   So a separate session (``flow/patch_guides.tcl``) routes the whole block
+   globally and keeps only the changed nets' guides. The routing session
+   (``flow/patch_route.tcl``) removes the wires of those 35 nets alone,
+   gives them their guides and runs ``detailed_route``, which keeps every
+   other wire. The first pass left 100 violations, and the router cleared
+   them in three more by rerouting seven nearby nets as well. No diode may
+   be added, so antennas are repaired by jumpers alone
+   (``repair_antennas -jumper_only``); there were none to repair.
+6. The views and the metal fill are written from the patched block as for
+   any layout (``LAYOUT=patch``, the default). The keep-out net list is made
+   again from the patched layout before the fill.
+7. ``make mask-list`` compares each level's GDS with release 1.5's, layer by
+   layer, and fails on any change outside Metal1 to Metal5 and Via1 to Via4
+   (``scripts/mask_list.py``). The sign-off of both levels holds the layout
+   to release 1.5's final database with ``[frozen]``: base layers, placement,
+   pins, outline and the TopVia1 to TopMetal2 grid, with only the two renamed
+   flops excepted in the block.
+
+The patch stage takes about 14 minutes (1 for the connections, 3 for the
+global route, 9 for the detailed route and 1 for extraction and timing) and
+the views and fill about 11 more. ``LAYOUT=full`` writes the views from the
+flow's own route of the current RTL instead, which no longer matches release
+1.5's base layers.
+
+The two new flops are plain ``sg13g2_dfrbp_1`` cells and stay out of scan.
+Stitching a cluster's ``sg13g2_sdfrbp_1`` into a chain in metal would have
+cut a chain between two of its flops and changed that chain's length and its
+hold paths for one status bit. The eight chains keep their lengths and
+lockup latches exactly. The project has no fault simulation, so the loss in
+scan coverage is not measured. The two flops can be neither loaded nor
+observed by scan, and of the patch's ten gates only the two ahead of the
+answer register's bit 10 feed a scan flop.
 
 Hand-off views
 --------------

@@ -4,13 +4,13 @@
 # equivalence matches them. scripts/patch_nets.py finds the base's nets by their function, flow/patch.tcl
 # connects the spares and writes the list of those used, flow/patch_guides.tcl routes the block globally
 # for the changed nets' guides alone, and flow/patch_route.tcl routes those nets in detail, with every other
-# wire kept, and times the block.
+# wire kept, and times the block. flow/patch_report.py lists the spares' places and loads and the nets' lengths.
 PATCH_DIR := $(BUILD)/patch
 PATCH_BASE_DB := $(BASE_CORE)/eco/setup/eco.odb
 PATCH_BASE_NETLIST := $(BASE_CORE)/final/pcr_core.v
 PATCH_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 PATCH_REGISTERS := u_spi_regs/lock_sym_q$$_DFF_PN0_ u_spi_regs/lock_lost_q$$_DFFE_PN0P_
-PATCH_SCRIPTS = scripts/patch_nets.py flow/patch.tcl flow/patch_guides.tcl flow/patch_route.tcl flow/two_corners.tcl \
+PATCH_SCRIPTS = scripts/patch_nets.py flow/patch.tcl flow/patch_guides.tcl flow/patch_route.tcl flow/patch_report.py flow/two_corners.tcl \
 	flow/spef_corners.tcl flow/route_settings.tcl $(BACKEND_SDC)
 
 .PHONY: patch
@@ -33,4 +33,7 @@ $(PATCH_DIR)/eco.odb: $(PATCH_DIR)/inputs.sha256
 	GUIDES_FILE=$(@D)/guides.txt $(call BACKEND_RUN,$(@D)/patch_connected.odb) \
 		$(OPENROAD) flow/patch_route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -E '^patch_route:|DRT-0199|ANT-0002' $(@D)/route.log | tail -4
+	INPUT_DB=$@ SPARES_USED=$(@D)/spares_used.txt CHANGED_NETS=$(@D)/changed_nets.txt REPORT=$(@D)/patch_report.txt \
+		openroad -python -no_splash -exit flow/patch_report.py > $(@D)/report.log 2>&1 || { tail -5 $(@D)/report.log; exit 1; }
+	@tail -1 $(@D)/patch_report.txt
 	@head -9 $(@D)/timing.txt
