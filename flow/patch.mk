@@ -4,7 +4,8 @@
 # equivalence matches them. scripts/patch_nets.py finds the base's nets by their function, flow/patch.tcl
 # connects the spares and writes the list of those used, flow/patch_guides.tcl routes the block globally
 # for the changed nets' guides alone, and flow/patch_route.tcl routes those nets in detail, with every other
-# wire kept, and times the block. flow/patch_report.py lists the spares' places and loads and the nets' lengths.
+# wire kept, and times the block, which must meet the Liberty's slew, capacitance and fanout limits.
+# flow/patch_report.py lists the spares' places and loads and the nets' lengths.
 PATCH_DIR := $(BUILD)/patch
 PATCH_BASE_DB := $(BASE_CORE)/eco/setup/eco.odb
 PATCH_BASE_NETLIST := $(BASE_CORE)/final/pcr_core.v
@@ -37,3 +38,5 @@ $(PATCH_DIR)/eco.odb: $(PATCH_DIR)/inputs.sha256
 		openroad -python -no_splash -exit flow/patch_report.py > $(@D)/report.log 2>&1 || { tail -5 $(@D)/report.log; exit 1; }
 	@tail -1 $(@D)/patch_report.txt
 	@head -9 $(@D)/timing.txt
+	@if [ -s $(@D)/electrical.txt ]; then cat $(@D)/electrical.txt; rm -f $@; \
+		echo "patch: slew, capacitance or fanout over the Liberty's limits"; exit 1; fi

@@ -55,6 +55,7 @@ set_false_path -hold -to [get_ports {sm_data* sm_valid}]
 report_corners $out/timing.txt "propagated clocks, extracted parasitics, SDC $::env(SDC_FILE)"
 report_checks -path_delay max -group_path_count 20 -format end >> $out/timing.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $out/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
 # PATHS OF THE PATCH
 set patch_pins [get_pins -of_objects [get_cells [list {u_spi_regs/lock_sym_q$_DFF_PN0_} {u_spi_regs/lock_lost_q$_DFFE_PN0P_} {u_spi_regs/read_data_q[10]$_DFF_PN0_}]] -filter "direction == input"]

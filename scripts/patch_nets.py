@@ -112,14 +112,14 @@ def main():
 
     c = [variables[name] for name in command]
     a = [variables[name] for name in address]
+    commit_write = variables["u_spi_regs/commit_q"] & ~c[7]
     terms = {
-        "commit_write_n": ~(variables["u_spi_regs/commit_q"] & ~c[7]),
+        "write_upper": every([commit_write, ~c[6], ~c[5], ~c[4]]),
+        "command_middle": ~c[3] & ~c[2],
         "command_low_n": ~(c[1] & c[0]),
         "read_status": every([~a[6], ~a[5], ~a[4], ~a[3], ~a[2], a[1], a[0]]),
         "read_pending": variables["u_spi_regs/read_pending_q"],
     }
-    for bit in range(2, 7):
-        terms[f"command_{bit}"] = c[bit]
 
     lines = []
     for term, function in terms.items():
