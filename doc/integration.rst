@@ -506,7 +506,7 @@ left floating and with a used spare left off the list.
 Metal-only changes
 ------------------
 
-Release 1.6 is release 1.5 with STATUS bit 10 (LOCK_LOST) wired from twelve
+Release 1.6 is release 1.5 with STATUS bit 10 (LOCK_LOST) wired from ten
 spares of ``pcr_core``, and the chip around it unchanged. We made it as
 follows, and a later change would take the same steps (``flow/patch.mk``):
 
@@ -520,25 +520,32 @@ follows, and a later change would take the same steps (``flow/patch.mk``):
    flip-flops to those names, so that equivalence matches them.
 3. ``scripts/patch_nets.py`` simulates the base's final netlist over every
    value of the register outputs that the change reads, and lists the nets
-   that carry each term it needs (the write strobe's ``commit_write`` and
-   command bits 0 and 1, the read select of STATUS and the pending read).
-   A term that no net carries, command bits 2 to 6 being zero here, is built
-   from spares.
-4. ``flow/patch.tcl`` takes each cell from the cluster nearest to the
-   register file's command and read registers (``spare_c03r2b`` and then
-   ``spare_c03r2``), releases it and its tie nets, moves the inputs from the
-   ties to the patch's nets, hangs the two flops on the register file's own
-   clock leaf and reset net, and marks the cells ``dont_touch`` again. The
-   flops stay out of scan (see below).
+   that carry each term it needs. The write strobe of STATUS is built from
+   three decode terms that the register file already has (a committed write
+   with command bits 4 to 6 low, bits 2 and 3 low, and bits 0 and 1 not both
+   high), and the read select of STATUS and the pending read exist as they
+   are. A term that no net carries fails the script.
+4. ``flow/patch.tcl`` takes each cell from the cluster nearest to the pins it
+   is wired to (``spare_c03r2b``, ``spare_c03r2`` and ``spare_c04r2``),
+   releases it and its tie nets, moves the inputs from the ties to the
+   patch's nets, and marks the cells ``dont_touch`` again. The flow repaired
+   every net to the Liberty's fanout limit of 8, and many nets of the base
+   are full. So each term is read from a copy with room, the two flops hang
+   on the nearest leaves of the register file's clock and nets of its reset
+   tree that have room, and the full ``lock_sym`` net is tapped by a spare
+   buffer that takes over its load in the STATUS read. The first patch, which
+   ignored the limit, failed sign-off with six nets over it and five pins
+   over the slew limit on the long read-select net. The stage now fails on
+   any such miss in its own timing session.
 5. Routing. ``global_route -start_incremental`` and ``-end_incremental`` in a
    session that had not routed the block left the new nets without guides.
    So a separate session (``flow/patch_guides.tcl``) routes the whole block
    globally and keeps only the changed nets' guides. The routing session
-   (``flow/patch_route.tcl``) removes the wires of those 35 nets alone,
+   (``flow/patch_route.tcl``) removes the wires of those 29 nets alone,
    gives them their guides and runs ``detailed_route``, which keeps every
-   other wire. The first pass left 100 violations, and the router cleared
-   them in three more by rerouting seven nearby nets as well. No diode may
-   be added, so antennas are repaired by jumpers alone
+   other wire. The router cleared the first pass's violations by rerouting a
+   few nearby nets as well (``nets_rerouted`` in the frozen check). No diode
+   may be added, so antennas are repaired by jumpers alone
    (``repair_antennas -jumper_only``); there were none to repair.
 6. The views and the metal fill are written from the patched block as for
    any layout (``LAYOUT=patch``, the default). The keep-out net list is made
@@ -548,7 +555,7 @@ follows, and a later change would take the same steps (``flow/patch.mk``):
    (``scripts/mask_list.py``). The sign-off of both levels holds the layout
    to release 1.5's final database with ``[frozen]``: base layers, placement,
    pins, outline and the TopVia1 to TopMetal2 grid, with only the two renamed
-   flops excepted in the block.
+   flops excepted in the block, and at the chip also its netlist.
 
 The patch stage takes about 14 minutes (1 for the connections, 3 for the
 global route, 9 for the detailed route and 1 for extraction and timing) and
@@ -556,14 +563,19 @@ the views and fill about 11 more. ``LAYOUT=full`` writes the views from the
 flow's own route of the current RTL instead, which no longer matches release
 1.5's base layers.
 
+Note that OpenROAD reads a script while it runs it: a script edited during a
+session that runs it fails in the middle (one trial of the patch stage was
+lost this way).
+
 The two new flops are plain ``sg13g2_dfrbp_1`` cells and stay out of scan.
 Stitching a cluster's ``sg13g2_sdfrbp_1`` into a chain in metal would have
 cut a chain between two of its flops and changed that chain's length and its
 hold paths for one status bit. The eight chains keep their lengths and
 lockup latches exactly. The project has no fault simulation, so the loss in
 scan coverage is not measured. The two flops can be neither loaded nor
-observed by scan, and of the patch's ten gates only the two ahead of the
-answer register's bit 10 feed a scan flop.
+observed by scan. Of the patch's eight gates, the tap buffer and the two
+ahead of the answer register's bit 10 feed scan flops, and the other five
+feed only the new flops.
 
 Hand-off views
 --------------
