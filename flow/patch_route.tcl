@@ -59,6 +59,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 
 # PATHS OF THE PATCH
 set patch_pins [get_pins -of_objects [get_cells [list {u_spi_regs/lock_sym_q$_DFF_PN0_} {u_spi_regs/lock_lost_q$_DFFE_PN0P_} {u_spi_regs/read_data_q[10]$_DFF_PN0_}]] -filter "direction == input"]
+file delete $out/patch_paths.txt
 foreach corner {slow fast} {
   report_checks -path_delay max -to $patch_pins -corner $corner -group_path_count 6 -fields {slew cap} -digits 3 >> $out/patch_paths.txt
   report_checks -path_delay min -to $patch_pins -corner $corner -group_path_count 6 -fields {slew cap} -digits 3 >> $out/patch_paths.txt
