@@ -12,6 +12,8 @@ BASE_BUILD := $(BASE_SRC)/build
 BASE_SUMS := runs/release-1.5-base.sha256
 BASE_CORE := $(BASE_BUILD)/pcr_core
 BASE_CHIP := $(BASE_BUILD)/pcr_chip
+# The routed block's SPEF of signoff-clean-8 without its *DATE line, the one line that a rebuild changes.
+BASE_SPEF_SUM := 26587c7358f3c29adaac8320e4aaa073f5a84b7f5468e7dbfb2d5931868cfee0
 
 .PHONY: base base-source base-check
 
@@ -33,4 +35,6 @@ base-check:
 	@test -d $(BASE_BUILD) || { echo "base-check: no base build in $(BASE_BUILD)"; exit 1; }
 	@cd $(BASE_BUILD) && grep -v '^#' $(CURDIR)/$(BASE_SUMS) | sha256sum --check --strict \
 		|| { echo "BASE FAIL: the rebuilt base differs from release 1.5"; exit 1; }
-	@echo "BASE PASS: $$(grep -vc '^#' $(BASE_SUMS)) files equal to release 1.5's"
+	@test "$$(grep -v '^\*DATE' $(BASE_CORE)/eco/setup/eco.spef | sha256sum | cut -d' ' -f1)" = $(BASE_SPEF_SUM) \
+		|| { echo "BASE FAIL: the rebuilt base's SPEF differs from release 1.5's"; exit 1; }
+	@echo "BASE PASS: $$(grep -vc '^#' $(BASE_SUMS)) files and the routed block's SPEF equal to release 1.5's"
