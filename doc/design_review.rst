@@ -656,4 +656,5 @@ release 1.6, neither from a review.
        cleared by a write to ``STATUS`` and by ``rst_n``), every read of
        ``STATUS`` in the bench against the falls of the ``lock_sym`` pin, and
        the register file's unit test (a fall and a clearing write in the
-       same cycle); run record ``rtl-reset``
+       same cycle); run record ``rtl-reset``; the patched layout's
+       gatesim, equivalence and rtl checks in ``release-1.6``

@@ -857,9 +857,10 @@ The one-sided run also writes its evidence (``scripts/flat_onesided_evidence.tcl
 Results
 ~~~~~~~
 
-These checks ran in ``make --keep-going signoff-own`` inside the clean run
-``signoff-clean-8`` (release 1.5). The bad-input targets ran on the layouts
-named.
+These checks ran in ``make signoff``'s own scripts inside the clean run
+``signoff-clean-9`` (release 1.6), and before it in ``signoff-clean-8``
+(release 1.5), with the same results. The bad-input targets ran on the
+layouts named.
 
 ============================= ===================================================
 command                       result
@@ -882,14 +883,32 @@ full fill                     with the full fill: ``FLAT FAIL func slow flat set
 ``make flat-onesided-bad``    fails as it must: a clock net's coupling listed only
                               under the other nets reads 162.3 fF in the session
                               against 299.2 fF in its file
-``make spares``               passes on ``spares-1`` to ``spares-3`` and
-                              ``signoff-clean-8``; its bad cases fail there as
-                              they must: ``SPARES FAIL spare_c05r1:
-                              cluster missing`` and ``SPARES FAIL
-                              spare_c02r2_nand2_0/B: input floating``
-``make fill-match``           passes on ``signoff-clean-8``: 340,519 rectangles in
+``make spares``               passes on ``spares-1`` to ``spares-3``,
+                              ``signoff-clean-8`` and, with the patch's list of
+                              ten used spares, ``signoff-clean-9``; its bad
+                              cases fail there as they must: ``SPARES FAIL
+                              spare_c05r1: cluster missing``, ``SPARES FAIL
+                              spare_c02r2_nand2_0/B: input floating`` and
+                              ``SPARES FAIL spare_c11r2b_nor2_1: used but not
+                              listed``
+``make mask-list``            passes on ``signoff-clean-9`` at both levels: only
+                              Metal1 to Metal5, Via1 to Via4 and their fill
+                              differ from release 1.5
+``make mask-list-bad``        fails as it must on ``signoff-clean-9``'s base: one
+                              ``sg13g2_buf_2`` moved by a site reads ``MASKS
+                              FAIL pcr_core: cell sg13g2_buf_2 placed
+                              differently`` and a changed Activ
+``make base-check``           passes on ``signoff-clean-9``'s base; fails as it
+                              must on release 1.4's build (10 of 11 checksums differ)
+``make flat-flop-bad``        fails as it must on ``signoff-clean-9``: a flat
+                              result without its flip-flop setup line reads
+                              ``FLAT FAIL ...: no flop setup``
+``make patch``'s electrical   the stage fails on slew, capacitance or fanout
+report                        over the Liberty's limits; on ``patch-1``'s layout
+                              the same report lists 5 slew and 6 fanout misses
+``make fill-match``           passes on ``signoff-clean-9``: 340,471 rectangles in
                               the block's database and 490,341 in the chip's equal
-                              their GDS fill
+                              their GDS fill (340,519 in ``signoff-clean-8``)
 ``make fill-match-bad``       fails as it must on ``fill-1``'s build: one rectangle
                               taken out of the block's database reads ``FILL MATCH
                               FAIL missing_piece: Metal1 differs: 0.214 um2 only in
@@ -903,7 +922,7 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
                               slack alone than flat (``route-11``); 1.07 to
                               1.29 ns on ``route-9``
 ``make em``                   passes on both grids (``EM PASS pcr_core`` and
-                              ``EM PASS pcr_chip``, ``signoff-clean-8``)
+                              ``EM PASS pcr_chip``, ``signoff-clean-9``)
 ``make em-bad``               fails as it must on ``route-9``: the core's
                               currents times eight reach 1.452 of the limit on
                               Metal1. Five times, the factor of earlier
@@ -914,8 +933,12 @@ miss                          budgets and views: ``FLAT FAIL func slow flat
 ============================= ===================================================
 
 Flat run of ``signoff-clean-8`` (release 1.5) with the fill's upper bound,
-worst slack by mode and corner (ns). Its three summaries are in
-``runs/release-1.5-flat.txt``; release 1.4's, in
+worst slack by mode and corner (ns); ``signoff-clean-9`` (release 1.6) gave
+the same figures (``runs/release-1.6-flat.txt``, no figure moved by more
+than 5 ps), and its summary adds the worst flip-flop setup: +0.101 ns at
+slow in ``func``, +0.081 ns with fill on one side and +0.126 ns without
+fill, beside 3.168 ns borrowed at ``scan_lockup_7_1``. Release 1.5's three
+summaries are in ``runs/release-1.5-flat.txt``; release 1.4's, in
 ``runs/release-1.4-flat.txt``, read hold at fast 0.012 (``shift`` 0.001)
 with the same fill bound:
 

@@ -48,6 +48,9 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``spares-3``                sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``spares-1.rst``
 ``signoff-clean-7``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``signoff-clean-7.rst``
 ``signoff-clean-8``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.5.rst``
+``patch-1``                 sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
+``patch-2``                 sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
+``signoff-clean-9``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -99,7 +102,12 @@ clean clone, whose databases equal ``spares-3``'s; its make was stopped with
 the session before its own scripts had ended (``signoff-clean-7.rst``).
 ``signoff-clean-8`` is one ``make signoff`` of 788007b in a clean clone
 (release 1.5), whose block sign-off is ``signoff-core-17``; its databases
-and GDS equal ``signoff-clean-7``'s byte for byte.
+and GDS equal ``signoff-clean-7``'s byte for byte. ``patch-1`` and
+``patch-2`` are the metal-only patch of release 1.6 on ``signoff-clean-8``'s
+files, signed off in the working checkout: ``patch-1`` failed only the
+electrical check (fanout and slew), and ``patch-2`` passed. ``signoff-clean-9``
+is one ``make signoff`` in a clean clone whose base was rebuilt there
+(release 1.6).
 
 The chip level and the other records:
 
@@ -111,7 +119,8 @@ run                         what it decided                                recor
 ``signoff-chip-2``          chip sign-off on ``route-4``                   ``signoff-chip-2.rst``
 ``rtl-freeze``              RTL freeze, areas and outline                  ``rtl-freeze.rst``
 ``rtl-reset``               clock gates open in reset, the first RTL       ``rtl-reset.rst``
-                            change after the freeze
+                            change after the freeze, and ``LOCK_LOST``,
+                            the second
 ``window-1``                the slot-metric window in all three analyses   ``window-1.rst``
 ``signoff-chip-3``          chip sign-off on ``route-5``                   ``signoff-chip-3.rst``
 ``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
@@ -147,4 +156,8 @@ run                         what it decided                                recor
                             PASS
 ``release-1.5``             release from ``signoff-clean-8``, both levels  ``release-1.5.rst``
                             SIGNOFF PASS with ``--release``
+``signoff-chip-14``         chip sign-off of ``signoff-clean-9``, SIGNOFF  ``release-1.6.rst``
+                            PASS
+``release-1.6``             metal-only release from ``signoff-clean-9``,   ``release-1.6.rst``
+                            both levels SIGNOFF PASS with ``--release``
 =========================== ============================================== ======================

@@ -280,9 +280,9 @@ neighbouring entry is the same record.
 Not done and still open
 -----------------------
 
-- Neither level was hardened again, and no metal-only change with spare
-  cells was made. The change adds two flops and their gates to
-  ``spi_regs``. Sign-off's gatesim, equivalence and the chip's views were
-  not run on it.
+- The change is laid out as release 1.6, wired from spare cells of release
+  1.5's block (``release-1.6.rst``). Sign-off's gatesim, equivalence and rtl
+  checks ran on the patched netlist there. No full route of the new RTL was
+  made; CI takes it through placement.
 - The chip's bench cannot make ``lock_sym`` fall in the cycle of a
   clearing write, so that case rests on the register file's unit test.

@@ -6,7 +6,7 @@ pcr_chip,core_area_um2,2.23135e+06
 pcr_chip,die_area_um2,5.19749e+06
 pcr_chip,excepted_endpoints,98
 pcr_chip,exceptions,39
-pcr_chip,hold_slack_ns,0.100673
+pcr_chip,hold_slack_ns,0.100705
 pcr_chip,max_delays_ns,30
 pcr_chip,multicycles,3
 pcr_chip,period_ns,10
@@ -26,8 +26,8 @@ pcr_core,hold_slack_ns,0.046759
 pcr_core,max_delays_ns,30
 pcr_core,multicycles,3
 pcr_core,period_ns,10
-pcr_core,power_mw,32.1779
+pcr_core,power_mw,32.1926
 pcr_core,setup_slack_ns,0
-pcr_core,synth_cells,39474
-pcr_core,timed_endpoints,80439
-pcr_core,wire_length_um,3.30104e+06
+pcr_core,synth_cells,39078
+pcr_core,timed_endpoints,80455
+pcr_core,wire_length_um,3.30246e+06

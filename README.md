@@ -11,70 +11,88 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/release-1.5-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/release-1.6-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; release 1.5, run `signoff-clean-8` of commit 788007b).
+2720 x 790.0 um; release 1.6, run `signoff-clean-9` of commit 2f1177b).
+
+## Release 1.6
+
+Release 1.6 is the metal-only revision of release 1.5. `STATUS` bit 10
+(`LOCK_LOST`) keeps a loss of symbol lock until a write to `STATUS`, so that
+a controller polling over SPI sees a loss that recovered between two polls
+(`doc/interface.rst`, `runs/rtl-reset.rst`). Its two flip-flops and eight
+gates are wired from ten spare cells of release 1.5's block. No cell was
+added, removed, moved or resized at either level. Only Metal1 to Metal5,
+Via1 to Via4 and their fill differ from release 1.5, at both levels
+(`runs/release-1.6.rst`, mask lists in the hand-off).
+
+These targets rebuild it from a clean clone: `make base` rebuilds release
+1.5 from commit 788007b's own files and checks it against release 1.5's
+checksums, `make patch` wires the change on that base's routed block,
+`make final` and `make chip-final` write both levels' views and fill, and
+`make signoff` runs all of these, the mask lists, the sign-off of both
+levels with `[frozen]` against release 1.5's databases, and our own
+scripts. `make final LAYOUT=full` still builds the current RTL through the
+whole flow, and CI runs it through placement.
 
 ## Targets and results
 
-The figures below are those of release 1.5 (`runs/release-1.5.rst`): one
-clean `make signoff` of commit 788007b (`signoff-clean-8`), whose flow is
-that of HEAD. Both levels give SIGNOFF PASS in that run with `--record`,
-and pass `--release` in the same clone. The layout carries spare cells for
-metal-only changes in both levels (`runs/spares-1.rst`). Every stage database
-from the detailed route on and the final files of both levels equal, byte
-for byte, those of `signoff-clean-7` (be87938), whose final files equal
-`spares-3`'s; only the chip's slow and fast timing views differ, since
-788007b has them read the chip's SPEF at their own corner.
+The figures below are those of release 1.6 (`runs/release-1.6.rst`): one
+`make signoff` of commit 2f1177b in a clean clone (`signoff-clean-9`), whose
+base was rebuilt there from an empty build folder. Both levels give SIGNOFF
+PASS with `--record`, `[frozen]` included, and pass `--release` in the same
+clone. No sign-off item of either level and no flat timing figure moved by more than 5 ps from release 1.5 (`scripts/margin_moves.py`).
 
 Each level's metal fill is in its database as well as its GDS, held equal by
 `make fill-match`. The sign-off command's extraction leaves fill out, so
 timing with fill stands in `signoff/pending` as a `tool:` row, and our own
 flat timing stands in with three analyses:
 
-| timing with fill, flat (`signoff-clean-8`; register setup from `spares-3`) | without fill | with fill (upper bound) | fill on the late side only |
+| timing with fill, flat (`signoff-clean-9`, `runs/release-1.6-flat.txt`) | without fill | with fill (upper bound) | fill on the late side only |
 |---|---|---|---|
-| register setup at slow, `func` | +0.126 ns | +0.101 ns | +0.081 ns |
+| flip-flop setup at slow, `func` | +0.126 ns | +0.101 ns | +0.081 ns |
 | slot-metric setup at slow / hold at fast | +0.045 / +0.020 ns | +0.040 / +0.024 ns | +0.021 / +0.012 ns |
 | register hold at fast, `shift` | +0.032 ns | +0.013 ns | +0.008 ns |
 
 | target | specification | measured | run |
 |---|---|---|---|
-| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-clean-8` (bench) |
-| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-clean-8` |
-| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.105 ns (`sm_data[6]`); flat register paths +0.081 ns with fill on one side | `signoff-clean-8`; flat register setup from `spares-3`, whose flat inputs are the same files |
-| hold at every corner | no negative slack | met: +0.047 ns (fast), the slot-metric outputs; registers +0.053 ns; flat in `shift` at fast +0.008 ns with fill on the capture side | `signoff-clean-8` |
-| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.094 ns at `sm_data[6]` (slow), hold +0.121 ns at `sm_data[0]` (fast); flat +0.021 ns of setup and +0.012 ns of hold with fill on one side | `signoff-clean-8` |
-| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 130.3 ps at most; `ev0_clk` 0.287 ns, `ev1_clk` 0.401 ns | `signoff-clean-8` |
-| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-clean-8` |
-| logic cells (without buffers) | about 31,000 | 29,968 (sign-off's count) | `signoff-clean-8` |
-| spare cells | about 1 to 3% of the logic cells, a cluster within about 150 um of every logic cell | 62 clusters, 806 spares (2.7%) and 310 tie cells in the block, 6 clusters in the chip; every logic cell within 150 um of a cluster but 3 port buffers at 176 um | `signoff-clean-8` (`make spares`) |
-| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2, 70.2% used with spares), die 3442 x 1510.0 um | `signoff-clean-8` |
-| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, no spare on a chain; shift simulation passes on the final netlist | `signoff-clean-8` |
-| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `signoff-clean-8` |
-| metal fill | the kit's density rules; one fill in GDS and database | Metal1 to Metal5 of the block at 35.5% to 41.3%; 340,519 rectangles in the block's database and 490,341 in the chip's equal their GDS | `signoff-clean-8` (`make fill-match`) |
-| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-clean-8` |
-| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-clean-8` |
-| power over the workload run | none set | 32.18 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-clean-8` |
-| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.093%, chip 0.640% | `signoff-clean-8` |
-| DC electromigration of the grids | the technology LEF's limits | both levels pass | `signoff-clean-8` (`make em`) |
-| flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-8` (`make flat-timing`, `make flat-timing-nofill`) |
-| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (28 checks) and `pcr_chip` (29) with `--record`, and both pass `--release`, in one clean `make signoff` of 788007b | `signoff-clean-8` (release 1.5) |
+| merged event rate, both ports one word a cycle | at least 100 Mevents/s | 100.0 | `signoff-clean-9` (bench) |
+| BIST run, all eight macros | at most 12,000 cycles | 10,251; 10,251 on the final netlist | `signoff-clean-9` |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 300 ps | no negative slack | met in every mode; slot-metric outputs +0.105 ns (`sm_data[6]`); flat flip-flop paths +0.081 ns with fill on one side | `signoff-clean-9` |
+| hold at every corner | no negative slack | met: +0.047 ns (fast), the slot-metric outputs; registers +0.053 ns; flat in `shift` at fast +0.008 ns with fill on the capture side | `signoff-clean-9` |
+| slot-metric window at the chip's pins | 1.0 to 6.0 ns after each `sm_clk` edge | setup +0.094 ns at `sm_data[6]` (slow), hold +0.121 ns at `sm_data[0]` (fast); flat +0.021 ns of setup and +0.012 ns of hold with fill on one side | `signoff-clean-9` |
+| clock-pin slew at typical, port skew | at most 150 ps, 0.6 ns at the event ports | 130.3 ps at most; `ev0_clk` 0.287 ns, `ev1_clk` 0.401 ns | `signoff-clean-9` |
+| slew, capacitance, fanout | the Liberty limits | met at both levels | `signoff-clean-9` |
+| logic cells (without buffers) | about 31,000 | 29,600 in the new RTL's synthesis (sign-off's count); the layout holds release 1.5's 29,968 and ten used spares | `signoff-clean-9` |
+| spare cells | about 1 to 3% of the logic cells, a cluster within about 150 um of every logic cell | 62 clusters, 806 spares (2.7%) and 310 tie cells in the block, 10 of them used by the patch; 6 clusters in the chip; every logic cell within 150 um of a cluster's centre but 3 port buffers at 176 um, and within 159.7 to 194.9 um of an unused spare of each kind | `signoff-clean-9` (`make spares`) |
+| outline at RTL freeze, 52% starting utilization | block 2,149,500 um2, die 5,198,000 um2 at most | 2720 x 790.0 um (2,148,854 um2, 70.2% used with spares), die 3442 x 1510.0 um | `signoff-clean-9` |
+| scan chains | 8, lengths within 5% | 8, 949 to 950 flops, no spare on a chain, the patch's two flops out of scan; shift simulation passes on the final netlist | `signoff-clean-9` |
+| routing, Metal2 to Metal5 | no overflow, no violation, no antenna | 0 overflow, 0 violations, 0 antenna nets | `signoff-clean-9` |
+| metal fill | the kit's density rules; one fill in GDS and database | Metal1 to Metal5 of the block at 35.5% to 41.3%; 340,471 rectangles in the block's database and 490,341 in the chip's equal their GDS | `signoff-clean-9` (`make fill-match`) |
+| metal-only revision of release 1.5 | only Metal1 to Metal5, Via1 to Via4 and their fill change, at both levels | mask lists: those 13 layers and fill datatypes changed and nothing else; `[frozen]` passes at both levels (base layers, placement, pins, outline and the top grid; the block excepts its two renamed flops); `cells_added` 2 and `cells_removed` 2 are those renames | `signoff-clean-9` (`make mask-list`) |
+| kit DRC and LVS of `pcr_core` | no marker | 0 markers, LVS 11 of 11 | `signoff-clean-9` |
+| kit DRC and LVS of `pcr_chip` | no marker | 0 markers (the block a black box, checked in its own run), LVS 25 of 25 | `signoff-clean-9` |
+| power over the workload run | none set | 32.19 mW (`pcr_core`), 38.44 mW (`pcr_chip`) | `signoff-clean-9` |
+| static IR drop | 3% a rail (2.0% core, 1.0% chip) | core 0.093%, chip 0.640% | `signoff-clean-9` |
+| DC electromigration of the grids | the technology LEF's limits | both levels pass | `signoff-clean-9` (`make em`) |
+| flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-9` (`make flat-timing`, `make flat-timing-nofill`) |
+| sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (29 checks, `[frozen]` included) and `pcr_chip` (30, `[frozen]` included) with `--record`, and both pass `--release`, in one `make signoff` of 2f1177b in a clean clone whose base `make base` built there | `signoff-clean-9` (release 1.6) |
 
-`make ci` (the test command) passed on clean clones of 788007b (6 min 43 s)
-and 8aa2b0e (6 min 35 s), run as CI runs it (empty `HOME`). The commits
-after 788007b add a reporting script and change records and documents
-only.
+`make ci` (the test command) passed on clean clones of c6b09a8 (9 min 23 s)
+and 2f1177b (8 min 35 s), run as CI runs it (empty `HOME`), beside the
+release run. The commits after 2f1177b change records and documents only.
 
 ## Status
 
-The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). One change came
-after it, with its reason and a test that failed first: clock gates are open
-while their domain's reset is asserted (`runs/rtl-reset.rst`). Sign-off counts
-29,968 logic cells in its synthesis (`signoff-clean-8`). The outline is the specification's 2720 x 790.0 um
-block (209 rows, 52% of the frozen RTL's cells and macros) in a
-3442 x 1510.0 um die.
+The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). Two changes
+came after it, each with its reason and a test that failed first: clock gates
+are open while their domain's reset is asserted, and `STATUS` bit 10 keeps a
+loss of lock for release 1.6 (`runs/rtl-reset.rst`). Sign-off counts
+29,600 logic cells in the new RTL's synthesis (`signoff-clean-9`); the
+layout is release 1.5's, whose own synthesis had 29,968. The outline is the
+specification's 2720 x 790.0 um block (209 rows, 52% of the frozen RTL's
+cells and macros) in a 3442 x 1510.0 um die.
 
 Closed:
 
@@ -94,7 +112,15 @@ Closed:
   after routing, an electrical round, a touch-up, a window stage that trims
   the slot-metric lag line, and a setup stage, and a block GDS filled from
   its own routing. A clean run repeats earlier stages byte for byte
-  (`signoff-clean-8` against `signoff-clean-7` and `spares-3`).
+  (`signoff-clean-8` against `signoff-clean-7` and `spares-3`, and the base
+  of `signoff-clean-9` against `signoff-clean-8`).
+- The metal-only patch of release 1.6 as a stage of the flow (`make patch`):
+  the terms that it reads found in the base's netlist by their function,
+  spares taken nearest their pins within the fanout limit, only the changed
+  nets routed again with every other wire kept, and its own electrical check,
+  which fails on the first trial's layout (`runs/release-1.6.rst`). The
+  procedure for a later change is in `doc/integration.rst`, section
+  Metal-only changes.
 - Metal fill of both levels in the database as well as the GDS, held equal
   by `make fill-match`; fill kept clear of the nets on near-critical paths
   and of the slot-metric port, after the full fill failed setup by 0.269 ns
@@ -106,7 +132,8 @@ Closed:
   `make spares` (`doc/integration.rst`, section Spare cells, with the
   procedure for a metal-only change).
 - The hand-off views and manifest are written before any sign-off record,
-  so the manifest names its commit clean (788007b, release 1.5).
+  so the manifest names its commit clean (2f1177b, release 1.6). Each
+  level's mask list against release 1.5 is in the hand-off.
 - The slot-metric window at the chip's pins in both levels' sign-off and
   flat (`runs/route-11.rst`): the bytes launched on the falling edge were
   0.052 ns short at slow flat on `route-10`, and the window stage now takes
@@ -114,14 +141,16 @@ Closed:
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
-- Own checks, each seen to fail on a bad input. In `signoff-clean-8` they all pass:
-  the floorplan, flow and scan checks, the scan shift simulation through all
-  eight chains and BIST (10,251 cycles) on the final netlist, the four-state
-  reset check, the pad map, flat timing of both levels in three analyses,
-  the fill match of both levels, DC electromigration of both grids and the
-  spare cells.
-- `pcr_core` and `pcr_chip` pass sign-off from one clean `make signoff`, and
-  pass `--release` (release 1.5, `runs/release-1.5.rst`).
+- Own checks, each seen to fail on a bad input. In `signoff-clean-9` they all pass:
+  the base check, the floorplan, flow and scan checks, the scan shift
+  simulation through all eight chains and BIST (10,251 cycles) on the final
+  netlist, the four-state reset check, the pad map, flat timing of both
+  levels in three analyses with the worst flip-flop setup in its summary,
+  the fill match of both levels, DC electromigration of both grids, the
+  spare cells with the patch's list, and the mask lists.
+- `pcr_core` and `pcr_chip` pass sign-off, `[frozen]` included, from one
+  `make signoff` in a clean clone, and pass `--release` (release 1.6,
+  `runs/release-1.6.rst`).
 
 Open:
 
@@ -130,7 +159,8 @@ Open:
   so its timing is without fill. Tried again with sign-off 1.6d on release
   1.4's block and on release 1.5's, its SPEF was the same with and without
   the fill. Our flat timing with the fill's upper and lower bounds and with
-  fill on one side stands in.
+  fill on one side stands in. Not tried again on release 1.6, whose fill
+  differs from release 1.5's only around the patch.
 - Flat timing reads the chip's own SPEF at nominal in every corner, where
   sign-off scales it; scaled by hand, no flat figure moved by more than 2 ps
   (`runs/release-1.5.rst`).
@@ -140,12 +170,22 @@ Open:
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
 - Register hold in shift at fast is +0.008 ns flat with fill on the capture
-  side alone (`signoff-clean-8`); it was -0.004 ns on release 1.4's layout before
+  side alone (`signoff-clean-9`); it was -0.004 ns on release 1.4's layout before
   the last ECO stage's hold repair.
 - Spare clusters spread where the logic is packed: 12 of 62 span more than
   50 um from their centre, the widest 157 um (`spare_c01r1`). Three port
   buffers in the top row above the re-binner SRAMs are 176 um from the
-  nearest cluster's centre, where no cluster can stand.
+  nearest cluster's centre, where no cluster can stand. A logic cell can be
+  up to 194.9 um from the nearest unused spare of a kind (`sdfrbp`).
+- Release 1.6 was made in two steps in its clone: `make base` of f371568
+  built the base, and `make signoff` of 2f1177b found it built and checked
+  it. No single `make signoff` ran from an empty build folder for this
+  release; the base alone takes about 3 h 20 min.
+- The patch's two flops are out of scan. The project has no fault
+  simulation, so the scan coverage that they and five of the patch's gates
+  lose is not measured.
+- No full route of the new RTL was made (`make final LAYOUT=full`); CI takes
+  it through placement.
 
 Tool items: the sign-off command's extraction leaves metal fill out, in
 every form that the database can hold floating fill (`fill-timing` in
@@ -163,12 +203,15 @@ verdict SIGNOFF PASS signs a level off.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage sign-off checks, model checks, unit tests, the `pcr_core` flow through placement with its floorplan, flow and scan checks, and early sign-off of both levels |
 | `make place` | synthesis, floorplan, grid and placement of `pcr_core` into `build/pcr_core/` |
-| `make final` | clock trees, global and detailed routing, the ECO stage, and the views for the chip (GDS, LEF, Liberty, netlist) |
+| `make base` | release 1.5's layout of both levels, rebuilt in `build/base/` from commit 788007b's own files by that commit's flow, and compared with release 1.5's checksums (about 3 hours) |
+| `make patch` | the metal-only patch of release 1.6 on the base's routed block, from the current RTL's synthesis (`build/pcr_core/patch/`) |
+| `make final` | the views for the chip (GDS with fill, LEF, Liberty, netlist) of the patched block; with `LAYOUT=full`, of this flow's own route of the current RTL: clock trees, global and detailed routing and the ECO stages |
 | `make chip-final` | the pad ring of `pcr_chip` around the block's views, routed, with seal ring and fill in the GDS, and the chip's own LEF and Liberty views (`make chip-views`) |
-| `make signoff` | both levels from the committed files to GDS, `signoff run` on each (`build/signoff/pcr_core`, `build/signoff/pcr_chip`), our own scripts and the hand-off views; several hours |
+| `make signoff` | the base, the patch and both levels' views, the mask lists, `signoff run` on each level (`build/signoff/pcr_core`, `build/signoff/pcr_chip`), our own scripts and the hand-off views; about 5 hours from an empty build folder |
+| `make mask-list`, `make mask-list-bad` | each level's GDS against release 1.5's, layer by layer, and the block with one cell moved by a site, which must fail |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and with fill on the late side of each check alone (`make flat-timing-onesided`), and without fill (lower bound), and DC electromigration of both grids |
-| `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan, with two bad layouts that must fail, and a picture of the block's spares |
+| `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan less the spares that the patch used, with three bad layouts that must fail, and a picture of the block's spares |
 | `make fill-match`, `make fill-case` | each level's database fill against its GDS fill, and the extraction case with fill held in each form |
 | `make port-budgets`, `make pad-slews` | the block's sign-off budget tables and its views' input edges, measured on the routed chip in `build/` (their results are committed in `constraints/pcr_core/`) |
 | `make picture`, `make route-picture`, `make chip-picture` | the placed and routed block and the chip, as PNGs |
