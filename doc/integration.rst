@@ -10,7 +10,9 @@ adds the seal ring and fill. These notes are for the board designer and for
 anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
 of release 1.5, one ``make signoff`` of 788007b in a clean clone
 (``signoff-clean-8``). Its sign-off runs are ``signoff-core-17`` for the
-block and ``signoff-chip-13`` for the chip.
+block and ``signoff-chip-13`` for the chip. Release 1.6 (``signoff-clean-9``,
+``signoff-core-18`` and ``signoff-chip-14``) is its metal-only revision,
+whose figures moved by no more than 5 ps (section Metal-only changes).
 
 Pad map
 -------
@@ -585,9 +587,10 @@ folder a level, and writes ``manifest.txt`` with the commit, the run named by
 ``HANDOFF_RUN`` and the sha256 of every file. ``make signoff`` runs it once
 both levels' views are written and before either level's sign-off, whose
 ``--record`` writes ``runs/signoff.csv``; the run is named on the command line
-of either target. The views of release 1.5 were written by ``make signoff
-HANDOFF_RUN=clean-8`` itself in the clean clone of 788007b, and the manifest
-names that commit with no uncommitted change. (Release 1.3's manifest marked
+of either target. The views of release 1.6 were written by ``make signoff
+HANDOFF_RUN=clean-9`` itself in the clean clone of 2f1177b, and the manifest
+names that commit with no uncommitted change. Each level's folder also holds
+its mask list against release 1.5 (``mask_list.txt``). (Release 1.3's manifest marked
 its commit "with uncommitted changes", because the hand-off then came after
 the block's ``--record``.)
 A view written again after the hand-off shows in the manifest as a differing
