@@ -26,11 +26,8 @@ export THREADS PDK_ROOT FLOW_HOME
 all: place
 
 include flow/chip.mk
-include flow/base.mk
-include flow/patch.mk
 include flow/backend.mk
 include flow/checks.mk
-include flow/masks.mk
 
 # STAMPS
 # A stage reruns when the sha256 of its inputs or settings changes, never for a date alone.
@@ -181,10 +178,9 @@ check-floorplan-bad-utilization: $(PLACED)
 	ODB=$(PLACED) SYNTH_CELLS=tests/cases/synth_cells_oversized.txt $(OPENROAD) tests/flow/check_floorplan.tcl
 
 # SIGN-OFF OF BOTH LEVELS
-# Release 1.5's layout rebuilt (make base), the patch and both levels' views, the mask list, the sign-off
-# command on each level, and our own scripts. Every step after the layout runs even after a failure of
-# another, and make still fails if any did.
-SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em spares mask-list-bad
+# Both levels' layouts and views, the sign-off command on each level, and our own scripts. Every step
+# after the layout runs even after a failure of another, and make still fails if any did.
+SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em spares
 .PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
 
 # The chip's LVS takes pcr_core as clean from the core's own run, so the chip's sign-off comes after it.
@@ -192,11 +188,9 @@ SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat
 # runs/signoff.csv, so that the manifest names the commit as it was checked out. The core's sign-off and
 # our own scripts run side by side, two at a time.
 signoff:
-	$(MAKE) base
 	$(MAKE) final
 	$(MAKE) chip-final
-	status=0; $(MAKE) mask-list || status=1; \
-	$(MAKE) handoff || status=1; \
+	status=0; $(MAKE) handoff || status=1; \
 	$(MAKE) -j 2 --output-sync=target --keep-going signoff-core signoff-own || status=1; \
 	$(MAKE) signoff-chip || status=1; exit $$status
 
@@ -216,7 +210,6 @@ own-flat-timing-nofill: flat-timing-nofill
 own-fill-match: fill-match
 own-em: em
 own-spares: spares
-own-mask-list-bad: mask-list-bad
 own-scan-final:
 	$(MAKE) -f tests/scan/scan.mk scan-final
 own-bist-gate:
@@ -228,7 +221,6 @@ own-xreset:
 # Each level's GDS, abstract, timing views, netlist, parasitics and constraints, in one folder a level.
 # The SPEF files count the metal fill as tied to ground (the upper bound of each net's capacitance with
 # fill); the _nofill files are the routed extraction without it, the lower bound.
-# Each level also gets its mask list against release 1.5 (mask_list.txt, from make mask-list).
 # The manifest names the commit, the run (HANDOFF_RUN) and the checksum of every file. Views written
 # again after a hand-off, as the chip's GDS was in route-4, show there as a differing checksum.
 HANDOFF := build/handoff
@@ -247,8 +239,6 @@ handoff:
 	cp $(CHIP_BUILD)/final/pcr_chip_fill.spef $(HANDOFF)/pcr_chip/pcr_chip.spef
 	cp $(CHIP_BUILD)/final/pcr_chip.spef $(HANDOFF)/pcr_chip/pcr_chip_nofill.spef
 	cp constraints/pcr_chip/*.sdc $(HANDOFF)/pcr_chip/
-	cp $(MASK_DIR)/pcr_core.txt $(HANDOFF)/pcr_core/mask_list.txt
-	cp $(MASK_DIR)/pcr_chip.txt $(HANDOFF)/pcr_chip/mask_list.txt
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with uncommitted changes')"; \
 		echo "run $(HANDOFF_RUN)"; cd $(HANDOFF) && sha256sum pcr_core/* pcr_chip/*; } > $(HANDOFF)/manifest.txt
 	@ls -l $(HANDOFF)/pcr_core $(HANDOFF)/pcr_chip

@@ -209,11 +209,7 @@ $(ECO_SETUP)/eco.odb: $(ECO_SETUP)/inputs.sha256
 	@head -9 $(@D)/timing.txt
 
 # VIEWS FOR THE CHIP
-# Release 1.6 is release 1.5's layout with a metal-only patch (flow/patch.mk), so by default the views are
-# written from the patched block. LAYOUT=full writes them from this flow's own last ECO instead, the
-# layout of the current RTL routed from its synthesis.
-LAYOUT ?= patch
-ECO_LAST = $(if $(filter full,$(LAYOUT)),$(ECO_SETUP),$(PATCH_DIR))
+ECO_LAST = $(ECO_SETUP)
 
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE

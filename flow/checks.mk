@@ -235,8 +235,8 @@ port-budgets:
 # databases. Each bad case (one cluster taken out, one input left floating, a used spare left off the list)
 # must fail for its reason.
 SPARE_CHECK = DESIGN=$(1) ODB=$(2) SPARES_USED=$(3) openroad -python -no_splash -exit scripts/check_spares.py
-# The block of release 1.6 is checked with the list of spares that its patch used; the chip uses none.
-SPARE_LIST = $(if $(filter full,$(LAYOUT)),,$(PATCH_DIR)/spares_used.txt)
+# Neither level has a used spare, so the list of spares used is empty.
+SPARE_LIST =
 SPARE_CASES := $(CHECKS_BUILD)/spares
 
 .PHONY: spares spares-bad spare-picture

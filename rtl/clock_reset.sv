@@ -43,9 +43,6 @@ module clock_reset (
     logic hold_ev1_q;
     logic hold_sm_q;
     logic core_source_n;
-    logic ev0_source_n;
-    logic ev1_source_n;
-    logic sm_source_n;
     logic fifo0_source_n;
     logic fifo1_source_n;
     logic mfifo_source_n;
@@ -85,6 +82,7 @@ module clock_reset (
     reset_sync u_regs_reset (
         .clk_i       (clk_core_i),
         .rst_ni      (rst_ni),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_regs_no)
     );
@@ -122,41 +120,68 @@ module clock_reset (
     // HOLD REQUESTS
     // These flops follow the soft-reset bits and the strap while rst_n is low, so a domain that
     // is not held leaves reset with rst_n alone and the event ports meet their first-word edge.
+    // A request into another clock stays up until that side has been seen in reset, so a side
+    // whose clock is stopped takes the reset when the clock runs again, and the clk_core side of
+    // its FIFO waits for it.
+    logic ev0_running;
+    logic ev1_running;
+    logic fifo0_wr_running;
+    logic fifo1_wr_running;
+    logic mfifo_rd_running;
+    logic hold_fifo0_q;
+    logic hold_fifo1_q;
+    logic hold_mfifo_q;
+
     always_ff @(posedge clk_core_i) begin
-        hold_core_q <= soft_reset_i[2] | bist_hold;
-        hold_ev0_q  <= soft_reset_i[0] | bist_hold;
-        hold_ev1_q  <= soft_reset_i[1] | bist_hold;
-        hold_sm_q   <= soft_reset_i[3] | bist_hold | ~select_settled_q;
+        hold_core_q  <= soft_reset_i[2] | bist_hold;
+        hold_ev0_q   <= soft_reset_i[0] | bist_hold | (hold_ev0_q & ev0_running);
+        hold_ev1_q   <= soft_reset_i[1] | bist_hold | (hold_ev1_q & ev1_running);
+        hold_fifo0_q <= soft_reset_i[0] | soft_reset_i[2] | bist_hold | (hold_fifo0_q & fifo0_wr_running);
+        hold_fifo1_q <= soft_reset_i[1] | soft_reset_i[2] | bist_hold | (hold_fifo1_q & fifo1_wr_running);
+        hold_mfifo_q <= soft_reset_i[2] | soft_reset_i[3] | bist_hold | ~select_settled_q
+                      | (hold_mfifo_q & mfifo_rd_running);
+        hold_sm_q    <= bist_hold | ~select_settled_q;
     end
 
     // Test mode drops every request, so each synchronizer passes rst_n straight through.
     assign core_source_n  = rst_ni & (~hold_core_q | test_mode_i);
-    assign ev0_source_n   = rst_ni & (~hold_ev0_q | test_mode_i);
-    assign ev1_source_n   = rst_ni & (~hold_ev1_q | test_mode_i);
-    assign sm_source_n    = rst_ni & (~hold_sm_q | test_mode_i);
-    assign fifo0_source_n = ev0_source_n & core_source_n;
-    assign fifo1_source_n = ev1_source_n & core_source_n;
-    assign mfifo_source_n = core_source_n & sm_source_n;
+    assign fifo0_source_n = rst_ni & (~hold_fifo0_q | test_mode_i);
+    assign fifo1_source_n = rst_ni & (~hold_fifo1_q | test_mode_i);
+    assign mfifo_source_n = rst_ni & (~hold_mfifo_q | test_mode_i);
+
+    // SIDES SEEN IN RESET
+    sync_2ff #(
+        .WIDTH (5)
+    ) u_running_sync (
+        .clk_i  (clk_core_i),
+        .rst_ni (rst_ni),
+        .data_i ({rst_ev0_no, rst_ev1_no, fifo0_wr_rst_no, fifo1_wr_rst_no, mfifo_rd_rst_no}),
+        .data_o ({ev0_running, ev1_running, fifo0_wr_running, fifo1_wr_running, mfifo_rd_running})
+    );
 
     // CORE DOMAIN
     reset_sync u_core_reset (
         .clk_i       (clk_core_i),
         .rst_ni      (core_source_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_core_no)
     );
 
     // EVENT DOMAINS
+    // Requests from clk_core assert these resets through both stages, in step with the port's clock.
     reset_sync u_ev0_reset (
         .clk_i       (ev0_clk_o),
-        .rst_ni      (ev0_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_ev0_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_ev0_no)
     );
 
     reset_sync u_ev1_reset (
         .clk_i       (ev1_clk_o),
-        .rst_ni      (ev1_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_ev1_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_ev1_no)
     );
@@ -164,6 +189,7 @@ module clock_reset (
     reset_sync u_ev0_time_reset (
         .clk_i       (ev0_clk_o),
         .rst_ni      (rst_ni),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_ev0_time_no)
     );
@@ -171,6 +197,7 @@ module clock_reset (
     reset_sync u_ev1_time_reset (
         .clk_i       (ev1_clk_o),
         .rst_ni      (rst_ni),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_ev1_time_no)
     );
@@ -179,7 +206,8 @@ module clock_reset (
     // Two synchronizers in series give the four slot-metric edges after the select has settled.
     reset_sync u_sm_reset_first (
         .clk_i       (sm_clk_o),
-        .rst_ni      (sm_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_sm_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (sm_first_n)
     );
@@ -187,6 +215,7 @@ module clock_reset (
     reset_sync u_sm_reset (
         .clk_i       (sm_clk_o),
         .rst_ni      (sm_first_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (rst_sm_no)
     );
@@ -194,7 +223,8 @@ module clock_reset (
     // PORT FIFOS
     reset_sync u_fifo0_wr_reset (
         .clk_i       (ev0_clk_o),
-        .rst_ni      (fifo0_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_fifo0_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (fifo0_wr_rst_no)
     );
@@ -202,13 +232,15 @@ module clock_reset (
     reset_sync u_fifo0_rd_reset (
         .clk_i       (clk_core_i),
         .rst_ni      (fifo0_source_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (fifo0_rd_rst_no)
     );
 
     reset_sync u_fifo1_wr_reset (
         .clk_i       (ev1_clk_o),
-        .rst_ni      (fifo1_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_fifo1_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (fifo1_wr_rst_no)
     );
@@ -216,6 +248,7 @@ module clock_reset (
     reset_sync u_fifo1_rd_reset (
         .clk_i       (clk_core_i),
         .rst_ni      (fifo1_source_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (fifo1_rd_rst_no)
     );
@@ -224,13 +257,15 @@ module clock_reset (
     reset_sync u_mfifo_wr_reset (
         .clk_i       (clk_core_i),
         .rst_ni      (mfifo_source_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (mfifo_wr_rst_no)
     );
 
     reset_sync u_mfifo_rd_reset_first (
         .clk_i       (sm_clk_o),
-        .rst_ni      (mfifo_source_n),
+        .rst_ni      (rst_ni),
+        .req_i       (hold_mfifo_q & ~test_mode_i),
         .test_mode_i (test_mode_i),
         .rst_no      (mfifo_rd_first_n)
     );
@@ -238,6 +273,7 @@ module clock_reset (
     reset_sync u_mfifo_rd_reset (
         .clk_i       (sm_clk_o),
         .rst_ni      (mfifo_rd_first_n),
+        .req_i       (1'b0),
         .test_mode_i (test_mode_i),
         .rst_no      (mfifo_rd_rst_no)
     );

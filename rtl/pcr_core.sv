@@ -107,6 +107,7 @@ module pcr_core (
     logic [31:0] merged_count;
     logic        loop_valid;
     logic        loop_token;
+    logic        loop_step;
     logic [12:0] loop_slot;
     logic [31:0] loop_frac;
     logic [31:0] loop_error;
@@ -114,6 +115,7 @@ module pcr_core (
     // SYMBOL LOCK AND RE-BINNER
     logic        lock_valid;
     logic        lock_event;
+    logic        lock_step;
     logic        lock_count;
     logic [7:0]  lock_symbol;
     logic [3:0]  lock_data_slot;
@@ -121,6 +123,7 @@ module pcr_core (
     logic [7:0]  lock_bound;
     logic        lock_start;
     logic        lock_end;
+    logic        lock_overrun;
     logic [6:0]  lock_hyp;
     logic        locked;
     logic        rec_valid;
@@ -223,6 +226,7 @@ module pcr_core (
         .spi_cs_ni        (spi_cs_n),
         .clk_i            (clk_core),
         .rst_ni           (rst_regs_n),
+        .core_held_i      (~rst_core_n),
         .scan_en_i        (scan_en),
         .soft_reset_o     (soft_reset),
         .port0_enable_o   (port0_enable),
@@ -406,6 +410,7 @@ module pcr_core (
         .in_time_i   (merged_time),
         .out_valid_o (loop_valid),
         .out_token_o (loop_token),
+        .out_step_o  (loop_step),
         .out_slot_o  (loop_slot),
         .out_frac_o  (loop_frac),
         .out_error_o (loop_error),
@@ -425,11 +430,13 @@ module pcr_core (
         .slot_thresh_i     (slot_thresh),
         .in_valid_i        (loop_valid),
         .in_token_i        (loop_token),
+        .in_step_i         (loop_step),
         .in_slot_i         (loop_slot),
         .in_frac_i         (loop_frac),
         .in_error_i        (loop_error),
         .out_valid_o       (lock_valid),
         .out_event_o       (lock_event),
+        .out_step_o        (lock_step),
         .out_count_o       (lock_count),
         .out_symbol_o      (lock_symbol),
         .out_slot_o        (lock_data_slot),
@@ -437,6 +444,7 @@ module pcr_core (
         .out_bound_o       (lock_bound),
         .out_lock_start_o  (lock_start),
         .out_lock_end_o    (lock_end),
+        .overrun_i         (lock_overrun),
         .lock_sym_o        (lock_sym),
         .lock_slot_o       (lock_slot),
         .hyp_o             (lock_hyp),
@@ -452,12 +460,14 @@ module pcr_core (
         .in_valid_i       (lock_valid),
         .in_event_i       (lock_event),
         .in_count_i       (lock_count),
+        .in_step_i        (lock_step),
         .in_symbol_i      (lock_symbol),
         .in_slot_i        (lock_data_slot),
         .in_bound_valid_i (lock_bound_valid),
         .in_bound_i       (lock_bound),
         .in_lock_start_i  (lock_start),
         .in_lock_end_i    (lock_end),
+        .overrun_o        (lock_overrun),
         .rec_valid_o      (rec_valid),
         .rec_data_o       (rec_data),
         .rec_ready_i      (rec_ready),

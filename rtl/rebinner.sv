@@ -7,12 +7,14 @@ module rebinner (
     input  logic        in_valid_i,
     input  logic        in_event_i,
     input  logic        in_count_i,
+    input  logic        in_step_i,
     input  logic [7:0]  in_symbol_i,
     input  logic [3:0]  in_slot_i,
     input  logic        in_bound_valid_i,
     input  logic [7:0]  in_bound_i,
     input  logic        in_lock_start_i,
     input  logic        in_lock_end_i,
+    output logic        overrun_o,
     output logic        rec_valid_o,
     output logic [47:0] rec_data_o,
     input  logic        rec_ready_i,
@@ -34,6 +36,7 @@ module rebinner (
 );
 
     localparam int Ways = 4;
+    localparam logic [4:0] LagLimit = 5'd15;    // 120 symbols, in units of 8
 
     // INPUT REGISTER
     logic       count_q;
@@ -44,6 +47,15 @@ module rebinner (
     logic       lock_start_q;
     logic       lock_end_q;
     logic       restart_q;
+    logic       step_q;
+    logic       lag_over_q;
+    logic [7:0] lag_in;
+    logic       flush;
+    logic [7:0] next_q;
+
+    // The lag is taken against next_q a cycle early, so it can read one symbol high after a drain.
+    // A flush moves next_q, so the element behind it is not judged.
+    assign lag_in = in_bound_i - next_q;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
@@ -55,6 +67,8 @@ module rebinner (
             lock_start_q  <= 1'b0;
             lock_end_q    <= 1'b0;
             restart_q     <= 1'b0;
+            step_q        <= 1'b0;
+            lag_over_q    <= 1'b0;
         end else begin
             count_q       <= in_valid_i & in_event_i & in_count_i;
             symbol_q      <= in_symbol_i;
@@ -64,6 +78,8 @@ module rebinner (
             lock_start_q  <= in_valid_i & in_lock_start_i;
             lock_end_q    <= in_valid_i & in_lock_end_i;
             restart_q     <= restart_i;
+            step_q        <= in_valid_i & in_step_i;
+            lag_over_q    <= in_valid_i & in_bound_valid_i & ~flush & (lag_in[7:3] >= LagLimit) & (lag_in[7:3] != 5'h1f);
         end
     end
 
@@ -74,7 +90,6 @@ module rebinner (
     logic [Ways-1:0][47:0] way_count;
     logic [1:0]            victim_q;
     logic [255:0]          drained_q;
-    logic [7:0]            next_q;          // symbol of the next record to leave
     logic [7:0]            limit_q;         // records of symbols before it may leave
     logic                  locked_q;
     logic                  wb_valid_q;
@@ -96,7 +111,9 @@ module rebinner (
     // EVENT LOOKUP
     // A lock start sees an empty window: no way hits, every entry is marked and the drain restarts at its symbol.
     // A loop restart empties the window the same way but starts no lock, and the event beside it is not counted.
-    logic            flush;
+    logic            overrun;
+    logic            active;
+    logic [7:0]      end_limit;
     logic [Ways-1:0] way_hit;
     logic [7:0]      event_offset;
     logic            event_late;
@@ -107,7 +124,14 @@ module rebinner (
     logic            evict;
     logic [Ways-1:0] way_tag_match;
 
-    assign flush = lock_start_q | restart_q;
+    // OVERRUN
+    // A lock whose drain falls 120 symbols behind, or whose position steps too far to be read modulo
+    // 256 symbols, ends here. Its records that have not left are dropped and counted, up to the new
+    // limit after a lag and up to the old one after a step.
+    assign overrun   = locked_q & ~lock_start_q & ~restart_q & (step_q | (bound_valid_q & lag_over_q));
+    assign end_limit = (overrun & ~step_q) ? bound_q : limit_q;
+    assign active    = (locked_q | lock_start_q) & ~overrun;
+    assign flush     = lock_start_q | restart_q | overrun;
 
     always_comb begin
         for (int way = 0; way < Ways; way++) begin
@@ -117,8 +141,8 @@ module rebinner (
     end
 
     assign event_offset  = symbol_q - next_q;
-    assign event_late    = count_q & event_offset[7] & ~lock_start_q;
-    assign event_counted = count_q & ~event_late & ~restart_q;
+    assign event_late    = count_q & active & event_offset[7] & ~lock_start_q;
+    assign event_counted = count_q & active & ~event_late & ~restart_q;
     assign event_marked  = drained_q[symbol_q] | flush;
     assign event_miss    = event_counted & ~(|way_hit);
     assign event_read    = event_miss & ~event_marked;
@@ -263,8 +287,9 @@ module rebinner (
             next_q   <= 8'd0;
             limit_q  <= 8'd0;
             locked_q <= 1'b0;
-        end else if (restart_q) begin
-            next_q   <= limit_q;
+        end else if (restart_q || overrun) begin
+            next_q   <= end_limit;
+            limit_q  <= end_limit;
             locked_q <= 1'b0;
         end else begin
             if (lock_start_q) begin
@@ -504,14 +529,16 @@ module rebinner (
     logic       drop_pulse;
     logic       late_q;
     logic       drop_pulse_q;
+    logic       overrun_q;
 
-    assign drop_new   = (drop_start_q & ~drop_span_q[7]) ? 9'(drop_span_q - 8'(drop_drain_q)) : 9'd0;
+    assign drop_new   = (drop_start_q & (drop_span_q[7:3] != 5'h1f)) ? 9'(drop_span_q - 8'(drop_drain_q)) : 9'd0;
     assign drop_pulse = (drop_count_q != 9'd0) & ~rec_load;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             rec_valid_q  <= 1'b0;
             late_q       <= 1'b0;
+            overrun_q    <= 1'b0;
             drop_span_q  <= 8'd0;
             drop_start_q <= 1'b0;
             drop_drain_q <= 1'b0;
@@ -520,7 +547,8 @@ module rebinner (
         end else begin
             rec_valid_q  <= rec_load;
             late_q       <= event_late;
-            drop_span_q  <= limit_q - next_q;
+            overrun_q    <= overrun;
+            drop_span_q  <= end_limit - next_q;
             drop_start_q <= flush;
             drop_drain_q <= drain;
             drop_pulse_q <= drop_pulse;
@@ -532,5 +560,6 @@ module rebinner (
     assign rec_data_o   = rec_data_q;
     assign late_pulse_o = late_q;
     assign drop_pulse_o = drop_pulse_q;
+    assign overrun_o    = overrun_q;
 
 endmodule

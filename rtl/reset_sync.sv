@@ -1,7 +1,8 @@
-// Reset synchronizer: asynchronous assertion, release after two edges, bypassed in test mode.
+// Reset synchronizer: asynchronous assertion by rst_ni, synchronous assertion by req_i, release after two edges.
 module reset_sync (
     input  logic clk_i,
     input  logic rst_ni,
+    input  logic req_i,         // request from another clock, taken in through both stages
     input  logic test_mode_i,
     output logic rst_no
 );
@@ -14,7 +15,7 @@ module reset_sync (
             stage1_q <= 1'b0;
             stage2_q <= 1'b0;
         end else begin
-            stage1_q <= 1'b1;
+            stage1_q <= ~req_i;
             stage2_q <= stage1_q;
         end
     end

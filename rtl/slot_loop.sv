@@ -11,6 +11,7 @@ module slot_loop (
     input  logic [31:0] in_time_i,
     output logic        out_valid_o,
     output logic        out_token_o,
+    output logic        out_step_o,         // the element's time is far from the last one's
     output logic [12:0] out_slot_o,
     output logic [31:0] out_frac_o,
     output logic [31:0] out_error_o,
@@ -61,8 +62,37 @@ module slot_loop (
         end
     end
 
+    // STEP
+    // An element 2^17 TU or more after the last one, more than 2^13 TU before it, or after 2^14
+    // cycles without one may lie 128 symbols or more from it, which positions modulo 256 symbols
+    // cannot show, so the element is flagged and the re-binner ends the lock on it.
+    logic [31:0] last_element_q;
+    logic [31:0] element_step;
+    logic [14:0] idle_q;
+    logic        step_far;
+
+    assign element_step = in_time_i - last_element_q;
+    assign step_far = started_q & ~restart_i & (idle_q[14] | ~((element_step[31:17] == '0) | (element_step[31:13] == '1)));
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            last_element_q <= '0;
+            idle_q <= '0;
+        end else begin
+            if (in_valid_i) begin
+                last_element_q <= in_time_i;
+            end
+            if (in_valid_i) begin
+                idle_q <= '0;
+            end else if (!idle_q[14]) begin
+                idle_q <= idle_q + 15'd1;
+            end
+        end
+    end
+
     logic        diff_valid_q;
     logic        diff_token_q;
+    logic        diff_step_q;
     logic        diff_first_q;
     logic [23:0] diff_value_q;
 
@@ -73,6 +103,7 @@ module slot_loop (
             last_token_time_q <= 32'd31;
             diff_valid_q <= 1'b0;
             diff_token_q <= 1'b0;
+            diff_step_q <= 1'b0;
             diff_first_q <= 1'b0;
             diff_value_q <= '0;
         end else begin
@@ -87,6 +118,7 @@ module slot_loop (
             end
             diff_valid_q <= in_valid_i;
             diff_token_q <= in_token_i;
+            diff_step_q <= step_far;
             diff_first_q <= in_first;
             diff_value_q <= difference_sat;
         end
@@ -97,12 +129,15 @@ module slot_loop (
     logic diff_update;
     logic partial_valid_q;
     logic partial_token_q;
+    logic partial_step_q;
     logic partial_update_q;
     logic product_valid_q;
     logic product_token_q;
+    logic product_step_q;
     logic product_update_q;
     logic operand_valid_q;
     logic operand_token_q;
+    logic operand_step_q;
     logic operand_update_q;
     logic phase_new_q;                  // the output register holds an update's phase, so F is computed now
     logic [3:0] partial_kp_q;           // kp travels with the element, so the constant and the shift agree
@@ -114,24 +149,30 @@ module slot_loop (
         if (!rst_ni) begin
             partial_valid_q <= 1'b0;
             partial_token_q <= 1'b0;
+            partial_step_q <= 1'b0;
             partial_update_q <= 1'b0;
             product_valid_q <= 1'b0;
             product_token_q <= 1'b0;
+            product_step_q <= 1'b0;
             product_update_q <= 1'b0;
             operand_valid_q <= 1'b0;
             operand_token_q <= 1'b0;
+            operand_step_q <= 1'b0;
             operand_update_q <= 1'b0;
             partial_kp_q <= '0;
             product_kp_q <= '0;
         end else begin
             partial_valid_q <= diff_valid_q & ~restart_i;
             partial_token_q <= diff_token_q;
+            partial_step_q <= diff_step_q;
             partial_update_q <= diff_update & ~restart_i;
             product_valid_q <= partial_valid_q & ~restart_i;
             product_token_q <= partial_token_q;
+            product_step_q <= partial_step_q;
             product_update_q <= partial_update_q & ~restart_i;
             operand_valid_q <= product_valid_q & ~restart_i;
             operand_token_q <= product_token_q;
+            operand_step_q <= product_step_q;
             operand_update_q <= product_update_q & ~restart_i;
             partial_kp_q <= kp_i;
             product_kp_q <= partial_kp_q;
@@ -292,6 +333,7 @@ module slot_loop (
     // zero, so the same sum gives it the centre of slot 0.
     logic out_valid_q;
     logic out_token_q;
+    logic out_step_q;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
@@ -311,6 +353,7 @@ module slot_loop (
             phase_new_q <= 1'b0;
             out_valid_q <= 1'b0;
             out_token_q <= 1'b0;
+            out_step_q <= 1'b0;
         end else if (restart_i) begin
             held_slot_q <= '0;
             held_frac_q <= SLOT_CENTRE;
@@ -324,6 +367,7 @@ module slot_loop (
             phase_new_q <= operand_update_q;
             out_valid_q <= operand_valid_q;
             out_token_q <= operand_token_q;
+            out_step_q <= operand_step_q;
         end
     end
 
@@ -406,6 +450,7 @@ module slot_loop (
     // OUTPUTS
     assign out_valid_o = out_valid_q;
     assign out_token_o = out_token_q;
+    assign out_step_o = out_step_q;
     assign out_slot_o = out_slot_q;
     assign out_frac_o = out_frac_q;
     assign out_error_o = out_error;

@@ -8,6 +8,7 @@ module spi_regs (
     input  logic        spi_cs_ni,
     input  logic        clk_i,
     input  logic        rst_ni,
+    input  logic        core_held_i,        // calibration units held in reset, tables refused
     input  logic        scan_en_i,
     output logic [3:0]  soft_reset_o,
     output logic        port0_enable_o,
@@ -661,29 +662,34 @@ module spi_regs (
             table_addr_q <= '0;
         end else if (write_table_addr) begin
             table_addr_q <= write_data[10:0];
-        end else if (commit_q && commit_addr == ADDR_TABLE_DATA) begin
+        end else if (commit_q && commit_addr == ADDR_TABLE_DATA && !core_held_i) begin
             table_addr_q[9:0] <= table_addr_q[9:0] + 10'd1;
         end
     end
 
     // TABLE ACCESS
-    // A request stays up until its acknowledge. A table held in reset never answers, so the
-    // next SPI request abandons the access and a pending read then returns 0.
+    // A request stays up until its acknowledge. While the core is held in reset the calibration
+    // units cannot answer, so a table access is refused whole: no request, no address step, and
+    // a read answers 0 at once.
+    logic table_read;
+    logic table_write;
     logic table_start;
     logic table_clk;
 
     assign table_ack   = table_port_q ? tbl1_ack_i : tbl0_ack_i;
     assign table_rdata = table_port_q ? tbl1_rdata_i : tbl0_rdata_i;
-    assign table_start = (read_pending_q & read_from_table) | write_table_data;
+    assign table_read  = read_pending_q & read_from_table & ~core_held_i;
+    assign table_write = write_table_data & ~core_held_i;
+    assign table_start = table_read | table_write;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
         if (!rst_ni) begin
             table_busy_q     <= 1'b0;
             table_for_read_q <= 1'b0;
-        end else if (read_pending_q && read_from_table) begin
+        end else if (table_read) begin
             table_busy_q     <= 1'b1;
             table_for_read_q <= 1'b1;
-        end else if (write_table_data) begin
+        end else if (table_write) begin
             table_busy_q     <= 1'b1;
             table_for_read_q <= 1'b0;
         end else if (table_ack || read_start || commit_q) begin
@@ -769,7 +775,7 @@ module spi_regs (
     logic answer;
     logic answer_clk;
 
-    assign answer = (read_pending_q & ~read_from_table) | (table_busy_q & table_for_read_q & table_ack);
+    assign answer = (read_pending_q & ~table_read) | (table_busy_q & table_for_read_q & table_ack);
 
     clock_gate u_answer_gate (
         .clk_i         (clk_i),

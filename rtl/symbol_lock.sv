@@ -11,11 +11,13 @@ module symbol_lock #(
     input  logic [15:0] slot_thresh_i,
     input  logic        in_valid_i,
     input  logic        in_token_i,
+    input  logic        in_step_i,
     input  logic [12:0] in_slot_i,
     input  logic [31:0] in_frac_i,
     input  logic [31:0] in_error_i,
     output logic        out_valid_o,
     output logic        out_event_o,
+    output logic        out_step_o,
     output logic        out_count_o,
     output logic [7:0]  out_symbol_o,
     output logic [3:0]  out_slot_o,
@@ -23,6 +25,7 @@ module symbol_lock #(
     output logic [7:0]  out_bound_o,
     output logic        out_lock_start_o,
     output logic        out_lock_end_o,
+    input  logic        overrun_i,          // the re-binner has ended the lock
     output logic        lock_sym_o,
     output logic        lock_slot_o,
     output logic [6:0]  hyp_o,
@@ -67,6 +70,7 @@ module symbol_lock #(
 
     logic        split_valid_q;
     logic        split_token_q;
+    logic        split_step_q;
     logic [7:0]  split_symbol_q;
     logic [4:0]  split_slot_q;
     logic [15:0] split_frac_q;
@@ -76,6 +80,7 @@ module symbol_lock #(
         if (!rst_ni) begin
             split_valid_q <= 1'b0;
             split_token_q <= 1'b0;
+            split_step_q <= 1'b0;
             split_symbol_q <= '0;
             split_slot_q <= '0;
             split_frac_q <= '0;
@@ -83,6 +88,7 @@ module symbol_lock #(
         end else begin
             split_valid_q <= in_valid_i & ~restart_i;
             split_token_q <= in_token_i;
+            split_step_q <= in_step_i;
             split_symbol_q <= symbol_of_slot;
             split_slot_q <= {quarter_residue, in_slot_i[1:0]};
             split_frac_q <= in_frac_i[31:16];
@@ -100,6 +106,7 @@ module symbol_lock #(
 
     logic        place_valid_q;
     logic        place_token_q;
+    logic        place_step_q;
     logic [7:0]  place_symbol_q;
     logic [6:0]  place_offset_q;
     logic [11:0] place_error_q;
@@ -108,12 +115,14 @@ module symbol_lock #(
         if (!rst_ni) begin
             place_valid_q <= 1'b0;
             place_token_q <= 1'b0;
+            place_step_q <= 1'b0;
             place_symbol_q <= '0;
             place_offset_q <= '0;
             place_error_q <= '0;
         end else begin
             place_valid_q <= split_valid_q & ~restart_i;
             place_token_q <= split_token_q;
+            place_step_q <= split_step_q;
             place_symbol_q <= split_symbol_q;
             place_offset_q <= offset;
             place_error_q <= split_error_q;
@@ -345,26 +354,33 @@ module symbol_lock #(
             previous_clear_q <= 1'b0;
             previous_over_q <= 1'b0;
             pending_q <= 1'b0;
-        end else if (search_done_q) begin
-            previous_valid_q <= 1'b1;
-            previous_clear_q <= best_clear;
-            previous_hyp_q <= best_hyp_q;
-            pending_q <= 1'b1;
-            if (decide_lock) begin
-                previous_over_q <= 1'b0;
-                pending_locked_q <= 1'b1;
-                pending_hyp_q <= best_hyp_q;
-            end else if (locked_q && !decide_unlock) begin
-                previous_over_q <= lock_hyp_over;
-                pending_locked_q <= 1'b1;
-                pending_hyp_q <= lock_hyp_q;
-            end else begin
-                previous_over_q <= 1'b0;
-                pending_locked_q <= 1'b0;
-                pending_hyp_q <= best_hyp_q;
+        end else begin
+            if (search_done_q) begin
+                previous_valid_q <= 1'b1;
+                previous_clear_q <= best_clear;
+                previous_hyp_q <= best_hyp_q;
+                pending_q <= 1'b1;
+                if (decide_lock) begin
+                    previous_over_q <= 1'b0;
+                    pending_locked_q <= 1'b1;
+                    pending_hyp_q <= best_hyp_q;
+                end else if (locked_q && !decide_unlock) begin
+                    previous_over_q <= lock_hyp_over;
+                    pending_locked_q <= 1'b1;
+                    pending_hyp_q <= lock_hyp_q;
+                end else begin
+                    previous_over_q <= 1'b0;
+                    pending_locked_q <= 1'b0;
+                    pending_hyp_q <= best_hyp_q;
+                end
+            end else if (place_event && window_count_q == 15'(EFFECT_INDEX)) begin
+                pending_q <= 1'b0;
             end
-        end else if (place_event && window_count_q == 15'(EFFECT_INDEX)) begin
-            pending_q <= 1'b0;
+
+            // A decision to stay locked that meets or follows an overrun does not restore the lock.
+            if (overrun_i) begin
+                pending_locked_q <= 1'b0;
+            end
         end
     end
 
@@ -392,6 +408,8 @@ module symbol_lock #(
             locked_q <= 1'b0;
             lock_hyp_q <= '0;
             status_hyp_q <= '0;
+        end else if (overrun_i) begin
+            locked_q <= 1'b0;
         end else if (effect) begin
             locked_q <= pending_locked_q;
             status_hyp_q <= pending_hyp_q;
@@ -403,6 +421,7 @@ module symbol_lock #(
 
     logic       map_valid_q;
     logic       map_event_q;
+    logic       map_step_q;
     logic       map_locked_q;
     logic       map_start_q;
     logic       map_end_q;
@@ -414,6 +433,7 @@ module symbol_lock #(
         if (!rst_ni) begin
             map_valid_q <= 1'b0;
             map_event_q <= 1'b0;
+            map_step_q <= 1'b0;
             map_locked_q <= 1'b0;
             map_start_q <= 1'b0;
             map_end_q <= 1'b0;
@@ -423,6 +443,7 @@ module symbol_lock #(
         end else begin
             map_valid_q <= place_valid_q & ~restart_i;
             map_event_q <= place_event;
+            map_step_q <= place_step_q;
             map_locked_q <= element_locked;
             map_start_q <= element_start;
             map_end_q <= element_end;
@@ -468,6 +489,7 @@ module symbol_lock #(
     logic       out_valid_q;
     logic       out_event_q;
     logic       out_count_q;
+    logic       out_step_q;
     logic [7:0] out_symbol_q;
     logic [3:0] out_slot_q;
     logic       out_bound_valid_q;
@@ -480,6 +502,7 @@ module symbol_lock #(
             out_valid_q <= 1'b0;
             out_event_q <= 1'b0;
             out_count_q <= 1'b0;
+            out_step_q <= 1'b0;
             out_symbol_q <= '0;
             out_slot_q <= '0;
             out_bound_valid_q <= 1'b0;
@@ -490,6 +513,7 @@ module symbol_lock #(
             out_valid_q <= map_valid_q & ~restart_i;
             out_event_q <= map_event_q;
             out_count_q <= map_event_q & map_locked_q & ~data_slot[4];
+            out_step_q <= map_step_q;
             out_symbol_q <= symbol;
             out_slot_q <= data_slot[3:0];
             out_bound_valid_q <= map_valid_q & map_locked_q;
@@ -503,6 +527,7 @@ module symbol_lock #(
     assign out_valid_o = out_valid_q;
     assign out_event_o = out_event_q;
     assign out_count_o = out_count_q;
+    assign out_step_o = out_step_q;
     assign out_symbol_o = out_symbol_q;
     assign out_slot_o = out_slot_q;
     assign out_bound_valid_o = out_bound_valid_q;

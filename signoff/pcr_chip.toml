@@ -6,17 +6,6 @@ synth = "build/pcr_chip/synth/pcr_chip.v"
 odb = "build/pcr_chip/final/pcr_chip.odb"
 gds = "build/pcr_chip/final/pcr_chip.gds"
 
-# RELEASE 1.6
-# Release 1.5's chip around the patched block: its own cells, connections and places stay as they were.
-# The chip's final database holds the block as an abstract, so it equals release 1.5's byte for byte, and
-# the command refuses a start that is the final layout itself. The start is therefore release 1.5's
-# routed chip before its metal fill, which flow/fill_db.tcl adds on Metal1 to Metal5 alone.
-[frozen]
-start = "build/base/src/build/pcr_chip/final/pcr_chip_routed.odb"
-keep = ["netlist", "placement", "base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Only the block inside changes, by a metal-only patch, so the chip's own layers, cells and wiring must not"
-
 # CORNERS
 # The kit's corners, each with the pad library of the same core supply and temperature.
 [[corner]]

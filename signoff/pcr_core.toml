@@ -23,15 +23,6 @@ synth = "build/pcr_core/synth/pcr_core.v"
 odb = "build/pcr_core/final/pcr_core.odb"
 gds = "build/pcr_core/final/pcr_core.gds"
 
-# RELEASE 1.6
-# A metal-only revision of release 1.5, whose final database make base rebuilds from commit 788007b.
-[frozen]
-start = "build/base/src/build/pcr_core/final/pcr_core.odb"
-keep = ["placement", "base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_c03r2_dfrbp_0", "spare_c03r2b_dfrbp_0"]
-reason = "STATUS bit 10 (LOCK_LOST) is wired from ten spare cells of release 1.5 (flow/patch.tcl), so only Metal1 to Metal5 and Via1 to Via4 change; the two spare flip-flops stay in place under the names of the new RTL's registers (u_spi_regs.lock_sym_q and u_spi_regs.lock_lost_q), so that equivalence matches them"
-
 # MODES
 [[mode]]
 name = "func"

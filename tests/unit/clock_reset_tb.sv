@@ -20,9 +20,11 @@ module clock_reset_tb;
     logic       fifo0_wr_rst_n, fifo0_rd_rst_n, fifo1_wr_rst_n, fifo1_rd_rst_n, mfifo_wr_rst_n, mfifo_rd_rst_n;
 
     always #5 clk_core = ~clk_core;
+    bit         ev0_stopped = 1'b0;
+
     initial begin
         #3;
-        forever #10 ev0_clk = ~ev0_clk;
+        forever #10 ev0_clk = ev0_stopped ? ev0_clk : ~ev0_clk;
     end
     initial begin
         #7.5;
@@ -112,6 +114,24 @@ module clock_reset_tb;
         end
     endtask
 
+    // EDGE ALIGNMENT
+    // With rst_n high, a reset in another clock's domain may only fall or rise right at that clock's edge.
+    realtime ev0_edge, ev1_edge, sm_edge;
+
+    always @(posedge ev0_clk_g) ev0_edge = $realtime;
+    always @(posedge ev1_clk_g) ev1_edge = $realtime;
+    always @(posedge sm_clk_g) sm_edge = $realtime;
+
+    always @(rst_ev0_n or fifo0_wr_rst_n) begin
+        if (rst_n && !test_mode) check($realtime == ev0_edge, "port 0 reset moved between ev0_clk edges");
+    end
+    always @(rst_ev1_n or fifo1_wr_rst_n) begin
+        if (rst_n && !test_mode) check($realtime == ev1_edge, "port 1 reset moved between ev1_clk edges");
+    end
+    always @(rst_sm_n or mfifo_rd_rst_n) begin
+        if (rst_n && !test_mode) check($realtime == sm_edge, "slot-metric reset moved between sm_clk edges");
+    end
+
     int count;
 
     initial begin
@@ -146,13 +166,29 @@ module clock_reset_tb;
         @(posedge clk_core);
         soft_reset = 4'b1000;
         #200;
-        check(resets() == 13'b1111110_111100, $sformatf("slot-metric soft reset: %b", resets()));
+        check(resets() == 13'b1111111_111100, $sformatf("slot-metric soft reset: %b", resets()));
         @(posedge clk_core);
         soft_reset = 4'b0000;
         edges_to_release(2, count);
         check(count >= 4 && count <= 6, $sformatf("slot-metric domain released after %0d edges", count));
         #200;
         check(resets() == 13'h1FFF, "soft resets cleared");
+
+        // A request into a stopped clock is held until that side has taken it, and its FIFO's core side waits.
+        ev0_stopped = 1'b1;
+        #100;
+        @(posedge clk_core);
+        soft_reset = 4'b0001;
+        #200;
+        @(posedge clk_core);
+        soft_reset = 4'b0000;
+        #200;
+        check(rst_ev0_n && fifo0_wr_rst_n, "port 0 reset taken without ev0_clk");
+        check(!fifo0_rd_rst_n, "port 0 FIFO read side released before its write side saw the reset");
+        ev0_stopped = 1'b0;
+        wait (!rst_ev0_n && !fifo0_wr_rst_n);
+        #300;
+        check(resets() == 13'h1FFF, $sformatf("port 0 soft reset completed after ev0_clk ran again: %b", resets()));
 
         // bist_mode outside reset has no effect
         bist_mode = 1'b1;

@@ -25,11 +25,11 @@ module event_port_tb;
     assign port_source_n = rst_n && !soft_port;
     assign core_source_n = rst_n && !soft_core;
 
-    reset_sync u_ev_reset (.clk_i(ev_clk), .rst_ni(port_source_n), .test_mode_i(1'b0), .rst_no(ev_rst_n));
-    reset_sync u_time_reset (.clk_i(ev_clk), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(ev_time_rst_n));
-    reset_sync u_wr_reset (.clk_i(ev_clk), .rst_ni(port_source_n && core_source_n), .test_mode_i(1'b0), .rst_no(wr_rst_n));
-    reset_sync u_rd_reset (.clk_i(clk), .rst_ni(port_source_n && core_source_n), .test_mode_i(1'b0), .rst_no(rd_rst_n));
-    reset_sync u_core_reset (.clk_i(clk), .rst_ni(core_source_n), .test_mode_i(1'b0), .rst_no(core_rst_n));
+    reset_sync u_ev_reset (.clk_i(ev_clk), .rst_ni(port_source_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(ev_rst_n));
+    reset_sync u_time_reset (.clk_i(ev_clk), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(ev_time_rst_n));
+    reset_sync u_wr_reset (.clk_i(ev_clk), .rst_ni(port_source_n && core_source_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(wr_rst_n));
+    reset_sync u_rd_reset (.clk_i(clk), .rst_ni(port_source_n && core_source_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(rd_rst_n));
+    reset_sync u_core_reset (.clk_i(clk), .rst_ni(core_source_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(core_rst_n));
 
     tdc_model #(.SEED(7)) tdc (.rst_n(rst_n), .ev_clk(ev_clk), .ev_valid(ev_valid), .ev_data(ev_data));
 

@@ -20,7 +20,7 @@ module input_side_tb;
     tdc_model #(.SEED(11)) tdc0 (.rst_n(rst_n), .ev_clk(ev_clk[0]), .ev_valid(ev_valid[0]), .ev_data(ev_data[0]));
     tdc_model #(.SEED(23)) tdc1 (.rst_n(rst_n), .ev_clk(ev_clk[1]), .ev_valid(ev_valid[1]), .ev_data(ev_data[1]));
 
-    reset_sync u_core_reset (.clk_i(clk), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(core_rst_n));
+    reset_sync u_core_reset (.clk_i(clk), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(core_rst_n));
 
     // DEVICE
     logic        head_valid [2];
@@ -46,10 +46,10 @@ module input_side_tb;
     logic [1:0]  port_enable = 2'b11;
 
     for (genvar p = 0; p < 2; p++) begin : g_port
-        reset_sync u_ev_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(ev_rst_n[p]));
-        reset_sync u_time_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(ev_time_rst_n[p]));
-        reset_sync u_wr_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(wr_rst_n[p]));
-        reset_sync u_rd_reset (.clk_i(clk), .rst_ni(rst_n), .test_mode_i(1'b0), .rst_no(rd_rst_n[p]));
+        reset_sync u_ev_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(ev_rst_n[p]));
+        reset_sync u_time_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(ev_time_rst_n[p]));
+        reset_sync u_wr_reset (.clk_i(ev_clk[p]), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(wr_rst_n[p]));
+        reset_sync u_rd_reset (.clk_i(clk), .rst_ni(rst_n), .req_i(1'b0), .test_mode_i(1'b0), .rst_no(rd_rst_n[p]));
 
         event_port u_port (
             .ev_clk_i          (ev_clk[p]),

@@ -17,6 +17,8 @@ module rebinner_tb;
     logic        in_lock_start = 1'b0;
     logic        in_lock_end = 1'b0;
     logic        in_restart = 1'b0;
+    logic        in_step = 1'b0;
+    logic        overrun;
     logic        rec_valid;
     logic [47:0] rec_data;
     logic        rec_ready = 1'b1;
@@ -43,12 +45,14 @@ module rebinner_tb;
         .in_valid_i       (in_valid),
         .in_event_i       (in_event),
         .in_count_i       (in_count),
+        .in_step_i        (in_step),
         .in_symbol_i      (in_symbol),
         .in_slot_i        (in_slot),
         .in_bound_valid_i (in_bound_valid),
         .in_bound_i       (in_bound),
         .in_lock_start_i  (in_lock_start),
         .in_lock_end_i    (in_lock_end),
+        .overrun_o        (overrun),
         .rec_valid_o      (rec_valid),
         .rec_data_o       (rec_data),
         .rec_ready_i      (rec_ready),
@@ -82,6 +86,8 @@ module rebinner_tb;
         bit lock_start;
         bit lock_end;
         bit restart;
+        bit step;
+        bit overrun;
         int sink_mode;
     } stim_t;
 
@@ -201,6 +207,28 @@ module rebinner_tb;
         push(1'b0, p, 1'b0, 1'b0, 1'b0);
     endtask
 
+    // An element whose bound lies 120 symbols or more past the drained records, or that carries the step flag,
+    // ends the lock. Its records up to the new bound (lag) or the old one (step) are the lock's, left or dropped.
+    task automatic overrun_at(int p, int bound, bit step);
+        stim_t item;
+        item = '{default: 0};
+        item.valid       = 1'b1;
+        item.ev          = 1'b1;
+        item.symbol      = p / 20;
+        item.slot        = p % 20;
+        item.count       = item.slot < 16;
+        item.bound_valid = 1'b1;
+        item.bound       = bound;
+        item.step        = step;
+        item.overrun     = 1'b1;
+        item.sink_mode   = sink_mode_gen;
+        if (!step) begin
+            limit_model = bound;
+        end
+        restart_lock(1'b0);
+        stim.push_back(item);
+    endtask
+
     task automatic random_run(int cycles, int max_step, int gap_pct);
         for (int n = 0; n < cycles; n++) begin
             pos = pos + $urandom_range(max_step, 0);
@@ -293,10 +321,30 @@ module rebinner_tb;
         idle(40);
         pos = pos + 1;
         push(1'b1, 20 * (pos / 20 - 5) + 5, 1'b0, 1'b0, 1'b1);
-        push(1'b1, 20 * (pos / 20 + 140) + 9, 1'b0, 1'b0, 1'b1);
         idle(3);
         push(1'b1, 20 * (pos / 20 - 3) + 15, 1'b0, 1'b0, 1'b1);
         random_run(100, 3, 30);
+
+        // overrun by lag: a bound 140 symbols past the drained records ends the lock, 140 records dropped
+        idle(40);
+        pos = pos + 1;
+        overrun_at(pos, pos / 20 + 140, 1'b0);
+        random_run(20, 3, 0);
+        pos = 20 * (pos / 20 + 1) + 4;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        random_run(300, 3, 10);
+
+        // overrun by a step during a stall: the records up to the old bound that have not left are dropped
+        sink_mode_gen = 2;
+        random_run(200, 3, 0);
+        pos = pos + 1;
+        overrun_at(pos, pos / 20 + 200, 1'b1);
+        random_run(20, 3, 0);
+        sink_mode_gen = 0;
+        idle(200);
+        pos = 20 * (pos / 20 + 1) + 6;
+        push(1'b1, pos, 1'b1, 1'b0, 1'b0);
+        random_run(300, 3, 10);
 
         // lock end, then a new lock that finds the records gone
         pos = pos + 5;
@@ -470,8 +518,9 @@ module rebinner_tb;
             in_lock_start  <= item.lock_start;
             in_lock_end    <= item.lock_end;
             in_restart     <= item.restart;
+            in_step        <= item.step;
             sink_mode      <= item.sink_mode;
-            if ((item.valid && item.lock_start) || item.restart) begin
+            if ((item.valid && item.lock_start) || item.restart || item.overrun) begin
                 drop_owner = starts_driven - 1;
             end
             if (item.valid && item.lock_start) begin
@@ -480,6 +529,7 @@ module rebinner_tb;
         end else begin
             in_valid   <= 1'b0;
             in_restart <= 1'b0;
+            in_step    <= 1'b0;
         end
     end
 
@@ -555,12 +605,16 @@ module rebinner_tb;
             $display("ERROR: %0d late events, expected %0d", late_seen, late_expected);
             errors++;
         end
-        if (!drops.exists(1) || drops[1] == 0 || drops.exists(0)) begin
+        if (!drops.exists(0) || drops[0] != 140 || !drops.exists(1) || drops[1] == 0) begin
+            $display("ERROR: the overruns dropped the wrong records");
+            errors++;
+        end
+        if (!drops.exists(3) || drops[3] == 0 || drops.exists(2)) begin
             $display("ERROR: the restarts dropped the wrong records");
             errors++;
         end
-        if (!drops.exists(3) || drops[3] == 0 || !drops.exists(4) || drops[4] == 0 || !drops.exists(5) || drops[5] == 0
-            || drops.exists(6)) begin
+        if (!drops.exists(5) || drops[5] == 0 || !drops.exists(6) || drops[6] == 0 || !drops.exists(7) || drops[7] == 0
+            || drops.exists(8)) begin
             $display("ERROR: the loop restarts dropped the wrong records");
             errors++;
         end
@@ -569,9 +623,10 @@ module rebinner_tb;
             $display("ERROR: a case was not reached");
             errors++;
         end
-        $display("records %0d (zero %0d), locks %0d, dropped at lock 1: %0d, at loop restarts: %0d %0d %0d, late %0d",
-                 received.size(), cover_zero, lock_count, drops.exists(1) ? drops[1] : 0, drops.exists(3) ? drops[3] : 0,
-                 drops.exists(4) ? drops[4] : 0, drops.exists(5) ? drops[5] : 0, late_seen);
+        $display("records %0d (zero %0d), locks %0d, dropped at overruns: %0d %0d, at lock 3: %0d, at loop restarts: %0d %0d %0d, late %0d",
+                 received.size(), cover_zero, lock_count, drops.exists(0) ? drops[0] : 0, drops.exists(1) ? drops[1] : 0,
+                 drops.exists(3) ? drops[3] : 0, drops.exists(5) ? drops[5] : 0, drops.exists(6) ? drops[6] : 0,
+                 drops.exists(7) ? drops[7] : 0, late_seen);
         $display("drains from way %0d, write-back %0d, read %0d, marked %0d; evictions %0d, fill with hit %0d",
                  cover_way, cover_wb, cover_read, cover_marked, cover_evict, cover_fill_hit);
         $display("drains held by an event for the next record %0d, cycles waiting for room %0d", cover_held, cover_stall);
