@@ -70,8 +70,9 @@ addr    name             access reset      contents
 0x07    ``LOCK_WINDOW``  RW     0x000A     bits 3:0 ``LW``, 8 to 15 (smaller values act as 8)
 0x08    ``LOCK_THRESH``  RW     0x0040     guard-hit threshold of the symbol lock
 0x09    ``SLOT_THRESH``  RW     0x0200     mean slot-phase error threshold, 2^-12 slot
-0x0A    ``LOCK_HYP``     RO     0x0000     bits 6:0 ``h_lock`` (last ``h*`` while unlocked),
-                                           bit 15 ``LOCKED``
+0x0A    ``LOCK_HYP``     RO     0x0000     bits 6:0 ``h_lock`` (while unlocked, the ``h*`` of
+                                           the last decision that has taken effect), bit 15
+                                           ``LOCKED``
 0x10    ``MERGED_LO``    RC     0x0000     merged events, bits 15:0; reading it latches
                                            bits 31:16 for ``MERGED_HI``
 0x11    ``MERGED_HI``    RO     0x0000     merged events, bits 31:16 as latched
@@ -79,14 +80,16 @@ addr    name             access reset      contents
 0x13    ``DROP1``        RC     0x0000     events dropped at port 1
 0x14    ``EPOCH_ERR0``   RC     0x0000     port 0 words outside the delivery window
 0x15    ``EPOCH_ERR1``   RC     0x0000     port 1 words outside the delivery window
-0x16    ``LATE``         RC     0x0000     late events dropped by the re-binner
-0x17    ``REC_DROP``     RC     0x0000     records dropped (metric FIFO in reset, lock restart)
+0x16    ``LATE``         RC     0x0000     late data-slot events dropped by the re-binner
+0x17    ``REC_DROP``     RC     0x0000     records dropped (metric FIFO in reset, lock start
+                                           or loop restart, lock ended by the re-binner)
 0x18    ``RECORDS_LO``   RC     0x0000     records written into the metric FIFO, bits 15:0;
                                            reading it latches bits 31:16
 0x19    ``RECORDS_HI``   RO     0x0000     records, bits 31:16 as latched
 0x20    ``TABLE_ADDR``   RW     0x0000     bit 10 port, bits 9:0 table address
 0x21    ``TABLE_DATA``   RW     --         table word at ``TABLE_ADDR``; each read or write
-                                           increments ``TABLE_ADDR[9:0]`` (wrapping)
+                                           increments ``TABLE_ADDR[9:0]`` (wrapping), except
+                                           while the core is held in reset
 0x28    ``BIST_STATUS``  RO     0x0000     bits 7:0 failure per macro (``u_cal0``, ``u_cal1``,
                                            ``u_bin0`` to ``u_bin2``, ``u_fifo0`` to
                                            ``u_fifo2``), bit 8 done, bit 9 running
@@ -123,12 +126,23 @@ port FIFO full and a word arriving              the word is dropped; an event is
 port FIFO empty and the merge                   the merge waits for the port (or its
                                                 watermark) until the port is dead
 metric FIFO full and a record ready             the record waits, and events keep being
-                                                counted into the window
+                                                counted into the window; records that wait
+                                                120 symbols end the lock and are counted
+                                                in ``REC_DROP``
 metric FIFO empty                               ``sm_valid`` and ``sm_data`` stay 0
 reset of one side of a FIFO during traffic      both sides reset; words are dropped and
                                                 counted where a counter is named, and the
                                                 reader shows empty until both sides are
-                                                released
+                                                released; with the other side's clock
+                                                stopped, the side on ``clk_core`` stays in
+                                                reset until that clock runs
+``TABLE_DATA`` access while the core is held    refused: a write changes no table word, a
+in reset (core soft reset or BIST)              read returns 0x0000, and ``TABLE_ADDR``
+                                                does not step
+a write of ``LOOP_GAIN``, ``FREQ_LO``,          the new value applies from an event near the
+``FREQ_HI``, ``LOCK_THRESH`` or                 write; which one is free, and ``kp`` and
+``SLOT_THRESH`` and the events in flight        ``ki`` of one write may take effect one event
+                                                apart
 a transfer in the first cycle after a reset     accepted as in any later cycle
 SPI frame during ``rst_n`` or with ``spi_cs_n`` ignored; the next frame is read in full
 raised early
@@ -147,7 +161,8 @@ Slot-metric timing
 
 ``sm_data`` and ``sm_valid`` change once after each ``sm_clk`` edge, and the
 receiver takes them on the next edge with the setup and hold given in
-*Bunting-PCR specification*, figures for verification. ``sm_clk`` is no 50%
+*Bunting-PCR specification*, figures for verification. This holds through a
+soft reset of any domain, and a record leaves whole or not at all. ``sm_clk`` is no 50%
 clock at the pins. The ``sm_refclk`` input pad passes a rising edge 0.9 to
 1.1 ns sooner than a falling one with the board's 1 ns edges, and the output
 pads take back part of that, so the low phase is shorter than the high phase:

@@ -123,6 +123,13 @@ disabled until an entry comes again. For the first 16 cycles after a core
 reset a port counts as alive before it has delivered anything, so that the
 merge does not pass one port's events ahead of the other's first entry.
 
+A word enters the port's FIFO at the third rising edge after the edge that
+samples its high byte. A TDC therefore runs its clock for three cycles after
+its last word. Otherwise that word waits in the port until the clock runs
+again. A clock that stops and runs again leaves its port's time behind by the
+pause, and the other port then drops words until ``rst_n`` realigns both
+ports. A port soft reset keeps the port time, so it does not realign them.
+
 Calibration
 -----------
 
@@ -167,7 +174,9 @@ An event leaves the merge in a cycle when one of these holds, tested in order:
 The merge never idles while one of these holds. The merged stream is then the
 ordinary two-way merge of the two corrected streams, with ties to port 0, and
 the reference model computes it that way. The merged-event counter counts
-every event that leaves.
+every event that leaves. A disabled port's events still leave by these rules,
+but not in time order with the other port's, so ``PORTn_EN`` is cleared only
+for a port without events.
 
 In a cycle in which no event leaves, the merge sends a time token carrying
 the safe time ``T``, the least over enabled ports of the head event's corrected
@@ -208,8 +217,8 @@ For each later event ``n``, in merge order:
    e_n = f_n - 2^31                                 slot-phase error, signed
    F_n = clamp(F_(n-1) - (e_n >>> ki), 2^25, 2^26)
 
-``F_k`` is ``F0`` for ``k <= 0``, so the product for event ``n`` uses the
-frequency word that event ``n-5`` left. ``e_0 = 0``. The proportional term
+``F_k`` is ``F0`` as written, without the clamp, for ``k <= 0``, so the
+product for event ``n`` uses the frequency word that event ``n-5`` left. ``e_0 = 0``. The proportional term
 ``c`` of event ``n-1`` is part of the phase of event ``n``: the phase
 accumulator adds ``pf``, ``c`` and the carry in one cycle, and the event's
 slot phase is ready for the next event.
@@ -245,7 +254,9 @@ Under hypothesis ``h`` the event is at ``r = (G_n - h) mod H`` within its
 symbol, and falls in a guard slot when ``r >= 4H/5``. Each hypothesis counts
 its guard hits (16 bits, saturating) over a window of ``2^LW`` events
 (``LOCK_WINDOW``, ``LW`` from 8 to 15). Windows are counted in events from the
-loop start: window ``w`` holds events ``w*2^LW`` to ``(w+1)*2^LW - 1``.
+loop start: window ``w`` holds events ``w*2^LW`` to ``(w+1)*2^LW - 1``. A
+``LOCK_WINDOW`` write in mid-run ends the window in progress at a point that
+is free, and the numbering holds again from the next loop start.
 
 At the end of each window the hypothesis ``h*`` with the fewest guard hits
 (lowest ``h`` on a tie) and its count ``g*`` are found. The decision takes
@@ -264,14 +275,19 @@ state         condition at a decision                       next state
 ``LOCKED``    otherwise                                     ``LOCKED``
 ============= ============================================= ===========
 
-``lock_sym`` is 1 in ``LOCKED``. ``h_lock`` does not move while locked.
+``lock_sym`` is 1 in ``LOCKED``. ``h_lock`` does not move while locked. A
+loop restart and the core soft reset clear ``lock_slot``, ``lock_sym`` and
+``LOCK_HYP``. The re-binner can also end a lock (Drain, below). The state is
+then ``UNLOCKED`` at once, a decision to stay locked that has not yet taken
+effect is dropped, and the next lock follows from the table.
 
 ``STATUS`` shows ``lock_sym`` as it is at the read, so a controller that polls
 over SPI would see no trace of a loss of symbol lock that recovered between
 two polls. ``STATUS`` bit 10, ``LOCK_LOST``, keeps the loss:
 
 - It is set on the core clock after ``lock_sym`` falls from 1 to 0, whatever
-  the cause (loss of guard hits, ``LOOP_RESTART``, the core soft reset).
+  the cause (loss of guard hits, a lock ended by the re-binner,
+  ``LOOP_RESTART``, the core soft reset).
 - It is held until a write of any value to ``STATUS``, or ``rst_n``, and reads
   0 after reset. A write to ``STATUS`` changes nothing else.
 - When a fall and a clearing write meet in the same cycle, the bit stays set,
@@ -301,15 +317,18 @@ each symbol ``m_0, m_0 + 1, ...`` up to ``m_end - 1``, in order, with no gap,
 including symbols with no event (all zero). A record is the 16 counts of its
 symbol, slot 0 in bits 2:0 up to slot 15 in bits 47:45.
 
-A loop restart ends a lock at once, and records that have not left are
+A loop restart ends a lock at once, and records that have not left (those
+whose symbols are complete by the drain rule, not the symbol in progress) are
 dropped and counted in ``REC_DROP``.
 
-An event of symbol ``m`` is late when ``(m - D) mod 256 >= 128``, where ``D``
-is the symbol of the next record to leave, that is when it lies 1 to 128
-symbols behind ``D``. It is dropped and counted (``LATE``). Within a lock this
-does not happen under the interface above. Right after a lock starts, an
-event of symbol ``m_0 - 1`` can still come (disorder and the loop's phase
-step), and it is late.
+An event in a data slot of symbol ``m`` is late when ``(m - D) mod 256 >=
+128``, where ``D`` is the symbol of the next record to leave, that is when it
+lies 1 to 128 symbols behind ``D``. It is dropped and counted (``LATE``).
+Within a lock this does not happen under the interface above. Right after a
+lock starts, an event of symbol ``m_0 - 1`` can still come (disorder and the
+loop's phase step). It lies in a guard slot of ``m_0 - 1``, so neither the
+record nor ``LATE`` counts it. No event lies 128 symbols or more ahead of
+``D``, because the drain never falls that far behind (Drain, below).
 
 Drain
 ~~~~~
@@ -332,8 +351,29 @@ without a read.
 
 A lock that starts before every record of the previous lock has left ends
 those records early. They are dropped and counted in ``REC_DROP``. This needs
-a loss and a new lock within the time that the metric FIFO takes to drain,
-and is the only case in which records depend on cycle timing.
+a loss and a new lock within the time that the metric FIFO takes to drain.
+
+Positions are read modulo 256 symbols, so the drain limit is kept less than
+120 symbols ahead of ``D``. The re-binner ends the lock at an element (event
+or time token) in two cases:
+
+- The element's drain limit lies 120 or more symbols ahead of ``D``. Records
+  have then waited behind a full metric FIFO for 120 symbols. The records of
+  symbols ``D`` up to that limit minus 1 are dropped and counted in
+  ``REC_DROP``.
+- The element's time lies ``2^17`` TU (8.2 us) or more after the previous
+  element's, or more than ``2^13`` TU before it, or the element follows
+  ``2^14`` core cycles (164 us) without one. Its position may then lie 128
+  symbols or more from the last, which the position cannot show. The records
+  up to the previous drain limit that have not left are dropped and counted
+  in ``REC_DROP``.
+
+The element's event is not counted, ``lock_sym`` falls and ``LOCK_LOST`` is
+set. A pause of the time tokens (both ports disabled, or a port's clock
+stopped) shorter than ``2^17`` TU keeps the lock and gives a zero record for
+each symbol of the pause. A longer pause ends the lock when elements come
+again, after every record up to the pause has left. These two cases and the
+one above are the only ones in which records depend on cycle timing.
 
 Forwarding
 ~~~~~~~~~~
@@ -415,6 +455,13 @@ clock         source                  ``func``    ``bist``           ``shift``, 
 All source clocks are mutually asynchronous. Each domain clock passes a
 static clock mux that selects ``clk_core`` while ``test_mode`` is 1.
 
+``sm_refclk`` may run slower than 50 MHz, or stop, in ``func``. The metric
+FIFO holds 256 records and the re-binner up to 119 more symbols, so at 4 ns
+slots (a record every 80 ns) a stopped ``sm_refclk`` is covered for about
+30 us. A backlog beyond that ends the lock, and the records are counted in
+``REC_DROP`` (Drain). While ``sm_refclk`` is stopped, a reset of the metric
+FIFO completes only when it runs again (Resets).
+
 ``bist_mode`` is sampled when the register file leaves reset after ``rst_n``
 and held until the next ``rst_n``, so it never changes a clock in mid-traffic.
 The sampled value selects the slot-metric clock, ``sm_refclk`` in ``func`` and
@@ -431,6 +478,11 @@ Resets
 
 ``rst_n`` is synchronized into each domain (asynchronous assertion,
 synchronous release after two edges) and bypassed while ``test_mode`` is 1.
+A soft-reset request from ``clk_core`` into an event port's clock or the
+slot-metric clock passes both stages of that domain's synchronizer, so the
+reset asserts and releases right after an edge of the domain's own clock. The
+request stays up until that domain has been seen in reset, so a domain whose
+clock is stopped takes the reset when the clock runs again.
 The SPI shift logic is the exception. It is held in reset directly by
 ``rst_n`` and by ``spi_cs_n`` high, because ``spi_sclk`` runs only inside a
 frame. A frame that is in progress when ``rst_n`` rises is lost, since its
@@ -450,10 +502,15 @@ event port N soft capture, word assembly, the port's FIFO as a unit, drop and
 core soft         everything on ``clk_core`` but the register file: the read sides
                   of both port FIFOs (each FIFO as a unit), calibration pipeline,
                   merge, slot loop, lock, re-binner, the write side of the metric
-                  FIFO (as a unit), the core's counters. Tables keep their
-                  contents.
-slot-metric soft  ``metric_tx`` and the metric FIFO as a unit. ``sm_valid`` and
-                  ``sm_data`` are 0 meanwhile, and ``sm_clk`` keeps running.
+                  FIFO (as a unit), the core's counters (``MERGED``, ``LATE``,
+                  ``REC_DROP``, ``RECORDS``). Tables keep their contents, and
+                  ``TABLE_DATA`` accesses are refused meanwhile (*Bunting-PCR
+                  interface*).
+slot-metric soft  the metric FIFO as a unit. The record that ``metric_tx`` is
+                  sending leaves whole, then ``sm_valid`` and ``sm_data`` are 0,
+                  and ``sm_clk`` keeps running. The records in the FIFO are
+                  discarded: ``RECORDS`` has counted them and ``REC_DROP``
+                  does not.
 ================= ===================================================================
 
 A domain accepts transfers from a fixed point after its reset ends, and the
@@ -475,7 +532,10 @@ SPI               the first frame that starts after ``rst_n`` rises
 Each asynchronous FIFO is reset as a unit. A reset of either side reaches the
 other through its reset synchronizer, both pointers stay at zero until both
 sides have seen it, and meanwhile the writer drops (and counts, where a
-counter is named) every word and the reader shows empty. A record that the
+counter is named) every word and the reader shows empty. The side on
+``clk_core`` stays in reset until the other side has been seen in reset. A
+reset of the metric FIFO, by either soft reset, discards the records in it
+and lets the record that ``metric_tx`` is sending leave whole. A record that the
 re-binner sends into a metric FIFO held in reset is dropped and counted
 (``REC_DROP``), so the record stream has a gap and ``sm_valid`` marks the next
 record start as usual.

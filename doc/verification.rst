@@ -53,9 +53,10 @@ Where the specification leaves a choice, the model takes these rules:
   constant offset goes into ``K``, so stamps do not depend on it.
 - An event is late when its symbol is 128 to 255 symbols ahead of the next
   record to leave, modulo 256 (that is, 1 to 128 symbols behind it).
-- ``LOCK_HYP`` takes the new ``h*`` when a window ends. Each run ends with
-  more than 128 events past its last full window, so the bench reads the
-  same value whichever point of the decision it is taken from.
+- The model's ``LOCK_HYP`` takes the new ``h*`` when a window ends, while
+  the design shows it once the decision takes effect, 128 events later. Each
+  run ends with more than 128 events past its last full window, so the bench
+  reads the same value from both.
 - Writes to ``LOOP_RESTART`` made before traffic have no effect in the model,
   because the loop starts at the first event in any case.
 

@@ -115,9 +115,16 @@ modes = ["func", "bist"]
 reason = "Board reset, asserted asynchronously and released through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_clock_reset.hold_core_q", "u_clock_reset.hold_ev0_q", "u_clock_reset.hold_ev1_q", "u_clock_reset.hold_sm_q"]
-reason = "Soft-reset and BIST hold requests, registered on clk_core and taken into each other domain through that domain's reset synchronizer"
+scheme = "synchroniser"
+from = ["u_clock_reset.hold_ev0_q", "u_clock_reset.hold_ev1_q", "u_clock_reset.hold_fifo0_q", "u_clock_reset.hold_fifo1_q", "u_clock_reset.hold_mfifo_q", "u_clock_reset.hold_sm_q"]
+to = ["u_clock_reset.u_ev0_reset.stage1_q", "u_clock_reset.u_ev1_reset.stage1_q", "u_clock_reset.u_fifo0_wr_reset.stage1_q", "u_clock_reset.u_fifo1_wr_reset.stage1_q", "u_clock_reset.u_mfifo_rd_reset_first.stage1_q", "u_clock_reset.u_sm_reset_first.stage1_q"]
+reason = "Soft-reset, BIST and clock-select hold requests, registered on clk_core and taken into each other domain at the first stage of that domain's reset synchronizer, whose two stages assert and release the reset on the domain's own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.u_ev0_reset.stage2_q", "u_clock_reset.u_ev1_reset.stage2_q", "u_clock_reset.u_fifo0_wr_reset.stage2_q", "u_clock_reset.u_fifo1_wr_reset.stage2_q", "u_clock_reset.u_mfifo_rd_reset.stage2_q"]
+to = ["u_clock_reset.u_running_sync.stage1_q"]
+reason = "Reset state of each domain fed by a hold request, returned to clk_core so that the request stays up until the domain has been seen in reset"
 
 [[crossing]]
 scheme = "other"
