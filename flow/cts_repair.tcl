@@ -1,4 +1,5 @@
 source [file dirname [info script]]/two_corners.tcl
+source [file dirname [info script]]/eco_placement.tcl
 
 read_db $::env(INPUT_DB)
 source $platform_dir/setRC.tcl
@@ -23,13 +24,27 @@ estimate_parasitics -placement
 set_false_path -to [get_ports {sm_data* sm_valid}]
 report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/paths_before_repair.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_before_repair.txt
+set masters [cell_masters]
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 global_connect
 
 # DETAILED PLACEMENT
+# A read-data register that repair upsized in place overlaps its FIRM neighbour, so it is legalized
+# with the rest and stays FIRM after.
+set resized_firm {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend resized_firm $inst
+  }
+}
+puts "cts_repair: resized FIRM registers legalized: [llength $resized_firm]"
 detailed_placement
+foreach inst $resized_firm {
+  $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement
 
