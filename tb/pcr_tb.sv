@@ -776,6 +776,7 @@ module pcr_tb;
         begin
             realtime held_port1;
             realtime release_at;
+            int      falls_before;
             u_sm.cut_allowed = 1;
             resume_pattern();
             #3us;
@@ -796,6 +797,8 @@ module pcr_tb;
             check("STATUS port 1 alive while held", register[3], 0);
             #2us;
 
+            // A token bounded by the stale entry also ends the lock, since its time steps back too far.
+            falls_before = lock_falls;
             release_at = held_port1 + 15.36us;
             while (release_at < $realtime + EDGE32_OFFSET + 200ns) release_at += 20.48us;
             #(release_at - EDGE32_OFFSET - $realtime);
@@ -810,6 +813,7 @@ module pcr_tb;
             // Port 1's markers reach the merge ahead of its first word, so no event may be late.
             u_spi.read(LATE, register);
             check("LATE right after the port 1 release", register, 0);
+            check("lock_sym falls across the port 1 release", lock_falls - falls_before, 0);
 
             // Port 0's four slots a symbol leave room for guards at other hypotheses than the pattern's,
             // so a loop restart lets both ports lock again at the pattern's own.
