@@ -301,8 +301,9 @@ pause for 2 us.
    first word. The release is timed so that port 1's last entry before the
    hold lies 15.4 us back (modulo 20.48 us, 256 symbols at 4 ns). A token
    sent before port 1's first entry has reached the merge, bounded by that
-   stale entry, would put the slot position about 64 symbols ahead and make
-   events late. A loop restart then lets both ports lock at the pattern's
+   stale entry, would step the position 15.4 us back, which ends the lock,
+   so ``lock_sym`` must not fall across the release either. A loop restart
+   then lets both ports lock at the pattern's
    hypothesis, and eight full records must follow.
 4. Slot-metric soft reset. ``sm_valid`` and ``sm_data`` must stay 0 while
    ``sm_clk`` runs, and ``REC_DROP`` must rise by 1 to the number of 80 ns
