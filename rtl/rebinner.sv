@@ -36,7 +36,7 @@ module rebinner (
 );
 
     localparam int Ways = 4;
-    localparam logic [4:0] LagLimit = 5'd15;    // 120 symbols, in units of 8
+    localparam logic [7:0] LagLimit = 8'd120;   // symbols of drain lag that end a lock
 
     // INPUT REGISTER
     logic       count_q;
@@ -49,12 +49,14 @@ module rebinner (
     logic       restart_q;
     logic       step_q;
     logic       lag_over_q;
+    logic       lag_over_drained_q;
     logic [7:0] lag_in;
     logic       flush;
     logic [7:0] next_q;
 
-    // The lag is taken against next_q a cycle early, so it can read one symbol high after a drain.
-    // A flush moves next_q, so the element behind it is not judged.
+    // The lag is judged a cycle early against next_q as it is and as a drain in that cycle leaves it,
+    // and the two are chosen between once the drain is known. A flush moves next_q, so the element
+    // behind it is not judged.
     assign lag_in = in_bound_i - next_q;
 
     always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -69,6 +71,7 @@ module rebinner (
             restart_q     <= 1'b0;
             step_q        <= 1'b0;
             lag_over_q    <= 1'b0;
+            lag_over_drained_q <= 1'b0;
         end else begin
             count_q       <= in_valid_i & in_event_i & in_count_i;
             symbol_q      <= in_symbol_i;
@@ -79,7 +82,8 @@ module rebinner (
             lock_end_q    <= in_valid_i & in_lock_end_i;
             restart_q     <= restart_i;
             step_q        <= in_valid_i & in_step_i;
-            lag_over_q    <= in_valid_i & in_bound_valid_i & ~flush & (lag_in[7:3] >= LagLimit) & (lag_in[7:3] != 5'h1f);
+            lag_over_q    <= in_valid_i & in_bound_valid_i & ~flush & (lag_in >= LagLimit) & (lag_in < 8'd248);
+            lag_over_drained_q <= in_valid_i & in_bound_valid_i & ~flush & (lag_in > LagLimit) & (lag_in <= 8'd248);
         end
     end
 
@@ -112,6 +116,8 @@ module rebinner (
     // A lock start sees an empty window: no way hits, every entry is marked and the drain restarts at its symbol.
     // A loop restart empties the window the same way but starts no lock, and the event beside it is not counted.
     logic            overrun;
+    logic            lag_over;
+    logic            advanced_q;
     logic            active;
     logic [7:0]      end_limit;
     logic [Ways-1:0] way_hit;
@@ -128,7 +134,8 @@ module rebinner (
     // A lock whose drain falls 120 symbols behind, or whose position steps too far to be read modulo
     // 256 symbols, ends here. Its records that have not left are dropped and counted, up to the new
     // limit after a lag and up to the old one after a step.
-    assign overrun   = locked_q & ~lock_start_q & ~restart_q & (step_q | (bound_valid_q & lag_over_q));
+    assign lag_over  = advanced_q ? lag_over_drained_q : lag_over_q;
+    assign overrun   = locked_q & ~lock_start_q & ~restart_q & (step_q | (bound_valid_q & lag_over));
     assign end_limit = (overrun & ~step_q) ? bound_q : limit_q;
     assign active    = (locked_q | lock_start_q) & ~overrun;
     assign flush     = lock_start_q | restart_q | overrun;
@@ -182,7 +189,15 @@ module rebinner (
                           | drain3_q
                           | (count_q & (symbol_q == next_q))
                           | (drain_read & port_a_taken);
-    assign drain          = drain_due & rec_ready_i & ~drain_blocked;
+    assign drain          = drain_due & rec_ready_i & ~drain_blocked & ~overrun;
+
+    always_ff @(posedge clk_i or negedge rst_ni) begin
+        if (!rst_ni) begin
+            advanced_q <= 1'b0;
+        end else begin
+            advanced_q <= drain;
+        end
+    end
 
     // FORWARDING WAYS
     logic [Ways-1:0] way_alloc;

@@ -328,7 +328,7 @@ module rebinner_tb;
         // overrun by lag: a bound 140 symbols past the drained records ends the lock, 140 records dropped
         idle(40);
         pos = pos + 1;
-        overrun_at(pos, pos / 20 + 140, 1'b0);
+        overrun_at(pos, limit_model + 140, 1'b0);
         random_run(20, 3, 0);
         pos = 20 * (pos / 20 + 1) + 4;
         push(1'b1, pos, 1'b1, 1'b0, 1'b0);
