@@ -458,11 +458,14 @@ def run(settings, words0, words1, hypotheses=40, tail_symbols=4):
             locks[-1].end = symbol
         if lock.locked:
             step.symbol = symbol
+
+            # The chip's time tokens have drained up to the event's place before it arrives, so after a pause of
+            # 128 symbols or more the event is not taken for a late one.
+            rebinner.drain(offset)
             slot = (offset % h) * SYMBOL_SLOTS // h
             if slot < DATA_SLOTS:
                 step.data_slot = slot
                 rebinner.count(symbol, slot)
-            rebinner.drain(offset)
         step.records = len(rebinner.records)
         trace.append(step)
 
