@@ -25,6 +25,8 @@ FLAG_RECORDS = 1
 FLAG_COUNTERS = 2
 FLAG_DROPS = 4
 
+HYPOTHESES = 40                 # model.run's default, as in pcr_core
+
 
 # STIMULUS DESCRIPTION
 
@@ -67,6 +69,7 @@ class Scenario:
     sm_period_ps: int = 20000
     record_limit_segment: int = None   # records are checked only up to this segment's start
     tail_edges: int = 0                # quiet edges after traffic, before the end time
+    grid: bool = False                 # write the locked symbol grid for the bench's record counts
 
 
 @dataclass
@@ -342,6 +345,37 @@ def write_run(built, directory):
         handle.write(NOTE + "\n")
         for key in model.EXPECTED_NAMES:
             handle.write(f"{values[key]:08X}\n")
+    if scenario.grid:
+        start, length = symbol_grid(built)
+        with open(name + ".grid.hex", "w") as handle:
+            handle.write(NOTE + "\n")
+            handle.write(f"{start:08X}\n{length:08X}\n")
+
+
+# SYMBOL GRID
+
+def symbol_grid(built):
+    """Start in TU of the lock's first symbol m_0, and the symbol length in units of 2^-16 TU.
+
+    The bench counts the records that a lock owes from these. It also finds a later lock's records among the
+    model's, which holds only while every window after the lock keeps h* at h_lock.
+    """
+    result = built.result
+    name = built.scenario.name
+    if len(result.locks) != 1 or result.locks[0].last is not None:
+        raise AssertionError(f"{name}: the grid needs one lock held to the end")
+    lock = result.locks[0]
+    if any(decision.best != lock.h_lock for decision in result.decisions if decision.effect > lock.first):
+        raise AssertionError(f"{name}: h* leaves h_lock after the lock")
+    step = result.trace[lock.first]
+    place = step.slot_total + step.frac / 2 ** 32
+    boundary = model.SYMBOL_SLOTS * lock.symbol + lock.h_lock * model.SYMBOL_SLOTS / HYPOTHESES
+    start = step.time - (place - boundary) * built.scenario.slot_tu
+    symbol_tu = model.SYMBOL_SLOTS * built.scenario.slot_tu
+    apart = (start - built.boundaries[0]) / symbol_tu
+    if abs(apart - round(apart)) * model.SYMBOL_SLOTS > 2:
+        raise AssertionError(f"{name}: the lock's symbols lie {apart:.2f} symbols from the stream's")
+    return round(start), round(symbol_tu * 65536)
 
 
 def describe(built):
@@ -421,6 +455,18 @@ def scenarios():
         "gaps", 21, slot4, 1 << 26,
         [Segment(320, 3.5, 0.8), Segment(180, 1.0, 0.25), Segment(25, 0.0, 0.0), Segment(150, 3.5, 0.8)],
         pixels((0, 13, 2), (1, 14, 0))))
+    runs.append(Scenario(
+        "pause", 22, slot4, 1 << 26,
+        [Segment(320, 3.0, 0.05), Segment(375, 0.0, 0.0), Segment(300, 3.0, 0.05)],
+        pixels((0, 3, 1), (1, 3, -1)), flags=FLAG_RECORDS, grid=True))
+    runs.append(Scenario(
+        "smslow", 23, slot4, 1 << 26,
+        [Segment(320, 3.0, 0.05), Segment(1020, 0.0, 0.0), Segment(300, 3.0, 0.05)],
+        pixels((0, 9, -2), (1, 7, 2)), flags=FLAG_RECORDS, grid=True))
+    runs.append(Scenario(
+        "smhold", 24, slot4, 1 << 26,
+        [Segment(950, 3.0, 0.05)],
+        pixels((0, 14, 0), (1, 11, 1)), flags=FLAG_RECORDS, grid=True))
     return runs
 
 
