@@ -82,6 +82,9 @@
       "+test=lockloss",
       "+test=dr1",
       "+test=gaps",
+      "+test=pause",
+      "+test=smslow",
+      "+test=smhold",
       "+test=epoch",
       "+test=silent",
       "+test=ppm",

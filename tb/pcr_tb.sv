@@ -1627,6 +1627,364 @@ module pcr_tb;
         end
     endtask
 
+    // WINDOW RUNS
+    // pause, smslow and smhold end a lock while the re-binner's drain is held back or the time tokens pause, and
+    // check each lock's records against the model's records of the whole stream. A later lock on the same stream
+    // has the same h_lock (the generator makes sure of it), so its records are a run of the model's records from
+    // its own m_0 on, with its first record only a part of the model's, since the events of m_0 before the lock
+    // took effect are not counted.
+    localparam int LOCK_RECORDS_MIN = 32;
+
+    // The bench sees when a lock starts or ends and when a drain limit was last set, but the re-binner acts on the
+    // place of an event or token, which lies behind the stream time by that element's age. A correction puts it at
+    // most 15 TU ahead. Behind, it can lag by the words' delivery latency and as much again in the epoch offset
+    // (1600 TU each), the marker's 1600 TU and 16 TU, the token's 31 TU, and about 25 core cycles of port FIFO,
+    // calibration, loop and lock pipeline to the pin, 7200 TU in all. So a lock's drain limit, and the symbol of a
+    // lock start, are only known from the bench's clock to within the 6 symbols (7680 TU) below.
+    localparam real LOCK_LAG_SYMBOLS = 6.0;
+
+    real         grid_start_tu;
+    real         grid_symbol_tu;
+    realtime     edge_one_time;
+    realtime     lock_rise_times [$];
+    realtime     lock_fall_times [$];
+
+    always @(posedge lock_sym) begin
+        if (rst_n) lock_rise_times.push_back($realtime);
+    end
+
+    always @(negedge lock_sym) begin
+        if (rst_n) lock_fall_times.push_back($realtime);
+    end
+
+    // Edge k of ev0_clk after rst_n is at 320 k TU of the TDCs' shared time.
+    function automatic real stream_tu(input realtime moment);
+        return 320.0 + (moment - edge_one_time) / 1ns * 16.0;
+    endfunction
+
+    function automatic realtime edge_time(input int unsigned edge_index);
+        return edge_one_time + (edge_index - 1) * (u_tdc0.period_ps * 1ps);
+    endfunction
+
+    // Symbols of the first lock, counted from the start of its m_0, at a moment.
+    function automatic real grid_symbols(input realtime moment);
+        return (stream_tu(moment) - grid_start_tu) / grid_symbol_tu;
+    endfunction
+
+    function automatic logic [47:0] model_record(input int index);
+        return index < record_total ? record_words[index][47:0] : '0;
+    endfunction
+
+    function automatic bit record_within(input logic [47:0] part, input logic [47:0] whole);
+        for (int slot = 0; slot < 16; slot++) begin
+            if (part[3 * slot +: 3] > whole[3 * slot +: 3]) return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic window_start(input string name);
+        logic [31:0] grid [2];
+
+        load_vectors(name);
+        grid = '{'1, '1};
+        $readmemh(vector_path(name, "grid"), grid);
+        check_true($sformatf("%s lacks the symbol grid", vector_path(name, "grid")), grid[1] !== '1);
+        grid_start_tu = real'(grid[0]);
+        grid_symbol_tu = real'(grid[1]) / 65536.0;
+
+        u_tdc0.period_ps = expect_words[10];
+        u_tdc1.period_ps = expect_words[11];
+        sm_period_ns = real'(expect_words[13]) / 1000.0;
+        watchdog_at = $realtime + expect_words[16] * 1ns + 1ms;
+        start_event_clocks(1700, 9100);
+        stop_pattern();
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        u_tdc0.restart_list();
+        u_tdc1.restart_list();
+        reset_chip(6300);
+        @(posedge ev0_clk);
+        edge_one_time = $realtime;
+        lock_rise_times.delete();
+        lock_fall_times.delete();
+        first_read_id("rst_n");
+        apply_config(0);
+    endtask
+
+    // The longest stretch of edges without a word on either port: last edge before it, first edge after it.
+    task automatic word_gap(output int unsigned last_before, output int unsigned first_after);
+        int unsigned edges [$];
+        for (int i = 0; i < u_tdc0.word_total; i++) edges.push_back(u_tdc0.words[i][47:16]);
+        for (int i = 0; i < u_tdc1.word_total; i++) edges.push_back(u_tdc1.words[i][47:16]);
+        edges.sort();
+        last_before = 0;
+        first_after = 0;
+        for (int i = 1; i < edges.size(); i++) begin
+            if (edges[i] - edges[i - 1] > first_after - last_before) begin
+                last_before = edges[i - 1];
+                first_after = edges[i];
+            end
+        end
+    endtask
+
+    task automatic wait_lock_change(input bit rise, input int seen, input realtime limit);
+        while ((rise ? lock_rise_times.size() : lock_fall_times.size()) <= seen && $realtime < limit) #100ns;
+    endtask
+
+    function automatic int records_before(input realtime moment);
+        int count = 0;
+        while (count < u_sm.records.size() && u_sm.record_times[count] < moment) count++;
+        return count;
+    endfunction
+
+    // LOCK RECORDS
+    // Records first to first + count - 1 received must be the model's records from model_first on, in order and with
+    // no gap, the first of them only a part of the model's one when partial_first is set.
+    task automatic check_lock_records(input string lock, input int first, input int count, input int model_first,
+                                      input bit partial_first);
+        int mismatches = 0;
+        for (int i = 0; i < count; i++) begin
+            logic [47:0] got;
+            logic [47:0] expected;
+            bit          good;
+            got = u_sm.records[first + i];
+            expected = model_record(model_first + i);
+            good = (i == 0 && partial_first) ? record_within(got, expected) : got === expected;
+            if (!good) begin
+                mismatches++;
+                if (mismatches <= 5) begin
+                    fail($sformatf("record %0d of %s (received %0d) at %t is %h, expected %h%s", i, lock, first + i,
+                                   u_sm.record_times[first + i], got, expected,
+                                   (i == 0 && partial_first) ? " or a part of it" : ""));
+                end
+            end
+        end
+        check($sformatf("mismatching records of %s, %0d checked", lock, count), mismatches, 0);
+    endtask
+
+    // The model's index of a later lock's first record: the first place where the lock's records after its first
+    // match the model's.
+    function automatic int find_lock_start(input int first, input int count);
+        int compared;
+        compared = count - 1 < 48 ? count - 1 : 48;
+        for (int index = 0; index < record_total; index++) begin
+            bit same = 1;
+            for (int i = 1; i <= compared && same; i++) same = u_sm.records[first + i] === model_record(index + i);
+            if (same) return index;
+        end
+        return -1;
+    endfunction
+
+    task automatic check_later_lock(input string lock, input int first, input realtime rise_time,
+                                    input int first_owed);
+        int count;
+        int start;
+        real at_rise;
+        count = u_sm.records.size() - first;
+        check_true($sformatf("%0d records of %s, at least %0d", count, lock, LOCK_RECORDS_MIN), count >= LOCK_RECORDS_MIN);
+        if (count < LOCK_RECORDS_MIN) return;
+        start = find_lock_start(first, count);
+        at_rise = grid_symbols(rise_time);
+        $display("NOTE: %s starts at the model's record %0d, lock_sym rose at symbol %0.2f of the grid", lock, start,
+                 at_rise);
+        check_true($sformatf("records of %s found among the model's records", lock), start >= 0);
+        if (start < 0) return;
+        check_true($sformatf("%s starts at the model's record %0d, after the %0d symbols of the lock before", lock,
+                             start, first_owed), start >= first_owed);
+        check_true($sformatf("%s starts at symbol %0d, lock_sym rose at %0.2f", lock, start, at_rise),
+                   real'(start) >= at_rise - LOCK_LAG_SYMBOLS - 1.0 && real'(start) <= at_rise + 1.0);
+        check_lock_records(lock, first, count, start, 1);
+    endtask
+
+    // Every record written into the metric FIFO has left by the time the counters are read.
+    task automatic check_records_counter(input counters_t value);
+        check_true($sformatf("RECORDS %0d between the %0d and %0d records received around its read",
+                             value.records, value.received_before, value.received_after + 8),
+                   longint'(value.records) >= longint'(value.received_before)
+                   && longint'(value.records) <= longint'(value.received_after) + 8);
+    endtask
+
+    // LOCK COUNT
+    // A lock owes one record for each symbol from m_0 up to its drain limit at the end, and each must have been
+    // received or counted in REC_DROP. The limit is taken from the moment at which it was last set, within the lag
+    // above and 2 slots of drain margin.
+    task automatic check_lock_count(input string lock, input longint received, input longint dropped,
+                                    input realtime end_from, input realtime end_until);
+        longint least;
+        longint most;
+        real    margin;
+        margin = 128.0 / grid_symbol_tu;
+        least = longint'($floor(grid_symbols(end_from) - margin - LOCK_LAG_SYMBOLS));
+        most = longint'($floor(grid_symbols(end_until) - margin + 15.0 / grid_symbol_tu));
+        $display("NOTE: %s: %0d records received and %0d dropped, drain limit at %0.2f to %0.2f symbols", lock,
+                 received, dropped, grid_symbols(end_from) - margin, grid_symbols(end_until) - margin);
+        check_true($sformatf("%s: %0d records received and %0d in REC_DROP make %0d, owed %0d to %0d", lock, received,
+                             dropped, received + dropped, least, most),
+                   received + dropped >= least && received + dropped <= most);
+    endtask
+
+    // PAUSE RUN
+    // Both TDCs stop, CONTROL is written 0 a microsecond later and 3 about 200 symbols (16 us) after that, and the
+    // stream resumes on the same grid. No element reaches the re-binner for the 16 us, more than the 2^17 TU
+    // (8.192 us) that ends a lock, so the lock must end when the tokens resume. Every record up to the pause must
+    // have left, exact and in order, and the stream must lock again.
+    task automatic run_pause();
+        int unsigned last_before;
+        int unsigned first_after;
+        realtime     off_time;
+        realtime     on_time;
+        int          received;
+        counters_t   value;
+        logic [15:0] register;
+
+        window_start("pause");
+        word_gap(last_before, first_after);
+        wait_edge(0, last_before + 50);
+        check("lock_sym when the tokens pause", lock_sym, 1);
+        u_spi.write(CONTROL, 16'h0000);
+        off_time = u_spi.edge32_time;
+        #(off_time + 16us - EDGE32_OFFSET - $realtime);
+        u_spi.write(CONTROL, 16'h0003);
+        on_time = u_spi.edge32_time;
+        $display("NOTE: tokens paused from %t to %t, %0.1f symbols; the stream resumes at %t", off_time, on_time,
+                 (on_time - off_time) / (grid_symbol_tu * 62.5ps), edge_time(first_after));
+        check_true("the stream resumes at least 2 us after the tokens", edge_time(first_after) > on_time + 2us);
+
+        // LOSS AT THE RESUMPTION
+        wait_lock_change(0, 0, on_time + 2us);
+        check("falls of lock_sym within 2 us of the tokens' return", lock_fall_times.size(), 1);
+        if (lock_fall_times.size() > 0) begin
+            check_true($sformatf("lock_sym falls at %t, after the tokens' return", lock_fall_times[0]),
+                       lock_fall_times[0] > on_time);
+        end
+        read_status("after the pause", register);
+        check("LOCK_LOST after the pause", register[10], 1);
+        check("STATUS lock_sym after the pause", register[1], 0);
+
+        // RELOCK
+        wait_lock_change(1, 1, edge_time(first_after) + 40us);
+        check("rises of lock_sym after the stream resumed", lock_rise_times.size(), 2);
+        while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
+        #10us;
+        read_counters(value);
+        check_records_counter(value);
+        check("lock_sym at the end", lock_sym, 1);
+        check_true($sformatf("LATE %0d, at most 8", value.late), value.late <= 8);
+
+        received = lock_rise_times.size() > 1 ? records_before(lock_rise_times[1]) : u_sm.records.size();
+        check_lock_records("the lock before the pause", 0, received, 0, 0);
+        if (lock_fall_times.size() > 0) begin
+            check_lock_count("the lock before the pause", received, value.rec_drop, off_time,
+                             off_time + 8 * core_period_ns * 1ns);
+        end else begin
+            check_lock_count("the lock before the pause, still held", value.records, value.rec_drop, $realtime,
+                             $realtime);
+        end
+        if (lock_rise_times.size() > 1) begin
+            check_later_lock("the lock after the pause", received, lock_rise_times[1], received + value.rec_drop);
+        end
+    endtask
+
+    // SMSLOW RUN
+    // Both TDCs stop after lock and markers keep the tokens going, a symbol every 80 ns, while sm_refclk runs at
+    // 60 ns for 60 us, a record every 180 ns. The metric FIFO is full after about 37 us, and 17 us later the drain
+    // is 120 symbols behind, which must end the lock and count the records held back in REC_DROP.
+    task automatic run_smslow();
+        int unsigned last_before;
+        int unsigned first_after;
+        realtime     slow_from;
+        int          received;
+        counters_t   value;
+
+        window_start("smslow");
+        word_gap(last_before, first_after);
+        wait_edge(0, last_before + 2);
+        check("lock_sym when sm_refclk slows", lock_sym, 1);
+        sm_period_ns = 60.0;
+        slow_from = $realtime;
+        #60us;
+        sm_period_ns = 20.0;
+        check("falls of lock_sym with sm_refclk at 60 ns", lock_fall_times.size(), 1);
+        check_true($sformatf("stream resumes at %t, 16 us after sm_refclk is back at 20 ns", edge_time(first_after)),
+                   edge_time(first_after) > $realtime + 16us);
+
+        wait_lock_change(1, 1, edge_time(first_after) + 40us);
+        check("rises of lock_sym after the stream resumed", lock_rise_times.size(), 2);
+        while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
+        #10us;
+        read_counters(value);
+        check_records_counter(value);
+        check("lock_sym at the end", lock_sym, 1);
+        check("LOCK_LOST at the end", value.status[10], 1);
+        check_true($sformatf("REC_DROP %0d, at least 120", value.rec_drop), value.rec_drop >= 120);
+        check_true($sformatf("LATE %0d, at most 8", value.late), value.late <= 8);
+
+        received = lock_rise_times.size() > 1 ? records_before(lock_rise_times[1]) : u_sm.records.size();
+        check_lock_records("the lock with sm_refclk slowed", 0, received, 0, 0);
+        if (lock_fall_times.size() > 0) begin
+            check_lock_count("the lock with sm_refclk slowed", received, value.rec_drop, lock_fall_times[0],
+                             lock_fall_times[0]);
+        end else begin
+            check_lock_count("the lock with sm_refclk slowed, still held", value.records, value.rec_drop, $realtime,
+                             $realtime);
+        end
+        if (lock_rise_times.size() > 1) begin
+            check_later_lock("the lock after sm_refclk slowed", received, lock_rise_times[1], received + value.rec_drop);
+        end
+    endtask
+
+    // SMHOLD RUN
+    // sm_refclk is held low after lock while the stream goes on. 256 records fill the metric FIFO and the drain then
+    // falls behind by a symbol every 80 ns, which must end the lock at 120 symbols. The stream locks again behind
+    // the full FIFO, and sm_refclk runs again a microsecond after that. RECORDS does not move while sm_refclk is held,
+    // so it gives the first lock's records received.
+    task automatic run_smhold();
+        realtime     hold_from;
+        realtime     read_time;
+        logic [31:0] written;
+        int          received;
+        counters_t   value;
+
+        window_start("smhold");
+        wait_lock_change(1, 0, edge_one_time + expect_words[9] * 20ns + 40us);
+        check("rises of lock_sym before sm_refclk is held", lock_rise_times.size(), 1);
+        #2us;
+        @(negedge sm_refclk);
+        force sm_refclk = 1'b0;
+        hold_from = $realtime;
+
+        wait_lock_change(0, 0, hold_from + 45us);
+        check("falls of lock_sym with sm_refclk held", lock_fall_times.size(), 1);
+        read_time = $realtime;
+        read32(RECORDS_LO, written);
+        wait_lock_change(1, 1, hold_from + 70us);
+        check("rises of lock_sym with sm_refclk held", lock_rise_times.size(), 2);
+        #1us;
+        release sm_refclk;
+        $display("NOTE: sm_refclk held from %t to %t, %0d records written", hold_from, $realtime, written);
+
+        while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
+        #10us;
+        read_counters(value);
+        check_records_counter(value);
+        check("lock_sym at the end", lock_sym, 1);
+        check("LOCK_LOST at the end", value.status[10], 1);
+        check_true($sformatf("REC_DROP %0d, at least 120", value.rec_drop), value.rec_drop >= 120);
+        check_true($sformatf("LATE %0d, at most 8", value.late), value.late <= 8);
+
+        received = lock_rise_times.size() > 1 ? int'(written) : u_sm.records.size();
+        check_lock_records("the lock with sm_refclk held", 0, received, 0, 0);
+        if (lock_fall_times.size() > 0) begin
+            check_lock_count("the lock with sm_refclk held", written, value.rec_drop, lock_fall_times[0],
+                             lock_fall_times[0]);
+        end else begin
+            check_lock_count("the lock with sm_refclk held, still held", written, value.rec_drop, read_time, read_time);
+        end
+        if (lock_rise_times.size() > 1) begin
+            check_later_lock("the lock behind the full FIFO", received, lock_rise_times[1], received + value.rec_drop);
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 1, " ns", 12);
         void'($value$plusargs("test=%s", test_name));
@@ -1638,6 +1996,9 @@ module pcr_tb;
         case (test_name)
             "resets": run_resets();
             "bist": run_bist();
+            "pause": run_pause();
+            "smslow": run_smslow();
+            "smhold": run_smhold();
             "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
                 run_vectors(test_name);
             default: fail($sformatf("unknown run %s", test_name));
