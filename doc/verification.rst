@@ -27,7 +27,10 @@ words with their forwarded-clock edge index) and computes, event by event:
 - ``lock_slot`` from the mean of ``|e| >> 20`` over each window,
 - the re-binner's symbol and data slot of every counted event, the 3-bit
   saturating counts, the drained-entry marks, and the records from ``m_0`` to
-  ``m_end - 1``, empty symbols included,
+  ``m_end - 1``, empty symbols included. Each event first drains the symbols
+  that end 2 slots or more before its own place, as the time tokens ahead of it
+  do in the chip, so an event after a pause of 128 symbols or more is neither
+  late nor counted into the entry of a symbol of the pause,
 - the merged-event, ``LATE`` and epoch-error counters, ``lock_sym`` and
   ``LOCK_HYP[6:0]`` at the end of the run,
 - ``LOCK_LOST`` at the end of the run, set when a lock ended in it. No
@@ -168,10 +171,19 @@ run           stimulus                                                   checks 
 ``gaps``      a sparse stretch whose empty symbols reuse entries of the   records,    52 us
               lock's first 256 symbols, then 25 symbols (2 us) without    counters
               any photon; 92 of the 469 records are zero
+``pause``     320 symbols, 30 us without a word, 300 symbols on the       records     80 us
+              same grid; the bench pauses the time tokens in the gap      by lock,
+                                                                          counts
+``smslow``    320 symbols, 82 us without a word, 300 symbols on the       records     128 us
+              same grid; the bench slows ``sm_refclk`` in the gap         by lock,
+                                                                          counts
+``smhold``    950 symbols without a break; the bench holds                records     74 us
+              ``sm_refclk`` low until the stream locks again              by lock,
+                                                                          counts
 ============= ========================================================== =========== ========
 
 Each run spends about 0.5 ms in configuration (137 writes, 170 in ``dr1``),
-so the eleven runs come to 6.3 ms of simulated time together. Lock takes effect
+so the eleven runs above ``pause`` come to 6.3 ms of simulated time together. Lock takes effect
 at event 640 in most runs, and at event 1152 in ``workload`` and 1664 in
 ``resets``, where ``h*`` first moves between neighbouring hypotheses.
 
@@ -183,7 +195,7 @@ two-port SRAM models, and our own model of the table macro (below). Around it
 sit one ``tdc_driver`` per event port, an ``spi_master`` and an
 ``sm_monitor``. The bench is built with ``verilator --binary --timing
 -DFUNCTIONAL`` and runs from the repository root. ``tb/run.sh`` builds it under
-``build/tb`` and runs all twelve runs, or those named on its command line, and
+``build/tb`` and runs all fifteen runs, or those named on its command line, and
 prints a summary with the figures and run times.
 
 - A TDC driver forwards its clock at the run's period and phase and changes
@@ -244,6 +256,9 @@ run            added stimulus and checks
                ``ev0_clk`` and ``rst_n`` released 6.3, 0.5 and 14.9 ns after an
                ``ev0_clk`` edge; repeats skip the table writes
 ``resets``     the reset sequence below, after the listed records
+``pause``,     the disturbances of the drain window below, with records and
+``smslow``,    counts checked lock by lock
+``smhold``
 ``bist``       BIST from reset, then the ``bist`` vectors after leaving BIST
 ``bist``,      the planted faults, a write while ``rst_n`` is low that must be
 ``bist_fault`` ignored, and the register file's reset values read while BIST
@@ -373,6 +388,64 @@ pause for 2 us.
     the lock takes effect at port 0's event 2176, and ``lock_slot`` and
     ``lock_sym`` must both be set 120 us after its first word. ``sm_clk`` is
     held low in test mode, so no record is checked.
+
+Drain window
+~~~~~~~~~~~~
+
+The runs ``pause``, ``smslow`` and ``smhold`` end a lock on purpose while it
+still owes records, and check that no record is lost without a count. Each
+plays its vector run, whose model holds one lock to the end, and splits the
+records it receives into locks at the second rise of ``lock_sym`` (in
+``smhold`` at ``RECORDS``, read while ``sm_refclk`` is held, when nothing can
+be written). For every run we check that:
+
+- the first lock's records are the model's records from the first on, in
+  order and with no gap,
+- the first lock's records received and ``REC_DROP`` together make up every
+  symbol from ``m_0`` to the lock's drain limit at its end,
+- the stream locks again at the first lock's hypothesis, so the next lock's
+  records are a run of the model's records. Its first record may be only a
+  part of the model's, because events of its ``m_0`` before the lock took
+  effect are not counted. The bench finds the run by the records after the
+  first, and it must start after the first lock's last owed symbol,
+- ``LATE`` is 8 at most, ``RECORDS`` agrees with the records received, and
+  ``lock_sym`` is held at the end.
+
+The bench counts symbols from the run's symbol grid (``NAME.grid.hex``) and
+its own clock, since edge ``k`` of ``ev0_clk`` is at ``320 k`` TU. The
+re-binner acts on the place of an event or token, which trails the stream
+time by that element's age: two delivery latencies (the word's and the one
+in the epoch offset), the marker's 1616 TU, the token's 31 TU and about 25
+core cycles of pipeline, 7200 TU at most. So the count may lie up to 6 symbols
+below the grid's figure at the lock's end, less 2 slots of drain margin, and
+not above it. The next lock's first symbol must lie within the same 6 symbols
+of the moment ``lock_sym`` rose.
+
+1. ``pause``. One microsecond after the last word before the gap, ``CONTROL``
+   is written to 0, and 16 us (200 symbols) after that frame's 32nd rising
+   edge, to 3. The stream resumes about 10 us later. No element reaches the
+   re-binner for 16 us, more than the 8.192 us that ends a lock, so
+   ``lock_sym`` must fall within 2 us after the second write and not before
+   it, and ``STATUS`` must then show ``LOCK_LOST`` with ``lock_sym`` at 0. The
+   first lock ends at the drain limit of the last token before the first write
+   took effect.
+2. ``smslow``. At the first edge after the last word before the gap,
+   ``sm_refclk`` goes to 60 ns for 60 us, a record every 180 ns against a
+   symbol every 80 ns, while markers keep the tokens going. The metric FIFO is
+   full after about 37 us and the drain 120 symbols behind about 17 us later,
+   so ``lock_sym`` must have fallen by the end of the 60 us and ``REC_DROP``
+   must reach 120. The stream resumes 21 us after ``sm_refclk`` is back at
+   20 ns, when the FIFO has drained.
+3. ``smhold``. ``sm_refclk`` is held low 2 us after the lock while the stream
+   goes on. The metric FIFO is full 20 us later and the drain 120 symbols
+   behind after 10 us more, so ``lock_sym`` must fall within 45 us of the hold
+   and ``REC_DROP`` must reach 120. The stream must lock again within 70 us of
+   the hold, behind the full FIFO, and ``sm_refclk`` runs again 1 us after
+   that.
+
+On release 1.6's RTL all three runs fail. ``lock_sym`` stays 1, ``REC_DROP``
+reads 0, the records go on with those due 256 symbols later, and the count
+falls more than 256 short.
 
 Lock loss
 ~~~~~~~~~
