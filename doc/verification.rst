@@ -171,9 +171,9 @@ run           stimulus                                                   checks 
 ``gaps``      a sparse stretch whose empty symbols reuse entries of the   records,    52 us
               lock's first 256 symbols, then 25 symbols (2 us) without    counters
               any photon; 92 of the 469 records are zero
-``pause``     320 symbols, 30 us without a word, 300 symbols on the       records     80 us
-              same grid; the bench pauses the time tokens in the gap      by lock,
-                                                                          counts
+``pause``     320 symbols, 11 us without a word, 100 symbols, 30 us       records     99 us
+              without a word, 300 symbols, all on one grid; the bench     by lock,
+              pauses the time tokens in both gaps                         counts
 ``smslow``    320 symbols, 82 us without a word, 300 symbols on the       records     128 us
               same grid; the bench slows ``sm_refclk`` in the gap         by lock,
                                                                           counts
@@ -421,14 +421,16 @@ below the grid's figure at the lock's end, less 2 slots of drain margin, and
 not above it. The next lock's first symbol must lie within the same 6 symbols
 of the moment ``lock_sym`` rose.
 
-1. ``pause``. One microsecond after the last word before the gap, ``CONTROL``
-   is written to 0, and 16 us (200 symbols) after that frame's 32nd rising
-   edge, to 3. The stream resumes about 10 us later. No element reaches the
-   re-binner for 16 us, more than the 8.192 us that ends a lock, so
-   ``lock_sym`` must fall within 2 us after the second write and not before
-   it, and ``STATUS`` must then show ``LOCK_LOST`` with ``lock_sym`` at 0. The
-   first lock ends at the drain limit of the last token before the first write
-   took effect.
+1. ``pause``. One microsecond after the last word before each gap,
+   ``CONTROL`` is written to 0, and after a while to 3, timed from the first
+   frame's 32nd rising edge. The first pause of the tokens lasts 5 us (62
+   symbols), less than the 8.192 us without an element that ends a lock, so
+   the lock must hold and send zero records for it. The second lasts 16 us
+   (200 symbols), and the stream resumes about 10 us after it. ``lock_sym``
+   must then fall within 2 us after the write of 3 and not before it, and
+   ``STATUS`` must show ``LOCK_LOST`` with ``lock_sym`` at 0. The first lock
+   ends at the drain limit of the last token before the write of 0 took
+   effect.
 2. ``smslow``. At the first edge after the last word before the gap,
    ``sm_refclk`` goes to 60 ns for 60 us, a record every 180 ns against a
    symbol every 80 ns, while markers keep the tokens going. The metric FIFO is

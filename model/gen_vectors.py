@@ -457,7 +457,8 @@ def scenarios():
         pixels((0, 13, 2), (1, 14, 0))))
     runs.append(Scenario(
         "pause", 22, slot4, 1 << 26,
-        [Segment(320, 3.0, 0.05), Segment(375, 0.0, 0.0), Segment(300, 3.0, 0.05)],
+        [Segment(320, 3.0, 0.05), Segment(140, 0.0, 0.0), Segment(100, 3.0, 0.05), Segment(375, 0.0, 0.0),
+         Segment(300, 3.0, 0.05)],
         pixels((0, 3, 1), (1, 3, -1)), flags=FLAG_RECORDS, grid=True))
     runs.append(Scenario(
         "smslow", 23, slot4, 1 << 26,

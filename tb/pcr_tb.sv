@@ -1711,18 +1711,19 @@ module pcr_tb;
         apply_config(0);
     endtask
 
-    // The longest stretch of edges without a word on either port: last edge before it, first edge after it.
-    task automatic word_gap(output int unsigned last_before, output int unsigned first_after);
+    // Stretches of more than 200 edges (4 us) without a word on either port, in order: last edge before each, first
+    // edge after it.
+    task automatic word_gaps(output int unsigned last_before [$], output int unsigned first_after [$]);
         int unsigned edges [$];
         for (int i = 0; i < u_tdc0.word_total; i++) edges.push_back(u_tdc0.words[i][47:16]);
         for (int i = 0; i < u_tdc1.word_total; i++) edges.push_back(u_tdc1.words[i][47:16]);
         edges.sort();
-        last_before = 0;
-        first_after = 0;
+        last_before.delete();
+        first_after.delete();
         for (int i = 1; i < edges.size(); i++) begin
-            if (edges[i] - edges[i - 1] > first_after - last_before) begin
-                last_before = edges[i - 1];
-                first_after = edges[i];
+            if (edges[i] - edges[i - 1] > 200) begin
+                last_before.push_back(edges[i - 1]);
+                first_after.push_back(edges[i]);
             end
         end
     endtask
@@ -1824,13 +1825,26 @@ module pcr_tb;
     endtask
 
     // PAUSE RUN
-    // Both TDCs stop, CONTROL is written 0 a microsecond later and 3 about 200 symbols (16 us) after that, and the
-    // stream resumes on the same grid. No element reaches the re-binner for the 16 us, more than the 2^17 TU
-    // (8.192 us) that ends a lock, so the lock must end when the tokens resume. Every record up to the pause must
+    // Both TDCs stop twice. Each time CONTROL is written 0 a microsecond later and 3 after a while, and the stream
+    // resumes on the same grid. The first pause of the time tokens lasts 5 us, less than the 2^17 TU (8.192 us)
+    // without an element that ends a lock, so the lock must hold and give zero records for the pause. The second
+    // lasts 16 us (200 symbols), so the lock must end when the tokens resume. Every record up to that pause must
     // have left, exact and in order, and the stream must lock again.
+    task automatic pause_tokens(input int unsigned last_word, input realtime length, output realtime off_time,
+                                output realtime on_time);
+        wait_edge(0, last_word + 50);
+        u_spi.write(CONTROL, 16'h0000);
+        off_time = u_spi.edge32_time;
+        #(off_time + length - EDGE32_OFFSET - $realtime);
+        u_spi.write(CONTROL, 16'h0003);
+        on_time = u_spi.edge32_time;
+        $display("NOTE: tokens paused from %t to %t, %0.1f symbols", off_time, on_time,
+                 (on_time - off_time) / (grid_symbol_tu * 62.5ps));
+    endtask
+
     task automatic run_pause();
-        int unsigned last_before;
-        int unsigned first_after;
+        int unsigned last_before [$];
+        int unsigned first_after [$];
         realtime     off_time;
         realtime     on_time;
         int          received;
@@ -1838,17 +1852,23 @@ module pcr_tb;
         logic [15:0] register;
 
         window_start("pause");
-        word_gap(last_before, first_after);
-        wait_edge(0, last_before + 50);
-        check("lock_sym when the tokens pause", lock_sym, 1);
-        u_spi.write(CONTROL, 16'h0000);
-        off_time = u_spi.edge32_time;
-        #(off_time + 16us - EDGE32_OFFSET - $realtime);
-        u_spi.write(CONTROL, 16'h0003);
-        on_time = u_spi.edge32_time;
-        $display("NOTE: tokens paused from %t to %t, %0.1f symbols; the stream resumes at %t", off_time, on_time,
-                 (on_time - off_time) / (grid_symbol_tu * 62.5ps), edge_time(first_after));
-        check_true("the stream resumes at least 2 us after the tokens", edge_time(first_after) > on_time + 2us);
+        word_gaps(last_before, first_after);
+        check("stretches without a word", first_after.size(), 2);
+        if (first_after.size() != 2) return;
+
+        // SHORT PAUSE
+        wait_edge(0, last_before[0]);
+        check("lock_sym before the short pause", lock_sym, 1);
+        pause_tokens(last_before[0], 5us, off_time, on_time);
+        check_true("the stream resumes at least 0.5 us after the short pause",
+                   edge_time(first_after[0]) > on_time + 0.5us);
+
+        // LONG PAUSE
+        wait_edge(0, last_before[1]);
+        check("falls of lock_sym through the short pause", lock_fall_times.size(), 0);
+        check("lock_sym before the long pause", lock_sym, 1);
+        pause_tokens(last_before[1], 16us, off_time, on_time);
+        check_true("the stream resumes at least 2 us after the long pause", edge_time(first_after[1]) > on_time + 2us);
 
         // LOSS AT THE RESUMPTION
         wait_lock_change(0, 0, on_time + 2us);
@@ -1862,7 +1882,7 @@ module pcr_tb;
         check("STATUS lock_sym after the pause", register[1], 0);
 
         // RELOCK
-        wait_lock_change(1, 1, edge_time(first_after) + 40us);
+        wait_lock_change(1, 1, edge_time(first_after[1]) + 40us);
         check("rises of lock_sym after the stream resumed", lock_rise_times.size(), 2);
         while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
         #10us;
@@ -1890,25 +1910,27 @@ module pcr_tb;
     // 60 ns for 60 us, a record every 180 ns. The metric FIFO is full after about 37 us, and 17 us later the drain
     // is 120 symbols behind, which must end the lock and count the records held back in REC_DROP.
     task automatic run_smslow();
-        int unsigned last_before;
-        int unsigned first_after;
+        int unsigned last_before [$];
+        int unsigned first_after [$];
         realtime     slow_from;
         int          received;
         counters_t   value;
 
         window_start("smslow");
-        word_gap(last_before, first_after);
-        wait_edge(0, last_before + 2);
+        word_gaps(last_before, first_after);
+        check("stretches without a word", first_after.size(), 1);
+        if (first_after.size() != 1) return;
+        wait_edge(0, last_before[0] + 2);
         check("lock_sym when sm_refclk slows", lock_sym, 1);
         sm_period_ns = 60.0;
         slow_from = $realtime;
         #60us;
         sm_period_ns = 20.0;
         check("falls of lock_sym with sm_refclk at 60 ns", lock_fall_times.size(), 1);
-        check_true($sformatf("stream resumes at %t, 16 us after sm_refclk is back at 20 ns", edge_time(first_after)),
-                   edge_time(first_after) > $realtime + 16us);
+        check_true($sformatf("stream resumes at %t, 16 us after sm_refclk is back at 20 ns", edge_time(first_after[0])),
+                   edge_time(first_after[0]) > $realtime + 16us);
 
-        wait_lock_change(1, 1, edge_time(first_after) + 40us);
+        wait_lock_change(1, 1, edge_time(first_after[0]) + 40us);
         check("rises of lock_sym after the stream resumed", lock_rise_times.size(), 2);
         while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
         #10us;
