@@ -1958,8 +1958,8 @@ module pcr_tb;
     // SMHOLD RUN
     // sm_refclk is held low after lock while the stream goes on. 256 records fill the metric FIFO and the drain then
     // falls behind by a symbol every 80 ns, which must end the lock at 120 symbols. The stream locks again behind
-    // the full FIFO, and sm_refclk runs again a microsecond after that. RECORDS does not move while sm_refclk is held,
-    // so it gives the first lock's records received.
+    // the full FIFO, and sm_refclk runs again a microsecond after that. The full FIFO takes no record while sm_refclk
+    // is held, so RECORDS read then gives the first lock's records received.
     task automatic run_smhold();
         realtime     hold_from;
         realtime     read_time;
