@@ -414,12 +414,15 @@ be written). For every run we check that:
 The bench counts symbols from the run's symbol grid (``NAME.grid.hex``) and
 its own clock, since edge ``k`` of ``ev0_clk`` is at ``320 k`` TU. The
 re-binner acts on the place of an event or token, which trails the stream
-time by that element's age: two delivery latencies (the word's and the one
-in the epoch offset), the marker's 1616 TU, the token's 31 TU and about 25
-core cycles of pipeline, 7200 TU at most. So the count may lie up to 6 symbols
-below the grid's figure at the lock's end, less 2 slots of drain margin, and
-not above it. The next lock's first symbol must lie within the same 6 symbols
-of the moment ``lock_sym`` rose.
+time by that element's age. A token bounded by a marker lags most, by the
+latency in the epoch offset (up to 1600 TU), the marker's 1616 TU, the
+token's 31 TU, the two edges before a word enters its port's FIFO and about
+20 core cycles of pipeline to the ``lock_sym`` pin, 7100 TU in all. So the
+count may lie up to 7 symbols (8960 TU) below the grid's figure at the lock's
+end, less 2 slots of drain margin, and not above it. The next lock's first
+symbol must lie within the same 7 symbols of the moment ``lock_sym`` rose.
+In the three runs the element's age comes to 3.3 to 5.3
+symbols.
 
 1. ``pause``. One microsecond after the last word before each gap,
    ``CONTROL`` is written to 0, and after a while to 3, timed from the first
@@ -542,6 +545,10 @@ run                      simulated    CPU
 ``bist``, ``bist_fault`` 153 us       0.5 s
 all twelve               8.7 ms       35.9 s
 ======================== ============ ==========
+
+The drain-window runs were measured on their own with ``tb/run.sh``, two at a
+time on two cores each. ``pause``, ``smslow`` and ``smhold`` take 649, 679
+and 625 us of simulated time and 2.6 to 2.8 s of run time each.
 
 Mutants
 ~~~~~~~

@@ -1636,12 +1636,13 @@ module pcr_tb;
     localparam int LOCK_RECORDS_MIN = 32;
 
     // The bench sees when a lock starts or ends and when a drain limit was last set, but the re-binner acts on the
-    // place of an event or token, which lies behind the stream time by that element's age. A correction puts it at
-    // most 15 TU ahead. Behind, it can lag by the words' delivery latency and as much again in the epoch offset
-    // (1600 TU each), the marker's 1600 TU and 16 TU, the token's 31 TU, and about 25 core cycles of port FIFO,
-    // calibration, loop and lock pipeline to the pin, 7200 TU in all. So a lock's drain limit, and the symbol of a
-    // lock start, are only known from the bench's clock to within the 6 symbols (7680 TU) below.
-    localparam real LOCK_LAG_SYMBOLS = 6.0;
+    // place of an event or token, which trails the stream time by that element's age. A correction puts it at most
+    // 15 TU ahead. Behind, a token bounded by a marker lags most: the latency in the epoch offset (up to 1600 TU),
+    // the marker's 1616 TU and the token's 31 TU, the two edges before a word enters its port's FIFO (640 TU), and
+    // about 20 core cycles of FIFO, calibration, loop and lock pipeline to the pin (3200 TU), 7100 TU in all. So a
+    // lock's drain limit, and the symbol of a lock start, are known from the bench's clock only to within 7 symbols
+    // (8960 TU).
+    localparam real LOCK_LAG_SYMBOLS = 7.0;
 
     real         grid_start_tu;
     real         grid_symbol_tu;
