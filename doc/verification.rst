@@ -421,7 +421,7 @@ token's 31 TU, the two edges before a word enters its port's FIFO and about
 count may lie up to 7 symbols (8960 TU) below the grid's figure at the lock's
 end, less 2 slots of drain margin, and not above it. The next lock's first
 symbol must lie within the same 7 symbols of the moment ``lock_sym`` rose.
-In the three runs the element's age comes to 3.3 to 5.3
+In the three runs the element's age lies between 2.5 and 5.3
 symbols.
 
 1. ``pause``. One microsecond after the last word before each gap,
