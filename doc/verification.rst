@@ -183,9 +183,10 @@ run           stimulus                                                   checks 
 ============= ========================================================== =========== ========
 
 Each run spends about 0.5 ms in configuration (137 writes, 170 in ``dr1``),
-so the eleven runs above ``pause`` come to 6.3 ms of simulated time together. Lock takes effect
-at event 640 in most runs, and at event 1152 in ``workload`` and 1664 in
-``resets``, where ``h*`` first moves between neighbouring hypotheses.
+so the eleven runs above ``pause`` come to 6.3 ms of simulated time together.
+Lock takes effect at event 640 in most runs, and at event 1152 in
+``workload`` and 1664 in ``resets``, where ``h*`` first moves between
+neighbouring hypotheses.
 
 Testbench
 ---------
@@ -421,8 +422,7 @@ token's 31 TU, the two edges before a word enters its port's FIFO and about
 count may lie up to 7 symbols (8960 TU) below the grid's figure at the lock's
 end, less 2 slots of drain margin, and not above it. The next lock's first
 symbol must lie within the same 7 symbols of the moment ``lock_sym`` rose.
-In the three runs the element's age lies between 2.5 and 5.3
-symbols.
+In the three runs the element's age lies between 2.5 and 5.3 symbols.
 
 1. ``pause``. One microsecond after the last word before each gap,
    ``CONTROL`` is written to 0, and after a while to 3, timed from the first
