@@ -79,12 +79,9 @@
     "plusargs": [
       "+test=workload",
       "+test=slot8",
-      "+test=lockloss",
+      "+test=lockloss +then=pause,smslow,smhold",
       "+test=dr1",
       "+test=gaps",
-      "+test=pause",
-      "+test=smslow",
-      "+test=smhold",
       "+test=epoch",
       "+test=silent",
       "+test=ppm",

@@ -106,6 +106,7 @@ module pcr_tb;
 
     // RUN STATE
     string   test_name = "workload";
+    string   then_names;
     string   vector_dir = "tests/cases/vectors";
     bit      fault_planted = 0;
     real     core_period_ns = 10.0;
@@ -1624,6 +1625,20 @@ module pcr_tb;
         check("mismatching records", mismatches, 0);
     endtask
 
+    task automatic run_named(input string name);
+        $display("NOTE: %0t part %s", $realtime, name);
+        case (name)
+            "resets": run_resets();
+            "bist": run_bist();
+            "pause": run_pause();
+            "smslow": run_smslow();
+            "smhold": run_smhold();
+            "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
+                run_vectors(name);
+            default: fail($sformatf("unknown run %s", name));
+        endcase
+    endtask
+
     task automatic run_vectors(input string name);
         load_vectors(name);
         for (int pass = 0; pass < (name == "epoch" ? 3 : 1); pass++) begin
@@ -2020,16 +2035,23 @@ module pcr_tb;
         fault_planted = $test$plusargs("bist_fault");
         $display("NOTE: run %s, clk_core %0.3f ns%s", test_name, core_period_ns, fault_planted ? ", planted fault" : "");
 
-        case (test_name)
-            "resets": run_resets();
-            "bist": run_bist();
-            "pause": run_pause();
-            "smslow": run_smslow();
-            "smhold": run_smhold();
-            "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
-                run_vectors(test_name);
-            default: fail($sformatf("unknown run %s", test_name));
-        endcase
+        run_named(test_name);
+
+        // More parts of the same run, each from its own rst_n, so that the runs stay within the twelve that
+        // sign-off allows.
+        if ($value$plusargs("then=%s", then_names)) begin
+            string part;
+            part = "";
+            foreach (then_names[i]) begin
+                if (then_names[i] == ",") begin
+                    run_named(part);
+                    part = "";
+                end else begin
+                    part = {part, then_names.substr(i, i)};
+                end
+            end
+            run_named(part);
+        end
         finish_run();
     end
 
