@@ -1230,6 +1230,89 @@ module pcr_tb;
         end
     endtask
 
+    // TABLE WORDS
+    task automatic table_word(input logic [10:0] address, input logic [15:0] data);
+        u_spi.write(TABLE_ADDR, {5'd0, address});
+        u_spi.write(TABLE_DATA, data);
+    endtask
+
+    function automatic logic [15:0] next_table_address(input logic [10:0] address);
+        return {5'd0, address[10], address[9:0] + 10'd1};
+    endfunction
+
+    // TABLE RESET RUN
+    // Table accesses while the core soft reset is held are refused alike: a TABLE_DATA write changes no word, a read
+    // gives 0x0000, and neither steps TABLE_ADDR. Both tables keep their words through the reset. Each group of six
+    // addresses spans both tables, and the kept words include the last word of each, where a step wraps.
+    task automatic run_table_reset();
+        logic [10:0] kept [6] = '{11'h013, 11'h2A7, 11'h3FF, 11'h45C, 11'h5E1, 11'h7FF};
+        logic [10:0] held [6] = '{11'h014, 11'h100, 11'h3FE, 11'h45D, 11'h600, 11'h7FE};
+        logic [15:0] kept_words [6] = '{16'h1BE2, 16'hC156, 16'h7E01, 16'h80FF, 16'h3A5C, 16'hD00D};
+        logic [15:0] held_words [6] = '{16'h0F0F, 16'hE3C1, 16'h5AA5, 16'h2D4B, 16'hFFFF, 16'h6C39};
+        logic [15:0] refused [6] = '{16'hA1B2, 16'h0001, 16'hFFFE, 16'h9669, 16'h0000, 16'h4C4C};
+        logic [15:0] register;
+
+        watchdog_at = 2ms;
+        start_event_clocks(1700, 9100);
+        stop_pattern();
+        reset_chip(6300);
+        first_read_id("rst_n");
+
+        // WORDS BEFORE THE RESET
+        for (int i = 0; i < 6; i++) begin
+            table_word(kept[i], kept_words[i]);
+            table_word(held[i], held_words[i]);
+        end
+
+        spi_gap();
+        u_spi.write(SOFT_RESET, 16'h0004);
+        first_read_id("core soft reset");
+        u_spi.read(SOFT_RESET, register);
+        check("SOFT_RESET while the core is held", register, 16'h0004);
+
+        // WRITES IN THE RESET
+        for (int i = 0; i < 6; i++) begin
+            u_spi.write(TABLE_ADDR, {5'd0, held[i]});
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR written in the core soft reset, word %03h", held[i]), register, held[i]);
+            u_spi.write(TABLE_DATA, refused[i]);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA write in the core soft reset, word %03h", held[i]),
+                  register, held[i]);
+        end
+
+        // READS IN THE RESET
+        // TABLE_ADDR is read just before each TABLE_DATA read, so a read that gives the last register read's data
+        // shows as the address.
+        for (int i = 0; i < 6; i++) begin
+            u_spi.write(TABLE_ADDR, {5'd0, kept[i]});
+            u_spi.read(TABLE_ADDR, register);
+            u_spi.read(TABLE_DATA, register);
+            check($sformatf("TABLE_DATA read in the core soft reset, word %03h", kept[i]), register, 16'h0000);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA read in the core soft reset, word %03h", kept[i]),
+                  register, kept[i]);
+        end
+
+        spi_gap();
+        u_spi.write(SOFT_RESET, 16'h0000);
+        first_read_id("core soft reset released");
+
+        // WORDS AFTER THE RELEASE
+        for (int i = 0; i < 12; i++) begin
+            logic [10:0] address;
+            logic [15:0] expected;
+            address = i < 6 ? kept[i] : held[i - 6];
+            expected = i < 6 ? kept_words[i] : held_words[i - 6];
+            u_spi.write(TABLE_ADDR, {5'd0, address});
+            u_spi.read(TABLE_DATA, register);
+            check($sformatf("table word %03h after the core soft reset", address), register, expected);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA read of word %03h after the core soft reset", address),
+                  register, next_table_address(address));
+        end
+    endtask
+
     // BIST RUN
     int core_edges = 0;
     int done_cycles = -1;
@@ -1637,6 +1720,7 @@ module pcr_tb;
 
         case (test_name)
             "resets": run_resets();
+            "table_reset": run_table_reset();
             "bist": run_bist();
             "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
                 run_vectors(test_name);
