@@ -87,6 +87,7 @@
       "+test=ppm",
       "+test=spi_table",
       "+test=resets",
+      "+test=sm_resets",
       "+test=table_reset",
       "+test=bist",
       "+test=bist +bist_fault"

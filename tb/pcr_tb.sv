@@ -1230,6 +1230,173 @@ module pcr_tb;
         end
     endtask
 
+    // SLOT-METRIC LAUNCH TIMING
+    // The RTL and sign-off's netlists both simulate without delays, so sm_data and sm_valid must change in the time
+    // step of an sm_clk edge. A timed netlist would take the interface's 6.0 ns here.
+    localparam realtime SM_LAUNCH_LIMIT = 0ns;
+
+    bit      sm_launch_checked = 0;
+    int      sm_launch_changes = 0;
+    realtime sm_last_edge = 0;
+    realtime sm_changes [$];
+
+    always @(sm_valid or sm_data) begin
+        if (sm_launch_checked && rst_n) sm_changes.push_back($realtime);
+    end
+
+    // A change in an edge's own time step is judged at the next edge, whichever process runs first.
+    always @(sm_clk) begin
+        while (sm_changes.size() > 0 && sm_changes[0] < $realtime) begin
+            realtime change;
+            change = sm_changes.pop_front();
+            sm_launch_changes++;
+            if (change - sm_last_edge > SM_LAUNCH_LIMIT) begin
+                fail($sformatf("sm_valid or sm_data changed at %t, %0.1f ns after the sm_clk edge at %t", change,
+                               change - sm_last_edge, sm_last_edge));
+            end
+        end
+        sm_last_edge = $realtime;
+    end
+
+    realtime sm_record_start = 0;
+    realtime sm_record_start_before = 0;
+
+    always @(posedge sm_valid) begin
+        sm_record_start_before = sm_record_start;
+        sm_record_start = $realtime;
+    end
+
+    // PATTERN FROM RESET
+    // rst_n, pixel 0 of both tables at zero, then the pattern until eight full records have left.
+    task automatic pattern_from_reset();
+        for (int i = 0; i < 2048; i++) begin
+            table_shadow[i] = '0;
+            table_loaded[i] = 0;
+        end
+        start_event_clocks(1700, 9100);
+        stop_pattern();
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        reset_chip(6300);
+        first_read_id("rst_n");
+        pattern_tables();
+        setup_pattern();
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+        wait_full_records("the first lock", reset_time, 8, 100us);
+    endtask
+
+    task automatic check_records_equal(input string what, input int first, input int last,
+                                       input logic [47:0] expected);
+        int mismatches = 0;
+        for (int i = first; i < last && i < u_sm.records.size(); i++) begin
+            if (u_sm.records[i] !== expected) begin
+                mismatches++;
+                if (mismatches <= 5) begin
+                    fail($sformatf("record %0d at %t %s is %h, expected %h", i, u_sm.record_times[i], what,
+                                   u_sm.records[i], expected));
+                end
+            end
+        end
+        check($sformatf("records %0d to %0d %s that differ from the lock's record", first, last - 1, what),
+              mismatches, 0);
+    endtask
+
+    // SM RESETS RUN
+    // The slot-metric soft reset with records flowing, then the core soft reset with a backlog in the metric FIFO.
+    // Every record must leave whole and exact or not at all, sm_valid must mark whole first words, and sm_data and
+    // sm_valid must change only at sm_clk edges. The pattern's lock holds through the slot-metric soft resets, so
+    // every record up to the core soft reset must equal the lock's record.
+    task automatic run_sm_resets();
+        logic [47:0] reference;
+        int          first_checked;
+        realtime     effect;
+        realtime     release_time;
+
+        watchdog_at = 2ms;
+        pattern_from_reset();
+        reference = u_sm.records[u_sm.records.size() - 1];
+        check("kind of the lock's record", record_kind(reference), 1);
+        first_checked = u_sm.records.size();
+        sm_launch_checked = 1;
+        sm_quiet_clock = 0;
+
+        // SLOT-METRIC SOFT RESET
+        // A write takes effect at a clk_core edge, 1.7 ns after an sm_clk edge with these clocks, so a reset taken
+        // straight from it changes the pins between edges. Each pass starts its write 30 ns later in the 80 ns record
+        // cycle, so that the passes meet different words of a record.
+        for (int pass = 0; pass < 6; pass++) begin
+            int      received;
+            realtime phase;
+            #(pass * 30ns);
+            soft_reset_write(4'b1000, 0, 0, effect);
+            phase = u_spi.edge32_time - sm_record_start;
+            while (phase < 0) phase += 4 * sm_period_ns * 1ns;
+            $display("NOTE: %t slot-metric soft reset %0d, 32nd SPI edge %0.1f ns into the 80 ns record cycle",
+                     $realtime, pass, phase);
+
+            // The record being sent may still leave, and one fetched before the reset reached the FIFO.
+            sm_quiet_from = effect + 10 * sm_period_ns * 1ns;
+            sm_quiet_until = 1s;
+            #1us;
+            spi_gap();
+            sm_quiet_until = $realtime + EDGE32_OFFSET;
+            u_spi.write(SOFT_RESET, 16'h0000);
+            first_read_id($sformatf("slot-metric soft reset %0d", pass));
+            received = u_sm.records.size();
+            release_time = $realtime;
+            while (u_sm.records.size() < received + 8 && $realtime < release_time + 20us) #200ns;
+            check_true($sformatf("8 records after slot-metric soft reset %0d", pass),
+                       u_sm.records.size() >= received + 8);
+        end
+        check_records_equal("through the slot-metric soft resets", first_checked, u_sm.records.size(), reference);
+        first_checked = u_sm.records.size();
+
+        // CORE SOFT RESET WITH A BACKLOG
+        // sm_refclk at 60 ns for 30 us leaves a backlog in the metric FIFO, and at 20 ns again metric_tx loads a
+        // record at every third sm_clk edge. RECORDS less the records received, both from a base, is the backlog.
+        begin
+            logic [31:0] records_base;
+            logic [31:0] written;
+            int          received_base;
+            int          waiting;
+            int          last_whole;
+            received_base = u_sm.records.size();
+            read32(RECORDS_LO, records_base);
+            sm_period_ns = 60.0;
+            #30us;
+            read32(RECORDS_LO, written);
+            waiting = int'(written - records_base) - (u_sm.records.size() - received_base);
+            sm_period_ns = 20.0;
+            $display("NOTE: %t %0d records waiting in the metric FIFO", $realtime, waiting);
+            check_true($sformatf("%0d records waiting before the core soft reset, at least 100", waiting),
+                       waiting >= 100);
+
+            soft_reset_write(4'b0100, 1, 1, effect);
+            check_true($sformatf("records %0.1f ns apart at the core soft reset, 3 sm_clk cycles",
+                                 sm_record_start - sm_record_start_before),
+                       sm_record_start - sm_record_start_before == 3 * sm_period_ns * 1ns
+                       && sm_record_start > effect - 4 * sm_period_ns * 1ns);
+            sm_quiet_from = effect + 10 * sm_period_ns * 1ns;
+            sm_quiet_until = 1s;
+            resume_pattern();
+            #2us;
+            last_whole = u_sm.records.size();
+            check_records_equal("up to the core soft reset", first_checked, last_whole, reference);
+
+            spi_gap();
+            sm_quiet_until = $realtime + EDGE32_OFFSET;
+            u_spi.write(SOFT_RESET, 16'h0000);
+            release_time = u_spi.edge32_time;
+            first_read_id("core soft reset with a backlog");
+            pattern_checked = last_whole;
+            wait_full_records("core soft reset with a backlog", release_time, 8, 60us);
+        end
+
+        #1us;
+        sm_launch_checked = 0;
+        check_true($sformatf("%0d changes of sm_data and sm_valid timed", sm_launch_changes), sm_launch_changes > 0);
+    endtask
+
     // TABLE WORDS
     task automatic table_word(input logic [10:0] address, input logic [15:0] data);
         u_spi.write(TABLE_ADDR, {5'd0, address});
@@ -1720,6 +1887,7 @@ module pcr_tb;
 
         case (test_name)
             "resets": run_resets();
+            "sm_resets": run_sm_resets();
             "table_reset": run_table_reset();
             "bist": run_bist();
             "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":

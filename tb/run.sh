@@ -18,6 +18,7 @@ runs=(
     "+test=ppm"
     "+test=spi_table"
     "+test=resets"
+    "+test=sm_resets"
     "+test=table_reset"
     "+test=bist"
     "+test=bist +bist_fault"
