@@ -183,7 +183,7 @@ two-port SRAM models, and our own model of the table macro (below). Around it
 sit one ``tdc_driver`` per event port, an ``spi_master`` and an
 ``sm_monitor``. The bench is built with ``verilator --binary --timing
 -DFUNCTIONAL`` and runs from the repository root. ``tb/run.sh`` builds it under
-``build/tb`` and runs all twelve runs, or those named on its command line, and
+``build/tb`` and runs all fourteen runs, or those named on its command line, and
 prints a summary with the figures and run times.
 
 - A TDC driver forwards its clock at the run's period and phase and changes
@@ -373,6 +373,59 @@ pause for 2 us.
     the lock takes effect at port 0's event 2176, and ``lock_slot`` and
     ``lock_sym`` must both be set 120 us after its first word. ``sm_clk`` is
     held low in test mode, so no record is checked.
+
+Slot-metric port at soft resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sm_resets`` has no vectors. It starts from ``rst_n`` with pixel 0 of both
+tables at zero, sends the periodic pattern of ``resets`` and waits for eight
+full records. The last of them is the lock's record. A slot-metric soft reset
+leaves the lock alone, so every record up to the core soft reset below must
+equal it. The monitor allows no cut record and no ``sm_valid`` on one half of
+a word.
+
+The bench also times every change of ``sm_data`` and ``sm_valid`` against the
+last edge of ``sm_clk``. The RTL and sign-off's netlists are simulated without
+delays, so a change must come in the time step of an edge. The interface's
+1.0 to 6.0 ns would not do here, since with these clocks every ``clk_core``
+edge lies 1.7 ns after an ``sm_clk`` edge.
+
+1. The slot-metric soft reset, set and cleared six times with records
+   flowing. Each pass starts its write 30 ns later in the 80 ns record cycle,
+   so that the passes meet different words of a record. The port must be
+   quiet from 10 slot-metric cycles after the write's effect to the clearing
+   frame, and eight records must follow each release.
+2. The core soft reset with a backlog. ``sm_refclk`` runs at 60 ns for 30 us
+   and leaves at least 100 records waiting in the metric FIFO (172 on release
+   1.6). At 20 ns again ``metric_tx`` loads a record at every third edge, and
+   the last two records before the write must have started three cycles
+   apart. The port must be quiet from 10 cycles after the effect to the
+   release, and eight full pattern records must follow the relock.
+
+On release 1.6's RTL five of the six slot-metric soft resets change
+``sm_data`` 1.7 ns after an edge, and four records leave cut, for example
+``000000008208`` where ``208208208208`` was due. Step 2 passes on that RTL.
+Its fault is the metric FIFO's read-side reset falling at a ``clk_core`` edge
+between ``sm_clk`` edges, which a simulation without delays does not show at
+the pins. Sign-off's rules keep the bench from reaching inside the design, so
+no run watches that reset.
+
+Table access in a core soft reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``table_reset`` has no vectors either. After ``rst_n`` it writes six words
+spread over both tables and six more at other addresses, each with a
+``TABLE_ADDR`` write and a ``TABLE_DATA`` write. With the core held in its
+soft reset it writes new data to the second six and reads the first six, and
+reads ``TABLE_ADDR`` after every ``TABLE_DATA`` access. It also reads
+``TABLE_ADDR`` just before each ``TABLE_DATA`` read, so that a read which
+returns the last register read shows as the address.
+
+In the reset every ``TABLE_DATA`` read must give ``0x0000`` and no access may
+step ``TABLE_ADDR``. After the release all twelve words must read as they were
+written before the reset, and each read must step ``TABLE_ADDR`` again,
+wrapping at the last word of each table. On release 1.6's RTL every one of
+the twelve accesses in the reset steps ``TABLE_ADDR``.
 
 Lock loss
 ~~~~~~~~~
