@@ -395,12 +395,14 @@ edge lies 1.7 ns after an ``sm_clk`` edge.
    so that the passes meet different words of a record. The port must be
    quiet from 10 slot-metric cycles after the write's effect to the clearing
    frame, and eight records must follow each release.
-2. The core soft reset with a backlog. ``sm_refclk`` runs at 60 ns for 30 us
-   and leaves at least 100 records waiting in the metric FIFO (172 on release
-   1.6). At 20 ns again ``metric_tx`` loads a record at every third edge, and
-   the last two records before the write must have started three cycles
-   apart. The port must be quiet from 10 cycles after the effect to the
-   release, and eight full pattern records must follow the relock.
+2. The core soft reset with a backlog. ``sm_refclk`` runs at 60 ns for
+   30 us, and ``RECORDS`` less the records received must show at least 100
+   records waiting in the metric FIFO. That count is low by the records
+   received during its two reads, and it reads 172. At 20 ns again
+   ``metric_tx`` loads a record at every third edge, and the last two records
+   before the write must have started three cycles apart. The port must be
+   quiet from 10 cycles after the effect to the release, and eight full
+   pattern records must follow the relock.
 
 On release 1.6's RTL five of the six slot-metric soft resets change
 ``sm_data`` 1.7 ns after an edge, and four records leave cut, for example
@@ -491,7 +493,9 @@ Measured with ``tb/run.sh`` (Verilator 5.046, one thread), as simulated time
 and CPU time. About three quarters of a vector run is its SPI configuration,
 mostly table writes at 3.35 us each. The ``resets`` row was measured again
 after its core reset with port 1 held and its 65,536 events were added, on a
-busier machine, and the total adds it to the other rows.
+busier machine, and the total adds it to the other rows. So does it add the
+rows of ``sm_resets`` and ``table_reset``, measured when those runs were
+added.
 
 These rows were not measured again after steps 9, 10, 14 and 15 of the
 ``resets`` run were added. In sign-off's bench check of run
@@ -518,7 +522,9 @@ run                      simulated    CPU
 ``resets``               2.0 ms       9.2 s
 ``bist``                 730 us       2.8 s
 ``bist``, ``bist_fault`` 153 us       0.5 s
-all twelve               8.7 ms       35.9 s
+``sm_resets``            582 us       3.6 s
+``table_reset``          382 us       2.0 s
+all fourteen             9.7 ms       41.5 s
 ======================== ============ ==========
 
 Mutants

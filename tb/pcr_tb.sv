@@ -1353,7 +1353,8 @@ module pcr_tb;
 
         // CORE SOFT RESET WITH A BACKLOG
         // sm_refclk at 60 ns for 30 us leaves a backlog in the metric FIFO, and at 20 ns again metric_tx loads a
-        // record at every third sm_clk edge. RECORDS less the records received, both from a base, is the backlog.
+        // record at every third sm_clk edge. RECORDS less the records received, both from a base, understates the
+        // backlog, since records received during the two reads of RECORDS count against it.
         begin
             logic [31:0] records_base;
             logic [31:0] written;
@@ -1367,8 +1368,8 @@ module pcr_tb;
             read32(RECORDS_LO, written);
             waiting = int'(written - records_base) - (u_sm.records.size() - received_base);
             sm_period_ns = 20.0;
-            $display("NOTE: %t %0d records waiting in the metric FIFO", $realtime, waiting);
-            check_true($sformatf("%0d records waiting before the core soft reset, at least 100", waiting),
+            $display("NOTE: %t at least %0d records waiting in the metric FIFO", $realtime, waiting);
+            check_true($sformatf("at least %0d records waiting before the core soft reset, 100 needed", waiting),
                        waiting >= 100);
 
             soft_reset_write(4'b0100, 1, 1, effect);
