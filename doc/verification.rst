@@ -385,10 +385,10 @@ equal it. The monitor allows no cut record and no ``sm_valid`` on one half of
 a word.
 
 The bench also times every change of ``sm_data`` and ``sm_valid`` against the
-last edge of ``sm_clk``. The RTL and sign-off's netlists are simulated without
-delays, so a change must come in the time step of an edge. The interface's
-1.0 to 6.0 ns would not do here, since with these clocks every ``clk_core``
-edge lies 1.7 ns after an ``sm_clk`` edge.
+last edge of ``sm_clk``, and a change must come within 1.0 ns of it. The RTL
+and sign-off's netlists are simulated without delays, so a change comes in the
+time step of its edge. The interface's 6.0 ns would not do here, since with
+these clocks every ``clk_core`` edge lies 1.7 ns after an ``sm_clk`` edge.
 
 1. The slot-metric soft reset, set and cleared six times with records
    flowing. Each pass starts its write 30 ns later in the 80 ns record cycle,

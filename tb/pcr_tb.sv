@@ -1231,9 +1231,10 @@ module pcr_tb;
     endtask
 
     // SLOT-METRIC LAUNCH TIMING
-    // The RTL and sign-off's netlists both simulate without delays, so sm_data and sm_valid must change in the time
-    // step of an sm_clk edge. A timed netlist would take the interface's 6.0 ns here.
-    localparam realtime SM_LAUNCH_LIMIT = 0ns;
+    // The RTL and sign-off's netlists simulate without delays, so sm_data and sm_valid change in the time step of an
+    // sm_clk edge, and 1.0 ns leaves room for cell models with a small clock-to-output delay. The interface's 6.0 ns
+    // would pass a reset taken straight from clk_core, whose edges lie 1.7 ns after sm_clk edges in these runs.
+    localparam realtime SM_LAUNCH_LIMIT = 1.0ns;
 
     bit      sm_launch_checked = 0;
     int      sm_launch_changes = 0;
@@ -1330,7 +1331,7 @@ module pcr_tb;
             #(pass * 30ns);
             soft_reset_write(4'b1000, 0, 0, effect);
             phase = u_spi.edge32_time - sm_record_start;
-            while (phase < 0) phase += 4 * sm_period_ns * 1ns;
+            phase -= $floor(phase / (4 * sm_period_ns)) * 4 * sm_period_ns;
             $display("NOTE: %t slot-metric soft reset %0d, 32nd SPI edge %0.1f ns into the 80 ns record cycle",
                      $realtime, pass, phase);
 
