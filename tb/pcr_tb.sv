@@ -1235,6 +1235,258 @@ module pcr_tb;
         end
     endtask
 
+    // SLOT-METRIC LAUNCH TIMING
+    // The RTL and sign-off's netlists simulate without delays, so sm_data and sm_valid change in the time step of an
+    // sm_clk edge, and 1.0 ns leaves room for cell models with a small clock-to-output delay. The interface's 6.0 ns
+    // would pass a reset taken straight from clk_core, whose edges lie 1.7 ns after sm_clk edges in these runs.
+    localparam realtime SM_LAUNCH_LIMIT = 1.0ns;
+
+    bit      sm_launch_checked = 0;
+    int      sm_launch_changes = 0;
+    realtime sm_last_edge = 0;
+    realtime sm_changes [$];
+
+    always @(sm_valid or sm_data) begin
+        if (sm_launch_checked && rst_n) sm_changes.push_back($realtime);
+    end
+
+    // A change in an edge's own time step is judged at the next edge, whichever process runs first.
+    always @(sm_clk) begin
+        while (sm_changes.size() > 0 && sm_changes[0] < $realtime) begin
+            realtime change;
+            change = sm_changes.pop_front();
+            sm_launch_changes++;
+            if (change - sm_last_edge > SM_LAUNCH_LIMIT) begin
+                fail($sformatf("sm_valid or sm_data changed at %t, %0.1f ns after the sm_clk edge at %t", change,
+                               change - sm_last_edge, sm_last_edge));
+            end
+        end
+        sm_last_edge = $realtime;
+    end
+
+    realtime sm_record_start = 0;
+    realtime sm_record_start_before = 0;
+
+    always @(posedge sm_valid) begin
+        sm_record_start_before = sm_record_start;
+        sm_record_start = $realtime;
+    end
+
+    // PATTERN FROM RESET
+    // rst_n, pixel 0 of both tables at zero, then the pattern until eight full records have left.
+    task automatic pattern_from_reset();
+        for (int i = 0; i < 2048; i++) begin
+            table_shadow[i] = '0;
+            table_loaded[i] = 0;
+        end
+        start_event_clocks(1700, 9100);
+        stop_pattern();
+        u_tdc0.clear_counts();
+        u_tdc1.clear_counts();
+        reset_chip(6300);
+        first_read_id("rst_n");
+        pattern_tables();
+        setup_pattern();
+        start_pattern(u_tdc0.edge_count + 2, u_tdc1.edge_count + 2);
+        wait_full_records("the first lock", reset_time, 8, 100us);
+    endtask
+
+    task automatic check_records_equal(input string what, input int first, input int last,
+                                       input logic [47:0] expected);
+        int mismatches = 0;
+        for (int i = first; i < last && i < u_sm.records.size(); i++) begin
+            if (u_sm.records[i] !== expected) begin
+                mismatches++;
+                if (mismatches <= 5) begin
+                    fail($sformatf("record %0d at %t %s is %h, expected %h", i, u_sm.record_times[i], what,
+                                   u_sm.records[i], expected));
+                end
+            end
+        end
+        check($sformatf("records %0d to %0d %s that differ from the lock's record", first, last - 1, what),
+              mismatches, 0);
+    endtask
+
+    // SM RESETS RUN
+    // The slot-metric soft reset with records flowing, then the core soft reset with a backlog in the metric FIFO.
+    // Every record must leave whole and exact or not at all, sm_valid must mark whole first words, and sm_data and
+    // sm_valid must change only at sm_clk edges. The pattern's lock holds through the slot-metric soft resets, so
+    // every record up to the core soft reset must equal the lock's record.
+    task automatic run_sm_resets();
+        logic [47:0] reference;
+        int          first_checked;
+        realtime     effect;
+        realtime     release_time;
+
+        watchdog_at = $realtime + 2ms;
+        pattern_from_reset();
+        reference = u_sm.records[u_sm.records.size() - 1];
+        check("kind of the lock's record", record_kind(reference), 1);
+        first_checked = u_sm.records.size();
+        sm_launch_checked = 1;
+        sm_quiet_clock = 0;
+
+        // SLOT-METRIC SOFT RESET
+        // A write takes effect at a clk_core edge, 1.7 ns after an sm_clk edge with these clocks, so a reset taken
+        // straight from it changes the pins between edges. Each pass starts its write 30 ns later in the 80 ns record
+        // cycle, so that the passes meet different words of a record.
+        for (int pass = 0; pass < 6; pass++) begin
+            int      received;
+            realtime phase;
+            #(pass * 30ns);
+            soft_reset_write(4'b1000, 0, 0, effect);
+            phase = u_spi.edge32_time - sm_record_start;
+            phase -= $floor(phase / (4 * sm_period_ns)) * 4 * sm_period_ns;
+            $display("NOTE: %t slot-metric soft reset %0d, 32nd SPI edge %0.1f ns into the 80 ns record cycle",
+                     $realtime, pass, phase);
+
+            // The record being sent may still leave, and one fetched before the reset reached the FIFO.
+            sm_quiet_from = effect + 10 * sm_period_ns * 1ns;
+            sm_quiet_until = 1s;
+            #1us;
+            spi_gap();
+            sm_quiet_until = $realtime + EDGE32_OFFSET;
+            u_spi.write(SOFT_RESET, 16'h0000);
+            first_read_id($sformatf("slot-metric soft reset %0d", pass));
+            received = u_sm.records.size();
+            release_time = $realtime;
+            while (u_sm.records.size() < received + 8 && $realtime < release_time + 20us) #200ns;
+            check_true($sformatf("8 records after slot-metric soft reset %0d", pass),
+                       u_sm.records.size() >= received + 8);
+        end
+        check_records_equal("through the slot-metric soft resets", first_checked, u_sm.records.size(), reference);
+        first_checked = u_sm.records.size();
+
+        // CORE SOFT RESET WITH A BACKLOG
+        // sm_refclk at 60 ns for 30 us leaves a backlog in the metric FIFO, and at 20 ns again metric_tx loads a
+        // record at every third sm_clk edge. RECORDS less the records received, both from a base, understates the
+        // backlog, since records received during the two reads of RECORDS count against it.
+        begin
+            logic [31:0] records_base;
+            logic [31:0] written;
+            int          received_base;
+            int          waiting;
+            int          last_whole;
+            received_base = u_sm.records.size();
+            read32(RECORDS_LO, records_base);
+            sm_period_ns = 60.0;
+            #30us;
+            read32(RECORDS_LO, written);
+            waiting = int'(written - records_base) - (u_sm.records.size() - received_base);
+            sm_period_ns = 20.0;
+            $display("NOTE: %t at least %0d records waiting in the metric FIFO", $realtime, waiting);
+            check_true($sformatf("at least %0d records waiting before the core soft reset, 100 needed", waiting),
+                       waiting >= 100);
+
+            soft_reset_write(4'b0100, 1, 1, effect);
+            check_true($sformatf("records %0.1f ns apart at the core soft reset, 3 sm_clk cycles",
+                                 sm_record_start - sm_record_start_before),
+                       sm_record_start - sm_record_start_before == 3 * sm_period_ns * 1ns
+                       && sm_record_start > effect - 4 * sm_period_ns * 1ns);
+            sm_quiet_from = effect + 10 * sm_period_ns * 1ns;
+            sm_quiet_until = 1s;
+            resume_pattern();
+            #2us;
+            last_whole = u_sm.records.size();
+            check_records_equal("up to the core soft reset", first_checked, last_whole, reference);
+
+            spi_gap();
+            sm_quiet_until = $realtime + EDGE32_OFFSET;
+            u_spi.write(SOFT_RESET, 16'h0000);
+            release_time = u_spi.edge32_time;
+            first_read_id("core soft reset with a backlog");
+            pattern_checked = last_whole;
+            wait_full_records("core soft reset with a backlog", release_time, 8, 60us);
+        end
+
+        #1us;
+        sm_launch_checked = 0;
+        check_true($sformatf("%0d changes of sm_data and sm_valid timed", sm_launch_changes), sm_launch_changes > 0);
+    endtask
+
+    // TABLE WORDS
+    task automatic table_word(input logic [10:0] address, input logic [15:0] data);
+        u_spi.write(TABLE_ADDR, {5'd0, address});
+        u_spi.write(TABLE_DATA, data);
+    endtask
+
+    function automatic logic [15:0] next_table_address(input logic [10:0] address);
+        return {5'd0, address[10], address[9:0] + 10'd1};
+    endfunction
+
+    // TABLE RESET RUN
+    // Table accesses while the core soft reset is held are refused alike: a TABLE_DATA write changes no word, a read
+    // gives 0x0000, and neither steps TABLE_ADDR. Both tables keep their words through the reset. Each group of six
+    // addresses spans both tables, and the kept words include the last word of each, where a step wraps.
+    task automatic run_table_reset();
+        logic [10:0] kept [6] = '{11'h013, 11'h2A7, 11'h3FF, 11'h45C, 11'h5E1, 11'h7FF};
+        logic [10:0] held [6] = '{11'h014, 11'h100, 11'h3FE, 11'h45D, 11'h600, 11'h7FE};
+        logic [15:0] kept_words [6] = '{16'h1BE2, 16'hC156, 16'h7E01, 16'h80FF, 16'h3A5C, 16'hD00D};
+        logic [15:0] held_words [6] = '{16'h0F0F, 16'hE3C1, 16'h5AA5, 16'h2D4B, 16'hFFFF, 16'h6C39};
+        logic [15:0] refused [6] = '{16'hA1B2, 16'h0001, 16'hFFFE, 16'h9669, 16'h0000, 16'h4C4C};
+        logic [15:0] register;
+
+        watchdog_at = $realtime + 2ms;
+        start_event_clocks(1700, 9100);
+        stop_pattern();
+        reset_chip(6300);
+        first_read_id("rst_n");
+
+        // WORDS BEFORE THE RESET
+        for (int i = 0; i < 6; i++) begin
+            table_word(kept[i], kept_words[i]);
+            table_word(held[i], held_words[i]);
+        end
+
+        spi_gap();
+        u_spi.write(SOFT_RESET, 16'h0004);
+        first_read_id("core soft reset");
+        u_spi.read(SOFT_RESET, register);
+        check("SOFT_RESET while the core is held", register, 16'h0004);
+
+        // WRITES IN THE RESET
+        for (int i = 0; i < 6; i++) begin
+            u_spi.write(TABLE_ADDR, {5'd0, held[i]});
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR written in the core soft reset, word %03h", held[i]), register, held[i]);
+            u_spi.write(TABLE_DATA, refused[i]);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA write in the core soft reset, word %03h", held[i]),
+                  register, held[i]);
+        end
+
+        // READS IN THE RESET
+        // TABLE_ADDR is read just before each TABLE_DATA read, so a read that gives the last register read's data
+        // shows as the address.
+        for (int i = 0; i < 6; i++) begin
+            u_spi.write(TABLE_ADDR, {5'd0, kept[i]});
+            u_spi.read(TABLE_ADDR, register);
+            u_spi.read(TABLE_DATA, register);
+            check($sformatf("TABLE_DATA read in the core soft reset, word %03h", kept[i]), register, 16'h0000);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA read in the core soft reset, word %03h", kept[i]),
+                  register, kept[i]);
+        end
+
+        spi_gap();
+        u_spi.write(SOFT_RESET, 16'h0000);
+        first_read_id("core soft reset released");
+
+        // WORDS AFTER THE RELEASE
+        for (int i = 0; i < 12; i++) begin
+            logic [10:0] address;
+            logic [15:0] expected;
+            address = i < 6 ? kept[i] : held[i - 6];
+            expected = i < 6 ? kept_words[i] : held_words[i - 6];
+            u_spi.write(TABLE_ADDR, {5'd0, address});
+            u_spi.read(TABLE_DATA, register);
+            check($sformatf("table word %03h after the core soft reset", address), register, expected);
+            u_spi.read(TABLE_ADDR, register);
+            check($sformatf("TABLE_ADDR after a TABLE_DATA read of word %03h after the core soft reset", address),
+                  register, next_table_address(address));
+        end
+    endtask
+
     // BIST RUN
     int core_edges = 0;
     int done_cycles = -1;
@@ -1629,6 +1881,8 @@ module pcr_tb;
         $display("NOTE: %0t part %s", $realtime, name);
         case (name)
             "resets": run_resets();
+            "sm_resets": run_sm_resets();
+            "table_reset": run_table_reset();
             "bist": run_bist();
             "pause": run_pause();
             "smslow": run_smslow();

@@ -16,8 +16,8 @@ runs=(
     "+test=epoch"
     "+test=silent"
     "+test=ppm"
-    "+test=spi_table"
-    "+test=resets"
+    "+test=spi_table +then=table_reset"
+    "+test=sm_resets +then=resets"
     "+test=bist"
     "+test=bist +bist_fault"
 )
