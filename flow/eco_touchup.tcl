@@ -27,6 +27,7 @@ report_check_types -max_slew -max_capacitance -violators > $out/touchup_before.t
 set block [ord::get_db_block]
 set db [ord::get_db]
 set drivers {}
+set driver_nets [dict create]
 set handle [open $out/touchup_before.txt]
 foreach line [split [read $handle] \n] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
@@ -42,6 +43,10 @@ foreach line [split [read $handle] \n] {
   if {$driver eq "NULL"} { error "eco_touchup: $name has no driving cell" }
   set inst [$driver getInst]
   if {[$inst getName] ni $drivers} { lappend drivers [$inst getName] }
+  set known [expr {[dict exists $driver_nets [$inst getName]] ? [dict get $driver_nets [$inst getName]] : {}}]
+  if {[$net getName] ni $known} {
+    dict lappend driver_nets [$inst getName] [$net getName]
+  }
 }
 close $handle
 
@@ -55,24 +60,30 @@ set buffered 0
 foreach name $drivers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> base size]} {
+  set bigger NULL
+  if {[[$inst getMaster] isBlock]} {
+  } elseif {[regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> base size]} {
+    set bigger [$db findMaster ${base}_[expr {$size * 2}]]
+  } else {
     error "eco_touchup: $name is a $master, which has no size in its name"
   }
-  set bigger [$db findMaster ${base}_[expr {$size * 2}]]
   if {$bigger eq "NULL"} {
-    # No larger cell of this function (sg13g2_o21ai_1 has none): its output net gets a buffer at
-    # the driver, as in flow/eco_drivers.tcl.
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+    # No larger cell of this function (sg13g2_o21ai_1 has none), or a macro's output pin: the net
+    # gets a buffer at the driver, as in flow/eco_drivers.tcl.
+    foreach net_name [dict get $driver_nets $name] {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net_name} {
+          set output $iterm
+        }
+      }
+      if {$output eq ""} { error "eco_touchup: $name ($master) does not drive $net_name" }
+      lassign [$output getAvgXY] found x y
+      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -buffer_name eco_touchup_$buffered \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts $report "$name: $master has no larger size; $net_name buffered at it by eco_touchup_$buffered"
+      incr buffered
     }
-    if {$output eq ""} { error "eco_touchup: $name ($master) drives no net" }
-    lassign [$output getAvgXY] found x y
-    set net_name [[$output getNet] getName]
-    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -buffer_name eco_touchup_$buffered \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    puts $report "$name: $master has no larger size; $net_name buffered at it by eco_touchup_$buffered"
-    incr buffered
     continue
   }
   # Kept cells (the slot-metric port buffers) are released for the swap and kept again.
