@@ -12,8 +12,9 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``route-8``, ``route-9``, ``signoff-clean-1``, ``signoff-clean-2``,
 ``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, rows
 S43 and S44 from release 1.4's hand-off, row S45 from reading the chip's
-view script for release 1.5 and row S46 from a change after RTL freeze for
-release 1.6, neither from a review.
+view script for release 1.5, row S46 from a change after RTL freeze for
+release 1.6, and rows S47 to S49 from faults found at the chip's pins and in
+its reset wiring after release 1.6, none of them from a review.
 
 .. list-table::
    :header-rows: 1
@@ -658,3 +659,49 @@ release 1.6, neither from a review.
        the register file's unit test (a fall and a clearing write in the
        same cycle); run record ``rtl-reset``; the patched layout's
        gatesim, equivalence and rtl checks in ``release-1.6``
+   * - S47
+     - The re-binner read its 256-symbol window modulo 256. A drain limit
+       128 or more symbols ahead of the next record to leave read as behind
+       it, so after a pause of the time tokens, or behind a metric FIFO full
+       for long, the drain skipped 256 records with ``REC_DROP`` at 0 and
+       ``lock_sym`` still 1, counted events ahead of the drain as late, and
+       counted no drop at a new lock or restart.
+     - serious
+     - The drain limit stays less than 120 symbols ahead of the next record.
+       An element that takes it there, or whose time steps ``2^17`` TU
+       ahead, ``2^13`` TU back or after ``2^14`` idle cycles, ends the lock,
+       and the records that have not left are counted in ``REC_DROP``
+       (specification, Drain; run record ``rtl-window``).
+     - the ``pause``, ``smslow`` and ``smhold`` parts of the ``lockloss``
+       run, the re-binner's unit test (overrun by lag and by step), step 3 of
+       ``resets`` (a stale token now ends the lock); all fail on release
+       1.6's RTL
+   * - S48
+     - Soft-reset requests from ``clk_core`` asserted the slot-metric and
+       event-port resets between those clocks' edges. The core soft reset
+       cleared the metric FIFO's read side while ``metric_tx`` could be
+       loading, and the slot-metric soft reset cleared ``sm_data`` and
+       ``sm_valid`` in mid-record. The crossing entry of the hold flops passed
+       any path from them.
+     - serious
+     - Each request enters the other clock at the first stage of that
+       domain's reset synchronizer, stays up until the domain has been seen
+       in reset, and the ``clk_core`` side of each FIFO waits for it. The
+       slot-metric soft reset resets the metric FIFO only, so the record
+       being sent leaves whole. The crossing entries name the first stages.
+     - the ``sm_resets`` part of the resets run (pins change only at
+       ``sm_clk`` edges, no cut record; fails on release 1.6's RTL), the
+       clock-reset unit test (resets move only at their clock's edges, a
+       request into a stopped clock; fails on release 1.6's RTL), sign-off's
+       crossing check with the new entries (fails on release 1.6's netlist).
+       No test at the pins can show the core soft reset's case in a
+       zero-delay simulation, and the bench may not probe inside the chip
+   * - S49
+     - While the core soft reset was held, ``TABLE_DATA`` accesses stepped
+       ``TABLE_ADDR`` but wrote nothing, and reads returned 0 or an earlier
+       register's data.
+     - moderate
+     - Such accesses are refused whole: no write, no address step, and a
+       read gives 0x0000 (interface, requests that meet).
+     - the ``table_reset`` part of the ``spi_table`` run (both tables, fails
+       on release 1.6's RTL)

@@ -184,7 +184,9 @@ run           stimulus                                                   checks 
 ============= ========================================================== =========== ========
 
 Each run spends about 0.5 ms in configuration (137 writes, 170 in ``dr1``),
-so the eleven runs above ``pause`` come to 6.3 ms of simulated time together.
+so the eleven vector sets above ``pause`` come to 6.3 ms of simulated time
+together. ``pause``, ``smslow`` and ``smhold`` are played as parts of the
+``lockloss`` run.
 Lock takes effect at event 640 in most runs, and at event 1152 in
 ``workload`` and 1664 in ``resets``, where ``h*`` first moves between
 neighbouring hypotheses.
@@ -244,7 +246,10 @@ run            added stimulus and checks
                the first read after the loss of lock: reads that end before
                ``lock_sym`` first rises must show ``lock_sym`` and
                ``LOCK_LOST`` at 0, and the read after the loss ``LOCK_LOST``
-               at 1 with ``lock_sym`` at 0
+               at 1 with ``lock_sym`` at 0; then, as further parts of the
+               run, ``pause``, ``smslow`` and ``smhold``, the disturbances of
+               the drain window below, with records and counts checked lock
+               by lock
 ``ppm``        ``DROP0`` and ``DROP1`` read at the first edge of the sustained
                part are 0, and at the end MERGED plus drops equals the words
                sent with drops above 0
@@ -253,14 +258,13 @@ run            added stimulus and checks
                ``TABLE_ADDR`` is read, and one unused word is written and read
                back; every configuration register is read back afterwards,
                and frames of 31 and 40 edges to ``TABLE_ADDR`` must act as
-               nothing and as a 32-bit frame
+               nothing and as a 32-bit frame; then ``table_reset`` (below) as
+               a second part
 ``epoch``      three passes with ``ev1_clk`` 7.4, 19.2 and 9.0 ns after
                ``ev0_clk`` and ``rst_n`` released 6.3, 0.5 and 14.9 ns after an
                ``ev0_clk`` edge; repeats skip the table writes
-``resets``     the reset sequence below, after the listed records
-``pause``,     the disturbances of the drain window below, with records and
-``smslow``,    counts checked lock by lock
-``smhold``
+``resets``     the reset sequence below, after the listed records, as the second
+               part of a run that starts with ``sm_resets`` (below)
 ``bist``       BIST from reset, then the ``bist`` vectors after leaving BIST
 ``bist``,      the planted faults, a write while ``rst_n`` is low that must be
 ``bist_fault`` ignored, and the register file's reset values read while BIST
@@ -454,6 +458,13 @@ On release 1.6's RTL all three runs fail. ``lock_sym`` stays 1, ``REC_DROP``
 reads 0, the records go on with those due 256 symbols later, and the count
 falls more than 256 short.
 
+The re-binner's unit test (``tests/unit/rebinner_tb.sv``, ``make -C
+tests/unit rebinner``) ends two locks on purpose: one by a bound 140 symbols
+past the drained records, which must count exactly 140 records in
+``REC_DROP``, and one by the step flag during a stall of the records, which
+must count the records up to the old bound that had not left. Release 1.6's
+RTL has no step input, and its lag case counts the event as late instead.
+
 Slot-metric port at soft resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -490,7 +501,21 @@ On release 1.6's RTL five of the six slot-metric soft resets change
 Its fault is the metric FIFO's read-side reset falling at a ``clk_core`` edge
 between ``sm_clk`` edges, which a simulation without delays does not show at
 the pins. Sign-off's rules keep the bench from reaching inside the design, so
-no run watches that reset.
+no run watches that reset. Two other checks do, and both fail on release
+1.6's RTL:
+
+- The clock-reset unit test (``tests/unit/clock_reset_tb.sv``, run by
+  ``tests/unit/run_control.sh``) requires every reset of an event port's
+  clock and of the slot-metric clock to move only in the time step of its own
+  clock's rising edge while ``rst_n`` is high. It also stops ``ev0_clk``
+  across a port soft reset and requires the port's FIFO read side to stay in
+  reset until the clock runs again. On release 1.6's RTL it reports nine
+  errors, among them the slot-metric resets moving between ``sm_clk`` edges.
+- Sign-off's crossing check, whose entries name the first stage of each
+  domain's reset synchronizer as the only place where a hold request enters
+  another clock. On release 1.6's netlist it finds 18 crossings in ``func``
+  that no entry lists, the hold flops into the synchronizers' reset pins
+  (run record ``rtl-window``).
 
 Table access in a core soft reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,43 +594,31 @@ does ``workload`` with one record changed in a copy of its records file.
 Run times
 ~~~~~~~~~
 
-Measured with ``tb/run.sh`` (Verilator 5.046, one thread), as simulated time
-and CPU time. About three quarters of a vector run is its SPI configuration,
-mostly table writes at 3.35 us each. The ``resets`` row was measured again
-after its core reset with port 1 held and its 65,536 events were added, on a
-busier machine, and the total adds it to the other rows. So does it add the
-rows of ``sm_resets`` and ``table_reset``, measured when those runs were
-added.
+Measured with ``tb/run.sh`` (Verilator 5.046, one thread) on commit
+1321beb, as simulated time and wall time, while a layout run and CI took most
+of the machine. About three quarters of a vector run is its SPI
+configuration, mostly table writes at 3.35 us each. Three runs hold more
+than one part (``+then=``), each part from its own ``rst_n``, so that the
+bench keeps sign-off's limit of twelve runs.
 
-These rows were not measured again after steps 9, 10, 14 and 15 of the
-``resets`` run were added. In sign-off's bench check of run
-mutants-bench/run4, whose build is optimized, the twelve runs took 18.1 s
-of CPU time together and ``resets`` took 4.0 s of it, ending at 2.11 ms.
-With the lock-loss cases, in sign-off's CI checks of ``pcr_chip`` on
-4a5ca57, the bench check took 274 s with its build and the twelve runs
-24.8 s of CPU time, ``lockloss`` 1.7 s and ``resets`` 5.6 s of it, against
-24.5 s without the cases on a busy machine. ``tb/run.sh`` passed all twelve
-in 38.5 s of run time.
-
-======================== ============ ==========
-run                      simulated    CPU
-======================== ============ ==========
-``workload``             603 us       2.7 s
-``slot8``                591 us       2.6 s
-``lockloss``             598 us       2.3 s
-``dr1``                  706 us       3.7 s
-``gaps``                 602 us       2.2 s
-``epoch``                809 us       2.8 s
-``silent``               590 us       2.0 s
-``ppm``                  643 us       2.3 s
-``spi_table``            735 us       2.8 s
-``resets``               2.0 ms       9.2 s
-``bist``                 730 us       2.8 s
-``bist``, ``bist_fault`` 153 us       0.5 s
-``sm_resets``            582 us       3.6 s
-``table_reset``          382 us       2.0 s
-all fourteen             9.7 ms       41.5 s
-======================== ============ ==========
+========================================== ============ ==========
+run                                        simulated    wall
+========================================== ============ ==========
+``workload``                               603 us       3.3 s
+``slot8``                                  591 us       4.2 s
+``lockloss``, then ``pause``, ``smslow``,  2.55 ms      11.7 s
+``smhold``
+``dr1``                                    706 us       3.6 s
+``gaps``                                   602 us       2.9 s
+``epoch``                                  809 us       4.1 s
+``silent``                                 590 us       3.0 s
+``ppm``                                    643 us       4.8 s
+``spi_table``, then ``table_reset``        1.1 ms       6.2 s
+``sm_resets``, then ``resets``             2.6 ms       15.3 s
+``bist``                                   730 us       3.9 s
+``bist``, ``bist_fault``                   153 us       0.7 s
+all twelve                                 11.5 ms      63.5 s
+========================================== ============ ==========
 
 The drain-window runs were measured on their own with ``tb/run.sh``, two at a
 time on two cores each. ``pause``, ``smslow`` and ``smhold`` take 649, 679
