@@ -462,8 +462,9 @@ The re-binner's unit test (``tests/unit/rebinner_tb.sv``, ``make -C
 tests/unit rebinner``) ends two locks on purpose: one by a bound 140 symbols
 past the drained records, which must count exactly 140 records in
 ``REC_DROP``, and one by the step flag during a stall of the records, which
-must count the records up to the old bound that had not left. Release 1.6's
-RTL has no step input, and its lag case counts the event as late instead.
+must count the records up to the old bound that had not left. It does not
+build against release 1.6's re-binner, which has neither the step input nor
+the overrun output.
 
 Slot-metric port at soft resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
