@@ -508,9 +508,15 @@ left floating and with a used spare left off the list.
 Metal-only changes
 ------------------
 
-Release 1.6 is release 1.5 with STATUS bit 10 (LOCK_LOST) wired from ten
-spares of ``pcr_core``, and the chip around it unchanged. We made it as
-follows, and a later change would take the same steps (``flow/patch.mk``):
+Release 1.6 was release 1.5 with STATUS bit 10 (LOCK_LOST) wired from ten
+spares of ``pcr_core``, and the chip around it unchanged. Release 1.7 is a
+new run of the whole flow, so its build no longer includes the base, the
+patch or the mask lists. Their files (``flow/base.mk``, ``flow/patch.mk``,
+``flow/masks.mk``, ``scripts/patch_nets.py``, ``flow/patch*.tcl``,
+``flow/patch_report.py``, ``scripts/mask_list.py``) stay in the tree and run
+as they are at commit f08a572, where ``make signoff`` rebuilds release 1.6.
+A later metal-only change would take the same steps, against release 1.7's
+databases:
 
 1. ``make base`` rebuilds release 1.5 from commit 788007b's own files in
    ``build/base/`` and compares the routed block, the final databases, GDS,
@@ -550,7 +556,7 @@ follows, and a later change would take the same steps (``flow/patch.mk``):
    may be added, so antennas are repaired by jumpers alone
    (``repair_antennas -jumper_only``); there were none to repair.
 6. The views and the metal fill are written from the patched block as for
-   any layout (``LAYOUT=patch``, the default). The keep-out net list is made
+   any layout (``LAYOUT=patch`` at f08a572). The keep-out net list is made
    again from the patched layout before the fill.
 7. ``make mask-list`` compares each level's GDS with release 1.5's, layer by
    layer, and fails on any change outside Metal1 to Metal5 and Via1 to Via4
@@ -561,9 +567,7 @@ follows, and a later change would take the same steps (``flow/patch.mk``):
 
 The patch stage takes about 14 minutes (1 for the connections, 3 for the
 global route, 9 for the detailed route and 1 for extraction and timing) and
-the views and fill about 11 more. ``LAYOUT=full`` writes the views from the
-flow's own route of the current RTL instead, which no longer matches release
-1.5's base layers.
+the views and fill about 11 more.
 
 Note that OpenROAD reads a script while it runs it: a script edited during a
 session that runs it fails in the middle (one trial of the patch stage was

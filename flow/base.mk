@@ -1,4 +1,5 @@
 # RELEASE 1.5 BASE
+# Release 1.6's procedure. The Makefile no longer includes this file, which runs as it is at commit f08a572.
 # Release 1.6 is a metal-only revision of release 1.5: its patch is wired on release 1.5's routed block.
 # The base is rebuilt here from commit BASE_COMMIT's committed files, extracted into a folder of its own
 # and built by that commit's own flow (make final chip-final, with THREADS=4 as its clean runs had), so

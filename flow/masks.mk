@@ -1,4 +1,5 @@
 # MASK LIST
+# Release 1.6's procedure. The Makefile no longer includes this file, which runs as it is at commit f08a572.
 # Release 1.6 is a metal-only revision of release 1.5 (make base rebuilds it): only Metal1 to Metal5 and
 # Via1 to Via4 may change, in any datatype, fill included. scripts/mask_list.py compares each level's GDS
 # with the base's, layer by layer, and fails on a difference on any other layer, and on a cell holding such

@@ -1,4 +1,5 @@
 # RELEASE 1.6 PATCH
+# Release 1.6's procedure. The Makefile no longer includes this file, which runs as it is at commit f08a572.
 # STATUS bit 10 (LOCK_LOST) wired from the spare cells of release 1.5's routed block (make base). The new
 # RTL's synthesis must hold the two registers that the patch renames its spare flip-flops to, so that
 # equivalence matches them. scripts/patch_nets.py finds the base's nets by their function, flow/patch.tcl
