@@ -121,6 +121,9 @@ run                         what it decided                                recor
 ``rtl-reset``               clock gates open in reset, the first RTL       ``rtl-reset.rst``
                             change after the freeze, and ``LOCK_LOST``,
                             the second
+``rtl-window``              the re-binner's window bounded, resets into    ``rtl-window.rst``
+                            other clocks in step, table access refused in
+                            reset: RTL changes for release 1.7
 ``window-1``                the slot-metric window in all three analyses   ``window-1.rst``
 ``signoff-chip-3``          chip sign-off on ``route-5``                   ``signoff-chip-3.rst``
 ``release-1.0``             release 1.0 from ``route-5``, not signed off   ``release-1.0.rst``
