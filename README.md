@@ -16,29 +16,28 @@ ring `pcr_chip`.
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
 2720 x 790.0 um; release 1.6, run `signoff-clean-9` of commit 2f1177b).
 
-## Release 1.6
+## Release 1.7 (in progress) and release 1.6
 
-Release 1.6 is the metal-only revision of release 1.5. `STATUS` bit 10
-(`LOCK_LOST`) keeps a loss of symbol lock until a write to `STATUS`, so that
-a controller polling over SPI sees a loss that recovered between two polls
-(`doc/interface.rst`, `runs/rtl-reset.rst`). Its two flip-flops and eight
-gates are wired from ten spare cells of release 1.5's block. No cell was
-added, removed, moved or resized at either level. Only Metal1 to Metal5,
-Via1 to Via4 and their fill differ from release 1.5, at both levels
-(`runs/release-1.6.rst`, mask lists in the hand-off).
+The RTL at this commit mends three faults of release 1.6 (`runs/rtl-window.rst`):
+the re-binner's drain now stays within 120 symbols of its limit and ends the
+lock with a `REC_DROP` count where it could not, where it used to skip 256
+records without a count; soft resets enter the event ports' and slot-metric
+clocks in step with those clocks, and the slot-metric soft reset lets the
+record being sent leave whole; `TABLE_DATA` accesses are refused while the
+core is held in reset. Each has a test that fails on release 1.6's RTL.
 
-These targets rebuild it from a clean clone: `make base` rebuilds release
-1.5 from commit 788007b's own files and checks it against release 1.5's
-checksums, `make patch` wires the change on that base's routed block,
-`make final` and `make chip-final` write both levels' views and fill, and
-`make signoff` runs all of these, the mask lists, the sign-off of both
-levels with `[frozen]` against release 1.5's databases, and our own
-scripts. `make final LAYOUT=full` still builds the current RTL through the
-whole flow, and CI runs it through placement.
+Release 1.7 is a new run of the whole flow from this RTL: `make signoff`
+builds both levels from the RTL, writes the views and the hand-off, and runs
+the sign-off of both levels and our own scripts. Its first clean run has not
+ended, so the targets below are still release 1.6's, the metal-only revision
+of release 1.5, made at commit 2f1177b and no longer what `make signoff`
+builds. Release 1.6's base, patch and mask-list steps (`flow/base.mk`,
+`flow/patch.mk`, `flow/masks.mk`) stay in the tree outside the build and run
+at commit f08a572.
 
 ## Targets and results
 
-The figures below are those of release 1.6 (`runs/release-1.6.rst`): one
+The figures below are those of release 1.6, not of the RTL at this commit (`runs/release-1.6.rst`): one
 `make signoff` of commit 2f1177b in a clean clone (`signoff-clean-9`), whose
 base was rebuilt there from an empty build folder. Both levels give SIGNOFF
 PASS with `--record`, `[frozen]` included, and pass `--release` in the same
@@ -155,6 +154,9 @@ Closed:
 
 Open:
 
+- Release 1.7: the RTL at this commit has been laid out only in runs that
+  have not reached sign-off yet. Release 1.6's layout does not hold its
+  changes.
 - `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
   command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
   so its timing is without fill. Tried again with sign-off 1.6d on release
