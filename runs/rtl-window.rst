@@ -65,6 +65,21 @@ the stale token steps the position 15.4 us back and ends the lock, and
 ``LATE`` stays 0. Step 3 now also requires ``lock_sym`` to hold across port
 1's release, and fails on that mutant with one fall (b90465c).
 
+In CI of 25e1dc3 sign-off's draw over ``pcr_chip`` kept two survivors in
+the new logic: the overrun stuck at 0 where it stops the element's own event
+(``active``, all modules), and where it holds the drain back (control). At
+the pins the first changes only ``LATE``, and only for an event 128 symbols
+or more ahead of the drain in the very element that steps, where the chip's
+first element after a pause is a token. The second changes ``REC_DROP`` by
+one when a drain is due in the overrun's cycle, which the lag-judged overrun
+of ``smslow`` does not meet. The re-binner's unit test now makes both cases
+on purpose: the lag overrun meets a due drain (141 records must be counted),
+and the step overrun's element is an event 150 symbols ahead, which must not
+be late. Each mutant fails it (``the overruns dropped the wrong records``,
+``3 late events, expected 2``). The chip bench still leaves them, and
+sign-off's draw lists them as survivors, within its bars (CI of 25e1dc3:
+mutants PASS).
+
 Resets into other clocks
 ------------------------
 

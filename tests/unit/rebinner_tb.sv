@@ -209,14 +209,14 @@ module rebinner_tb;
 
     // An element whose bound lies 120 symbols or more past the drained records, or that carries the step flag,
     // ends the lock. Its records up to the new bound (lag) or the old one (step) are the lock's, left or dropped.
-    task automatic overrun_at(int p, int bound, bit step);
+    task automatic overrun_at(int p, int bound, bit step, bit ev = 1'b1);
         stim_t item;
         item = '{default: 0};
         item.valid       = 1'b1;
-        item.ev          = 1'b1;
+        item.ev          = ev;
         item.symbol      = p / 20;
         item.slot        = p % 20;
-        item.count       = item.slot < 16;
+        item.count       = ev & (item.slot < 16);
         item.bound_valid = 1'b1;
         item.bound       = bound;
         item.step        = step;
@@ -325,10 +325,12 @@ module rebinner_tb;
         push(1'b1, 20 * (pos / 20 - 3) + 15, 1'b0, 1'b0, 1'b1);
         random_run(100, 3, 30);
 
-        // overrun by lag: a bound 140 symbols past the drained records ends the lock, 140 records dropped
+        // overrun by lag: a token moves the bound one symbol on, and the next one 140 symbols further, so the
+        // overrun meets a drain that is due; it holds the drain back and 141 records are dropped
         idle(40);
         pos = pos + 1;
-        overrun_at(pos, limit_model + 140, 1'b0);
+        push(1'b0, pos, 1'b0, 1'b0, 1'b0, limit_model + 1);
+        overrun_at(pos, limit_model + 140, 1'b0, 1'b0);
         random_run(20, 3, 0);
         pos = 20 * (pos / 20 + 1) + 4;
         push(1'b1, pos, 1'b1, 1'b0, 1'b0);
@@ -337,8 +339,9 @@ module rebinner_tb;
         // overrun by a step during a stall: the records up to the old bound that have not left are dropped
         sink_mode_gen = 2;
         random_run(200, 3, 0);
+        // the element is an event 150 symbols ahead, neither counted nor late
         pos = pos + 1;
-        overrun_at(pos, pos / 20 + 200, 1'b1);
+        overrun_at(20 * (pos / 20 + 150) + 3, pos / 20 + 200, 1'b1);
         random_run(20, 3, 0);
         sink_mode_gen = 0;
         idle(200);
@@ -605,7 +608,7 @@ module rebinner_tb;
             $display("ERROR: %0d late events, expected %0d", late_seen, late_expected);
             errors++;
         end
-        if (!drops.exists(0) || drops[0] != 140 || !drops.exists(1) || drops[1] == 0) begin
+        if (!drops.exists(0) || drops[0] != 141 || !drops.exists(1) || drops[1] == 0) begin
             $display("ERROR: the overruns dropped the wrong records");
             errors++;
         end
