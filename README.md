@@ -80,8 +80,9 @@ flat timing stands in with three analyses:
 
 `make ci` (the test command) passed on a clean clone of 25e1dc3 in 69 min
 39 s, run as CI runs it (empty `HOME`) beside a layout run that took eight
-cores. Its bench, coverage and mutant checks took most of that time; on an
-idle machine they took about 12 minutes at f8965f8. The commits after
+cores. Its bench, coverage and mutant checks took most of that time. The
+same checks took about 12 minutes in the working tree at daaa879, before the
+bench grew by five parts, beside an earlier layout run. The commits after
 25e1dc3 change the unit tests, records and documents only.
 
 ## Status
