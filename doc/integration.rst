@@ -7,12 +7,16 @@ die is 3442 x 1510.0 um with 64 pads, 44 for signals and 20 for supplies, at
 with its lower left corner at (361, 360) um, 40 um inside the pads, which
 leaves room for the core ring. A 70 um bond pad sits on each pad, and the GDS
 adds the seal ring and fill. These notes are for the board designer and for
-anyone who places ``pcr_core`` in a pad ring again. Layout figures are those
-of release 1.5, one ``make signoff`` of 788007b in a clean clone
-(``signoff-clean-8``). Its sign-off runs are ``signoff-core-17`` for the
-block and ``signoff-chip-13`` for the chip. Release 1.6 (``signoff-clean-9``,
-``signoff-core-18`` and ``signoff-chip-14``) is its metal-only revision,
-whose figures moved by no more than 5 ps (section Metal-only changes).
+anyone who places ``pcr_core`` in a pad ring again. Release 1.7 is a new
+layout of the RTL with the re-binner's window, reset and table-access
+mends, from one ``make signoff`` of 25e1dc3 in a clean clone
+(``signoff-clean-13``), and its sign-off figures are in its run record
+(``runs/release-1.7.rst``). The pad map, outline, floorplan and procedures
+below hold for it. The detailed layout, margin and power figures below were
+not measured again on it and are those of release 1.5, one ``make signoff``
+of 788007b (``signoff-clean-8``, ``signoff-core-17``, ``signoff-chip-13``),
+whose metal-only revision release 1.6 (``signoff-clean-9``) moved none of
+them by more than 5 ps.
 
 Pad map
 -------
