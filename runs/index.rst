@@ -51,6 +51,8 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``patch-1``                 sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 ``patch-2``                 sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 ``signoff-clean-9``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
+``clean-12``                clock tree     -0.323    -3.084     -0.037  --        --    --               ``release-1.7.rst``
+``signoff-clean-13``        sign-off       -0.558    -3.952     0.032   0         0 (4) --               ``release-1.7.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -163,4 +165,7 @@ run                         what it decided                                recor
                             PASS
 ``release-1.6``             metal-only release from ``signoff-clean-9``,   ``release-1.6.rst``
                             both levels SIGNOFF PASS with ``--release``
+``release-1.7``             new layout of the mended RTL,                  ``release-1.7.rst``
+                            ``signoff-clean-13``, flat timing misses
+                            ``sm_data[6]``, not signed off
 =========================== ============================================== ======================

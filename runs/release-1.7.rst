@@ -1,0 +1,126 @@
+Release 1.7: a new layout of the mended RTL
+===========================================
+
+Release 1.7 lays out the RTL of ``rtl-window`` (the re-binner's bounded
+window, resets into other clocks in step, table access refused in reset)
+through the whole flow, both levels. Release 1.6's metal-only procedure is
+no longer in the build.
+
+Runs
+----
+
+``clean-12`` (trial). One ``make signoff`` of daaa879 in a clean clone with
+an empty build folder, at the first version of the re-binner change.
+
+- Clock-tree repair stopped on ``[ERROR DPL-0033] detailed placement checks
+  failed`` with ``tbl0_rdata[7]$_DFF_P_ (sg13g2_sdfrbpq_2) overlaps
+  tbl0_rdata[6]$_DFF_P_``. Repair had upsized three FIRM read-data registers
+  in place. Fix (1ccce69): such registers are legalized with the rest and set
+  FIRM again, as the ECO stages already did.
+- The touch-up stopped on ``u_rebinner\/u_bin0\/u_macro is a
+  RM_IHPSG13_2P_256x16_c2_bm_bist, which has no size in its name``. The
+  macro's ``A_DOUT[3]`` read 0.07 pF against its 0.06 pF limit. Fix
+  (25e1dc3): a macro output pin over its limit gets a buffer at the pin, as
+  a cell without a larger size already did. On this trial's database: 3
+  drivers resized, 2 nets buffered, the macro's buffer 37 um from its pin.
+- The re-binner's first version counted one record too few at an overrun
+  that met a drain (``rtl-window``), so the trial was stopped there.
+
+``signoff-clean-13``. One ``make signoff HANDOFF_RUN=clean-13`` in a clean
+clone of f8965f8 with an empty build folder, started at 13:52. At 15:59,
+before the touch-up stage, the clone was pulled to 25e1dc3, whose only flow
+change is the touch-up's macro buffer, and the run went on from its stamps.
+The hand-off manifest names 25e1dc3 with no uncommitted change and run
+clean-13. The views were written at 18:06 and sign-off of the block started
+then.
+
+Block flow of ``signoff-clean-13``
+----------------------------------
+
+Setup at slow and hold at fast in each stage's own analysis (ns). The
+setup figure from the electrical round on is the slot-metric outputs
+against ``func.sdc``, which the window stage trims and sign-off judges with
+the chip's budgets.
+
+=================== ========== ==========
+stage               setup      hold
+=================== ========== ==========
+placement           0.000      --
+clock tree          -0.011     0.016
+global route        -0.187     -0.014
+detailed route      -2.877     -0.098
+ECO round 1         -0.956     -0.054
+ECO round 2         -0.983     0.021
+drivers             -0.970     0.021
+electrical          -0.784     -0.002
+touch-up            -0.786     -0.008
+window              -0.575     -0.001
+setup and spares    -0.558     0.032
+=================== ========== ==========
+
+- Synthesis: 30,338 logic cells, 7,796 registers, 52.2% starting
+  utilization in the specification's 2720 x 790.0 um block.
+- Global route: 0 overflow, 4,071,110 um. Every detailed route: 0
+  violations.
+- Touch-up: 3 drivers resized, 6 nets buffered, one of them ``u_bin0``'s
+  ``A_DOUT[1]``. Window stage: 8 byte gates replaced, ``sm_valid`` gated, 2
+  line cells trimmed. Spares: 62 clusters, 1,116 cells.
+- Scan: 8 chains of 958 flops, 7 lockup latches.
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   PADMAP PASS: 64 pads match tests/cases/board_pinout.txt
+   check_scan: 7664 scan flops, chains 958 to 958 flops, 7 lockups
+   PASS scan_shift 8 chains
+   PASS bist_gate 10251 cycles
+   XRESET PASS good
+   FLAT FAIL func slow flat setup: worst slack -0.077 ns        (fill's upper bound)
+   FLAT FAIL func slow flat setup: worst slack -0.089 ns        (fill on the late side alone)
+   FLAT FAIL func slow flat setup: worst slack -0.065 ns        (no fill)
+   FILL MATCH PASS core: 346941 database rectangles on 5 layers equal the GDS's fill
+   FILL MATCH PASS chip: 490341 database rectangles on 5 layers equal the GDS's fill
+
+Flat timing misses on one bit only, ``sm_data[6]``'s setup at the chip's
+pins at slow. It misses without fill as well, so the cause lies in this
+layout's launch path of that bit, not in the fill. Every other figure
+passes:
+
+==================================== ============ ============ ============
+flat figure (ns)                     no fill      fill bound   one-sided
+==================================== ============ ============ ============
+``sm_data[6]`` setup at slow         -0.065       -0.077       -0.089
+next slot-metric setup at slow       +0.042       +0.030       +0.018
+slot-metric hold at fast             +0.028       +0.030       +0.023
+flip-flop setup at slow, ``func``    +0.188       +0.114       +0.085
+hold at fast, ``shift``              +0.032       +0.029       +0.016
+==================================== ============ ============ ============
+
+The item stands in ``signoff/pending`` (``flat-timing``). The next step is a
+scripted ECO on the routed block that speeds ``sm_data[6]``'s launch, its
+port buffer or the byte gate ahead of it, then the views, the chip and
+sign-off again. It was not made in this session.
+
+``fill-timing`` was tried again on this block: ``signoff run --only
+parasitics`` of the database with its 346,941 fill rectangles and of the
+routed database without them gave the same SPEF, line for line. The row
+stays.
+
+Sign-off
+--------
+
+At the time of writing, sign-off of ``pcr_core`` with ``--record`` was still
+running in the clone (its gatesim and mutants), and the chip's sign-off
+waits for it. An early run of the chip's sign-off without ``--record``
+(``build/signoff/chip_early``) errs at LVS, as it must while the block's run
+has not ended: ``nothing shows that this macro is clean``. Release 1.7 is
+therefore not signed off by this record.
+
+Not done
+--------
+
+- The ECO for ``sm_data[6]``, and a sign-off of both levels with it.
+- No before-and-after table against release 1.6, since the layouts differ
+  everywhere.
