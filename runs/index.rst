@@ -51,7 +51,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``patch-1``                 sign-off       0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 ``patch-2``                 sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 ``signoff-clean-9``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
-``clean-12``                clock tree     -0.323    -3.084     -0.037  --        --    --               ``release-1.7.rst``
+``clean-12``                ECO touch-up   -0.743    -5.950     0.027   0         0 (4) --               ``release-1.7.rst``
 ``signoff-clean-13``        sign-off       -0.558    -3.952     0.032   0         0 (4) --               ``release-1.7.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
