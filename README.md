@@ -11,10 +11,11 @@ built in IHP SG13G2 at 100 MHz with memory BIST and scan: the partition
 `pcr_core` (about 30,000 cells and eight SRAMs) hardened inside the 64-pad
 ring `pcr_chip`.
 
-![pcr_chip after routing, fill and seal ring](runs/release-1.6-chip.png)
+![pcr_chip after routing, fill and seal ring](runs/release-1.7-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; release 1.6, run `signoff-clean-9` of commit 2f1177b).
+2720 x 790.0 um; release 1.7's first layout, run `signoff-clean-13` of
+commit 25e1dc3, not signed off).
 
 ## Release 1.7 (in progress) and release 1.6
 
@@ -28,12 +29,28 @@ core is held in reset. Each has a test that fails on release 1.6's RTL.
 
 Release 1.7 is a new run of the whole flow from this RTL: `make signoff`
 builds both levels from the RTL, writes the views and the hand-off, and runs
-the sign-off of both levels and our own scripts. Its first clean run has not
-ended, so the targets below are still release 1.6's, the metal-only revision
-of release 1.5, made at commit 2f1177b and no longer what `make signoff`
-builds. Release 1.6's base, patch and mask-list steps (`flow/base.mk`,
-`flow/patch.mk`, `flow/masks.mk`) stay in the tree outside the build and run
-at commit f08a572.
+the sign-off of both levels and our own scripts. Its first clean run
+(`signoff-clean-13` of 25e1dc3, `runs/release-1.7.rst`) routed both levels
+cleanly, and its own scripts pass but one: flat timing misses the setup of
+one slot-metric bit, `sm_data[6]`, at slow by 0.077 ns with the fill's upper
+bound (0.065 ns without fill). Its sign-off had not ended when this was
+written. Release 1.7 is not signed off.
+
+| release 1.7, first layout (`signoff-clean-13`) | target | measured |
+|---|---|---|
+| logic cells (synthesis) | about 31,000 | 30,338, 7,796 registers |
+| routing, Metal2 to Metal5 | no overflow, no violation | 0 overflow, 0 violations in every route |
+| scan chains | 8, lengths within 5% | 8 of 958 flops; shift simulation passes on the final netlist |
+| BIST on the final netlist | at most 12,000 cycles | 10,251 |
+| metal fill in database and GDS | equal | 346,941 and 490,341 rectangles equal |
+| flat timing (our own check) | no miss | `sm_data[6]` setup at slow -0.077 ns (fill bound), -0.089 ns (fill on one side), -0.065 ns (no fill); all else passes, flip-flop setup +0.085 ns and shift hold +0.016 ns one-sided |
+| sign-off of both levels | SIGNOFF PASS | not ended at the time of writing |
+
+The targets below are still release 1.6's, the metal-only revision of release
+1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
+1.6's base, patch and mask-list steps (`flow/base.mk`, `flow/patch.mk`,
+`flow/masks.mk`) stay in the tree outside the build and run at commit
+f08a572.
 
 ## Targets and results
 
@@ -156,9 +173,11 @@ Closed:
 
 Open:
 
-- Release 1.7: the RTL at this commit has been laid out only in runs that
-  have not reached sign-off yet. Release 1.6's layout does not hold its
-  changes.
+- Release 1.7 is not signed off. Its first layout (`signoff-clean-13`)
+  misses flat setup on `sm_data[6]` by 0.077 ns (`flat-timing` in
+  `signoff/pending`); the next step is a scripted ECO on that bit's launch
+  path, then both levels' views and sign-off again. Release 1.6's layout
+  does not hold the RTL's changes.
 - `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
   command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
   so its timing is without fill. Tried again with sign-off 1.6d on release
