@@ -104,12 +104,13 @@ bench grew by five parts, beside an earlier layout run. The commits after
 
 ## Status
 
-The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). Two changes
+The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). Three changes
 came after it, each with its reason and a test that failed first: clock gates
-are open while their domain's reset is asserted, and `STATUS` bit 10 keeps a
-loss of lock for release 1.6 (`runs/rtl-reset.rst`). Sign-off counts
-29,600 logic cells in the new RTL's synthesis (`signoff-clean-9`); the
-layout is release 1.5's, whose own synthesis had 29,968. The outline is the
+are open while their domain's reset is asserted, `STATUS` bit 10 keeps a
+loss of lock for release 1.6 (`runs/rtl-reset.rst`), and for release 1.7 the
+re-binner's bounded window, resets into other clocks in step with them and
+table access refused in reset (`runs/rtl-window.rst`). The flow synthesizes
+30,338 logic cells from the RTL at this commit (`signoff-clean-13`). The outline is the
 specification's 2720 x 790.0 um block (209 rows, 52% of the frozen RTL's
 cells and macros) in a 3442 x 1510.0 um die.
 
@@ -121,8 +122,9 @@ Closed:
   procedures (`doc/bist.rst`, `doc/scan.rst`) and the integration notes
   (`doc/integration.rst`).
 - The bit-true reference model (`model/`), the RTL of both levels (`rtl/`) and
-  the self-checking testbench (`tb/`), twelve runs, all passing, with a
-  random-start reset test (`tests/random_reset/`).
+  the self-checking testbench (`tb/`), twelve runs, all passing, three of
+  them in several parts, with a random-start reset test
+  (`tests/random_reset/`).
 - Constraints for `func`, `bist`, `shift` and `capture` at both levels, and the
   sign-off configurations. The three timing analyses of the slot-metric port
   trace the same path (`runs/window-1.rst`).
@@ -133,7 +135,7 @@ Closed:
   its own routing. A clean run repeats earlier stages byte for byte
   (`signoff-clean-8` against `signoff-clean-7` and `spares-3`, and the base
   of `signoff-clean-9` against `signoff-clean-8`).
-- The metal-only patch of release 1.6 as a stage of the flow (`make patch`):
+- The metal-only patch of release 1.6 as a stage of the flow at f08a572 (`make patch`):
   the terms that it reads found in the base's netlist by their function,
   spares taken nearest their pins within the fanout limit, only the changed
   nets routed again with every other wire kept, and its own electrical check,
@@ -151,25 +153,27 @@ Closed:
   `make spares` (`doc/integration.rst`, section Spare cells, with the
   procedure for a metal-only change).
 - The hand-off views and manifest are written before any sign-off record,
-  so the manifest names its commit clean (2f1177b, release 1.6). Each
-  level's mask list against release 1.5 is in the hand-off.
+  so the manifest names its commit clean (25e1dc3 in `signoff-clean-13`).
 - The slot-metric window at the chip's pins in both levels' sign-off and
-  flat (`runs/route-11.rst`): the bytes launched on the falling edge were
-  0.052 ns short at slow flat on `route-10`, and the window stage now takes
-  delay out ahead of the line's early tap.
+  flat on release 1.6 (`runs/route-11.rst`): the bytes launched on the
+  falling edge were 0.052 ns short at slow flat on `route-10`, and the window
+  stage now takes delay out ahead of the line's early tap. Release 1.7's
+  first layout misses it again on one bit (Open).
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
-- Own checks, each seen to fail on a bad input. In `signoff-clean-9` they all pass:
-  the base check, the floorplan, flow and scan checks, the scan shift
+- Own checks, each seen to fail on a bad input. In `signoff-clean-9`
+  (release 1.6) they all passed: the base check, the floorplan, flow and scan checks, the scan shift
   simulation through all eight chains and BIST (10,251 cycles) on the final
   netlist, the four-state reset check, the pad map, flat timing of both
   levels in three analyses with the worst flip-flop setup in its summary,
   the fill match of both levels, DC electromigration of both grids, the
-  spare cells with the patch's list, and the mask lists.
-- `pcr_core` and `pcr_chip` pass sign-off, `[frozen]` included, from one
-  `make signoff` in a clean clone, and pass `--release` (release 1.6,
-  `runs/release-1.6.rst`).
+  spare cells with the patch's list, and the mask lists. In
+  `signoff-clean-13` (release 1.7) the pad map, scan, BIST, four-state reset
+  and fill match pass and flat timing fails (Open).
+- `pcr_core` and `pcr_chip` passed sign-off, `[frozen]` included, from one
+  `make signoff` in a clean clone, and passed `--release` (release 1.6,
+  `runs/release-1.6.rst`). Release 1.7 has not.
 
 Open:
 
@@ -178,38 +182,39 @@ Open:
   `signoff/pending`); the next step is a scripted ECO on that bit's launch
   path, then both levels' views and sign-off again. Release 1.6's layout
   does not hold the RTL's changes.
-- `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off
-  command's extraction leaves metal fill out (`tests/cases/fill_extraction`),
-  so its timing is without fill. Tried again with sign-off 1.6d on release
-  1.4's block and on release 1.5's, its SPEF was the same with and without
-  the fill. Our flat timing with the fill's upper and lower bounds and with
-  fill on one side stands in. Not tried again on release 1.6, whose fill
-  differs from release 1.5's only around the patch.
+- `signoff/pending` holds two rows. `flat-timing` is the miss above.
+  `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
+  fill out (`tests/cases/fill_extraction`), so its timing is without fill.
+  Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks,
+  its SPEF was the same with and without the fill. Our flat timing with the
+  fill's upper and lower bounds and with fill on one side stands in.
 - Flat timing reads the chip's own SPEF at nominal in every corner, where
   sign-off scales it; scaled by hand, no flat figure moved by more than 2 ps
   (`runs/release-1.5.rst`).
-- The slot-metric window is thin in our flat timing: +0.021 ns of setup at
-  slow and +0.012 ns of hold at fast with fill on one side. A delay line varies
+- The slot-metric window is thin in our flat timing. On release 1.6 it was
+  +0.021 ns of setup at slow and +0.012 ns of hold at fast with fill on one
+  side, and on release 1.7's first layout one bit misses setup. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
-- Register hold in shift at fast is +0.008 ns flat with fill on the capture
-  side alone (`signoff-clean-9`); it was -0.004 ns on release 1.4's layout before
-  the last ECO stage's hold repair.
-- Spare clusters spread where the logic is packed: 12 of 62 span more than
-  50 um from their centre, the widest 157 um (`spare_c01r1`). Three port
-  buffers in the top row above the re-binner SRAMs are 176 um from the
-  nearest cluster's centre, where no cluster can stand. A logic cell can be
-  up to 194.9 um from the nearest unused spare of a kind (`sdfrbp`).
+- Register hold in shift at fast is +0.016 ns flat with fill on the capture
+  side alone (`signoff-clean-13`; +0.008 ns in `signoff-clean-9`); it was
+  -0.004 ns on release 1.4's layout before the last ECO stage's hold repair.
+- Spare clusters spread where the logic is packed: on release 1.6, 12 of 62
+  spanned more than 50 um from their centre, the widest 157 um
+  (`spare_c01r1`), and three port buffers in the top row above the re-binner
+  SRAMs were 176 um from the nearest cluster's centre, where no cluster can
+  stand. `make spares` had not reported on release 1.7 when this was written.
 - Release 1.6 was made in two steps in its clone: `make base` of f371568
   built the base, and `make signoff` of 2f1177b found it built and checked
   it. No single `make signoff` ran from an empty build folder for this
   release; the base alone takes about 3 h 20 min.
-- The patch's two flops are out of scan. The project has no fault
-  simulation, so the scan coverage that they and five of the patch's gates
-  lose is not measured.
-- No full route of the new RTL was made (`make final LAYOUT=full`); CI takes
-  it through placement.
+- The project has no fault simulation, so scan coverage is not measured.
+- No zero-delay simulation can show the core soft reset's case at the pins,
+  and the bench may not reach inside the design, so that case is tested by
+  the clock-reset unit test and sign-off's crossing check, not by a bench run
+  (`runs/rtl-window.rst`). The chip bench leaves two mutants of the overrun
+  logic alive, which the re-binner's unit test catches.
 
 Tool items: the sign-off command's extraction leaves metal fill out, in
 every form that the database can hold floating fill (`fill-timing` in
@@ -231,7 +236,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make patch` | the metal-only patch of release 1.6 on the base's routed block, from the current RTL's synthesis (`build/pcr_core/patch/`) |
 | `make final` | the views for the chip (GDS with fill, LEF, Liberty, netlist) of the patched block; with `LAYOUT=full`, of this flow's own route of the current RTL: clock trees, global and detailed routing and the ECO stages |
 | `make chip-final` | the pad ring of `pcr_chip` around the block's views, routed, with seal ring and fill in the GDS, and the chip's own LEF and Liberty views (`make chip-views`) |
-| `make signoff` | the base, the patch and both levels' views, the mask lists, `signoff run` on each level (`build/signoff/pcr_core`, `build/signoff/pcr_chip`), our own scripts and the hand-off views; about 5 hours from an empty build folder |
+| `make signoff` | both levels' layouts and views, the hand-off views, `signoff run` on each level (`build/signoff/pcr_core`, `build/signoff/pcr_chip`) and our own scripts; about 5 hours from an empty build folder |
 | `make mask-list`, `make mask-list-bad` | each level's GDS against release 1.5's, layer by layer, and the block with one cell moved by a site, which must fail |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and with fill on the late side of each check alone (`make flat-timing-onesided`), and without fill (lower bound), and DC electromigration of both grids |
