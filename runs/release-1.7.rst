@@ -111,12 +111,31 @@ stays.
 Sign-off
 --------
 
-At the time of writing, sign-off of ``pcr_core`` with ``--record`` was still
-running in the clone (its gatesim and mutants), and the chip's sign-off
-waits for it. An early run of the chip's sign-off without ``--record``
-(``build/signoff/chip_early``) errs at LVS, as it must while the block's run
-has not ended: ``nothing shows that this macro is clean``. Release 1.7 is
-therefore not signed off by this record.
+Sign-off of ``pcr_core`` with ``--record`` started at 18:06 in the clone and
+had not ended when this was written (its gatesim had built the final netlist
+and was running). Its timing check had written its reports by then. They
+read 0.000 ns of setup at the lockup latches, as every release did, the
+slot-metric outputs at slow +0.003 ns (``sm_data[6]``) and +0.110 ns
+(``sm_data[7]``), and hold at fast +0.054 ns.
+
+An early run of the chip's sign-off without ``--record``
+(``build/signoff/chip_early``), started beside it, gives:
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 23 s
+         fail output_setup/func/slow_1p08V_125C: -0.016986 ns (at least 0), u_core/sm_data[6] to sm_data[6];
+         1 of 14 endpoints miss, by 0.01699 ns in all
+   ERROR lvs          25 of 26 items passed, 187 s
+         error inside/pcr_core: nothing shows that this macro is clean
+
+The LVS error is that of any chip run before the block's sign-off has
+ended. Every other check that had ended passed: size, structure, equiv,
+rtl, crossings (12 of 12), antenna, placement, parasitics, grid, clocks,
+constrained, corners, sdc, electrical, exceptions, macros, design and
+routing. The slot-metric miss is the same bit as the flat miss, by less,
+since the chip's sign-off times the block by its Liberty views. It stands in
+``signoff/pending`` with the flat item. Release 1.7 is not signed off.
 
 Not done
 --------

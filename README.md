@@ -33,8 +33,8 @@ the sign-off of both levels and our own scripts. Its first clean run
 (`signoff-clean-13` of 25e1dc3, `runs/release-1.7.rst`) routed both levels
 cleanly, and its own scripts pass but one: flat timing misses the setup of
 one slot-metric bit, `sm_data[6]`, at slow by 0.077 ns with the fill's upper
-bound (0.065 ns without fill). Its sign-off had not ended when this was
-written. Release 1.7 is not signed off.
+bound (0.065 ns without fill), and the chip's sign-off misses the same bit
+by 0.017 ns. Release 1.7 is not signed off.
 
 | release 1.7, first layout (`signoff-clean-13`) | target | measured |
 |---|---|---|
@@ -44,7 +44,7 @@ written. Release 1.7 is not signed off.
 | BIST on the final netlist | at most 12,000 cycles | 10,251 |
 | metal fill in database and GDS | equal | 346,941 and 490,341 rectangles equal |
 | flat timing (our own check) | no miss | `sm_data[6]` setup at slow -0.077 ns (fill bound), -0.089 ns (fill on one side), -0.065 ns (no fill); all else passes, flip-flop setup +0.085 ns and shift hold +0.016 ns one-sided |
-| sign-off of both levels | SIGNOFF PASS | not ended at the time of writing |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` not ended when this was written (its timing: `sm_data[6]` +0.003 ns, hold +0.054 ns); `pcr_chip` early run without `--record`: slot-metric setup at the pins -0.017 ns on `sm_data[6]`, LVS waiting for the block, all other ended checks pass |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
@@ -182,7 +182,8 @@ Open:
   `signoff/pending`); the next step is a scripted ECO on that bit's launch
   path, then both levels' views and sign-off again. Release 1.6's layout
   does not hold the RTL's changes.
-- `signoff/pending` holds two rows. `flat-timing` is the miss above.
+- `signoff/pending` holds three rows. `flat-timing` and
+  `pcr_chip:slack:output_setup/func/slow_1p08V_125C` are the miss above.
   `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
   fill out (`tests/cases/fill_extraction`), so its timing is without fill.
   Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks,
