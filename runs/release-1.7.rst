@@ -98,6 +98,27 @@ flip-flop setup at slow, ``func``    +0.188       +0.114       +0.085
 hold at fast, ``shift``              +0.032       +0.029       +0.016
 ==================================== ============ ============ ============
 
+A timing session on the block's final database with its fill extraction at
+slow (``func.sdc``, a probe outside the flow) shows where bit 6 loses
+0.105 ns against bit 7 on the same launch through the lag line:
+
+.. code-block:: text
+
+                                  cap (pF)  delay   cap (pF)  delay
+                                  bit 6             bit 7
+   u_ddr_out/u_data_mux (mux2_2)  0.025     0.336   0.018     0.317
+   sm_byte_gate (or4_2)           0.018     0.474   0.007     0.427
+   scan_out_mux (mux2_2)          0.017     0.303   0.015     0.286
+   port_drive (buf_8)             0.089     0.195   0.077     0.184
+   port_buffer (buf_8)            0.195     0.229   0.157     0.202
+   wire to the pin                          0.054             0.069
+   slack at slow                  -0.570            -0.465
+
+The byte gate's and the port buffer's output wires of bit 6 are the longer
+ones. The ECO should take those two stages, a larger port buffer (the first
+trial's touch-up gave two of these ``sg13g2_buf_16`` for slew) and the byte
+gate moved or buffered nearer its load.
+
 The item stands in ``signoff/pending`` (``flat-timing``). The next step is a
 scripted ECO on the routed block that speeds ``sm_data[6]``'s launch, its
 port buffer or the byte gate ahead of it, then the views, the chip and
