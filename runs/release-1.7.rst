@@ -115,9 +115,11 @@ slow (``func.sdc``, a probe outside the flow) shows where bit 6 loses
    slack at slow                  -0.570            -0.465
 
 The byte gate's and the port buffer's output wires of bit 6 are the longer
-ones. The ECO should take those two stages, a larger port buffer (the first
-trial's touch-up gave two of these ``sg13g2_buf_16`` for slew) and the byte
-gate moved or buffered nearer its load.
+ones. In the same probe, ``sg13g2_buf_16`` in place of bit 6's port drive
+and port buffer, on the same wires, gains 0.044 ns (-0.570 to -0.526 ns).
+That is short of the 0.089 ns that the one-sided flat analysis needs, so the
+ECO must also take the byte gate (``sg13g2_or4_2``, the largest OR4 of the
+kit) nearer its load or buffer its output wire.
 
 The item stands in ``signoff/pending`` (``flat-timing``). The next step is a
 scripted ECO on the routed block that speeds ``sm_data[6]``'s launch, its
