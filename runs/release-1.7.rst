@@ -83,7 +83,7 @@ Own scripts
    FILL MATCH PASS core: 346941 database rectangles on 5 layers equal the GDS's fill
    FILL MATCH PASS chip: 490341 database rectangles on 5 layers equal the GDS's fill
 
-Flat timing misses on one bit only, ``sm_data[6]``'s setup at the chip's
+The flat summaries are in ``runs/release-1.7-flat.txt``. Flat timing misses on one bit only, ``sm_data[6]``'s setup at the chip's
 pins at slow. It misses without fill as well, so the cause lies in this
 layout's launch path of that bit, not in the fill. Every other figure
 passes:
@@ -134,9 +134,10 @@ stays.
 Sign-off
 --------
 
-Sign-off of ``pcr_core`` with ``--record`` started at 18:06 in the clone and
-had not ended when this was written (its gatesim had built the final netlist
-and was running). Its timing check had written its reports by then. They
+Sign-off of ``pcr_core`` with ``--record`` started at 18:06 in the clone.
+It was stopped at 19:00, before its gatesim on the final netlist had ended,
+so that CI of the latest commit had the machine. It gave no verdict. Its
+timing check had written its reports by then. They
 read 0.000 ns of setup at the lockup latches, as every release did, the
 slot-metric outputs at slow +0.003 ns (``sm_data[6]``) and +0.110 ns
 (``sm_data[7]``), and hold at fast +0.054 ns.
@@ -164,5 +165,8 @@ Not done
 --------
 
 - The ECO for ``sm_data[6]``, and a sign-off of both levels with it.
+- The block's sign-off with ``--record``, the chip's, and ``--release`` of
+  both levels. The new bench parts have not been seen passing on the final
+  netlist.
 - No before-and-after table against release 1.6, since the layouts differ
   everywhere.

@@ -44,7 +44,7 @@ by 0.017 ns. Release 1.7 is not signed off.
 | BIST on the final netlist | at most 12,000 cycles | 10,251 |
 | metal fill in database and GDS | equal | 346,941 and 490,341 rectangles equal |
 | flat timing (our own check) | no miss | `sm_data[6]` setup at slow -0.077 ns (fill bound), -0.089 ns (fill on one side), -0.065 ns (no fill); all else passes, flip-flop setup +0.085 ns and shift hold +0.016 ns one-sided |
-| sign-off of both levels | SIGNOFF PASS | `pcr_core` not ended when this was written (its timing: `sm_data[6]` +0.003 ns, hold +0.054 ns); `pcr_chip` early run without `--record`: slot-metric setup at the pins -0.017 ns on `sm_data[6]`, LVS waiting for the block, all other ended checks pass |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` stopped before its verdict (its timing reports: `sm_data[6]` +0.003 ns, hold +0.054 ns); `pcr_chip` early run without `--record`: slot-metric setup at the pins -0.017 ns on `sm_data[6]`, LVS waiting for the block, all other ended checks pass |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
