@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/setup/eco.odb
+eco: $(ECO_DIR)/launch/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -208,8 +208,25 @@ $(ECO_SETUP)/eco.odb: $(ECO_SETUP)/inputs.sha256
 	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
 
+# LAST ECO: ONE BYTE'S LAUNCH
+# The bytes named in flow/eco_launch.tcl get their test-mode gate, scan-out mux and port drive beside their
+# DDR mux in the metric_tx group, and larger port buffers, and the block is routed again.
+ECO_LAUNCH := $(ECO_DIR)/launch
+
+$(ECO_LAUNCH)/inputs.sha256: $(ECO_SETUP)/eco.odb FORCE
+	$(call stamp,$< $(ECO_SETUP)/eco.spef flow/eco_launch.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_LAUNCH)/eco.odb: $(ECO_LAUNCH)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_launch.odb $(call BACKEND_RUN,$(ECO_SETUP)/eco.odb) \
+		$(OPENROAD) flow/eco_launch.tcl > $(@D)/launch.log 2>&1 || { tail -20 $(@D)/launch.log; exit 1; }
+	@grep 'eco_launch:' $(@D)/launch.log
+	$(call BACKEND_RUN,$(@D)/eco_launch.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
+
 # VIEWS FOR THE CHIP
-ECO_LAST = $(ECO_SETUP)
+ECO_LAST = $(ECO_LAUNCH)
 
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
