@@ -209,20 +209,20 @@ $(ECO_SETUP)/eco.odb: $(ECO_SETUP)/inputs.sha256
 	@head -9 $(@D)/timing.txt
 
 # LAST ECO: ONE BYTE'S LAUNCH
-# The bytes named in flow/eco_launch.tcl get their test-mode gate, scan-out mux and port drive beside their
-# DDR mux in the metric_tx group, and larger port buffers, and the block is routed again.
+# The bytes named in flow/eco_launch.tcl get their test-mode gate, scan-out mux and port drive moved into
+# their DDR mux's group, and only the nets of those cells are routed again (flow/launch_route.tcl).
 ECO_LAUNCH := $(ECO_DIR)/launch
 
 $(ECO_LAUNCH)/inputs.sha256: $(ECO_SETUP)/eco.odb FORCE
-	$(call stamp,$< $(ECO_SETUP)/eco.spef flow/eco_launch.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< $(ECO_SETUP)/eco.spef flow/eco_launch.tcl flow/launch_route.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
 
 $(ECO_LAUNCH)/eco.odb: $(ECO_LAUNCH)/inputs.sha256
 	OUTPUT_DB=$(@D)/eco_launch.odb $(call BACKEND_RUN,$(ECO_SETUP)/eco.odb) \
 		$(OPENROAD) flow/eco_launch.tcl > $(@D)/launch.log 2>&1 || { tail -20 $(@D)/launch.log; exit 1; }
 	@grep 'eco_launch:' $(@D)/launch.log
-	$(call BACKEND_RUN,$(@D)/eco_launch.odb) $(OPENROAD) flow/eco_route.tcl > $(@D)/route.log 2>&1 \
+	$(call BACKEND_RUN,$(@D)/eco_launch.odb) $(OPENROAD) flow/launch_route.tcl > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
-	@grep -E 'eco_route:|DRT-0199' $(@D)/route.log | tail -2
+	@grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
 
 # VIEWS FOR THE CHIP

@@ -13,12 +13,13 @@ source [file dirname [info script]]/eco_placement.tcl
 #
 # So the byte's three cells join the group and move straight down into its region, from the DDR mux
 # onwards towards the port buffer, and the legalizer settles them in the region's top row. Only these
-# three cells move; the legalizer moves no other cell, and the block is routed again
-# (flow/eco_route.tcl). The bytes are named here, since the stage mends one layout.
+# three cells move, and the legalizer moves no other cell. The incremental global route takes the wires
+# off their nets alone, and flow/launch_route.tcl routes those nets. The bytes are named here, since the
+# stage mends one layout.
 #
-# Probes on signoff-clean-13's setup stage, each routed again by flow/eco_route.tcl at 4 threads and
-# timed with func.sdc on its extraction (ns; the other bytes -0.400 to -0.470 of setup at slow and
-# -0.845 to -0.895 of hold at fast in each probe; bit 6 before: -0.558 and -0.802):
+# Probes on signoff-clean-13's setup stage, each routed again as a whole by flow/eco_route.tcl and
+# timed with func.sdc on its extraction (ns; bit 6 before: -0.558 of setup at slow, -0.802 of hold at
+# fast; the other bytes -0.400 to -0.477 and -0.845 to -0.895 in each probe):
 #   bit 6's cells                                     setup at slow   hold at fast
 #   beside the DDR mux, in its row                    -0.386          -0.883
 #   gate and scan-out mux there, port drive as was    -0.443          -0.863
@@ -26,7 +27,9 @@ source [file dirname [info script]]/eco_placement.tcl
 # The first makes bit 6 the fastest byte and takes its hold next to the worst; the last puts bit 6 inside
 # the other bytes' spread at both corners, and is the one made here. Beside the mux, sg13g2_buf_16 for
 # the port drive and port buffer was 0.013 ns slower than buf_8 on placement estimates, so the buffers
-# stay as they are.
+# stay as they are. With only the changed nets routed again, bit 6 reads -0.408 and -0.847, and the
+# other bytes and sm_valid stay within 0.002 ns of their figures before the stage (-0.391 to -0.452 and
+# -0.825 to -0.871).
 set launch_bytes {6}
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
