@@ -330,6 +330,18 @@ bytes to +0.047 ns of setup at slow and +0.024 ns of hold at fast, and
 routed (``route-11``) they gave +0.043 and +0.017 ns flat. The window is
 met, but by tens of picoseconds: a delay line cannot widen it further.
 
+Release 1.7's first layout (``signoff-clean-13``) left ``sm_data[6]``'s
+test-mode gate, scan-out mux and port drive 110 um above its DDR mux,
+outside the ``metric_tx`` group's region, and the bit missed setup at slow
+by 0.089 ns flat with fill on one side. The launch stage
+(``flow/eco_launch.tcl``, the block's last) moves those three cells into the
+region's top row, and routes only their nets again
+(``flow/launch_route.tcl``): a route of the whole block gave unchanged nets
+new neighbours and cost the other bytes up to 0.044 ns. In ``launch-1``
+the bit has +0.053 ns of setup at slow and +0.056 ns of hold at fast flat
+with fill on one side, and the port binds at ``sm_data[7]`` (+0.019 ns) and
+``sm_data[0]`` (+0.022 ns) (``runs/release-1.7.rst``).
+
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run
 ========================= ============= ============= ============= ====================

@@ -53,6 +53,7 @@ run                         stage reached  WNS (ns)  TNS (ns)   hold    overflow
 ``signoff-clean-9``         sign-off PASS  0.000     --         0.047   --        0 (6) 1,003,316 (5)    ``release-1.6.rst``
 ``clean-12``                ECO touch-up   -0.743    -5.950     0.027   0         0 (4) --               ``release-1.7.rst``
 ``signoff-clean-13``        sign-off       -0.558    -3.952     0.032   0         0 (4) --               ``release-1.7.rst``
+``launch-1``                sign-off       -0.452    -3.802     0.032   0         0 (4) --               ``release-1.7.rst``
 =========================== ============== ========= ========== ======= ========= ===== ================ ======================
 
 (1) cells without buffers and macros, from synthesis. (2) every placed
@@ -168,4 +169,7 @@ run                         what it decided                                recor
 ``release-1.7``             new layout of the mended RTL,                  ``release-1.7.rst``
                             ``signoff-clean-13``, flat timing misses
                             ``sm_data[6]``, not signed off
+``launch-1``                release 1.7 with the launch stage, from        ``release-1.7.rst``
+                            ``signoff-clean-13``'s setup stage; flat
+                            timing and own scripts pass
 =========================== ============================================== ======================

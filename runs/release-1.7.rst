@@ -124,7 +124,7 @@ kit) nearer its load or buffer its output wire.
 The item stands in ``signoff/pending`` (``flat-timing``). The next step is a
 scripted ECO on the routed block that speeds ``sm_data[6]``'s launch, its
 port buffer or the byte gate ahead of it, then the views, the chip and
-sign-off again. It was not made in this session.
+sign-off again. It was made in run ``launch-1`` (below).
 
 ``fill-timing`` was tried again on this block: ``signoff run --only
 parasitics`` of the database with its 346,941 fill rectangles and of the
@@ -161,12 +161,143 @@ routing. The slot-metric miss is the same bit as the flat miss, by less,
 since the chip's sign-off times the block by its Liberty views. It stands in
 ``signoff/pending`` with the flat item. Release 1.7 is not signed off.
 
-Not done
---------
+Launch stage: run ``launch-1``
+------------------------------
 
-- The ECO for ``sm_data[6]``, and a sign-off of both levels with it.
-- The block's sign-off with ``--record``, the chip's, and ``--release`` of
-  both levels. The new bench parts have not been seen passing on the final
-  netlist.
-- No before-and-after table against release 1.6, since the layouts differ
-  everywhere.
+A last ECO stage, ``flow/eco_launch.tcl`` with ``flow/launch_route.tcl``
+(0312d86, 745ac63), mends ``sm_data[6]``'s launch. The byte's test-mode gate
+(``sm_byte_gate_6``), scan-out mux and port drive join the ``metric_tx``
+placement group and move straight down into its region, from the DDR mux
+onwards towards the port buffer; the legalizer settles them in the region's
+top row at y = 230.58 um, 3.8 to 49.1 um below where they stood. No other cell
+moves. Only the six nets of those cells lose their wires, and only they are
+routed again, inside the new guides of the incremental global route.
+
+Probes on ``signoff-clean-13``'s setup stage, timed with ``func.sdc`` on
+each probe's extraction (ns; setup at slow, hold at fast):
+
+=============================================== ========= ========= ==================== ====================
+bit 6's cells, route                            setup     hold      other bytes, setup   other bytes, hold
+=============================================== ========= ========= ==================== ====================
+as in ``signoff-clean-13``                      -0.558    -0.802    -0.390 to -0.453     -0.824 to -0.870
+beside the DDR mux, block routed again          -0.386    -0.883    -0.407 to -0.477     -0.846 to -0.895
+gate and scan mux there, block routed again     -0.443    -0.863    -0.406 to -0.472     -0.847 to -0.895
+region's top row, block routed again            -0.417    -0.870    -0.400 to -0.470     -0.845 to -0.894
+region's top row, changed nets alone            -0.408    -0.847    -0.391 to -0.452     -0.825 to -0.871
+=============================================== ========= ========= ==================== ====================
+
+The block-level hold figures are relative only: with both corners loaded,
+the generated ``sm_clk``'s latency is taken at slow for both. The top-row
+placement puts bit 6 inside the other bytes' spread at both corners, where
+the place beside the mux would make it the fastest byte and take its hold
+next to the worst. Routing the whole block again, as the earlier stages do,
+gave the same three moves new neighbours on unchanged nets: a BIST address
+net ran beside ``sm_refclk``'s input wire (60.5 to 74.3 fF, all of it
+coupling) and another beside the lag line's trim cell, and every other byte
+lost 0.013 to 0.044 ns of setup. The first ``launch-1`` build used that
+whole route and was stopped at its chip GDS; ``flow/launch_route.tcl``
+routes only the nets that lost their wires, and the other bytes stay within
+0.002 ns of ``signoff-clean-13``. On placement estimates ``sg13g2_buf_16``
+for the port drive and port buffer was 0.013 ns slower than ``buf_8`` with
+the cells beside the mux, so the buffers stay.
+
+``flow/launch_route.tcl`` repeats the extraction and timing report of
+``flow/eco_route.tcl`` (and of ``flow/patch_route.tcl``) line for line. A
+shared file would change ``flow/eco_route.tcl``, which every ECO stage's
+stamp lists, and rebuild the block from its first ECO round, so the copy
+stays for this release.
+
+``launch-1`` is ``make signoff HANDOFF_RUN=launch-1`` in
+``signoff-clean-13``'s clone, pulled to 745ac63 at 23:03. Stages before the
+launch stage were up to date by their stamps. The hand-off manifest names
+745ac63 with no uncommitted change and run launch-1.
+
+- Launch stage: 3 cells moved; 6 nets routed (0 violations), one antenna
+  violation on ``test_mode`` repaired with 3 diodes and routed again (0
+  violations, 0 antenna nets). The stage's own report in ``func.sdc``:
+  setup at slow -0.452 ns (``sm_data[7]``, judged by sign-off against the
+  chip's budgets), hold at fast +0.032 ns, as before the stage.
+- Block GDS, fill and views: 347,114 fill rectangles on Metal1 to Metal5.
+- Chip: routed, fill, seal ring and views as before.
+
+Flat timing of ``launch-1`` (``runs/release-1.7-launch-flat.txt``),
+``make flat-timing`` and ``make flat-timing-nofill`` in a second clone of
+745ac63 whose build folder links to the launch-1 layouts:
+
+.. code-block:: text
+
+   FLAT PASS                      (fill's upper bound)
+   FLAT PASS                      (fill on the late side alone)
+   FLAT EVIDENCE PASS
+   FLAT EVIDENCE PASS
+   FLAT PASS                      (no fill)
+
+==================================== ============ ============ ============
+flat figure (ns)                     no fill      fill bound   one-sided
+==================================== ============ ============ ============
+``sm_data[6]`` setup at slow         +0.077       +0.065       +0.053
+slot-metric setup at slow            +0.043       +0.031       +0.019
+slot-metric hold at fast             +0.028       +0.030       +0.022
+``sm_data[6]`` hold at fast          +0.061       +0.063       +0.056
+flip-flop setup at slow, ``func``    +0.188       +0.114       +0.085
+hold at fast, ``shift``              +0.032       +0.029       +0.016
+==================================== ============ ============ ============
+
+``sm_data[6]`` gained 0.142 ns of setup at slow with fill on one side
+(-0.089 to +0.053 ns). The slot-metric setup now binds at ``sm_data[7]``
+(+0.019 ns one-sided, +0.018 ns in ``signoff-clean-13``), and hold at
+``sm_data[0]`` (+0.022 ns; +0.023 ns before).
+
+``fill-timing`` tried again on this block: ``signoff run --only
+parasitics`` of ``pcr_core.odb`` with its 347,114 fill rectangles and of
+``pcr_core_routed.odb`` without them gave SPEF files equal line for line
+but their date at all three corners. The row stays.
+
+Own scripts of ``launch-1``, in the clone:
+
+.. code-block:: text
+
+   PADMAP PASS: 64 pads match tests/cases/board_pinout.txt
+   check_scan: PASS
+   PASS scan_shift 8 chains
+   PASS bist_gate 10251 cycles
+   XRESET PASS good
+   FILL MATCH PASS core: 347114 database rectangles on 5 layers equal the GDS's fill
+   FILL MATCH PASS chip: 490341 database rectangles on 5 layers equal the GDS's fill
+   EM PASS pcr_core
+   EM PASS pcr_chip
+   check_spares: PASS pcr_core
+   check_spares: PASS pcr_chip
+
+In ``make signoff`` itself ``make spares`` failed after both levels had
+passed: its bad case ``tests/cases/spare_used_unlisted.tcl`` named nets of
+release 1.6's netlist and stopped on ``ODB-0440`` (``_08678_`` is no net of
+this one). With the case finding its nets by structure (95c873a), ``make
+spares`` in the clone passes both levels and fails all three bad cases for
+their reasons. ``check_spares`` on the block: 62 clusters, 806 unused
+spares, 310 tie cells, widest cluster 162.6 um, three port buffers over
+150 um from a cluster's centre (farthest 177.4 um, within their 180 um).
+
+Sign-off of ``launch-1``
+------------------------
+
+``make signoff`` started the block's sign-off with ``--record``
+(``build/signoff/pcr_core``) at 23:43, beside our own scripts. Its
+``--release`` run (``build/signoff/pcr_core_release``) was started by hand
+at 00:47, and a run of the block's kit DRC and LVS alone
+(``build/signoff/core_decks``, ``--only drc,lvs``) at 01:21, so that the
+chip's LVS can find the block clean before the block's whole run has ended.
+The block's runs spend most of their time compiling the bench for the
+final netlist and for the mutants (about 30 minutes a compile) and in the
+kit's DRC. Checks that had ended by 02:30:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed, 2160 s          (--release run)
+   PASS  lvs          11 of 11 items passed, 793 s         (core_decks)
+
+No verdict of either level had come when this was written.

@@ -14,10 +14,9 @@ ring `pcr_chip`.
 ![pcr_chip after routing, fill and seal ring](runs/release-1.7-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; release 1.7's first layout, run `signoff-clean-13` of
-commit 25e1dc3, not signed off).
+2720 x 790.0 um; release 1.7, run `launch-1` of commit 745ac63).
 
-## Release 1.7 (in progress) and release 1.6
+## Release 1.7 and release 1.6
 
 The RTL at this commit mends three faults of release 1.6 (`runs/rtl-window.rst`):
 the re-binner's drain now stays within 120 symbols of its limit and ends the
@@ -30,21 +29,23 @@ core is held in reset. Each has a test that fails on release 1.6's RTL.
 Release 1.7 is a new run of the whole flow from this RTL: `make signoff`
 builds both levels from the RTL, writes the views and the hand-off, and runs
 the sign-off of both levels and our own scripts. Its first clean run
-(`signoff-clean-13` of 25e1dc3, `runs/release-1.7.rst`) routed both levels
-cleanly, and its own scripts pass but one: flat timing misses the setup of
-one slot-metric bit, `sm_data[6]`, at slow by 0.077 ns with the fill's upper
-bound (0.065 ns without fill), and the chip's sign-off misses the same bit
-by 0.017 ns. Release 1.7 is not signed off.
+(`signoff-clean-13` of 25e1dc3) missed flat setup at slow on one
+slot-metric bit, `sm_data[6]`, by 0.089 ns with fill on one side. A last
+ECO stage on the routed block (`flow/eco_launch.tcl`,
+`flow/launch_route.tcl`) moves that bit's gate, scan-out mux and port drive
+into the slot-metric group's region and routes only their nets again. Run
+`launch-1` is `make signoff` of 745ac63 in the same clone, from that stage
+on (`runs/release-1.7.rst`).
 
-| release 1.7, first layout (`signoff-clean-13`) | target | measured |
+| release 1.7 (`launch-1`, commit 745ac63) | target | measured |
 |---|---|---|
 | logic cells (synthesis) | about 31,000 | 30,338, 7,796 registers |
-| routing, Metal2 to Metal5 | no overflow, no violation | 0 overflow, 0 violations in every route |
+| routing, Metal2 to Metal5 | no overflow, no violation | 0 overflow, 0 violations in every route, 0 antenna nets |
 | scan chains | 8, lengths within 5% | 8 of 958 flops; shift simulation passes on the final netlist |
 | BIST on the final netlist | at most 12,000 cycles | 10,251 |
-| metal fill in database and GDS | equal | 346,941 and 490,341 rectangles equal |
-| flat timing (our own check) | no miss | `sm_data[6]` setup at slow -0.077 ns (fill bound), -0.089 ns (fill on one side), -0.065 ns (no fill); all else passes, flip-flop setup +0.085 ns and shift hold +0.016 ns one-sided |
-| sign-off of both levels | SIGNOFF PASS | `pcr_core` stopped before its verdict (its timing reports: `sm_data[6]` +0.003 ns, hold +0.054 ns); `pcr_chip` early run without `--record`: slot-metric setup at the pins -0.017 ns on `sm_data[6]`, LVS waiting for the block, all other ended checks pass |
+| metal fill in database and GDS | equal | 347,114 and 490,341 rectangles equal |
+| flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.019 ns (`sm_data[7]`; `sm_data[6]` +0.053 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns, shift hold +0.016 ns one-sided |
+| sign-off of both levels | SIGNOFF PASS | not yet: the block's `--record` run of `launch-1` had not given its verdict when this was written, and the chip's had not started |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
@@ -131,8 +132,9 @@ Closed:
 - Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
   every untouched net's global route, three ECO rounds that repair every mode
   after routing, an electrical round, a touch-up, a window stage that trims
-  the slot-metric lag line, and a setup stage, and a block GDS filled from
-  its own routing. A clean run repeats earlier stages byte for byte
+  the slot-metric lag line, a setup stage and a launch stage that routes
+  only the nets of the cells it moves, and a block GDS filled from its own
+  routing. A clean run repeats earlier stages byte for byte
   (`signoff-clean-8` against `signoff-clean-7` and `spares-3`, and the base
   of `signoff-clean-9` against `signoff-clean-8`).
 - The metal-only patch of release 1.6 as a stage of the flow at f08a572 (`make patch`):
@@ -153,12 +155,14 @@ Closed:
   `make spares` (`doc/integration.rst`, section Spare cells, with the
   procedure for a metal-only change).
 - The hand-off views and manifest are written before any sign-off record,
-  so the manifest names its commit clean (25e1dc3 in `signoff-clean-13`).
+  so the manifest names its commit clean (745ac63 in `launch-1`).
 - The slot-metric window at the chip's pins in both levels' sign-off and
   flat on release 1.6 (`runs/route-11.rst`): the bytes launched on the
   falling edge were 0.052 ns short at slow flat on `route-10`, and the window
   stage now takes delay out ahead of the line's early tap. Release 1.7's
-  first layout misses it again on one bit (Open).
+  first layout missed it on one bit, `sm_data[6]`, whose cells stood outside
+  the group's region; the launch stage mends it (+0.053 ns flat with fill on
+  one side in `launch-1`).
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
@@ -168,48 +172,52 @@ Closed:
   netlist, the four-state reset check, the pad map, flat timing of both
   levels in three analyses with the worst flip-flop setup in its summary,
   the fill match of both levels, DC electromigration of both grids, the
-  spare cells with the patch's list, and the mask lists. In
-  `signoff-clean-13` (release 1.7) the pad map, scan, BIST, four-state reset
-  and fill match pass and flat timing fails (Open).
+  spare cells with the patch's list, and the mask lists. In `launch-1`
+  (release 1.7) the flow, floorplan and scan checks, scan shift, BIST on the
+  final netlist, the four-state reset check, the pad map, flat timing in all
+  three analyses, the fill match, electromigration of both grids and the
+  spare cells pass; the spare check's bad case first stopped on a net name
+  of release 1.6's netlist and passed once it found its nets by structure
+  (95c873a).
 - `pcr_core` and `pcr_chip` passed sign-off, `[frozen]` included, from one
   `make signoff` in a clean clone, and passed `--release` (release 1.6,
   `runs/release-1.6.rst`). Release 1.7 has not.
 
 Open:
 
-- Release 1.7 is not signed off. Its first layout (`signoff-clean-13`)
-  misses flat setup on `sm_data[6]` by 0.077 ns (`flat-timing` in
-  `signoff/pending`); the next step is a scripted ECO on that bit's launch
-  path, then both levels' views and sign-off again. Release 1.6's layout
-  does not hold the RTL's changes.
-- `signoff/pending` holds three rows. `flat-timing` and
-  `pcr_chip:slack:output_setup/func/slow_1p08V_125C` are the miss above.
-  `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
+- Release 1.7 is not signed off yet. `launch-1`'s layout passes flat
+  timing and every own script; the sign-off of both levels on it had not
+  ended when this was written (`runs/release-1.7.rst`, section Sign-off of
+  launch-1). Release 1.6's layout does not hold the RTL's changes.
+- `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
   fill out (`tests/cases/fill_extraction`), so its timing is without fill.
-  Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks,
-  its SPEF was the same with and without the fill. Our flat timing with the
-  fill's upper and lower bounds and with fill on one side stands in.
+  Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks
+  (the last on `launch-1`'s), its SPEF was the same with and without the
+  fill. Our flat timing with the fill's upper and lower bounds and with fill
+  on one side stands in.
 - Flat timing reads the chip's own SPEF at nominal in every corner, where
   sign-off scales it; scaled by hand, no flat figure moved by more than 2 ps
   (`runs/release-1.5.rst`).
-- The slot-metric window is thin in our flat timing. On release 1.6 it was
-  +0.021 ns of setup at slow and +0.012 ns of hold at fast with fill on one
-  side, and on release 1.7's first layout one bit misses setup. A delay line varies
+- The slot-metric window is thin in our flat timing. On release 1.7
+  (`launch-1`) it is +0.019 ns of setup at slow and +0.022 ns of hold at
+  fast with fill on one side; release 1.7's first layout missed setup on one
+  bit by 0.089 ns before the launch stage. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
 - Register hold in shift at fast is +0.016 ns flat with fill on the capture
-  side alone (`signoff-clean-13`; +0.008 ns in `signoff-clean-9`); it was
+  side alone (`launch-1`; +0.008 ns in `signoff-clean-9`); it was
   -0.004 ns on release 1.4's layout before the last ECO stage's hold repair.
-- Spare clusters spread where the logic is packed: on release 1.6, 12 of 62
-  spanned more than 50 um from their centre, the widest 157 um
-  (`spare_c01r1`), and three port buffers in the top row above the re-binner
-  SRAMs were 176 um from the nearest cluster's centre, where no cluster can
-  stand. `make spares` had not reported on release 1.7 when this was written.
-- Release 1.6 was made in two steps in its clone: `make base` of f371568
-  built the base, and `make signoff` of 2f1177b found it built and checked
-  it. No single `make signoff` ran from an empty build folder for this
-  release; the base alone takes about 3 h 20 min.
+- Spare clusters spread where the logic is packed: on release 1.7
+  (`launch-1`) the widest spans 162.6 um, and three port buffers are over
+  150 um from the nearest cluster's centre (the farthest 177.4 um,
+  `port_buffer_bist_pass`), within the 180 um that port buffers are allowed.
+- Release 1.7 was made in steps in one clone: `signoff-clean-13` ran
+  `make signoff` from an empty build folder (pulled once, before its
+  touch-up stage, to the touch-up's fix), and `launch-1` ran it again at
+  745ac63, which rebuilt the launch stage and everything after it from the
+  stamps. No single untouched `make signoff` of 745ac63 from an empty build
+  folder has run; it takes about 4 h 30 min.
 - The project has no fault simulation, so scan coverage is not measured.
 - No zero-delay simulation can show the core soft reset's case at the pins,
   and the bench may not reach inside the design, so that case is tested by
@@ -233,15 +241,12 @@ verdict SIGNOFF PASS signs a level off.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage sign-off checks, model checks, unit tests, the `pcr_core` flow through placement with its floorplan, flow and scan checks, and early sign-off of both levels |
 | `make place` | synthesis, floorplan, grid and placement of `pcr_core` into `build/pcr_core/` |
-| `make base` | release 1.5's layout of both levels, rebuilt in `build/base/` from commit 788007b's own files by that commit's flow, and compared with release 1.5's checksums (about 3 hours) |
-| `make patch` | the metal-only patch of release 1.6 on the base's routed block, from the current RTL's synthesis (`build/pcr_core/patch/`) |
-| `make final` | the views for the chip (GDS with fill, LEF, Liberty, netlist) of the patched block; with `LAYOUT=full`, of this flow's own route of the current RTL: clock trees, global and detailed routing and the ECO stages |
+| `make final` | the block's clock trees, global and detailed routing and ECO stages, and its views for the chip (GDS with fill, LEF, Liberty, netlist) |
 | `make chip-final` | the pad ring of `pcr_chip` around the block's views, routed, with seal ring and fill in the GDS, and the chip's own LEF and Liberty views (`make chip-views`) |
 | `make signoff` | both levels' layouts and views, the hand-off views, `signoff run` on each level (`build/signoff/pcr_core`, `build/signoff/pcr_chip`) and our own scripts; about 5 hours from an empty build folder |
-| `make mask-list`, `make mask-list-bad` | each level's GDS against release 1.5's, layer by layer, and the block with one cell moved by a site, which must fail |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and with fill on the late side of each check alone (`make flat-timing-onesided`), and without fill (lower bound), and DC electromigration of both grids |
-| `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan less the spares that the patch used, with three bad layouts that must fail, and a picture of the block's spares |
+| `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan, with three bad layouts that must fail, and a picture of the block's spares |
 | `make fill-match`, `make fill-case` | each level's database fill against its GDS fill, and the extraction case with fill held in each form |
 | `make port-budgets`, `make pad-slews` | the block's sign-off budget tables and its views' input edges, measured on the routed chip in `build/` (their results are committed in `constraints/pcr_core/`) |
 | `make picture`, `make route-picture`, `make chip-picture` | the placed and routed block and the chip, as PNGs |
