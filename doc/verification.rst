@@ -721,6 +721,23 @@ written to the neighbouring entry is the same record, so the catch depends
 on the fill's timing. The write now stands in step 7 and the mutant is
 caught again.
 
+The block's sign-off of release 1.7 (run ``launch-1``) drew over the RTL of
+``rtl-window`` and passed its bars, with eight survivors. Four are the
+weaknesses listed above under their new line numbers: ``port_a_taken``
+never set (``rebinner.sv:185``), ``drain_from_wb`` stuck at 0
+(``rebinner.sv:180``) and both guard-count saturation mutants
+(``symbol_lock.sv:173``). Four have no test yet and stand as misses of the
+bench:
+
+- ``reset_sync.sv:18``, ``~req_i`` stuck at 1 in ``u_sm_reset_first``, so a
+  hold request no longer enters the slot-metric clock's reset;
+- ``sync_2ff.sv:15``, bit 0 of port 1's read pointer stuck at 0 on the write
+  side, which step 10 of ``resets`` caught in run1;
+- ``rebinner.sv:305``, ``overrun`` stuck at 0 in the update of the drain
+  limit (control);
+- ``symbol_lock.sv:515``, ``map_locked_q`` stuck at 1 in the count of output
+  elements (control).
+
 Coverage
 ~~~~~~~~
 

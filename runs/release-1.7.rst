@@ -300,4 +300,39 @@ kit's DRC. Checks that had ended by 02:30:
    PASS  antenna      1 of 1 items passed, 2160 s          (--release run)
    PASS  lvs          11 of 11 items passed, 793 s         (core_decks)
 
-No verdict of either level had come when this was written.
+The block's ``--record`` run ended at 03:12:
+
+.. code-block:: text
+
+   FAIL  slack        83 of 84 items passed, 10764 s
+         fail setup/bist/slow_1p08V_125C: -0.055745 ns (at least 0), bist_sampled$_DFFE_PN_/Q
+         to u_metric_tx/clk_enable_q$_DFF_N_/D; 1 of 16232 endpoints miss, by 0.05575 ns in all
+   PASS  gatesim      24 of 24 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  mutants      2 of 2 items passed            (8 survivors, doc/verification.rst)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   SIGNOFF FAIL pcr_core (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   setup_slack_ns=-0.055745 hold_slack_ns=0.054197 power_mw=31.645 cell_area_um2=9.8453e+05
+
+In ``bist`` the slot-metric clock is ``clk_core``, so the path from the
+rising-edge ``bist_sampled`` to the falling-edge ``clk_enable_q`` has half a
+period. ``bist_sampled`` drives 178 fF (1.12 ns edge), and two
+``sg13g2_buf_2`` fanout buffers drive 188 and 331 fF (0.60 and 1.05 ns).
+The flow's setup repair after routing works in ``func`` alone, so nothing
+sized this path. It was there before the launch stage: the block level of
+our flat script reads it at -0.229 ns in ``signoff-clean-13`` and -0.232 ns
+in ``launch-1``, where the chip passes it flat. ``signoff-clean-13``'s own
+block sign-off was stopped before its slack verdict. The miss stands in
+``signoff/pending``; the next step is setup sizing in ``bist`` in the last
+ECO stage. The bench, its runs on the final netlist (gatesim 24 of 24,
+which hold the new parts of ``lockloss``, ``spi_table`` and ``resets``),
+crossings and every other check pass.
+
+``make signoff``'s own chip run was stopped, since the chip's ``--record``
+run (``build/signoff/pcr_chip_rec``) had started at 02:59, once
+``core_decks`` had passed the block's DRC and LVS. Its checks that had
+ended by 03:17 pass, among them slack (48 of 48, the slot-metric setup at
+the pins included), electrical, routing, crossings (12 of 12) and power.
+Its verdict and the ``--release`` runs had not come when this was written.

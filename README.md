@@ -45,7 +45,7 @@ on (`runs/release-1.7.rst`).
 | BIST on the final netlist | at most 12,000 cycles | 10,251 |
 | metal fill in database and GDS | equal | 347,114 and 490,341 rectangles equal |
 | flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.019 ns (`sm_data[7]`; `sm_data[6]` +0.053 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns, shift hold +0.016 ns one-sided |
-| sign-off of both levels | SIGNOFF PASS | not yet: the block's `--record` run of `launch-1` had not given its verdict when this was written, and the chip's had not started |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF FAIL with `--record`: 27 checks pass and slack misses one bist path at slow by 0.056 ns (now in `signoff/pending`); the chip's `--record` run had passed its slack (48 of 48), LVS-free checks and routing and had not ended when this was written |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
@@ -185,11 +185,19 @@ Closed:
 
 Open:
 
-- Release 1.7 is not signed off yet. `launch-1`'s layout passes flat
-  timing and every own script; the sign-off of both levels on it had not
-  ended when this was written (`runs/release-1.7.rst`, section Sign-off of
-  launch-1). Release 1.6's layout does not hold the RTL's changes.
-- `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
+- Release 1.7 is not signed off. `launch-1`'s layout passes flat timing
+  and every own script, but the block's sign-off misses setup at slow in
+  `bist` by 0.056 ns, from `bist_sampled` to `u_metric_tx/clk_enable_q`, a
+  half-cycle path that the flow's setup repair after routing never sees,
+  since it works in `func` alone (the same path read -0.229 ns at the block
+  level of our flat script on `signoff-clean-13`). Next: setup sizing in
+  `bist` in the last ECO stage, then the views and sign-off again
+  (`runs/release-1.7.rst`, section Sign-off of launch-1). Release 1.6's
+  layout does not hold the RTL's changes.
+- The block's mutant draw of `launch-1` passes its bars but leaves four
+  mutants of the release 1.7 RTL with no test yet (`doc/verification.rst`,
+  section on mutants).
+- `signoff/pending` holds two rows: the `bist` setup miss above, and `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
   fill out (`tests/cases/fill_extraction`), so its timing is without fill.
   Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks
   (the last on `launch-1`'s), its SPEF was the same with and without the
