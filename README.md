@@ -96,12 +96,11 @@ flat timing stands in with three analyses:
 | flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-9` (`make flat-timing`, `make flat-timing-nofill`) |
 | sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (29 checks, `[frozen]` included) and `pcr_chip` (30, `[frozen]` included) with `--record`, and both pass `--release`, in one `make signoff` of 2f1177b in a clean clone whose base `make base` built there | `signoff-clean-9` (release 1.6) |
 
-`make ci` (the test command) passed on a clean clone of 25e1dc3 in 69 min
-39 s, run as CI runs it (empty `HOME`) beside a layout run that took eight
-cores. Its bench, coverage and mutant checks took most of that time. The
-same checks took about 12 minutes in the working tree at daaa879, before the
-bench grew by five parts, beside an earlier layout run. The commits after
-25e1dc3 change the unit tests, records and documents only.
+`make ci` (the test command) passed on a clean clone of 0312d86 in 79 min
+31 s, run as CI runs it (empty `HOME`), beside the layout and sign-off runs
+of `launch-1`. Its bench, coverage and mutant checks took most of that
+time. The commits after 0312d86 change the launch stage's route script, a
+bad case of the spare check, `signoff/pending`, records and documents.
 
 ## Status
 
