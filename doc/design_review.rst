@@ -13,8 +13,9 @@ the closure runs (``route-5``, ``route-6a``, ``route-6``, ``route-7``,
 ``flat-probe-1``, ``route-11``), row S42 from release 1.3's fill, rows
 S43 and S44 from release 1.4's hand-off, row S45 from reading the chip's
 view script for release 1.5, row S46 from a change after RTL freeze for
-release 1.6, and rows S47 to S49 from faults found at the chip's pins and in
-its reset wiring after release 1.6, none of them from a review.
+release 1.6, rows S47 to S49 from faults found at the chip's pins and in
+its reset wiring after release 1.6, and rows S50 and S51 from release 1.7's
+layout runs, none of them from a review.
 
 .. list-table::
    :header-rows: 1
@@ -705,3 +706,25 @@ its reset wiring after release 1.6, none of them from a review.
        read gives 0x0000 (interface, requests that meet).
      - the ``table_reset`` part of the ``spi_table`` run (both tables, fails
        on release 1.6's RTL)
+   * - S50
+     - In release 1.7's first layout (``signoff-clean-13``) ``sm_data[6]``'s
+       test-mode gate, scan-out mux and port drive stood 110 um above its DDR
+       mux, outside the ``metric_tx`` group, and the bit missed setup at the
+       chip's pins at slow by 0.089 ns flat with fill on one side.
+     - serious
+     - A last ECO stage moves the three cells into the group's region and
+       routes only their nets again (``flow/eco_launch.tcl``,
+       ``flow/launch_route.tcl``).
+     - flat timing of ``launch-1``: +0.053 ns for the bit, the port's worst
+       +0.019 ns of setup and +0.022 ns of hold with fill on one side; the
+       chip's sign-off slack, 48 of 48
+   * - S51
+     - In ``bist`` the path from ``bist_sampled`` to the falling-edge
+       ``u_metric_tx/clk_enable_q`` has half a period, and its drivers are
+       weak (331 fF on an ``sg13g2_buf_2``). The flow's setup repair after
+       routing works in ``func`` alone, so nothing sized it.
+     - serious
+     - Open: setup sizing in ``bist`` in the last ECO stage, then the views
+       and sign-off again (``signoff/pending``).
+     - the block's sign-off of ``launch-1``: -0.056 ns at slow, the only
+       failing item
