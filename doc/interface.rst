@@ -71,7 +71,9 @@ addr    name             access reset      contents
 0x08    ``LOCK_THRESH``  RW     0x0040     guard-hit threshold of the symbol lock
 0x09    ``SLOT_THRESH``  RW     0x0200     mean slot-phase error threshold, 2^-12 slot
 0x0A    ``LOCK_HYP``     RO     0x0000     bits 6:0 ``h_lock`` (while unlocked, the ``h*`` of
-                                           the last decision that has taken effect), bit 15
+                                           the last decision that has taken effect, but
+                                           ``h_lock`` after a lock that the re-binner ended,
+                                           until the next decision takes effect), bit 15
                                            ``LOCKED``
 0x10    ``MERGED_LO``    RC     0x0000     merged events, bits 15:0; reading it latches
                                            bits 31:16 for ``MERGED_HI``

@@ -275,11 +275,15 @@ state         condition at a decision                       next state
 ``LOCKED``    otherwise                                     ``LOCKED``
 ============= ============================================= ===========
 
+Each window's count is compared with ``LOCK_THRESH`` as it is at that
+window's own decision.
+
 ``lock_sym`` is 1 in ``LOCKED``. ``h_lock`` does not move while locked. A
 loop restart and the core soft reset clear ``lock_slot``, ``lock_sym`` and
 ``LOCK_HYP``. The re-binner can also end a lock (Drain, below). The state is
 then ``UNLOCKED`` at once, a decision to stay locked that has not yet taken
-effect is dropped, and the next lock follows from the table.
+effect is dropped, and the next lock follows from the table. ``LOCK_HYP``
+keeps the ended lock's ``h_lock`` until the next decision takes effect.
 
 ``STATUS`` shows ``lock_sym`` as it is at the read, so a controller that polls
 over SPI would see no trace of a loss of symbol lock that recovered between
