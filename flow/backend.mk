@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/launch/eco.odb
+eco: $(ECO_DIR)/modes/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -225,8 +225,35 @@ $(ECO_LAUNCH)/eco.odb: $(ECO_LAUNCH)/inputs.sha256
 	@grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2
 	@head -9 $(@D)/timing.txt
 
+# LAST ECO: SETUP IN THE TEST MODES
+# flow/eco_mode_setup.tcl sizes up the slow drivers of paths near a setup miss in bist, shift and capture,
+# one session each at slow, and flow/launch_route.tcl routes the resized cells' nets alone. The routed
+# result is then timed in each mode (CHECK=1), which fails on a miss.
+ECO_MODES := $(ECO_DIR)/modes
+TEST_MODES := bist shift capture
+
+$(ECO_MODES)/inputs.sha256: $(ECO_LAUNCH)/eco.odb FORCE
+	$(call stamp,$< $(ECO_LAUNCH)/eco.spef flow/eco_mode_setup.tcl flow/launch_route.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_MODES)/eco.odb: $(ECO_MODES)/inputs.sha256
+	cp $(ECO_LAUNCH)/eco.odb $(@D)/setup_start.odb
+	set -e; input=$(@D)/setup_start.odb; for mode in $(TEST_MODES); do \
+		MODE=$$mode OUTPUT_DB=$(@D)/setup_$$mode.odb SPEF_FILE=$(ECO_LAUNCH)/eco.spef $(call BACKEND_RUN,$$input) \
+			$(OPENROAD) flow/eco_mode_setup.tcl > $(@D)/setup_$$mode.log 2>&1 || { tail -20 $(@D)/setup_$$mode.log; exit 1; }; \
+		grep 'eco_mode_setup:' $(@D)/setup_$$mode.log; input=$(@D)/setup_$$mode.odb; \
+	done
+	$(call BACKEND_RUN,$(@D)/setup_capture.odb) $(OPENROAD) flow/launch_route.tcl > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	@grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2
+	@head -9 $(@D)/timing.txt
+	set -e; for mode in $(TEST_MODES); do \
+		CHECK=1 MODE=$$mode SPEF_FILE=$(@D)/eco.spef $(call BACKEND_RUN,$(@D)/eco.odb) \
+			$(OPENROAD) flow/eco_mode_setup.tcl > $(@D)/check_$$mode.log 2>&1 || { tail -20 $(@D)/check_$$mode.log; exit 1; }; \
+		grep 'eco_mode_setup:' $(@D)/check_$$mode.log; \
+	done
+
 # VIEWS FOR THE CHIP
-ECO_LAST = $(ECO_LAUNCH)
+ECO_LAST = $(ECO_MODES)
 
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE
