@@ -726,17 +726,34 @@ The block's sign-off of release 1.7 (run ``launch-1``) drew over the RTL of
 weaknesses listed above under their new line numbers: ``port_a_taken``
 never set (``rebinner.sv:185``), ``drain_from_wb`` stuck at 0
 (``rebinner.sv:180``) and both guard-count saturation mutants
-(``symbol_lock.sv:173``). Four have no test yet and stand as misses of the
-bench:
+(``symbol_lock.sv:173``). The other four are still missed by the bench,
+which is all that the draw runs, but each fails a unit test that CI runs. We
+applied each to a copy of the RTL, at the named instance only, and ran the
+unit test's script on it:
 
-- ``reset_sync.sv:18``, ``~req_i`` stuck at 1 in ``u_sm_reset_first``, so a
-  hold request no longer enters the slot-metric clock's reset;
+- ``reset_sync.sv:18``, ``~req_i`` stuck at 1 in ``u_sm_reset_first``: the
+  clock-reset unit test (``tests/unit/run_control.sh``) already fails. After
+  ``rst_n`` with ``bist_mode`` high it requires every reset except the
+  register file's and the time counters' to stay asserted, and the mutant
+  releases the slot-metric domain.
 - ``sync_2ff.sv:15``, bit 0 of port 1's read pointer stuck at 0 on the write
-  side, which step 10 of ``resets`` caught in run1;
+  side: the event port's unit test (``tests/unit/run_input_side.sh``) now
+  stops its reader at each read pointer value modulo 4 in turn, with a word
+  at every edge, and the FIFO must hold exactly 32 entries each time. The
+  single port of that bench stands for port 1. With the mutant the FIFO holds
+  31 entries at pointer 33 and 33 at pointer 50, where the extra write
+  overwrites the oldest entry.
 - ``rebinner.sv:305``, ``overrun`` stuck at 0 in the update of the drain
-  limit (control);
+  limit (control): the re-binner's unit test already fails. Its step overrun
+  carries a bound 200 symbols ahead, which the mutant keeps as the drain
+  limit, so the next lock start drops and counts about 200 records instead of
+  the 35 to 39 up to the old bound (seeds 1 to 5).
 - ``symbol_lock.sv:515``, ``map_locked_q`` stuck at 1 in the count of output
-  elements (control).
+  elements (control): the symbol lock's unit test
+  (``tests/unit/run_timing_loop.sh``) already fails at the first event, which
+  the mutant marks as counted before any lock.
+
+No unit test misses any of the four.
 
 Coverage
 ~~~~~~~~

@@ -170,20 +170,29 @@ module event_port_tb;
     endtask
 
     // READER
+    // The reader can stop once its pops since rst_n reach a given value modulo 4. That count is the FIFO's
+    // read pointer only until the first reset of the FIFO.
     bit pop_enable = 1;
+    int popped_entries = 0;
+    int hold_phase = -1;
 
     always @(posedge clk) begin
         if (pop && head_valid) begin
             check_entry(head_kind, head_pixel, head_stamp);
+            popped_entries++;
         end
-        pop <= pop_enable;
+        pop <= pop_enable && !(hold_phase >= 0 && popped_entries % 4 == hold_phase);
     end
 
     // WRITE-SIDE PROBE
     int offered_events = 0;
     int written_events = 0;
+    int written_entries = 0;
 
     always @(posedge ev_clk) begin
+        if (dut.entry_accept) begin
+            written_entries++;
+        end
         if (dut.entry_valid && !dut.entry_kind) begin
             offered_events++;
             if (dut.entry_accept) begin
@@ -267,6 +276,31 @@ module event_port_tb;
         if (int'(drop_count) != offered_events - written_events) fail("drop count differs from the writes refused");
         if (int'(drop_count) != skipped_events) fail("drop count differs from the events lost");
         if (drop_count < 40) fail("FIFO did not fill");
+
+        // FIFO DEPTH AT EACH READ POINTER PHASE
+        // The write side sees the read pointer through a synchronizer, and a bit of it wrong there changes
+        // the depth only at some pointer values. The reader stops at each value modulo 4 in turn.
+        tdc.rate_percent = 100;
+        for (int phase = 0; phase < 4; phase++) begin
+            ev_edges(10);
+            hold_phase = phase;
+            ev_edges(60);
+            if (written_entries - popped_entries != 32) begin
+                fail($sformatf("FIFO holds %0d entries with the read pointer at %0d", written_entries - popped_entries,
+                               popped_entries % 64));
+            end
+            allow_skip = 1;
+            hold_phase = -1;
+            ev_edges(40);
+            allow_skip = 0;
+        end
+        tdc.rate_percent = 0;
+        ev_edges(20);
+        core_cycles(8);
+        $display("depth: read pointer held at 4 phases, %0d drops counted, %0d events skipped at the reader",
+                 drop_count, skipped_events);
+        if (int'(drop_count) != offered_events - written_events) fail("drop count differs from the writes refused");
+        if (int'(drop_count) != skipped_events) fail("drop count differs from the events lost");
 
         // PORT SOFT RESET
         // Port time and K run on through the soft reset, so later stamps still follow the model.
