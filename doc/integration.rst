@@ -334,7 +334,7 @@ Release 1.7's first layout (``signoff-clean-13``) left ``sm_data[6]``'s
 test-mode gate, scan-out mux and port drive 110 um above its DDR mux,
 outside the ``metric_tx`` group's region, and the bit missed setup at slow
 by 0.089 ns flat with fill on one side. The launch stage
-(``flow/eco_launch.tcl``, the block's last) moves those three cells into the
+(``flow/eco_launch.tcl``) moves those three cells into the
 region's top row, and routes only their nets again
 (``flow/launch_route.tcl``): a route of the whole block gave unchanged nets
 new neighbours and cost the other bytes up to 0.044 ns. In ``launch-1``
@@ -496,8 +496,8 @@ makes 62 clusters, 806 spare cells and 310 tie cells, 2.7% of the block's
 rows south and north of the block (``spare_c0r0`` to ``spare_c2r1``, west
 to east), for a fix between the pads and the block.
 
-The block's clusters are placed in the last ECO stage, after its sizing and
-before its last route (``flow/eco_spares.tcl``). Earlier, every later ECO
+The block's clusters are placed in the setup stage, after its sizing and
+before its route of the whole block (``flow/eco_spares.tcl``). Earlier, every later ECO
 would have moved or resized around them, and the tree and repair stages
 would have had to skip them. Later, in the final stage, their tie nets would
 need a route of their own. Each cluster's cells, widest first, go into the

@@ -336,3 +336,74 @@ run (``build/signoff/pcr_chip_rec``) had started at 02:59, once
 ended by 03:17 pass, among them slack (48 of 48, the slot-metric setup at
 the pins included), electrical, routing, crossings (12 of 12) and power.
 Its verdict and the ``--release`` runs had not come when this was written.
+
+Test-mode setup stage: run ``modes-1``
+--------------------------------------
+
+The flow's setup repair after routing (``flow/eco_setup.tcl``) times
+``func`` alone, so the half-cycle ``bist`` path that failed ``launch-1``'s
+block sign-off was never sized. A new last ECO stage
+(``flow/eco_mode_setup.tcl``, ``build/pcr_core/eco/modes``) times
+``bist``, ``shift`` and ``capture`` at slow on the routed block's
+extraction, one session each with the slow corner alone, as sign-off does.
+Each driver on a path within 0.1 ns of a miss whose output edge is over
+0.35 ns takes the next size of its function. Registers keep their size,
+since a resized one would take its clock net's wires with it, and latch
+checks are left out, since a lockup that borrows reads 0 slack. The nets of
+the resized cells lose their wires, and ``flow/launch_route.tcl`` routes
+them alone. The stage then times the routed block in each mode again
+(``CHECK=1``) and fails on a miss. That check fails on ``launch-1``'s block
+(``mode bist misses setup by 0.141 ns after routing``).
+
+.. code-block:: text
+
+   mode bist, slow corner: worst setup slack before -0.141 ns
+   round 1: _58361_      sg13g2_nor2_1 -> sg13g2_nor2_2 (edge 1.005 ns, endpoint u_metric_tx/clk_enable_q$_DFF_N_/D)
+   round 1: fanout31202  sg13g2_buf_2 -> sg13g2_buf_4 (edge 1.075 ns, endpoint u_metric_tx/clk_enable_q$_DFF_N_/D)
+   round 1: fanout28229  sg13g2_buf_2 -> sg13g2_buf_4 (edge 0.613 ns, endpoint u_metric_tx/clk_enable_q$_DFF_N_/D)
+   round 1: 3 cells resized, worst setup slack 0.188 ns on the old wires
+   eco_mode_setup: mode shift, 0 cells resized, 0 nets to route again
+   eco_mode_setup: mode capture, 0 cells resized, 0 nets to route again
+   launch_route: 5 nets to route: _00646_ net28228 bist_sampled net24046 net31201
+   eco_mode_setup: mode bist routed, worst setup slack 0.188 ns
+   eco_mode_setup: mode shift routed, worst setup slack 2.134 ns
+   eco_mode_setup: mode capture routed, worst setup slack 2.134 ns
+
+The legalizer moved one buffer by 6.2 um. The route ended with 0
+violations and no antenna violation, so no diode was added. In ``func``
+the stage's report is that of the launch stage within 0.001 ns (setup at
+slow -0.453 ns at ``sm_data[7]``, judged against the chip's budgets, hold
+at fast +0.032 ns), and its slew, capacitance and fanout report is the
+same. Probed at fast in all four modes with ``func``'s hold false paths at
+the slot-metric pins, the paths through the three cells keep at least
+0.55 ns of hold, and the worst hold of ``shift`` and ``capture`` moved from
++0.029 to +0.028 ns.
+
+``modes-1`` is ``make signoff HANDOFF_RUN=modes-1`` in
+``signoff-clean-13``'s clone, pulled to f56856d at 07:20, from the new
+stage on. It was pulled to 59126d5 (``signoff/pending`` alone) before its
+hand-off, whose manifest names 59126d5 with no uncommitted change and run
+modes-1. The block's abstract did not change, so the chip's route was up to
+date by its stamps, and only the chip's final stage (GDS, fill, extraction
+and views) ran again with the new block.
+
+Flat timing of ``modes-1`` (``runs/release-1.7-modes-flat.txt``) passes
+all three analyses. Against ``launch-1`` (ns, fill on one side):
+
+==================================== ============ ============
+flat figure, one-sided (ns)          launch-1     modes-1
+==================================== ============ ============
+``sm_data[6]`` setup at slow         +0.053       +0.052
+slot-metric setup at slow            +0.019       +0.018
+slot-metric hold at fast             +0.022       +0.022
+flip-flop setup at slow, ``func``    +0.085       +0.085
+flip-flop setup at slow, ``bist``,   -0.249       +0.085
+block level
+hold at fast, ``shift``              +0.016       +0.016
+==================================== ============ ============
+
+Without fill the slot-metric setup is +0.042 ns and with the fill's upper
+bound +0.030 ns. ``fill-timing`` tried again on this block: ``signoff run
+--only parasitics`` of ``pcr_core.odb`` with its 346,822 fill rectangles and
+of ``pcr_core_routed.odb`` without them gave SPEF files equal line for line
+but their date at all three corners. The row stays.
