@@ -79,7 +79,7 @@
     "plusargs": [
       "+test=workload",
       "+test=slot8",
-      "+test=lockloss +then=pause,smslow,smhold",
+      "+test=lockloss +then=pause,smslow,smhold,restart,idle",
       "+test=dr1",
       "+test=gaps",
       "+test=epoch",

@@ -673,8 +673,8 @@ layout runs, none of them from a review.
        ahead, ``2^13`` TU back or after ``2^14`` idle cycles, ends the lock,
        and the records that have not left are counted in ``REC_DROP``
        (specification, Drain; run record ``rtl-window``).
-     - the ``pause``, ``smslow`` and ``smhold`` parts of the ``lockloss``
-       run, the re-binner's unit test (overrun by lag and by step), step 3 of
+     - the ``pause``, ``smslow``, ``smhold``, ``restart`` and ``idle``
+       parts of the ``lockloss`` run, the re-binner's unit test (overrun by lag and by step), step 3 of
        ``resets`` (a stale token now ends the lock); all fail on release
        1.6's RTL
    * - S48
@@ -724,7 +724,8 @@ layout runs, none of them from a review.
        weak (331 fF on an ``sg13g2_buf_2``). The flow's setup repair after
        routing works in ``func`` alone, so nothing sized it.
      - serious
-     - Open: setup sizing in ``bist`` in the last ECO stage, then the views
-       and sign-off again (``signoff/pending``).
-     - the block's sign-off of ``launch-1``: -0.056 ns at slow, the only
-       failing item
+     - A last ECO stage times ``bist``, ``shift`` and ``capture`` at slow
+       and sizes up the slow drivers of paths near a miss
+       (``flow/eco_mode_setup.tcl``); it fails on a miss after routing.
+     - the stage's check on ``modes-1``: +0.188 ns in ``bist`` (-0.141 ns on
+       ``launch-1``); the block's sign-off of ``modes-1``

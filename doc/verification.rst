@@ -186,7 +186,8 @@ run           stimulus                                                   checks 
 Each run spends about 0.5 ms in configuration (137 writes, 170 in ``dr1``),
 so the eleven vector sets above ``pause`` come to 6.3 ms of simulated time
 together. ``pause``, ``smslow`` and ``smhold`` are played as parts of the
-``lockloss`` run.
+``lockloss`` run, and so are ``restart`` and ``idle``, which play the
+``smhold`` and ``smslow`` vectors once more (see Drain window).
 Lock takes effect at event 640 in most runs, and at event 1152 in
 ``workload`` and 1664 in ``resets``, where ``h*`` first moves between
 neighbouring hypotheses.
@@ -247,9 +248,9 @@ run            added stimulus and checks
                ``lock_sym`` first rises must show ``lock_sym`` and
                ``LOCK_LOST`` at 0, and the read after the loss ``LOCK_LOST``
                at 1 with ``lock_sym`` at 0; then, as further parts of the
-               run, ``pause``, ``smslow`` and ``smhold``, the disturbances of
-               the drain window below, with records and counts checked lock
-               by lock
+               run, ``pause``, ``smslow``, ``smhold``, ``restart`` and
+               ``idle``, the disturbances of the drain window below, with
+               records and counts checked lock by lock
 ``ppm``        ``DROP0`` and ``DROP1`` read at the first edge of the sustained
                part are 0, and at the end MERGED plus drops equals the words
                sent with drops above 0
@@ -399,24 +400,25 @@ pause for 2 us.
 Drain window
 ~~~~~~~~~~~~
 
-The runs ``pause``, ``smslow`` and ``smhold`` end a lock on purpose while it
-still owes records, and check that no record is lost without a count. Each
-plays its vector run, whose model holds one lock to the end, and splits the
-records it receives into locks at the second rise of ``lock_sym`` (in
-``smhold`` at ``RECORDS``, read while ``sm_refclk`` is held, when nothing can
-be written). For every run we check that:
+The runs ``pause``, ``smslow``, ``smhold``, ``restart`` and ``idle`` end a
+lock on purpose while it still owes records, and check that no record is lost
+without a count. Each plays its vector run, whose model holds one lock to the
+end, and splits the records it receives into locks at the second rise of
+``lock_sym`` (in ``smhold`` at ``RECORDS``, read while ``sm_refclk`` is held,
+when nothing can be written). For every run we check that:
 
 - the first lock's records are the model's records from the first on, in
   order and with no gap,
 - the first lock's records received and ``REC_DROP`` together make up every
   symbol from ``m_0`` to the lock's drain limit at its end,
-- the stream locks again at the first lock's hypothesis, so the next lock's
+- the stream locks again at the first lock's hypothesis (in every run but
+  ``restart``, where no word follows the restart), so the next lock's
   records are a run of the model's records. Its first record may be only a
   part of the model's, because events of its ``m_0`` before the lock took
   effect are not counted. The bench finds the run by the records after the
   first, and it must start after the first lock's last owed symbol,
 - ``LATE`` is 8 at most, ``RECORDS`` agrees with the records received, and
-  ``lock_sym`` is held at the end.
+  ``lock_sym`` is held at the end (low in ``restart``).
 
 The bench counts symbols from the run's symbol grid (``NAME.grid.hex``) and
 its own clock, since edge ``k`` of ``ev0_clk`` is at ``320 k`` TU. The
@@ -428,7 +430,8 @@ token's 31 TU, the two edges before a word enters its port's FIFO and about
 count may lie up to 7 symbols (8960 TU) below the grid's figure at the lock's
 end, less 2 slots of drain margin, and not above it. The next lock's first
 symbol must lie within the same 7 symbols of the moment ``lock_sym`` rose.
-In the three runs the element's age lies between 2.5 and 5.3 symbols.
+In ``pause``, ``smslow`` and ``smhold`` the element's age lies between 2.5 and
+5.3 symbols.
 
 1. ``pause``. One microsecond after the last word before each gap,
    ``CONTROL`` is written to 0, and after a while to 3, timed from the first
@@ -453,10 +456,51 @@ In the three runs the element's age lies between 2.5 and 5.3 symbols.
    and ``REC_DROP`` must reach 120. The stream must lock again within 70 us of
    the hold, behind the full FIFO, and ``sm_refclk`` runs again 1 us after
    that.
+4. ``restart``. The ``smhold`` vectors, with ``sm_refclk`` held low 2 us
+   after the lock. Both TDCs stop sending 29 us into the hold, ``CONTROL`` is
+   written ``0x0007`` 2 us later, and ``sm_refclk`` runs again once the write
+   has taken effect. By the restart the drain would lie about 170 symbols past
+   the last record written. On this RTL the lag rule ends the lock first,
+   about 29.7 us into the hold and before the restart frame, so the restart
+   must count nothing more. ``lock_sym`` must have fallen once by the restart
+   and stay low, since no word follows, and the records received after the
+   release and ``REC_DROP`` must make up every symbol that the drain passed.
+5. ``idle``. The ``smslow`` vectors. ``sm_refclk`` is held low from the gap
+   in the words, and 24 us later, with the metric FIFO full and the drain
+   about 50 symbols behind, both event clocks stop for 170 us (8500 edges),
+   more than the 2^14 idle core cycles that end a lock. Both ports are then
+   dead and no element reaches the loop. A write of 0 to ``CONTROL`` would
+   not test the rule, because the markers go on setting the watermarks and
+   the first token after the write of 3 steps more than 2^17 TU. A stopped
+   clock holds the port time, so the first token after the stop lies within a
+   few edges of the last one and only the idle count can end the lock.
+   ``STATUS`` read 100 us into the stop must show ``lock_sym`` with both ports
+   dead, and ``lock_sym`` must fall within 2 us after the clocks run again and
+   not before. ``STATUS`` must then show ``LOCK_LOST`` with both ports alive,
+   and ``REC_DROP`` must be above 0 and keep its value to the end.
+   ``sm_refclk`` runs again after that read, and the stream, which resumes
+   about 40 us later, must lock again.
+
+``restart`` and ``idle`` follow the runs whose vectors they play again, so the
+tables still hold those words. The bench then leaves the table writes out and
+moves both word lists and the symbol grid earlier by a multiple of 64 edges,
+as in a repeat of ``epoch``. Played on its own, each part writes the tables.
+The TDCs' time stands still while their clocks are stopped, and the bench
+leaves the stop out of its symbol count in ``idle``.
 
 On release 1.6's RTL all three runs fail. ``lock_sym`` stays 1, ``REC_DROP``
 reads 0, the records go on with those due 256 symbols later, and the count
 falls more than 256 short.
+
+``restart`` and ``idle`` fail there as well. In ``restart`` ``lock_sym``
+falls only at the restart, 34.2 us into the hold, and the 276 records received
+with ``REC_DROP`` at 0 make 276 of the 450 to 457 owed. In ``idle``
+``lock_sym`` does not fall when the clocks run again. A copy of this RTL's
+slot loop whose idle flag never asserts passes ``lockloss`` and the four other
+parts and fails ``idle`` with ``falls of lock_sym within 2 us of the event
+clocks' return is 0x0, expected 0x1``. Its lock ends about 6 us later, when
+the drain lag reaches 120 symbols, and the count comes to about 70 more than
+owed.
 
 The re-binner's unit test (``tests/unit/rebinner_tb.sv``, ``make -C
 tests/unit rebinner``) ends two locks on purpose: one by a bound 140 symbols
@@ -624,6 +668,9 @@ all twelve                                 11.5 ms      63.5 s
 The drain-window runs were measured on their own with ``tb/run.sh``, two at a
 time on two cores each. ``pause``, ``smslow`` and ``smhold`` take 649, 679
 and 625 us of simulated time and 2.6 to 2.8 s of run time each.
+``restart`` and ``idle`` keep the tables of the parts before them and add
+171 and 397 us, so the ``lockloss`` run came to 3.12 ms and 15.3 s in a run
+of all twelve (67.3 s together) while sign-off runs shared the machine.
 
 Mutants
 ~~~~~~~

@@ -323,6 +323,11 @@ module pcr_tb;
     logic [15:0] table_shadow [2048];
     bit          table_loaded [2048];
 
+    // Table words written by the window runs so far, which the tables keep through rst_n. Any other part forgets
+    // them, since it may write the tables or run BIST.
+    logic [15:0] window_tables [2048];
+    bit          window_tables_known [2048];
+
     function automatic string vector_path(input string name, input string kind);
         return $sformatf("%s/%s.%s.hex", vector_dir, name, kind);
     endfunction
@@ -1879,6 +1884,9 @@ module pcr_tb;
 
     task automatic run_named(input string name);
         $display("NOTE: %0t part %s", $realtime, name);
+        if (!(name inside {"pause", "smslow", "smhold", "restart", "idle"})) begin
+            for (int i = 0; i < 2048; i++) window_tables_known[i] = 0;
+        end
         case (name)
             "resets": run_resets();
             "sm_resets": run_sm_resets();
@@ -1887,6 +1895,8 @@ module pcr_tb;
             "pause": run_pause();
             "smslow": run_smslow();
             "smhold": run_smhold();
+            "restart": run_restart();
+            "idle": run_idle();
             "workload", "slot8", "lockloss", "dr1", "gaps", "epoch", "silent", "ppm", "spi_table":
                 run_vectors(name);
             default: fail($sformatf("unknown run %s", name));
@@ -1901,10 +1911,10 @@ module pcr_tb;
     endtask
 
     // WINDOW RUNS
-    // pause, smslow and smhold end a lock while the re-binner's drain is held back or the time tokens pause, and
-    // check each lock's records against the model's records of the whole stream. A later lock on the same stream
-    // has the same h_lock (the generator makes sure of it), so its records are a run of the model's records from
-    // its own m_0 on, with its first record only a part of the model's, since the events of m_0 before the lock
+    // pause, smslow, smhold, restart and idle end a lock while the re-binner's drain is held back or the time tokens
+    // pause, and check each lock's records against the model's records of the whole stream. A later lock on the same
+    // stream has the same h_lock (the generator makes sure of it), so its records are a run of the model's records
+    // from its own m_0 on, with its first record only a part of the model's, since the events of m_0 before the lock
     // took effect are not counted.
     localparam int LOCK_RECORDS_MIN = 32;
 
@@ -1922,6 +1932,9 @@ module pcr_tb;
     realtime     edge_one_time;
     realtime     lock_rise_times [$];
     realtime     lock_fall_times [$];
+    int unsigned stop_edge;                  // last ev0_clk edge before both event clocks stopped
+    realtime     stop_from;                  // when edge stop_edge + 1 was due
+    realtime     stop_length;
 
     always @(posedge lock_sym) begin
         if (rst_n) lock_rise_times.push_back($realtime);
@@ -1931,13 +1944,17 @@ module pcr_tb;
         if (rst_n) lock_fall_times.push_back($realtime);
     end
 
-    // Edge k of ev0_clk after rst_n is at 320 k TU of the TDCs' shared time.
+    // Edge k of ev0_clk after rst_n is at 320 k TU of the TDCs' shared time. The TDCs' time stands still while
+    // their clocks are stopped.
     function automatic real stream_tu(input realtime moment);
-        return 320.0 + (moment - edge_one_time) / 1ns * 16.0;
+        realtime stopped;
+        stopped = moment > stop_from ? moment - stop_from : 0;
+        if (stopped > stop_length) stopped = stop_length;
+        return 320.0 + (moment - stopped - edge_one_time) / 1ns * 16.0;
     endfunction
 
     function automatic realtime edge_time(input int unsigned edge_index);
-        return edge_one_time + (edge_index - 1) * (u_tdc0.period_ps * 1ps);
+        return edge_one_time + (edge_index - 1) * (u_tdc0.period_ps * 1ps) + (edge_index > stop_edge ? stop_length : 0);
     endfunction
 
     // Symbols of the first lock, counted from the start of its m_0, at a moment.
@@ -1956,8 +1973,13 @@ module pcr_tb;
         return 1;
     endfunction
 
-    task automatic window_start(input string name);
+    // With reuse_tables set, a run whose table words the chip already holds skips the table writes and moves both
+    // word lists earlier by a multiple of 64 edges (4096 TU), as a repeat of epoch does, so that tags, table
+    // addresses and records stay as the model has them. The symbol grid moves with the lists.
+    task automatic window_start(input string name, input bit reuse_tables = 0);
         logic [31:0] grid [2];
+        bit          tables_held;
+        int unsigned shift;
 
         load_vectors(name);
         grid = '{'1, '1};
@@ -1965,6 +1987,10 @@ module pcr_tb;
         check_true($sformatf("%s lacks the symbol grid", vector_path(name, "grid")), grid[1] !== '1);
         grid_start_tu = real'(grid[0]);
         grid_symbol_tu = real'(grid[1]) / 65536.0;
+        tables_held = reuse_tables;
+        for (int i = 0; i < 2048; i++) begin
+            if (table_loaded[i] && !(window_tables_known[i] && window_tables[i] == table_shadow[i])) tables_held = 0;
+        end
 
         u_tdc0.period_ps = expect_words[10];
         u_tdc1.period_ps = expect_words[11];
@@ -1974,23 +2000,47 @@ module pcr_tb;
         stop_pattern();
         u_tdc0.clear_counts();
         u_tdc1.clear_counts();
+        u_tdc0.list_shift = 0;
+        u_tdc1.list_shift = 0;
         u_tdc0.restart_list();
         u_tdc1.restart_list();
+        stop_edge = '1;
+        stop_from = 0;
+        stop_length = 0;
         reset_chip(6300);
         @(posedge ev0_clk);
         edge_one_time = $realtime;
         lock_rise_times.delete();
         lock_fall_times.delete();
         first_read_id("rst_n");
-        apply_config(0);
+        apply_config(tables_held);
+        for (int i = 0; i < 2048; i++) begin
+            if (table_loaded[i]) begin
+                window_tables[i] = table_shadow[i];
+                window_tables_known[i] = 1;
+            end
+        end
+
+        shift = 0;
+        if (tables_held && u_tdc0.edge_count + 1000 < expect_words[9]) begin
+            shift = (expect_words[9] - u_tdc0.edge_count - 1000) / 64 * 64;
+        end
+        u_tdc0.list_shift = shift;
+        u_tdc1.list_shift = shift;
+        grid_start_tu -= 320.0 * shift;
+        if (tables_held) $display("NOTE: %s with the tables kept, lists %0d edges earlier", name, shift);
     endtask
+
+    function automatic int unsigned start_edge();
+        return expect_words[9] - u_tdc0.list_shift;
+    endfunction
 
     // Stretches of more than 200 edges (4 us) without a word on either port, in order: last edge before each, first
     // edge after it.
     task automatic word_gaps(output int unsigned last_before [$], output int unsigned first_after [$]);
         int unsigned edges [$];
-        for (int i = 0; i < u_tdc0.word_total; i++) edges.push_back(u_tdc0.words[i][47:16]);
-        for (int i = 0; i < u_tdc1.word_total; i++) edges.push_back(u_tdc1.words[i][47:16]);
+        for (int i = 0; i < u_tdc0.word_total; i++) edges.push_back(u_tdc0.words[i][47:16] - u_tdc0.list_shift);
+        for (int i = 0; i < u_tdc1.word_total; i++) edges.push_back(u_tdc1.words[i][47:16] - u_tdc1.list_shift);
         edges.sort();
         last_before.delete();
         first_after.delete();
@@ -2278,6 +2328,169 @@ module pcr_tb;
         end
         if (lock_rise_times.size() > 1) begin
             check_later_lock("the lock behind the full FIFO", received, lock_rise_times[1], received + value.rec_drop);
+        end
+    endtask
+
+    // A held sm_refclk is released at a falling edge of its own waveform, so that no short pulse reaches the chip.
+    task automatic release_sm_refclk(input realtime hold_from);
+        int periods;
+        periods = int'($ceil(($realtime - hold_from) / (sm_period_ns * 1ns)));
+        #(hold_from + periods * sm_period_ns * 1ns - $realtime);
+        release sm_refclk;
+    endtask
+
+    // RESTART RUN
+    // As smhold, but both TDCs stop 29 us into the hold of sm_refclk and LOOP_RESTART is written 2 us later. The lock
+    // ends at the 120-symbol lag or at the restart, whichever comes first, and the records that the drain passed must
+    // be received or counted in REC_DROP either way. No word follows, so the lock is not taken again.
+    task automatic run_restart();
+        realtime     hold_from;
+        realtime     restart_from;
+        int          received;
+        counters_t   value;
+
+        window_start("smhold", 1);
+        wait_lock_change(1, 0, edge_time(start_edge()) + 40us);
+        check("rises of lock_sym before sm_refclk is held", lock_rise_times.size(), 1);
+        #2us;
+        @(negedge sm_refclk);
+        force sm_refclk = 1'b0;
+        hold_from = $realtime;
+
+        // WORDS STOPPED, LOOP RESTART
+        #29us;
+        u_tdc0.list_on = 0;
+        u_tdc1.list_on = 0;
+        #2us;
+        check_true("words left in the lists when the TDCs stop", !u_tdc0.list_done() && !u_tdc1.list_done());
+        u_spi.write(CONTROL, 16'h0007);
+        restart_from = u_spi.edge32_time;
+        #(20 * core_period_ns * 1ns);
+        release_sm_refclk(hold_from);
+        $display("NOTE: sm_refclk held from %t to %t, LOOP_RESTART at %t", hold_from, $realtime, restart_from);
+
+        check("falls of lock_sym by the restart", lock_fall_times.size(), 1);
+        if (lock_fall_times.size() > 0) begin
+            $display("NOTE: lock_sym fell at %t, %0.2f us after the hold, %s", lock_fall_times[0],
+                     (lock_fall_times[0] - hold_from) / 1us,
+                     lock_fall_times[0] < restart_from - EDGE32_OFFSET ? "before the restart frame" : "at the restart");
+        end
+
+        // RECORDS LEFT
+        #25us;
+        read_counters(value);
+        check_records_counter(value);
+        check("lock_sym at the end", lock_sym, 0);
+        check("rises of lock_sym", lock_rise_times.size(), 1);
+        check("STATUS lock_sym at the end", value.status[1], 0);
+        check("LOCK_LOST at the end", value.status[10], 1);
+        check_true($sformatf("LATE %0d, at most 8", value.late), value.late <= 8);
+
+        received = u_sm.records.size();
+        check_true($sformatf("%0d records received, more than the 256 that the metric FIFO holds", received),
+                   received > 256);
+        check_lock_records("the lock behind the full FIFO", 0, received, 0, 0);
+        if (lock_fall_times.size() > 0) begin
+            check_lock_count("the lock behind the full FIFO", received, value.rec_drop, lock_fall_times[0],
+                             lock_fall_times[0]);
+        end
+    endtask
+
+    // IDLE RUN
+    // sm_refclk is held from the gap in smslow's words until the metric FIFO is full and the drain lags, and then both
+    // event clocks stop for 170 us. With no port alive no element reaches the loop, and the TDCs' time stands still,
+    // so the first element after the stop is close in time to the last one and only the count of 2^14 idle core
+    // cycles can end the lock. The lock must hold through the stop and end when the clocks run again, with
+    // REC_DROP counting the records held back, and the stream must lock again after the gap.
+    localparam int IDLE_EDGES = 8500;
+
+    task automatic run_idle();
+        int unsigned last_before [$];
+        int unsigned first_after [$];
+        realtime     hold_from;
+        realtime     last0;
+        realtime     last1;
+        realtime     run_from;
+        logic [15:0] register;
+        logic [15:0] dropped;
+        int          received;
+        counters_t   value;
+
+        window_start("smslow", 1);
+        word_gaps(last_before, first_after);
+        check("stretches without a word", first_after.size(), 1);
+        if (first_after.size() != 1) return;
+        wait_edge(0, last_before[0] + 2);
+        check("lock_sym when sm_refclk is held", lock_sym, 1);
+        @(negedge sm_refclk);
+        force sm_refclk = 1'b0;
+        hold_from = $realtime;
+
+        // EVENT CLOCKS STOPPED
+        // Each TDC ends the cycle it is in. Edge k of ev1_clk comes ahead of edge k of ev0_clk, so both stop after
+        // edge k when the stop follows that ev0_clk edge, and each starts again one period after its last edge plus
+        // the stop, which keeps their phase.
+        #24us;
+        @(posedge ev1_clk);
+        last1 = $realtime;
+        @(posedge ev0_clk);
+        last0 = $realtime;
+        #1ns;
+        u_tdc0.clock_on = 0;
+        u_tdc1.clock_on = 0;
+        stop_edge = u_tdc0.edge_count;
+        check("ev1_clk edges at the stop", u_tdc1.edge_count, stop_edge);
+        stop_from = edge_time(stop_edge + 1);
+        stop_length = IDLE_EDGES * (u_tdc0.period_ps * 1ps);
+        run_from = stop_from + stop_length;
+        $display("NOTE: event clocks stopped after edge %0d, %0.2f us after the hold, until %t", stop_edge,
+                 (stop_from - hold_from) / 1us, run_from);
+
+        #100us;
+        read_status("with the event clocks stopped", register);
+        check("STATUS lock_sym with the event clocks stopped", register[1], 1);
+        check("STATUS ports alive with the event clocks stopped", register[3:2], 2'b00);
+        #(last1 + u_tdc1.period_ps * 1ps + stop_length - u_tdc1.start_delay_ps * 1ps - $realtime);
+        check("falls of lock_sym with the event clocks stopped", lock_fall_times.size(), 0);
+        u_tdc1.clock_on = 1;
+        #(last0 + u_tdc0.period_ps * 1ps + stop_length - u_tdc0.start_delay_ps * 1ps - $realtime);
+        u_tdc0.clock_on = 1;
+
+        // LOSS AT THE RETURN
+        wait_lock_change(0, 0, run_from + 2us);
+        check("falls of lock_sym within 2 us of the event clocks' return", lock_fall_times.size(), 1);
+        if (lock_fall_times.size() > 0) begin
+            check_true($sformatf("lock_sym falls at %t, after the event clocks' return", lock_fall_times[0]),
+                       lock_fall_times[0] > run_from);
+        end
+        read_status("after the idle stretch", register);
+        check("LOCK_LOST after the idle stretch", register[10], 1);
+        check("STATUS lock_sym after the idle stretch", register[1], 0);
+        check("STATUS ports alive after the idle stretch", register[3:2], 2'b11);
+        u_spi.read(REC_DROP, dropped);
+        check_true($sformatf("REC_DROP %0d after the idle stretch, the records held back", dropped), dropped > 0);
+        release_sm_refclk(hold_from);
+        check_true($sformatf("stream resumes at %t, 16 us after sm_refclk runs again", edge_time(first_after[0])),
+                   edge_time(first_after[0]) > $realtime + 16us);
+
+        // RELOCK
+        wait_lock_change(1, 1, edge_time(first_after[0]) + 40us);
+        check("rises of lock_sym after the stream resumed", lock_rise_times.size(), 2);
+        while (!(u_tdc0.list_done() && u_tdc1.list_done())) #1us;
+        #10us;
+        read_counters(value);
+        check_records_counter(value);
+        check("lock_sym at the end", lock_sym, 1);
+        check("LOCK_LOST at the end", value.status[10], 1);
+        check("REC_DROP at the end, as after the idle stretch", value.rec_drop, dropped);
+        check_true($sformatf("LATE %0d, at most 8", value.late), value.late <= 8);
+
+        received = lock_rise_times.size() > 1 ? records_before(lock_rise_times[1]) : u_sm.records.size();
+        check_lock_records("the lock before the idle stretch", 0, received, 0, 0);
+        check_lock_count("the lock before the idle stretch", received, value.rec_drop, stop_from, stop_from);
+        if (lock_rise_times.size() > 1) begin
+            check_later_lock("the lock after the idle stretch", received, lock_rise_times[1],
+                             received + value.rec_drop);
         end
     endtask
 

@@ -10,7 +10,7 @@ mkdir -p "$out/logs"
 runs=(
     "+test=workload"
     "+test=slot8"
-    "+test=lockloss +then=pause,smslow,smhold"
+    "+test=lockloss +then=pause,smslow,smhold,restart,idle"
     "+test=dr1"
     "+test=gaps"
     "+test=epoch"
