@@ -171,5 +171,9 @@ run                         what it decided                                recor
                             ``sm_data[6]``, not signed off
 ``launch-1``                release 1.7 with the launch stage, from        ``release-1.7.rst``
                             ``signoff-clean-13``'s setup stage; flat
-                            timing and own scripts pass
+                            timing and own scripts pass; the block's
+                            sign-off misses one ``bist`` path by 0.056 ns
+``modes-1``                 release 1.7 with the test-mode setup stage,    ``release-1.7.rst``
+                            from ``launch-1``'s launch stage; flat timing
+                            and own scripts pass
 =========================== ============================================== ======================

@@ -407,3 +407,48 @@ bound +0.030 ns. ``fill-timing`` tried again on this block: ``signoff run
 --only parasitics`` of ``pcr_core.odb`` with its 346,822 fill rectangles and
 of ``pcr_core_routed.odb`` without them gave SPEF files equal line for line
 but their date at all three corners. The row stays.
+
+Sign-off of ``modes-1``
+-----------------------
+
+``make signoff`` started the block's sign-off with ``--record``
+(``build/signoff/pcr_core``) at 07:55, beside our own scripts, and a run of
+the block's kit DRC and LVS alone (``build/signoff/core_decks``) at 07:49.
+That run passed at 08:48 (DRC 1731 s, LVS 746 s), and the chip's sign-off
+with ``--record`` (``build/signoff/pcr_chip_rec``) was started by hand then,
+so that its LVS finds the block clean. The block's ``--release`` run
+(``build/signoff/pcr_core_release``) started at 08:49. ``make signoff``'s
+own chip run, which would have repeated the chip's, was stopped when the
+block's run ended.
+
+The block's ``--record`` run ended at 11:08:
+
+.. code-block:: text
+
+   PASS  crossings    27 of 27 items passed, 2805 s
+   PASS  equiv        6 of 6 items passed, 4196 s
+   PASS  lvs          11 of 11 items passed, 4482 s
+   PASS  bench        19 of 19 items passed, 9045 s
+   PASS  slack        84 of 84 items passed, 9412 s
+   PASS  gatesim      24 of 24 items passed, 10091 s
+   PASS  mutants      2 of 2 items passed, 10692 s
+   PASS  drc          3 of 3 items passed, 11159 s
+   SIGNOFF PASS pcr_core: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   power_mw=31.644 setup_slack_ns=0 hold_slack_ns=0.054198 cell_area_um2=9.8454e+05
+
+The ``bist`` path that failed ``launch-1`` passes, and slack passes all 84
+items. The mutant draw is ``launch-1``'s, with the same eight survivors;
+each of the four with no bench test fails a unit test (verification
+notes).
+
+The bench of this sign-off is that of 59126d5. The ``restart`` and ``idle``
+parts of ``lockloss`` came after it (e8b2058). ``signoff run --only
+gatesim`` of e8b2058 on ``modes-1``'s final netlist, in a second clone whose
+build folder links to ``modes-1``'s, passed 24 of 24 in 3812 s. ``make
+ci`` on a clean clone of e8b2058 (empty ``HOME``, 100 min 38 s beside the
+sign-off runs) passed, with ``pcr_chip``'s design, bench (19 of 19),
+coverage and mutant checks on the RTL. Its draw left the four survivors
+that it left before the new parts: two in the re-binner's overrun logic
+(``rebinner.sv:140`` and ``:192``), ``u_read_sync.stage2_q`` never reset
+and ``u_cal0.table_busy`` stuck at 0.
