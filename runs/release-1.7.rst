@@ -452,3 +452,30 @@ coverage and mutant checks on the RTL. Its draw left the four survivors
 that it left before the new parts: two in the re-binner's overrun logic
 (``rebinner.sv:140`` and ``:192``), ``u_read_sync.stage2_q`` never reset
 and ``u_cal0.table_busy`` stuck at 0.
+
+The block's ``--release`` run ended at 11:48 with ``SIGNOFF PASS pcr_core:
+29 passed`` (antenna 1 of 1, slack 84 of 84, mutants with the same
+survivors, the same figures).
+
+The chip's ``--record`` run ended at 11:35 with ``SIGNOFF FAIL pcr_chip:
+28 passed; failed: levels``. Every check of its own passed (slack 48 of 48,
+LVS 25 of 25 with the block clean, DRC 3 of 3 in 9991 s, bench 19 of 19,
+gatesim 24 of 24, mutants, electrical, power 38.43 mW, IR), but ``levels``
+took the block's DRC and LVS run as the block's run:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail pcr_core: build/signoff/core_decks/report.json says PARTIAL
+
+It chose the run that stood under ``build/signoff`` for the block's GDS
+when the chip's run started, before the block's whole run had passed. The
+partial runs (``core_decks`` and the electromigration runs' ``--only ir``
+folders) were moved out of ``build/signoff``, and the chip's ``--record``
+(``build/signoff/pcr_chip_rec2``) and ``--release``
+(``build/signoff/pcr_chip_release``) runs started again at 11:52, with the
+block's ``--record`` and ``--release`` runs both passed.
+
+``runs/signoff.csv`` is the clone's after the block's ``--record`` run and
+the chip's first ``--record`` run (the one that failed ``levels``), whose
+figures come from checks that passed.

@@ -14,7 +14,7 @@ ring `pcr_chip`.
 ![pcr_chip after routing, fill and seal ring](runs/release-1.7-chip.png)
 
 `pcr_chip` with `pcr_core` inside the pad ring (die 3442 x 1510.0 um, block
-2720 x 790.0 um; release 1.7, run `launch-1` of commit 745ac63).
+2720 x 790.0 um; release 1.7, run `modes-1` of commit 59126d5).
 
 ## Release 1.7 and release 1.6
 
@@ -35,17 +35,24 @@ ECO stage on the routed block (`flow/eco_launch.tcl`,
 `flow/launch_route.tcl`) moves that bit's gate, scan-out mux and port drive
 into the slot-metric group's region and routes only their nets again. Run
 `launch-1` is `make signoff` of 745ac63 in the same clone, from that stage
-on (`runs/release-1.7.rst`).
+on. Its block sign-off missed one half-cycle path in `bist` by 0.056 ns, since
+the flow's setup repair after routing timed `func` alone. A second last stage
+(`flow/eco_mode_setup.tcl`) times `bist`, `shift` and `capture` at slow,
+sizes up the slow drivers of paths near a miss (three cells here), routes
+only their nets and fails on a miss after routing. Run `modes-1` is `make
+signoff` of 59126d5 in the same clone, from that stage on
+(`runs/release-1.7.rst`).
 
-| release 1.7 (`launch-1`, commit 745ac63) | target | measured |
+| release 1.7 (`modes-1`, commit 59126d5) | target | measured |
 |---|---|---|
 | logic cells (synthesis) | about 31,000 | 30,338, 7,796 registers |
 | routing, Metal2 to Metal5 | no overflow, no violation | 0 overflow, 0 violations in every route, 0 antenna nets |
 | scan chains | 8, lengths within 5% | 8 of 958 flops; shift simulation passes on the final netlist |
 | BIST on the final netlist | at most 12,000 cycles | 10,251 |
-| metal fill in database and GDS | equal | 347,114 and 490,341 rectangles equal |
-| flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.019 ns (`sm_data[7]`; `sm_data[6]` +0.053 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns, shift hold +0.016 ns one-sided |
-| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF FAIL with `--record`: 27 checks pass and slack misses one bist path at slow by 0.056 ns (now in `signoff/pending`); the chip's `--record` run had passed its slack (48 of 48), LVS-free checks and routing and had not ended when this was written |
+| metal fill in database and GDS | equal | 346,822 and 490,341 rectangles equal |
+| flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.018 ns (`sm_data[7]`; `sm_data[6]` +0.052 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns in every mode, shift hold +0.016 ns one-sided |
+| setup in `bist` at slow, block alone (the last stage's check) | no miss | +0.188 ns (-0.141 ns on `launch-1`) |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF PASS with `--record` (28 checks, slack 84 of 84, hold +0.054 ns, 31.64 mW) and with `--release` (29); `pcr_chip` SIGNOFF FAIL with `--record` on `levels` alone, which took the block's DRC and LVS run for its whole run, with its other 28 checks passed (slack 48 of 48, LVS 25 of 25, DRC, bench, gatesim); the chip's `--record` and `--release` runs again, started at 11:52, had not ended when this was written |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
@@ -96,11 +103,10 @@ flat timing stands in with three analyses:
 | flat timing of both levels (our own check) | no miss in any mode or corner | none with the fill's upper bound, with fill on one side and without fill | `signoff-clean-9` (`make flat-timing`, `make flat-timing-nofill`) |
 | sign-off | SIGNOFF PASS at both levels from one clean `make signoff` | SIGNOFF PASS `pcr_core` (29 checks, `[frozen]` included) and `pcr_chip` (30, `[frozen]` included) with `--record`, and both pass `--release`, in one `make signoff` of 2f1177b in a clean clone whose base `make base` built there | `signoff-clean-9` (release 1.6) |
 
-`make ci` (the test command) passed on a clean clone of 0312d86 in 79 min
-31 s, run as CI runs it (empty `HOME`), beside the layout and sign-off runs
-of `launch-1`. Its bench, coverage and mutant checks took most of that
-time. The commits after 0312d86 change the launch stage's route script, a
-bad case of the spare check, `signoff/pending`, records and documents.
+`make ci` (the test command) passed on a clean clone of e8b2058 in 100 min
+38 s, run as CI runs it (empty `HOME`), beside the sign-off runs of
+`modes-1`. Its bench, coverage and mutant checks took most of that time.
+The commits after e8b2058 change records and documents only.
 
 ## Status
 
@@ -131,9 +137,10 @@ Closed:
 - Our own flow of both levels to GDS, driven by `make`, with an ECO that keeps
   every untouched net's global route, three ECO rounds that repair every mode
   after routing, an electrical round, a touch-up, a window stage that trims
-  the slot-metric lag line, a setup stage and a launch stage that routes
-  only the nets of the cells it moves, and a block GDS filled from its own
-  routing. A clean run repeats earlier stages byte for byte
+  the slot-metric lag line, a setup stage, a launch stage that routes
+  only the nets of the cells it moves, a test-mode setup stage that sizes
+  up slow drivers in `bist`, `shift` and `capture` and fails on a miss
+  after its route, and a block GDS filled from its own routing. A clean run repeats earlier stages byte for byte
   (`signoff-clean-8` against `signoff-clean-7` and `spares-3`, and the base
   of `signoff-clean-9` against `signoff-clean-8`).
 - The metal-only patch of release 1.6 as a stage of the flow at f08a572 (`make patch`):
@@ -150,18 +157,18 @@ Closed:
   with fill on one side of each check, which failed hold on release 1.4's
   layout by 0.004 ns and passes on release 1.5 (`runs/spares-1.rst`,
   `runs/release-1.5.rst`).
-- Spare cells in both levels, placed in the last ECO stage and held by
+- Spare cells in both levels, placed in the setup stage and held by
   `make spares` (`doc/integration.rst`, section Spare cells, with the
   procedure for a metal-only change).
 - The hand-off views and manifest are written before any sign-off record,
-  so the manifest names its commit clean (745ac63 in `launch-1`).
+  so the manifest names its commit clean (59126d5 in `modes-1`).
 - The slot-metric window at the chip's pins in both levels' sign-off and
   flat on release 1.6 (`runs/route-11.rst`): the bytes launched on the
   falling edge were 0.052 ns short at slow flat on `route-10`, and the window
   stage now takes delay out ahead of the line's early tap. Release 1.7's
   first layout missed it on one bit, `sm_data[6]`, whose cells stood outside
-  the group's region; the launch stage mends it (+0.053 ns flat with fill on
-  one side in `launch-1`).
+  the group's region; the launch stage mends it (+0.052 ns flat with fill on
+  one side in `modes-1`).
 - Sign-off budgets for every mode, corner and edge, derived from flat timing
   of the routed chip (`scripts/port_budgets`), and timing views that follow
   the flat run: flat timing's 332 comparisons on `route-10` are 0.
@@ -171,60 +178,70 @@ Closed:
   netlist, the four-state reset check, the pad map, flat timing of both
   levels in three analyses with the worst flip-flop setup in its summary,
   the fill match of both levels, DC electromigration of both grids, the
-  spare cells with the patch's list, and the mask lists. In `launch-1`
+  spare cells with the patch's list, and the mask lists. In `modes-1`
   (release 1.7) the flow, floorplan and scan checks, scan shift, BIST on the
   final netlist, the four-state reset check, the pad map, flat timing in all
   three analyses, the fill match, electromigration of both grids and the
-  spare cells pass; the spare check's bad case first stopped on a net name
-  of release 1.6's netlist and passed once it found its nets by structure
-  (95c873a).
+  spare cells pass, and the test-mode setup stage's own check fails on
+  `launch-1`'s block.
 - `pcr_core` and `pcr_chip` passed sign-off, `[frozen]` included, from one
   `make signoff` in a clean clone, and passed `--release` (release 1.6,
-  `runs/release-1.6.rst`). Release 1.7 has not.
+  `runs/release-1.6.rst`). In release 1.7 (`modes-1`) `pcr_core` passes
+  with `--record` and `--release`; `pcr_chip` does not yet (below).
 
 Open:
 
-- Release 1.7 is not signed off. `launch-1`'s layout passes flat timing
-  and every own script, but the block's sign-off misses setup at slow in
-  `bist` by 0.056 ns, from `bist_sampled` to `u_metric_tx/clk_enable_q`, a
-  half-cycle path that the flow's setup repair after routing never sees,
-  since it works in `func` alone (the same path read -0.229 ns at the block
-  level of our flat script on `signoff-clean-13`). Next: setup sizing in
-  `bist` in the last ECO stage, then the views and sign-off again
-  (`runs/release-1.7.rst`, section Sign-off of launch-1). Release 1.6's
-  layout does not hold the RTL's changes.
-- The block's mutant draw of `launch-1` passes its bars but leaves four
-  mutants of the release 1.7 RTL with no test yet (`doc/verification.rst`,
-  section on mutants).
-- `signoff/pending` holds two rows: the `bist` setup miss above, and `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
+- Release 1.7 is signed off at the block alone. `pcr_chip`'s `--record`
+  run of `modes-1` failed `levels`, which took the block's partial DRC and
+  LVS run (`build/signoff/core_decks`, started early so that the chip's LVS
+  could find the block clean) in place of its whole run; every other chip
+  check passed. The chip's `--record` and `--release` runs started again
+  with the partial runs moved out and had not ended when this was written
+  (`runs/release-1.7.rst`, section Sign-off of modes-1).
+- The sign-off of `modes-1` ran the bench of 59126d5. The `restart` and
+  `idle` parts of `lockloss` came after it (e8b2058); their gatesim on
+  `modes-1`'s final netlist passes 24 of 24 and `make ci` passes, but no
+  `--record` run holds them.
+- `restart` does not reach the loop restart's own count of waiting records:
+  on this RTL the 120-symbol lag rule ends the lock before the restart. It
+  fails on release 1.6's RTL, where the restart dropped records without a
+  count (`doc/verification.rst`, section Drain window).
+- The block's mutant draw passes its bars with eight survivors. Four are
+  weaknesses of the bench with no short test, and four fail a unit test that
+  CI runs but not the bench, which is all that the draw runs
+  (`doc/verification.rst`, section on mutants).
+- `signoff/pending` holds one row, `fill-timing` (`tool:`): the sign-off command's extraction leaves metal
   fill out (`tests/cases/fill_extraction`), so its timing is without fill.
   Tried again with sign-off 1.6d on release 1.4's, 1.5's and 1.7's blocks
-  (the last on `launch-1`'s), its SPEF was the same with and without the
+  (the last on `modes-1`'s), its SPEF was the same with and without the
   fill. Our flat timing with the fill's upper and lower bounds and with fill
   on one side stands in.
 - Flat timing reads the chip's own SPEF at nominal in every corner, where
   sign-off scales it; scaled by hand, no flat figure moved by more than 2 ps
   (`runs/release-1.5.rst`).
 - The slot-metric window is thin in our flat timing. On release 1.7
-  (`launch-1`) it is +0.019 ns of setup at slow and +0.022 ns of hold at
+  (`modes-1`) it is +0.018 ns of setup at slow and +0.022 ns of hold at
   fast with fill on one side; release 1.7's first layout missed setup on one
   bit by 0.089 ns before the launch stage. A delay line varies
   2.6 times between the corners, so the trim that centres it was chosen on
   this layout, and a layout change near the line can move it by that much
   (`route-9` and `route-10` differed by 0.06 ns).
 - Register hold in shift at fast is +0.016 ns flat with fill on the capture
-  side alone (`launch-1`; +0.008 ns in `signoff-clean-9`); it was
+  side alone (`modes-1`; +0.008 ns in `signoff-clean-9`); it was
   -0.004 ns on release 1.4's layout before the last ECO stage's hold repair.
 - Spare clusters spread where the logic is packed: on release 1.7
-  (`launch-1`) the widest spans 162.6 um, and three port buffers are over
+  (`modes-1`) the widest spans 162.6 um, and three port buffers are over
   150 um from the nearest cluster's centre (the farthest 177.4 um,
   `port_buffer_bist_pass`), within the 180 um that port buffers are allowed.
 - Release 1.7 was made in steps in one clone: `signoff-clean-13` ran
   `make signoff` from an empty build folder (pulled once, before its
-  touch-up stage, to the touch-up's fix), and `launch-1` ran it again at
+  touch-up stage, to the touch-up's fix), `launch-1` ran it again at
   745ac63, which rebuilt the launch stage and everything after it from the
-  stamps. No single untouched `make signoff` of 745ac63 from an empty build
-  folder has run; it takes about 4 h 30 min.
+  stamps, and `modes-1` at 59126d5 from the test-mode setup stage on. No
+  single untouched `make signoff` of 59126d5 from an empty build folder has
+  run; it takes about 4 h 30 min and then the sign-off runs.
+- The five drain-window parts of the bench end with the same record checks
+  (`tb/pcr_tb.sv`), which `duplicates` lists; they stay as they are.
 - The project has no fault simulation, so scan coverage is not measured.
 - No zero-delay simulation can show the core soft reset's case at the pins,
   and the bench may not reach inside the design, so that case is tested by
