@@ -380,7 +380,7 @@ the slot-metric pins, the paths through the three cells keep at least
 +0.029 to +0.028 ns.
 
 ``modes-1`` is ``make signoff HANDOFF_RUN=modes-1`` in
-``signoff-clean-13``'s clone, pulled to f56856d at 07:20, from the new
+``signoff-clean-13``'s clone, pulled to f56856d at 07:21, from the new
 stage on. It was pulled to 59126d5 (``signoff/pending`` alone) before its
 hand-off, whose manifest names 59126d5 with no uncommitted change and run
 modes-1. The block's abstract did not change, so the chip's route was up to
@@ -414,14 +414,14 @@ Sign-off of ``modes-1``
 ``make signoff`` started the block's sign-off with ``--record``
 (``build/signoff/pcr_core``) at 07:55, beside our own scripts, and a run of
 the block's kit DRC and LVS alone (``build/signoff/core_decks``) at 07:49.
-That run passed at 08:48 (DRC 1731 s, LVS 746 s), and the chip's sign-off
-with ``--record`` (``build/signoff/pcr_chip_rec``) was started by hand then,
+That run passed at 08:18 (DRC 1731 s, LVS 746 s), and the chip's sign-off
+with ``--record`` (``build/signoff/pcr_chip_rec``) was started by hand at 08:48,
 so that its LVS finds the block clean. The block's ``--release`` run
 (``build/signoff/pcr_core_release``) started at 08:49. ``make signoff``'s
 own chip run, which would have repeated the chip's, was stopped when the
 block's run ended.
 
-The block's ``--record`` run ended at 11:08:
+The block's ``--record`` run ended at 11:01:
 
 .. code-block:: text
 
@@ -473,7 +473,7 @@ when the chip's run started, before the block's whole run had passed. The
 partial runs (``core_decks`` and the electromigration runs' ``--only ir``
 folders) were moved out of ``build/signoff``, and the chip's ``--record``
 (``build/signoff/pcr_chip_rec2``) and ``--release``
-(``build/signoff/pcr_chip_release``) runs started again at 11:52, with the
+(``build/signoff/pcr_chip_release``) runs started again at 11:48, with the
 block's ``--record`` and ``--release`` runs both passed.
 
 ``runs/signoff.csv`` is the clone's after the block's ``--record`` run and

@@ -52,7 +52,7 @@ signoff` of 59126d5 in the same clone, from that stage on
 | metal fill in database and GDS | equal | 346,822 and 490,341 rectangles equal |
 | flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.018 ns (`sm_data[7]`; `sm_data[6]` +0.052 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns in every mode, shift hold +0.016 ns one-sided |
 | setup in `bist` at slow, block alone (the last stage's check) | no miss | +0.188 ns (-0.141 ns on `launch-1`) |
-| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF PASS with `--record` (28 checks, slack 84 of 84, hold +0.054 ns, 31.64 mW) and with `--release` (29); `pcr_chip` SIGNOFF FAIL with `--record` on `levels` alone, which took the block's DRC and LVS run for its whole run, with its other 28 checks passed (slack 48 of 48, LVS 25 of 25, DRC, bench, gatesim); the chip's `--record` and `--release` runs again, started at 11:52, had not ended when this was written |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF PASS with `--record` (28 checks, slack 84 of 84, hold +0.054 ns, 31.64 mW) and with `--release` (29); `pcr_chip` SIGNOFF FAIL with `--record` on `levels` alone, which took the block's DRC and LVS run for its whole run, with its other 28 checks passed (slack 48 of 48, LVS 25 of 25, DRC, bench, gatesim); the chip's `--record` and `--release` runs again, started at 11:48, had not ended when this was written |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
