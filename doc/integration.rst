@@ -337,10 +337,11 @@ by 0.089 ns flat with fill on one side. The launch stage
 (``flow/eco_launch.tcl``) moves those three cells into the
 region's top row, and routes only their nets again
 (``flow/launch_route.tcl``): a route of the whole block gave unchanged nets
-new neighbours and cost the other bytes up to 0.044 ns. In ``launch-1``
-the bit has +0.053 ns of setup at slow and +0.056 ns of hold at fast flat
-with fill on one side, and the port binds at ``sm_data[7]`` (+0.019 ns) and
-``sm_data[0]`` (+0.022 ns) (``runs/release-1.7.rst``).
+new neighbours and cost the other bytes up to 0.044 ns. In release 1.7's
+layout (``modes-1``) the bit has +0.052 ns of setup at slow and +0.056 ns
+of hold at fast flat with fill on one side, and the port binds at
+``sm_data[7]`` (+0.018 ns) and ``sm_data[0]`` (+0.022 ns)
+(``runs/release-1.7.rst``).
 
 ========================= ============= ============= ============= ====================
 level                     setup, slow   hold, slow    hold, fast    run

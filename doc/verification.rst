@@ -768,8 +768,9 @@ written to the neighbouring entry is the same record, so the catch depends
 on the fill's timing. The write now stands in step 7 and the mutant is
 caught again.
 
-The block's sign-off of release 1.7 (run ``launch-1``) drew over the RTL of
-``rtl-window`` and passed its bars, with eight survivors. Four are the
+The block's sign-off of release 1.7 (runs ``launch-1`` and ``modes-1``, the
+same draw) drew over the RTL of ``rtl-window`` and passed its bars, with
+eight survivors. Four are the
 weaknesses listed above under their new line numbers: ``port_a_taken``
 never set (``rebinner.sv:185``), ``drain_from_wb`` stuck at 0
 (``rebinner.sv:180``) and both guard-count saturation mutants
