@@ -175,5 +175,6 @@ run                         what it decided                                recor
                             sign-off misses one ``bist`` path by 0.056 ns
 ``modes-1``                 release 1.7 with the test-mode setup stage,    ``release-1.7.rst``
                             from ``launch-1``'s launch stage; flat timing
-                            and own scripts pass
+                            and own scripts pass, both levels SIGNOFF PASS
+                            with ``--record`` and ``--release``
 =========================== ============================================== ======================

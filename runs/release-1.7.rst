@@ -476,6 +476,24 @@ folders) were moved out of ``build/signoff``, and the chip's ``--record``
 (``build/signoff/pcr_chip_release``) runs started again at 11:48, with the
 block's ``--record`` and ``--release`` runs both passed.
 
-``runs/signoff.csv`` is the clone's after the block's ``--record`` run and
-the chip's first ``--record`` run (the one that failed ``levels``), whose
-figures come from checks that passed.
+Both chip runs passed. The ``--record`` run ended at 13:15 and the
+``--release`` run at 13:19:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  lvs          25 of 25 items passed
+   PASS  drc          3 of 3 items passed, 4935 s
+   PASS  gatesim      24 of 24 items passed, 4979 s
+   PASS  mutants      2 of 2 items passed, 5247 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS pcr_chip: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS pcr_chip: 30 passed; not applicable: lock, frozen, rebuilt, faults    (--release)
+
+   power_mw=38.43 setup_slack_ns=0.087946 hold_slack_ns=0.12929
+
+The chip's draw left the four survivors of its CI draw (two in the
+re-binner's overrun logic, ``u_read_sync.stage2_q`` never reset and
+``u_cal0.table_busy`` stuck at 0). ``runs/signoff.csv`` is the clone's after
+the block's and the chip's ``--record`` runs; the chip's rows equal those of
+its first run.

@@ -52,7 +52,7 @@ signoff` of 59126d5 in the same clone, from that stage on
 | metal fill in database and GDS | equal | 346,822 and 490,341 rectangles equal |
 | flat timing (our own check) | no miss | passes: slot-metric setup at slow +0.018 ns (`sm_data[7]`; `sm_data[6]` +0.052 ns) and hold at fast +0.022 ns with fill on one side; flip-flop setup +0.085 ns in every mode, shift hold +0.016 ns one-sided |
 | setup in `bist` at slow, block alone (the last stage's check) | no miss | +0.188 ns (-0.141 ns on `launch-1`) |
-| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF PASS with `--record` (28 checks, slack 84 of 84, hold +0.054 ns, 31.64 mW) and with `--release` (29); `pcr_chip` SIGNOFF FAIL with `--record` on `levels` alone, which took the block's DRC and LVS run for its whole run, with its other 28 checks passed (slack 48 of 48, LVS 25 of 25, DRC, bench, gatesim); the chip's `--record` and `--release` runs again, started at 11:48, had not ended when this was written |
+| sign-off of both levels | SIGNOFF PASS | `pcr_core` SIGNOFF PASS with `--record` (28 checks, slack 84 of 84, hold +0.054 ns, 31.64 mW) and with `--release` (29); `pcr_chip` SIGNOFF PASS with `--record` (29 checks, slack 48 of 48, setup +0.088 ns and hold +0.129 ns at the top, 38.43 mW) and with `--release` (30), after a first `--record` run failed `levels` alone by taking the block's DRC and LVS run for its whole run |
 
 The targets below are still release 1.6's, the metal-only revision of release
 1.5, made at commit 2f1177b and no longer what `make signoff` builds. Release
@@ -186,17 +186,17 @@ Closed:
   `launch-1`'s block.
 - `pcr_core` and `pcr_chip` passed sign-off, `[frozen]` included, from one
   `make signoff` in a clean clone, and passed `--release` (release 1.6,
-  `runs/release-1.6.rst`). In release 1.7 (`modes-1`) `pcr_core` passes
-  with `--record` and `--release`; `pcr_chip` does not yet (below).
+  `runs/release-1.6.rst`). In release 1.7 (`modes-1` of 59126d5) both
+  levels pass with `--record` and with `--release`.
 
 Open:
 
-- Release 1.7 is signed off at the block alone. `pcr_chip`'s `--record`
-  run of `modes-1` failed `levels`, which took the block's partial DRC and
-  LVS run (`build/signoff/core_decks`, started early so that the chip's LVS
-  could find the block clean) in place of its whole run; every other chip
-  check passed. The chip's `--record` and `--release` runs started again
-  with the partial runs moved out and had not ended when this was written
+- Release 1.7 was signed off from a build made in steps, not from one
+  untouched `make signoff` (below). The chip's first `--record` run of
+  `modes-1` failed `levels`, which took the block's partial DRC and LVS run
+  (`build/signoff/core_decks`, started early so that the chip's LVS could
+  find the block clean) in place of its whole run. The runs that pass were
+  started with the partial runs moved out of `build/signoff`
   (`runs/release-1.7.rst`, section Sign-off of modes-1).
 - The sign-off of `modes-1` ran the bench of 59126d5. The `restart` and
   `idle` parts of `lockloss` came after it (e8b2058); their gatesim on
