@@ -497,3 +497,131 @@ re-binner's overrun logic, ``u_read_sync.stage2_q`` never reset and
 ``u_cal0.table_busy`` stuck at 0). ``runs/signoff.csv`` is the clone's after
 the block's and the chip's ``--record`` runs; the chip's rows equal those of
 its first run.
+
+Figures of ``modes-1``
+----------------------
+
+The lines below are those that the README's table of targets cites. They
+come from ``make signoff HANDOFF_RUN=modes-1``'s log in the clone and from
+the report of each level's passed ``--record`` run
+(``build/signoff/pcr_core`` and ``build/signoff/pcr_chip_rec2``).
+
+Own scripts, in the order ``make signoff`` ran them:
+
+.. code-block:: text
+
+   commit 59126d57754401dfe9c25c026391fd54f22ce5d4
+   run modes-1
+   PADMAP PASS: 64 pads match tests/cases/board_pinout.txt
+   PADMAP FAIL: 2 differences from tests/cases/board_pinout_swapped.txt      (bad case, must fail)
+   check_scan: 7664 scan flops, chains 958 to 958 flops, 7 lockups           (final database)
+   check_scan: PASS
+   PASS scan_shift 8 chains                                                  (final netlist)
+   PASS bist_gate 10251 cycles                                               (final netlist)
+   XRESET PASS bist_mode=0: no control output unknown for 5000 ns after rst_n rose
+   XRESET PASS bist_mode=1: no control output unknown for 5000 ns after rst_n rose
+   XRESET PASS good
+   FLAT PASS                                                                 (fill's upper bound)
+   FLAT PASS                                                                 (fill on the late side alone)
+   FLAT EVIDENCE PASS
+   FLAT EVIDENCE PASS
+   FLAT FAIL build/checks/flat_flop_bad/flat_func_slow.txt: no flop setup    (bad case, must fail)
+   FLAT PASS                                                                 (no fill)
+   FILL MATCH PASS core: 346822 database rectangles on 5 layers equal the GDS's fill
+   FILL MATCH PASS chip: 490341 database rectangles on 5 layers equal the GDS's fill
+   EM PASS pcr_core                       (worst Metal1 at 0.2053 of its limit, vias 0.0230)
+   EM PASS pcr_chip                       (worst TopMetal2 at 0.0843 of its limit)
+   coverage: 45503 logic cells, farthest 177.4 um (port_buffer_bist_pass24025), 3 over 150 um
+     (port buffers may reach 180), widest cluster 162.6 um
+   farthest from an unused nor2: 163.4 um ... farthest from an unused sdfrbp: 183.1 um
+   clusters 62, spare cells 806 unused and 0 used, tie cells 310, logic cells 45503
+   check_spares: PASS pcr_core
+   clusters 6, spare cells 78 unused and 0 used, tie cells 30, logic cells 200
+   check_spares: PASS pcr_chip
+   SPARES FAIL spare_c05r1: cluster missing                                  (bad cases, must fail)
+   SPARES FAIL spare_c02r2_nand2_0/B: input floating
+   SPARES FAIL spare_c11r2b_nor2_1: used but not listed (A from _31052_/Y, B from _31054_/Y, Y drives eco_case_d)
+   check_flow: clean (build/pcr_core/place/placed.odb, constraints/pcr_core/func.sdc)   (and bist, shift, capture)
+   starting utilization 52.3%, placed 61.5%, height 790.02 um, 1 open regions
+   check_floorplan: clean (build/pcr_core/place/placed.odb)
+   check_scan: 7664 scan flops, chains 958 to 958 flops, 7 lockups           (placed database)
+
+The block's fill density, from its fill step in the same run:
+
+.. code-block:: text
+
+   density Metal1 39.7%, windows 39.3% to 40.2%
+   density Metal2 42.0%, windows 39.6% to 43.8%
+   density Metal3 37.0%, windows 33.9% to 40.4%
+   density Metal4 37.9%, windows 36.2% to 39.2%
+   density Metal5 35.3%, windows 30.5% to 37.7%
+
+The block's routing: its global route (built by ``signoff-clean-13``'s
+stage in the same build folder) and the test-mode setup stage's route:
+
+.. code-block:: text
+
+   Total          1162206        419264           36.07%             0 /  0 /  0     (global route, overflow)
+   [INFO DRT-0199]   Number of violations = 0.                                     (test-mode setup stage)
+   [INFO ANT-0002] Found 0 net violations.
+
+Sign-off of ``pcr_core`` (``--record``), items and figures cited:
+
+.. code-block:: text
+
+   size        cells: 30336 cells (at most 93000), buffers and ties aside; 62000 planned
+               figures: logic_cells 30336, registers 7796
+   bench       figures: bench_event_rate_mevents_s 100.0, bench_bist_cycles 10251
+   goals       die_area_um2: 2.1489e+06 (at most 2.1495e+06)
+               figures: die 2720.0 x 790.02 um, 2148854.4 um2, utilisation_pct 69.3
+   slack       setup/func/slow_1p08V_125C: 0 ns (at least 0), u_port0/u_capture/low_byte_q[7]$_DFF_N_/Q to scan_lockup_0_0/D
+               output_setup/func/slow_1p08V_125C: 0.11046 ns (at least 0), sm_refclk to sm_data[7]
+               hold/func/slow_1p08V_125C: 0.15257 ns (at least 0)
+               hold/func/typ_1p20V_25C: 0.097031 ns (at least 0)
+               hold/func/fast_1p32V_m40C: 0.054198 ns (at least 0), u_port0/u_fifo/g_entry[16].data_q[6]$_DFF_P_/Q
+                 to u_port0/u_fifo/g_entry[17].data_q[6]$_DFF_P_/SCD
+               output_hold/func/fast_1p32V_m40C: 0.055574 ns (at least 0), sm_refclk to sm_valid
+               84 of 84 items passed (every mode: func, bist, shift, capture; every corner)
+   clocks      slew/func/typ_1p20V_25C: 125.52 ps (at most 150); 0 of 7803 pins over
+               port_skew/func/slow_1p08V_125C/ev0_clk: 0.36656 ns (at most 0.6)
+               port_skew/func/slow_1p08V_125C/ev1_clk: 0.33017 ns (at most 0.6)
+               port_skew/shift/slow_1p08V_125C/clk_core: 0.78724 ns (at most 1.2)
+   electrical  slew/func/slow_1p08V_125C: 0 pins over; worst sm_data[6] 0.1925 ns (at most 0.2)
+               capacitance/func/slow_1p08V_125C: 0 pins over; worst _45946_/Y 298.4 fF (at most 300)
+               fanout/func/slow_1p08V_125C: 0 pins over; worst fanout31202/X 8 (at most 8)
+               37 of 37 items passed
+   routing     opens: 0 of 45581 signal nets open; rules: 0 violations; shorts: 0 shorts
+   antenna     nets: 0 nets break an antenna rule
+   ir          drop/VDD: 0.077167 % (at most 2), 0.926 mV
+               drop/VSS: 0.07225 % (at most 2), 0.867 mV
+   drc         deck: ran 862 KLayout rules; 0 markers (drc_violations 0)
+   lvs         top/pcr_core: compared 105880 instances, 46998 nets and 47 ports; 11 of 11 items passed
+   power       total: 31.64 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+Sign-off of ``pcr_chip`` (``--record``, ``build/signoff/pcr_chip_rec2``):
+
+.. code-block:: text
+
+   goals       bench_event_rate_mevents_s: 100 (at least 100)
+               bench_bist_cycles: 10251 (at most 12000)
+               die_area_um2: 5.1975e+06 (at most 5.198e+06); die 3442.0 x 1510.02 um
+   slack       output_setup/func/slow_1p08V_125C: 0.087946 ns (at least 0), u_core/sm_data[7] to sm_data[7]
+               hold/func/slow_1p08V_125C: 0.46164 ns; hold/func/typ_1p20V_25C: 0.33043 ns
+               hold/func/fast_1p32V_m40C: 0.32338 ns (at least 0), ev1_data[5] to u_core/ev1_data[5]
+               output_hold/func/fast_1p32V_m40C: 0.12929 ns (at least 0), u_core/sm_valid to sm_valid
+               48 of 48 items passed
+   electrical  37 of 37 items passed (0 pins over in every mode and corner)
+   routing     opens: 0 of 121 signal nets open; rules: 0 violations
+   ir          drop/VDD: 0.63967 % (at most 1), 7.68 mV
+               drop/VSS: 0.19533 % (at most 1), 2.34 mV
+   drc         deck: ran 863 KLayout rules, density; 0 markers
+               note: black boxes, not checked inside: pcr_core (passed in build/signoff/pcr_core/report.json)
+               note: not counted: 807 markers inside black boxes, where a bond pad meets its I/O cell
+   lvs         top/pcr_chip: compared 354 instances, 215 nets and 48 ports; 25 of 25 items passed
+   power       total: 38.43 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+``fill-timing`` was tried once more on ``modes-1``'s block:
+``signoff run --only parasitics`` (still 1.6d) of ``pcr_core.odb`` with its 346,822 fill rectangles and of
+``pcr_core_routed.odb`` without them, each in its own folder, gave SPEF files
+of 2,058,443 lines that are equal but for their date at all three corners.
+The row stays.
