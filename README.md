@@ -69,9 +69,9 @@ three analyses:
 | slot-metric setup at slow / hold at fast | +0.042 / +0.028 ns | +0.030 / +0.030 ns | +0.018 / +0.022 ns |
 | register hold at fast, `shift` | +0.032 ns | +0.029 ns | +0.016 ns |
 
-`make ci` (the test command) passed on a clean clone of e8b2058 in 100 min
-38 s, run as CI runs it (empty `HOME`), and CI passed at 4618a0a in 92 min.
-Later commits change records and documents only.
+`make ci` (the test command) passed on a clean clone of 7ee5c16 in 69 min
+6 s, run by `.ci/run` as CI runs it (empty `HOME`). Later commits change the
+README only.
 
 ## Status
 
