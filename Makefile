@@ -20,7 +20,7 @@ YOSYS := TMPDIR=/tmp yosys -q
 export THREADS PDK_ROOT FLOW_HOME
 
 .PHONY: all synth floorplan pdn place route-picture ci-flow early check-flow check-floorplan check-scan check-modes pad-budgets \
-	picture ci ci-lock ci-model ci-bench ci-unit early-chip check-bad-unconstrained check-bad-unmatched check-bad-macro \
+	picture ci ci-lock ci-model ci-bench ci-unit ci-cases early-chip check-bad-unconstrained check-bad-unmatched check-bad-macro \
 	check-bad-supply check-floorplan-bad check-floorplan-bad-utilization FORCE
 
 all: place
@@ -126,7 +126,7 @@ $(BUILD)/final/pcr_core_routed.png: $(BUILD)/final/pcr_core.gds flow/gds_picture
 # The bench, its mutants and coverage run beside the flow; coverage joined at RTL freeze.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
-	$(MAKE) -j 3 --keep-going --output-sync=target ci-lock ci-model ci-bench ci-flow early early-chip ci-unit
+	$(MAKE) -j 3 --keep-going --output-sync=target ci-lock ci-model ci-bench ci-flow early early-chip ci-unit ci-cases
 
 ci-lock:
 	signoff lock
@@ -145,6 +145,11 @@ ci-unit:
 	tests/unit/run_input_side.sh
 	tests/unit/run_timing_loop.sh
 	tests/unit/run_control.sh
+
+# The layout checks whose bad cases need no layout of the design.
+ci-cases:
+	$(MAKE) antenna-strict-bad
+	$(MAKE) tm2-wide-space-bad
 
 pad-budgets:
 	@mkdir -p $(BUILD)/notes
@@ -180,7 +185,7 @@ check-floorplan-bad-utilization: $(PLACED)
 # SIGN-OFF OF BOTH LEVELS
 # Both levels' layouts and views, the sign-off command on each level, and our own scripts. Every step
 # after the layout runs even after a failure of another, and make still fails if any did.
-SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em spares
+SIGNOFF_OWN := ci-flow check-padmap scan-final bist-gate xreset flat-timing flat-timing-nofill fill-match em spares antenna-strict tm2-wide-space
 .PHONY: signoff signoff-core signoff-chip signoff-own $(SIGNOFF_OWN:%=own-%) handoff
 
 # The chip's LVS takes pcr_core as clean from the core's own run, so the chip's sign-off comes after it.
@@ -210,6 +215,8 @@ own-flat-timing-nofill: flat-timing-nofill
 own-fill-match: fill-match
 own-em: em
 own-spares: spares
+own-antenna-strict: antenna-strict
+own-tm2-wide-space: tm2-wide-space
 own-scan-final:
 	$(MAKE) -f tests/scan/scan.mk scan-final
 own-bist-gate:

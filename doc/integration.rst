@@ -135,8 +135,10 @@ net          pads                     voltage                  feeds
 
 The voltages are those of the kit's pad libraries that sign-off reads at each
 corner. ``pcr_core`` has only ``VDD`` and ``VSS``. The core ring is two rings
-on TopMetal1 and TopMetal2, 8 um wide with 3 um between them and 4 um from
-the core area, joined to the pads' core rails. TopMetal2 straps 10 um wide at
+8 um wide and 4 um from the core area, joined to the pads' core rails. Their
+east and west sides are on TopMetal1, 3 um apart; their north and south sides
+are on TopMetal2, 5 um apart, as the kit's rule TM2.bR asks beside a line
+wider than 5 um over a run of more than 50 um. TopMetal2 straps 10 um wide at
 75.6 um pitch cross the whole core and join the block's TopMetal1 straps.
 The IR figures below assume every supply pad bonded, since sign-off feeds
 each supply at all five of its bond pads.
@@ -406,7 +408,10 @@ Whoever places the block again keeps these rules of the present chip:
   and two north of the block hold its pin cells.
 - The abstract carries no antenna areas, so a diode (``sg13g2_antennanp``)
   sits in the strip row by each of the 29 block inputs, and one by each of the
-  16 pad inputs that the block drives (45 in all).
+  16 pad inputs that the block drives (45 in all). Inside the block each input
+  port has a diode of its own, and so has each gate that an input port drives
+  and each input pin of the eight SRAMs (``flow/pin_diodes.tcl``), since the
+  kit's antenna rule counts a diode only from the layer whose metal joins it.
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
   capture, which ``signoff-chip-13`` meets by 0.101 ns at fast, its worst hold

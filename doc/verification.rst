@@ -1265,3 +1265,45 @@ TopMetal2        16             0.0843   13.490 mA in 10 um
 
 Instance pins are not judged. In the chip's run on ``route-9`` they carry
 up to 6.707 mA on TopMetal1 and 9.052 mA on TopMetal2.
+
+Antenna ratio and wide TopMetal2 space
+--------------------------------------
+
+Two layout checks of our own stand beside the kit's DRC that the sign-off
+command runs, for two of the kit's rules that it does not show.
+
+Antenna ratio (``make antenna-strict``). The kit's rule Ant.b limits each
+gate's cumulative metal area over its gate area to 200, on every layer as
+the layer is made. The kit's antenna deck lets a diode or a driver anywhere
+on the net lift that limit for all layers, and OpenROAD's ``check_antennas``
+sees neither the gates and wires inside the SRAMs nor the gates behind the
+block's input pins. The check makes a copy of the kit's deck from the
+installed one with three changes: on each layer a diode or driver counts only
+once the metal made so far joins it to the gate, no diode lifts the limit,
+and the deck's own folder is named. It runs the copy on the GDS, macros
+included, and ``scripts/check_antenna_strict.py`` fails on any marker, on a
+report or log that is missing or cut short, and on a copy that lacks one of
+the three changes. A gate flagged on several layers is listed once, at the
+first. On the block it takes over half an hour.
+
+The bad case (``make antenna-strict-bad``, in CI) is three gates under a
+Metal4 line of 15 um2 (``tests/cases/antenna_gates.py``): one with no diode,
+one with a diode joined on Metal1 and one with a diode that only Metal5
+joins. The check must flag exactly the first and the third, at a ratio of
+313 and 314 on Metal4; the kit's own deck flags only the first.
+
+Wide TopMetal2 space (``make tm2-wide-space``). The kit's rule TM2.bR asks
+5.0 um of space beside a TopMetal2 line wider than 5.0 um over a parallel
+run of more than 50 um. The kit's deck checks it as the separation between
+all TopMetal2 and its wide parts, which reports a narrow line beside a wide
+one but not two wide lines side by side, since each wide line's edge lies on
+both inputs. ``scripts/check_tm2_wide.py`` takes every TopMetal2 space under
+5.0 um with a projection over 50 um and fails where either edge lies on a
+part wider than 5.0 um. The bad case (``make tm2-wide-space-bad``, in CI,
+``tests/cases/tm2_wide_lines.py``) holds five pairs of lines: two wide lines
+3 um apart, a narrow line 3 um from a wide one, two wide lines 5 um apart,
+two wide lines 3 um apart over 40 um and two narrow lines 3 um apart. The
+check must flag exactly the first two. The kit's deck, run on the same
+layout with its TopMetal2 table, flags only the second.
+
+Both run in ``make signoff``'s own scripts (the antenna check on the block).

@@ -41,7 +41,7 @@ $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
 
 # GLOBAL ROUTE
 $(GROUTE_DIR)/inputs.sha256: $(CTS_DIR)/cts.odb FORCE
-	$(call stamp,$< flow/groute.tcl flow/antennas.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
+	$(call stamp,$< flow/groute.tcl flow/antennas.tcl flow/pin_diodes.tcl flow/spares.tcl flow/route_settings.tcl flow/two_corners.tcl $(BACKEND_SDC_FILES),THREADS=$(BACKEND_THREADS))
 
 $(GROUTE_DIR)/groute.odb: $(GROUTE_DIR)/inputs.sha256
 	$(call BACKEND_RUN,$(CTS_DIR)/cts.odb) $(OPENROAD) flow/groute.tcl > $(@D)/groute.log 2>&1 \

@@ -270,3 +270,67 @@ spare-picture:
 	BOXES=$(SPARE_CASES)/boxes.txt $(call SPARE_CHECK,pcr_core,build/pcr_core/final/pcr_core.odb,$(SPARE_LIST)) > $(SPARE_CASES)/boxes.log 2>&1 \
 		|| { tail -5 $(SPARE_CASES)/boxes.log; exit 1; }
 	klayout -zz -r flow/spare_picture.py -rd boxes=$(SPARE_CASES)/boxes.txt -rd out=$(SPARE_CASES)/pcr_core_spares.png -rd width=1400
+
+# STRICT ANTENNA RATIO
+# The kit's antenna deck lets a diode or a driver anywhere on a net lift the limit for every layer of it,
+# and check_antennas sees no gate or wire inside a macro or behind the block's pins. This copy of the kit's
+# deck, made here from the installed one, counts a diode or driver on each layer only once metal has joined
+# it to the gate, and no diode lifts the Ant.b limit of 200; it reads the GDS, macros included.
+# scripts/check_antenna_strict.py fails on any marker, and on a deck that lacks one of the three changes.
+# The block takes over half an hour, the chip longer.
+ANTENNA_DIR := $(CHECKS_BUILD)/antenna
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+ANTENNA_GDS_core ?= build/pcr_core/final/pcr_core.gds
+ANTENNA_GDS_chip ?= build/pcr_chip/final/pcr_chip.gds
+ANTENNA_TOP_core := pcr_core
+ANTENNA_TOP_chip := pcr_chip
+.PHONY: antenna-strict antenna-strict-core antenna-strict-chip antenna-strict-bad antenna-strict-deck
+
+antenna-strict-deck:
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+
+# The deck writes its report relative to its own folder, so both paths are absolute. KLayout exits with 0 even
+# when the report cannot be written, so the missing report is what fails then.
+STRICT_ANTENNA = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR))/$(1).lyrdb \
+	-rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(1).log 2>&1 \
+	|| { tail -5 $(ANTENNA_DIR)/$(1).log; echo "ANTENNA FAIL $(1): the strict deck stopped"; exit 1; }
+
+antenna-strict: antenna-strict-core antenna-strict-bad
+
+antenna-strict-core antenna-strict-chip: antenna-strict-%: antenna-strict-deck
+	@rm -f $(ANTENNA_DIR)/$*.lyrdb
+	$(call STRICT_ANTENNA,$*,$(ANTENNA_GDS_$*),$(ANTENNA_TOP_$*))
+	python3 scripts/check_antenna_strict.py $(ANTENNA_DIR)/$*.lyrdb $(ANTENNA_DIR)/$*.log $(ANTENNA_DIR)/strict.drc --name $*
+
+# Three gates under a long Metal4 line (tests/cases/antenna_gates.py): without a diode, with one on Metal1,
+# and with one that only Metal5 joins. The check must flag exactly the first and the last.
+antenna-strict-bad: antenna-strict-deck
+	@rm -f $(ANTENNA_DIR)/gates.lyrdb
+	klayout -zz -r tests/cases/antenna_gates.py -rd out=$(ANTENNA_DIR)/gates.gds
+	$(call STRICT_ANTENNA,gates,$(ANTENNA_DIR)/gates.gds,antenna_gates)
+	@if python3 scripts/check_antenna_strict.py $(ANTENNA_DIR)/gates.lyrdb $(ANTENNA_DIR)/gates.log $(ANTENNA_DIR)/strict.drc \
+		--name gates > $(ANTENNA_DIR)/gates.check 2>&1; then cat $(ANTENNA_DIR)/gates.check; \
+		echo "antenna-strict-bad: the gates without a diode joined below Metal5 passed"; exit 1; fi
+	python3 scripts/check_antenna_strict.py $(ANTENNA_DIR)/gates.lyrdb $(ANTENNA_DIR)/gates.log $(ANTENNA_DIR)/strict.drc \
+		--name gates --expect-gates 0.5,100.5
+
+# WIDE TOPMETAL2 SPACE
+# The kit's rule TM2.bR, as its text reads, on the chip's GDS (scripts/check_tm2_wide.py), since the kit's
+# deck misses two wide lines side by side. Pairs of lines of known answer (tests/cases/tm2_wide_lines.py)
+# must give exactly their two misses.
+TM2_DIR := $(CHECKS_BUILD)/tm2_wide
+TM2_GDS ?= build/pcr_chip/final/pcr_chip.gds
+.PHONY: tm2-wide-space tm2-wide-space-bad
+tm2-wide-space: tm2-wide-space-bad
+	@mkdir -p $(TM2_DIR)
+	klayout -b -r scripts/check_tm2_wide.py -rd gds=$(TM2_GDS) -rd topcell=pcr_chip
+
+tm2-wide-space-bad:
+	@mkdir -p $(TM2_DIR)
+	klayout -zz -r tests/cases/tm2_wide_lines.py -rd out=$(TM2_DIR)/lines.gds
+	@if klayout -b -r scripts/check_tm2_wide.py -rd gds=$(TM2_DIR)/lines.gds -rd topcell=tm2_wide_lines \
+		> $(TM2_DIR)/lines.log 2>&1; then cat $(TM2_DIR)/lines.log; echo "tm2-wide-space-bad: the lines 3 um apart passed"; exit 1; fi
+	klayout -b -r scripts/check_tm2_wide.py -rd gds=$(TM2_DIR)/lines.gds -rd topcell=tm2_wide_lines -rd expect=2

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/two_corners.tcl
 source [file dirname [info script]]/antennas.tcl
+source [file dirname [info script]]/pin_diodes.tcl
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -28,8 +29,12 @@ report_corners $out/timing_before_repair.txt "propagated clocks, parasitics esti
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 0.03
+
+# DIODES AT HARDENED INPUTS
+# Each beside its pin, held while the legalizer moves the repair's cells and those that the diodes cover
+# (flow/pin_diodes.tcl).
+place_pin_diodes $out/pin_diodes.txt
 global_connect
-detailed_placement
 check_placement
 
 # GLOBAL ROUTE OF THE REPAIRED PLACEMENT
