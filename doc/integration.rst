@@ -412,6 +412,8 @@ Whoever places the block again keeps these rules of the present chip:
   port has a diode of its own, and so has each gate that an input port drives
   and each input pin of the eight SRAMs (``flow/pin_diodes.tcl``), since the
   kit's antenna rule counts a diode only from the layer whose metal joins it.
+  An SRAM input whose routed ratio and the macro's own ratio still reach 190
+  gets a buffer of its own (``antenna_buffer_N``, ``flow/eco_antenna.tcl``).
 - ``test_mode`` passes an ``sg13g2_buf_8`` in the strip row. ``spi_cs_n``
   passes an ``sg13g2_dlygate4sd3_1`` for the hold of its falling-edge
   capture, which ``signoff-chip-13`` meets by 0.101 ns at fast, its worst hold

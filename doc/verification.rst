@@ -1307,3 +1307,24 @@ check must flag exactly the first two. The kit's deck, run on the same
 layout with its TopMetal2 table, flags only the second.
 
 Both run in ``make signoff``'s own scripts (the antenna check on the block).
+
+The flow meets the antenna rule in two steps. The global-route stage puts a
+diode beside every SRAM input, every block input and every gate that a block
+input drives (``flow/pin_diodes.tcl``). The diode protects its pin only from
+the layer on which the route joins it, so the last ECO stage
+(``flow/eco_antenna.tcl``) checks every SRAM input pin on the routed
+database: ``check_antennas``' cumulative ratio on each metal layer where no
+diffusion has joined the net yet, plus the pin's own ratio inside the macro
+(``ANTENNAMAXAREACAR`` in the kit's LEF), must stay under 190. A pin over it
+gets a buffer of its own, so that the pin's net is a short wire from a
+driver, and only the changed nets are routed again.
+
+On the first ECO round's database of run ``diodes-1`` (run record
+``diodes-1``) the strict check flagged two gates of one pin,
+``u_cal0/u_table/u_macro/A_BIST_ADDR[7]``, at 219.5 on Metal3: its diode was
+joined on Metal4 over a 154 um Metal3 trunk. The stage's own measure gave
+the same pin alone, at 157.77 + 61.40 = 219.17. ``repair_antennas
+-ratio_margin 45 -jumper_only`` found no violation on that database. With
+the stage run on that database the strict check passes, and the stage's
+timing report in ``func.sdc`` is unchanged (hold at fast +0.018 ns against
++0.017 ns).

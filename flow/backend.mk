@@ -20,7 +20,7 @@ FINAL_DIR := $(BACKEND_BUILD)/final
 cts: $(CTS_DIR)/cts.odb
 groute: $(GROUTE_DIR)/groute.odb
 droute: $(DROUTE_DIR)/droute.odb
-eco: $(ECO_DIR)/modes/eco.odb
+eco: $(ECO_DIR)/antenna/eco.odb
 final: $(FINAL_DIR)/pcr_core.gds $(TIMING_VIEWS:%=$(FINAL_DIR)/pcr_core_%.lib)
 
 # CLOCK TREE
@@ -252,8 +252,35 @@ $(ECO_MODES)/eco.odb: $(ECO_MODES)/inputs.sha256
 		grep 'eco_mode_setup:' $(@D)/check_$$mode.log; \
 	done
 
+# LAST ECO: SRAM INPUT ANTENNAS
+# Each SRAM input pin whose routed ratio and the macro's own ratio come to 190 or more on a layer without a
+# diode gets a buffer of its own (flow/eco_antenna.tcl), and only the changed nets are routed again. The
+# test modes' setup is checked again as in the stage before. A stage that finds no such pin passes the
+# database on as it is.
+ECO_ANTENNA := $(ECO_DIR)/antenna
+$(ECO_ANTENNA)/inputs.sha256: $(ECO_MODES)/eco.odb FORCE
+	$(call stamp,$< $(ECO_MODES)/eco.spef flow/eco_antenna.tcl flow/launch_route.tcl flow/spares.tcl $(ECO_SCRIPTS),THREADS=$(BACKEND_THREADS))
+
+$(ECO_ANTENNA)/eco.odb: $(ECO_ANTENNA)/inputs.sha256
+	OUTPUT_DB=$(@D)/eco_antenna.odb $(call BACKEND_RUN,$(ECO_MODES)/eco.odb) $(OPENROAD) flow/eco_antenna.tcl \
+		> $(@D)/antenna.log 2>&1 || { tail -20 $(@D)/antenna.log; exit 1; }
+	@grep 'eco_antenna:' $(@D)/antenna.log
+	if grep -q 'eco_antenna: .* checked, 0 at' $(@D)/antenna.log; then \
+		cp $(ECO_MODES)/eco.odb $(ECO_MODES)/eco.def $(ECO_MODES)/eco.spef $(ECO_MODES)/timing.txt $(@D)/; \
+	else \
+		$(call BACKEND_RUN,$(@D)/eco_antenna.odb) $(OPENROAD) flow/launch_route.tcl > $(@D)/route.log 2>&1 \
+			|| { tail -20 $(@D)/route.log; exit 1; }; \
+		grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2; \
+		set -e; for mode in $(TEST_MODES); do \
+			CHECK=1 MODE=$$mode SPEF_FILE=$(@D)/eco.spef $(call BACKEND_RUN,$(@D)/eco.odb) \
+				$(OPENROAD) flow/eco_mode_setup.tcl > $(@D)/check_$$mode.log 2>&1 || { tail -20 $(@D)/check_$$mode.log; exit 1; }; \
+			grep 'eco_mode_setup:' $(@D)/check_$$mode.log; \
+		done; \
+	fi
+	@head -9 $(@D)/timing.txt
+
 # VIEWS FOR THE CHIP
-ECO_LAST = $(ECO_MODES)
+ECO_LAST = $(ECO_ANTENNA)
 
 # Layout views in one session, and each timing view in a session of its own.
 $(FINAL_DIR)/inputs.sha256: $(ECO_LAST)/eco.odb FORCE

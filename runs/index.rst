@@ -177,4 +177,13 @@ run                         what it decided                                recor
                             from ``launch-1``'s launch stage; flat timing
                             and own scripts pass, both levels SIGNOFF PASS
                             with ``--record`` and ``--release``
+``ring-probe-1``            the chip's grid alone, with release 1.7's      ``diodes-1.rst``
+                            rings and with rings 5 um apart on TopMetal2:
+                            2 TM2.bR spaces and none
+``diodes-1``                block flow of c0a72e9 with a diode at every    ``diodes-1.rst``
+                            SRAM and block input; reached ECO round 2,
+                            0 DRC violations, not finished
+``antenna-probe-1``         the SRAM antenna stage on ``diodes-1``'s       ``diodes-1.rst``
+                            first ECO round: 1 pin buffered, the strict
+                            antenna check passes
 =========================== ============================================== ======================

@@ -31,7 +31,9 @@ one clone: its stages before the launch stage came from run
 `signoff-clean-13` and its launch stage from run `launch-1` of the same flow,
 and `modes-1` rebuilt the rest from their stamps. Each figure below is from
 that layout; the lines that they come from are in the run record, section
-Figures of `modes-1`.
+Figures of `modes-1`. Release 1.7 breaks two of the kit's rules that the
+sign-off command does not show (the last two rows, and Known issues below);
+the flow at this commit mends both, but no layout of it has been finished.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,6 +59,8 @@ Figures of `modes-1`.
 | four-state reset (our own check) | no control output unknown after reset | none, with `bist_mode` low and high | `modes-1` |
 | pad map | the previous pinout | 64 pads match | `modes-1` |
 | sign-off | SIGNOFF PASS at every level | `pcr_core` SIGNOFF PASS with `--record` (28 checks) and `--release` (29); `pcr_chip` with `--record` (29) and `--release` (30) | `modes-1` |
+| the kit's antenna rule Ant.b with the SRAMs' gates and wires, each diode or driver counted from the layer that joins it (our own check, `make antenna-strict`) | no gate at a ratio of 200 | missed on 2 nets: `u_rebinner/u_bin2/u_macro/A_ADDR[7]` 230 and `B_ADDR[5]` 227 on Metal4, measured with the check's deck on the GDS (not run here: the build folder is not on this machine) | `modes-1` |
+| the kit's rule TM2.bR: 5.0 um beside a TopMetal2 line over 5.0 um wide over more than 50 um (our own check, `make tm2-wide-space`) | no space under 5.0 um | missed: 2 spaces of 3.0 um between the core rings over 2777.6 um (`pcr_chip:drc:rule/TM2.bR`) | `ring-probe-1` (the chip's grid with `modes-1`'s rings) |
 
 Each level's metal fill is in its database as well as its GDS. The sign-off
 command's extraction leaves fill out, so timing with fill stands in
@@ -76,8 +80,40 @@ README only.
 ## Status
 
 Release 1.7 (`modes-1` of 59126d5) is signed off: both levels give SIGNOFF
-PASS, and all our own scripts pass. What is closed and what is open is
-listed below.
+PASS, and all the own scripts that it ran pass. It breaks two of the kit's
+rules that the sign-off command does not show (Known issues). The flow at
+this commit mends both; no layout of it has been finished, checked whole or
+signed off (`runs/diodes-1.rst`). What is closed and what is open is listed
+below.
+
+Known issues of release 1.7 (`modes-1`):
+
+- Antenna, `pcr_core`: the kit's rule Ant.b, counted on the GDS with the
+  SRAMs' own gates and wires and each diode or driver only from the layer
+  whose metal joins it, is missed on two nets:
+  `u_rebinner/u_bin2/u_macro/A_ADDR[7]` (net `net27694`), 230 on Metal4, and
+  `u_rebinner/u_bin2/u_macro/B_ADDR[5]` (net `net26112`), 227 on Metal4,
+  against 200. `check_antennas` sees neither the SRAMs' insides nor when a
+  diode joins, and the kit's antenna deck counts every diode from Metal1.
+- `pcr_chip:drc:rule/TM2.bR`: 2 spaces of 3.0 um, where 5.0 um is the
+  minimum beside a TopMetal2 line wider than 5.0 um over a run of more than
+  50 um, between the core rings' TopMetal2 sides, centred at
+  (1720.84, 334.26) and (1720.84, 1173.96). The kit's deck checks the rule
+  but misses two wide lines side by side.
+
+The mends, in the flow at this commit (`runs/diodes-1.rst`):
+
+- A diode beside every SRAM input, every block input and every gate that a
+  block input drives, placed in the global-route stage
+  (`flow/pin_diodes.tcl`); and a last ECO stage that checks every SRAM
+  input on the routed database with the macro's own ratio added, and gives a
+  pin that reaches 190 a buffer of its own (`flow/eco_antenna.tcl`). On the
+  first ECO round's database of run `diodes-1` the strict check flagged one
+  pin, `u_cal0/u_table/u_macro/A_BIST_ADDR[7]`, at 219.5 on Metal3; the new
+  stage found the same pin alone, and after it the strict check passes
+  (`antenna-probe-1`).
+- The core rings' TopMetal2 sides 5.0 um apart (`flow/chip_pdn.tcl`): our
+  TM2.bR check finds no space on the chip's grid (`ring-probe-1`).
 
 The RTL was frozen at commit f6800f3 (`runs/rtl-freeze.rst`). Three changes
 came after it, each with its reason and a test that failed first: clock gates
@@ -128,11 +164,25 @@ Closed:
   levels in three analyses, the fill match of both levels, DC
   electromigration of both grids, the spare cells, and the test-mode setup
   stage's own check. All pass in `modes-1`.
+- Two more own checks, each seen to fail on its bad case in CI: the kit's
+  antenna rule with each diode and driver counted from the layer that joins
+  it, on the GDS with the SRAMs (`make antenna-strict`), and TM2.bR as its
+  text reads (`make tm2-wide-space`). Both run in `make signoff`; neither
+  ran on release 1.7's layout, which they postdate.
 - `pcr_core` and `pcr_chip` give SIGNOFF PASS with `--record` and with
   `--release` in `modes-1`.
 
 Open:
 
+- The two known issues of release 1.7 stay until a layout of this flow is
+  finished and signed off. Run `diodes-1` of c0a72e9 reached its second ECO
+  round (0 DRC violations, setup -0.957 ns at the slot-metric outputs and
+  hold +0.026 ns at fast in `func.sdc`); its later stages, the new antenna
+  stage on their database, the chip and sign-off have not run. Each ECO
+  round took about 55 minutes.
+- Twelve of the block-input diodes stand 91 to 200 um from their pins, which
+  lie under a macro's edge or a kept-free gap with no row near; the gates
+  that those inputs drive have their own diodes beside them.
 - `modes-1`'s build folder was made in steps in one clone, with its earlier
   stages from runs `signoff-clean-13` and `launch-1` (`runs/release-1.7.rst`).
   No single untouched `make signoff` of 59126d5 from an empty build folder
@@ -165,7 +215,10 @@ Open:
   the same record checks (`tb/pcr_tb.sv`), and `flow/launch_route.tcl`,
   which repeats `flow/eco_route.tcl`'s extraction and timing report, since
   a shared file would change a script that every ECO stage's stamp lists.
-  Both stay as they are.
+  It also lists the free-gap loop of `flow/pin_diodes.tcl`, which repeats
+  that of `spare_gaps` in `flow/spares.tcl` with other cells counted; a
+  shared procedure would change both scripts while `diodes-1` was running
+  from them. All stay as they are.
 - The project has no fault simulation, so scan coverage is not measured.
 - No zero-delay simulation can show the core soft reset's case at the pins,
   and the bench may not reach inside the design, so that case is tested by
@@ -196,6 +249,7 @@ verdict SIGNOFF PASS signs a level off.
 | `make signoff` | both levels' layouts and views, the hand-off views, `signoff run` on each level (`build/signoff/pcr_core`, `build/signoff/pcr_chip`) and our own scripts; about 5 hours from an empty build folder |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
 | `make flat-timing`, `make flat-timing-nofill`, `make em` | flat timing of both levels together with the metal fill tied to ground (upper bound) and with fill on the late side of each check alone (`make flat-timing-onesided`), and without fill (lower bound), and DC electromigration of both grids |
+| `make antenna-strict`, `make tm2-wide-space` | the kit's antenna rule on the block's GDS with each diode and driver counted from the layer that joins it, and TM2.bR on the chip's GDS, each with its bad case (`make antenna-strict-bad`, `make tm2-wide-space-bad`, which CI runs) |
 | `make spares`, `make spare-picture` | the spare clusters of both final databases against their plan, with three bad layouts that must fail, and a picture of the block's spares |
 | `make fill-match`, `make fill-case` | each level's database fill against its GDS fill, and the extraction case with fill held in each form |
 | `make port-budgets`, `make pad-slews` | the block's sign-off budget tables and its views' input edges, measured on the routed chip in `build/` (their results are committed in `constraints/pcr_core/`) |
