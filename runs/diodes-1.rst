@@ -134,6 +134,57 @@ ECO round's database (``antenna-probe-1``):
   unchanged.
 - ``make antenna-strict``'s deck on its GDS: ``ANTENNA PASS``, no gate at
   200 on any layer.
+- The test modes' setup check that the stage's recipe runs after its route
+  (``flow/eco_mode_setup.tcl`` with ``CHECK=1``) gives ``shift`` and
+  ``capture`` +2.293 ns and ``bist`` -0.055 ns, and the same ``bist`` figure,
+  -0.055 ns, on the first round's database without the stage. That miss is
+  the first round's, which the later stages are there to close (the
+  test-mode setup stage closed -0.056 ns in ``modes-1``).
+
+The second ECO round's database gives the same picture
+(``antenna-probe-2``): the strict check flags the same two gates at 218.8
+on Metal3, and the stage the same pin alone at 157.04 + 61.40 = 218.44. After
+the stage (the buffer again 72.6 um from the pin, 2 nets routed, 0
+violations) the strict check passes, and the stage's timing report in
+``func.sdc`` equals the round's: setup -0.957 ns at slow, hold +0.026 ns at
+fast.
+
+Report lines
+------------
+
+The strict check on the first and second rounds' databases, and after the
+stage on each (``scripts/check_antenna_strict.py``; ``antenna-probe`` is
+``antenna-probe-1`` and ``round2-antenna`` is ``antenna-probe-2``):
+
+.. code-block:: text
+
+   antenna round1: gate at (342.560, 304.183) in pcr_core: ratio 219.5 on Metal3, against 200
+   antenna round1: gate at (342.560, 302.370) in pcr_core: ratio 219.5 on Metal3, against 200
+   ANTENNA FAIL round1: 2 gates over the limit, 0 other antenna markers
+   antenna round2: gate at (342.560, 304.183) in pcr_core: ratio 218.8 on Metal3, against 200
+   antenna round2: gate at (342.560, 302.370) in pcr_core: ratio 218.8 on Metal3, against 200
+   ANTENNA FAIL round2: 2 gates over the limit, 0 other antenna markers
+   ANTENNA PASS antenna-probe: no gate reaches the ratio of 200 on any layer, counting each diode and driver from the layer that joins it
+   ANTENNA PASS round2-antenna: no gate reaches the ratio of 200 on any layer, counting each diode and driver from the layer that joins it
+
+The stage's report on the first round's database (``antenna.txt``):
+
+.. code-block:: text
+
+   pin                                          net            routed      own    total layer
+   u_cal0\/u_table\/u_macro/A_BIST_ADDR[7]      net28209       157.77    61.40   219.17 Metal3
+   antenna_buffer_0 at (394.08, 370.44) for u_cal0\/u_table\/u_macro/A_BIST_ADDR[7], 72.6 um from the pin
+
+``scripts/check_tm2_wide.py`` on ``ring-probe-1``, the rings of 007b8bc and of c0a72e9:
+
+.. code-block:: text
+
+   tm2-wide-space pcr_chip: 163 TopMetal2 polygons, 156 parts wider than 5.0 um, 2 spaces under 5.0 um over a run of more than 50.0 um
+   tm2-wide-space pcr_chip: space 3.00 um over a run of 2777.6 um, centred at (1720.84, 334.26)
+   tm2-wide-space pcr_chip: space 3.00 um over a run of 2777.6 um, centred at (1720.84, 1173.96)
+   TM2BR FAIL pcr_chip: 2 spaces under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
+   tm2-wide-space pcr_chip: 163 TopMetal2 polygons, 156 parts wider than 5.0 um, 0 spaces under 5.0 um over a run of more than 50.0 um
+   TM2BR PASS pcr_chip: no space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
 What is open
 ------------

@@ -186,4 +186,7 @@ run                         what it decided                                recor
 ``antenna-probe-1``         the SRAM antenna stage on ``diodes-1``'s       ``diodes-1.rst``
                             first ECO round: 1 pin buffered, the strict
                             antenna check passes
+``antenna-probe-2``         the same on ``diodes-1``'s second ECO round:   ``diodes-1.rst``
+                            1 pin buffered, the strict antenna check
+                            passes, timing unchanged
 =========================== ============================================== ======================

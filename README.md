@@ -111,7 +111,8 @@ The mends, in the flow at this commit (`runs/diodes-1.rst`):
   first ECO round's database of run `diodes-1` the strict check flagged one
   pin, `u_cal0/u_table/u_macro/A_BIST_ADDR[7]`, at 219.5 on Metal3; the new
   stage found the same pin alone, and after it the strict check passes
-  (`antenna-probe-1`).
+  (`antenna-probe-1`). On the second round's database likewise (218.8, then
+  a pass, `antenna-probe-2`), with `func.sdc` timing unchanged.
 - The core rings' TopMetal2 sides 5.0 um apart (`flow/chip_pdn.tcl`): our
   TM2.bR check finds no space on the chip's grid (`ring-probe-1`).
 
