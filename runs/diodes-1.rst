@@ -146,7 +146,7 @@ The second ECO round's database gives the same picture
 on Metal3, and the stage the same pin alone at 157.04 + 61.40 = 218.44. After
 the stage (the buffer again 72.6 um from the pin, 2 nets routed, 0
 violations) the strict check passes (also through the make target itself,
-``make antenna-strict-core ANTENNA_GDS_core=`` that GDS, 32 minutes beside
+``make antenna-strict-core ANTENNA_GDS_core=`` that GDS, 17 minutes beside
 the flow and CI), and the stage's timing report in ``func.sdc`` equals the
 round's: setup -0.957 ns at slow, hold +0.026 ns at fast.
 
