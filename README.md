@@ -73,9 +73,11 @@ three analyses:
 | slot-metric setup at slow / hold at fast | +0.042 / +0.028 ns | +0.030 / +0.030 ns | +0.018 / +0.022 ns |
 | register hold at fast, `shift` | +0.032 ns | +0.029 ns | +0.016 ns |
 
-`make ci` (the test command) passed on a clean clone of 7ee5c16 in 69 min
-6 s, run by `.ci/run` as CI runs it (empty `HOME`). Later commits change the
-README only.
+`make ci` (the test command) passed on a clean clone of 43ba202 in 117 min
+4 s, run by `.ci/run` as CI runs it (empty `HOME`), beside the block's flow
+at eight threads; on an idle machine it took 69 min 6 s at 7ee5c16. It now
+also runs the two new checks' bad cases. Later commits change the run record
+and the README only.
 
 ## Status
 
