@@ -729,3 +729,30 @@ layout runs, none of them from a review.
        (``flow/eco_mode_setup.tcl``); it fails on a miss after routing.
      - the stage's check on ``modes-1``: +0.188 ns in ``bist`` (-0.141 ns on
        ``launch-1``); the block's sign-off of ``modes-1``
+   * - S52
+     - Release 1.7's block (``modes-1``) misses the kit's antenna rule Ant.b,
+       counted on the GDS with the SRAMs' own gates and wires and each diode
+       or driver only from the layer that joins it, on
+       ``u_rebinner/u_bin2/u_macro/A_ADDR[7]`` (230 on Metal4) and
+       ``B_ADDR[5]`` (227), against 200. ``check_antennas`` sees neither the
+       macros' insides nor when a diode joins; the kit's deck counts every
+       diode from Metal1; sign-off does not show it.
+     - serious
+     - A diode beside every SRAM input, block input and gate of a block
+       input (``flow/pin_diodes.tcl``), and a last ECO stage that buffers an
+       SRAM input whose routed and own ratio reach 190
+       (``flow/eco_antenna.tcl``). Own check ``make antenna-strict``.
+     - ``antenna-probe-1`` and ``antenna-probe-2`` (``diodes-1``'s first and
+       second ECO rounds): one pin at 219.5 and 218.8 before the stage, a
+       pass after it. Open: no finished layout of this flow yet (README,
+       Known issues).
+   * - S53
+     - Release 1.7's chip misses the kit's rule TM2.bR
+       (``pcr_chip:drc:rule/TM2.bR``): the core rings' TopMetal2 sides 3.0 um
+       apart over 2777.6 um, where 5.0 um is asked beside lines over 5 um
+       wide. The kit's deck misses two wide lines side by side.
+     - moderate
+     - The rings' TopMetal2 sides 5.0 um apart (``flow/chip_pdn.tcl``). Own
+       check ``make tm2-wide-space``.
+     - ``ring-probe-1``: 2 spaces with the old rings, none with the new.
+       Open: no finished chip of this flow yet (README, Known issues).

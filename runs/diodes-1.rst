@@ -187,6 +187,15 @@ The stage's report on the first round's database (``antenna.txt``):
    tm2-wide-space pcr_chip: 163 TopMetal2 polygons, 156 parts wider than 5.0 um, 0 spaces under 5.0 um over a run of more than 50.0 um
    TM2BR PASS pcr_chip: no space under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
 
+Pictures
+--------
+
+``antenna-probe-2-layout.png``: the block after ``diodes-1``'s second ECO
+round and the antenna stage (GDS without fill, made for the strict check).
+``antenna-probe-2-buffer.png``: ``u_cal0``'s pin edge (bottom, the macro)
+and the 10 um halo, with the rows above it holding the pins' diodes, at
+(330, 340) to (410, 380) um, on Activ, GatPoly and Metal1 to Metal4.
+
 What is open
 ------------
 
