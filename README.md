@@ -76,8 +76,9 @@ three analyses:
 `make ci` (the test command) passed on a clean clone of 43ba202 in 117 min
 4 s, run by `.ci/run` as CI runs it (empty `HOME`), beside the block's flow
 at eight threads; on an idle machine it took 69 min 6 s at 7ee5c16. It now
-also runs the two new checks' bad cases. Later commits change the run record
-and the README only.
+also runs the two new checks' bad cases. Later commits change the run record,
+the README, the review table and the pictures only; the lock and design
+checks of both levels pass on 7cc37a3.
 
 ## Status
 
