@@ -227,8 +227,9 @@ $(ECO_LAUNCH)/eco.odb: $(ECO_LAUNCH)/inputs.sha256
 
 # LAST ECO: SETUP IN THE TEST MODES
 # flow/eco_mode_setup.tcl sizes up the slow drivers of paths near a setup miss in bist, shift and capture,
-# one session each at slow, and flow/launch_route.tcl routes the resized cells' nets alone. The routed
-# result is then timed in each mode (CHECK=1), which fails on a miss.
+# one session each at slow, and flow/launch_route.tcl routes the resized cells' nets alone; a stage that
+# resizes nothing passes the launch stage's database on as it is. The result is then timed in each mode
+# (CHECK=1), which fails on a miss.
 ECO_MODES := $(ECO_DIR)/modes
 TEST_MODES := bist shift capture
 
@@ -242,9 +243,13 @@ $(ECO_MODES)/eco.odb: $(ECO_MODES)/inputs.sha256
 			$(OPENROAD) flow/eco_mode_setup.tcl > $(@D)/setup_$$mode.log 2>&1 || { tail -20 $(@D)/setup_$$mode.log; exit 1; }; \
 		grep 'eco_mode_setup:' $(@D)/setup_$$mode.log; input=$(@D)/setup_$$mode.odb; \
 	done
-	$(call BACKEND_RUN,$(@D)/setup_capture.odb) $(OPENROAD) flow/launch_route.tcl > $(@D)/route.log 2>&1 \
-		|| { tail -20 $(@D)/route.log; exit 1; }
-	@grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2
+	if [ "$$(grep -l 'eco_mode_setup: mode .*, 0 cells resized' $(TEST_MODES:%=$(@D)/setup_%.log) | wc -l)" = $(words $(TEST_MODES)) ]; then \
+		cp $(ECO_LAUNCH)/eco.odb $(ECO_LAUNCH)/eco.def $(ECO_LAUNCH)/eco.spef $(ECO_LAUNCH)/timing.txt $(@D)/; \
+	else \
+		$(call BACKEND_RUN,$(@D)/setup_capture.odb) $(OPENROAD) flow/launch_route.tcl > $(@D)/route.log 2>&1 \
+			|| { tail -20 $(@D)/route.log; exit 1; }; \
+		grep -E 'launch_route:|DRT-0199' $(@D)/route.log | tail -2; \
+	fi
 	@head -9 $(@D)/timing.txt
 	set -e; for mode in $(TEST_MODES); do \
 		CHECK=1 MODE=$$mode SPEF_FILE=$(@D)/eco.spef $(call BACKEND_RUN,$(@D)/eco.odb) \
